@@ -220,7 +220,14 @@ Unexpected messages from the home are dropped and counted in HOME_ERRORS: CopyBa
 Latency
 -------
 
-Without contention, a copy-back's header enters the link crossing 3 agent cycles after its request is in the fabric port register (the specification allows 5), and a snoop reaches fab_snp 4 agent cycles after it leaves the receive crossing (the specification allows 5). Throughput is one 64-byte line every two agent cycles in each direction at once, while the home round trip, counted from allocation to retirement, stays under TRACKER_ENTRIES agent cycles.
+Without contention, a copy-back's header enters the link crossing 3 agent cycles after its request is in the fabric port register (the specification allows 5), and a snoop reaches fab_snp 4 agent cycles after it leaves the receive crossing (the specification allows 5).
+
+At the pins you see these latencies with the link side's fixed share added, which a testbench takes off again:
+
+* Copy-back: the fabric port register loads on the edge of the fab_req transfer. The link side takes at most 4 link_clk cycles from the crossing's write to lnk_tx_valid of the header (two synchronizer stages, the pop and the output register), with lnk_tx_ready high and no other flit waiting. The figure is the time from the fab_req transfer edge to the lnk_tx_valid edge of the header, less 4 link cycles, divided by the agent period and rounded up.
+* Snoop: the link side takes 2 link_clk cycles from the lnk_rx edge that samples the Snoop flit to the queue write, and the agent side's synchronizer takes up to 3 agent cycles to show it. The figure is the time from that lnk_rx edge to the fab_snp_valid edge, less 2 link cycles, divided by the agent period, rounded up, less 3.
+
+Throughput is one 64-byte line every two agent cycles in each direction at once, while the home round trip, counted from allocation to retirement, stays under TRACKER_ENTRIES agent cycles.
 
 Resets
 ------
