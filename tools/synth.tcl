@@ -1,0 +1,134 @@
+# Synthesis of vervain_ra
+
+source flow/settings/common.tcl
+
+set netlist $flow_dir/1_synth.v
+set units_report $flow_dir/reports/1_synth.units.rpt
+set units_table $flow_dir/1_synth.units.tsv
+set hierarchy_table $flow_dir/1_synth.hierarchy.tsv
+file mkdir $flow_dir/reports
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the slow corner, base flavour first so that its units hold
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+
+# Keep every register as written and in its own polarity, so that the
+# register checks and equivalence can pair them by name. This is set before
+# the outline is frozen because it costs about 5% more cells.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Keep the hierarchy for debug and reports by unit
+set_keep_hierarchy -all
+
+# Read the design
+set parameters {}
+if {[info exists ::env(TRACKER_ENTRIES)] && $::env(TRACKER_ENTRIES) ne ""} {
+  lappend parameters -parameter TRACKER_ENTRIES=$::env(TRACKER_ENTRIES)
+}
+read_rtl -top $design {*}$parameters {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+
+# Build
+synthesize -effort high
+report_results
+report_estimate -path_count 5
+write_netlist $netlist
+
+# Count cells by unit, a unit being a top-level instance
+puts "Counting cells by unit"
+array set cells {}
+array set registers {}
+array set macros {}
+array set areas {}
+array set flavour_cells {}
+foreach cell [get_cells -hier *] {
+  set name [get_full_name $cell]
+  set unit [expr {[string first / $name] < 0 ? "(top)" : [lindex [split $name /] 0]}]
+  set master [get_property $cell ref_name]
+  if {![info exists cells($unit)]} {
+    set cells($unit) 0
+    set registers($unit) 0
+    set macros($unit) 0
+    set areas($unit) 0.0
+  }
+  if {[lsearch -exact $macro_masters $master] >= 0} {
+    incr macros($unit)
+    continue
+  }
+  incr cells($unit)
+  set areas($unit) [expr {$areas($unit) + [get_property $cell area]}]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr registers($unit)
+  }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    if {![info exists flavour_cells($vt)]} {
+      set flavour_cells($vt) 0
+    }
+    incr flavour_cells($vt)
+  }
+}
+
+set table [open $units_table w]
+set report [open $units_report w]
+puts $table "unit\tcells\tregisters\tmacros\tarea_um2"
+set lines [list [format "%-24s %8s %10s %7s %10s" unit cells registers macros area_um2]]
+set total_cells 0
+set total_area 0.0
+foreach unit [lsort [array names cells]] {
+  puts $table "$unit\t$cells($unit)\t$registers($unit)\t$macros($unit)\t[format %.1f $areas($unit)]"
+  lappend lines [format "%-24s %8d %10d %7d %10.1f" $unit $cells($unit) $registers($unit) $macros($unit) $areas($unit)]
+  incr total_cells $cells($unit)
+  set total_area [expr {$total_area + $areas($unit)}]
+}
+lappend lines [format "%-24s %8d %10s %7s %10.1f" total $total_cells "" "" $total_area]
+foreach vt $vt_flavours {
+  if {[info exists flavour_cells($vt)]} {
+    lappend lines [format "flavour %-3s %8d cells, %.1f%%" $vt $flavour_cells($vt) \
+      [expr {100.0 * $flavour_cells($vt) / $total_cells}]]
+  }
+}
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $table
+close $report
+
+# Record the module of every kept instance, for the scan steps
+puts "Writing the instance hierarchy"
+set modules {}
+set instances {}
+set current ""
+set in [open $netlist r]
+while {[gets $in text] >= 0} {
+  if {[regexp {^module\s+([^\s(]+)} $text -> current]} {
+    dict set instances $current {}
+  } elseif {[regexp {^\s+(\S+)\s+(\S+)\s+\($} $text -> master instance]} {
+    dict lappend instances $current [list [string trimleft $instance \\] $master]
+  }
+}
+close $in
+
+proc walk {instances prefix module out} {
+  foreach entry [dict get $instances $module] {
+    lassign $entry instance master
+    if {[dict exists $instances $master]} {
+      regsub {(__[0-9a-f]+)?(\$[0-9]+)?$} $master {} base
+      puts $out "$prefix$instance\t$base"
+      walk $instances "$prefix$instance/" $master $out
+    }
+  }
+}
+set out [open $hierarchy_table w]
+puts $out "instance\tmodule"
+walk $instances "" $design $out
+close $out
