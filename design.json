@@ -1,0 +1,34 @@
+{
+  "top": "vervain_ra",
+  "files": [
+    "rtl/ra_pkg.sv",
+    "rtl/vervain_ra.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "agent_clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "link_clk", "period_ns": 0.714, "target_ns": 0.714},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "agent_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "link_rst_n", "active": "low", "sync": false},
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "vervain_ra_tb",
+    "files": ["tb/vervain_ra_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vervain_ra_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings/common.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
