@@ -1,0 +1,253 @@
+// Link transmit
+
+module ra_link_tx
+  import ra_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Message FIFO
+  input  logic              message_valid,
+  output logic              message_ready,
+  input  logic [SLOT_W-1:0] message_data,
+
+  // Data FIFO
+  input  logic              data_valid,
+  input  logic              data_pair_valid,
+  output logic              data_ready,
+  input  logic [FLIT_W-1:0] data_flit,
+
+  // Session and receive credits
+  input  logic              session_acked,
+  input  logic [2:0]        release_count,
+  output logic              session_open,
+
+  // Link pins
+  output logic              lnk_tx_valid,
+  input  logic              lnk_tx_ready,
+  output logic [FLIT_W-1:0] lnk_tx_flit
+);
+
+  localparam int SLOTS = FLIT_W / SLOT_W;
+
+  // A waiting slot flit goes ahead of the next data pair after this many cycles
+  localparam logic [2:0] AGE_LIMIT = 3'd7;
+
+  typedef enum logic [1:0] {
+    SESSION_START,
+    SESSION_WAIT,
+    SESSION_GRANT,
+    SESSION_OPEN
+  } session_state_t;
+
+  session_state_t    state;
+  logic [SLOT_W-1:0] staging [SLOTS];
+  logic [2:0]        staging_count;
+  logic [6:0]        credit_pending;
+  logic [2:0]        slot_age;
+  logic              pair_second;
+  logic              skid_valid;
+  logic [FLIT_W-1:0] skid_flit;
+
+  // Choose the control message
+  logic              link_open;
+  logic              control_due;
+  logic [6:0]        credit_grant;
+  logic [SLOT_W-1:0] control_message;
+
+  always_comb begin
+    link_open       = state == SESSION_OPEN;
+    control_due     = (state == SESSION_START) || ((state != SESSION_WAIT) && (credit_pending != '0));
+    credit_grant    = (credit_pending > 7'd64) ? 7'd64 : credit_pending;
+    control_message = '0;
+    if (state == SESSION_START) begin
+      control_message[SLOT_TYPE_LSB +: 4] = MSG_SESSION_START;
+    end else begin
+      control_message[SLOT_TYPE_LSB +: 4]             = MSG_CREDIT_RETURN;
+      control_message[SLOT_COUNT_LSB +: SLOT_COUNT_W] = credit_grant;
+    end
+  end
+
+  // Pick the next flit
+  // Data pairs go first, except that a full or aged slot flit goes before a new pair.
+  // A lone first data flit goes only when no slot flit waits, and its second flit
+  // then follows with nothing between them.
+  logic can_send;
+  logic message_waiting;
+  logic slot_waiting;
+  logic slot_urgent;
+  logic send_first;
+  logic send_second;
+  logic send_slot;
+  logic send_flit_valid;
+
+  always_comb begin
+    can_send        = !skid_valid;
+    message_waiting = link_open && message_valid;
+    slot_waiting    = (staging_count != '0) || message_waiting || control_due;
+    slot_urgent     = (staging_count == 3'd4) || (slot_age == AGE_LIMIT);
+    send_second     = link_open && pair_second && data_valid;
+    send_first      = link_open && !pair_second &&
+                      ((data_pair_valid && !slot_urgent) || (data_valid && !slot_waiting));
+    send_slot       = !pair_second && slot_waiting && !send_first;
+    send_flit_valid = can_send && (send_first || send_second || send_slot);
+  end
+
+  // Assemble the slot flit
+  // The FIFO head joins the staged messages in the flit being sent, so a message
+  // reaches the pins one cycle after its pop. The control message takes the next
+  // free slot and waits when all four are full.
+  logic              slot_sent;
+  logic              head_in_flit;
+  logic [2:0]        flit_count;
+  logic [FLIT_W-1:0] slot_flit;
+  logic              control_sent;
+
+  always_comb begin
+    slot_sent    = can_send && send_slot;
+    head_in_flit = slot_sent && message_waiting && (staging_count != 3'd4);
+    flit_count   = staging_count + {2'b0, head_in_flit};
+    for (int n = 0; n < SLOTS; n++) begin
+      if (3'(n) < staging_count) begin
+        slot_flit[SLOT_W*n +: SLOT_W] = staging[n];
+      end else if ((3'(n) == staging_count) && message_waiting) begin
+        slot_flit[SLOT_W*n +: SLOT_W] = message_data;
+      end else if ((3'(n) == flit_count) && control_due) begin
+        slot_flit[SLOT_W*n +: SLOT_W] = control_message;
+      end else begin
+        slot_flit[SLOT_W*n +: SLOT_W] = '0;
+      end
+    end
+    control_sent = slot_sent && control_due && (flit_count != 3'd4);
+  end
+
+  // Pop the FIFOs
+  logic       message_staged;
+  logic [2:0] staging_base;
+
+  always_comb begin
+    data_ready     = can_send && (send_first || send_second);
+    message_ready  = link_open && ((staging_count != 3'd4) || slot_sent);
+    message_staged = message_valid && message_ready && !head_in_flit;
+    staging_base   = slot_sent ? 3'd0 : staging_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_count <= '0;
+      slot_age      <= '0;
+      pair_second   <= 1'b0;
+    end else begin
+      staging_count <= staging_base + {2'b0, message_staged};
+      if (slot_sent) begin
+        slot_age <= '0;
+      end else if (slot_waiting && (slot_age != AGE_LIMIT)) begin
+        slot_age <= slot_age + 3'd1;
+      end
+      if (data_ready) begin
+        pair_second <= send_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < SLOTS; n++) begin
+      if (message_staged && (staging_base == 3'(n))) begin
+        staging[n] <= message_data;
+      end
+    end
+  end
+
+  // Track the session
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= SESSION_START;
+      session_open <= 1'b0;
+    end else begin
+      case (state)
+        SESSION_START: begin
+          if (control_sent) begin
+            state <= SESSION_WAIT;
+          end
+        end
+        SESSION_WAIT: begin
+          if (session_acked) begin
+            state <= SESSION_GRANT;
+          end
+        end
+        SESSION_GRANT: begin
+          if (control_sent) begin
+            state        <= SESSION_OPEN;
+            session_open <= 1'b1;
+          end
+        end
+        default: begin
+          state <= SESSION_OPEN;
+        end
+      endcase
+    end
+  end
+
+  // Count receive-queue credits
+  // The session grants the whole queue once, and later returns follow the
+  // released slots. The sum saturates because a home that breaks its credit
+  // rule could otherwise wrap it.
+  logic [7:0] credit_sum;
+
+  always_comb begin
+    credit_sum = {1'b0, credit_pending} + {5'b0, release_count};
+    if ((state == SESSION_WAIT) && session_acked) begin
+      credit_sum = credit_sum + 8'd64;
+    end
+    if (control_sent && (state != SESSION_START)) begin
+      credit_sum = credit_sum - {1'b0, credit_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pending <= '0;
+    end else if (credit_sum[7]) begin
+      credit_pending <= '1;
+    end else begin
+      credit_pending <= credit_sum[6:0];
+    end
+  end
+
+  // Drive the pins
+  // lnk_tx_ready reaches only the load enable of the pin registers and the skid
+  // flag, so that a flit offered while the pins are stalled waits in the skid.
+  logic [FLIT_W-1:0] send_flit;
+  logic              pins_free;
+
+  always_comb begin
+    send_flit = (send_first || send_second) ? data_flit : slot_flit;
+    pins_free = lnk_tx_ready || !lnk_tx_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lnk_tx_valid <= 1'b0;
+      skid_valid   <= 1'b0;
+    end else begin
+      if (pins_free) begin
+        lnk_tx_valid <= skid_valid || send_flit_valid;
+      end
+      if (skid_valid) begin
+        skid_valid <= !pins_free;
+      end else begin
+        skid_valid <= send_flit_valid && !pins_free;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pins_free) begin
+      lnk_tx_flit <= skid_valid ? skid_flit : send_flit;
+    end
+    if (!skid_valid) begin
+      skid_flit <= send_flit;
+    end
+  end
+
+endmodule
