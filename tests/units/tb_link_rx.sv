@@ -1,0 +1,482 @@
+// Link receive path unit test
+
+`timescale 1ps/1ps
+
+module tb_link_rx;
+  import ra_pkg::*;
+
+  // Clocks
+  int   link_half  = 357;
+  int   agent_half = 476;
+  logic link_clk   = 1'b0;
+  logic agent_clk  = 1'b0;
+
+  always #(link_half) link_clk = !link_clk;
+
+  initial begin
+    #($urandom_range(900, 10));
+    forever #(agent_half) agent_clk = !agent_clk;
+  end
+
+  // Receive path
+  logic                   link_rst_n;
+  logic                   agent_rst_n;
+  logic                   lnk_rx_valid;
+  logic [FLIT_W-1:0]      lnk_rx_flit;
+  logic                   session_acked;
+  logic [3:0]             queue_valid;
+  logic [3:0][QMSG_W-1:0] queue_data;
+  logic                   buffer_write;
+  logic [LINE_W-1:0]      buffer_line;
+  logic                   buffer_beat;
+  logic [BEAT_W-1:0]      buffer_data;
+  logic [2:0]             home_errors;
+  logic                   link_error;
+  logic                   push_overflow;
+  logic [2:0]             release_count;
+  logic [1:0]             head_valid;
+  logic [1:0][QMSG_W-1:0] head_data;
+  logic [1:0]             pop_count;
+  logic                   read_enable;
+  logic [LINE_W-1:0]      read_line;
+  logic                   read_beat;
+  logic [BEAT_W-1:0]      read_data;
+
+  ra_link_rx u_rx (
+    .clk           (link_clk),
+    .rst_n         (link_rst_n),
+    .lnk_rx_valid  (lnk_rx_valid),
+    .lnk_rx_flit   (lnk_rx_flit),
+    .session_acked (session_acked),
+    .queue_valid   (queue_valid),
+    .queue_data    (queue_data),
+    .buffer_write  (buffer_write),
+    .buffer_line   (buffer_line),
+    .buffer_beat   (buffer_beat),
+    .buffer_data   (buffer_data),
+    .home_errors   (home_errors),
+    .link_error    (link_error)
+  );
+
+  ra_rx_queue u_queue (
+    .push_clk      (link_clk),
+    .push_rst_n    (link_rst_n),
+    .push_valid    (queue_valid),
+    .push_data     (queue_data),
+    .push_overflow (push_overflow),
+    .release_count (release_count),
+    .pop_clk       (agent_clk),
+    .pop_rst_n     (agent_rst_n),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .pop_count     (pop_count)
+  );
+
+  ra_read_buffer u_buffer (
+    .write_clk    (link_clk),
+    .write_enable (buffer_write),
+    .write_line   (buffer_line),
+    .write_beat   (buffer_beat),
+    .write_data   (buffer_data),
+    .read_clk     (agent_clk),
+    .read_enable  (read_enable),
+    .read_line    (read_line),
+    .read_beat    (read_beat),
+    .read_data    (read_data)
+  );
+
+  // Stop a run that hangs
+  initial begin
+    #(400_000_000);
+    $fatal(1, "tb_link_rx: watchdog after 400 us");
+  end
+
+  // Results
+  int passed;
+  int failed;
+  int phase_errors;
+
+  task automatic error(input string text);
+    phase_errors++;
+    if (phase_errors <= 5) begin
+      $display("  error at %0t ps: %s", $time, text);
+    end
+  endtask
+
+  task automatic finish_phase(input string name);
+    if (phase_errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, phase_errors);
+    end
+    phase_errors = 0;
+  endtask
+
+  // Flit builders
+  function automatic logic [SLOT_W-1:0] slot_message(input logic [3:0] kind);
+    logic [SLOT_W-1:0] slot;
+    slot = {$urandom, $urandom, $urandom};
+    slot[SLOT_TYPE_LSB +: 4] = kind;
+    return slot;
+  endfunction
+
+  function automatic logic [QMSG_W-1:0] queue_word(input logic [SLOT_W-1:0] slot);
+    return {4'b0, slot[QMSG_W-5:0]};
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] read_data_flit(input logic [TAG_W-1:0] tag, input logic beat,
+                                                       input logic [1:0] state, input logic [BEAT_W-1:0] data);
+    logic [FLIT_W-1:0] flit;
+    flit = '0;
+    flit[HDR_TYPE_LSB +: 4]    = MSG_READ_DATA;
+    flit[HDR_BEAT_BIT]         = beat;
+    flit[HDR_TAG_LSB +: TAG_W] = tag;
+    flit[HDR_STATE_LSB +: 2]   = state;
+    flit[FLIT_W-1:HDR_W]       = data;
+    return flit;
+  endfunction
+
+  function automatic logic [QMSG_W-1:0] read_done_word(input logic [TAG_W-1:0] tag, input logic [1:0] state);
+    logic [QMSG_W-1:0] word;
+    word = '0;
+    word[QMSG_TYPE_LSB +: 4]    = MSG_READ_DATA;
+    word[QMSG_TAG_LSB +: TAG_W] = tag;
+    word[QMSG_KIND_LSB +: 2]    = state;
+    return word;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] random_beat();
+    logic [BEAT_W-1:0] beat;
+    for (int word = 0; word < BEAT_W / 32; word++) begin
+      beat[32*word +: 32] = $urandom;
+    end
+    return beat;
+  endfunction
+
+  // Home model state
+  logic [FLIT_W-1:0] flit_todo [$];
+  logic [QMSG_W-1:0] expected [$];
+  logic [BEAT_W-1:0] line_data [BUFFER_LINES][2];
+  logic [1:0]        line_state [BUFFER_LINES];
+  int                line_phase [BUFFER_LINES];
+  int                credits;
+  int                home_error_total;
+  int                link_error_total;
+  int                pushes_seen;
+  bit                traffic_on;
+
+  // Send flits from the list, one per link cycle
+  always @(negedge link_clk) begin
+    if (flit_todo.size() != 0) begin
+      lnk_rx_valid <= 1'b1;
+      lnk_rx_flit  <= flit_todo.pop_front();
+    end else begin
+      lnk_rx_valid <= 1'b0;
+      lnk_rx_flit  <= {FLIT_W{1'bx}};
+    end
+  end
+
+  always @(posedge link_clk) begin
+    if (link_rst_n) begin
+      home_error_total += int'(home_errors);
+      link_error_total += int'(link_error);
+      credits          += int'(release_count);
+      pushes_seen      += int'(queue_valid[0]) + int'(queue_valid[1]) + int'(queue_valid[2]) + int'(queue_valid[3]);
+      if (push_overflow) begin
+        error("queue overflow");
+      end
+    end
+  end
+
+  // Random traffic from the home within its credits
+  always @(negedge link_clk) begin
+    int choice;
+    int line;
+    if (traffic_on && flit_todo.size() == 0) begin
+      choice = $urandom_range(9, 0);
+      if (choice < 4 && credits >= 4) begin
+        logic [FLIT_W-1:0] flit;
+        flit = '0;
+        for (int n = 0; n < 4; n++) begin
+          int pick;
+          pick = $urandom_range(2, 0);
+          if (pick != 0) begin
+            flit[SLOT_W*n +: SLOT_W] = slot_message(pick == 1 ? MSG_COPY_BACK_ACK : MSG_SNOOP);
+            expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
+            credits--;
+          end
+        end
+        flit_todo.push_back(flit);
+      end else if (choice < 8) begin
+        line = $urandom_range(BUFFER_LINES - 1, 0);
+        if (line_phase[line] == 0) begin
+          line_data[line][0] = random_beat();
+          line_data[line][1] = random_beat();
+          line_state[line]   = 2'($urandom_range(2, 0));
+          flit_todo.push_back(read_data_flit(8'(line), 1'b0, line_state[line], line_data[line][0]));
+          line_phase[line] = 1;
+        end else if (line_phase[line] == 1 && credits >= 1) begin
+          flit_todo.push_back(read_data_flit(8'(line), 1'b1, line_state[line], line_data[line][1]));
+          expected.push_back(read_done_word(8'(line), line_state[line]));
+          credits--;
+          line_phase[line] = 2;
+        end
+      end
+    end
+  end
+
+  // Agent side: pop at full rate, read each line after its read-done
+  int lines_checked;
+  int reads_left;
+  int read_line_pending;
+  int read_beat_pending;
+  bit check_read;
+
+  always @(negedge agent_clk) begin
+    int visible;
+    int take;
+    pop_count   <= 2'd0;
+    read_enable <= 1'b0;
+    if (agent_rst_n) begin
+      if (check_read) begin
+        if (read_data !== line_data[read_line_pending][read_beat_pending]) begin
+          error($sformatf("line %0d beat %0d read back wrong", read_line_pending, read_beat_pending));
+        end
+        check_read = 0;
+        if (read_beat_pending == 1) begin
+          line_phase[read_line_pending] = 0;
+          lines_checked++;
+        end
+      end
+      if (reads_left > 0) begin
+        read_enable       <= 1'b1;
+        read_line         <= 7'(read_line_pending);
+        read_beat         <= reads_left == 2 ? 1'b0 : 1'b1;
+        read_beat_pending = reads_left == 2 ? 0 : 1;
+        reads_left--;
+        check_read = 1;
+      end else begin
+        visible = head_valid[1] ? 2 : (head_valid[0] ? 1 : 0);
+        take = 0;
+        for (int k = 0; k < visible; k++) begin
+          if (take == k && reads_left == 0) begin
+            if (expected.size() == 0) begin
+              error($sformatf("queue word %h never sent", head_data[k]));
+            end else begin
+              if (head_data[k] !== expected[0]) begin
+                error($sformatf("queue word %h, expected %h", head_data[k], expected[0]));
+              end
+              void'(expected.pop_front());
+            end
+            take++;
+            if (head_data[k][3:0] == MSG_READ_DATA) begin
+              read_line_pending = int'(head_data[k][QMSG_TAG_LSB +: LINE_W]);
+              reads_left        = 2;
+            end
+          end
+        end
+        pop_count <= 2'(take);
+      end
+    end
+  end
+
+  // Phase helpers
+  task automatic reset_all();
+    traffic_on  = 0;
+    link_rst_n  = 1'b0;
+    agent_rst_n = 1'b0;
+    #(40000);
+    flit_todo.delete();
+    expected.delete();
+    for (int line = 0; line < BUFFER_LINES; line++) begin
+      line_phase[line] = 0;
+    end
+    credits          = 0;
+    home_error_total = 0;
+    link_error_total = 0;
+    pushes_seen      = 0;
+    reads_left       = 0;
+    check_read       = 0;
+    lines_checked    = 0;
+    @(posedge link_clk);
+    link_rst_n = 1'b1;
+    @(posedge agent_clk);
+    agent_rst_n = 1'b1;
+    repeat (4) @(posedge link_clk);
+  endtask
+
+  task automatic send(input logic [FLIT_W-1:0] flit);
+    flit_todo.push_back(flit);
+    wait (flit_todo.size() == 0);
+    repeat (6) @(posedge link_clk);
+  endtask
+
+  task automatic expect_counts(input string what, input int home, input int link, input int pushes);
+    if (home_error_total != home || link_error_total != link || pushes_seen != pushes) begin
+      error($sformatf("%s: home errors %0d, link errors %0d, pushes %0d; expected %0d, %0d, %0d",
+                      what, home_error_total, link_error_total, pushes_seen, home, link, pushes));
+    end
+  endtask
+
+  logic [FLIT_W-1:0] flit;
+  logic [BEAT_W-1:0] beat;
+  int                write_before;
+
+  initial begin
+    passed       = 0;
+    failed       = 0;
+    phase_errors = 0;
+    lnk_rx_valid = 1'b0;
+    pop_count    = '0;
+    read_enable  = 1'b0;
+
+    // Before SessionAck
+    $display("flits before SessionAck");
+    reset_all();
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_COPY_BACK_ACK);
+    send(flit);
+    expect_counts("CopyBackAck before the ack", 1, 0, 0);
+    flit = '0;
+    flit[SLOT_W*1 +: SLOT_W] = slot_message(MSG_SNOOP);
+    flit[SLOT_W*3 +: SLOT_W] = slot_message(MSG_SNOOP);
+    send(flit);
+    expect_counts("two Snoops before the ack", 3, 0, 0);
+    send(read_data_flit(8'd5, 1'b0, 2'd0, random_beat()));
+    expect_counts("ReadData before the ack", 4, 0, 0);
+    if (buffer_write) begin
+      error("buffer written before the ack");
+    end
+    flit = '0;
+    flit[SLOT_W*2 +: SLOT_W] = slot_message(4'h9);
+    send(flit);
+    expect_counts("unknown type", 4, 1, 0);
+    if (session_acked) begin
+      error("session acked without SessionAck");
+    end
+    flit = '0;
+    flit[SLOT_W*1 +: SLOT_W] = slot_message(MSG_SESSION_ACK);
+    send(flit);
+    if (!session_acked) begin
+      error("SessionAck not taken");
+    end
+    expect_counts("SessionAck", 4, 1, 0);
+    repeat (20) @(posedge agent_clk);
+    if (head_valid != 2'b00) begin
+      error("queue not empty after dropped flits");
+    end
+    finish_phase("everything but SessionAck dropped and counted before the ack");
+
+    // After SessionAck: what is not allowed
+    $display("unexpected messages after SessionAck");
+    credits = RXQ_DEPTH;
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_SESSION_ACK);
+    flit[SLOT_W*2 +: SLOT_W] = slot_message(MSG_COPY_BACK_ACK);
+    expected.push_back(queue_word(flit[SLOT_W*2 +: SLOT_W]));
+    send(flit);
+    expect_counts("second SessionAck beside a CopyBackAck", 5, 1, 1);
+    flit = '0;
+    for (int n = 0; n < 4; n++) begin
+      flit[SLOT_W*n +: SLOT_W] = slot_message(4'(n + 1));
+    end
+    send(flit);
+    expect_counts("four types toward the home", 9, 1, 1);
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_SESSION_START);
+    send(flit);
+    expect_counts("SessionStart", 10, 1, 1);
+    flit = read_data_flit(8'd9, 1'b0, 2'd0, random_beat());
+    flit[3:0] = MSG_COPY_BACK;
+    send(flit);
+    flit[3:0] = MSG_SNOOP_RESP_DATA;
+    send(flit);
+    expect_counts("CopyBack and SnoopRespData", 12, 1, 1);
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_SNOOP);
+    flit[SLOT_W*3 +: SLOT_W] = slot_message(4'hD);
+    send(flit);
+    expect_counts("unknown type beside a Snoop", 12, 2, 1);
+    send(read_data_flit(8'd17, 1'b1, 2'd1, random_beat()));
+    expect_counts("ReadData beat 1 without beat 0", 13, 2, 1);
+    line_data[17][0] = random_beat();
+    line_data[17][1] = random_beat();
+    line_state[17]   = 2'd1;
+    send(read_data_flit(8'd17, 1'b0, 2'd1, line_data[17][0]));
+    send(read_data_flit(8'd17, 1'b0, 2'd1, random_beat()));
+    expect_counts("ReadData beat 0 twice", 14, 2, 1);
+    send(read_data_flit(8'd200, 1'b0, 2'd1, random_beat()));
+    expect_counts("ReadData tag over 127", 15, 2, 1);
+    expected.push_back(read_done_word(8'd17, 2'd1));
+    line_phase[17] = 2;
+    send(read_data_flit(8'd17, 1'b1, 2'd1, line_data[17][1]));
+    expect_counts("ReadData beat 1 after beat 0", 15, 2, 2);
+    repeat (40) @(posedge agent_clk);
+    if (expected.size() != 0) begin
+      error($sformatf("%0d queue words not seen", expected.size()));
+    end
+    if (lines_checked != 1) begin
+      error("line 17 not read back");
+    end
+    finish_phase("toward-home, unknown and out-of-order messages dropped and counted");
+
+    // Latency to the queue write
+    $display("latency from the lnk_rx sample to the queue write");
+    repeat (20) @(posedge link_clk);
+    write_before = int'(u_queue.write_base);
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_SNOOP);
+    expected.push_back(queue_word(flit[SLOT_W*0 +: SLOT_W]));
+    @(posedge link_clk);
+    #1;
+    flit_todo.push_back(flit);
+    @(posedge link_clk);
+    #1;
+    if (!u_rx.flit_valid) begin
+      error("flit not in the pin register after its sampling edge");
+    end
+    @(posedge link_clk);
+    #1;
+    if (int'(u_queue.write_base) != write_before) begin
+      error("queue written one cycle after the sample");
+    end
+    @(posedge link_clk);
+    #1;
+    if (int'(u_queue.write_base) != (write_before + 1) % 4) begin
+      error("queue not written two cycles after the sample");
+    end
+    repeat (20) @(posedge agent_clk);
+    if (expected.size() != 0) begin
+      error("snoop not popped");
+    end
+    finish_phase("queue written 2 link cycles after the sampling edge");
+
+    // Random traffic within credits
+    $display("random CopyBackAck, Snoop and ReadData traffic");
+    for (int round = 0; round < 3; round++) begin
+      reset_all();
+      send({{(FLIT_W-4){1'b0}}, MSG_SESSION_ACK});
+      credits    = RXQ_DEPTH;
+      traffic_on = 1;
+      repeat (6000) @(posedge link_clk);
+      traffic_on = 0;
+      repeat (400) @(posedge agent_clk);
+      if (expected.size() != 0) begin
+        error($sformatf("%0d queue words not seen", expected.size()));
+      end
+      if (home_error_total != 0 || link_error_total != 0) begin
+        error("errors counted on legal traffic");
+      end
+      if (credits != RXQ_DEPTH) begin
+        error($sformatf("credits %0d after drain", credits));
+      end
+      finish_phase($sformatf("random traffic round %0d: %0d queue words, %0d lines read back", round, pushes_seen, lines_checked));
+    end
+
+    $display("tb_link_rx: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
