@@ -1,0 +1,482 @@
+Vervain-RA design plan
+======================
+
+Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
+
+The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines this implementation accepts ``TRACKER_ENTRIES`` from 48 to 128. The first synthesis sets its value (see `Figures from the first runs`_).
+
+Units
+-----
+
+Each unit is one SystemVerilog module under ``rtl/``. SRAMs, clock gates, clock switches and synchronizers sit behind wrappers.
+
+===================  ==================  ======================  ===================================================================
+Unit                 Module              Clock                   Contents
+===================  ==================  ======================  ===================================================================
+fabric port          ra_fabric_port      agent                   port registers and two-entry skid buffers of the five channels, request sequence count
+request tracker      ra_tracker          agent                   entry addresses and states in flops, associative lookup, free list, two tracker SRAMs
+copy-back buffer     ra_copyback_buffer  agent                   128 line slots in eight SRAMs
+snoop resolver       ra_snoop_resolver   agent                   snoop routing, answers from the copy-back buffer, parking, outstanding-snoop table
+read-data buffer     ra_read_buffer      link write, agent read  128 lines in eight two-clock SRAMs
+message FIFO         ra_async_fifo       agent to link           80-bit slots, 8 deep, Gray pointers
+data FIFO            ra_async_fifo       agent to link           320-bit data flits, 8 deep, Gray pointers
+link transmit        ra_link_tx          link                    session start, slot packing, data flits, credit returns
+link receive         ra_link_rx          link                    flit decode, read-data writes, queue pushes
+receive queue        ra_rx_queue         link write, agent read  64 messages in four banks, up to two pops per agent cycle
+register port        ra_reg_port         cfg, agent and link     registers, request/acknowledge handshake, crossings
+OCC                  ra_occ              agent_clk or link_clk   clock gates, capture counter
+clock switch         ra_clock_switch     cfg_clk and scan_clk    register-port clock
+reset synchronizer   ra_reset_sync       each domain             asynchronous assertion, synchronized release
+===================  ==================  ======================  ===================================================================
+
+Request pipeline
+----------------
+
+Requests pass three stages of the agent clock in the order of their fab_req transfers.
+
+=====  ==========================================================================================================
+Stage  Work
+=====  ==========================================================================================================
+R0     The fabric port register, which is the head of the request skid buffer.
+R1     Compare the line address with all valid entries, pick a free entry, and check the tracker cap, the session and the request's credit. A copy-back is also compared with the outstanding-snoop table.
+R2     Write the entry and its tracker SRAM word. Write a read's message into the message FIFO, or a copy-back's first data flit into the data FIFO.
+=====  ==========================================================================================================
+
+A request whose line matches a valid entry waits in R1 until that entry retires, so the home never holds two requests to one line. A request also waits in R1 while no entry is free, while the entries in use reach TRACKER_CAP, while the session is closed, or while its credit count is zero. Requests behind it wait with it.
+
+The free-entry pick offers one even and one odd entry. Entry parity selects the tracker SRAM, and R1 takes the candidate whose SRAM the read return is not reading in that cycle, so an allocation write and a completion read go to different SRAMs.
+
+Read and copy-back credits are counted in the agent domain. The counters load READ_CREDITS and COPYBACK_CREDITS when a session opens. A read takes its credit in R1 and gets it back with its read-done, and a copy-back gets its credit back with its CopyBackAck. Because the credit is taken before anything enters a transmit FIFO, no FIFO head waits for a credit, and a snoop answer does not queue behind a blocked request.
+
+A copy-back is sent write-through. It also needs its beat 0 in the write-data register before it leaves R1. In R2 the header and beat 0 go from that register into the data FIFO as one data flit, while beat 0 is written into copy-back SRAMs 0 to 3. Beat 1 follows in the next cycles into the data FIFO and SRAMs 4 to 7. The header enters the data FIFO at the end of R2, which gives the copy-back latency stated in *Vervain-RA interface*, section Latency. The copy-back buffer is read only to answer snoops and to resend after a link reset.
+
+At full rate one read and one copy-back are allocated every two agent cycles, which is one entry per cycle. An entry is held from allocation to retirement, so by Little's law the tracker keeps full rate while that round trip stays under TRACKER_ENTRIES agent cycles.
+
+The link carries one flit per link cycle, 2.67 flits in each line time of two agent cycles (1.904 ns / 0.714 ns). Toward the home a copy-back takes two flits and a read a quarter of a slot flit, which leaves about 0.4 flit per line time for snoop answers and credit returns. Toward the agent ReadData takes two flits and a CopyBackAck a quarter, which leaves the same for snoops.
+
+Receive pipeline
+----------------
+
+Messages from the home leave the receive queue in order and pass four stages of the agent clock.
+
+=====  ==========================================================================================================
+Stage  Work
+=====  ==========================================================================================================
+S0     Pop one message, or two where the second is a CopyBackAck and neither is a Snoop.
+S1     A Snoop compares its address with every entry and with the requests in R1 and R2, reduces the hits and updates the entry state. A read-done marks its entry and starts the read return. A CopyBackAck retires its entry and returns its credit.
+S2     Route the snoop by the S1 result (see the table below).
+S3     The fab_snp port register.
+=====  ==========================================================================================================
+
+S1 is the block's critical cycle. The snoop address fans out to every entry, each entry compares 46 bits, and the hit reduction and the entry update finish in the same agent cycle, because a copy-back allocated or acknowledged in that cycle must see the snoop. No logic stands between the S1 register and the compare. A Snoop never shares S1 with another message's update, so each message sees the effect of all earlier ones.
+
+=======================================================================  ===================================================================================
+S1 result                                                                S2 action
+=======================================================================  ===================================================================================
+hit on a copy-back in an entry, R1 or R2                                 Answer from the copy-back buffer with SnoopRespData, state invalid, once the copy-back's beats are written. An invalidating snoop also cancels the copy-back's resend.
+hit on a read without data, or on a read in R1 or R2                     Pass to the L2.
+miss                                                                     Pass to the L2.
+hit on a read after its read-done, before its beat 1 has left fab_rdat   Park in the entry.
+hit on a read between its two ReadData beats                             Count in HOME_ERRORS and park in the entry, so that the snoop is ordered after the read.
+=======================================================================  ===================================================================================
+
+A snoop that passes to the L2 reaches fab_snp in S3, which gives the snoop latency stated in *Vervain-RA interface*, section Latency.
+
+Outstanding snoops
+~~~~~~~~~~~~~~~~~~
+
+The snoop resolver keeps each snoop from S2 until the L2's answer to it has been taken, in fab_snp order, in an outstanding-snoop table of eight entries. fab_snp_valid stays low while the table is full. Each table entry records the request sequence number (the fabric port's count of fab_req transfers) at its snoop's fab_snp transfer.
+
+R1 compares each copy-back with each table entry whose snoop the L2 has not yet accepted, or accepted after the copy-back's fab_req transfer. Those are the snoops that the copy-back was handed over before. A match records the copy-back's entry in the table entry.
+
+The L2 answers snoops in order. Each answer is held in the fabric port until every request handed over before that snoop's fab_snp transfer has passed R1. An answer without data to a snoop with a recorded copy-back is then replaced by SnoopRespData from the copy-back buffer. Any other answer is forwarded as the L2 gave it, SnoopResp as a slot through the message FIFO and SnoopRespData as two data flits through the data FIFO.
+
+Parking
+~~~~~~~
+
+A parked snoop leaves the receive pipeline, so read data and acknowledgements behind it are not blocked. The home allows at most one snoop per line at this agent, so an entry holds at most one parked snoop. After the read's beat 1 has been taken at fab_rdat, the parked snoop enters S2 again in arbitration with new snoops, and the entry then retires. A snoop that hits a read whose data has not arrived is never parked, because the home ordered that snoop first and may hold the read's data until the snoop is answered.
+
+Read return
+-----------
+
+A read-done in S1 starts the read return. The tracker SRAM word gives the transaction ID, and the read-data buffer is then read beat 0 and beat 1 into the fab_rdat register in two agent cycles, with resp taken from the granted state. Reads return in the order of their read-done messages. After beat 1's transfer the entry retires, or its parked snoop goes to S2 first.
+
+Link transmit
+-------------
+
+Link transmit opens each session. When the link domain leaves reset it sends SessionStart and nothing else until link receive reports SessionAck. It then grants the home the 64 receive-queue slots by CreditReturn and raises session_open, which reaches the agent side through a synchronizer.
+
+In a session it sends two kinds of flit.
+
+* Data flits come from the data FIFO and have priority. The agent side writes them in pairs, and a pair (the two flits of one CopyBack or SnoopRespData) is popped only when both flits are present, so the two go out back to back.
+* Slot flits are packed in a staging register of four slots, which takes at most one message per link cycle from the message FIFO. A CreditReturn with the count of slots freed since the last return rides in a free slot. A slot flit is sent when no data pair is ready and the staging register holds a message or a credit return is due.
+
+The flit is held on lnk_tx_flit until lnk_tx_ready is high. While the link domain is in reset lnk_tx_valid is low.
+
+Link receive
+------------
+
+Link receive registers each flit at the pin and decodes its type from bits [3:0]. Before SessionAck it drops all flits but SessionAck. In a slot flit each CopyBackAck and Snoop slot is pushed into the receive queue as one 64-bit word (the slot's bits [63:0]), SessionAck goes to link transmit, and empty slots are skipped. Each ReadData beat is written into the read-data buffer at the line named by its tag, beat 0 into SRAMs 0 to 3 and beat 1 into SRAMs 4 to 7. With beat 1 link receive pushes a read-done word, which carries the ReadData type, the tag and the granted state. Link receive reports each flit or slot that it drops to the register port, which counts it under HOME_ERRORS or LINK_ERRORS as *Vervain-RA interface* assigns it.
+
+Receive queue
+-------------
+
+The receive queue is built as the banked multi-push FIFO of *The multi-push FIFO* (FIFO Series, Part 4), section Micro-architecture: offsets and storage, with its write side on the link clock and its read side on the agent clock. Its four lanes take any pattern of valid slots, lane 0 the oldest. A prefix count of the valid lanes gives each lane its offset, and the lanes are rotated by the write pointer into four banks of 16 entries of 64 bits, slot k in bank k mod 4. Four consecutive slots always fall in four different banks, so each bank takes at most one write per link cycle and has its own Gray write pointer, which steps by one and is synchronized to the agent clock. The agent side sees the head entry and the next one and pops none, one or two. Each bank's read pointer is Gray-coded and synchronized back to the link clock, where link transmit counts the freed slots for CreditReturn. The home's credits guarantee space, so a push that would overflow is an error. It is dropped, counted in LINK_ERRORS, and fires an assertion in simulation.
+
+Depth and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate in both directions the queue receives one read-done and one CopyBackAck every two agent cycles, which is one queue message per agent cycle before any snoop. A slot is out of use from the pop that frees it, through its CreditReturn and the home, until the message sent on it can be popped. By Little's law 64 slots sustain one message per agent cycle over a credit loop of up to 64 agent cycles (60.9 ns). The block's own share of the loop at full rate is about 10 agent cycles.
+
+======================================================  ========  ======
+Part of the loop inside the block                       Cycles    ns
+======================================================  ========  ======
+read pointer update after the pop                       1 agent   0.95
+synchronizer into the link clock                        2 link    1.43
+freed-slot count                                        1 link    0.71
+wait behind one data pair                               2 link    1.43
+transmit output register                                1 link    0.71
+receive input register and queue write                  2 link    1.43
+synchronizer into the agent clock                       3 agent   2.86
+total                                                             9.52
+======================================================  ========  ======
+
+That leaves about 51 ns (54 agent cycles) for the PHYs, the die-to-die wires and the home, from lnk_tx_valid of the CreditReturn to the lnk_rx edge of a message sent on that credit. A longer loop loses no message. It lowers the rate to 64 messages per loop. The rate also falls while snoop data and copy-backs together ask more of the transmit link than it carries, because slot flits then wait behind more data pairs.
+
+An earlier plan had 32 slots. At one message per agent cycle they sustain a loop of only 30.5 ns, which leaves about 21 ns outside the block, and because a read-done then took no slot, a full queue with fab_snp_ready low had no room for the read-done of an arriving ReadData, whose read was lost. Every queue message, read-done included, now uses a granted slot.
+
+Register port
+-------------
+
+The register port runs on the register-port clock and holds the registers of *Vervain-RA interface*, section Registers. READ_CREDITS, COPYBACK_CREDITS and TRACKER_CAP are copied into agent-side registers by a toggle handshake after each write and after each cfg reset. STATUS and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters sit in the agent-side part, where error pulses from the core increment them, and LINK_ERRORS sits in the link-side part. A read takes a snapshot of these by a handshake, and a write to a counter clears it by another.
+
+Memories
+--------
+
+==================  ==================  =====  ======================  =============================================================================
+Memory              Macro               Count  Clocks                  Organisation
+==================  ==================  =====  ======================  =============================================================================
+tracker words       fakeram_256x64      2      agent                   One 64-bit word per entry (transaction ID, attributes, opcode). Entry parity selects the SRAM, and the address is the entry index halved.
+copy-back buffer    fakeram7_128x64     8      agent                   One line across all eight at its slot's address, beat 0 in SRAMs 0 to 3 and beat 1 in SRAMs 4 to 7.
+read-data buffer    fakeregfile_128x64  8      link write, agent read  The same beat split. Beats are written whole, so wmask_in is tied high.
+==================  ==================  =====  ======================  =============================================================================
+
+The kit ships no model of fakeram7_128x64, and its fakeregfile_128x64 model has other ports than the LEF, so the project models both with the LEF's pins. The Liberty views of all three macros are typical only, and every timing figure that rests on them is an estimate. They give a hold constraint of 50 ps on every input and 218 ps from clock to read data.
+
+Clocks and modes
+----------------
+
+==========  =======  ========================================  ===================================================
+Clock       Period   Source                                    Reaches
+==========  =======  ========================================  ===================================================
+agent_clk   952 ps   compute-die PLL                           agent domain through OCC A (u_occ_agent)
+link_clk    714 ps   die-to-die PHY PLL                        link domain through OCC B (u_occ_link)
+scan_clk    10 ns    test controller                           all three trees through both OCCs and the clock switch
+cfg_clk     10 ns    package management controller             register-port domain through the clock switch
+==========  =======  ========================================  ===================================================
+
+The constraints create clocks on these four ports only. The OCCs and the switch pass them by propagation, with no generated clocks, so insertion delay is measured from the port through the OCC to the flops, on one tree in every mode.
+
+OCCs and the clock switch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each OCC joins two library clock gates with an OR cell. The scan-side gate passes scan_clk while test_mode and scan_en are both high. Its enable needs no synchronizer, because the tester stops scan_clk low whenever scan_en changes. The PLL-side gate passes the PLL clock while test_mode is low, through a synchronizer in the PLL clock, which makes it the switch between functional and test operation.
+
+In test mode the PLL-side gate opens only for capture. Three flops in the PLL clock synchronize the fall of scan_en. A counter then waits WAIT_CYCLES PLL cycles, opens the gate for exactly two pulses, and keeps it closed until scan_en has risen and fallen again. WAIT_CYCLES is the smallest count that covers 10 ns, which is 11 for OCC A (10.5 ns) and 15 for OCC B (10.7 ns).
+
+The OCC flops are off the scan chains. They take an asynchronous reset from their domain's reset pin that leaves the PLL-side gate open in functional mode, so the clock runs during reset, and a synchronizer that powers up at 1 must not stop the clock. The gates of the OCCs and of the clock switch tie their test enable low, since they are the test structure. Any functional clock gate takes scan_en on its test enable.
+
+The register-port clock switch (u_cfg_clock_switch) has the same two gates and OR cell. It passes scan_clk while test_mode is high and cfg_clk while it is low. test_mode changes only while the clocks are stopped or the resets asserted, so the switch needs no synchronizer.
+
+Modes
+~~~~~
+
+=======  =======================  ==============================================  =======================================================================
+Mode     Constraints              Clocks                                          Case analysis
+=======  =======================  ==============================================  =======================================================================
+func     constraints/func.sdc     agent_clk, link_clk, cfg_clk                    test_mode 0, scan_en 0
+shift    constraints/shift.sdc    scan_clk, with agent_clk and link_clk for the   test_mode 1, the PLL-side gate output of each OCC 0, scan_en timed
+                                  OCC flops                                       against scan_clk
+capture  constraints/capture.sdc  agent_clk, link_clk, scan_clk                   test_mode 1, scan_en 0, which closes the scan-side gate of each OCC
+=======  =======================  ==============================================  =======================================================================
+
+In func each domain runs on its own clock. In shift every flop but the OCCs' own is on scan_clk, which is one domain across the OCC A, OCC B and register-port trees. In capture each OCC gives its two PLL pulses at the functional period, and scan_clk reaches only the register-port domain, whose flops take a slow capture pulse.
+
+Paths between different clocks are crossings in func (agent_clk, link_clk and cfg_clk) and in capture (agent_clk, link_clk and scan_clk), and capture does not test them at speed. Each is bounded by ``set_max_delay -ignore_clock_latency`` of the faster clock's period with ``set_false_path -hold``, and never by clock groups. Each such constraint carries its reason in the constraint file. In shift the paths between the three trees are timed for setup and hold like any others, and the skew of scan_clk across all three trees is held within the specification's 60 ps.
+
+Shift timing also bounds scan_en. With the specification's 5 ns input delay, the path from the scan_en pin to each scan flop and clock gate may take at most 10 ns less 5 ns and the 0.3 ns uncertainty, which is 4.7 ns. That is under half of the OCCs' wait after the synchronized fall, so every flop sees scan_en low before the first capture pulse. scan_en also enters the synchronizer of each OCC, and that path is bounded as a crossing into the PLL clock.
+
+Clock tree and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 380 ps from each clock port through its OCC or switch to the flops, in every mode and on one tree, and 60 ps of skew within each domain. The gate and OR cell of an OCC take about 50 ps at SS, which leaves about 330 ps for the wire from the pin, the trunk and the tree with its clock-gate level. Each OCC sits just inside the north edge beside its clock pin, so that scan_clk, whose pin lies between the agent_clk and link_clk pins, forks to both OCCs and to the register-port switch over short branches of matched delay. Clock buffers are LVT or SLVT and route on M6 and M7 under a non-default rule of double width and spacing. The agent tree is the largest, and the OCC B and register-port trees are padded to its arrival, so that scan_clk meets the skew limit across all three trees in shift.
+
+The split of the 380 ps between pin wire, OCC, trunk and tree comes from a trial tree at SS in the first placement. Its figures go into `Clock insertion split`_.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through ``ra_reset_sync``, two flops in the target clock with an asynchronous reset, off the scan chains. The raw pins reach only these synchronizers and the OCC flops. All other flops have a synchronous reset or none, because the kit's scan flops have no asynchronous reset.
+
+================  =====  ===========================  ======================================================================
+Output            Clock  Asserted while               Resets
+================  =====  ===========================  ======================================================================
+agent_rst_sync_n  agent  agent_rst_n is low           fabric port, tracker, snoop resolver, buffer control
+link_rst_sync_n   link   agent_rst_n or link_rst_n    link transmit and receive, link side of each agent-link crossing
+                         is low
+agent_xrst_n      agent  agent_rst_n or link_rst_n    agent side of each agent-link crossing
+                         is low
+cfg_rst_sync_n    cfg    cfg_rst_n is low             register file
+cfg_xrst_n        cfg    cfg_rst_n or agent_rst_n     cfg side of the register crossings
+                         is low
+agent_cfg_xrst_n  agent  cfg_rst_n or agent_rst_n     agent side of the register crossings
+                         is low
+================  =====  ===========================  ======================================================================
+
+A reset of one domain therefore resets both sides of each crossing that it touches, through a synchronized copy in the other domain. An agent reset also holds the link domain in reset, which ends the link session. After an agent reset the cfg side of the register crossings sends the kept register values again, so the agent-side copies match the registers. While a domain is in reset its ports accept nothing, as *Vervain-RA interface*, section Resets, states.
+
+Each synchronizer drives its output low as soon as its input falls and keeps it low until the second edge of its clock after the input rises. Each synchronous reset therefore sees at least two edges of its clock, and both sides of a crossing enter reset together, whatever the pulse length. The OCCs reopen their PLL-side gates at assertion, so the agent and link clocks reach their flops within two PLL cycles. The minimum length of 40 ns in *Vervain-RA interface*, section Resets, is four periods of the slowest clock (cfg_clk), 42 of agent_clk and 56 of link_clk. It lies far above the pulse width that the reset flops need, and the testbench uses exactly this length for its shortest resets.
+
+Scan and test
+-------------
+
+Scan flops replace the flops after the floorplan, and the chains are stitched by location after the first global placement. There are 32 chains from scan_in[n] to scan_out[n]. Each chain stays within one clock tree (OCC A, OCC B or the register-port tree), so no chain needs a lockup latch. Chains are shared out among the trees by their flop counts and balanced within each tree, and no chain ends on the first stage of a synchronizer. The reset synchronizers and the OCC flops are not on the chains. The scan ports stand in the RTL with their outputs tied low, and the sign-off configuration lists them as inserted.
+
+scan_en has a buffer tree from its north pin to the test enable of each scan flop and functional clock gate. Shift timing bounds it as described in `Modes`_.
+
+A test pattern runs in this order.
+
+1. test_mode rises while the clocks are stopped or the resets are asserted.
+2. With scan_en high, each scan_clk pulse shifts each chain by one bit.
+3. The tester stops scan_clk low and lowers scan_en.
+4. Each OCC synchronizes the fall, waits at least 10 ns of its PLL clock, and passes two PLL pulses. The register-port domain takes one scan_clk pulse.
+5. scan_en rises and the chains are unloaded while the next pattern shifts in.
+
+Floorplan
+---------
+
+The figure shows the core at about 3 um per character across and 8 um per line, with north at the top.
+
+::
+
+      north edge: register port, test, clocks, resets (M5, M7)
+   +-----------------------------------------------+
+   |                                               |
+   |req                                            |
+   |                      +-----+                  |
+   |snp  tracker entries, |     |           link tx|
+   |     request and      |     |read       message|
+   |     receive          |     |return     FIFO   |
+   |srsp pipelines,       |TRK  |                  |
+   |     snoop resolver   |SRAM |                  |
+   |                      |x2   |                  |
+   |                      |     |    +--+--+       |
+   |                      |     |    |  |  |       |
+   |                      |     |    |  |  |       |
+   |rdat                  +-----+    |  |  |       |
+   |                                 |  |  |       |
+   |                                 |  |  |       |
+   |    +-----+----+                 |  |  |       |
+   |    |     |    |                 |  |  |link rx|
+   |    |     |    |                 |RD|RD|receive|
+   |    |     |    |                 |  |  |queue  |
+   |    |     |    |                 |  |  |       |
+   |wdat|CB   |CB  |data FIFO,       |  |  |       |
+   |    |     |    |copy-back        |  |  |       |
+   |    |     |    |reads            |  |  |       |
+   |    |     |    |                 |  |  |       |
+   |    |     |    |                 |  |  |       |
+   |    |     |    |                 |  |  |       |
+   +----+-----+----+-----------------+--+--+-------+
+   west edge: fabric (M4, M6)     east edge: link (M4, M6)
+
+The sizes in this section are derived from the kit's LEF views and the budgets of this plan. No layout has been run yet. If you change an input, such as the cell area or a port's edge, recompute its rows in the same way.
+
+Outline
+~~~~~~~
+
+The core holds about 12,600 um² of standard cells, an estimate that the first synthesis replaces, and the 18 macros.
+
+==================  ==============  ==========  =====  ==========
+Macro               Size (um)       Area (um²)  Count  Total (um²)
+==================  ==============  ==========  =====  ==========
+fakeram_256x64      16.72 x 42.0    702.2       2      1,404.5
+fakeram7_128x64     16.72 x 21.6    361.2       8      2,889.2
+fakeregfile_128x64  8.36 x 33.6     280.9       8      2,247.2
+all macros                                      18     6,540.9
+==================  ==============  ==========  =====  ==========
+
+At the specification's starting utilization of 62% the core needs (12,600 + 6,541) / 0.62 = 30,873 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 30,873 and w = 143.5 um. The core is 144.0 um wide and 216.0 um tall (800 rows of 0.27 um), 31,104 um², at 61.5% utilization. The cells fill 51% of the 24,563 um² beside the macros. The first synthesis fixes the cell area, the outline is recomputed from it in the same way, and it is frozen with the RTL.
+
+Macros
+~~~~~~
+
+The signal pins of all three macros are on M4 along their west side in orientation R0, and the macros block M1 to M4. A row beside a macro that is shorter than 14 um gets no tap cell, and each cell must lie within 30 um of a tap, so each channel between a macro and the core edge or another macro is either closed or at least 14 um wide. Standard cells keep 1 um from each macro's pin side, so the router can reach the pins.
+
+=====================  ==================================  ======================================================================
+Group                  Place (core coordinates, um)        Arrangement
+=====================  ==================================  ======================================================================
+copy-back buffer (CB)  x 15.00 to 48.44, y 0 to 86.40      Two stacks of four, back to back. The western stack (SRAMs 0 to 3, R0) faces the write-data registers at the fabric pins, and the eastern stack (SRAMs 4 to 7, MY) faces the data FIFO.
+read-data buffer (RD)  x 103.36 to 120.08, y 0 to 134.40   Two stacks of four, back to back. The eastern stack (MY) faces link receive, whose clock is faster, and the western stack (R0) faces the read return.
+tracker SRAMs (TRK)    beside the tracker entries          One stack of two (84.0 um tall), oriented so that the pins face the tracker entries, with at least 14 um of rows on each open side.
+=====================  ==================================  ======================================================================
+
+The 15 um channel west of the copy-back block holds the fab_wdat port register and skid buffer, about 770 scan flops of 0.36 um² (280 um²), which fill about a fifth of the channel. The 23.9 um east of the read-data block holds link transmit and receive and the receive queue. The block centres line up with the bump columns of `Power grid and IR drop`_.
+
+Pins
+~~~~
+
+Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, spread evenly and alternating between the two layers of their edge, on tracks clear of the supply straps. The M6 straps take 12 of every 67.5 M6 tracks at the west and east edges, and the M5 straps take 8 of every 45 M5 tracks at the north edge. Port counts are those of *Vervain-RA interface*, section Ports.
+
+=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
+Edge   Section                              Ports                            Length  Layers  Pins   Free tracks    Tracks     Mean
+                                                                             (um)                                  per pin    spacing
+                                                                                                                              (um)
+=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
+west   north of the copy-back block         fab_req, fab_snp, fab_srsp,      129.6   M4, M6  678    2,700 + 1,665  6.4        0.19
+                                            fab_rdat (north to south)
+west   beside the copy-back block           fab_wdat                         86.4    M4, M6  259    1,800 + 1,110  11.2       0.33
+east   northern half                        lnk_tx                           108.0   M4, M6  322    2,250 + 1,388  11.3       0.34
+east   southern half, by the read-data      lnk_rx                           108.0   M4, M6  321    2,250 + 1,388  11.3       0.34
+       block
+north  whole edge                           register port, clocks, resets,   144.0   M5, M7  148    2,467 + 2,166  31.3       0.97
+                                            test
+=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
+
+Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. In the densest section a layer carries one pin every 0.38 um, which is every eighth M4 track or every sixth M6 track. On the north edge the agent_clk, scan_clk and link_clk pins stand in that order from west to east near the middle, each reset beside its clock, the register-port pins and cfg_clk west of them, and the scan pins above the trees that their chains serve.
+
+Crossing the SRAM stacks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 run north to south, so M6 is the only layer on which a net crosses a stack from west to east. Two groups of nets must cross the copy-back block. The 256 write-data nets run from the fab_wdat register past the western stack to the eastern stack and the data FIFO, and the 256 read-data nets of the western stack run east to the data FIFO. The read-data block is crossed by the 264 write-data, address and enable nets of its western stack and the 256 read-data nets of its eastern stack.
+
+===================  ==========  ==========  =============  ==========  ============  =========
+Block                Height      M6 tracks   Under straps   Free        Crossing      Share of
+                     (um)                                               nets          free
+===================  ==========  ==========  =============  ==========  ============  =========
+copy-back buffer     86.4        1,350       240            1,110       512           46%
+read-data buffer     134.4       2,100       373            1,727       520           30%
+===================  ==========  ==========  =============  ==========  ============  =========
+
+If fab_rdat and fab_srsp had their pins beside the copy-back block, their 546 nets would also cross it and use 95% of its free M6 tracks, so their pins stand north of it. The widest crossing is the 33.4 um of the copy-back block, and each path over a stack must fit in one cycle.
+
+Power grid and IR drop
+----------------------
+
+=====  ==========  =====================================================================================
+Layer  Direction   Supply wires
+=====  ==========  =====================================================================================
+M1     along rows  rails on each row boundary, VDD and VSS alternating
+M2     along rows  rails over the M1 rails
+M5     vertical    VDD and VSS pair, 0.12 um wide and 0.072 um apart, every 2.16 um, also over the macros, where it joins their M4 rails
+M6     horizontal  VDD and VSS pair, 0.288 um wide and 0.096 um apart, every 4.32 um (16 rows)
+M7     vertical    VDD and VSS pair, 0.288 um wide, under each M9 pair, to join M6 to M8
+M8     horizontal  VDD and VSS pair, 1.6 um wide, every 20 um through the bump rows
+M9     vertical    VDD and VSS pair, 1.6 um wide, every 20 um through the bump columns
+=====  ==========  =====================================================================================
+
+The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes. The block sits on that grid so that bump columns fall at x = 31.72, 71.72 and 111.72 um, over the centres of the copy-back and read-data blocks, and bump rows at y = 8, 48, 88, 128, 168 and 208 um. Each net has nine feed points on its M9 straps, one per 3,456 um² of core. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+
+The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block (16 mW, 22.9 mA) and the read-data block (16 mW) each sit under a bump column with two VDD points over or just beside them, which carry about 11 mA each for the macros alone.
+
+Cell budget
+-----------
+
+==============================================  ========================
+Part                                            Planned cells at 128 entries
+==============================================  ========================
+request tracker                                 36,000
+fabric port                                     6,000
+link transmit and receive with the crossings    20,000
+snoop resolver                                  4,000
+buffer control                                  5,000
+register port                                   2,000
+clock tree, hold and repair                     16,000
+total                                           89,000
+==============================================  ========================
+
+The specification plans about 82,000 placed cells, so the first synthesis sets TRACKER_ENTRIES to the value that comes nearest that figure.
+
+About 50 ps of hold must be fixed at each timed macro input, which takes about five delay buffers of about 10 ps at the fast corner.
+
+==================  =====  ===========================================================  ======
+Macro               Count  Timed inputs each                                            Inputs
+==================  =====  ===========================================================  ======
+fakeram_256x64      2      74 (8 address, 64 data, chip enable, write enable)           148
+fakeram7_128x64     8      73 (7 address, 64 data, chip enable, write enable)           584
+fakeregfile_128x64  8      80 (7 read and 7 write address, 64 data, two enables)        640
+all macros          18                                                                  1,372
+==================  =====  ===========================================================  ======
+
+The macro inputs need about 6,900 hold buffers. Tying wmask_in high keeps 512 more inputs, about 2,600 buffers, out of this count. Hold in shift mode, where scan_clk spans three trees and the chains join neighbouring flops over short paths, adds an estimated 4,100. That is 11,000 of the 16,000 cells planned for tree, hold and repair, and leaves about 5,000 for the clock tree and repair.
+
+Link reset recovery
+-------------------
+
+A link reset ends the session and resets the link side of each crossing, while the agent domain keeps running with session_open low.
+
+* fab_req_ready stays low until the next session opens.
+* Each read without read-done ends with one error response, counted in READ_ERRORS, and retires. Reads whose read-done has arrived complete from the buffer.
+* Each pending copy-back keeps its entry and buffer line. When the new session opens it is read from the copy-back buffer and sent again with resend set, and it takes a copy-back credit again. A copy-back whose resend an invalidating snoop has cancelled retires without being sent.
+* The answers of snoops at the L2 are taken and dropped. Snoops in S1 and S2 and parked snoops are dropped. A snoop already valid in S3 stays valid until the L2 takes it, because valid may not fall before the transfer, and its answer is dropped too.
+* Pushes into the transmit FIFOs are dropped while their agent side is in reset.
+
+The home writes a resent copy-back only if its directory still names this agent as owner, so an old copy-back cannot overwrite newer data.
+
+Open item. A SnoopRespData that is in the data FIFO when the link resets is lost, and with it any dirty line that the L2 gave up for it. The planned fix reserves copy-back slots for dirty snoop answers and holds each until the home acknowledges it, so that it can be sent again after a link reset like a copy-back. That fix needs an acknowledgement message from the home, and it is not in this plan yet.
+
+Errors
+------
+
+==============================================================================  ==================  ==============
+Condition                                                                       Found in            Counter
+==============================================================================  ==================  ==============
+request with the reserved opcode (accepted and dropped)                         fabric port         FABRIC_ERRORS
+fab_srsp transfer with no outstanding snoop                                     snoop resolver      FABRIC_ERRORS
+unexpected message from the home (*Vervain-RA interface*, section Ordering)     S1 or link receive  HOME_ERRORS
+flit received before SessionAck, other than SessionAck                          link receive        HOME_ERRORS
+flit or slot with an unknown message type                                       link receive        LINK_ERRORS
+push that would overflow the receive queue                                      receive queue       LINK_ERRORS
+read ended with an error response by a link reset                               read return         READ_ERRORS
+==============================================================================  ==================  ==============
+
+Protocol models
+---------------
+
+The coherence and link protocol is model-checked in Murphi before the tracker and snoop RTL is written, at the smallest size at which requests collide. The message model exchanges messages between the agent with its L2 and the home with one other requester. A message that a state does not expect is an error, and ReadData is two messages, so a snoop can fall between its beats. The pipeline model follows R0 to R2 and S0 to S3 cycle by cycle, with the tracker, the outstanding-snoop table and the fabric handshakes, and only the stalls and bypasses that this plan states. Both check single ownership, data, order and deadlock. Each counterexample becomes a testbench run. The models have not been run yet, and their results, with what each leaves out, are added here when they have.
+
+Figures from the first runs
+---------------------------
+
+The figures in this section are not measured yet. Each is filled in from the run named beside it, whose record gives the details.
+
+========================================  ==================================  =============
+Figure                                    Run that sets it                    Value
+========================================  ==================================  =============
+TRACKER_ENTRIES                           first synthesis                     not yet run
+standard-cell area                        first synthesis                     not yet run
+cells, request tracker                    first synthesis                     not yet run
+cells, fabric port                        first synthesis                     not yet run
+cells, link transmit and receive          first synthesis                     not yet run
+cells, snoop resolver                     first synthesis                     not yet run
+cells, buffer control                     first synthesis                     not yet run
+cells, register port                      first synthesis                     not yet run
+cells, clock tree, hold and repair        first routed layout                 not yet run
+hold buffers at macro inputs              first routed layout                 not yet run
+chains per tree and longest chain         first scan stitching                not yet run
+static IR drop, VDD and VSS               first routed layout                 not yet run
+========================================  ==================================  =============
+
+Clock insertion split
+~~~~~~~~~~~~~~~~~~~~~
+
+Delays at SS in ps, from the trial tree of the first placement.
+
+========================================  ===========  ===========  ===========  =================
+Segment                                   agent_clk    link_clk     cfg_clk      scan_clk (shift)
+========================================  ===========  ===========  ===========  =================
+pin to OCC or switch                      not yet run  not yet run  not yet run  not yet run
+OCC or switch cells                       about 50     about 50     not yet run  not yet run
+trunk and tree with clock gates           not yet run  not yet run  not yet run  not yet run
+total (the specification allows 380)      not yet run  not yet run  not yet run  not yet run
+========================================  ===========  ===========  ===========  =================
