@@ -1,0 +1,110 @@
+# Vervain-RA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR  ?= build/flow
+export FLOW_HOME FLOW_DIR FLOW_THREADS
+
+# Design sources, as design.json lists them for sign-off
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(call design_list,files)
+endif
+ifeq ($(origin RTL_INCLUDES),undefined)
+RTL_INCLUDES := $(call design_list,inc)
+endif
+SYNTH_FILES    = $(RTL_FILES)
+SYNTH_INCLUDES = $(RTL_INCLUDES)
+export SYNTH_FILES SYNTH_INCLUDES
+
+# Sizing parameter; empty keeps the RTL's default
+TRACKER_ENTRIES ?=
+export TRACKER_ENTRIES
+
+# Functional constraints drive every stage of the flow. Until the
+# project's own file exists, a file under the build folder stands in.
+FUNC_SDC ?= $(firstword $(wildcard constraints/func.sdc) $(FLOW_DIR)/temp/func.sdc)
+SDC_FILES := $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))*.tcl)
+export FUNC_SDC
+
+# Mode constraints for the clock-tree report, where they exist
+MODE_SDCS ?= $(firstword $(wildcard constraints/func.sdc) $(FLOW_DIR)/temp/func.sdc) \
+             $(firstword $(wildcard constraints/shift.sdc) $(wildcard $(FLOW_DIR)/temp/shift.sdc)) \
+             $(wildcard constraints/capture.sdc)
+export MODE_SDCS
+
+STAGES := synth floorplan pdn scan_swap place scan_stitch repair cts
+SETTINGS := flow/settings/common.tcl
+
+.PHONY: all flow picture reports clean-flow FORCE $(STAGES) $(addprefix redo-,$(STAGES))
+all: flow
+flow: cts picture reports
+
+# A stage runs again when the content of one of its inputs changes. Each
+# stamp holds a hash of the inputs, and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(@D)) changed"; fi
+endef
+
+B := $(FLOW_DIR)
+DESIGN := vervain_ra
+
+# 1 synthesis
+synth: $(B)/synth/$(DESIGN).v
+$(B)/synth/stamp: $(SYNTH_FILES) $(SDC_FILES) FORCE
+	$(call stamp,tools/synth.tcl $(SETTINGS) $(SYNTH_FILES) $(SDC_FILES),$(TRACKER_ENTRIES) $(SYNTH_INCLUDES))
+$(B)/synth/$(DESIGN).v: $(B)/synth/stamp
+	$(call run_synth,tools/synth.tcl,$(B)/synth/synth.log)
+
+# Layout stages, each from the checkpoint of the one before: name, input
+define layout_stage
+$(1): $(B)/$(1)/$(DESIGN).odb
+$(B)/$(1)/stamp: $(B)/$(2) FORCE
+	$$(call stamp,flow/$(1).tcl flow/common.tcl $(SETTINGS) flow/settings/$(1).tcl $(B)/$(2) $(SDC_FILES))
+$(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/stamp
+	$$(call run_pnr,flow/$(1).tcl,$(B)/$(1)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,synth/$(DESIGN).v))
+$(eval $(call layout_stage,pdn,floorplan/$(DESIGN).odb))
+$(eval $(call layout_stage,scan_swap,pdn/$(DESIGN).odb))
+$(eval $(call layout_stage,place,scan_swap/$(DESIGN).odb))
+$(eval $(call layout_stage,scan_stitch,place/$(DESIGN).odb))
+$(eval $(call layout_stage,repair,scan_stitch/$(DESIGN).odb))
+$(eval $(call layout_stage,cts,repair/$(DESIGN).odb))
+
+# Restart the flow from one stage: make redo-place
+$(addprefix redo-,$(STAGES)): redo-%:
+	@start=no; for stage in $(STAGES); do \
+	  [ $$stage = $* ] && start=yes; \
+	  if [ $$start = yes ]; then rm -fv $(B)/$$stage/stamp; fi; \
+	done
+	$(MAKE) flow
+
+# Clock insertion by mode, on the trial tree
+$(B)/cts/insertion.rpt: $(B)/cts/$(DESIGN).odb flow/clock_report.tcl $(MODE_SDCS)
+	$(call run_pnr,flow/clock_report.tcl,$(B)/cts/clock_report.log)
+
+# Congestion and utilization of the trial tree's placement
+$(B)/cts/congestion.rpt: $(B)/cts/$(DESIGN).odb flow/reports.tcl
+	$(call run_pnr,flow/reports.tcl,$(B)/cts/reports.log)
+
+reports: $(B)/cts/insertion.rpt $(B)/cts/congestion.rpt
+
+# Layout picture, from the DEF
+picture: $(B)/cts/$(DESIGN).png
+$(B)/cts/$(DESIGN).png: $(B)/cts/$(DESIGN).odb flow/picture.tcl
+	$(call run_view,flow/picture.tcl,$(B)/cts/picture.log)
+
+clean-flow:
+	rm -rf $(addprefix $(B)/,$(STAGES))
+
+FORCE:

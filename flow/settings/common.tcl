@@ -1,0 +1,45 @@
+# Common settings
+
+set design vervain_ra
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Threshold flavours, base flavour first
+set vt_flavours {R L SL}
+
+# Standard cells at the slow corner
+set slow_libs {}
+foreach vt $vt_flavours {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+
+# SRAM macros, read after the cells
+set macro_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Cells kept out of synthesis. DFFHQx4 and DFFLQx4 have no scan twin, and
+# the scan flops come in only by the swap after the floorplan. The
+# fractional-drive cells are barred as in the kit's own flow, because their
+# pins are hard to reach.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Cells kept out of layout repair, which may size the scan flops
+set layout_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Signals on M2 to M7, with the cells' own pins on M1
+set signal_layers M2-M7

@@ -1,0 +1,55 @@
+# Floorplan settings
+
+# Outline: cells and macros fill 62% of the core, whose west and east
+# edges are 1.5 times its width
+set core_utilization 0.62
+set aspect_ratio 1.5
+
+# Die margin around the core. 2.16 um is eight rows and forty sites, and a
+# multiple of the M4 pitch, so the core corner lies on the row, site and M4
+# pin grids at once.
+set core_margin 2.16
+set site_name asap7sc7p5t
+
+# Rows narrower than 14 um beside a macro get no taps, so every gap between
+# a macro and the core edge or another macro is either zero or at least this
+set min_row_width 14.0
+
+# Row keep-out around each macro, for the endcaps and the M4 pin stubs
+set macro_halo 1.08
+
+# Taps at the kit's spacing
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macros of each group, by master
+set copyback_master fakeram7_128x64
+set read_data_master fakeregfile_128x64
+set tracker_master fakeram_256x64
+set macro_clock_pins {clk rclk wclk}
+
+# Room in front of each SRAM input for hold buffers, about five an input at
+# every corner. The channel holds these and the port logic of its side at
+# half density at most.
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set channel_density 0.5
+set west_channel_units {u_fabric_port}
+set east_channel_units {u_link_rx}
+
+# Pins: layers by edge, and the groups of each edge in data-flow order
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set pin_corner_keepout 3.0
+set west_north_groups {{fab_req_*} {fab_snp_*} {fab_srsp_*} {fab_rdat_*}}
+set west_south_groups {{fab_wdat_*}}
+set east_north_groups {{lnk_tx_*}}
+set east_south_groups {{lnk_rx_*}}
+set north_groups {
+  {reg_* cfg_clk cfg_rst_n}
+  {agent_rst_n}
+  {agent_clk scan_clk link_clk}
+  {link_rst_n}
+  {test_mode scan_en scan_in* scan_out*}
+}
+set north_ordered_group {agent_clk scan_clk link_clk}

@@ -1,0 +1,21 @@
+# Scan stitching settings
+
+set chain_count 32
+set scan_in_format {scan_in[%d]}
+set scan_out_format {scan_out[%d]}
+set scan_enable_port scan_en
+set scan_flop_pattern {^SDFHx}
+
+# Clock trees, by the instance at each root, in the order their chains
+# take the scan ports
+set tree_roots {u_occ_agent u_occ_link u_cfg_clock_switch}
+
+# No chain ends on the first stage of a synchronizer
+set synchronizer_modules {ra_sync}
+
+# Chains run in bands across the block, west to east and back
+set band_height 10.8
+
+# scan_en buffer tree: each buffer drives up to this many pins
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
