@@ -2,11 +2,12 @@
 
 source flow/settings/common.tcl
 
-set netlist $flow_dir/1_synth.v
-set units_report $flow_dir/reports/1_synth.units.rpt
-set units_table $flow_dir/1_synth.units.tsv
-set hierarchy_table $flow_dir/1_synth.hierarchy.tsv
-file mkdir $flow_dir/reports
+set stage_dir $flow_dir/synth
+set netlist $stage_dir/$design.v
+set units_report $stage_dir/units.rpt
+set units_table $stage_dir/units.tsv
+set hierarchy_table $stage_dir/hierarchy.tsv
+file mkdir $stage_dir
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -30,11 +31,14 @@ set_keep_registers
 set_keep_hierarchy -all
 
 # Read the design
-set parameters {}
-if {[info exists ::env(TRACKER_ENTRIES)] && $::env(TRACKER_ENTRIES) ne ""} {
-  lappend parameters -parameter TRACKER_ENTRIES=$::env(TRACKER_ENTRIES)
+set options {}
+foreach folder $::env(SYNTH_INCLUDES) {
+  lappend options -include $folder
 }
-read_rtl -top $design {*}$parameters {*}$::env(SYNTH_FILES)
+if {[info exists ::env(TRACKER_ENTRIES)] && $::env(TRACKER_ENTRIES) ne ""} {
+  lappend options -parameter TRACKER_ENTRIES=$::env(TRACKER_ENTRIES)
+}
+read_rtl -top $design {*}$options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Build
