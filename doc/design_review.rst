@@ -1,0 +1,132 @@
+Vervain-RA design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it: ordinary traffic at full rate, limits, errors and mode changes, and the budgets recomputed from the kit's files. Each row below gives a failing case that the review showed, its severity, the fix that the plan and *Vervain-RA interface* now carry or the reason for none, and the test or run that must show it closed. When you change the architecture, the change gets the same review and its cases are added here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - At full rate a read line and a copy-back arrive every two agent cycles. fab_rdat had to carry two read beats and the copy-back's completion in those two cycles, so the block moved one line every three cycles (22.4 GB/s). The single receive-queue pop was also fully used.
+     - serious
+     - A copy-back has no fabric response, and the agent owns the line from the handshake of its second write beat. The queue pops a second message in a cycle when it is a CopyBackAck and neither message is a snoop.
+     - Workload run, with bench_tx_line_cycles and bench_rx_line_cycles at most 2.0 while both directions run at full rate.
+   * - DR-2
+     - One receive-queue write pointer could move by four in a link cycle. From 3 to 6 its Gray code changes three bits, so the agent side could sample a value that was never written and pop a stale slot, such as an old CopyBackAck for a reused tag.
+     - serious
+     - Each of the four banks has its own Gray write pointer. A bank takes at most one write per link cycle, so its pointer steps by one.
+     - Assertion that each bank pointer moves by at most one per cycle, a testbench run of every valid-slot pattern at full pop rate, and the sign-off crossings check.
+   * - DR-3
+     - The L2 sends ReadUnique A. The home serves another requester on A first, snoops this agent and holds the read until the snoop is answered. The snoop was parked until the read retired, which needed the home's data, so both agents hung.
+     - serious
+     - A snoop that hits a read without data passes to the L2 at once. Only a snoop that finds read-done already arrived is parked, until the read's beat 1 has left fab_rdat.
+     - Message model (deadlock), and a testbench collision run with the snoop before and after read-done.
+   * - DR-4
+     - A dirty copy-back of A is accepted in cycle 9 and sits in R1 in cycle 10 while an invalidating snoop to A is in S1. S1 compared only with the entries and R2, so it missed, the L2 answered without data and the home used stale memory. A copy-back in the skid buffer, or handed over while the snoop waited at fab_snp, failed the same way.
+     - serious
+     - The fabric handshakes order a snoop and a copy-back of one line. S1 compares with the entries, R1 and R2, and R1 compares each copy-back with the snoops that have passed S1. A match is answered from the copy-back buffer. R2-1 widens the R1 compare.
+     - Pipeline model, and a testbench sweep of the copy-back handshake from four cycles before to four cycles after the snoop, also with fab_snp_ready held low.
+   * - DR-5
+     - With 32 queue slots all granted and fab_snp_ready low, the home filled the queue and then sent ReadData, whose read-done had no slot. Link receive has no ready, so the read was lost. Acknowledgements alone take half a slot per cycle, so 32 slots could not serve a credit loop over 64 cycles.
+     - serious
+     - Every queue message, read-done included, uses a granted slot. The queue holds 64 messages, and the plan states the longest credit loop that it serves at full rate.
+     - Testbench run with a long home round trip and fab_snp_ready stalls that checks that no message is lost, and the workload figures.
+   * - DR-6
+     - An entry is held for the link round trip plus about 14 agent cycles, so a 120-cycle round trip needed 134 entries at full rate.
+     - minor
+     - The throughput condition counts the home round trip from allocation to retirement.
+     - Workload run with the round trip, counted that way, set just under TRACKER_ENTRIES.
+   * - DR-7
+     - The OCC's scan-side enable came through a synchronizer on scan_clk, which is stopped after the last shift, so the PLL-side gate never opened and no capture pulse came. On unload the first two scan_clk edges only moved the synchronizer, so each chain shifted two bits short, and a synchronizer that powered up at 1 stopped agent_clk.
+     - serious
+     - The scan-side gate takes test_mode and scan_en directly. In test mode the PLL-side gate opens only for the two-pulse counter after the synchronized fall of scan_en. The OCC flops reset asynchronously to an open PLL side in functional mode.
+     - OCC load-capture-unload simulation on the netlist (two pulses per OCC at the functional period, no runt pulse, exact shift counts), and the scan shift simulation through every chain.
+   * - DR-8
+     - With 40 reads outstanding, an agent reset freed every tag and line. A read in the next cycle took tag 0 and line 0, and the home's ReadData for the old tag 0 reached the L2 as good data.
+     - serious
+     - An agent reset also holds the link domain in reset and so ends the link session. The home drops every transaction of the link, and credits restart from their limits. R2-5 adds the session handshake that makes this hold.
+     - Testbench reset run with the agent reset alone in mid-traffic and a read in the first cycle after it, checked by the scoreboard.
+   * - DR-9
+     - A link reset in the cycle after a copy-back's first data flit cleared the data FIFO, and the copy-back ended with an error, so the L2's evicted line was lost.
+     - serious
+     - Pending copy-backs keep their entries and buffer lines through a link reset and are sent again when it ends. Outstanding reads end with an error response, and the home drops partial copy-backs.
+     - Testbench run with a link reset while copy-backs stand in every stage, comparing the home model's memory with the reference model.
+   * - DR-10
+     - Capture mode defines scan_clk and not cfg_clk, so crossing constraints written for cfg_clk matched nothing, and paths from scan_clk to agent_clk were timed as synchronous with edges 8 ps apart.
+     - minor
+     - The capture constraints bound scan_clk against each PLL clock with the same maximum delay and hold false path as the other crossings.
+     - The early sign-off check and the full timing run in capture mode.
+   * - DR-11
+     - The insertion split of 60, 40 and 280 ps had no margin. At SS the OCC cells take about 47 ps, a 100 um trunk about 51 ps and a tree for about 60,000 cells about 300 ps, about 400 ps before the clock-gate level. In shift mode a scan_clk trunk of 135 um or more gave 415 to 465 ps.
+     - serious
+     - The split comes from a trial tree at SS in the first placement, with LVT or SLVT clock buffers on M6 and M7 under a non-default rule and the clock-gate level counted in the tree. The scan_clk pin sits between the PLL pins and forks with matched branches.
+     - The project's insertion script on the trial tree and on each routed layout, in each mode.
+   * - DR-12
+     - In shift mode scan_clk is one domain, but the register-port tree reached its flops at about 150 ps and the agent tree at about 400 ps, 250 ps of skew against the 60 ps allowed.
+     - serious
+     - A matched scan_clk fork feeds the three switches, and the OCC B and register-port trees are padded to the agent tree's arrival.
+     - The project's skew script for scan_clk in shift mode at SS and FF.
+   * - DR-13
+     - The macros block M1 to M4 and M5 and M7 run north to south, so only M6 crosses a stack from west to east. The copy-back block has about 1,100 free M6 tracks against 782 crossing nets, or 1,057 with fab_srsp.
+     - minor
+     - M6 is the named crossing layer with a track budget, and the fab_rdat and fab_srsp pins stand north of the copy-back block, which leaves 512 crossing nets.
+     - The floorplan check in CI (pin sides and layers) and the congestion map of the first placement.
+   * - DR-14
+     - About 50 ps of hold at each macro input takes about five buffers, some 6,900 for the 18 macros, and shift hold adds about 4,100. The plan had 12,000 cells for the whole tree, hold and repair.
+     - minor
+     - The tree, hold and repair budget is 16,000 cells, and wmask_in of the read-data SRAMs is tied high.
+     - The cell count by class of the first routed layout, in its run record.
+
+Review of the fixed plan
+------------------------
+
+The plan with the fixes above was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - With the tracker full, a copy-back waited in the fabric port register or the skid buffer. R1 compared copy-backs only with snoops that the L2 had not yet accepted, so a snoop accepted in the meantime missed the copy-back and the home used stale data.
+     - serious
+     - An outstanding-snoop table keeps each snoop until its L2 answer is taken, and R1 compares each copy-back with it. The L2's answer is held until every request handed over before the snoop's fab_snp transfer has passed R1, and an answer without data is then replaced by the line from the copy-back buffer.
+     - Pipeline model, and the testbench's handshake sweep with the tracker full.
+   * - R2-2
+     - Requests without credit stood at the heads of the shared transmit FIFOs and held back the snoop responses behind them, so the link deadlocked.
+     - serious
+     - Read and copy-back credits are taken at allocation in the agent domain, so no FIFO head waits for a credit. The home reserves room for each snoop's answer when it sends the snoop.
+     - Message model (deadlock), and a testbench run with a read credit limit of 1.
+   * - R2-3
+     - A snoop sent between the two beats of ReadData was taken as ordered before the read, which gave the line two owners.
+     - serious
+     - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The message model checks the rule with ReadData as two messages, and the agent counts a breach in HOME_ERRORS.
+     - Message model, and testbench run 4.
+   * - R2-4
+     - At-speed capture pulses could reach flops before scan_en had fallen there, and no mode timed that path.
+     - serious
+     - Each OCC waits at least 10 ns of its PLL clock after the synchronized fall (11 agent or 15 link cycles) before it opens its gate, and shift-mode timing holds scan_en to within that wait.
+     - OCC simulation, and the shift-mode timing run.
+   * - R2-5
+     - The home was not told of an agent reset, so responses of the old session could reach reused tags.
+     - serious
+     - A session handshake (SessionStart, SessionAck) is added. After an agent or link reset no fabric request is accepted until the home confirms that it has dropped the old session.
+     - The testbench's reset runs.
+   * - R2-6
+     - Recovery from a link reset could overwrite newer data with an old copy-back, and it lost dirty snoop data.
+     - serious
+     - Resent copy-backs carry a resend bit, and the home writes one only if its directory still names this agent as owner. Dirty snoop data that is in the data FIFO at a link reset is still lost, and that part is open. The planned fix reserves copy-back slots for dirty snoop answers and holds each until the home acknowledges it.
+     - The resend part by the testbench's link-reset run of DR-9, with the home model keeping the owner rule. The open part has no test yet.
