@@ -446,7 +446,7 @@ proc scan_loads {net {depth 0}} {
     set found {}
     if {$net eq "NULL" || $depth > 16} { return $found }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
