@@ -52,14 +52,14 @@ A copy-back is one request transfer and two beats on fab_wdat, beat 0 first and 
 
 A request with the reserved opcode is accepted, dropped and counted in FABRIC_ERRORS. A write beat with no copy-back to carry it waits; it is never dropped.
 
-==============  ==========  ==================================================================
-Snoop field     Bits        Meaning
-==============  ==========  ==================================================================
-address         [45:0]      line address
-invalidate      [46]        0 shared snoop (L2 keeps a clean copy), 1 invalidating snoop
-snoop ID        [55:48]     the home's snoop tag, to be echoed in the response
+==============  =============  ==================================================================
+Snoop field     Bits           Meaning
+==============  =============  ==================================================================
+address         [45:0]         line address
+invalidate      [46]           0 shared snoop (L2 keeps a clean copy), 1 invalidating snoop
+snoop ID        [55:48]        the home's snoop tag, to be echoed in the response
 (zero)          [47], [63:56]
-==============  ==========  ==================================================================
+==============  =============  ==================================================================
 
 ====================  =======  ==============================================================
 Snoop-response field  Bits     Meaning
@@ -127,19 +127,19 @@ Registers
 
 Every register is 32 bits wide. A read of an unlisted address gives zero and a write to it is ignored. The error counters stop at 0xFFFFFFFF, and a write to a counter clears it.
 
-=======  ==============  ======  =========  ===================================================================
-Address  Name            Access  Reset      Meaning
-=======  ==============  ======  =========  ===================================================================
-0x00     ID              RO      0x56520001 block identifier and version
-0x04     READ_CREDITS    RW      64         reads that may be outstanding at the home, 1 to 128
-0x08     COPYBACK_CREDITS RW     64         copy-backs that may be outstanding at the home, 1 to 128
-0x0C     TRACKER_CAP     RW      entries    entries that new allocations may use, 1 to TRACKER_ENTRIES
-0x10     STATUS          RO      0          [0] session open, [15:8] entries in use, [16] link in reset
-0x14     HOME_ERRORS     RC      0          unexpected messages from the home, dropped
-0x18     READ_ERRORS     RC      0          reads ended with an error response
-0x1C     FABRIC_ERRORS   RC      0          requests with the reserved opcode, and unexpected snoop responses
-0x20     LINK_ERRORS     RC      0          flits with an unknown message type, dropped
-=======  ==============  ======  =========  ===================================================================
+=======  ================  =======  ==========  ===================================================================
+Address  Name              Access   Reset       Meaning
+=======  ================  =======  ==========  ===================================================================
+0x00     ID                RO       0x56520001  block identifier and version
+0x04     READ_CREDITS      RW       64          reads that may be outstanding at the home, 1 to 128
+0x08     COPYBACK_CREDITS  RW       64          copy-backs that may be outstanding at the home, 1 to 128
+0x0C     TRACKER_CAP       RW       entries     entries that new allocations may use, 1 to TRACKER_ENTRIES
+0x10     STATUS            RO       0           [0] session open, [15:8] entries in use, [16] link in reset
+0x14     HOME_ERRORS       RC       0           unexpected messages from the home, dropped
+0x18     READ_ERRORS       RC       0           reads ended with an error response
+0x1C     FABRIC_ERRORS     RC       0           requests with the reserved opcode, and unexpected snoop responses
+0x20     LINK_ERRORS       RC       0           flits with an unknown message type, dropped
+=======  ================  =======  ==========  ===================================================================
 
 A value out of range is stored as the nearest limit. The credit limits take effect when the link session next opens. The tracker cap applies to new allocations within 8 agent cycles of reg_ack and never frees an entry that is in use: while more entries are in use than the cap, no request is accepted until enough have retired.
 
@@ -174,7 +174,7 @@ A link session starts when the link domain leaves reset. The agent sends Session
 Flow control
 ~~~~~~~~~~~~
 
-Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains. The queue holds 64 messages, so a credit loop (from a slot's release in the agent to the home's use of the returned credit) of up to 64 agent cycles sustains one message every agent cycle.
+Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains. The queue holds 64 messages, so a credit loop (from the pop that frees a slot, through its CreditReturn and the home, until the message that the home sends on that credit can be popped) of up to 64 agent cycles sustains one message every agent cycle.
 
 Toward the home, a read takes one read credit and a copy-back one copy-back credit when its tracker entry is allocated, before anything enters a transmit FIFO. The credit comes back when the read's beat 1 arrives or when the CopyBackAck arrives. Credits start at the limits in READ_CREDITS and COPYBACK_CREDITS when a session opens. A request without a credit waits in the request pipeline, not in a FIFO. SnoopResp and SnoopRespData use no credit: the home reserves room for each snoop's answer when it sends the snoop, so a snoop answer never waits behind a request.
 
@@ -238,7 +238,7 @@ agent_rst_n
   Clears the agent domain: tracker, fabric port, snoop and copy-back state. It also holds the link domain in reset, so the link session ends and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. Register values are kept. While it is asserted and for 4 agent cycles after its release, every fabric ready and valid is low.
 
 link_rst_n
-  Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read ends with one error response (two beats, resp 2) counted in READ_ERRORS, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. Snoops are not lost in the agent: a snoop already at the L2 is answered there, and its answer is taken and dropped, since the home dropped that snoop. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
+  Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read whose read-done the agent has not yet taken from the receive queue ends with one error response (two beats, resp 2) counted in READ_ERRORS, the other reads complete with their data, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. No snoop of the old session reaches the L2 after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. The answer of each snoop at the L2 is taken and dropped, since the home dropped that snoop. So a read whose beat 1 arrived shortly before the reset can end either way. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
 
 cfg_rst_n
   Sets every register to its reset value and sends these values to the agent domain. The error counters, which sit in the agent and link domains, are not cleared. While it is asserted, reg_ack is low and no access is taken.
