@@ -238,7 +238,7 @@ agent_rst_n
   Clears the agent domain: tracker, fabric port, snoop and copy-back state. It also holds the link domain in reset, so the link session ends and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. Register values are kept. While it is asserted and for 4 agent cycles after its release, every fabric ready and valid is low.
 
 link_rst_n
-  Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read whose read-done the agent has not yet taken from the receive queue ends with one error response (two beats, resp 2) counted in READ_ERRORS, the other reads complete with their data, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. No snoop of the old session reaches the L2 after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. The answer of each snoop at the L2 is taken and dropped, since the home dropped that snoop. So a read whose beat 1 arrived shortly before the reset can end either way. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
+  Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read whose read-done the agent has not yet taken from the receive queue ends with one error response (two beats, resp 2) counted in READ_ERRORS, the other reads complete with their data, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. No snoop of the old session reaches the L2 after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. The answer of each snoop at the L2 is taken and dropped, since the home dropped that snoop. A read whose beat 1 arrived before the reset can therefore end either way. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
 
 cfg_rst_n
   Sets every register to its reset value and sends these values to the agent domain. The error counters, which sit in the agent and link domains, are not cleared. While it is asserted, reg_ack is low and no access is taken.
