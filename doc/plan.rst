@@ -255,42 +255,42 @@ A test pattern runs in this order.
 Floorplan
 ---------
 
-The figure shows the core at about 3 um per character across and 8 um per line, with north at the top.
+The figure shows the core at about 3 um per character across and 8 um per line, with north at the top. The north pins stand between the two tracker SRAMs.
 
 ::
 
-      north edge: register port, test, clocks, resets (M5, M7)
-   +-----------------------------------------------+
+      north edge: register port, clocks, resets, test (M5, M7)
+   +-------+-----+----------------------+-----+----+
+   |       |     |                      |     |    |
+   |req    |TRK  |                      | TRK |    |
+   |       |     |                      |     |    |
+   |snp    |     |                      |     |lnk |
+   |       +-----+                      +-----+tx  |
    |                                               |
-   |req                                            |
-   |                      +-----+                  |
-   |snp  tracker entries, |     |           link tx|
-   |     request and      |     |read       message|
-   |     receive          |     |return     FIFO   |
-   |srsp pipelines,       |TRK  |                  |
-   |     snoop resolver   |SRAM |                  |
-   |                      |x2   |                  |
-   |                      |     |    +--+--+       |
-   |                      |     |    |  |  |       |
-   |                      |     |    |  |  |       |
-   |rdat                  +-----+    |  |  |       |
-   |                                 |  |  |       |
-   |                                 |  |  |       |
-   |    +-----+----+                 |  |  |       |
-   |    |     |    |                 |  |  |link rx|
-   |    |     |    |                 |RD|RD|receive|
-   |    |     |    |                 |  |  |queue  |
-   |    |     |    |                 |  |  |       |
-   |wdat|CB   |CB  |data FIFO,       |  |  |       |
-   |    |     |    |copy-back        |  |  |       |
-   |    |     |    |reads            |  |  |       |
-   |    |     |    |                 |  |  |       |
-   |    |     |    |                 |  |  |       |
-   |    |     |    |                 |  |  |       |
-   +----+-----+----+-----------------+--+--+-------+
-   west edge: fabric (M4, M6)     east edge: link (M4, M6)
+   |srsp          tracker entries,                 |
+   |              request and                      |
+   |              receive pipelines,               |
+   |              snoop resolver,       +--+--+    |
+   |              read return           |  |  |    |
+   |rdat                                |  |  |    |
+   |                                    |  |  |    |
+   |                                    |  |  |    |
+   |                                    |  |  |    |
+   |       +-----+----+                 |  |  |    |
+   |       |     |    |                 |  |  |    |
+   |       |     |    |                 |RD|RD|lnk |
+   |       |     |    |                 |  |  |rx  |
+   |       |     |    |data FIFO,       |  |  |    |
+   |wdat   |CB   |CB  |copy-back        |  |  |RXQ |
+   |       |     |    |reads            |  |  |    |
+   |       |     |    |                 |  |  |    |
+   |       |     |    |                 |  |  |    |
+   |       |     |    |                 |  |  |    |
+   |       |     |    |                 |  |  |    |
+   +-------+-----+----+-----------------+--+--+----+
+   west edge: fabric (M4, M6)              east edge: link (M4, M6)
 
-The sizes in this section are derived from the kit's LEF views and the budgets of this plan. No layout has been run yet. If you change an input, such as the cell area or a port's edge, recompute its rows in the same way.
+The sizes in this section are derived from the kit's LEF views and the budgets of this plan. No layout has been run yet. The floorplan script computes each of them from the synthesized netlist by the same rules, so if you change an input, such as the cell area or a port's edge, recompute its rows here in the same way.
 
 Outline
 ~~~~~~~
@@ -306,44 +306,57 @@ fakeregfile_128x64  8.36 x 33.6     280.9       8      2,247.2
 all macros                                      18     6,540.9
 ==================  ==============  ==========  =====  ==========
 
-At the specification's starting utilization of 62% the core needs (12,600 + 6,541) / 0.62 = 30,873 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 30,873 and w = 143.5 um. The core is 144.0 um wide and 216.0 um tall (800 rows of 0.27 um), 31,104 um², at 61.5% utilization. The cells fill 51% of the 24,563 um² beside the macros. The first synthesis fixes the cell area, the outline is recomputed from it in the same way, and it is frozen with the RTL.
+At the specification's starting utilization of 62% the core needs (12,600 + 6,541) / 0.62 = 30,873 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 30,873 and w = 143.5 um. The width is rounded up to whole groups of ten sites (0.54 um), because 1.5 times ten sites is exactly three rows, which gives a core of 143.64 um (2,660 sites) by 215.46 um (798 rows), 30,949 um², at 61.8% utilization. The cells fill 52% of the 24,408 um² beside the macros. The die adds 2.16 um on the west and east and 3.24 um on the south and north, in the same proportion, so it measures 147.96 by 221.94 um. The first synthesis fixes the cell area, the outline is recomputed from it, and it is frozen with the RTL.
 
 Macros
 ~~~~~~
 
-The signal pins of all three macros are on M4 along their west side in orientation R0, and the macros block M1 to M4. A row beside a macro that is shorter than 14 um gets no tap cell, and each cell must lie within 30 um of a tap, so each channel between a macro and the core edge or another macro is either closed or at least 14 um wide. Standard cells keep 1 um from each macro's pin side, so the router can reach the pins.
+The signal pins of all three macros are on M4 along their west side in orientation R0, and MY turns them east. The macros block M1 to M4. A row beside a macro that is shorter than 14 um gets no tap cell, so each gap between a macro and the core edge or another macro is either closed or at least 14 um plus the 1.08 um row keep-out on each side. Taps stand every 25 um, inside the sign-off's 30 um.
 
-=====================  ==================================  ======================================================================
-Group                  Place (core coordinates, um)        Arrangement
-=====================  ==================================  ======================================================================
-copy-back buffer (CB)  x 15.00 to 48.44, y 0 to 86.40      Two stacks of four, back to back. The western stack (SRAMs 0 to 3, R0) faces the write-data registers at the fabric pins, and the eastern stack (SRAMs 4 to 7, MY) faces the data FIFO.
-read-data buffer (RD)  x 103.36 to 120.08, y 0 to 134.40   Two stacks of four, back to back. The eastern stack (MY) faces link receive, whose clock is faster, and the western stack (R0) faces the read return.
-tracker SRAMs (TRK)    beside the tracker entries          One stack of two (84.0 um tall), oriented so that the pins face the tracker entries, with at least 14 um of rows on each open side.
-=====================  ==================================  ======================================================================
+=====================  ==========================================================================================
+Group                  Place and arrangement
+=====================  ==========================================================================================
+copy-back buffer (CB)  South-west, flush with the south edge, two stacks of four back to back. The western stack (SRAMs 0 to 3, R0) faces the write-data registers at the fabric pins, and the eastern stack (SRAMs 4 to 7, MY) faces the data FIFO.
+read-data buffer (RD)  South-east, flush with the south edge, two stacks of four back to back. The eastern stack (MY) faces link receive, whose clock is faster, and the western stack (R0) faces the read return.
+tracker SRAMs (TRK)    Flush with the north edge at the two ends of the tracker area, the western one (MY) over the copy-back block and the eastern one (R0) over the read-data block, so their pins face each other across the tracker entries and the channels stay straight.
+=====================  ==========================================================================================
 
-The 15 um channel west of the copy-back block holds the fab_wdat port register and skid buffer, about 770 scan flops of 0.36 um² (280 um²), which fill about a fifth of the channel. The 23.9 um east of the read-data block holds link transmit and receive and the receive queue. The block centres line up with the bump columns of `Power grid and IR drop`_.
+Each macro is snapped to the site grid across and to the M4 pitch upright, so its pins lie on M4 tracks.
+
+The channel in front of a stack's pins holds the hold buffers of its inputs and the logic of its side at half density at most. Its width is (5 × inputs × 0.073 um² + unit area) / (0.5 × stack height), where 0.073 um² is the area of a BUFx2, and it is never narrower than 15.08 um (14 um and the keep-out).
+
+=========================================  =======================  =======  =================================
+Channel                                    Stack                    Inputs   Width
+=========================================  =======================  =======  =================================
+west of the copy-back block                western CB stack, 86.4   292      (106 + 924) / 43.2 = 23.8 um
+(fabric port, 6,000 cells, 924 um²)        um tall
+east of the read-data block                eastern RD stack, 134.4  320      floor of 15.08 um, while link
+(link receive)                             um tall                           receive stays under about 5,800
+                                                                             cells
+=========================================  =======================  =======  =================================
+
+Unit areas in the table use the budget's cell counts at the 0.154 um² mean cell area of 12,600 um² over 82,000 cells. The first synthesis replaces them. The two gaps between the south blocks and the tracker SRAMs come to about 87 and 39 um, and the gap between the two stacks of the south to about 55 um, all well above the minimum.
 
 Pins
 ~~~~
 
-Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, spread evenly and alternating between the two layers of their edge, on tracks clear of the supply straps. The M6 straps take 12 of every 67.5 M6 tracks at the west and east edges, and the M5 straps take 8 of every 45 M5 tracks at the north edge. Port counts are those of *Vervain-RA interface*, section Ports.
+Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, alternating between the two layers of their edge, at least two tracks apart, and 3 um clear of the die corners. The sections below follow from the macro positions of the outline above. Port counts are those of *Vervain-RA interface*, section Ports. The free tracks leave out those under the supply straps, which take 12 of every 84.4 M6 tracks, 8 of every 112.5 M5 tracks and 10 of every 84.4 M7 tracks.
 
-=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
-Edge   Section                              Ports                            Length  Layers  Pins   Free tracks    Tracks     Mean
-                                                                             (um)                                  per pin    spacing
-                                                                                                                              (um)
-=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
-west   north of the copy-back block         fab_req, fab_snp, fab_srsp,      129.6   M4, M6  678    2,700 + 1,665  6.4        0.19
-                                            fab_rdat (north to south)
-west   beside the copy-back block           fab_wdat                         86.4    M4, M6  259    1,800 + 1,110  11.2       0.33
-east   northern half                        lnk_tx                           108.0   M4, M6  322    2,250 + 1,388  11.3       0.34
-east   southern half, by the read-data      lnk_rx                           108.0   M4, M6  321    2,250 + 1,388  11.3       0.34
-       block
-north  whole edge                           register port, clocks, resets,   144.0   M5, M7  148    2,467 + 2,166  31.3       0.97
-                                            test
-=====  ===================================  ===============================  ======  ======  =====  =============  =========  =======
+=====  =================================  ===============================  ======  ======  =====  =============  =========  =======
+Edge   Section                            Ports                            Length  Layers  Pins   Free tracks    Tracks     Mean
+                                                                           (um)                                  per pin    spacing
+                                                                                                                            (um)
+=====  =================================  ===============================  ======  ======  =====  =============  =========  =======
+west   north of the copy-back block       fab_req, fab_snp, fab_srsp,      128.2   M4, M6  678    2,671 + 1,718  6.5        0.19
+                                          fab_rdat (north to south)
+west   beside the copy-back block         fab_wdat                         86.7    M4, M6  259    1,806 + 1,162  11.5       0.33
+east   north of the read-data block       lnk_tx                           80.2    M4, M6  322    1,671 + 1,075  8.5        0.25
+east   beside the read-data block         lnk_rx                           134.7   M4, M6  321    2,805 + 1,805  14.4       0.42
+north  between the tracker SRAMs          register port, clocks, resets,   69.1    M5, M7  148    1,338 + 952    15.5       0.47
+                                          test
+=====  =================================  ===============================  ======  ======  =====  =============  =========  =======
 
-Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. In the densest section a layer carries one pin every 0.38 um, which is every eighth M4 track or every sixth M6 track. On the north edge the agent_clk, scan_clk and link_clk pins stand in that order from west to east near the middle, each reset beside its clock, the register-port pins and cfg_clk west of them, and the scan pins above the trees that their chains serve.
+Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. In the densest section a layer carries one pin every 0.38 um, which is every eighth M4 track or every sixth M6 track, four times the two-track minimum. On the north edge the groups stand from west to east in this order: the register port with cfg_clk and cfg_rst_n, agent_rst_n, then agent_clk, scan_clk and link_clk in that order, link_rst_n, and the test pins.
 
 Crossing the SRAM stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,11 +367,11 @@ The macros block M1 to M4, and M5 and M7 run north to south, so M6 is the only l
 Block                Height      M6 tracks   Under straps   Free        Crossing      Share of
                      (um)                                               nets          free
 ===================  ==========  ==========  =============  ==========  ============  =========
-copy-back buffer     86.4        1,350       240            1,110       512           46%
-read-data buffer     134.4       2,100       373            1,727       520           30%
+copy-back buffer     86.4        1,350       192            1,158       512           44%
+read-data buffer     134.4       2,100       299            1,801       520           29%
 ===================  ==========  ==========  =============  ==========  ============  =========
 
-If fab_rdat and fab_srsp had their pins beside the copy-back block, their 546 nets would also cross it and use 95% of its free M6 tracks, so their pins stand north of it. The widest crossing is the 33.4 um of the copy-back block, and each path over a stack must fit in one cycle.
+If fab_rdat and fab_srsp had their pins beside the copy-back block, their 546 nets would also cross it and use 91% of its free M6 tracks, so their pins stand north of it. The widest crossing is the 33.4 um of the copy-back block, and each path over a stack must fit in one cycle.
 
 Power grid and IR drop
 ----------------------
@@ -366,18 +379,20 @@ Power grid and IR drop
 =====  ==========  =====================================================================================
 Layer  Direction   Supply wires
 =====  ==========  =====================================================================================
-M1     along rows  rails on each row boundary, VDD and VSS alternating
+M1     along rows  rails on each row boundary at the cells' own 0.018 um width
 M2     along rows  rails over the M1 rails
-M5     vertical    VDD and VSS pair, 0.12 um wide and 0.072 um apart, every 2.16 um, also over the macros, where it joins their M4 rails
-M6     horizontal  VDD and VSS pair, 0.288 um wide and 0.096 um apart, every 4.32 um (16 rows)
-M7     vertical    VDD and VSS pair, 0.288 um wide, under each M9 pair, to join M6 to M8
-M8     horizontal  VDD and VSS pair, 1.6 um wide, every 20 um through the bump rows
-M9     vertical    VDD and VSS pair, 1.6 um wide, every 20 um through the bump columns
+M5     vertical    VDD and VSS pair, 0.12 um wide and 0.072 um apart, every 5.4 um. Over each macro its own pairs every 2.16 um join the macro's M4 rails
+M6     horizontal  VDD and VSS pair, 0.288 um wide and 0.096 um apart, every 5.4 um
+M7     vertical    0.544 um straps under the M9 straps, which carry the vias from M6 to M8, since both run east to west
+M8     horizontal  VDD and VSS pair, 1.6 um wide and 3.8 um apart, every 10.8 um
+M9     vertical    VDD and VSS pair, 1.6 um wide and 3.8 um apart, every 10.8 um, which hold the block's supply pins
 =====  ==========  =====================================================================================
 
-The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes. The block sits on that grid so that bump columns fall at x = 31.72, 71.72 and 111.72 um, over the centres of the copy-back and read-data blocks, and bump rows at y = 8, 48, 88, 128, 168 and 208 um. Each net has nine feed points on its M9 straps, one per 3,456 um² of core. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+The M6 strap pitch is set by the crossing budget above, and it leaves 86% of the M6 tracks to signals.
 
-The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block (16 mW, 22.9 mA) and the read-data block (16 mW) each sit under a bump column with two VDD points over or just beside them, which carry about 11 mA each for the macros alone.
+The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes, so each net has a bump every 56.6 um on the diagonal. The grid is placed with one column and one row through the centre of the copy-back block, which is a VDD site. With the outline above that gives four columns and six rows inside the die, twelve feed points on each net, one per 2,580 um² of core, and a column that passes within 0.4 um of the read-data block's centre. Each feed point sits on the nearest M9 strap of its net, at most 5.4 um away. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+
+The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the two VDD points of its column, before the cells.
 
 Cell budget
 -----------
@@ -455,6 +470,8 @@ Figure                                    Run that sets it                    Va
 ========================================  ==================================  =============
 TRACKER_ENTRIES                           first synthesis                     not yet run
 standard-cell area                        first synthesis                     not yet run
+core and die outline                      first floorplan                     not yet run
+west and east channel widths              first floorplan                     not yet run
 cells, request tracker                    first synthesis                     not yet run
 cells, fabric port                        first synthesis                     not yet run
 cells, link transmit and receive          first synthesis                     not yet run
