@@ -144,6 +144,51 @@ else
   record "$name" 1
 fi
 
+# Show that the benches fail on broken copies of the designs
+broken() {
+  local name=$1
+  local file=$2
+  local change=$3
+  local top=$4
+  shift 4
+  local folder=$build/$name/source
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cp "$file" "$folder/"
+  sed -i "$change" "$folder/$(basename "$file")"
+  echo "break $file for $top"
+  if cmp -s "$file" "$folder/$(basename "$file")"; then
+    echo "the change to $file matched nothing" > "$build/$name.log"
+    record "$name" 1
+    return
+  fi
+  local files=()
+  for source in "$@"; do
+    if [ "$source" = "$file" ]; then
+      files+=("$folder/$(basename "$file")")
+    else
+      files+=("$source")
+    fi
+  done
+  local library_arguments=()
+  for library in "${libraries[@]}"; do
+    library_arguments+=(-l "$library")
+  done
+  "$simulate" -o "$build/$name" -t "$top" -s 1 "${library_arguments[@]}" "${files[@]}" +seed=1 > "$build/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || ! grep -q "^TEST PASS $top" "$build/$name.log"; then
+    record "$name" 0
+  else
+    echo "the bench passed a broken design" >> "$build/$name.log"
+    record "$name" 1
+  fi
+}
+
+broken broken_occ_three_pulses rtl/ra_occ.sv "s/COUNT_W'(WAIT_CYCLES - 2)/COUNT_W'(WAIT_CYCLES - 3)/" tb_ra_occ "${occ_files[@]}"
+broken broken_fifo_binary_pointer rtl/ra_async_fifo.sv "s/write_gray    <= to_gray(write_pointer + 1'b1);/write_gray    <= write_pointer + 1'b1;/; /assert property/d" tb_ra_async_fifo "${random_fifo_files[@]}"
+broken broken_reg_port_no_wait rtl/ra_reg_port.sv "s/if (!agent_busy) begin/if (1'b1) begin/" tb_ra_reg_port "${register_files[@]}" +agent_period_ps=7000 +link_period_ps=9000
+broken broken_sram_or_write macros/fakeram7_128x64.sv "s/memory\[addr_in\] <= wd_in;/memory[addr_in] <= wd_in | memory[addr_in];/" tb_ra_memories "${memory_files[@]}"
+
 for failure in "${failures[@]}"; do
   echo "missed: $failure"
 done
