@@ -321,7 +321,7 @@ read-data buffer (RD)  South-east, flush with the south edge, two stacks of four
 tracker SRAMs (TRK)    Flush with the north edge at the two ends of the tracker area, the western one (MY) over the copy-back block and the eastern one (R0) over the read-data block, so their pins face each other across the tracker entries and the channels stay straight.
 =====================  ==========================================================================================
 
-Each macro is snapped to the site grid across and to the M4 pitch upright, so its pins lie on M4 tracks.
+Each macro is snapped to the site grid horizontally and to the M4 pitch vertically, so its pins lie on M4 tracks.
 
 The channel in front of a stack's pins holds the hold buffers of its inputs and the logic of its side at half density at most. Its width is (5 × inputs × 0.073 um² + unit area) / (0.5 × stack height), where 0.073 um² is the area of a BUFx2, and it is never narrower than 15.08 um (14 um and the keep-out).
 
@@ -335,7 +335,7 @@ east of the read-data block                eastern RD stack, 134.4  320      flo
                                                                              cells
 =========================================  =======================  =======  =================================
 
-Unit areas in the table use the budget's cell counts at the 0.154 um² mean cell area of 12,600 um² over 82,000 cells. The first synthesis replaces them. The two gaps between the south blocks and the tracker SRAMs come to about 87 and 39 um, and the gap between the two stacks of the south to about 55 um, all well above the minimum.
+Unit areas in the table use the budget's cell counts at the 0.154 um² mean cell area of 12,600 um² over 82,000 cells. The first synthesis replaces them. The two gaps between the south blocks and the tracker SRAMs come to about 87 and 39 um, and the gap between the copy-back and read-data blocks to about 55 um, all well above the minimum.
 
 Pins
 ~~~~
