@@ -40,11 +40,23 @@ module ra_rx_queue
     return value;
   endfunction
 
+  // Count valid lanes, one-hot
+  function automatic logic [3:0] count_lanes(input logic [2:0] lanes);
+    logic [3:0] count;
+    count = 4'b0001;
+    for (int i = 0; i < 3; i++) begin
+      if (lanes[i]) begin
+        count = {count[2:0], count[3]};
+      end
+    end
+    return count;
+  endfunction
+
   // Entry storage, slot k in bank k mod 4
   logic [QMSG_W-1:0] bank_entry [BANKS][BANK_DEPTH];
 
   // Link-side state
-  logic [1:0]             write_base;
+  logic [BANKS-1:0]       write_turn;
   pointer_t               write_pointer [BANKS];
   pointer_t               write_gray [BANKS];
   logic [1:0]             credit_base;
@@ -57,65 +69,107 @@ module ra_rx_queue
   pointer_t               read_gray [BANKS];
   pointer_t               write_gray_agent [BANKS];
 
-  // Find lane targets by prefix count
-  // Four valid lanes advance the base by zero, which is the wrap of a 2-bit count.
-  logic [1:0]             lane_bank [LANES];
-  logic [1:0]             push_advance;
+  // Rank each lane by the valid lanes below it
+  // Ranks, counts and the turn are one-hot, so that the prefix count and the
+  // rotation are each a gate or two deep.
+  logic [LANES-1:0][3:0] lane_rank;
+  logic [3:0]            push_count;
+  logic [3:0]            lanes_beyond;
 
   always_comb begin
-    lane_bank[0] = write_base;
-    lane_bank[1] = write_base + {1'b0, push_valid[0]};
-    lane_bank[2] = write_base + {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
-    lane_bank[3] = write_base + {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
-    push_advance = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]} + {1'b0, push_valid[3]};
+    lane_rank[0] = 4'b0001;
+    lane_rank[1] = count_lanes({2'b00, push_valid[0]});
+    lane_rank[2] = count_lanes({1'b0, push_valid[1:0]});
+    lane_rank[3] = count_lanes(push_valid[2:0]);
+    push_count   = count_lanes(push_valid[2:0]);
+    // Four lanes wrap to zero, which leaves the turn where it was
+    if (push_valid[3]) begin
+      push_count = {push_count[2:0], push_count[3]};
+    end
+    lanes_beyond = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (push_valid[lane]) begin
+        lanes_beyond = {lanes_beyond[2:0], 1'b1};
+      end
+    end
   end
 
-  // Rotate lanes onto banks
+  // Rotate lanes onto banks from the bank whose turn it is
   logic [BANKS-1:0][LANES-1:0] lane_hit;
   logic [BANKS-1:0]            bank_write;
-  logic [BANKS-1:0]            bank_full;
-  logic [BANKS-1:0]            bank_accept;
   logic [QMSG_W-1:0]           bank_data [BANKS];
-  logic                        push_drop;
+  logic [BANKS-1:0]            turn_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_data[b] = '0;
+      bank_data[b]  = '0;
+      bank_write[b] = 1'b0;
+      turn_next[b]  = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_hit[b][lane] = push_valid[lane] && (lane_bank[lane] == 2'(b));
+        lane_hit[b][lane] = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          if (lane_rank[lane][k] && write_turn[(b - k + BANKS) % BANKS]) begin
+            lane_hit[b][lane] = push_valid[lane];
+          end
+        end
         if (lane_hit[b][lane]) begin
           bank_data[b] = bank_data[b] | push_data[lane];
         end
       end
-      bank_write[b] = |lane_hit[b];
+      for (int k = 0; k < BANKS; k++) begin
+        if (write_turn[(b - k + BANKS) % BANKS]) begin
+          bank_write[b] = bank_write[b] | lanes_beyond[k];
+          turn_next[b]  = turn_next[b] | push_count[k];
+        end
+      end
     end
   end
 
   // Drop the whole push when a target bank is full
+  // The full flags are turned to the write turn ahead of the push, so the drop is
+  // two gates behind the lane count. Entries are written by their own bank's full
+  // flag alone, so the drop does not reach their enables. A bank that is not full
+  // writes only past its pointer, where a dropped word is never seen and the next
+  // push overwrites it.
+  logic [BANKS-1:0] bank_full;
+  logic [BANKS-1:0] full_ahead;
+  logic [BANKS-1:0] bank_store;
+  logic [BANKS-1:0] bank_accept;
+  logic             push_drop;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_full[b] = (write_pointer[b][INDEX_W] != credit_pointer[b][INDEX_W]) &&
                      (write_pointer[b][INDEX_W-1:0] == credit_pointer[b][INDEX_W-1:0]);
     end
-    push_drop   = |(bank_write & bank_full);
+    full_ahead = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_turn[b] && bank_full[(b + k) % BANKS]) begin
+          full_ahead[k] = 1'b1;
+        end
+      end
+    end
+    push_drop   = |(lanes_beyond & full_ahead);
+    bank_store  = bank_write & ~bank_full;
     bank_accept = push_drop ? '0 : bank_write;
   end
 
   always_ff @(posedge push_clk) begin
     if (!push_rst_n) begin
-      write_base    <= '0;
+      write_turn    <= 4'b0001;
       push_overflow <= 1'b0;
     end else begin
       push_overflow <= push_drop;
       if (!push_drop) begin
-        write_base <= write_base + push_advance;
+        write_turn <= turn_next;
       end
     end
   end
 
   always_ff @(posedge push_clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_accept[b]) begin
+      if (bank_store[b]) begin
         bank_entry[b][write_pointer[b][INDEX_W-1:0]] <= bank_data[b];
       end
     end

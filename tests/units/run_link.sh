@@ -124,7 +124,7 @@ sed -e 's/return value ^ (value >> 1);/return value;/' \
     "$root/rtl/ra_rx_queue.sv" > "$build/run/queue_binary_pointers.sv"
 control binary_pointers "$build/run/queue_binary_pointers.sv"
 
-sed -E "s/lane_bank\[([123])\] = write_base \+ .*;/lane_bank[\1] = write_base + 2'd\1;/" \
+sed -E "s/lane_rank\[([123])\] = count_lanes\(.*\);/lane_rank[\1] = 4'b0001 << \1;/" \
     "$root/rtl/ra_rx_queue.sv" > "$build/run/queue_no_prefix_count.sv"
 control no_prefix_count "$build/run/queue_no_prefix_count.sv"
 

@@ -425,7 +425,7 @@ module tb_link_rx;
     // Latency to the queue write
     $display("latency from the lnk_rx sample to the queue write");
     repeat (20) @(posedge link_clk);
-    write_before = int'(u_queue.write_base);
+    write_before = int'(u_queue.write_turn);
     flit = '0;
     flit[SLOT_W*0 +: SLOT_W] = slot_message(MSG_SNOOP);
     expected.push_back(queue_word(flit[SLOT_W*0 +: SLOT_W]));
@@ -439,12 +439,12 @@ module tb_link_rx;
     end
     @(posedge link_clk);
     #1;
-    if (int'(u_queue.write_base) != write_before) begin
+    if (int'(u_queue.write_turn) != write_before) begin
       error("queue written one cycle after the sample");
     end
     @(posedge link_clk);
     #1;
-    if (int'(u_queue.write_base) != (write_before + 1) % 4) begin
+    if (int'(u_queue.write_turn) != ((write_before << 1) % 15)) begin
       error("queue not written two cycles after the sample");
     end
     repeat (20) @(posedge agent_clk);
