@@ -107,10 +107,13 @@ module ra_link_rx
     data_error    = data_flit && !read_taken;
   end
 
+  // Update the beat order for every ReadData
+  // A beat out of order writes the value that the line already holds, so the
+  // update needs no look-up of the pending bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_pending <= '0;
-    end else if (read_taken) begin
+    end else if (read_data && (read_tag[TAG_W-1:LINE_W] == '0)) begin
       beat_pending[read_line] <= !read_beat;
     end
   end
