@@ -41,23 +41,34 @@ module ra_link_tx
   } session_state_t;
 
   session_state_t    state;
+  session_state_t    state_next;
   logic [SLOT_W-1:0] staging [SLOTS];
-  logic [2:0]        staging_count;
+  logic [SLOTS-1:0]  staging_fill;
+  logic              control_due;
   logic [6:0]        credit_pending;
+  logic [6:0]        credit_next;
   logic [2:0]        slot_age;
   logic              pair_second;
   logic              skid_valid;
   logic [FLIT_W-1:0] skid_flit;
 
+  // Locate the first two free staging slots
+  // The fill is a thermometer, so that every slot select is a few gates from a flop.
+  logic [SLOTS-1:0] staging_free;
+  logic [SLOTS-1:0] second_free;
+
+  always_comb begin
+    for (int n = 0; n < SLOTS; n++) begin
+      staging_free[n] = !staging_fill[n] && ((n == 0) || staging_fill[(n == 0) ? 0 : n - 1]);
+      second_free[n]  = (n != 0) && staging_free[(n == 0) ? 0 : n - 1];
+    end
+  end
+
   // Choose the control message
-  logic              link_open;
-  logic              control_due;
   logic [6:0]        credit_grant;
   logic [SLOT_W-1:0] control_message;
 
   always_comb begin
-    link_open       = state == SESSION_OPEN;
-    control_due     = (state == SESSION_START) || ((state != SESSION_WAIT) && (credit_pending != '0));
     credit_grant    = (credit_pending > 7'd64) ? 7'd64 : credit_pending;
     control_message = '0;
     if (state == SESSION_START) begin
@@ -83,62 +94,65 @@ module ra_link_tx
 
   always_comb begin
     can_send        = !skid_valid;
-    message_waiting = link_open && message_valid;
-    slot_waiting    = (staging_count != '0) || message_waiting || control_due;
-    slot_urgent     = (staging_count == 3'd4) || (slot_age == AGE_LIMIT);
-    send_second     = link_open && pair_second && data_valid;
-    send_first      = link_open && !pair_second &&
+    message_waiting = session_open && message_valid;
+    slot_waiting    = staging_fill[0] || message_waiting || control_due;
+    slot_urgent     = staging_fill[SLOTS-1] || (slot_age == AGE_LIMIT);
+    send_second     = session_open && pair_second && data_valid;
+    send_first      = session_open && !pair_second &&
                       ((data_pair_valid && !slot_urgent) || (data_valid && !slot_waiting));
     send_slot       = !pair_second && slot_waiting && !send_first;
     send_flit_valid = can_send && (send_first || send_second || send_slot);
   end
 
   // Assemble the slot flit
-  // The FIFO head joins the staged messages in the flit being sent, so a message
-  // reaches the pins one cycle after its pop. The control message takes the next
-  // free slot and waits when all four are full.
+  // The control message takes the first free slot and the FIFO head the next, so
+  // a message reaches the pins one cycle after its pop and the late head valid
+  // selects only its own slot. Slot positions do not depend on the choice of
+  // flit, which keeps that choice off the slot multiplexers.
   logic              slot_sent;
+  logic              head_joins;
   logic              head_in_flit;
-  logic [2:0]        flit_count;
   logic [FLIT_W-1:0] slot_flit;
   logic              control_sent;
 
   always_comb begin
     slot_sent    = can_send && send_slot;
-    head_in_flit = slot_sent && message_waiting && (staging_count != 3'd4);
-    flit_count   = staging_count + {2'b0, head_in_flit};
+    head_joins   = message_waiting && !staging_fill[SLOTS-1] && !(control_due && staging_fill[SLOTS-2]);
+    head_in_flit = slot_sent && head_joins;
     for (int n = 0; n < SLOTS; n++) begin
-      if (3'(n) < staging_count) begin
+      if (staging_fill[n]) begin
         slot_flit[SLOT_W*n +: SLOT_W] = staging[n];
-      end else if ((3'(n) == staging_count) && message_waiting) begin
-        slot_flit[SLOT_W*n +: SLOT_W] = message_data;
-      end else if ((3'(n) == flit_count) && control_due) begin
+      end else if (control_due && staging_free[n]) begin
         slot_flit[SLOT_W*n +: SLOT_W] = control_message;
+      end else if (message_waiting && (control_due ? second_free[n] : staging_free[n])) begin
+        slot_flit[SLOT_W*n +: SLOT_W] = message_data;
       end else begin
         slot_flit[SLOT_W*n +: SLOT_W] = '0;
       end
     end
-    control_sent = slot_sent && control_due && (flit_count != 3'd4);
+    control_sent = slot_sent && control_due && !staging_fill[SLOTS-1];
   end
 
   // Pop the FIFOs
-  logic       message_staged;
-  logic [2:0] staging_base;
+  logic message_staged;
 
   always_comb begin
     data_ready     = can_send && (send_first || send_second);
-    message_ready  = link_open && ((staging_count != 3'd4) || slot_sent);
+    message_ready  = session_open && (!staging_fill[SLOTS-1] || slot_sent);
     message_staged = message_valid && message_ready && !head_in_flit;
-    staging_base   = slot_sent ? 3'd0 : staging_count;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staging_count <= '0;
-      slot_age      <= '0;
-      pair_second   <= 1'b0;
+      staging_fill <= '0;
+      slot_age     <= '0;
+      pair_second  <= 1'b0;
     end else begin
-      staging_count <= staging_base + {2'b0, message_staged};
+      if (slot_sent) begin
+        staging_fill <= {{(SLOTS-1){1'b0}}, message_staged};
+      end else if (message_staged) begin
+        staging_fill <= {staging_fill[SLOTS-2:0], 1'b1};
+      end
       if (slot_sent) begin
         slot_age <= '0;
       end else if (slot_waiting && (slot_age != AGE_LIMIT)) begin
@@ -152,40 +166,35 @@ module ra_link_tx
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < SLOTS; n++) begin
-      if (message_staged && (staging_base == 3'(n))) begin
+      if (message_staged && (slot_sent ? (n == 0) : staging_free[n])) begin
         staging[n] <= message_data;
       end
     end
   end
 
   // Track the session
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state        <= SESSION_START;
-      session_open <= 1'b0;
-    end else begin
-      case (state)
-        SESSION_START: begin
-          if (control_sent) begin
-            state <= SESSION_WAIT;
-          end
+  always_comb begin
+    state_next = state;
+    case (state)
+      SESSION_START: begin
+        if (control_sent) begin
+          state_next = SESSION_WAIT;
         end
-        SESSION_WAIT: begin
-          if (session_acked) begin
-            state <= SESSION_GRANT;
-          end
+      end
+      SESSION_WAIT: begin
+        if (session_acked) begin
+          state_next = SESSION_GRANT;
         end
-        SESSION_GRANT: begin
-          if (control_sent) begin
-            state        <= SESSION_OPEN;
-            session_open <= 1'b1;
-          end
+      end
+      SESSION_GRANT: begin
+        if (control_sent) begin
+          state_next = SESSION_OPEN;
         end
-        default: begin
-          state <= SESSION_OPEN;
-        end
-      endcase
-    end
+      end
+      default: begin
+        state_next = SESSION_OPEN;
+      end
+    endcase
   end
 
   // Count receive-queue credits
@@ -202,15 +211,20 @@ module ra_link_tx
     if (control_sent && (state != SESSION_START)) begin
       credit_sum = credit_sum - {1'b0, credit_grant};
     end
+    credit_next = credit_sum[7] ? '1 : credit_sum[6:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state          <= SESSION_START;
+      session_open   <= 1'b0;
       credit_pending <= '0;
-    end else if (credit_sum[7]) begin
-      credit_pending <= '1;
+      control_due    <= 1'b1;
     end else begin
-      credit_pending <= credit_sum[6:0];
+      state          <= state_next;
+      session_open   <= state_next == SESSION_OPEN;
+      credit_pending <= credit_next;
+      control_due    <= (state_next == SESSION_START) || ((state_next != SESSION_WAIT) && (credit_next != '0));
     end
   end
 
