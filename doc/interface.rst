@@ -138,7 +138,7 @@ Address  Name              Access   Reset       Meaning
 0x14     HOME_ERRORS       RC       0           unexpected messages from the home, dropped
 0x18     READ_ERRORS       RC       0           reads ended with an error response
 0x1C     FABRIC_ERRORS     RC       0           requests with the reserved opcode, and unexpected snoop responses
-0x20     LINK_ERRORS       RC       0           flits with an unknown message type, dropped
+0x20     LINK_ERRORS       RC       0           received flits with a message dropped by link receive
 =======  ================  =======  ==========  ===================================================================
 
 A value out of range is stored as the nearest limit. The credit limits take effect when the link session next opens. The tracker cap applies to new allocations within 8 agent cycles of reg_ack and never frees an entry that is in use: while more entries are in use than the cap, no request is accepted until enough have retired.
@@ -169,7 +169,7 @@ Unused bits are zero when sent and ignored when received. The tag of a request i
 Sessions
 ~~~~~~~~
 
-A link session starts when the link domain leaves reset. The agent sends SessionStart and sends nothing else until the home answers SessionAck. On SessionStart the home drops every transaction of this link from the earlier session (reads, copy-backs, partial copy-backs and credit counts), keeps its directory, and answers SessionAck when no response of the old session can still be sent. The agent then grants the home the 64 receive-queue slots by CreditReturn messages, and opens the fabric request channel. A flit received before SessionAck, other than SessionAck itself, is dropped and counted in HOME_ERRORS.
+A link session starts when the link domain leaves reset. The agent sends SessionStart and sends nothing else until the home answers SessionAck. On SessionStart the home drops every transaction of this link from the earlier session (reads, copy-backs, partial copy-backs and credit counts), keeps its directory, and answers SessionAck when no response of the old session can still be sent. The agent then grants the home the 64 receive-queue slots by CreditReturn messages, and opens the fabric request channel. A flit received before SessionAck, other than SessionAck itself, is dropped and counted in LINK_ERRORS.
 
 Flow control
 ~~~~~~~~~~~~
@@ -183,7 +183,7 @@ Home rules
 
 The home must keep these rules. A breach is dropped and counted in HOME_ERRORS where the agent can see it.
 
-* It sends a Snoop for a line only after the beat 1 of every ReadData for that line that it has already started. A snoop that arrives between the two beats of a read of its line is counted as an error and then treated as ordered after that read.
+* It sends a Snoop for a line only after the beat 1 of every ReadData for that line that it has already started. The agent cannot see a breach of this rule, because beat 0 leaves no trace in the receive queue. A snoop between the beats would be taken as ordered before the read and could leave two owners, which the protocol model shows.
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
 * A CopyBack with resend set is a copy-back sent again after a link reset. The home acknowledges it and writes memory only if its directory still names this agent as owner of the line.
 * A SnoopRespData and a CopyBack of one line carry the same data. The home may write either.
@@ -192,7 +192,7 @@ The home must keep these rules. A breach is dropped and counted in HOME_ERRORS w
 Ordering
 --------
 
-Requests are taken in the order of their fab_req transfers, and their messages reach the link in that order. Snoops reach fab_snp in the order in which the home sent them, except that a parked snoop (see below) can be passed by later snoops to other lines. Read data reaches fab_rdat in the order in which the read-done messages arrive, so reads to different lines can complete out of order.
+Requests are taken in the order of their fab_req transfers. Requests to one line reach the home in that order. Reads and copy-backs travel in separate transmit FIFOs, so a read and a copy-back to different lines can reach the home in either order. Snoops reach fab_snp in the order in which the home sent them, except that a parked snoop (see below) can be passed by later snoops to other lines. Read data reaches fab_rdat in the order in which the read-done messages arrive, so reads to different lines can complete out of order.
 
 The outcome for each case where requests meet on one line or resource:
 
@@ -215,7 +215,7 @@ tracker full or at its cap                                fab_req_ready stays lo
 tracker cap lowered while entries are in use              entries in use finish; no allocation until fewer than the cap are in use
 ========================================================  ===================================================================================
 
-Unexpected messages from the home are dropped and counted in HOME_ERRORS: CopyBackAck for an entry that is not a pending copy-back, ReadData for an entry that is not a pending read or with a beat that does not follow the last one, a Snoop while a snoop to the same line is already outstanding at this agent, a second SessionAck, and any message of a type that travels only toward the home.
+Unexpected messages from the home are dropped. The agent domain counts in HOME_ERRORS a CopyBackAck for an entry that is not a pending copy-back, a read-done for an entry that is not a pending read, and a Snoop while a snoop to the same line is already outstanding at this agent. Link receive counts in LINK_ERRORS each flit in which it dropped a message: a message before SessionAck, a second SessionAck, a message of a type that travels only toward the home, an unknown type, and a message for which the receive queue had no slot.
 
 Latency
 -------
@@ -241,7 +241,7 @@ link_rst_n
   Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read whose read-done the agent has not yet taken from the receive queue ends with one error response (two beats, resp 2) counted in READ_ERRORS, the other reads complete with their data, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. No snoop of the old session reaches the L2 after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. The answer of each snoop at the L2 is taken and dropped, since the home dropped that snoop. A read whose beat 1 arrived before the reset can therefore end either way. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
 
 cfg_rst_n
-  Sets every register to its reset value and sends these values to the agent domain. The error counters, which sit in the agent and link domains, are not cleared. While it is asserted, reg_ack is low and no access is taken.
+  Sets every register to its reset value and sends these values to the agent domain. The error counters are not cleared. HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS sit in the agent domain and are cleared by agent_rst_n, and LINK_ERRORS sits in the link domain and is cleared by its reset. While it is asserted, reg_ack is low and no access is taken.
 
 Test
 ----
