@@ -2,6 +2,22 @@
   "top": "vervain_ra",
   "files": [
     "rtl/ra_pkg.sv",
+    "rtl/ra_async_fifo.sv",
+    "rtl/ra_clock_gate.sv",
+    "rtl/ra_clock_or.sv",
+    "rtl/ra_clock_switch.sv",
+    "rtl/ra_link_rx.sv",
+    "rtl/ra_link_tx.sv",
+    "rtl/ra_occ.sv",
+    "rtl/ra_occ_sync.sv",
+    "rtl/ra_read_buffer.sv",
+    "rtl/ra_reg_port.sv",
+    "rtl/ra_regfile_128x64.sv",
+    "rtl/ra_reset_sync.sv",
+    "rtl/ra_rx_queue.sv",
+    "rtl/ra_sram_128x64.sv",
+    "rtl/ra_sram_256x64.sv",
+    "rtl/ra_sync.sv",
     "rtl/vervain_ra.sv"
   ],
   "inc": [],

@@ -3,13 +3,13 @@
 
 # design.json keeps its files array as this script writes it: run it after adding or removing RTL
 
-# List the RTL with packages first, since every other file imports them
+# List the committed RTL, since a clean checkout has nothing else
 set root [file dirname [file dirname [file normalize [info script]]]]
-set packages [lsort [glob -nocomplain -directory $root/rtl -tails *_pkg.sv]]
-set modules {}
-foreach name [lsort [glob -nocomplain -directory $root/rtl -tails *.sv]] {
-    if {$name ni $packages} { lappend modules $name }
-}
+set names [lsort [lmap path [exec git -C $root ls-files -- rtl/*.sv] { file tail $path }]]
+
+# Put packages first, since every other file imports them
+set packages [lsearch -all -inline $names *_pkg.sv]
+set modules [lsearch -all -inline -not $names *_pkg.sv]
 set entries [lmap name [concat $packages $modules] { format {    "rtl/%s"} $name }]
 
 # Replace the files array of design.json, leaving every other key as written
