@@ -34,14 +34,34 @@
   ],
   "bench": {
     "top": "vervain_ra_tb",
-    "files": ["tb/vervain_ra_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/ra_tb_pkg.sv",
+      "tb/ra_tb_reference.sv",
+      "tb/ra_tb_home.sv",
+      "tb/ra_tb_l2.sv",
+      "tb/ra_tb_monitor.sv",
+      "tb/ra_tb_reg_driver.sv",
+      "tb/vervain_ra_tb.sv"
+    ],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=snoop_sweep",
+      "+test=snoop_read",
+      "+test=rx_queue",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=home_errors",
+      "+test=credits",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/vervain_ra_model.sv",
+  "model": "tb/ra_tb_reference.sv",
   "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/settings/common.tcl", "sdc": ["constraints/func.sdc"]},
