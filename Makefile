@@ -91,11 +91,16 @@ $(addprefix redo-,$(STAGES)): redo-%:
 
 # Clock insertion by mode, on the trial tree
 $(B)/cts/insertion.rpt: $(B)/cts/$(DESIGN).odb flow/clock_report.tcl $(MODE_SDCS)
-	$(call run_pnr,flow/clock_report.tcl,$(B)/cts/clock_report.log)
+	rm -f $@
+	for sdc in $(MODE_SDCS); do \
+	  export MODE_SDC=$$sdc; \
+	  $(call run_pnr,flow/clock_report.tcl,$(B)/cts/clock_report_$$(basename $$sdc .sdc).log) || exit 1; \
+	done
 
 # Congestion and utilization of the trial tree's placement
 $(B)/cts/congestion.rpt: $(B)/cts/$(DESIGN).odb flow/reports.tcl
 	$(call run_pnr,flow/reports.tcl,$(B)/cts/reports.log)
+	sed -n '/GRT-0053/,/GRT-0014/p' $(B)/cts/reports.log >> $@
 
 reports: $(B)/cts/insertion.rpt $(B)/cts/congestion.rpt
 

@@ -69,3 +69,48 @@ proc instances_of_modules {modules} {
   close $table
   return $paths
 }
+
+# Walk a clock network forward from a net, through clock gates and logic,
+# and return each net it holds with its count of clock sinks: register and
+# macro clock pins
+proc clock_network {start} {
+  set found [dict create]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    set sinks 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        incr sinks
+      } elseif {[string match ICG* [$master getName]]} {
+        if {$pin eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
+          incr sinks
+        }
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    dict set found [$net getName] $sinks
+    lappend queue {*}$next
+  }
+  return $found
+}

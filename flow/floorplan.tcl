@@ -34,9 +34,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the outline. The die height is 1.5 times its width, and the core
-# lies core_margin inside it: with core width w, (w + 2m) * 1.5 = h + 2m,
-# so 1.5 w^2 + 2m (1.5 - 1) w = core area.
+# Size the outline. The core width is rounded up to ten sites, with which
+# 1.5 times the width comes out on whole rows: ten sites are three rows.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -46,34 +45,27 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set m $core_margin
-set a $aspect_ratio
-set b [expr {2.0 * $m * ($a - 1.0)}]
-set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a)}]
-
-# Round the width to ten sites, with which the height comes out on whole
-# rows: 1.5 times ten sites is three rows exactly
-set sites [expr {10 * int(ceil($core_width / $site_width / 10.0))}]
+set sites [expr {10 * int(ceil(sqrt($core_target / $aspect_ratio) / $site_width / 10.0))}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$a * $die_width}]
-set core_height [expr {$die_height - 2.0 * $m}]
-set rows [expr {int(round($core_height / $row_height))}]
+set rows [expr {int(round($aspect_ratio * $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $m}]
+set mx $core_margin_x
+set my $core_margin_y
+set die_width [expr {$core_width + 2.0 * $mx}]
+set die_height [expr {$core_height + 2.0 * $my}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
   $die_width $die_height $core_width $core_height $rows $sites]
 puts [format "Utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+  -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-set core_left $m
-set core_bottom $m
-set core_right [expr {$m + $core_width}]
-set core_top [expr {$m + $core_height}]
+set core_left $mx
+set core_bottom $my
+set core_right [expr {$mx + $core_width}]
+set core_top [expr {$my + $core_height}]
 
 # Find the macros by master, in index order
 proc macros_of {master_name} {
@@ -188,7 +180,7 @@ set read_data_block_height [expr {$read_data_stack * $read_data_height}]
 set east_channel [channel_width [lrange $read_data_macros $read_data_stack end] \
   $read_data_block_height $east_channel_units]
 
-# Snap a macro corner to the site grid across and to the M4 pitch upward,
+# Snap a macro corner to the site grid across and to the M4 pitch upright,
 # so that its M4 pins lie on tracks
 set m4_pitch [um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
 proc snap_x {x {direction down}} {
@@ -196,14 +188,16 @@ proc snap_x {x {direction down}} {
   set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
   return [expr {$::core_left + $sites * $::site_width}]
 }
-proc snap_y {y} {
-  return [expr {floor($y / $::m4_pitch + 1e-6) * $::m4_pitch}]
+proc snap_y {y {direction down}} {
+  set pitches [expr {$y / $::m4_pitch}]
+  set pitches [expr {$direction eq "up" ? ceil($pitches - 1e-6) : floor($pitches + 1e-6)}]
+  return [expr {$pitches * $::m4_pitch}]
 }
 
 proc place_stack {macros x y height orientation} {
   set i 0
   foreach name $macros {
-    set y_macro [snap_y [expr {$y + $i * $height}]]
+    set y_macro [expr {[snap_y $y up] + $i * $height}]
     place_macro -macro_name $name -location [list $x $y_macro] -orientation $orientation -exact
     puts [format "Macro %s at %.3f %.3f %s" $name $x $y_macro $orientation]
     incr i
@@ -259,7 +253,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Pins: split a stretch of an edge among groups of ports in order, by
 # their pin counts
-proc constrain_pin_groups {edge low high groups {ordered {}}} {
+proc constrain_pin_groups {edge low high groups} {
   set counts {}
   set total 0
   foreach group $groups {
@@ -270,19 +264,57 @@ proc constrain_pin_groups {edge low high groups {ordered {}}} {
   set position $low
   foreach group $groups count $counts {
     set length [expr {($high - $low) * $count / double($total)}]
-    set names {}
-    foreach port [get_ports $group] {
-      lappend names [get_full_name $port]
-    }
-    if {$group eq $ordered} {
-      set_io_pin_constraint -pin_names $group -region $edge:$position-[expr {$position + $length}]
-      set_io_pin_constraint -pin_names $group -group -order
-    } else {
-      set_io_pin_constraint -pin_names $names -region $edge:$position-[expr {$position + $length}]
-    }
+    set names [lmap port [get_ports $group] {get_full_name $port}]
+    set_io_pin_constraint -pin_names $names -region $edge:$position-[expr {$position + $length}]
     puts [format "Pins %s on %s %.1f-%.1f (%d)" $group $edge $position [expr {$position + $length}] $count]
     set position [expr {$position + $length}]
   }
+}
+
+# Clock pins first, fixed in the middle of the north edge between the
+# tracker SRAMs
+set north_low [expr {$copyback_x + $tracker_width + $macro_halo}]
+set north_high [expr {$tracker_east_x - $macro_halo}]
+set middle [expr {($north_low + $north_high) / 2.0}]
+set clock_span [expr {$clock_pin_pitch * ([llength $clock_pins] - 1)}]
+set x [expr {$middle - $clock_span / 2.0}]
+array set pin_x {}
+foreach port $clock_pins {
+  set pin_x($port) $x
+  place_pin -pin_name $port -layer $clock_pin_layer -location [list $x $die_height] -force_to_die_boundary
+  puts [format "Pin %s at %.2f on the north edge" $port $x]
+  set x [expr {$x + $clock_pin_pitch}]
+}
+
+# Keep each clock switch in a small region under its clock pin
+foreach {port root} $clock_roots {
+  set area 0.0
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string first $root/ [$inst getName]] == 0} {
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    error "no cells under the clock root $root"
+  }
+  set side [expr {max($clock_root_least_side, sqrt($area / $clock_root_density))}]
+  set x0 [snap_x [expr {$pin_x($port) - $side / 2.0}]]
+  set x1 [snap_x [expr {$pin_x($port) + $side / 2.0}] up]
+  set y1 [expr {$core_top - $row_height}]
+  set y0 [expr {$y1 - $row_height * ceil($side / $row_height)}]
+  set region [odb::dbRegion_create $block ${root}_region]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${root}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region of %s: %d cells, %.1f um2, in %.2f-%.2f x %.2f-%.2f" \
+    $root [llength $members] $area $x0 $x1 $y0 $y1]
 }
 
 # Fabric on the west edge, read data and snoop responses north of the
@@ -295,10 +327,12 @@ constrain_pin_groups left $keep $copyback_top $west_south_groups
 constrain_pin_groups right [expr {$read_data_top + $macro_halo}] [expr {$die_height - $keep}] $east_north_groups
 constrain_pin_groups right $keep $read_data_top $east_south_groups
 
-# Register port, clocks, resets and test on the north edge, between the
-# tracker SRAMs, with scan_clk between the two PLL clocks
-constrain_pin_groups top [expr {$copyback_x + $tracker_width + $macro_halo}] \
-  [expr {$tracker_east_x - $macro_halo}] $north_groups $north_ordered_group
+# Register port, resets and test on the north edge, on both sides of the
+# clock pins
+set clock_low [expr {$middle - $clock_span / 2.0 - $clock_pin_pitch}]
+set clock_high [expr {$middle + $clock_span / 2.0 + $clock_pin_pitch}]
+constrain_pin_groups top $north_low $clock_low [lrange $north_groups 0 1]
+constrain_pin_groups top $clock_high $north_high [lrange $north_groups 2 end]
 
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
   -corner_avoidance $keep -min_distance 2 -min_distance_in_tracks

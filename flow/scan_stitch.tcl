@@ -146,21 +146,21 @@ puts "  $first_stages of them are first stages of synchronizers"
 set shares {}
 set given 0
 foreach root $tree_roots {
-  set exact [expr {double($chain_count) * [llength $flops($root)] / $total}]
+  set exact [expr {double($scan_chains) * [llength $flops($root)] / $total}]
   set whole [expr {max(1, int(floor($exact)))}]
   dict set shares $root $whole
   lappend remainders [list $root [expr {$exact - floor($exact)}]]
   incr given $whole
 }
 foreach entry [lsort -real -decreasing -index 1 $remainders] {
-  if {$given >= $chain_count} {
+  if {$given >= $scan_chains} {
     break
   }
   dict incr shares [lindex $entry 0]
   incr given
 }
-if {$given != $chain_count} {
-  error "chains shared as $shares, not $chain_count in all"
+if {$given != $scan_chains} {
+  error "chains shared as $shares, not $scan_chains in all"
 }
 
 # Order each tree's flops in bands, west to east and back, and cut the

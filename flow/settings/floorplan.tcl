@@ -5,10 +5,11 @@
 set core_utilization 0.62
 set aspect_ratio 1.5
 
-# Die margin around the core. 2.16 um is eight rows and forty sites, and a
-# multiple of the M4 pitch, so the core corner lies on the row, site and M4
-# pin grids at once.
-set core_margin 2.16
+# Die margins around the core, in the outline's proportion so that die and
+# core are both 1.5 times as tall as wide. 2.16 um is forty sites and 3.24
+# um twelve rows.
+set core_margin_x 2.16
+set core_margin_y [expr {$aspect_ratio * $core_margin_x}]
 set site_name asap7sc7p5t
 
 # Rows narrower than 14 um beside a macro get no taps, so every gap between
@@ -46,10 +47,19 @@ set west_south_groups {{fab_wdat_*}}
 set east_north_groups {{lnk_tx_*}}
 set east_south_groups {{lnk_rx_*}}
 set north_groups {
-  {reg_* cfg_clk cfg_rst_n}
+  {reg_* cfg_rst_n}
   {agent_rst_n}
-  {agent_clk scan_clk link_clk}
   {link_rst_n}
   {test_mode scan_en scan_in* scan_out*}
 }
-set north_ordered_group {agent_clk scan_clk link_clk}
+
+# Clock pins in the middle of the north edge, scan_clk among them, each
+# over the clock switch at the root of its tree. The switches sit in small
+# regions just inside the edge, so the scan_clk fork to all three is short
+# and its branches match.
+set clock_pins {agent_clk scan_clk cfg_clk link_clk}
+set clock_pin_layer M5
+set clock_pin_pitch 6.0
+set clock_roots {agent_clk u_occ_agent cfg_clk u_cfg_clock_switch link_clk u_occ_link}
+set clock_root_density 0.3
+set clock_root_least_side 3.0

@@ -1,6 +1,6 @@
 # Scan stitching settings
 
-set chain_count 32
+set scan_chains 32
 set scan_in_format {scan_in[%d]}
 set scan_out_format {scan_out[%d]}
 set scan_enable_port scan_en
