@@ -51,7 +51,7 @@ flow: cts picture reports
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(@D)) changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(patsubst $(B)/%,%,$@) changed"; fi
 endef
 
 B := $(FLOW_DIR)
@@ -68,7 +68,7 @@ $(B)/synth/$(DESIGN).v: $(B)/synth/stamp
 define layout_stage
 $(1): $(B)/$(1)/$(DESIGN).odb
 $(B)/$(1)/stamp: $(B)/$(2) FORCE
-	$$(call stamp,flow/$(1).tcl flow/common.tcl $(SETTINGS) flow/settings/$(1).tcl $(B)/$(2) $(SDC_FILES))
+	$$(call stamp,flow/$(1).tcl flow/common.tcl $(SETTINGS) flow/settings/$(1).tcl $(B)/$(2) $(B)/synth/hierarchy.tsv $(SDC_FILES))
 $(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/stamp
 	$$(call run_pnr,flow/$(1).tcl,$(B)/$(1)/$(1).log)
 endef
@@ -85,12 +85,14 @@ $(eval $(call layout_stage,cts,repair/$(DESIGN).odb))
 $(addprefix redo-,$(STAGES)): redo-%:
 	@start=no; for stage in $(STAGES); do \
 	  [ $$stage = $* ] && start=yes; \
-	  if [ $$start = yes ]; then rm -fv $(B)/$$stage/stamp; fi; \
+	  if [ $$start = yes ]; then rm -fv $(B)/$$stage/*stamp; fi; \
 	done
 	$(MAKE) flow
 
 # Clock insertion by mode, on the trial tree
-$(B)/cts/insertion.rpt: $(B)/cts/$(DESIGN).odb flow/clock_report.tcl $(MODE_SDCS)
+$(B)/cts/insertion.stamp: $(B)/cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/clock_report.tcl flow/common.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/scan_stitch.tcl $(B)/cts/$(DESIGN).odb $(MODE_SDCS) $(wildcard constraints/*.tcl))
+$(B)/cts/insertion.rpt: $(B)/cts/insertion.stamp
 	rm -f $@
 	for sdc in $(MODE_SDCS); do \
 	  export MODE_SDC=$$sdc; \
@@ -98,7 +100,9 @@ $(B)/cts/insertion.rpt: $(B)/cts/$(DESIGN).odb flow/clock_report.tcl $(MODE_SDCS
 	done
 
 # Congestion and utilization of the trial tree's placement
-$(B)/cts/congestion.rpt: $(B)/cts/$(DESIGN).odb flow/reports.tcl
+$(B)/cts/reports.stamp: $(B)/cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/reports.tcl flow/common.tcl $(SETTINGS) flow/settings/cts.tcl $(B)/cts/$(DESIGN).odb $(SDC_FILES))
+$(B)/cts/congestion.rpt: $(B)/cts/reports.stamp
 	$(call run_pnr,flow/reports.tcl,$(B)/cts/reports.log)
 	sed -n '/GRT-0053/,/GRT-0014/p' $(B)/cts/reports.log >> $@
 
@@ -106,7 +110,9 @@ reports: $(B)/cts/insertion.rpt $(B)/cts/congestion.rpt
 
 # Layout picture, from the DEF
 picture: $(B)/cts/$(DESIGN).png
-$(B)/cts/$(DESIGN).png: $(B)/cts/$(DESIGN).odb flow/picture.tcl
+$(B)/cts/picture.stamp: $(B)/cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/picture.tcl $(SETTINGS) $(B)/cts/$(DESIGN).def)
+$(B)/cts/$(DESIGN).png: $(B)/cts/picture.stamp
 	$(call run_view,flow/picture.tcl,$(B)/cts/picture.log)
 
 clean-flow:

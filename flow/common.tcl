@@ -22,11 +22,12 @@ proc load_checkpoint {stage} {
   set_routing_layers -signal $::signal_layers
 }
 
-# Set the wire values of the kit, plus the two top layers that it leaves out
+# Set the wire values of the kit. It gives M8 and M9 no resistance, which
+# stops the grid's drop analysis, so they take the extraction rules' values.
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.8e-01
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.8e-01
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Write the checkpoint of a stage both as a database and as DEF

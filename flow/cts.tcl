@@ -38,6 +38,28 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $tree_max_skew -apply_ndr none
 report_cts -out_file $flow_dir/cts/tree.rpt
 
+# Give a buffer to any clock that the tree builder left without one, as it
+# may for ten registers or fewer, since sign-off asks for a built tree
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $source]]]
+    set buffered 0
+    dict for {name sinks} [clock_network $net] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set buffered 1
+        }
+      }
+    }
+    if {!$buffered} {
+      set name [get_name $clock]
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
+        -buffer_name ${name}_tree_buffer -net_name ${name}_tree
+      puts "Clock $name had no tree: buffered its source net"
+    }
+  }
+}
+
 # Return the nets of a tree below a net, through its buffers, each with the
 # count of register pins on it
 proc tree_nets {net} {

@@ -204,20 +204,54 @@ proc place_stack {macros x y height orientation} {
   }
 }
 
-# Pins of every macro sit on its west edge in R0; MY turns them east
+# Find the edge that a macro's signal pins lie on, unturned
+proc pin_edge {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set middle [expr {[$master getWidth] / 2.0}]
+  set west 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {([$box xMin] + [$box xMax]) / 2.0 < $middle} {
+          incr west
+        } else {
+          incr east
+        }
+      }
+    }
+  }
+  if {$west && $east} {
+    error "$master_name has signal pins on both its west and east edges"
+  }
+  return [expr {$west ? "west" : "east"}]
+}
+
+# Orientations that turn each master's pins west or east. The kit's SRAMs
+# have every pin on the west edge, so R0 faces west and MY faces east.
+foreach master [list $copyback_master $read_data_master $tracker_master] {
+  set edge [pin_edge $master]
+  set faces_west($master) [expr {$edge eq "west" ? "R0" : "MY"}]
+  set faces_east($master) [expr {$edge eq "west" ? "MY" : "R0"}]
+  puts "Pins of $master on its $edge edge: $faces_west($master) faces west, $faces_east($master) east"
+}
+
 set copyback_x [snap_x [expr {$core_left + $west_channel}] up]
 place_stack [lrange $copyback_macros 0 [expr {$copyback_stack - 1}]] \
-  $copyback_x $core_bottom $copyback_height R0
+  $copyback_x $core_bottom $copyback_height $faces_west($copyback_master)
 place_stack [lrange $copyback_macros $copyback_stack end] \
-  [expr {$copyback_x + $copyback_width}] $core_bottom $copyback_height MY
+  [expr {$copyback_x + $copyback_width}] $core_bottom $copyback_height $faces_east($copyback_master)
 set copyback_right [expr {$copyback_x + 2 * $copyback_width}]
 set copyback_top [expr {$core_bottom + $copyback_block_height}]
 
 set read_data_x [snap_x [expr {$core_right - $east_channel - 2 * $read_data_width}]]
 place_stack [lrange $read_data_macros 0 [expr {$read_data_stack - 1}]] \
-  $read_data_x $core_bottom $read_data_height R0
+  $read_data_x $core_bottom $read_data_height $faces_west($read_data_master)
 place_stack [lrange $read_data_macros $read_data_stack end] \
-  [expr {$read_data_x + $read_data_width}] $core_bottom $read_data_height MY
+  [expr {$read_data_x + $read_data_width}] $core_bottom $read_data_height $faces_east($read_data_master)
 set read_data_right [expr {$read_data_x + 2 * $read_data_width}]
 set read_data_top [expr {$core_bottom + $read_data_block_height}]
 
@@ -226,9 +260,9 @@ set read_data_top [expr {$core_bottom + $read_data_block_height}]
 # one stands over the copy-back block and the eastern one over the
 # read-data block, so the channels stay straight.
 set tracker_y [snap_y [expr {$core_top - $tracker_height}]]
-place_stack [lrange $tracker_macros 0 0] $copyback_x $tracker_y $tracker_height MY
+place_stack [lrange $tracker_macros 0 0] $copyback_x $tracker_y $tracker_height $faces_east($tracker_master)
 set tracker_east_x [snap_x [expr {$read_data_right - $tracker_width}]]
-place_stack [lrange $tracker_macros 1 1] $tracker_east_x $tracker_y $tracker_height R0
+place_stack [lrange $tracker_macros 1 1] $tracker_east_x $tracker_y $tracker_height $faces_west($tracker_master)
 
 # Check that no gap beside a macro is a sliver
 set least_gap [expr {$min_row_width + 2 * $macro_halo}]

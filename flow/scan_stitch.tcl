@@ -219,7 +219,14 @@ set tie_net [$block findNet scan_tie_low]
 $tie_net setDoNotTouch 0
 set record [open $flow_dir/scan_stitch/chains.tsv w]
 puts $record "chain\ttree\tposition\tinstance\tinversions"
-puts [format "%5s  %-20s %7s  %s" chain tree flops "scan_out inverted"]
+set summary [open $flow_dir/scan_stitch/chains.rpt w]
+puts $summary "Scan chains. SDFH has only QN, so each flop passes its chain an inverted"
+puts $summary "value: the value that scan_in gives a flop reaches it through as many"
+puts $summary "inversions as there are flops before it, and scan_out shows the last flop"
+puts $summary "inverted, so a chain of odd length inverts from scan_in to scan_out."
+set line [format "%5s  %-20s %7s  %s" chain tree flops "scan_out inverted"]
+puts $line
+puts $summary $line
 set index 0
 foreach entry $chains {
   lassign $entry root chain
@@ -242,7 +249,7 @@ foreach entry $chains {
 
     # Each flop's QN is its stored value inverted, so the value that
     # reaches a flop has passed one inversion for each flop before it
-    puts $record "$index\t$root\t$position\t[$inst getName]\t$position"
+    puts $record "$index\t$root\t$position\t[string map {\\ {}} [$inst getName]]\t$position"
     incr position
   }
   set old [$scan_out getNet]
@@ -255,11 +262,14 @@ foreach entry $chains {
     }
     odb::dbNet_destroy $old
   }
-  puts [format "%5d  %-20s %7d  %s" $index $root [llength $chain] \
+  set line [format "%5d  %-20s %7d  %s" $index $root [llength $chain] \
     [expr {[llength $chain] % 2 ? "yes" : "no"}]]
+  puts $line
+  puts $summary $line
   incr index
 }
 close $record
+close $summary
 
 # Build the scan_en tree: leaf buffers over runs of flops along each
 # chain, then buffers over the buffers, up to one root on the port
