@@ -47,32 +47,39 @@ report_results
 report_estimate -path_count 5
 write_netlist $netlist
 
-# Count cells by unit, a unit being a top-level instance
+# Count cells by unit, a unit being a top-level instance, and by the
+# instances inside each unit
 puts "Counting cells by unit"
 array set cells {}
 array set registers {}
 array set macros {}
 array set areas {}
 array set flavour_cells {}
-foreach cell [get_cells -hier *] {
-  set name [get_full_name $cell]
-  set unit [expr {[string first / $name] < 0 ? "(top)" : [lindex [split $name /] 0]}]
-  set master [get_property $cell ref_name]
-  if {![info exists cells($unit)]} {
-    set cells($unit) 0
-    set registers($unit) 0
-    set macros($unit) 0
-    set areas($unit) 0.0
+proc add_cell {key master area} {
+  if {![info exists ::cells($key)]} {
+    set ::cells($key) 0
+    set ::registers($key) 0
+    set ::macros($key) 0
+    set ::areas($key) 0.0
   }
-  if {[lsearch -exact $macro_masters $master] >= 0} {
-    incr macros($unit)
-    continue
+  if {[lsearch -exact $::macro_masters $master] >= 0} {
+    incr ::macros($key)
+    return
   }
-  incr cells($unit)
-  set areas($unit) [expr {$areas($unit) + [get_property $cell area]}]
+  incr ::cells($key)
+  set ::areas($key) [expr {$::areas($key) + $area}]
   if {[regexp {^(DFF|SDF)} $master]} {
-    incr registers($unit)
+    incr ::registers($key)
   }
+}
+foreach cell [get_cells -hier *] {
+  set path [split [get_full_name $cell] /]
+  set master [get_property $cell ref_name]
+  set area [get_property $cell area]
+  set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
+  set part [expr {[llength $path] > 2 ? [join [lrange $path 0 1] /] : "$unit/(own)"}]
+  add_cell $unit $master $area
+  add_cell $part $master $area
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
     if {![info exists flavour_cells($vt)]} {
       set flavour_cells($vt) 0
@@ -81,19 +88,41 @@ foreach cell [get_cells -hier *] {
   }
 }
 
+set total_cells 0
+set total_area 0.0
+foreach unit [array names cells] {
+  if {[string first / $unit] < 0} {
+    incr total_cells $cells($unit)
+    set total_area [expr {$total_area + $areas($unit)}]
+  }
+}
+
+# Show the inside of a unit that holds over a quarter of the cells, each
+# instance of at least 0.5% of them on its own row
 set table [open $units_table w]
 set report [open $units_report w]
 puts $table "unit\tcells\tregisters\tmacros\tarea_um2"
-set lines [list [format "%-24s %8s %10s %7s %10s" unit cells registers macros area_um2]]
-set total_cells 0
-set total_area 0.0
-foreach unit [lsort [array names cells]] {
-  puts $table "$unit\t$cells($unit)\t$registers($unit)\t$macros($unit)\t[format %.1f $areas($unit)]"
-  lappend lines [format "%-24s %8d %10d %7d %10.1f" $unit $cells($unit) $registers($unit) $macros($unit) $areas($unit)]
-  incr total_cells $cells($unit)
-  set total_area [expr {$total_area + $areas($unit)}]
+set row_format "%-36s %8s %10s %7s %10s"
+set lines [list [format $row_format unit cells registers macros area_um2]]
+proc row {key label} {
+  puts $::table "$key\t$::cells($key)\t$::registers($key)\t$::macros($key)\t[format %.1f $::areas($key)]"
+  return [format "%-36s %8d %10d %7d %10.1f" $label $::cells($key) $::registers($key) $::macros($key) $::areas($key)]
 }
-lappend lines [format "%-24s %8d %10s %7s %10.1f" total $total_cells "" "" $total_area]
+foreach unit [lsort [array names cells]] {
+  if {[string first / $unit] >= 0} {
+    continue
+  }
+  lappend lines [row $unit $unit]
+  if {$cells($unit) < $total_cells / 4} {
+    continue
+  }
+  foreach part [lsort [array names cells $unit/*]] {
+    if {$cells($part) >= $total_cells / 200 || $macros($part)} {
+      lappend lines [row $part "  [lindex [split $part /] 1]"]
+    }
+  }
+}
+lappend lines [format $row_format total $total_cells "" "" [format %.1f $total_area]]
 foreach vt $vt_flavours {
   if {[info exists flavour_cells($vt)]} {
     lappend lines [format "flavour %-3s %8d cells, %.1f%%" $vt $flavour_cells($vt) \
