@@ -140,14 +140,16 @@ proc hold_inputs {macros} {
   return $count
 }
 
-# Sum the cell area of some units
-proc unit_area {units} {
+# Sum the cell area of the instances of some modules
+proc module_area {modules} {
+  set prefixes [instances_of_modules $modules]
   set area 0.0
   foreach inst [$::block getInsts] {
-    foreach unit $units {
-      if {[string match $unit/* [$inst getName]]} {
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
         set master [$inst getMaster]
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        break
       }
     }
   }
@@ -156,13 +158,13 @@ proc unit_area {units} {
 
 # Derive the width of a channel in front of a stack whose pins face it
 lassign [master_size $hold_buffer_cell] hold_width hold_height
-proc channel_width {macros stack_height units} {
+proc channel_width {macros stack_height modules} {
   set hold_area [expr {$::hold_buffers_per_input * [hold_inputs $macros] * $::hold_width * $::hold_height}]
-  set logic_area [unit_area $units]
+  set logic_area [module_area $modules]
   set derived [expr {($hold_area + $logic_area) / ($stack_height * $::channel_density)}]
   set width [expr {max($derived, $::min_row_width + $::macro_halo)}]
-  puts [format "Channel for %d macros: hold buffers %.1f um2, logic %.1f um2, %.2f um derived, %.2f um used" \
-    [llength $macros] $hold_area $logic_area $derived $width]
+  puts [format "Channel for %d macros: hold buffers %.1f um2, logic of %s %.1f um2, %.2f um derived, %.2f um used" \
+    [llength $macros] $hold_area $modules $logic_area $derived $width]
   return $width
 }
 
@@ -171,14 +173,14 @@ proc channel_width {macros stack_height units} {
 set copyback_stack [expr {[llength $copyback_macros] / 2}]
 set copyback_block_height [expr {$copyback_stack * $copyback_height}]
 set west_channel [channel_width [lrange $copyback_macros 0 [expr {$copyback_stack - 1}]] \
-  $copyback_block_height $west_channel_units]
+  $copyback_block_height $west_channel_modules]
 
 # Read-data buffer: south-east, two stacks of four back to back. The
 # eastern stack faces east toward link receive.
 set read_data_stack [expr {[llength $read_data_macros] / 2}]
 set read_data_block_height [expr {$read_data_stack * $read_data_height}]
 set east_channel [channel_width [lrange $read_data_macros $read_data_stack end] \
-  $read_data_block_height $east_channel_units]
+  $read_data_block_height $east_channel_modules]
 
 # Snap a macro corner to the site grid across and to the M4 pitch upright,
 # so that its M4 pins lie on tracks

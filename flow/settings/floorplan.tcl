@@ -35,8 +35,8 @@ set macro_clock_pins {clk rclk wclk}
 set hold_buffers_per_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set channel_density 0.5
-set west_channel_units {u_fabric_port}
-set east_channel_units {u_link_rx}
+set west_channel_modules {ra_fabric_port}
+set east_channel_modules {ra_link_rx}
 
 # Pins: layers by edge, and the groups of each edge in data-flow order
 set horizontal_pin_layers {M4 M6}
