@@ -1,0 +1,287 @@
+// Fabric port
+
+module ra_fabric_port
+  import ra_pkg::*;
+#(
+  parameter int SEQ_W = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              request_open,
+
+  // Requests
+  input  logic              fab_req_valid,
+  output logic              fab_req_ready,
+  input  logic [63:0]       fab_req_data,
+
+  // Write data
+  input  logic              fab_wdat_valid,
+  output logic              fab_wdat_ready,
+  input  logic [BEAT_W-1:0] fab_wdat_data,
+  input  logic              fab_wdat_last,
+
+  // Read data
+  output logic              fab_rdat_valid,
+  input  logic              fab_rdat_ready,
+  output logic [BEAT_W-1:0] fab_rdat_data,
+  output logic [TID_W-1:0]  fab_rdat_tid,
+  output logic [1:0]        fab_rdat_resp,
+  output logic              fab_rdat_last,
+
+  // Snoops
+  output logic              fab_snp_valid,
+  input  logic              fab_snp_ready,
+  output logic [63:0]       fab_snp_data,
+
+  // Snoop responses
+  input  logic              fab_srsp_valid,
+  output logic              fab_srsp_ready,
+  input  logic [BEAT_W-1:0] fab_srsp_data,
+  input  logic [15:0]       fab_srsp_hdr,
+  input  logic              fab_srsp_last,
+
+  // Requests toward R1
+  output logic              req_head_valid,
+  output logic [63:0]       req_head_data,
+  output logic [SEQ_W-1:0]  req_head_seq,
+  output logic              req_next_valid,
+  output logic [REQ_OP_LSB+1:0] req_next_data,
+  output logic [SEQ_W-1:0]  req_next_seq,
+  input  logic              req_pop,
+  output logic [SEQ_W-1:0]  req_count_next,
+
+  // Write data toward the copy-back buffer
+  output logic              wdat_line_ready,
+  output logic [BEAT_W-1:0] wdat_head,
+  input  logic              wdat_pop,
+
+  // Snoop responses toward the resolver
+  output logic              srsp_head_valid,
+  output logic [BEAT_W-1:0] srsp_head_data,
+  output logic [15:0]       srsp_head_hdr,
+  output logic              srsp_head_last,
+  output logic              srsp_next_valid,
+  input  logic              srsp_pop,
+
+  // Read data from the read return
+  input  logic              rdat_push,
+  input  logic [BEAT_W-1:0] rdat_push_data,
+  input  logic [TID_W-1:0]  rdat_push_tid,
+  input  logic [1:0]        rdat_push_resp,
+  input  logic              rdat_push_last,
+  input  logic [LINE_W-1:0] rdat_push_tag,
+  output logic [1:0]        rdat_count,
+  output logic              rdat_sent,
+  output logic [LINE_W-1:0] rdat_sent_tag,
+
+  // Snoops from the resolver
+  input  logic              snp_offer_valid,
+  input  logic [63:0]       snp_offer_data,
+  input  logic [2:0]        snp_offer_slot,
+  output logic              snp_offer_taken,
+  output logic              snp_accepted,
+  output logic [2:0]        snp_accepted_slot
+);
+
+  localparam int REQ_W  = 64 + SEQ_W;
+  localparam int WDAT_W = BEAT_W + 1;
+  localparam int SRSP_W = BEAT_W + 16 + 1;
+  localparam int RDAT_W = LINE_W + 1 + 2 + TID_W + BEAT_W;
+
+  // Hold every ready low for four cycles after reset
+  logic [2:0] settle_count;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled = settle_count == 3'd4;
+
+  // Count request transfers
+  logic             req_transfer;
+  logic [SEQ_W-1:0] req_count;
+
+  assign req_transfer   = fab_req_valid && fab_req_ready;
+  assign req_count_next = req_count + SEQ_W'(req_transfer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_count <= '0;
+    end else begin
+      req_count <= req_count_next;
+    end
+  end
+
+  // Request skid buffer
+  logic [1:0]       req_occupied;
+  logic [REQ_W-1:0] req_head_entry;
+  logic [REQ_W-1:0] req_next_entry;
+
+  ra_skid_buffer #(
+    .WIDTH (REQ_W),
+    .DEPTH (2)
+  ) u_req_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (settled && request_open),
+    .in_valid  (fab_req_valid),
+    .in_ready  (fab_req_ready),
+    .in_data   ({req_count, fab_req_data}),
+    .occupied  (req_occupied),
+    .head_data (req_head_entry),
+    .next_data (req_next_entry),
+    .out_pop   (req_pop)
+  );
+
+  assign req_head_valid = req_occupied[0];
+  assign req_head_data  = req_head_entry[63:0];
+  assign req_head_seq   = req_head_entry[REQ_W-1:64];
+  assign req_next_valid = req_occupied[1];
+  assign req_next_data  = req_next_entry[REQ_OP_LSB+1:0];
+  assign req_next_seq   = req_next_entry[REQ_W-1:64];
+
+  // Write-data buffer
+  // Three entries let a copy-back take both of its beats at the head while
+  // the next line streams in at one beat per cycle.
+  logic [2:0]        wdat_occupied;
+  logic [WDAT_W-1:0] wdat_head_entry;
+  logic [WDAT_W-1:0] wdat_next_entry;
+
+  ra_skid_buffer #(
+    .WIDTH (WDAT_W),
+    .DEPTH (3)
+  ) u_wdat_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (settled),
+    .in_valid  (fab_wdat_valid),
+    .in_ready  (fab_wdat_ready),
+    .in_data   ({fab_wdat_last, fab_wdat_data}),
+    .occupied  (wdat_occupied),
+    .head_data (wdat_head_entry),
+    .next_data (wdat_next_entry),
+    .out_pop   (wdat_pop)
+  );
+
+  assign wdat_head       = wdat_head_entry[BEAT_W-1:0];
+  assign wdat_line_ready = wdat_occupied[1] && !wdat_head_entry[BEAT_W] && wdat_next_entry[BEAT_W];
+
+  // Snoop-response skid buffer
+  logic [1:0]        srsp_occupied;
+  logic [SRSP_W-1:0] srsp_head_entry;
+  logic [SRSP_W-1:0] srsp_next_entry;
+
+  ra_skid_buffer #(
+    .WIDTH (SRSP_W),
+    .DEPTH (2)
+  ) u_srsp_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (settled),
+    .in_valid  (fab_srsp_valid),
+    .in_ready  (fab_srsp_ready),
+    .in_data   ({fab_srsp_last, fab_srsp_hdr, fab_srsp_data}),
+    .occupied  (srsp_occupied),
+    .head_data (srsp_head_entry),
+    .next_data (srsp_next_entry),
+    .out_pop   (srsp_pop)
+  );
+
+  assign srsp_head_valid = srsp_occupied[0];
+  assign srsp_head_data  = srsp_head_entry[BEAT_W-1:0];
+  assign srsp_head_hdr   = srsp_head_entry[BEAT_W +: 16];
+  assign srsp_head_last  = srsp_head_entry[SRSP_W-1];
+  assign srsp_next_valid = srsp_occupied[1];
+
+  // Read-data output buffer
+  // Entry 0 drives the pins. The read return counts the occupancy and its
+  // own read in flight, so a third entry keeps one beat per cycle.
+  logic [2:0]        rdat_occupied;
+  logic [RDAT_W-1:0] rdat_head_entry;
+  logic [RDAT_W-1:0] rdat_next_entry;
+  logic              rdat_in_ready;
+  logic              rdat_pop;
+
+  assign rdat_pop = fab_rdat_valid && fab_rdat_ready;
+
+  ra_skid_buffer #(
+    .WIDTH (RDAT_W),
+    .DEPTH (3)
+  ) u_rdat_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (settled),
+    .in_valid  (rdat_push),
+    .in_ready  (rdat_in_ready),
+    .in_data   ({rdat_push_tag, rdat_push_last, rdat_push_resp, rdat_push_tid, rdat_push_data}),
+    .occupied  (rdat_occupied),
+    .head_data (rdat_head_entry),
+    .next_data (rdat_next_entry),
+    .out_pop   (rdat_pop)
+  );
+
+  assign fab_rdat_valid = rdat_occupied[0];
+  assign fab_rdat_data  = rdat_head_entry[BEAT_W-1:0];
+  assign fab_rdat_tid   = rdat_head_entry[BEAT_W +: TID_W];
+  assign fab_rdat_resp  = rdat_head_entry[BEAT_W + TID_W +: 2];
+  assign fab_rdat_last  = rdat_head_entry[BEAT_W + TID_W + 2];
+
+  always_comb begin
+    case (rdat_occupied)
+      3'b001:  rdat_count = 2'd1;
+      3'b011:  rdat_count = 2'd2;
+      3'b111:  rdat_count = 2'd3;
+      default: rdat_count = 2'd0;
+    endcase
+  end
+
+  // Report each beat 1 that left the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdat_sent <= 1'b0;
+    end else begin
+      rdat_sent <= rdat_pop && fab_rdat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdat_sent_tag <= rdat_head_entry[RDAT_W-1 -: LINE_W];
+  end
+
+  // Snoop port register (S3)
+  logic [2:0] snp_slot;
+
+  assign snp_accepted      = fab_snp_valid && fab_snp_ready;
+  assign snp_accepted_slot = snp_slot;
+  assign snp_offer_taken   = settled && snp_offer_valid && (!fab_snp_valid || fab_snp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_snp_valid <= 1'b0;
+    end else if (snp_offer_taken) begin
+      fab_snp_valid <= 1'b1;
+    end else if (snp_accepted) begin
+      fab_snp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_offer_taken) begin
+      fab_snp_data <= snp_offer_data;
+      snp_slot     <= snp_offer_slot;
+    end
+  end
+
+  // Check the buffers' users
+  assert property (@(posedge clk) disable iff (!rst_n) rdat_push |-> rdat_in_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) wdat_pop |-> wdat_occupied[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) srsp_pop |-> srsp_occupied[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) req_pop |-> req_occupied[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) fab_snp_valid && !fab_snp_ready |=> fab_snp_valid && $stable(fab_snp_data));
+
+endmodule
