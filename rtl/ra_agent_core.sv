@@ -129,9 +129,9 @@ module ra_agent_core
   logic                       r1_copyback;
   logic [ADDR_W-1:0]          r1_address;
   logic [SEQ_W-1:0]           r1_seq;
-  logic                       r1_alloc_copyback;
-  logic [LINE_W-1:0]          r1_alloc_tag;
   logic                       r1_snoop_match;
+  logic                       r2_copyback_new;
+  logic [SEQ_W-1:0]           r2_seq;
   logic                       release_valid;
   logic [LINE_W-1:0]          release_tag;
   logic [TRACKER_ENTRIES-1:0] read_done_entries;
@@ -278,9 +278,9 @@ module ra_agent_core
     .r1_copyback          (r1_copyback),
     .r1_address           (r1_address),
     .r1_seq               (r1_seq),
-    .r1_alloc_copyback    (r1_alloc_copyback),
-    .r1_alloc_tag         (r1_alloc_tag),
     .r1_snoop_match       (r1_snoop_match),
+    .r2_copyback_new      (r2_copyback_new),
+    .r2_seq               (r2_seq),
     .req_head_valid       (req_head_valid),
     .req_head_data        (req_head_data),
     .req_head_seq         (req_head_seq),
@@ -343,9 +343,9 @@ module ra_agent_core
     .r1_copyback       (r1_copyback),
     .r1_address        (r1_address),
     .r1_seq            (r1_seq),
-    .r1_alloc_copyback (r1_alloc_copyback),
-    .r1_alloc_tag      (r1_alloc_tag),
     .r1_snoop_match    (r1_snoop_match),
+    .r2_copyback_new   (r2_copyback_new),
+    .r2_seq            (r2_seq),
     .req_head_valid    (req_head_valid),
     .req_head_data     (req_head_data[REQ_OP_LSB+1:0]),
     .req_head_seq      (req_head_seq),

@@ -26,9 +26,9 @@ module ra_snoop_resolver
   input  logic                       r1_copyback,
   input  logic [ADDR_W-1:0]          r1_address,
   input  logic [SEQ_W-1:0]           r1_seq,
-  input  logic                       r1_alloc_copyback,
-  input  logic [LINE_W-1:0]          r1_alloc_tag,
   output logic                       r1_snoop_match,
+  input  logic                       r2_copyback_new,
+  input  logic [SEQ_W-1:0]           r2_seq,
 
   // Requests not yet past R1
   input  logic                       req_head_valid,
@@ -142,6 +142,8 @@ module ra_snoop_resolver
   logic [SEQ_W-1:0]  slot_seq [SLOTS];
   logic [SLOTS-1:0]  slot_invalidate;
   logic [SLOTS-1:0]  slot_matched;
+  logic [SLOTS-1:0]  slot_tag_valid;
+  logic [SEQ_W-1:0]  slot_match_seq [SLOTS];
   logic [SLOTS-1:0]  slot_shared;
 
   // S2 register
@@ -252,25 +254,32 @@ module ra_snoop_resolver
   assign queue_taken = offer_taken && offer_from_queue;
   assign s2_bypass   = offer_taken && !offer_from_queue;
 
-  // Compare an allocating copy-back with the table
+  // Compare the copy-back in R1 with the table
   // Snoops not yet accepted by the L2 match any copy-back, and accepted ones
-  // only a copy-back handed over before their fab_snp transfer.
+  // only a copy-back handed over before their fab_snp transfer. The match is
+  // recorded with the copy-back's sequence number while it waits in R1, and
+  // its entry is taken when R2 writes that request, so the late allocation
+  // decision reaches no table register.
   logic [SLOTS-1:0] r1_hit;
+  logic [SLOTS-1:0] r1_waiting;
   logic             s2_r1_hit;
   logic [SLOTS-1:0] match_apply;
   logic             s2_match_apply;
+  logic [SLOTS-1:0] tag_capture;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      r1_hit[s] = r1_valid && r1_copyback && !slot_matched[s] && (slot_address[s] == r1_address) &&
-                  ((slot_state[s] == SLOT_QUEUED) || (slot_state[s] == SLOT_PRESENTED) || (slot_state[s] == SLOT_WAIT) ||
-                   (((slot_state[s] == SLOT_ACCEPTED) || (slot_state[s] == SLOT_HELD)) && handed_before(r1_seq, slot_seq[s])));
+      r1_hit[s]      = r1_valid && r1_copyback && !slot_matched[s] && (slot_address[s] == r1_address) &&
+                       ((slot_state[s] == SLOT_QUEUED) || (slot_state[s] == SLOT_PRESENTED) || (slot_state[s] == SLOT_WAIT) ||
+                        (((slot_state[s] == SLOT_ACCEPTED) || (slot_state[s] == SLOT_HELD)) && handed_before(r1_seq, slot_seq[s])));
+      r1_waiting[s]  = r1_valid && r1_copyback && slot_matched[s] && !slot_tag_valid[s] && (slot_match_seq[s] == r1_seq);
+      tag_capture[s] = r2_copyback_new && slot_matched[s] && !slot_tag_valid[s] && (slot_match_seq[s] == r2_seq);
     end
     s2_r1_hit      = s2_valid && ((s2_route == ROUTE_PRESENT) || (s2_route == ROUTE_WAIT)) &&
                      r1_valid && r1_copyback && (s2_address == r1_address);
-    r1_snoop_match = (|r1_hit) || s2_r1_hit;
-    match_apply    = r1_alloc_copyback ? r1_hit : '0;
-    s2_match_apply = r1_alloc_copyback && s2_r1_hit;
+    r1_snoop_match = (|r1_hit) || (|r1_waiting) || s2_r1_hit;
+    match_apply    = r1_hit;
+    s2_match_apply = s2_r1_hit;
   end
 
   // Order of accepted snoops, for the L2's answers
@@ -378,7 +387,7 @@ module ra_snoop_resolver
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      answerable[s] = (slot_state[s] == SLOT_BUFFER) &&
+      answerable[s] = (slot_state[s] == SLOT_BUFFER) && slot_tag_valid[s] &&
                       !(r2_cb_pending && (r2_line == slot_tag[s])) &&
                       !(cb1_pending && (cb1_line == slot_tag[s]));
     end
@@ -496,10 +505,17 @@ module ra_snoop_resolver
         slot_id[s]         <= s2_id;
         slot_invalidate[s] <= s2_invalidate;
         slot_shared[s]     <= 1'b0;
-        slot_tag[s]        <= s2_match_apply ? r1_alloc_tag : s2_tag;
+        slot_tag[s]        <= s2_tag;
+        slot_tag_valid[s]  <= !s2_match_apply;
+        slot_match_seq[s]  <= r1_seq;
       end else begin
         if (match_apply[s]) begin
-          slot_tag[s] <= r1_alloc_tag;
+          slot_tag_valid[s] <= 1'b0;
+          slot_match_seq[s] <= r1_seq;
+        end
+        if (tag_capture[s]) begin
+          slot_tag[s]       <= r2_line;
+          slot_tag_valid[s] <= 1'b1;
         end
         if (!accept_empty && (head == 3'(s)) && (to_buffer || to_held)) begin
           slot_shared[s] <= answer_shared;

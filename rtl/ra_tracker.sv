@@ -43,9 +43,9 @@ module ra_tracker
   output logic                       r1_copyback,
   output logic [ADDR_W-1:0]          r1_address,
   output logic [SEQ_W-1:0]           r1_seq,
-  output logic                       r1_alloc_copyback,
-  output logic [LINE_W-1:0]          r1_alloc_tag,
   input  logic                       r1_snoop_match,
+  output logic                       r2_copyback_new,
+  output logic [SEQ_W-1:0]           r2_seq,
 
   // Requests from the fabric port (R0)
   input  logic                       req_head_valid,
@@ -494,8 +494,6 @@ module ra_tracker
     fabric_error = r1_drop;
   end
 
-  assign r1_alloc_copyback = r1_alloc && r1_copyback;
-  assign r1_alloc_tag      = alloc_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -535,6 +533,7 @@ module ra_tracker
   always_ff @(posedge clk) begin
     if (r2_free) begin
       r2_word     <= r1_word;
+      r2_seq      <= r1_seq;
       r2_tag      <= alloc_tag;
       r2_copyback <= r1_copyback;
       r2_hold     <= r1_hold_init;
@@ -560,6 +559,7 @@ module ra_tracker
     cb_header[HDR_ADDR_LSB +: ADDR_W]               = r2_address;
     cb_line                                         = r2_tag;
     r2_cb_pending                                   = r2_valid && r2_copyback;
+    r2_copyback_new                                 = r2_new && r2_copyback;
     r2_line                                         = r2_tag;
   end
 

@@ -152,7 +152,7 @@ control s1_without_r1 snoop_r1_wait ra_tracker \
 control no_parking snoop_routes ra_tracker \
   's/hit_parked   = |(snoop_hit \& ~entry_copyback \& entry_done \& ~retiring);/hit_parked = 1'"'"'b0;/'
 control no_table_match snoop_copyback_race ra_snoop_resolver \
-  's/r1_hit\[s\] = r1_valid \&\& r1_copyback \&\& !slot_matched\[s\]/r1_hit[s] = 1'"'"'b0 \&\& !slot_matched[s]/'
+  's/r1_hit\[s\] *= r1_valid \&\& r1_copyback \&\& !slot_matched\[s\]/r1_hit[s] = 1'"'"'b0 \&\& !slot_matched[s]/'
 control no_front_hold snoop_held ra_snoop_resolver \
   's/    to_held       = live_answer \&\& !data_answer \&\& !head_matched \&\& front_before;/    to_held = 1'"'"'b0;/; s/    to_resp       = live_answer \&\& !data_answer \&\& !head_matched \&\& !front_before;/    to_resp = live_answer \&\& !data_answer \&\& !head_matched;/'
 control hold_for_every_request snoop_held ra_snoop_resolver \

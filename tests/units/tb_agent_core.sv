@@ -1014,7 +1014,7 @@ module tb_agent_core;
     finish_test("snoop_copyback_race");
   endtask
 
-  // An answer without data held until the copy-back in front of it has an
+  // An answer without data held until the copy-back in front of R1 has an
   // entry, and an answer that does not wait for a read stuck in R1
   task automatic test_snoop_held();
     logic [ADDR_W-1:0] first;
@@ -1022,16 +1022,21 @@ module tb_agent_core;
     logic [ADDR_W-1:0] other;
     $display("answers held for a copy-back in front of R1, and not for a read");
     start(1, 1);
-    home_acks = 1'b0;
+
+    // The copy-back waits in the skid buffer behind a read without a credit
+    home_acks  = 1'b0;
+    home_delay = 120;
     first = random_address();
     line  = random_address();
     make_dirty(line);
     send_copyback(first, 1);
+    send_read(random_address(), OP_READ_SHARED, 2);
+    send_read(random_address(), OP_READ_SHARED, 3);
     wait_cycles(20);
     snp_hold = 1;
     inject_snoop(50, 1'b1, line);
     wait_cycles(10);
-    evict(line, 2);
+    evict(line, 4);
     wait_cycles(10);
     snp_hold = 0;
     wait_cycles(30);
@@ -1039,7 +1044,11 @@ module tb_agent_core;
       fail_check("snoop did not reach the L2");
     end
     if (answers.exists(50)) begin
-      fail_check("answer without data sent while its copy-back waited in R1");
+      fail_check("answer without data sent while its copy-back waited in front of R1");
+    end
+    wait_cycles(120);
+    if (answers.exists(50)) begin
+      fail_check("answer sent before its copy-back had an entry");
     end
     home_acks = 1'b1;
     schedule(1, ack_word(copybacks[first].tag));
@@ -1051,9 +1060,9 @@ module tb_agent_core;
     home_delay = 400;
     line  = random_address();
     other = random_address();
-    send_read(line, OP_READ_UNIQUE, 3);
+    send_read(line, OP_READ_UNIQUE, 5);
     wait_cycles(10);
-    send_read(other, OP_READ_SHARED, 4);
+    send_read(other, OP_READ_SHARED, 6);
     wait_cycles(10);
     inject_snoop(51, 1'b1, line);
     wait_cycles(40);
