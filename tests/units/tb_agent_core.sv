@@ -225,7 +225,8 @@ module tb_agent_core;
   int                 requests_sent = 0;
 
   // Dirty lines held by the L2, and lines it holds clean
-  logic [BEAT_W-1:0]  l2_line [logic [ADDR_W-1:0]][2];
+  logic [BEAT_W-1:0]  l2_beat0 [logic [ADDR_W-1:0]];
+  logic [BEAT_W-1:0]  l2_beat1 [logic [ADDR_W-1:0]];
   bit                 l2_dirty [logic [ADDR_W-1:0]];
   bit                 l2_clean [logic [ADDR_W-1:0]];
 
@@ -318,8 +319,8 @@ module tb_agent_core;
 
   // Make a line dirty in the L2, as after a ReadUnique and a store
   task automatic make_dirty(input logic [ADDR_W-1:0] address);
-    l2_line[address][0] = random_beat();
-    l2_line[address][1] = random_beat();
+    l2_beat0[address] = random_beat();
+    l2_beat1[address] = random_beat();
     l2_dirty[address]   = 1'b1;
     l2_clean[address]   = 1'b0;
   endtask
@@ -327,8 +328,8 @@ module tb_agent_core;
   // Evict a dirty line: the copy-back carries the L2's data
   task automatic evict(input logic [ADDR_W-1:0] address, input int tid);
     copyback_t copyback;
-    copyback.beat0  = l2_line[address][0];
-    copyback.beat1  = l2_line[address][1];
+    copyback.beat0  = l2_beat0[address];
+    copyback.beat1  = l2_beat1[address];
     copyback.handed = -1;
     copyback.sent   = 0;
     copyback.resent = 0;
@@ -387,8 +388,8 @@ module tb_agent_core;
             read_errors_seen++;
           end
           if ((fab_rdat_resp != RESP_ERROR) && (reads[tid].op == OP_READ_UNIQUE)) begin
-            l2_line[reads[tid].address][0] = random_beat();
-            l2_line[reads[tid].address][1] = random_beat();
+            l2_beat0[reads[tid].address] = random_beat();
+            l2_beat1[reads[tid].address] = random_beat();
             l2_dirty[reads[tid].address]   = 1'b1;
           end else if (fab_rdat_resp != RESP_ERROR) begin
             l2_clean[reads[tid].address] = 1'b1;
@@ -452,13 +453,19 @@ module tb_agent_core;
       transfer.hdr      = '0;
       transfer.hdr[7:0] = 8'(id);
       transfer.due      = cycle + l2_answer_delay;
+      // A copy-back handed over at the same edge counts as before the snoop
+      if (fab_req_valid && fab_req_ready && (fab_req_data[REQ_OP_LSB +: 2] == OP_COPY_BACK) &&
+          (fab_req_data[REQ_ADDR_LSB +: ADDR_W] == address)) begin
+        l2_dirty[address] = 1'b0;
+        l2_clean[address] = 1'b0;
+      end
       if (l2_dirty.exists(address) && l2_dirty[address]) begin
         transfer.hdr[SRSP_DATA_BIT]  = 1'b1;
         transfer.hdr[SRSP_SHARE_BIT] = !seen.invalidate;
-        transfer.data = l2_line[address][0];
+        transfer.data = l2_beat0[address];
         transfer.last = 1'b0;
         srsp_queue.push_back(transfer);
-        transfer.data = l2_line[address][1];
+        transfer.data = l2_beat1[address];
         transfer.last = 1'b1;
         srsp_queue.push_back(transfer);
         l2_dirty[address] = 1'b0;
@@ -913,7 +920,7 @@ module tb_agent_core;
     if (latency != 4) begin
       fail_check($sformatf("snoop reached fab_snp in %0d cycles, expected 4", latency));
     end
-    expect_answer(1, 1'b1, STATE_INVALID, l2_line[address][0], l2_line[address][1]);
+    expect_answer(1, 1'b1, STATE_INVALID, l2_beat0[address], l2_beat1[address]);
 
     // A miss on a clean line gives SnoopResp with the L2's state
     address = random_address();
@@ -1506,8 +1513,8 @@ module tb_agent_core;
             must_data[id]  = 1'b0;
             if (l2_dirty.exists(pool[line]) && l2_dirty[pool[line]]) begin
               must_data[id]  = 1'b1;
-              must_beat0[id] = l2_line[pool[line]][0];
-              must_beat1[id] = l2_line[pool[line]][1];
+              must_beat0[id] = l2_beat0[pool[line]];
+              must_beat1[id] = l2_beat1[pool[line]];
             end else if (copybacks.exists(pool[line]) && copybacks[pool[line]].owed &&
                          (copybacks[pool[line]].handed >= 0) && (copybacks[pool[line]].sent == 0)) begin
               must_data[id]  = 1'b1;
