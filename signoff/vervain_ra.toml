@@ -41,3 +41,71 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after the first global placement"
+
+# Crossings: resets
+
+[[crossing]]
+scheme = "reset"
+from = ["agent_rst_n", "link_rst_n", "cfg_rst_n"]
+to = ["u_agent_reset.*", "u_agent_crossing_reset.*", "u_agent_cfg_reset.*", "u_link_reset.*", "u_link_cfg_reset.*", "u_cfg_reset.*"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through two-flop synchronizers in every clock that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["agent_rst_n", "link_rst_n", "cfg_rst_n"]
+to = ["u_agent_reset.*", "u_agent_crossing_reset.*", "u_agent_cfg_reset.*", "u_link_reset.*", "u_link_cfg_reset.*", "u_cfg_reset.*"]
+modes = ["shift", "capture"]
+reason = "under test the same synchronizers release the resets, on scan_clk in shift and on each domain's capture clock in capture; no reset bypasses them"
+
+[[crossing]]
+scheme = "other"
+from = ["agent_rst_n", "link_rst_n"]
+to = ["u_occ_agent.*", "u_occ_link.*"]
+reason = "each OCC clears its own flops straight from its domain's reset pin, so the PLL-side gate is open while the clock starts; at a release in functional mode every OCC flop reloads its reset value, and test_mode changes only with the resets asserted or the clocks stopped"
+
+# Crossings: synchronizers
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_msg_fifo.write_gray", "u_msg_fifo.read_gray", "u_data_fifo.write_gray", "u_data_fifo.read_gray", "u_rx_queue.write_gray", "u_rx_queue.read_gray"]
+reason = "Gray-coded pointers of the transmit FIFOs and of each receive-queue bank, each moving one step per clock at most, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.agent_request", "u_reg_port.agent_ack", "u_reg_port.link_request", "u_reg_port.link_ack"]
+reason = "request and acknowledge toggles of the register port's handshakes with the agent and link domains, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_tx.session_open"]
+reason = "link session state, a level that changes once per session, into a two-flop synchronizer on the agent clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+to = ["u_occ_agent.u_scan_en_sync.*", "u_occ_link.u_scan_en_sync.*"]
+modes = ["shift"]
+reason = "scan_en enters each OCC through a three-flop synchronizer on its PLL clock, which starts the capture count after its fall"
+
+# Crossings: qualified words
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_msg_fifo.storage", "u_data_fifo.storage"]
+reason = "transmit FIFO words, loaded into the pop side's head register only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_queue.bank_entry"]
+reason = "receive-queue entries, read on the agent clock only below the synchronized write pointer of their bank"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_credits", "u_reg_port.copyback_credits", "u_reg_port.tracker_cap", "u_reg_port.agent_select", "u_reg_port.agent_clear", "u_reg_port.link_clear"]
+reason = "register values and access commands, settled before the request toggle and taken on the agent or link clock when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.agent_snapshot", "u_reg_port.link_snapshot"]
+reason = "read snapshots, held from the acknowledge toggle and taken on the register-port clock when the synchronized acknowledge arrives"
