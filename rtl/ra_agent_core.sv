@@ -82,6 +82,8 @@ module ra_agent_core
   logic link_down;
 
   // Fabric port interface
+  logic [7:0]        entries_committed;
+  logic [7:0]        entry_limit;
   logic              req_head_valid;
   logic [63:0]       req_head_data;
   logic [SEQ_W-1:0]  req_head_seq;
@@ -192,6 +194,8 @@ module ra_agent_core
     .clk               (clk),
     .rst_n             (agent_rst_sync_n),
     .request_open      (live),
+    .entries_committed (entries_committed),
+    .entry_limit       (entry_limit),
     .fab_req_valid     (fab_req_valid),
     .fab_req_ready     (fab_req_ready),
     .fab_req_data      (fab_req_data),
@@ -262,6 +266,8 @@ module ra_agent_core
     .cfg_copyback_credits (cfg_copyback_credits),
     .cfg_tracker_cap      (cfg_tracker_cap),
     .entries_in_use       (status_entries_in_use),
+    .entries_committed    (entries_committed),
+    .entry_limit          (entry_limit),
     .rxq_head_valid       (rxq_head_valid),
     .rxq_head_data0       (rxq_head_data0[QMSG_ADDR_LSB+ADDR_W-1:0]),
     .rxq_head_data1       (rxq_head_data1[QMSG_TAG_LSB+TAG_W-1:0]),

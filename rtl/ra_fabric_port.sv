@@ -8,6 +8,8 @@ module ra_fabric_port
   input  logic              clk,
   input  logic              rst_n,
   input  logic              request_open,
+  input  logic [7:0]        entries_committed,
+  input  logic [7:0]        entry_limit,
 
   // Requests
   input  logic              fab_req_valid,
@@ -117,10 +119,19 @@ module ra_fabric_port
     end
   end
 
-  // Request skid buffer
+  // Take a request only if every request in the pipeline can get an entry
+  // Entries in use, R1 and the skid buffer together grow only by a transfer,
+  // so ready stays low at the tracker cap and while the tracker is full.
   logic [1:0]       req_occupied;
   logic [REQ_W-1:0] req_head_entry;
   logic [REQ_W-1:0] req_next_entry;
+  logic [8:0]       requests_held;
+  logic             request_room;
+
+  always_comb begin
+    requests_held = {1'b0, entries_committed} + 9'(req_occupied[0]) + 9'(req_occupied[1]) + 9'(req_transfer);
+    request_room  = requests_held < {1'b0, entry_limit};
+  end
 
   ra_skid_buffer #(
     .WIDTH (REQ_W),
@@ -128,7 +139,7 @@ module ra_fabric_port
   ) u_req_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (settled && request_open),
+    .enable    (settled && request_open && request_room),
     .in_valid  (fab_req_valid),
     .in_ready  (fab_req_ready),
     .in_data   ({req_count, fab_req_data}),

@@ -21,6 +21,8 @@ module ra_tracker
   input  logic [7:0]                 cfg_copyback_credits,
   input  logic [7:0]                 cfg_tracker_cap,
   output logic [7:0]                 entries_in_use,
+  output logic [7:0]                 entries_committed,
+  output logic [7:0]                 entry_limit,
 
   // Receive queue (S0)
   input  logic [1:0]                 rxq_head_valid,
@@ -446,7 +448,9 @@ module ra_tracker
   logic              service_act;
   logic [2:0]        retire_count;
 
-  assign entries_in_use = in_use;
+  assign entries_in_use    = in_use;
+  assign entries_committed = in_use + 8'(r1_valid);
+  assign entry_limit       = (cfg_tracker_cap > 8'(E)) ? 8'(E) : cfg_tracker_cap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1148,6 +1148,9 @@ module tb_agent_core;
     if (rst_n && (in_use_last >= cap_last) && (int'(status_entries_in_use) > in_use_last)) begin
       fail_check($sformatf("allocation with %0d entries in use at a cap of %0d", in_use_last, cap_last));
     end
+    if (rst_n && (in_use_last >= cap_last) && (int'(status_entries_in_use) >= cap_last) && fab_req_valid && fab_req_ready) begin
+      fail_check($sformatf("request taken with %0d entries in use at a cap of %0d", status_entries_in_use, cap_last));
+    end
     cap_last    = int'(cfg_tracker_cap);
     in_use_last = int'(status_entries_in_use);
   end
@@ -1337,8 +1340,29 @@ module tb_agent_core;
 
   // Credits and the tracker cap
   task automatic test_limits();
+    int taken;
     $display("read credits and the tracker cap");
+
+    // No request is taken while the entries in use reach the cap
+    start(64, 64, 4);
+    home_delay = 200;
+    for (int n = 0; n < 4; n++) begin
+      send_read(random_address(), OP_READ_SHARED, 380 + n);
+    end
+    wait_cycles(30);
+    taken = requests_sent;
+    send_read(random_address(), OP_READ_SHARED, 390);
+    wait_cycles(30);
+    if (requests_sent != taken) begin
+      fail_check($sformatf("request taken with %0d entries in use at a cap of 4", status_entries_in_use));
+    end
+    drain();
+
     start(2, 64, 4);
+    reads_completed   = 0;
+    home_reads        = 0;
+    read_dones_popped = 0;
+    read_limit_seen   = 0;
     home_delay = 30;
     for (int n = 0; n < 10; n++) begin
       send_read(random_address(), OP_READ_SHARED, 400 + n);
