@@ -341,22 +341,47 @@ module ra_snoop_resolver
     to_held       = live_answer && !data_answer && !head_matched && front_before;
     to_resp       = live_answer && !data_answer && !head_matched && !front_before;
     fwd_valid     = live_answer && data_answer && srsp_next_valid;
-    sr_valid      = to_resp;
+  end
+
+  // Hand SnoopResp to the message FIFO from a register
+  // The answer decision compares the head snoop with the front of the
+  // request pipeline, and R2's read message waits on the SnoopResp request,
+  // so the request comes from a register to keep that decision out of R1.
+  logic             sr_pending;
+  logic [7:0]       sr_id;
+  logic             sr_shared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sr_pending <= 1'b0;
+    end else if (resp_done) begin
+      sr_pending <= 1'b1;
+    end else if (sr_taken) begin
+      sr_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resp_done) begin
+      sr_id     <= slot_id[head];
+      sr_shared <= answer_shared;
+    end
   end
 
   // Count each answer once, when it is taken
   always_comb begin
-    resp_done    = to_resp && sr_taken;
+    resp_done    = to_resp && (!sr_pending || sr_taken);
     srsp_pop     = unexpected || drop_answer || to_buffer || to_held || resp_done;
     accept_pop   = drop_done || to_buffer || to_held || resp_done || fwd_taken0;
     fabric_error = (unexpected && srsp_head_last) || ((to_buffer || to_held || resp_done || fwd_taken0) && id_mismatch);
   end
 
   always_comb begin
+    sr_valid                               = sr_pending;
     sr_data                                = '0;
     sr_data[SLOT_TYPE_LSB +: 4]            = MSG_SNOOP_RESP;
-    sr_data[SLOT_TAG_LSB +: SNP_ID_W]      = slot_id[head];
-    sr_data[SLOT_KIND_LSB +: 2]            = answer_shared ? STATE_KEEP_SHARED : STATE_INVALID;
+    sr_data[SLOT_TAG_LSB +: SNP_ID_W]      = sr_id;
+    sr_data[SLOT_KIND_LSB +: 2]            = sr_shared ? STATE_KEEP_SHARED : STATE_INVALID;
     fwd_header                             = '0;
     fwd_header[HDR_TYPE_LSB +: 4]          = MSG_SNOOP_RESP_DATA;
     fwd_header[HDR_TAG_LSB +: SNP_ID_W]    = slot_id[head];

@@ -443,6 +443,8 @@ module ra_tracker
   logic [7:0]        in_use;
   logic              resend_pending;
   logic [E-1:0]      service_first;
+  logic              service_held;
+  logic [LINE_W-1:0] service_tag;
   logic              service_copyback;
   logic              service_cancelled;
   logic              service_act;
@@ -571,15 +573,17 @@ module ra_tracker
   // Flagged entries are taken one per cycle: a read ends with an error
   // response, a cancelled copy-back retires, and any other copy-back is sent
   // again once the session is open. Entries still being written are skipped.
+  // The pick is registered and acts in the next cycle, so the 128-wide
+  // priority pick stays out of the entry updates. A picked entry keeps its
+  // kind until it acts, and it is left out of the next pick.
   resend_state_e     resend_state;
   logic [LINE_W-1:0] resend_tag;
   logic [ADDR_W-1:0] resend_address;
   logic              resend_abort;
   logic [E-1:0]      write_busy;
   logic [E-1:0]      service_vector;
-  logic              service_any;
-  logic [LINE_W-1:0] service_tag;
   logic              resend_ok;
+  logic              service_load;
 
   always_comb begin
     write_busy = '0;
@@ -589,17 +593,33 @@ module ra_tracker
     if (cb1_pending) begin
       write_busy = write_busy | decode(cb1_line);
     end
-    resend_ok = settled && (resend_state == RESEND_IDLE);
+    service_act  = service_held && (service_copyback || !read_done_message);
+    service_load = !service_held || service_act;
+    resend_ok    = settled && (resend_state == RESEND_IDLE) && !(service_act && service_copyback && !service_cancelled);
     for (int e = 0; e < E; e++) begin
       service_vector[e] = entry_valid[e] && entry_flag[e] &&
                           (entry_copyback[e] ? (entry_done[e] || (resend_ok && !write_busy[e])) : !entry_done[e]);
     end
-    service_first     = lowest(service_vector);
-    service_any       = |service_vector;
-    service_copyback  = |(service_first & entry_copyback);
-    service_cancelled = |(service_first & entry_done);
-    service_tag       = index_of(service_first);
-    service_act       = service_any && (service_copyback || !read_done_message);
+    if (service_held) begin
+      service_vector = service_vector & ~decode(service_tag);
+    end
+    service_first = lowest(service_vector);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_held <= 1'b0;
+    end else if (service_load) begin
+      service_held <= |service_vector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (service_load) begin
+      service_tag       <= index_of(service_first);
+      service_copyback  <= |(service_first & entry_copyback);
+      service_cancelled <= |(service_first & entry_done);
+    end
   end
 
   // Read-return pushes
@@ -687,8 +707,8 @@ module ra_tracker
   always_comb begin
     retiring       = retire_valid ? decode(retire_tag) : '0;
     return_retire  = retiring;
-    service_retire = (service_act && service_copyback && service_cancelled) ? service_first : '0;
-    service_error  = (service_act && !service_copyback) ? service_first : '0;
+    service_retire = (service_act && service_copyback && service_cancelled) ? decode(service_tag) : '0;
+    service_error  = (service_act && !service_copyback) ? decode(service_tag) : '0;
     resend_clear   = ((resend_state == RESEND_RUN) && rsd_done && !resend_abort && !link_down) ? decode(resend_tag) : '0;
     hold_release   = release_valid ? decode(release_tag) : '0;
     r2_write       = r2_new ? decode(r2_tag) : '0;

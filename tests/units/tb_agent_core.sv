@@ -1540,7 +1540,8 @@ module tb_agent_core;
               must_beat0[id] = l2_beat0[pool[line]];
               must_beat1[id] = l2_beat1[pool[line]];
             end else if (copybacks.exists(pool[line]) && copybacks[pool[line]].owed &&
-                         (copybacks[pool[line]].handed >= 0) && (copybacks[pool[line]].sent == 0)) begin
+                         (copybacks[pool[line]].handed >= 0) &&
+                         (copybacks[pool[line]].sent + copybacks[pool[line]].resent == 0)) begin
               must_data[id]  = 1'b1;
               must_beat0[id] = copybacks[pool[line]].beat0;
               must_beat1[id] = copybacks[pool[line]].beat1;
