@@ -125,7 +125,12 @@ lappend lines [format "%-10s %-20s %6s %6s | %6s %6s %6s | %6s %6s %5s" \
   clock root entry exit "min" mean "max" skew margin sinks]
 set means {}
 foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
-  set sinks [get_pins -quiet [all_registers -clock $clock -clock_pins]]
+  set sinks {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    if {[carries $pin $clock]} {
+      lappend sinks $pin
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach pin $macro_clock_pins {
@@ -136,11 +141,13 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
       }
     }
   }
+  set rows 0
   foreach root $tree_roots {
     lassign [root_pins $root $clock] entries exits
     if {![llength $entries]} {
       continue
     }
+    incr rows
     set tree {}
     foreach pin $sinks {
       set name [get_full_name $pin]
@@ -174,6 +181,14 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
     if {$mean ne "-"} {
       dict set means $clock $root [list $entry_high $mean]
     }
+  }
+  set outside [llength [lmap pin $sinks {
+    set name [get_full_name $pin]
+    if {[lsearch -glob $tree_roots [lindex [split $name /] 0]] >= 0} continue
+    set pin
+  }]]
+  if {!$rows && $outside} {
+    error "$clock reaches $outside clock pins outside the tree roots $tree_roots but passes none of them"
   }
 }
 lappend lines "entry: latest arrival at the root's clock input, so the trunk from the port"

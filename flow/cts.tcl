@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers [split [string map {- " "} $clock_layers]]
 
-# Take the SRAM clock pins off their nets
+# Take the SRAM clock pins off their nets while the tree is built. The
+# tree builder would put them on a macro tree of their own, which clocked
+# SRAMs far ahead of their flops.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

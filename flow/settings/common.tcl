@@ -18,6 +18,7 @@ foreach vt $vt_flavours {
 
 # SRAM macros, read after the cells
 set macro_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
+set macro_clock_pins {clk rclk wclk}
 set macro_libs {}
 set macro_lefs {}
 foreach master $macro_masters {

@@ -15,10 +15,6 @@ set clock_layers M6-M7
 set clock_rule clock_double
 set clock_rule_layers M6:M7
 
-# SRAM clock pins leave the tree while it is built and then join the
-# register leaf nearest them, so they are not balanced on a macro tree of
-# their own, which clocked SRAMs far ahead of their flops
-set macro_clock_pins {clk rclk wclk}
 
 # scan_clk has no tree in the functional mode, so its fork to the three
 # clock switches gets a root buffer at the pin and a branch buffer at each

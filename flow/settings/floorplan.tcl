@@ -27,7 +27,6 @@ set tap_distance 25
 set copyback_master fakeram7_128x64
 set read_data_master fakeregfile_128x64
 set tracker_master fakeram_256x64
-set macro_clock_pins {clk rclk wclk}
 
 # Room in front of each SRAM input for hold buffers, about five an input at
 # every corner. The channel holds these and the port logic of its side at
