@@ -19,3 +19,7 @@ run_pnr = $(PIN) $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit 
 
 # Run one picture script, without a display: $(call run_view,SCRIPT,LOG)
 run_view = QT_QPA_PLATFORM=offscreen $(PIN) $(VIEW_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Copy the router's resource and congestion tables from a log into a
+# report: $(call congestion_excerpt,LOG,REPORT)
+congestion_excerpt = sed -n '/GRT-0053/,/GRT-0014/p' $(1) >> $(2)
