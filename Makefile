@@ -104,7 +104,7 @@ $(B)/cts/reports.stamp: $(B)/cts/$(DESIGN).odb FORCE
 	$(call stamp,flow/reports.tcl flow/common.tcl $(SETTINGS) flow/settings/cts.tcl $(B)/cts/$(DESIGN).odb $(SDC_FILES))
 $(B)/cts/congestion.rpt: $(B)/cts/reports.stamp
 	$(call run_pnr,flow/reports.tcl,$(B)/cts/reports.log)
-	sed -n '/GRT-0053/,/GRT-0014/p' $(B)/cts/reports.log >> $@
+	$(call congestion_excerpt,$(B)/cts/reports.log,$@)
 
 reports: $(B)/cts/insertion.rpt $(B)/cts/congestion.rpt
 
