@@ -92,17 +92,17 @@ module ra_fabric_port
 
   // Hold every ready low for four cycles after reset
   logic [2:0] settle_count;
-  logic       settled;
+  logic       startup_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
-    end else if (!settled) begin
+    end else if (!startup_done) begin
       settle_count <= settle_count + 3'd1;
     end
   end
 
-  assign settled = settle_count == 3'd4;
+  assign startup_done = settle_count == 3'd4;
 
   // Count request transfers
   logic             req_transfer;
@@ -139,7 +139,7 @@ module ra_fabric_port
   ) u_req_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (settled && request_open && request_room),
+    .enable    (startup_done && request_open && request_room),
     .in_valid  (fab_req_valid),
     .in_ready  (fab_req_ready),
     .in_data   ({req_count, fab_req_data}),
@@ -169,7 +169,7 @@ module ra_fabric_port
   ) u_wdat_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (settled),
+    .enable    (startup_done),
     .in_valid  (fab_wdat_valid),
     .in_ready  (fab_wdat_ready),
     .in_data   ({fab_wdat_last, fab_wdat_data}),
@@ -193,7 +193,7 @@ module ra_fabric_port
   ) u_srsp_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (settled),
+    .enable    (startup_done),
     .in_valid  (fab_srsp_valid),
     .in_ready  (fab_srsp_ready),
     .in_data   ({fab_srsp_last, fab_srsp_hdr, fab_srsp_data}),
@@ -226,7 +226,7 @@ module ra_fabric_port
   ) u_rdat_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (settled),
+    .enable    (startup_done),
     .in_valid  (rdat_push),
     .in_ready  (rdat_in_ready),
     .in_data   ({rdat_push_tag, rdat_push_last, rdat_push_resp, rdat_push_tid, rdat_push_data}),
@@ -269,7 +269,7 @@ module ra_fabric_port
 
   assign snp_accepted      = fab_snp_valid && fab_snp_ready;
   assign snp_accepted_slot = snp_slot;
-  assign snp_offer_taken   = settled && snp_offer_valid && (!fab_snp_valid || fab_snp_ready);
+  assign snp_offer_taken   = startup_done && snp_offer_valid && (!fab_snp_valid || fab_snp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -105,7 +105,7 @@ bench() {
 }
 
 for test in basic stream stream_random_ready snoop_routes snoop_copyback_race snoop_r1_wait snoop_held \
-            link_reset agent_reset errors limits same_line full random random_reset; do
+            link_reset agent_reset errors limits same_line full random random_reset random_long; do
   bench tb_agent_core "$test" "$seed" $core
 done
 for test in stream full link_reset random_reset; do

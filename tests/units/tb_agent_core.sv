@@ -1453,7 +1453,7 @@ module tb_agent_core;
     session_open = 1'b1;
   endtask
 
-  task automatic test_random(input int operations, input bit with_resets);
+  task automatic test_random(input string name, input int operations, input bit with_resets);
     localparam int LINES = 12;
     logic [ADDR_W-1:0] pool [LINES];
     bit                line_busy [LINES];
@@ -1489,6 +1489,14 @@ module tb_agent_core;
       if (with_resets && ((op == operations / 3) || (op == 2 * operations / 3))) begin
         link_reset_pulse(42);
         last_reset = cycle;
+      end
+
+      // Hold fab_snp for a while, so that the snoop table fills
+      if (op == operations / 2) begin
+        snp_hold = 1;
+      end
+      if (op == operations / 2 + 150) begin
+        snp_hold = 0;
       end
 
       // Mark lines whose read or copy-back has finished
@@ -1588,7 +1596,7 @@ module tb_agent_core;
     data_mode    = 0;
     snp_mode     = 0;
     random_delay = 0;
-    finish_test(with_resets ? "random_reset" : "random");
+    finish_test(name);
   endtask
 
   // Fill every entry, then drain
@@ -1644,8 +1652,9 @@ module tb_agent_core;
       "errors":              test_errors();
       "limits":              test_limits();
       "same_line":           test_same_line();
-      "random":              test_random(1500, 1'b0);
-      "random_reset":        test_random(1500, 1'b1);
+      "random":              test_random("random", 1500, 1'b0);
+      "random_reset":        test_random("random_reset", 1500, 1'b1);
+      "random_long":         test_random("random_long", 6000, 1'b1);
       "full":                test_full();
       default: begin
         $display("unknown test %s", test);
