@@ -37,20 +37,21 @@ set_port_budget link_clk 320 [get_ports lnk_*]
 set_port_budget cfg_clk 5000 [get_ports reg_*]
 
 # Resets
-# An agent reset also clears the link domain, so both PLL resets are bounded to a link period
-set_max_delay -ignore_clock_latency 714 -from [get_ports {agent_rst_n link_rst_n}]
-# The register-port reset is released through a cfg_clk synchronizer
-set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
+# Every reset pin reaches a synchronizer on the link clock, so each is bounded to one link period
+set_max_delay -ignore_clock_latency 714 -from [get_ports {agent_rst_n link_rst_n cfg_rst_n}]
 # Resets are released through synchronizers, so removal is not checked at their pins
 set_false_path -hold -from [get_ports {agent_rst_n link_rst_n cfg_rst_n}]
 
-# Scan ports
-# scan_in feeds only scan inputs, which scan_en low deselects, so it is bounded to the tester's budget
-set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
-# scan_in is not sampled outside shift, so it takes no hold check
-set_false_path -hold -from [get_ports scan_in*]
-# scan_out is undefined outside shift and is bounded to the tester's budget only to leave no output open
-set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
+# Scan ports, once the chains are stitched after placement
+set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]]
+if {$stitched} {
+    # scan_in feeds only scan inputs, which scan_en low deselects, so it is bounded to the tester's budget
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
+    # scan_in is not sampled outside shift, so it takes no hold check
+    set_false_path -hold -from [get_ports scan_in*]
+    # scan_out is undefined outside shift and is bounded to the tester's budget only to leave no output open
+    set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
+}
 
 # Crossings between agent_clk and link_clk
 # Agent to link passes the transmit FIFOs' Gray pointers and words and the reset copy

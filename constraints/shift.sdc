@@ -33,10 +33,8 @@ set_load 5 [all_outputs]
 set_port_budget scan_clk 5000 [get_ports {fab_* lnk_* reg_* scan_in* scan_out* scan_en}]
 
 # Resets
-# An agent reset also clears the link domain, so both PLL resets are bounded to a link period
-set_max_delay -ignore_clock_latency 714 -from [get_ports {agent_rst_n link_rst_n}]
-# The register-port reset is released through a synchronizer on the register-port tree
-set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
+# Every reset pin reaches a synchronizer on the link clock, so each is bounded to one link period
+set_max_delay -ignore_clock_latency 714 -from [get_ports {agent_rst_n link_rst_n cfg_rst_n}]
 # Resets are released through synchronizers, so removal is not checked at their pins
 set_false_path -hold -from [get_ports {agent_rst_n link_rst_n cfg_rst_n}]
 
