@@ -159,7 +159,7 @@ control hold_for_every_request snoop_held ra_snoop_resolver \
   's/(r1_valid \&\& r1_copyback \&\& (r1_address == head_address) \&\& handed_before(r1_seq, head_seq))/(r1_valid \&\& handed_before(r1_seq, head_seq))/'
 
 control ready_at_cap limits ra_fabric_port \
-  's/    .enable    (settled \&\& request_open \&\& request_room),/    .enable    (settled \&\& request_open),/'
+  's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
