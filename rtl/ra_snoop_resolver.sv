@@ -295,11 +295,9 @@ module ra_snoop_resolver
 
   // Take the L2's answers in order
   // An answer without data to a snoop that a copy-back was handed over before
-  // is held until that copy-back has passed R1, and then replaced from the
-  // copy-back buffer. Only a copy-back of the same line still in front of R1
-  // holds it, so the answer never waits for a read's credit. A copy-back that
-  // R1 allocates in the same cycle counts as in front, which keeps the
-  // allocation decision out of the message FIFO's request.
+  // is held until that copy-back has reached R1, and then replaced from the
+  // copy-back buffer. Only a copy-back of the same line still in the skid
+  // buffer or in R1 holds it, so the answer never waits for a read's credit.
   logic             forwarding;
   logic [2:0]       forward_slot;
   logic             answering;
