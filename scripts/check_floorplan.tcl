@@ -32,9 +32,9 @@ set north_layers {M5 M7}
 set macro_counts {fakeram_256x64 2 fakeram7_128x64 8 fakeregfile_128x64 8}
 set min_row_width 14.0
 
-# Scan flops and repair buffers add up to ten points after the floorplan,
-# so a placed layout may lie above the starting figure
-set utilization_window {0.60 0.72}
+# Scan flops, the clock tree and repair add up to about fourteen points after
+# the floorplan, so a placed layout may lie above the starting figure
+set utilization_window {0.60 0.76}
 
 # Read the flow's settings, or those in the folder FLOORPLAN_SETTINGS names
 if {![info exists ::env(FLOW_DIR)]} {
@@ -92,7 +92,9 @@ if {$value ne ""} {
     verdict settings/scan_chains [expr {$value == $target_chains}] "$value (target $target_chains)"
 }
 
-# Read the layout that FLOORPLAN_DEF names, a DEF or an OpenROAD database
+# Read the layout that FLOORPLAN_DEF names, a DEF or an OpenROAD database.
+# Give it one after detailed placement: before legalization, cells still
+# overlap the macros.
 if {![info exists ::env(FLOORPLAN_DEF)]} {
     verdict layout 0 "FLOORPLAN_DEF names no layout"
     finish
@@ -195,10 +197,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 verdict macros/legal [expr {![llength $illegal]}] [expr {[llength $illegal] ? [join [lrange $illegal 0 4] "; "] : "[llength $macros] macros placed, inside the core, on the grid and apart"}]
 
-# Keep-outs: no cell inside a macro's halo
+# Keep-outs: no cell over a macro or inside its halo
 if {$macro_halo ne ""} {
     set halo [expr {round($macro_halo * $micron)}]
-    set intruders {}
+    set over {}
+    set near {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
         set cell [$inst getBBox]
@@ -206,12 +209,18 @@ if {$macro_halo ne ""} {
             set box [$macro getBBox]
             if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo
                     && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-                lappend intruders "[plain [$inst getName]] by [plain [$macro getName]]"
+                set label "[plain [$inst getName]] by [plain [$macro getName]]"
+                if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+                    lappend over $label
+                } else {
+                    lappend near $label
+                }
                 break
             }
         }
     }
-    verdict macros/halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells in a halo, such as [join [lrange $intruders 0 2] {; }]" : "no cell within $macro_halo um of a macro"}]
+    set intruders [concat $over $near]
+    verdict macros/halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $over] cells over a macro and [llength $near] within its halo, such as [join [lrange $intruders 0 2] {; }]" : "no cell within $macro_halo um of a macro"}]
 }
 
 # Keep-outs: rows beside a macro are either absent or wide enough for taps
