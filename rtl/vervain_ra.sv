@@ -1,7 +1,7 @@
 // Vervain-RA request agent
 
 module vervain_ra #(
-  parameter int TRACKER_ENTRIES = 128
+  parameter int TRACKER_ENTRIES = 48
 ) (
   // Clocks and resets
   input  logic         agent_clk,
