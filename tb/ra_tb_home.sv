@@ -76,7 +76,7 @@ module ra_tb_home
     beat_t      beat1;
   } transaction_t;
 
-  transaction_t entries[ENTRIES];
+  transaction_t transactions[MAX_ENTRIES];
   int read_wait[$];
   int ack_wait[$];
   int reads_out = 0;
@@ -139,12 +139,6 @@ module ra_tb_home
   int             snoop_on_line[addr_t];
   snoop_request_t snoop_requests[$];
   int             next_snoop_tag = 0;
-  addr_t          breach_line = '0;
-  bit             breach_armed = 0;
-  bit             breach_invalidate = 0;
-  bit             breach_due = 0;
-  addr_t          duplicate_line = '0;
-  bit             duplicate_armed = 0;
 
   // Memory and directory
   beat_t memory0[addr_t];
@@ -173,8 +167,8 @@ module ra_tb_home
     lnk_tx_ready = 1;
     lnk_rx_valid = 0;
     lnk_rx_flit  = '0;
-    for (int tag = 0; tag < ENTRIES; tag++)
-      entries[tag].active = 0;
+    for (int tag = 0; tag < MAX_ENTRIES; tag++)
+      transactions[tag].active = 0;
     for (int tag = 0; tag < SNOOP_TAGS; tag++)
       snoop_table[tag].active = 0;
   end
@@ -213,7 +207,7 @@ module ra_tb_home
 
   function automatic bit quiet();
     return reads_out == 0 && copy_backs_out == 0 && data_jobs.size() == 0 && slot_jobs.size() == 0 &&
-           raw_jobs.size() == 0 && pattern_jobs.size() == 0 && snoops_active() == 0 && !pair_open && !breach_due;
+           raw_jobs.size() == 0 && pattern_jobs.size() == 0 && snoops_active() == 0 && !pair_open;
   endfunction
 
   function automatic void send_snoop(addr_t addr, bit invalidate, int not_before = 0);
@@ -235,14 +229,19 @@ module ra_tb_home
     pattern_jobs.push_back(job);
   endfunction
 
-  function automatic void breach(addr_t addr, bit invalidate);
-    breach_line       = addr;
-    breach_invalidate = invalidate;
-    breach_armed      = 1;
-  endfunction
-
   function automatic void release_reads(int count);
     read_release += count;
+  endfunction
+
+  // Take a held acknowledgement out of the queue for a test to send itself
+  function automatic slot_t ack_now(int tag);
+    foreach (ack_wait[k])
+      if (ack_wait[k] == tag) begin
+        ack_wait.delete(k);
+        break;
+      end
+    slot_sent('{copy_back_ack_slot(tag), tag, SLOT_ACK, link_cycle});
+    return copy_back_ack_slot(tag);
   endfunction
 
   function automatic void release_acks(int count);
@@ -273,8 +272,8 @@ module ra_tb_home
     sessions++;
     session_state = STARTING;
     ack_cycle     = link_cycle + session_ack_delay;
-    for (int tag = 0; tag < ENTRIES; tag++)
-      entries[tag].active = 0;
+    for (int tag = 0; tag < MAX_ENTRIES; tag++)
+      transactions[tag].active = 0;
     for (int tag = 0; tag < SNOOP_TAGS; tag++)
       snoop_table[tag].active = 0;
     read_wait.delete();
@@ -290,20 +289,18 @@ module ra_tb_home
     copy_backs_out  = 0;
     pair_open       = 0;
     credits         = 0;
-    breach_armed    = 0;
-    breach_due      = 0;
     read_limit      = next_read_limit;
     copy_back_limit = next_copy_back_limit;
     ra_tb_reference::session_started();
   endfunction
 
   function automatic bit tag_usable(int tag, string name, addr_t addr);
-    if (tag >= ENTRIES) begin
-      fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", name, tag, ENTRIES));
+    if (tag >= entries) begin
+      fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", name, tag, entries));
       return 0;
     end
-    if (entries[tag].active) begin
-      fail($sformatf("%s uses tag %0d, which line 0x%0h still holds at the home", name, tag, entries[tag].addr));
+    if (transactions[tag].active) begin
+      fail($sformatf("%s uses tag %0d, which line 0x%0h still holds at the home", name, tag, transactions[tag].addr));
       return 0;
     end
     if (line_tag.exists(addr))
@@ -332,7 +329,7 @@ module ra_tb_home
     if (reads_out >= read_limit)
       fail($sformatf("%s makes %0d reads outstanding at the home, over READ_CREDITS %0d", name, reads_out + 1, read_limit));
     index = ra_tb_reference::home_request(opcode, addr, slot[73:68], 1, 0, tag);
-    entries[tag] = '{1'b1, 1'b1, opcode, addr, index, due_time(index, read_offset_ps), 2'd0, '0, '0};
+    transactions[tag] = '{1'b1, 1'b1, opcode, addr, index, due_time(index, read_offset_ps), 2'd0, '0, '0};
     line_tag[addr] = tag;
     reads_out++;
     read_wait.push_back(tag);
@@ -370,7 +367,7 @@ module ra_tb_home
       write_memory(addr, first[319:64], second[319:64], name);
       directory[addr] = NONE;
     end
-    entries[tag] = '{1'b1, 1'b0, OP_COPY_BACK, addr, index, due_time(index, ack_offset_ps), 2'd0, '0, '0};
+    transactions[tag] = '{1'b1, 1'b0, OP_COPY_BACK, addr, index, due_time(index, ack_offset_ps), 2'd0, '0, '0};
     line_tag[addr] = tag;
     copy_backs_out++;
     ack_wait.push_back(tag);
@@ -534,20 +531,20 @@ module ra_tb_home
   function automatic void serve(int tag);
     addr_t addr;
     logic [1:0] grant;
-    addr  = entries[tag].addr;
-    grant = entries[tag].opcode == OP_READ_UNIQUE || $urandom_range(99) < unique_percent ? RESP_UNIQUE : RESP_SHARED;
+    addr  = transactions[tag].addr;
+    grant = transactions[tag].opcode == OP_READ_UNIQUE || $urandom_range(99) < unique_percent ? RESP_UNIQUE : RESP_SHARED;
     ra_tb_reference::check_current(addr, "when it serves a read");
-    entries[tag].beat0 = memory(addr, 0);
-    entries[tag].beat1 = memory(addr, 1);
+    transactions[tag].beat0 = memory(addr, 0);
+    transactions[tag].beat1 = memory(addr, 1);
     if (error_next) begin
       error_next = 0;
       grant = RESP_ERROR;
-      entries[tag].beat0 = '0;
-      entries[tag].beat1 = '0;
+      transactions[tag].beat0 = '0;
+      transactions[tag].beat1 = '0;
     end
-    entries[tag].grant = grant;
+    transactions[tag].grant = grant;
     directory[addr] = grant == RESP_UNIQUE ? OWNER : grant == RESP_SHARED ? SHARER : NONE;
-    ra_tb_reference::read_served(addr, entries[tag].index, entries[tag].beat0, entries[tag].beat1, grant);
+    ra_tb_reference::read_served(addr, transactions[tag].index, transactions[tag].beat0, transactions[tag].beat1, grant);
     data_jobs.push_back('{tag, 1'b0});
     data_jobs.push_back('{tag, 1'b1});
   endfunction
@@ -562,7 +559,7 @@ module ra_tb_home
       tag = read_wait[k];
       if (hold_reads && read_release == 0)
         break;
-      if (entries[tag].due_ps > now || snoop_on_line.exists(entries[tag].addr))
+      if (transactions[tag].due_ps > now || snoop_on_line.exists(transactions[tag].addr))
         continue;
       if (hold_reads)
         read_release--;
@@ -580,7 +577,7 @@ module ra_tb_home
       tag = ack_wait[k];
       if (hold_acks && ack_release == 0)
         break;
-      if (entries[tag].due_ps > now || hold_ack_line.exists(entries[tag].addr))
+      if (transactions[tag].due_ps > now || hold_ack_line.exists(transactions[tag].addr))
         continue;
       if (hold_acks)
         ack_release--;
@@ -636,9 +633,9 @@ module ra_tb_home
         tag = job.tag;
         acks_out++;
         copy_backs_out--;
-        entries[tag].active = 0;
-        line_tag.delete(entries[tag].addr);
-        ra_tb_reference::copy_back_acked(entries[tag].index);
+        transactions[tag].active = 0;
+        line_tag.delete(transactions[tag].addr);
+        ra_tb_reference::copy_back_acked(transactions[tag].index);
       end
       default: begin
         snoops_out++;
@@ -654,20 +651,12 @@ module ra_tb_home
     addr_t addr;
     job  = data_jobs[position];
     tag  = job.tag;
-    addr = entries[tag].addr;
+    addr = transactions[tag].addr;
     data_jobs.delete(position);
     if (!job.beat) begin
       last_beat0_ps = now_ps();
       half_read[addr] = half_read.exists(addr) ? half_read[addr] + 1 : 1;
-      if (breach_armed && addr == breach_line) begin
-        breach_armed = 0;
-        breach_due   = 1;
-      end
-      if (duplicate_armed && addr == duplicate_line) begin
-        duplicate_armed = 0;
-        raw_jobs.push_front('{read_data_flit(tag, 0, entries[tag].grant, ~entries[tag].beat0), 0, 0});
-      end
-      return read_data_flit(tag, 0, entries[tag].grant, entries[tag].beat0);
+      return read_data_flit(tag, 0, transactions[tag].grant, transactions[tag].beat0);
     end
     credits--;
     read_data_out++;
@@ -676,9 +665,9 @@ module ra_tb_home
     if (half_read[addr] <= 0)
       half_read.delete(addr);
     reads_out--;
-    entries[tag].active = 0;
+    transactions[tag].active = 0;
     line_tag.delete(addr);
-    return read_data_flit(tag, 1, entries[tag].grant, entries[tag].beat1);
+    return read_data_flit(tag, 1, transactions[tag].grant, transactions[tag].beat1);
   endfunction
 
   function automatic flit_t slot_flit_out();
@@ -768,18 +757,6 @@ module ra_tb_home
       send = 1;
     end else if (session_state != OPEN) begin
       send = 0;
-    end else if (breach_due) begin
-      if (credits > 0) begin
-        int tag;
-        tag = allocate_snoop_tag();
-        breach_due = 0;
-        snoop_table[tag] = '{1'b1, breach_line, breach_invalidate, -1};
-        snoop_on_line[breach_line] = tag;
-        flit = slot_flit(snoop_slot(tag, breach_invalidate, breach_line));
-        credits--;
-        slot_sent('{snoop_slot(tag, breach_invalidate, breach_line), tag, SLOT_SNOOP, link_cycle});
-        send = 1;
-      end
     end else if (pattern_jobs.size() > 0) begin
       if (credits >= popcount4(pattern_jobs[0].pattern)) begin
         flit = pattern_flit_out();

@@ -518,6 +518,10 @@ module ra_tb_l2
       snp_held     = fab_snp_data;
       was_reset    = 0;
 
+      // Old snoops end with a link reset, but the one on fab_snp
+      if (cycle == ra_tb_reference::last_reset_cycle + 2 && ra_tb_reference::last_reset_link)
+        ra_tb_reference::old_snoops_end(fab_snp_valid ? int'(fab_snp_data[55:48]) : -1);
+
       // Transfers at this edge
       if (request_shown && fab_req_ready) begin
         request_item_t item;

@@ -37,6 +37,10 @@ module ra_tb_monitor
   // Reset and session state seen at the pins
   // Registered outputs with a synchronous reset clear on the first edge
   // after the reset is asserted, so the checks start at the second edge.
+  // After a link reset alone the agent domain keeps running and closes
+  // fab_req through its synchronized session state; the specification gives
+  // that no latency, and three agent edges are allowed for it.
+  localparam int CLOSE_EDGES = 3;
   int  agent_since_release = 0;
   int  agent_reset_edges = 0;
   int  link_reset_edges = 0;
@@ -83,12 +87,12 @@ module ra_tb_monitor
     if (!agent_rst_n || agent_since_release < RELEASE_CYCLES) begin
       if ((agent_rst_n || agent_reset_edges >= 2) &&
           (fab_req_ready || fab_wdat_ready || fab_srsp_ready || fab_rdat_valid || fab_snp_valid))
-        fail($sformatf("fabric ready or valid high %s (req_ready %b wdat_ready %b srsp_ready %b rdat_valid %b snp_valid %b)",
-                       choose(agent_rst_n, "within 4 agent cycles of the agent reset's release", "during the agent reset"),
+        fail($sformatf("fabric ready or valid high %s, edge %0d (req_ready %b wdat_ready %b srsp_ready %b rdat_valid %b snp_valid %b)",
+                       choose(agent_rst_n, "within 4 agent cycles of the agent reset's release", "during the agent reset"), agent_rst_n ? agent_since_release + 1 : agent_reset_edges,
                        fab_req_ready, fab_wdat_ready, fab_srsp_ready, fab_rdat_valid, fab_snp_valid));
       agent_since_release = agent_rst_n ? agent_since_release + 1 : 0;
     end
-    if (session_closed && closed_edges >= 2 && fab_req_ready && agent_rst_n && agent_since_release >= RELEASE_CYCLES)
+    if (session_closed && closed_edges > CLOSE_EDGES && fab_req_ready && agent_rst_n && agent_since_release >= RELEASE_CYCLES)
       fail("fab_req_ready is high before the home has sent SessionAck");
     if (agent_rst_n && link_rst_n)
       started = 1;

@@ -2,10 +2,12 @@
 
 package ra_tb_pkg;
 
-  // Sizes
-  localparam int ENTRIES     = 128;
+  // Sizes. Tags and buffer lines never reach 128; the tracker's own entry
+  // count is the reset value of TRACKER_CAP, which each run reads at start.
+  localparam int MAX_ENTRIES = 128;
   localparam int QUEUE_SLOTS = 64;
   localparam int SNOOP_TAGS  = 256;
+  int entries = MAX_ENTRIES;
 
   typedef logic [45:0]  addr_t;
   typedef logic [79:0]  slot_t;

@@ -32,11 +32,12 @@ package ra_tb_reference;
   int       skipped[$];
   int       epoch = 0;
   int       last_reset_cycle = -100;
+  bit       last_reset_link = 0;
   longint   last_reset_ps = -100000;
   int       line_open[addr_t];
   int       tag_holder[int];
   int       in_use = 0;
-  int       cap = ENTRIES;
+  int       cap = MAX_ENTRIES;
   longint   cap_from_ps = 0;
 
   // Reads as the home served them
@@ -64,6 +65,7 @@ package ra_tb_reference;
     bit     delivered;
     bit     answered;
     bit     dropped;
+    bit     dead;
     int     l2_answer;
     longint sent_ps;
   } snoop_t;
@@ -77,7 +79,7 @@ package ra_tb_reference;
   int expected_read_errors   = 0;
   int expected_fabric_errors = 0;
   int expected_link_errors   = 0;
-  bit home_errors_exact      = 1;
+  bit link_errors_exact      = 1;
 
   // Versions
   function automatic int unsigned version_released(addr_t addr);
@@ -148,6 +150,7 @@ package ra_tb_reference;
     snoop.delivered  = 0;
     snoop.answered   = 0;
     snoop.dropped    = 0;
+    snoop.dead       = 0;
     snoop.l2_answer  = ANSWER_NONE;
     snoop.sent_ps    = now_ps();
     snoops.push_back(snoop);
@@ -181,6 +184,8 @@ package ra_tb_reference;
       fail($sformatf("the L2 got snoop tag %0d of line 0x%0h, which the home has not sent or which already reached the L2", tag, addr));
       return -1;
     end
+    if (snoops[found].dead)
+      fail($sformatf("snoop tag %0d of line 0x%0h from before a link reset reached fab_snp after it", tag, addr));
     if (snoops[found].addr != addr || snoops[found].invalidate != invalidate)
       fail($sformatf("the L2 got snoop tag %0d as line 0x%0h invalidate %0d, the home sent line 0x%0h invalidate %0d",
                      tag, addr, invalidate, snoops[found].addr, snoops[found].invalidate));
@@ -232,7 +237,7 @@ package ra_tb_reference;
     // An invalidating snoop answered from the copy-back buffer cancels the
     // resend, so such a copy-back may retire at the next link reset unsent.
     if (with_data && snoop.invalidate && snoop.l2_answer != ANSWER_DATA)
-      for (int k = requests.size() - 1; k >= 0 && k >= requests.size() - 4 * ENTRIES; k--)
+      for (int k = requests.size() - 1; k >= 0 && k >= requests.size() - 4 * MAX_ENTRIES; k--)
         if (requests[k].opcode == OP_COPY_BACK && requests[k].addr == snoop.addr && !requests[k].done)
           requests[k].cancel_allowed = 1;
     snoops[index].answered = 1;
@@ -286,10 +291,17 @@ package ra_tb_reference;
     return requests[index].opcode == OP_RESERVED || requests[index].at_home || requests[index].done || requests[index].may_skip;
   endfunction
 
+  // Reads and copy-backs have their own transmit FIFOs, so each keeps the
+  // fab_req order of its own kind, and requests to one line keep theirs.
+  function automatic bit must_precede(int earlier, int later);
+    return (requests[earlier].opcode == OP_COPY_BACK) == (requests[later].opcode == OP_COPY_BACK) ||
+           requests[earlier].addr == requests[later].addr;
+  endfunction
+
   function automatic void take_tag(int index, int tag);
     check_count++;
-    if (tag >= ENTRIES) begin
-      fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", request_name(index), tag, ENTRIES));
+    if (tag >= entries) begin
+      fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", request_name(index), tag, entries));
       return;
     end
     if (requests[index].tag >= 0 && requests[index].tag != tag) begin
@@ -311,7 +323,7 @@ package ra_tb_reference;
     name = $sformatf("%s of line 0x%0h", choose(opcode == OP_COPY_BACK, "CopyBack", choose(opcode == OP_READ_UNIQUE, "ReadUnique", "ReadShared")), addr);
     check_count++;
     if (resend) begin
-      for (int index = 0; index < requests.size(); index++)
+      for (int index = requests.size() - 1; index >= 0; index--)
         if (requests[index].opcode == OP_COPY_BACK && requests[index].addr == addr && requests[index].epoch < epoch &&
             (!requests[index].done || requests[index].cancel_allowed ||
              (requests[index].acked_session >= 0 && requests[index].acked_session < session))) begin
@@ -335,7 +347,11 @@ package ra_tb_reference;
           skipped.delete(k);
           break;
         end
-      if (found < 0) begin
+      if (found >= 0) begin
+        foreach (skipped[k])
+          if (skipped[k] < found && !passable(skipped[k]) && must_precede(skipped[k], found))
+            fail($sformatf("%s reached the home before the earlier %s", name, request_name(skipped[k])));
+      end else begin
         for (int index = home_cursor; index < requests.size(); index++)
           if (request_matches(index, opcode, addr)) begin
             found = index;
@@ -351,10 +367,13 @@ package ra_tb_reference;
           fail($sformatf("the home got %s, which the L2 has not handed over or which was already sent", name));
           return -1;
         end
+        foreach (skipped[k])
+          if (!passable(skipped[k]) && must_precede(skipped[k], found))
+            fail($sformatf("%s reached the home before the earlier %s", name, request_name(skipped[k])));
         for (int index = home_cursor; index < found; index++) begin
-          if (!passable(index))
+          if (!passable(index) && must_precede(index, found))
             fail($sformatf("%s reached the home before the earlier %s", name, request_name(index)));
-          else if (requests[index].may_skip && !requests[index].at_home && !requests[index].done)
+          else if (!requests[index].at_home && !requests[index].done && requests[index].opcode != OP_RESERVED)
             skipped.push_back(index);
         end
         home_cursor = found + 1;
@@ -370,6 +389,19 @@ package ra_tb_reference;
     end
     take_tag(found, tag);
     return found;
+  endfunction
+
+  // Requests taken at fab_req that have not reached the home
+  function automatic int waiting_requests();
+    int count = 0;
+    int first = home_cursor;
+    foreach (skipped[k])
+      if (skipped[k] < first)
+        first = skipped[k];
+    for (int index = first; index < requests.size(); index++)
+      if (!requests[index].at_home && !requests[index].done && requests[index].opcode != OP_RESERVED)
+        count++;
+    return count;
   endfunction
 
   function automatic void request_finished(int index);
@@ -419,6 +451,23 @@ package ra_tb_reference;
     mark_skippable();
   endfunction
 
+  // After a link reset no snoop of the old session may reach the L2, but
+  // the one valid on fab_snp, which the L2 reports on the second edge
+  int shown_snoop = -1;
+
+  function automatic void old_snoops_end(int shown_tag);
+    shown_snoop = -1;
+    foreach (open_snoops[k]) begin
+      int index = open_snoops[k];
+      if (!snoops[index].delivered && !snoops[index].answered && snoops[index].session == session) begin
+        if (snoops[index].tag == shown_tag)
+          shown_snoop = index;
+        else
+          snoops[index].dead = 1;
+      end
+    end
+  endfunction
+
   // The L2 is reset with the agent, so everything it handed over is gone,
   // and a line whose data was on its way may or may not have reached the home.
   function automatic void agent_reset();
@@ -448,9 +497,12 @@ package ra_tb_reference;
     for (int k = open_snoops.size() - 1; k >= 0; k--) begin
       int index = open_snoops[k];
       snoops[index].dropped = 1;
+      if (index != shown_snoop)
+        snoops[index].dead = 1;
       if (snoops[index].delivered)
         open_snoops.delete(k);
     end
+    shown_snoop = -1;
   endfunction
 
   // End of run
