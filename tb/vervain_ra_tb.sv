@@ -1,0 +1,1726 @@
+// Vervain-RA top-level testbench
+
+`define WAIT_FOR(condition, cycles, what) \
+  begin \
+    int waited__; \
+    waited__ = 0; \
+    while (!(condition) && waited__ < (cycles)) begin \
+      @(posedge agent_clk); \
+      waited__++; \
+    end \
+    if (!(condition)) \
+      abort($sformatf("timed out after %0d agent cycles waiting for %s", (cycles), what)); \
+  end
+
+module vervain_ra_tb;
+  import ra_tb_pkg::*;
+
+  // Clock periods in ps; the agent period comes from +period_ns when given
+  longint agent_period_ps = 952;
+  longint link_period_ps  = 714;
+  longint cfg_period_ps   = 10000;
+  longint scan_period_ps  = 10000;
+  localparam longint RESET_PS = 40000;
+
+  logic agent_clk   = 0;
+  logic link_clk    = 0;
+  logic cfg_clk     = 0;
+  logic scan_clk    = 0;
+  logic agent_rst_n = 1;
+  logic link_rst_n  = 1;
+  logic cfg_rst_n   = 1;
+
+  // Scan stays off; the chains are stitched after placement
+  logic        test_mode = 0;
+  logic        scan_en   = 0;
+  logic [31:0] scan_in   = '0;
+  logic [31:0] scan_out;
+
+  // Fabric, link and register port
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic [63:0]  fab_req_data;
+  logic         fab_wdat_valid;
+  logic         fab_wdat_ready;
+  logic [255:0] fab_wdat_data;
+  logic         fab_wdat_last;
+  logic         fab_rdat_valid;
+  logic         fab_rdat_ready;
+  logic [255:0] fab_rdat_data;
+  logic [9:0]   fab_rdat_tid;
+  logic [1:0]   fab_rdat_resp;
+  logic         fab_rdat_last;
+  logic         fab_snp_valid;
+  logic         fab_snp_ready;
+  logic [63:0]  fab_snp_data;
+  logic         fab_srsp_valid;
+  logic         fab_srsp_ready;
+  logic [255:0] fab_srsp_data;
+  logic [15:0]  fab_srsp_hdr;
+  logic         fab_srsp_last;
+  logic         lnk_tx_valid;
+  logic         lnk_tx_ready;
+  logic [319:0] lnk_tx_flit;
+  logic         lnk_rx_valid;
+  logic [319:0] lnk_rx_flit;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         home_open;
+
+  // Clocks. The link clock starts 100 ps late, so that with the planned
+  // periods (4:3) no link edge ever meets an agent edge.
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      agent_period_ps = longint'(period_ns * 1000.0);
+    forever begin
+      #((agent_period_ps / 2) * 1ps) agent_clk = 1;
+      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 0;
+    end
+  end
+
+  initial begin
+    #(100ps);
+    forever begin
+      #((link_period_ps / 2) * 1ps) link_clk = 1;
+      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 0;
+    end
+  end
+
+  initial begin
+    #(3ns);
+    forever begin
+      #((cfg_period_ps / 2) * 1ps) cfg_clk = 1;
+      #((cfg_period_ps / 2) * 1ps) cfg_clk = 0;
+    end
+  end
+
+  initial begin
+    #(1ns);
+    forever begin
+      #((scan_period_ps / 2) * 1ps) scan_clk = 1;
+      #((scan_period_ps / 2) * 1ps) scan_clk = 0;
+    end
+  end
+
+  // Design
+  vervain_ra dut (
+    .agent_clk      (agent_clk),
+    .link_clk       (link_clk),
+    .scan_clk       (scan_clk),
+    .cfg_clk        (cfg_clk),
+    .agent_rst_n    (agent_rst_n),
+    .link_rst_n     (link_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_data   (fab_req_data),
+    .fab_wdat_valid (fab_wdat_valid),
+    .fab_wdat_ready (fab_wdat_ready),
+    .fab_wdat_data  (fab_wdat_data),
+    .fab_wdat_last  (fab_wdat_last),
+    .fab_rdat_valid (fab_rdat_valid),
+    .fab_rdat_ready (fab_rdat_ready),
+    .fab_rdat_data  (fab_rdat_data),
+    .fab_rdat_tid   (fab_rdat_tid),
+    .fab_rdat_resp  (fab_rdat_resp),
+    .fab_rdat_last  (fab_rdat_last),
+    .fab_snp_valid  (fab_snp_valid),
+    .fab_snp_ready  (fab_snp_ready),
+    .fab_snp_data   (fab_snp_data),
+    .fab_srsp_valid (fab_srsp_valid),
+    .fab_srsp_ready (fab_srsp_ready),
+    .fab_srsp_data  (fab_srsp_data),
+    .fab_srsp_hdr   (fab_srsp_hdr),
+    .fab_srsp_last  (fab_srsp_last),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_ready   (lnk_tx_ready),
+    .lnk_tx_flit    (lnk_tx_flit),
+    .lnk_rx_valid   (lnk_rx_valid),
+    .lnk_rx_flit    (lnk_rx_flit),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata)
+  );
+
+  // Models
+  ra_tb_l2 u_l2 (
+    .clk            (agent_clk),
+    .rst_n          (agent_rst_n),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_data   (fab_req_data),
+    .fab_wdat_valid (fab_wdat_valid),
+    .fab_wdat_ready (fab_wdat_ready),
+    .fab_wdat_data  (fab_wdat_data),
+    .fab_wdat_last  (fab_wdat_last),
+    .fab_rdat_valid (fab_rdat_valid),
+    .fab_rdat_ready (fab_rdat_ready),
+    .fab_rdat_data  (fab_rdat_data),
+    .fab_rdat_tid   (fab_rdat_tid),
+    .fab_rdat_resp  (fab_rdat_resp),
+    .fab_rdat_last  (fab_rdat_last),
+    .fab_snp_valid  (fab_snp_valid),
+    .fab_snp_ready  (fab_snp_ready),
+    .fab_snp_data   (fab_snp_data),
+    .fab_srsp_valid (fab_srsp_valid),
+    .fab_srsp_ready (fab_srsp_ready),
+    .fab_srsp_data  (fab_srsp_data),
+    .fab_srsp_hdr   (fab_srsp_hdr),
+    .fab_srsp_last  (fab_srsp_last)
+  );
+
+  ra_tb_home u_home (
+    .clk          (link_clk),
+    .lnk_tx_valid (lnk_tx_valid),
+    .lnk_tx_ready (lnk_tx_ready),
+    .lnk_tx_flit  (lnk_tx_flit),
+    .lnk_rx_valid (lnk_rx_valid),
+    .lnk_rx_flit  (lnk_rx_flit),
+    .session_open (home_open)
+  );
+
+  ra_tb_reg_driver u_reg (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  ra_tb_monitor u_monitor (
+    .agent_clk      (agent_clk),
+    .link_clk       (link_clk),
+    .cfg_clk        (cfg_clk),
+    .agent_rst_n    (agent_rst_n),
+    .link_rst_n     (link_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .home_open      (home_open),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_data   (fab_req_data),
+    .fab_wdat_ready (fab_wdat_ready),
+    .fab_rdat_valid (fab_rdat_valid),
+    .fab_rdat_ready (fab_rdat_ready),
+    .fab_rdat_last  (fab_rdat_last),
+    .fab_snp_valid  (fab_snp_valid),
+    .fab_snp_ready  (fab_snp_ready),
+    .fab_snp_data   (fab_snp_data),
+    .fab_srsp_ready (fab_srsp_ready),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_ready   (lnk_tx_ready),
+    .lnk_tx_flit    (lnk_tx_flit),
+    .lnk_rx_valid   (lnk_rx_valid),
+    .lnk_rx_flit    (lnk_rx_flit),
+    .reg_ack        (reg_ack)
+  );
+
+  // Run state
+  string  test_name = "workload";
+  longint deadline_ps = 0;
+  bit     credits_exact = 1;
+  int     register_read_credits = 64;
+  int     register_copy_back_credits = 64;
+  int     register_cap = MAX_ENTRIES;
+  longint next_line = 0;
+  int     sessions_at_reset = 0;
+
+  // Verdict
+  task automatic verdict();
+    if (stopped)
+      return;
+    $display("SUMMARY test=%s: %0d requests, %0d reads done, %0d copy-backs, %0d snoops at the L2, %0d checks, %0d errors",
+             test_name, u_l2.requests_made, u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen, check_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    stopped = 1;
+    $finish;
+  endtask
+
+  task automatic abort(string text);
+    fail(text);
+    if (!stopped) begin
+      $display("  %s", u_l2.describe());
+      $display("  %s", u_home.describe());
+    end
+    verdict();
+    wait (0);
+  endtask
+
+  // Watchdog and progress
+  initial begin
+    int last_cycle;
+    last_cycle = 0;
+    forever begin
+      #(1us);
+      if (deadline_ps > 0 && now_ps() > deadline_ps)
+        abort($sformatf("watchdog: test %s did not finish within %0d ns", test_name, deadline_ps / 1000));
+      if (error_count >= 200)
+        abort("stopped after 200 errors");
+      if (u_l2.cycle - last_cycle >= 2000) begin
+        last_cycle = u_l2.cycle;
+        info($sformatf("progress: agent cycle %0d, %0d reads done, %0d copy-backs, %0d snoops, %0d errors",
+                       u_l2.cycle, u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen, error_count));
+      end
+    end
+  end
+
+  // Waiting
+  task automatic agent_cycles(int count);
+    repeat (count) @(posedge agent_clk);
+  endtask
+
+  task automatic link_cycles(int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    `WAIT_FOR(u_l2.idle() && u_home.quiet(), limit, what)
+  endtask
+
+  // Wait until nothing is under way and the agent has retired its last entry
+  task automatic settle(int limit, string what);
+    wait_idle(limit, what);
+    agent_cycles(40);
+  endtask
+
+  // The home sees the reset only at SessionStart, so wait for a new session
+  task automatic wait_session(string what);
+    `WAIT_FOR(u_home.sessions > sessions_at_reset && home_open && u_home.credits == QUEUE_SLOTS, 1500,
+              $sformatf("a new session to open and grant 64 slots after %s", what))
+  endtask
+
+  // Start each run on an agent edge in the same phase of the 4:3 clock pattern
+  task automatic align();
+    @(posedge agent_clk);
+    while (u_l2.cycle % 3 != 0)
+      @(posedge agent_clk);
+  endtask
+
+  // Lines
+  function automatic addr_t fresh_line();
+    next_line++;
+    return 46'h2A00_0000_0000 + next_line * 46'h1_0003;
+  endfunction
+
+  function automatic addr_t seed_dirty(addr_t addr);
+    if (!u_l2.make_dirty(addr))
+      fail($sformatf("bench: line 0x%0h cannot be made dirty in the L2", addr));
+    u_home.set_owner(addr);
+    return addr;
+  endfunction
+
+  function automatic addr_t fresh_dirty();
+    return seed_dirty(fresh_line());
+  endfunction
+
+  // Registers
+  function automatic int clamp(logic [31:0] value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return int'(value);
+  endfunction
+
+  task automatic register_read(logic [7:0] address, output logic [31:0] value);
+    u_reg.access(0, address, '0, value);
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    // A raised cap may reach the agent before reg_ack, a lowered one binds
+    // only from 8 agent cycles after it
+    if (address == REG_TRACKER_CAP && clamp(data, 1, entries) > ra_tb_reference::cap)
+      ra_tb_reference::cap = clamp(data, 1, entries);
+    u_reg.access(1, address, data, unused);
+    if (u_reg.aborted)
+      return;
+    case (address)
+      REG_READ_CREDITS: begin
+        register_read_credits = clamp(data, 1, 128);
+        u_home.next_read_limit = register_read_credits;
+      end
+      REG_COPYBACK_CREDITS: begin
+        register_copy_back_credits = clamp(data, 1, 128);
+        u_home.next_copy_back_limit = register_copy_back_credits;
+      end
+      REG_TRACKER_CAP: begin
+        register_cap = clamp(data, 1, entries);
+        if (register_cap > ra_tb_reference::cap)
+          ra_tb_reference::cap = register_cap;
+        // A lowered cap binds requests that reach R1 from 8 agent cycles after reg_ack
+        if (register_cap < ra_tb_reference::cap)
+          ra_tb_reference::cap_from_ps = u_reg.last_ack_ps + 7 * agent_period_ps;
+        ra_tb_reference::cap = register_cap;
+      end
+      REG_HOME_ERRORS:   ra_tb_reference::expected_home_errors = 0;
+      REG_READ_ERRORS:   ra_tb_reference::expected_read_errors = 0;
+      REG_FABRIC_ERRORS: ra_tb_reference::expected_fabric_errors = 0;
+      REG_LINK_ERRORS:   ra_tb_reference::expected_link_errors = 0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic register_expect(logic [7:0] address, logic [31:0] wanted, string what);
+    logic [31:0] value;
+    register_read(address, value);
+    expect_equal(value, wanted, what);
+  endtask
+
+  // Counters may trail their events by a few crossings
+  task automatic check_counters(string when);
+    logic [31:0] value;
+    agent_cycles(30);
+    register_read(REG_HOME_ERRORS, value);
+    expect_equal(value, ra_tb_reference::expected_home_errors, $sformatf("HOME_ERRORS %s", when));
+    register_read(REG_READ_ERRORS, value);
+    expect_equal(value, ra_tb_reference::expected_read_errors, $sformatf("READ_ERRORS %s", when));
+    register_read(REG_FABRIC_ERRORS, value);
+    expect_equal(value, ra_tb_reference::expected_fabric_errors, $sformatf("FABRIC_ERRORS %s", when));
+    register_read(REG_LINK_ERRORS, value);
+    if (ra_tb_reference::link_errors_exact)
+      expect_equal(value, ra_tb_reference::expected_link_errors, $sformatf("LINK_ERRORS %s", when));
+    else if (value < ra_tb_reference::expected_link_errors)
+      fail($sformatf("LINK_ERRORS %s is %0d, below the %0d flits sent to be dropped", when, value, ra_tb_reference::expected_link_errors));
+    else
+      info($sformatf("LINK_ERRORS %s is %0d (not exact in this run: flits of the old session that reach the agent before SessionAck count)", when, value));
+  endtask
+
+  // Resets
+  function automatic void cfg_reset_model();
+    register_read_credits       = 64;
+    register_copy_back_credits  = 64;
+    register_cap                = entries;
+    u_home.next_read_limit      = 64;
+    u_home.next_copy_back_limit = 64;
+    ra_tb_reference::cap        = entries;
+  endfunction
+
+  // A reset falls 1 ps after the time step of any clock edge, so that it
+  // never races with the flops that the edge moves
+  task automatic assert_resets(bit agent, bit link, bit cfg);
+    #(1ps);
+    if (agent || link) begin
+      sessions_at_reset = u_home.sessions;
+      ra_tb_reference::last_reset_cycle = u_l2.cycle;
+      ra_tb_reference::last_reset_ps = now_ps();
+      ra_tb_reference::last_reset_link = 1;
+      ra_tb_reference::expected_link_errors = 0;
+    end
+    // Each counter is cleared by the reset of the domain that holds it
+    if (agent) begin
+      ra_tb_reference::expected_home_errors = 0;
+      ra_tb_reference::expected_read_errors = 0;
+      ra_tb_reference::expected_fabric_errors = 0;
+    end
+    if (agent) begin
+      agent_rst_n = 0;
+      ra_tb_reference::agent_reset();
+    end else if (link) begin
+      ra_tb_reference::link_reset();
+    end
+    if (link)
+      link_rst_n = 0;
+    if (cfg) begin
+      cfg_rst_n = 0;
+      cfg_reset_model();
+    end
+  endtask
+
+  task automatic pulse_resets(bit agent, bit link, bit cfg, longint length_ps = RESET_PS);
+    assert_resets(agent, link, cfg);
+    #(length_ps * 1ps);
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    cfg_rst_n   = 1;
+  endtask
+
+  // Every run starts with all three resets together at the minimum length.
+  // They fall 100 ps after the start, so that a simulator sees the edge that
+  // clears the synchronizers asynchronously, as the silicon would.
+  task automatic power_up();
+    #(100ps);
+    agent_rst_n = 0;
+    link_rst_n  = 0;
+    cfg_rst_n   = 0;
+    #(RESET_PS * 1ps);
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    cfg_rst_n   = 1;
+    info("resets released after 40 ns");
+    wait_session("power-up");
+    learn_entries();
+    info($sformatf("session open, %0d tracker entries", entries));
+  endtask
+
+  // TRACKER_CAP resets to the number of tracker entries
+  task automatic learn_entries();
+    logic [31:0] value;
+    register_read(REG_TRACKER_CAP, value);
+    check_count++;
+    if (value < 48 || value > MAX_ENTRIES) begin
+      fail($sformatf("TRACKER_CAP resets to %0d, outside the 48 to 128 entries that the design accepts", value));
+      value = MAX_ENTRIES;
+    end
+    entries = value;
+    register_cap = value;
+    ra_tb_reference::cap = value;
+  endtask
+
+  task automatic link_reset_and_wait(string what, longint length_ps = RESET_PS);
+    settle(3000, $sformatf("quiet before %s", what));
+    pulse_resets(0, 1, 0, length_ps);
+    wait_session(what);
+  endtask
+
+  // End of every run
+  task automatic finish_run();
+    logic [31:0] status;
+    int held;
+    info("end of test: waiting for every transaction to finish");
+    u_l2.random_on = 0;
+    u_home.snoop_percent = 0;
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    u_home.hold_ack_line.delete();
+    u_l2.rdat_hold = 0;
+    u_l2.snp_hold_until = 0;
+    settle(6000, "the end of the test");
+    register_read(REG_STATUS, status);
+    expect_equal(status[15:8], 0, "STATUS entries in use at the end");
+    expect_equal(status[0], 1, "STATUS session open at the end");
+    held = u_home.credits;
+    foreach (u_home.grants[k])
+      held += u_home.grants[k].count;
+    if (credits_exact)
+      expect_equal(held, QUEUE_SLOTS, "receive-queue slots that the home holds at the end");
+    check_counters("at the end");
+    ra_tb_reference::final_check();
+    verdict();
+  endtask
+
+  // Delay to the first agent edge after now, as a cycle number for the L2
+  function automatic int next_agent_cycle();
+    return u_l2.cycle + (agent_clk ? 1 : 0);
+  endfunction
+
+  // Wait until the link carries nothing in either direction
+  task automatic quiet_link(string what);
+    settle(800, what);
+    `WAIT_FOR(u_monitor.tx_quiet >= 24 && u_monitor.rx_quiet >= 24, 400, what)
+  endtask
+
+  // Agent cycles from a snoop request at an aligned edge to its fab_snp transfer
+  task automatic calibrate_snoop(output int cycles);
+    addr_t line;
+    int start;
+    cycles = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      line = fresh_line();
+      quiet_link("quiet before the snoop calibration");
+      align();
+      start = u_l2.cycle;
+      u_home.send_snoop(line, 1, 0);
+      `WAIT_FOR(u_l2.snoop_cycle.exists(line), 200, "the calibration snoop at fab_snp")
+      if (u_l2.snoop_cycle[line] - start > cycles)
+        cycles = u_l2.snoop_cycle[line] - start;
+    end
+    settle(400, "the snoop calibration");
+    info($sformatf("a snoop requested at an aligned agent edge is taken at fab_snp %0d agent cycles later", cycles));
+  endtask
+
+  // Agent cycles per line between the first and the last event of the
+  // window, over a multiple of six lines so that the span covers whole
+  // periods of the 4:3 clock pattern and the link edges do not bias it.
+  function automatic real line_cycles(longint times[$]);
+    int span;
+    span = ((times.size() - 1) / 6) * 6;
+    if (span <= 0)
+      return 0.0;
+    return real'(times[span] - times[0]) / real'(span) / real'(agent_period_ps);
+  endfunction
+
+  // Run 1: both directions at full rate
+  task automatic run_workload();
+    localparam int LINES  = 1100;
+    localparam int WARMUP = 400;
+    localparam int WINDOW = 1600;
+    addr_t read_base;
+    addr_t copy_base;
+    addr_t probe;
+    longint read_return_ps;
+    longint snoop_return_ps;
+    int start;
+    real tx;
+    real rx;
+    int target;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    // Just under TRACKER_ENTRIES agent cycles from allocation to retirement
+    target = entries - (entries / 16 > 4 ? entries / 16 : 4);
+
+    // Measure the return paths alone, to place the home's answers
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    probe = fresh_line();
+    void'(u_l2.read(probe, 0, 0));
+    `WAIT_FOR(u_l2.reads_done == 1, 400, "the calibration read")
+    read_return_ps = u_l2.last_read_done_ps - u_home.last_beat0_ps;
+    probe = fresh_line();
+    u_home.send_snoop(probe, 1, 0);
+    `WAIT_FOR(u_l2.snoops_seen == 1, 400, "the calibration snoop")
+    snoop_return_ps = u_l2.last_snoop_ps - u_home.last_snoop_ps;
+    settle(400, "the calibration");
+
+    // An entry is allocated one cycle after its fab_req transfer. A read
+    // retires with its beat 1 at fab_rdat, a copy-back with its CopyBackAck
+    // in S1, three cycles before a snoop would be taken at fab_snp.
+    u_home.read_offset_ps = (1 + target) * agent_period_ps - read_return_ps;
+    u_home.ack_offset_ps  = (1 + target) * agent_period_ps - (snoop_return_ps - 3 * agent_period_ps);
+    info($sformatf("home round trip set to %0d agent cycles from allocation to retirement (read return %0d ps, snoop return %0d ps)",
+                   target, read_return_ps, snoop_return_ps));
+
+    read_base = 46'h1100_0000_0000;
+    copy_base = 46'h1200_0000_0000;
+    for (int k = 0; k < LINES; k++)
+      void'(seed_dirty(copy_base + k));
+    u_l2.workload_read_base = read_base;
+    u_l2.workload_copy_base = copy_base;
+    u_l2.workload_lines     = LINES;
+    u_l2.workload_reads     = 0;
+    u_l2.workload_copies    = 0;
+    u_l2.workload_on        = 1;
+    start = u_l2.cycle;
+    info($sformatf("workload: %0d reads and %0d copy-backs offered at one request per agent cycle", LINES, LINES));
+
+    // Steady state, with a few register reads for activity on cfg_clk
+    `WAIT_FOR(u_l2.cycle >= start + WARMUP, WARMUP + 10, "the end of the warm-up")
+    u_monitor.window_on = 1;
+    u_l2.round_trip_on  = 1;
+    info("workload: measurement window open");
+    fork
+      begin
+        logic [31:0] status;
+        for (int k = 0; k < 4; k++) begin
+          register_read(REG_STATUS, status);
+          info($sformatf("workload: STATUS 0x%08h, %0d entries in use", status, status[15:8]));
+        end
+      end
+    join_none
+    `WAIT_FOR(u_l2.cycle >= start + WARMUP + WINDOW, WINDOW + 10, "the end of the window")
+    u_monitor.window_on = 0;
+    u_l2.round_trip_on  = 0;
+    info("workload: measurement window closed");
+    `WAIT_FOR(u_l2.workload_reads >= LINES && u_l2.workload_copies >= LINES, 4000, "the workload to be handed over")
+    settle(3000, "the workload to drain");
+
+    if (u_monitor.tx_times.size() < 8 || u_monitor.rx_times.size() < 8) begin
+      fail($sformatf("the workload moved %0d lines toward the home and %0d toward the L2 in its window",
+                     u_monitor.tx_times.size(), u_monitor.rx_times.size()));
+    end else begin
+      tx = line_cycles(u_monitor.tx_times);
+      rx = line_cycles(u_monitor.rx_times);
+      info($sformatf("workload: %0d copy-back lines reached the home and %0d read lines left fab_rdat in %0d agent cycles",
+                     u_monitor.tx_times.size(), u_monitor.rx_times.size(), WINDOW));
+      if (u_l2.round_trip_count > 0)
+        info($sformatf("workload: read round trip from allocation to retirement, mean %0.1f and most %0d agent cycles",
+                       real'(u_l2.round_trip_sum) / real'(u_l2.round_trip_count) - 1.0, u_l2.round_trip_max - 1));
+      $display("FIGURE tx_line_cycles %0.4f", tx);
+      $display("FIGURE rx_line_cycles %0.4f", rx);
+      check_count += 2;
+      if (tx > 2.0)
+        fail($sformatf("toward the home the agent moves a line every %0.4f agent cycles, over 2.0", tx));
+      if (rx > 2.0)
+        fail($sformatf("toward the L2 the agent moves a line every %0.4f agent cycles, over 2.0", rx));
+    end
+    u_home.read_offset_ps = -1;
+    u_home.ack_offset_ps  = -1;
+  endtask
+
+  // Run 2: latencies at the pins without contention
+  task automatic run_latency();
+    localparam int SAMPLES = 12;
+    int sample;
+    int copy_most;
+    int copy_least;
+    int snoop_most;
+    int snoop_least;
+    addr_t line;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    u_home.delay_min = 6;
+    u_home.delay_max = 6;
+    copy_most = -100;
+    copy_least = 100;
+    snoop_most = -100;
+    snoop_least = 100;
+
+    // Copy-back: fab_req transfer edge to the header's lnk_tx_valid edge, less 4 link cycles
+    for (int k = 0; k < SAMPLES; k++) begin
+      line = fresh_dirty();
+      quiet_link("a quiet link before the copy-back sample");
+      agent_cycles(k % 3);
+      u_monitor.clear_probes();
+      void'(u_l2.copy_back(line, u_l2.cycle + 6, u_l2.cycle + 1));
+      `WAIT_FOR(u_monitor.header_ps.exists(line) && u_monitor.request_ps.exists(line), 200, "the copy-back header on lnk_tx")
+      sample = int'(ceil_div(u_monitor.header_ps[line] - u_monitor.request_ps[line] - 4 * link_period_ps, agent_period_ps));
+      info($sformatf("latency: copy-back header %0d ps after its fab_req transfer, %0d agent cycles by the specification's count",
+                     u_monitor.header_ps[line] - u_monitor.request_ps[line], sample));
+      if (sample > copy_most)
+        copy_most = sample;
+      if (sample < copy_least)
+        copy_least = sample;
+    end
+
+    // Snoop: lnk_rx sampling edge to the fab_snp_valid edge, less 2 link cycles, less 3
+    for (int k = 0; k < SAMPLES; k++) begin
+      line = fresh_line();
+      quiet_link("a quiet link before the snoop sample");
+      agent_cycles(k % 3);
+      u_monitor.clear_probes();
+      u_home.send_snoop(line, k % 2, 0);
+      `WAIT_FOR(u_monitor.snoop_out_ps.exists(line) && u_monitor.snoop_in_ps.exists(line), 200, "the snoop at fab_snp")
+      sample = int'(ceil_div(u_monitor.snoop_out_ps[line] - u_monitor.snoop_in_ps[line] - 2 * link_period_ps, agent_period_ps)) - 3;
+      info($sformatf("latency: snoop at fab_snp %0d ps after the lnk_rx edge that took it, %0d agent cycles by the specification's count",
+                     u_monitor.snoop_out_ps[line] - u_monitor.snoop_in_ps[line], sample));
+      if (sample > snoop_most)
+        snoop_most = sample;
+      if (sample < snoop_least)
+        snoop_least = sample;
+    end
+
+    info($sformatf("latency: copy-back %0d to %0d, snoop %0d to %0d agent cycles over %0d samples each",
+                   copy_least, copy_most, snoop_least, snoop_most, SAMPLES));
+    $display("FIGURE copyback_latency_cycles %0d", copy_most);
+    $display("FIGURE snoop_latency_cycles %0d", snoop_most);
+    check_count += 2;
+    if (copy_most > 5)
+      fail($sformatf("copy-back latency %0d agent cycles, over 5", copy_most));
+    if (snoop_most > 5)
+      fail($sformatf("snoop latency %0d agent cycles, over 5", snoop_most));
+  endtask
+
+  // Run 3: copy-back handshake against a snoop of the same line
+  localparam int SWEEP_READY = 0;
+  localparam int SWEEP_HELD  = 1;
+  localparam int SWEEP_BEATS = 2;
+  localparam int SWEEP_FULL  = 3;
+  bit sweep_covered[string];
+
+  function automatic string sweep_mode_name(int mode);
+    case (mode)
+      SWEEP_READY: return "fab_snp_ready high";
+      SWEEP_HELD:  return "fab_snp_ready held low";
+      SWEEP_BEATS: return "write beats 24 cycles late";
+      default:     return "tracker full";
+    endcase
+  endfunction
+
+  // Record where the copy-back's handshake fell and judge the home's data
+  task automatic sweep_result(int mode, bit invalidate, int offset, addr_t line, int unsigned line_version, int errors_before);
+    string where;
+    string key;
+    if (u_l2.snoop_cycle.exists(line)) begin
+      where = $sformatf("the copy-back was taken at fab_req %0d cycles from the snoop's fab_snp transfer",
+                        u_l2.request_cycle[line] - u_l2.snoop_cycle[line]);
+      key = $sformatf("%0d/%0d/%0d", mode, invalidate, u_l2.request_cycle[line] - u_l2.snoop_cycle[line]);
+    end else begin
+      where = "the agent answered the snoop from the copy-back buffer";
+      key = $sformatf("%0d/%0d/%0d", mode, invalidate, offset);
+    end
+    sweep_covered[key] = 1;
+    check_count++;
+    if (ra_tb_reference::version_at_home(line) != line_version)
+      fail($sformatf("sweep offset %0d: the home holds version %0d of line 0x%0h, the L2's dirty data is version %0d",
+                     offset, ra_tb_reference::version_at_home(line), line, line_version));
+    info($sformatf("sweep %s, %s snoop, copy-back planned %0d cycles from the snoop's fab_snp transfer: %s; %s",
+                   sweep_mode_name(mode), choose(invalidate, "invalidating", "shared"), offset, where,
+                   choose(error_count == errors_before, "the home got the dirty line", "FAILED")));
+  endtask
+
+  task automatic sweep_case(int mode, bit invalidate, int offset, int snoop_cycles);
+    addr_t line;
+    int start;
+    int expected;
+    int acks;
+    int unsigned line_version;
+    int errors_before;
+    errors_before = error_count;
+    line = fresh_dirty();
+    line_version = u_l2.version[line];
+    wait_idle(800, "idle before the sweep case");
+    acks = u_home.acks_out;
+    align();
+    start = u_l2.cycle;
+    expected = start + snoop_cycles;
+    if (mode == SWEEP_HELD) begin
+      u_l2.snp_hold_until = expected + 8;
+      expected = expected + 9;
+    end
+    u_home.send_snoop(line, invalidate, 0);
+    // The L2 has committed the copy-back; its request is taken at expected + offset
+    void'(u_l2.copy_back(line, expected + offset - 1,
+                         expected + offset - 1 + (mode == SWEEP_BEATS ? 24 : offset % 2 != 0 ? 2 : 0)));
+    `WAIT_FOR(u_home.acks_out > acks && !u_home.snoop_pending(line), 800, "the snoop answer and the copy-back acknowledgement")
+    sweep_result(mode, invalidate, offset, line, line_version, errors_before);
+  endtask
+
+  // With every entry in use the copy-back waits at fab_req until an entry
+  // retires, so the snoop is placed around that moment instead
+  task automatic sweep_full_case(int offset, int snoop_cycles, int free_cycles, output int measured);
+    addr_t line;
+    int start;
+    int release_at;
+    int taken_at;
+    int snoop_at;
+    int acks;
+    int unsigned line_version;
+    int errors_before;
+    errors_before = error_count;
+    line = fresh_dirty();
+    line_version = u_l2.version[line];
+    if (u_home.reads_out < entries)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == entries, 400, "every tracker entry to hold a read")
+    agent_cycles(20);
+    acks = u_home.acks_out;
+    align();
+    start = u_l2.cycle;
+    release_at = start + 12;
+    taken_at = release_at + free_cycles;
+    snoop_at = taken_at - offset - snoop_cycles;
+    void'(u_l2.copy_back(line, start, start));
+    // Send the snoop and free the entry in time order; a case with an
+    // offset out of the sweep sends no snoop and only measures
+    if (offset <= 5 && snoop_at < release_at) begin
+      `WAIT_FOR(u_l2.cycle >= snoop_at, 100, "the cycle to send the snoop")
+      u_home.send_snoop(line, 1, 0);
+    end
+    `WAIT_FOR(u_l2.cycle >= release_at, 100, "the cycle to free an entry")
+    u_home.release_reads(1);
+    if (offset <= 5 && snoop_at >= release_at) begin
+      `WAIT_FOR(u_l2.cycle >= snoop_at, 100, "the cycle to send the snoop")
+      u_home.send_snoop(line, 1, 0);
+    end
+    `WAIT_FOR(u_home.acks_out > acks && !u_home.snoop_pending(line), 800, "the snoop answer and the copy-back acknowledgement")
+    measured = u_l2.request_cycle.exists(line) ? u_l2.request_cycle[line] - release_at : -1;
+    if (offset <= 5)
+      sweep_result(SWEEP_FULL, 1, offset, line, line_version, errors_before);
+  endtask
+
+  task automatic sweep_coverage(int mode, bit invalidate);
+    for (int offset = -4; offset <= 4; offset++)
+      if (!sweep_covered.exists($sformatf("%0d/%0d/%0d", mode, invalidate, offset)))
+        fail($sformatf("sweep %s %s: no case had the copy-back %0d cycles from the snoop's fab_snp transfer",
+                       sweep_mode_name(mode), choose(invalidate, "invalidating", "shared"), offset));
+  endtask
+
+  task automatic run_snoop_sweep();
+    int snoop_cycles;
+    int free_cycles;
+    int measured;
+    deadline_ps = now_ps() + 80_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    calibrate_snoop(snoop_cycles);
+    for (int mode = SWEEP_READY; mode <= SWEEP_BEATS; mode++)
+      for (int invalidate = 0; invalidate < 2; invalidate++) begin
+        for (int offset = -5; offset <= 5; offset++)
+          sweep_case(mode, invalidate, offset, snoop_cycles);
+        sweep_coverage(mode, invalidate);
+      end
+
+    // Fill the tracker; the first case, without a snoop, measures how long
+    // after an entry is freed the waiting copy-back is taken
+    register_write(REG_READ_CREDITS, 128);
+    link_reset_and_wait("READ_CREDITS 128");
+    u_home.hold_reads = 1;
+    for (int k = 0; k < entries; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == entries, 1000, "every tracker entry to hold a read")
+    sweep_full_case(100, snoop_cycles, 0, free_cycles);
+    info($sformatf("sweep: with the tracker full a waiting copy-back is taken %0d cycles after the home frees an entry", free_cycles));
+    for (int offset = -5; offset <= 5; offset++) begin
+      sweep_full_case(offset, snoop_cycles, free_cycles, measured);
+      if (measured != free_cycles)
+        info($sformatf("sweep: the copy-back was taken %0d cycles after the entry was freed", measured));
+    end
+    sweep_coverage(SWEEP_FULL, 1);
+    u_home.hold_reads = 0;
+    settle(3000, "the held reads");
+    register_write(REG_READ_CREDITS, 64);
+    link_reset_and_wait("READ_CREDITS 64");
+  endtask
+
+  // Run 4: snoops against pending reads
+  task automatic run_snoop_read();
+    addr_t line;
+    addr_t other;
+    int snoop_cycles;
+    int start;
+    deadline_ps = now_ps() + 60_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    calibrate_snoop(snoop_cycles);
+
+    // The home snoops a line whose read it holds: the snoop must reach the L2 at once
+    for (int invalidate = 0; invalidate < 2; invalidate++) begin
+      line = fresh_line();
+      wait_idle(600, "idle before the read");
+      u_home.hold_reads = 1;
+      void'(u_l2.read(line, 1, 0));
+      `WAIT_FOR(u_home.tag_of_line(line) >= 0, 200, "the read at the home")
+      u_home.send_snoop(line, invalidate, 0);
+      `WAIT_FOR(u_home.snoop_on_line.exists(line), 50, "the home to send its snoop")
+      u_home.hold_reads = 0;
+      `WAIT_FOR(u_l2.snoop_cycle.exists(line), 80, "the snoop on a read without data to reach the L2 (the home holds the data until it is answered)")
+      check_count++;
+      if (u_l2.read_done_cycle.exists(line))
+        fail("the read finished before the snoop that the home ordered first");
+      `WAIT_FOR(u_l2.read_done_cycle.exists(line), 400, "the read after its snoop")
+      info($sformatf("snoop before read-done (%s): passed to the L2 at once, read finished after it",
+                     choose(invalidate, "invalidating", "shared")));
+    end
+
+    // The snoop meets the read in R1 or R2, before the read reaches the home
+    for (int offset = -3; offset <= 3; offset++) begin
+      line = fresh_line();
+      wait_idle(600, "idle before the read");
+      align();
+      start = u_l2.cycle;
+      u_home.send_snoop(line, 1, 0);
+      void'(u_l2.read(line, 1, start + snoop_cycles - 3 + offset - 1));
+      `WAIT_FOR(u_l2.snoop_cycle.exists(line) && u_l2.read_done_cycle.exists(line), 400, "the snoop and the read of one line")
+      info($sformatf("snoop and read of one line, read taken %0d cycles from the snoop's S1: snoop reached the L2, read finished",
+                     offset));
+    end
+
+    // After read-done the snoop waits until beat 1 has left fab_rdat, and
+    // a later snoop to another line passes it
+    for (int invalidate = 0; invalidate < 2; invalidate++) begin
+      line  = fresh_line();
+      other = fresh_line();
+      wait_idle(600, "idle before the read");
+      u_l2.rdat_hold = 1;
+      void'(u_l2.read(line, 1, 0));
+      `WAIT_FOR(u_home.beat1_ps.exists(line), 300, "ReadData of the read")
+      agent_cycles(30);
+      u_home.send_snoop(line, invalidate, 0);
+      u_home.send_snoop(other, 1, 0);
+      `WAIT_FOR(u_l2.snoop_cycle.exists(other), 120, "a later snoop to another line to pass the parked snoop")
+      agent_cycles(40);
+      check_count++;
+      if (u_l2.snoop_cycle.exists(line))
+        fail("the snoop reached fab_snp while its read's data was still held at fab_rdat");
+      u_l2.rdat_hold = 0;
+      `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line), 300, "the read and then its parked snoop")
+      check_count++;
+      if (u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line])
+        fail("the parked snoop reached fab_snp before the read's beat 1 had left fab_rdat");
+      info($sformatf("snoop after read-done (%s): parked until beat 1 left fab_rdat, passed by a later snoop",
+                     choose(invalidate, "invalidating", "shared")));
+    end
+
+    // A read that the home grants with an error
+    line = fresh_line();
+    u_home.error_next = 1;
+    void'(u_l2.read(line, 0, 0));
+    `WAIT_FOR(u_l2.read_done_cycle.exists(line), 400, "the read that the home grants with an error")
+    info("read granted with an error by the home: two beats with resp 2 and zero data");
+  endtask
+
+  // Run 5: every valid-slot pattern, and a credit loop longer than the queue
+  task automatic run_rx_queue();
+    addr_t lines[4];
+    addr_t pool[$];
+    int order[16];
+    logic [31:0] status;
+    logic [3:0] snoop_mask;
+    deadline_ps = now_ps() + 80_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+
+    // Copy-backs whose acknowledgements fill the patterns
+    u_home.hold_acks = 1;
+    for (int k = 0; k < 48; k++)
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    `WAIT_FOR(u_home.copy_backs_out == 48, 800, "48 copy-backs at the home")
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 16; k++)
+        order[k] = k;
+      for (int k = 15; k > 0; k--) begin
+        int other_index;
+        int swap;
+        other_index = $urandom_range(k);
+        swap = order[k];
+        order[k] = order[other_index];
+        order[other_index] = swap;
+      end
+      snoop_mask = round == 0 ? 4'b0000 : round == 1 ? 4'b1010 : 4'b1111;
+      u_l2.snp_ready_percent = round == 2 ? 30 : 100;
+      for (int k = 0; k < 16; k++) begin
+        for (int slot = 0; slot < 4; slot++)
+          lines[slot] = fresh_line();
+        u_home.send_pattern(order[k][3:0], order[k][3:0] & snoop_mask, lines);
+      end
+      `WAIT_FOR(u_home.pattern_jobs.size() == 0 && u_home.snoops_active() == 0, 2000, "every message of the round")
+      agent_cycles(60);
+      register_read(REG_STATUS, status);
+      expect_equal(status[15:8], round == 0 ? 16 : 0, $sformatf("entries in use after pattern round %0d", round));
+      info($sformatf("queue patterns: round %0d sent all 16 patterns back to back (%s)", round,
+                     choose(round == 0, "acknowledgements only", choose(round == 1, "acknowledgements and snoops", "snoops only, fab_snp_ready low 70% of cycles"))));
+    end
+    u_l2.snp_ready_percent = 100;
+    `WAIT_FOR(u_home.credits == QUEUE_SLOTS, 400, "every receive-queue slot to come back")
+
+    // No copy-back credit or entry was lost: as many copy-backs as both
+    // allow reach the home together
+    for (int k = 0; k < (entries < 64 ? entries : 64); k++)
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    `WAIT_FOR(u_home.copy_backs_out == (entries < 64 ? entries : 64), 1000, "a copy-back at the home for each copy-back credit or entry")
+    u_home.hold_acks = 0;
+    settle(1500, "the acknowledgements");
+    info("queue patterns: no message lost, every credit back");
+
+    // A credit loop longer than 64 agent cycles, with fab_snp_ready stalls
+    for (int k = 0; k < 16; k++)
+      pool.push_back(k < 8 ? fresh_dirty() : fresh_line());
+    u_home.snoop_pool = pool;
+    u_home.snoop_percent = 20;
+    u_home.credit_delay = 90;
+    u_home.delay_min = 20;
+    u_home.delay_max = 80;
+    for (int k = 0; k < 300; k++)
+      void'(seed_dirty(46'h1300_0000_0000 + k));
+    u_l2.workload_read_base = 46'h1400_0000_0000;
+    u_l2.workload_copy_base = 46'h1300_0000_0000;
+    u_l2.workload_lines     = 300;
+    u_l2.workload_reads     = 0;
+    u_l2.workload_copies    = 0;
+    u_l2.workload_on        = 1;
+    info("credit loop: home uses returned slots 90 link cycles late, with fab_snp_ready stalls");
+    for (int k = 0; k < 6; k++) begin
+      agent_cycles(150);
+      u_l2.snp_hold_until = u_l2.cycle + 80;
+    end
+    `WAIT_FOR(u_l2.workload_reads >= 300 && u_l2.workload_copies >= 300, 4000, "the traffic of the credit loop")
+    u_home.snoop_percent = 0;
+    settle(4000, "the credit loop traffic");
+    u_home.credit_delay = 0;
+    info($sformatf("credit loop: %0d reads, %0d copy-backs and %0d snoops, none lost", u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen));
+  endtask
+
+  // Background traffic for the reset runs
+  task automatic start_background(int lines);
+    addr_t pool[$];
+    for (int k = 0; k < lines; k++)
+      pool.push_back(k % 3 == 0 ? fresh_dirty() : fresh_line());
+    u_l2.pool = pool;
+    u_l2.random_percent = 30;
+    u_l2.dirty_percent = 60;
+    u_l2.answer_delay_min = 0;
+    u_l2.answer_delay_max = 4;
+    u_home.delay_min = 8;
+    u_home.delay_max = 60;
+    u_home.snoop_pool = pool;
+    u_home.snoop_percent = 3;
+    u_l2.random_on = 1;
+  endtask
+
+  // Run 6: each reset alone, all together, with an access in the first cycle after each
+  task automatic run_reset();
+    addr_t first;
+    addr_t copy_invalid;
+    addr_t copy_shared;
+    addr_t lost;
+    int shared_tag;
+    int sessions_before;
+    int answers_before;
+    ra_tb_reference::link_errors_exact = 0;
+    deadline_ps = now_ps() + 150_000_000;
+    power_up();
+    info("reset: all three resets together for 40 ns from the start state opened a session");
+    register_write(REG_READ_CREDITS, 60);
+    register_write(REG_COPYBACK_CREDITS, 62);
+    start_background(24);
+
+    // Agent reset alone in mid-traffic, a read offered in the first cycle after it
+    agent_cycles(300);
+    #(300ps);
+    u_l2.random_on = 0;
+    first = fresh_line();
+    info("reset: agent reset alone in mid-traffic");
+    assert_resets(1, 0, 0);
+    #(RESET_PS * 1ps);
+    void'(u_l2.read(first, 1, next_agent_cycle()));
+    agent_rst_n = 1;
+    wait_session("the agent reset");
+    `WAIT_FOR(u_l2.read_done_cycle.exists(first), 800, "the read offered in the first cycle after the agent reset")
+    register_expect(REG_READ_CREDITS, 60, "READ_CREDITS after the agent reset, which keeps the registers");
+    expect_equal(u_home.read_limit, 60, "read credits of the session after the agent reset");
+    info("reset: agent reset done, first read finished with the home's data");
+    u_l2.random_on = 1;
+
+    // Link reset alone: copy-backs hit by snoops, accesses in the first cycle after
+    agent_cycles(300);
+    copy_invalid = fresh_dirty();
+    copy_shared  = fresh_dirty();
+    u_home.hold_ack_line[copy_invalid] = 1;
+    u_home.hold_ack_line[copy_shared]  = 1;
+    void'(u_l2.copy_back(copy_invalid, 0, 0));
+    void'(u_l2.copy_back(copy_shared, 0, 0));
+    `WAIT_FOR(u_home.tag_of_line(copy_invalid) >= 0 && u_home.tag_of_line(copy_shared) >= 0, 600, "the two copy-backs at the home")
+    u_home.send_snoop(copy_invalid, 1, 0);
+    u_home.send_snoop(copy_shared, 0, 0);
+    `WAIT_FOR(!u_home.snoop_pending(copy_invalid) && !u_home.snoop_pending(copy_shared), 600, "answers from the copy-back buffer")
+    shared_tag = u_home.tag_of_line(copy_shared);
+    u_l2.random_on = 0;
+    first = fresh_line();
+    info("reset: link reset alone in mid-traffic");
+    assert_resets(0, 1, 0);
+    #(RESET_PS * 1ps);
+    link_rst_n = 1;
+    void'(u_l2.read(first, 0, next_agent_cycle()));
+    u_home.inject(slot_flit(copy_back_ack_slot(shared_tag)), 1, now_ps());
+    fork
+      begin
+        logic [31:0] status;
+        register_read(REG_STATUS, status);
+      end
+    join_none
+    wait_session("the link reset");
+    `WAIT_FOR(u_home.resent_line.exists(copy_shared), 800, "the resent CopyBack of the copy-back that a shared snoop hit")
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(u_l2.read_done_cycle.exists(first), 800, "the read offered in the first cycle after the link reset")
+    agent_cycles(200);
+    check_count++;
+    if (u_home.resent_line.exists(copy_invalid))
+      fail("the copy-back that an invalidating snoop hit was sent again after the link reset");
+    info("reset: link reset done, the copy-back kept by a shared snoop was resent, the one an invalidating snoop hit was not");
+    u_l2.random_on = 1;
+
+    // cfg reset alone: registers back to their reset values, the session goes on
+    register_write(REG_TRACKER_CAP, 100);
+    agent_cycles(200);
+    sessions_before = u_home.sessions;
+    info("reset: cfg reset alone in mid-traffic");
+    assert_resets(0, 0, 1);
+    #(RESET_PS * 1ps);
+    cfg_rst_n = 1;
+    register_expect(REG_TRACKER_CAP, entries, "TRACKER_CAP in the first access after the cfg reset");
+    register_expect(REG_READ_CREDITS, 64, "READ_CREDITS after the cfg reset");
+    register_expect(REG_COPYBACK_CREDITS, 64, "COPYBACK_CREDITS after the cfg reset");
+    register_expect(REG_ID, ID_VALUE, "ID after the cfg reset");
+    expect_equal(u_home.sessions, sessions_before, "link sessions started by a cfg reset");
+    info("reset: cfg reset done, registers at their reset values, link session kept");
+
+    // All three together in mid-traffic
+    agent_cycles(300);
+    u_l2.random_on = 0;
+    first = fresh_line();
+    info("reset: all three resets together in mid-traffic");
+    assert_resets(1, 1, 1);
+    #(RESET_PS * 1ps);
+    void'(u_l2.read(first, 1, next_agent_cycle()));
+    u_home.inject(slot_flit(copy_back_ack_slot(5)), 1, now_ps());
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    cfg_rst_n   = 1;
+    register_expect(REG_TRACKER_CAP, entries, "TRACKER_CAP in the first access after all three resets");
+    wait_session("all three resets");
+    `WAIT_FOR(u_l2.read_done_cycle.exists(first), 800, "the read offered in the first cycle after all three resets")
+    info("reset: all three together done");
+
+    // cfg reset in each cycle of a register write crossing into the agent clock
+    settle(3000, "quiet before the cfg reset sweep");
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] unused;
+      @(posedge cfg_clk);
+      fork
+        u_reg.access(1, REG_TRACKER_CAP, 3, unused);
+        begin
+          #((cfg_period_ps / 2 + step * (cfg_period_ps / 2) + 700) * 1ps);
+          assert_resets(0, 0, 1);
+          #(RESET_PS * 1ps);
+          cfg_rst_n = 1;
+        end
+      join
+      register_expect(REG_TRACKER_CAP, entries, $sformatf("TRACKER_CAP after a cfg reset %0d half cycles into its write", step));
+      u_home.hold_reads = 1;
+      for (int k = 0; k < 6; k++)
+        void'(u_l2.read(fresh_line(), 0, 0));
+      `WAIT_FOR(u_home.reads_out == 6, 200, "six reads at the home, with the tracker cap back at its reset value")
+      u_home.hold_reads = 0;
+      settle(600, "the six reads");
+    end
+    info("reset: cfg reset swept over 8 half cycles of a TRACKER_CAP write, the agent's cap returned to its reset value each time");
+
+    // Dirty snoop data in the data FIFO at a link reset. The plan lists
+    // this case as open: the line is lost until the home acknowledges
+    // SnoopRespData.
+    lost = fresh_dirty();
+    answers_before = u_l2.answers_given;
+    u_home.send_snoop(lost, 1, 0);
+    `WAIT_FOR(u_l2.answers_given > answers_before, 200, "the L2's data answer")
+    #(200ps);
+    info("reset: link reset right after the L2 gave dirty data in a snoop answer");
+    pulse_resets(0, 1, 0);
+    wait_session("the link reset after the data answer");
+    settle(1000, "the link reset after the data answer");
+    ra_tb_reference::check_current(lost, "after a link reset took the SnoopRespData that carried it");
+  endtask
+
+  // Run 7: a reset in each link cycle of transfers across the clock crossings
+  task automatic run_reset_sweep();
+    addr_t read_a;
+    addr_t read_d;
+    addr_t copy_b;
+    addr_t copy_e;
+    addr_t snoop_c;
+    int errors_before;
+    int resends_before;
+    ra_tb_reference::link_errors_exact = 0;
+    deadline_ps = now_ps() + 150_000_000;
+    power_up();
+    u_home.delay_min = 2;
+    u_home.delay_max = 4;
+    for (int which = 0; which < 2; which++)
+      for (int step = 0; step < 14; step++) begin
+        // A read and a copy-back whose answers the home holds
+        read_d = fresh_line();
+        copy_e = fresh_dirty();
+        u_home.hold_reads = 1;
+        u_home.hold_acks = 1;
+        void'(u_l2.read(read_d, 1, 0));
+        void'(u_l2.copy_back(copy_e, 0, 0));
+        `WAIT_FOR(u_home.reads_out == 1 && u_home.copy_backs_out == 1, 300, "the held read and copy-back at the home")
+        errors_before = u_l2.error_responses;
+        resends_before = u_home.resends_in;
+        // Both directions at once: new requests out, the held answers and a snoop in
+        read_a  = fresh_line();
+        copy_b  = fresh_dirty();
+        snoop_c = fresh_line();
+        align();
+        void'(u_l2.read(read_a, 0, u_l2.cycle));
+        void'(u_l2.copy_back(copy_b, u_l2.cycle, u_l2.cycle));
+        u_home.hold_reads = 0;
+        u_home.hold_acks = 0;
+        u_home.send_snoop(snoop_c, 1, 0);
+        #((step * link_period_ps + 150) * 1ps);
+        pulse_resets(which == 1, which == 0, 0);
+        wait_session($sformatf("the %s reset", choose(which == 1, "agent", "link")));
+        settle(2000, "the transactions across the reset");
+        info($sformatf("reset sweep: %s reset %0d link cycles into the crossings: %0d error responses, %0d copy-backs resent",
+                       choose(which == 1, "agent", "link"), step, u_l2.error_responses - errors_before, u_home.resends_in - resends_before));
+      end
+  endtask
+
+  // Run 8: the register port
+  localparam int REQUEST_WAIT_DEPTH = 3;
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] samples[7];
+    logic [7:0]  unlisted[7];
+    int handed;
+    deadline_ps = now_ps() + 120_000_000;
+
+    // STATUS while the agent reset still holds the link domain in reset
+    #(100ps);
+    agent_rst_n = 0;
+    link_rst_n  = 0;
+    cfg_rst_n   = 0;
+    #(RESET_PS * 1ps);
+    cfg_rst_n = 1;
+    register_read(REG_STATUS, value);
+    expect_equal(value[0], 0, "STATUS session open with the agent and link in reset");
+    expect_equal(value[15:8], 0, "STATUS entries in use with the agent in reset");
+    expect_equal(value[16], 1, "STATUS link in reset while the agent reset holds it");
+    register_expect(REG_ID, ID_VALUE, "ID with the agent in reset");
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    wait_session("the agent and link resets");
+
+    // Reset values
+    register_expect(REG_ID, ID_VALUE, "ID");
+    register_expect(REG_READ_CREDITS, 64, "READ_CREDITS reset value");
+    register_expect(REG_COPYBACK_CREDITS, 64, "COPYBACK_CREDITS reset value");
+    learn_entries();
+    register_expect(REG_STATUS, 32'h0000_0001, "STATUS with the session open and no entry in use");
+    register_expect(REG_HOME_ERRORS, 0, "HOME_ERRORS reset value");
+    register_expect(REG_READ_ERRORS, 0, "READ_ERRORS reset value");
+    register_expect(REG_FABRIC_ERRORS, 0, "FABRIC_ERRORS reset value");
+    register_expect(REG_LINK_ERRORS, 0, "LINK_ERRORS reset value");
+    info("registers: reset values read");
+
+    // Values out of range are stored as the nearest limit
+    samples = '{32'd0, 32'd1, 32'd64, 32'd128, 32'd129, 32'h8000_0001, 32'hFFFF_FFFF};
+    foreach (samples[k]) begin
+      register_write(REG_READ_CREDITS, samples[k]);
+      register_expect(REG_READ_CREDITS, clamp(samples[k], 1, 128), $sformatf("READ_CREDITS after writing 0x%0h", samples[k]));
+      register_write(REG_COPYBACK_CREDITS, samples[k]);
+      register_expect(REG_COPYBACK_CREDITS, clamp(samples[k], 1, 128), $sformatf("COPYBACK_CREDITS after writing 0x%0h", samples[k]));
+      register_write(REG_TRACKER_CAP, samples[k]);
+      register_expect(REG_TRACKER_CAP, clamp(samples[k], 1, entries), $sformatf("TRACKER_CAP after writing 0x%0h", samples[k]));
+    end
+    register_write(REG_READ_CREDITS, 64);
+    register_write(REG_COPYBACK_CREDITS, 64);
+    register_write(REG_TRACKER_CAP, entries);
+    info("registers: read-write registers clamp to their ranges");
+
+    // Read-only registers and unlisted addresses
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0001, "STATUS after a write");
+    unlisted = '{8'h24, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h06, 8'h13};
+    foreach (unlisted[k]) begin
+      register_write(unlisted[k], 32'hFFFF_FFFF);
+      register_expect(unlisted[k], 0, $sformatf("unlisted address 0x%02h", unlisted[k]));
+    end
+    register_expect(REG_READ_CREDITS, 64, "READ_CREDITS after writes to unlisted addresses");
+    register_expect(REG_COPYBACK_CREDITS, 64, "COPYBACK_CREDITS after writes to unlisted addresses");
+    register_expect(REG_TRACKER_CAP, entries, "TRACKER_CAP after writes to unlisted addresses");
+    info("registers: read-only registers and unlisted addresses ignore writes");
+
+    // Counters count their events, and a write clears one counter alone
+    for (int k = 0; k < 3; k++)
+      u_l2.reserved_request(fresh_line(), 0);
+    wait_idle(200, "the reserved requests");
+    for (int k = 0; k < 2; k++)
+      u_l2.stray_answer(0);
+    ra_tb_reference::expected_fabric_errors += 2;
+    wait_idle(200, "the stray snoop answers");
+    u_home.inject(slot_flit(copy_back_ack_slot(77)), 1, 0);
+    ra_tb_reference::expected_home_errors++;
+    u_home.inject(slot_flit(typed_slot(4'hE, 0)), 0, 0);
+    ra_tb_reference::expected_link_errors++;
+    agent_cycles(60);
+    register_expect(REG_FABRIC_ERRORS, 5, "FABRIC_ERRORS after three reserved requests and two stray snoop answers");
+    register_expect(REG_HOME_ERRORS, 1, "HOME_ERRORS after a CopyBackAck for an idle entry");
+    register_expect(REG_LINK_ERRORS, 1, "LINK_ERRORS after a slot of type 0xE");
+    register_write(REG_FABRIC_ERRORS, 32'h1234);
+    register_expect(REG_FABRIC_ERRORS, 0, "FABRIC_ERRORS after a write");
+    register_expect(REG_HOME_ERRORS, 1, "HOME_ERRORS after FABRIC_ERRORS was cleared");
+    register_write(REG_HOME_ERRORS, 32'h0);
+    register_expect(REG_HOME_ERRORS, 0, "HOME_ERRORS after a write");
+    register_expect(REG_LINK_ERRORS, 1, "LINK_ERRORS after HOME_ERRORS was cleared");
+    register_write(REG_LINK_ERRORS, 32'hFFFF_FFFF);
+    register_expect(REG_LINK_ERRORS, 0, "LINK_ERRORS after a write");
+    info("registers: counters count and clear one at a time");
+
+    // Credit limits wait for the next session
+    register_write(REG_READ_CREDITS, 3);
+    register_write(REG_COPYBACK_CREDITS, 2);
+    u_home.hold_reads = 1;
+    for (int k = 0; k < 6; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == 6, 300, "six reads under the limits of the open session")
+    agent_cycles(20);
+    register_read(REG_STATUS, value);
+    expect_equal(value[15:8], 6, "STATUS entries in use with six reads held");
+    u_home.release_reads(5);
+    `WAIT_FOR(u_home.reads_out == 1, 300, "five of the reads to finish")
+    agent_cycles(40);
+
+    // A long link reset with one read outstanding, and STATUS inside it
+    assert_resets(0, 1, 0);
+    register_read(REG_STATUS, value);
+    expect_equal(value[16], 1, "STATUS link in reset during a link reset");
+    expect_equal(value[0], 0, "STATUS session open during a link reset");
+    link_rst_n = 1;
+    wait_session("the long link reset");
+    u_home.hold_reads = 0;
+    u_home.read_release = 0;
+    wait_idle(400, "the read that the link reset ended");
+    register_expect(REG_READ_ERRORS, 1, "READ_ERRORS after a link reset ended one read");
+    register_write(REG_READ_ERRORS, 0);
+
+    // The new session has 3 read and 2 copy-back credits
+    u_home.hold_reads = 1;
+    u_home.hold_acks = 1;
+    for (int k = 0; k < 6; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    for (int k = 0; k < 3; k++)
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == 3, 300, "three reads at the home")
+    agent_cycles(80);
+    expect_equal(u_home.reads_out, 3, "reads at the home with READ_CREDITS 3");
+    expect_equal(u_home.copy_backs_out, 0, "copy-backs at the home while earlier reads wait for credit");
+    for (int k = 0; k < 6; k++) begin
+      u_home.release_reads(1);
+      agent_cycles(60);
+    end
+    `WAIT_FOR(u_home.copy_backs_out == 2, 300, "two copy-backs at the home")
+    agent_cycles(60);
+    expect_equal(u_home.copy_backs_out, 2, "copy-backs at the home with COPYBACK_CREDITS 2");
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    settle(600, "the credit-limited requests");
+    info("registers: credit limits took effect at the next session and held");
+    register_write(REG_READ_CREDITS, 64);
+    register_write(REG_COPYBACK_CREDITS, 64);
+    link_reset_and_wait("the restored credit limits");
+
+    // Tracker cap lowered while entries are in use
+    u_home.hold_reads = 1;
+    for (int k = 0; k < 10; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == 10, 300, "ten reads at the home")
+    agent_cycles(20);
+    register_read(REG_STATUS, value);
+    expect_equal(value[15:8], 10, "STATUS entries in use with ten reads held");
+    register_write(REG_TRACKER_CAP, 4);
+    agent_cycles(8);
+    handed = ra_tb_reference::requests.size();
+    for (int k = 0; k < 6; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    agent_cycles(120);
+    expect_equal(u_home.reads_out, 10, "reads at the home after TRACKER_CAP fell to 4 with 10 entries in use");
+    check_count++;
+    if (ra_tb_reference::requests.size() - handed > REQUEST_WAIT_DEPTH)
+      fail($sformatf("%0d requests were taken at fab_req with the tracker over its cap, more than R1 and the two-entry skid buffer hold",
+                     ra_tb_reference::requests.size() - handed));
+    u_home.release_reads(7);
+    agent_cycles(150);
+    expect_equal(u_home.reads_out, 4, "reads at the home once three entries of the ten remain under TRACKER_CAP 4");
+    register_read(REG_STATUS, value);
+    expect_equal(value[15:8], 4, "STATUS entries in use at TRACKER_CAP 4");
+    u_home.release_reads(2);
+    agent_cycles(150);
+    expect_equal(u_home.reads_out, 4, "reads at the home after two more finished under TRACKER_CAP 4");
+    register_write(REG_TRACKER_CAP, entries);
+    u_home.hold_reads = 0;
+    u_home.read_release = 0;
+    settle(800, "the reads after TRACKER_CAP rose again");
+
+    // A cap of one entry serializes the requests
+    register_write(REG_TRACKER_CAP, 1);
+    for (int k = 0; k < 3; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    settle(800, "the requests under TRACKER_CAP 1");
+    register_write(REG_TRACKER_CAP, entries);
+    info("registers: TRACKER_CAP held new allocations until entries in use fell under it");
+  endtask
+
+  // Run 9: unexpected messages from the home are dropped and counted, in
+  // HOME_ERRORS by the agent domain and in LINK_ERRORS by link receive
+  task automatic home_error(string what, flit_t flit, int cost, bit two = 0, flit_t second = '0);
+    u_home.inject(flit, two ? 0 : cost, 0);
+    if (two)
+      u_home.inject(second, cost, 0);
+    ra_tb_reference::expected_home_errors++;
+    agent_cycles(60);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, $sformatf("HOME_ERRORS after %s", what));
+    register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors, $sformatf("LINK_ERRORS after %s", what));
+    info($sformatf("home errors: %s counted in HOME_ERRORS", what));
+  endtask
+
+  task automatic link_error(string what, flit_t flit, int cost = 0);
+    u_home.inject(flit, cost, 0);
+    ra_tb_reference::expected_link_errors++;
+    agent_cycles(60);
+    register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors, $sformatf("LINK_ERRORS after %s", what));
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, $sformatf("HOME_ERRORS after %s", what));
+    info($sformatf("home errors: %s counted in LINK_ERRORS", what));
+  endtask
+
+  task automatic run_home_errors();
+    addr_t copy_line;
+    addr_t second_line;
+    addr_t read_line;
+    addr_t snoop_line_a;
+    int copy_tag;
+    int second_tag;
+    int read_tag;
+    int idle_tag;
+    int seen;
+    beat_t junk;
+    logic [3:0] unknown_kinds[4];
+    logic [3:0] home_only[5];
+    logic [31:0] status;
+    deadline_ps = now_ps() + 80_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    junk = line_beat(46'h3FFF_FFFF_FFFF, 77, 0);
+
+    // Entries to aim at: two copy-backs with their acknowledgements held, a held read
+    copy_line = fresh_dirty();
+    second_line = fresh_dirty();
+    read_line = fresh_line();
+    u_home.hold_ack_line[copy_line] = 1;
+    u_home.hold_ack_line[second_line] = 1;
+    u_home.hold_reads = 1;
+    void'(u_l2.copy_back(copy_line, 0, 0));
+    void'(u_l2.copy_back(second_line, 0, 0));
+    void'(u_l2.read(read_line, 1, 0));
+    `WAIT_FOR(u_home.tag_of_line(copy_line) >= 0 && u_home.tag_of_line(second_line) >= 0 && u_home.tag_of_line(read_line) >= 0,
+              300, "the copy-backs and the read at the home")
+    copy_tag = u_home.tag_of_line(copy_line);
+    second_tag = u_home.tag_of_line(second_line);
+    read_tag = u_home.tag_of_line(read_line);
+    idle_tag = (read_tag + 37) % entries;
+    while (u_home.transactions[idle_tag].active)
+      idle_tag = (idle_tag + 1) % entries;
+
+    // Messages that reach the agent domain
+    home_error("a CopyBackAck for an idle entry", slot_flit(copy_back_ack_slot(idle_tag)), 1);
+    home_error("a CopyBackAck for a pending read", slot_flit(copy_back_ack_slot(read_tag)), 1);
+    home_error("a ReadData for an idle entry", read_data_flit(idle_tag, 0, RESP_SHARED, junk), 1,
+               1, read_data_flit(idle_tag, 1, RESP_SHARED, junk));
+    home_error("a ReadData for a pending copy-back", read_data_flit(copy_tag, 0, RESP_SHARED, junk), 1,
+               1, read_data_flit(copy_tag, 1, RESP_SHARED, junk));
+    u_home.hold_reads = 0;
+    `WAIT_FOR(u_l2.read_done_cycle.exists(read_line), 300, "the held read after the errors aimed at it")
+    info("home errors: the read and the copy-back that the errors named are still served normally");
+
+    snoop_line_a = fresh_line();
+    seen = u_l2.snoops_seen;
+    u_l2.snp_hold_until = u_l2.cycle + 1000;
+    u_home.send_snoop(snoop_line_a, 1, 0);
+    `WAIT_FOR(u_home.snoop_on_line.exists(snoop_line_a), 50, "the first snoop to be sent")
+    agent_cycles(40);
+    home_error("a snoop while a snoop to its line is outstanding", slot_flit(snoop_slot(200, 1, snoop_line_a)), 1);
+    u_l2.snp_hold_until = 0;
+    `WAIT_FOR(!u_home.snoop_pending(snoop_line_a), 200, "the answer to the first snoop")
+    agent_cycles(60);
+    expect_equal(u_l2.snoops_seen - seen, 1, "snoops of the line at the L2");
+
+    // Messages that link receive drops, one count for each flit
+    link_error("a second SessionAck", slot_flit(session_ack_slot()));
+    home_only = '{MSG_READ_SHARED, MSG_READ_UNIQUE, MSG_SNOOP_RESP, MSG_CREDIT_RETURN, MSG_SESSION_START};
+    foreach (home_only[k])
+      link_error($sformatf("a %s from the home", type_name(home_only[k])), slot_flit(typed_slot(home_only[k], 3)));
+    link_error("a CopyBack flit from the home", data_flit(MSG_COPY_BACK, 3, 0, fresh_line(), junk));
+    link_error("a SnoopRespData flit from the home", data_flit(MSG_SNOOP_RESP_DATA, 3, 0, fresh_line(), junk));
+    unknown_kinds = '{4'h9, 4'hD, 4'hE, 4'hF};
+    foreach (unknown_kinds[k])
+      link_error($sformatf("a slot of the unknown type 0x%0h", unknown_kinds[k]), slot_flit(typed_slot(unknown_kinds[k], 1)));
+    link_error("one flit with two dropped messages", slot_flit(typed_slot(MSG_READ_SHARED, 1), '0, typed_slot(4'h9, 2)));
+
+    // A dropped message does not take the good one beside it, whichever
+    // slot the dropped one stands in
+    link_error("a dropped message in slot 2 beside an acknowledgement in slot 0",
+               slot_flit(u_home.ack_now(copy_tag), '0, typed_slot(4'hD, 0)), 1);
+    link_error("a dropped message in slot 0 beside an acknowledgement in slot 1",
+               slot_flit(typed_slot(4'hD, 0), u_home.ack_now(second_tag)), 1);
+    u_home.hold_ack_line.delete();
+    agent_cycles(40);
+    register_read(REG_STATUS, status);
+    expect_equal(status[15:8], 0, "entries in use after acknowledgements beside dropped messages");
+
+    // A flit between SessionStart and SessionAck
+    u_home.session_ack_delay = 80;
+    settle(600, "quiet before the link reset");
+    pulse_resets(0, 1, 0);
+    `WAIT_FOR(u_home.session_state == 1, 300, "SessionStart at the home")
+    u_home.inject(slot_flit(snoop_slot(9, 1, fresh_line())), 0, 0);
+    ra_tb_reference::expected_link_errors++;
+    wait_session("the link reset with a late SessionAck");
+    u_home.session_ack_delay = 4;
+    agent_cycles(60);
+    register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors, "LINK_ERRORS after a snoop before SessionAck");
+    info("home errors: a flit before SessionAck counted in LINK_ERRORS and dropped");
+  endtask
+
+  // Run 10: credits at zero and at their limits, tracker full, session start
+  task automatic run_credits();
+    addr_t first;
+    addr_t lines[$];
+    addr_t dirty;
+    addr_t clean;
+    logic [31:0] value;
+    deadline_ps = now_ps() + 120_000_000;
+
+    // The home answers SessionAck late; a read offered from the start waits for it
+    u_home.session_ack_delay = 80;
+    first = fresh_line();
+    fork
+      power_up();
+      begin
+        #(5ns);
+        void'(u_l2.read(first, 0, 0));
+      end
+    join
+    `WAIT_FOR(u_l2.read_done_cycle.exists(first), 600, "the read offered before the session opened")
+    check_count++;
+    if (ra_tb_reference::requests[0].time_ps < u_home.open_ps)
+      fail("the first read was taken at fab_req before the home sent SessionAck");
+    u_home.session_ack_delay = 4;
+    info("credits: the first read waited for SessionAck");
+
+    // One read credit: reads wait, copy-backs wait behind them, snoop answers pass
+    register_write(REG_READ_CREDITS, 1);
+    link_reset_and_wait("READ_CREDITS 1");
+    u_home.hold_reads = 1;
+    for (int k = 0; k < 4; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == 1, 300, "the first read at the home")
+    agent_cycles(80);
+    expect_equal(u_home.reads_out, 1, "reads at the home with READ_CREDITS 1");
+    expect_equal(u_home.copy_backs_out, 0, "copy-backs at the home behind reads that wait for credit");
+    dirty = fresh_dirty();
+    clean = fresh_line();
+    u_home.send_snoop(dirty, 1, 0);
+    u_home.send_snoop(clean, 0, 0);
+    `WAIT_FOR(!u_home.snoop_pending(dirty) && !u_home.snoop_pending(clean), 300, "snoop answers while requests wait for a read credit")
+    for (int k = 0; k < 4; k++) begin
+      u_home.release_reads(1);
+      agent_cycles(60);
+    end
+    u_home.hold_reads = 0;
+    settle(600, "the reads under READ_CREDITS 1");
+    info("credits: with one read credit the reads went one at a time, snoop answers did not wait");
+
+    // Two read credits and one copy-back credit
+    register_write(REG_READ_CREDITS, 2);
+    register_write(REG_COPYBACK_CREDITS, 1);
+    link_reset_and_wait("READ_CREDITS 2 and COPYBACK_CREDITS 1");
+    u_home.hold_reads = 1;
+    u_home.hold_acks = 1;
+    for (int k = 0; k < 3; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    void'(u_l2.read(fresh_line(), 0, 0));
+    void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == 2, 300, "two reads at the home")
+    agent_cycles(60);
+    expect_equal(u_home.reads_out, 2, "reads at the home with READ_CREDITS 2");
+    expect_equal(u_home.copy_backs_out, 0, "copy-backs at the home behind the third read");
+    for (int k = 0; k < 8; k++) begin
+      u_home.release_reads(1);
+      agent_cycles(40);
+      u_home.release_acks(1);
+      agent_cycles(40);
+    end
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    settle(800, "the requests under READ_CREDITS 2 and COPYBACK_CREDITS 1");
+    info("credits: credit counts never went over their limits, requests kept their order");
+
+    // 128 credits each, and every tracker entry in use
+    register_write(REG_READ_CREDITS, 128);
+    register_write(REG_COPYBACK_CREDITS, 128);
+    link_reset_and_wait("128 credits each");
+    u_home.hold_reads = 1;
+    u_home.hold_acks = 1;
+    for (int k = 0; k < 80; k++) begin
+      void'(u_l2.read(fresh_line(), k % 2, 0));
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    end
+    `WAIT_FOR(u_home.reads_out + u_home.copy_backs_out == entries, 1500, "every tracker entry in use at the home")
+    agent_cycles(100);
+    expect_equal(u_home.reads_out + u_home.copy_backs_out, entries, "requests at the home with the tracker full");
+    check_count++;
+    if (ra_tb_reference::waiting_requests() > REQUEST_WAIT_DEPTH)
+      fail($sformatf("%0d requests were taken at fab_req with the tracker full, more than R1 and the two-entry skid buffer hold",
+                     ra_tb_reference::waiting_requests()));
+    register_read(REG_STATUS, value);
+    expect_equal(value[15:8], entries, "STATUS entries in use with the tracker full");
+    u_home.serve_random = 1;
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    settle(3000, "the full tracker to drain");
+    u_home.serve_random = 0;
+    info("credits: tracker full at 128 entries, tags reused only after retirement");
+    register_write(REG_READ_CREDITS, 64);
+    register_write(REG_COPYBACK_CREDITS, 64);
+    link_reset_and_wait("the restored credit limits");
+  endtask
+
+  // Runs 11 and 12: random traffic over a few lines, with every check on
+  task automatic run_random();
+    bit stalls;
+    int lines;
+    logic [31:0] value;
+    addr_t pool[$];
+    stalls = $test$plusargs("stalls");
+    lines = stalls ? 10 : 24;
+    deadline_ps = now_ps() + 80_000_000;
+    power_up();
+    for (int k = 0; k < lines; k++)
+      pool.push_back(k % 3 == 0 ? fresh_dirty() : fresh_line());
+    u_l2.pool               = pool;
+    u_l2.random_percent     = stalls ? 50 : 35;
+    u_l2.dirty_percent      = 60;
+    u_l2.reserved_percent   = 1;
+    u_l2.answer_delay_min   = 0;
+    u_l2.answer_delay_max   = 6;
+    u_l2.rdat_ready_percent = stalls ? 70 : 100;
+    u_l2.snp_ready_percent  = stalls ? 60 : 100;
+    u_home.delay_min        = 2;
+    u_home.delay_max        = 60;
+    u_home.unique_percent   = 20;
+    u_home.snoop_pool       = pool;
+    u_home.snoop_percent    = 5;
+    u_home.slot_spread      = 1;
+    u_home.interleave       = 1;
+    u_home.ready_percent    = stalls ? 85 : 100;
+    u_home.credit_delay     = stalls ? 30 : 4;
+    u_l2.random_on = 1;
+    info($sformatf("random: %0d lines, %s", lines, choose(stalls, "stalls on every channel", "no stalls")));
+    for (int k = 0; k < 7; k++) begin
+      agent_cycles(500);
+      register_read(REG_STATUS, value);
+      expect_equal(value[0], 1, "STATUS session open during random traffic");
+    end
+    u_l2.random_on = 0;
+    u_home.snoop_percent = 0;
+  endtask
+
+  // Run selection
+  initial begin
+    int seed;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    #(1ps);
+    u_home.period_ps = link_period_ps;
+    deadline_ps = 200_000_000;
+    info($sformatf("test %s, agent_clk %0d ps, link_clk %0d ps, cfg_clk and scan_clk %0d ps",
+                   test_name, agent_period_ps, link_period_ps, cfg_period_ps));
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "snoop_sweep": run_snoop_sweep();
+      "snoop_read":  run_snoop_read();
+      "rx_queue":    run_rx_queue();
+      "reset":       run_reset();
+      "reset_sweep": run_reset_sweep();
+      "registers":   run_registers();
+      "home_errors": run_home_errors();
+      "credits":     run_credits();
+      "random":      run_random();
+      default:       abort($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
