@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Build the top-level testbench and run each of its runs.
+#
+# Usage: tests/run_bench.sh [NAME ...]
+# With names (workload, reset, ...) only the runs whose plusargs name that
+# test are run. PERIOD_NS sets the agent clock period (default 0.952) and
+# JOBS the build threads (default 4).
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+jobs=${JOBS:-4}
+period=${PERIOD_NS:-0.952}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+
+# The OCC and clock-switch wrappers hold kit cells, whose models come from the kit
+kit_models="-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+for model in $kit_models; do
+  if [ "$model" != "-v" ] && [ ! -f "$model" ]; then
+    echo "missing cell models $model"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Build as sign-off does, with Verilator's --binary --timing
+echo "building the testbench in $build"
+# shellcheck disable=SC2086
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique --top-module vervain_ra_tb -f tb/bench.f $kit_models \
+    -Mdir "$build/obj" -o bench -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    > "$build/build.log" 2>&1; then
+  grep -m 20 -E '%Error' "$build/build.log"
+  echo "the testbench did not build; see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  test=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
+    continue
+  fi
+  log="$build/run.$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # The verdict is the last line before Verilator's own closing lines
+  last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)
+  figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
+  else
+    failed=$((failed + 1))
+    reason=$(grep -m 1 -E '^ERROR|%Error|%Fatal' "$log")
+    printf 'FAIL %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
+    printf '     %s\n' "${reason:-$last}"
+  fi
+done < tb/runs.txt
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'runs took %.1f s together\n' "$total"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
