@@ -121,6 +121,7 @@ module ra_tb_l2
   int     answers_given = 0;
   longint last_read_done_ps = 0;
   longint last_snoop_ps = 0;
+  longint last_answer_ps = 0;
   longint round_trip_sum = 0;
   int     round_trip_count = 0;
   int     round_trip_max = 0;
@@ -544,8 +545,10 @@ module ra_tb_l2
         answer = answer_queue.pop_front();
         answer_shown = 0;
         note($sformatf("fab_srsp  tag %0d data %0d keep %0d last %0d", answer.header[7:0], answer.header[8], answer.header[9], answer.last));
-        if (answer.last)
+        if (answer.last) begin
           answers_given++;
+          last_answer_ps = now_ps();
+        end
       end
 
       // New work

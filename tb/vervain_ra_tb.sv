@@ -1152,6 +1152,7 @@ module vervain_ra_tb;
     info("reset: all three together done");
 
     // cfg reset in each cycle of a register write crossing into the agent clock
+    u_home.snoop_percent = 0;
     settle(3000, "quiet before the cfg reset sweep");
     for (int step = 0; step < 8; step++) begin
       logic [31:0] unused;
@@ -1182,7 +1183,10 @@ module vervain_ra_tb;
     answers_before = u_l2.answers_given;
     u_home.send_snoop(lost, 1, 0);
     `WAIT_FOR(u_l2.answers_given > answers_before, 200, "the L2's data answer")
-    #(200ps);
+    // Time the reset from the edge of the answer's last transfer, which every
+    // simulator records alike
+    if (u_l2.last_answer_ps + 200 > now_ps())
+      #((u_l2.last_answer_ps + 200 - now_ps()) * 1ps);
     info("reset: link reset right after the L2 gave dirty data in a snoop answer");
     pulse_resets(0, 1, 0);
     wait_session("the link reset after the data answer");
