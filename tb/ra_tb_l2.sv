@@ -109,7 +109,6 @@ module ra_tb_l2
   int request_cycle[addr_t];
   int snoop_cycle[addr_t];
   int read_done_cycle[addr_t];
-  int snoop_answer_kind[addr_t];
 
   // Tallies
   int     cycle = 0;
@@ -409,14 +408,12 @@ module ra_tb_l2
       header = {6'd0, !invalidate, 1'b1, tag};
       ra_tb_reference::release_line(addr, version[addr]);
       ra_tb_reference::snoop_l2_answer(index, ra_tb_reference::ANSWER_DATA);
-      snoop_answer_kind[addr] = ra_tb_reference::ANSWER_DATA;
       answer_queue.push_back('{header, line_beat(addr, version[addr], 0), 1'b0, cycle + delay});
       answer_queue.push_back('{header, line_beat(addr, version[addr], 1), 1'b1, cycle + delay});
     end else begin
       keep   = !invalidate && line != INVALID;
       header = {6'd0, keep, 1'b0, tag};
       ra_tb_reference::snoop_l2_answer(index, keep ? ra_tb_reference::ANSWER_KEEP : ra_tb_reference::ANSWER_CLEAN);
-      snoop_answer_kind[addr] = keep ? ra_tb_reference::ANSWER_KEEP : ra_tb_reference::ANSWER_CLEAN;
       answer_queue.push_back('{header, '0, 1'b1, cycle + delay});
     end
     if (invalidate)

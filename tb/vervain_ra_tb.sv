@@ -232,10 +232,6 @@ module vervain_ra_tb;
   // Run state
   string  test_name = "workload";
   longint deadline_ps = 0;
-  bit     credits_exact = 1;
-  int     register_read_credits = 64;
-  int     register_copy_back_credits = 64;
-  int     register_cap = MAX_ENTRIES;
   longint next_line = 0;
   int     sessions_at_reset = 0;
 
@@ -245,6 +241,9 @@ module vervain_ra_tb;
       return;
     $display("SUMMARY test=%s: %0d requests, %0d reads done, %0d copy-backs, %0d snoops at the L2, %0d checks, %0d errors",
              test_name, u_l2.requests_made, u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen, check_count, error_count);
+    $display("SUMMARY home: %0d flits in, %0d out; %0d reads, %0d copy-backs (%0d resent), %0d snoop answers in; %0d ReadData, %0d acknowledgements, %0d snoops out; %0d sessions",
+             u_home.flits_in, u_home.flits_out, u_home.reads_in, u_home.copy_backs_in, u_home.resends_in, u_home.answers_in,
+             u_home.read_data_out, u_home.acks_out, u_home.snoops_out, u_home.sessions);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -353,22 +352,15 @@ module vervain_ra_tb;
     if (u_reg.aborted)
       return;
     case (address)
-      REG_READ_CREDITS: begin
-        register_read_credits = clamp(data, 1, 128);
-        u_home.next_read_limit = register_read_credits;
-      end
-      REG_COPYBACK_CREDITS: begin
-        register_copy_back_credits = clamp(data, 1, 128);
-        u_home.next_copy_back_limit = register_copy_back_credits;
-      end
+      REG_READ_CREDITS:
+        u_home.next_read_limit = clamp(data, 1, 128);
+      REG_COPYBACK_CREDITS:
+        u_home.next_copy_back_limit = clamp(data, 1, 128);
       REG_TRACKER_CAP: begin
-        register_cap = clamp(data, 1, entries);
-        if (register_cap > ra_tb_reference::cap)
-          ra_tb_reference::cap = register_cap;
         // A lowered cap binds requests that reach R1 from 8 agent cycles after reg_ack
-        if (register_cap < ra_tb_reference::cap)
+        if (clamp(data, 1, entries) < ra_tb_reference::cap)
           ra_tb_reference::cap_from_ps = u_reg.last_ack_ps + 7 * agent_period_ps;
-        ra_tb_reference::cap = register_cap;
+        ra_tb_reference::cap = clamp(data, 1, entries);
       end
       REG_HOME_ERRORS:   ra_tb_reference::expected_home_errors = 0;
       REG_READ_ERRORS:   ra_tb_reference::expected_read_errors = 0;
@@ -405,9 +397,6 @@ module vervain_ra_tb;
 
   // Resets
   function automatic void cfg_reset_model();
-    register_read_credits       = 64;
-    register_copy_back_credits  = 64;
-    register_cap                = entries;
     u_home.next_read_limit      = 64;
     u_home.next_copy_back_limit = 64;
     ra_tb_reference::cap        = entries;
@@ -480,7 +469,6 @@ module vervain_ra_tb;
       value = MAX_ENTRIES;
     end
     entries = value;
-    register_cap = value;
     ra_tb_reference::cap = value;
   endtask
 
@@ -509,8 +497,7 @@ module vervain_ra_tb;
     held = u_home.credits;
     foreach (u_home.grants[k])
       held += u_home.grants[k].count;
-    if (credits_exact)
-      expect_equal(held, QUEUE_SLOTS, "receive-queue slots that the home holds at the end");
+    expect_equal(held, QUEUE_SLOTS, "receive-queue slots that the home holds at the end");
     check_counters("at the end");
     ra_tb_reference::final_check();
     verdict();
