@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench and run each of its runs.
-#
-# Usage: tests/run_bench.sh [NAME ...]
-# With names (workload, reset, ...) only the runs whose plusargs name that
-# test are run. PERIOD_NS sets the agent clock period (default 0.952) and
-# JOBS the build threads (default 4).
+# Top-level testbench runs
 
 set -u
 cd "$(dirname "$0")/.."
@@ -54,7 +49,7 @@ while read -r plusargs; do
   "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # The verdict is the last line before Verilator's own closing lines
+  # Take the verdict from the last line before Verilator's own closing lines
   last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
