@@ -81,13 +81,6 @@ scheme = "synchroniser"
 from = ["u_link_tx.session_open"]
 reason = "link session state, a level that changes once per session, into a two-flop synchronizer on the agent clock"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_occ_agent.u_scan_en_sync.*", "u_occ_link.u_scan_en_sync.*"]
-modes = ["shift"]
-reason = "scan_en enters each OCC through a three-flop synchronizer on its PLL clock, which starts the capture count after its fall"
-
 # Crossings: qualified words
 
 [[crossing]]
