@@ -1,0 +1,78 @@
+# Protocol models
+
+BUILD ?= $(abspath ../build/model)
+THREADS ?= 8
+LIMIT ?= 300
+export BUILD THREADS LIMIT
+
+CHECK := ./check.sh
+
+# Name, model, expected result, constants
+define run
+.PHONY: $(1)
+$(1):
+	@$(3) $(CHECK) $(1) $(2)
+endef
+
+MESSAGE_RUNS := \
+  message_collide message_reset \
+  message_no_last_beat_rule message_cancel_resend message_drop_answers \
+  message_read_before_kept message_guard_resend_only message_hold_in_order \
+  message_replace_retired
+
+PIPELINE_RUNS := \
+  pipeline_one_line pipeline_two_lines pipeline_two_lines_read_held \
+  pipeline_earlier_rule pipeline_park_in_s2 pipeline_no_replace \
+  pipeline_hold_every_request pipeline_r1_blind_to_r2 pipeline_r1_hit_waits
+
+.PHONY: all message pipeline summary clean
+.NOTPARALLEL:
+
+all: message pipeline
+	@$(MAKE) --no-print-directory summary
+
+message: $(MESSAGE_RUNS)
+pipeline: $(PIPELINE_RUNS)
+
+# Message model: two lines without link resets, one line with two resets
+$(eval $(call run,message_collide,message.m pass LINK_RESETS=0))
+$(eval $(call run,message_reset,message.m pass LINES=1 LINK_RESETS=2))
+
+# Message model variants, each without one rule
+$(eval $(call run,message_no_last_beat_rule,message.m "fail:never two owners" LINES=1 LINK_RESETS=0 SNOOP_AFTER_LAST_BEAT=false,MAX_ERRORS=1000 THREADS=1))
+$(eval $(call run,message_cancel_resend,message.m "fail:newest value kept" LINES=1 RESEND_SURVIVES_SNOOP=false))
+$(eval $(call run,message_drop_answers,message.m "fail:newest value kept" LINES=1 KEEP_DATA_ANSWERS=false))
+$(eval $(call run,message_read_before_kept,message.m "fail:copy-back and read of one line at the home" LINES=1 WAIT_FOR_OLD_ANSWERS=false))
+$(eval $(call run,message_guard_resend_only,message.m "fail:newest value kept" LINES=1 LINK_RESETS=0 GUARD_EVERY_COPYBACK=false))
+$(eval $(call run,message_hold_in_order,message.m "fail:deadlock" LINK_RESETS=0 HOLD_BY_LINE=false))
+$(eval $(call run,message_replace_retired,message.m "fail:answer replaced from a buffer line that was reused" LINES=1 LINK_RESETS=0 REPLACE_ONLY_PENDING=false))
+
+# Pipeline model: one line with fabric stalls, two lines without them,
+# once to idle and once with read data held at the fabric
+$(eval $(call run,pipeline_one_line,pipeline.m pass))
+$(eval $(call run,pipeline_two_lines,pipeline.m pass LINES=2 STALLS=0 HOLD_READ_DATA_CHECK=false))
+$(eval $(call run,pipeline_two_lines_read_held,pipeline.m pass LINES=2 STALLS=0 IDLE_CHECK=false HOME_BURST=false))
+
+# Pipeline model variants
+$(eval $(call run,pipeline_earlier_rule,pipeline.m "fail:home serves stale data" HOLD_RULE=0))
+$(eval $(call run,pipeline_park_in_s2,pipeline.m "fail:parked snoop lost" PARK_IN_S1=false))
+$(eval $(call run,pipeline_no_replace,pipeline.m "fail:home serves stale data" REPLACE_FROM_BUFFER=false))
+$(eval $(call run,pipeline_hold_every_request,pipeline.m "fail:deadlock" HOLD_RULE=1 LINES=2 STALLS=0))
+$(eval $(call run,pipeline_r1_blind_to_r2,pipeline.m "fail:double allocation" R1_SEES_R2=false LINES=2 STALLS=0))
+$(eval $(call run,pipeline_r1_hit_waits,pipeline.m "fail:deadlock" R1_HIT_TO_L2=false LINES=2 STALLS=0))
+
+# Results of every run; a run that did not finish counts as failed
+summary:
+	@printf '%-28s %-5s %10s %8s  %s\n' run result states seconds outcome
+	@status=0; for run in $(MESSAGE_RUNS) $(PIPELINE_RUNS); do \
+	  if [ -f $(BUILD)/$$run.result ]; then \
+	    IFS='	' read -r name result states seconds outcome < $(BUILD)/$$run.result; \
+	  else \
+	    name=$$run; result=FAIL; states=-; seconds=-; outcome="no result"; \
+	  fi; \
+	  printf '%-28s %-5s %10s %8s  %s\n' "$$name" "$$result" "$$states" "$$seconds" "$$outcome"; \
+	  [ "$$result" = PASS ] || status=1; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD)
