@@ -209,47 +209,88 @@ module ra_fabric_port
   assign srsp_head_last  = srsp_head_entry[SRSP_W-1];
   assign srsp_next_valid = srsp_occupied[1];
 
-  // Read-data output buffer
-  // Entry 0 drives the pins. The read return counts the occupancy and its
-  // own read in flight, so a third entry keeps one beat per cycle.
-  logic [2:0]        rdat_occupied;
-  logic [RDAT_W-1:0] rdat_head_entry;
-  logic [RDAT_W-1:0] rdat_next_entry;
-  logic              rdat_in_ready;
+  // Read-data output register and skid entries
+  // fab_rdat_ready reaches only the load enable of the output register and
+  // the skid pointers. Each beat is written into the skid entry at the write
+  // pointer whatever the pins do, and is kept there only when it cannot go
+  // straight to the output register. The read return counts the occupancy
+  // and its own read in flight, so two skid entries keep one beat per cycle.
+  localparam int RDAT_SKID = 2;
+
+  logic [RDAT_W-1:0] rdat_skid [RDAT_SKID];
+  logic [RDAT_W-1:0] rdat_output;
+  logic [RDAT_W-1:0] rdat_push_entry;
+  logic              rdat_write_index;
+  logic              rdat_read_index;
+  logic [1:0]        rdat_skid_count;
+  logic              rdat_skid_held;
   logic              rdat_pop;
-
-  assign rdat_pop = fab_rdat_valid && fab_rdat_ready;
-
-  ra_skid_buffer #(
-    .WIDTH (RDAT_W),
-    .DEPTH (3)
-  ) u_rdat_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (startup_done),
-    .in_valid  (rdat_push),
-    .in_ready  (rdat_in_ready),
-    .in_data   ({rdat_push_tag, rdat_push_last, rdat_push_resp, rdat_push_tid, rdat_push_data}),
-    .occupied  (rdat_occupied),
-    .head_data (rdat_head_entry),
-    .next_data (rdat_next_entry),
-    .out_pop   (rdat_pop)
-  );
-
-  assign fab_rdat_valid = rdat_occupied[0];
-  assign fab_rdat_data  = rdat_head_entry[BEAT_W-1:0];
-  assign fab_rdat_tid   = rdat_head_entry[BEAT_W +: TID_W];
-  assign fab_rdat_resp  = rdat_head_entry[BEAT_W + TID_W +: 2];
-  assign fab_rdat_last  = rdat_head_entry[BEAT_W + TID_W + 2];
+  logic              rdat_output_free;
+  logic              rdat_output_load;
+  logic              rdat_skid_take;
+  logic              rdat_skid_keep;
+  logic [1:0]        rdat_count_free;
+  logic [1:0]        rdat_count_stalled;
 
   always_comb begin
-    case (rdat_occupied)
-      3'b001:  rdat_count = 2'd1;
-      3'b011:  rdat_count = 2'd2;
-      3'b111:  rdat_count = 2'd3;
-      default: rdat_count = 2'd0;
-    endcase
+    rdat_push_entry  = {rdat_push_tag, rdat_push_last, rdat_push_resp, rdat_push_tid, rdat_push_data};
+    rdat_skid_held   = rdat_skid_count != 2'd0;
+    rdat_pop         = fab_rdat_valid && fab_rdat_ready;
+    rdat_output_free = fab_rdat_ready || !fab_rdat_valid;
+    rdat_output_load = rdat_output_free && (rdat_skid_held || rdat_push);
+    rdat_skid_take   = rdat_output_free && rdat_skid_held;
+    rdat_skid_keep   = rdat_push && (rdat_skid_held || !rdat_output_free);
   end
+
+  // Count the skid entries for either state of the pins, so that the ready
+  // only selects between the two counts
+  always_comb begin
+    rdat_count_free    = rdat_skid_held ? rdat_skid_count + 2'(rdat_push) - 2'd1 : 2'd0;
+    rdat_count_stalled = rdat_skid_count + 2'(rdat_push);
+  end
+
+  // Track the output valid and the skid pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_rdat_valid   <= 1'b0;
+      rdat_write_index <= 1'b0;
+      rdat_read_index  <= 1'b0;
+      rdat_skid_count  <= '0;
+    end else begin
+      if (rdat_output_free) begin
+        fab_rdat_valid <= rdat_skid_held || rdat_push;
+      end
+      if (rdat_skid_keep) begin
+        rdat_write_index <= !rdat_write_index;
+      end
+      if (rdat_skid_take) begin
+        rdat_read_index <= !rdat_read_index;
+      end
+      rdat_skid_count <= rdat_output_free ? rdat_count_free : rdat_count_stalled;
+    end
+  end
+
+  // Write each beat into the free skid entry
+  for (genvar i = 0; i < RDAT_SKID; i++) begin : g_rdat_skid
+    always_ff @(posedge clk) begin
+      if (rdat_push && (rdat_write_index == 1'(i))) begin
+        rdat_skid[i] <= rdat_push_entry;
+      end
+    end
+  end
+
+  // Load the output register from the oldest skid entry, or else from the push
+  always_ff @(posedge clk) begin
+    if (rdat_output_load) begin
+      rdat_output <= rdat_skid_held ? rdat_skid[rdat_read_index] : rdat_push_entry;
+    end
+  end
+
+  assign fab_rdat_data = rdat_output[BEAT_W-1:0];
+  assign fab_rdat_tid  = rdat_output[BEAT_W +: TID_W];
+  assign fab_rdat_resp = rdat_output[BEAT_W + TID_W +: 2];
+  assign fab_rdat_last = rdat_output[BEAT_W + TID_W + 2];
+  assign rdat_count    = 2'(fab_rdat_valid) + rdat_skid_count;
 
   // Report each beat 1 that left the pins
   always_ff @(posedge clk) begin
@@ -261,7 +302,7 @@ module ra_fabric_port
   end
 
   always_ff @(posedge clk) begin
-    rdat_sent_tag <= rdat_head_entry[RDAT_W-1 -: LINE_W];
+    rdat_sent_tag <= rdat_output[RDAT_W-1 -: LINE_W];
   end
 
   // Snoop port register (S3)
@@ -289,7 +330,9 @@ module ra_fabric_port
   end
 
   // Check the buffers' users
-  assert property (@(posedge clk) disable iff (!rst_n) rdat_push |-> rdat_in_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) rdat_push |-> (rdat_count != 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) rdat_skid_held |-> fab_rdat_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) fab_rdat_valid && !fab_rdat_ready |=> fab_rdat_valid && $stable(rdat_output));
   assert property (@(posedge clk) disable iff (!rst_n) wdat_pop |-> wdat_occupied[0]);
   assert property (@(posedge clk) disable iff (!rst_n) srsp_pop |-> srsp_occupied[0]);
   assert property (@(posedge clk) disable iff (!rst_n) req_pop |-> req_occupied[0]);
