@@ -231,6 +231,8 @@ module ra_link_tx
   // Drive the pins
   // lnk_tx_ready reaches only the load enable of the pin registers and the skid
   // flag, so that a flit offered while the pins are stalled waits in the skid.
+  // The valid and skid flags take the ready in their last gate, apart from the
+  // enable tree of the 320 flit registers.
   logic [FLIT_W-1:0] send_flit;
   logic              pins_free;
 
@@ -244,14 +246,8 @@ module ra_link_tx
       lnk_tx_valid <= 1'b0;
       skid_valid   <= 1'b0;
     end else begin
-      if (pins_free) begin
-        lnk_tx_valid <= skid_valid || send_flit_valid;
-      end
-      if (skid_valid) begin
-        skid_valid <= !pins_free;
-      end else begin
-        skid_valid <= send_flit_valid && !pins_free;
-      end
+      lnk_tx_valid <= skid_valid || send_flit_valid || (lnk_tx_valid && !lnk_tx_ready);
+      skid_valid   <= lnk_tx_valid && !lnk_tx_ready && (skid_valid || send_flit_valid);
     end
   end
 
