@@ -464,10 +464,49 @@ module ra_tracker
     end
   end
 
+  // R1 line match, kept in registers
+  // A request is compared with every entry while it is the head of the
+  // request buffer, and R1 keeps the result, so that no entry compare stands
+  // in front of the allocation. An entry written while the request is in R1
+  // takes its bit from the compare with R2, and an entry that is not valid
+  // is masked where the bits are used.
+  logic [ADDR_W-1:0] head_address;
+  logic [E-1:0]      head_match;
+  logic [E-1:0]      r1_match;
+  logic              r2_match_head;
+  logic              r2_match_r1;
+  logic              r1_after_r2_line;
+  logic              r1_advance;
+  logic [E-1:0]      r2_write;
+
+  always_comb begin
+    head_address = req_head_data[REQ_ADDR_LSB +: ADDR_W];
+    for (int e = 0; e < E; e++) begin
+      head_match[e] = entry_address[e] == head_address;
+    end
+    r2_match_head = r2_address == head_address;
+    r2_match_r1   = r2_address == r1_address;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < E; e++) begin
+      if (r2_write[e]) begin
+        r1_match[e] <= r1_advance ? r2_match_head : r2_match_r1;
+      end else if (r1_advance) begin
+        r1_match[e] <= head_match[e];
+      end
+    end
+  end
+
+  // Note whether the head has the line of R1's request. After an allocation
+  // the head is in R1 and that request is in R2, whose entry is not yet written.
+  always_ff @(posedge clk) begin
+    r1_after_r2_line <= head_address == r1_address;
+  end
+
   // R1: look up, pick an entry, check cap, session and credit
   // The read return says one cycle ahead which tracker SRAM it reads, so R1
   // takes the candidate of the other parity and R2's write never meets it.
-  logic [E-1:0] line_hit;
   logic         line_busy;
   logic         even_allowed;
   logic         odd_allowed;
@@ -476,13 +515,9 @@ module ra_tracker
   logic         r2_free;
   logic         r1_ready;
   logic         r1_drop;
-  logic         r1_advance;
 
   always_comb begin
-    for (int e = 0; e < E; e++) begin
-      line_hit[e] = entry_valid[e] && (entry_address[e] == r1_address);
-    end
-    line_busy    = (|line_hit) || (r2_new && (r2_address == r1_address));
+    line_busy    = (|(entry_valid & r1_match)) || (r2_new && r1_after_r2_line);
     even_allowed = candidate_even_valid && !(rr_read_next && !rr_read_next_parity);
     odd_allowed  = candidate_odd_valid && !(rr_read_next && rr_read_next_parity);
     take_even    = even_allowed;
@@ -702,7 +737,6 @@ module ra_tracker
   logic [E-1:0] service_error;
   logic [E-1:0] resend_clear;
   logic [E-1:0] hold_release;
-  logic [E-1:0] r2_write;
 
   always_comb begin
     retiring       = retire_valid ? decode(retire_tag) : '0;
@@ -819,8 +853,18 @@ module ra_tracker
   assign tracker_tid1 = word_read[1][REQ_TID_LSB +: TID_W];
 
   // Check the invariants
-  // Each line has at most one entry, an entry is never allocated twice, and
-  // the credit counts stay within the limits taken at the session start.
+  // Each line has at most one entry, an entry is never allocated twice, the
+  // kept line match equals a direct compare, and the credit counts stay
+  // within the limits taken at the session start.
+  logic line_busy_direct;
+
+  always_comb begin
+    line_busy_direct = r2_new && (r2_address == r1_address);
+    for (int e = 0; e < E; e++) begin
+      line_busy_direct = line_busy_direct || (entry_valid[e] && (entry_address[e] == r1_address));
+    end
+  end
+
   for (genvar e = 0; e < E; e++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       r2_new && entry_valid[e] |-> entry_address[e] != r2_address);
@@ -835,6 +879,7 @@ module ra_tracker
   assert property (@(posedge clk) disable iff (!rst_n) read_credits <= read_limit);
   assert property (@(posedge clk) disable iff (!rst_n) copyback_credits <= copyback_limit);
   assert property (@(posedge clk) disable iff (!rst_n) r1_alloc |-> !line_busy && credit_ok);
+  assert property (@(posedge clk) disable iff (!rst_n) r1_valid |-> line_busy == line_busy_direct);
   assert property (@(posedge clk) disable iff (!rst_n) resend_take |-> copyback_credits != '0);
   assert property (@(posedge clk) disable iff (!rst_n) in_use <= 8'(E));
   assert property (@(posedge clk) disable iff (!rst_n) s1_valid1 |-> s1_valid0 && (s1_type0 != MSG_SNOOP));
