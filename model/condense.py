@@ -14,6 +14,7 @@ def steps_of(text, match):
     traces = text.split('The following is the error trace for the error:')[1:]
     for trace in traces:
         message = trace.strip().split('\n')[0].strip()
+        message = re.sub(r'\S+\.m:[0-9.-]+: ', '', message)
         if match and match not in message:
             continue
         body = trace.split('End of the error trace.')[0]
