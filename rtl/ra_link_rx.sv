@@ -55,7 +55,6 @@ module ra_link_rx
   logic [SLOTS-1:0] slot_ack;
   logic [SLOTS-1:0] slot_queued;
   logic             flit_unknown;
-  logic             slots_taken;
 
   always_comb begin
     for (int n = 0; n < SLOTS; n++) begin
@@ -68,21 +67,22 @@ module ra_link_rx
     data_flit    = flit_valid && is_data_type(slot_type[0]);
     slot_flit    = flit_valid && !is_data_type(slot_type[0]);
     flit_unknown = slot_flit && (|slot_unknown);
-    slots_taken  = slot_flit && !flit_unknown;
   end
 
   // Sort slot messages
-  // Until SessionAck every other message is unexpected.
+  // Until SessionAck every other message is unexpected. A slot of unknown
+  // type is dropped alone and counted once per flit by link_error, so the
+  // messages beside it still reach the queue.
   logic [SLOTS-1:0] slot_push;
   logic [SLOTS-1:0] slot_error;
   logic             ack_taken;
 
   always_comb begin
     for (int n = 0; n < SLOTS; n++) begin
-      slot_push[n]  = slots_taken && session_acked && slot_queued[n];
-      slot_error[n] = slots_taken && !slot_empty[n] && (session_acked ? !slot_queued[n] : !slot_ack[n]);
+      slot_push[n]  = slot_flit && session_acked && slot_queued[n];
+      slot_error[n] = slot_flit && !slot_empty[n] && !slot_unknown[n] && (session_acked ? !slot_queued[n] : !slot_ack[n]);
     end
-    ack_taken = slots_taken && !session_acked && (|slot_ack);
+    ack_taken = slot_flit && !session_acked && (|slot_ack);
   end
 
   // Check ReadData beat order per line
