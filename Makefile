@@ -119,3 +119,42 @@ clean-flow:
 	rm -rf $(addprefix $(B)/,$(STAGES))
 
 FORCE:
+
+# Checks of every landing, in the order that the README lists them
+CI_OUT := build/ci
+CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+.PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
+
+ci: unit-tests function-checks flow floorplan-check floorplan-check-bad early-checks
+
+# Unit testbenches of the infrastructure, link and agent-core units
+unit-tests:
+	bash tests/units/run_infra.sh
+	bash tests/units/run_link.sh
+	bash tests/units/run_core.sh
+
+# Lock, design description and the top-level testbench, by the sign-off command
+function-checks:
+	signoff run signoff/vervain_ra.toml --only lock,design,bench --out $(CI_OUT)/function -j 4
+
+# Floorplan and scan targets on the trial tree's layout
+floorplan-check: $(B)/cts/$(DESIGN).odb
+	@mkdir -p $(CI_OUT)
+	FLOORPLAN_DEF=$(B)/cts/$(DESIGN).def $(CHECK_FLOORPLAN) 2>&1 | tee $(CI_OUT)/floorplan_check.log
+
+# The same check must fail on a layout that breaks the targets
+floorplan-check-bad:
+	@mkdir -p $(CI_OUT)
+	if FLOORPLAN_DEF=tests/cases/floorplan_bad/vervain_ra.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad/settings \
+	   $(CHECK_FLOORPLAN) > $(CI_OUT)/floorplan_check_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad layout"; exit 1; fi
+	grep -E 'check_floorplan: [0-9]+ items, [1-9][0-9]* failed' $(CI_OUT)/floorplan_check_bad.log
+
+# Constraints and taps of the placed design in every mode and corner
+early-checks: $(B)/cts/$(DESIGN).odb
+	signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
