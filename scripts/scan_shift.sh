@@ -1,0 +1,46 @@
+#!/bin/bash
+# Scan shift simulation of the netlist
+
+# usage: scripts/scan_shift.sh NETLIST CHAINS [BUILD_DIR]
+# CHAINS is the chain list that the scan stitching wrote with NETLIST.
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: scripts/scan_shift.sh NETLIST CHAINS [BUILD_DIR]" >&2
+  exit 2
+fi
+netlist=$1
+chains=$2
+build=$(realpath -m "${3:-build/sims/scan_shift}")
+for file in "$netlist" "$chains"; do
+  if [ ! -f "$file" ]; then
+    echo "scan_shift: no file $file" >&2
+    exit 1
+  fi
+done
+mkdir -p "$build"
+
+# Check the chain list against the netlist and tabulate it
+echo "scan_shift: reading $chains"
+python3 "$root/scripts/chain_table.py" "$chains" "$netlist" "$build/chains.txt"
+
+# Gather the cell and macro models
+"$root/scripts/cell_models.sh" "$build/models"
+libraries=()
+while read -r model; do
+  libraries+=(-l "$model")
+done < "$build/models/models.txt"
+
+# Shift every chain
+echo "scan_shift: simulating $netlist, log in $build/sim.log"
+status=0
+"$root/tools/sim_gate.sh" -o "$build/run" -t tb_scan_shift -g -w 1200 "${libraries[@]}" \
+  "$root/tests/netlist/tb_scan_shift.sv" "$netlist" "+chains=$build/chains.txt" \
+  > "$build/sim.log" 2>&1 || status=$?
+grep -E '^(scan shift|chain|SCAN SHIFT)' "$build/sim.log" || true
+if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$build/sim.log"; then
+  echo "scan_shift: FAIL (simulator exit $status, see $build/sim.log)"
+  exit 1
+fi
+echo "scan_shift: PASS"
