@@ -76,6 +76,8 @@ module tb_scan_shift;
     shifts = 3 * segment + longest;
     $display("scan shift: %0d chains, longest %0d flops, %0d shifts", CHAINS, longest, shifts);
 
+    $timeformat(-9, 3, " ns", 12);
+
     // Enter test mode under reset, then release the resets
     test_mode = 1'b1;
     #(RESET_LENGTH);

@@ -1,0 +1,65 @@
+#!/bin/bash
+# OCC load-capture-unload simulation of the netlist
+
+# usage: scripts/occ_capture.sh NETLIST CHAINS [BUILD_DIR]
+# CHAINS is the chain list that the scan stitching wrote with NETLIST. The
+# OCCs capture eight times, each with the scan_en fall moved against the
+# PLL clocks, and every shift between takes as many pulses as the longest
+# chain.
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: scripts/occ_capture.sh NETLIST CHAINS [BUILD_DIR]" >&2
+  exit 2
+fi
+netlist=$1
+chains=$2
+build=$(realpath -m "${3:-build/sims/occ_capture}")
+for file in "$netlist" "$chains"; do
+  if [ ! -f "$file" ]; then
+    echo "occ_capture: no file $file" >&2
+    exit 1
+  fi
+done
+mkdir -p "$build"
+
+# Name the watched clock pins: each OCC's and the switch's output, and a
+# leaf flop of each tree from the chain list
+echo "occ_capture: reading $chains"
+python3 "$root/scripts/chain_table.py" "$chains" "$netlist" "$build/chains.txt" --probes "$build/leaves.svh"
+{
+  echo 'assign occ_out[0] = dut.\u_occ_agent/u_clock_or/u_or .Y;'
+  echo 'assign occ_out[1] = dut.\u_occ_link/u_clock_or/u_or .Y;'
+  echo 'assign occ_out[2] = dut.\u_cfg_clock_switch/u_clock_or/u_or .Y;'
+  cat "$build/leaves.svh"
+} > "$build/occ_probes.svh"
+for instance in 'u_occ_agent/u_clock_or/u_or' 'u_occ_link/u_clock_or/u_or' 'u_cfg_clock_switch/u_clock_or/u_or'; do
+  if ! grep -q -F "\\$instance " "$netlist"; then
+    echo "occ_capture: no instance $instance in $netlist" >&2
+    exit 1
+  fi
+done
+captures=8
+shifts=$(awk '$2 > longest {longest = $2} END {print longest}' "$build/chains.txt")
+
+# Gather the cell and macro models
+"$root/scripts/cell_models.sh" "$build/models"
+libraries=()
+while read -r model; do
+  libraries+=(-l "$model")
+done < "$build/models/models.txt"
+
+# Load, capture and unload
+echo "occ_capture: simulating $netlist, log in $build/sim.log"
+status=0
+"$root/tools/sim_gate.sh" -o "$build/run" -t tb_occ_capture -g -w 1200 "${libraries[@]}" \
+  "+incdir+$build" "+incdir+$root/tests/netlist" \
+  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" \
+  > "$build/sim.log" 2>&1 || status=$?
+grep -E '^(occ capture|OCC|ERROR|.*(pulses|runt|unknown))' "$build/sim.log" || true
+if [ $status -ne 0 ] || ! grep -q '^OCC CAPTURE PASS' "$build/sim.log"; then
+  echo "occ_capture: FAIL (simulator exit $status, see $build/sim.log)"
+  exit 1
+fi
+echo "occ_capture: PASS"

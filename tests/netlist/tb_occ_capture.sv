@@ -1,0 +1,231 @@
+// OCC load, capture and unload
+
+`timescale 1ns/1ps
+
+module tb_occ_capture;
+
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real AGENT_PERIOD = 0.952;
+  localparam real LINK_PERIOD = 0.714;
+  localparam real RESET_LENGTH = 40.0;
+  localparam real TOLERANCE = 0.001;
+
+  // Each capture moves the scan_en fall by this step against the PLL
+  // clocks, an eighth of the agent period and a sixth of the link period
+  localparam real FALL_STEP = 0.119;
+
+  // Watched clocks: the two OCC outputs and the register-port switch,
+  // then one leaf flop's clock pin in each of their trees
+  localparam int WATCHED = 6;
+  localparam string NAMES [WATCHED] = '{"OCC A output", "OCC B output", "cfg switch output",
+                                        "agent leaf", "link leaf", "cfg leaf"};
+  localparam int MAX_WINDOWS = 64;
+
+  `include "tb_ports.svh"
+
+  wire [2:0] occ_out;
+  wire [2:0] leaf_clk;
+  wire [WATCHED-1:0] watched;
+
+  `include "occ_probes.svh"
+
+  assign watched = {leaf_clk, occ_out};
+
+  // Windows: 0 is reset, then shift and capture alternate, starting and
+  // ending with a shift, and the last is the quiet time after the unload
+  int window = 0;
+  bit capturing = 1'b0;
+  int shifts;
+  int captures;
+  realtime scan_en_fall [MAX_WINDOWS];
+  realtime rise_time [WATCHED];
+  realtime capture_rises [WATCHED][MAX_WINDOWS][$];
+  int pulses [WATCHED][MAX_WINDOWS];
+  int runts [WATCHED];
+  int wide [WATCHED];
+  int unknowns [WATCHED];
+  int errors;
+
+  // Run the PLL clocks and cfg_clk throughout
+  always #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
+  always #(LINK_PERIOD / 2) link_clk = !link_clk;
+  always #(SCAN_PERIOD / 2) cfg_clk = !cfg_clk;
+
+  // Return the high time of the clock that a watched net should pass now
+  function automatic real expected_high(int index);
+    if (capturing && index % 3 == 0) begin
+      return AGENT_PERIOD / 2;
+    end else if (capturing && index % 3 == 1) begin
+      return LINK_PERIOD / 2;
+    end
+    return SCAN_PERIOD / 2;
+  endfunction
+
+  // Measure every pulse on every watched net, and print the first five
+  // faults of each
+  for (genvar index = 0; index < WATCHED; index++) begin : g_watch
+    always @(watched[index]) begin
+      if ($isunknown(watched[index])) begin
+        if ($realtime > 2.0) begin
+          unknowns[index]++;
+          if (unknowns[index] <= 5) $display("%t %s unknown", $realtime, NAMES[index]);
+        end
+      end else if (watched[index]) begin
+        rise_time[index] = $realtime;
+        pulses[index][window]++;
+        if (capturing) begin
+          capture_rises[index][window].push_back($realtime);
+        end
+      end else if (rise_time[index] >= 0.0) begin
+        real width;
+        real high;
+        width = $realtime - rise_time[index];
+        high = expected_high(index);
+        if (width < high - TOLERANCE) begin
+          runts[index]++;
+          if (runts[index] + wide[index] <= 5) $display("%t %s runt pulse of %0.3f ns in window %0d, source high time %0.3f ns",
+                   $realtime, NAMES[index], width, window, high);
+        end else if (width > high + TOLERANCE) begin
+          wide[index]++;
+          if (runts[index] + wide[index] <= 5) $display("%t %s pulse of %0.3f ns in window %0d, source high time %0.3f ns",
+                   $realtime, NAMES[index], width, window, high);
+        end
+      end
+    end
+  end
+
+  // Give scan_clk pulses with scan_in held at zero
+  task automatic scan_pulses(int count);
+    for (int i = 0; i < count; i++) begin
+      #(SCAN_PERIOD / 4);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 4);
+    end
+  endtask
+
+  task automatic expect_count(int index, int window_index, int expected, string what);
+    if (pulses[index][window_index] != expected) begin
+      errors++;
+      $display("ERROR %s: %0d pulses in %s, expected %0d",
+               NAMES[index], pulses[index][window_index], what, expected);
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    for (int index = 0; index < WATCHED; index++) begin
+      rise_time[index] = -1.0;
+    end
+    if (!$value$plusargs("shifts=%d", shifts) || !$value$plusargs("captures=%d", captures)) begin
+      $fatal(1, "no +shifts=N or +captures=N given");
+    end
+    if (captures < 1 || 2 * captures + 2 >= MAX_WINDOWS) begin
+      $fatal(1, "+captures=%0d out of range", captures);
+    end
+    $display("occ capture: %0d captures, %0d shifts each between, agent_clk %0.3f ns, link_clk %0.3f ns",
+             captures, shifts, AGENT_PERIOD, LINK_PERIOD);
+
+    // Enter test mode under reset, then release the resets
+    test_mode = 1'b1;
+    #(RESET_LENGTH);
+    agent_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #50;
+
+    // Load
+    scan_en = 1'b1;
+    #20;
+    window = 1;
+    $display("occ capture: load from %t", $realtime);
+    scan_pulses(shifts);
+
+    for (int capture = 0; capture < captures; capture++) begin
+      // Stop scan_clk and drop scan_en. The OCCs give their pulses, then
+      // the register-port domain takes one scan_clk pulse.
+      #(20 + capture * FALL_STEP);
+      window++;
+      capturing = 1'b1;
+      scan_en = 1'b0;
+      scan_en_fall[window] = $realtime;
+      $display("occ capture: capture %0d, scan_en falls at %t", capture, $realtime);
+      #40;
+      scan_pulses(1);
+      #30;
+
+      // Unload while the next pattern loads
+      scan_en = 1'b1;
+      #20;
+      capturing = 1'b0;
+      window++;
+      scan_pulses(shifts);
+    end
+    #20;
+    window++;
+    #100;
+
+    // Shift counts, with exactly two pulses per OCC and one at the switch
+    // in each capture
+    for (int index = 0; index < WATCHED; index++) begin
+      int shift_pulses;
+      int capture_pulses;
+      shift_pulses = 0;
+      capture_pulses = 0;
+      for (int count_window = 1; count_window < window; count_window++) begin
+        if (count_window % 2) shift_pulses += pulses[index][count_window];
+        else capture_pulses += pulses[index][count_window];
+      end
+      $display("%-18s pulses: reset %0d, shift %0d of %0d applied, capture %0d in %0d captures, after %0d; runts %0d, wide %0d, unknown %0d",
+               NAMES[index], pulses[index][0], shift_pulses, shifts * (captures + 1), capture_pulses, captures,
+               pulses[index][window], runts[index], wide[index], unknowns[index]);
+      expect_count(index, 0, 0, "reset");
+      expect_count(index, window, 0, "the quiet time after the unload");
+      for (int shift_window = 1; shift_window < window; shift_window += 2) begin
+        expect_count(index, shift_window, shifts, $sformatf("shift window %0d", shift_window));
+      end
+      errors += runts[index] + wide[index] + unknowns[index];
+    end
+    for (int capture_window = 2; capture_window < window; capture_window += 2) begin
+      for (int index = 0; index < 2; index++) begin
+        real period;
+        period = index == 0 ? AGENT_PERIOD : LINK_PERIOD;
+        expect_count(index, capture_window, 2, $sformatf("capture window %0d", capture_window));
+        if (capture_rises[index][capture_window].size() == 2) begin
+          real interval;
+          real delay;
+          interval = capture_rises[index][capture_window][1] - capture_rises[index][capture_window][0];
+          delay = capture_rises[index][capture_window][0] - scan_en_fall[capture_window];
+          $display("%s capture %0d: first pulse %0.3f ns after the scan_en fall, pulses %0.3f ns apart (period %0.3f ns)",
+                   NAMES[index], capture_window / 2 - 1, delay, interval, period);
+          if (interval < period - TOLERANCE || interval > period + TOLERANCE) begin
+            errors++;
+            $display("ERROR %s: capture pulses %0.3f ns apart, not one period", NAMES[index], interval);
+          end
+          if (delay < 10.0) begin
+            errors++;
+            $display("ERROR %s: capture %0.3f ns after the scan_en fall, under 10 ns", NAMES[index], delay);
+          end
+        end
+      end
+      expect_count(2, capture_window, 1, $sformatf("capture window %0d", capture_window));
+
+      // A leaf behind a functional clock gate may take fewer capture pulses
+      for (int index = 3; index < WATCHED; index++) begin
+        if (pulses[index][capture_window] > pulses[index - 3][capture_window]) begin
+          errors++;
+          $display("ERROR %s: more pulses than its root in capture window %0d", NAMES[index], capture_window);
+        end
+      end
+    end
+
+    if (errors == 0) begin
+      $display("OCC CAPTURE PASS: %0d captures", captures);
+    end else begin
+      $error("OCC CAPTURE FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
