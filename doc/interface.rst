@@ -43,14 +43,14 @@ Request field     Bits        Meaning
 address           [45:0]      64-byte line address
 opcode            [47:46]     0 ReadShared, 1 ReadUnique, 2 CopyBack, 3 reserved
 tid               [57:48]     transaction ID, returned on fab_rdat_tid
-attributes        [63:58]     [63:60] home slice, [59:58] request hints; sent to the home unchanged
+attributes        [63:58]     [63:60] home slice, [59:58] request hints, sent unchanged
 ================  ==========  ====================================================================
 
 A read is one request transfer. Its response is two beats on fab_rdat, beat 0 (bytes 0 to 31 of the line) first, with fab_rdat_last on beat 1 and the same tid and resp on both. A read that ends in error also gives two beats, with resp 2 and data zero.
 
 A copy-back is one request transfer and two beats on fab_wdat, beat 0 first and fab_wdat_last on beat 1. The two channels are independent, so the beats can come before, with or after the request, but the beats of one copy-back follow the beats of the copy-back before it. A copy-back has no response on the fabric. The agent owns the line from the transfer of its second beat, and the L2 can reuse the tid from then on.
 
-A request with the reserved opcode is accepted, dropped and counted in FABRIC_ERRORS. A write beat with no copy-back to carry it waits; it is never dropped.
+A request with the reserved opcode is accepted, dropped and counted in FABRIC_ERRORS. A write beat with no copy-back to carry it waits, and it is never dropped.
 
 ==============  =============  ==================================================================
 Snoop field     Bits           Meaning
@@ -71,6 +71,10 @@ keep shared           [9]      1 if the L2 keeps a shared copy (shared snoops on
 ====================  =======  ==============================================================
 
 The L2 answers snoops in the order in which it accepted them. A response without data is one transfer with fab_srsp_last high. A response with data is two transfers, beat 0 first, with the header repeated and fab_srsp_last on beat 1. The L2 gives data only for a dirty line. After an answer to an invalidating snoop the L2 holds no copy, and after an answer with data to a shared snoop its copy is clean.
+
+The L2 answers each snoop from the state that the line had just before the edge of the snoop's fab_snp transfer. A copy-back whose fab_req transfer takes place on that same edge, or later, counts as handed over after the snoop, so the L2 still answers with the dirty line's data. A copy-back transferred on an earlier edge counts as handed over before the snoop, and the L2 answers without data. The L2 must keep to this rule even when it has raised fab_req_valid for the copy-back and is waiting for fab_req_ready.
+
+The L2 answers every snoop that it has accepted without waiting for one of its own requests to complete or for another snoop. The agent takes the answers as they come, and fab_srsp_ready never waits for a request to get a tracker entry or a credit. At most 8 snoops are outstanding between the agent's snoop lookup and the L2's answers, and while 8 are, fab_snp_valid stays low.
 
 Link (link_clk)
 ~~~~~~~~~~~~~~~
@@ -95,9 +99,9 @@ Port        Width  Direction  Meaning
 ==========  =====  =========  =================================================
 reg_req     1      in         access request, held until reg_ack
 reg_ack     1      out        access done
-reg_write   1      in         1 write, 0 read; held with reg_req
+reg_write   1      in         1 write, 0 read, held with reg_req
 reg_addr    8      in         byte address of a 32-bit register
-reg_wdata   32     in         write data; held with reg_req
+reg_wdata   32     in         write data, held with reg_req
 reg_rdata   32     out        read data, valid while reg_ack is high
 ==========  =====  =========  =================================================
 
@@ -110,13 +114,13 @@ Clocks, resets and test
 Port         Width  Direction  Meaning
 ===========  =====  =========  ============================================================
 agent_clk    1      in         1.05 GHz, through OCC A
-link_clk     1      in         1.40 GHz, through OCC B; asynchronous to agent_clk
+link_clk     1      in         1.40 GHz, through OCC B, asynchronous to agent_clk
 scan_clk     1      in         100 MHz, test only
-cfg_clk      1      in         100 MHz; asynchronous to all
+cfg_clk      1      in         100 MHz, asynchronous to all
 agent_rst_n  1      in         agent domain reset, active low, asynchronous
 link_rst_n   1      in         link domain reset, active low, asynchronous
 cfg_rst_n    1      in         register-port reset, active low, asynchronous
-test_mode    1      in         1 in scan shift and capture; static during test
+test_mode    1      in         1 in scan shift and capture, static during test
 scan_en      1      in         1 during shift
 scan_in      32     in         scan chain inputs
 scan_out     32     out        scan chain outputs
@@ -141,12 +145,14 @@ Address  Name              Access   Reset       Meaning
 0x20     LINK_ERRORS       RC       0           received flits with a message dropped by link receive
 =======  ================  =======  ==========  ===================================================================
 
-A value out of range is stored as the nearest limit. The credit limits take effect when the link session next opens. The tracker cap applies to new allocations within 8 agent cycles of reg_ack and never frees an entry that is in use: while more entries are in use than the cap, no request is accepted until enough have retired.
+A value out of range is stored as the nearest limit, so a write of 0 stores 1. The credit limits take effect when the link session next opens. The tracker cap applies to new allocations within 8 agent cycles of reg_ack. It never frees an entry that is in use (see `Tracker and credits`_).
+
+The register port keeps working while the agent or the link domain is in reset. HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS read zero while agent_rst_n is asserted, and LINK_ERRORS reads zero while agent_rst_n or link_rst_n is asserted. STATUS bit 16 is 1 while either of these two resets is asserted and for 2 agent cycles after both are released.
 
 Link protocol
 -------------
 
-A flit is 320 bits. A slot flit carries four 80-bit messages, slot n in bits [80n+79:80n]. A data flit carries a 64-bit header in bits [63:0] and a 256-bit beat in bits [319:64]. The type field is bits [3:0] of slot 0 and of the header, so the type code alone tells the two kinds apart: codes 0xA to 0xC are data flits and all others slot flits. A slot of type 0 is empty, and empty slots can stand anywhere in a slot flit.
+A flit is 320 bits. A slot flit carries four 80-bit messages, slot n in bits [80n+79:80n]. A data flit carries a 64-bit header in bits [63:0] and a 256-bit beat in bits [319:64]. The type field is bits [3:0] of slot 0 and of the header, so the type code alone tells the two kinds apart. Codes 0xA to 0xC are data flits and all others slot flits. A slot of type 0 is empty, and empty slots can stand anywhere in a slot flit.
 
 ========  ===================  ==========  =======================================================
 Type      Message              Direction   Fields
@@ -164,58 +170,187 @@ Type      Message              Direction   Fields
 0xC       ReadData             from home   header: beat [4], tag [13:6], granted state [15:14] (0 shared, 1 unique, 2 error)
 ========  ===================  ==========  =======================================================
 
-Unused bits are zero when sent and ignored when received. The tag of a request is its tracker entry, and the line of a read is its read-data buffer line, which equals the tag in this implementation. A CopyBack and a SnoopRespData are two data flits, beat 0 and then beat 1, with nothing between them in the same direction. A ReadData is two data flits, beat 0 and beat 1, which may have other flits between them.
+Unused bits are zero when sent and ignored when received. A CopyBack and a SnoopRespData are two data flits, beat 0 and then beat 1, with nothing between them in the same direction. A ReadData is two data flits, beat 0 and beat 1, which may have other flits between them. A ReadData with granted state 2, or the unused state 3, ends its read with resp 2 and data zero.
+
+The tag of a read or of a copy-back from the L2 is its tracker entry, from 0 to TRACKER_ENTRIES - 1, and the line of a read is its read-data buffer line, which equals the tag in this implementation. A CopyBack that carries a kept snoop answer after a link reset (see `Link reset`_) has a tag from TRACKER_ENTRIES to 255. A tag is in use from the request until the home's ReadData beat 1 or CopyBackAck for it. The agent sends no request with a tag that is in use.
+
+Every flit transferred on lnk_tx is taken to reach the home, also when link_rst_n is asserted right after the transfer. The agent relies on this when it decides which snoop answers to keep across a link reset.
 
 Sessions
 ~~~~~~~~
 
-A link session starts when the link domain leaves reset. The agent sends SessionStart and sends nothing else until the home answers SessionAck. On SessionStart the home drops every transaction of this link from the earlier session (reads, copy-backs, partial copy-backs and credit counts), keeps its directory, and answers SessionAck when no response of the old session can still be sent. The agent then grants the home the 64 receive-queue slots by CreditReturn messages, and opens the fabric request channel. A flit received before SessionAck, other than SessionAck itself, is dropped and counted in LINK_ERRORS.
+A link session starts when the link domain leaves reset. The agent sends SessionStart and sends nothing else until the home answers SessionAck. On SessionStart the home drops every transaction of this link from the earlier session (reads, copy-backs, partial copy-backs, snoop answers and credit counts) and keeps its directory. It answers SessionAck when no message of the old session can still be sent.
+
+After SessionAck the agent grants the home the 64 receive-queue slots by CreditReturn messages and opens the fabric request channel. It then sends again each copy-back that was pending at the reset, and each kept snoop answer, as a CopyBack with resend set. The home, once it holds slot credits, sends again in the new session every snoop to this agent whose answer it had not received. A flit received before SessionAck, other than SessionAck itself, is dropped and counted in LINK_ERRORS.
 
 Flow control
 ~~~~~~~~~~~~
 
-Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains. The queue holds 64 messages, so a credit loop (from the pop that frees a slot, through its CreditReturn and the home, until the message that the home sends on that credit can be popped) of up to 64 agent cycles sustains one message every agent cycle.
+Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains, and never grants more than 64 slots in all. The queue holds 64 messages, so a credit loop (from the pop that frees a slot, through its CreditReturn and the home, until the message that the home sends on that credit can be popped) of up to 64 agent cycles sustains one message every agent cycle.
 
-Toward the home, a read takes one read credit and a copy-back one copy-back credit when its tracker entry is allocated, before anything enters a transmit FIFO. The credit comes back when the read's beat 1 arrives or when the CopyBackAck arrives. Credits start at the limits in READ_CREDITS and COPYBACK_CREDITS when a session opens. A request without a credit waits in the request pipeline, not in a FIFO. SnoopResp and SnoopRespData use no credit: the home reserves room for each snoop's answer when it sends the snoop, so a snoop answer never waits behind a request.
+Toward the home, a read takes one read credit and a copy-back one copy-back credit when its tracker entry is allocated, before anything enters a transmit FIFO. A resent copy-back and a kept snoop answer each take a copy-back credit when they are sent in the new session. The credit comes back when the read's beat 1 arrives or when the CopyBackAck arrives. Credits start at the limits in READ_CREDITS and COPYBACK_CREDITS when a session opens. A request without a credit waits in the request pipeline, not in a FIFO. SnoopResp and SnoopRespData use no credit, because the home reserves room for each snoop's answer when it sends the snoop, so a snoop answer never waits behind a request.
 
 Home rules
 ~~~~~~~~~~
 
-The home must keep these rules. A breach is dropped and counted in HOME_ERRORS where the agent can see it.
+The agent relies on these rules of the home. Where the agent can see a breach, it drops the message and counts it (see `Unexpected messages`_).
 
-* It sends a Snoop for a line only after the beat 1 of every ReadData for that line that it has already started. The agent cannot see a breach of this rule, because beat 0 leaves no trace in the receive queue. A snoop between the beats would be taken as ordered before the read and could leave two owners, which the protocol model shows.
+* It sends a Snoop for a line only after beat 1 of every ReadData for that line that it has already started. A snoop between the two beats would be taken as ordered before the read and could leave two owners. The agent cannot see a breach of this rule, because beat 0 leaves no trace in the receive queue, so it neither counts nor corrects one.
+* It does not serve a read of a line from this agent while its own snoop of that line to this agent is outstanding. It holds the read until the snoop's answer has arrived.
+* It has at most one snoop for a line outstanding at this agent in a session.
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
-* A CopyBack with resend set is a copy-back sent again after a link reset. The home acknowledges it and writes memory only if its directory still names this agent as owner of the line.
-* A SnoopRespData and a CopyBack of one line carry the same data. The home may write either.
-* It has at most one snoop for a line outstanding at this agent.
+* It writes memory from a CopyBack, resent or not, only if its directory names this agent as owner of the line when the CopyBack arrives, and it acknowledges every CopyBack either way. A CopyBack can reach the home after the line has moved to another owner, when the L2 had raised fab_req_valid for it before a snoop took the line.
+* It writes memory from every SnoopRespData.
+* After SessionStart it sends again every snoop to this agent that it had sent in the old session and whose answer it had not received.
 
 Ordering
 --------
 
-Requests are taken in the order of their fab_req transfers. Requests to one line reach the home in that order. Reads and copy-backs travel in separate transmit FIFOs, so a read and a copy-back to different lines can reach the home in either order. Snoops reach fab_snp in the order in which the home sent them, except that a parked snoop (see below) can be passed by later snoops to other lines. Read data reaches fab_rdat in the order in which the read-done messages arrive, so reads to different lines can complete out of order.
+Requests are taken in the order of their fab_req transfers. Requests to one line reach the home in that order, and the home never holds two requests of this agent for one line. Within a session the home receives reads in their fab_req order among reads, and copy-backs in their fab_req order among copy-backs, because each kind has its own transmit FIFO. A read and a copy-back to different lines can reach the home in either order. The copy-backs and kept answers that are sent again after a link reset can reach the home in any order.
 
-The outcome for each case where requests meet on one line or resource:
+Snoops reach fab_snp in the order in which the home sent them, except that a parked snoop (see `Snoops that meet a read`_) can be passed by later snoops to other lines. A snoop that the agent answers itself from the copy-back buffer never reaches fab_snp. Answers to snoops of different lines can reach the home in another order than the L2 gave them. Answers without data travel through the message FIFO and answers with data through the data FIFO, which link transmit serves in either order, and an answer held for a copy-back (see `Snoops that meet a copy-back`_) can be passed by later answers.
 
-========================================================  ===================================================================================
-Case                                                      Outcome
-========================================================  ===================================================================================
-two requests to one line                                  the second waits in the request pipeline until the entry of the first retires, so the home sees them in order
-a copy-back and a read to one line                        as above, in fab_req order
-snoop hits a copy-back in an entry, R1 or R2              the agent answers the home with SnoopRespData from the copy-back buffer, state invalid; the snoop does not reach the L2. An invalidating snoop also cancels the copy-back's resend after a link reset
-snoop, copy-back handed over before the snoop's fab_snp   the L2's answer is held until that copy-back has an entry, and an answer without data is replaced by SnoopRespData with the buffered line
-snoop, copy-back handed over after the snoop's fab_snp    the L2 answered with its own data or state; the copy-back is sent as usual
-snoop hits a read whose data has not arrived              the home ordered the snoop first, so it passes to the L2 at once; the read completes later with the granted state
-snoop hits a read whose read-done has arrived             the snoop is parked in the entry and passes to the L2 after the read's beat 1 has left fab_rdat
-snoop hits a request not yet sent to the home             the home ordered the snoop first, so it passes to the L2
-tag reuse                                                 an entry is reused only after it retires: a read after its beat 1 leaves fab_rdat (and its parked snoop, if any, has passed on), a copy-back after its CopyBackAck
-read-data line reuse                                      as tag reuse, since line and tag are equal
-read credits at zero                                      reads wait in the request pipeline; later copy-backs wait behind them
-read credits at their limit                               a read takes a credit at allocation; the count never exceeds the limit
-tracker full or at its cap                                fab_req_ready stays low
-tracker cap lowered while entries are in use              entries in use finish; no allocation until fewer than the cap are in use
-========================================================  ===================================================================================
+Read data reaches fab_rdat in the order in which the ReadData beat 1 messages arrive, so reads to different lines can complete out of order.
 
-Unexpected messages from the home are dropped. The agent domain counts in HOME_ERRORS a CopyBackAck for an entry that is not a pending copy-back, a read-done for an entry that is not a pending read, and a Snoop while a snoop to the same line is already outstanding at this agent. Link receive counts in LINK_ERRORS each flit in which it dropped a message: a message before SessionAck, a second SessionAck, a message of a type that travels only toward the home, an unknown type, and a message for which the receive queue had no slot.
+The tables below give the outcome wherever two transfers can meet on one line or one resource. Where a table says that the order is free, a testbench must accept either outcome.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two requests to one line
+     - The second waits in the request pipeline, with every request behind it, until the entry of the first retires. The home receives them in fab_req order and never holds both at once.
+   * - A copy-back and a read to one line
+     - As for two requests. A read that follows a copy-back reaches the home after that copy-back's CopyBackAck has arrived. A copy-back that follows a read reaches the home after the read's beat 1 has been transferred on fab_rdat.
+   * - A request and a kept snoop answer of its line, after a link reset
+     - The request waits until the CopyBackAck of the kept answer has arrived.
+   * - A request and a snoop of its line from the old session that is still at the L2, after a link reset
+     - The request waits until the L2's answer to that snoop has been taken at fab_srsp.
+   * - A copy-back request and its write beats
+     - The copy-back is not sent before its beat 0 has been transferred on fab_wdat. Requests behind it wait with it.
+
+Snoops that meet a copy-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows follow a copy-back of line A from the L2's fab_req_valid to the home's CopyBackAck, against a snoop of A. The L2's side of each case is the rule under `Fabric port (agent_clk)`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Copy-back of A when the snoop of A meets it
+     - Outcome
+   * - fab_req_valid is high, and the fab_req transfer takes place on the edge of the snoop's fab_snp transfer or later
+     - The copy-back counts as handed over after the snoop. The L2 answers with the data, and the agent sends it as SnoopRespData. The copy-back is then sent as usual, and the home acknowledges it and writes memory from it only if its directory still names this agent as owner.
+   * - Transferred at fab_req before the snoop left the receive crossing, and not yet given a tracker entry
+     - If the copy-back gets its entry in the cycle in which the snoop is looked up, the agent answers the snoop itself, as in the next row but one. Otherwise the snoop passes to the L2 and the next row applies. Which of the two happens depends on the cycle, and the order is free.
+   * - Transferred at fab_req before the snoop's fab_snp transfer
+     - The L2 answers without data. The agent holds that answer until the copy-back has its tracker entry and both of its beats are in the copy-back buffer, and then sends SnoopRespData with the buffered line and the resulting state that the L2 gave. If the copy-back's CopyBackAck arrives first, the home already has the line and the answer goes unchanged as SnoopResp. The home receives the CopyBack before the answer in either case. Only this one answer is held.
+   * - Holding a tracker entry, from allocation until its CopyBackAck is taken from the receive queue
+     - The snoop does not reach fab_snp. Once both beats are in the copy-back buffer, the agent sends SnoopRespData with the buffered line and resulting state invalid. It follows both flits of the CopyBack on the link, except for a copy-back that waits to be sent again after a link reset. The snoop does not cancel the copy-back, which keeps its entry until its CopyBackAck and is sent again after a link reset.
+   * - Retired, because its CopyBackAck was taken from the receive queue before the snoop
+     - The snoop passes to the L2, which answers without data, and the home receives SnoopResp.
+
+A snoop and a CopyBackAck never take effect in the same agent cycle, so the order in which the home sent them decides between the last two rows.
+
+Snoops that meet a read
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Read of A when the snoop of A meets it
+     - Outcome
+   * - Taken at fab_req and not yet sent to the home
+     - The home ordered the snoop first, so it passes to the L2. The read is sent as usual.
+   * - Sent to the home, and its ReadData beat 1 has not arrived
+     - The snoop passes to the L2 at once, because the home may hold the read until the snoop is answered. The read completes later with the granted state.
+   * - ReadData beat 1 has arrived, and beat 1 has not yet been transferred on fab_rdat
+     - The snoop is parked. It reaches fab_snp only after the edge of the beat 1 transfer, never on the same edge. Messages behind it in the receive queue are not held up, and later snoops to other lines can pass it. A parked snoop has no latency bound, because it waits for fab_rdat_ready. The order between a released snoop and snoops of other lines is free.
+   * - Between the two ReadData beats
+     - The home rules exclude this case. The agent cannot see it and passes the snoop to the L2 as in the second row.
+
+Snoops that meet snoops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A second snoop of a line while a snoop of that line from the same session is outstanding at this agent
+     - The second is dropped and counted in HOME_ERRORS.
+   * - A snoop of the new session while a snoop of its line from the old session is still at the L2, after a link reset
+     - Both reach the L2, which answers them in order. The old answer is treated as `Link reset`_ describes, and the new one as usual.
+   * - A snoop of a line with a kept answer that is not yet acknowledged
+     - The snoop passes to the L2. An answer without data is replaced by SnoopRespData with the kept line. An answer with data goes unchanged.
+
+Tracker and credits
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Tracker full, or at TRACKER_CAP
+     - fab_req_ready is low while the entries in use and the requests taken at fab_req but not yet allocated or dropped number TRACKER_CAP or more. No request is taken beyond that count.
+   * - TRACKER_CAP lowered below the entries in use
+     - Every entry in use completes as usual. fab_req_ready stays low until the count above has fallen below the new cap.
+   * - TRACKER_CAP raised
+     - New allocations may use the new cap within 8 agent cycles of reg_ack.
+   * - Read credits at zero
+     - Reads wait in the request pipeline, and every later request waits behind them. Snoop answers do not wait.
+   * - Copy-back credits at zero
+     - Copy-backs wait in the same way. A copy-back or kept answer that is to be sent again after a link reset also waits for a credit.
+   * - Read or copy-back credits at their limit
+     - A credit is taken at allocation and returned by the read's beat 1 or the CopyBackAck, so the count never exceeds the limit. A message that would return a credit beyond it names no pending request, and is dropped and counted in HOME_ERRORS.
+   * - READ_CREDITS or COPYBACK_CREDITS written during a session
+     - The new limit applies from the next session. If it is then below the number of copy-backs to be sent again, the rest wait for the CopyBackAcks of the first ones.
+   * - Receive-queue slots at zero
+     - The home must not send a queued message. One that arrives without a slot is dropped and counted in LINK_ERRORS.
+   * - Receive-queue slots at their limit
+     - The agent never grants more than 64 slots in all, counting those that the home holds and those in use in the queue.
+   * - Tag and line reuse
+     - An entry, and with it its tag and read-data line, is reused only after it retires. A read retires when its beat 1 has been transferred on fab_rdat and its parked snoop, if any, has gone on toward the L2. A copy-back retires with its CopyBackAck, and its buffer line is reused only after every snoop answer that reads the line has read it. The tag of a kept answer is reused after its CopyBackAck.
+
+Unexpected messages
+~~~~~~~~~~~~~~~~~~~
+
+Each unexpected message is dropped without changing any entry, and the messages beside it in the same flit are taken as usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Message
+     - Counted in
+   * - CopyBackAck whose tag names no pending copy-back or kept answer, or a copy-back whose flits have not yet entered the transmit crossing
+     - HOME_ERRORS
+   * - ReadData beat 1 whose tag names no read waiting for its data
+     - HOME_ERRORS
+   * - Snoop of a line while a snoop of that line from the same session is outstanding at this agent
+     - HOME_ERRORS
+   * - Snoop between the two ReadData beats of its line
+     - not seen, passed to the L2
+   * - Any flit other than SessionAck before SessionAck, and a second SessionAck
+     - LINK_ERRORS
+   * - A slot or data flit of a type that travels only toward the home, or a slot of an unknown type
+     - LINK_ERRORS
+   * - ReadData out of beat order for its line (beat 1 without beat 0, or beat 0 twice), or with a tag of 128 or more
+     - LINK_ERRORS
+   * - A queued message for which the receive queue has no slot
+     - LINK_ERRORS
+
+LINK_ERRORS counts each flit in which link receive dropped at least one message once. HOME_ERRORS counts each dropped message.
 
 Latency
 -------
@@ -232,18 +367,36 @@ Throughput is one 64-byte line every two agent cycles in each direction at once,
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock. Every clock must run while its reset is asserted. Each reset must stay asserted for at least 40 ns, which covers 4 cycles of cfg_clk and more than 32 cycles of agent_clk and link_clk, enough to clear every pipeline and every crossing that it touches.
+Each reset is asserted asynchronously and released through a synchronizer in its own clock. Every clock must run while its reset is asserted. Each reset must stay asserted for at least 40 ns, which covers 4 cycles of cfg_clk and more than 32 cycles of agent_clk and link_clk, enough to clear every pipeline and every crossing that it touches. The same length holds when two or three resets overlap, in any order.
+
+When a reset pin falls, the registered outputs of its domain clear on the first rising edge of the domain's clock. A ready or valid that was high before the reset can therefore still be high when sampled on that edge, and it is low from the second edge on. A transfer on that first edge still counts for the side that receives it. Data that the agent sends on it has been sent, and data that the agent takes on it is lost with the rest of the domain's state.
 
 agent_rst_n
-  Clears the agent domain: tracker, fabric port, snoop and copy-back state. It also holds the link domain in reset, so the link session ends and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. Register values are kept. While it is asserted and for 4 agent cycles after its release, every fabric ready and valid is low.
+~~~~~~~~~~~
+
+An agent reset clears the agent domain (tracker, fabric port, snoop and copy-back state) and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters. It also holds the link domain in reset, so the link session ends, LINK_ERRORS is cleared, and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. The registers keep their values, and the agent uses them again after the reset. While agent_rst_n is asserted, and on the first four rising edges of agent_clk after it rises, every fabric ready and valid is sampled low. fab_req_ready then stays low until the new session opens.
 
 link_rst_n
-  Clears the link domain and the link side of every crossing, and ends the session. The agent domain keeps running: fab_req_ready is low until the next SessionAck, every outstanding read whose read-done the agent has not yet taken from the receive queue ends with one error response (two beats, resp 2) counted in READ_ERRORS, the other reads complete with their data, and each pending copy-back keeps its entry and buffer line and is sent again, with resend set, once the new session opens. No snoop of the old session reaches the L2 after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. The answer of each snoop at the L2 is taken and dropped, since the home dropped that snoop. A read whose beat 1 arrived before the reset can therefore end either way. While link_rst_n is asserted, lnk_tx_valid is low and received flits are dropped.
+~~~~~~~~~~
+
+.. _Link reset:
+
+A link reset clears the link domain, the link side of every crossing and LINK_ERRORS, and ends the session. While link_rst_n is asserted, lnk_tx_valid is low, received flits are dropped without being counted, and no slots are granted to the home. The agent domain keeps running, and what the L2 sees is this:
+
+* fab_req_ready falls within three rising edges of agent_clk after link_rst_n falls, and stays low until the next SessionAck has reached the agent side. A request taken before it falls waits for the new session if it has not yet been given a tracker entry.
+* Every read whose ReadData beat 1 the agent has not taken from the receive queue ends with one error response (two beats, resp 2) and is counted in READ_ERRORS. The other reads complete with their data. A read whose beat 1 arrived just before the reset, and a read taken at fab_req in the three edges after the reset falls, can end either way, and the order is free.
+* Each copy-back that has a tracker entry keeps it, with its buffer line, and is sent again with resend set once the new session opens, whatever snoop has hit it. It retires only with its CopyBackAck.
+* No snoop of the old session reaches fab_snp after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. Parked snoops and snoops that have not reached the L2 are dropped, and the home sends them again in the new session.
+* The L2's answer to each snoop of the old session is taken at fab_srsp as usual. An answer without data is dropped. An answer with data is kept with a copy-back buffer line of its own and sent in the new session as a CopyBack with resend set, with a tag from TRACKER_ENTRIES to 255 and a copy-back credit. Its CopyBackAck frees the line and the tag.
+* An answer with data from the L2 that has not wholly left lnk_tx when link_rst_n falls is kept in the same way. One whose two flits have both left lnk_tx can also be kept and sent again, and the order is free, because the home writes the second copy only while it still names this agent as owner. An answer that the agent gave from the copy-back buffer is dropped, since its copy-back is sent again.
+* A request to a line waits while a snoop of that line from the old session is still at the L2, or while a kept answer of that line waits for its CopyBackAck.
 
 cfg_rst_n
-  Sets every register to its reset value and sends these values to the agent domain. The error counters are not cleared. HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS sit in the agent domain and are cleared by agent_rst_n, and LINK_ERRORS sits in the link domain and is cleared by its reset. While it is asserted, reg_ack is low and no access is taken.
+~~~~~~~~~
+
+A register-port reset sets every register to its reset value, and the agent domain takes these values at once. The credit limits then apply from the next session, and the tracker cap within 8 agent cycles. The error counters are not cleared, since they sit in the agent and link domains and are cleared by those resets. reg_ack falls as soon as cfg_rst_n falls, without waiting for a clock edge, and no access is taken while it is asserted. A write under way when cfg_rst_n falls is lost. If you still hold reg_req when cfg_rst_n rises, the access is taken again from its start.
 
 Test
 ----
 
-With test_mode high the block is under scan. test_mode is changed only while every clock is stopped or while all resets are asserted. In shift (scan_en high) every flop but the OCC's own is clocked by scan_clk, and each of the 32 chains runs from scan_in[n] to scan_out[n]. The tester stops scan_clk low whenever scan_en changes. After scan_en falls, each OCC waits at least 10 ns of its own PLL clock and then passes exactly two pulses of that clock; it passes no more until scan_en has risen and fallen again. scan_en must reach every flop and clock gate within 10 ns of its fall. With test_mode low, scan_en must be low, scan_out is undefined and the OCCs pass their PLL clocks.
+With test_mode high the block is under scan. test_mode is changed only while every clock is stopped or while all resets are asserted. In shift (scan_en high) every flop but the OCC's own is clocked by scan_clk, and each of the 32 chains runs from scan_in[n] to scan_out[n]. The tester stops scan_clk low whenever scan_en changes. After scan_en falls, each OCC waits at least 10 ns of its own PLL clock and then passes exactly two pulses of that clock. It passes no more until scan_en has risen and fallen again. scan_en must reach every flop and clock gate within 10 ns of its fall. With test_mode low, scan_en must be low, scan_out is undefined and the OCCs pass their PLL clocks.
