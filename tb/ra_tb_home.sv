@@ -41,6 +41,7 @@ module ra_tb_home
   bit     error_next           = 0;
   longint read_offset_ps       = -1;
   longint ack_offset_ps        = -1;
+  int     pack_cycles          = 6;
   int     snoop_percent        = 0;
   int     invalidate_percent   = 50;
   addr_t  snoop_pool[$];
@@ -160,6 +161,8 @@ module ra_tb_home
   longint last_beat0_ps = 0;
   longint last_snoop_ps = 0;
   longint beat1_ps[addr_t];
+  bit     ack_trips_on = 0;
+  longint ack_trips_ps[$];
 
   assign session_open = session_state == OPEN;
 
@@ -633,6 +636,8 @@ module ra_tb_home
         tag = job.tag;
         acks_out++;
         copy_backs_out--;
+        if (ack_trips_on && transactions[tag].index >= 0)
+          ack_trips_ps.push_back(now_ps() - ra_tb_reference::requests[transactions[tag].index].time_ps);
         transactions[tag].active = 0;
         line_tag.delete(transactions[tag].addr);
         ra_tb_reference::copy_back_acked(transactions[tag].index);
@@ -742,7 +747,7 @@ module ra_tb_home
       queue_snoops();
     end
     data_ready = data_jobs.size() > 0 && (!data_jobs[0].beat || credits > 0);
-    slots_first = slot_jobs.size() >= 4 || (slot_jobs.size() > 0 && link_cycle - slot_jobs[0].since >= 6) ||
+    slots_first = slot_jobs.size() >= 4 || (slot_jobs.size() > 0 && link_cycle - slot_jobs[0].since >= pack_cycles) ||
                   (interleave && $urandom_range(3) == 0);
     if (session_state == STARTING && link_cycle >= ack_cycle) begin
       flit = slot_flit(session_ack_slot());

@@ -554,6 +554,11 @@ module vervain_ra_tb;
     addr_t probe;
     longint read_return_ps;
     longint snoop_return_ps;
+    longint ack_path_ps;
+    real copy_trip;
+    real copy_trip_sum;
+    real copy_trip_max;
+    real read_trip;
     int start;
     real tx;
     real rx;
@@ -561,7 +566,7 @@ module vervain_ra_tb;
     deadline_ps = now_ps() + 40_000_000;
     power_up();
     // Just under TRACKER_ENTRIES agent cycles from allocation to retirement
-    target = entries - (entries / 16 > 4 ? entries / 16 : 4);
+    target = entries - 2;
 
     // Measure the return paths alone, to place the home's answers
     u_home.delay_min = 0;
@@ -579,10 +584,15 @@ module vervain_ra_tb;
     // An entry is allocated one cycle after its fab_req transfer. A read
     // retires with its beat 1 at fab_rdat, a copy-back with its CopyBackAck
     // in S1, three cycles before a snoop would be taken at fab_snp.
-    u_home.read_offset_ps = (1 + target) * agent_period_ps - read_return_ps;
-    u_home.ack_offset_ps  = (1 + target) * agent_period_ps - (snoop_return_ps - 3 * agent_period_ps);
-    info($sformatf("home round trip set to %0d agent cycles from allocation to retirement (read return %0d ps, snoop return %0d ps)",
-                   target, read_return_ps, snoop_return_ps));
+    // Acknowledgements are queued early by the home's packing window, since
+    // each waits up to that long for other slots to share its flit, and read
+    // data one link cycle early, since such a slot flit can delay it by one.
+    ack_path_ps = snoop_return_ps - 3 * agent_period_ps;
+    u_home.pack_cycles = 3;
+    u_home.read_offset_ps = (1 + target) * agent_period_ps - read_return_ps - link_period_ps;
+    u_home.ack_offset_ps  = (1 + target) * agent_period_ps - ack_path_ps - (u_home.pack_cycles + 1) * link_period_ps;
+    info($sformatf("home round trip set to at most %0d agent cycles from allocation to retirement (read return %0d ps, snoop return %0d ps, acknowledgements packed over %0d link cycles)",
+                   target, read_return_ps, snoop_return_ps, u_home.pack_cycles));
 
     read_base = 46'h1100_0000_0000;
     copy_base = 46'h1200_0000_0000;
@@ -599,8 +609,9 @@ module vervain_ra_tb;
 
     // Steady state, with a few register reads for activity on cfg_clk
     `WAIT_FOR(u_l2.cycle >= start + WARMUP, WARMUP + 10, "the end of the warm-up")
-    u_monitor.window_on = 1;
-    u_l2.round_trip_on  = 1;
+    u_monitor.window_on  = 1;
+    u_l2.round_trip_on   = 1;
+    u_home.ack_trips_on  = 1;
     info("workload: measurement window open");
     fork
       begin
@@ -612,8 +623,9 @@ module vervain_ra_tb;
       end
     join_none
     `WAIT_FOR(u_l2.cycle >= start + WARMUP + WINDOW, WINDOW + 10, "the end of the window")
-    u_monitor.window_on = 0;
-    u_l2.round_trip_on  = 0;
+    u_monitor.window_on  = 0;
+    u_l2.round_trip_on   = 0;
+    u_home.ack_trips_on  = 0;
     info("workload: measurement window closed");
     `WAIT_FOR(u_l2.workload_reads >= LINES && u_l2.workload_copies >= LINES, 4000, "the workload to be handed over")
     settle(3000, "the workload to drain");
@@ -626,9 +638,33 @@ module vervain_ra_tb;
       rx = line_cycles(u_monitor.rx_times);
       info($sformatf("workload: %0d copy-back lines reached the home and %0d read lines left fab_rdat in %0d agent cycles",
                      u_monitor.tx_times.size(), u_monitor.rx_times.size(), WINDOW));
-      if (u_l2.round_trip_count > 0)
-        info($sformatf("workload: read round trip from allocation to retirement, mean %0.1f and most %0d agent cycles",
-                       real'(u_l2.round_trip_sum) / real'(u_l2.round_trip_count) - 1.0, u_l2.round_trip_max - 1));
+
+      // Round trips in the window, which must stay under TRACKER_ENTRIES for the figures to test it
+      copy_trip_sum = 0.0;
+      copy_trip_max = 0.0;
+      foreach (u_home.ack_trips_ps[k]) begin
+        copy_trip = real'(u_home.ack_trips_ps[k] + ack_path_ps) / real'(agent_period_ps) - 1.0;
+        copy_trip_sum += copy_trip;
+        if (copy_trip > copy_trip_max)
+          copy_trip_max = copy_trip;
+      end
+      check_count += 2;
+      if (u_l2.round_trip_count == 0 || u_home.ack_trips_ps.size() == 0) begin
+        fail("the workload window holds no read or no copy-back round trip");
+      end else begin
+        read_trip = real'(u_l2.round_trip_sum) / real'(u_l2.round_trip_count) - 1.0;
+        copy_trip = copy_trip_sum / real'(u_home.ack_trips_ps.size());
+        info($sformatf("workload: read round trip from allocation to retirement, mean %0.1f and most %0d agent cycles over %0d reads",
+                       read_trip, u_l2.round_trip_max - 1, u_l2.round_trip_count));
+        info($sformatf("workload: copy-back round trip from allocation to retirement, mean %0.1f and most %0.1f agent cycles over %0d copy-backs",
+                       copy_trip, copy_trip_max, u_home.ack_trips_ps.size()));
+        if (u_l2.round_trip_max - 1 >= entries || copy_trip_max >= real'(entries))
+          fail($sformatf("the home round trip reached %0d agent cycles, not under the %0d tracker entries",
+                         u_l2.round_trip_max - 1 > int'(copy_trip_max) ? u_l2.round_trip_max - 1 : int'(copy_trip_max), entries));
+        if (read_trip < real'(entries - 6) || copy_trip < real'(entries - 6))
+          fail($sformatf("the mean home round trip (read %0.1f, copy-back %0.1f) is more than 6 agent cycles under the %0d tracker entries",
+                         read_trip, copy_trip, entries));
+      end
       $display("FIGURE tx_line_cycles %0.4f", tx);
       $display("FIGURE rx_line_cycles %0.4f", rx);
       check_count += 2;
@@ -639,6 +675,7 @@ module vervain_ra_tb;
     end
     u_home.read_offset_ps = -1;
     u_home.ack_offset_ps  = -1;
+    u_home.pack_cycles    = 6;
   endtask
 
   // Run 2: latencies at the pins without contention
