@@ -3,7 +3,8 @@
 
 # usage: scripts/occ_capture.sh NETLIST CHAINS [BUILD_DIR]
 # CHAINS is the chain list that the scan stitching wrote with NETLIST. The
-# OCCs capture eight times, each with the scan_en fall moved against the
+# run starts in functional mode and enters test mode under reset. The OCCs
+# then capture eight times, each with the scan_en fall moved against the
 # PLL clocks, and every shift between takes as many pulses as the longest
 # chain.
 set -eu

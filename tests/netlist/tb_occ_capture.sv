@@ -31,10 +31,15 @@ module tb_occ_capture;
 
   assign watched = {leaf_clk, occ_out};
 
-  // Windows: 0 is reset, then shift and capture alternate, starting and
-  // ending with a shift, and the last is the quiet time after the unload
-  int window = 0;
+  // Windows: 0 is functional mode with its reset, 1 the entry into test
+  // mode under reset, then shift and capture alternate, starting and ending
+  // with a shift, and the last is the quiet time after the unload
+  localparam int FUNCTIONAL = 0;
+  localparam int ENTRY = 1;
+  localparam int LOAD = 2;
+  int window = FUNCTIONAL;
   bit capturing = 1'b0;
+  int source_rises [3];
   int shifts;
   int captures;
   realtime scan_en_fall [MAX_WINDOWS];
@@ -51,11 +56,18 @@ module tb_occ_capture;
   always #(LINK_PERIOD / 2) link_clk = !link_clk;
   always #(SCAN_PERIOD / 2) cfg_clk = !cfg_clk;
 
-  // Return the high time of the clock that a watched net should pass now
+  // Count the source clocks' rising edges in functional mode
+  always @(posedge agent_clk) if (window == FUNCTIONAL) source_rises[0]++;
+  always @(posedge link_clk) if (window == FUNCTIONAL) source_rises[1]++;
+  always @(posedge cfg_clk) if (window == FUNCTIONAL) source_rises[2]++;
+
+  // Return the high time of the clock that a watched net should pass now:
+  // the PLL clocks and cfg_clk in functional mode, the PLL clocks at the
+  // OCCs in capture, and scan_clk otherwise
   function automatic real expected_high(int index);
-    if (capturing && index % 3 == 0) begin
+    if ((capturing || window <= ENTRY) && index % 3 == 0) begin
       return AGENT_PERIOD / 2;
-    end else if (capturing && index % 3 == 1) begin
+    end else if ((capturing || window <= ENTRY) && index % 3 == 1) begin
       return LINK_PERIOD / 2;
     end
     return SCAN_PERIOD / 2;
@@ -121,15 +133,28 @@ module tb_occ_capture;
     if (!$value$plusargs("shifts=%d", shifts) || !$value$plusargs("captures=%d", captures)) begin
       $fatal(1, "no +shifts=N or +captures=N given");
     end
-    if (captures < 1 || 2 * captures + 2 >= MAX_WINDOWS) begin
+    if (captures < 1 || 2 * captures + LOAD + 2 > MAX_WINDOWS) begin
       $fatal(1, "+captures=%0d out of range", captures);
     end
     $display("occ capture: %0d captures, %0d shifts each between, agent_clk %0.3f ns, link_clk %0.3f ns",
              captures, shifts, AGENT_PERIOD, LINK_PERIOD);
 
-    // Enter test mode under reset, then release the resets
-    test_mode = 1'b1;
+    // Functional mode from an unknown state: the OCCs and the switch pass
+    // their clocks during and after reset
     #(RESET_LENGTH);
+    agent_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #100;
+
+    // Enter test mode under reset, with every clock running
+    agent_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #10;
+    window = ENTRY;
+    test_mode = 1'b1;
+    #(RESET_LENGTH - 10);
     agent_rst_n = 1'b1;
     link_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -138,7 +163,7 @@ module tb_occ_capture;
     // Load
     scan_en = 1'b1;
     #20;
-    window = 1;
+    window = LOAD;
     $display("occ capture: load from %t", $realtime);
     scan_pulses(shifts);
 
@@ -166,28 +191,31 @@ module tb_occ_capture;
     window++;
     #100;
 
-    // Shift counts, with exactly two pulses per OCC and one at the switch
-    // in each capture
+    // Functional pulses, then shift counts
     for (int index = 0; index < WATCHED; index++) begin
       int shift_pulses;
       int capture_pulses;
       shift_pulses = 0;
       capture_pulses = 0;
-      for (int count_window = 1; count_window < window; count_window++) begin
-        if (count_window % 2) shift_pulses += pulses[index][count_window];
+      for (int count_window = LOAD; count_window < window; count_window++) begin
+        if (count_window % 2 == 0) shift_pulses += pulses[index][count_window];
         else capture_pulses += pulses[index][count_window];
       end
-      $display("%-18s pulses: reset %0d, shift %0d of %0d applied, capture %0d in %0d captures, after %0d; runts %0d, wide %0d, unknown %0d",
-               NAMES[index], pulses[index][0], shift_pulses, shifts * (captures + 1), capture_pulses, captures,
+      $display("%-18s pulses: functional %0d of %0d, entry %0d, shift %0d of %0d applied, capture %0d in %0d captures, after %0d; runts %0d, wide %0d, unknown %0d",
+               NAMES[index], pulses[index][FUNCTIONAL], source_rises[index % 3], pulses[index][ENTRY],
+               shift_pulses, shifts * (captures + 1), capture_pulses, captures,
                pulses[index][window], runts[index], wide[index], unknowns[index]);
-      expect_count(index, 0, 0, "reset");
+      if (index < 3) begin
+        expect_count(index, FUNCTIONAL, source_rises[index], "functional mode");
+      end
+      expect_count(index, ENTRY, 0, "the entry into test mode");
       expect_count(index, window, 0, "the quiet time after the unload");
-      for (int shift_window = 1; shift_window < window; shift_window += 2) begin
+      for (int shift_window = LOAD; shift_window < window; shift_window += 2) begin
         expect_count(index, shift_window, shifts, $sformatf("shift window %0d", shift_window));
       end
       errors += runts[index] + wide[index] + unknowns[index];
     end
-    for (int capture_window = 2; capture_window < window; capture_window += 2) begin
+    for (int capture_window = LOAD + 1; capture_window < window; capture_window += 2) begin
       for (int index = 0; index < 2; index++) begin
         real period;
         period = index == 0 ? AGENT_PERIOD : LINK_PERIOD;
@@ -198,7 +226,7 @@ module tb_occ_capture;
           interval = capture_rises[index][capture_window][1] - capture_rises[index][capture_window][0];
           delay = capture_rises[index][capture_window][0] - scan_en_fall[capture_window];
           $display("%s capture %0d: first pulse %0.3f ns after the scan_en fall, pulses %0.3f ns apart (period %0.3f ns)",
-                   NAMES[index], capture_window / 2 - 1, delay, interval, period);
+                   NAMES[index], (capture_window - LOAD - 1) / 2, delay, interval, period);
           if (interval < period - TOLERANCE || interval > period + TOLERANCE) begin
             errors++;
             $display("ERROR %s: capture pulses %0.3f ns apart, not one period", NAMES[index], interval);
