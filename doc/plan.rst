@@ -3,7 +3,7 @@ Vervain-RA design plan
 
 Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
 
-The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines this implementation accepts ``TRACKER_ENTRIES`` from 48 to 128. The first synthesis sets its value (see `Figures from the first runs`_).
+The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines this implementation accepts ``TRACKER_ENTRIES`` from 48 to 128. Its value is 48, the size whose placed cell count comes nearest the specification's 82,000 (see `Tracker size`_).
 
 Units
 -----
@@ -13,10 +13,11 @@ Each unit is one SystemVerilog module under ``rtl/``. SRAMs, clock gates, clock 
 ===================  ==================  ======================  ===================================================================
 Unit                 Module              Clock                   Contents
 ===================  ==================  ======================  ===================================================================
-fabric port          ra_fabric_port      agent                   port registers and two-entry skid buffers of the five channels, request sequence count
+fabric port          ra_fabric_port      agent                   port registers and skid buffers of the five channels, request sequence count
 request tracker      ra_tracker          agent                   entry addresses and states in flops, associative lookup, free list, two tracker SRAMs
 copy-back buffer     ra_copyback_buffer  agent                   128 line slots in eight SRAMs
 snoop resolver       ra_snoop_resolver   agent                   snoop routing, answers from the copy-back buffer, parking, outstanding-snoop table
+read return          ra_read_return      agent                   read-done order, tracker SRAM read, fab_rdat beats
 read-data buffer     ra_read_buffer      link write, agent read  128 lines in eight two-clock SRAMs
 message FIFO         ra_async_fifo       agent to link           80-bit slots, 8 deep, Gray pointers
 data FIFO            ra_async_fifo       agent to link           320-bit data flits, 8 deep, Gray pointers
@@ -37,14 +38,20 @@ Requests pass three stages of the agent clock in the order of their fab_req tran
 =====  ==========================================================================================================
 Stage  Work
 =====  ==========================================================================================================
-R0     The fabric port register, which is the head of the request skid buffer.
-R1     Compare the line address with all valid entries, pick a free entry, and check the tracker cap, the session and the request's credit. A copy-back is also compared with the outstanding-snoop table.
+R0     The fabric port register, which is the head of the request skid buffer. Compare the line address with every entry.
+R1     Take the line match kept from R0, pick a free entry, and check the session and the request's credit. A copy-back is also compared with the outstanding-snoop table.
 R2     Write the entry and its tracker SRAM word. Write a read's message into the message FIFO, or a copy-back's first data flit into the data FIFO.
 =====  ==========================================================================================================
 
-A request whose line matches a valid entry waits in R1 until that entry retires, so the home never holds two requests to one line. A request also waits in R1 while no entry is free, while the entries in use reach TRACKER_CAP, while the session is closed, or while its credit count is zero. Requests behind it wait with it.
+A request whose line matches a valid entry, or the request in R2, waits in R1 until that entry retires, so the home never holds two requests to one line. R2's entry is written only at the end of R2, so the line compare and the free-entry pick both include it, which the pipeline model showed to be needed. A request also waits in R1 while the session is closed or while its credit count is zero, and after a link reset while a snoop of its line from the old session is still at the L2 or a kept answer of its line waits for its CopyBackAck. Requests behind it wait with it.
 
-The free-entry pick offers one even and one odd entry. Entry parity selects the tracker SRAM, and R1 takes the candidate whose SRAM the read return is not reading in that cycle, so an allocation write and a completion read go to different SRAMs.
+The line compare runs in R0, while the request is the head of the request skid buffer, and R1 loads the match vector with the request. With the compare in R1 the 46-bit compare over every entry took about 520 ps of the 952 ps cycle ahead of the allocation decision and everything behind it (see the run record *Placed timing at 48 entries*). While the request waits in R1 its match bits are kept, and an entry written in that time takes its bit from a compare with R2. In the first R1 cycle the R2 term comes from a registered compare of the head with R1. The number of entry comparators is unchanged. An assertion holds the kept result equal to a direct compare.
+
+The fabric port takes a request only while the entries in use, the request in R1 and the requests in the skid buffer number fewer than TRACKER_CAP (or TRACKER_ENTRIES, if that is smaller), counting the request being taken. Every request that has been taken can therefore get an entry, and fab_req_ready is low at the cap and while the tracker is full.
+
+The free-entry pick offers one even and one odd entry. Entry parity selects the tracker SRAM, and R1 takes the candidate whose SRAM the read return is not reading in that cycle, so an allocation write and a completion read go to different SRAMs. The read return says one cycle ahead which SRAM it will read.
+
+This pick has a clash that is still open. When every free entry lies in the SRAM that the read return is reading, R1 waits a cycle. At full rate in both directions that happens often enough that the workload run of the testbench measured 2.157 agent cycles per line toward the home and 2.158 toward the L2, against the specification's 2.0, in the bench check of the sign-off command on the RTL of commit 1218979.
 
 Read and copy-back credits are counted in the agent domain. The counters load READ_CREDITS and COPYBACK_CREDITS when a session opens. A read takes its credit in R1 and gets it back with its read-done, and a copy-back gets its credit back with its CopyBackAck. Because the credit is taken before anything enters a transmit FIFO, no FIFO head waits for a credit, and a snoop answer does not queue behind a blocked request.
 
@@ -70,31 +77,69 @@ S3     The fab_snp port register.
 
 S1 is the block's critical cycle. The snoop address fans out to every entry, each entry compares 46 bits, and the hit reduction and the entry update finish in the same agent cycle, because a copy-back allocated or acknowledged in that cycle must see the snoop. No logic stands between the S1 register and the compare. A Snoop never shares S1 with another message's update, so each message sees the effect of all earlier ones.
 
-=======================================================================  ===================================================================================
-S1 result                                                                S2 action
-=======================================================================  ===================================================================================
-hit on a copy-back in an entry, R1 or R2                                 Answer from the copy-back buffer with SnoopRespData, state invalid, once the copy-back's beats are written. An invalidating snoop also cancels the copy-back's resend.
-hit on a read without data, or on a read in R1 or R2                     Pass to the L2.
-miss                                                                     Pass to the L2.
-hit on a read after its read-done, before its beat 1 has left fab_rdat   Park in the entry.
-hit on a read between its two ReadData beats                             Count in HOME_ERRORS and park in the entry, so that the snoop is ordered after the read.
-=======================================================================  ===================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - S1 result
+     - S2 action
+   * - hit on a copy-back in an entry or in R2
+     - Answer from the copy-back buffer with SnoopRespData, state invalid, once the copy-back's beats are written. The copy-back is not cancelled. It keeps its entry until its CopyBackAck and is sent again after a link reset.
+   * - hit on a copy-back that waits in R1
+     - If R1 allocates it in this cycle, S1 takes the entry that R1 picks and the snoop is answered as above. Otherwise the snoop passes to the L2, and R1 records the match in the outstanding-snoop table when the copy-back passes.
+   * - hit on a read without data, on a read in R1 or R2, or a miss
+     - Pass to the L2.
+   * - hit on a read after its read-done, before its beat 1 has left fab_rdat
+     - Park in the entry. S1 writes the park with its own update, and a read whose beat 1 is transferred on fab_rdat in the S1 cycle counts as retired, so that snoop passes to the L2 instead.
+   * - a second snoop of a line that has a snoop of the current session outstanding
+     - Drop it and count it in HOME_ERRORS.
+
+A snoop that hits a copy-back waiting in R1 does not wait in S2 for the allocation. R1 can be waiting for a copy-back credit whose CopyBackAck stands in the receive queue behind the next snoop, and the pipeline model found that waiting in S2 deadlocks then. Parking from S2 instead of S1 lost the snoop when beat 1 left in between, which the model also found.
 
 A snoop that passes to the L2 reaches fab_snp in S3, which gives the snoop latency stated in *Vervain-RA interface*, section Latency.
 
 Outstanding snoops
 ~~~~~~~~~~~~~~~~~~
 
-The snoop resolver keeps each snoop from S2 until the L2's answer to it has been taken, in fab_snp order, in an outstanding-snoop table of eight entries. fab_snp_valid stays low while the table is full. Each table entry records the request sequence number (the fabric port's count of fab_req transfers) at its snoop's fab_snp transfer.
+The snoop resolver keeps each snoop from S2 until the L2's answer to it has been taken, and each parked snoop until it goes on, in an outstanding-snoop table of eight entries. S0 pops a snoop only while the table has room for it beside the snoops in S1 and S2, so no snoop waits in S2 for the table, and fab_snp_valid is low while no snoop is ready for it. Each table entry records the request sequence number (the fabric port's count of fab_req transfers, counting a transfer on the same edge) at its snoop's fab_snp transfer.
 
-R1 compares each copy-back with each table entry whose snoop the L2 has not yet accepted, or accepted after the copy-back's fab_req transfer. Those are the snoops that the copy-back was handed over before. A match records the copy-back's entry in the table entry.
+R1 compares each copy-back with each table entry whose snoop the L2 has not yet accepted, or accepted on the edge of the copy-back's fab_req transfer or later. Those are the snoops that the copy-back may have been handed over before. A match records the copy-back's sequence number while it waits in R1, and its entry when R2 writes it, so the late allocation decision reaches no table register. Comparing only with snoops that the L2 had not accepted, with nothing held, let the home serve stale memory in the pipeline model.
 
-The L2 answers snoops in order. Each answer is held in the fabric port until every request handed over before that snoop's fab_snp transfer has passed R1. An answer without data to a snoop with a recorded copy-back is then replaced by SnoopRespData from the copy-back buffer. Any other answer is forwarded as the L2 gave it, SnoopResp as a slot through the message FIFO and SnoopRespData as two data flits through the data FIFO.
+The L2 answers a snoop from the line's state just before the edge of its fab_snp transfer, so for a copy-back transferred on the same edge it answers with the data. The compare above still records such a copy-back. That costs nothing, because only answers without data are held or replaced.
+
+The fabric port takes the L2's answers as they come, and the resolver handles each in one of these ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Answer
+     - Handling
+   * - With data
+     - Forward as SnoopRespData, two data flits through the data FIFO.
+   * - Without data, to a snoop with a recorded copy-back that is still pending
+     - Replace by SnoopRespData from the copy-back buffer, once the copy-back's beats are written.
+   * - Without data, while a copy-back of the snoop's line that was handed over before the snoop's fab_snp transfer is still in R0, the skid buffer or R1
+     - Hold in the table until that copy-back has passed R1 and its match is recorded, then replace as above.
+   * - Without data, to a snoop with a recorded copy-back whose CopyBackAck has arrived
+     - Forward as SnoopResp. The home has the line, and the buffer line may already be in use again.
+   * - Without data, to a snoop of a line with a kept answer (see `Link reset recovery`_)
+     - Replace by SnoopRespData with the kept line.
+   * - Any other answer without data
+     - Forward as SnoopResp, a slot through the message FIFO.
+
+Only an answer whose own line has a copy-back in front of R1 is held, so answers to other lines go on and can reach the home out of the L2's order. Holding each answer until every earlier request had passed R1, the first fix of review case R2-1, deadlocked in both models when one of those requests waited for a credit or an entry that a read of the held snoop's line would free. The replacement is needed by the implementation and not only by the home. A SnoopRespData from the buffer follows the CopyBack in the data FIFO, while a SnoopResp in the message FIFO could reach the link first, because link transmit takes the two FIFOs in either order.
+
+The SnoopResp request to the message FIFO comes from a register, so that the answer decision, which compares the head snoop with the front of the request pipeline, stays out of R1's timing.
 
 Parking
 ~~~~~~~
 
-A parked snoop leaves the receive pipeline, so read data and acknowledgements behind it are not blocked. The home allows at most one snoop per line at this agent, so an entry holds at most one parked snoop. After the read's beat 1 has been taken at fab_rdat, the parked snoop enters S2 again in arbitration with new snoops, and the entry then retires. A snoop that hits a read whose data has not arrived is never parked, because the home ordered that snoop first and may hold the read's data until the snoop is answered.
+A parked snoop leaves the receive pipeline, so read data and acknowledgements behind it are not blocked. The home allows at most one snoop per line at this agent, so an entry holds at most one parked snoop. After the read's beat 1 has been taken at fab_rdat, the parked snoop enters the queue toward fab_snp ahead of the snoop in S2, and the entry then retires. A snoop that hits a read whose data has not arrived is never parked, because the home ordered that snoop first and may hold the read's data until the snoop is answered.
+
+A parked snoop holds its table entry. With eight parked snoops, S0 stops at the next snoop in the receive queue until a read's beat 1 leaves fab_rdat, and the messages behind that snoop wait too.
+
+An answer from the buffer reads the line once its beats are written and then waits for the data FIFO, so the copy-back's CopyBackAck may retire the entry meanwhile. The entry's buffer line is kept until the answer has read it. The data FIFO's write port serves a read of the buffer (an answer, or a resend after a link reset) first, then a forwarded answer, then the copy-back in R2. An answer never enters ahead of the flits of its own copy-back, because it waits until they have been written. The message FIFO's write port serves a SnoopResp ahead of R2's read message. The pipeline model checked the opposite priority at both ports (R2 first), and the built order has not been model-checked.
 
 Read return
 -----------
@@ -116,7 +161,7 @@ The flit is held on lnk_tx_flit until lnk_tx_ready is high. While the link domai
 Link receive
 ------------
 
-Link receive registers each flit at the pin and decodes its type from bits [3:0]. Before SessionAck it drops all flits but SessionAck. In a slot flit each CopyBackAck and Snoop slot is pushed into the receive queue as one 64-bit word (the slot's bits [63:0]), SessionAck goes to link transmit, and empty slots are skipped. Each ReadData beat is written into the read-data buffer at the line named by its tag, beat 0 into SRAMs 0 to 3 and beat 1 into SRAMs 4 to 7. With beat 1 link receive pushes a read-done word, which carries the ReadData type, the tag and the granted state. Link receive reports each flit or slot that it drops to the register port, which counts it under HOME_ERRORS or LINK_ERRORS as *Vervain-RA interface* assigns it.
+Link receive registers each flit at the pin and decodes its type from bits [3:0]. Before SessionAck it drops all flits but SessionAck. In a slot flit each CopyBackAck and Snoop slot is pushed into the receive queue as one 64-bit word (the slot's bits [63:0]), SessionAck goes to link transmit, and empty slots are skipped. Each ReadData beat is written into the read-data buffer at the line named by its tag, beat 0 into SRAMs 0 to 3 and beat 1 into SRAMs 4 to 7. With beat 1 link receive pushes a read-done word, which carries the ReadData type, the tag and the granted state. It keeps the expected beat of each read-data line and drops a ReadData beat out of that order or with a tag of 128 or more. A slot of an unknown type is dropped alone, and the other slots of its flit are taken. Each flit in which link receive drops a message counts once in LINK_ERRORS.
 
 Receive queue
 -------------
@@ -148,7 +193,9 @@ An earlier plan had 32 slots. At one message per agent cycle they sustain a loop
 Register port
 -------------
 
-The register port runs on the register-port clock and holds the registers of *Vervain-RA interface*, section Registers. READ_CREDITS, COPYBACK_CREDITS and TRACKER_CAP are copied into agent-side registers by a toggle handshake after each write and after each cfg reset. STATUS and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters sit in the agent-side part, where error pulses from the core increment them, and LINK_ERRORS sits in the link-side part. A read takes a snapshot of these by a handshake, and a write to a counter clears it by another.
+The register port runs on the register-port clock and holds the registers of *Vervain-RA interface*, section Registers. One module holds its cfg-side, agent-side and link-side parts. An access to an agent-side or link-side register toggles a request flag, which crosses through a two-flop synchronizer, and the far side answers by toggling an acknowledge flag back. A write to READ_CREDITS, COPYBACK_CREDITS or TRACKER_CAP updates the cfg-side register when the access starts and is sent to the agent side in the same way, and every agent-side access copies all three. The values are settled before the request toggles, so the agent side takes them directly. STATUS and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters sit in the agent-side part, where error pulses from the core increment them, and LINK_ERRORS sits in the link-side part. A read takes a snapshot of one of them, and a write to a counter clears it, keeping an error pulse of the same cycle.
+
+The crossings of the register port are reset by the register-port reset alone, through its own synchronized copy in each clock (see `Resets`_). An access therefore completes while the agent or link domain is in reset. The agent-side copies of READ_CREDITS, COPYBACK_CREDITS and TRACKER_CAP are kept through an agent reset, as the registers are, and return to their reset values together with the registers at a register-port reset. Each error counter is cleared by the reset of the domain it sits in. reg_ack is gated by the synchronized register-port reset, so it falls as soon as cfg_rst_n falls.
 
 Memories
 --------
@@ -209,7 +256,7 @@ Shift timing also bounds scan_en. With the specification's 5 ns input delay, the
 Clock tree and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification allows 380 ps from each clock port through its OCC or switch to the flops, in every mode and on one tree, and 60 ps of skew within each domain. The gate and OR cell of an OCC take about 50 ps at SS, which leaves about 330 ps for the wire from the pin, the trunk and the tree with its clock-gate level. Each OCC sits just inside the north edge beside its clock pin, so that scan_clk, whose pin lies between the agent_clk and link_clk pins, forks to both OCCs and to the register-port switch over short branches of matched delay. Clock buffers are LVT or SLVT and route on M6 and M7 under a non-default rule of double width and spacing. The agent tree is the largest, and the OCC B and register-port trees are padded to its arrival, so that scan_clk meets the skew limit across all three trees in shift.
+The specification allows 380 ps from each clock port through its OCC or switch to the flops, in every mode and on one tree, and 60 ps of skew within each domain. The gate and OR cell of an OCC take about 50 ps at SS, which leaves about 330 ps for the wire from the pin, the trunk and the tree with its clock-gate level. The four clock pins stand in the middle of the north edge, 6 um apart, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east. Each OCC and the register-port switch is placed in a small region just inside the edge under its own clock pin, so the scan_clk pin lies within 12 um of all three and forks to them over short branches of matched delay. Clock buffers are LVT or SLVT and route on M6 and M7 under a non-default rule of double width and spacing. The agent tree is the largest, and the OCC B and register-port trees are padded to its arrival, so that scan_clk meets the skew limit across all three trees in shift.
 
 The split of the 380 ps between pin wire, OCC, trunk and tree comes from a trial tree at SS in the first placement. Its figures go into `Clock insertion split`_.
 
@@ -218,22 +265,22 @@ Resets
 
 Each reset pin is asserted asynchronously and released through ``ra_reset_sync``, two flops in the target clock with an asynchronous reset, off the scan chains. The raw pins reach only these synchronizers and the OCC flops. All other flops have a synchronous reset or none, because the kit's scan flops have no asynchronous reset.
 
-================  =====  ===========================  ======================================================================
-Output            Clock  Asserted while               Resets
-================  =====  ===========================  ======================================================================
-agent_rst_sync_n  agent  agent_rst_n is low           fabric port, tracker, snoop resolver, buffer control
-link_rst_sync_n   link   agent_rst_n or link_rst_n    link transmit and receive, link side of each agent-link crossing
-                         is low
-agent_xrst_n      agent  agent_rst_n or link_rst_n    agent side of each agent-link crossing
-                         is low
-cfg_rst_sync_n    cfg    cfg_rst_n is low             register file
-cfg_xrst_n        cfg    cfg_rst_n or agent_rst_n     cfg side of the register crossings
-                         is low
-agent_cfg_xrst_n  agent  cfg_rst_n or agent_rst_n     agent side of the register crossings
-                         is low
-================  =====  ===========================  ======================================================================
+================  =====  ==============================  ===================================================================
+Output            Clock  Asserted while                  Resets
+================  =====  ==============================  ===================================================================
+agent_rst_sync_n  agent  agent_rst_n is low              fabric port, tracker, snoop resolver, buffer control, read return,
+                                                         and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters
+agent_xrst_n      agent  agent_rst_n or link_rst_n is    agent side of each agent-link crossing, the session state as the
+                         low                             agent side sees it
+link_rst_sync_n   link   agent_rst_n or link_rst_n is    link transmit and receive, link side of each agent-link crossing,
+                         low                             LINK_ERRORS
+cfg_rst_sync_n    cfg    cfg_rst_n is low                register file and the cfg side of the register crossings
+agent_cfg_rst_n   agent  cfg_rst_n is low                agent side of the register crossings and the agent-side copies of
+                                                         the credit limits and the tracker cap
+link_cfg_rst_n    link   cfg_rst_n is low                link side of the register crossing
+================  =====  ==============================  ===================================================================
 
-A reset of one domain therefore resets both sides of each crossing that it touches, through a synchronized copy in the other domain. An agent reset also holds the link domain in reset, which ends the link session. After an agent reset the cfg side of the register crossings sends the kept register values again, so the agent-side copies match the registers. While a domain is in reset its ports accept nothing, as *Vervain-RA interface*, section Resets, states.
+A reset of the agent or link domain resets both sides of each agent-link crossing, through a synchronized copy in the other domain. An agent reset also holds the link domain in reset, which ends the link session. The register crossings follow the register-port reset alone, so that the register port keeps answering while the agent or link domain is in reset and the agent-side configuration survives an agent reset. Those crossings need no reset from the agent or link side, because their agent and link clocks run through every reset. While a domain is in reset its ports accept nothing, as *Vervain-RA interface*, section Resets, states.
 
 Each synchronizer drives its output low as soon as its input falls and keeps it low until the second edge of its clock after the input rises. Each synchronous reset therefore sees at least two edges of its clock, and both sides of a crossing enter reset together, whatever the pulse length. The OCCs reopen their PLL-side gates at assertion, so the agent and link clocks reach their flops within two PLL cycles. The minimum length of 40 ns in *Vervain-RA interface*, section Resets, is four periods of the slowest clock (cfg_clk), 42 of agent_clk and 56 of link_clk. It lies far above the pulse width that the reset flops need, and the testbench uses exactly this length for its shortest resets.
 
@@ -290,12 +337,12 @@ The figure shows the core at about 3 um per character across and 8 um per line, 
    +-------+-----+----+-----------------+--+--+----+
    west edge: fabric (M4, M6)              east edge: link (M4, M6)
 
-The sizes in this section are derived from the kit's LEF views and the budgets of this plan. No layout has been run yet. The floorplan script computes each of them from the synthesized netlist by the same rules, so if you change an input, such as the cell area or a port's edge, recompute its rows here in the same way.
+The floorplan script computes every size in this section from the synthesized netlist and the kit's LEF views, by the rules given here, and places the macros and pins by query. The figures below are those of the floorplan in the timing-fixes run (commit 3168660, 48 entries), whose record is in the runs table. A later netlist moves them slightly, and the script recomputes them.
 
 Outline
 ~~~~~~~
 
-The core holds about 12,600 um² of standard cells, an estimate that the first synthesis replaces, and the 18 macros.
+The core holds 9,827 um² of standard cells from synthesis and the 18 macros.
 
 ==================  ==============  ==========  =====  ==========
 Macro               Size (um)       Area (um²)  Count  Total (um²)
@@ -306,7 +353,9 @@ fakeregfile_128x64  8.36 x 33.6     280.9       8      2,247.2
 all macros                                      18     6,540.9
 ==================  ==============  ==========  =====  ==========
 
-At the specification's starting utilization of 62% the core needs (12,600 + 6,541) / 0.62 = 30,873 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 30,873 and w = 143.5 um. The width is rounded up to whole groups of ten sites (0.54 um), because 1.5 times ten sites is exactly three rows, which gives a core of 143.64 um (2,660 sites) by 215.46 um (798 rows), 30,949 um², at 61.8% utilization. The cells fill 52% of the 24,408 um² beside the macros. The die adds 2.16 um on the west and east and 3.24 um on the south and north, in the same proportion, so it measures 147.96 by 221.94 um. The first synthesis fixes the cell area, the outline is recomputed from it, and it is frozen with the RTL.
+At the specification's starting utilization of 62% the core needs (9,827 + 6,541) / 0.62 = 26,399 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 26,399 and w = 132.7 um. The width is rounded up to whole groups of ten sites (0.54 um), because 1.5 times ten sites is exactly three rows, which gives a core of 132.84 um (2,460 sites) by 199.26 um (738 rows), 26,470 um², at 61.8% utilization. The cells fill 49% of the 19,929 um² beside the macros. The die adds 2.16 um on the west and east and 3.24 um on the south and north, in the same proportion, so it measures 137.16 by 205.74 um. The outline is frozen with the RTL.
+
+An earlier estimate of 12,600 um² of cells, from the budget of 82,000 cells at 128 entries, gave a core of 143.64 by 215.46 um. The design at 48 entries is smaller, because the tracker is (see `Tracker size`_).
 
 Macros
 ~~~~~~
@@ -323,40 +372,42 @@ tracker SRAMs (TRK)    Flush with the north edge at the two ends of the tracker 
 
 Each macro is snapped to the site grid horizontally and to the M4 pitch vertically, so its pins lie on M4 tracks.
 
-The channel in front of a stack's pins holds the hold buffers of its inputs and the logic of its side at half density at most. Its width is (5 × inputs × 0.073 um² + unit area) / (0.5 × stack height), where 0.073 um² is the area of a BUFx2, and it is never narrower than 15.08 um (14 um and the keep-out).
+The channel in front of a stack's pins holds the hold buffers of its inputs and the logic of its side at half density at most. Its width is (5 × inputs × 0.073 um² + unit area) / (0.5 × stack height), where 0.073 um² is the area of a BUFx2, and it is never narrower than 15.08 um (14 um and the keep-out). The inputs tied to a constant take no hold buffers and are not counted.
 
-=========================================  =======================  =======  =================================
+=========================================  =======================  =======  ===================================
 Channel                                    Stack                    Inputs   Width
-=========================================  =======================  =======  =================================
-west of the copy-back block                western CB stack, 86.4   292      (106 + 924) / 43.2 = 23.8 um
-(fabric port, 6,000 cells, 924 um²)        um tall
-east of the read-data block                eastern RD stack, 134.4  320      floor of 15.08 um, while link
-(link receive)                             um tall                           receive stays under about 5,800
-                                                                             cells
-=========================================  =======================  =======  =================================
+=========================================  =======================  =======  ===================================
+west of the copy-back block                western CB stack, 86.4   292      (106 + 1,243) / 43.2 = 31.25 um,
+(fabric port, 8,608 cells, 1,243 um²)      um tall                           31.27 um on the site grid
+east of the read-data block                eastern RD stack, 134.4  320      (117 + 381) / 67.2 = 7.4 um, so
+(link receive, 2,467 cells, 381 um²)       um tall                           the floor of 15.08 um
+=========================================  =======================  =======  ===================================
 
-Unit areas in the table use the budget's cell counts at the 0.154 um² mean cell area of 12,600 um² over 82,000 cells. The first synthesis replaces them. The two gaps between the south blocks and the tracker SRAMs come to about 87 and 39 um, and the gap between the copy-back and read-data blocks to about 55 um, all well above the minimum.
+The fabric port came out 43% over its budget of 6,000 cells, so the west channel is 7.5 um wider than the 23.8 um that the budget gave. The gap between the copy-back and read-data blocks is 36.3 um, the gap between the tracker SRAMs 53.0 um, and the gaps between the south blocks and the tracker SRAMs 70.8 um (west) and 22.8 um (east), all above the minimum.
 
 Pins
 ~~~~
 
-Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, alternating between the two layers of their edge, at least two tracks apart, and 3 um clear of the die corners. The sections below follow from the macro positions of the outline above. Port counts are those of *Vervain-RA interface*, section Ports. The free tracks leave out those under the supply straps, which take 12 of every 84.4 M6 tracks, 8 of every 112.5 M5 tracks and 10 of every 84.4 M7 tracks.
+Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, alternating between the two layers of their edge, at least two tracks apart, and 3 um clear of the die corners. The sections follow from the macro positions above. Port counts are those of *Vervain-RA interface*, section Ports. The free tracks leave out those under the supply straps, which take 12 of every 84.4 M6 tracks, 8 of every 112.5 M5 tracks and 10 of every 84.4 M7 tracks.
 
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
 Edge   Section                            Ports                            Length  Layers  Pins   Free tracks    Tracks     Mean
                                                                            (um)                                  per pin    spacing
                                                                                                                             (um)
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
-west   north of the copy-back block       fab_req, fab_snp, fab_srsp,      128.2   M4, M6  678    2,671 + 1,718  6.5        0.19
+west   north of the copy-back block       fab_req, fab_snp, fab_srsp,      112.0   M4, M6  678    2,334 + 1,501  5.7        0.17
                                           fab_rdat (north to south)
-west   beside the copy-back block         fab_wdat                         86.7    M4, M6  259    1,806 + 1,162  11.5       0.33
-east   north of the read-data block       lnk_tx                           80.2    M4, M6  322    1,671 + 1,075  8.5        0.25
-east   beside the read-data block         lnk_rx                           134.7   M4, M6  321    2,805 + 1,805  14.4       0.42
-north  between the tracker SRAMs          register port, clocks, resets,   69.1    M5, M7  148    1,338 + 952    15.5       0.47
-                                          test
+west   beside the copy-back block         fab_wdat                         86.6    M4, M6  259    1,805 + 1,161  11.5       0.33
+east   north of the read-data block       lnk_tx                           64.0    M4, M6  322    1,334 + 858    6.8        0.20
+east   beside the read-data block         lnk_rx                           134.6   M4, M6  321    2,805 + 1,805  14.4       0.42
+north  west of the clock pins             register port, cfg_rst_n,        10.4    M5, M7  77     202 + 144      4.5        0.14
+                                          agent_rst_n
+north  clock pins                         agent_clk, scan_clk, cfg_clk,    18.0    M5      4      fixed 6 um
+                                          link_clk                                                apart
+north  east of the clock pins             link_rst_n, test                 10.4    M5, M7  67     202 + 144      5.2        0.16
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
 
-Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. In the densest section a layer carries one pin every 0.38 um, which is every eighth M4 track or every sixth M6 track, four times the two-track minimum. On the north edge the groups stand from west to east in this order: the register port with cfg_clk and cfg_rst_n, agent_rst_n, then agent_clk, scan_clk and link_clk in that order, link_rst_n, and the test pins.
+Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north edge between the tracker SRAMs is 50.9 um long. The four clock pins are placed first, in its middle, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east, with 6 um clear on each side, and the other north pins share the two stretches beside them. In the densest stretch, west of the clock pins, a layer carries one pin every 0.27 um, which is every fifth M5 track or every fourth M7 track, twice the two-track minimum or more.
 
 Crossing the SRAM stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,27 +441,37 @@ M9     vertical    VDD and VSS pair, 1.6 um wide and 3.8 um apart, every 10.8 um
 
 The M6 strap pitch is set by the crossing budget above, and it leaves 86% of the M6 tracks to signals.
 
-The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes, so each net has a bump every 56.6 um on the diagonal. The grid is placed with one column and one row through the centre of the copy-back block, which is a VDD site. With the outline above that gives four columns and six rows inside the die, twelve feed points on each net, one per 2,580 um² of core, and a column that passes within 0.4 um of the read-data block's centre. Each feed point sits on the nearest M9 strap of its net, at most 5.4 um away. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes, so each net has a bump every 56.6 um on the diagonal. The grid is placed with one column and one row through the centre of the copy-back block, which is a VDD site. With the outline above that gives four columns and five rows inside the die, ten feed points on each net, one per 2,650 um² of core. The read-data block's centre lies 26.7 um from the nearest VDD point and 24.5 um from the nearest VSS point. Each feed point sits on the nearest M9 strap of its net, at most 5.4 um away. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
 
-The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the two VDD points of its column, before the cells.
+The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The IR analysis has not been run yet, since no layout has been routed.
 
 Cell budget
 -----------
 
-==============================================  ========================
-Part                                            Planned cells at 128 entries
-==============================================  ========================
-request tracker                                 36,000
-fabric port                                     6,000
-link transmit and receive with the crossings    20,000
-snoop resolver                                  4,000
-buffer control                                  5,000
-register port                                   2,000
-clock tree, hold and repair                     16,000
-total                                           89,000
-==============================================  ========================
+The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage).
 
-The specification plans about 82,000 placed cells, so the first synthesis sets TRACKER_ENTRIES to the value that comes nearest that figure.
+==============================================  ==================  ====================
+Part                                            Planned at 128      Synthesized at 48
+==============================================  ==================  ====================
+request tracker                                 36,000              15,216
+fabric port                                     6,000               9,086
+link transmit and receive with the crossings    20,000              34,526
+snoop resolver                                  4,000               6,287
+buffer control and read return                  5,000               3,644
+register port                                   2,000               1,413
+clocks, resets and glue logic                                       428
+clock tree, hold and repair                     16,000              not yet measured
+total                                           89,000              70,600
+==============================================  ==================  ====================
+
+The link side came out far over its budget. The receive queue (15,466 cells, its 64 entries in flops) and the data FIFO (10,415) are the largest parts of it.
+
+Tracker size
+~~~~~~~~~~~~
+
+The first synthesis at the planned 128 entries gave 93,501 cells, of which the tracker took 36,387 and the link side with its crossings about 34,300. Synthesis at 80 and at 48 entries gave 78,362 and 70,600 cells. Placement at 48 entries, with scan flops, port buffers, repair buffers, the scan_en tree and the trial clock tree, gave 78,725 placed cells, about 11% above synthesis and before hold repair, for which about 7,000 buffers are planned. 48 entries, the lowest value that the requirements accept, therefore comes nearest the specification's 82,000 placed cells, and TRACKER_ENTRIES is 48 (run record *Tracker size from the first synthesis*). A smaller link side would let the tracker grow again.
+
+With 48 entries the throughput of one line every two agent cycles in each direction holds while the home round trip, counted from allocation to retirement, stays under 48 agent cycles (45.7 ns).
 
 About 50 ps of hold must be fixed at each timed macro input, which takes about five delay buffers of about 10 ps at the fast corner.
 
@@ -430,15 +491,17 @@ Link reset recovery
 
 A link reset ends the session and resets the link side of each crossing, while the agent domain keeps running with session_open low.
 
-* fab_req_ready stays low until the next session opens.
+* fab_req_ready stays low until the next session opens. A request that has no entry yet waits in R1.
 * Each read without read-done ends with one error response, counted in READ_ERRORS, and retires. Reads whose read-done has arrived complete from the buffer.
-* Each pending copy-back keeps its entry and buffer line. When the new session opens it is read from the copy-back buffer and sent again with resend set, and it takes a copy-back credit again. A copy-back whose resend an invalidating snoop has cancelled retires without being sent.
-* The answers of snoops at the L2 are taken and dropped. Snoops in S1 and S2 and parked snoops are dropped. A snoop already valid in S3 stays valid until the L2 takes it, because valid may not fall before the transfer, and its answer is dropped too.
+* Each pending copy-back keeps its entry and buffer line. When the new session opens it is read from the copy-back buffer and sent again with resend set, and it takes a copy-back credit again. A snoop that hit it never cancels this resend, and the entry retires only with its CopyBackAck.
+* Snoops in S1 and S2 and parked snoops are dropped, since the home sends them again. A snoop already valid in S3 stays valid until the L2 takes it, because valid may not fall before the transfer.
+* The L2's answers to snoops of the old session are taken as they come. An answer without data is dropped. An answer with data is kept, with a copy-back buffer line outside the tracker's lines, and sent in the new session as a CopyBack with resend set, with a tag from TRACKER_ENTRIES up and a copy-back credit. Its CopyBackAck frees the line and the tag. An answer with data from the L2 that has not wholly left link transmit is kept in the same way. An answer from the copy-back buffer is dropped, since its copy-back is sent again.
+* A request waits in R1 while a snoop of its line from the old session is still at the L2, or while a kept answer of its line is pending.
 * Pushes into the transmit FIFOs are dropped while their agent side is in reset.
 
-The home writes a resent copy-back only if its directory still names this agent as owner, so an old copy-back cannot overwrite newer data.
+The home writes memory from any CopyBack, resent or not, only if its directory names this agent as owner of the line, so an old copy-back cannot overwrite newer data. That also makes every resend safe, which is why a snoop no longer cancels one. The message model found both faults of the earlier rules. With only resent copy-backs checked by the home, a copy-back whose fab_req_valid was high when the L2 answered a snoop with data reached the home after the line had moved on. With a cancelled resend, an invalidating snoop's SnoopRespData lost in the link reset took the last copy of the line with it.
 
-Open item. A SnoopRespData that is in the data FIFO when the link resets is lost, and with it any dirty line that the L2 gave up for it. The planned fix reserves copy-back slots for dirty snoop answers and holds each until the home acknowledges it, so that it can be sent again after a link reset like a copy-back. That fix needs an acknowledgement message from the home, and it is not in this plan yet.
+Review case R2-6 left dirty snoop data in the transmit path unprotected at a link reset. The kept answers close it, and they need no new message from the home, because a kept answer travels as a copy-back and is acknowledged as one. The rule assumes that the PHY delivers every flit that link transmit has handed to it.
 
 Errors
 ------
@@ -448,52 +511,47 @@ Condition                                                                       
 ==============================================================================  ==================  ==============
 request with the reserved opcode (accepted and dropped)                         fabric port         FABRIC_ERRORS
 fab_srsp transfer with no outstanding snoop                                     snoop resolver      FABRIC_ERRORS
-unexpected message from the home (*Vervain-RA interface*, section Ordering)     S1 or link receive  HOME_ERRORS
-flit received before SessionAck, other than SessionAck                          link receive        HOME_ERRORS
-flit or slot with an unknown message type                                       link receive        LINK_ERRORS
+CopyBackAck or read-done for a tag that does not expect it                      S1                  HOME_ERRORS
+second snoop of a line with a snoop of the current session outstanding          snoop resolver      HOME_ERRORS
+flit received before SessionAck, other than SessionAck                          link receive        LINK_ERRORS
+slot or data flit of a type that travels only toward the home                   link receive        LINK_ERRORS
+slot with an unknown message type (dropped alone)                               link receive        LINK_ERRORS
+ReadData beat out of order for its line, or with a tag of 128 or more           link receive        LINK_ERRORS
 push that would overflow the receive queue                                      receive queue       LINK_ERRORS
 read ended with an error response by a link reset                               read return         READ_ERRORS
 ==============================================================================  ==================  ==============
 
+A snoop between the two beats of a ReadData cannot be seen by the agent, because beat 0 enters no queue, and it is neither counted nor corrected. A read that the home grants with an error state ends with resp 2 and is not counted.
+
 Protocol models
 ---------------
 
-The coherence and link protocol is model-checked in Murphi before the tracker and snoop RTL is written, at the smallest size at which requests collide. The message model exchanges messages between the agent with its L2 and the home with one other requester. A message that a state does not expect is an error, and ReadData is two messages, so a snoop can fall between its beats. The pipeline model follows R0 to R2 and S0 to S3 cycle by cycle, with the tracker, the outstanding-snoop table and the fabric handshakes, and only the stalls and bypasses that this plan states. Both check single ownership, data, order and deadlock. Each counterexample becomes a testbench run. The models have not been run yet, and their results, with what each leaves out, are added here when they have.
+The coherence and link protocol was model-checked in Murphi before the tracker and snoop RTL was written, at the smallest size at which requests collide. The message model exchanges messages between the agent with its L2 and the home with one other requester. A message that a state does not expect is an error, and ReadData is two messages, so a snoop can fall between its beats. The pipeline model follows R0 to R2 and S0 to S3 cycle by cycle, with the tracker, the outstanding-snoop table and the fabric handshakes, and only the stalls and bypasses that this plan states. Both check single ownership, data, order and deadlock.
+
+Every passing run and every variant gave the expected result. The guide *Protocol models* lists the runs, their state counts and times, what each model leaves out, and the directed test that each counterexample became. The rules that the models decided stand in *Vervain-RA interface* and in the sections of this plan above. The link reset is checked only in the message model with one line, and the pipeline model runs with the session open.
 
 Figures from the first runs
 ---------------------------
 
-The figures in this section are not measured yet. Each is filled in from the run named beside it, whose record gives the details.
+Each figure comes from the run named beside it. The runs table and its records give the details. Timing and area rest on typical-only SRAM views and are estimates.
 
-========================================  ==================================  =============
-Figure                                    Run that sets it                    Value
-========================================  ==================================  =============
-TRACKER_ENTRIES                           first synthesis                     not yet run
-standard-cell area                        first synthesis                     not yet run
-core and die outline                      first floorplan                     not yet run
-west and east channel widths              first floorplan                     not yet run
-cells, request tracker                    first synthesis                     not yet run
-cells, fabric port                        first synthesis                     not yet run
-cells, link transmit and receive          first synthesis                     not yet run
-cells, snoop resolver                     first synthesis                     not yet run
-cells, buffer control                     first synthesis                     not yet run
-cells, register port                      first synthesis                     not yet run
-cells, clock tree, hold and repair        first routed layout                 not yet run
-hold buffers at macro inputs              first routed layout                 not yet run
-chains per tree and longest chain         first scan stitching                not yet run
-static IR drop, VDD and VSS               first routed layout                 not yet run
-========================================  ==================================  =============
+========================================  ============================================  =========================================
+Figure                                    Run                                           Value
+========================================  ============================================  =========================================
+TRACKER_ENTRIES                           first synthesis, 48 (commit 56fa74b)          48
+standard-cell area                        timing fixes (commit 3168660)                 9,827 um², 70,344 cells
+core and die outline                      timing fixes (commit 3168660)                 core 132.84 x 199.26 um, die 137.16 x
+                                                                                        205.74 um
+west and east channel widths              timing fixes (commit 3168660)                 31.27 um and 15.08 um
+cells by unit                             first synthesis, 48 (commit 56fa74b)          see `Cell budget`_
+placed cells before hold repair           first synthesis, 48 (commit 56fa74b)          78,725
+cells, clock tree, hold and repair        first routed layout                           not yet run
+hold buffers at macro inputs              first routed layout                           not yet run
+chains per tree and longest chain         first scan stitching                          not yet recorded
+static IR drop, VDD and VSS               first routed layout                           not yet run
+========================================  ============================================  =========================================
 
 Clock insertion split
 ~~~~~~~~~~~~~~~~~~~~~
 
-Delays at SS in ps, from the trial tree of the first placement.
-
-========================================  ===========  ===========  ===========  =================
-Segment                                   agent_clk    link_clk     cfg_clk      scan_clk (shift)
-========================================  ===========  ===========  ===========  =================
-pin to OCC or switch                      not yet run  not yet run  not yet run  not yet run
-OCC or switch cells                       about 50     about 50     not yet run  not yet run
-trunk and tree with clock gates           not yet run  not yet run  not yet run  not yet run
-total (the specification allows 380)      not yet run  not yet run  not yet run  not yet run
-========================================  ===========  ===========  ===========  =================
+No run record gives the split between pin wire, OCC, trunk and tree yet. The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics, an estimate. The gate and OR cell of each OCC take about 50 ps at SS.
