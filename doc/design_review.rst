@@ -19,32 +19,32 @@ Plan review
      - At full rate a read line and a copy-back arrive every two agent cycles. fab_rdat had to carry two read beats and the copy-back's completion in those two cycles, so the block moved one line every three cycles (22.4 GB/s). The single receive-queue pop was also fully used.
      - serious
      - A copy-back has no fabric response, and the agent owns the line from the handshake of its second write beat. The queue pops a second message in a cycle when it is a CopyBackAck and neither message is a snoop.
-     - Workload run, with bench_tx_line_cycles and bench_rx_line_cycles at most 2.0 while both directions run at full rate.
+     - Bench run workload, with tx_line_cycles and rx_line_cycles at most 2.0 while both directions run at full rate. It measures 2.157 and 2.158 at commit 1218979, which is listed as a miss.
    * - DR-2
      - One receive-queue write pointer could move by four in a link cycle. From 3 to 6 its Gray code changes three bits, so the agent side could sample a value that was never written and pop a stale slot, such as an old CopyBackAck for a reused tag.
      - serious
      - Each of the four banks has its own Gray write pointer. A bank takes at most one write per link cycle, so its pointer steps by one.
-     - Assertion that each bank pointer moves by at most one per cycle, a testbench run of every valid-slot pattern at full pop rate, and the sign-off crossings check.
+     - Assertion that each bank pointer moves by at most one per cycle, bench run rx_queue (every valid-slot pattern at full pop rate), and the sign-off crossings check.
    * - DR-3
      - The L2 sends ReadUnique A. The home serves another requester on A first, snoops this agent and holds the read until the snoop is answered. The snoop was parked until the read retired, which needed the home's data, so both agents hung.
      - serious
      - A snoop that hits a read without data passes to the L2 at once. Only a snoop that finds read-done already arrived is parked, until the read's beat 1 has left fab_rdat.
-     - Message model (deadlock), and a testbench collision run with the snoop before and after read-done.
+     - Message model run message_collide (deadlock check), and bench run snoop_read with the snoop before and after read-done.
    * - DR-4
      - A dirty copy-back of A is accepted in cycle 9 and sits in R1 in cycle 10 while an invalidating snoop to A is in S1. S1 compared only with the entries and R2, so it missed, the L2 answered without data and the home used stale memory. A copy-back in the skid buffer, or handed over while the snoop waited at fab_snp, failed the same way.
      - serious
      - The fabric handshakes order a snoop and a copy-back of one line. S1 compares with the entries, R1 and R2, and R1 compares each copy-back with the snoops that have passed S1. A match is answered from the copy-back buffer. R2-1 widens the R1 compare.
-     - Pipeline model, and a testbench sweep of the copy-back handshake from four cycles before to four cycles after the snoop, also with fab_snp_ready held low.
+     - Pipeline model runs pipeline_one_line and pipeline_two_lines, and bench run snoop_sweep (the copy-back handshake from four cycles before to four cycles after the snoop, also with fab_snp_ready held low).
    * - DR-5
      - With 32 queue slots all granted and fab_snp_ready low, the home filled the queue and then sent ReadData, whose read-done had no slot. Link receive has no ready, so the read was lost. Acknowledgements alone take half a slot per cycle, so 32 slots could not serve a credit loop over 64 cycles.
      - serious
      - Every queue message, read-done included, uses a granted slot. The queue holds 64 messages, and the plan states the longest credit loop that it serves at full rate.
-     - Testbench run with a long home round trip and fab_snp_ready stalls that checks that no message is lost, and the workload figures.
+     - Bench run rx_queue (a credit loop of over 64 agent cycles with fab_snp_ready stalls, no message lost), and the figures of bench run workload.
    * - DR-6
      - An entry is held for the link round trip plus about 14 agent cycles, so a 120-cycle round trip needed 134 entries at full rate.
      - minor
      - The throughput condition counts the home round trip from allocation to retirement.
-     - Workload run with the round trip, counted that way, set just under TRACKER_ENTRIES.
+     - Bench run workload, with the round trip, counted that way, held under TRACKER_ENTRIES.
    * - DR-7
      - The OCC's scan-side enable came through a synchronizer on scan_clk, which is stopped after the last shift, so the PLL-side gate never opened and no capture pulse came. On unload the first two scan_clk edges only moved the synchronizer, so each chain shifted two bits short, and a synchronizer that powered up at 1 stopped agent_clk.
      - serious
@@ -54,12 +54,12 @@ Plan review
      - With 40 reads outstanding, an agent reset freed every tag and line. A read in the next cycle took tag 0 and line 0, and the home's ReadData for the old tag 0 reached the L2 as good data.
      - serious
      - An agent reset also holds the link domain in reset and so ends the link session. The home drops every transaction of the link, and credits restart from their limits. R2-5 adds the session handshake that makes this hold.
-     - Testbench reset run with the agent reset alone in mid-traffic and a read in the first cycle after it, checked by the scoreboard.
+     - Bench runs reset (the agent reset alone in mid-traffic and a read in the first cycle after it, checked by the reference model) and reset_sweep.
    * - DR-9
      - A link reset in the cycle after a copy-back's first data flit cleared the data FIFO, and the copy-back ended with an error, so the L2's evicted line was lost.
      - serious
      - Pending copy-backs keep their entries and buffer lines through a link reset and are sent again when it ends. Outstanding reads end with an error response, and the home drops partial copy-backs.
-     - Testbench run with a link reset while copy-backs stand in every stage, comparing the home model's memory with the reference model.
+     - Bench runs reset and reset_sweep, with a link reset while copy-backs stand in every stage, comparing the home model's memory with the reference model.
    * - DR-10
      - Capture mode defines scan_clk and not cfg_clk, so crossing constraints written for cfg_clk matched nothing, and paths from scan_clk to agent_clk were timed as synchronous with edges 8 ps apart.
      - minor
@@ -103,18 +103,18 @@ The plan with the fixes above was reviewed again in the same way.
    * - R2-1
      - With the tracker full, a copy-back waited in the fabric port register or the skid buffer. R1 compared copy-backs only with snoops that the L2 had not yet accepted, so a snoop accepted in the meantime missed the copy-back and the home used stale data.
      - serious
-     - An outstanding-snoop table keeps each snoop until its L2 answer is taken, and R1 compares each copy-back with it. The L2's answer is held until every request handed over before the snoop's fab_snp transfer has passed R1, and an answer without data is then replaced by the line from the copy-back buffer.
-     - Pipeline model, and the testbench's handshake sweep with the tracker full.
+     - An outstanding-snoop table keeps each snoop until its L2 answer is taken, and R1 compares each copy-back with it. An answer without data is held only while a copy-back of its own line, handed over before the snoop's fab_snp transfer, has not yet passed R1, and it is then replaced by the line from the copy-back buffer. The first form of this fix held every answer until all earlier requests had passed R1, which deadlocked (M-5).
+     - Pipeline model runs pipeline_one_line and pipeline_two_lines, their variant pipeline_earlier_rule (the compare against snoops not yet accepted, with nothing held, which serves stale data), and bench run snoop_sweep with the tracker full.
    * - R2-2
      - Requests without credit stood at the heads of the shared transmit FIFOs and held back the snoop responses behind them, so the link deadlocked.
      - serious
      - Read and copy-back credits are taken at allocation in the agent domain, so no FIFO head waits for a credit. The home reserves room for each snoop's answer when it sends the snoop.
-     - Message model (deadlock), and a testbench run with a read credit limit of 1.
+     - Message model run message_collide (deadlock check), and bench run credits with a read credit limit of 1.
    * - R2-3
      - A snoop sent between the two beats of ReadData was taken as ordered before the read, which gave the line two owners.
      - serious
-     - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The message model checks the rule with ReadData as two messages, and the agent counts a breach in HOME_ERRORS.
-     - Message model, and testbench run 4.
+     - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The agent cannot see a breach, because beat 0 enters no queue, so the rule binds the home alone.
+     - Message model run message_collide with ReadData as two messages, its variant message_no_last_beat_rule (two owners without the rule), and the bench's home model, which keeps the rule in every run.
    * - R2-4
      - At-speed capture pulses could reach flops before scan_en had fallen there, and no mode timed that path.
      - serious
@@ -124,9 +124,74 @@ The plan with the fixes above was reviewed again in the same way.
      - The home was not told of an agent reset, so responses of the old session could reach reused tags.
      - serious
      - A session handshake (SessionStart, SessionAck) is added. After an agent or link reset no fabric request is accepted until the home confirms that it has dropped the old session.
-     - The testbench's reset runs.
+     - Bench runs reset and reset_sweep.
    * - R2-6
      - Recovery from a link reset could overwrite newer data with an old copy-back, and it lost dirty snoop data.
      - serious
-     - Resent copy-backs carry a resend bit, and the home writes one only if its directory still names this agent as owner. Dirty snoop data that is in the data FIFO at a link reset is still lost, and that part is open. The planned fix reserves copy-back slots for dirty snoop answers and holds each until the home acknowledges it.
-     - The resend part by the testbench's link-reset run of DR-9, with the home model keeping the owner rule. The open part has no test yet.
+     - Resent copy-backs carry a resend bit, and the home writes any copy-back only if its directory names this agent as owner (M-4). A snoop answer with data that a link reset catches in the L2 or in the transmit path is kept with a buffer line of its own and sent in the new session as a resent copy-back (M-2).
+     - Bench run reset (copy-backs and dirty snoop data in flight at a link reset). It fails at commit 1218979, whose RTL still drops such answers, and is listed as a miss.
+
+Faults found by the protocol models
+-----------------------------------
+
+The two Murphi models were run against the fixed plan before the tracker and snoop RTL was written (guide *Protocol models*). Each row is a fault that a model run showed, named by the variant run that removes the rule and fails. The failing case is that run's first counterexample, which is kept with the project's test inputs. Every fix stands in *Vervain-RA interface* and *Vervain-RA design plan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M-1
+     - The L2 copies back dirty line A. After the CopyBack has entered the transmit crossing, an invalidating snoop of A hits the entry, is answered from the buffer, and cancels the resend. A link reset then loses the SnoopRespData, and the cancelled copy-back was the last copy of the line.
+     - serious
+     - A snoop never cancels a resend. The entry retires only with its CopyBackAck, and the owner rule of M-4 makes every resend safe.
+     - Message model run message_cancel_resend, and bench run reset (copy-backs hit by a shared and by an invalidating snoop across a link reset), which fails at commit 1218979 on the case of M-2.
+   * - M-2
+     - The L2 holds A dirty and answers an invalidating snoop of A with its data. A link reset comes while the answer is in the transmit path, or before the L2 has answered, and the agent drops the answer, so the newest data of A is lost. This is the open part of R2-6.
+     - serious
+     - Such an answer is kept with a buffer line of its own and sent in the new session as a CopyBack with resend set, with a copy-back credit and a tag outside the tracker's. Its CopyBackAck frees it.
+     - Message model run message_drop_answers, and bench run reset (dirty snoop data in flight at a link reset), which fails at commit 1218979.
+   * - M-3
+     - As in M-2, the answer is kept, and a ReadShared of A is handed over as soon as fab_req_ready rises after the reset. The read reaches the home before the kept answer, so the home holds a read and a copy-back of one line.
+     - serious
+     - A request waits in R1 while a snoop of its line from the old session is still at the L2 or a kept answer of its line is pending.
+     - Message model run message_read_before_kept. The directed test in *Protocol models* is not yet in the bench.
+   * - M-4
+     - The L2 raises fab_req_valid for a copy-back of dirty line A while fab_req_ready is low, answers an invalidating snoop of A with its data, and the copy-back is then taken. The CopyBack reaches the home after the line has moved to another requester, who has written it back, and overwrites the newer data, because the home checked only resent copy-backs against its directory.
+     - serious
+     - The home writes memory from any CopyBack only while its directory names this agent as owner of the line.
+     - Message model run message_guard_resend_only. The directed test is not yet in the bench, whose home model still checks resent copy-backs only.
+   * - M-5
+     - READ_CREDITS is 1. A ReadShared of A holds the credit, and the home snoops A before serving it. A ReadShared of B, handed over before the snoop's fab_snp transfer, waits for the credit, and the snoop's answer, held until every earlier request had passed R1, never reaches the home, so both reads hang.
+     - serious
+     - An answer is held only while a copy-back of its own line is still in front of R1 (the fix of R2-1). Other answers go on.
+     - Message model run message_hold_in_order, pipeline model run pipeline_hold_every_request, and bench run credits (READ_CREDITS 1 with snoop answers passing the waiting requests).
+   * - M-6
+     - An answer without data is held for a copy-back of A, whose CopyBackAck then arrives. A new copy-back of B takes the freed buffer line, and the replacement sends B's data as A's.
+     - serious
+     - A held answer is replaced from the buffer only while the recorded copy-back is pending. After its CopyBackAck the answer goes unchanged.
+     - Message model run message_replace_retired. The directed test is not yet in the bench.
+   * - M-7
+     - Without the replacement, the SnoopResp of a held answer goes through the message FIFO and reaches the link ahead of the CopyBack, which waits in the data FIFO behind lnk_tx_ready, so the home serves stale memory.
+     - serious
+     - The held answer is replaced by SnoopRespData from the buffer, which follows the CopyBack in the data FIFO.
+     - Pipeline model run pipeline_no_replace. The directed test with lnk_tx_ready low is not yet in the bench.
+   * - M-8
+     - A snoop of A finds the read of A after its read-done and is parked by S2. The read's beat 1 leaves fab_rdat between the snoop's S1 and S2 cycles, so the snoop is parked on a retired entry and lost.
+     - serious
+     - S1 writes the park with its own update, and treats a read whose beat 1 is transferred in the S1 cycle as retired.
+     - Pipeline model run pipeline_park_in_s2, and bench run snoop_read (parked snoops), without the fab_rdat_ready sweep of the directed test.
+   * - M-9
+     - A read of A and a copy-back of B are handed over in consecutive cycles. R1's line compare and free-entry pick did not see R2, whose entry is written only at the end of R2, so both took the same entry.
+     - serious
+     - R1's compare and pick include the request in R2.
+     - Pipeline model run pipeline_r1_blind_to_r2, and the bench's home model, which fails a run on a tag that is still in use.
+   * - M-10
+     - COPYBACK_CREDITS is 1 and a copy-back of A is pending. A copy-back of B waits in R1 for the credit. A snoop of B waits in S2 for R1, and the CopyBackAck of A that would free the credit stands in the receive queue behind a snoop of A, so the pipeline hangs.
+     - serious
+     - A snoop that finds a copy-back waiting in R1 passes to the L2, and R1 records the match when the copy-back passes. If R1 allocates the copy-back in the snoop's S1 cycle, the snoop is answered from the buffer.
+     - Pipeline model run pipeline_r1_hit_waits. The directed test is not yet in the bench.
