@@ -350,7 +350,7 @@ Each unexpected message is dropped without changing any entry, and the messages 
    * - A queued message for which the receive queue has no slot
      - LINK_ERRORS
 
-LINK_ERRORS counts each flit in which link receive dropped at least one message once. HOME_ERRORS counts each dropped message.
+LINK_ERRORS counts one for each flit in which link receive dropped a message, however many it dropped. HOME_ERRORS counts one for each dropped message.
 
 Latency
 -------
@@ -367,14 +367,14 @@ Throughput is one 64-byte line every two agent cycles in each direction at once,
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock. Every clock must run while its reset is asserted. Each reset must stay asserted for at least 40 ns, which covers 4 cycles of cfg_clk and more than 32 cycles of agent_clk and link_clk, enough to clear every pipeline and every crossing that it touches. The same length holds when two or three resets overlap, in any order.
+Each reset is asserted asynchronously and released through a synchronizer in its own clock. Every clock must run while its reset is asserted. Each reset must stay asserted for at least 40 ns, which covers 4 cycles of cfg_clk and more than 32 cycles of agent_clk and link_clk, enough to clear every pipeline and every crossing that it touches. The same length holds when two or three resets overlap, in any order. Where an agent reset overlaps a link reset, the outcome is that of the agent reset.
 
 When a reset pin falls, the registered outputs of its domain clear on the first rising edge of the domain's clock. A ready or valid that was high before the reset can therefore still be high when sampled on that edge, and it is low from the second edge on. A transfer on that first edge still counts for the side that receives it. Data that the agent sends on it has been sent, and data that the agent takes on it is lost with the rest of the domain's state.
 
 agent_rst_n
 ~~~~~~~~~~~
 
-An agent reset clears the agent domain (tracker, fabric port, snoop and copy-back state) and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters. It also holds the link domain in reset, so the link session ends, LINK_ERRORS is cleared, and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. The registers keep their values, and the agent uses them again after the reset. While agent_rst_n is asserted, and on the first four rising edges of agent_clk after it rises, every fabric ready and valid is sampled low. fab_req_ready then stays low until the new session opens.
+An agent reset clears the agent domain (tracker, fabric port, snoop and copy-back state) and the HOME_ERRORS, READ_ERRORS and FABRIC_ERRORS counters. It also holds the link domain in reset, with every effect of a link reset on the link side, so the link session ends, LINK_ERRORS is cleared, and no response to an old tag reaches a new entry. The L2 is taken to be reset with it, since its outstanding requests are dropped. The registers keep their values, and the agent uses them again after the reset. While agent_rst_n is asserted, and on the first four rising edges of agent_clk after it rises, every fabric ready and valid is sampled low. fab_req_ready then stays low until the new session opens.
 
 link_rst_n
 ~~~~~~~~~~
