@@ -140,7 +140,7 @@ Address  Name              Access   Reset       Meaning
 0x0C     TRACKER_CAP       RW       entries     entries that new allocations may use, 1 to TRACKER_ENTRIES
 0x10     STATUS            RO       0           [0] session open, [15:8] entries in use, [16] link in reset
 0x14     HOME_ERRORS       RC       0           unexpected messages from the home, dropped
-0x18     READ_ERRORS       RC       0           reads ended with an error response
+0x18     READ_ERRORS       RC       0           reads ended with an error response by a link reset
 0x1C     FABRIC_ERRORS     RC       0           requests with the reserved opcode, and unexpected snoop responses
 0x20     LINK_ERRORS       RC       0           received flits with a message dropped by link receive
 =======  ================  =======  ==========  ===================================================================
@@ -170,7 +170,7 @@ Type      Message              Direction   Fields
 0xC       ReadData             from home   header: beat [4], tag [13:6], granted state [15:14] (0 shared, 1 unique, 2 error)
 ========  ===================  ==========  =======================================================
 
-Unused bits are zero when sent and ignored when received. A CopyBack and a SnoopRespData are two data flits, beat 0 and then beat 1, with nothing between them in the same direction. A ReadData is two data flits, beat 0 and beat 1, which may have other flits between them. A ReadData with granted state 2, or the unused state 3, ends its read with resp 2 and data zero.
+Unused bits are zero when sent and ignored when received. A CopyBack and a SnoopRespData are two data flits, beat 0 and then beat 1, with nothing between them in the same direction. A ReadData is two data flits, beat 0 and beat 1, which may have other flits between them. A ReadData with granted state 2, or the unused state 3, ends its read with resp 2 and data zero, and is not counted in READ_ERRORS.
 
 The tag of a read or of a copy-back from the L2 is its tracker entry, from 0 to TRACKER_ENTRIES - 1, and the line of a read is its read-data buffer line, which equals the tag in this implementation. A CopyBack that carries a kept snoop answer after a link reset (see `Link reset`_) has a tag from TRACKER_ENTRIES to 255. A tag is in use from the request until the home's ReadData beat 1 or CopyBackAck for it. The agent sends no request with a tag that is in use.
 
