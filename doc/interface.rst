@@ -302,9 +302,9 @@ Tracker and credits
    * - Case
      - Outcome
    * - Tracker full, or at TRACKER_CAP
-     - fab_req_ready is low while the entries in use and the requests taken at fab_req but not yet allocated or dropped number TRACKER_CAP or more. No request is taken beyond that count.
+     - From the edge after the entries in use reach TRACKER_CAP, fab_req_ready is low. Requests taken before then that find no entry wait in the request pipeline, at most three of them, and get entries in fab_req order as entries retire. fab_req_ready is also low while those three places are full.
    * - TRACKER_CAP lowered below the entries in use
-     - Every entry in use completes as usual. fab_req_ready stays low until the count above has fallen below the new cap.
+     - Every entry in use completes as usual. fab_req_ready stays low until the entries in use have fallen below the new cap.
    * - TRACKER_CAP raised
      - New allocations may use the new cap within 8 agent cycles of reg_ack.
    * - Read credits at zero
