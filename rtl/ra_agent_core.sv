@@ -174,9 +174,9 @@ module ra_agent_core
   logic              rr_push;
   logic [LINE_W-1:0] rr_push_tag;
   logic [1:0]        rr_push_state;
-  logic              rr_read_next;
-  logic              rr_read_next_parity;
+  logic              rr_push_bank;
   logic              rr_read;
+  logic              rr_read_bank;
   logic [LINE_W-1:0] rr_read_tag;
   logic [TID_W-1:0] tracker_tid0;
   logic [TID_W-1:0] tracker_tid1;
@@ -313,9 +313,9 @@ module ra_agent_core
     .rr_push              (rr_push),
     .rr_push_tag          (rr_push_tag),
     .rr_push_state        (rr_push_state),
-    .rr_read_next         (rr_read_next),
-    .rr_read_next_parity  (rr_read_next_parity),
+    .rr_push_bank         (rr_push_bank),
     .rr_read              (rr_read),
+    .rr_read_bank         (rr_read_bank),
     .rr_read_tag          (rr_read_tag),
     .tracker_tid0         (tracker_tid0),
     .tracker_tid1         (tracker_tid1),
@@ -436,9 +436,9 @@ module ra_agent_core
     .push             (rr_push),
     .push_tag         (rr_push_tag),
     .push_state       (rr_push_state),
-    .read_next        (rr_read_next),
-    .read_next_parity (rr_read_next_parity),
+    .push_bank        (rr_push_bank),
     .read             (rr_read),
+    .read_bank        (rr_read_bank),
     .read_tag         (rr_read_tag),
     .word_tid0        (tracker_tid0),
     .word_tid1        (tracker_tid1),

@@ -119,19 +119,16 @@ module ra_fabric_port
     end
   end
 
-  // Take a request only if every request in the pipeline can get an entry
-  // Entries in use, R1 and the skid buffer together grow only by a transfer,
-  // so ready stays low at the tracker cap and while the tracker is full.
+  // Take requests while the tracker is below its limit
+  // The entries in use and the request in R1 bound the entries in use at the
+  // next edge, so the registered ready is low whenever the tracker is full or
+  // at its cap. Requests in the skid buffer wait in R1 as for a credit.
   logic [1:0]       req_occupied;
   logic [REQ_W-1:0] req_head_entry;
   logic [REQ_W-1:0] req_next_entry;
-  logic [8:0]       requests_held;
   logic             request_room;
 
-  always_comb begin
-    requests_held = {1'b0, entries_committed} + 9'(req_occupied[0]) + 9'(req_occupied[1]) + 9'(req_transfer);
-    request_room  = requests_held < {1'b0, entry_limit};
-  end
+  assign request_room = entries_committed < entry_limit;
 
   ra_skid_buffer #(
     .WIDTH (REQ_W),

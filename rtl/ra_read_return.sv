@@ -12,11 +12,11 @@ module ra_read_return
   input  logic              push,
   input  logic [LINE_W-1:0] push_tag,
   input  logic [1:0]        push_state,
+  input  logic              push_bank,
 
   // Tracker SRAM
-  output logic              read_next,
-  output logic              read_next_parity,
   output logic              read,
+  output logic              read_bank,
   output logic [LINE_W-1:0] read_tag,
   input  logic [TID_W-1:0]  word_tid0,
   input  logic [TID_W-1:0]  word_tid1,
@@ -42,16 +42,18 @@ module ra_read_return
 
   // Order of read-dones
   // Every read holds one entry, so the queue never fills.
-  logic [LINE_W+1:0]  order [E];
+  logic [LINE_W+2:0]  order [E];
   logic [LINE_W-1:0]  order_head;
   logic [LINE_W-1:0]  order_tail;
   logic [COUNT_W-1:0] order_count;
   logic               order_pop;
   logic [LINE_W-1:0]  head_tag;
   logic [1:0]         head_state;
+  logic               head_bank;
 
   assign head_tag   = order[order_head][LINE_W-1:0];
   assign head_state = order[order_head][LINE_W +: 2];
+  assign head_bank  = order[order_head][LINE_W + 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,15 +73,16 @@ module ra_read_return
 
   always_ff @(posedge clk) begin
     if (push) begin
-      order[order_tail] <= {push_state, push_tag};
+      order[order_tail] <= {push_bank, push_state, push_tag};
     end
   end
 
   // Stage A reads the tracker SRAM word for the transaction ID
-  // Its first cycle reads and its second takes the word. The tracker learns
-  // one cycle ahead which SRAM will be read, so R2 writes the other one.
+  // Its first cycle reads and its second takes the word. R2 writes the other
+  // SRAM in the cycle of the read.
   logic              a_valid;
   logic              a_first;
+  logic              a_bank;
   logic [LINE_W-1:0] a_tag;
   logic [1:0]        a_state;
   logic [TID_W-1:0]  a_tid;
@@ -99,15 +102,14 @@ module ra_read_return
   logic              in_flight;
 
   always_comb begin
-    word_tid         = a_tag[0] ? word_tid1 : word_tid0;
+    word_tid         = a_bank ? word_tid1 : word_tid0;
     issue            = b_valid && ({1'b0, rdat_count} + {2'b0, in_flight} <= 3'd2);
     b_free           = !b_valid || (issue && b_beat);
     a_move           = a_valid && !a_first && b_free;
     a_load           = (order_count != '0) && (!a_valid || a_move);
     order_pop        = a_load;
-    read_next        = a_load;
-    read_next_parity = head_tag[0];
     read             = a_valid && a_first;
+    read_bank        = a_bank;
     read_tag         = a_tag;
   end
 
@@ -129,6 +131,7 @@ module ra_read_return
     if (a_load) begin
       a_tag       <= head_tag;
       a_state     <= head_state;
+      a_bank      <= head_bank;
       a_tid_valid <= 1'b0;
     end else if (a_valid && !a_first && !a_tid_valid) begin
       a_tid       <= word_tid;

@@ -84,9 +84,9 @@ module ra_tracker
   output logic                       rr_push,
   output logic [LINE_W-1:0]          rr_push_tag,
   output logic [1:0]                 rr_push_state,
-  input  logic                       rr_read_next,
-  input  logic                       rr_read_next_parity,
+  output logic                       rr_push_bank,
   input  logic                       rr_read,
+  input  logic                       rr_read_bank,
   input  logic [LINE_W-1:0]          rr_read_tag,
   output logic [TID_W-1:0]           tracker_tid0,
   output logic [TID_W-1:0]           tracker_tid1,
@@ -157,8 +157,10 @@ module ra_tracker
   // read's read-done was taken, or a copy-back's resend is cancelled. flag: a
   // read ends in error, or a copy-back is sent again, after a link reset.
   // hold: the buffer line is kept for a snoop answer, also after retirement.
+  // bank: the tracker SRAM that holds the entry's request word.
   logic [E-1:0]      entry_valid;
   logic [E-1:0]      entry_copyback;
+  logic [E-1:0]      entry_bank;
   logic [E-1:0]      entry_done;
   logic [E-1:0]      entry_flag;
   logic [E-1:0]      entry_hold;
@@ -239,6 +241,7 @@ module ra_tracker
   logic                  r2_new;
   logic [63:0]           r2_word;
   logic [LINE_W-1:0]     r2_tag;
+  logic                  r2_bank;
   logic                  r2_copyback;
   logic                  r2_hold;
   logic                  r2_cancel;
@@ -388,54 +391,37 @@ module ra_tracker
     end
   end
 
-  // Free-entry candidates
-  // One even and one odd candidate are kept in registers. A candidate is
-  // replaced only when it is taken, and the next one is found among free
-  // entries other than both candidates and the entry that R2 writes now.
-  logic              candidate_even_valid;
-  logic              candidate_odd_valid;
-  logic [LINE_W-1:0] candidate_even;
-  logic [LINE_W-1:0] candidate_odd;
+  // Free-entry candidate
+  // The candidate is kept in a register and replaced only when it is taken.
+  // The next one is found among free entries other than the candidate and
+  // the entry that R2 writes now.
+  logic              candidate_valid;
+  logic [LINE_W-1:0] candidate;
   logic [E-1:0]      free_entries;
-  logic [E-1:0]      even_mask;
-  logic [E-1:0]      odd_mask;
-  logic [E-1:0]      next_even;
-  logic [E-1:0]      next_odd;
-  logic              take_even;
-  logic              take_odd;
+  logic [E-1:0]      next_free;
 
   always_comb begin
     free_entries = ~entry_valid & ~entry_hold;
-    if (candidate_even_valid) begin
-      free_entries = free_entries & ~decode(candidate_even);
-    end
-    if (candidate_odd_valid) begin
-      free_entries = free_entries & ~decode(candidate_odd);
+    if (candidate_valid) begin
+      free_entries = free_entries & ~decode(candidate);
     end
     if (r2_new) begin
       free_entries = free_entries & ~decode(r2_tag);
     end
-    for (int e = 0; e < E; e++) begin
-      even_mask[e] = (e % 2) == 0;
-      odd_mask[e]  = (e % 2) == 1;
-    end
-    next_even = lowest(free_entries & even_mask);
-    next_odd  = lowest(free_entries & odd_mask);
+    next_free = lowest(free_entries);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_even_valid <= 1'b0;
-      candidate_odd_valid  <= 1'b0;
-    end else begin
-      if (!candidate_even_valid || (r1_alloc && take_even)) begin
-        candidate_even_valid <= |next_even;
-        candidate_even       <= index_of(next_even);
-      end
-      if (!candidate_odd_valid || (r1_alloc && take_odd)) begin
-        candidate_odd_valid <= |next_odd;
-        candidate_odd       <= index_of(next_odd);
-      end
+      candidate_valid <= 1'b0;
+    end else if (!candidate_valid || r1_alloc) begin
+      candidate_valid <= |next_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!candidate_valid || r1_alloc) begin
+      candidate <= index_of(next_free);
     end
   end
 
@@ -447,6 +433,7 @@ module ra_tracker
   logic [LINE_W-1:0] service_tag;
   logic              service_copyback;
   logic              service_cancelled;
+  logic              service_bank;
   logic              service_act;
   logic [2:0]        retire_count;
 
@@ -505,11 +492,7 @@ module ra_tracker
   end
 
   // R1: look up, pick an entry, check cap, session and credit
-  // The read return says one cycle ahead which tracker SRAM it reads, so R1
-  // takes the candidate of the other parity and R2's write never meets it.
   logic         line_busy;
-  logic         even_allowed;
-  logic         odd_allowed;
   logic         credit_ok;
   logic         r2_done;
   logic         r2_free;
@@ -518,16 +501,12 @@ module ra_tracker
 
   always_comb begin
     line_busy    = (|(entry_valid & r1_match)) || (r2_new && r1_after_r2_line);
-    even_allowed = candidate_even_valid && !(rr_read_next && !rr_read_next_parity);
-    odd_allowed  = candidate_odd_valid && !(rr_read_next && rr_read_next_parity);
-    take_even    = even_allowed;
-    take_odd     = !even_allowed && odd_allowed;
-    alloc_tag    = take_even ? candidate_even : candidate_odd;
+    alloc_tag    = candidate;
     credit_ok    = r1_copyback ? (copyback_credits != '0) : (read_credits != '0);
     r2_done      = r2_valid && (r2_copyback ? cb_taken : read_msg_taken);
     r2_free      = !r2_valid || r2_done;
     r1_ready     = r1_valid && !r1_reserved && settled && !resend_pending &&
-                   (in_use < cfg_tracker_cap) && credit_ok && (even_allowed || odd_allowed) && r2_free;
+                   (in_use < cfg_tracker_cap) && credit_ok && candidate_valid && r2_free;
     r1_alloc     = r1_ready && !line_busy;
     r1_drop      = r1_valid && r1_reserved;
     r1_advance   = !r1_valid || r1_alloc || r1_drop;
@@ -613,6 +592,7 @@ module ra_tracker
   // kind until it acts, and it is left out of the next pick.
   resend_state_e     resend_state;
   logic [LINE_W-1:0] resend_tag;
+  logic              resend_bank;
   logic [ADDR_W-1:0] resend_address;
   logic              resend_abort;
   logic [E-1:0]      write_busy;
@@ -654,6 +634,7 @@ module ra_tracker
       service_tag       <= index_of(service_first);
       service_copyback  <= |(service_first & entry_copyback);
       service_cancelled <= |(service_first & entry_done);
+      service_bank      <= |(service_first & entry_bank);
     end
   end
 
@@ -662,6 +643,7 @@ module ra_tracker
     rr_push       = read_done_taken || (service_act && !service_copyback);
     rr_push_tag   = read_done_taken ? s1_tag0[LINE_W-1:0] : service_tag;
     rr_push_state = read_done_taken ? s1_kind0 : STATE_ERROR;
+    rr_push_bank  = read_done_taken ? |(read_done_set & entry_bank) : service_bank;
     read_error    = service_act && !service_copyback;
   end
 
@@ -670,7 +652,7 @@ module ra_tracker
   logic [63:0] word_read [2];
 
   always_comb begin
-    resend_sram_free = !(r2_new && (r2_tag[0] == resend_tag[0])) && !(rr_read && (rr_read_tag[0] == resend_tag[0]));
+    resend_sram_free = !(r2_new && (r2_bank == resend_bank)) && !(rr_read && (rr_read_bank == resend_bank));
     resend_take      = rsd_start;
     rsd_valid        = (resend_state == RESEND_WAIT) && live && (copyback_credits != '0);
     rsd_header                               = '0;
@@ -724,10 +706,11 @@ module ra_tracker
 
   always_ff @(posedge clk) begin
     if ((resend_state == RESEND_IDLE) && service_act) begin
-      resend_tag <= service_tag;
+      resend_tag  <= service_tag;
+      resend_bank <= service_bank;
     end
     if (resend_state == RESEND_WORD) begin
-      resend_address <= word_read[resend_tag[0]][REQ_ADDR_LSB +: ADDR_W];
+      resend_address <= word_read[resend_bank][REQ_ADDR_LSB +: ADDR_W];
     end
   end
 
@@ -794,6 +777,7 @@ module ra_tracker
     // which is about a sixth of the tracker's cells.
     logic              entry_clk;
     logic              stored_copyback;
+    logic              stored_bank;
     logic [ADDR_W-1:0] stored_address;
 
     ra_clock_gate u_entry_gate (
@@ -805,35 +789,40 @@ module ra_tracker
 
     always_ff @(posedge entry_clk) begin
       stored_copyback <= r2_copyback;
+      stored_bank     <= r2_bank;
       stored_address  <= r2_address;
     end
 
     assign entry_copyback[e] = stored_copyback;
+    assign entry_bank[e]     = stored_bank;
     assign entry_address[e]  = stored_address;
   end
 
   assign read_done_entries = entry_valid & ~entry_copyback & entry_done;
 
   // Tracker SRAMs
-  // Entry parity selects the SRAM and the entry index halved is the address.
-  // R2 writes the request word in its first cycle; the read return and the
-  // resend read it back.
+  // R2 writes the request word in its first cycle into whichever SRAM the
+  // read return is not reading, and the entry keeps that choice, so an
+  // allocation never waits for a completion. The entry index is the address.
+  // The read return and the resend read the word back.
   logic [1:0] word_write;
   logic [1:0] word_return;
   logic [1:0] word_resend;
   logic [7:0] word_address [2];
 
+  assign r2_bank = rr_read && !rr_read_bank;
+
   for (genvar k = 0; k < 2; k++) begin : g_word
     always_comb begin
-      word_write[k]  = r2_new && (r2_tag[0] == k[0]);
-      word_return[k] = rr_read && (rr_read_tag[0] == k[0]);
-      word_resend[k] = (resend_state == RESEND_READ) && resend_sram_free && (resend_tag[0] == k[0]);
+      word_write[k]  = r2_new && (r2_bank == k[0]);
+      word_return[k] = rr_read && (rr_read_bank == k[0]);
+      word_resend[k] = (resend_state == RESEND_READ) && resend_sram_free && (resend_bank == k[0]);
       if (word_write[k]) begin
-        word_address[k] = {2'b0, r2_tag[LINE_W-1:1]};
+        word_address[k] = {1'b0, r2_tag};
       end else if (word_return[k]) begin
-        word_address[k] = {2'b0, rr_read_tag[LINE_W-1:1]};
+        word_address[k] = {1'b0, rr_read_tag};
       end else begin
-        word_address[k] = {2'b0, resend_tag[LINE_W-1:1]};
+        word_address[k] = {1'b0, resend_tag};
       end
     end
 

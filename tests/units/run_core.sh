@@ -104,11 +104,11 @@ bench() {
   fi
 }
 
-for test in basic stream stream_random_ready snoop_routes snoop_copyback_race snoop_r1_wait snoop_held \
+for test in basic stream stream_random_ready stream_tight snoop_routes snoop_copyback_race snoop_r1_wait snoop_held \
             link_reset agent_reset errors limits same_line full random random_reset random_long; do
   bench tb_agent_core "$test" "$seed" $core
 done
-for test in stream full link_reset random_reset; do
+for test in stream stream_tight full link_reset random_reset; do
   bench tb_agent_core_48 "$test" "$seed" $core "$units/tb_agent_core_48.sv"
 done
 for test in full random; do
@@ -157,6 +157,12 @@ control no_front_hold snoop_held ra_snoop_resolver \
   's/    to_held       = live_answer \&\& !data_answer \&\& !head_matched \&\& front_before;/    to_held = 1'"'"'b0;/; s/    to_resp       = live_answer \&\& !data_answer \&\& !head_matched \&\& !front_before;/    to_resp = live_answer \&\& !data_answer \&\& !head_matched;/'
 control hold_for_every_request snoop_held ra_snoop_resolver \
   's/(r1_valid \&\& r1_copyback \&\& (r1_address == head_address) \&\& handed_before(r1_seq, head_seq))/(r1_valid \&\& handed_before(r1_seq, head_seq))/'
+
+control write_beside_read stream_tight ra_tracker \
+  's/  assign r2_bank = rr_read \&\& !rr_read_bank;/  assign r2_bank = r2_tag[0];/'
+
+control ready_counts_skid stream_tight ra_fabric_port \
+  's/  assign request_room = entries_committed < entry_limit;/  assign request_room = entries_committed + 8'"'"'(req_occupied[0]) + 8'"'"'(req_occupied[1]) + 8'"'"'d1 < entry_limit;/'
 
 control ready_at_cap limits ra_fabric_port \
   's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'

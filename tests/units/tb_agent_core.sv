@@ -903,6 +903,65 @@ module tb_agent_core;
     finish_test(random_ready ? "stream_random_ready" : "stream");
   endtask
 
+  // Full rate with the round trip just under the entry count
+  // R1 must never wait while an entry is free, whichever tracker SRAM the
+  // read return is reading.
+  bit count_waits = 1'b0;
+  int r1_waits = 0;
+  int most_in_use = 0;
+
+  always @(negedge clk) begin
+    #1;
+    if (count_waits) begin
+      if (dut.u_tracker.r1_valid && !dut.u_tracker.r1_alloc && dut.u_tracker.credit_ok &&
+          !dut.u_tracker.line_busy && (int'(dut.u_tracker.in_use) + 2 < ENTRIES)) begin
+        r1_waits++;
+      end
+      if (int'(status_entries_in_use) > most_in_use) begin
+        most_in_use = int'(status_entries_in_use);
+      end
+    end
+  end
+
+  task automatic test_stream_tight(input int delay);
+    real tx_rate;
+    real rx_rate;
+    $display("stream at a round trip near %0d entries", ENTRIES);
+    start();
+    home_delay = delay;
+    reads_completed = 0;
+    tx_lines = 0;
+    rx_lines = 0;
+    tx_first = -1;
+    rx_first = -1;
+    r1_waits = 0;
+    most_in_use = 0;
+    for (int n = 0; n < 600; n++) begin
+      send_read(random_address(), (n % 3 == 0) ? OP_READ_UNIQUE : OP_READ_SHARED, n);
+      send_copyback(random_address(), 640 + n);
+    end
+    wait_cycles(100);
+    count_waits = 1'b1;
+    wait_cycles(800);
+    count_waits = 1'b0;
+    drain(20000);
+    tx_rate = real'(tx_last - tx_first) / real'(tx_lines - 1);
+    rx_rate = real'(rx_last - rx_first) / real'(rx_lines - 1);
+    $display("  %0d entries in use at most, R1 waited %0d cycles with an entry free, %0.3f and %0.3f cycles per line",
+             most_in_use, r1_waits, tx_rate, rx_rate);
+    if (r1_waits != 0) begin
+      fail_check($sformatf("R1 waited %0d cycles while an entry was free", r1_waits));
+    end
+    if ((tx_rate > 2.0) || (rx_rate > 2.0)) begin
+      fail_check("throughput below one line every two cycles");
+    end
+    if (reads_completed != 600) begin
+      fail_check($sformatf("%0d reads completed, expected 600", reads_completed));
+    end
+    home_delay = 12;
+    finish_test("stream_tight");
+  endtask
+
   // Snoop routes: miss, copy-back entry, pending read, parked read
   task automatic test_snoop_routes();
     logic [ADDR_W-1:0] address;
@@ -1643,6 +1702,7 @@ module tb_agent_core;
       "basic":               test_basic();
       "stream":              test_stream(300, 0);
       "stream_random_ready": test_stream(120, 1);
+      "stream_tight":        test_stream_tight(ENTRIES - 10);
       "snoop_routes":        test_snoop_routes();
       "snoop_copyback_race": test_snoop_copyback_race();
       "snoop_r1_wait":       test_snoop_r1_wait();
