@@ -39,7 +39,7 @@ Requests pass three stages of the agent clock in the order of their fab_req tran
 Stage  Work
 =====  ==========================================================================================================
 R0     The fabric port register, which is the head of the request skid buffer. Compare the line address with every entry.
-R1     Take the line match kept from R0, pick a free entry, and check the session and the request's credit. A copy-back is also compared with the outstanding-snoop table.
+R1     Take the line match kept from R0, take the free-entry candidate, and check the tracker cap, the session and the request's credit. A copy-back is also compared with the outstanding-snoop table.
 R2     Write the entry and its tracker SRAM word. Write a read's message into the message FIFO, or a copy-back's first data flit into the data FIFO.
 =====  ==========================================================================================================
 
@@ -47,11 +47,11 @@ A request whose line matches a valid entry, or the request in R2, waits in R1 un
 
 The line compare runs in R0, while the request is the head of the request skid buffer, and R1 loads the match vector with the request. With the compare in R1 the 46-bit compare over every entry took about 520 ps of the 952 ps cycle ahead of the allocation decision and everything behind it (see the run record *Placed timing at 48 entries*). While the request waits in R1 its match bits are kept, and an entry written in that time takes its bit from a compare with R2. In the first R1 cycle the R2 term comes from a registered compare of the head with R1. The number of entry comparators is unchanged. An assertion holds the kept result equal to a direct compare.
 
-The fabric port takes a request only while the entries in use, the request in R1 and the requests in the skid buffer number fewer than TRACKER_CAP (or TRACKER_ENTRIES, if that is smaller), counting the request being taken. Every request that has been taken can therefore get an entry, and fab_req_ready is low at the cap and while the tracker is full.
+fab_req_ready is a register. It is high while the entries in use and the request in R1 number fewer than TRACKER_CAP (or TRACKER_ENTRIES, if that is smaller), which bounds the entries in use at the next edge, so ready is low whenever the tracker is full or at its cap. Requests in the skid buffer are not counted. They wait in R1 as for a credit, so up to three requests can be taken after the tracker fills. Counting them as well kept three entries idle at full rate.
 
-The free-entry pick offers one even and one odd entry. Entry parity selects the tracker SRAM, and R1 takes the candidate whose SRAM the read return is not reading in that cycle, so an allocation write and a completion read go to different SRAMs. The read return says one cycle ahead which SRAM it will read.
+The free list keeps one candidate entry in a register, the lowest free entry other than the entry that R2 writes, and replaces it only when R1 takes it. The request word goes into either tracker SRAM. R2 writes it in its first cycle into the SRAM that the read return is not reading in that cycle, and the entry keeps a bank bit that names that SRAM. The read return and the resend after a link reset read the word back from the SRAM that the bit names. An allocation write and a completion read therefore never meet in one SRAM, and an allocation never waits for a completion.
 
-This pick has a clash that is still open. When every free entry lies in the SRAM that the read return is reading, R1 waits a cycle. At full rate in both directions that happens often enough that the workload run of the testbench measured 2.157 agent cycles per line toward the home and 2.158 toward the L2, against the specification's 2.0, in the bench check of the sign-off command on the RTL of commit 1218979.
+The first form of the pick offered one even and one odd entry, let entry parity select the SRAM, and took the candidate whose SRAM the read return would not read. At full rate the free entries drifted to one parity, R1 waited whenever they all lay in the SRAM being read, and the workload run of the testbench measured 2.157 agent cycles per line toward the home and 2.158 toward the L2, against the specification's 2.0 (bench check of the sign-off command, RTL of commit 1218979). With the bank bit (commit e72b568), the agent-core unit test stream_tight, whose round trip keeps 46 of the 48 entries in use, saw R1 wait in no cycle and moved a line every 2.000 agent cycles in both directions, where the first form waited 75 cycles in 800 and gave 2.219. The top-level workload run has not yet been repeated on this RTL.
 
 Read and copy-back credits are counted in the agent domain. The counters load READ_CREDITS and COPYBACK_CREDITS when a session opens. A read takes its credit in R1 and gets it back with its read-done, and a copy-back gets its credit back with its CopyBackAck. Because the credit is taken before anything enters a transmit FIFO, no FIFO head waits for a credit, and a snoop answer does not queue behind a blocked request.
 
@@ -203,7 +203,7 @@ Memories
 ==================  ==================  =====  ======================  =============================================================================
 Memory              Macro               Count  Clocks                  Organisation
 ==================  ==================  =====  ======================  =============================================================================
-tracker words       fakeram_256x64      2      agent                   One 64-bit word per entry (transaction ID, attributes, opcode). Entry parity selects the SRAM, and the address is the entry index halved.
+tracker words       fakeram_256x64      2      agent                   One 64-bit word per entry (transaction ID, attributes, opcode), in the SRAM that the entry's bank bit names, at the entry index.
 copy-back buffer    fakeram7_128x64     8      agent                   One line across all eight at its slot's address, beat 0 in SRAMs 0 to 3 and beat 1 in SRAMs 4 to 7.
 read-data buffer    fakeregfile_128x64  8      link write, agent read  The same beat split. Beats are written whole, so wmask_in is tied high.
 ==================  ==================  =====  ======================  =============================================================================
