@@ -19,7 +19,7 @@ Plan review
      - At full rate a read line and a copy-back arrive every two agent cycles. fab_rdat had to carry two read beats and the copy-back's completion in those two cycles, so the block moved one line every three cycles (22.4 GB/s). The single receive-queue pop was also fully used.
      - serious
      - A copy-back has no fabric response, and the agent owns the line from the handshake of its second write beat. The queue pops a second message in a cycle when it is a CopyBackAck and neither message is a snoop.
-     - Bench run workload, with tx_line_cycles and rx_line_cycles at most 2.0 while both directions run at full rate. It measures 2.157 and 2.158 at commit 1218979, which is listed as a miss.
+     - Bench run workload, with tx_line_cycles and rx_line_cycles at most 2.0 while both directions run at full rate. It measured 2.157 and 2.158 at commit 1218979, a miss caused by the tracker SRAM pick, which commit e72b568 replaced. The run has not been repeated since.
    * - DR-2
      - One receive-queue write pointer could move by four in a link cycle. From 3 to 6 its Gray code changes three bits, so the agent side could sample a value that was never written and pop a stale slot, such as an old CopyBackAck for a reused tag.
      - serious
