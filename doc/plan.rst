@@ -503,6 +503,8 @@ The home writes memory from any CopyBack, resent or not, only if its directory n
 
 Review case R2-6 left dirty snoop data in the transmit path unprotected at a link reset. The kept answers close it, and they need no new message from the home, because a kept answer travels as a copy-back and is acknowledged as one. The rule assumes that the PHY delivers every flit that link transmit has handed to it.
 
+The RTL of commit e72b568 does not carry these rules yet. It still cancels the resend of a copy-back hit by an invalidating snoop and drops the answers of old-session snoops, and the bench run reset fails on that case.
+
 Errors
 ------
 
