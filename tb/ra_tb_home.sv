@@ -49,6 +49,7 @@ module ra_tb_home
   bit     interleave           = 0;
   bit     serve_random         = 0;
   bit     hold_ack_line[addr_t];
+  addr_t  between_line[$];
 
   // Session and credits
   int session_state   = CLOSED;
@@ -163,6 +164,13 @@ module ra_tb_home
   longint beat1_ps[addr_t];
   bit     ack_trips_on = 0;
   longint ack_trips_ps[$];
+  longint answer_in_ps[addr_t];
+  bit     answer_had_data[addr_t];
+  longint copy_back_in_ps[addr_t];
+  longint ack_out_ps[addr_t];
+  bit     copy_back_written[addr_t];
+  addr_t  between_due[$];
+  bit     breaking_rule = 0;
 
   assign session_open = session_state == OPEN;
 
@@ -366,7 +374,11 @@ module ra_tb_home
       if (first[319:64] != line_beat(addr, line_version, 0) || second[319:64] != line_beat(addr, line_version, 1))
         fail($sformatf("%s does not carry the L2's version %0d", name, line_version));
     end
-    if (!resend || directory_of(addr) == OWNER) begin
+    // A CopyBack that reaches the home after a snoop took the line must not
+    // write, since the line may have moved on
+    copy_back_in_ps[addr] = now_ps();
+    copy_back_written[addr] = directory_of(addr) == OWNER;
+    if (directory_of(addr) == OWNER) begin
       write_memory(addr, first[319:64], second[319:64], name);
       directory[addr] = NONE;
     end
@@ -403,6 +415,8 @@ module ra_tb_home
     if (state > 2'd1)
       fail($sformatf("SnoopResp for snoop tag %0d gives state %0d", tag, state));
     ra_tb_reference::snoop_answered(snoop_table[tag].index, 0, state);
+    answer_in_ps[snoop_table[tag].addr] = now_ps();
+    answer_had_data[snoop_table[tag].addr] = 0;
     settle_snoop(tag, state);
   endfunction
 
@@ -426,6 +440,8 @@ module ra_tb_home
       fail($sformatf("SnoopRespData for snoop tag %0d gives state %0d", tag, state));
     write_memory(snoop_table[tag].addr, first[319:64], second[319:64], $sformatf("SnoopRespData of line 0x%0h", addr));
     ra_tb_reference::snoop_answered(snoop_table[tag].index, 1, state);
+    answer_in_ps[addr] = now_ps();
+    answer_had_data[addr] = 1;
     settle_snoop(tag, state);
   endfunction
 
@@ -548,6 +564,9 @@ module ra_tb_home
     transactions[tag].grant = grant;
     directory[addr] = grant == RESP_UNIQUE ? OWNER : grant == RESP_SHARED ? SHARER : NONE;
     ra_tb_reference::read_served(addr, transactions[tag].index, transactions[tag].beat0, transactions[tag].beat1, grant);
+    // A ReadData counts as started once it is queued, since a snoop queued
+    // after it could otherwise reach the link between its beats
+    half_read[addr] = half_read.exists(addr) ? half_read[addr] + 1 : 1;
     data_jobs.push_back('{tag, 1'b0});
     data_jobs.push_back('{tag, 1'b1});
   endfunction
@@ -636,6 +655,7 @@ module ra_tb_home
         tag = job.tag;
         acks_out++;
         copy_backs_out--;
+        ack_out_ps[transactions[tag].addr] = now_ps();
         if (ack_trips_on && transactions[tag].index >= 0)
           ack_trips_ps.push_back(now_ps() - ra_tb_reference::requests[transactions[tag].index].time_ps);
         transactions[tag].active = 0;
@@ -643,6 +663,8 @@ module ra_tb_home
         ra_tb_reference::copy_back_acked(transactions[tag].index);
       end
       default: begin
+        if (half_read.exists(snoop_table[job.tag].addr) && !breaking_rule)
+          fail($sformatf("home model: snoop of line 0x%0h sent between the beats of its ReadData", snoop_table[job.tag].addr));
         snoops_out++;
         last_snoop_ps = now_ps();
         snoop_table[job.tag].index = ra_tb_reference::snoop_sent(job.tag, snoop_table[job.tag].addr, snoop_table[job.tag].invalidate);
@@ -660,7 +682,12 @@ module ra_tb_home
     data_jobs.delete(position);
     if (!job.beat) begin
       last_beat0_ps = now_ps();
-      half_read[addr] = half_read.exists(addr) ? half_read[addr] + 1 : 1;
+      foreach (between_line[k])
+        if (between_line[k] == addr) begin
+          between_due.push_back(addr);
+          between_line.delete(k);
+          break;
+        end
       return read_data_flit(tag, 0, transactions[tag].grant, transactions[tag].beat0);
     end
     credits--;
@@ -727,6 +754,23 @@ module ra_tb_home
     return flit;
   endfunction
 
+  // A snoop that breaks the home rule on purpose, between the beats of a ReadData
+  function automatic flit_t between_flit_out();
+    addr_t addr;
+    int tag;
+    slot_job_t job;
+    addr = between_due.pop_front();
+    tag  = allocate_snoop_tag();
+    snoop_table[tag] = '{1'b1, addr, 1'b1, -1};
+    snoop_on_line[addr] = tag;
+    job = '{snoop_slot(tag, 1, addr), tag, SLOT_SNOOP, link_cycle};
+    credits--;
+    breaking_rule = 1;
+    slot_sent(job);
+    breaking_rule = 0;
+    return slot_flit(job.slot);
+  endfunction
+
   function automatic int popcount4(logic [3:0] pattern);
     return int'(pattern[0]) + int'(pattern[1]) + int'(pattern[2]) + int'(pattern[3]);
   endfunction
@@ -762,6 +806,9 @@ module ra_tb_home
       send = 1;
     end else if (session_state != OPEN) begin
       send = 0;
+    end else if (between_due.size() > 0 && credits > 0) begin
+      flit = between_flit_out();
+      send = 1;
     end else if (pattern_jobs.size() > 0) begin
       if (credits >= popcount4(pattern_jobs[0].pattern)) begin
         flit = pattern_flit_out();

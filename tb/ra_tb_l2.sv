@@ -42,6 +42,9 @@ module ra_tb_l2
   // Settings
   int rdat_ready_percent = 100;
   bit rdat_hold          = 0;
+  int rdat_hold_until    = 0;
+  int rdat_gap           = 0;
+  bit answer_hold        = 0;
   int snp_ready_percent  = 100;
   int snp_hold_until     = 0;
   int answer_delay_min   = 0;
@@ -109,6 +112,7 @@ module ra_tb_l2
   int request_cycle[addr_t];
   int snoop_cycle[addr_t];
   int read_done_cycle[addr_t];
+  bit answered_with_data[addr_t];
 
   // Tallies
   int     cycle = 0;
@@ -404,6 +408,7 @@ module ra_tb_l2
     index = ra_tb_reference::snoop_delivered(tag, addr, invalidate);
     line  = line_state(addr);
     delay = $urandom_range(answer_delay_min, answer_delay_max);
+    answered_with_data[addr] = line == DIRTY;
     if (line == DIRTY) begin
       header = {6'd0, !invalidate, 1'b1, tag};
       ra_tb_reference::release_line(addr, version[addr]);
@@ -533,8 +538,11 @@ module ra_tb_l2
         write_shown = 0;
         beat_taken(beat);
       end
-      if (fab_rdat_valid && rdat_ready_now)
+      if (fab_rdat_valid && rdat_ready_now) begin
         read_beat(fab_rdat_data, fab_rdat_tid, fab_rdat_resp, fab_rdat_last);
+        if (!fab_rdat_last && rdat_gap > 0)
+          rdat_hold_until = cycle + rdat_gap;
+      end
       if (fab_snp_valid && snp_ready_now)
         snoop_taken(fab_snp_data);
       if (answer_shown && fab_srsp_ready) begin
@@ -569,7 +577,7 @@ module ra_tb_l2
         fab_wdat_last <= write_queue[0].last;
       end
 
-      if (!answer_shown && answer_queue.size() > 0 && answer_queue[0].not_before <= cycle)
+      if (!answer_shown && !answer_hold && answer_queue.size() > 0 && answer_queue[0].not_before <= cycle)
         answer_shown = 1;
       fab_srsp_valid <= answer_shown;
       if (answer_shown) begin
@@ -578,7 +586,7 @@ module ra_tb_l2
         fab_srsp_last <= answer_queue[0].last;
       end
 
-      rdat_ready_now = !rdat_hold && (rdat_ready_percent >= 100 || $urandom_range(99) < rdat_ready_percent);
+      rdat_ready_now = !rdat_hold && cycle >= rdat_hold_until && (rdat_ready_percent >= 100 || $urandom_range(99) < rdat_ready_percent);
       snp_ready_now  = cycle >= snp_hold_until && (snp_ready_percent >= 100 || $urandom_range(99) < snp_ready_percent);
       fab_rdat_ready <= rdat_ready_now;
       fab_snp_ready  <= snp_ready_now;

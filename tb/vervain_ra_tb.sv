@@ -489,7 +489,11 @@ module vervain_ra_tb;
     u_home.hold_acks = 0;
     u_home.hold_ack_line.delete();
     u_l2.rdat_hold = 0;
+    u_l2.rdat_hold_until = 0;
+    u_l2.rdat_gap = 0;
+    u_l2.answer_hold = 0;
     u_l2.snp_hold_until = 0;
+    u_home.ready_percent = 100;
     settle(6000, "the end of the test");
     register_read(REG_STATUS, status);
     expect_equal(status[15:8], 0, "STATUS entries in use at the end");
@@ -745,7 +749,8 @@ module vervain_ra_tb;
   localparam int SWEEP_READY = 0;
   localparam int SWEEP_HELD  = 1;
   localparam int SWEEP_BEATS = 2;
-  localparam int SWEEP_FULL  = 3;
+  localparam int SWEEP_TX    = 3;
+  localparam int SWEEP_FULL  = 4;
   bit sweep_covered[string];
 
   function automatic string sweep_mode_name(int mode);
@@ -753,6 +758,7 @@ module vervain_ra_tb;
       SWEEP_READY: return "fab_snp_ready high";
       SWEEP_HELD:  return "fab_snp_ready held low";
       SWEEP_BEATS: return "write beats 24 cycles late";
+      SWEEP_TX:    return "lnk_tx_ready low 60% of link cycles";
       default:     return "tracker full";
     endcase
   endfunction
@@ -770,7 +776,14 @@ module vervain_ra_tb;
       key = $sformatf("%0d/%0d/%0d", mode, invalidate, offset);
     end
     sweep_covered[key] = 1;
-    check_count++;
+    check_count += 2;
+    // An answer without data to a snoop that a pending copy-back was handed
+    // over before must be replaced from the buffer
+    if (u_home.answer_in_ps.exists(line) && !u_home.answer_had_data[line] && u_l2.snoop_cycle.exists(line) &&
+        u_l2.request_cycle[line] <= u_l2.snoop_cycle[line] &&
+        (!u_home.ack_out_ps.exists(line) || u_home.ack_out_ps[line] > u_home.answer_in_ps[line]))
+      fail($sformatf("sweep offset %0d: the home got SnoopResp of line 0x%0h while its copy-back, handed over before the snoop, was pending; SnoopRespData from the buffer was due",
+                     offset, line));
     if (ra_tb_reference::version_at_home(line) != line_version)
       fail($sformatf("sweep offset %0d: the home holds version %0d of line 0x%0h, the L2's dirty data is version %0d",
                      offset, ra_tb_reference::version_at_home(line), line, line_version));
@@ -798,11 +811,14 @@ module vervain_ra_tb;
       u_l2.snp_hold_until = expected + 8;
       expected = expected + 9;
     end
+    if (mode == SWEEP_TX)
+      u_home.ready_percent = 40;
     u_home.send_snoop(line, invalidate, 0);
     // The L2 has committed the copy-back; its request is taken at expected + offset
     void'(u_l2.copy_back(line, expected + offset - 1,
                          expected + offset - 1 + (mode == SWEEP_BEATS ? 24 : offset % 2 != 0 ? 2 : 0)));
     `WAIT_FOR(u_home.acks_out > acks && !u_home.snoop_pending(line), 800, "the snoop answer and the copy-back acknowledgement")
+    u_home.ready_percent = 100;
     sweep_result(mode, invalidate, offset, line, line_version, errors_before);
   endtask
 
@@ -849,6 +865,91 @@ module vervain_ra_tb;
       sweep_result(SWEEP_FULL, 1, offset, line, line_version, errors_before);
   endtask
 
+  // Keep exactly count reads held at the home, every other entry free
+  task automatic held_reads(int count);
+    for (int k = u_l2.reads.size(); k < count; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    if (u_home.reads_out > count)
+      u_home.release_reads(u_home.reads_out - count);
+    `WAIT_FOR(u_home.reads_out == count && u_l2.reads.size() == count, 600, $sformatf("%0d reads held at the home", count))
+    agent_cycles(20);
+  endtask
+
+  // The L2 answers a snoop with data while its copy-back of the line waits
+  // at fab_req; the CopyBack then reaches the home after the answer and
+  // must not be written there.
+  task automatic guard_case();
+    addr_t line;
+    int errors_before;
+    errors_before = error_count;
+    held_reads(entries);
+    line = fresh_dirty();
+    void'(u_l2.copy_back(line, 0, 0));
+    agent_cycles(10);
+    check_count += 3;
+    if (u_l2.request_cycle.exists(line))
+      fail("guard case: the copy-back was taken at fab_req with every entry in use");
+    u_home.send_snoop(line, 1, 0);
+    `WAIT_FOR(!u_home.snoop_pending(line), 300, "the L2's answer while its copy-back waits at fab_req")
+    if (!u_home.answer_had_data[line])
+      fail("guard case: the L2's answer for its dirty line reached the home without data");
+    u_home.release_reads(1);
+    `WAIT_FOR(u_home.copy_back_in_ps.exists(line), 300, "the CopyBack after the snoop answer")
+    if (u_home.copy_back_in_ps[line] < u_home.answer_in_ps[line])
+      fail("guard case: the CopyBack reached the home before the snoop answer that the L2 gave first");
+    if (u_home.copy_back_written[line])
+      fail("guard case: the home wrote a CopyBack that came after the snoop had taken the line");
+    info($sformatf("guard: CopyBack of line 0x%0h reached the home after the L2's SnoopRespData and was not written; %s",
+                   line, choose(error_count == errors_before, "passed", "FAILED")));
+  endtask
+
+  // A held answer without data for a copy-back that has retired goes out
+  // unchanged, even when a new copy-back has the buffer line
+  task automatic replace_retired_case();
+    addr_t line_a;
+    addr_t line_b;
+    int tag_a;
+    int start;
+    int errors_before;
+    errors_before = error_count;
+    held_reads(entries - 1);
+    line_a = fresh_dirty();
+    line_b = fresh_dirty();
+    u_l2.snp_hold_until = u_l2.cycle + 100000;
+    u_home.send_snoop(line_a, 1, 0);
+    `WAIT_FOR(fab_snp_valid && fab_snp_data[45:0] == line_a, 200, "the snoop of A on fab_snp")
+    void'(u_l2.copy_back(line_a, 0, 0));
+    `WAIT_FOR(u_l2.request_cycle.exists(line_a), 100, "the copy-back of A at fab_req")
+    u_l2.answer_hold = 1;
+    u_l2.snp_hold_until = 0;
+    `WAIT_FOR(u_l2.snoop_cycle.exists(line_a), 50, "the L2 to take the snoop of A")
+    `WAIT_FOR(u_home.tag_of_line(line_a) >= 0, 300, "the CopyBack of A at the home")
+    tag_a = u_home.tag_of_line(line_a);
+    u_home.hold_ack_line[line_b] = 1;
+    `WAIT_FOR(u_home.ack_out_ps.exists(line_a), 300, "the CopyBackAck of A")
+    agent_cycles(30);
+    start = u_l2.cycle;
+    void'(u_l2.copy_back(line_b, 0, 0));
+    // The agent may keep A's entry until the L2 answers, which leaves no case to test
+    `WAIT_FOR(u_home.tag_of_line(line_b) >= 0 || u_l2.cycle > start + 150, 300, "the copy-back of B at fab_req")
+    if (u_home.tag_of_line(line_b) < 0) begin
+      info("replace: B was not allocated while the L2 held its answer for A, so the agent kept A's entry; the answer is released first");
+      u_l2.answer_hold = 0;
+    end
+    `WAIT_FOR(u_home.tag_of_line(line_b) >= 0, 300, "the CopyBack of B in the freed entry")
+    check_count++;
+    if (u_home.tag_of_line(line_b) != tag_a)
+      fail($sformatf("replace case: B took entry %0d, not the entry %0d that A freed with every other entry in use",
+                     u_home.tag_of_line(line_b), tag_a));
+    agent_cycles(10);
+    u_l2.answer_hold = 0;
+    `WAIT_FOR(!u_home.snoop_pending(line_a), 200, "the answer to the snoop of A")
+    info($sformatf("replace: the held answer for retired copy-back A reached the home as %s while B held the buffer line; %s",
+                   choose(u_home.answer_had_data[line_a], "SnoopRespData", "SnoopResp"),
+                   choose(error_count == errors_before, "passed", "FAILED")));
+    u_home.hold_ack_line.delete();
+  endtask
+
   task automatic sweep_coverage(int mode, bit invalidate);
     for (int offset = -4; offset <= 4; offset++)
       if (!sweep_covered.exists($sformatf("%0d/%0d/%0d", mode, invalidate, offset)))
@@ -865,7 +966,7 @@ module vervain_ra_tb;
     u_home.delay_min = 4;
     u_home.delay_max = 4;
     calibrate_snoop(snoop_cycles);
-    for (int mode = SWEEP_READY; mode <= SWEEP_BEATS; mode++)
+    for (int mode = SWEEP_READY; mode <= SWEEP_TX; mode++)
       for (int invalidate = 0; invalidate < 2; invalidate++) begin
         for (int offset = -5; offset <= 5; offset++)
           sweep_case(mode, invalidate, offset, snoop_cycles);
@@ -888,6 +989,8 @@ module vervain_ra_tb;
         info($sformatf("sweep: the copy-back was taken %0d cycles after the entry was freed", measured));
     end
     sweep_coverage(SWEEP_FULL, 1);
+    guard_case();
+    replace_retired_case();
     u_home.hold_reads = 0;
     settle(3000, "the held reads");
     register_write(REG_READ_CREDITS, 64);
@@ -962,6 +1065,71 @@ module vervain_ra_tb;
         fail("the parked snoop reached fab_snp before the read's beat 1 had left fab_rdat");
       info($sformatf("snoop after read-done (%s): parked until beat 1 left fab_rdat, passed by a later snoop",
                      choose(invalidate, "invalidating", "shared")));
+    end
+
+    // Beat 1 leaves fab_rdat in each cycle around the snoop's S1 and S2,
+    // after a stall of 0 to 3 cycles behind beat 0
+    for (int gap = 0; gap < 4; gap++)
+      for (int offset = -3; offset <= 3; offset++) begin
+        int s1;
+        line = fresh_line();
+        wait_idle(600, "idle before the read");
+        u_l2.rdat_hold = 1;
+        void'(u_l2.read(line, 1, 0));
+        `WAIT_FOR(u_home.beat1_ps.exists(line), 300, "ReadData of the read")
+        agent_cycles(30);
+        align();
+        start = u_l2.cycle;
+        s1 = start + snoop_cycles - 3;
+        u_home.send_snoop(line, 1, 0);
+        u_l2.rdat_gap = gap;
+        u_l2.rdat_hold_until = s1 + offset - gap - 2;
+        u_l2.rdat_hold = 0;
+        `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line) && !u_home.snoop_pending(line), 300,
+                  "the read, its snoop at fab_snp and the snoop's answer at the home")
+        check_count++;
+        if (u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line])
+          fail($sformatf("park sweep: the snoop reached fab_snp before beat 1 left fab_rdat (gap %0d, offset %0d)", gap, offset));
+        info($sformatf("park sweep: beat 1 left fab_rdat %0d cycles from the snoop's S1 after a stall of %0d, snoop at fab_snp %0d cycles after it",
+                       u_l2.read_done_cycle[line] - s1, gap, u_l2.snoop_cycle[line] - u_l2.read_done_cycle[line]));
+        u_l2.rdat_gap = 0;
+      end
+
+    // A parked snoop blocks nothing behind it in the receive queue
+    begin
+      addr_t copies[$];
+      addr_t reads[$];
+      int acks;
+      logic [31:0] status;
+      line = fresh_line();
+      wait_idle(600, "idle before the parked snoop");
+      u_l2.rdat_hold = 1;
+      void'(u_l2.read(line, 1, 0));
+      `WAIT_FOR(u_home.beat1_ps.exists(line), 300, "ReadData of the read")
+      agent_cycles(30);
+      u_home.send_snoop(line, 1, 0);
+      agent_cycles(30);
+      acks = u_home.acks_out;
+      for (int k = 0; k < 6; k++) begin
+        copies.push_back(fresh_dirty());
+        void'(u_l2.copy_back(copies[k], 0, 0));
+      end
+      for (int k = 0; k < 4; k++) begin
+        reads.push_back(fresh_line());
+        void'(u_l2.read(reads[k], 0, 0));
+      end
+      `WAIT_FOR(u_home.acks_out == acks + 6 && u_home.reads_out == 0, 600, "acknowledgements and ReadData behind the parked snoop")
+      agent_cycles(100);
+      register_read(REG_STATUS, status);
+      expect_equal(status[15:8], 5, "entries in use with a parked snoop, its read and four reads behind it at fab_rdat");
+      expect_equal(u_home.credits, QUEUE_SLOTS, "receive-queue slots back at the home while the snoop is parked");
+      check_count++;
+      if (u_l2.snoop_cycle.exists(line))
+        fail("the parked snoop reached fab_snp while its read's data was held at fab_rdat");
+      u_l2.rdat_hold = 0;
+      `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line) && !u_home.snoop_pending(line), 300,
+                "the read and then its parked snoop")
+      info("parked snoop: six acknowledgements and four read-dones behind it were taken and their slots returned");
     end
 
     // A read that the home grants with an error
@@ -1536,6 +1704,22 @@ module vervain_ra_tb;
     agent_cycles(60);
     expect_equal(u_l2.snoops_seen - seen, 1, "snoops of the line at the L2");
 
+    // A snoop between the two beats of a ReadData breaks the home rule. The
+    // agent counts it and holds it until beat 1 has left fab_rdat.
+    snoop_line_a = fresh_line();
+    u_home.between_line.push_back(snoop_line_a);
+    void'(u_l2.read(snoop_line_a, 0, 0));
+    ra_tb_reference::expected_home_errors++;
+    `WAIT_FOR(u_l2.read_done_cycle.exists(snoop_line_a) && u_l2.snoop_cycle.exists(snoop_line_a), 300,
+              "the read and the snoop sent between its beats")
+    check_count++;
+    if (u_l2.snoop_cycle[snoop_line_a] <= u_l2.read_done_cycle[snoop_line_a])
+      fail("a snoop sent between the beats of a ReadData reached fab_snp before beat 1 left fab_rdat");
+    `WAIT_FOR(!u_home.snoop_pending(snoop_line_a), 200, "the answer to the snoop sent between the beats")
+    agent_cycles(60);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, "HOME_ERRORS after a snoop between the beats of a ReadData");
+    info("home errors: a snoop between the beats of a ReadData counted in HOME_ERRORS and ordered after the read");
+
     // Messages that link receive drops, one count for each flit
     link_error("a second SessionAck", slot_flit(session_ack_slot()));
     home_only = '{MSG_READ_SHARED, MSG_READ_UNIQUE, MSG_SNOOP_RESP, MSG_CREDIT_RETURN, MSG_SESSION_START};
@@ -1571,6 +1755,100 @@ module vervain_ra_tb;
     agent_cycles(60);
     register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors, "LINK_ERRORS after a snoop before SessionAck");
     info("home errors: a flit before SessionAck counted in LINK_ERRORS and dropped");
+  endtask
+
+  // A snoop of the line whose read holds the only credit or entry must be
+  // answered while a later read waits in R1
+  task automatic hold_in_order_case(string limit);
+    addr_t line_a;
+    addr_t line_b;
+    int start;
+    line_a = fresh_line();
+    line_b = fresh_line();
+    u_home.read_release = 0;
+    u_home.hold_reads = 1;
+    void'(u_l2.read(line_a, 0, 0));
+    `WAIT_FOR(u_home.tag_of_line(line_a) >= 0, 300, "ReadShared A at the home")
+    // At the cap fab_req_ready may stay low, and B then waits at fab_req
+    start = u_l2.cycle;
+    void'(u_l2.read(line_b, 0, 0));
+    `WAIT_FOR(u_l2.request_cycle.exists(line_b) || u_l2.cycle >= start + 20, 100, "ReadShared B at fab_req")
+    u_home.send_snoop(line_a, 1, 0);
+    `WAIT_FOR(!u_home.snoop_pending(line_a), 300, $sformatf("the snoop answer for A while ReadShared B waits (%s)", limit))
+    check_count += 2;
+    if (u_l2.request_cycle.exists(line_b) && u_l2.snoop_cycle[line_a] <= u_l2.request_cycle[line_b])
+      fail("hold case: the snoop of A reached fab_snp before ReadShared B was taken at fab_req");
+    if (u_home.tag_of_line(line_b) >= 0)
+      fail($sformatf("hold case: ReadShared B reached the home with %s", limit));
+    u_home.release_reads(2);
+    `WAIT_FOR(u_l2.read_done_cycle.exists(line_a) && u_l2.read_done_cycle.exists(line_b), 400, "both reads after the snoop answer")
+    u_home.hold_reads = 0;
+    u_home.read_release = 0;
+    info($sformatf("credits: with %s the snoop answer of A passed ReadShared B waiting %s, both reads finished",
+                   limit, choose(u_l2.request_cycle[line_b] < u_l2.snoop_cycle[line_a], "in the request pipeline", "at fab_req")));
+  endtask
+
+  // A copy-back waiting in R1 for the only copy-back credit is snooped,
+  // then the pending one, and only then is the credit returned
+  task automatic r1_hit_case();
+    addr_t line_a;
+    addr_t line_b;
+    int snoops;
+    line_a = fresh_dirty();
+    line_b = fresh_dirty();
+    u_home.ack_release = 0;
+    u_home.hold_acks = 1;
+    void'(u_l2.copy_back(line_a, 0, 0));
+    `WAIT_FOR(u_home.tag_of_line(line_a) >= 0, 300, "copy-back A at the home")
+    void'(u_l2.copy_back(line_b, 0, 0));
+    `WAIT_FOR(u_l2.request_cycle.exists(line_b), 100, "copy-back B taken at fab_req")
+    agent_cycles(10);
+    snoops = u_home.snoops_out;
+    u_home.send_snoop(line_b, 1, 0);
+    u_home.send_snoop(line_a, 1, 0);
+    `WAIT_FOR(u_home.snoops_out >= snoops + 2, 100, "the snoops of B and A")
+    u_home.release_acks(1);
+    `WAIT_FOR(!u_home.snoop_pending(line_a) && !u_home.snoop_pending(line_b) && u_home.copy_back_in_ps.exists(line_b), 400,
+              "both snoop answers and the CopyBack of B after the CopyBackAck of A")
+    check_count += 2;
+    if (!u_home.answer_had_data[line_a])
+      fail("R1 case: the snoop of pending copy-back A was not answered from the buffer");
+    if (!u_home.answer_had_data[line_b])
+      fail("R1 case: the snoop of copy-back B, waiting in R1 when it was snooped, was not answered with the buffered line");
+    u_home.hold_acks = 0;
+    u_home.ack_release = 0;
+    info("credits: snoops of a copy-back waiting in R1 for its credit and of the pending one both answered from the buffer");
+  endtask
+
+  // The last two free entries go to a read and a copy-back taken at fab_req
+  // in consecutive cycles
+  task automatic r1_r2_case();
+    addr_t line_a;
+    addr_t line_b;
+    int start;
+    u_home.hold_reads = 1;
+    u_home.hold_acks = 1;
+    for (int k = 0; k < entries - 2; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(u_home.reads_out == entries - 2, 1000, "all but two entries held by reads")
+    line_a = fresh_line();
+    line_b = fresh_dirty();
+    align();
+    start = u_l2.cycle;
+    void'(u_l2.read(line_a, 0, start));
+    void'(u_l2.copy_back(line_b, start, start));
+    `WAIT_FOR(u_home.tag_of_line(line_a) >= 0 && u_home.tag_of_line(line_b) >= 0, 300, "the read and the copy-back at the home")
+    check_count += 2;
+    if (u_l2.request_cycle[line_b] != u_l2.request_cycle[line_a] + 1)
+      fail($sformatf("R2 case: the read and the copy-back were taken %0d cycles apart, not in consecutive cycles",
+                     u_l2.request_cycle[line_b] - u_l2.request_cycle[line_a]));
+    if (u_home.tag_of_line(line_a) == u_home.tag_of_line(line_b))
+      fail($sformatf("R2 case: the read and the copy-back both use tag %0d", u_home.tag_of_line(line_a)));
+    info($sformatf("credits: the last two entries went to a read (tag %0d) and a copy-back (tag %0d) taken in consecutive cycles",
+                   u_home.tag_of_line(line_a), u_home.tag_of_line(line_b)));
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    settle(1500, "the held reads");
   endtask
 
   // Run 10: credits at zero and at their limits, tracker full, session start
@@ -1622,6 +1900,8 @@ module vervain_ra_tb;
     u_home.hold_reads = 0;
     settle(600, "the reads under READ_CREDITS 1");
     info("credits: with one read credit the reads went one at a time, snoop answers did not wait");
+    hold_in_order_case("READ_CREDITS 1");
+    settle(600, "the reads of the hold case");
 
     // Two read credits and one copy-back credit
     register_write(REG_READ_CREDITS, 2);
@@ -1650,6 +1930,13 @@ module vervain_ra_tb;
     u_home.hold_acks = 0;
     settle(800, "the requests under READ_CREDITS 2 and COPYBACK_CREDITS 1");
     info("credits: credit counts never went over their limits, requests kept their order");
+    r1_hit_case();
+    settle(800, "the copy-backs of the R1 case");
+    register_write(REG_TRACKER_CAP, 1);
+    agent_cycles(10);
+    hold_in_order_case("TRACKER_CAP 1");
+    register_write(REG_TRACKER_CAP, entries);
+    settle(600, "the reads of the hold case");
 
     // 128 credits each, and every tracker entry in use
     register_write(REG_READ_CREDITS, 128);
@@ -1675,7 +1962,8 @@ module vervain_ra_tb;
     u_home.hold_acks = 0;
     settle(3000, "the full tracker to drain");
     u_home.serve_random = 0;
-    info("credits: tracker full at 128 entries, tags reused only after retirement");
+    info("credits: tracker full, tags reused only after retirement");
+    r1_r2_case();
     register_write(REG_READ_CREDITS, 64);
     register_write(REG_COPYBACK_CREDITS, 64);
     link_reset_and_wait("the restored credit limits");
