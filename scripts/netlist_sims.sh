@@ -1,10 +1,12 @@
 #!/bin/bash
 # Netlist simulations: scan shift, reset, OCC capture
 
-# usage: scripts/netlist_sims.sh [--bad] [NETLIST CHAINS]
+# usage: scripts/netlist_sims.sh [--bad] [NETLIST CHAINS [DATABASE]]
 # Without a netlist, the final netlist of the flow is taken where it exists,
-# or else one is written from the latest layout database. --bad runs each
-# check on its bad netlist from tests/cases instead, where each must fail.
+# or else one is written from the latest layout database. The timed runs
+# take their delays from DATABASE, or from that layout database, and are
+# skipped when a netlist is given without one. --bad runs each check on its
+# bad netlist from tests/cases instead, where each must fail.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -16,71 +18,99 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 build=build/sims
 flow=${FLOW_DIR:-build/flow}
-mkdir -p "$build"
+snapshot=$build/netlist
+mkdir -p "$snapshot" "$build/bad"
 
-# Pick the layout database and the chain list of the same run
-database=$flow/final/vervain_ra.odb
-[ -f "$database" ] || database=$flow/cts/vervain_ra.odb
-chains=$build/netlist/chains.tsv
-if [ $# -eq 2 ]; then
-  netlist=$1
-  chains=$2
-elif [ $# -eq 0 ]; then
-  if [ ! -f "$flow/scan_stitch/chains.tsv" ]; then
-    echo "netlist_sims: no chain list $flow/scan_stitch/chains.tsv"
-    exit 1
-  fi
-  mkdir -p "$build/netlist"
-  cp "$flow/scan_stitch/chains.tsv" "$chains"
+# Copy the latest database and its chain list, so a flow run that starts
+# meanwhile changes neither
+latest=$flow/final/vervain_ra.odb
+[ -f "$latest" ] || latest=$flow/cts/vervain_ra.odb
+database=""
+if [ $# -eq 0 ]; then
+  for file in "$latest" "$flow/scan_stitch/chains.tsv"; do
+    if [ ! -f "$file" ]; then
+      echo "netlist_sims: no $file"
+      exit 1
+    fi
+  done
+  cp "$latest" "$snapshot/vervain_ra.odb"
+  cp "$flow/scan_stitch/chains.tsv" "$snapshot/chains.tsv"
+  database=$snapshot/vervain_ra.odb
+  chains=$snapshot/chains.tsv
   if [ -f "$flow/final/vervain_ra.v" ]; then
     netlist=$flow/final/vervain_ra.v
   else
-    netlist=$build/netlist/vervain_ra.v
-    scripts/netlist_from_db.sh "$database" "$netlist" > "$build/netlist/write.log" 2>&1 || {
-      echo "netlist_sims: no netlist written from $database, see $build/netlist/write.log"
+    netlist=$snapshot/vervain_ra.v
+    if ! scripts/netlist_from_db.sh "$database" "$netlist" > "$snapshot/write.log" 2>&1; then
+      echo "netlist_sims: no netlist written from $latest, see $snapshot/write.log"
       exit 1
-    }
+    fi
   fi
+  echo "netlist_sims: $netlist and its delays from $latest, chains from $flow/scan_stitch/chains.tsv"
+elif [ $# -eq 2 ] || [ $# -eq 3 ]; then
+  netlist=$1
+  chains=$2
+  database=${3:-}
+  echo "netlist_sims: $netlist with $chains"
 else
-  echo "usage: scripts/netlist_sims.sh [--bad] [NETLIST CHAINS]" >&2
+  echo "usage: scripts/netlist_sims.sh [--bad] [NETLIST CHAINS [DATABASE]]" >&2
   exit 2
 fi
-echo "netlist_sims: $netlist with $chains"
 
 passed=0
 failed=0
+skipped=0
 record() {
+  case "$2" in
+    pass) passed=$((passed + 1)); echo "PASS $1" ;;
+    skip) skipped=$((skipped + 1)); echo "SKIP $1: $3" ;;
+    *) failed=$((failed + 1)); echo "FAIL $1" ;;
+  esac
+}
+run() {
   local name=$1
-  local outcome=$2
-  if [ "$outcome" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
+  shift
+  echo "netlist_sims: $name"
+  if "$@"; then
+    record "$name" pass
   else
-    failed=$((failed + 1))
-    echo "FAIL $name"
+    record "$name" fail
   fi
 }
 
 if [ $bad = no ]; then
-  # Run each check on the netlist, and the reset check on the RTL
-  for check in scan_shift occ_capture; do
-    if scripts/$check.sh "$netlist" "$chains" "$build/$check"; then
-      record "$check" pass
-    else
-      record "$check" fail
+  # Zero-delay runs, and the reset run on the RTL
+  run scan_shift scripts/scan_shift.sh "$netlist" "$chains" "$build/scan_shift"
+  run occ_capture scripts/occ_capture.sh "$netlist" "$chains" "$build/occ_capture"
+  run reset_x_netlist scripts/reset_x.sh "$netlist" "$build/reset_x_netlist"
+  run reset_x_rtl scripts/reset_x.sh --rtl "$build/reset_x_rtl"
+
+  # Timed runs at the slow and fast corners
+  for corner in slow fast; do
+    names="scan_shift_$corner occ_capture_$corner"
+    if [ -z "$database" ]; then
+      for name in $names; do
+        record "$name" skip "no layout database given for the delays"
+      done
+      continue
     fi
-  done
-  for design in "$netlist" --rtl; do
-    name=reset_x_netlist
-    [ "$design" = --rtl ] && name=reset_x_rtl
-    if scripts/reset_x.sh "$design" "$build/$name"; then
-      record "$name" pass
-    else
-      record "$name" fail
+    sdf=$build/sdf/vervain_ra_$corner.sdf
+    if ! scripts/sdf_from_db.sh "$database" "$sdf" "$corner" > "$build/sdf_$corner.log" 2>&1; then
+      echo "netlist_sims: no SDF written, see $build/sdf_$corner.log"
+      for name in $names; do
+        record "$name" fail
+      done
+      continue
     fi
+    run "scan_shift_$corner" scripts/scan_shift.sh --sdf "$sdf" "$netlist" "$chains" "$build/scan_shift_$corner"
+    run "occ_capture_$corner" scripts/occ_capture.sh --sdf "$sdf" "$netlist" "$chains" "$build/occ_capture_$corner"
   done
 else
   # Write each bad netlist from the database, then expect its check to fail
+  if [ -z "$database" ]; then
+    echo "netlist_sims: the bad netlists need a layout database"
+    exit 1
+  fi
   export SCAN_CHAINS=$chains
   for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture reset_ack_undriven:reset_x; do
     edit=${case%%:*}
@@ -88,7 +118,7 @@ else
     bad_netlist=$build/bad/$edit.v
     if ! scripts/netlist_from_db.sh "$database" "$bad_netlist" "tests/cases/$edit.tcl" > "$build/bad/$edit.log" 2>&1; then
       echo "netlist_sims: no bad netlist for $edit, see $build/bad/$edit.log"
-      record "$check on $edit" fail
+      record "$check fails on $edit" fail
       continue
     fi
     if [ "$check" = reset_x ]; then
@@ -96,6 +126,7 @@ else
     else
       arguments=("$bad_netlist" "$chains" "$build/bad/$check")
     fi
+    echo "netlist_sims: $check on $edit, expected to fail"
     scripts/$check.sh "${arguments[@]}" > "$build/bad/$check.log" 2>&1
     status=$?
     grep -E '^(chain .*differ|ERROR|.*unknown [1-9])' "$build/bad/$check.log" | head -8
@@ -107,5 +138,5 @@ else
   done
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $skipped skipped"
 [ $failed -eq 0 ]

@@ -1,17 +1,29 @@
 #!/bin/bash
 # OCC load-capture-unload simulation of the netlist
 
-# usage: scripts/occ_capture.sh NETLIST CHAINS [BUILD_DIR]
+# usage: scripts/occ_capture.sh [--sdf SDF] NETLIST CHAINS [BUILD_DIR]
 # CHAINS is the chain list that the scan stitching wrote with NETLIST. The
 # run starts in functional mode and enters test mode under reset. The OCCs
 # then capture eight times, each with the scan_en fall moved against the
 # PLL clocks, and every shift between takes as many pulses as the longest
-# chain.
+# chain. With --sdf the netlist runs with the SDF's delays, and each pulse
+# may differ from its source's high time by up to 20 ps, which covers the
+# difference between rise and fall delays through the OCC and the tree.
+# Without it every cell has zero delay and the limit is 1 ps.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+timing=(-g)
+tolerance=1
+mode=+zero_delay
+if [ "${1:-}" = "--sdf" ] && [ $# -ge 2 ]; then
+  timing=(-d "tb_occ_capture.dut=$2")
+  mode=+timed
+  tolerance=20
+  shift 2
+fi
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: scripts/occ_capture.sh NETLIST CHAINS [BUILD_DIR]" >&2
+  echo "usage: scripts/occ_capture.sh [--sdf SDF] NETLIST CHAINS [BUILD_DIR]" >&2
   exit 2
 fi
 netlist=$1
@@ -52,13 +64,17 @@ while read -r model; do
 done < "$build/models/models.txt"
 
 # Load, capture and unload
+rm -f "$build/run/timing_checks.tsv"
 echo "occ_capture: simulating $netlist, log in $build/sim.log"
 status=0
-"$root/tools/sim_gate.sh" -o "$build/run" -t tb_occ_capture -g -w 1200 "${libraries[@]}" \
+"$root/tools/sim_gate.sh" -o "$build/run" -t tb_occ_capture "${timing[@]}" -w 1200 "${libraries[@]}" \
   "+incdir+$build" "+incdir+$root/tests/netlist" \
-  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" \
+  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "$mode" \
   > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(occ capture|OCC|ERROR|.*(pulses|runt|unknown))' "$build/sim.log" || true
+grep -E '^(occ capture|OCC|ERROR|.*(pulses|widths|runt|unknown))' "$build/sim.log" || true
+if [ -f "$build/run/timing_checks.tsv" ]; then
+  echo "occ_capture: $(($(wc -l < "$build/run/timing_checks.tsv") - 1)) timing-check rows in $build/run/timing_checks.tsv, not judged"
+fi
 if [ $status -ne 0 ] || ! grep -q '^OCC CAPTURE PASS' "$build/sim.log"; then
   echo "occ_capture: FAIL (simulator exit $status, see $build/sim.log)"
   exit 1

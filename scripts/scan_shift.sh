@@ -1,13 +1,19 @@
 #!/bin/bash
 # Scan shift simulation of the netlist
 
-# usage: scripts/scan_shift.sh NETLIST CHAINS [BUILD_DIR]
-# CHAINS is the chain list that the scan stitching wrote with NETLIST.
+# usage: scripts/scan_shift.sh [--sdf SDF] NETLIST CHAINS [BUILD_DIR]
+# CHAINS is the chain list that the scan stitching wrote with NETLIST. With
+# --sdf the netlist runs with the SDF's delays, and otherwise with none.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+timing=(-g)
+if [ "${1:-}" = "--sdf" ] && [ $# -ge 2 ]; then
+  timing=(-d "tb_scan_shift.dut=$2")
+  shift 2
+fi
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: scripts/scan_shift.sh NETLIST CHAINS [BUILD_DIR]" >&2
+  echo "usage: scripts/scan_shift.sh [--sdf SDF] NETLIST CHAINS [BUILD_DIR]" >&2
   exit 2
 fi
 netlist=$1
@@ -33,12 +39,16 @@ while read -r model; do
 done < "$build/models/models.txt"
 
 # Shift every chain
+rm -f "$build/run/timing_checks.tsv"
 echo "scan_shift: simulating $netlist, log in $build/sim.log"
 status=0
-"$root/tools/sim_gate.sh" -o "$build/run" -t tb_scan_shift -g -w 1200 "${libraries[@]}" \
+"$root/tools/sim_gate.sh" -o "$build/run" -t tb_scan_shift "${timing[@]}" -w 1200 "${libraries[@]}" \
   "$root/tests/netlist/tb_scan_shift.sv" "$netlist" "+chains=$build/chains.txt" \
   > "$build/sim.log" 2>&1 || status=$?
 grep -E '^(scan shift|chain|SCAN SHIFT)' "$build/sim.log" || true
+if [ -f "$build/run/timing_checks.tsv" ]; then
+  echo "scan_shift: $(($(wc -l < "$build/run/timing_checks.tsv") - 1)) timing-check rows in $build/run/timing_checks.tsv, not judged"
+fi
 if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$build/sim.log"; then
   echo "scan_shift: FAIL (simulator exit $status, see $build/sim.log)"
   exit 1

@@ -8,7 +8,6 @@ module tb_occ_capture;
   localparam real AGENT_PERIOD = 0.952;
   localparam real LINK_PERIOD = 0.714;
   localparam real RESET_LENGTH = 40.0;
-  localparam real TOLERANCE = 0.001;
 
   // Each capture moves the scan_en fall by this step against the PLL
   // clocks, an eighth of the agent period and a sixth of the link period
@@ -31,17 +30,22 @@ module tb_occ_capture;
 
   assign watched = {leaf_clk, occ_out};
 
-  // Windows: 0 is functional mode with its reset, 1 the entry into test
-  // mode under reset, then shift and capture alternate, starting and ending
-  // with a shift, and the last is the quiet time after the unload
+  // Windows: 0 is functional mode with its reset, 1 the second reset in
+  // functional mode, 2 test mode under that reset, then shift and capture
+  // alternate, starting and ending with a shift, and the last is the quiet
+  // time after the unload. Window 1 takes the pulse that may be in flight
+  // when test_mode rises, so its count is not checked.
   localparam int FUNCTIONAL = 0;
-  localparam int ENTRY = 1;
-  localparam int LOAD = 2;
+  localparam int RESET = 1;
+  localparam int ENTRY = 2;
+  localparam int LOAD = 3;
   int window = FUNCTIONAL;
+  int pin_window = FUNCTIONAL;
   bit capturing = 1'b0;
   int source_rises [3];
   int shifts;
   int captures;
+  realtime reset_start;
   realtime scan_en_fall [MAX_WINDOWS];
   realtime rise_time [WATCHED];
   realtime capture_rises [WATCHED][MAX_WINDOWS][$];
@@ -50,24 +54,47 @@ module tb_occ_capture;
   int wide [WATCHED];
   int unknowns [WATCHED];
   int errors;
+  real tolerance = 0.001;
+  bit timed;
+  real narrowest [WATCHED];
+  real widest [WATCHED];
 
-  // Run the PLL clocks and cfg_clk throughout
-  always #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
-  always #(LINK_PERIOD / 2) link_clk = !link_clk;
-  always #(SCAN_PERIOD / 2) cfg_clk = !cfg_clk;
+  // Run the PLL clocks and cfg_clk throughout. They start 5 ns after the
+  // resets, so that the logic settles from its unknown start first and a
+  // timed run reports no timing checks of that settling.
+  localparam real CLOCK_START = 5.0;
+  localparam real TEST_MODE_RISE = 147.8;
+  initial begin
+    #(CLOCK_START);
+    forever #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
+  end
+  initial begin
+    #(CLOCK_START);
+    forever #(LINK_PERIOD / 2) link_clk = !link_clk;
+  end
+  initial begin
+    #(CLOCK_START);
+    forever #(SCAN_PERIOD / 2) cfg_clk = !cfg_clk;
+  end
+
+  // Count pulses at the watched pins 1 ns behind the window changes, which
+  // covers the insertion delay of a timed run
+  always @(window) begin
+    pin_window <= #1 window;
+  end
 
   // Count the source clocks' rising edges in functional mode
-  always @(posedge agent_clk) if (window == FUNCTIONAL) source_rises[0]++;
-  always @(posedge link_clk) if (window == FUNCTIONAL) source_rises[1]++;
-  always @(posedge cfg_clk) if (window == FUNCTIONAL) source_rises[2]++;
+  always @(posedge agent_clk) if (pin_window == FUNCTIONAL) source_rises[0]++;
+  always @(posedge link_clk) if (pin_window == FUNCTIONAL) source_rises[1]++;
+  always @(posedge cfg_clk) if (pin_window == FUNCTIONAL) source_rises[2]++;
 
   // Return the high time of the clock that a watched net should pass now:
   // the PLL clocks and cfg_clk in functional mode, the PLL clocks at the
   // OCCs in capture, and scan_clk otherwise
   function automatic real expected_high(int index);
-    if ((capturing || window <= ENTRY) && index % 3 == 0) begin
+    if ((capturing || pin_window <= ENTRY) && index % 3 == 0) begin
       return AGENT_PERIOD / 2;
-    end else if ((capturing || window <= ENTRY) && index % 3 == 1) begin
+    end else if ((capturing || pin_window <= ENTRY) && index % 3 == 1) begin
       return LINK_PERIOD / 2;
     end
     return SCAN_PERIOD / 2;
@@ -78,29 +105,31 @@ module tb_occ_capture;
   for (genvar index = 0; index < WATCHED; index++) begin : g_watch
     always @(watched[index]) begin
       if ($isunknown(watched[index])) begin
-        if ($realtime > 2.0) begin
+        if ($realtime > CLOCK_START + 2.0) begin
           unknowns[index]++;
           if (unknowns[index] <= 5) $display("%t %s unknown", $realtime, NAMES[index]);
         end
       end else if (watched[index]) begin
         rise_time[index] = $realtime;
-        pulses[index][window]++;
+        pulses[index][pin_window]++;
         if (capturing) begin
-          capture_rises[index][window].push_back($realtime);
+          capture_rises[index][pin_window].push_back($realtime);
         end
       end else if (rise_time[index] >= 0.0) begin
         real width;
         real high;
         width = $realtime - rise_time[index];
         high = expected_high(index);
-        if (width < high - TOLERANCE) begin
+        if (width - high < narrowest[index]) narrowest[index] = width - high;
+        if (width - high > widest[index]) widest[index] = width - high;
+        if (width < high - tolerance) begin
           runts[index]++;
           if (runts[index] + wide[index] <= 5) $display("%t %s runt pulse of %0.3f ns in window %0d, source high time %0.3f ns",
-                   $realtime, NAMES[index], width, window, high);
-        end else if (width > high + TOLERANCE) begin
+                   $realtime, NAMES[index], width, pin_window, high);
+        end else if (width > high + tolerance) begin
           wide[index]++;
           if (runts[index] + wide[index] <= 5) $display("%t %s pulse of %0.3f ns in window %0d, source high time %0.3f ns",
-                   $realtime, NAMES[index], width, window, high);
+                   $realtime, NAMES[index], width, pin_window, high);
         end
       end
     end
@@ -129,6 +158,12 @@ module tb_occ_capture;
     $timeformat(-9, 3, " ns", 12);
     for (int index = 0; index < WATCHED; index++) begin
       rise_time[index] = -1.0;
+      narrowest[index] = 1.0e9;
+      widest[index] = -1.0e9;
+    end
+    timed = $test$plusargs("timed");
+    if ($value$plusargs("tolerance_ps=%f", tolerance)) begin
+      tolerance = tolerance / 1000.0;
     end
     if (!$value$plusargs("shifts=%d", shifts) || !$value$plusargs("captures=%d", captures)) begin
       $fatal(1, "no +shifts=N or +captures=N given");
@@ -147,14 +182,19 @@ module tb_occ_capture;
     cfg_rst_n = 1'b1;
     #100;
 
-    // Enter test mode under reset, with every clock running
+    // Enter test mode under reset, with every clock running. test_mode
+    // rises at least 0.357 ns from every rising edge of agent_clk, link_clk
+    // and cfg_clk. At an edge it could clip that pulse, which the domains
+    // in reset would not mind, but it would hide a runt of the OCCs.
+    window = RESET;
+    reset_start = $realtime;
     agent_rst_n = 1'b0;
     link_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    #10;
+    #(TEST_MODE_RISE - $realtime);
     window = ENTRY;
     test_mode = 1'b1;
-    #(RESET_LENGTH - 10);
+    #(reset_start + RESET_LENGTH - $realtime);
     agent_rst_n = 1'b1;
     link_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -198,14 +238,18 @@ module tb_occ_capture;
       shift_pulses = 0;
       capture_pulses = 0;
       for (int count_window = LOAD; count_window < window; count_window++) begin
-        if (count_window % 2 == 0) shift_pulses += pulses[index][count_window];
+        if ((count_window - LOAD) % 2 == 0) shift_pulses += pulses[index][count_window];
         else capture_pulses += pulses[index][count_window];
       end
+      $display("%-18s widths from %0.1f to %0.1f ps about the source high time, tolerance %0.1f ps",
+               NAMES[index], narrowest[index] * 1000.0, widest[index] * 1000.0, tolerance * 1000.0);
       $display("%-18s pulses: functional %0d of %0d, entry %0d, shift %0d of %0d applied, capture %0d in %0d captures, after %0d; runts %0d, wide %0d, unknown %0d",
                NAMES[index], pulses[index][FUNCTIONAL], source_rises[index % 3], pulses[index][ENTRY],
                shift_pulses, shifts * (captures + 1), capture_pulses, captures,
                pulses[index][window], runts[index], wide[index], unknowns[index]);
-      if (index < 3) begin
+      // A timed run delays the pins, so the pulse in flight at the end of
+      // the functional window may fall on either side of it
+      if (index < 3 && !(timed && pulses[index][FUNCTIONAL] - source_rises[index] inside {-1, 1})) begin
         expect_count(index, FUNCTIONAL, source_rises[index], "functional mode");
       end
       expect_count(index, ENTRY, 0, "the entry into test mode");
@@ -227,7 +271,7 @@ module tb_occ_capture;
           delay = capture_rises[index][capture_window][0] - scan_en_fall[capture_window];
           $display("%s capture %0d: first pulse %0.3f ns after the scan_en fall, pulses %0.3f ns apart (period %0.3f ns)",
                    NAMES[index], (capture_window - LOAD - 1) / 2, delay, interval, period);
-          if (interval < period - TOLERANCE || interval > period + TOLERANCE) begin
+          if (interval < period - tolerance || interval > period + tolerance) begin
             errors++;
             $display("ERROR %s: capture pulses %0.3f ns apart, not one period", NAMES[index], interval);
           end
