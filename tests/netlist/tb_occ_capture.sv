@@ -185,7 +185,7 @@ module tb_occ_capture;
     // Enter test mode under reset, with every clock running. test_mode
     // rises at least 0.357 ns from every rising edge of agent_clk, link_clk
     // and cfg_clk. At an edge it could clip that pulse, which the domains
-    // in reset would not mind, but it would hide a runt of the OCCs.
+    // in reset would not mind, but this run would count it as a runt.
     window = RESET;
     reset_start = $realtime;
     agent_rst_n = 1'b0;
