@@ -14,6 +14,10 @@ module tb_reset_x;
   // assertion of a reset that starts from an unknown state
   localparam int KNOWN_EDGE = 4;
 
+  // The fabric outputs stay low for this many agent cycles after the
+  // release of agent_rst_n
+  localparam int FABRIC_HOLD_CYCLES = 4;
+
   localparam int OUTPUTS = 7;
   localparam string NAMES [OUTPUTS] = '{"fab_req_ready", "fab_wdat_ready", "fab_rdat_valid",
                                         "fab_snp_valid", "fab_srsp_ready", "lnk_tx_valid", "reg_ack"};
@@ -31,6 +35,7 @@ module tb_reset_x;
   bit checking [3];
   int edges [3];
   int asserted_edge [3];
+  int released_edge [3];
   int first_known [OUTPUTS];
   int unknowns [OUTPUTS];
   int high_in_reset [OUTPUTS];
@@ -41,10 +46,11 @@ module tb_reset_x;
   always #(LINK_PERIOD / 2) link_clk = !link_clk;
   always #(CFG_PERIOD / 2) cfg_clk = !cfg_clk;
 
-  // Tell whether the reset of an output's domain is asserted
+  // Tell whether an output's domain is in reset, which for the fabric
+  // outputs lasts a few cycles past the release
   function automatic bit in_reset(int domain);
     case (domain)
-      AGENT: return !agent_rst_n;
+      AGENT: return !agent_rst_n || edges[AGENT] - released_edge[AGENT] <= FABRIC_HOLD_CYCLES;
       LINK: return !agent_rst_n || !link_rst_n;
       default: return !cfg_rst_n;
     endcase
@@ -106,6 +112,7 @@ module tb_reset_x;
     if (link) link_rst_n = 1'b0;
     if (cfg) cfg_rst_n = 1'b0;
     #(RESET_LENGTH);
+    if (agent) released_edge[AGENT] = edges[AGENT];
     agent_rst_n = 1'b1;
     link_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
