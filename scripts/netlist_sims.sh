@@ -112,7 +112,8 @@ else
     exit 1
   fi
   export SCAN_CHAINS=$chains
-  for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture reset_ack_undriven:reset_x; do
+  for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture reset_ack_undriven:reset_x \
+              reset_ready_tied_high:reset_x; do
     edit=${case%%:*}
     check=${case##*:}
     bad_netlist=$build/bad/$edit.v
@@ -122,15 +123,16 @@ else
       continue
     fi
     if [ "$check" = reset_x ]; then
-      arguments=("$bad_netlist" "$build/bad/$check")
+      arguments=("$bad_netlist" "$build/bad/${check}_$edit")
     else
       arguments=("$bad_netlist" "$chains" "$build/bad/$check")
     fi
     echo "netlist_sims: $check on $edit, expected to fail"
-    scripts/$check.sh "${arguments[@]}" > "$build/bad/$check.log" 2>&1
+    log=$build/bad/${check}_$edit.log
+    scripts/$check.sh "${arguments[@]}" > "$log" 2>&1
     status=$?
-    grep -E '^(chain .*differ|ERROR|.*unknown [1-9])' "$build/bad/$check.log" | head -8
-    if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$build/bad/$check.log"; then
+    grep -E '^(chain .*differ|ERROR|.*(unknown|high in reset) [1-9])' "$log" | head -8
+    if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$log"; then
       record "$check fails on $edit" pass
     else
       record "$check fails on $edit" fail
