@@ -51,6 +51,7 @@ module ra_agent_core
   output logic              data_push_valid,
   input  logic              data_push_ready,
   output logic [FLIT_W-1:0] data_push_data,
+  input  logic [3:0]        data_pairs_sent,
 
   // Receive queue
   input  logic [1:0]        rxq_head_valid,
@@ -80,6 +81,7 @@ module ra_agent_core
   // Link session
   logic live;
   logic link_down;
+  logic settled;
 
   // Fabric port interface
   logic [7:0]        entries_committed;
@@ -156,7 +158,9 @@ module ra_agent_core
   logic              cb1_pending;
   logic [LINE_W-1:0] cb1_line;
   logic              fwd_valid;
+  logic              fwd_suppress;
   logic [HDR_W-1:0]  fwd_header;
+  logic [LINE_W-1:0] fwd_line;
   logic              fwd_taken0;
   logic              fwd_taken1;
   logic              ans_valid;
@@ -169,6 +173,22 @@ module ra_agent_core
   logic [LINE_W-1:0] rsd_line;
   logic              rsd_start;
   logic              rsd_done;
+
+  // Kept answers
+  logic              keep_valid;
+  logic [HDR_W-1:0]  keep_header;
+  logic [LINE_W-1:0] keep_line;
+  logic              keep_start;
+  logic              keep_done;
+  logic              keep_pending;
+  logic [1:0]        keep_acked;
+  logic              pair_pushed;
+  logic              copyback_credit_ok;
+  logic [1:0]        ack_valid;
+  logic [TAG_W-1:0]  ack_tag0;
+  logic [TAG_W-1:0]  ack_tag1;
+  logic              line_hold_any;
+  logic              r1_line_held;
 
   // Read return interface
   logic              rr_push;
@@ -262,6 +282,7 @@ module ra_agent_core
     .scan_en              (scan_en),
     .live                 (live),
     .link_down            (link_down),
+    .settled              (settled),
     .cfg_read_credits     (cfg_read_credits),
     .cfg_copyback_credits (cfg_copyback_credits),
     .cfg_tracker_cap      (cfg_tracker_cap),
@@ -321,6 +342,15 @@ module ra_agent_core
     .tracker_tid1         (tracker_tid1),
     .retire_valid         (rdat_sent),
     .retire_tag           (rdat_sent_tag),
+    .ack_valid            (ack_valid),
+    .ack_tag0             (ack_tag0),
+    .ack_tag1             (ack_tag1),
+    .keep_acked           (keep_acked),
+    .keep_start           (keep_start),
+    .keep_pending         (keep_pending),
+    .copyback_credit_ok   (copyback_credit_ok),
+    .line_hold_any        (line_hold_any),
+    .r1_line_held         (r1_line_held),
     .release_valid        (release_valid),
     .release_tag          (release_tag),
     .read_done_entries    (read_done_entries),
@@ -335,8 +365,10 @@ module ra_agent_core
   ) u_snoop_resolver (
     .clk               (clk),
     .rst_n             (agent_rst_sync_n),
+    .xrst_n            (agent_xrst_n),
     .live              (live),
     .link_down         (link_down),
+    .settled           (settled),
     .s1_snoop          (s1_snoop),
     .s1_address        (s1_address),
     .s1_invalidate     (s1_invalidate),
@@ -377,9 +409,26 @@ module ra_agent_core
     .sr_data           (sr_data),
     .sr_taken          (sr_taken),
     .fwd_valid         (fwd_valid),
+    .fwd_suppress      (fwd_suppress),
     .fwd_header        (fwd_header),
+    .fwd_line          (fwd_line),
     .fwd_taken0        (fwd_taken0),
     .fwd_taken1        (fwd_taken1),
+    .keep_valid        (keep_valid),
+    .keep_header       (keep_header),
+    .keep_line         (keep_line),
+    .keep_start        (keep_start),
+    .keep_done         (keep_done),
+    .credit_ok         (copyback_credit_ok),
+    .pair_pushed       (pair_pushed),
+    .pairs_sent        (data_pairs_sent),
+    .ack_valid         (ack_valid),
+    .ack_tag0          (ack_tag0),
+    .ack_tag1          (ack_tag1),
+    .keep_acked        (keep_acked),
+    .keep_pending      (keep_pending),
+    .line_hold_any     (line_hold_any),
+    .r1_line_held      (r1_line_held),
     .ans_valid         (ans_valid),
     .ans_header        (ans_header),
     .ans_line          (ans_line),
@@ -412,7 +461,9 @@ module ra_agent_core
     .cb1_pending    (cb1_pending),
     .cb1_line       (cb1_line),
     .fwd_valid      (fwd_valid),
+    .fwd_suppress   (fwd_suppress),
     .fwd_header     (fwd_header),
+    .fwd_line       (fwd_line),
     .srsp_head_data (srsp_head_data),
     .fwd_taken0     (fwd_taken0),
     .fwd_taken1     (fwd_taken1),
@@ -425,7 +476,13 @@ module ra_agent_core
     .rsd_header     (rsd_header),
     .rsd_line       (rsd_line),
     .rsd_start      (rsd_start),
-    .rsd_done       (rsd_done)
+    .rsd_done       (rsd_done),
+    .keep_valid     (keep_valid),
+    .keep_header    (keep_header),
+    .keep_line      (keep_line),
+    .keep_start     (keep_start),
+    .keep_done      (keep_done),
+    .pair_pushed    (pair_pushed)
   );
 
   ra_read_return #(
@@ -456,8 +513,8 @@ module ra_agent_core
   );
 
   // Take snoop-response transfers
-  // The resolver takes answers without data and dropped answers itself, and
-  // the copy-back buffer takes each forwarded beat as it enters the FIFO.
+  // The resolver takes answers without data itself, and the copy-back buffer
+  // takes each beat of an answer with data as it writes the beat.
   assign srsp_pop = resolver_srsp_pop || fwd_taken0 || fwd_taken1;
 
   // Share the message FIFO

@@ -23,9 +23,11 @@ module ra_copyback_buffer
   output logic              cb1_pending,
   output logic [LINE_W-1:0] cb1_line,
 
-  // SnoopRespData with the L2's beats
+  // SnoopRespData with the L2's beats, kept in a line of their own
   input  logic              fwd_valid,
+  input  logic              fwd_suppress,
   input  logic [HDR_W-1:0]  fwd_header,
+  input  logic [LINE_W-1:0] fwd_line,
   input  logic [BEAT_W-1:0] srsp_head_data,
   output logic              fwd_taken0,
   output logic              fwd_taken1,
@@ -42,7 +44,17 @@ module ra_copyback_buffer
   input  logic [HDR_W-1:0]  rsd_header,
   input  logic [LINE_W-1:0] rsd_line,
   output logic              rsd_start,
-  output logic              rsd_done
+  output logic              rsd_done,
+
+  // Kept answer sent again from the buffer
+  input  logic              keep_valid,
+  input  logic [HDR_W-1:0]  keep_header,
+  input  logic [LINE_W-1:0] keep_line,
+  output logic              keep_start,
+  output logic              keep_done,
+
+  // A pair's second flit entered the FIFO
+  output logic              pair_pushed
 );
 
   localparam int WORDS = BEAT_W / 64;
@@ -63,13 +75,21 @@ module ra_copyback_buffer
   logic [HDR_W-1:0]  pair_header;
   logic [LINE_W-1:0] pair_line;
   logic              pair_suppress;
-  logic              pair_resend;
+  logic [1:0]        pair_source;
+
+  // Buffer pair sources
+  localparam logic [1:0] SOURCE_ANSWER = 2'd0;
+  localparam logic [1:0] SOURCE_RESEND = 2'd1;
+  localparam logic [1:0] SOURCE_KEEP   = 2'd2;
 
   // Copy-back SRAMs
+  // Both groups are written from the write-data register, or from the
+  // snoop-response register while an answer with data passes.
   logic              group_enable [2];
   logic              group_write [2];
   logic [LINE_W-1:0] group_address [2];
   logic [BEAT_W-1:0] group_read [2];
+  logic [BEAT_W-1:0] group_data [2];
 
   for (genvar m = 0; m < 2 * WORDS; m++) begin : g_macro
     localparam int GROUP = m / WORDS;
@@ -80,7 +100,7 @@ module ra_copyback_buffer
       .enable     (group_enable[GROUP]),
       .write      (group_write[GROUP]),
       .address    (group_address[GROUP]),
-      .write_data (wdat_head[64*WORD +: 64]),
+      .write_data (group_data[GROUP][64*WORD +: 64]),
       .read_data  (group_read[GROUP][64*WORD +: 64])
     );
   end
@@ -91,7 +111,7 @@ module ra_copyback_buffer
   // copy-backs and forwarded answers, so snoop answers and resends are not
   // starved, and costs one cycle without a push when the input is idle.
   logic              buffer_want;
-  logic              answer_first;
+  logic [1:0]        start_source;
   logic              pair_ending;
   logic              buffer_start;
   logic              fwd_go;
@@ -101,18 +121,30 @@ module ra_copyback_buffer
   logic              push_ok;
   logic [HDR_W-1:0]  second_header;
   logic [LINE_W-1:0] start_line;
+  logic [HDR_W-1:0]  start_header;
 
   always_comb begin
-    buffer_want   = ans_valid || rsd_valid;
-    answer_first  = ans_valid;
-    start_line    = answer_first ? ans_line : rsd_line;
+    buffer_want = ans_valid || rsd_valid || keep_valid;
+    if (ans_valid) begin
+      start_source = SOURCE_ANSWER;
+      start_line   = ans_line;
+      start_header = ans_header;
+    end else if (rsd_valid) begin
+      start_source = SOURCE_RESEND;
+      start_line   = rsd_line;
+      start_header = rsd_header;
+    end else begin
+      start_source = SOURCE_KEEP;
+      start_line   = keep_line;
+      start_header = keep_header;
+    end
     second_header = pair_header | (HDR_W'(1) << HDR_BEAT_BIT);
     fwd_go        = (pair_state == PAIR_IDLE) && !buffer_want && fwd_valid;
     cb_go         = (pair_state == PAIR_IDLE) && !buffer_want && !fwd_valid && cb_valid;
     case (pair_state)
       PAIR_IDLE: begin
         push_want    = fwd_go || cb_go;
-        suppress_now = !live || (cb_go && cb_suppress);
+        suppress_now = !live || (cb_go && cb_suppress) || (fwd_go && fwd_suppress);
         push_data    = fwd_go ? {srsp_head_data, fwd_header} : {wdat_head, cb_header};
       end
       PAIR_CB1: begin
@@ -148,25 +180,39 @@ module ra_copyback_buffer
     wdat_pop    = cb_taken || ((pair_state == PAIR_CB1) && push_ok);
     fwd_taken0  = fwd_go && push_ok;
     fwd_taken1  = (pair_state == PAIR_FWD1) && push_ok;
-    ans_start   = buffer_start && answer_first;
-    rsd_start   = buffer_start && !answer_first;
-    ans_done    = (pair_state == PAIR_BUF1) && push_ok && !pair_resend;
-    rsd_done    = (pair_state == PAIR_BUF1) && push_ok && pair_resend;
+    ans_start   = buffer_start && (start_source == SOURCE_ANSWER);
+    rsd_start   = buffer_start && (start_source == SOURCE_RESEND);
+    keep_start  = buffer_start && (start_source == SOURCE_KEEP);
+    ans_done    = (pair_state == PAIR_BUF1) && push_ok && (pair_source == SOURCE_ANSWER);
+    rsd_done    = (pair_state == PAIR_BUF1) && push_ok && (pair_source == SOURCE_RESEND);
+    keep_done   = (pair_state == PAIR_BUF1) && push_ok && (pair_source == SOURCE_KEEP);
+    pair_pushed = pair_ending && push_valid && push_ready;
     cb1_pending = pair_state == PAIR_CB1;
     cb1_line    = pair_line;
   end
 
   // Drive the SRAM groups
-  // Group 0 is written with a copy-back's first flit and read to start a
-  // buffer pair. Group 1 is written with its second flit and read once beat
-  // 0 of a buffer pair is accepted. A beat that the FIFO did not accept is
-  // read again, since read data is valid for one cycle only.
+  // Group 0 is written with the first flit of a copy-back or of an answer
+  // with the L2's data, and read to start a buffer pair. Group 1 is written
+  // with the second flit and read once beat 0 of a buffer pair is accepted.
+  // A beat that the FIFO did not accept is read again, since read data is
+  // valid for one cycle only.
   always_comb begin
-    group_write[0]   = cb_go;
-    group_write[1]   = pair_state == PAIR_CB1;
-    group_enable[0]  = cb_go || buffer_start || ((pair_state == PAIR_BUF0) && !push_ok);
+    group_data[0]    = fwd_valid ? srsp_head_data : wdat_head;
+    group_data[1]    = (pair_state == PAIR_FWD1) ? srsp_head_data : wdat_head;
+    group_write[0]   = cb_go || fwd_go;
+    group_write[1]   = (pair_state == PAIR_CB1) || (pair_state == PAIR_FWD1);
+    group_enable[0]  = group_write[0] || buffer_start || ((pair_state == PAIR_BUF0) && !push_ok);
     group_enable[1]  = group_write[1] || ((pair_state == PAIR_BUF0) && push_ok) || ((pair_state == PAIR_BUF1) && !push_ok);
-    group_address[0] = cb_go ? cb_line : (buffer_start ? start_line : pair_line);
+    if (cb_go) begin
+      group_address[0] = cb_line;
+    end else if (fwd_go) begin
+      group_address[0] = fwd_line;
+    end else if (buffer_start) begin
+      group_address[0] = start_line;
+    end else begin
+      group_address[0] = pair_line;
+    end
     group_address[1] = pair_line;
   end
 
@@ -201,13 +247,13 @@ module ra_copyback_buffer
 
   always_ff @(posedge clk) begin
     if (buffer_start) begin
-      pair_header   <= answer_first ? ans_header : rsd_header;
+      pair_header   <= start_header;
       pair_line     <= start_line;
-      pair_resend   <= !answer_first;
+      pair_source   <= start_source;
       pair_suppress <= !live;
     end else if ((pair_state == PAIR_IDLE) && push_ok) begin
       pair_header   <= fwd_go ? fwd_header : cb_header;
-      pair_line     <= cb_line;
+      pair_line     <= fwd_go ? fwd_line : cb_line;
       pair_suppress <= suppress_now;
     end else if ((pair_state == PAIR_BUF0) && push_ok) begin
       pair_suppress <= suppress_now;

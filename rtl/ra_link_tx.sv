@@ -22,6 +22,9 @@ module ra_link_tx
   input  logic [2:0]        release_count,
   output logic              session_open,
 
+  // Data pairs whose second flit the PHY has taken, as a Gray count
+  output logic [3:0]        pairs_sent_gray,
+
   // Link pins
   output logic              lnk_tx_valid,
   input  logic              lnk_tx_ready,
@@ -235,9 +238,14 @@ module ra_link_tx
   // enable tree of the 320 flit registers.
   logic [FLIT_W-1:0] send_flit;
   logic              pins_free;
+  logic              send_last;
+  logic              skid_last;
+  logic              pin_last;
+  logic [3:0]        pairs_sent;
 
   always_comb begin
     send_flit = (send_first || send_second) ? data_flit : slot_flit;
+    send_last = send_second;
     pins_free = lnk_tx_ready || !lnk_tx_valid;
   end
 
@@ -254,9 +262,25 @@ module ra_link_tx
   always_ff @(posedge clk) begin
     if (pins_free) begin
       lnk_tx_flit <= skid_valid ? skid_flit : send_flit;
+      pin_last    <= skid_valid ? skid_last : send_last;
     end
     if (!skid_valid) begin
       skid_flit <= send_flit;
+      skid_last <= send_last;
+    end
+  end
+
+  // Count the pairs that have left
+  // The agent keeps a copy of each data answer until this count shows that
+  // its second flit was taken at the pins, because a link reset drops what
+  // the FIFO, the skid and the pin register still hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pairs_sent      <= '0;
+      pairs_sent_gray <= '0;
+    end else if (lnk_tx_valid && lnk_tx_ready && pin_last) begin
+      pairs_sent      <= pairs_sent + 4'd1;
+      pairs_sent_gray <= (pairs_sent + 4'd1) ^ ((pairs_sent + 4'd1) >> 1);
     end
   end
 

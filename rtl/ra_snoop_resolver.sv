@@ -8,8 +8,10 @@ module ra_snoop_resolver
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       xrst_n,
   input  logic                       live,
   input  logic                       link_down,
+  input  logic                       settled,
 
   // S1 snoop from the tracker
   input  logic                       s1_snoop,
@@ -66,9 +68,30 @@ module ra_snoop_resolver
 
   // SnoopRespData with the L2's data
   output logic                       fwd_valid,
+  output logic                       fwd_suppress,
   output logic [HDR_W-1:0]           fwd_header,
+  output logic [LINE_W-1:0]          fwd_line,
   input  logic                       fwd_taken0,
   input  logic                       fwd_taken1,
+
+  // Kept answers sent again as CopyBack
+  output logic                       keep_valid,
+  output logic [HDR_W-1:0]           keep_header,
+  output logic [LINE_W-1:0]          keep_line,
+  input  logic                       keep_start,
+  input  logic                       keep_done,
+  input  logic                       credit_ok,
+  input  logic                       pair_pushed,
+  input  logic [3:0]                 pairs_sent,
+  input  logic [1:0]                 ack_valid,
+  input  logic [TAG_W-1:0]           ack_tag0,
+  input  logic [TAG_W-1:0]           ack_tag1,
+  output logic [1:0]                 keep_acked,
+  output logic                       keep_pending,
+
+  // Lines that a request must wait for
+  output logic                       line_hold_any,
+  output logic                       r1_line_held,
 
   // SnoopRespData from the copy-back buffer
   output logic                       ans_valid,
@@ -91,6 +114,11 @@ module ra_snoop_resolver
 );
 
   localparam int SLOTS = 8;
+
+  // Kept answers, each with a copy-back buffer line and a tag above the
+  // tracker's
+  localparam int KEEPS     = 4;
+  localparam int KEEP_BASE = BUFFER_LINES - KEEPS;
 
   // S1 routes
   localparam logic [1:0] ROUTE_PRESENT = 2'd0;
@@ -134,6 +162,18 @@ module ra_snoop_resolver
     return index;
   endfunction
 
+  // Lowest set bit of a kept-answer vector
+  function automatic logic [1:0] first_keep(input logic [KEEPS-1:0] vector);
+    logic [1:0] index;
+    index = '0;
+    for (int k = KEEPS - 1; k >= 0; k--) begin
+      if (vector[k]) begin
+        index = 2'(k);
+      end
+    end
+    return index;
+  endfunction
+
   // Outstanding-snoop table
   slot_state_e       slot_state [SLOTS];
   logic [ADDR_W-1:0] slot_address [SLOTS];
@@ -146,6 +186,30 @@ module ra_snoop_resolver
   logic [SEQ_W-1:0]  slot_match_seq [SLOTS];
   logic [SLOTS-1:0]  slot_shared;
 
+  // Kept answer states
+  // WRITING: the L2's beats are being written into the line. LEAVING: the
+  // answer is in the transmit path. HELD: kept through a link reset, to be
+  // sent as a CopyBack. SENDING and RESENT: that CopyBack is being sent, and
+  // waits for its CopyBackAck. DONE: acknowledged, while a snoop answer still
+  // reads the line.
+  typedef enum logic [2:0] {
+    KEEP_FREE,
+    KEEP_WRITING,
+    KEEP_LEAVING,
+    KEEP_HELD,
+    KEEP_SENDING,
+    KEEP_RESENT,
+    KEEP_DONE
+  } keep_state_e;
+
+  keep_state_e       keep_state [KEEPS];
+  logic [ADDR_W-1:0] keep_address [KEEPS];
+  logic [3:0]        keep_pair [KEEPS];
+  logic [KEEPS-1:0]  keep_free;
+  logic              keep_room;
+  logic [1:0]        keep_pick;
+  logic [1:0]        forward_keep;
+
   // S2 register
   logic              s2_valid;
   logic              s2_duplicate;
@@ -154,6 +218,8 @@ module ra_snoop_resolver
   logic              s2_invalidate;
   logic [7:0]        s2_id;
   logic [LINE_W-1:0] s2_tag;
+  logic              s2_keep_hit;
+  logic [LINE_W-1:0] s2_keep_line;
 
   // Find duplicate snoops
   // A snoop of the old session that waits for its answer to be dropped does
@@ -191,8 +257,22 @@ module ra_snoop_resolver
     end
   end
 
+  // Find a kept answer of the snoop's line
+  // Such a snoop goes to the L2, and its answer without data is replaced by
+  // the kept line.
+  logic [KEEPS-1:0] s1_keep_hit;
+
+  always_comb begin
+    for (int k = 0; k < KEEPS; k++) begin
+      s1_keep_hit[k] = ((keep_state[k] == KEEP_HELD) || (keep_state[k] == KEEP_SENDING) ||
+                        (keep_state[k] == KEEP_RESENT)) && (keep_address[k] == s1_address);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s1_snoop) begin
+      s2_keep_hit   <= |s1_keep_hit;
+      s2_keep_line  <= LINE_W'(KEEP_BASE) + LINE_W'(first_keep(s1_keep_hit));
       s2_route      <= s1_route;
       s2_address    <= s1_address;
       s2_invalidate <= s1_invalidate;
@@ -304,6 +384,7 @@ module ra_snoop_resolver
   logic             unexpected;
   logic             drop_answer;
   logic             drop_done;
+  logic             drop_head;
   logic             live_answer;
   logic             data_answer;
   logic             answer_shared;
@@ -323,10 +404,11 @@ module ra_snoop_resolver
     head_seq      = slot_seq[head];
     answering     = srsp_head_valid && !forwarding;
     unexpected    = answering && accept_empty;
-    drop_answer   = answering && !accept_empty && (slot_state[head] == SLOT_DROP);
+    data_answer   = srsp_head_hdr[SRSP_DATA_BIT];
+    drop_head     = answering && !accept_empty && (slot_state[head] == SLOT_DROP);
+    drop_answer   = drop_head && !data_answer;
     drop_done     = drop_answer && srsp_head_last;
     live_answer   = answering && !accept_empty && (slot_state[head] == SLOT_ACCEPTED);
-    data_answer   = srsp_head_hdr[SRSP_DATA_BIT];
     answer_shared = !slot_invalidate[head] && srsp_head_hdr[SRSP_SHARE_BIT];
     id_mismatch   = srsp_head_hdr[SRSP_ID_LSB +: 8] != slot_id[head];
     head_matched  = slot_matched[head];
@@ -338,7 +420,9 @@ module ra_snoop_resolver
     to_buffer     = live_answer && !data_answer && head_matched;
     to_held       = live_answer && !data_answer && !head_matched && front_before;
     to_resp       = live_answer && !data_answer && !head_matched && !front_before;
-    fwd_valid     = live_answer && data_answer && srsp_next_valid;
+    fwd_valid     = (live_answer || drop_head) && data_answer && srsp_next_valid && keep_room;
+    fwd_suppress  = drop_head;
+    fwd_line      = LINE_W'(KEEP_BASE) + LINE_W'(keep_pick);
   end
 
   // Hand SnoopResp to the message FIFO from a register
@@ -436,9 +520,174 @@ module ra_snoop_resolver
     release_tag   = ans_done ? slot_tag[answer_slot] : slot_tag[forward_slot];
   end
 
+  // Keep each answer with the L2's data
+  // The beats are written into the kept line as they go to the data FIFO,
+  // and the line is kept until the pair count from link transmit shows that
+  // the answer has left. A link reset keeps it until it has been sent again
+  // as a CopyBack with resend set and acknowledged. An answer to a snoop of
+  // the old session is written in the same way without being sent.
+  logic [3:0]       pairs_pushed;
+  logic [3:0]       pairs_left;
+  logic [KEEPS-1:0] keep_referenced;
+  logic [KEEPS-1:0] keep_held;
+  logic [1:0]       send_pick;
+  logic [1:0]       send_keep;
+  logic             send_abort;
+  logic [1:0]       ack0_keep;
+  logic [1:0]       ack1_keep;
+
+  always_comb begin
+    pairs_left = pairs_sent ^ (pairs_sent >> 1) ^ (pairs_sent >> 2) ^ (pairs_sent >> 3);
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_free[k]       = keep_state[k] == KEEP_FREE;
+      keep_held[k]       = keep_state[k] == KEEP_HELD;
+      keep_referenced[k] = 1'b0;
+      for (int t = 0; t < SLOTS; t++) begin
+        if ((slot_state[t] != SLOT_FREE) && slot_matched[t] && (slot_tag[t] == LINE_W'(KEEP_BASE + k))) begin
+          keep_referenced[k] = 1'b1;
+        end
+      end
+    end
+    keep_room  = |keep_free;
+    keep_pick  = first_keep(keep_free);
+    send_pick  = first_keep(keep_held);
+    keep_pending = |keep_held;
+    keep_valid   = settled && credit_ok && keep_pending;
+    keep_line  = LINE_W'(KEEP_BASE) + LINE_W'(send_pick);
+    keep_header                         = '0;
+    keep_header[HDR_TYPE_LSB +: 4]      = MSG_COPY_BACK;
+    keep_header[HDR_RESEND_BIT]         = 1'b1;
+    keep_header[HDR_TAG_LSB +: TAG_W]   = TAG_W'(keep_line);
+    keep_header[HDR_ADDR_LSB +: ADDR_W] = keep_address[send_pick];
+    ack0_keep     = 2'(ack_tag0 - TAG_W'(KEEP_BASE));
+    ack1_keep     = 2'(ack_tag1 - TAG_W'(KEEP_BASE));
+    keep_acked[0] = ack_valid[0] && (ack_tag0 >= TAG_W'(KEEP_BASE)) && (ack_tag0 < TAG_W'(BUFFER_LINES)) &&
+                    (keep_state[ack0_keep] == KEEP_RESENT);
+    keep_acked[1] = ack_valid[1] && (ack_tag1 >= TAG_W'(KEEP_BASE)) && (ack_tag1 < TAG_W'(BUFFER_LINES)) &&
+                    (keep_state[ack1_keep] == KEEP_RESENT) && !(keep_acked[0] && (ack0_keep == ack1_keep));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !xrst_n) begin
+      pairs_pushed <= '0;
+    end else if (pair_pushed) begin
+      pairs_pushed <= pairs_pushed + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fwd_taken0) begin
+      forward_keep <= keep_pick;
+    end
+    if (keep_start) begin
+      send_keep <= send_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_abort <= 1'b0;
+    end else if (keep_start) begin
+      send_abort <= 1'b0;
+    end else if (link_down) begin
+      send_abort <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < KEEPS; k++) begin : g_keep
+    keep_state_e state_next;
+    logic        pair_left;
+
+    // The pair has left when the count has reached it, at most 8 pairs on
+    always_comb begin
+      pair_left  = 4'(pairs_left - keep_pair[k]) < 4'd8;
+      state_next = keep_state[k];
+      case (keep_state[k])
+        KEEP_FREE: begin
+          if (fwd_taken0 && (keep_pick == 2'(k))) begin
+            state_next = KEEP_WRITING;
+          end
+        end
+        KEEP_WRITING: begin
+          if (fwd_taken1 && (forward_keep == 2'(k))) begin
+            state_next = pair_pushed ? KEEP_LEAVING : KEEP_HELD;
+          end
+        end
+        KEEP_LEAVING: begin
+          if (link_down) begin
+            state_next = KEEP_HELD;
+          end else if (xrst_n && pair_left) begin
+            state_next = KEEP_FREE;
+          end
+        end
+        KEEP_HELD: begin
+          if (keep_start && (send_pick == 2'(k))) begin
+            state_next = KEEP_SENDING;
+          end
+        end
+        KEEP_SENDING: begin
+          if (keep_done && (send_keep == 2'(k))) begin
+            state_next = (send_abort || link_down) ? KEEP_HELD : KEEP_RESENT;
+          end
+        end
+        KEEP_RESENT: begin
+          if (link_down) begin
+            state_next = KEEP_HELD;
+          end else if ((keep_acked[0] && (ack0_keep == 2'(k))) || (keep_acked[1] && (ack1_keep == 2'(k)))) begin
+            state_next = keep_referenced[k] ? KEEP_DONE : KEEP_FREE;
+          end
+        end
+        default: begin
+          if (!keep_referenced[k]) begin
+            state_next = KEEP_FREE;
+          end
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        keep_state[k] <= KEEP_FREE;
+      end else begin
+        keep_state[k] <= state_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fwd_taken0 && (keep_pick == 2'(k))) begin
+        keep_address[k] <= head_address;
+      end
+      if (fwd_taken1 && (forward_keep == 2'(k))) begin
+        keep_pair[k] <= pairs_pushed + 4'd1;
+      end
+    end
+  end
+
+  // Hold requests of a line with a kept answer or an old snoop at the L2
+  // The tracker registers the compare with R1, and in a request's first R1
+  // cycle it waits while any such line exists. Both arise only from a link
+  // reset.
+  always_comb begin
+    line_hold_any = 1'b0;
+    r1_line_held  = 1'b0;
+    for (int k = 0; k < KEEPS; k++) begin
+      if ((keep_state[k] == KEEP_HELD) || (keep_state[k] == KEEP_SENDING) || (keep_state[k] == KEEP_RESENT)) begin
+        line_hold_any = 1'b1;
+        r1_line_held  = r1_line_held || (keep_address[k] == r1_address);
+      end
+    end
+    for (int t = 0; t < SLOTS; t++) begin
+      if (slot_state[t] == SLOT_DROP) begin
+        line_hold_any = 1'b1;
+        r1_line_held  = r1_line_held || (slot_address[t] == r1_address);
+      end
+    end
+  end
+
   // Route the snoop in S2
   slot_state_e s2_state;
   logic        s2_push;
+  logic        s2_keep_present;
 
   always_comb begin
     case (s2_route)
@@ -447,7 +696,8 @@ module ra_snoop_resolver
       ROUTE_WAIT:   s2_state = s2_match_apply ? SLOT_BUFFER : SLOT_WAIT;
       default:      s2_state = s2_bypass ? SLOT_PRESENTED : SLOT_QUEUED;
     endcase
-    s2_push = s2_valid && (s2_state == SLOT_QUEUED);
+    s2_push         = s2_valid && (s2_state == SLOT_QUEUED);
+    s2_keep_present = s2_keep_hit && (s2_route == ROUTE_PRESENT) && !s2_match_apply;
   end
 
   // Update the table
@@ -464,7 +714,7 @@ module ra_snoop_resolver
       matched_next = slot_matched[s];
       if (written) begin
         state_next   = s2_state;
-        matched_next = s2_match_apply;
+        matched_next = s2_match_apply || s2_keep_present;
       end else begin
         if (release_hit[s]) begin
           state_next = SLOT_QUEUED;
@@ -528,7 +778,7 @@ module ra_snoop_resolver
         slot_id[s]         <= s2_id;
         slot_invalidate[s] <= s2_invalidate;
         slot_shared[s]     <= 1'b0;
-        slot_tag[s]        <= s2_tag;
+        slot_tag[s]        <= s2_keep_present ? s2_keep_line : s2_tag;
         slot_tag_valid[s]  <= !s2_match_apply;
         slot_match_seq[s]  <= r1_seq;
       end else begin
@@ -602,6 +852,10 @@ module ra_snoop_resolver
   end
 
   // Check the table
+  initial begin
+    assert (TRACKER_ENTRIES <= KEEP_BASE);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) s2_valid |-> slot_free[s2_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) present_count <= 4'(SLOTS) && accept_count <= 4'(SLOTS));
   assert property (@(posedge clk) disable iff (!rst_n)

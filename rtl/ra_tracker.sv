@@ -15,6 +15,7 @@ module ra_tracker
   // Link session as the core sees it
   output logic                       live,
   output logic                       link_down,
+  output logic                       settled,
 
   // Configuration and status
   input  logic [7:0]                 cfg_read_credits,
@@ -93,6 +94,17 @@ module ra_tracker
   input  logic                       retire_valid,
   input  logic [LINE_W-1:0]          retire_tag,
 
+  // Kept answers in the resolver
+  output logic [1:0]                 ack_valid,
+  output logic [TAG_W-1:0]           ack_tag0,
+  output logic [TAG_W-1:0]           ack_tag1,
+  input  logic [1:0]                 keep_acked,
+  input  logic                       keep_start,
+  input  logic                       keep_pending,
+  output logic                       copyback_credit_ok,
+  input  logic                       line_hold_any,
+  input  logic                       r1_line_held,
+
   // Buffer-line holds from the resolver
   input  logic                       release_valid,
   input  logic [LINE_W-1:0]          release_tag,
@@ -154,8 +166,8 @@ module ra_tracker
 
   // Entry state
   // valid: the entry is in use. copyback: a copy-back, else a read. done: a
-  // read's read-done was taken, or a copy-back's resend is cancelled. flag: a
-  // read ends in error, or a copy-back is sent again, after a link reset.
+  // read's read-done was taken. flag: a read ends in error, or a copy-back is
+  // sent again, after a link reset.
   // hold: the buffer line is kept for a snoop answer, also after retirement.
   // bank: the tracker SRAM that holds the entry's request word.
   logic [E-1:0]      entry_valid;
@@ -169,7 +181,6 @@ module ra_tracker
   // Link session
   logic live_previous;
   logic live_rise;
-  logic settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !xrst_n) begin
@@ -244,7 +255,6 @@ module ra_tracker
   logic                  r2_bank;
   logic                  r2_copyback;
   logic                  r2_hold;
-  logic                  r2_cancel;
   logic                  r2_stale;
   logic [ADDR_W-1:0]     r2_address;
 
@@ -302,20 +312,14 @@ module ra_tracker
   // S1: entry updates of a snoop
   logic         snoop_update;
   logic [E-1:0] hold_set;
-  logic [E-1:0] cancel_set;
   logic         r2_hold_merge;
-  logic         r2_cancel_merge;
   logic         r1_hold_init;
-  logic         r1_cancel_init;
 
   always_comb begin
     snoop_update    = s1_is_snoop && !s1_duplicate;
     hold_set        = snoop_update ? (snoop_hit & entry_copyback) : '0;
-    cancel_set      = s1_invalidate ? hold_set : '0;
     r2_hold_merge   = snoop_update && hit_r2 && r2_copyback;
-    r2_cancel_merge = r2_hold_merge && s1_invalidate;
     r1_hold_init    = r1_copyback && ((snoop_update && hit_r1 && !hit_entry) || r1_snoop_match);
-    r1_cancel_init  = r1_copyback && snoop_update && hit_r1 && !hit_entry && s1_invalidate;
   end
 
   // S1: read-done and CopyBackAck
@@ -353,6 +357,9 @@ module ra_tracker
     read_done_taken = |read_done_set;
     ack0_taken      = |ack0_retire;
     ack1_taken      = |ack1_retire;
+    ack_valid       = {ack1_message, ack0_message};
+    ack_tag0        = s1_tag0;
+    ack_tag1        = s1_tag1;
   end
 
   // Count unexpected messages
@@ -361,8 +368,8 @@ module ra_tracker
   logic error1;
 
   always_comb begin
-    error0 = s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken;
-    error1 = ack1_message && !ack1_taken;
+    error0 = s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken && !keep_acked[0];
+    error1 = ack1_message && !ack1_taken && !keep_acked[1];
     home_errors = {error0 && error1, error0 ^ error1};
   end
 
@@ -386,8 +393,8 @@ module ra_tracker
       copyback_limit   <= cfg_copyback_credits;
     end else begin
       read_credits     <= read_credits - 8'(r1_alloc && !r1_copyback) + 8'(read_done_taken);
-      copyback_credits <= copyback_credits - 8'(r1_alloc && r1_copyback) - 8'(resend_take) +
-                          8'(ack0_taken) + 8'(ack1_taken);
+      copyback_credits <= copyback_credits - 8'(r1_alloc && r1_copyback) - 8'(resend_take) - 8'(keep_start) +
+                          8'(ack0_taken) + 8'(ack1_taken) + 8'(keep_acked[0]) + 8'(keep_acked[1]);
     end
   end
 
@@ -432,7 +439,6 @@ module ra_tracker
   logic              service_held;
   logic [LINE_W-1:0] service_tag;
   logic              service_copyback;
-  logic              service_cancelled;
   logic              service_bank;
   logic              service_act;
   logic [2:0]        retire_count;
@@ -492,6 +498,7 @@ module ra_tracker
   end
 
   // R1: look up, pick an entry, check cap, session and credit
+  logic         entry_busy;
   logic         line_busy;
   logic         credit_ok;
   logic         r2_done;
@@ -499,10 +506,30 @@ module ra_tracker
   logic         r1_ready;
   logic         r1_drop;
 
+  // Take the resolver's hold on R1's line from a register
+  // The compare with R1 is a cycle old, so a request waits in its first R1
+  // cycle while the resolver holds any line.
+  logic r1_fresh;
+  logic r1_held_last;
+  logic r1_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_fresh     <= 1'b1;
+      r1_held_last <= 1'b0;
+    end else begin
+      r1_fresh     <= r1_advance;
+      r1_held_last <= r1_line_held;
+    end
+  end
+
+  assign r1_held = r1_fresh ? line_hold_any : r1_held_last;
+
   always_comb begin
-    line_busy    = (|(entry_valid & r1_match)) || (r2_new && r1_after_r2_line);
+    entry_busy   = (|(entry_valid & r1_match)) || (r2_new && r1_after_r2_line);
+    line_busy    = entry_busy || r1_held;
     alloc_tag    = candidate;
-    credit_ok    = r1_copyback ? (copyback_credits != '0) : (read_credits != '0);
+    credit_ok    = r1_copyback ? ((copyback_credits != '0) && !keep_pending) : (read_credits != '0);
     r2_done      = r2_valid && (r2_copyback ? cb_taken : read_msg_taken);
     r2_free      = !r2_valid || r2_done;
     r1_ready     = r1_valid && !r1_reserved && settled && !resend_pending &&
@@ -557,7 +584,6 @@ module ra_tracker
       r2_tag      <= alloc_tag;
       r2_copyback <= r1_copyback;
       r2_hold     <= r1_hold_init;
-      r2_cancel   <= r1_cancel_init;
     end
   end
 
@@ -585,8 +611,8 @@ module ra_tracker
 
   // Service after a link reset
   // Flagged entries are taken one per cycle: a read ends with an error
-  // response, a cancelled copy-back retires, and any other copy-back is sent
-  // again once the session is open. Entries still being written are skipped.
+  // response, and a copy-back is sent again once the session is open, whatever
+  // snoop has hit it. Entries still being written are skipped.
   // The pick is registered and acts in the next cycle, so the 128-wide
   // priority pick stays out of the entry updates. A picked entry keeps its
   // kind until it acts, and it is left out of the next pick.
@@ -610,10 +636,10 @@ module ra_tracker
     end
     service_act  = service_held && (service_copyback || !read_done_message);
     service_load = !service_held || service_act;
-    resend_ok    = settled && (resend_state == RESEND_IDLE) && !(service_act && service_copyback && !service_cancelled);
+    resend_ok    = settled && (resend_state == RESEND_IDLE) && !(service_act && service_copyback);
     for (int e = 0; e < E; e++) begin
       service_vector[e] = entry_valid[e] && entry_flag[e] &&
-                          (entry_copyback[e] ? (entry_done[e] || (resend_ok && !write_busy[e])) : !entry_done[e]);
+                          (entry_copyback[e] ? (resend_ok && !write_busy[e]) : !entry_done[e]);
     end
     if (service_held) begin
       service_vector = service_vector & ~decode(service_tag);
@@ -633,7 +659,6 @@ module ra_tracker
     if (service_load) begin
       service_tag       <= index_of(service_first);
       service_copyback  <= |(service_first & entry_copyback);
-      service_cancelled <= |(service_first & entry_done);
       service_bank      <= |(service_first & entry_bank);
     end
   end
@@ -655,6 +680,7 @@ module ra_tracker
     resend_sram_free = !(r2_new && (r2_bank == resend_bank)) && !(rr_read && (rr_read_bank == resend_bank));
     resend_take      = rsd_start;
     rsd_valid        = (resend_state == RESEND_WAIT) && live && (copyback_credits != '0);
+    copyback_credit_ok = copyback_credits != '0;
     rsd_header                               = '0;
     rsd_header[HDR_TYPE_LSB +: 4]            = MSG_COPY_BACK;
     rsd_header[HDR_RESEND_BIT]               = 1'b1;
@@ -671,7 +697,7 @@ module ra_tracker
       case (resend_state)
         RESEND_IDLE: begin
           resend_abort <= 1'b0;
-          if (service_act && service_copyback && !service_cancelled) begin
+          if (service_act && service_copyback) begin
             resend_state <= RESEND_READ;
           end
         end
@@ -716,7 +742,6 @@ module ra_tracker
 
   // Retirements in this cycle
   logic [E-1:0] return_retire;
-  logic [E-1:0] service_retire;
   logic [E-1:0] service_error;
   logic [E-1:0] resend_clear;
   logic [E-1:0] hold_release;
@@ -724,12 +749,11 @@ module ra_tracker
   always_comb begin
     retiring       = retire_valid ? decode(retire_tag) : '0;
     return_retire  = retiring;
-    service_retire = (service_act && service_copyback && service_cancelled) ? decode(service_tag) : '0;
     service_error  = (service_act && !service_copyback) ? decode(service_tag) : '0;
     resend_clear   = ((resend_state == RESEND_RUN) && rsd_done && !resend_abort && !link_down) ? decode(resend_tag) : '0;
     hold_release   = release_valid ? decode(release_tag) : '0;
     r2_write       = r2_new ? decode(r2_tag) : '0;
-    retire_count   = 3'(ack0_taken) + 3'(ack1_taken) + 3'(retire_valid) + 3'(|service_retire);
+    retire_count   = 3'(ack0_taken) + 3'(ack1_taken) + 3'(retire_valid);
   end
 
   // Update every entry
@@ -743,8 +767,8 @@ module ra_tracker
     logic hold_next;
 
     always_comb begin
-      valid_next = entry_valid[e] && !ack0_retire[e] && !ack1_retire[e] && !return_retire[e] && !service_retire[e];
-      done_next  = entry_done[e] || read_done_set[e] || cancel_set[e] || service_error[e];
+      valid_next = entry_valid[e] && !ack0_retire[e] && !ack1_retire[e] && !return_retire[e];
+      done_next  = entry_done[e] || read_done_set[e] || service_error[e];
       flag_next  = entry_flag[e] && valid_next && !service_error[e] && !resend_clear[e];
       hold_next  = (entry_hold[e] || hold_set[e]) && !hold_release[e];
       if (link_down) begin
@@ -761,7 +785,7 @@ module ra_tracker
         entry_hold[e]  <= 1'b0;
       end else if (r2_write[e]) begin
         entry_valid[e] <= 1'b1;
-        entry_done[e]  <= r2_cancel || r2_cancel_merge;
+        entry_done[e]  <= 1'b0;
         entry_flag[e]  <= link_down;
         entry_hold[e]  <= (r2_hold || r2_hold_merge) && !link_down;
       end else begin
@@ -868,8 +892,9 @@ module ra_tracker
   assert property (@(posedge clk) disable iff (!rst_n) read_credits <= read_limit);
   assert property (@(posedge clk) disable iff (!rst_n) copyback_credits <= copyback_limit);
   assert property (@(posedge clk) disable iff (!rst_n) r1_alloc |-> !line_busy && credit_ok);
-  assert property (@(posedge clk) disable iff (!rst_n) r1_valid |-> line_busy == line_busy_direct);
+  assert property (@(posedge clk) disable iff (!rst_n) r1_valid |-> entry_busy == line_busy_direct);
   assert property (@(posedge clk) disable iff (!rst_n) resend_take |-> copyback_credits != '0);
+  assert property (@(posedge clk) disable iff (!rst_n) keep_start |-> copyback_credits != '0);
   assert property (@(posedge clk) disable iff (!rst_n) in_use <= 8'(E));
   assert property (@(posedge clk) disable iff (!rst_n) s1_valid1 |-> s1_valid0 && (s1_type0 != MSG_SNOOP));
 

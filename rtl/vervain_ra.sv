@@ -117,6 +117,8 @@ module vervain_ra #(
   logic       session_acked;
   logic       link_session_open;
   logic       session_open;
+  logic [3:0] link_pairs_sent;
+  logic [3:0] pairs_sent;
   logic [2:0] link_home_errors;
   logic       link_type_error;
   logic       link_error;
@@ -236,6 +238,7 @@ module vervain_ra #(
     .data_push_valid       (data_push_valid),
     .data_push_ready       (data_push_ready),
     .data_push_data        (data_push_data),
+    .data_pairs_sent       (pairs_sent),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data[0]),
     .rxq_head_data1        (rxq_head_data[1]),
@@ -263,6 +266,17 @@ module vervain_ra #(
     .rst_n (agent_xrst_n),
     .d     (link_session_open),
     .q     (session_open)
+  );
+
+  // Sent data pairs into the agent clock, as a Gray count
+  ra_sync #(
+    .STAGES (2),
+    .WIDTH  (4)
+  ) u_pairs_sent_sync (
+    .clk   (agent_domain_clk),
+    .rst_n (agent_xrst_n),
+    .d     (link_pairs_sent),
+    .q     (pairs_sent)
   );
 
   // Transmit crossings
@@ -342,6 +356,7 @@ module vervain_ra #(
     .session_acked   (session_acked),
     .release_count   (rxq_release_count),
     .session_open    (link_session_open),
+    .pairs_sent_gray (link_pairs_sent),
     .lnk_tx_valid    (lnk_tx_valid),
     .lnk_tx_ready    (lnk_tx_ready),
     .lnk_tx_flit     (lnk_tx_flit)

@@ -105,10 +105,10 @@ bench() {
 }
 
 for test in basic stream stream_random_ready stream_tight snoop_routes snoop_copyback_race snoop_r1_wait snoop_held \
-            link_reset agent_reset errors limits same_line full random random_reset random_long; do
+            link_reset answer_reset agent_reset errors limits same_line full random random_reset random_long; do
   bench tb_agent_core "$test" "$seed" $core
 done
-for test in stream stream_tight full link_reset random_reset; do
+for test in stream stream_tight full link_reset answer_reset random_reset; do
   bench tb_agent_core_48 "$test" "$seed" $core "$units/tb_agent_core_48.sv"
 done
 for test in full random; do
@@ -163,6 +163,9 @@ control write_beside_read stream_tight ra_tracker \
 
 control ready_counts_skid stream_tight ra_fabric_port \
   's/  assign request_room = entries_committed < entry_limit;/  assign request_room = entries_committed + 8'"'"'(req_occupied[0]) + 8'"'"'(req_occupied[1]) + 8'"'"'d1 < entry_limit;/'
+
+control answer_freed_at_once answer_reset ra_snoop_resolver \
+  's/          end else if (xrst_n \&\& pair_left) begin/          end else if (1'"'"'b1) begin/'
 
 control ready_at_cap limits ra_fabric_port \
   's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'

@@ -5,7 +5,7 @@
 module tb_agent_core;
   import ra_pkg::*;
 
-  parameter int ENTRIES = 128;
+  parameter int ENTRIES = 124;
 
   localparam int HALF = 476;
 
@@ -50,6 +50,7 @@ module tb_agent_core;
   logic              data_push_valid;
   logic              data_push_ready;
   logic [FLIT_W-1:0] data_push_data;
+  logic [3:0]        data_pairs_sent;
   logic [1:0]        rxq_head_valid;
   logic [63:0]       rxq_head_data0;
   logic [63:0]       rxq_head_data1;
@@ -102,6 +103,7 @@ module tb_agent_core;
     .data_push_valid       (data_push_valid),
     .data_push_ready       (data_push_ready),
     .data_push_data        (data_push_data),
+    .data_pairs_sent       (data_pairs_sent),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data0),
     .rxq_head_data1        (rxq_head_data1),
@@ -427,6 +429,17 @@ module tb_agent_core;
 
   srsp_t srsp_queue [$];
 
+  // Lines that the L2 gave up in an answer with data
+  typedef struct {
+    logic [BEAT_W-1:0] beat0;
+    logic [BEAT_W-1:0] beat1;
+    int                resent;
+    int                resent_cycle;
+    logic [7:0]        tag;
+  } given_t;
+
+  given_t given [logic [ADDR_W-1:0]];
+
   always @(negedge clk) begin
     case (snp_mode)
       0:       fab_snp_ready <= (snp_hold == 0);
@@ -462,6 +475,9 @@ module tb_agent_core;
       if (l2_dirty.exists(address) && l2_dirty[address]) begin
         transfer.hdr[SRSP_DATA_BIT]  = 1'b1;
         transfer.hdr[SRSP_SHARE_BIT] = !seen.invalidate;
+        given[address].beat0  = l2_beat0[address];
+        given[address].beat1  = l2_beat1[address];
+        given[address].resent = 0;
         transfer.data = l2_beat0[address];
         transfer.last = 1'b0;
         srsp_queue.push_back(transfer);
@@ -547,9 +563,34 @@ module tb_agent_core;
   logic [FLIT_W-1:0] pending_flit;
   bit                pending_valid = 1'b0;
 
+  // Data flits on their way to the home, lost at a link reset
+  typedef struct {
+    int                due;
+    logic [FLIT_W-1:0] flit;
+  } data_flit_t;
+
+  data_flit_t data_line [$];
+  int         data_delay = 0;
+  int         pairs_delivered = 0;
+  logic [3:0] pairs_gray [2];
+
   always @(negedge xrst_n) begin
     pending_valid = 1'b0;
+    data_line.delete();
   end
+
+  always @(posedge clk) begin
+    if (!xrst_n) begin
+      pairs_delivered = 0;
+      pairs_gray[0] <= '0;
+      pairs_gray[1] <= '0;
+    end else begin
+      pairs_gray[0] <= 4'(pairs_delivered) ^ (4'(pairs_delivered) >> 1);
+      pairs_gray[1] <= pairs_gray[0];
+    end
+  end
+
+  assign data_pairs_sent = pairs_gray[1];
 
   task automatic schedule(input int delay, input logic [63:0] word, input bit exact = 1'b0);
     home_event_t event_entry;
@@ -607,38 +648,58 @@ module tb_agent_core;
       end
     end
     if (s_data_valid) begin
-      logic [3:0] kind;
-      kind = s_data_data[HDR_TYPE_LSB +: 4];
+      data_line.push_back('{cycle + data_delay, s_data_data});
+    end
+    while ((data_line.size() > 0) && (data_line[0].due <= cycle)) begin
+      logic [FLIT_W-1:0] flit;
+      logic [3:0]        kind;
+      flit = data_line.pop_front().flit;
+      kind = flit[HDR_TYPE_LSB +: 4];
       if (!pending_valid) begin
-        if (s_data_data[HDR_BEAT_BIT] != 1'b0) begin
+        if (flit[HDR_BEAT_BIT] != 1'b0) begin
           fail_check("data flit pair starts with beat 1");
         end
-        pending_flit  = s_data_data;
+        pending_flit  = flit;
         pending_valid = 1'b1;
         if (kind == MSG_COPY_BACK) begin
           logic [ADDR_W-1:0] address;
-          address = s_data_data[HDR_ADDR_LSB +: ADDR_W];
-          if (copybacks.exists(address) && !s_data_data[HDR_RESEND_BIT]) begin
+          address = flit[HDR_ADDR_LSB +: ADDR_W];
+          if (copybacks.exists(address) && !flit[HDR_RESEND_BIT]) begin
             copybacks[address].header_cycle = cycle;
           end
           if (copybacks.exists(address)) begin
-            copybacks[address].tag = s_data_data[HDR_TAG_LSB +: 8];
+            copybacks[address].tag = flit[HDR_TAG_LSB +: 8];
           end
         end
       end else begin
         logic [ADDR_W-1:0] address;
         pending_valid = 1'b0;
+        pairs_delivered++;
         address       = pending_flit[HDR_ADDR_LSB +: ADDR_W];
-        if ((s_data_data[HDR_BEAT_BIT] != 1'b1) ||
-            (s_data_data[HDR_W-1:0] != (pending_flit[HDR_W-1:0] | (64'd1 << HDR_BEAT_BIT)))) begin
+        if ((flit[HDR_BEAT_BIT] != 1'b1) ||
+            (flit[HDR_W-1:0] != (pending_flit[HDR_W-1:0] | (64'd1 << HDR_BEAT_BIT)))) begin
           fail_check("second flit of a pair has another header");
         end
         if (kind == MSG_COPY_BACK) begin
-          if (!copybacks.exists(address)) begin
+          if (int'(pending_flit[HDR_TAG_LSB +: 8]) >= ENTRIES) begin
+            // A kept snoop answer, sent again with a tag above the tracker's
+            if (!pending_flit[HDR_RESEND_BIT] || !given.exists(address)) begin
+              fail_check($sformatf("CopyBack of %h with tag %0d is no kept answer", address, pending_flit[HDR_TAG_LSB +: 8]));
+            end else if ((pending_flit[FLIT_W-1:HDR_W] != given[address].beat0) ||
+                         (flit[FLIT_W-1:HDR_W] != given[address].beat1)) begin
+              fail_check($sformatf("kept answer of %h carries other data", address));
+            end
+            given[address].resent++;
+            given[address].resent_cycle = cycle;
+            given[address].tag          = pending_flit[HDR_TAG_LSB +: 8];
+            if (home_acks) begin
+              schedule(home_delay, ack_word(pending_flit[HDR_TAG_LSB +: 8]));
+            end
+          end else if (!copybacks.exists(address)) begin
             fail_check($sformatf("copy-back of unexpected address %h", address));
           end else begin
             if ((pending_flit[FLIT_W-1:HDR_W] != copybacks[address].beat0) ||
-                (s_data_data[FLIT_W-1:HDR_W] != copybacks[address].beat1)) begin
+                (flit[FLIT_W-1:HDR_W] != copybacks[address].beat1)) begin
               fail_check($sformatf("copy-back data of %h differs", address));
             end
             if (pending_flit[HDR_RESEND_BIT]) begin
@@ -667,7 +728,7 @@ module tb_agent_core;
           answers[id].state     = pending_flit[HDR_STATE_LSB +: 2];
           answers[id].address   = address;
           answers[id].beat0     = pending_flit[FLIT_W-1:HDR_W];
-          answers[id].beat1     = s_data_data[FLIT_W-1:HDR_W];
+          answers[id].beat1     = flit[FLIT_W-1:HDR_W];
           answers[id].count++;
         end else begin
           fail_check($sformatf("unexpected data flit type %0d", kind));
@@ -759,6 +820,8 @@ module tb_agent_core;
     snoop_pushed.delete();
     l2_dirty.delete();
     l2_clean.delete();
+    given.delete();
+    data_line.delete();
     pending_valid = 1'b0;
   endtask
 
@@ -1217,7 +1280,7 @@ module tb_agent_core;
   // Link reset in mid-traffic
   task automatic test_link_reset();
     logic [ADDR_W-1:0] pending [3];
-    logic [ADDR_W-1:0] cancelled;
+    logic [ADDR_W-1:0] snooped;
     logic [ADDR_W-1:0] held;
     int                before_errors;
     $display("link reset with reads, copy-backs and a snoop in flight");
@@ -1236,16 +1299,16 @@ module tb_agent_core;
       pending[n] = random_address();
       send_copyback(pending[n], 220 + n);
     end
-    cancelled = random_address();
-    make_dirty(cancelled);
-    evict(cancelled, 230);
+    snooped = random_address();
+    make_dirty(snooped);
+    evict(snooped, 230);
     wait_cycles(20);
-    inject_snoop(70, 1'b1, cancelled);
+    inject_snoop(70, 1'b1, snooped);
     held = random_address();
     snp_hold = 1;
     inject_snoop(71, 1'b1, held);
     wait_cycles(30);
-    expect_answer(70, 1'b1, STATE_INVALID, copybacks[cancelled].beat0, copybacks[cancelled].beat1);
+    expect_answer(70, 1'b1, STATE_INVALID, copybacks[snooped].beat0, copybacks[snooped].beat1);
     if (!fab_snp_valid) begin
       fail_check("held snoop not valid on fab_snp");
     end
@@ -1297,11 +1360,92 @@ module tb_agent_core;
                              copybacks[pending[n]].resent));
       end
     end
-    if (copybacks[cancelled].resent != 0) begin
-      fail_check("copy-back cancelled by an invalidating snoop was resent");
+    if (copybacks[snooped].resent != 1) begin
+      fail_check($sformatf("copy-back hit by an invalidating snoop resent %0d times, expected once",
+                           copybacks[snooped].resent));
     end
-    $display("  4 reads ended in error, 3 copy-backs resent, 1 resend cancelled");
+    $display("  4 reads ended in error, 4 copy-backs resent, one of them after an invalidating snoop");
     finish_test("link_reset");
+  endtask
+
+  // Answers with data kept across a link reset
+  // One answer leaves before the reset and is not sent again. One is still
+  // on its way to the home, and one is given by the L2 after the reset. Both
+  // come back as CopyBacks with resend set and a tag above the tracker's, a
+  // read of one of their lines waits for its CopyBackAck, and the home's
+  // second snoop of the other line is answered with the kept data.
+  task automatic test_answer_reset();
+    logic [ADDR_W-1:0] left;
+    logic [ADDR_W-1:0] lost;
+    logic [ADDR_W-1:0] late;
+    int                acked;
+    $display("answers with data kept across a link reset");
+    start();
+    home_acks = 1'b0;
+
+    left = random_address();
+    make_dirty(left);
+    inject_snoop(90, 1'b1, left);
+    wait_cycles(40);
+    expect_answer(90, 1'b1, STATE_INVALID, given[left].beat0, given[left].beat1);
+
+    data_delay = 30;
+    lost = random_address();
+    make_dirty(lost);
+    inject_snoop(91, 1'b1, lost);
+    wait_cycles(15);
+    l2_answer_delay = 40;
+    late = random_address();
+    make_dirty(late);
+    inject_snoop(92, 1'b0, late);
+    wait_cycles(10);
+    if (!snoops_at_l2.exists(92)) begin
+      fail_check("second snoop not at the L2 before the reset");
+    end
+    link_reset_pulse(42);
+    data_delay      = 0;
+    l2_answer_delay = 3;
+    send_read(late, OP_READ_SHARED, 93);
+    wait_cycles(60);
+    if (answers.exists(91) || answers.exists(92)) begin
+      fail_check("an answer of the old session reached the home as an answer");
+    end
+    if (!given.exists(lost) || (given[lost].resent != 1)) begin
+      fail_check("answer lost in the link reset not sent again once");
+    end
+    if (!given.exists(late) || (given[late].resent != 1)) begin
+      fail_check("answer given after the link reset not sent again once");
+    end
+    if (given[left].resent != 0) begin
+      fail_check("answer that had left before the reset sent again");
+    end
+    if (read_msg_cycle.exists(93)) begin
+      fail_check("read sent before the kept answer of its line was acknowledged");
+    end
+
+    // The home snoops the lost line again and gets the kept data
+    inject_snoop(94, 1'b1, lost);
+    wait_cycles(30);
+    if (!snoops_at_l2.exists(94)) begin
+      fail_check("snoop of a kept line did not reach the L2");
+    end
+    expect_answer(94, 1'b1, STATE_INVALID, given[lost].beat0, given[lost].beat1);
+
+    // Acknowledge both kept answers; the read then goes
+    home_acks = 1'b1;
+    acked     = cycle;
+    schedule(1, ack_word(given[lost].tag));
+    schedule(1, ack_word(given[late].tag));
+    drain();
+    if (!read_msg_cycle.exists(93) || (read_msg_cycle[93] <= acked)) begin
+      fail_check("read of a kept line not sent after the CopyBackAck");
+    end
+    if (home_errors_seen != 0) begin
+      fail_check($sformatf("%0d home errors", home_errors_seen));
+    end
+    $display("  kept answers sent again with tags %0d and %0d, read sent %0d cycles after their acknowledgement",
+             given[lost].tag, given[late].tag, read_msg_cycle.exists(93) ? read_msg_cycle[93] - acked : -1);
+    finish_test("answer_reset");
   endtask
 
   // Agent reset in mid-traffic, and a read in the first cycle after it
@@ -1708,6 +1852,7 @@ module tb_agent_core;
       "snoop_r1_wait":       test_snoop_r1_wait();
       "snoop_held":          test_snoop_held();
       "link_reset":          test_link_reset();
+      "answer_reset":        test_answer_reset();
       "agent_reset":         test_agent_reset();
       "errors":              test_errors();
       "limits":              test_limits();

@@ -91,8 +91,35 @@ module tb_link_tx;
     .session_open    (session_open),
     .lnk_tx_valid    (lnk_tx_valid),
     .lnk_tx_ready    (lnk_tx_ready),
-    .lnk_tx_flit     (lnk_tx_flit)
+    .lnk_tx_flit     (lnk_tx_flit),
+    .pairs_sent_gray (pairs_sent_gray)
   );
+
+  // Check the count of pairs that left the pins
+  // The Gray count moves one bit at a time and shows every pair whose second
+  // flit was taken, from the edge after the transfer.
+  logic [3:0] pairs_sent_gray;
+  logic [3:0] pairs_gray_before;
+  int         pairs_taken = 0;
+
+  always @(posedge link_clk) begin
+    logic [3:0] binary;
+    binary = pairs_sent_gray ^ (pairs_sent_gray >> 1) ^ (pairs_sent_gray >> 2) ^ (pairs_sent_gray >> 3);
+    if (!link_rst_n) begin
+      pairs_taken = 0;
+    end else begin
+      if ($countones(pairs_sent_gray ^ pairs_gray_before) > 1) begin
+        error("pair count changed more than one Gray bit");
+      end
+      if (binary != 4'(pairs_taken)) begin
+        error($sformatf("pair count %0d, but %0d pairs left the pins", binary, pairs_taken % 16));
+      end
+      if (lnk_tx_valid && lnk_tx_ready && is_data_type(lnk_tx_flit[3:0]) && lnk_tx_flit[HDR_BEAT_BIT]) begin
+        pairs_taken++;
+      end
+    end
+    pairs_gray_before = pairs_sent_gray;
+  end
 
   // Stop a run that hangs
   initial begin
