@@ -409,6 +409,7 @@ module tb_agent_core;
 
   int snp_mode = 0;
   int snp_hold = 0;
+  int same_edge = 0;
   int l2_answer_delay = 3;
 
   typedef struct {
@@ -466,11 +467,13 @@ module tb_agent_core;
       transfer.hdr      = '0;
       transfer.hdr[7:0] = 8'(id);
       transfer.due      = cycle + l2_answer_delay;
-      // A copy-back handed over at the same edge counts as before the snoop
+      // The L2 answers from the line's state before this edge, so a copy-back
+      // handed over on the same edge counts as after the snoop. The request
+      // monitor above has already cleared the line, so take it back.
       if (fab_req_valid && fab_req_ready && (fab_req_data[REQ_OP_LSB +: 2] == OP_COPY_BACK) &&
-          (fab_req_data[REQ_ADDR_LSB +: ADDR_W] == address)) begin
-        l2_dirty[address] = 1'b0;
-        l2_clean[address] = 1'b0;
+          (fab_req_data[REQ_ADDR_LSB +: ADDR_W] == address) && copybacks.exists(address) && copybacks[address].owed) begin
+        l2_dirty[address] = 1'b1;
+        same_edge++;
       end
       if (l2_dirty.exists(address) && l2_dirty[address]) begin
         transfer.hdr[SRSP_DATA_BIT]  = 1'b1;
@@ -1108,6 +1111,7 @@ module tb_agent_core;
   task automatic test_snoop_copyback_race();
     $display("copy-back handed over around the snoop's fab_snp transfer");
     start();
+    same_edge = 0;
     for (int offset = -6; offset <= 6; offset++) begin
       logic [ADDR_W-1:0] address;
       int                id;
@@ -1130,15 +1134,19 @@ module tb_agent_core;
       end
       wait_cycles(40);
       distance = copybacks[address].handed - snoops_at_l2[id].cycle;
-      state    = (distance <= 0) ? STATE_INVALID : STATE_KEEP_SHARED;
+      state    = (distance < 0) ? STATE_INVALID : STATE_KEEP_SHARED;
       $display("  copy-back transfer %0d cycles %s the snoop's, answer %s data, state %0d", (distance < 0) ? -distance : distance,
-               (distance <= 0) ? "before or at" : "after", answers.exists(id) && answers[id].with_data ? "with" : "without",
+               (distance < 0) ? "before" : "at or after", answers.exists(id) && answers[id].with_data ? "with" : "without",
                answers.exists(id) ? answers[id].state : 2'd3);
       expect_answer(id, 1'b1, state, copybacks[address].beat0, copybacks[address].beat1);
       if (copybacks[address].sent != 1) begin
         fail_check($sformatf("copy-back sent %0d times", copybacks[address].sent));
       end
       drain();
+    end
+    $display("  %0d copy-backs handed over on the edge of the snoop's fab_snp transfer", same_edge);
+    if (same_edge == 0) begin
+      fail_check("no copy-back was handed over on the edge of the snoop's transfer");
     end
     finish_test("snoop_copyback_race");
   endtask
