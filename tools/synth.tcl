@@ -42,7 +42,7 @@ read_rtl -top $design {*}$options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Build
-synthesize -effort high
+synthesize -effort high -stages $stage_dir/stages
 report_results
 report_estimate -path_count 5
 write_netlist $netlist
