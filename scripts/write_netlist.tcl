@@ -1,15 +1,19 @@
-# Netlist of a layout database
+# Netlist for simulation
 
-set database $::env(CHECK_DATABASE)
-set netlist $::env(CHECK_NETLIST)
-if {![file isfile $database]} {
-  puts "write_netlist: FAIL: $database is missing"
-  exit 1
+set db_file $::env(NETLIST_DB)
+set out_file $::env(NETLIST_OUT)
+if {![file exists $db_file]} {
+  error "no database $db_file"
 }
 
-# Write the cells and their connections
-puts "write_netlist: reading $database"
-read_db $database
-file mkdir [file dirname $netlist]
-write_verilog $netlist
-puts "write_netlist: wrote $netlist"
+puts "Reading $db_file"
+read_db $db_file
+
+# Apply an edit, where one is given, before the netlist is written
+if {[info exists ::env(NETLIST_EDIT)] && $::env(NETLIST_EDIT) ne ""} {
+  puts "Applying $::env(NETLIST_EDIT)"
+  source $::env(NETLIST_EDIT)
+}
+
+puts "Writing $out_file"
+write_verilog $out_file
