@@ -49,6 +49,7 @@ module ra_tb_home
   bit     interleave           = 0;
   bit     serve_random         = 0;
   bit     hold_ack_line[addr_t];
+  bit     resend_snoops        = 1;
   addr_t  between_line[$];
 
   // Session and credits
@@ -278,9 +279,14 @@ module ra_tb_home
     return now_ps() + longint'($urandom_range(delay_min, delay_max)) * period_ps;
   endfunction
 
-  // Session start drops every transaction of the old session
+  // Session start drops every transaction of the old session, and queues
+  // again each snoop whose answer has not arrived
   function automatic void start_session();
     sessions++;
+    if (resend_snoops)
+      for (int tag = 0; tag < SNOOP_TAGS; tag++)
+        if (snoop_table[tag].active)
+          snoop_requests.push_back('{snoop_table[tag].addr, snoop_table[tag].invalidate, 0});
     session_state = STARTING;
     ack_cycle     = link_cycle + session_ack_delay;
     for (int tag = 0; tag < MAX_ENTRIES; tag++)
@@ -305,8 +311,9 @@ module ra_tb_home
     ra_tb_reference::session_started();
   endfunction
 
-  function automatic bit tag_usable(int tag, string name, addr_t addr);
-    if (tag >= entries) begin
+  function automatic bit tag_usable(int tag, string name, addr_t addr, bit resend = 0);
+    // A resent CopyBack may carry a kept snoop answer under a tag above the tracker's
+    if (tag >= (resend ? MAX_ENTRIES : entries)) begin
       fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", name, tag, entries));
       return 0;
     end
@@ -359,7 +366,7 @@ module ra_tb_home
     copy_backs_in++;
     if (first[15:14] != 0 || first[63:62] != 0)
       fail($sformatf("%s has unused header bits set", name));
-    if (!tag_usable(tag, name, addr))
+    if (!tag_usable(tag, name, addr, resend))
       return;
     if (copy_backs_out >= copy_back_limit)
       fail($sformatf("%s makes %0d copy-backs outstanding at the home, over COPYBACK_CREDITS %0d", name, copy_backs_out + 1, copy_back_limit));

@@ -21,7 +21,9 @@ package ra_tb_reference;
     int          epoch;
     int          tag;
     int          acked_session;
-    bit          cancel_allowed;
+    bit          kept;
+    bit          optional;
+    int          snoop;
     bit          at_home;
     bit          done;
     bit          may_skip;
@@ -66,6 +68,8 @@ package ra_tb_reference;
     bit     answered;
     bit     dropped;
     bit     dead;
+    bit     cut;
+    int     kept;
     int     l2_answer;
     longint sent_ps;
   } snoop_t;
@@ -151,6 +155,8 @@ package ra_tb_reference;
     snoop.answered   = 0;
     snoop.dropped    = 0;
     snoop.dead       = 0;
+    snoop.cut        = 0;
+    snoop.kept       = -1;
     snoop.l2_answer  = ANSWER_NONE;
     snoop.sent_ps    = now_ps();
     snoops.push_back(snoop);
@@ -201,9 +207,46 @@ package ra_tb_reference;
     return found;
   endfunction
 
+  // An answer with data that a link reset cuts off is kept by the agent and
+  // sent in the new session as a resent CopyBack, under a tag outside the
+  // tracker's
+  function automatic void keep_answer(int index, int request_epoch);
+    request_t request;
+    if (snoops[index].kept >= 0)
+      return;
+    request.opcode        = OP_COPY_BACK;
+    request.addr          = snoops[index].addr;
+    request.tid           = '0;
+    request.attributes    = '0;
+    request.version       = version_released(snoops[index].addr);
+    request.time_ps       = now_ps();
+    request.cycle         = 0;
+    request.epoch         = request_epoch;
+    request.tag           = -1;
+    request.acked_session = -1;
+    request.kept          = 1;
+    request.optional      = 0;
+    request.snoop         = index;
+    request.at_home       = 0;
+    request.done          = 0;
+    request.may_skip      = 1;
+    requests.push_back(request);
+    snoops[index].kept = requests.size() - 1;
+  endfunction
+
   function automatic void snoop_l2_answer(int index, int answer);
-    if (index >= 0)
-      snoops[index].l2_answer = answer;
+    if (index < 0)
+      return;
+    snoops[index].l2_answer = answer;
+    if (answer == ANSWER_DATA && snoops[index].cut && !snoops[index].answered)
+      keep_answer(index, epoch - 1);
+  endfunction
+
+  function automatic bit kept_pending(addr_t addr);
+    foreach (requests[index])
+      if (requests[index].kept && requests[index].addr == addr && !requests[index].done && !requests[index].optional)
+        return 1;
+    return 0;
   endfunction
 
   // Judge the answer that reached the home
@@ -234,12 +277,10 @@ package ra_tb_reference;
       else if (state != 2'd0)
         fail($sformatf("SnoopRespData from the copy-back buffer for the %s gives state %0d, not invalid", name, state));
     end
-    // An invalidating snoop answered from the copy-back buffer cancels the
-    // resend, so such a copy-back may retire at the next link reset unsent.
-    if (with_data && snoop.invalidate && snoop.l2_answer != ANSWER_DATA)
-      for (int k = requests.size() - 1; k >= 0 && k >= requests.size() - 4 * MAX_ENTRIES; k--)
-        if (requests[k].opcode == OP_COPY_BACK && requests[k].addr == snoop.addr && !requests[k].done)
-          requests[k].cancel_allowed = 1;
+    // A kept answer whose SnoopRespData got through before the reset may
+    // still be sent again
+    if (snoop.kept >= 0 && with_data)
+      requests[snoop.kept].optional = 1;
     snoops[index].answered = 1;
     foreach (open_snoops[k])
       if (open_snoops[k] == index) begin
@@ -262,7 +303,9 @@ package ra_tb_reference;
     request.epoch       = epoch;
     request.tag            = -1;
     request.acked_session  = -1;
-    request.cancel_allowed = 0;
+    request.kept           = 0;
+    request.optional       = 0;
+    request.snoop          = -1;
     request.at_home     = 0;
     request.done        = opcode == OP_RESERVED;
     request.may_skip    = 0;
@@ -278,17 +321,18 @@ package ra_tb_reference;
     case (requests[index].opcode)
       OP_READ_SHARED: return $sformatf("ReadShared of line 0x%0h", requests[index].addr);
       OP_READ_UNIQUE: return $sformatf("ReadUnique of line 0x%0h", requests[index].addr);
-      OP_COPY_BACK:   return $sformatf("CopyBack of line 0x%0h", requests[index].addr);
+      OP_COPY_BACK:   return $sformatf("%s of line 0x%0h", choose(requests[index].kept, "kept snoop answer", "CopyBack"), requests[index].addr);
       default:        return $sformatf("reserved request of line 0x%0h", requests[index].addr);
     endcase
   endfunction
 
   function automatic bit request_matches(int index, logic [1:0] opcode, addr_t addr);
-    return requests[index].opcode == opcode && requests[index].addr == addr && !requests[index].at_home && !requests[index].done;
+    return !requests[index].kept && requests[index].opcode == opcode && requests[index].addr == addr && !requests[index].at_home && !requests[index].done;
   endfunction
 
   function automatic bit passable(int index);
-    return requests[index].opcode == OP_RESERVED || requests[index].at_home || requests[index].done || requests[index].may_skip;
+    return requests[index].opcode == OP_RESERVED || requests[index].kept || requests[index].at_home || requests[index].done ||
+           requests[index].may_skip;
   endfunction
 
   // Reads and copy-backs have their own transmit FIFOs, so each keeps the
@@ -300,7 +344,11 @@ package ra_tb_reference;
 
   function automatic void take_tag(int index, int tag);
     check_count++;
-    if (tag >= entries) begin
+    if (requests[index].kept) begin
+      if (tag < entries)
+        fail($sformatf("a kept snoop answer of line 0x%0h was resent with tag %0d, inside the %0d tracker entries",
+                       requests[index].addr, tag, entries));
+    end else if (tag >= entries) begin
       fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", request_name(index), tag, entries));
       return;
     end
@@ -325,8 +373,7 @@ package ra_tb_reference;
     if (resend) begin
       for (int index = requests.size() - 1; index >= 0; index--)
         if (requests[index].opcode == OP_COPY_BACK && requests[index].addr == addr && requests[index].epoch < epoch &&
-            (!requests[index].done || requests[index].cancel_allowed ||
-             (requests[index].acked_session >= 0 && requests[index].acked_session < session))) begin
+            (!requests[index].done || (requests[index].acked_session >= 0 && requests[index].acked_session < session))) begin
           found = index;
           break;
         end
@@ -337,7 +384,7 @@ package ra_tb_reference;
       if (requests[found].done) begin
         requests[found].done = 0;
         line_open[addr] = line_open.exists(addr) ? line_open[addr] + 1 : 1;
-        if (requests[found].at_home)
+        if (requests[found].at_home && !requests[found].kept)
           in_use++;
       end
     end else begin
@@ -373,15 +420,20 @@ package ra_tb_reference;
         for (int index = home_cursor; index < found; index++) begin
           if (!passable(index) && must_precede(index, found))
             fail($sformatf("%s reached the home before the earlier %s", name, request_name(index)));
-          else if (!requests[index].at_home && !requests[index].done && requests[index].opcode != OP_RESERVED)
+          else if (!requests[index].at_home && !requests[index].done && !requests[index].kept && requests[index].opcode != OP_RESERVED)
             skipped.push_back(index);
         end
         home_cursor = found + 1;
       end
     end
+    // A request waits while a kept answer of its line is pending
+    if (!resend && kept_pending(addr))
+      fail($sformatf("%s reached the home before the CopyBackAck of the kept snoop answer of its line", name));
     if (has_attributes && requests[found].attributes != attributes)
       fail($sformatf("%s carries attributes 0x%0h, the L2 gave 0x%0h", name, attributes, requests[found].attributes));
-    if (!requests[found].at_home) begin
+    if (requests[found].kept) begin
+      requests[found].at_home = 1;
+    end else if (!requests[found].at_home) begin
       if (requests[found].time_ps >= cap_from_ps && in_use >= cap)
         fail($sformatf("%s was allocated while %0d entries were in use, with TRACKER_CAP at %0d", name, in_use, cap));
       requests[found].at_home = 1;
@@ -399,7 +451,7 @@ package ra_tb_reference;
       if (skipped[k] < first)
         first = skipped[k];
     for (int index = first; index < requests.size(); index++)
-      if (!requests[index].at_home && !requests[index].done && requests[index].opcode != OP_RESERVED)
+      if (!requests[index].at_home && !requests[index].done && !requests[index].kept && requests[index].opcode != OP_RESERVED)
         count++;
     return count;
   endfunction
@@ -410,6 +462,11 @@ package ra_tb_reference;
       return;
     addr = requests[index].addr;
     requests[index].done = 1;
+    if (requests[index].kept) begin
+      if (requests[index].tag >= 0 && tag_holder.exists(requests[index].tag) && tag_holder[requests[index].tag] == index)
+        tag_holder.delete(requests[index].tag);
+      return;
+    end
     if (requests[index].at_home)
       in_use--;
     if (line_open.exists(addr)) begin
@@ -447,6 +504,14 @@ package ra_tb_reference;
   endfunction
 
   function automatic void link_reset();
+    foreach (open_snoops[k]) begin
+      int index = open_snoops[k];
+      if (!snoops[index].answered) begin
+        snoops[index].cut = 1;
+        if (snoops[index].l2_answer == ANSWER_DATA)
+          keep_answer(index, epoch);
+      end
+    end
     epoch++;
     mark_skippable();
   endfunction
@@ -488,9 +553,6 @@ package ra_tb_reference;
   // At SessionStart the home has all that the old session will ever deliver
   function automatic void session_started();
     session++;
-    for (int index = 0; index < requests.size(); index++)
-      if (requests[index].cancel_allowed && !requests[index].done && requests[index].epoch < epoch)
-        request_finished(index);
     foreach (uncertain[addr])
       released[addr] = version_at_home(addr);
     uncertain.delete();
@@ -513,7 +575,7 @@ package ra_tb_reference;
       if (!released.exists(addr))
         fail($sformatf("line 0x%0h: the home holds version %0d that the L2 never gave up", addr, home_version[addr]));
     for (int index = 0; index < requests.size(); index++)
-      if (!requests[index].done) begin
+      if (!requests[index].done && !(requests[index].kept && requests[index].optional)) begin
         fail($sformatf("%s never finished", request_name(index)));
         break;
       end

@@ -1248,6 +1248,7 @@ module vervain_ra_tb;
     int shared_tag;
     int sessions_before;
     int answers_before;
+    int sent_before;
     ra_tb_reference::link_errors_exact = 0;
     deadline_ps = now_ps() + 150_000_000;
     power_up();
@@ -1301,14 +1302,12 @@ module vervain_ra_tb;
       end
     join_none
     wait_session("the link reset");
-    `WAIT_FOR(u_home.resent_line.exists(copy_shared), 800, "the resent CopyBack of the copy-back that a shared snoop hit")
+    // A snoop never cancels the resend, so both copy-backs come again
+    `WAIT_FOR(u_home.resent_line.exists(copy_shared) && u_home.resent_line.exists(copy_invalid), 800,
+              "the resent CopyBacks of the copy-backs that a shared and an invalidating snoop hit")
     u_home.hold_ack_line.delete();
     `WAIT_FOR(u_l2.read_done_cycle.exists(first), 800, "the read offered in the first cycle after the link reset")
-    agent_cycles(200);
-    check_count++;
-    if (u_home.resent_line.exists(copy_invalid))
-      fail("the copy-back that an invalidating snoop hit was sent again after the link reset");
-    info("reset: link reset done, the copy-back kept by a shared snoop was resent, the one an invalidating snoop hit was not");
+    info("reset: link reset done, the copy-backs hit by a shared and by an invalidating snoop were both resent");
     u_l2.random_on = 1;
 
     // cfg reset alone: registers back to their reset values, the session goes on
@@ -1368,9 +1367,30 @@ module vervain_ra_tb;
     end
     info("reset: cfg reset swept over 8 half cycles of a TRACKER_CAP write, the agent's cap returned to its reset value each time");
 
-    // Dirty snoop data in the data FIFO at a link reset. The plan lists
-    // this case as open: the line is lost until the home acknowledges
-    // SnoopRespData.
+    // A copy-back and the SnoopRespData that an invalidating snoop took from
+    // its buffer line, both still in link transmit at a link reset
+    lost = fresh_dirty();
+    settle(1000, "quiet before the held CopyBack");
+    u_home.ready_percent = 0;
+    u_home.hold_ack_line[lost] = 1;
+    void'(u_l2.copy_back(lost, 0, 0));
+    `WAIT_FOR(u_l2.request_cycle.exists(lost), 100, "the copy-back taken at fab_req")
+    agent_cycles(10);
+    sent_before = u_home.snoops_out;
+    u_home.send_snoop(lost, 1, 0);
+    `WAIT_FOR(u_home.snoops_out > sent_before, 100, "the snoop of the held copy-back")
+    agent_cycles(30);
+    info("reset: link reset with a CopyBack and its SnoopRespData held in link transmit");
+    pulse_resets(0, 1, 0);
+    u_home.ready_percent = 100;
+    wait_session("the link reset with the held CopyBack");
+    `WAIT_FOR(u_home.resent_line.exists(lost), 800, "the resent CopyBack of the line whose snoop answer the reset cut")
+    u_home.hold_ack_line.delete();
+    settle(1000, "the resent CopyBack");
+    ra_tb_reference::check_current(lost, "after the resent CopyBack");
+
+    // Dirty snoop data in the data FIFO at a link reset: the agent keeps the
+    // answer and sends it in the new session as a resent CopyBack
     lost = fresh_dirty();
     answers_before = u_l2.answers_given;
     u_home.send_snoop(lost, 1, 0);
@@ -1383,7 +1403,33 @@ module vervain_ra_tb;
     pulse_resets(0, 1, 0);
     wait_session("the link reset after the data answer");
     settle(1000, "the link reset after the data answer");
+    check_count++;
+    if (!u_home.resent_line.exists(lost))
+      fail($sformatf("line 0x%0h: no resent CopyBack after a link reset cut the SnoopRespData that carried it", lost));
     ra_tb_reference::check_current(lost, "after a link reset took the SnoopRespData that carried it");
+
+    // The L2 has taken the snoop but not answered when the link resets. Its
+    // answer with data is kept and resent, and a read of the line handed
+    // over after the reset reaches the home only after that CopyBack's
+    // acknowledgement.
+    lost = fresh_dirty();
+    u_l2.answer_hold = 1;
+    u_home.send_snoop(lost, 1, 0);
+    `WAIT_FOR(u_l2.snoop_cycle.exists(lost), 200, "the snoop taken at fab_snp")
+    agent_cycles(4);
+    info("reset: link reset between the L2 taking a snoop of a dirty line and its answer");
+    assert_resets(0, 1, 0);
+    #(RESET_PS * 1ps);
+    void'(u_l2.read(lost, 0, next_agent_cycle()));
+    link_rst_n = 1;
+    agent_cycles(10);
+    u_l2.answer_hold = 0;
+    wait_session("the link reset before the L2's answer");
+    `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 1000, "the read of the line after its kept answer")
+    check_count++;
+    if (!u_home.resent_line.exists(lost))
+      fail($sformatf("line 0x%0h: no resent CopyBack for the L2's answer given after the link reset", lost));
+    info("reset: the answer given after the link reset was resent, and the read of its line followed it");
   endtask
 
   // Run 7: a reset in each link cycle of transfers across the clock crossings
