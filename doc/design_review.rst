@@ -113,8 +113,8 @@ The plan with the fixes above was reviewed again in the same way.
    * - R2-3
      - A snoop sent between the two beats of ReadData was taken as ordered before the read, which gave the line two owners.
      - serious
-     - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The agent cannot see a breach, because beat 0 enters no queue, so the rule binds the home alone.
-     - Message model run message_collide with ReadData as two messages, its variant message_no_last_beat_rule (two owners without the rule), and the bench's home model, which keeps the rule in every run.
+     - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The agent counts a snoop that arrives between the two beats in HOME_ERRORS and orders it after the read. A snoop before beat 0 of a granted read cannot be seen, so that part of the rule binds the home alone.
+     - Message model run message_collide with ReadData as two messages, its variant message_no_last_beat_rule (two owners without the rule), the bench's home model, which keeps the rule in every run, and bench run home_errors (a snoop between the beats), which fails at commit e72b568.
    * - R2-4
      - At-speed capture pulses could reach flops before scan_en had fallen there, and no mode timed that path.
      - serious
@@ -129,7 +129,7 @@ The plan with the fixes above was reviewed again in the same way.
      - Recovery from a link reset could overwrite newer data with an old copy-back, and it lost dirty snoop data.
      - serious
      - Resent copy-backs carry a resend bit, and the home writes any copy-back only if its directory names this agent as owner (M-4). A snoop answer with data that a link reset catches in the L2 or in the transmit path is kept with a buffer line of its own and sent in the new session as a resent copy-back (M-2).
-     - Bench run reset (copy-backs and dirty snoop data in flight at a link reset). It fails at commit 1218979, whose RTL still drops such answers, and is listed as a miss.
+     - Bench run reset (copy-backs and dirty snoop data in flight at a link reset). It fails at commit e72b568, whose RTL still drops such answers, and is listed as a miss.
 
 Faults found by the protocol models
 -----------------------------------
@@ -149,22 +149,22 @@ The two Murphi models were run against the fixed plan before the tracker and sno
      - The L2 copies back dirty line A. After the CopyBack has entered the transmit crossing, an invalidating snoop of A hits the entry, is answered from the buffer, and cancels the resend. A link reset then loses the SnoopRespData, and the cancelled copy-back was the last copy of the line.
      - serious
      - A snoop never cancels a resend. The entry retires only with its CopyBackAck, and the owner rule of M-4 makes every resend safe.
-     - Message model run message_cancel_resend, and bench run reset (copy-backs hit by a shared and by an invalidating snoop across a link reset), which fails at commit 1218979 on the case of M-2.
+     - Message model run message_cancel_resend, and bench run reset (copy-backs hit by a shared and by an invalidating snoop across a link reset), which fails at commit e72b568 on this case.
    * - M-2
      - The L2 holds A dirty and answers an invalidating snoop of A with its data. A link reset comes while the answer is in the transmit path, or before the L2 has answered, and the agent drops the answer, so the newest data of A is lost. This is the open part of R2-6.
      - serious
      - Such an answer is kept with a buffer line of its own and sent in the new session as a CopyBack with resend set, with a copy-back credit and a tag outside the tracker's. Its CopyBackAck frees it.
-     - Message model run message_drop_answers, and bench run reset (dirty snoop data in flight at a link reset), which fails at commit 1218979.
+     - Message model run message_drop_answers, and bench run reset (dirty snoop data in flight at a link reset), which fails at commit e72b568.
    * - M-3
      - As in M-2, the answer is kept, and a ReadShared of A is handed over as soon as fab_req_ready rises after the reset. The read reaches the home before the kept answer, so the home holds a read and a copy-back of one line.
      - serious
      - A request waits in R1 while a snoop of its line from the old session is still at the L2 or a kept answer of its line is pending.
-     - Message model run message_read_before_kept. The directed test in *Protocol models* is not yet in the bench.
+     - Message model run message_read_before_kept, and bench run reset (a ReadShared of the line offered in the first cycle after the reset).
    * - M-4
      - The L2 raises fab_req_valid for a copy-back of dirty line A while fab_req_ready is low, answers an invalidating snoop of A with its data, and the copy-back is then taken. The CopyBack reaches the home after the line has moved to another requester, who has written it back, and overwrites the newer data, because the home checked only resent copy-backs against its directory.
      - serious
      - The home writes memory from any CopyBack only while its directory names this agent as owner of the line.
-     - Message model run message_guard_resend_only. The directed test is not yet in the bench, whose home model still checks resent copy-backs only.
+     - Message model run message_guard_resend_only, and bench run snoop_sweep (the L2 answers with data while its copy-back waits at fab_req), with the home model writing any CopyBack only while the agent owns the line.
    * - M-5
      - READ_CREDITS is 1. A ReadShared of A holds the credit, and the home snoops A before serving it. A ReadShared of B, handed over before the snoop's fab_snp transfer, waits for the credit, and the snoop's answer, held until every earlier request had passed R1, never reaches the home, so both reads hang.
      - serious
@@ -174,24 +174,24 @@ The two Murphi models were run against the fixed plan before the tracker and sno
      - An answer without data is held for a copy-back of A, whose CopyBackAck then arrives. A new copy-back of B takes the freed buffer line, and the replacement sends B's data as A's.
      - serious
      - A held answer is replaced from the buffer only while the recorded copy-back is pending. After its CopyBackAck the answer goes unchanged.
-     - Message model run message_replace_retired. The directed test is not yet in the bench.
+     - Message model run message_replace_retired, and bench run snoop_sweep. The RTL keeps the acknowledged copy-back's entry until the L2 answers, so that run sees only an answer for a retired copy-back.
    * - M-7
      - Without the replacement, the SnoopResp of a held answer goes through the message FIFO and reaches the link ahead of the CopyBack, which waits in the data FIFO behind lnk_tx_ready, so the home serves stale memory.
      - serious
      - The held answer is replaced by SnoopRespData from the buffer, which follows the CopyBack in the data FIFO.
-     - Pipeline model run pipeline_no_replace. The directed test with lnk_tx_ready low is not yet in the bench.
+     - Pipeline model run pipeline_no_replace, and bench run snoop_sweep with lnk_tx_ready low in 60% of link cycles.
    * - M-8
      - A snoop of A finds the read of A after its read-done and is parked by S2. The read's beat 1 leaves fab_rdat between the snoop's S1 and S2 cycles, so the snoop is parked on a retired entry and lost.
      - serious
      - S1 writes the park with its own update, and treats a read whose beat 1 is transferred in the S1 cycle as retired.
-     - Pipeline model run pipeline_park_in_s2, and bench run snoop_read (parked snoops), without the fab_rdat_ready sweep of the directed test.
+     - Pipeline model run pipeline_park_in_s2, and bench run snoop_read (beat 1 leaving fab_rdat 0 to 3 cycles after beat 0, at 7 offsets around the snoop's S1).
    * - M-9
      - A read of A and a copy-back of B are handed over in consecutive cycles. R1's line compare and free-entry pick did not see R2, whose entry is written only at the end of R2, so both took the same entry.
      - serious
      - R1's compare and pick include the request in R2.
-     - Pipeline model run pipeline_r1_blind_to_r2, and the bench's home model, which fails a run on a tag that is still in use.
+     - Pipeline model run pipeline_r1_blind_to_r2, bench run credits (the last two free entries taken in consecutive cycles), and the bench's home model, which fails a run on a tag that is still in use.
    * - M-10
      - COPYBACK_CREDITS is 1 and a copy-back of A is pending. A copy-back of B waits in R1 for the credit. A snoop of B waits in S2 for R1, and the CopyBackAck of A that would free the credit stands in the receive queue behind a snoop of A, so the pipeline hangs.
      - serious
      - A snoop that finds a copy-back waiting in R1 passes to the L2, and R1 records the match when the copy-back passes. If R1 allocates the copy-back in the snoop's S1 cycle, the snoop is answered from the buffer.
-     - Pipeline model run pipeline_r1_hit_waits. The directed test is not yet in the bench.
+     - Pipeline model run pipeline_r1_hit_waits, and bench run credits (COPYBACK_CREDITS 1).

@@ -195,7 +195,7 @@ Home rules
 
 The agent relies on these rules of the home. Where the agent can see a breach, it drops the message and counts it (see `Unexpected messages`_).
 
-* It sends a Snoop for a line only after beat 1 of every ReadData for that line that it has already started. A snoop between the two beats would be taken as ordered before the read and could leave two owners. The agent cannot see a breach of this rule, because beat 0 leaves no trace in the receive queue, so it neither counts nor corrects one.
+* It sends a Snoop for a line only after beat 1 of every ReadData for that line that it has already started. A snoop sent before beat 0 of a read that the home has already granted would be taken as ordered before the read and could leave two owners. The agent cannot see that breach, because nothing of the read has arrived yet. It does see a snoop that arrives between the two beats of a ReadData of its line, counts it in HOME_ERRORS, and orders it after the read.
 * It does not serve a read of a line from this agent while its own snoop of that line to this agent is outstanding. It holds the read until the snoop's answer has arrived.
 * It has at most one snoop for a line outstanding at this agent in a session.
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
@@ -273,8 +273,10 @@ Snoops that meet a read
      - The snoop passes to the L2 at once, because the home may hold the read until the snoop is answered. The read completes later with the granted state.
    * - ReadData beat 1 has arrived, and beat 1 has not yet been transferred on fab_rdat
      - The snoop is parked. It reaches fab_snp only after the edge of the beat 1 transfer, never on the same edge. Messages behind it in the receive queue are not held up, and later snoops to other lines can pass it. A parked snoop has no latency bound, because it waits for fab_rdat_ready. The order between a released snoop and snoops of other lines is free.
-   * - Between the two ReadData beats
-     - The home rules exclude this case. The agent cannot see it and passes the snoop to the L2 as in the second row.
+   * - ReadData beat 0 has arrived, and beat 1 has not
+     - The home rules exclude this case. The agent counts the snoop in HOME_ERRORS and parks it as in the row above, so it reaches fab_snp only after beat 1 has been transferred on fab_rdat.
+   * - Granted by the home, and its ReadData beat 0 has not arrived
+     - The home rules exclude this case too, but the agent cannot tell it from the second row and passes the snoop to the L2.
 
 Snoops that meet snoops
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +322,7 @@ Tracker and credits
    * - Receive-queue slots at their limit
      - The agent never grants more than 64 slots in all, counting those that the home holds and those in use in the queue.
    * - Tag and line reuse
-     - An entry, and with it its tag and read-data line, is reused only after it retires. A read retires when its beat 1 has been transferred on fab_rdat and its parked snoop, if any, has gone on toward the L2. A copy-back retires with its CopyBackAck, and its buffer line is reused only after every snoop answer that reads the line has read it. The tag of a kept answer is reused after its CopyBackAck.
+     - An entry, and with it its tag and read-data line, is reused only after it retires. A read retires when its beat 1 has been transferred on fab_rdat and its parked snoop, if any, has gone on toward the L2. A copy-back retires with its CopyBackAck, and its buffer line is reused only after every snoop answer that reads the line has read it. A copy-back's entry may also stay unused after its CopyBackAck until the L2 has answered a snoop recorded against it. The tag of a kept answer is reused after its CopyBackAck.
 
 Unexpected messages
 ~~~~~~~~~~~~~~~~~~~
@@ -339,8 +341,8 @@ Each unexpected message is dropped without changing any entry, and the messages 
      - HOME_ERRORS
    * - Snoop of a line while a snoop of that line from the same session is outstanding at this agent
      - HOME_ERRORS
-   * - Snoop between the two ReadData beats of its line
-     - not seen, passed to the L2
+   * - Snoop between the two ReadData beats of its line (parked, not dropped)
+     - HOME_ERRORS
    * - Any flit other than SessionAck before SessionAck, and a second SessionAck
      - LINK_ERRORS
    * - A slot or data flit of a type that travels only toward the home, or a slot of an unknown type

@@ -91,6 +91,8 @@ S1 is the block's critical cycle. The snoop address fans out to every entry, eac
      - Pass to the L2.
    * - hit on a read after its read-done, before its beat 1 has left fab_rdat
      - Park in the entry. S1 writes the park with its own update, and a read whose beat 1 is transferred on fab_rdat in the S1 cycle counts as retired, so that snoop passes to the L2 instead.
+   * - hit on a read whose ReadData beat 0 has arrived and beat 1 has not
+     - Count in HOME_ERRORS, since the home rules forbid this snoop, and park in the entry as above, so that the snoop is ordered after the read.
    * - a second snoop of a line that has a snoop of the current session outstanding
      - Drop it and count it in HOME_ERRORS.
 
@@ -515,6 +517,7 @@ request with the reserved opcode (accepted and dropped)                         
 fab_srsp transfer with no outstanding snoop                                     snoop resolver      FABRIC_ERRORS
 CopyBackAck or read-done for a tag that does not expect it                      S1                  HOME_ERRORS
 second snoop of a line with a snoop of the current session outstanding          snoop resolver      HOME_ERRORS
+snoop of a read between its ReadData beats                                      S1                  HOME_ERRORS
 flit received before SessionAck, other than SessionAck                          link receive        LINK_ERRORS
 slot or data flit of a type that travels only toward the home                   link receive        LINK_ERRORS
 slot with an unknown message type (dropped alone)                               link receive        LINK_ERRORS
@@ -523,7 +526,7 @@ push that would overflow the receive queue                                      
 read ended with an error response by a link reset                               read return         READ_ERRORS
 ==============================================================================  ==================  ==============
 
-A snoop between the two beats of a ReadData cannot be seen by the agent, because beat 0 enters no queue, and it is neither counted nor corrected. A read that the home grants with an error state ends with resp 2 and is not counted.
+A snoop that the home sends before beat 0 of a read that it has granted cannot be seen by the agent. A snoop between the two beats of a ReadData of its line is counted and parked (see `Receive pipeline`_). S1 can tell this case only from a mark of beat 0 that link receive passes to the agent side, because beat 0 enters no queue. The RTL of commit e72b568 has no such mark yet and passes the snoop to the L2, so the bench run home_errors fails on that case. A read that the home grants with an error state ends with resp 2 and is not counted.
 
 Protocol models
 ---------------
