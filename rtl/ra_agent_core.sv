@@ -93,7 +93,9 @@ module ra_agent_core
   logic [REQ_OP_LSB+1:0] req_next_data;
   logic [SEQ_W-1:0]  req_next_seq;
   logic              req_pop;
-  logic [SEQ_W-1:0]  req_count_next;
+  logic [SEQ_W-1:0]  snp_accepted_seq;
+  logic              snp_skid_valid;
+  logic [2:0]        snp_skid_slot;
   logic              wdat_line_ready;
   logic [BEAT_W-1:0] wdat_head;
   logic              wdat_pop;
@@ -214,6 +216,7 @@ module ra_agent_core
     .clk               (clk),
     .rst_n             (agent_rst_sync_n),
     .request_open      (live),
+    .link_down         (link_down),
     .entries_committed (entries_committed),
     .entry_limit       (entry_limit),
     .fab_req_valid     (fab_req_valid),
@@ -244,7 +247,6 @@ module ra_agent_core
     .req_next_data     (req_next_data),
     .req_next_seq      (req_next_seq),
     .req_pop           (req_pop),
-    .req_count_next    (req_count_next),
     .wdat_line_ready   (wdat_line_ready),
     .wdat_head         (wdat_head),
     .wdat_pop          (wdat_pop),
@@ -268,7 +270,10 @@ module ra_agent_core
     .snp_offer_slot    (snp_offer_slot),
     .snp_offer_taken   (snp_offer_taken),
     .snp_accepted      (snp_accepted),
-    .snp_accepted_slot (snp_accepted_slot)
+    .snp_accepted_slot (snp_accepted_slot),
+    .snp_accepted_seq  (snp_accepted_seq),
+    .snp_skid_valid    (snp_skid_valid),
+    .snp_skid_slot     (snp_skid_slot)
   );
 
   ra_tracker #(
@@ -399,7 +404,9 @@ module ra_agent_core
     .offer_taken       (snp_offer_taken),
     .accepted          (snp_accepted),
     .accepted_slot     (snp_accepted_slot),
-    .req_count_next    (req_count_next),
+    .accepted_seq      (snp_accepted_seq),
+    .skid_valid        (snp_skid_valid),
+    .skid_slot         (snp_skid_slot),
     .srsp_head_valid   (srsp_head_valid),
     .srsp_head_hdr     (srsp_head_hdr),
     .srsp_head_last    (srsp_head_last),

@@ -8,6 +8,7 @@ module ra_fabric_port
   input  logic              clk,
   input  logic              rst_n,
   input  logic              request_open,
+  input  logic              link_down,
   input  logic [7:0]        entries_committed,
   input  logic [7:0]        entry_limit,
 
@@ -50,7 +51,6 @@ module ra_fabric_port
   output logic [REQ_OP_LSB+1:0] req_next_data,
   output logic [SEQ_W-1:0]  req_next_seq,
   input  logic              req_pop,
-  output logic [SEQ_W-1:0]  req_count_next,
 
   // Write data toward the copy-back buffer
   output logic              wdat_line_ready,
@@ -82,7 +82,10 @@ module ra_fabric_port
   input  logic [2:0]        snp_offer_slot,
   output logic              snp_offer_taken,
   output logic              snp_accepted,
-  output logic [2:0]        snp_accepted_slot
+  output logic [2:0]        snp_accepted_slot,
+  output logic [SEQ_W-1:0]  snp_accepted_seq,
+  output logic              snp_skid_valid,
+  output logic [2:0]        snp_skid_slot
 );
 
   localparam int REQ_W  = 64 + SEQ_W;
@@ -107,6 +110,7 @@ module ra_fabric_port
   // Count request transfers
   logic             req_transfer;
   logic [SEQ_W-1:0] req_count;
+  logic [SEQ_W-1:0] req_count_next;
 
   assign req_transfer   = fab_req_valid && fab_req_ready;
   assign req_count_next = req_count + SEQ_W'(req_transfer);
@@ -302,28 +306,44 @@ module ra_fabric_port
     rdat_sent_tag <= rdat_output[RDAT_W-1 -: LINE_W];
   end
 
-  // Snoop port register (S3)
-  logic [2:0] snp_slot;
+  // Snoop port register (S3) and skid entry
+  // fab_snp_ready reaches only the load enable of the port register and the
+  // valid and skid flags. A snoop is taken from the resolver while the skid
+  // entry is empty and waits there while the port is stalled. The resolver
+  // sees each transfer one cycle later, with the request count of its edge.
+  // A link reset drops a snoop in the skid entry, which never reached the L2.
+  logic [2:0]  snp_slot;
+  logic [63:0] snp_skid_data;
+  logic        snp_skid_take;
+  logic        snp_port_free;
 
-  assign snp_accepted      = fab_snp_valid && fab_snp_ready;
-  assign snp_accepted_slot = snp_slot;
-  assign snp_offer_taken   = startup_done && snp_offer_valid && (!fab_snp_valid || fab_snp_ready);
+  assign snp_offer_taken = startup_done && snp_offer_valid && !snp_skid_valid;
+  assign snp_skid_take   = snp_skid_valid && !link_down;
+  assign snp_port_free   = fab_snp_ready || !fab_snp_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_snp_valid <= 1'b0;
-    end else if (snp_offer_taken) begin
-      fab_snp_valid <= 1'b1;
-    end else if (snp_accepted) begin
-      fab_snp_valid <= 1'b0;
+      fab_snp_valid  <= 1'b0;
+      snp_skid_valid <= 1'b0;
+      snp_accepted   <= 1'b0;
+    end else begin
+      fab_snp_valid  <= snp_skid_take || snp_offer_taken || (fab_snp_valid && !fab_snp_ready);
+      snp_skid_valid <= fab_snp_valid && !fab_snp_ready && (snp_skid_take || snp_offer_taken);
+      snp_accepted   <= fab_snp_valid && fab_snp_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snp_offer_taken) begin
-      fab_snp_data <= snp_offer_data;
-      snp_slot     <= snp_offer_slot;
+    if (snp_port_free) begin
+      fab_snp_data <= snp_skid_valid ? snp_skid_data : snp_offer_data;
+      snp_slot     <= snp_skid_valid ? snp_skid_slot : snp_offer_slot;
     end
+    if (!snp_skid_valid) begin
+      snp_skid_data <= snp_offer_data;
+      snp_skid_slot <= snp_offer_slot;
+    end
+    snp_accepted_slot <= snp_slot;
+    snp_accepted_seq  <= req_count_next;
   end
 
   // Check the buffers' users

@@ -37,15 +37,18 @@ module ra_read_return
   input  logic [1:0]        rdat_count
 );
 
-  localparam int E       = TRACKER_ENTRIES;
-  localparam int COUNT_W = LINE_W + 1;
+  localparam int E = TRACKER_ENTRIES;
 
   // Order of read-dones
-  // Every read holds one entry, so the queue never fills.
+  // Every read holds one entry, so the queue never overfills. The lap bits
+  // tell a full queue from an empty one, and the queue is not empty while
+  // the pointers differ, so the late push reaches only the tail's load.
   logic [LINE_W+2:0]  order [E];
   logic [LINE_W-1:0]  order_head;
   logic [LINE_W-1:0]  order_tail;
-  logic [COUNT_W-1:0] order_count;
+  logic               head_lap;
+  logic               tail_lap;
+  logic               order_waiting;
   logic               order_pop;
   logic [LINE_W-1:0]  head_tag;
   logic [1:0]         head_state;
@@ -55,19 +58,23 @@ module ra_read_return
   assign head_state = order[order_head][LINE_W +: 2];
   assign head_bank  = order[order_head][LINE_W + 2];
 
+  assign order_waiting = (order_head != order_tail) || (head_lap != tail_lap);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head  <= '0;
-      order_tail  <= '0;
-      order_count <= '0;
+      order_head <= '0;
+      order_tail <= '0;
+      head_lap   <= 1'b0;
+      tail_lap   <= 1'b0;
     end else begin
       if (order_pop) begin
         order_head <= (order_head == LINE_W'(E - 1)) ? '0 : order_head + 1'b1;
+        head_lap   <= head_lap ^ (order_head == LINE_W'(E - 1));
       end
       if (push) begin
         order_tail <= (order_tail == LINE_W'(E - 1)) ? '0 : order_tail + 1'b1;
+        tail_lap   <= tail_lap ^ (order_tail == LINE_W'(E - 1));
       end
-      order_count <= order_count + COUNT_W'(push) - COUNT_W'(order_pop);
     end
   end
 
@@ -106,7 +113,7 @@ module ra_read_return
     issue            = b_valid && ({1'b0, rdat_count} + {2'b0, in_flight} <= 3'd2);
     b_free           = !b_valid || (issue && b_beat);
     a_move           = a_valid && !a_first && b_free;
-    a_load           = (order_count != '0) && (!a_valid || a_move);
+    a_load           = order_waiting && (!a_valid || a_move);
     order_pop        = a_load;
     read             = a_valid && a_first;
     read_bank        = a_bank;
@@ -205,6 +212,6 @@ module ra_read_return
   end
 
   // Check the order queue
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (order_count != COUNT_W'(E)) || order_pop);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (order_head != order_tail) || (head_lap == tail_lap) || order_pop);
 
 endmodule

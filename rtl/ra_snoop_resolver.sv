@@ -52,7 +52,9 @@ module ra_snoop_resolver
   input  logic                       offer_taken,
   input  logic                       accepted,
   input  logic [2:0]                 accepted_slot,
-  input  logic [SEQ_W-1:0]           req_count_next,
+  input  logic [SEQ_W-1:0]           accepted_seq,
+  input  logic                       skid_valid,
+  input  logic [2:0]                 skid_slot,
 
   // Snoop responses from the L2
   input  logic                       srsp_head_valid,
@@ -702,7 +704,8 @@ module ra_snoop_resolver
 
   // Update the table
   // A link reset keeps only the snoop valid on fab_snp and those at the L2,
-  // whose answers are then taken and dropped, and an answer being read.
+  // whose answers are then taken, and an answer being read. The port drops a
+  // snoop waiting in its skid entry.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     slot_state_e state_next;
     logic        matched_next;
@@ -759,6 +762,9 @@ module ra_snoop_resolver
           SLOT_ANSWER:                              state_next = SLOT_ANSWER;
           default:                                  state_next = SLOT_FREE;
         endcase
+        if (skid_valid && (skid_slot == 3'(s))) begin
+          state_next = SLOT_FREE;
+        end
       end
     end
 
@@ -795,7 +801,7 @@ module ra_snoop_resolver
         end
       end
       if (accepted && (accepted_slot == 3'(s))) begin
-        slot_seq[s] <= req_count_next;
+        slot_seq[s] <= accepted_seq;
       end
     end
 

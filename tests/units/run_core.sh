@@ -167,6 +167,9 @@ control ready_counts_skid stream_tight ra_fabric_port \
 control answer_freed_at_once answer_reset ra_snoop_resolver \
   's/          end else if (xrst_n \&\& pair_left) begin/          end else if (1'"'"'b1) begin/'
 
+control skid_kept_at_reset link_reset ra_fabric_port \
+  's/  assign snp_skid_take   = snp_skid_valid \&\& !link_down;/  assign snp_skid_take   = snp_skid_valid;/'
+
 control ready_at_cap limits ra_fabric_port \
   's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'
 

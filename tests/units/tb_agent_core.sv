@@ -1315,6 +1315,7 @@ module tb_agent_core;
     held = random_address();
     snp_hold = 1;
     inject_snoop(71, 1'b1, held);
+    inject_snoop(72, 1'b1, random_address());
     wait_cycles(30);
     expect_answer(70, 1'b1, STATE_INVALID, copybacks[snooped].beat0, copybacks[snooped].beat1);
     if (!fab_snp_valid) begin
@@ -1353,6 +1354,23 @@ module tb_agent_core;
     if (answers.exists(71)) begin
       fail_check("answer of a snoop from the old session reached the home");
     end
+    if (snoop_first_valid.exists(72)) begin
+      fail_check("snoop waiting behind the held one reached fab_snp after the link reset");
+    end
+
+    // Every table entry is free again: eight snoops reach the L2 at once
+    l2_answer_delay = 60;
+    for (int n = 0; n < 8; n++) begin
+      inject_snoop(100 + n, 1'b0, random_address());
+    end
+    wait_cycles(30);
+    for (int n = 0; n < 8; n++) begin
+      if (!snoops_at_l2.exists(100 + n)) begin
+        fail_check($sformatf("snoop %0d of eight not at the L2 while the others wait for answers", n));
+      end
+    end
+    l2_answer_delay = 3;
+    drain();
     if (read_errors_seen != 4) begin
       fail_check($sformatf("%0d reads ended in error, expected 4", read_errors_seen));
     end
