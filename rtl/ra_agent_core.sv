@@ -52,6 +52,7 @@ module ra_agent_core
   input  logic              data_push_ready,
   output logic [FLIT_W-1:0] data_push_data,
   input  logic [3:0]        data_pairs_sent,
+  input  logic [TRACKER_ENTRIES-1:0] read_beat0_toggle,
 
   // Receive queue
   input  logic [1:0]        rxq_head_valid,
@@ -140,7 +141,7 @@ module ra_agent_core
   logic [SEQ_W-1:0]           r2_seq;
   logic                       release_valid;
   logic [LINE_W-1:0]          release_tag;
-  logic [TRACKER_ENTRIES-1:0] read_done_entries;
+  logic [TRACKER_ENTRIES-1:0] park_entries;
 
   // Transmit sources
   logic              read_msg_valid;
@@ -298,6 +299,7 @@ module ra_agent_core
     .rxq_head_data0       (rxq_head_data0[QMSG_ADDR_LSB+ADDR_W-1:0]),
     .rxq_head_data1       (rxq_head_data1[QMSG_TAG_LSB+TAG_W-1:0]),
     .rxq_pop_count        (rxq_pop_count),
+    .read_beat0_toggle    (read_beat0_toggle),
     .snoop_room           (snoop_room),
     .s1_duplicate         (s1_duplicate),
     .s1_snoop             (s1_snoop),
@@ -358,7 +360,7 @@ module ra_agent_core
     .r1_line_held         (r1_line_held),
     .release_valid        (release_valid),
     .release_tag          (release_tag),
-    .read_done_entries    (read_done_entries),
+    .park_entries         (park_entries),
     .home_errors          (tracker_home_errors),
     .read_error           (tracker_read_error),
     .fabric_error         (tracker_fabric_error)
@@ -397,7 +399,7 @@ module ra_agent_core
     .req_next_seq      (req_next_seq),
     .retire_valid      (rdat_sent),
     .retire_tag        (rdat_sent_tag),
-    .read_done_entries (read_done_entries),
+    .park_entries      (park_entries),
     .offer_valid       (snp_offer_valid),
     .offer_data        (snp_offer_data),
     .offer_slot        (snp_offer_slot),

@@ -25,7 +25,10 @@ module ra_link_rx
 
   // Error counts
   output logic [2:0]             home_errors,
-  output logic                   link_error
+  output logic                   link_error,
+
+  // ReadData beat 0 arrivals, one toggle for each line
+  output logic [BUFFER_LINES-1:0] beat0_toggle
 );
 
   localparam int SLOTS = FLIT_W / SLOT_W;
@@ -115,6 +118,17 @@ module ra_link_rx
       beat_pending <= '0;
     end else if (read_data && (read_tag[TAG_W-1:LINE_W] == '0)) begin
       beat_pending[read_line] <= !read_beat;
+    end
+  end
+
+  // Toggle a line's bit with each beat 0 taken
+  // Beat 0 enters no queue, so the agent compares these toggles with the
+  // read-dones that it has taken to see a read between its two beats.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat0_toggle <= '0;
+    end else if (read_taken && !read_beat) begin
+      beat0_toggle[read_line] <= !beat0_toggle[read_line];
     end
   end
 

@@ -43,7 +43,7 @@ module ra_snoop_resolver
   // Read retirements
   input  logic                       retire_valid,
   input  logic [LINE_W-1:0]          retire_tag,
-  input  logic [TRACKER_ENTRIES-1:0] read_done_entries,
+  input  logic [TRACKER_ENTRIES-1:0] park_entries,
 
   // Snoop port (S3)
   output logic                       offer_valid,
@@ -805,9 +805,9 @@ module ra_snoop_resolver
       end
     end
 
-    // A parked snoop waits only on a read whose read-done was taken
+    // A parked snoop waits only on a read whose data has started to arrive
     assert property (@(posedge clk) disable iff (!rst_n)
-      slot_state[s] == SLOT_PARKED |-> read_done_entries[slot_tag[s]]);
+      slot_state[s] == SLOT_PARKED |-> park_entries[slot_tag[s]]);
   end
 
   // Advance the present queue, releases ahead of S2

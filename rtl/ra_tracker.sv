@@ -30,6 +30,7 @@ module ra_tracker
   input  logic [QMSG_ADDR_LSB+ADDR_W-1:0] rxq_head_data0,
   input  logic [QMSG_TAG_LSB+TAG_W-1:0]   rxq_head_data1,
   output logic [1:0]                 rxq_pop_count,
+  input  logic [TRACKER_ENTRIES-1:0] read_beat0_toggle,
 
   // S1 snoop toward the resolver
   input  logic                       snoop_room,
@@ -108,7 +109,7 @@ module ra_tracker
   // Buffer-line holds from the resolver
   input  logic                       release_valid,
   input  logic [LINE_W-1:0]          release_tag,
-  output logic [TRACKER_ENTRIES-1:0] read_done_entries,
+  output logic [TRACKER_ENTRIES-1:0] park_entries,
 
   // Error events
   output logic [1:0]                 home_errors,
@@ -263,6 +264,25 @@ module ra_tracker
   assign r1_reserved = r1_word[REQ_OP_LSB +: 2] == OP_RESERVED;
   assign r2_address  = r2_word[REQ_ADDR_LSB +: ADDR_W];
 
+  // Reads between their two ReadData beats
+  // Each read-done taken in S1 flips its line's expected toggle, so a line
+  // whose beat 0 toggle differs has a beat 0 whose read-done is still behind
+  // in the queue. The toggle crosses faster than the queue, so it is seen by
+  // any snoop that arrived after beat 0.
+  logic [E-1:0] beat0_expect;
+  logic [E-1:0] between_beats;
+  logic [E-1:0] beat0_taken;
+
+  assign between_beats = read_beat0_toggle ^ beat0_expect;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !xrst_n) begin
+      beat0_expect <= '0;
+    end else begin
+      beat0_expect <= beat0_expect ^ beat0_taken;
+    end
+  end
+
   // S1: compare the snoop with every entry, R1 and R2
   // The address register feeds the comparators directly. R2 is compared only
   // in its first cycle, before its entry is written.
@@ -273,6 +293,7 @@ module ra_tracker
   logic              hit_entry;
   logic              hit_copyback;
   logic              hit_parked;
+  logic              hit_between;
   logic [LINE_W-1:0] hit_tag;
   logic [E-1:0]      retiring;
   logic              r1_alloc;
@@ -287,7 +308,8 @@ module ra_tracker
     hit_r1       = r1_valid && !r1_reserved && (r1_address == s1_address);
     hit_entry    = (|snoop_hit) || hit_r2;
     hit_copyback = (|(snoop_hit & entry_copyback)) || (hit_r2 && r2_copyback);
-    hit_parked   = |(snoop_hit & ~entry_copyback & entry_done & ~retiring);
+    hit_parked   = |(snoop_hit & ~entry_copyback & ((entry_done & ~retiring) | (~entry_done & between_beats)));
+    hit_between  = |(snoop_hit & ~entry_copyback & ~entry_done & between_beats);
     hit_tag      = index_of(snoop_hit) | (hit_r2 ? r2_tag : '0);
   end
 
@@ -351,6 +373,7 @@ module ra_tracker
       tag0_hit[e] = s1_tag0 == TAG_W'(e);
       tag1_hit[e] = s1_tag1 == TAG_W'(e);
     end
+    beat0_taken     = read_done_message ? tag0_hit[E-1:0] : '0;
     read_done_set   = read_done_message ? (tag0_hit & entry_valid & ~entry_copyback & ~entry_done & ~entry_flag) : '0;
     ack0_retire     = (ack0_message && !unsent0) ? (tag0_hit & entry_valid & entry_copyback & ~entry_flag) : '0;
     ack1_retire     = (ack1_message && !unsent1) ? (tag1_hit & entry_valid & entry_copyback & ~entry_flag & ~ack0_retire) : '0;
@@ -363,12 +386,14 @@ module ra_tracker
   end
 
   // Count unexpected messages
-  // A duplicate snoop is counted by the resolver.
+  // A duplicate snoop is counted by the resolver, and a snoop between the
+  // beats of a read here, which also parks it.
   logic error0;
   logic error1;
 
   always_comb begin
-    error0 = s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken && !keep_acked[0];
+    error0 = (s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken && !keep_acked[0]) ||
+             (snoop_update && hit_between);
     error1 = ack1_message && !ack1_taken && !keep_acked[1];
     home_errors = {error0 && error1, error0 ^ error1};
   end
@@ -822,7 +847,7 @@ module ra_tracker
     assign entry_address[e]  = stored_address;
   end
 
-  assign read_done_entries = entry_valid & ~entry_copyback & entry_done;
+  assign park_entries = entry_valid & ~entry_copyback & (entry_done | between_beats);
 
   // Tracker SRAMs
   // R2 writes the request word in its first cycle into whichever SRAM the

@@ -119,6 +119,8 @@ module vervain_ra #(
   logic       session_open;
   logic [3:0] link_pairs_sent;
   logic [3:0] pairs_sent;
+  logic [BUFFER_LINES-1:0]    link_beat0_toggle;
+  logic [TRACKER_ENTRIES-1:0] beat0_toggle;
   logic [2:0] link_home_errors;
   logic       link_type_error;
   logic       link_error;
@@ -239,6 +241,7 @@ module vervain_ra #(
     .data_push_ready       (data_push_ready),
     .data_push_data        (data_push_data),
     .data_pairs_sent       (pairs_sent),
+    .read_beat0_toggle     (beat0_toggle),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data[0]),
     .rxq_head_data1        (rxq_head_data[1]),
@@ -266,6 +269,18 @@ module vervain_ra #(
     .rst_n (agent_xrst_n),
     .d     (link_session_open),
     .q     (session_open)
+  );
+
+  // Beat 0 toggles of the tracker's lines into the agent clock, each bit
+  // on its own
+  ra_sync #(
+    .STAGES (2),
+    .WIDTH  (TRACKER_ENTRIES)
+  ) u_beat0_sync (
+    .clk   (agent_domain_clk),
+    .rst_n (agent_xrst_n),
+    .d     (link_beat0_toggle[TRACKER_ENTRIES-1:0]),
+    .q     (beat0_toggle)
   );
 
   // Sent data pairs into the agent clock, as a Gray count
@@ -375,7 +390,8 @@ module vervain_ra #(
     .buffer_beat   (rdbuf_write_beat),
     .buffer_data   (rdbuf_write_data),
     .home_errors   (link_home_errors),
-    .link_error    (link_type_error)
+    .link_error    (link_type_error),
+    .beat0_toggle  (link_beat0_toggle)
   );
 
   // Count each received flit that lost a message

@@ -104,7 +104,7 @@ bench() {
   fi
 }
 
-for test in basic stream stream_random_ready stream_tight snoop_routes snoop_copyback_race snoop_r1_wait snoop_held \
+for test in basic stream stream_random_ready stream_tight snoop_routes snoop_between_beats snoop_copyback_race snoop_r1_wait snoop_held \
             link_reset answer_reset agent_reset errors limits same_line full random random_reset random_long; do
   bench tb_agent_core "$test" "$seed" $core
 done
@@ -150,7 +150,7 @@ control() {
 control s1_without_r1 snoop_r1_wait ra_tracker \
   's/hit_r1       = r1_valid \&\& !r1_reserved \&\& (r1_address == s1_address);/hit_r1 = 1'"'"'b0;/'
 control no_parking snoop_routes ra_tracker \
-  's/hit_parked   = |(snoop_hit \& ~entry_copyback \& entry_done \& ~retiring);/hit_parked = 1'"'"'b0;/'
+  's/    hit_parked   = |(snoop_hit .*/    hit_parked = 1'"'"'b0;/'
 control no_table_match snoop_copyback_race ra_snoop_resolver \
   's/r1_hit\[s\] *= r1_valid \&\& r1_copyback \&\& !slot_matched\[s\]/r1_hit[s] = 1'"'"'b0 \&\& !slot_matched[s]/'
 control no_front_hold snoop_held ra_snoop_resolver \
@@ -169,6 +169,9 @@ control answer_freed_at_once answer_reset ra_snoop_resolver \
 
 control skid_kept_at_reset link_reset ra_fabric_port \
   's/  assign snp_skid_take   = snp_skid_valid \&\& !link_down;/  assign snp_skid_take   = snp_skid_valid;/'
+
+control between_beats_passed snoop_between_beats ra_tracker \
+  's/((entry_done \& ~retiring) | (~entry_done \& between_beats))/(entry_done \& ~retiring)/'
 
 control ready_at_cap limits ra_fabric_port \
   's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'

@@ -51,6 +51,7 @@ module tb_agent_core;
   logic              data_push_ready;
   logic [FLIT_W-1:0] data_push_data;
   logic [3:0]        data_pairs_sent;
+  logic [ENTRIES-1:0] beat0_toggle = '0;
   logic [1:0]        rxq_head_valid;
   logic [63:0]       rxq_head_data0;
   logic [63:0]       rxq_head_data1;
@@ -104,6 +105,7 @@ module tb_agent_core;
     .data_push_ready       (data_push_ready),
     .data_push_data        (data_push_data),
     .data_pairs_sent       (data_pairs_sent),
+    .read_beat0_toggle     (beat0_toggle),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data0),
     .rxq_head_data1        (rxq_head_data1),
@@ -538,7 +540,18 @@ module tb_agent_core;
   typedef struct {
     int          due;
     logic [63:0] word;
+    bit          beat0;
   } home_event_t;
+
+  // Flip beat 0 toggles beat0_lead cycles before the read-done enters the
+  // queue, as link receive does when beat 0 arrives
+  int beat0_lead = 2;
+
+  always @(posedge clk) begin
+    if (!xrst_n) begin
+      beat0_toggle <= '0;
+    end
+  end
 
   home_event_t home_events [$];
   logic [63:0] rxq [$];
@@ -598,7 +611,8 @@ module tb_agent_core;
   task automatic schedule(input int delay, input logic [63:0] word, input bit exact = 1'b0);
     home_event_t event_entry;
     event_entry.due  = cycle + delay + ((random_delay && !exact) ? $urandom_range(40) : 0);
-    event_entry.word = word;
+    event_entry.word  = word;
+    event_entry.beat0 = 1'b0;
     home_events.push_back(event_entry);
   endtask
 
@@ -758,6 +772,13 @@ module tb_agent_core;
       end
     end
     for (int i = 0; i < home_events.size(); i++) begin
+      if ((home_events[i].word[QMSG_TYPE_LSB +: 4] == MSG_READ_DATA) && !home_events[i].beat0 &&
+          (home_events[i].due - beat0_lead <= cycle)) begin
+        if (int'(home_events[i].word[QMSG_TAG_LSB +: 8]) < ENTRIES) begin
+          beat0_toggle[home_events[i].word[QMSG_TAG_LSB +: 8]] <= !beat0_toggle[home_events[i].word[QMSG_TAG_LSB +: 8]];
+        end
+        home_events[i].beat0 = 1'b1;
+      end
       if (home_events[i].due <= cycle) begin
         rxq.push_back(home_events[i].word);
         if (home_events[i].word[QMSG_TYPE_LSB +: 4] == MSG_SNOOP) begin
@@ -1102,6 +1123,56 @@ module tb_agent_core;
     end
     drain();
     finish_test("snoop_routes");
+  endtask
+
+  // A snoop between the two ReadData beats of its line
+  // The home breaks its rule: the snoop is counted and parked until beat 1
+  // has left fab_rdat. A snoop of a read whose beat 0 has not arrived still
+  // passes to the L2 at once, without an error.
+  task automatic test_snoop_between_beats();
+    logic [ADDR_W-1:0] address;
+    logic [ADDR_W-1:0] early;
+    $display("snoop between the two ReadData beats");
+    start();
+    home_delay = 60;
+    beat0_lead = 30;
+    address = random_address();
+    send_read(address, OP_READ_SHARED, 95);
+    wait_cycles(45);
+    inject_snoop(96, 1'b1, address);
+    wait_cycles(12);
+    if (snoop_first_valid.exists(96)) begin
+      fail_check("snoop between the beats reached fab_snp before beat 1");
+    end
+    if (home_errors_seen != 1) begin
+      fail_check($sformatf("%0d home errors for a snoop between the beats, expected 1", home_errors_seen));
+    end
+    wait_cycles(40);
+    if (!snoops_at_l2.exists(96)) begin
+      fail_check("snoop between the beats never reached the L2");
+    end else if (snoops_at_l2[96].cycle <= rdat_last_cycle) begin
+      fail_check("snoop between the beats reached the L2 before beat 1 left fab_rdat");
+    end else begin
+      $display("  snoop between the beats counted and taken by the L2 %0d cycles after beat 1",
+               snoops_at_l2[96].cycle - rdat_last_cycle);
+    end
+    drain();
+
+    early = random_address();
+    send_read(early, OP_READ_UNIQUE, 97);
+    wait_cycles(15);
+    inject_snoop(98, 1'b1, early);
+    wait_cycles(15);
+    if (!snoops_at_l2.exists(98)) begin
+      fail_check("snoop of a read before its beat 0 did not pass to the L2");
+    end
+    drain();
+    if (home_errors_seen != 1) begin
+      fail_check($sformatf("%0d home errors in all, expected 1", home_errors_seen));
+    end
+    home_delay = 12;
+    beat0_lead = 2;
+    finish_test("snoop_between_beats");
   endtask
 
   // A copy-back handed over before or after a snoop's fab_snp transfer
@@ -1874,6 +1945,7 @@ module tb_agent_core;
       "stream_random_ready": test_stream(120, 1);
       "stream_tight":        test_stream_tight(ENTRIES - 10);
       "snoop_routes":        test_snoop_routes();
+      "snoop_between_beats": test_snoop_between_beats();
       "snoop_copyback_race": test_snoop_copyback_race();
       "snoop_r1_wait":       test_snoop_r1_wait();
       "snoop_held":          test_snoop_held();

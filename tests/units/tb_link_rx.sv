@@ -55,8 +55,26 @@ module tb_link_rx;
     .buffer_beat   (buffer_beat),
     .buffer_data   (buffer_data),
     .home_errors   (home_errors),
-    .link_error    (link_error)
+    .link_error    (link_error),
+    .beat0_toggle  (beat0_toggle)
   );
+
+  // Check that each beat 0 written flips its line's toggle, and nothing else
+  logic [BUFFER_LINES-1:0] beat0_toggle;
+  logic [BUFFER_LINES-1:0] beat0_expected;
+
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      beat0_expected = '0;
+    end else begin
+      if (buffer_write && !buffer_beat) begin
+        beat0_expected[buffer_line] = !beat0_expected[buffer_line];
+      end
+      if (beat0_toggle !== beat0_expected) begin
+        error("beat 0 toggles differ from the beat 0 writes");
+      end
+    end
+  end
 
   ra_rx_queue u_queue (
     .push_clk      (link_clk),
