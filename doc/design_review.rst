@@ -114,7 +114,7 @@ The plan with the fixes above was reviewed again in the same way.
      - A snoop sent between the two beats of ReadData was taken as ordered before the read, which gave the line two owners.
      - serious
      - A home rule makes a snoop for a line follow the last beat of every earlier grant of that line. The agent counts a snoop that arrives between the two beats in HOME_ERRORS and orders it after the read. A snoop before beat 0 of a granted read cannot be seen, so that part of the rule binds the home alone.
-     - Message model run message_collide with ReadData as two messages, its variant message_no_last_beat_rule (two owners without the rule), the bench's home model, which keeps the rule in every run, and bench run home_errors (a snoop between the beats), which fails at commit e72b568.
+     - Message model run message_collide with ReadData as two messages, its variant message_no_last_beat_rule (two owners without the rule), the bench's home model, which keeps the rule in every run, and bench run home_errors (a snoop between the beats). The RTL counts and parks that snoop from commit 3fab67a.
    * - R2-4
      - At-speed capture pulses could reach flops before scan_en had fallen there, and no mode timed that path.
      - serious
@@ -129,7 +129,7 @@ The plan with the fixes above was reviewed again in the same way.
      - Recovery from a link reset could overwrite newer data with an old copy-back, and it lost dirty snoop data.
      - serious
      - Resent copy-backs carry a resend bit, and the home writes any copy-back only if its directory names this agent as owner (M-4). A snoop answer with data that a link reset catches in the L2 or in the transmit path is kept with a buffer line of its own and sent in the new session as a resent copy-back (M-2).
-     - Bench run reset (copy-backs and dirty snoop data in flight at a link reset). It fails at commit e72b568, whose RTL still drops such answers, and is listed as a miss.
+     - Bench run reset (copy-backs and dirty snoop data in flight at a link reset). It failed on the open part at commit 1218979. The RTL keeps such answers from commit 78918a4.
 
 Faults found by the protocol models
 -----------------------------------
@@ -149,12 +149,12 @@ The two Murphi models were run against the fixed plan before the tracker and sno
      - The L2 copies back dirty line A. After the CopyBack has entered the transmit crossing, an invalidating snoop of A hits the entry, is answered from the buffer, and cancels the resend. A link reset then loses the SnoopRespData, and the cancelled copy-back was the last copy of the line.
      - serious
      - A snoop never cancels a resend. The entry retires only with its CopyBackAck, and the owner rule of M-4 makes every resend safe.
-     - Message model run message_cancel_resend, and bench run reset (copy-backs hit by a shared and by an invalidating snoop across a link reset), which fails at commit e72b568 on this case.
+     - Message model run message_cancel_resend, and bench run reset (copy-backs hit by a shared and by an invalidating snoop across a link reset). The RTL keeps the resend from commit 78918a4.
    * - M-2
      - The L2 holds A dirty and answers an invalidating snoop of A with its data. A link reset comes while the answer is in the transmit path, or before the L2 has answered, and the agent drops the answer, so the newest data of A is lost. This is the open part of R2-6.
      - serious
      - Such an answer is kept with a buffer line of its own and sent in the new session as a CopyBack with resend set, with a copy-back credit and a tag outside the tracker's. Its CopyBackAck frees it.
-     - Message model run message_drop_answers, and bench run reset (dirty snoop data in flight at a link reset), which fails at commit e72b568.
+     - Message model run message_drop_answers, and bench run reset (dirty snoop data in flight at a link reset). The RTL keeps such answers from commit 78918a4.
    * - M-3
      - As in M-2, the answer is kept, and a ReadShared of A is handed over as soon as fab_req_ready rises after the reset. The read reaches the home before the kept answer, so the home holds a read and a copy-back of one line.
      - serious

@@ -74,7 +74,7 @@ The L2 answers snoops in the order in which it accepted them. A response without
 
 The L2 answers each snoop from the state that the line had just before the edge of the snoop's fab_snp transfer. A copy-back whose fab_req transfer takes place on that same edge, or later, counts as handed over after the snoop, so the L2 still answers with the dirty line's data. A copy-back transferred on an earlier edge counts as handed over before the snoop, and the L2 answers without data. The L2 must keep to this rule even when it has raised fab_req_valid for the copy-back and is waiting for fab_req_ready.
 
-The L2 answers every snoop that it has accepted without waiting for one of its own requests to complete or for another snoop. The agent takes the answers as they come, and fab_srsp_ready never waits for a request to get a tracker entry or a credit. At most 8 snoops are outstanding between the agent's snoop lookup and the L2's answers, and while 8 are, fab_snp_valid stays low.
+The L2 answers every snoop that it has accepted without waiting for one of its own requests to complete or for another snoop. The agent takes the answers as they come, and fab_srsp_ready never waits for a request to get a tracker entry or a credit. An answer with data is taken only while fewer than four earlier answers with data are still on their way to lnk_tx or kept across a link reset, so fab_srsp_ready can be low for that reason. At most 8 snoops are outstanding between the agent's snoop lookup and the L2's answers, and while 8 are, fab_snp_valid stays low.
 
 Link (link_clk)
 ~~~~~~~~~~~~~~~
@@ -172,7 +172,7 @@ Type      Message              Direction   Fields
 
 Unused bits are zero when sent and ignored when received. A CopyBack and a SnoopRespData are two data flits, beat 0 and then beat 1, with nothing between them in the same direction. A ReadData is two data flits, beat 0 and beat 1, which may have other flits between them. A ReadData with granted state 2, or the unused state 3, ends its read with resp 2 and data zero, and is not counted in READ_ERRORS.
 
-The tag of a read or of a copy-back from the L2 is its tracker entry, from 0 to TRACKER_ENTRIES - 1, and the line of a read is its read-data buffer line, which equals the tag in this implementation. A CopyBack that carries a kept snoop answer after a link reset (see `Link reset`_) has a tag from TRACKER_ENTRIES to 255. A tag is in use from the request until the home's ReadData beat 1 or CopyBackAck for it. The agent sends no request with a tag that is in use.
+The tag of a read or of a copy-back from the L2 is its tracker entry, from 0 to TRACKER_ENTRIES - 1, and the line of a read is its read-data buffer line, which equals the tag in this implementation. A CopyBack that carries a kept snoop answer after a link reset (see `Link reset`_) has a tag from 124 to 127, above every tracker entry, since this implementation allows at most 124 entries. A tag is in use from the request until the home's ReadData beat 1 or CopyBackAck for it. The agent sends no request with a tag that is in use.
 
 Every flit transferred on lnk_tx is taken to reach the home, also when link_rst_n is asserted right after the transfer. The agent relies on this when it decides which snoop answers to keep across a link reset.
 
@@ -389,7 +389,7 @@ A link reset clears the link domain, the link side of every crossing and LINK_ER
 * Every read whose ReadData beat 1 the agent has not taken from the receive queue ends with one error response (two beats, resp 2) and is counted in READ_ERRORS. The other reads complete with their data. A read whose beat 1 arrived just before the reset, and a read taken at fab_req in the three edges after the reset falls, can end either way, and the order is free.
 * Each copy-back that has a tracker entry keeps it, with its buffer line, and is sent again with resend set once the new session opens, whatever snoop has hit it. It retires only with its CopyBackAck.
 * No snoop of the old session reaches fab_snp after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. Parked snoops and snoops that have not reached the L2 are dropped, and the home sends them again in the new session.
-* The L2's answer to each snoop of the old session is taken at fab_srsp as usual. An answer without data is dropped. An answer with data is kept with a copy-back buffer line of its own and sent in the new session as a CopyBack with resend set, with a tag from TRACKER_ENTRIES to 255 and a copy-back credit. Its CopyBackAck frees the line and the tag.
+* The L2's answer to each snoop of the old session is taken at fab_srsp as usual. An answer without data is dropped. An answer with data is kept with a copy-back buffer line of its own and sent in the new session as a CopyBack with resend set, with a tag from 124 to 127 and a copy-back credit. Its CopyBackAck frees the line and the tag.
 * An answer with data from the L2 that has not wholly left lnk_tx when link_rst_n falls is kept in the same way. One whose two flits have both left lnk_tx can also be kept and sent again, and the order is free, because the home writes the second copy only while it still names this agent as owner. An answer that the agent gave from the copy-back buffer is dropped, since its copy-back is sent again.
 * A request to a line waits while a snoop of that line from the old session is still at the L2, or while a kept answer of that line waits for its CopyBackAck.
 

@@ -3,7 +3,7 @@ Vervain-RA design plan
 
 Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
 
-The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines this implementation accepts ``TRACKER_ENTRIES`` from 48 to 128. Its value is 48, the size whose placed cell count comes nearest the specification's 82,000 (see `Tracker size`_).
+The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the size whose placed cell count comes nearest the specification's 82,000 (see `Tracker size`_).
 
 Units
 -----
@@ -15,7 +15,7 @@ Unit                 Module              Clock                   Contents
 ===================  ==================  ======================  ===================================================================
 fabric port          ra_fabric_port      agent                   port registers and skid buffers of the five channels, request sequence count
 request tracker      ra_tracker          agent                   entry addresses and states in flops, associative lookup, free list, two tracker SRAMs
-copy-back buffer     ra_copyback_buffer  agent                   128 line slots in eight SRAMs
+copy-back buffer     ra_copyback_buffer  agent                   128 line slots in eight SRAMs, the top four for snoop answers
 snoop resolver       ra_snoop_resolver   agent                   snoop routing, answers from the copy-back buffer, parking, outstanding-snoop table
 read return          ra_read_return      agent                   read-done order, tracker SRAM read, fab_rdat beats
 read-data buffer     ra_read_buffer      link write, agent read  128 lines in eight two-clock SRAMs
@@ -497,7 +497,7 @@ A link reset ends the session and resets the link side of each crossing, while t
 * Each read without read-done ends with one error response, counted in READ_ERRORS, and retires. Reads whose read-done has arrived complete from the buffer.
 * Each pending copy-back keeps its entry and buffer line. When the new session opens it is read from the copy-back buffer and sent again with resend set, and it takes a copy-back credit again. A snoop that hit it never cancels this resend, and the entry retires only with its CopyBackAck.
 * Snoops in S1 and S2 and parked snoops are dropped, since the home sends them again. A snoop already valid in S3 stays valid until the L2 takes it, because valid may not fall before the transfer.
-* The L2's answers to snoops of the old session are taken as they come. An answer without data is dropped. An answer with data is kept, with a copy-back buffer line outside the tracker's lines, and sent in the new session as a CopyBack with resend set, with a tag from TRACKER_ENTRIES up and a copy-back credit. Its CopyBackAck frees the line and the tag. An answer with data from the L2 that has not wholly left link transmit is kept in the same way. An answer from the copy-back buffer is dropped, since its copy-back is sent again.
+* The L2's answers to snoops of the old session are taken as they come. An answer without data is dropped. An answer with data is kept and sent in the new session as a CopyBack with resend set, with a copy-back credit. Its CopyBackAck frees the line and the tag. An answer with data from the L2 that has not wholly left link transmit is kept in the same way. An answer from the copy-back buffer is dropped, since its copy-back is sent again.
 * A request waits in R1 while a snoop of its line from the old session is still at the L2, or while a kept answer of its line is pending.
 * Pushes into the transmit FIFOs are dropped while their agent side is in reset.
 
@@ -505,7 +505,7 @@ The home writes memory from any CopyBack, resent or not, only if its directory n
 
 Review case R2-6 left dirty snoop data in the transmit path unprotected at a link reset. The kept answers close it, and they need no new message from the home, because a kept answer travels as a copy-back and is acknowledged as one. The rule assumes that the PHY delivers every flit that link transmit has handed to it.
 
-The RTL of commit e72b568 does not carry these rules yet. It still cancels the resend of a copy-back hit by an invalidating snoop and drops the answers of old-session snoops, and the bench run reset fails on that case.
+Every answer with the L2's data is written, as it goes to the data FIFO, into one of four copy-back buffer lines above the tracker's (lines 124 to 127), and its tag is the line. Link transmit counts the data pairs taken at lnk_tx, and the count, synchronized to the agent clock, shows when the answer has left, which frees the line. An answer with data waits at fab_srsp while all four lines are in use. A link reset keeps the lines whose answers have not left, and those written afterwards for snoops of the old session, until each has been sent as a CopyBack and acknowledged. A snoop of a kept line goes to the L2, and its answer without data is replaced by the kept line. The RTL carries these rules from commit 78918a4, which limits TRACKER_ENTRIES to 124.
 
 Errors
 ------
@@ -526,7 +526,7 @@ push that would overflow the receive queue                                      
 read ended with an error response by a link reset                               read return         READ_ERRORS
 ==============================================================================  ==================  ==============
 
-A snoop that the home sends before beat 0 of a read that it has granted cannot be seen by the agent. A snoop between the two beats of a ReadData of its line is counted and parked (see `Receive pipeline`_). S1 can tell this case only from a mark of beat 0 that link receive passes to the agent side, because beat 0 enters no queue. The RTL of commit e72b568 has no such mark yet and passes the snoop to the L2, so the bench run home_errors fails on that case. A read that the home grants with an error state ends with resp 2 and is not counted.
+A snoop that the home sends before beat 0 of a read that it has granted cannot be seen by the agent. A snoop between the two beats of a ReadData of its line is counted and parked (see `Receive pipeline`_). S1 can tell this case only from a mark of beat 0 that link receive passes to the agent side, because beat 0 enters no queue. Link receive flips a bit of the line with every beat 0 that it takes, and these bits reach the agent clock through their own synchronizers, faster than the receive queue. S1 flips its expected bit of the line with each read-done, so a bit that differs marks a read between its beats (commit 3fab67a). A read that the home grants with an error state ends with resp 2 and is not counted.
 
 Protocol models
 ---------------
