@@ -118,7 +118,7 @@ The fabric port takes the L2's answers as they come, and the resolver handles ea
    * - Answer
      - Handling
    * - With data
-     - Forward as SnoopRespData, two data flits through the data FIFO.
+     - Forward as SnoopRespData, two data flits through the data FIFO, and write the beats into a keep line until the answer has left (see `Link reset recovery`_).
    * - Without data, to a snoop with a recorded copy-back that is still pending
      - Replace by SnoopRespData from the copy-back buffer, once the copy-back's beats are written.
    * - Without data, while a copy-back of the snoop's line that was handed over before the snoop's fab_snp transfer is still in R0, the skid buffer or R1
