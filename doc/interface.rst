@@ -193,7 +193,7 @@ Toward the home, a read takes one read credit and a copy-back one copy-back cred
 Home rules
 ~~~~~~~~~~
 
-The agent relies on these rules of the home. Where the agent can see a breach, it drops the message and counts it (see `Unexpected messages`_).
+The agent relies on these rules of the home. Where the agent can see a breach, it counts it and drops the message, except for the snoop between ReadData beats below (see `Unexpected messages`_).
 
 * It sends a Snoop for a line only after beat 1 of every ReadData for that line that it has already started. A snoop sent before beat 0 of a read that the home has already granted would be taken as ordered before the read and could leave two owners. The agent cannot see that breach, because nothing of the read has arrived yet. It does see a snoop that arrives between the two beats of a ReadData of its line, counts it in HOME_ERRORS, and orders it after the read.
 * It does not serve a read of a line from this agent while its own snoop of that line to this agent is outstanding. It holds the read until the snoop's answer has arrived.
