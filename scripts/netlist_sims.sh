@@ -6,7 +6,8 @@
 # or else one is written from the latest layout database. The timed runs
 # take their delays from DATABASE, or from that layout database, and are
 # skipped when a netlist is given without one. --bad runs each check on its
-# bad netlist from tests/cases instead, where each must fail.
+# bad netlist from tests/cases instead, where each must fail. Outputs go to
+# SIMS_DIR (build/sims unless set).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -16,7 +17,7 @@ if [ "${1:-}" = "--bad" ]; then
   bad=yes
   shift
 fi
-build=build/sims
+build=${SIMS_DIR:-build/sims}
 flow=${FLOW_DIR:-build/flow}
 snapshot=$build/netlist
 mkdir -p "$snapshot" "$build/bad"

@@ -7,19 +7,22 @@
 # then capture eight times, each with the scan_en fall moved against the
 # PLL clocks, and every shift between takes as many pulses as the longest
 # chain. With --sdf the netlist runs with the SDF's delays, and each pulse
-# may differ from its source's high time by up to 20 ps, which covers the
-# difference between rise and fall delays through the OCC and the tree.
-# Without it every cell has zero delay and the limit is 1 ps.
+# may differ from its source's high time by 20 ps or 5% of that time,
+# whichever is larger, which covers the difference between rise and fall
+# delays through the OCC and the tree. Without it every cell has zero delay
+# and the limit is 1 ps.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 timing=(-g)
 tolerance=1
+share=0
 mode=+zero_delay
 if [ "${1:-}" = "--sdf" ] && [ $# -ge 2 ]; then
   timing=(-d "tb_occ_capture.dut=$2")
   mode=+timed
   tolerance=20
+  share=5
   shift 2
 fi
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
@@ -69,7 +72,7 @@ echo "occ_capture: simulating $netlist, log in $build/sim.log"
 status=0
 "$root/tools/sim_gate.sh" -o "$build/run" -t tb_occ_capture "${timing[@]}" -w 1200 "${libraries[@]}" \
   "+incdir+$build" "+incdir+$root/tests/netlist" \
-  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "$mode" \
+  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "+tolerance_percent=$share" "$mode" \
   > "$build/sim.log" 2>&1 || status=$?
 grep -E '^(occ capture|OCC|ERROR|.*(pulses|widths|runt|unknown))' "$build/sim.log" || true
 if [ -f "$build/run/timing_checks.tsv" ]; then

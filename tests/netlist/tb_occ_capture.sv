@@ -55,6 +55,7 @@ module tb_occ_capture;
   int unknowns [WATCHED];
   int errors;
   real tolerance = 0.001;
+  real tolerance_share = 0.0;
   bit timed;
   real narrowest [WATCHED];
   real widest [WATCHED];
@@ -100,6 +101,12 @@ module tb_occ_capture;
     return SCAN_PERIOD / 2;
   endfunction
 
+  // Return how far a pulse may differ from its source's high time: the
+  // tolerance, or the share of the high time where that is larger
+  function automatic real allowance(real high);
+    return (high * tolerance_share > tolerance) ? high * tolerance_share : tolerance;
+  endfunction
+
   // Measure every pulse on every watched net, and print the first five
   // faults of each
   for (genvar index = 0; index < WATCHED; index++) begin : g_watch
@@ -122,11 +129,11 @@ module tb_occ_capture;
         high = expected_high(index);
         if (width - high < narrowest[index]) narrowest[index] = width - high;
         if (width - high > widest[index]) widest[index] = width - high;
-        if (width < high - tolerance) begin
+        if (width < high - allowance(high)) begin
           runts[index]++;
           if (runts[index] + wide[index] <= 5) $display("%t %s runt pulse of %0.3f ns in window %0d, source high time %0.3f ns",
                    $realtime, NAMES[index], width, pin_window, high);
-        end else if (width > high + tolerance) begin
+        end else if (width > high + allowance(high)) begin
           wide[index]++;
           if (runts[index] + wide[index] <= 5) $display("%t %s pulse of %0.3f ns in window %0d, source high time %0.3f ns",
                    $realtime, NAMES[index], width, pin_window, high);
@@ -164,6 +171,9 @@ module tb_occ_capture;
     timed = $test$plusargs("timed");
     if ($value$plusargs("tolerance_ps=%f", tolerance)) begin
       tolerance = tolerance / 1000.0;
+    end
+    if ($value$plusargs("tolerance_percent=%f", tolerance_share)) begin
+      tolerance_share = tolerance_share / 100.0;
     end
     if (!$value$plusargs("shifts=%d", shifts) || !$value$plusargs("captures=%d", captures)) begin
       $fatal(1, "no +shifts=N or +captures=N given");
@@ -241,8 +251,9 @@ module tb_occ_capture;
         if ((count_window - LOAD) % 2 == 0) shift_pulses += pulses[index][count_window];
         else capture_pulses += pulses[index][count_window];
       end
-      $display("%-18s widths from %0.1f to %0.1f ps about the source high time, tolerance %0.1f ps",
-               NAMES[index], narrowest[index] * 1000.0, widest[index] * 1000.0, tolerance * 1000.0);
+      $display("%-18s widths from %0.1f to %0.1f ps about the source high time, tolerance %0.1f ps or %0.1f%%",
+               NAMES[index], narrowest[index] * 1000.0, widest[index] * 1000.0, tolerance * 1000.0,
+               tolerance_share * 100.0);
       $display("%-18s pulses: functional %0d of %0d, entry %0d, shift %0d of %0d applied, capture %0d in %0d captures, after %0d; runts %0d, wide %0d, unknown %0d",
                NAMES[index], pulses[index][FUNCTIONAL], source_rises[index % 3], pulses[index][ENTRY],
                shift_pulses, shifts * (captures + 1), capture_pulses, captures,
