@@ -39,12 +39,21 @@ MODE_SDCS ?= $(firstword $(wildcard constraints/func.sdc) $(FLOW_DIR)/temp/func.
              $(wildcard constraints/capture.sdc)
 export MODE_SDCS
 
-STAGES := synth floorplan pdn scan_swap place scan_stitch repair cts
+# Shift constraints, for the scan_clk fork padding
+SHIFT_SDC ?= $(firstword $(wildcard constraints/shift.sdc) $(FLOW_DIR)/temp/shift.sdc)
+export SHIFT_SDC
+
+TRIAL_STAGES := synth floorplan pdn scan_swap place scan_stitch repair cts
+LAYOUT_STAGES := clock_pad cts_repair global_route route eco final
+STAGES := $(TRIAL_STAGES) $(LAYOUT_STAGES)
 SETTINGS := flow/settings/common.tcl
 
-.PHONY: all flow picture reports clean-flow FORCE $(STAGES) $(addprefix redo-,$(STAGES))
+.PHONY: all flow layout gds picture route-picture reports layout-reports clean-flow FORCE $(STAGES) $(addprefix redo-,$(STAGES))
 all: flow
 flow: cts picture reports
+
+# The whole flow to a merged GDS, with the routed picture
+layout: gds route-picture layout-reports
 
 # A stage runs again when the content of one of its inputs changes. Each
 # stamp holds a hash of the inputs, and is rewritten only when that changes.
@@ -64,11 +73,12 @@ $(B)/synth/stamp: $(SYNTH_FILES) $(SDC_FILES) FORCE
 $(B)/synth/$(DESIGN).v: $(B)/synth/stamp
 	$(call run_synth,tools/synth.tcl,$(B)/synth/synth.log)
 
-# Layout stages, each from the checkpoint of the one before: name, input
+# Layout stages, each from the checkpoint of the one before: name, input,
+# and other files that the stage reads
 define layout_stage
 $(1): $(B)/$(1)/$(DESIGN).odb
 $(B)/$(1)/stamp: $(B)/$(2) FORCE
-	$$(call stamp,flow/$(1).tcl flow/common.tcl $(SETTINGS) flow/settings/$(1).tcl $(B)/$(2) $(B)/synth/hierarchy.tsv $(SDC_FILES))
+	$$(call stamp,flow/$(1).tcl flow/common.tcl $(SETTINGS) flow/settings/$(1).tcl $(B)/$(2) $(B)/synth/hierarchy.tsv $(SDC_FILES) $(PNR_HOOKS) $(3))
 $(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/stamp
 	$$(call run_pnr,flow/$(1).tcl,$(B)/$(1)/$(1).log)
 endef
@@ -80,6 +90,21 @@ $(eval $(call layout_stage,place,scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_stitch,place/$(DESIGN).odb))
 $(eval $(call layout_stage,repair,scan_stitch/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,repair/$(DESIGN).odb))
+$(eval $(call layout_stage,clock_pad,cts/$(DESIGN).odb,flow/settings/cts.tcl flow/settings/scan_stitch.tcl $(SHIFT_SDC)))
+$(eval $(call layout_stage,cts_repair,clock_pad/$(DESIGN).odb,flow/settings/cts.tcl))
+$(eval $(call layout_stage,global_route,cts_repair/$(DESIGN).odb,flow/settings/cts.tcl))
+$(eval $(call layout_stage,route,global_route/$(DESIGN).odb,flow/settings/cts.tcl))
+$(eval $(call layout_stage,eco,route/$(DESIGN).odb,flow/settings/cts.tcl flow/settings/route.tcl))
+$(eval $(call layout_stage,final,eco/$(DESIGN).odb,flow/settings/cts.tcl))
+
+# GDS of the final DEF, merged with the cells' own layouts by KLayout
+GDS_TOOL ?= klayout
+gds: $(B)/final/$(DESIGN).gds
+$(B)/final/gds.stamp: $(B)/final/$(DESIGN).odb FORCE
+	$(call stamp,flow/gds_merge.py flow/settings/common.tcl $(B)/final/$(DESIGN).def)
+$(B)/final/$(DESIGN).gds: $(B)/final/gds.stamp
+	$(PIN) $(GDS_TOOL) -zz -r flow/gds_merge.py -rd def=$(B)/final/$(DESIGN).def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(B)/final/gds.log
 
 # Restart the flow from one stage: make redo-place
 $(addprefix redo-,$(STAGES)): redo-%:
@@ -87,7 +112,7 @@ $(addprefix redo-,$(STAGES)): redo-%:
 	  [ $$stage = $* ] && start=yes; \
 	  if [ $$start = yes ]; then rm -fv $(B)/$$stage/*stamp; fi; \
 	done
-	$(MAKE) flow
+	$(MAKE) $(if $(filter $*,$(LAYOUT_STAGES)),layout,flow)
 
 # Clock insertion by mode, on the trial tree
 $(B)/cts/insertion.stamp: $(B)/cts/$(DESIGN).odb FORCE
@@ -98,6 +123,19 @@ $(B)/cts/insertion.rpt: $(B)/cts/insertion.stamp
 	  export MODE_SDC=$$sdc; \
 	  $(call run_pnr,flow/clock_report.tcl,$(B)/cts/clock_report_$$(basename $$sdc .sdc).log) || exit 1; \
 	done
+
+# Clock insertion by mode and corner, on the final layout's extracted wires
+$(B)/final/insertion.stamp: $(B)/final/$(DESIGN).odb FORCE
+	$(call stamp,flow/clock_report.tcl flow/common.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/scan_stitch.tcl $(B)/final/$(DESIGN).odb $(MODE_SDCS) $(wildcard constraints/*.tcl))
+$(B)/final/insertion.rpt: $(B)/final/insertion.stamp
+	rm -f $@
+	for corner in slow fast; do \
+	  for sdc in $(MODE_SDCS); do \
+	    export MODE_SDC=$$sdc REPORT_STAGE=final REPORT_CORNER=$$corner; \
+	    $(call run_pnr,flow/clock_report.tcl,$(B)/final/clock_report_$$(basename $$sdc .sdc)_$$corner.log) || exit 1; \
+	  done; \
+	done
+layout-reports: $(B)/final/insertion.rpt
 
 # Congestion and utilization of the trial tree's placement
 $(B)/cts/reports.stamp: $(B)/cts/$(DESIGN).odb FORCE
@@ -113,7 +151,14 @@ picture: $(B)/cts/$(DESIGN).png
 $(B)/cts/picture.stamp: $(B)/cts/$(DESIGN).odb FORCE
 	$(call stamp,flow/picture.tcl $(SETTINGS) $(B)/cts/$(DESIGN).def)
 $(B)/cts/$(DESIGN).png: $(B)/cts/picture.stamp
-	$(call run_view,flow/picture.tcl,$(B)/cts/picture.log)
+	PICTURE_STAGE=cts $(call run_view,flow/picture.tcl,$(B)/cts/picture.log)
+
+# Picture of the routed layout
+route-picture: $(B)/route/$(DESIGN).png
+$(B)/route/picture.stamp: $(B)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/picture.tcl $(SETTINGS) $(B)/route/$(DESIGN).def)
+$(B)/route/$(DESIGN).png: $(B)/route/picture.stamp
+	PICTURE_STAGE=route $(call run_view,flow/picture.tcl,$(B)/route/picture.log)
 
 clean-flow:
 	rm -rf $(addprefix $(B)/,$(STAGES))
@@ -153,6 +198,23 @@ floorplan-check-bad:
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb
 	signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
+
+# Gate on the final layout: router violations, unrouted nets, and negative
+# slack at SS or FF that the open-item list does not name. Outside CI.
+CHECK_LAYOUT = python3 scripts/check_layout.py
+.PHONY: layout-check layout-check-bad
+layout-check: $(B)/final/$(DESIGN).odb
+	@mkdir -p $(CI_OUT)
+	$(CHECK_LAYOUT) --route $(B)/final/route.rpt --slack $(B)/final/slack.rpt --pending signoff/pending \
+	  2>&1 | tee $(CI_OUT)/layout_check.log
+
+# The same gate must fail on a layout report with violations
+layout-check-bad:
+	@mkdir -p $(CI_OUT)
+	if $(CHECK_LAYOUT) --route tests/cases/layout_bad/route.rpt --slack tests/cases/layout_bad/slack.rpt \
+	   --pending tests/cases/layout_bad/pending > $(CI_OUT)/layout_check_bad.log 2>&1; then \
+	  echo "layout check passed a bad layout"; exit 1; fi
+	grep -E 'check_layout: [0-9]+ items, 3 failed' $(CI_OUT)/layout_check_bad.log
 
 # Protocol models, outside CI
 .PHONY: model

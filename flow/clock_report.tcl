@@ -6,17 +6,27 @@ source flow/settings/scan_stitch.tcl
 
 set mode_sdc $::env(MODE_SDC)
 set mode [file rootname [file tail $mode_sdc]]
-set report_file $flow_dir/cts/insertion.rpt
-puts "Reporting clock insertion in mode $mode"
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "cts"}]
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
+set report_file $flow_dir/$stage/insertion.rpt
+puts "Reporting clock insertion of the $stage stage in mode $mode at the $corner corner"
 
-# Load the tree with the mode's constraints
-read_libraries
-read_db $flow_dir/cts/$design.odb
+# Load the tree with the mode's constraints, and the extracted wires where
+# the stage has them
+read_libraries $corner
+read_db $flow_dir/$stage/$design.odb
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+set spef $flow_dir/$stage/$design.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set wires "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
 
 set block [ord::get_db_block]
 
@@ -120,7 +130,7 @@ proc ps {value} {
 
 # Collect each clock's sinks by tree
 set lines {}
-lappend lines "Mode $mode ($mode_sdc), slow corner, placement estimates, rising late arrivals with the late derate"
+lappend lines "Mode $mode ($mode_sdc), $corner corner, $wires, rising late arrivals with the late derate"
 lappend lines [format "%-10s %-20s %6s %6s | %6s %6s %6s | %6s %6s %5s" \
   clock root entry exit "min" mean "max" skew margin sinks]
 set means {}

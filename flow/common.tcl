@@ -4,17 +4,35 @@ source flow/settings/common.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the slow corner and the macro views
-proc read_libraries {} {
-  foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+# Options that the tool's own hooks may add to a step
+proc extraction_options {} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+# Read the cells of some corners and the macro views. The macros have a
+# typical view only, which every corner takes.
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [concat [set ::${corners}_libs] $::macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Load the checkpoint of a stage with its constraints and wire values
-proc load_checkpoint {stage} {
-  puts "Loading the $stage checkpoint"
-  read_libraries
+proc load_checkpoint {stage {corners slow}} {
+  puts "Loading the $stage checkpoint at the corners $corners"
+  read_libraries $corners
   read_db $::flow_dir/$stage/$::design.odb
   read_sdc $::env(FUNC_SDC)
   set_wire_values
@@ -53,6 +71,46 @@ proc report_stage {stage} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# Write the worst and total slack of setup and hold at each corner, one
+# line a corner, under the names that sign-off gives the kit's corners
+proc report_corner_slack {stage {corners slow}} {
+  set report $::flow_dir/$stage/slack.rpt
+  set out [open $report w]
+  foreach corner $corners {
+    set name [dict get $::corner_names $corner]
+    set line [format "corner %s setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" $name \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+
+# Write the router's violation count and the signal nets that have pins on
+# two or more terminals but no wire
+proc route_summary {stage violations} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set out [open $::flow_dir/$stage/route.rpt w]
+  foreach line [list "router_violations $violations" "unrouted_nets [llength $unrouted]"] {
+    puts $line
+    puts $out $line
+  }
+  foreach name [lrange $unrouted 0 99] {
+    puts $out "unrouted $name"
+  }
+  close $out
 }
 
 # Return the instance paths of some modules, as the database spells them,

@@ -171,14 +171,14 @@ proc channel_width {macros stack_height modules} {
 # Copy-back buffer: south-west, two stacks of four back to back. The
 # western stack faces west toward the write data of the fabric port.
 set copyback_stack [expr {[llength $copyback_macros] / 2}]
-set copyback_block_height [expr {$copyback_stack * $copyback_height}]
+set copyback_block_height [expr {$copyback_stack * $copyback_height + ($copyback_stack - 1) * $macro_stack_gap}]
 set west_channel [channel_width [lrange $copyback_macros 0 [expr {$copyback_stack - 1}]] \
   $copyback_block_height $west_channel_modules]
 
 # Read-data buffer: south-east, two stacks of four back to back. The
 # eastern stack faces east toward link receive.
 set read_data_stack [expr {[llength $read_data_macros] / 2}]
-set read_data_block_height [expr {$read_data_stack * $read_data_height}]
+set read_data_block_height [expr {$read_data_stack * $read_data_height + ($read_data_stack - 1) * $macro_stack_gap}]
 set east_channel [channel_width [lrange $read_data_macros $read_data_stack end] \
   $read_data_block_height $east_channel_modules]
 
@@ -199,7 +199,7 @@ proc snap_y {y {direction down}} {
 proc place_stack {macros x y height orientation} {
   set i 0
   foreach name $macros {
-    set y_macro [expr {[snap_y $y up] + $i * $height}]
+    set y_macro [expr {[snap_y $y up] + $i * ($height + $::macro_stack_gap)}]
     place_macro -macro_name $name -location [list $x $y_macro] -orientation $orientation -exact
     puts [format "Macro %s at %.3f %.3f %s" $name $x $y_macro $orientation]
     incr i

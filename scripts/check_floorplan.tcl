@@ -70,6 +70,7 @@ set value [setting aspect_ratio]
 if {$value ne ""} {
     verdict settings/aspect_ratio [expr {abs($value - $target_aspect) < 1e-6}] "$value (target $target_aspect)"
 }
+set stack_gap [setting macro_stack_gap]
 set macro_halo [setting macro_halo]
 if {$macro_halo ne ""} {
     verdict settings/macro_halo [expr {$macro_halo > 0}] "$macro_halo um around each macro"
@@ -289,8 +290,10 @@ foreach {master label side} {fakeram7_128x64 copy-back west fakeregfile_128x64 r
                 lappend faults "a column of [llength $stack]"
             }
             for {set k 1} {$k < [llength $stack]} {incr k} {
-                if {[[[lindex $stack $k] getBBox] yMin] != [[[lindex $stack [expr {$k - 1}]] getBBox] yMax]} {
-                    lappend faults "a gap in the $facing column above [plain [[lindex $stack [expr {$k - 1}]] getName]]"
+                set gap [expr {[[[lindex $stack $k] getBBox] yMin] - [[[lindex $stack [expr {$k - 1}]] getBBox] yMax]}]
+                set want [expr {$::stack_gap eq "" ? 0 : round($::stack_gap * $::micron)}]
+                if {$gap != $want} {
+                    lappend faults "a gap of [um $gap] um in the $facing column above [plain [[lindex $stack [expr {$k - 1}]] getName]], not [um $want]"
                 }
             }
             foreach inst $stack {

@@ -7,14 +7,21 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Threshold flavours, base flavour first
 set vt_flavours {R L SL}
 
-# Standard cells at the slow corner
-set slow_libs {}
-foreach vt $vt_flavours {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+# Standard cells at the slow (SS) and fast (FF) corners
+foreach {corner kit_corner} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt $vt_flavours {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend ${corner}_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_2*.lib.gz]
+    }
+    lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+
+# Corners of the stages after the clock tree, and the names that sign-off
+# gives them
+set repair_corners {slow fast}
+set corner_names {slow SS fast FF}
 
 # SRAM macros, read after the cells
 set macro_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}

@@ -19,6 +19,11 @@ set min_row_width 14.0
 # Row keep-out around each macro, for the endcaps and the M4 pin stubs
 set macro_halo 1.08
 
+# Gap between the macros of a stack, eight M4 pitches. Abutted, the pins
+# next to a macro's top or bottom edge could be reached only through the
+# neighbour's blockage. The gap lies inside the row keep-out.
+set macro_stack_gap 0.384
+
 # Taps at the kit's spacing
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
