@@ -14,8 +14,9 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -ve
 # Run one synthesis script: $(call run_synth,SCRIPT,LOG)
 run_synth = $(PIN) $(SYNTH_TOOL) $(1) 2>&1 | tee $(2)
 
-# Run one layout script: $(call run_pnr,SCRIPT,LOG)
-run_pnr = $(PIN) $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(2)
+# Run one layout script, with this tool's hooks: $(call run_pnr,SCRIPT,LOG)
+PNR_HOOKS := tools/laypnr_hooks.tcl
+run_pnr = FLOW_HOOKS=$(PNR_HOOKS) $(PIN) $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(2)
 
 # Run one picture script, without a display: $(call run_view,SCRIPT,LOG)
 run_view = QT_QPA_PLATFORM=offscreen $(PIN) $(VIEW_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(2)
