@@ -81,6 +81,16 @@ scheme = "synchroniser"
 from = ["u_link_tx.session_open"]
 reason = "link session state, a level that changes once per session, into a two-flop synchronizer on the agent clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_tx.pairs_sent_gray"]
+reason = "Gray count of data pairs taken at the link pins, one step per link cycle at most, into two-flop synchronizers on the agent clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.beat0_toggle"]
+reason = "one toggle per read-data line, flipped by each ReadData beat 0, each bit into its own two-flop synchronizer on the agent clock and compared alone"
+
 # Crossings: qualified words
 
 [[crossing]]
