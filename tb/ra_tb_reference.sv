@@ -143,6 +143,18 @@ package ra_tb_reference;
                      addr, version_at_home(addr), when, version_released(addr)));
   endfunction
 
+  // A copy-back whose CopyBackAck a link reset may have cut off is pending
+  // in the agent until its resend is acknowledged, and answers a snoop from
+  // its buffer line
+  function automatic bit copy_back_may_be_pending(addr_t addr);
+    for (int index = requests.size() - 1; index >= 0; index--)
+      if (requests[index].opcode == OP_COPY_BACK && requests[index].addr == addr && !requests[index].kept &&
+          (!requests[index].done ||
+           (requests[index].acked_session >= 0 && requests[index].acked_session < session && requests[index].epoch < epoch)))
+        return 1;
+    return 0;
+  endfunction
+
   // Snoops
   function automatic int snoop_sent(int tag, addr_t addr, bit invalidate);
     snoop_t snoop;
@@ -150,7 +162,7 @@ package ra_tb_reference;
     snoop.addr       = addr;
     snoop.invalidate = invalidate;
     snoop.session    = session;
-    snoop.exempt     = line_open.exists(addr) && line_open[addr] > 0;
+    snoop.exempt     = (line_open.exists(addr) && line_open[addr] > 0) || copy_back_may_be_pending(addr);
     snoop.delivered  = 0;
     snoop.answered   = 0;
     snoop.dropped    = 0;
