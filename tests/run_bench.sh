@@ -4,7 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# SIMULATOR=tools runs each run in the simulator of tools/ instead of Verilator
+simulator=${SIMULATOR:-verilator}
 build=build/tb
+[ "$simulator" = tools ] && build=build/tb_sim
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-0.952}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -21,9 +24,13 @@ for model in $kit_models; do
 done
 
 # Build as sign-off does, with Verilator's --binary --timing
-echo "building the testbench in $build"
+if [ "$simulator" = tools ]; then
+  echo "each run compiles in the simulator of tools/, under $build"
+else
+  echo "building the testbench in $build"
+fi
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if [ "$simulator" != tools ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --top-module vervain_ra_tb -f tb/bench.f $kit_models \
     -Mdir "$build/obj" -o bench -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     > "$build/build.log" 2>&1; then
@@ -46,7 +53,12 @@ while read -r plusargs; do
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+  if [ "$simulator" = tools ]; then
+    tools/sim_unit.sh -o "$build/$name" -t vervain_ra_tb -s 1 ${kit_models//-v /-l } $(cat tb/bench.f) \
+      $plusargs +period_ns="$period" > "$log" 2>&1
+  else
+    "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+  fi
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Take the verdict from the last line before Verilator's own closing lines
