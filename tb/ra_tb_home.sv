@@ -222,6 +222,14 @@ module ra_tb_home
            raw_jobs.size() == 0 && pattern_jobs.size() == 0 && snoops_active() == 0 && !pair_open;
   endfunction
 
+  // Slots granted to the home, in hand or still in their credit delay
+  function automatic int slots_held();
+    int held = credits;
+    foreach (grants[k])
+      held += grants[k].count;
+    return held;
+  endfunction
+
   function automatic void send_snoop(addr_t addr, bit invalidate, int not_before = 0);
     snoop_requests.push_back('{addr, invalidate, not_before});
   endfunction
@@ -801,7 +809,9 @@ module ra_tb_home
     slots_first = slot_jobs.size() >= 4 || (slot_jobs.size() > 0 && link_cycle - slot_jobs[0].since >= pack_cycles) ||
                   (interleave && $urandom_range(3) == 0);
     if (session_state == STARTING && link_cycle >= ack_cycle) begin
-      flit = slot_flit(session_ack_slot());
+      // Move SessionAck through the four slots from one session to the next
+      flit = '0;
+      flit[80 * (sessions % 4) +: 80] = session_ack_slot();
       session_state = OPEN;
       open_ps = now_ps();
       send = 1;

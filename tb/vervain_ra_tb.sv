@@ -1141,7 +1141,15 @@ module vervain_ra_tb;
   endtask
 
   // Run 5: every valid-slot pattern, and a credit loop longer than the queue
+  // S0 pops two acknowledgements a cycle, so 32 of them arriving over 6
+  // agent cycles leave the queue about 10 cycles after the last flit, and
+  // their slots are back about 8 cycles later. One pop a cycle would take
+  // 16 cycles more.
+  localparam int BURST_LIMIT = 26;
+
   task automatic run_rx_queue();
+    int burst_start;
+    int burst_cycles;
     addr_t lines[4];
     addr_t pool[$];
     int order[16];
@@ -1184,6 +1192,26 @@ module vervain_ra_tb;
     end
     u_l2.snp_ready_percent = 100;
     `WAIT_FOR(u_home.credits == QUEUE_SLOTS, 400, "every receive-queue slot to come back")
+
+    // Eight flits of four acknowledgements back to back
+    for (int k = 0; k < 32; k++)
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    `WAIT_FOR(u_home.copy_backs_out == 32, 800, "32 copy-backs at the home")
+    agent_cycles(20);
+    for (int k = 0; k < 8; k++) begin
+      for (int slot = 0; slot < 4; slot++)
+        lines[slot] = fresh_line();
+      u_home.send_pattern(4'b1111, 4'b0000, lines);
+    end
+    `WAIT_FOR(u_home.pattern_jobs.size() == 0, 100, "the burst of acknowledgements")
+    burst_start = u_l2.cycle;
+    `WAIT_FOR(u_home.slots_held() == QUEUE_SLOTS, 200, "the slots of the burst")
+    burst_cycles = u_l2.cycle - burst_start;
+    info($sformatf("queue burst: 32 acknowledgements in 8 flits, every slot back at the home %0d agent cycles after the last flit", burst_cycles));
+    check_count++;
+    if (burst_cycles > BURST_LIMIT)
+      fail($sformatf("the queue took %0d agent cycles to return the slots of 32 acknowledgements after the last flit, over %0d",
+                     burst_cycles, BURST_LIMIT));
 
     // No copy-back credit or entry was lost: as many copy-backs as both
     // allow reach the home together
@@ -1699,6 +1727,7 @@ module vervain_ra_tb;
     int idle_tag;
     int seen;
     beat_t junk;
+    beat_t disguised;
     logic [3:0] unknown_kinds[4];
     logic [3:0] home_only[5];
     logic [31:0] status;
@@ -1771,8 +1800,13 @@ module vervain_ra_tb;
     home_only = '{MSG_READ_SHARED, MSG_READ_UNIQUE, MSG_SNOOP_RESP, MSG_CREDIT_RETURN, MSG_SESSION_START};
     foreach (home_only[k])
       link_error($sformatf("a %s from the home", type_name(home_only[k])), slot_flit(typed_slot(home_only[k], 3)));
-    link_error("a CopyBack flit from the home", data_flit(MSG_COPY_BACK, 3, 0, fresh_line(), junk));
-    link_error("a SnoopRespData flit from the home", data_flit(MSG_SNOOP_RESP_DATA, 3, 0, fresh_line(), junk));
+    // Their beats read as snoops if taken for slot flits
+    disguised = junk;
+    disguised[95:16]   = snoop_slot(201, 1, fresh_line());
+    disguised[175:96]  = snoop_slot(202, 0, fresh_line());
+    disguised[255:176] = snoop_slot(203, 1, fresh_line());
+    link_error("a CopyBack flit from the home", data_flit(MSG_COPY_BACK, 3, 0, fresh_line(), disguised));
+    link_error("a SnoopRespData flit from the home", data_flit(MSG_SNOOP_RESP_DATA, 3, 0, fresh_line(), disguised));
     unknown_kinds = '{4'h9, 4'hD, 4'hE, 4'hF};
     foreach (unknown_kinds[k])
       link_error($sformatf("a slot of the unknown type 0x%0h", unknown_kinds[k]), slot_flit(typed_slot(unknown_kinds[k], 1)));
@@ -1899,6 +1933,10 @@ module vervain_ra_tb;
 
   // Run 10: credits at zero and at their limits, tracker full, session start
   task automatic run_credits();
+    int resends;
+    int held;
+    int errors;
+    int waiting;
     addr_t first;
     addr_t lines[$];
     addr_t dirty;
@@ -2008,6 +2046,33 @@ module vervain_ra_tb;
     u_home.hold_acks = 0;
     settle(3000, "the full tracker to drain");
     u_home.serve_random = 0;
+
+    // Fill every entry again and reset the link: each copy-back is resent and
+    // each read ends with an error
+    u_home.hold_reads = 1;
+    u_home.hold_acks = 1;
+    for (int k = 0; k < 40; k++) begin
+      void'(u_l2.read(fresh_line(), k % 2, 0));
+      void'(u_l2.copy_back(fresh_dirty(), 0, 0));
+    end
+    `WAIT_FOR(u_home.reads_out + u_home.copy_backs_out == entries, 1500, "every tracker entry in use again")
+    agent_cycles(20);
+    resends = u_home.resends_in;
+    held = u_home.copy_backs_out;
+    errors = u_l2.error_responses;
+    waiting = u_home.reads_out;
+    pulse_resets(0, 1, 0);
+    u_home.hold_reads = 0;
+    u_home.hold_acks = 0;
+    wait_session("the link reset with every entry in use");
+    settle(3000, "the requests across the link reset with every entry in use");
+    check_count += 2;
+    if (u_home.resends_in - resends < held)
+      fail($sformatf("%0d of the %0d copy-backs pending at the link reset were resent", u_home.resends_in - resends, held));
+    if (u_l2.error_responses - errors < waiting)
+      fail($sformatf("%0d of the %0d reads without read-done at the link reset ended with an error", u_l2.error_responses - errors, waiting));
+    info($sformatf("credits: link reset with every entry in use, %0d copy-backs resent and %0d reads ended with an error",
+                   u_home.resends_in - resends, u_l2.error_responses - errors));
     info("credits: tracker full, tags reused only after retirement");
     r1_r2_case();
     register_write(REG_READ_CREDITS, 64);
