@@ -4,8 +4,9 @@
 # usage: scripts/netlist_sims.sh [--bad] [NETLIST CHAINS [DATABASE]]
 # Without a netlist, the final netlist of the flow is taken where it exists,
 # or else one is written from the latest layout database. The timed runs
-# take their delays from DATABASE, or from that layout database, and are
-# skipped when a netlist is given without one. --bad runs each check on its
+# take their delays from DATABASE, or from that layout database with the
+# final parasitics where they exist, and are skipped when a netlist is given
+# without a database. --bad runs each check on its
 # bad netlist from tests/cases instead, where each must fail. Outputs go to
 # SIMS_DIR (build/sims unless set).
 set -u
@@ -27,6 +28,7 @@ mkdir -p "$snapshot" "$build/bad"
 latest=$flow/final/vervain_ra.odb
 [ -f "$latest" ] || latest=$flow/cts/vervain_ra.odb
 database=""
+spef=""
 if [ $# -eq 0 ]; then
   for file in "$latest" "$flow/scan_stitch/chains.tsv"; do
     if [ ! -f "$file" ]; then
@@ -36,10 +38,15 @@ if [ $# -eq 0 ]; then
   done
   cp "$latest" "$snapshot/vervain_ra.odb"
   cp "$flow/scan_stitch/chains.tsv" "$snapshot/chains.tsv"
+  if [ "$latest" = "$flow/final/vervain_ra.odb" ] && [ -f "$flow/final/vervain_ra.spef" ]; then
+    cp "$flow/final/vervain_ra.spef" "$snapshot/vervain_ra.spef"
+    spef=$snapshot/vervain_ra.spef
+  fi
   database=$snapshot/vervain_ra.odb
   chains=$snapshot/chains.tsv
   if [ -f "$flow/final/vervain_ra.v" ]; then
-    netlist=$flow/final/vervain_ra.v
+    cp "$flow/final/vervain_ra.v" "$snapshot/vervain_ra.v"
+    netlist=$snapshot/vervain_ra.v
   else
     netlist=$snapshot/vervain_ra.v
     if ! scripts/netlist_from_db.sh "$database" "$netlist" > "$snapshot/write.log" 2>&1; then
@@ -47,7 +54,7 @@ if [ $# -eq 0 ]; then
       exit 1
     fi
   fi
-  echo "netlist_sims: $netlist and its delays from $latest, chains from $flow/scan_stitch/chains.tsv"
+  echo "netlist_sims: $netlist and its delays from $latest ${spef:+with $spef }(copied), chains from $flow/scan_stitch/chains.tsv"
 elif [ $# -eq 2 ] || [ $# -eq 3 ]; then
   netlist=$1
   chains=$2
@@ -96,7 +103,7 @@ if [ $bad = no ]; then
       continue
     fi
     sdf=$build/sdf/vervain_ra_$corner.sdf
-    if ! scripts/sdf_from_db.sh "$database" "$sdf" "$corner" > "$build/sdf_$corner.log" 2>&1; then
+    if ! scripts/sdf_from_db.sh "$database" "$sdf" "$corner" $spef > "$build/sdf_$corner.log" 2>&1; then
       echo "netlist_sims: no SDF written, see $build/sdf_$corner.log"
       for name in $names; do
         record "$name" fail

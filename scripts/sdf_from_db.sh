@@ -1,14 +1,14 @@
 #!/bin/bash
 # Simulation delays from a layout database
 
-# usage: scripts/sdf_from_db.sh DATABASE SDF [slow|fast]
-# The delays are those of the given corner (slow unless given), with wires
-# estimated from the placement.
+# usage: scripts/sdf_from_db.sh DATABASE SDF [slow|fast [SPEF]]
+# The delays are those of the given corner (slow unless given), with the
+# wires of SPEF, or else wires estimated from the placement.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: scripts/sdf_from_db.sh DATABASE SDF [slow|fast]" >&2
+if [ $# -lt 2 ] || [ $# -gt 4 ]; then
+  echo "usage: scripts/sdf_from_db.sh DATABASE SDF [slow|fast [SPEF]]" >&2
   exit 2
 fi
 if [ ! -f "$1" ]; then
@@ -22,6 +22,14 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_DIR=${FLOW_DIR:-build/flow}
 export FLOW_THREADS=1
 export NETLIST_CORNER=${3:-slow}
+export NETLIST_SPEF=""
+if [ $# -eq 4 ]; then
+  if [ ! -f "$4" ]; then
+    echo "sdf_from_db: no SPEF $4" >&2
+    exit 1
+  fi
+  NETLIST_SPEF=$(realpath "$4")
+fi
 mkdir -p "$(dirname "$NETLIST_SDF")"
 rm -f "$NETLIST_SDF"
 

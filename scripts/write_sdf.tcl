@@ -19,9 +19,15 @@ foreach lib [concat [set ${sdf_corner}_libs] $macro_libs] {
 puts "Reading $db_file"
 read_db $db_file
 
-# Estimate the wires from placement, since the database has no routes
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# Take the wires from the extracted parasitics where they are given, and
+# otherwise estimate them from the placement
+if {[info exists ::env(NETLIST_SPEF)] && $::env(NETLIST_SPEF) ne ""} {
+  puts "Reading $::env(NETLIST_SPEF)"
+  read_spef $::env(NETLIST_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 puts "Writing $sdf_file at the $sdf_corner corner"
 write_sdf -no_version -compute_unused_arcs $sdf_file
