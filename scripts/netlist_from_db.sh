@@ -24,7 +24,7 @@ mkdir -p "$(dirname "$NETLIST_OUT")"
 rm -f "$NETLIST_OUT"
 
 echo "netlist_from_db: $1 -> $2"
-"$root/tools/run_layout.sh" "$root/scripts/sim_netlist.tcl" "${NETLIST_OUT%.v}.log"
+"$root/tools/run_layout.sh" "$root/scripts/write_netlist.tcl" "${NETLIST_OUT%.v}.log"
 if [ ! -s "$NETLIST_OUT" ]; then
   echo "netlist_from_db: no netlist written" >&2
   exit 1
