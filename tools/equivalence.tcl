@@ -1,6 +1,7 @@
 # Equivalence of a netlist with the RTL
 
 # usage: tclsh tools/equivalence.tcl -netlist FILE -out DIR [-scan] [-stages DIR] [-rtl_dir DIR]
+# The stages default to those of the synthesis in $FLOW_DIR (build/flow).
 # Exits 0 only when eqcheck proves the netlist equal to the RTL of design.json.
 package require json
 
@@ -10,7 +11,7 @@ proc fail {message} {
 }
 
 # Read the options
-set options [dict create -stages build/flow/synth/stages -rtl_dir "" -scan 0]
+set options [dict create -stages "" -rtl_dir "" -scan 0]
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set option [lindex $argv $i]
   switch -- $option {
@@ -35,7 +36,6 @@ foreach option {-netlist -out} {
   }
 }
 set netlist [dict get $options -netlist]
-set stages [dict get $options -stages]
 set scan [dict get $options -scan]
 
 # Scan ports as the layout adds them. The outputs are taken off both
@@ -74,6 +74,10 @@ if {![info exists ::env(FLOW_DIR)]} {
 }
 source flow/settings/common.tcl
 set libraries [concat $slow_libs $macro_libs]
+set stages [dict get $options -stages]
+if {$stages eq ""} {
+  set stages $flow_dir/synth/stages
+}
 
 # Check the inputs
 foreach file [concat [list $netlist] $rtl_files $libraries] {
