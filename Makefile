@@ -199,11 +199,12 @@ floorplan-check-bad:
 early-checks: $(B)/cts/$(DESIGN).odb
 	signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
 
-# Gate on the final layout: router violations, unrouted nets, and negative
-# slack at SS or FF that the open-item list does not name. Outside CI.
+# Gate on the final layout's reports: router violations, unrouted nets, and
+# negative slack at SS or FF that the open-item list does not name. It
+# builds nothing, so run it after make layout. Outside CI.
 CHECK_LAYOUT = python3 scripts/check_layout.py
 .PHONY: layout-check layout-check-bad
-layout-check: $(B)/final/$(DESIGN).odb
+layout-check:
 	@mkdir -p $(CI_OUT)
 	$(CHECK_LAYOUT) --route $(B)/final/route.rpt --slack $(B)/final/slack.rpt --pending signoff/pending \
 	  2>&1 | tee $(CI_OUT)/layout_check.log
