@@ -1458,6 +1458,28 @@ module vervain_ra_tb;
     if (!u_home.resent_line.exists(lost))
       fail($sformatf("line 0x%0h: no resent CopyBack for the L2's answer given after the link reset", lost));
     info("reset: the answer given after the link reset was resent, and the read of its line followed it");
+
+    // A read of a line whose old-session snoop the L2 has not answered waits
+    // in R1 until that answer has been taken
+    lost = fresh_line();
+    u_l2.answer_hold = 1;
+    u_home.send_snoop(lost, 1, 0);
+    `WAIT_FOR(u_l2.snoop_cycle.exists(lost), 200, "the snoop taken at fab_snp")
+    agent_cycles(4);
+    info("reset: link reset with the L2's answer to a snoop still to come, and a read of that line after it");
+    answers_before = u_l2.answers_given;
+    assert_resets(0, 1, 0);
+    #(RESET_PS * 1ps);
+    void'(u_l2.read(lost, 0, next_agent_cycle()));
+    link_rst_n = 1;
+    wait_session("the link reset before the L2's clean answer");
+    agent_cycles(60);
+    check_count++;
+    if (u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost))
+      fail("a read reached the home while the L2 still owed its answer to an old-session snoop of the line");
+    u_l2.answer_hold = 0;
+    `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 600, "the read after the L2's answer to the old snoop")
+    info("reset: the read waited for the L2's answer to the old snoop of its line");
   endtask
 
   // Run 7: a reset in each link cycle of transfers across the clock crossings
