@@ -217,6 +217,83 @@ layout-check-bad:
 	  echo "layout check passed a bad layout"; exit 1; fi
 	grep -E 'check_layout: [0-9]+ items, 3 failed' $(CI_OUT)/layout_check_bad.log
 
+# Netlist simulations of the final layout: scan shift through every chain,
+# OCC load-capture-unload and four-state reset, at zero delay and at SS and FF
+.PHONY: netlist-sims netlist-sims-bad
+netlist-sims: $(B)/final/$(DESIGN).odb
+	$(PIN) bash scripts/netlist_sims.sh
+
+# Each netlist simulation must fail on its bad netlist
+netlist-sims-bad: $(B)/final/$(DESIGN).odb
+	$(PIN) bash scripts/netlist_sims.sh --bad
+
+# Equivalence, clock and cell checks of a layout stage (final unless given)
+CHECK_OUT   := build/checks
+CHECK_STAGE ?= final
+CHECK_DB    ?= $(B)/$(CHECK_STAGE)/$(DESIGN).odb
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(B)/final/$(DESIGN).v,$(CHECK_OUT)/$(CHECK_STAGE)/$(DESIGN).v)
+CHECK_MODES ?= $(MODE_SDCS)
+.PHONY: equivalence-check synth-equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad
+
+$(CHECK_OUT)/%/$(DESIGN).v: $(B)/%/$(DESIGN).odb
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(call run_pnr,scripts/write_netlist.tcl,$(@D)/write_netlist.log)
+
+# Prove the layout's netlist equal to the RTL, scan held off
+equivalence-check: $(CHECK_NETLIST)
+	$(PIN) tclsh tools/equivalence.tcl -netlist $(CHECK_NETLIST) -scan -out $(CHECK_OUT)/equivalence/$(CHECK_STAGE)
+
+synth-equivalence-check: $(B)/synth/$(DESIGN).v
+	$(PIN) tclsh tools/equivalence.tcl -netlist $< -out $(CHECK_OUT)/equivalence/synth
+
+# The proof must fail on an RTL with one wrong output
+equivalence-check-bad: $(B)/synth/$(DESIGN).v
+	rm -rf $(CHECK_OUT)/equivalence_bad && mkdir -p $(CHECK_OUT)/equivalence_bad/rtl
+	cp $(RTL_FILES) $(CHECK_OUT)/equivalence_bad/rtl/
+	cd $(CHECK_OUT)/equivalence_bad && patch -p1 < $(CURDIR)/tests/cases/equivalence_bad/reg_ack.patch
+	if $(PIN) tclsh tools/equivalence.tcl -netlist $< -rtl_dir $(CHECK_OUT)/equivalence_bad/rtl \
+	   -out $(CHECK_OUT)/equivalence/bad; then echo "equivalence check passed a wrong RTL"; exit 1; fi
+
+# Clock insertion and skew in every mode at SS and FF
+clock-check: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)/clocks
+	rm -f $(CHECK_OUT)/clocks/$(CHECK_STAGE).rpt
+	status=0; for corner in slow fast; do for sdc in $(CHECK_MODES); do \
+	  export CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=$$sdc CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_OUT)/clocks/$(CHECK_STAGE).rpt; \
+	  $(call run_pnr,scripts/check_clocks.tcl,$(CHECK_OUT)/clocks/$(CHECK_STAGE)_$$(basename $$sdc .sdc)_$$corner.log) || status=1; \
+	done; done; exit $$status
+
+# The clock check must fail on a leaf with too many flops
+clock-check-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)/clocks
+	rm -f $(CHECK_OUT)/clocks/bad.rpt
+	if CHECK_EDIT=tests/cases/clocks_bad/heavy_leaf.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=constraints/func.sdc \
+	   CHECK_CORNER=slow CHECK_REPORT=$(CHECK_OUT)/clocks/bad.rpt \
+	   $(call run_pnr,scripts/check_clocks.tcl,$(CHECK_OUT)/clocks/bad.log); then \
+	  echo "clock check passed a heavy leaf"; exit 1; fi
+
+# SLVT share and core utilization
+cell-check: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)/cells
+	rm -f $(CHECK_OUT)/cells/$(CHECK_STAGE).rpt
+	CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/$(CHECK_STAGE).rpt \
+	  $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/$(CHECK_STAGE).log)
+
+# The cell check must fail on a layout of SLVT cells
+cell-check-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)/cells
+	rm -f $(CHECK_OUT)/cells/bad.rpt
+	if CHECK_EDIT=tests/cases/cells_bad/all_slvt.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/bad.rpt \
+	   $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/bad.log); then \
+	  echo "cell check passed a layout of SLVT cells"; exit 1; fi
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks. Outside CI: the sign-off run needs about 36 GB.
+.PHONY: signoff
+signoff: layout
+	signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j 4
+	$(MAKE) layout-check equivalence-check clock-check cell-check netlist-sims
+
 # Protocol models, outside CI
 .PHONY: model
 model:

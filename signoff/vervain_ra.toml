@@ -1,10 +1,13 @@
 include = "signoff/vervain_ra.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/vervain_ra.v"
-def = "build/flow/route/vervain_ra.def"
-gds = "build/flow/final/vervain_ra.gds"
+synth = "$flow/synth/vervain_ra.v"
+def = "$flow/final/vervain_ra.def"
+gds = "$flow/final/vervain_ra.gds"
 
 # Modes
 
