@@ -272,7 +272,7 @@ close $record
 close $summary
 
 # Build the scan_en tree: leaf buffers over runs of flops along each
-# chain, then buffers over the buffers, up to one root on the port
+# chain, then stronger buffers over the buffers, up to one root on the port
 puts "Building the scan_en buffer tree"
 set buffer_master [$db findMaster $scan_enable_buffer]
 set groups {}
@@ -288,12 +288,14 @@ foreach entry $chains {
     lappend groups $group
   }
 }
+set tree_master [$db findMaster $scan_enable_tree_buffer]
 set level 0
 while {1} {
   set drivers {}
   foreach group $groups {
     set name scan_en_buffer_${level}_[llength $drivers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set master [expr {$level == 0 ? $buffer_master : $tree_master}]
+    set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block scan_en_${level}_[llength $drivers]]
     [$buffer findITerm Y] connect $net
     set x 0.0
@@ -314,8 +316,8 @@ while {1} {
     break
   }
   set groups {}
-  for {set i 0} {$i < [llength $drivers]} {incr i $scan_enable_fanout} {
-    lappend groups [lrange $drivers $i [expr {$i + $scan_enable_fanout - 1}]]
+  for {set i 0} {$i < [llength $drivers]} {incr i $scan_enable_tree_fanout} {
+    lappend groups [lrange $drivers $i [expr {$i + $scan_enable_tree_fanout - 1}]]
   }
 }
 set sinks $drivers

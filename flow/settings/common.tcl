@@ -7,14 +7,19 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Threshold flavours, base flavour first
 set vt_flavours {R L SL}
 
-# Standard cells at the slow (SS) and fast (FF) corners
+# Standard cells at the slow (SS) and fast (FF) corners, in the dated sets
+# of the kit's own flow, each file read once. Note that the kit's 211120 FF
+# file of the RVT SIMPLE cells links to its 250407 file, whose XOR2 and
+# XNOR2 cells carry a non-unate arc that the SS view lacks. The timer warns
+# (STA-1122) and skips that arc, keeping the unate arcs of both corners.
+set cell_lib_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
 foreach {corner kit_corner} {slow SS fast FF} {
   set ${corner}_libs {}
   foreach vt $vt_flavours {
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend ${corner}_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_2*.lib.gz]
+      lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_[dict get $cell_lib_dates $group].lib.gz
     }
-    lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+    lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_[dict get $cell_lib_dates SEQ].lib
   }
 }
 

@@ -16,6 +16,11 @@ set synchronizer_modules {ra_sync}
 # Chains run in bands across the block, west to east and back
 set band_height 10.8
 
-# scan_en buffer tree: each buffer drives up to this many pins
+# scan_en buffer tree: each leaf buffer drives up to this many flops
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Buffers over the leaves span the die, so they are stronger and drive
+# fewer pins each, to keep the slew at their loads under the limit
+set scan_enable_tree_fanout 8
+set scan_enable_tree_buffer BUFx12f_ASAP7_75t_R
