@@ -14,6 +14,43 @@ puts "Before repair:"
 report_corner_slack cts_repair $repair_corners
 file rename -force $flow_dir/cts_repair/slack.rpt $flow_dir/cts_repair/slack_before.rpt
 
+# Chain delay cells between each scan_in port and its loads, and keep
+# repair from taking them out
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
+set delay_cells {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  set location [[lindex $loads 0] getInst]
+  set driven $net
+  set index [string map {scan_in "" \[ "" \] ""} [$bterm getName]]
+  for {set cell 0} {$cell < $scan_in_delay_cells} {incr cell} {
+    set inst [odb::dbInst_create $block $delay_master scan_in_delay_${index}_$cell]
+    set output [odb::dbNet_create $block scan_in_delay_${index}_$cell]
+    [$inst findITerm A] connect $driven
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}[$location getLocation]
+    $inst setPlacementStatus PLACED
+    lappend delay_cells [$inst getName]
+    set driven $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+}
+global_connect
+set_dont_touch [get_cells $delay_cells]
+puts "Added [llength $delay_cells] scan_in delay cells"
+estimate_parasitics -placement
+
 # Repair setup, then hold with its margin, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
