@@ -7,6 +7,61 @@ set ::clock_tree_built 1
 load_checkpoint cts_repair $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep M5 and V4 out of a band in front of every macro edge whose M4 pins
+# no M5 track crosses. Such a pin's via falls on the one track just outside
+# the macro, where the stubs of neighbouring pins break the end-of-line
+# rules. With the band the router leaves each pin on M4 and climbs beyond
+# it at positions of its own choosing.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set v4 [$tech findLayer V4]
+set grid [$block findTrackGrid $m5]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($pin_keepout_width * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    if {[lsort -unique $layers] ne "M4"} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    set first [expr {int(ceil(double([$rect xMin] - $track_origin) / $track_step))}]
+    if {$track_origin + $first * $track_step <= [$rect xMax]} {
+      continue
+    }
+    if {[$rect xMax] >= [$bbox xMax]} {
+      dict set edges east 1
+    } elseif {[$rect xMin] <= [$bbox xMin]} {
+      dict set edges west 1
+    }
+  }
+  foreach edge [dict keys $edges] {
+    if {$edge eq "east"} {
+      set x1 [$bbox xMax]
+      set x2 [expr {$x1 + $keepout}]
+    } else {
+      set x2 [$bbox xMin]
+      set x1 [expr {$x2 - $keepout}]
+    }
+    foreach layer [list $m5 $v4] {
+      odb::dbObstruction_create $block $layer $x1 [$bbox yMin] $x2 [$bbox yMax]
+    }
+    puts "Pin keep-out on the $edge edge of [$inst getName]"
+  }
+}
+
 # Keep a share of each layer's tracks for detailed routing
 foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
