@@ -49,6 +49,11 @@ foreach bterm [$block getBTerms] {
 global_connect
 set_dont_touch [get_cells $delay_cells]
 puts "Added [llength $delay_cells] scan_in delay cells"
+
+# Keep the scan_en tree as stitched. Setup repair had rebuffered its upper
+# levels with INVx2 chains, which brought the 0.33 ns slews back.
+set_dont_touch [get_cells scan_en_buffer_*]
+set_dont_touch [get_nets scan_en_*]
 estimate_parasitics -placement
 
 # Repair setup, then hold with its margin, at both corners
