@@ -525,7 +525,10 @@ module ra_tb_l2
       if (cycle == ra_tb_reference::last_reset_cycle + 2 && ra_tb_reference::last_reset_link)
         ra_tb_reference::old_snoops_end(fab_snp_valid ? int'(fab_snp_data[55:48]) : -1);
 
-      // Transfers at this edge
+      // Transfers at this edge. A snoop goes first, since a copy-back taken
+      // on the edge of the snoop's transfer counts as handed over after it.
+      if (fab_snp_valid && snp_ready_now)
+        snoop_taken(fab_snp_data);
       if (request_shown && fab_req_ready) begin
         request_item_t item;
         item = request_queue.pop_front();
@@ -543,8 +546,6 @@ module ra_tb_l2
         if (!fab_rdat_last && rdat_gap > 0)
           rdat_hold_until = cycle + rdat_gap;
       end
-      if (fab_snp_valid && snp_ready_now)
-        snoop_taken(fab_snp_data);
       if (answer_shown && fab_srsp_ready) begin
         answer_item_t answer;
         answer = answer_queue.pop_front();
