@@ -50,6 +50,7 @@ module ra_tb_home
   bit     serve_random         = 0;
   bit     hold_ack_line[addr_t];
   bit     resend_snoops        = 1;
+  int     resend_snoop_wait    = 0;
   addr_t  between_line[$];
 
   // Session and credits
@@ -291,12 +292,12 @@ module ra_tb_home
   // again each snoop whose answer has not arrived
   function automatic void start_session();
     sessions++;
+    session_state = STARTING;
+    ack_cycle     = link_cycle + session_ack_delay;
     if (resend_snoops)
       for (int tag = 0; tag < SNOOP_TAGS; tag++)
         if (snoop_table[tag].active)
-          snoop_requests.push_back('{snoop_table[tag].addr, snoop_table[tag].invalidate, 0});
-    session_state = STARTING;
-    ack_cycle     = link_cycle + session_ack_delay;
+          snoop_requests.push_back('{snoop_table[tag].addr, snoop_table[tag].invalidate, ack_cycle + resend_snoop_wait});
     for (int tag = 0; tag < MAX_ENTRIES; tag++)
       transactions[tag].active = 0;
     for (int tag = 0; tag < SNOOP_TAGS; tag++)

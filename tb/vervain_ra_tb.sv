@@ -1480,6 +1480,29 @@ module vervain_ra_tb;
     u_l2.answer_hold = 0;
     `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 600, "the read after the L2's answer to the old snoop")
     info("reset: the read waited for the L2's answer to the old snoop of its line");
+
+    // The same with the home's snoop of the line resent late, so that the
+    // old snoop at the L2 alone holds the read when it first reaches R1
+    lost = fresh_line();
+    u_l2.answer_hold = 1;
+    u_home.send_snoop(lost, 1, 0);
+    `WAIT_FOR(u_l2.snoop_cycle.exists(lost), 200, "the snoop taken at fab_snp")
+    agent_cycles(4);
+    info("reset: link reset with the L2's answer still to come, the home's snoop resent late, and a read of that line");
+    u_home.resend_snoop_wait = 80;
+    assert_resets(0, 1, 0);
+    #(RESET_PS * 1ps);
+    void'(u_l2.read(lost, 0, next_agent_cycle()));
+    link_rst_n = 1;
+    wait_session("the link reset before the L2's answer, with the snoop resent late");
+    agent_cycles(40);
+    check_count++;
+    if (u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost))
+      fail("a read reached the home before the resent snoop while the L2 still owed its answer to the old snoop of the line");
+    u_l2.answer_hold = 0;
+    u_home.resend_snoop_wait = 0;
+    `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 600, "the read after the L2's answer to the old snoop")
+    info("reset: the read waited for the old snoop's answer with no new snoop of the line in the agent");
   endtask
 
   // Run 7: a reset in each link cycle of transfers across the clock crossings
