@@ -383,6 +383,70 @@ module vervain_ra_test_tb;
     end
   endtask
 
+  // Pulse scan_clk until reg_ack reaches a level, and count the pulses
+  task automatic shift_until_ack(input bit level, output int pulses);
+    pulses = 0;
+    while (reg_ack !== level && pulses < 20) begin
+      scan_pulse();
+      pulses++;
+    end
+    check(reg_ack === level, $sformatf("reg_ack did not reach %b in 20 scan_clk edges", level));
+  endtask
+
+  // One four-phase register access in shift, returning its edges to reg_ack
+  task automatic shift_access(input logic [7:0] address, output int pulses);
+    int after;
+    reg_write = 0;
+    reg_addr  = address;
+    reg_req   = 1;
+    shift_until_ack(1, pulses);
+    reg_req = 0;
+    shift_until_ack(0, after);
+  endtask
+
+  // A register-port reset alone in shift, with a LINK_ERRORS read requested
+  // 5 ns after the release, and the edges until its reg_ack
+  task automatic cfg_reset_then_read(output int pulses);
+    int after;
+    reg_req = 0;
+    #(20ns);
+    cfg_rst_n = 0;
+    #(5ns);
+    repeat ((RESET_PS - 10000) / (2 * SCAN_HIGH_PS))
+      scan_pulse();
+    #(5ns);
+    cfg_rst_n = 1;
+    #(5ns);
+    reg_write = 0;
+    reg_addr  = 8'h20;
+    reg_req   = 1;
+    hold_still(20000, "shift after a register-port reset");
+    shift_until_ack(1, pulses);
+    reg_req = 0;
+    shift_until_ack(0, after);
+  endtask
+
+  // A register-port reset clears every register-port flop, so a LINK_ERRORS
+  // read after it takes the same number of scan_clk edges whether an odd or
+  // an even number of LINK_ERRORS accesses came before the reset
+  task automatic cfg_reset_history();
+    int odd_pulses;
+    int even_pulses;
+    int pulses;
+    $display("register-port reset alone in shift, after an odd and an even number of LINK_ERRORS reads");
+    reset_in_test(0);
+    shift_until_ack(1, pulses);
+    reg_req = 0;
+    shift_until_ack(0, pulses);
+    shift_access(8'h20, pulses);
+    cfg_reset_then_read(odd_pulses);
+    shift_access(8'h20, pulses);
+    cfg_reset_then_read(even_pulses);
+    $display("  LINK_ERRORS read after the reset: %0d edges after an odd count, %0d after an even count", odd_pulses, even_pulses);
+    check(odd_pulses == even_pulses,
+      $sformatf("a LINK_ERRORS read after a register-port reset took %0d scan_clk edges after an odd number of earlier reads and %0d after an even number", odd_pulses, even_pulses));
+  endtask
+
   // Leave test mode under reset; the OCCs pass the PLL clocks and the
   // register port runs on cfg_clk while scan_clk stays stopped
   task automatic functional_exit();
@@ -447,6 +511,7 @@ module vervain_ra_test_tb;
       for (int shifts = first; shifts < first + PATTERNS && shifts + 6 <= CALIBRATION; shifts++)
         capture_pattern(shifts);
     end
+    cfg_reset_history();
     functional_exit();
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)
