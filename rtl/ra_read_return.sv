@@ -78,8 +78,12 @@ module ra_read_return
     end
   end
 
+  // Write only below E, so that a tail pointer outside the queue, which
+  // only a random start state gives, writes no word. Left to the tools,
+  // synthesis dropped such a write and the sign-off register check wrote
+  // another word, so every word of the queue compared unequal.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push && {1'b0, order_tail} < (LINE_W + 1)'(E)) begin
       order[order_tail] <= {push_bank, push_state, push_tag};
     end
   end
