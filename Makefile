@@ -170,7 +170,30 @@ CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
 
-ci: unit-tests function-checks flow floorplan-check floorplan-check-bad early-checks
+CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-bad layout-check layout-check-bad \
+            equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
+            netlist-sims netlist-sims-bad early-checks
+
+# Every tool that a step calls must be on the path
+.PHONY: tools-present
+tools-present:
+	@missing=0; for tool in $(TOOL_COMMANDS) tclsh sha256sum taskset; do \
+	  command -v $$tool > /dev/null || { echo "missing tool $$tool"; missing=1; }; \
+	done; exit $$missing
+
+# Run every step, and keep going so that every failure is shown
+ci: tools-present
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Unit testbenches of the infrastructure, link and agent-core units
 unit-tests:
@@ -178,9 +201,10 @@ unit-tests:
 	bash tests/units/run_link.sh
 	bash tests/units/run_core.sh
 
-# Lock, design description and the top-level testbench, by the sign-off command
+# Lock, design description, the top-level testbench, its mutants and the
+# RTL's coverage, by the sign-off command
 function-checks:
-	signoff run signoff/vervain_ra.toml --only lock,design,bench --out $(CI_OUT)/function -j 4
+	signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 4
 
 # Floorplan and scan targets on the trial tree's layout
 floorplan-check: $(B)/cts/$(DESIGN).odb

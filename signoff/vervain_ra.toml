@@ -45,6 +45,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after the first global placement"
 
+# Inputs that the logic never reads
+
+[[allow]]
+what = "unread_input"
+names = ["fab_srsp_hdr[10]", "fab_srsp_hdr[11]", "fab_srsp_hdr[12]", "fab_srsp_hdr[13]", "fab_srsp_hdr[14]", "fab_srsp_hdr[15]"]
+reason = "bits 15 to 10 of the snoop-response header are zero in the interface specification and carry nothing, so the agent ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["lnk_rx_flit[60]", "lnk_rx_flit[61]", "lnk_rx_flit[62]", "lnk_rx_flit[63]"]
+reason = "bits 63 to 60 of slot 0 and of a data-flit header are unused in every message that the home sends, and the interface specification has unused bits ignored when received"
+
 # Crossings: resets
 
 [[crossing]]
