@@ -1481,8 +1481,9 @@ module vervain_ra_tb;
     `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 600, "the read after the L2's answer to the old snoop")
     info("reset: the read waited for the L2's answer to the old snoop of its line");
 
-    // The same with the home's snoop of the line resent late, so that the
-    // old snoop at the L2 alone holds the read when it first reaches R1
+    // The same with the read offered once the session is open and the home's
+    // snoop of the line resent late, so that the old snoop at the L2 alone
+    // holds the read when it first reaches R1
     lost = fresh_line();
     u_l2.answer_hold = 1;
     u_home.send_snoop(lost, 1, 0);
@@ -1492,9 +1493,10 @@ module vervain_ra_tb;
     u_home.resend_snoop_wait = 80;
     assert_resets(0, 1, 0);
     #(RESET_PS * 1ps);
-    void'(u_l2.read(lost, 0, next_agent_cycle()));
     link_rst_n = 1;
     wait_session("the link reset before the L2's answer, with the snoop resent late");
+    agent_cycles(6);
+    void'(u_l2.read(lost, 0, next_agent_cycle()));
     agent_cycles(40);
     check_count++;
     if (u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost))
