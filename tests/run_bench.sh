@@ -23,27 +23,38 @@ for model in $kit_models; do
   fi
 done
 
-# Build as sign-off does, with Verilator's --binary --timing
+# Build as sign-off does, with Verilator's --binary --timing. The test-mode
+# bench has the design's files and its own file alone.
+design_files=$(grep -v '^tb/' tb/bench.f | tr '\n' ' ')
+test_files="$design_files tb/vervain_ra_test_tb.sv"
 if [ "$simulator" = tools ]; then
   echo "each run compiles in the simulator of tools/, under $build"
 else
-  echo "building the testbench in $build"
+  echo "building the testbenches in $build"
 fi
-# shellcheck disable=SC2086
-if [ "$simulator" != tools ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique --top-module vervain_ra_tb -f tb/bench.f $kit_models \
-    -Mdir "$build/obj" -o bench -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    > "$build/build.log" 2>&1; then
-  grep -m 20 -E '%Error' "$build/build.log"
-  echo "the testbench did not build; see $build/build.log"
+build_bench() {
+  local top=$1 obj=$2
+  shift 2
+  # shellcheck disable=SC2086
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique --top-module "$top" "$@" $kit_models \
+    -Mdir "$build/$obj" -o bench -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    > "$build/build.$top.log" 2>&1 && return 0
+  grep -m 20 -E '%Error' "$build/build.$top.log"
+  echo "the testbench $top did not build; see $build/build.$top.log"
   echo "0 passed, 1 failed"
   exit 1
+}
+if [ "$simulator" != tools ]; then
+  build_bench vervain_ra_tb obj -f tb/bench.f
+  # shellcheck disable=SC2086
+  build_bench vervain_ra_test_tb test_obj $test_files
 fi
 
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-while read -r plusargs; do
+while read -r top plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   test=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
@@ -53,11 +64,17 @@ while read -r plusargs; do
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
+  files=$(cat tb/bench.f)
+  obj=obj
+  if [ "$top" = vervain_ra_test_tb ]; then
+    files=$test_files
+    obj=test_obj
+  fi
   if [ "$simulator" = tools ]; then
-    tools/sim_unit.sh -o "$build/$name" -t vervain_ra_tb -s 1 ${kit_models//-v /-l } $(cat tb/bench.f) \
+    tools/sim_unit.sh -o "$build/$name" -t "$top" -s 1 ${kit_models//-v /-l } $files \
       $plusargs +period_ns="$period" > "$log" 2>&1
   else
-    "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+    "$build/$obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
   fi
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -73,7 +90,7 @@ while read -r plusargs; do
     printf 'FAIL %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
     printf '     %s\n' "${reason:-$last}"
   fi
-done < tb/runs.txt
+done < <(sed 's/^+/vervain_ra_tb +/' tb/runs.txt; sed 's/^+/vervain_ra_test_tb +/' tb/test_runs.txt)
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'runs took %.1f s together\n' "$total"
 echo "$passed passed, $failed failed"
