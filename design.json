@@ -65,7 +65,7 @@
       "+test=home_errors",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=2 +stalls"
+      "+test=random +seed=5 +stalls"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,6 +23,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Test-mode bench: shift, capture pulses of each OCC and the register port
+# in shift, which the functional bench holds off
+
+[[extra_bench]]
+top = "vervain_ra_test_tb"
+files = ["tb/vervain_ra_test_tb.sv"]
+plusargs = ["+test=scan"]
+
 # SRAM macros, with the project's own models on the LEF's pins
 
 [[macro]]
