@@ -14,26 +14,32 @@ puts "Before repair:"
 report_corner_slack cts_repair $repair_corners
 file rename -force $flow_dir/cts_repair/slack.rpt $flow_dir/cts_repair/slack_before.rpt
 
-# Chain delay cells between each scan_in port and its loads, and keep
+# Chain delay cells between each such port and its loads, and keep
 # repair from taking them out
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
 set delay_cells {}
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*\]} [$bterm getName]]} {
-    continue
+  set count 0
+  foreach {pattern cells} $port_delay_cells {
+    if {[string match $pattern [$bterm getName]]} {
+      set count $cells
+    }
   }
   set net [$bterm getNet]
+  if {!$count || $net eq "NULL"} {
+    continue
+  }
   set loads [$net getITerms]
   if {![llength $loads]} {
     continue
   }
   set location [[lindex $loads 0] getInst]
   set driven $net
-  set index [string map {scan_in "" \[ "" \] ""} [$bterm getName]]
-  for {set cell 0} {$cell < $scan_in_delay_cells} {incr cell} {
-    set inst [odb::dbInst_create $block $delay_master scan_in_delay_${index}_$cell]
-    set output [odb::dbNet_create $block scan_in_delay_${index}_$cell]
+  set index [string map {\[ _ \] ""} [$bterm getName]]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set inst [odb::dbInst_create $block $delay_master ${index}_delay_$cell]
+    set output [odb::dbNet_create $block ${index}_delay_$cell]
     [$inst findITerm A] connect $driven
     [$inst findITerm Y] connect $output
     $inst setLocation {*}[$location getLocation]
@@ -48,7 +54,7 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 set_dont_touch [get_cells $delay_cells]
-puts "Added [llength $delay_cells] scan_in delay cells"
+puts "Added [llength $delay_cells] port delay cells"
 
 # Keep the scan_en tree as stitched. Setup repair had rebuffered its upper
 # levels with INVx2 chains, which brought the 0.33 ns slews back.

@@ -16,9 +16,10 @@ set synchronizer_modules {ra_sync}
 # Chains run in bands across the block, west to east and back
 set band_height 10.8
 
-# scan_en buffer tree: each leaf buffer drives up to this many flops
+# scan_en buffer tree: each leaf buffer drives up to this many flops. A
+# BUFx4 leaf over 24 flops spread along a chain gave 0.30 ns at SS.
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
 
 # Buffers over the leaves span the die, so they are stronger and drive
 # fewer pins each, to keep the slew at their loads under the limit
