@@ -1,16 +1,24 @@
 Runs
 ====
 
-Every figure is from the slow corner (SS) of the flow's own timing, with scan flops, clock gates, 5% OCV and the clock uncertainty in, unless the row says otherwise. The SRAM views are typical only, so every figure that rests on them is an estimate. No run has reached global or detailed routing, so overflow is that of a trial global route after the trial tree, and no DRC count exists yet.
+Every figure is from the slow corner (SS) of the flow's own timing, with scan flops, clock gates, 5% OCV and the clock uncertainty in, unless the row says otherwise. The SRAM views are typical only, so every figure that rests on them is an estimate. Rows up to "timing fixes" stop at the trial tree, so their overflow is that of a trial global route. Routed rows give the router's own marker count as DRC, and hold at SS and FF.
 
-=======================  ========  ===============  =====================  ================  ==========  ===================  =========  ==========================
-Run                      Commit    Stage reached    WNS agent / link (ps)  TNS (ps)          Hold (ps)   Overflow (trial GR)  DRC        Synthesized cells, area
-=======================  ========  ===============  =====================  ================  ==========  ===================  =========  ==========================
-first synthesis, 128     42d0d5c   trial tree       -95.2 at repair        -6,264 at repair  +25.1       not read             not run    93,501 cells, 13,059 um2
-first synthesis, 48      56fa74b   trial tree       -94.5 / -26.2 repair,  -261 repair,      -11.5 cts   3 tracks             not run    70,600 cells, 9,825 um2
-                                                    -120.1 / -43.5 cts     -992 cts
-timing fixes             3168660   trial tree       +11.4 / +47.6 repair,  0 repair,         -14.4 cts   not read             not run    70,344 cells, 9,827 um2
-                                                    -1.2 / +30.8 cts       -5.7 cts
-=======================  ========  ===============  =====================  ================  ==========  ===================  =========  ==========================
+=======================  =======  ==============  =====================  ================  ==================  ================  =======  ==============================
+Run                      Commit   Stage reached   WNS agent / link (ps)  TNS (ps)          Hold (ps)           Overflow          DRC      Cells, area
+=======================  =======  ==============  =====================  ================  ==================  ================  =======  ==============================
+first synthesis, 128     42d0d5c  trial tree      -95.2 at repair        -6,264 at repair  +25.1               not read          not run  93,501 synthesized, 13,059 um2
+first synthesis, 48      56fa74b  trial tree      -94.5 / -26.2 repair,  -261 repair,      -11.5 cts           3 tracks (trial)  not run  70,600 synthesized, 9,825 um2
+                                                  -120.1 / -43.5 cts     -992 cts
+timing fixes             3168660  trial tree      +11.4 / +47.6 repair,  0 repair,         -14.4 cts           not read          not run  70,344 synthesized, 9,827 um2
+                                                  -1.2 / +30.8 cts       -5.7 cts
+first route              6a1dc10  routed, GDS     +44.6 / +38.3          0                 +21.0 SS, +6.4 FF   0                 4        81,030 placed, 18,716 um2
+first full pass          594b4aa  routed, GDS,    +33.6 / +58.9          0                 +26.4 SS, +4.3 FF   0                 19       84,979 placed, 19,341 um2
+                                  whole sign-off
+pin band, scan_in delay  db57d66  routed, GDS     +54.8 worst            0                 +25.3 SS, +3.3 FF   0                 0        84,727 placed, 19,424 um2
+read-return guard, link  ba51dc3  routed, GDS     +25.6 worst (flow),    0                 +2.6 worst (flow),  0                 0        86,845 placed, 19,581 um2
+ports, scan_en leaves                             +39.3 sign-off                           +3.7 sign-off
+=======================  =======  ==============  =====================  ================  ==================  ================  =======  ==============================
 
-Records of the runs that decided something: tracker_size.rst, placed_timing.rst.
+The last row's layout is the flow at commit ba51dc3 on the RTL of commit e2832e0, which CI and ``make layout`` rebuild. Its sign-off figures come from the slack and electrical checks alone (all 64 slack items and 28 electrical items pass in func, shift and capture at SS, TT and FF). Cells count standard cells without taps, fill and decap.
+
+Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst.
