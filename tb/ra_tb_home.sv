@@ -4,6 +4,7 @@ module ra_tb_home
   import ra_tb_pkg::*;
 (
   input  logic         clk,
+  input  logic         settled,
   input  logic         lnk_tx_valid,
   output logic         lnk_tx_ready,
   input  logic [319:0] lnk_tx_flit,
@@ -853,7 +854,7 @@ module ra_tb_home
   always @(posedge clk) begin
     flit_t flit;
     bit send;
-    if (lnk_tx_valid && ready_now)
+    if (settled && lnk_tx_valid && ready_now)
       receive(lnk_tx_flit);
     ready_now = ready_percent >= 100 || $urandom_range(99) < ready_percent;
     lnk_tx_ready <= ready_now;

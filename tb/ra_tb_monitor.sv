@@ -10,6 +10,8 @@ module ra_tb_monitor
   input logic         link_rst_n,
   input logic         cfg_rst_n,
   input logic         home_open,
+  input logic         agent_settled,
+  input logic         link_settled,
 
   input logic         fab_req_valid,
   input logic         fab_req_ready,
@@ -100,12 +102,13 @@ module ra_tb_monitor
         $isunknown({fab_req_ready, fab_wdat_ready, fab_srsp_ready, fab_rdat_valid, fab_snp_valid}))
       fail("a fabric ready or valid is unknown");
 
-    if (fab_req_valid && fab_req_ready && fab_req_data[47:46] == OP_COPY_BACK && !request_ps.exists(fab_req_data[45:0]))
+    // Record probes once the agent reset has acted
+    if (agent_settled && fab_req_valid && fab_req_ready && fab_req_data[47:46] == OP_COPY_BACK && !request_ps.exists(fab_req_data[45:0]))
       request_ps[fab_req_data[45:0]] = now_ps();
-    if (fab_snp_valid && !snp_waiting && !snoop_out_ps.exists(fab_snp_data[45:0]))
+    if (agent_settled && fab_snp_valid && !snp_waiting && !snoop_out_ps.exists(fab_snp_data[45:0]))
       snoop_out_ps[fab_snp_data[45:0]] = prev_agent_edge_ps;
-    snp_waiting = fab_snp_valid && !fab_snp_ready;
-    if (window_on && fab_rdat_valid && fab_rdat_ready && fab_rdat_last)
+    snp_waiting = agent_settled && fab_snp_valid && !fab_snp_ready;
+    if (agent_settled && window_on && fab_rdat_valid && fab_rdat_ready && fab_rdat_last)
       rx_times.push_back(now_ps());
     prev_agent_edge_ps = now_ps();
   end
@@ -120,17 +123,18 @@ module ra_tb_monitor
     if (started && link_rst_n && agent_rst_n && $isunknown(lnk_tx_valid))
       fail("lnk_tx_valid is unknown");
 
-    if (lnk_tx_valid && !tx_waiting && lnk_tx_flit[3:0] == MSG_COPY_BACK && !lnk_tx_flit[4] &&
+    // Record probes once the link reset has acted
+    if (link_settled && lnk_tx_valid && !tx_waiting && lnk_tx_flit[3:0] == MSG_COPY_BACK && !lnk_tx_flit[4] &&
         !header_ps.exists(lnk_tx_flit[61:16]))
       header_ps[lnk_tx_flit[61:16]] = prev_link_edge_ps;
     if (lnk_rx_valid && !is_data_type(lnk_rx_flit[3:0]))
       for (int index = 0; index < 4; index++)
         if (lnk_rx_flit[80 * index +: 4] == MSG_SNOOP && !snoop_in_ps.exists(lnk_rx_flit[80 * index + 14 +: 46]))
           snoop_in_ps[lnk_rx_flit[80 * index + 14 +: 46]] = now_ps();
-    if (window_on && lnk_tx_valid && lnk_tx_ready && lnk_tx_flit[3:0] == MSG_COPY_BACK && lnk_tx_flit[4])
+    if (link_settled && window_on && lnk_tx_valid && lnk_tx_ready && lnk_tx_flit[3:0] == MSG_COPY_BACK && lnk_tx_flit[4])
       tx_times.push_back(now_ps());
 
-    tx_waiting = lnk_tx_valid && !lnk_tx_ready && link_rst_n && agent_rst_n;
+    tx_waiting = link_settled && lnk_tx_valid && !lnk_tx_ready && link_rst_n && agent_rst_n;
     tx_held    = lnk_tx_flit;
     tx_quiet   = lnk_tx_valid ? 0 : tx_quiet + 1;
     rx_quiet   = lnk_rx_valid ? 0 : rx_quiet + 1;

@@ -30,6 +30,17 @@ module vervain_ra_tb;
   logic link_rst_n  = 1;
   logic cfg_rst_n   = 1;
 
+  // Judge each domain's outputs once its reset has acted
+  // A random start state leaves the output registers at any value until the
+  // first reset reaches them. The models judge a domain only from the third
+  // edge with its reset asserted, which covers the synchronizer's two stages
+  // and the edge that clears the register.
+  localparam int RESET_ACT_EDGES = 3;
+  int agent_reset_seen = 0;
+  int link_reset_seen  = 0;
+  bit agent_settled    = 0;
+  bit link_settled     = 0;
+
   // Scan stays off; the chains are stitched after placement
   logic        test_mode = 0;
   logic        scan_en   = 0;
@@ -107,6 +118,21 @@ module vervain_ra_tb;
     end
   end
 
+  // Count reset edges until each domain has settled
+  always @(posedge agent_clk)
+    if (!agent_settled && !agent_rst_n) begin
+      agent_reset_seen++;
+      if (agent_reset_seen >= RESET_ACT_EDGES)
+        agent_settled <= 1;
+    end
+
+  always @(posedge link_clk)
+    if (!link_settled && !(agent_rst_n && link_rst_n)) begin
+      link_reset_seen++;
+      if (link_reset_seen >= RESET_ACT_EDGES)
+        link_settled <= 1;
+    end
+
   // Design
   vervain_ra dut (
     .agent_clk      (agent_clk),
@@ -183,6 +209,7 @@ module vervain_ra_tb;
 
   ra_tb_home u_home (
     .clk          (link_clk),
+    .settled      (link_settled),
     .lnk_tx_valid (lnk_tx_valid),
     .lnk_tx_ready (lnk_tx_ready),
     .lnk_tx_flit  (lnk_tx_flit),
@@ -210,6 +237,8 @@ module vervain_ra_tb;
     .link_rst_n     (link_rst_n),
     .cfg_rst_n      (cfg_rst_n),
     .home_open      (home_open),
+    .agent_settled  (agent_settled),
+    .link_settled   (link_settled),
     .fab_req_valid  (fab_req_valid),
     .fab_req_ready  (fab_req_ready),
     .fab_req_data   (fab_req_data),
