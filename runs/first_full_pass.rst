@@ -60,7 +60,7 @@ Every gate-level run failed at 0.457 ns because the testbench judged lnk_tx_vali
 =================  ====================  ==========================
 Item               First full pass       Layout of commit ba51dc3
 =================  ====================  ==========================
-router markers     24 (sign-off)         0 (router), lvs clean
+router markers     24 (sign-off)         0 (routing check), lvs clean
 hold in shift      -15.2 ps at FF        passes (slack check)
 slew               passes                passes (electrical check)
 setup WNS          passes                +39.3 ps (slack check)
