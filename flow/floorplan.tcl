@@ -46,8 +46,14 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set sites [expr {10 * int(ceil(sqrt($core_target / $aspect_ratio) / $site_width / 10.0))}]
+set rows [expr {int(round($aspect_ratio * $sites * $site_width / $row_height))}]
+puts [format "Derived core %d rows of %d sites, %.3f x %.3f um" \
+  $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+# Build the frozen outline and say what it gives for this netlist
+set sites $frozen_core_sites
+set rows $frozen_core_rows
 set core_width [expr {$sites * $site_width}]
-set rows [expr {int(round($aspect_ratio * $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set mx $core_margin_x
 set my $core_margin_y

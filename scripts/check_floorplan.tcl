@@ -25,6 +25,12 @@ proc finish {} {
 # Targets of the plan
 set target_utilization 0.62
 set target_aspect 1.5
+# Outline frozen with the RTL of commit e2832e0, in um: die, and the core's
+# lower-left corner and size (2,500 sites by 750 rows)
+set frozen_die {139.32 208.98}
+set frozen_core {2.16 3.24 135.00 202.50}
+set target_core_sites 2500
+set target_core_rows 750
 set target_chains 32
 set top_signal_layer 7
 set edge_layers {M4 M6}
@@ -60,6 +66,13 @@ proc setting {name} {
         return ""
     }
     return [set ::$name]
+}
+
+foreach {name target} [list frozen_core_sites $target_core_sites frozen_core_rows $target_core_rows] {
+    set value [setting $name]
+    if {$value ne ""} {
+        verdict settings/$name [expr {$value == $target}] "$value (frozen $target)"
+    }
 }
 
 set value [setting core_utilization]
@@ -143,6 +156,20 @@ foreach inst $macros {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
 }
+
+# Outline frozen with the RTL
+set die_size [list [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
+set die_match [expr {[$die xMin] == 0 && [$die yMin] == 0}]
+foreach have $die_size want $frozen_die {
+    if {abs($have - $want) > 0.001} { set die_match 0 }
+}
+verdict outline/die $die_match "die at [um [$die xMin]] [um [$die yMin]], [lindex $die_size 0] x [lindex $die_size 1] um (frozen 0 0, [lindex $frozen_die 0] x [lindex $frozen_die 1] um)"
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [expr {[$core xMax] - [$core xMin]}]] [um [expr {[$core yMax] - [$core yMin]}]]]
+set core_match 1
+foreach have $core_box want $frozen_core {
+    if {abs($have - $want) > 0.001} { set core_match 0 }
+}
+verdict outline/core $core_match "core at [lindex $core_box 0] [lindex $core_box 1], [lindex $core_box 2] x [lindex $core_box 3] um (frozen [lindex $frozen_core 0] [lindex $frozen_core 1], [lindex $frozen_core 2] x [lindex $frozen_core 3] um)"
 
 # Outline and utilization
 set core_width [expr {[$core xMax] - [$core xMin]}]

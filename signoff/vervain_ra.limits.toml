@@ -101,3 +101,17 @@ max = 5
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 5
+
+# Outline frozen with the RTL: the synthesized cells (10,313 um2) and the
+# 18 macros (6,541 um2) at 62% of the core, west and east edges 1.5 times
+# the width, core 135.00 x 202.50 um inside a die of 139.32 x 208.98 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 29120
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.49
+max = 1.51

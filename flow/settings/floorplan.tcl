@@ -5,6 +5,14 @@
 set core_utilization 0.62
 set aspect_ratio 1.5
 
+# Outline frozen with the RTL of commit e2832e0: its synthesized cells
+# (10,313.1 um2) and the 18 macros (6,540.9 um2) at 62% give a core of 2,500
+# sites by 750 rows, 135.00 x 202.50 um, in a die of 139.32 x 208.98 um
+# (29,115 um2). The floorplan stage still derives the outline from each
+# netlist, prints what it gives, and builds the frozen one.
+set frozen_core_sites 2500
+set frozen_core_rows 750
+
 # Die margins around the core, in the outline's proportion so that die and
 # core are both 1.5 times as tall as wide. 2.16 um is forty sites and 3.24
 # um twelve rows.
