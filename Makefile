@@ -57,10 +57,12 @@ layout: gds route-picture layout-reports
 
 # A stage runs again when the content of one of its inputs changes. Each
 # stamp holds a hash of the inputs, and is rewritten only when that changes.
+# The hash goes through a file of the shell's own, since CI lanes may check
+# one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(patsubst $(B)/%,%,$@) changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(patsubst $(B)/%,%,$@) changed"; fi
 endef
 
 B := $(FLOW_DIR)
@@ -174,6 +176,19 @@ CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-ba
             equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
             netlist-sims netlist-sims-bad early-checks
 
+# Lanes of CI steps that run side by side, each on its own CPUs. The
+# function lane needs only the sources. The layout lane builds the layout,
+# and then the early check and the other layout checks run beside each other.
+CI_FUNCTION_STEPS := unit-tests function-checks
+CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
+CI_EARLY_STEPS    := early-checks
+CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
+                     netlist-sims netlist-sims-bad
+CI_FUNCTION_CPUS  := 8-14
+CI_LAYOUT_CPUS    := 0-7
+CI_EARLY_CPUS     := 0-3
+CI_CHECK_CPUS     := 4-7
+
 # Every tool that a step calls must be on the path
 .PHONY: tools-present
 tools-present:
@@ -181,18 +196,35 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool $$tool"; missing=1; }; \
 	done; exit $$missing
 
+# Run the steps of one lane in order, keep going after a failure, and write
+# one result line a step to the lane's file: ci_lane LANE,CPUS,THREADS,STEPS
+define ci_lane
+	for step in $(4); do \
+	  echo "ci: step $$step (CPUs $(2))"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory FLOW_CPUS=$(2) FLOW_THREADS=$(3) $$step >> $(CI_OUT)/lane_$(1).log 2>&1; then \
+	    echo "ci: PASS $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_OUT)/results.txt; \
+	  else \
+	    echo "ci: FAIL $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_OUT)/results.txt; \
+	    echo "ci: $$step failed; the end of lane $(1)'s log:"; tail -n 40 $(CI_OUT)/lane_$(1).log; \
+	  fi; \
+	done
+endef
+
 # Run every step, and keep going so that every failure is shown
 ci: tools-present
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION_CPUS),4,$(CI_FUNCTION_STEPS)) ) & \
+	( $(call ci_lane,layout,$(CI_LAYOUT_CPUS),8,$(CI_LAYOUT_STEPS)); \
+	  ( $(call ci_lane,early,$(CI_EARLY_CPUS),4,$(CI_EARLY_STEPS)) ) & \
+	  ( $(call ci_lane,checks,$(CI_CHECK_CPUS),4,$(CI_CHECK_STEPS)) ) & \
+	  wait ) & \
+	wait; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: step $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
-	  fi; \
+	  grep -qE "^ci: (PASS|FAIL) $$step " $(CI_OUT)/results.txt || echo "ci: FAIL $$step (no result)" >> $(CI_OUT)/results.txt; \
 	done; \
+	passed=$$(grep -c '^ci: PASS' $(CI_OUT)/results.txt); failed=$$(grep -c '^ci: FAIL' $(CI_OUT)/results.txt); \
+	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Unit testbenches of the infrastructure, link and agent-core units
@@ -204,7 +236,7 @@ unit-tests:
 # Lock, design description, the top-level testbench, its mutants and the
 # RTL's coverage, by the sign-off command
 function-checks:
-	signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 4
+	$(PIN) signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 4
 
 # Floorplan and scan targets on the trial tree's layout
 floorplan-check: $(B)/cts/$(DESIGN).odb
@@ -221,7 +253,7 @@ floorplan-check-bad:
 
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb
-	signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
+	$(PIN) signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
 
 # Gate on the final layout's reports: router violations, unrouted nets, and
 # negative slack at SS or FF that the open-item list does not name. It
