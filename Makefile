@@ -346,8 +346,9 @@ cell-check-bad: $(CHECK_DB)
 # Everything from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks. Outside CI: the sign-off run needs about 36 GB.
 .PHONY: signoff
+SIGNOFF_JOBS ?= 4
 signoff: layout
-	signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j 4
+	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS)
 	$(MAKE) layout-check equivalence-check clock-check cell-check netlist-sims
 
 # Protocol models, outside CI

@@ -135,3 +135,14 @@ reason = "register values and access commands, settled before the request toggle
 scheme = "qualified"
 from = ["u_reg_port.agent_snapshot", "u_reg_port.link_snapshot"]
 reason = "read snapshots, held from the acknowledge toggle and taken on the register-port clock when the synchronized acknowledge arrives"
+
+# Faults of this design's own hazards
+
+[[fault]]
+patch = "tests/cases/faults/snoop_misses_new_copyback.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/occ_third_pulse.patch"
+command = "bash tests/units/run_infra.sh"
+says = "FAIL sim_occ"
