@@ -1,0 +1,246 @@
+Vervain-RA integration notes
+============================
+
+Vervain-RA is a hardened block, ``vervain_ra``, that joins the cluster L2 to one die-to-die link. The compute die carries four instances, one for each link to the memory die. The L2 abuts the block's west edge, the link PHY connects to its east edge, and the register port, clocks, resets and test pins enter from the north. What the block does at its pins is specified in *Vervain-RA interface*, and its structure in *Vervain-RA design plan*. These notes give what you need to place and connect the block, and how to rebuild its views.
+
+Unless a figure names another run, layout figures come from the layout that ``make layout`` built from the flow of commit 646c29d on the RTL of commit e2832e0 (its final DEF, floorplan log, scan stitching report and insertion report). That layout has the same 86,845 placed cells and 19,581 um² of cells and macros as the layout of commit ba51dc3 in the runs table.
+
+Outline
+-------
+
+The outline is frozen with the RTL. The derivation is in *Vervain-RA design plan*, section Outline.
+
+============  =====================================================================
+Item          Value
+============  =====================================================================
+die           139.32 x 208.98 um (29,115 um²), origin at its south-west corner
+core          135.00 x 202.50 um at (2.16, 3.24) um, 750 rows of 2,500 sites
+placed cells  86,845 standard cells, without taps and fill
+macros        18 SRAMs, 6,540.9 um²
+utilization   61.7% at the floorplan (synthesized cells and macros over the core)
+============  =====================================================================
+
+Place every instance in R0, MX, MY or R180. A turn by 90 degrees would put the pins and the supply straps across the preferred directions of their layers. If you mirror an instance about its vertical axis (MY), the fabric pins face east, so the L2 must then sit on that side.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+The block uses every metal layer from M1 to M9 over its whole outline.
+
+=====  =====================================================================
+Layer  Use inside the block
+=====  =====================================================================
+M1     cell pins and supply rails
+M2     signals and supply rails
+M3     signals
+M4     signals, pins on the west and east edges, SRAM pins and obstructions
+M5     signals, pins on the north edge, supply straps
+M6     signals, pins on the west and east edges, supply straps
+M7     signals, pins on the north edge, supply straps under the M9 straps
+M8     supply mesh, east to west
+M9     supply mesh, north to south, which carries the block's supply pins
+=====  =====================================================================
+
+Route no parent signal over the block. The LEF abstract closes every layer from M1 to M9 over the outline, apart from the pins. The parent's supply connects to the M9 straps only. Pins keep 3 um clear of each die corner, and the south edge has no pins. The core stands 2.16 um inside the west and east edges and 3.24 um inside the south and north edges.
+
+Pins
+----
+
+Each pin sits on the die edge. The table gives each interface's stretch of edge, measured from the south-west corner, and the layers of its pins. Within a stretch the pin placer sets the order of the bits to shorten the wires to the port registers, so bits are not in index order and a bus can interleave with its valid and ready pins. Take each pin's exact place from the LEF abstract or the final DEF, and place the L2 and the PHY pins to match. The port names and widths are those of *Vervain-RA interface*, section Ports.
+
+=====  ===================================  =====  ====================  ====================  ==============
+Edge   Interface                            Pins   Stretch (um)          Pins placed (um)      Layers
+=====  ===================================  =====  ====================  ====================  ==============
+west   fab_wdat                             259    y 3.0 to 90.8         y 13.9 to 78.2        M4 159, M6 100
+west   fab_req                              66     y 91.9 to 103.0       y 99.4 to 103.0       M4 38, M6 28
+west   fab_snp                              66     y 103.0 to 114.1      y 108.0 to 114.0      M4 39, M6 27
+west   fab_srsp                             275    y 114.1 to 160.4      y 114.1 to 160.2      M4 157, M6 118
+west   fab_rdat                             271    y 160.4 to 206.0      y 160.4 to 175.2      M4 155, M6 116
+east   lnk_rx                               321    y 3.0 to 138.8        y 3.0 to 138.8        M4 187, M6 134
+east   lnk_tx                               322    y 139.9 to 206.0      y 139.9 to 157.5      M4 184, M6 138
+north  reg_* and cfg_rst_n                  76     x 51.7 to 62.8        x 54.3 to 62.8        M5 44, M7 32
+north  agent_rst_n                          1                            x 62.94               M5
+north  agent_clk, scan_clk, cfg_clk,        4                            x 68.99, 74.99,       M5
+       link_clk                                                          80.99, 86.99
+north  link_rst_n                           1                            x 93.01               M7
+north  test_mode, scan_en, scan_in,         66     x 93.2 to 104.3       x 93.2 to 104.3       M5 37, M7 29
+       scan_out
+=====  ===================================  =====  ====================  ====================  ==============
+
+The fab_rdat and fab_srsp pins stand north of the copy-back SRAM block, because M6 is the only layer on which a net crosses an SRAM stack from west to east, and only fab_wdat crosses that block (*Vervain-RA design plan*, section Crossing the SRAM stacks). The four clock pins are fixed 6 um apart in the middle of the north edge, each over the OCC or clock switch at the root of its tree. scan_clk stands between agent_clk and cfg_clk because it forks to all three roots.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are VDD and VSS, each a set of M9 straps 1.6 um wide that run the height of the core, from y = 3.23 to 205.75 um. The straps of each net are 10.8 um apart.
+
+=====  ======  ==============================================
+Net    Straps  Centres (x, um)
+=====  ======  ==============================================
+VDD    12      8.56, 19.36, and every 10.8 um up to 127.36
+VSS    13      3.16, 13.96, and every 10.8 um up to 132.76
+=====  ======  ==============================================
+
+The specification allows a static drop of 3% on each rail, 21 mV of the 0.7 V typical supply, and the drops of the block and of the parent add. The sign-off IR check feeds each net over its M9 pins along their whole length, so its figure is the block's own drop from its M9 straps to its cells. It takes the workload's power with the specification's 2.0 mW for each 128x64 SRAM and 3.0 mW for each 256x64 SRAM. The parent may add the rest of the 3%, from its bumps to the block's M9 straps, on each rail.
+
+=====================================  =========================  ============================================
+Figure                                 Value                      Run
+=====================================  =========================  ============================================
+block's static IR drop, VDD and VSS    within 3%, figure not      first full pass (whole sign-off run on the
+                                       recorded                   layout of commit 594b4aa)
+parent's share of the 3%               3% less the block's
+                                       figure
+=====================================  =========================  ============================================
+
+*Vervain-RA design plan*, section Power grid and IR drop, derives the current of the SRAM blocks and a bump plan for a 40 um bump grid. If your bumps land on the block's M9 with no grid of the parent between them, the parent's on-die share is the drop in its own bump connections alone.
+
+Clocks and OCCs
+---------------
+
+Every clock enters through its own pin, and the block generates no clock. The constraints create the clocks on these pins only and propagate them through the OCCs and the clock switch.
+
+==========  =============================  ========  ===================================  ================================
+Clock       Source                         Period    Root inside the block                Insertion at SS, min to max
+                                                                                          (mean)
+==========  =============================  ========  ===================================  ================================
+agent_clk   compute-die PLL                952 ps    OCC A (u_occ_agent)                  230.4 to 253.0 ps (238.9), func
+link_clk    die-to-die PHY PLL             714 ps    OCC B (u_occ_link)                   211.8 to 230.5 ps (217.4), func
+cfg_clk     package management controller  10 ns     clock switch (u_cfg_clock_switch)    106.1 to 107.2 ps (106.8), func
+scan_clk    test controller                10 ns     both OCCs and the clock switch       264.5 to 296.5 ps over the three
+                                                                                          trees, shift
+==========  =============================  ========  ===================================  ================================
+
+The insertion figures are arrivals at the register and SRAM clock pins from the clock pin, from the insertion report of the final layout. At FF the means are 152.4 ps (agent_clk) and 140.9 ps (link_clk). The block's timing models carry these delays, so balance the L2's and the PHY's clocks against the models and not against the clock pins.
+
+What an OCC expects of its PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The PLL runs whenever its domain's reset is asserted, also at power-up. The OCC flops are cleared asynchronously by that reset pin, which opens the PLL side in functional mode, so the clock reaches the domain during the reset.
+* In functional mode (test_mode low) the OCC passes every PLL pulse unchanged, so the domain sees the PLL's own high and low times.
+* Under test the PLL keeps running at its functional period, never faster. The OCC arms for a capture only on PLL edges that see scan_en high, through three synchronizer stages and an arm flop, so at least four PLL edges must pass after scan_en rises and before it falls. The OCC times its wait in PLL cycles (11 for OCC A and 15 for OCC B, 10.5 and 10.7 ns at the specified periods), and a faster PLL would shorten the wait below the 10 ns that scan_en is allowed to settle. The two capture pulses are PLL pulses at the PLL's own period.
+
+What the test controller must do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan-side gate of each OCC takes test_mode and scan_en without a synchronizer, and the register-port clock switch takes test_mode the same way. The test controller must therefore stop scan_clk low whenever scan_en changes, and change test_mode only while every clock is stopped or while all three resets are asserted. scan_clk runs at 10 ns or slower. In test mode the PLL side of each OCC stays closed during a reset too, so the reset synchronizers of the agent and link domains release only on scan_clk pulses given with scan_en high.
+
+A pattern runs as follows. The times come from the load-capture-unload simulation of the netlist (guide *Netlist simulations*, section OCC capture) and from the OCC's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 50
+
+   * - Step
+     - Action
+     - Timing
+   * - 1
+     - Raise test_mode with the clocks stopped or the resets asserted, then release the resets.
+     - The PLLs keep running.
+   * - 2
+     - Load: raise scan_en with scan_clk low, then give one scan_clk pulse for each bit of the longest chain.
+     - 557 pulses load the longest chain. scan_en has 5 ns outside the block, and shift timing holds its path inside to 4.7 ns.
+   * - 3
+     - Stop scan_clk low and lower scan_en.
+     - The testbench waits about 20 ns after the last shift pulse.
+   * - 4
+     - Each OCC synchronizes the fall, waits, and passes exactly two PLL pulses one period apart.
+     - The first pulse comes 13 to 14 PLL cycles after the fall reaches the OCC, one cycle later if its first synchronizer stage settles late. The simulation measured 12.2 to 13.3 ns from the scan_en fall. Both OCCs have finished within 16 ns of the fall at the OCC.
+   * - 5
+     - Give one scan_clk pulse with scan_en still low. It reaches only the register-port domain, whose flops take a slow capture.
+     - The testbenches give it 40 ns after the fall, once both OCCs have finished, so that no cross-domain path is captured together with a PLL pulse.
+   * - 6
+     - Unload: raise scan_en with scan_clk low and shift out while the next pattern shifts in.
+     - The testbench raises scan_en 30 ns after the register-port pulse. The first scan_clk edge already shifts every chain.
+
+An OCC gives no more pulses until scan_en has risen and fallen again, and scan_en rising before the pulses cancels them. To leave test mode, assert the resets, lower scan_en and test_mode, and keep the PLLs running, so that each domain resets on its functional clock.
+
+Resets
+------
+
+agent_rst_n, link_rst_n and cfg_rst_n are active low and asserted asynchronously, and the block releases each through its own synchronizers. Hold each one for at least 40 ns, alone or overlapping the others, with every clock running. *Vervain-RA interface*, section Resets, states what a reset of one domain alone does at the pins. In short, an agent reset also resets the link domain and ends the link session, a link reset ends the session while the agent domain keeps its copy-backs and ends outstanding reads with an error response, and a register-port reset restores the registers without clearing the error counters. While a domain is in reset its ports accept nothing.
+
+The reset pins reach the synchronizers and the OCC flops only. The constraints bound each reset pin to one link period inside the block and take no removal check at the pin, so you can drive them from any clock or from none.
+
+Scan chains
+-----------
+
+The 32 chains run from scan_in[n] to scan_out[n]. Each chain stays within one clock tree, so no chain has a lockup latch, and the flops of the OCCs and the reset synchronizers are on no chain. The scan flops have only an inverted output, so a chain with an odd number of flops inverts from scan_in to scan_out.
+
+=========  ============================  ======  =============  ===================
+Chains     Tree                          Chains  Flops each     Inverting chains
+=========  ============================  ======  =============  ===================
+0 to 18    OCC A (agent_clk)             19      556 or 557     the 14 of 557
+19 to 30   OCC B (link_clk)              12      537 or 538     the 7 of 537
+31         register-port clock switch    1       70             none
+=========  ============================  ======  =============  ===================
+
+That is 17,097 scan flops (scan stitching report of the final layout). scan_en drives every scan flop and functional clock gate through a buffer tree of five levels. In shift mode scan_en is timed against scan_clk with 5 ns outside the block, and it also reaches each OCC's synchronizer, which shift mode bounds to its 10 ns wait. The chain list that the scan stitching writes (``build/flow/scan_stitch/chains.tsv``) names every flop of each chain by its instance and position, and your patterns are built from it.
+
+Boundary timing
+---------------
+
+Each interface keeps a budget outside the block, counted from the mean arrival of its clock at the block's registers, and the block is signed off with these budgets, drivers and loads in every mode.
+
+=========================  ==================  ==========  ==========  =======================  ======
+Ports                      Clock               Outside,    Outside,    Driver                   Load
+                                               max         min                                  (fF)
+=========================  ==================  ==========  ==========  =======================  ======
+fab_* (the L2)             agent_clk           380 ps      0           BUFx4_ASAP7_75t_R        3
+lnk_* (the PHY)            link_clk            320 ps      0           BUFx4_ASAP7_75t_R        5
+reg_*                      cfg_clk (scan_clk   5 ns        0           BUFx4_ASAP7_75t_R        5
+                           in capture)
+fab_*, lnk_*, reg_*,       scan_clk, in shift  5 ns        0           BUFx4_ASAP7_75t_R        5
+scan_in, scan_out,
+scan_en
+=========================  ==================  ==========  ==========  =======================  ======
+
+An input budget of 380 ps means that the L2 must present each fab_* input at the pin within 380 ps of the agent_clk edge as the block's registers see it, and hold it until that edge. An output budget of 380 ps leaves the L2 380 ps of each cycle for its wire and its own register. The same holds for the PHY with 320 ps of each link_clk cycle. Each input is driven by a BUFx4 and each output sees the load in the table. If your L2 or PHY drives harder or loads less, the block has more margin. A weaker driver, a longer wire or a larger load needs the block's timing to be run again.
+
+lnk_rx has no ready, so the PHY must deliver every flit that the home sends within its credits. The credit loop leaves about 51 ns for the PHYs, the die-to-die wires and the home at full rate (*Vervain-RA design plan*, section Depth and the credit loop). The block also relies on every flit taken on lnk_tx reaching the home, also when link_rst_n falls right after the transfer (*Vervain-RA interface*, section Link protocol).
+
+Estimates
+---------
+
+These figures rest on views that the kit does not give in full.
+
+* Every timing figure that includes an SRAM, the block's timing models among them. The kit's Liberty views of fakeram_256x64, fakeram7_128x64 and fakeregfile_128x64 are typical only, so the constraints read them at every corner with a 10% derate on their delays.
+* Power and IR drop. The SRAMs draw the specification's fixed 2.0 mW or 3.0 mW each, not a figure from their views.
+* DRC and LVS inside the SRAM outlines, and the SRAMs in the merged GDS. The kit ships no layout of these SRAMs, so the GDS holds them as empty cells with their pins from the LEF, and sign-off sees them through their LEF views alone. Your chip-level GDS must take the SRAM layouts from wherever the real memories come from.
+
+Rebuilding the views
+--------------------
+
+Every view is built from the committed files and the installed tools. build/ may be a link to a cache folder.
+
+=======================  ======================================================================
+Command                  Result
+=======================  ======================================================================
+``make layout``          synthesis, floorplan, grid, scan, placement, clock tree, routing and the
+                         final stage into build/flow, with the merged GDS
+``make handoff``         the hand-off views in build/handoff, from the final routed database
+``make views-check``     reads every hand-off view back in the open tools and fails on any view
+                         that does not load or agree with the others
+``make signoff``         the layout from a clean checkout, the whole sign-off and the project's
+                         own checks, outside CI (about 36 GB)
+=======================  ======================================================================
+
+``make handoff`` writes these views.
+
+================================  ======================================================================
+View                              Contents
+================================  ======================================================================
+routed database and final DEF     the final stage's layout
+merged GDS                        the block with the kit's cell layouts, the SRAMs as empty cells
+LEF abstract                      outline, every signal pin as placed, VDD and VSS on M9, every layer
+                                  that the block uses closed over the outline
+Liberty, SS and FF                functional mode, port and clock-pin arcs from the final layout's
+                                  extracted wires, SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C)
+                                  for hold, marked as estimates
+netlist                           the scan-inserted final netlist, without and with supply pins
+SPEF                              the final layout's extracted wires. The kit has one set of
+                                  extraction rules, which sign-off reads at every corner, so one
+                                  SPEF serves them all
+SDC                               the func, shift and capture constraints as signed off, with
+                                  propagated clocks
+manifest                          each file with the commit and the run that made it
+================================  ======================================================================
