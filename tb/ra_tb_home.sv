@@ -53,6 +53,7 @@ module ra_tb_home
   bit     resend_snoops        = 1;
   int     resend_snoop_wait    = 0;
   addr_t  between_line[$];
+  bit     hold_beat1           = 0;
 
   // Session and credits
   int session_state   = CLOSED;
@@ -788,6 +789,16 @@ module ra_tb_home
     return slot_flit(job.slot);
   endfunction
 
+  // Pick the first data job that may go, passing held beat 1 jobs
+  function automatic int data_position();
+    foreach (data_jobs[k])
+      if (!data_jobs[k].beat)
+        return k;
+      else if (!hold_beat1)
+        return credits > 0 ? k : -1;
+    return -1;
+  endfunction
+
   function automatic int popcount4(logic [3:0] pattern);
     return int'(pattern[0]) + int'(pattern[1]) + int'(pattern[2]) + int'(pattern[3]);
   endfunction
@@ -796,6 +807,7 @@ module ra_tb_home
   function automatic void transmit(output flit_t flit, output bit send);
     bit slots_first;
     bit data_ready;
+    int data_first;
     flit = '0;
     send = 0;
     while (grants.size() > 0 && grants[0].usable <= link_cycle) begin
@@ -807,7 +819,8 @@ module ra_tb_home
       queue_acks();
       queue_snoops();
     end
-    data_ready = data_jobs.size() > 0 && (!data_jobs[0].beat || credits > 0);
+    data_first = data_position();
+    data_ready = data_first >= 0;
     slots_first = slot_jobs.size() >= 4 || (slot_jobs.size() > 0 && link_cycle - slot_jobs[0].since >= pack_cycles) ||
                   (interleave && $urandom_range(3) == 0);
     if (session_state == STARTING && link_cycle >= ack_cycle) begin
@@ -835,8 +848,8 @@ module ra_tb_home
       end
     end else if (data_ready && !slots_first) begin
       int position;
-      position = 0;
-      if (interleave && data_jobs.size() > 2 && data_jobs[0].beat && !data_jobs[1].beat && $urandom_range(4) == 0)
+      position = data_first;
+      if (interleave && data_first == 0 && data_jobs.size() > 2 && data_jobs[0].beat && !data_jobs[1].beat && $urandom_range(4) == 0)
         position = 1;
       flit = data_flit_out(position);
       send = 1;
@@ -844,7 +857,7 @@ module ra_tb_home
       flit = slot_flit_out();
       send = 1;
     end else if (data_ready) begin
-      flit = data_flit_out(0);
+      flit = data_flit_out(data_first);
       send = 1;
     end
     if (send)

@@ -2196,6 +2196,58 @@ module vervain_ra_tb;
     u_home.snoop_percent = 0;
   endtask
 
+  // Run 13: eight snoops parked between the beats of their reads fill the
+  // outstanding-snoop table, and a ninth snoop stands in the receive queue
+  // ahead of every beat 1 that the parked snoops wait for
+  task automatic run_park_full();
+    addr_t lines[$];
+    addr_t ninth;
+    int sent;
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+
+    // Beat 0 of each read, then its snoop, with every beat 1 held at the home
+    u_home.hold_beat1 = 1;
+    for (int k = 0; k < 8; k++) begin
+      lines.push_back(fresh_line());
+      u_home.between_line.push_back(lines[k]);
+      void'(u_l2.read(lines[k], 0, 0));
+      ra_tb_reference::expected_home_errors++;
+    end
+    `WAIT_FOR(u_home.between_line.size() == 0 && u_home.between_due.size() == 0, 400,
+              "beat 0 of each of eight reads and a snoop between its beats")
+    agent_cycles(20);
+
+    // The ninth snoop goes ahead of the held beats
+    ninth = fresh_line();
+    sent = u_home.snoops_out;
+    u_home.send_snoop(ninth, 1, 0);
+    `WAIT_FOR(u_home.snoops_out == sent + 1, 100, "the ninth snoop on the link")
+    agent_cycles(40);
+    check_count++;
+    foreach (lines[k])
+      if (u_l2.snoop_cycle.exists(lines[k]))
+        fail($sformatf("park full: the snoop of read %0d reached fab_snp before its beat 1 was sent", k));
+    info($sformatf("park full: eight snoops parked between beats, the ninth %s",
+                   choose(u_l2.snoop_cycle.exists(ninth), "at the L2", "waiting in the receive queue")));
+
+    // Every read, then its snoop, and the ninth snoop must finish
+    u_home.hold_beat1 = 0;
+    `WAIT_FOR(u_l2.reads_done >= 8 && u_l2.snoop_cycle.exists(ninth) && !u_home.snoop_pending(ninth), 600,
+              "the eight reads and the ninth snoop once the beats behind it are sent")
+    foreach (lines[k]) begin
+      `WAIT_FOR(u_l2.snoop_cycle.exists(lines[k]) && !u_home.snoop_pending(lines[k]), 300, "each parked snoop and its answer")
+      check_count++;
+      if (u_l2.snoop_cycle[lines[k]] <= u_l2.read_done_cycle[lines[k]])
+        fail($sformatf("park full: the snoop of read %0d reached fab_snp before beat 1 left fab_rdat", k));
+    end
+    agent_cycles(60);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, "HOME_ERRORS after eight snoops between beats");
+    info("park full: every read finished, each parked snoop after its read, and the ninth snoop answered");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2221,6 +2273,7 @@ module vervain_ra_tb;
       "home_errors": run_home_errors();
       "credits":     run_credits();
       "random":      run_random();
+      "park_full":   run_park_full();
       default:       abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
