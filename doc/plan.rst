@@ -339,12 +339,12 @@ The figure shows the core at about 3 um per character across and 8 um per line, 
    +-------+-----+----+-----------------+--+--+----+
    west edge: fabric (M4, M6)              east edge: link (M4, M6)
 
-The floorplan script computes every size in this section from the synthesized netlist and the kit's LEF views, by the rules given here, and places the macros and pins by query. The figures below are those of the floorplan in the timing-fixes run (commit 3168660, 48 entries), whose record is in the runs table. A later netlist moves them slightly, and the script recomputes them.
+The floorplan script computes every size in this section from the synthesized netlist and the kit's LEF views, by the rules given here, and places the macros and pins by query. The figures below come from the floorplan stage on the frozen RTL (commit e2832e0, 48 entries), run by ``make layout`` with the flow of commit 646c29d, and its log.
 
 Outline
 ~~~~~~~
 
-The core holds 9,827 um² of standard cells from synthesis and the 18 macros.
+The core holds the synthesized standard cells of the frozen RTL, 10,313.1 um² (73,984 cells), and the 18 macros.
 
 ==================  ==============  ==========  =====  ==========
 Macro               Size (um)       Area (um²)  Count  Total (um²)
@@ -355,9 +355,11 @@ fakeregfile_128x64  8.36 x 33.6     280.9       8      2,247.2
 all macros                                      18     6,540.9
 ==================  ==============  ==========  =====  ==========
 
-At the specification's starting utilization of 62% the core needs (9,827 + 6,541) / 0.62 = 26,399 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 26,399 and w = 132.7 um. The width is rounded up to whole groups of ten sites (0.54 um), because 1.5 times ten sites is exactly three rows, which gives a core of 132.84 um (2,460 sites) by 199.26 um (738 rows), 26,470 um², at 61.8% utilization. The cells fill 49% of the 19,929 um² beside the macros. The die adds 2.16 um on the west and east and 3.24 um on the south and north, in the same proportion, so it measures 137.16 by 205.74 um. The outline is frozen with the RTL.
+At the specification's starting utilization of 62% the core needs (10,313.1 + 6,540.9) / 0.62 = 27,184 um². Its west and east edges are 1.5 times its width w, so 1.5 w² = 27,184 and w = 134.6 um. The width is rounded up to whole groups of ten sites (0.54 um), because 1.5 times ten sites is exactly three rows, which gives a core of 135.00 um (2,500 sites) by 202.50 um (750 rows), 27,338 um², at 61.7% utilization. The cells fill 50% of the 20,797 um² beside the macros. The die adds 2.16 um on the west and east and 3.24 um on the south and north, in the same proportion, so it measures 139.32 by 208.98 um (29,115 um²).
 
-An earlier estimate of 12,600 um² of cells, from the budget of 82,000 cells at 128 entries, gave a core of 143.64 by 215.46 um. The design at 48 entries is smaller, because the tracker is (see `Tracker size`_).
+The outline is frozen with the RTL. The floorplan settings hold it as ``frozen_core_sites`` (2,500) and ``frozen_core_rows`` (750). The floorplan stage still derives the outline from each netlist by the rule above and prints it, and then builds the frozen one, and the floorplan check fails when the die or the core leaves the frozen outline.
+
+The synthesis of the timing-fixes run at 48 entries (commit 3168660) gave 9,827 um² of cells and a core of 132.84 by 199.26 um. The changes up to the freeze added about 490 um² of cells, and the core grew by four groups of ten sites. An earlier estimate of 12,600 um² of cells, from the budget of 82,000 cells at 128 entries, gave a core of 143.64 by 215.46 um. The design at 48 entries is smaller, because the tracker is (see `Tracker size`_).
 
 Macros
 ~~~~~~
@@ -376,16 +378,16 @@ Each macro is snapped to the site grid horizontally and to the M4 pitch vertical
 
 The channel in front of a stack's pins holds the hold buffers of its inputs and the logic of its side at half density at most. Its width is (5 × inputs × 0.073 um² + unit area) / (0.5 × stack height), where 0.073 um² is the area of a BUFx2, and it is never narrower than 15.08 um (14 um and the keep-out). The inputs tied to a constant take no hold buffers and are not counted.
 
-=========================================  =======================  =======  ===================================
-Channel                                    Stack                    Inputs   Width
-=========================================  =======================  =======  ===================================
-west of the copy-back block                western CB stack, 86.4   292      (106 + 1,243) / 43.2 = 31.25 um,
-(fabric port, 8,608 cells, 1,243 um²)      um tall                           31.27 um on the site grid
-east of the read-data block                eastern RD stack, 134.4  320      (117 + 381) / 67.2 = 7.4 um, so
-(link receive, 2,467 cells, 381 um²)       um tall                           the floor of 15.08 um
-=========================================  =======================  =======  ===================================
+=========================================  ========================  =======  ===================================
+Channel                                    Stack                     Inputs   Width
+=========================================  ========================  =======  ===================================
+west of the copy-back block                western CB stack, 87.55   292      (106.4 + 1,281.6) / 43.78 = 31.71
+(fabric port, 8,890 cells, 1,281.6 um²)    um tall with its gaps              um, 31.75 um on the site grid
+east of the read-data block                eastern RD stack, 135.55  320      (116.6 + 412.4) / 67.78 = 7.8 um,
+(link receive, 2,743 cells, 412.4 um²)     um tall with its gaps              so the floor of 15.08 um
+=========================================  ========================  =======  ===================================
 
-The fabric port came out 43% over its budget of 6,000 cells, so the west channel is 7.5 um wider than the 23.8 um that the budget gave. The gap between the copy-back and read-data blocks is 36.3 um, the gap between the tracker SRAMs 53.0 um, and the gaps between the south blocks and the tracker SRAMs 70.8 um (west) and 22.8 um (east), all above the minimum.
+The fabric port came out 48% over its budget of 6,000 cells, so the west channel is 9.5 um wider than the 22.2 um that the budget gives. The gap between the copy-back and read-data blocks is 38.00 um, the gap between the tracker SRAMs 54.72 um, and the gaps between the south blocks and the tracker SRAMs 72.94 um (west) and 24.94 um (east), all above the minimum.
 
 Pins
 ~~~~
@@ -397,19 +399,19 @@ Edge   Section                            Ports                            Lengt
                                                                            (um)                                  per pin    spacing
                                                                                                                             (um)
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
-west   north of the copy-back block       fab_req, fab_snp, fab_srsp,      112.0   M4, M6  678    2,334 + 1,501  5.7        0.17
-                                          fab_rdat (north to south)
-west   beside the copy-back block         fab_wdat                         86.6    M4, M6  259    1,805 + 1,161  11.5       0.33
-east   north of the read-data block       lnk_tx                           64.0    M4, M6  322    1,334 + 858    6.8        0.20
-east   beside the read-data block         lnk_rx                           134.6   M4, M6  321    2,805 + 1,805  14.4       0.42
-north  west of the clock pins             register port, cfg_rst_n,        10.4    M5, M7  77     202 + 144      4.5        0.14
+west   north of the copy-back block       fab_req, fab_snp, fab_srsp,      114.1   M4, M6  678    2,377 + 1,529  5.8        0.17
+                                          fab_rdat (south to north)
+west   beside the copy-back block         fab_wdat                         87.8    M4, M6  259    1,829 + 1,177  11.6       0.34
+east   north of the read-data block       lnk_tx                           66.1    M4, M6  322    1,377 + 886    7.0        0.21
+east   beside the read-data block         lnk_rx                           135.8   M4, M6  321    2,829 + 1,820  14.5       0.42
+north  west of the clock pins             register port, cfg_rst_n,        11.3    M5, M7  77     218 + 155      4.8        0.15
                                           agent_rst_n
 north  clock pins                         agent_clk, scan_clk, cfg_clk,    18.0    M5      4      fixed 6 um
                                           link_clk                                                apart
-north  east of the clock pins             link_rst_n, test                 10.4    M5, M7  67     202 + 144      5.2        0.16
+north  east of the clock pins             link_rst_n, test                 11.3    M5, M7  67     218 + 155      5.6        0.17
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
 
-Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north edge between the tracker SRAMs is 50.9 um long. The four clock pins are placed first, in its middle, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east, with 6 um clear on each side, and the other north pins share the two stretches beside them. In the densest stretch, west of the clock pins, a layer carries one pin every 0.27 um, which is every fifth M5 track or every fourth M7 track, twice the two-track minimum or more.
+Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north edge between the tracker SRAMs is 52.6 um long. The four clock pins are placed first, in its middle, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east, with 6 um clear on each side, and the other north pins share the two stretches beside them. In the densest stretch, west of the clock pins, a layer carries one pin every 0.29 um, which is every sixth M5 track or about every fifth M7 track, twice the two-track minimum or more. Within each section the pin placer orders the pins to shorten their wires, so the bits of a bus do not stand in index order (*Vervain-RA integration notes*, section Pins, gives the placed stretches).
 
 Crossing the SRAM stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,11 +422,11 @@ The macros block M1 to M4, and M5 and M7 run north to south, so M6 is the only l
 Block                Height      M6 tracks   Under straps   Free        Crossing      Share of
                      (um)                                               nets          free
 ===================  ==========  ==========  =============  ==========  ============  =========
-copy-back buffer     86.4        1,350       192            1,158       512           44%
-read-data buffer     134.4       2,100       299            1,801       520           29%
+copy-back buffer     87.55       1,368       195            1,173       512           44%
+read-data buffer     135.55      2,118       301            1,817       520           29%
 ===================  ==========  ==========  =============  ==========  ============  =========
 
-If fab_rdat and fab_srsp had their pins beside the copy-back block, their 546 nets would also cross it and use 91% of its free M6 tracks, so their pins stand north of it. The widest crossing is the 33.4 um of the copy-back block, and each path over a stack must fit in one cycle.
+If fab_rdat and fab_srsp had their pins beside the copy-back block, their 546 nets would also cross it and use 90% of its free M6 tracks, so their pins stand north of it. The widest crossing is the 33.4 um of the copy-back block, and each path over a stack must fit in one cycle.
 
 Power grid and IR drop
 ----------------------
@@ -443,9 +445,11 @@ M9     vertical    VDD and VSS pair, 1.6 um wide and 3.8 um apart, every 10.8 um
 
 The M6 strap pitch is set by the crossing budget above, and it leaves 86% of the M6 tracks to signals.
 
-The IR analysis feeds VDD and VSS at the compute die's bump sites over the block, which this plan takes as a 40 um grid with VDD and VSS alternating along both axes, so each net has a bump every 56.6 um on the diagonal. The grid is placed with one column and one row through the centre of the copy-back block, which is a VDD site. With the outline above that gives four columns and five rows inside the die, ten feed points on each net, one per 2,650 um² of core. The read-data block's centre lies 26.7 um from the nearest VDD point and 24.5 um from the nearest VSS point. Each feed point sits on the nearest M9 strap of its net, at most 5.4 um away. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails, and the block takes the whole of the specification's 3%, which is 21 mV of the 0.7 V typical supply on each rail. If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+This plan takes the compute die's bump sites over the block as a 40 um grid with VDD and VSS alternating along both axes, so each net has a bump every 56.6 um on the diagonal. The grid is placed with one column and one row through the centre of the copy-back block, which is a VDD site. With the frozen outline that gives four columns and six rows inside the die (the northern row 1.3 um north of the core), twelve bumps on each net, one per 2,278 um² of core. The read-data block's centre lies 28.1 um from the nearest VDD bump and 23.3 um from the nearest VSS bump. Each bump sits on the nearest M9 strap of its net, at most 5.4 um away. The bumps land on the block's own M9, so no other on-die grid lies between them and the rails. The specification's 3% is 21 mV of the 0.7 V typical supply on each rail.
 
-The analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The IR analysis has not been run yet, since no layout has been routed.
+The sign-off configuration names no feed points, so the sign-off IR check feeds each net along the whole of its M9 pins. Its figure is the drop from the M9 straps down to the cells. The drop along M9 between the bumps is not in it, and it counts toward the parent's share of the 3% (*Vervain-RA integration notes*, section Supplies and IR drop). If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
+
+The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The first full pass (the whole sign-off run on the layout of commit 594b4aa) ran the power and IR checks, and both passed, but its record keeps no figure.
 
 Cell budget
 -----------
@@ -544,19 +548,37 @@ Each figure comes from the run named beside it. The runs table and its records g
 Figure                                    Run                                           Value
 ========================================  ============================================  =========================================
 TRACKER_ENTRIES                           first synthesis, 48 (commit 56fa74b)          48
-standard-cell area                        timing fixes (commit 3168660)                 9,827 um², 70,344 cells
-core and die outline                      timing fixes (commit 3168660)                 core 132.84 x 199.26 um, die 137.16 x
-                                                                                        205.74 um
-west and east channel widths              timing fixes (commit 3168660)                 31.27 um and 15.08 um
-cells by unit                             first synthesis, 48 (commit 56fa74b)          see `Cell budget`_
+standard-cell area                        synthesis of the frozen RTL (commit e2832e0)  10,313.1 um², 73,984 cells
+                                          in the layout of commit 646c29d
+core and die outline                      floorplan of the layout of commit 646c29d     core 135.00 x 202.50 um, die 139.32 x
+                                                                                        208.98 um
+west and east channel widths              floorplan of the layout of commit 646c29d     31.75 um and 15.08 um
+cells by unit                             first synthesis, 48 (commit 56fa74b), and     see `Cell budget`_
+                                          the frozen RTL (commit e2832e0)
 placed cells before hold repair           first synthesis, 48 (commit 56fa74b)          78,725
-cells, clock tree, hold and repair        first routed layout                           not yet run
-hold buffers at macro inputs              first routed layout                           not yet run
-chains per tree and longest chain         first scan stitching                          not yet recorded
-static IR drop, VDD and VSS               first routed layout                           not yet run
+placed cells                              layouts of commits ba51dc3 and 646c29d        86,845
+cells, clock tree, hold and repair        layouts of commits ba51dc3 and 646c29d        12,861 (placed less synthesized)
+hold buffers at macro inputs              routed layout                                 not yet counted
+chains per tree and longest chain         scan stitching of the layout of commit        19, 12 and 1 chains, 557 flops
+                                          646c29d
+static IR drop, VDD and VSS               first full pass (commit 594b4aa)              within 3%, figure not recorded
 ========================================  ============================================  =========================================
 
 Clock insertion split
 ~~~~~~~~~~~~~~~~~~~~~
 
-No run record gives the split between pin wire, OCC, trunk and tree yet. The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics, an estimate. The gate and OR cell of each OCC take about 50 ps at SS.
+The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics. The insertion report of the routed layout of commit 646c29d gives the split below, at SS with extracted wires and the late derate. The entry is the latest arrival at the input of the OCC or switch at the root, so the pin wire and the trunk. The exit adds the root's cells, in shift also the padding of the scan_clk branches. The last columns give the arrival at the register and SRAM clock pins below the root.
+
+=========  =====  =====================  ======  ======  ================  ======
+Clock      Mode   Root                   Entry   Exit    Arrival, min to   Margin
+                                         (ps)    (ps)    max (ps)          (ps)
+=========  =====  =====================  ======  ======  ================  ======
+agent_clk  func   u_occ_agent            28.5    65.1    230.4 to 253.0    127.0
+link_clk   func   u_occ_link             28.5    66.3    211.8 to 230.5    149.5
+cfg_clk    func   u_cfg_clock_switch     27.1    60.7    106.1 to 107.2    272.8
+scan_clk   shift  u_occ_agent            23.9    99.1    264.5 to 287.1    92.9
+scan_clk   shift  u_occ_link             24.1    132.3   277.8 to 296.5    83.5
+scan_clk   shift  u_cfg_clock_switch     24.0    226.5   272.0 to 273.1    106.9
+=========  =====  =====================  ======  ======  ================  ======
+
+The gate and OR cell of an OCC take about 37 ps at SS in functional mode, less than the 50 ps that the plan allowed. The worst insertion is 296.5 ps, on scan_clk through OCC B in shift, 83.5 ps inside the specification's 380 ps.
