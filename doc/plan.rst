@@ -3,7 +3,7 @@ Vervain-RA design plan
 
 Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
 
-The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the size whose placed cell count comes nearest the specification's 82,000 (see `Tracker size`_).
+The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the lowest that the requirements accept. At that size the block places about 87,000 cells, more than the specification's 82,000, because of the link side and its crossings (see `Tracker size`_).
 
 Units
 -----
@@ -454,28 +454,40 @@ The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW 
 Cell budget
 -----------
 
-The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage).
+The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage). The third gives the synthesis of the frozen RTL (commit e2832e0) in the layout of commit 646c29d, and the cells that the layout adds (86,845 placed cells less 73,984 synthesized, the same count as the layout of commit ba51dc3).
 
-==============================================  ==================  ====================
-Part                                            Planned at 128      Synthesized at 48
-==============================================  ==================  ====================
-request tracker                                 36,000              15,216
-fabric port                                     6,000               9,086
-link transmit and receive with the crossings    20,000              34,526
-snoop resolver                                  4,000               6,287
-buffer control and read return                  5,000               3,644
-register port                                   2,000               1,413
-clocks, resets and glue logic                                       428
-clock tree, hold and repair                     16,000              not yet measured
-total                                           89,000              70,600
-==============================================  ==================  ====================
+==============================================  ==============  =================  ===================
+Part                                            Planned at 128  First synthesis,   Frozen RTL, 48
+                                                                48 (56fa74b)       (e2832e0)
+==============================================  ==============  =================  ===================
+request tracker                                 36,000          15,216             15,859
+fabric port                                     6,000           9,086              8,890
+link transmit and receive with the crossings    20,000          34,526             35,052
+snoop resolver                                  4,000           6,287              7,948
+buffer control and read return                  5,000           3,644              4,402
+register port                                   2,000           1,413              1,411
+clocks, resets and glue logic                                   428                422
+synthesized                                     73,000          70,600             73,984
+clock tree, hold and repair                     16,000          not measured       12,861
+placed                                          89,000          78,725 before      86,845
+                                                                hold repair
+==============================================  ==============  =================  ===================
 
-The link side came out far over its budget. The receive queue (15,466 cells, its 64 entries in flops) and the data FIFO (10,415) are the largest parts of it.
+The link side came out far over its budget. The receive queue (15,411 cells in the frozen RTL, its 64 entries in flops) and the data FIFO (10,405) are the largest parts of it. The link side's row counts link transmit and receive, the receive queue, both transmit FIFOs and the synchronizers of the session state, the sent-pair count and the beat-0 toggles. The read-data buffer's control is counted with the buffers.
 
 Tracker size
 ~~~~~~~~~~~~
 
-The first synthesis at the planned 128 entries gave 93,501 cells, of which the tracker took 36,387 and the link side with its crossings about 34,300. Synthesis at 80 and at 48 entries gave 78,362 and 70,600 cells. Placement at 48 entries, with scan flops, port buffers, repair buffers, the scan_en tree and the trial clock tree, gave 78,725 placed cells, about 11% above synthesis and before hold repair, for which about 7,000 buffers are planned. 48 entries, the lowest value that the requirements accept, therefore comes nearest the specification's 82,000 placed cells, and TRACKER_ENTRIES is 48 (run record *Tracker size from the first synthesis*). A smaller link side would let the tracker grow again.
+The first synthesis at the planned 128 entries gave 93,501 cells, of which the tracker took 36,387 and the link side with its crossings about 34,300. Synthesis at 80 and at 48 entries gave 78,362 and 70,600 cells, so between 80 and 48 entries the design lost about 240 synthesized cells an entry. Placement at 48 entries, with scan flops, port buffers, repair buffers, the scan_en tree and the trial clock tree, gave 78,725 placed cells before hold repair (run record *Tracker size from the first synthesis*). 48 entries is the lowest value that the requirements accept, and TRACKER_ENTRIES is 48.
+
+The plan's figure of 82,000 placed cells does not hold at 48 entries. The routed layout of the frozen RTL places 86,845 cells, taps, fill and decap left out (layout of commit ba51dc3, and again of commit 646c29d), 5.9% over. The planned size is therefore about 87,000 placed cells at 48 entries. The link side and its crossings set it, not the tracker.
+
+* In the frozen RTL's synthesis (73,984 cells) the tracker takes 15,859 cells, 21%, and the link side with its crossings 35,052, 47%. The receive queue alone (15,411 cells) is about as large as the tracker.
+* The link side is 15,052 cells over its budget of 20,000, three times the 4,845 placed cells by which the layout exceeds 82,000. The fabric port (8,890 against 6,000) and the snoop resolver (7,948 against 4,000) are over their budgets too, by 6,838 cells together, less than half of the link side's excess. The tracker at 48 entries takes 20,141 cells less than its budget at 128, and that saving is already spent.
+* The layout adds 12,861 cells to the synthesized netlist (17%), inside the 16,000 planned for tree, hold and repair.
+* At about 240 synthesized cells an entry and 1.17 placed cells for each synthesized cell, 82,000 placed cells would need about 17 entries fewer, 31, which is below the accepted range. This estimate takes the cost of an entry from the first synthesis and the ratio from the routed layout.
+
+The depth of the receive queue follows from the credit loop (`Depth and the credit loop`_), and the data FIFO carries whole 320-bit flits, so the function fixes the link side's size. Nothing is cut from the function to reach 82,000, and nothing is added to fill a budget. A smaller link side would let the tracker grow again.
 
 With 48 entries the throughput of one line every two agent cycles in each direction holds while the home round trip, counted from allocation to retirement, stays under 48 agent cycles (45.7 ns).
 
