@@ -195,3 +195,33 @@ The two Murphi models were run against the fixed plan before the tracker and sno
      - serious
      - A snoop that finds a copy-back waiting in R1 passes to the L2, and R1 records the match when the copy-back passes. If R1 allocates the copy-back in the snoop's S1 cycle, the snoop is answered from the buffer.
      - Pipeline model run pipeline_r1_hit_waits, and bench run credits (COPYBACK_CREDITS 1).
+
+Review of the frozen design
+---------------------------
+
+The frozen RTL, its routed layout, the runs and CI were reviewed in the same way once the layout routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-3
+     - The plan sized the block at about 82,000 placed cells. At TRACKER_ENTRIES 48, the lowest value accepted, the routed layout of commit ba51dc3 places 86,845 cells, 5.9% over, so no accepted size meets the plan's figure.
+     - minor
+     - The planned size is corrected to about 87,000 placed cells at 48 entries, with its reason. The link side and its crossings take 35,052 of the frozen RTL's 73,984 synthesized cells, 15,052 over their budget, while the tracker is already at its smallest accepted size. The function is neither padded nor cut (*Vervain-RA design plan*, section Tracker size).
+     - The placed cells of each routed layout in the runs table (86,845 at commits ba51dc3 and 646c29d), and the synthesis units report of the frozen RTL.
+   * - RV-4
+     - CI took about 45 to 50 minutes against the aim of 30, because its steps ran one after another although most of them do not depend on each other.
+     - minor
+     - Independent CI steps run side by side at pinned thread counts: the function checks beside the layout, and once the layout is built, the early constraint check beside the other layout checks (commit 43d0b24). No step is dropped, and each still reports its result.
+     - The CI dry run of the lanes, see runs/runs.rst.
+   * - RV-5
+     - The runs table's area column gave one figure per run (19,581 um² for the layout of commit ba51dc3) without saying what it counts. It was the flow's design area, which counts the macros with the cells, so it could not be compared with the synthesized cell area or the utilization target.
+     - minor
+     - The runs table gives cell area, macro area and core utilization in separate columns, as the sign-off placement check reports them (cells without fill, decap and taps, the macros, and cells, taps and macros over the core).
+     - The runs table, for each run that reaches placement.
