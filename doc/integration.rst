@@ -92,7 +92,7 @@ parent's share of the 3%               3% less the block's
                                        figure
 =====================================  =========================  ============================================
 
-*Vervain-RA design plan*, section Power grid and IR drop, derives the current of the SRAM blocks and a bump plan for a 40 um bump grid. If your bumps land on the block's M9 with no grid of the parent between them, the parent's on-die share is the drop in its own bump connections alone.
+*Vervain-RA design plan*, section Power grid and IR drop, derives the current of the SRAM blocks and a bump plan for a 40 um bump grid. If your bumps land on the block's M9 with no grid of the parent between them, the parent's share holds the drop in the bump connections and along the block's M9 straps between the bumps, which the sign-off figure leaves out.
 
 Clocks and OCCs
 ---------------
