@@ -39,7 +39,7 @@ foreach bterm [$block getBTerms] {
   set index [string map {\[ _ \] ""} [$bterm getName]]
   for {set cell 0} {$cell < $count} {incr cell} {
     set inst [odb::dbInst_create $block $delay_master ${index}_delay_$cell]
-    set output [odb::dbNet_create $block ${index}_delay_$cell]
+    set output [odb::dbNet_create $block ${index}_delayed_$cell]
     [$inst findITerm A] connect $driven
     [$inst findITerm Y] connect $output
     $inst setLocation {*}[$location getLocation]
