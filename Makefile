@@ -162,6 +162,53 @@ $(B)/route/picture.stamp: $(B)/route/$(DESIGN).odb FORCE
 $(B)/route/$(DESIGN).png: $(B)/route/picture.stamp
 	PICTURE_STAGE=route $(call run_view,flow/picture.tcl,$(B)/route/picture.log)
 
+# Hand-off views of the final layout for integration. The target builds
+# no layout stage, so run it after make layout.
+HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
+H := $(HANDOFF_DIR)
+HANDOFF_SDCS ?= $(MODE_SDCS)
+HANDOFF_MODES := $(basename $(notdir $(HANDOFF_SDCS)))
+HANDOFF_INPUTS = flow/handoff.tcl flow/common.tcl $(SETTINGS) flow/settings/final.tcl flow/settings/handoff.tcl \
+                 $(PNR_HOOKS) $(B)/final/$(DESIGN).odb
+HANDOFF_COPIES := $(addprefix $(H)/$(DESIGN),.odb .def .gds .v)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(addprefix $(H)/$(DESIGN),.lef _pg.v .spef _ss.lib _ff.lib) \
+                 $(patsubst %,$(H)/$(DESIGN)_%.sdc,$(HANDOFF_MODES))
+handoff_run = HANDOFF_DIR=$(H) HANDOFF_STEP=$(1) $(call run_pnr,flow/handoff.tcl,$(H)/logs/$(2).log)
+mode_sdc = $(filter %/$(1).sdc,$(HANDOFF_SDCS))
+.PHONY: handoff
+.PRECIOUS: $(H)/logs/sdc_%.stamp $(H)/logs/model_%.stamp
+handoff: $(H)/manifest.txt
+
+# Copies of the final database, DEF, netlist and merged GDS
+$(H)/logs/layout.stamp: FORCE
+	$(call stamp,$(addprefix $(B)/final/$(DESIGN),.odb .def .gds .v))
+$(HANDOFF_COPIES) &: $(H)/logs/layout.stamp
+	cp $(addprefix $(B)/final/$(DESIGN),.odb .def .gds .v) $(H)/
+
+# Abstract, powered netlist and parasitics
+$(H)/logs/views.stamp: FORCE
+	$(call stamp,$(HANDOFF_INPUTS))
+$(addprefix $(H)/$(DESIGN),.lef _pg.v .spef) &: $(H)/logs/views.stamp
+	$(call handoff_run,views,views)
+
+# Constraints of each mode
+$(H)/logs/sdc_%.stamp: $(H)/$(DESIGN).spef FORCE
+	$(call stamp,$(HANDOFF_INPUTS) $(H)/$(DESIGN).spef $(call mode_sdc,$*) $(wildcard $(dir $(call mode_sdc,$*))*.tcl))
+$(H)/$(DESIGN)_%.sdc: $(H)/logs/sdc_%.stamp
+	HANDOFF_SDC=$(call mode_sdc,$*) $(call handoff_run,sdc,sdc_$*)
+
+# Timing models at SS and FF, each in a session of its own
+$(H)/logs/model_%.stamp: $(H)/$(DESIGN).spef FORCE
+	$(call stamp,$(HANDOFF_INPUTS) $(H)/$(DESIGN).spef $(SDC_FILES))
+$(H)/$(DESIGN)_ss.lib: $(H)/logs/model_ss.stamp
+	HANDOFF_CORNER=slow $(call handoff_run,model,model_ss)
+$(H)/$(DESIGN)_ff.lib: $(H)/logs/model_ff.stamp
+	HANDOFF_CORNER=fast $(call handoff_run,model,model_ff)
+
+# Manifest with the commit, written afresh each time
+$(H)/manifest.txt: $(HANDOFF_VIEWS) FORCE
+	HANDOFF_DIR=$(H) HANDOFF_STEP=manifest tclsh flow/handoff.tcl
+
 clean-flow:
 	rm -rf $(addprefix $(B)/,$(STAGES))
 
