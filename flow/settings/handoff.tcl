@@ -2,7 +2,6 @@
 
 # Timing models at the sign-off corners, SS for setup and FF for hold, as
 # the kit's Liberty headers give them
-set model_corners {slow fast}
 set model_conditions {slow "0.63 V, 100 C" fast "0.77 V, 0 C"}
 
 # The kit has one set of extraction rules, which sign-off reads at every
