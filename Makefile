@@ -175,7 +175,7 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(addprefix $(H)/$(DESIGN),.lef _pg.v .spef _
                  $(patsubst %,$(H)/$(DESIGN)_%.sdc,$(HANDOFF_MODES))
 handoff_run = HANDOFF_DIR=$(H) HANDOFF_STEP=$(1) $(call run_pnr,flow/handoff.tcl,$(H)/logs/$(2).log)
 mode_sdc = $(filter %/$(1).sdc,$(HANDOFF_SDCS))
-.PHONY: handoff
+.PHONY: handoff views-check views-check-bad
 .PRECIOUS: $(H)/logs/sdc_%.stamp $(H)/logs/model_%.stamp
 handoff: $(H)/manifest.txt
 
@@ -208,6 +208,19 @@ $(H)/$(DESIGN)_ff.lib: $(H)/logs/model_ff.stamp
 # Manifest with the commit, written afresh each time
 $(H)/manifest.txt: $(HANDOFF_VIEWS) FORCE
 	HANDOFF_DIR=$(H) HANDOFF_STEP=manifest tclsh flow/handoff.tcl
+
+# Read every view back in the open tools
+VIEWS_CHECK = python3 scripts/read_views.py
+views-check: $(H)/manifest.txt
+	@mkdir -p $(CI_OUT)
+	$(PIN) $(VIEWS_CHECK) --views $(H) --design $(DESIGN) --work $(CHECK_OUT)/views 2>&1 | tee $(CI_OUT)/views_check.log
+
+# The same read-back must fail on a broken set of views
+views-check-bad:
+	@mkdir -p $(CI_OUT)
+	if $(PIN) $(VIEWS_CHECK) --views tests/cases/views_bad --design views_bad --work $(CHECK_OUT)/views_bad \
+	   > $(CI_OUT)/views_check_bad.log 2>&1; then echo "views check passed broken views"; exit 1; fi
+	grep -E 'read_views: 17 items, 14 failed' $(CI_OUT)/views_check_bad.log
 
 clean-flow:
 	rm -rf $(addprefix $(B)/,$(STAGES))
