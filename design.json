@@ -65,7 +65,8 @@
       "+test=home_errors",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=5 +stalls"
+      "+test=random +seed=5 +stalls",
+      "+test=old_snoops"
     ]
   },
   "spec": "doc/plan.rst",

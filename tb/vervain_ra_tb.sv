@@ -2248,6 +2248,50 @@ module vervain_ra_tb;
     info("park full: every read finished, each parked snoop after its read, and the ninth snoop answered");
   endtask
 
+  // Old snoops: a read of the line of the newest of one to eight snoops that
+  // the L2 still owes an answer for across a link reset. Each round fills
+  // one more place of the outstanding-snoop table, and the home resends its
+  // snoops late, so that the old snoop at the L2 alone holds the read.
+  task automatic run_old_snoops();
+    addr_t lines[$];
+    addr_t held;
+    deadline_ps = now_ps() + 60_000_000;
+    power_up();
+    for (int count = 1; count <= 8; count++) begin
+      // Snoops of fresh lines, each answer held at the L2
+      lines.delete();
+      u_l2.answer_hold = 1;
+      for (int k = 0; k < count; k++) begin
+        lines.push_back(fresh_line());
+        u_home.send_snoop(lines[k], 1, 0);
+      end
+      held = lines[count - 1];
+      foreach (lines[k])
+        `WAIT_FOR(u_l2.snoop_cycle.exists(lines[k]), 300, $sformatf("snoop %0d of %0d taken at fab_snp", k + 1, count))
+      agent_cycles(4);
+
+      // Reset the link, then read the newest snoop's line
+      info($sformatf("old snoops: link reset with %0d snoops at the L2, then a read of the newest one's line", count));
+      u_home.resend_snoop_wait = 80;
+      pulse_resets(0, 1, 0);
+      wait_session($sformatf("the link reset with %0d snoops at the L2", count));
+      agent_cycles(6);
+      void'(u_l2.read(held, 0, next_agent_cycle()));
+      agent_cycles(40);
+      check_count++;
+      if (u_home.tag_of_line(held) >= 0 || u_l2.read_done_cycle.exists(held))
+        fail($sformatf("old snoops: a read reached the home while the L2 still owed its answer to old snoop %0d of %0d, of the same line",
+                       count, count));
+
+      // Release the answers; the read follows them
+      u_l2.answer_hold = 0;
+      u_home.resend_snoop_wait = 0;
+      `WAIT_FOR(u_l2.read_done_cycle.exists(held), 600, "the read after the L2's answers to the old snoops")
+      settle(3000, $sformatf("the round with %0d old snoops", count));
+      info($sformatf("old snoops: with %0d at the L2, the read of the newest one's line waited for its answer", count));
+    end
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2274,6 +2318,7 @@ module vervain_ra_tb;
       "credits":     run_credits();
       "random":      run_random();
       "park_full":   run_park_full();
+      "old_snoops":  run_old_snoops();
       default:       abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
