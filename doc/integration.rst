@@ -217,30 +217,41 @@ Command                  Result
 =======================  ======================================================================
 ``make layout``          synthesis, floorplan, grid, scan, placement, clock tree, routing and the
                          final stage into build/flow, with the merged GDS
-``make handoff``         the hand-off views in build/handoff, from the final routed database
-``make views-check``     reads every hand-off view back in the open tools and fails on any view
-                         that does not load or agree with the others
+``make handoff``         the hand-off views in build/handoff, from the final stage of the flow
+                         folder. It builds no layout stage itself, so run ``make layout`` first.
+                         Each view is rebuilt when the content of its inputs changes.
+``make views-check``     reads every hand-off view back in the open tools, and fails on a view
+                         that does not load or does not agree with the others
 ``make signoff``         the layout from a clean checkout, the whole sign-off and the project's
                          own checks, outside CI (about 36 GB)
 =======================  ======================================================================
 
-``make handoff`` writes these views.
+``make handoff`` writes these files into build/handoff.
 
-================================  ======================================================================
-View                              Contents
-================================  ======================================================================
-routed database and final DEF     the final stage's layout
-merged GDS                        the block with the kit's cell layouts, the SRAMs as empty cells
-LEF abstract                      outline, every signal pin as placed, VDD and VSS on M9, every layer
-                                  that the block uses closed over the outline
-Liberty, SS and FF                functional mode, port and clock-pin arcs from the final layout's
-                                  extracted wires, SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C)
-                                  for hold, marked as estimates
-netlist                           the scan-inserted final netlist, without and with supply pins
-SPEF                              the final layout's extracted wires. The kit has one set of
-                                  extraction rules, which sign-off reads at every corner, so one
-                                  SPEF serves them all
-SDC                               the func, shift and capture constraints as signed off, with
-                                  propagated clocks
-manifest                          each file with the commit and the run that made it
-================================  ======================================================================
+==============================================  ======================================================================
+File                                            Contents
+==============================================  ======================================================================
+vervain_ra.odb, vervain_ra.def                  the final stage's database, in the router's own format, and the same
+                                                layout as DEF, which OpenROAD reads
+vervain_ra.gds                                  the merged GDS of the flow's GDS step, with the 18 SRAM cells empty
+vervain_ra.lef                                  the abstract: the outline, every signal pin on its edge and layer as
+                                                placed, VDD and VSS on the M9 straps, and obstructions over the whole
+                                                outline on M1 to M9 and the threshold-voltage layers
+vervain_ra.v, vervain_ra_pg.v                   the scan-inserted final netlist without fill and taps, and the same
+                                                netlist with VDD and VSS ports and every cell's supply pins
+vervain_ra.spef                                 the final layout's parasitics. The kit has one set of extraction
+                                                rules, which sign-off reads at SS, TT and FF, so one file serves
+                                                every corner
+vervain_ra_ss.lib, vervain_ra_ff.lib            timing models of the functional mode at SS (0.63 V, 100 C) for setup
+                                                and FF (0.77 V, 0 C) for hold, each written with its corner alone and
+                                                from the functional constraints without input drive, and marked as
+                                                estimates in their headers
+vervain_ra_func.sdc, vervain_ra_shift.sdc,      each mode's constraints as the timer holds them after the clock tree,
+vervain_ra_capture.sdc                          with propagated clocks, in ps and fF. The reasons for the exceptions
+                                                stand in the project's constraint files and in *Vervain-RA
+                                                constraints*
+manifest.txt                                    each file with its SHA-256, the commit, and the flow run that it
+                                                came from
+==============================================  ======================================================================
+
+The timing models cover the functional mode only. They hold setup and hold arcs from the fab_*, lnk_* and reg_* inputs to agent_clk, link_clk and cfg_clk, clock-to-output arcs to each interface's outputs, and those three pins as clock pins with their tree delays. The reset pins and scan_in have setup arcs alone, because the functional constraints take them out of hold. scan_en, test_mode and scan_clk are held by case analysis in that mode and have no arcs, so time the test modes with the block's own SDC and netlist. The model writer leaves out path exceptions that name -through or -to points, so a model can be tighter than the block. Put your own drivers in front of the model's input pins, since the models count none.
