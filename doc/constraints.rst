@@ -6,7 +6,7 @@ Vervain-RA is timed in three modes, each with its own constraint file in ``const
 Setting up a mode
 -----------------
 
-Read one mode's file after the design is linked. common.tcl sources the SDC helper of the sign-off command (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` gives each port budget its reference, so that file must be present. Before the clock tree is built the clocks are ideal and each budget counts from the clock itself. Once the tree is built, set ``clock_tree_built`` to 1 in the global namespace and read the file again. The clocks are then propagated, and each budget counts from the mean arrival of its clock at the block's registers.
+Read one mode's file after the design is linked. common.tcl sources the SDC procedures of the sign-off command (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` gives each port budget its reference, so that file must be present. Before the clock tree is built the clocks are ideal and each budget counts from the clock itself. Once the tree is built, set ``clock_tree_built`` to 1 in the global namespace and read the file again. The clocks are then propagated, and each budget counts from the mean arrival of its clock at the block's registers.
 
 The scan ports carry no constraint until the chains are stitched after the first global placement, because before that scan_in drives nothing and scan_out is tied low. Each file tests for stitched scan_in nets and adds their bounds only then, so that no constraint names an empty set.
 
