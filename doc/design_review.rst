@@ -210,6 +210,11 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - RV-2
+     - The sign-off command's mutants check left mutant 26 alive in every run. It inverts one bit of the dropped-snoop state in the old-snoop line hold of place 2 of the outstanding-snoop table, so a read of the line of an old-session snoop in that place can reach the home while the L2 still owes the snoop's answer (the case of M-3). The reset run's case held a single old snoop, which always takes place 0, so a hold lost in places 1 to 7 showed in no run.
+     - minor
+     - No RTL change, since the mutant changes an output and the bench was short of a test. Bench run old_snoops resets the link with one to eight snoops at the L2 and then reads the newest one's line, so the hold of every place is tried.
+     - Bench run old_snoops, which fails on mutant 26 and on a hold lost in any of the eight places. The mutants check catches 30 of 30 over all modules at commit bbdfd2c (runs/mutant_26.rst).
    * - RV-3
      - The plan sized the block at about 82,000 placed cells. At TRACKER_ENTRIES 48, the lowest value accepted, the routed layout of commit ba51dc3 places 86,845 cells, 5.9% over, so no accepted size meets the plan's figure.
      - minor
