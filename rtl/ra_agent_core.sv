@@ -126,6 +126,9 @@ module ra_agent_core
   // Tracker and resolver interface
   logic                       snoop_room;
   logic                       s1_duplicate;
+  logic                       snoop_waiting;
+  logic                       s1_between;
+  logic                       read_done;
   logic                       s1_snoop;
   logic [ADDR_W-1:0]          s1_address;
   logic                       s1_invalidate;
@@ -302,12 +305,15 @@ module ra_agent_core
     .read_beat0_toggle    (read_beat0_toggle),
     .snoop_room           (snoop_room),
     .s1_duplicate         (s1_duplicate),
+    .snoop_waiting        (snoop_waiting),
     .s1_snoop             (s1_snoop),
     .s1_address           (s1_address),
     .s1_invalidate        (s1_invalidate),
     .s1_snoop_id          (s1_snoop_id),
     .s1_route             (s1_route),
     .s1_tag               (s1_tag),
+    .s1_between           (s1_between),
+    .read_done            (read_done),
     .r1_valid             (r1_valid),
     .r1_copyback          (r1_copyback),
     .r1_address           (r1_address),
@@ -384,6 +390,9 @@ module ra_agent_core
     .s1_tag            (s1_tag),
     .s1_duplicate      (s1_duplicate),
     .snoop_room        (snoop_room),
+    .snoop_waiting     (snoop_waiting),
+    .s1_between        (s1_between),
+    .read_done         (read_done),
     .r1_valid          (r1_valid),
     .r1_copyback       (r1_copyback),
     .r1_address        (r1_address),

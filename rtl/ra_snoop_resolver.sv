@@ -22,6 +22,9 @@ module ra_snoop_resolver
   input  logic [LINE_W-1:0]          s1_tag,
   output logic                       s1_duplicate,
   output logic                       snoop_room,
+  input  logic                       snoop_waiting,
+  input  logic                       s1_between,
+  input  logic                       read_done,
 
   // R1 copy-back lookup
   input  logic                       r1_valid,
@@ -187,6 +190,7 @@ module ra_snoop_resolver
   logic [SLOTS-1:0]  slot_tag_valid;
   logic [SEQ_W-1:0]  slot_match_seq [SLOTS];
   logic [SLOTS-1:0]  slot_shared;
+  logic [SLOTS-1:0]  slot_between;
 
   // Kept answer states
   // WRITING: the L2's beats are being written into the line. LEAVING: the
@@ -220,6 +224,7 @@ module ra_snoop_resolver
   logic              s2_invalidate;
   logic [7:0]        s2_id;
   logic [LINE_W-1:0] s2_tag;
+  logic              s2_between;
   logic              s2_keep_hit;
   logic [LINE_W-1:0] s2_keep_line;
 
@@ -280,6 +285,7 @@ module ra_snoop_resolver
       s2_invalidate <= s1_invalidate;
       s2_id         <= s1_snoop_id;
       s2_tag        <= s1_tag;
+      s2_between    <= s1_between;
     end
   end
 
@@ -297,18 +303,40 @@ module ra_snoop_resolver
   assign present_empty = present_count == '0;
 
   // Release parked snoops when their read retires
+  // A snoop parked between the beats of its read waits for a read-done that
+  // can stand in the receive queue behind a snoop that S0 holds for want of
+  // a table entry, so with the table full the queue would stop for good.
+  // While S0 holds a snoop, one such snoop at a time goes on toward the L2
+  // without waiting for its read.
+  logic [SLOTS-1:0] retire_hit;
+  logic [SLOTS-1:0] between_parked;
+  logic [SLOTS-1:0] between_out;
+  logic             stop_seen;
+  logic             early_release;
   logic [SLOTS-1:0] release_hit;
   logic             release_any;
   logic [2:0]       release_slot;
   logic             s2_released;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_seen <= 1'b0;
+    end else begin
+      stop_seen <= snoop_waiting && !snoop_room;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      release_hit[s] = retire_valid && (slot_state[s] == SLOT_PARKED) && (slot_tag[s] == retire_tag);
+      retire_hit[s]     = retire_valid && (slot_state[s] == SLOT_PARKED) && (slot_tag[s] == retire_tag);
+      between_parked[s] = slot_between[s] && (slot_state[s] == SLOT_PARKED);
+      between_out[s]    = slot_between[s] && (slot_state[s] != SLOT_PARKED) && (slot_state[s] != SLOT_FREE);
     end
-    release_any  = |release_hit;
-    release_slot = first_slot(release_hit);
-    s2_released  = s2_valid && (s2_route == ROUTE_PARK) && retire_valid && (s2_tag == retire_tag);
+    early_release = stop_seen && !snoop_room && !(|retire_hit) && !(|between_out) && (|between_parked);
+    release_hit   = early_release ? (SLOTS'(1) << first_slot(between_parked)) : retire_hit;
+    release_any   = |release_hit;
+    release_slot  = first_slot(release_hit);
+    s2_released   = s2_valid && (s2_route == ROUTE_PARK) && retire_valid && (s2_tag == retire_tag);
   end
 
   // Offer the next snoop to the fab_snp register
@@ -784,6 +812,7 @@ module ra_snoop_resolver
         slot_id[s]         <= s2_id;
         slot_invalidate[s] <= s2_invalidate;
         slot_shared[s]     <= 1'b0;
+        slot_between[s]    <= s2_between && (s2_route == ROUTE_PARK) && !(read_done && (ack_tag0 == TAG_W'(s2_tag)));
         slot_tag[s]        <= s2_keep_present ? s2_keep_line : s2_tag;
         slot_tag_valid[s]  <= !s2_match_apply;
         slot_match_seq[s]  <= r1_seq;
@@ -798,6 +827,9 @@ module ra_snoop_resolver
         end
         if (!accept_empty && (head == 3'(s)) && (to_buffer || to_held)) begin
           slot_shared[s] <= answer_shared;
+        end
+        if (read_done && (ack_tag0 == TAG_W'(slot_tag[s]))) begin
+          slot_between[s] <= 1'b0;
         end
       end
       if (accepted && (accepted_slot == 3'(s))) begin

@@ -35,12 +35,15 @@ module ra_tracker
   // S1 snoop toward the resolver
   input  logic                       snoop_room,
   input  logic                       s1_duplicate,
+  output logic                       snoop_waiting,
   output logic                       s1_snoop,
   output logic [ADDR_W-1:0]          s1_address,
   output logic                       s1_invalidate,
   output logic [SNP_ID_W-1:0]        s1_snoop_id,
   output logic [1:0]                 s1_route,
   output logic [LINE_W-1:0]          s1_tag,
+  output logic                       s1_between,
+  output logic                       read_done,
 
   // R1 toward the resolver
   output logic                       r1_valid,
@@ -214,6 +217,7 @@ module ra_tracker
     pop_second    = pop_first && !head0_snoop && rxq_head_valid[1] &&
                     (rxq_head_data1[QMSG_TYPE_LSB +: 4] == MSG_COPY_BACK_ACK);
     rxq_pop_count = pop_second ? 2'd2 : {1'b0, pop_first};
+    snoop_waiting = live && rxq_head_valid[0] && head0_snoop;
   end
 
   // S1 registers
@@ -316,6 +320,7 @@ module ra_tracker
   // S1: route the snoop
   always_comb begin
     s1_snoop      = s1_is_snoop;
+    s1_between    = hit_between;
     s1_invalidate = s1_kind0[0];
     s1_snoop_id   = s1_tag0;
     s1_tag        = hit_tag;
@@ -378,6 +383,7 @@ module ra_tracker
     ack0_retire     = (ack0_message && !unsent0) ? (tag0_hit & entry_valid & entry_copyback & ~entry_flag) : '0;
     ack1_retire     = (ack1_message && !unsent1) ? (tag1_hit & entry_valid & entry_copyback & ~entry_flag & ~ack0_retire) : '0;
     read_done_taken = |read_done_set;
+    read_done       = read_done_taken;
     ack0_taken      = |ack0_retire;
     ack1_taken      = |ack1_retire;
     ack_valid       = {ack1_message, ack0_message};
