@@ -2203,6 +2203,7 @@ module vervain_ra_tb;
     addr_t lines[$];
     addr_t ninth;
     int sent;
+    int ahead;
     deadline_ps = now_ps() + 20_000_000;
     power_up();
     u_home.delay_min = 4;
@@ -2219,33 +2220,37 @@ module vervain_ra_tb;
     `WAIT_FOR(u_home.between_line.size() == 0 && u_home.between_due.size() == 0, 400,
               "beat 0 of each of eight reads and a snoop between its beats")
     agent_cycles(20);
+    check_count++;
+    foreach (lines[k])
+      if (u_l2.snoop_cycle.exists(lines[k]))
+        fail($sformatf("park full: the snoop of read %0d reached fab_snp with the table not yet full", k));
 
-    // The ninth snoop goes ahead of the held beats
+    // The ninth snoop stands ahead of every beat 1. One parked snoop goes
+    // on toward the L2 to free a table entry for it.
     ninth = fresh_line();
     sent = u_home.snoops_out;
     u_home.send_snoop(ninth, 1, 0);
     `WAIT_FOR(u_home.snoops_out == sent + 1, 100, "the ninth snoop on the link")
+    `WAIT_FOR(u_l2.snoop_cycle.exists(ninth), 200, "the ninth snoop at the L2 while every beat 1 is held")
     agent_cycles(40);
-    check_count++;
+    ahead = 0;
     foreach (lines[k])
       if (u_l2.snoop_cycle.exists(lines[k]))
-        fail($sformatf("park full: the snoop of read %0d reached fab_snp before its beat 1 was sent", k));
-    info($sformatf("park full: eight snoops parked between beats, the ninth %s",
-                   choose(u_l2.snoop_cycle.exists(ninth), "at the L2", "waiting in the receive queue")));
+        ahead++;
+    expect_equal(ahead, 1, "parked snoops at the L2 while every beat 1 is held");
 
-    // Every read, then its snoop, and the ninth snoop must finish
+    // The other seven wait for their reads
     u_home.hold_beat1 = 0;
-    `WAIT_FOR(u_l2.reads_done >= 8 && u_l2.snoop_cycle.exists(ninth) && !u_home.snoop_pending(ninth), 600,
-              "the eight reads and the ninth snoop once the beats behind it are sent")
+    `WAIT_FOR(u_l2.reads_done >= 8 && !u_home.snoop_pending(ninth), 600, "the eight reads once the beats are sent")
     foreach (lines[k]) begin
       `WAIT_FOR(u_l2.snoop_cycle.exists(lines[k]) && !u_home.snoop_pending(lines[k]), 300, "each parked snoop and its answer")
-      check_count++;
       if (u_l2.snoop_cycle[lines[k]] <= u_l2.read_done_cycle[lines[k]])
-        fail($sformatf("park full: the snoop of read %0d reached fab_snp before beat 1 left fab_rdat", k));
+        ahead--;
     end
+    expect_equal(ahead, 0, "parked snoops at fab_snp before their read's beat 1, other than the one let through");
     agent_cycles(60);
     register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, "HOME_ERRORS after eight snoops between beats");
-    info("park full: every read finished, each parked snoop after its read, and the ninth snoop answered");
+    info("park full: the ninth snoop passed eight parked snoops with one let through, and every read and snoop finished");
   endtask
 
   // Old snoops: a read of the line of the newest of one to eight snoops that
