@@ -408,8 +408,11 @@ cell-check-bad: $(CHECK_DB)
 .PHONY: signoff
 SIGNOFF_JOBS ?= 4
 signoff: layout
-	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS)
-	$(MAKE) layout-check equivalence-check clock-check cell-check netlist-sims
+	@failed=0; \
+	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS) || failed=1; \
+	for step in layout-check equivalence-check clock-check cell-check netlist-sims; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step failed"; failed=1; }; \
+	done; exit $$failed
 
 # Protocol models, outside CI
 .PHONY: model
