@@ -47,8 +47,10 @@ DESIGN.v is the scan-inserted netlist of the final stage without fill and
 tap cells, which the equivalence check reads. DESIGN_pg.v is the same
 netlist with VDD and VSS ports and every cell's supply pins.
 
-DESIGN.spef holds the final layout's parasitics, extracted with the kit's
-one set of rules, which sign-off reads at SS, TT and FF.
+DESIGN.spef holds the final layout's parasitics, extracted by the router
+with the kit's one set of rules, which sign-off reads at SS, TT and FF.
+Sign-off extracts the layout again in OpenROAD with the same rules, so its
+wire loads differ somewhat from these.
 
 DESIGN_ss.lib (SS, 0.63 V, 100 C, for setup) and DESIGN_ff.lib (FF,
 0.77 V, 0 C, for hold) are timing models of the functional mode, each
