@@ -41,6 +41,8 @@ mutant 26                              survived              caught, old_snoops
 
 At a release the bar counts the design's own bench alone, without the test-mode bench, and asks for 26 of 30 over all modules, which that bench now reaches.
 
+The same check at commit 7c0dd6a, after the snoop resolver change of commit 22ddb5e, gave the same figures, with mutant 26 (now at line 710) caught by old_snoops.
+
 A hold lost in each place in turn was also tried, in a copy of the snoop resolver outside the repository whose compare for one place a plusarg switches off:
 
 ===============  =============  =====================
