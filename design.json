@@ -55,18 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,park_full",
       "+test=snoop_sweep",
       "+test=snoop_read",
       "+test=rx_queue",
       "+test=reset +verilator+rand+reset+2",
-      "+test=reset_sweep",
+      "+test=reset_sweep,old_snoops",
       "+test=registers",
       "+test=home_errors",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=5 +stalls",
-      "+test=old_snoops"
+      "+test=random +seed=5 +stalls"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2310,22 +2310,35 @@ module vervain_ra_tb;
     deadline_ps = 200_000_000;
     info($sformatf("test %s, agent_clk %0d ps, link_clk %0d ps, cfg_clk and scan_clk %0d ps",
                    test_name, agent_period_ps, link_period_ps, cfg_period_ps));
-    case (test_name)
-      "workload":    run_workload();
-      "latency":     run_latency();
-      "snoop_sweep": run_snoop_sweep();
-      "snoop_read":  run_snoop_read();
-      "rx_queue":    run_rx_queue();
-      "reset":       run_reset();
-      "reset_sweep": run_reset_sweep();
-      "registers":   run_registers();
-      "home_errors": run_home_errors();
-      "credits":     run_credits();
-      "random":      run_random();
-      "park_full":   run_park_full();
-      "old_snoops":  run_old_snoops();
-      default:       abort($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain tests, as in +test=home_errors,park_full
+    begin
+      string part;
+      part = "";
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index < test_name.len() && test_name[index] != ",") begin
+          part = {part, test_name.substr(index, index)};
+          continue;
+        end
+        info($sformatf("test part %s", part));
+        case (part)
+          "workload":    run_workload();
+          "latency":     run_latency();
+          "snoop_sweep": run_snoop_sweep();
+          "snoop_read":  run_snoop_read();
+          "rx_queue":    run_rx_queue();
+          "reset":       run_reset();
+          "reset_sweep": run_reset_sweep();
+          "registers":   run_registers();
+          "home_errors": run_home_errors();
+          "credits":     run_credits();
+          "random":      run_random();
+          "park_full":   run_park_full();
+          "old_snoops":  run_old_snoops();
+          default:       abort($sformatf("unknown test %s", part));
+        endcase
+        part = "";
+      end
+    end
     finish_run();
   end
 
