@@ -234,7 +234,7 @@ CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan
 
 CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-bad layout-check layout-check-bad \
             equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
-            netlist-sims netlist-sims-bad early-checks
+            netlist-sims netlist-sims-bad early-checks views-check views-check-bad
 
 # Lanes of CI steps that run side by side, each on its own CPUs. The
 # function lane needs only the sources. The layout lane builds the layout,
@@ -243,7 +243,7 @@ CI_FUNCTION_STEPS := unit-tests function-checks
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
-                     netlist-sims netlist-sims-bad
+                     netlist-sims netlist-sims-bad views-check views-check-bad
 CI_FUNCTION_CPUS  := 8-14
 CI_LAYOUT_CPUS    := 0-7
 CI_EARLY_CPUS     := 0-3
@@ -403,14 +403,16 @@ cell-check-bad: $(CHECK_DB)
 	   $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/bad.log); then \
 	  echo "cell check passed a layout of SLVT cells"; exit 1; fi
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks. Outside CI: the sign-off run needs about 36 GB.
+# Everything from a clean checkout to GDS, then the whole sign-off, the
+# project's own checks and the hand-off views. Outside CI: the sign-off run
+# needs about 36 GB. SIGNOFF_FLAGS=--release judges the release bars.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: layout
 	@failed=0; \
-	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS) || failed=1; \
-	for step in layout-check equivalence-check clock-check cell-check netlist-sims; do \
+	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	for step in layout-check equivalence-check clock-check cell-check netlist-sims views-check; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step failed"; failed=1; }; \
 	done; exit $$failed
 
