@@ -10,7 +10,9 @@
 # may differ from its source's high time by 20 ps or 5% of that time,
 # whichever is larger, which covers the difference between rise and fall
 # delays through the OCC and the tree. Without it every cell has zero delay
-# and the limit is 1 ps.
+# and the limit is 1 ps. The sequence runs twice, first with scan_in held
+# and then with every scan_in port toggled while scan_en is low, and both
+# runs must unload the same captured state.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -66,20 +68,31 @@ while read -r model; do
   libraries+=(-l "$model")
 done < "$build/models/models.txt"
 
-# Load, capture and unload
-rm -f "$build/run/timing_checks.tsv"
-echo "occ_capture: simulating $netlist, log in $build/sim.log"
-status=0
-"$root/tools/sim_gate.sh" -o "$build/run" -t tb_occ_capture "${timing[@]}" -w 1200 "${libraries[@]}" \
-  "+incdir+$build" "+incdir+$root/tests/netlist" \
-  "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "+tolerance_percent=$share" "$mode" \
-  > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(occ capture|OCC|ERROR|.*(pulses|widths|runt|unknown))' "$build/sim.log" || true
-if [ -f "$build/run/timing_checks.tsv" ]; then
-  echo "occ_capture: $(($(wc -l < "$build/run/timing_checks.tsv") - 1)) timing-check rows in $build/run/timing_checks.tsv, not judged"
-fi
-if [ $status -ne 0 ] || ! grep -q '^OCC CAPTURE PASS' "$build/sim.log"; then
-  echo "occ_capture: FAIL (simulator exit $status, see $build/sim.log)"
+# Run the sequence with scan_in held, then with scan_in toggled in capture
+simulate() {
+  local name=$1
+  shift
+  local status=0
+  rm -f "$build/$name/timing_checks.tsv"
+  echo "occ_capture: simulating $netlist, scan_in $name, log in $build/sim_$name.log"
+  "$root/tools/sim_gate.sh" -o "$build/$name" -t tb_occ_capture "${timing[@]}" -w 1200 "${libraries[@]}" \
+    "+incdir+$build" "+incdir+$root/tests/netlist" \
+    "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "+tolerance_percent=$share" "$mode" \
+    "$@" > "$build/sim_$name.log" 2>&1 || status=$?
+  grep -E '^(occ capture|OCC|ERROR|unload|.*(pulses|widths|runt|unknown))' "$build/sim_$name.log" || true
+  if [ -f "$build/$name/timing_checks.tsv" ]; then
+    echo "occ_capture: $(($(wc -l < "$build/$name/timing_checks.tsv") - 1)) timing-check rows in $build/$name/timing_checks.tsv, not judged"
+  fi
+  if [ $status -ne 0 ] || ! grep -q '^OCC CAPTURE PASS' "$build/sim_$name.log"; then
+    echo "occ_capture: scan_in $name run failed (simulator exit $status, see $build/sim_$name.log)"
+    return 1
+  fi
+}
+
+# Record the held run's unload first, since the toggled run compares with it
+rm -f "$build/unload_held.txt"
+if ! simulate held "+unload_record=$build/unload_held.txt" || ! simulate toggled "+unload_reference=$build/unload_held.txt"; then
+  echo "occ_capture: FAIL"
   exit 1
 fi
 echo "occ_capture: PASS"

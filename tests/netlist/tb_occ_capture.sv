@@ -60,6 +60,19 @@ module tb_occ_capture;
   real narrowest [WATCHED];
   real widest [WATCHED];
 
+  // Unload comparison: one run records scan_out before every unload shift
+  // with scan_in held, and a second run toggles scan_in in each capture
+  // window and must unload the same
+  int record_file;
+  int reference_file;
+  bit toggling;
+  int unload_samples;
+  int unload_mismatches;
+  int unload_unknown_bits;
+  int scan_in_words;
+  logic [31:0] ports_high = '0;
+  logic [31:0] ports_low = '0;
+
   // Run the PLL clocks and cfg_clk throughout. They start 5 ns after the
   // resets, so that the logic settles from its unknown start first and a
   // timed run reports no timing checks of that settling.
@@ -142,10 +155,39 @@ module tb_occ_capture;
     end
   end
 
-  // Give scan_clk pulses with scan_in held at zero
-  task automatic scan_pulses(int count);
+  // Record scan_out before an unload shift, or compare it with the
+  // record of the run with scan_in held
+  task automatic check_unload(int shift);
+    logic [31:0] expected;
+    int capture;
+    capture = (window - LOAD) / 2 - 1;
+    unload_samples++;
+    unload_unknown_bits += $countbits(scan_out, 1'bx, 1'bz);
+    if (record_file != 0) $fdisplay(record_file, "%b", scan_out);
+    if (reference_file != 0) begin
+      if ($fscanf(reference_file, "%b\n", expected) != 1) begin
+        unload_mismatches++;
+        if (unload_mismatches <= 5) $display("ERROR unload of capture %0d, shift %0d: no sample left in the held run's record",
+                                             capture, shift);
+      end else if (scan_out !== expected) begin
+        string chains;
+        chains = "";
+        for (int chain = 0; chain < 32; chain++) begin
+          if (scan_out[chain] !== expected[chain]) chains = {chains, $sformatf(" %0d", chain)};
+        end
+        unload_mismatches++;
+        if (unload_mismatches <= 5) $display("ERROR unload of capture %0d, shift %0d: scan_out %b, held run %b, chains%s differ",
+                                             capture, shift, scan_out, expected, chains);
+      end
+    end
+  endtask
+
+  // Give scan_clk pulses with scan_in held at zero, and check scan_out
+  // before each pulse of an unload
+  task automatic scan_pulses(int count, bit unload = 1'b0);
     for (int i = 0; i < count; i++) begin
       #(SCAN_PERIOD / 4);
+      if (unload) check_unload(i);
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2);
       scan_clk = 1'b0;
@@ -183,6 +225,22 @@ module tb_occ_capture;
     end
     $display("occ capture: %0d captures, %0d shifts each between, agent_clk %0.3f ns, link_clk %0.3f ns",
              captures, shifts, AGENT_PERIOD, LINK_PERIOD);
+
+    // Open the unload record, or the held run's record to compare with
+    begin
+      string path;
+      if ($value$plusargs("unload_record=%s", path)) begin
+        record_file = $fopen(path, "w");
+        if (record_file == 0) $fatal(1, "cannot write %s", path);
+        $display("occ capture: scan_in held in capture, unload recorded in %s", path);
+      end
+      if ($value$plusargs("unload_reference=%s", path)) begin
+        reference_file = $fopen(path, "r");
+        if (reference_file == 0) $fatal(1, "cannot read %s", path);
+        toggling = 1'b1;
+        $display("occ capture: scan_in toggled in capture, unload compared with %s", path);
+      end
+    end
 
     // Functional mode from an unknown state: the OCCs and the switch pass
     // their clocks during and after reset
@@ -226,16 +284,33 @@ module tb_occ_capture;
       scan_en = 1'b0;
       scan_en_fall[window] = $realtime;
       $display("occ capture: capture %0d, scan_en falls at %t", capture, $realtime);
-      #40;
-      scan_pulses(1);
-      #30;
+      // Toggle every scan_in port meanwhile in a toggled run, with a new
+      // random word each half scan period. scan_en low deselects every
+      // scan input, which is why capture takes no hold check from scan_in.
+      fork
+        begin
+          #40;
+          scan_pulses(1);
+          #30;
+        end
+        if (toggling) begin
+          repeat (16) begin
+            scan_in = $urandom;
+            ports_high |= scan_in;
+            ports_low |= ~scan_in;
+            scan_in_words++;
+            #(SCAN_PERIOD / 2);
+          end
+        end
+      join
+      scan_in = '0;
 
       // Unload while the next pattern loads
       scan_en = 1'b1;
       #20;
       capturing = 1'b0;
       window++;
-      scan_pulses(shifts);
+      scan_pulses(shifts, 1'b1);
     end
     #20;
     window++;
@@ -301,6 +376,27 @@ module tb_occ_capture;
           $display("ERROR %s: more pulses than its root in capture window %0d", NAMES[index], capture_window);
         end
       end
+    end
+
+    // Unload against the held run
+    if (record_file != 0) begin
+      $fclose(record_file);
+      $display("unload: %0d samples of scan_out recorded, %0d bits unknown", unload_samples, unload_unknown_bits);
+    end
+    if (toggling) begin
+      logic [31:0] extra;
+      $display("unload: %0d samples of scan_out compared with the held run, %0d differ, %0d bits unknown; %0d scan_in words in capture",
+               unload_samples, unload_mismatches, unload_unknown_bits, scan_in_words);
+      if ($fscanf(reference_file, "%b\n", extra) == 1) begin
+        errors++;
+        $display("ERROR held run's record has more than %0d samples", unload_samples);
+      end
+      $fclose(reference_file);
+      if ((ports_high & ports_low) !== '1) begin
+        errors++;
+        $display("ERROR scan_in ports %b never toggled", ~(ports_high & ports_low));
+      end
+      errors += unload_mismatches;
     end
 
     if (errors == 0) begin
