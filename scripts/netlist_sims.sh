@@ -120,8 +120,8 @@ else
     exit 1
   fi
   export SCAN_CHAINS=$chains
-  for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture reset_ack_undriven:reset_x \
-              reset_ready_tied_high:reset_x; do
+  for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture scan_enable_tied_high:occ_capture \
+              reset_ack_undriven:reset_x reset_ready_tied_high:reset_x; do
     edit=${case%%:*}
     check=${case##*:}
     bad_netlist=$build/bad/$edit.v
@@ -133,14 +133,21 @@ else
     if [ "$check" = reset_x ]; then
       arguments=("$bad_netlist" "$build/bad/${check}_$edit")
     else
-      arguments=("$bad_netlist" "$chains" "$build/bad/$check")
+      arguments=("$bad_netlist" "$chains" "$build/bad/${check}_$edit")
+    fi
+
+    # A scan flop held in scan must fail the OCC run's unload comparison,
+    # which runs only once the run with scan_in held has passed
+    symptom=.
+    if [ "$edit" = scan_enable_tied_high ]; then
+      symptom='^unload: .* with the held run, [1-9][0-9]* differ'
     fi
     echo "netlist_sims: $check on $edit, expected to fail"
     log=$build/bad/${check}_$edit.log
     scripts/$check.sh "${arguments[@]}" > "$log" 2>&1
     status=$?
-    grep -E '^(chain .*differ|ERROR|.*(unknown|high in reset) [1-9])' "$log" | head -8
-    if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$log"; then
+    grep -E '^(chain .*differ|ERROR|unload: .*differ|.*(unknown|high in reset) [1-9])' "$log" | head -8
+    if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$log" && grep -q -E "$symptom" "$log"; then
       record "$check fails on $edit" pass
     else
       record "$check fails on $edit" fail
