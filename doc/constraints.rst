@@ -127,7 +127,7 @@ A crossing between two clocks is bounded by ``set_max_delay -ignore_clock_latenc
      - as above
      - scan_in is not sampled outside shift, so it takes no hold check.
      - no, no clock launches them. The paths end on flops of every domain.
-     - In func, the equivalence check of the final netlist against the RTL, with scan_en and test_mode held at 0, proves that scan_in changes no register. In capture (test_mode 1, scan_en 0) there is no proof or assertion.
+     - In func, the equivalence check of the final netlist against the RTL, with scan_en and test_mode held at 0, proves that scan_in changes no register. In capture (test_mode 1, scan_en 0), the load-capture-unload simulation of the netlist (guide *Netlist simulations*, section OCC capture) runs twice, and its unload comparison asserts that a run which toggles every scan_in port while scan_en is low, through both pulses of each OCC, unloads exactly the state of a run with scan_in held. It fails on a netlist with one scan flop's SE pin tied high.
    * - func, capture
      - ``set_max_delay -ignore_clock_latency 5000`` to scan_out
      - the last flop of each chain to scan_out
@@ -191,4 +191,4 @@ A crossing between two clocks is bounded by ``set_max_delay -ignore_clock_latenc
 
 The case settings are exceptions as well, and each has its reason beside it in its file. The one that removes paths inside a mode is the 0 on the PLL-side gate outputs in shift. The OCC unit test (tests/units/tb_ra_occ.sv) fails whenever an OCC passes its PLL clock and scan_clk at once, and counts exactly one pulse at each OCC output for each scan_clk pulse of a shift. The load-capture-unload simulation of the netlist makes the same count at each OCC output and at a flop of each tree.
 
-No exception in the three files covers a path that starts and ends in one clock, so none needs a proof of its own under the rule for such paths. The hold false path from scan_in in capture mode has no proof or assertion that scan_in is unread there. It rests on the scan flops' own multiplexer, which scan_en low holds on the functional input.
+No exception in the three files covers a path that starts and ends in one clock, so none needs a proof of its own under the rule for such paths. The hold false path from scan_in in capture mode rests on the scan flops' own multiplexer, which scan_en low holds on the functional input, and the unload comparison of the load-capture-unload simulation asserts that scan_in is unread there.
