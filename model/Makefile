@@ -25,14 +25,18 @@ PIPELINE_RUNS := \
   pipeline_earlier_rule pipeline_park_in_s2 pipeline_no_replace \
   pipeline_hold_every_request pipeline_r1_blind_to_r2 pipeline_r1_hit_waits
 
-.PHONY: all message pipeline summary clean
+BUILT_RUNS := \
+  built_one_line built_two_lines built_between built_park_full
+
+.PHONY: all message pipeline built summary clean
 .NOTPARALLEL:
 
-all: message pipeline
+all: message pipeline built
 	@$(MAKE) --no-print-directory summary
 
 message: $(MESSAGE_RUNS)
 pipeline: $(PIPELINE_RUNS)
+built: $(BUILT_RUNS)
 
 # Message model: two lines without link resets, one line with two resets
 $(eval $(call run,message_collide,message.m pass LINK_RESETS=0))
@@ -61,10 +65,21 @@ $(eval $(call run,pipeline_hold_every_request,pipeline.m "fail:deadlock" HOLD_RU
 $(eval $(call run,pipeline_r1_blind_to_r2,pipeline.m "fail:double allocation" R1_SEES_R2=false LINES=2 STALLS=0))
 $(eval $(call run,pipeline_r1_hit_waits,pipeline.m "fail:deadlock" R1_HIT_TO_L2=false LINES=2 STALLS=0))
 
+# Built pipeline model: one line with copy-backs and fabric stalls, two
+# lines and two table entries, and one table entry with a home that sends
+# snoops between the beats of a ReadData, once as built and once without the
+# release of such a snoop while S0 waits for a table entry. With one entry a
+# snoop waiting for a copy-back in R1 fills the table, which eight entries
+# cannot, so the runs with one entry leave copy-backs out.
+$(eval $(call run,built_one_line,pipeline_built.m pass LINES=1 TABLE_DEPTH=1))
+$(eval $(call run,built_two_lines,pipeline_built.m pass STALLS=0 COPYBACKS=false HOLD_READ_DATA_CHECK=false))
+$(eval $(call run,built_between,pipeline_built.m pass TABLE_DEPTH=1 STALLS=0 COPYBACKS=false BREAK_BEAT_RULE=true))
+$(eval $(call run,built_park_full,pipeline_built.m "fail:deadlock" TABLE_DEPTH=1 STALLS=0 COPYBACKS=false BREAK_BEAT_RULE=true RELEASE_ON_STOP=false))
+
 # Results of every run; a run that did not finish counts as failed
 summary:
 	@printf '%-28s %-5s %10s %8s  %s\n' run result states seconds outcome
-	@status=0; for run in $(MESSAGE_RUNS) $(PIPELINE_RUNS); do \
+	@status=0; for run in $(MESSAGE_RUNS) $(PIPELINE_RUNS) $(BUILT_RUNS); do \
 	  if [ -f $(BUILD)/$$run.result ]; then \
 	    IFS='	' read -r name result states seconds outcome < $(BUILD)/$$run.result; \
 	  else \

@@ -44,6 +44,7 @@ done
 # so a state whose only successor is itself counts as a deadlock there.
 case $(basename "$model") in
   pipeline.m) deadlock=stuttering; kind=pipeline ;;
+  pipeline_built.m) deadlock=stuttering; kind=built ;;
   *) deadlock=stuck; kind=message ;;
 esac
 max_errors=1

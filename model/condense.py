@@ -131,6 +131,90 @@ def render_cycle(s):
     return ' | '.join(parts)
 
 
+def render_built(s):
+    def get(key):
+        value = s.get('p.' + key, 'Undefined')
+        return None if value == 'Undefined' else value
+
+    def count(key):
+        value = get(key)
+        return int(value) if value else 0
+
+    def word(prefix):
+        kind = get(prefix + '.kind')
+        if kind == 'QueueSnoop':
+            return 'snp%s%s' % (get(prefix + '.line'), 'i' if get(prefix + '.inv') == 'true' else 's')
+        if kind == 'QueueAck':
+            return 'ack.t' + get(prefix + '.tag')
+        return 'done.t' + get(prefix + '.tag')
+
+    parts = []
+    skid = ' '.join(op_code(get('skid[%d].op' % i)) + get('skid[%d].line' % i)
+                    for i in range(count('skid_count')))
+    parts.append('R0 ' + (skid or '-'))
+    parts.append('R1 ' + (op_code(get('r1.op')) + get('r1.line') if get('r1_valid') == 'true' else '-'))
+    if get('r2.valid') == 'true':
+        parts.append('R2 %s%s>t%s%s' % (op_code(get('r2.op')), get('r2.line'), get('r2.tag'),
+                                         "'" if get('r2.beat1') == 'true' else ''))
+    else:
+        parts.append('R2 -')
+    entries = []
+    tag = 0
+    while get('entry[%d].state' % tag):
+        state = get('entry[%d].state' % tag)
+        if state != 'Free':
+            short = {'Reading': 'rd', 'ReadDone': 'done', 'CopyingBack': 'cb', 'Kept': 'kept'}[state]
+            mark = "'" if state == 'Reading' and get('entry[%d].beat0' % tag) == 'true' else ''
+            entries.append('t%d:%s%s%s' % (tag, short, get('entry[%d].line' % tag), mark))
+        tag += 1
+    parts.append('E ' + (' '.join(entries) or '-'))
+    parts.append('Q ' + (' '.join(word('queue[%d]' % i) for i in range(count('queue_count'))) or '-'))
+    parts.append('S1 ' + (' '.join(word('s1[%d]' % i) for i in range(count('s1_count'))) or '-'))
+    if get('s2.valid') == 'true':
+        route = get('s2.route')
+        target = {'Present': 'L2', 'Park': 'park.t%s' % get('s2.tag'), 'Buffer': 'buf.t%s' % get('s2.tag'),
+                  'Wait': 'R1'}[route]
+        parts.append('S2 snp%s>%s%s' % (get('s2.line'), target, '~' if get('s2.between') == 'true' else ''))
+    else:
+        parts.append('S2 -')
+    table = []
+    slot = 0
+    while get('table[%d].state' % slot):
+        state = get('table[%d].state' % slot)
+        if state == 'Empty':
+            table.append('-')
+        else:
+            short = {'Parked': 'park', 'Queued': 'q', 'Port': 'S3', 'AtL2': 'L2', 'Answered': 'ans',
+                     'Held': 'held', 'Buffered': 'buf', 'WaitR1': 'R1'}[state]
+            extra = ''
+            if state in ('Parked', 'Buffered') or get('table[%d].matched' % slot) == 'true':
+                extra += '@t' + (get('table[%d].tag' % slot) or '?')
+            if get('table[%d].between' % slot) == 'true':
+                extra += '~'
+            if get('table[%d].data' % slot) == 'true':
+                extra += '+d'
+            table.append('%s:%s%s' % (get('table[%d].line' % slot), short, extra))
+        slot += 1
+    parts.append('T ' + ' '.join(table))
+    msg = ' '.join(('rd' if get('msg[%d].kind' % i) == 'MsgRead' else 'resp') + get('msg[%d].line' % i)
+                   for i in range(count('msg_count')))
+    if get('sr_pending') == 'true':
+        msg = ('[resp%s] ' % get('sr_line') + msg).strip()
+    data = ' '.join(('cb' if get('data[%d].kind' % i) == 'DataCopyBack' else 'rdata') + get('data[%d].line' % i)
+                    + ('' if get('data[%d].complete' % i) == 'true' else '~')
+                    for i in range(count('data_count')))
+    parts.append('M ' + (msg or '-'))
+    parts.append('D ' + (data or '-'))
+    l2 = []
+    line = 0
+    while get('l2[%d].state' % line):
+        l2.append('%d:%s%s' % (line, get('l2[%d].state' % line),
+                               'r' if get('l2[%d].reading' % line) == 'true' else ''))
+        line += 1
+    parts.append('L2 ' + ' '.join(l2))
+    return ' | '.join(parts)
+
+
 def render_inputs(head, state):
     values = dict(re.findall(r'(\w+): (\w+)', head))
     tags = len([key for key in state if re.match(r'p\.entry\[\d+\]\.state$', key)])
@@ -161,7 +245,7 @@ def render_inputs(head, state):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit('usage: condense.py message|pipeline LOG [ERROR-TEXT]')
+        sys.exit('usage: condense.py message|pipeline|built LOG [ERROR-TEXT]')
     kind, log = sys.argv[1], sys.argv[2]
     match = sys.argv[3] if len(sys.argv) > 3 else ''
     message, steps = steps_of(open(log).read(), match)
@@ -174,9 +258,10 @@ def main():
         state.update(fields)
         if head.startswith('Startstate'):
             continue
-        if kind == 'pipeline' and head.startswith('Rule "cycle"'):
+        if kind in ('pipeline', 'built') and head.startswith('Rule "cycle"'):
             cycle += 1
-            print('%3d  %-44s %s' % (cycle, render_inputs(head, state), render_cycle(state)))
+            render = render_built if kind == 'built' else render_cycle
+            print('%3d  %-44s %s' % (cycle, render_inputs(head, state), render(state)))
         else:
             print('     ' + rule_line(head))
 
