@@ -29,7 +29,11 @@ built pipeline model, one table entry  deadlock, 67,951 states             pass,
 the bench's 13 other tests, alone      not rerun                           pass
 =====================================  ==================================  ==================================
 
-The model runs are those of commit eaa90c9, where the constant RELEASE_ON_STOP stands for the two RTL commits. The bench figures are from the bench of commit 7d1bb55 on the RTL of commit e2832e0, and of commit 7c0dd6a on the RTL of commit 22ddb5e, each test run alone in Verilator.
+The model runs are those of commit eaa90c9, where the constant RELEASE_ON_STOP stands for the two RTL commits. The bench figures are from the bench of commit 7d1bb55 on the RTL of commit e2832e0, and of commit 7c0dd6a on the RTL of commit 22ddb5e, each test run alone in Verilator. The bench of commit aed0c0c, where park_full runs after latency, fails the same way on the RTL of commit e2832e0::
+
+  ERROR at 1715.028 ns: timed out after 200 agent cycles waiting for the ninth snoop at the L2 while every beat 1 is held
+
+At commit aed0c0c ``tests/run_bench.sh`` passes all twelve runs of ``tb/runs.txt`` and the test-mode run (1.2 s together), and ``signoff run signoff/vervain_ra.toml --only design,bench`` passes design (14 of 14) and bench (18 of 18).
 
 Not checked
 -----------
