@@ -405,7 +405,7 @@ cell-check-bad: $(CHECK_DB)
 
 # Everything from a clean checkout to GDS, then the whole sign-off, the
 # project's own checks and the hand-off views. Outside CI: the sign-off run
-# needs about 36 GB. SIGNOFF_FLAGS=--release judges the release bars.
+# needs about 36 GB. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -415,6 +415,13 @@ signoff: layout
 	for step in layout-check equivalence-check clock-check cell-check netlist-sims views-check; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step failed"; failed=1; }; \
 	done; exit $$failed
+
+# Release run on the layout that make signoff built. Sign-off compares its
+# figures with runs/signoff.csv, which a whole run with --record writes
+# first: make signoff SIGNOFF_FLAGS=--record, then commit the file.
+.PHONY: release
+release:
+	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
 
 # Protocol models, outside CI
 .PHONY: model
