@@ -3,7 +3,7 @@ Vervain-RA integration notes
 
 Vervain-RA is a hardened block, ``vervain_ra``, that joins the cluster L2 to one die-to-die link. The compute die carries four instances, one for each link to the memory die. The L2 abuts the block's west edge, the link PHY connects to its east edge, and the register port, clocks, resets and test pins enter from the north. What the block does at its pins is specified in *Vervain-RA interface*, and its structure in *Vervain-RA design plan*. These notes give what you need to place and connect the block, and how to rebuild its views.
 
-Unless a figure names another run, layout figures come from the layout that ``make layout`` built from the flow of commit 646c29d on the RTL of commit e2832e0 (its final DEF, floorplan log, scan stitching report and insertion report). That layout has the same 86,845 placed cells and 19,581 um² of cells and macros as the layout of commit ba51dc3 in the runs table.
+Unless a figure names another run, layout figures come from the layout of commit 40e15b0 (release candidate), which ``make layout`` built in a clean clone of that commit, with the RTL of commit 22ddb5e (its final DEF, floorplan log, scan stitching report, insertion report and cells check). That layout places 83,778 standard cells, taps, fill and decap left out, and its cells, taps and macros take 19,419 um².
 
 Outline
 -------
@@ -15,9 +15,9 @@ Item          Value
 ============  =====================================================================
 die           139.32 x 208.98 um (29,115 um²), origin at its south-west corner
 core          135.00 x 202.50 um at (2.16, 3.24) um, 750 rows of 2,500 sites
-placed cells  86,845 standard cells, without taps and fill
+placed cells  83,778 standard cells, without taps, fill and decap
 macros        18 SRAMs, 6,540.9 um²
-utilization   61.7% at the floorplan (synthesized cells and macros over the core)
+utilization   61.4% at the floorplan (synthesized cells and macros over the core)
 ============  =====================================================================
 
 Place every instance in R0, MX, MY or R180. A turn by 90 degrees would put the pins and the supply straps across the preferred directions of their layers. If you mirror an instance about its vertical axis (MY), the fabric pins face east, so the L2 must then sit on that side.
@@ -51,19 +51,19 @@ Each pin sits on the die edge. The table gives each interface's stretch of edge,
 =====  ===================================  =====  ====================  ====================  ==============
 Edge   Interface                            Pins   Stretch (um)          Pins placed (um)      Layers
 =====  ===================================  =====  ====================  ====================  ==============
-west   fab_wdat                             259    y 3.0 to 90.8         y 13.9 to 78.2        M4 159, M6 100
+west   fab_wdat                             259    y 3.0 to 90.8         y 17.3 to 56.3        M4 162, M6 97
 west   fab_req                              66     y 91.9 to 103.0       y 99.4 to 103.0       M4 38, M6 28
-west   fab_snp                              66     y 103.0 to 114.1      y 108.0 to 114.0      M4 39, M6 27
-west   fab_srsp                             275    y 114.1 to 160.4      y 114.1 to 160.2      M4 157, M6 118
+west   fab_snp                              66     y 103.0 to 114.1      y 107.1 to 114.0      M4 38, M6 28
+west   fab_srsp                             275    y 114.1 to 160.4      y 114.1 to 160.2      M4 156, M6 119
 west   fab_rdat                             271    y 160.4 to 206.0      y 160.4 to 175.2      M4 155, M6 116
-east   lnk_rx                               321    y 3.0 to 138.8        y 3.0 to 138.8        M4 187, M6 134
+east   lnk_rx                               321    y 3.0 to 138.8        y 3.0 to 138.0        M4 204, M6 117
 east   lnk_tx                               322    y 139.9 to 206.0      y 139.9 to 157.5      M4 184, M6 138
-north  reg_* and cfg_rst_n                  76     x 51.7 to 62.8        x 54.3 to 62.8        M5 44, M7 32
-north  agent_rst_n                          1                            x 62.94               M5
-north  agent_clk, scan_clk, cfg_clk,        4                            x 68.99, 74.99,       M5
-       link_clk                                                          80.99, 86.99
-north  link_rst_n                           1                            x 93.01               M7
-north  test_mode, scan_en, scan_in,         66     x 93.2 to 104.3       x 93.2 to 104.3       M5 37, M7 29
+north  reg_* and cfg_rst_n                  76     x 51.5 to 62.8        x 54.9 to 62.7        M5 43, M7 33
+north  agent_rst_n                          1                            x 62.84               M5
+north  agent_clk, scan_clk, cfg_clk,        4                            x 68.89, 74.89,       M5
+       link_clk                                                          80.89, 86.89
+north  link_rst_n                           1                            x 92.99               M5
+north  test_mode, scan_en, scan_in,         66     x 93.1 to 104.3       x 93.1 to 104.3       M5 42, M7 24
        scan_out
 =====  ===================================  =====  ====================  ====================  ==============
 
@@ -103,14 +103,14 @@ Every clock enters through its own pin, and the block generates no clock. The co
 Clock       Source                         Period    Root inside the block                Insertion at SS, min to max
                                                                                           (mean)
 ==========  =============================  ========  ===================================  ================================
-agent_clk   compute-die PLL                952 ps    OCC A (u_occ_agent)                  230.4 to 253.0 ps (238.9), func
-link_clk    die-to-die PHY PLL             714 ps    OCC B (u_occ_link)                   211.8 to 230.5 ps (217.4), func
-cfg_clk     package management controller  10 ns     clock switch (u_cfg_clock_switch)    106.1 to 107.2 ps (106.8), func
-scan_clk    test controller                10 ns     both OCCs and the clock switch       264.5 to 296.5 ps over the three
+agent_clk   compute-die PLL                952 ps    OCC A (u_occ_agent)                  217.1 to 255.5 ps (224.7), func
+link_clk    die-to-die PHY PLL             714 ps    OCC B (u_occ_link)                   211.6 to 229.7 ps (217.9), func
+cfg_clk     package management controller  10 ns     clock switch (u_cfg_clock_switch)    105.6 to 107.1 ps (106.5), func
+scan_clk    test controller                10 ns     both OCCs and the clock switch       245.5 to 290.3 ps over the three
                                                                                           trees, shift
 ==========  =============================  ========  ===================================  ================================
 
-The insertion figures are arrivals at the register and SRAM clock pins from the clock pin, from the insertion report of the final layout. At FF the means are 152.4 ps (agent_clk) and 140.9 ps (link_clk). The block's timing models carry these delays, so balance the L2's and the PHY's clocks against the models and not against the clock pins.
+The insertion figures are arrivals at the register and SRAM clock pins from the clock pin, from the insertion report of the final layout. At FF the means are 146.3 ps (agent_clk) and 141.9 ps (link_clk). The block's timing models carry these delays, so balance the L2's and the PHY's clocks against the models and not against the clock pins.
 
 What an OCC expects of its PLL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,13 +138,13 @@ A pattern runs as follows. The times come from the load-capture-unload simulatio
      - The PLLs keep running.
    * - 2
      - Load: raise scan_en with scan_clk low, then give one scan_clk pulse for each bit of the longest chain.
-     - 557 pulses load the longest chain. scan_en has 5 ns outside the block, and shift timing holds its path inside to 4.7 ns.
+     - 558 pulses load the longest chain. scan_en has 5 ns outside the block, and shift timing holds its path inside to 4.7 ns.
    * - 3
      - Stop scan_clk low and lower scan_en.
      - The testbench waits about 20 ns after the last shift pulse.
    * - 4
      - Each OCC synchronizes the fall, waits, and passes exactly two PLL pulses one period apart.
-     - The first pulse comes 13 to 14 PLL cycles after the fall reaches the OCC, one cycle later if its first synchronizer stage settles late. The simulation measured 12.2 to 13.3 ns from the scan_en fall. Both OCCs have finished within 16 ns of the fall at the OCC.
+     - The first pulse comes 13 to 14 PLL cycles after the fall reaches the OCC, one cycle later if its first synchronizer stage settles late. The simulation of the release candidate's netlist measured 12.3 to 13.3 ns from the scan_en fall. Both OCCs have finished within 16 ns of the fall at the OCC.
    * - 5
      - Give one scan_clk pulse with scan_en still low. It reaches only the register-port domain, whose flops take a slow capture.
      - The testbenches give it 40 ns after the fall, once both OCCs have finished, so that no cross-domain path is captured together with a PLL pulse.
@@ -169,12 +169,12 @@ The 32 chains run from scan_in[n] to scan_out[n]. Each chain stays within one cl
 =========  ============================  ======  =============  ===================
 Chains     Tree                          Chains  Flops each     Inverting chains
 =========  ============================  ======  =============  ===================
-0 to 18    OCC A (agent_clk)             19      556 or 557     the 14 of 557
+0 to 18    OCC A (agent_clk)             19      557 or 558     the 14 of 557
 19 to 30   OCC B (link_clk)              12      537 or 538     the 7 of 537
 31         register-port clock switch    1       70             none
 =========  ============================  ======  =============  ===================
 
-That is 17,097 scan flops (scan stitching report of the final layout). scan_en drives every scan flop and functional clock gate through a buffer tree of five levels. In shift mode scan_en is timed against scan_clk with 5 ns outside the block, and it also reaches each OCC's synchronizer, which shift mode bounds to its 10 ns wait. The chain list that the scan stitching writes (``build/flow/scan_stitch/chains.tsv``) names every flop of each chain by its instance and position, and your patterns are built from it.
+That is 17,107 scan flops (scan stitching report). scan_en drives every scan flop and functional clock gate through a buffer tree of five levels. In shift mode scan_en is timed against scan_clk with 5 ns outside the block, and it also reaches each OCC's synchronizer, which shift mode bounds to its 10 ns wait. The chain list that the scan stitching writes (``build/flow/scan_stitch/chains.tsv``) names every flop of each chain by its instance and position, and your patterns are built from it.
 
 Boundary timing
 ---------------
@@ -212,46 +212,65 @@ Rebuilding the views
 
 Every view is built from the committed files and the installed tools. build/ may be a link to a cache folder.
 
-=======================  ======================================================================
-Command                  Result
-=======================  ======================================================================
-``make layout``          synthesis, floorplan, grid, scan, placement, clock tree, routing and the
-                         final stage into build/flow, with the merged GDS
-``make handoff``         the hand-off views in build/handoff, from the final stage of the flow
-                         folder. It builds no layout stage itself, so run ``make layout`` first.
-                         Each view is rebuilt when the content of its inputs changes.
-``make views-check``     reads every hand-off view back in the open tools, and fails on a view
-                         that does not load or does not agree with the others
-``make signoff``         the layout from a clean checkout, the whole sign-off and the project's
-                         own checks, outside CI (about 36 GB)
-=======================  ======================================================================
+==========================  ======================================================================
+Command                     Result
+==========================  ======================================================================
+``make layout``             synthesis, floorplan, grid, scan, placement, clock tree, routing and the
+                            final stage into build/flow, with the merged GDS
+``make handoff``            the hand-off views, from the final stage of the flow folder (build/flow,
+                            or ``FLOW_DIR``) into the handoff folder beside it (``HANDOFF_DIR``).
+                            It builds no layout stage itself, so run ``make layout`` first. As
+                            with the flow's stages, each view is rebuilt only when the content of
+                            its inputs changes.
+``make views-check``        reads every hand-off view back in the open tools, and fails on a view
+                            that does not load or does not agree with the others
+``make views-check-bad``    runs the same read-back on the broken views in tests/cases/views_bad,
+                            and passes only when exactly 14 of its 17 items fail
+``make signoff``            the layout from a clean checkout, the whole sign-off and the project's
+                            own checks, outside CI (about 36 GB)
+==========================  ======================================================================
 
-``make handoff`` writes these files into build/handoff.
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes these files of ``vervain_ra`` into build/handoff.
 
 ==============================================  ======================================================================
 File                                            Contents
 ==============================================  ======================================================================
-vervain_ra.odb, vervain_ra.def                  the final stage's database, in the router's own format, and the same
-                                                layout as DEF, which OpenROAD reads
-vervain_ra.gds                                  the merged GDS of the flow's GDS step, with the 18 SRAM cells empty
-vervain_ra.lef                                  the abstract: the outline, every signal pin on its edge and layer as
-                                                placed, VDD and VSS on the M9 straps, and obstructions over the whole
-                                                outline on M1 to M9 and the threshold-voltage layers
-vervain_ra.v, vervain_ra_pg.v                   the scan-inserted final netlist without fill and taps, and the same
-                                                netlist with VDD and VSS ports and every cell's supply pins
-vervain_ra.spef                                 the final layout's parasitics. The kit has one set of extraction
-                                                rules, which sign-off reads at SS, TT and FF, so one file serves
-                                                every corner
+vervain_ra.odb, vervain_ra.def                  copies of the final stage's database and DEF
+vervain_ra.gds                                  a copy of the merged GDS that the flow's GDS step writes, with the 18
+                                                SRAM cells empty
+vervain_ra.lef                                  the abstract, written by ``write_abstract_lef -bloat_occupied_layers``:
+                                                the outline of 139.32 x 208.98 um, every signal pin on its edge and
+                                                layer as placed (M4 to M7), VDD and VSS on the M9 mesh straps, and an
+                                                obstruction over the whole outline on M1 to M9 and the
+                                                threshold-voltage layers
+vervain_ra.v                                    the scan-inserted netlist of the final stage without fill and tap
+                                                cells, which the equivalence check reads
+vervain_ra_pg.v                                 the same netlist written with ``-include_pwr_gnd``, with VDD and VSS
+                                                ports and the supply pins of every cell
+vervain_ra.spef                                 the parasitics of the final layout, extracted by the router with the
+                                                kit's rules (rcx_patterns.rules) and the flow's via resistances
 vervain_ra_ss.lib, vervain_ra_ff.lib            timing models of the functional mode at SS (0.63 V, 100 C) for setup
-                                                and FF (0.77 V, 0 C) for hold, each written with its corner alone and
-                                                from the functional constraints without input drive, and marked as
-                                                estimates in their headers
-vervain_ra_func.sdc, vervain_ra_shift.sdc,      each mode's constraints as the timer holds them after the clock tree,
-vervain_ra_capture.sdc                          with propagated clocks, in ps and fF. The reasons for the exceptions
-                                                stand in the project's constraint files and in *Vervain-RA
-                                                constraints*
-manifest.txt                                    each file with its SHA-256, the commit, and the flow run that it
-                                                came from
+                                                and FF (0.77 V, 0 C) for hold, written by ``write_timing_model``
+vervain_ra_func.sdc, vervain_ra_shift.sdc,      each mode's sign-off constraints as the timer holds them after the
+vervain_ra_capture.sdc                          clock tree, written by ``write_sdc``
+manifest.txt                                    each file with its SHA-256, the commit and the flow run
 ==============================================  ======================================================================
 
-The timing models cover the functional mode only. They hold setup and hold arcs from the fab_*, lnk_* and reg_* inputs to agent_clk, link_clk and cfg_clk, clock-to-output arcs to each interface's outputs, and those three pins as clock pins with their tree delays. The reset pins and scan_in have setup arcs alone, because the functional constraints take them out of hold. scan_en, test_mode and scan_clk are held by case analysis in that mode and have no arcs, so time the test modes with the block's own SDC and netlist. The model writer leaves out path exceptions that name -through or -to points, so a model can be tighter than the block. Put your own drivers in front of the model's input pins, since the models count none.
+The database is in the router's own format, which OpenROAD can't read, so pass the layout to OpenROAD as the DEF. The GDS is not complete for mask work, because the kit ships no layout for the macros. ASAP7 has one set of extraction rules, which sign-off reads at SS, TT and FF, so the one SPEF serves every corner.
+
+Each timing model is written in a session that holds its own corner alone, because with both corners loaded the FF model gets the SS clock-to-output. Both are written from the SPEF and from the functional constraints with the ``set_driving_cell`` lines taken out, so that the clock port's driver is not counted into every arc. Put your own drivers in front of each input pin, since the models count none. The models hold setup and hold arcs from the fab_* inputs to agent_clk, the lnk_* inputs to link_clk and the reg_* inputs to cfg_clk, clock-to-output arcs from the same clocks to each interface's outputs, and those three pins as clock pins with their tree delays. The reset pins and scan_in have setup arcs alone, because the functional constraints take them out of hold, and scan_out has clock-to-output arcs. scan_en, test_mode and scan_clk are held by case analysis in this mode and have no arcs, and neither have the ten input bits that the logic never reads. Time the test modes with the block's own SDC and netlist.
+
+In the SDC files the clocks are propagated, and each port budget is referred to a register whose clock arrival is near the mean at both SS and FF. Times are in ps and capacitances in fF, as in the kit's Liberty. The reason for each exception stands in the project's constraint files and in *Vervain-RA constraints*, not in these files.
+
+The manifest names the commit (``git rev-parse HEAD``, with ``-dirty`` where the work tree differs from it) and the flow run, which is the flow folder, the date of its final database and the hash of the final stage's inputs.
+
+Note these limits of the views.
+
+* The timing models are estimates. The SRAM macros have a typical view only, which every corner reads with a 10% derate, and both the header of each Liberty file and the manifest say so.
+* ``write_timing_model`` leaves out path exceptions that have -through or -to points, so a model can be tighter than the block.
+* The router extracts the SPEF, while sign-off extracts the layout again in OpenROAD from the DEF with the same rules. On an earlier layout (final-stage inputs ad5098df, built at about commit 2504285), the router's SPEF gave 134.8 pF of net capacitance against OpenROAD's 124.2 pF on the same nets, 8.5% more, and the median net 10% more. The models, and the parent's timing with this SPEF, are therefore somewhat pessimistic against the block's sign-off.
+
+``make views-check`` checks that the manifest's hashes hold, that the LEF and the DEF agree on outline, pins and pin shapes, that both netlists link at SS and FF, that the SPEF annotates every loaded net, that each mode's SDC reads on the netlist, and that each model loads with the netlist's ports, the functional clocks as clock pins and an arc at every port that reaches a cell and is not held. It judges nothing that the sign-off command judges. On the views of the layout of commit 40e15b0 (release candidate) it passed all 19 items.
