@@ -3,7 +3,7 @@ Vervain-RA design plan
 
 Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
 
-The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the lowest that the requirements accept. At that size the block places about 87,000 cells, more than the specification's 82,000, because of the link side and its crossings (see `Tracker size`_).
+The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the lowest that the requirements accept. At that size the block places about 84,000 cells, more than the specification's 82,000, because of the link side and its crossings (see `Tracker size`_).
 
 Units
 -----
@@ -454,24 +454,24 @@ The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW 
 Cell budget
 -----------
 
-The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage). The third gives the synthesis of the frozen RTL (commit e2832e0) in the layout of commit 646c29d, and the cells that the layout adds (86,845 placed cells less 73,984 synthesized, the same count as the layout of commit ba51dc3).
+The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage). The third gives the synthesis of the frozen RTL (commit e2832e0) in the layout of commit 646c29d, and the cells that the layout adds (86,845 placed cells less 73,984 synthesized, the same count as the layout of commit ba51dc3). The fourth gives the same for the layout of commit 40e15b0 (release candidate), whose RTL carries the snoop resolver change of commit 22ddb5e (units report of its synthesis stage, and 83,778 placed cells less 72,546 synthesized). Synthesis of the changed RTL also came out smaller in units that the change does not touch, such as the receive queue, so the two columns differ by more than the change.
 
-==============================================  ==============  =================  ===================
-Part                                            Planned at 128  First synthesis,   Frozen RTL, 48
-                                                                48 (56fa74b)       (e2832e0)
-==============================================  ==============  =================  ===================
-request tracker                                 36,000          15,216             15,859
-fabric port                                     6,000           9,086              8,890
-link transmit and receive with the crossings    20,000          34,526             35,052
-snoop resolver                                  4,000           6,287              7,948
-buffer control and read return                  5,000           3,644              4,402
-register port                                   2,000           1,413              1,411
-clocks, resets and glue logic                                   428                422
-synthesized                                     73,000          70,600             73,984
-clock tree, hold and repair                     16,000          not measured       12,861
-placed                                          89,000          78,725 before      86,845
+==============================================  ==============  =================  ===================  ===================
+Part                                            Planned at 128  First synthesis,   Frozen RTL, 48       Release candidate,
+                                                                48 (56fa74b)       (e2832e0)            48 (40e15b0)
+==============================================  ==============  =================  ===================  ===================
+request tracker                                 36,000          15,216             15,859               15,197
+fabric port                                     6,000           9,086              8,890                8,814
+link transmit and receive with the crossings    20,000          34,526             35,052               34,783
+snoop resolver                                  4,000           6,287              7,948                7,819
+buffer control and read return                  5,000           3,644              4,402                4,155
+register port                                   2,000           1,413              1,411                1,339
+clocks, resets and glue logic                                   428                422                  439
+synthesized                                     73,000          70,600             73,984               72,546
+clock tree, hold and repair                     16,000          not measured       12,861               11,232
+placed                                          89,000          78,725 before      86,845               83,778
                                                                 hold repair
-==============================================  ==============  =================  ===================
+==============================================  ==============  =================  ===================  ===================
 
 The link side came out far over its budget. The receive queue (15,411 cells in the frozen RTL, its 64 entries in flops) and the data FIFO (10,405) are the largest parts of it. The link side's row counts link transmit and receive, the receive queue, both transmit FIFOs and the synchronizers of the session state, the sent-pair count and the beat-0 toggles. The read-data buffer's control is counted with the buffers.
 
@@ -480,12 +480,12 @@ Tracker size
 
 The first synthesis at the planned 128 entries gave 93,501 cells, of which the tracker took 36,387 and the link side with its crossings about 34,300. Synthesis at 80 and at 48 entries gave 78,362 and 70,600 cells, so between 80 and 48 entries the design lost about 240 synthesized cells an entry. Placement at 48 entries, with scan flops, port buffers, repair buffers, the scan_en tree and the trial clock tree, gave 78,725 placed cells before hold repair (run record *Tracker size from the first synthesis*). 48 entries is the lowest value that the requirements accept, and TRACKER_ENTRIES is 48.
 
-The plan's figure of 82,000 placed cells does not hold at 48 entries. The routed layout of the frozen RTL places 86,845 cells, taps, fill and decap left out (layout of commit ba51dc3, and again of commit 646c29d), 5.9% over. The planned size is therefore about 87,000 placed cells at 48 entries. The link side and its crossings set it, not the tracker.
+The plan's figure of 82,000 placed cells does not hold at 48 entries. The layout of commit 40e15b0 (release candidate) places 83,778 cells, taps, fill and decap left out, 2.2% over. The routed layouts of the frozen RTL (commits ba51dc3 and 646c29d) placed 86,845, 5.9% over. The planned size is therefore about 84,000 placed cells at 48 entries. The link side and its crossings set it, not the tracker.
 
 * In the frozen RTL's synthesis (73,984 cells) the tracker takes 15,859 cells, 21%, and the link side with its crossings 35,052, 47%. The receive queue alone (15,411 cells) is about as large as the tracker.
-* The link side is 15,052 cells over its budget of 20,000, three times the 4,845 placed cells by which the layout exceeds 82,000. The fabric port (8,890 against 6,000) and the snoop resolver (7,948 against 4,000) are over their budgets too, by 6,838 cells together, less than half of the link side's excess. The tracker at 48 entries takes 20,141 cells less than its budget at 128, and that saving is already spent.
-* The layout adds 12,861 cells to the synthesized netlist (17%), inside the 16,000 planned for tree, hold and repair.
-* At about 240 synthesized cells an entry and 1.17 placed cells for each synthesized cell, 82,000 placed cells would need about 17 entries fewer, 31, which is below the accepted range. This estimate takes the cost of an entry from the first synthesis and the ratio from the routed layout.
+* The link side is 15,052 cells over its budget of 20,000 in the frozen RTL's synthesis and 14,783 over in the release candidate's, many times the 1,778 placed cells by which the release layout exceeds 82,000. The fabric port (8,890 against 6,000) and the snoop resolver (7,948 against 4,000) are over their budgets too, by 6,838 cells together in the frozen RTL, less than half of the link side's excess. The tracker at 48 entries takes 20,141 cells less than its budget at 128, and that saving is already spent.
+* The release layout adds 11,232 cells to its synthesized netlist (15%), and the layouts of the frozen RTL added 12,861 (17%), both inside the 16,000 planned for tree, hold and repair.
+* At about 240 synthesized cells an entry and 1.15 placed cells for each synthesized cell, 82,000 placed cells would need about 7 entries fewer, 41, which is below the accepted range. This estimate takes the cost of an entry from the first synthesis and the ratio from the release layout.
 
 The depth of the receive queue follows from the credit loop (`Depth and the credit loop`_), and the data FIFO carries whole 320-bit flits, so the function fixes the link side's size. Nothing is cut from the function to reach 82,000, and nothing is added to fill a budget. A smaller link side would let the tracker grow again.
 
@@ -568,29 +568,29 @@ west and east channel widths              floorplan of the layout of commit 646c
 cells by unit                             first synthesis, 48 (commit 56fa74b), and     see `Cell budget`_
                                           the frozen RTL (commit e2832e0)
 placed cells before hold repair           first synthesis, 48 (commit 56fa74b)          78,725
-placed cells                              layouts of commits ba51dc3 and 646c29d        86,845
-cells, clock tree, hold and repair        layouts of commits ba51dc3 and 646c29d        12,861 (placed less synthesized)
+placed cells                              layout of commit 40e15b0 (release candidate)  83,778
+cells, clock tree, hold and repair        layout of commit 40e15b0 (release candidate)  11,232 (placed less 72,546 synthesized)
 hold buffers at macro inputs              routed layout                                 not yet counted
-chains per tree and longest chain         scan stitching of the layout of commit        19, 12 and 1 chains, 557 flops
-                                          646c29d
+chains per tree and longest chain         scan stitching of the layout of commit        19, 12 and 1 chains, 558 flops
+                                          40e15b0 (release candidate)
 static IR drop, VDD and VSS               first full pass (commit 594b4aa)              within 3%, figure not recorded
 ========================================  ============================================  =========================================
 
 Clock insertion split
 ~~~~~~~~~~~~~~~~~~~~~
 
-The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics. The insertion report of the routed layout of commit 646c29d gives the split below, at SS with extracted wires and the late derate. The entry is the latest arrival at the input of the OCC or switch at the root, so the pin wire and the trunk. The exit adds the root's cells, in shift also the padding of the scan_clk branches. The last columns give the arrival at the register and SRAM clock pins below the root.
+The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics. The insertion report of the layout of commit 40e15b0 (release candidate) gives the split below, at SS with extracted wires and the late derate. The entry is the latest arrival at the input of the OCC or switch at the root, so the pin wire and the trunk. The exit adds the root's cells, in shift also the padding of the scan_clk branches. The last columns give the arrival at the register and SRAM clock pins below the root.
 
 =========  =====  =====================  ======  ======  ================  ======
 Clock      Mode   Root                   Entry   Exit    Arrival, min to   Margin
                                          (ps)    (ps)    max (ps)          (ps)
 =========  =====  =====================  ======  ======  ================  ======
-agent_clk  func   u_occ_agent            28.5    65.1    230.4 to 253.0    127.0
-link_clk   func   u_occ_link             28.5    66.3    211.8 to 230.5    149.5
-cfg_clk    func   u_cfg_clock_switch     27.1    60.7    106.1 to 107.2    272.8
-scan_clk   shift  u_occ_agent            23.9    99.1    264.5 to 287.1    92.9
-scan_clk   shift  u_occ_link             24.1    132.3   277.8 to 296.5    83.5
-scan_clk   shift  u_cfg_clock_switch     24.0    226.5   272.0 to 273.1    106.9
+agent_clk  func   u_occ_agent            27.5    65.1    217.1 to 255.5    124.5
+link_clk   func   u_occ_link             28.6    66.3    211.6 to 229.7    150.3
+cfg_clk    func   u_cfg_clock_switch     27.2    60.4    105.6 to 107.1    272.9
+scan_clk   shift  u_occ_agent            23.8    99.9    251.9 to 290.3    89.7
+scan_clk   shift  u_occ_link             24.0    100.2   245.5 to 263.7    116.3
+scan_clk   shift  u_cfg_clock_switch     23.9    226.1   271.4 to 273.0    107.0
 =========  =====  =====================  ======  ======  ================  ======
 
-The gate and OR cell of an OCC take about 37 ps at SS in functional mode, less than the 50 ps that the plan allowed. The worst insertion is 296.5 ps, on scan_clk through OCC B in shift, 83.5 ps inside the specification's 380 ps.
+The gate and OR cell of an OCC take about 38 ps at SS in functional mode, less than the 50 ps that the plan allowed. The worst insertion is 290.3 ps, on scan_clk through OCC A in shift, 89.7 ps inside the specification's 380 ps. On the routed layout of commit 646c29d it was 296.5 ps, through OCC B.
