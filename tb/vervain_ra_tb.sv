@@ -2297,6 +2297,54 @@ module vervain_ra_tb;
     end
   endtask
 
+  // Run 15: four answers with data kept across a link reset wait for the
+  // CopyBackAcks of their resends, eight snoops of dirty lines fill the
+  // outstanding-snoop table, and a ninth snoop goes ahead of the acks. It
+  // hangs with the RTL of commit 22ddb5e, so tb/runs.txt leaves it out.
+  task automatic run_keep_full();
+    addr_t kept[$];
+    addr_t dirty[$];
+    addr_t ninth;
+    int sent;
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+
+    // Four snoops at the L2 with their answers owed at a link reset
+    for (int k = 0; k < 4; k++) begin
+      kept.push_back(fresh_dirty());
+      u_home.hold_ack_line[kept[k]] = 1;
+    end
+    u_l2.answer_hold = 1;
+    foreach (kept[k])
+      u_home.send_snoop(kept[k], 1, 0);
+    `WAIT_FOR(u_l2.snoop_cycle.exists(kept[3]), 300, "four snoops taken at fab_snp")
+    agent_cycles(4);
+    pulse_resets(0, 1, 0);
+    u_l2.answer_hold = 0;
+    wait_session("the link reset with four answers owed");
+    `WAIT_FOR(u_home.resent_line.exists(kept[0]) && u_home.resent_line.exists(kept[3]), 600, "the four kept answers resent")
+    agent_cycles(40);
+
+    // Eight snoops of dirty lines, then a ninth ahead of the acknowledgements
+    for (int k = 0; k < 8; k++)
+      dirty.push_back(fresh_dirty());
+    foreach (dirty[k])
+      u_home.send_snoop(dirty[k], 1, 0);
+    `WAIT_FOR(u_home.snoops_out >= 16, 300, "eight snoops of dirty lines")
+    agent_cycles(60);
+    ninth = fresh_line();
+    sent = u_home.snoops_out;
+    u_home.send_snoop(ninth, 1, 0);
+    `WAIT_FOR(u_home.snoops_out == sent + 1, 100, "the ninth snoop")
+    agent_cycles(20);
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(!u_home.snoop_pending(ninth) && !u_home.snoop_pending(dirty[7]), 1000,
+              "every snoop answered once the acknowledgements of the resent lines are sent")
+    info("keep full: every answer reached the home");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2333,6 +2381,7 @@ module vervain_ra_tb;
           "credits":     run_credits();
           "random":      run_random();
           "park_full":   run_park_full();
+          "keep_full":   run_keep_full();
           "old_snoops":  run_old_snoops();
           default:       abort($sformatf("unknown test %s", part));
         endcase
