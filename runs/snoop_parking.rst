@@ -38,4 +38,12 @@ At commit aed0c0c ``tests/run_bench.sh`` passes all twelve runs of ``tb/runs.txt
 Not checked
 -----------
 
-The fix has not been through synthesis, equivalence, layout or sign-off. The interface specification's row for a snoop between the beats still says that such a snoop always reaches fab_snp after beat 1, and the design plan's Parking section still says that S0 stops with eight parked snoops. Both need the exception above. The models check the release with one table entry only, and leave link resets out. After a link reset, kept answers hold answers with data back while their CopyBackAcks come through the receive queue, and whether that can also fill the table has been neither modelled nor run.
+The fix has not been through synthesis, equivalence, layout or sign-off. The interface specification's row for a snoop between the beats still says that such a snoop always reaches fab_snp after beat 1, and the design plan's Parking section still says that S0 stops with eight parked snoops. Both need the exception above. The models check the release with one table entry only, and leave link resets out.
+
+The same stop hangs the link after a link reset, with a home that keeps its rules. Bench test keep_full (commit 0417d53, not in ``tb/runs.txt``) lets a link reset cut off four answers with data. The agent keeps them in its four keep lines and resends them as CopyBacks, and the home holds their CopyBackAcks while it snoops eight other dirty lines and then a ninth line. The L2's first answer with data waits at fab_srsp for a keep line, the eight snoops fill the table, S0 stops at the ninth snoop, and the four acknowledgements stand behind it::
+
+  ERROR at 1234.268 ns: timed out after 1000 agent cycles waiting for every snoop answered once the acknowledgements of the resent lines are sent
+    L2: ... 14 answers queued, ... answer shown 1
+    home: session state 2, 59 credits, ... 9 snoops active
+
+This is not fixed. Every fix found changes *Vervain-RA interface*, either the rule that an answer with data waits for a keep line or the home's freedom to hold the acknowledgement of a resent CopyBack while it sends more snoops.
