@@ -33,7 +33,7 @@ The model runs are those of commit eaa90c9, where the constant RELEASE_ON_STOP s
 
   ERROR at 1715.028 ns: timed out after 200 agent cycles waiting for the ninth snoop at the L2 while every beat 1 is held
 
-At commit aed0c0c ``tests/run_bench.sh`` passes all twelve runs of ``tb/runs.txt`` and the test-mode run (1.2 s together), and ``signoff run signoff/vervain_ra.toml --only design,bench`` passes design (14 of 14) and bench (18 of 18).
+At commit aed0c0c ``tests/run_bench.sh`` passes all twelve runs of ``tb/runs.txt`` and the test-mode run (1.2 s together), and ``signoff run signoff/vervain_ra.toml --only design,bench`` passes design (14 of 14) and bench (18 of 18). Both gave the same results again at commit 6e46d8d, after keep_full was added (the runs 1.9 s together).
 
 Not checked
 -----------
