@@ -274,7 +274,7 @@ Snoops that meet a read
    * - ReadData beat 1 has arrived, and beat 1 has not yet been transferred on fab_rdat
      - The snoop is parked. It reaches fab_snp only after the edge of the beat 1 transfer, never on the same edge. Messages behind it in the receive queue are not held up, and later snoops to other lines can pass it. A parked snoop has no latency bound, because it waits for fab_rdat_ready. The order between a released snoop and snoops of other lines is free.
    * - ReadData beat 0 has arrived, and beat 1 has not
-     - The home rules exclude this case. The agent counts the snoop in HOME_ERRORS and parks it as in the row above, so it reaches fab_snp only after beat 1 has been transferred on fab_rdat.
+     - The home rules exclude this case. The agent counts the snoop in HOME_ERRORS and parks it as in the row above, so it normally reaches fab_snp only after beat 1 has been transferred on fab_rdat. Such a park waits for beat 1 in the receive queue, so while the queue stops at a snoop for want of an outstanding-snoop table entry, the agent lets one of these snoops go on to fab_snp ahead of its read, one at a time. The L2 then answers it from the line's state before the read, and the home's view of that line may be wrong after this home error.
    * - Granted by the home, and its ReadData beat 0 has not arrived
      - The home rules exclude this case too, but the agent cannot tell it from the second row and passes the snoop to the L2.
 

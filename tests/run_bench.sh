@@ -90,7 +90,10 @@ while read -r top plusargs; do
     printf 'FAIL %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
     printf '     %s\n' "${reason:-$last}"
   fi
-done < <(sed 's/^+/vervain_ra_tb +/' tb/runs.txt; sed 's/^+/vervain_ra_test_tb +/' tb/test_runs.txt)
+# Runs of tb/open_runs.txt fail on the current RTL and are listed in
+# signoff/pending; they run here, outside the sign-off command's list
+done < <(sed 's/^+/vervain_ra_tb +/' tb/runs.txt; sed 's/^+/vervain_ra_test_tb +/' tb/test_runs.txt;
+         sed 's/^+/vervain_ra_tb +/' tb/open_runs.txt)
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'runs took %.1f s together\n' "$total"
 echo "$passed passed, $failed failed"
