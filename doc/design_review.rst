@@ -213,7 +213,7 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-1
      - A snoop that the home sends between the two beats of a ReadData is parked until the read's beat 1 has left fab_rdat, and it holds an entry of the outstanding-snoop table while its read-done still stands in the receive queue. Eight such snoops filled the table, S0 stopped at a ninth snoop sent ahead of their beat 1s, and no read-done behind it could be taken, so the receive queue and the link hung (bench run park_full on the RTL of commit e2832e0). The RTL's snoop priorities (answers ahead of requests at both transmit FIFOs, a released park ahead of the snoop in S2) and its parking had not been model-checked.
      - minor
-     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification and the plan do not yet state the early release. The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, not in the runs list), which needs an interface decision and is open.
+     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification states the early release (commit 3c56e1f). The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, kept in tb/open_runs.txt and listed in signoff/pending), which needs an interface decision and is open.
      - Bench run park_full, which hung before the fix and passes after it. Built pipeline model runs built_one_line, built_two_lines and built_between, and the variant built_park_full, which deadlocks without the release (runs/snoop_parking.rst).
    * - RV-2
      - The sign-off command's mutants check left mutant 26 alive in every run. It inverts one bit of the dropped-snoop state in the old-snoop line hold of place 2 of the outstanding-snoop table, so a read of the line of an old-session snoop in that place can reach the home while the L2 still owes the snoop's answer (the case of M-3). The reset run's case held a single old snoop, which always takes place 0, so a hold lost in places 1 to 7 showed in no run.
@@ -223,13 +223,13 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-3
      - The plan sized the block at about 82,000 placed cells. At TRACKER_ENTRIES 48, the lowest value accepted, the routed layout of commit ba51dc3 places 86,845 cells, 5.9% over, so no accepted size meets the plan's figure.
      - minor
-     - The planned size is corrected to about 87,000 placed cells at 48 entries, with its reason. The link side and its crossings take 35,052 of the frozen RTL's 73,984 synthesized cells, 15,052 over their budget, while the tracker is already at its smallest accepted size. The function is neither padded nor cut (*Vervain-RA design plan*, section Tracker size).
+     - The planned size is corrected to about 84,000 placed cells at 48 entries, with its reason (83,778 in the release candidate's layout, commit 40e15b0, after the snoop resolver change). The link side and its crossings take 35,052 of the frozen RTL's 73,984 synthesized cells, 15,052 over their budget, while the tracker is already at its smallest accepted size. The function is neither padded nor cut (*Vervain-RA design plan*, section Tracker size).
      - The placed cells of each routed layout in the runs table (86,845 at commits ba51dc3 and 646c29d), and the synthesis units report of the frozen RTL.
    * - RV-4
      - CI took about 45 to 50 minutes against the aim of 30, because its steps ran one after another although most of them do not depend on each other.
      - minor
      - Independent CI steps run side by side at pinned thread counts: the function checks beside the layout, and once the layout is built, the early constraint check beside the other layout checks (commit 43d0b24). No step is dropped, and each still reports its result.
-     - The CI dry run of the lanes, see runs/runs.rst.
+     - A dry run of .ci/run from a clean clone of commit 7b579da, with an empty HOME: 18 steps passed in 766 s (12.8 minutes), while a whole sign-off run used the same machine.
    * - RV-5
      - The runs table's area column gave one figure per run (19,581 um² for the layout of commit ba51dc3) without saying what it counts. It was the flow's design area, which counts the macros with the cells, so it could not be compared with the synthesized cell area or the utilization target.
      - minor
