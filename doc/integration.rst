@@ -83,14 +83,17 @@ VSS    13      3.16, 13.96, and every 10.8 um up to 132.76
 
 The specification allows a static drop of 3% on each rail, 21 mV of the 0.7 V typical supply, and the drops of the block and of the parent add. The sign-off IR check feeds each net over its M9 pins along their whole length, so its figure is the block's own drop from its M9 straps to its cells. It takes the workload's power with the specification's 2.0 mW for each 128x64 SRAM and 3.0 mW for each 256x64 SRAM. The parent may add the rest of the 3%, from its bumps to the block's M9 straps, on each rail.
 
-=====================================  =========================  ============================================
-Figure                                 Value                      Run
-=====================================  =========================  ============================================
-block's static IR drop, VDD and VSS    within 3%, figure not      first full pass (whole sign-off run on the
-                                       recorded                   layout of commit 594b4aa)
-parent's share of the 3%               3% less the block's
-                                       figure
-=====================================  =========================  ============================================
+=====================================  ===========================  ============================================
+Figure                                 Value                        Run
+=====================================  ===========================  ============================================
+block's static IR drop, VDD            1.34% (9.4 mV)               whole sign-off run on the layout of commit
+                                                                    40e15b0 (release candidate), IR check
+block's static IR drop, VSS            1.40% (9.8 mV)               as above
+parent's share of the 3%, VDD          1.66% (11.6 mV)              3% less the block's figure
+parent's share of the 3%, VSS          1.60% (11.2 mV)              3% less the block's figure
+=====================================  ===========================  ============================================
+
+The worst VDD drop is at a clock leaf buffer near (123.9, 30.5) um, beside the read-data block, and the worst VSS drop at a read-data SRAM (u_read_buffer/g_macro[6], at (117.9, 87.8) um).
 
 *Vervain-RA design plan*, section Power grid and IR drop, derives the current of the SRAM blocks and a bump plan for a 40 um bump grid. If your bumps land on the block's M9 with no grid of the parent between them, the parent's share holds the drop in the bump connections and along the block's M9 straps between the bumps, which the sign-off figure leaves out.
 
