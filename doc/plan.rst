@@ -449,7 +449,7 @@ This plan takes the compute die's bump sites over the block as a 40 um grid with
 
 The sign-off configuration names no feed points, so the sign-off IR check feeds each net along the whole of its M9 pins. Its figure is the drop from the M9 straps down to the cells. The drop along M9 between the bumps is not in it, and it counts toward the parent's share of the 3% (*Vervain-RA integration notes*, section Supplies and IR drop). If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
 
-The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The first full pass (the whole sign-off run on the layout of commit 594b4aa) ran the power and IR checks, and both passed, but its record keeps no figure.
+The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The first full pass (the whole sign-off run on the layout of commit 594b4aa) ran the power and IR checks, and both passed, but its record keeps no figure. The whole sign-off run on the layout of commit 40e15b0 (release candidate) gives a static drop of 1.34% (9.4 mV) on VDD and 1.40% (9.8 mV) on VSS.
 
 Cell budget
 -----------
@@ -565,15 +565,17 @@ standard-cell area                        synthesis of the frozen RTL (commit e2
 core and die outline                      floorplan of the layout of commit 646c29d     core 135.00 x 202.50 um, die 139.32 x
                                                                                         208.98 um
 west and east channel widths              floorplan of the layout of commit 646c29d     31.75 um and 15.08 um
-cells by unit                             first synthesis, 48 (commit 56fa74b), and     see `Cell budget`_
-                                          the frozen RTL (commit e2832e0)
+cells by unit                             first synthesis, 48 (commit 56fa74b), the     see `Cell budget`_
+                                          frozen RTL (commit e2832e0) and the release
+                                          candidate (commit 40e15b0)
 placed cells before hold repair           first synthesis, 48 (commit 56fa74b)          78,725
 placed cells                              layout of commit 40e15b0 (release candidate)  83,778
 cells, clock tree, hold and repair        layout of commit 40e15b0 (release candidate)  11,232 (placed less 72,546 synthesized)
 hold buffers at macro inputs              routed layout                                 not yet counted
 chains per tree and longest chain         scan stitching of the layout of commit        19, 12 and 1 chains, 558 flops
                                           40e15b0 (release candidate)
-static IR drop, VDD and VSS               first full pass (commit 594b4aa)              within 3%, figure not recorded
+static IR drop, VDD and VSS               whole sign-off run on the layout of commit    1.34% (9.4 mV) and 1.40% (9.8 mV)
+                                          40e15b0 (release candidate)
 ========================================  ============================================  =========================================
 
 Clock insertion split
