@@ -57,11 +57,11 @@
       "+test=workload",
       "+test=latency,park_full",
       "+test=snoop_sweep",
-      "+test=snoop_read",
-      "+test=rx_queue",
+      "+test=snoop_read,kept_in_transmit",
+      "+test=rx_queue,transmit_full",
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_sweep,old_snoops",
-      "+test=registers",
+      "+test=registers,counter_clear",
       "+test=home_errors",
       "+test=credits",
       "+test=random +seed=1",

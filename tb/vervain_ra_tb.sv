@@ -1701,6 +1701,7 @@ module vervain_ra_tb;
     wait_idle(400, "the read that the link reset ended");
     register_expect(REG_READ_ERRORS, 1, "READ_ERRORS after a link reset ended one read");
     register_write(REG_READ_ERRORS, 0);
+    register_expect(REG_READ_ERRORS, 0, "READ_ERRORS after a write");
 
     // The new session has 3 read and 2 copy-back credits
     u_home.hold_reads = 1;
@@ -2345,6 +2346,100 @@ module vervain_ra_tb;
     info("keep full: every answer reached the home");
   endtask
 
+  // Run 16: an error counter counts again right after the write that
+  // cleared it, before any other register access. The clear must act once,
+  // so the event after it is counted.
+  task automatic run_counter_clear();
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      // HOME_ERRORS
+      register_write(REG_HOME_ERRORS, 32'h0);
+      u_home.inject(slot_flit(copy_back_ack_slot(77)), 1, 0);
+      ra_tb_reference::expected_home_errors++;
+      agent_cycles(100);
+      register_expect(REG_HOME_ERRORS, 1, "HOME_ERRORS after a clear and one CopyBackAck for an idle entry");
+
+      // FABRIC_ERRORS
+      register_write(REG_FABRIC_ERRORS, 32'h0);
+      u_l2.stray_answer(0);
+      ra_tb_reference::expected_fabric_errors++;
+      wait_idle(200, "the stray snoop answer");
+      agent_cycles(100);
+      register_expect(REG_FABRIC_ERRORS, 1, "FABRIC_ERRORS after a clear and one stray snoop answer");
+    end
+    info("counter clear: HOME_ERRORS and FABRIC_ERRORS counted the event that followed each clear");
+  endtask
+
+  // Run 17: a snoop answered without data while lnk_tx_ready is held low and
+  // reads fill the message FIFO. The answer must wait for room and still
+  // reach the home.
+  task automatic run_transmit_full();
+    addr_t line;
+    int taken;
+    int answers_before;
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+
+    // Reads pile up behind the held link
+    u_home.ready_percent = 0;
+    taken = ra_tb_reference::requests.size();
+    for (int k = 0; k < 24; k++)
+      void'(u_l2.read(fresh_line(), 0, 0));
+    `WAIT_FOR(ra_tb_reference::requests.size() - taken >= 16, 300, "16 reads taken at fab_req with lnk_tx_ready low")
+    agent_cycles(60);
+
+    // Snoop a line that the L2 does not hold
+    line = fresh_line();
+    answers_before = u_l2.answers_given;
+    u_home.send_snoop(line, 1, 0);
+    `WAIT_FOR(u_l2.answers_given > answers_before, 300, "the L2's answer without data")
+    agent_cycles(60);
+    info($sformatf("transmit full: snoop answered without data with %0d reads taken and lnk_tx_ready low", ra_tb_reference::requests.size() - taken));
+    u_home.ready_percent = 100;
+    `WAIT_FOR(!u_home.snoop_pending(line), 1000, "the answer without data at the home once lnk_tx_ready rose")
+    settle(2000, "the reads held in link transmit");
+    info("transmit full: the answer and all 24 reads reached the home");
+  endtask
+
+  // Run 18: three SnoopRespData held in link transmit at a link reset, swept
+  // over 16 agent cycles of the answers' time. Every answer must come back
+  // in the new session as a resent CopyBack.
+  task automatic run_kept_in_transmit();
+    addr_t lines[3];
+    int answers_before;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    for (int offset = 0; offset < 16; offset++) begin
+      foreach (lines[k])
+        lines[k] = fresh_dirty();
+      settle(1000, "quiet before the held SnoopRespData");
+      u_home.ready_percent = 0;
+      agent_cycles(offset);
+
+      // Three answers, so that three buffer lines keep one each
+      answers_before = u_l2.answers_given;
+      foreach (lines[k])
+        u_home.send_snoop(lines[k], 1, 0);
+      `WAIT_FOR(u_l2.answers_given >= answers_before + 3, 300, "the L2's three answers with data")
+      agent_cycles(30);
+      pulse_resets(0, 1, 0);
+      u_home.ready_percent = 100;
+      wait_session("the link reset with the SnoopRespData held");
+      settle(1000, "the link reset with the SnoopRespData held");
+      foreach (lines[k]) begin
+        check_count++;
+        if (!u_home.resent_line.exists(lines[k]))
+          fail($sformatf("line 0x%0h: no resent CopyBack after a link reset took the SnoopRespData held in link transmit (offset %0d)",
+                         lines[k], offset));
+        ra_tb_reference::check_current(lines[k], $sformatf("after a link reset took its held SnoopRespData (offset %0d)", offset));
+      end
+    end
+    info("kept in transmit: all 48 held answers were resent after the link reset");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2383,6 +2478,9 @@ module vervain_ra_tb;
           "park_full":   run_park_full();
           "keep_full":   run_keep_full();
           "old_snoops":  run_old_snoops();
+          "counter_clear":     run_counter_clear();
+          "transmit_full":     run_transmit_full();
+          "kept_in_transmit":  run_kept_in_transmit();
           default:       abort($sformatf("unknown test %s", part));
         endcase
         part = "";
