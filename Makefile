@@ -227,6 +227,10 @@ clean-flow:
 
 FORCE:
 
+# ECO: the patched copy of the sources, its synthesis and its layout
+include eco/build.mk
+-include eco/layout.mk
+
 # Checks of every landing, in the order that the README lists them
 CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
