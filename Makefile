@@ -68,6 +68,11 @@ endef
 B := $(FLOW_DIR)
 DESIGN := vervain_ra
 
+# Layout that the hand-off and the own checks take, and its sign-off name:
+# the 1.0 flow unless the ECO's is given
+CHECK_FLOW ?= $(B)
+CHECK_NAME ?= $(DESIGN)
+
 # 1 synthesis
 synth: $(B)/synth/$(DESIGN).v
 $(B)/synth/stamp: $(SYNTH_FILES) $(SDC_FILES) FORCE
@@ -164,26 +169,26 @@ $(B)/route/$(DESIGN).png: $(B)/route/picture.stamp
 
 # Hand-off views of the final layout for integration. The target builds
 # no layout stage, so run it after make layout.
-HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
+HANDOFF_DIR ?= $(dir $(CHECK_FLOW))handoff
 H := $(HANDOFF_DIR)
 HANDOFF_SDCS ?= $(MODE_SDCS)
 HANDOFF_MODES := $(basename $(notdir $(HANDOFF_SDCS)))
 HANDOFF_INPUTS = flow/handoff.tcl flow/common.tcl $(SETTINGS) flow/settings/final.tcl flow/settings/handoff.tcl \
-                 $(PNR_HOOKS) $(B)/final/$(DESIGN).odb
+                 $(PNR_HOOKS) $(CHECK_FLOW)/final/$(DESIGN).odb
 HANDOFF_COPIES := $(addprefix $(H)/$(DESIGN),.odb .def .gds .v)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(addprefix $(H)/$(DESIGN),.lef _pg.v .spef _ss.lib _ff.lib) \
                  $(patsubst %,$(H)/$(DESIGN)_%.sdc,$(HANDOFF_MODES))
-handoff_run = HANDOFF_DIR=$(H) HANDOFF_STEP=$(1) $(call run_pnr,flow/handoff.tcl,$(H)/logs/$(2).log)
+handoff_run = FLOW_DIR=$(CHECK_FLOW) HANDOFF_DIR=$(H) HANDOFF_STEP=$(1) $(call run_pnr,flow/handoff.tcl,$(H)/logs/$(2).log)
 mode_sdc = $(filter %/$(1).sdc,$(HANDOFF_SDCS))
-.PHONY: handoff views-check views-check-bad
+.PHONY: handoff-views views-check views-check-bad
 .PRECIOUS: $(H)/logs/sdc_%.stamp $(H)/logs/model_%.stamp
-handoff: $(H)/manifest.txt
+handoff-views: $(H)/manifest.txt
 
 # Copies of the final database, DEF, netlist and merged GDS
 $(H)/logs/layout.stamp: FORCE
-	$(call stamp,$(addprefix $(B)/final/$(DESIGN),.odb .def .gds .v))
+	$(call stamp,$(addprefix $(CHECK_FLOW)/final/$(DESIGN),.odb .def .gds .v))
 $(HANDOFF_COPIES) &: $(H)/logs/layout.stamp
-	cp $(addprefix $(B)/final/$(DESIGN),.odb .def .gds .v) $(H)/
+	cp $(addprefix $(CHECK_FLOW)/final/$(DESIGN),.odb .def .gds .v) $(H)/
 
 # Abstract, powered netlist and parasitics
 $(H)/logs/views.stamp: FORCE
@@ -207,7 +212,7 @@ $(H)/$(DESIGN)_ff.lib: $(H)/logs/model_ff.stamp
 
 # Manifest with the commit, written afresh each time
 $(H)/manifest.txt: $(HANDOFF_VIEWS) FORCE
-	HANDOFF_DIR=$(H) HANDOFF_STEP=manifest tclsh flow/handoff.tcl
+	FLOW_DIR=$(CHECK_FLOW) HANDOFF_DIR=$(H) HANDOFF_STEP=manifest tclsh flow/handoff.tcl
 
 # Read every view back in the open tools
 VIEWS_CHECK = python3 scripts/read_views.py
@@ -238,13 +243,17 @@ CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan
 
 CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-bad layout-check layout-check-bad \
             equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
-            netlist-sims netlist-sims-bad early-checks views-check views-check-bad
+            netlist-sims netlist-sims-bad early-checks views-check views-check-bad \
+            eco-synth eco-function-checks eco-layout eco-layout-check eco-equivalence-check
 
 # Lanes of CI steps that run side by side, each on its own CPUs. The
-# function lane needs only the sources. The layout lane builds the layout,
-# and then the early check and the other layout checks run beside each other.
-CI_FUNCTION_STEPS := unit-tests function-checks
+# function lane needs only the sources, and synthesizes the ECO first. The
+# layout lane builds the layout and then the ECO's, once that synthesis has
+# ended, and then the early check and the other layout checks run beside
+# each other.
+CI_FUNCTION_STEPS := eco-synth unit-tests function-checks eco-function-checks
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
+CI_ECO_STEPS      := eco-layout eco-layout-check eco-equivalence-check
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
                      netlist-sims netlist-sims-bad views-check views-check-bad
@@ -274,12 +283,22 @@ define ci_lane
 	done
 endef
 
+# Wait until a step of another lane has a result, for at most an hour:
+# ci_wait STEP
+define ci_wait
+	for second in $$(seq 3600); do \
+	  grep -qE "^ci: (PASS|FAIL) $(1) " $(CI_OUT)/results.txt 2> /dev/null && break; sleep 1; \
+	done
+endef
+
 # Run every step, and keep going so that every failure is shown
 ci: tools-present
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
 	( $(call ci_lane,function,$(CI_FUNCTION_CPUS),4,$(CI_FUNCTION_STEPS)) ) & \
 	( $(call ci_lane,layout,$(CI_LAYOUT_CPUS),8,$(CI_LAYOUT_STEPS)); \
+	  $(call ci_wait,eco-synth); \
+	  $(call ci_lane,eco,$(CI_LAYOUT_CPUS),8,$(CI_ECO_STEPS)); \
 	  ( $(call ci_lane,early,$(CI_EARLY_CPUS),4,$(CI_EARLY_STEPS)) ) & \
 	  ( $(call ci_lane,checks,$(CI_CHECK_CPUS),4,$(CI_CHECK_STEPS)) ) & \
 	  wait ) & \
@@ -326,8 +345,8 @@ CHECK_LAYOUT = python3 scripts/check_layout.py
 .PHONY: layout-check layout-check-bad
 layout-check:
 	@mkdir -p $(CI_OUT)
-	$(CHECK_LAYOUT) --route $(B)/final/route.rpt --slack $(B)/final/slack.rpt --pending signoff/pending \
-	  2>&1 | tee $(CI_OUT)/layout_check.log
+	$(CHECK_LAYOUT) --route $(CHECK_FLOW)/final/route.rpt --slack $(CHECK_FLOW)/final/slack.rpt --pending signoff/pending \
+	  --design $(CHECK_NAME) 2>&1 | tee $(CI_OUT)/layout_check.log
 
 # The same gate must fail on a layout report with violations
 layout-check-bad:
@@ -340,31 +359,35 @@ layout-check-bad:
 # Netlist simulations of the final layout: scan shift through every chain,
 # OCC load-capture-unload and four-state reset, at zero delay and at SS and FF
 .PHONY: netlist-sims netlist-sims-bad
-netlist-sims: $(B)/final/$(DESIGN).odb
-	$(PIN) bash scripts/netlist_sims.sh
+netlist-sims: $(CHECK_FLOW)/final/$(DESIGN).odb
+	FLOW_DIR=$(CHECK_FLOW) $(PIN) bash scripts/netlist_sims.sh
 
 # Each netlist simulation must fail on its bad netlist
-netlist-sims-bad: $(B)/final/$(DESIGN).odb
-	$(PIN) bash scripts/netlist_sims.sh --bad
+netlist-sims-bad: $(CHECK_FLOW)/final/$(DESIGN).odb
+	FLOW_DIR=$(CHECK_FLOW) $(PIN) bash scripts/netlist_sims.sh --bad
 
 # Equivalence, clock and cell checks of a layout stage (final unless given)
 CHECK_OUT   := build/checks
 CHECK_STAGE ?= final
-CHECK_DB    ?= $(B)/$(CHECK_STAGE)/$(DESIGN).odb
-CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(B)/final/$(DESIGN).v,$(CHECK_OUT)/$(CHECK_STAGE)/$(DESIGN).v)
+CHECK_DB    ?= $(CHECK_FLOW)/$(CHECK_STAGE)/$(DESIGN).odb
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_FLOW)/final/$(DESIGN).v,$(CHECK_OUT)/$(CHECK_STAGE)/$(DESIGN).v)
+CHECK_RTL   ?=
 CHECK_MODES ?= $(MODE_SDCS)
 .PHONY: equivalence-check synth-equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad
 
-$(CHECK_OUT)/%/$(DESIGN).v: $(B)/%/$(DESIGN).odb
+$(CHECK_OUT)/%/$(DESIGN).v: $(CHECK_FLOW)/%/$(DESIGN).odb
 	@mkdir -p $(@D)
-	NETLIST_DB=$< NETLIST_OUT=$@ $(call run_pnr,scripts/write_netlist.tcl,$(@D)/write_netlist.log)
+	FLOW_DIR=$(CHECK_FLOW) NETLIST_DB=$< NETLIST_OUT=$@ $(call run_pnr,scripts/write_netlist.tcl,$(@D)/write_netlist.log)
 
-# Prove the layout's netlist equal to the RTL, scan held off
+# Prove the layout's netlist equal to the RTL, scan held off. CHECK_RTL
+# names a folder of patched RTL in place of rtl/.
 equivalence-check: $(CHECK_NETLIST)
-	$(PIN) tclsh tools/equivalence.tcl -netlist $(CHECK_NETLIST) -scan -out $(CHECK_OUT)/equivalence/$(CHECK_STAGE)
+	FLOW_DIR=$(CHECK_FLOW) $(PIN) tclsh tools/equivalence.tcl -netlist $(CHECK_NETLIST) -scan \
+	  $(if $(CHECK_RTL),-rtl_dir $(CHECK_RTL)) -out $(CHECK_OUT)/equivalence/$(CHECK_STAGE)
 
-synth-equivalence-check: $(B)/synth/$(DESIGN).v
-	$(PIN) tclsh tools/equivalence.tcl -netlist $< -out $(CHECK_OUT)/equivalence/synth
+synth-equivalence-check: $(CHECK_FLOW)/synth/$(DESIGN).v
+	FLOW_DIR=$(CHECK_FLOW) $(PIN) tclsh tools/equivalence.tcl -netlist $< $(if $(CHECK_RTL),-rtl_dir $(CHECK_RTL)) \
+	  -out $(CHECK_OUT)/equivalence/synth
 
 # The proof must fail on an RTL with one wrong output
 equivalence-check-bad: $(B)/synth/$(DESIGN).v
@@ -379,7 +402,7 @@ clock-check: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)/clocks
 	rm -f $(CHECK_OUT)/clocks/$(CHECK_STAGE).rpt
 	status=0; for corner in slow fast; do for sdc in $(CHECK_MODES); do \
-	  export CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=$$sdc CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_OUT)/clocks/$(CHECK_STAGE).rpt; \
+	  export FLOW_DIR=$(CHECK_FLOW) CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=$$sdc CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_OUT)/clocks/$(CHECK_STAGE).rpt; \
 	  $(call run_pnr,scripts/check_clocks.tcl,$(CHECK_OUT)/clocks/$(CHECK_STAGE)_$$(basename $$sdc .sdc)_$$corner.log) || status=1; \
 	done; done; exit $$status
 
@@ -387,7 +410,7 @@ clock-check: $(CHECK_DB)
 clock-check-bad: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)/clocks
 	rm -f $(CHECK_OUT)/clocks/bad.rpt
-	if CHECK_EDIT=tests/cases/clocks_bad/heavy_leaf.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=constraints/func.sdc \
+	if FLOW_DIR=$(CHECK_FLOW) CHECK_EDIT=tests/cases/clocks_bad/heavy_leaf.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_MODE_SDC=constraints/func.sdc \
 	   CHECK_CORNER=slow CHECK_REPORT=$(CHECK_OUT)/clocks/bad.rpt \
 	   $(call run_pnr,scripts/check_clocks.tcl,$(CHECK_OUT)/clocks/bad.log); then \
 	  echo "clock check passed a heavy leaf"; exit 1; fi
@@ -396,36 +419,66 @@ clock-check-bad: $(CHECK_DB)
 cell-check: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)/cells
 	rm -f $(CHECK_OUT)/cells/$(CHECK_STAGE).rpt
-	CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/$(CHECK_STAGE).rpt \
+	FLOW_DIR=$(CHECK_FLOW) CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/$(CHECK_STAGE).rpt \
 	  $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/$(CHECK_STAGE).log)
 
 # The cell check must fail on a layout of SLVT cells
 cell-check-bad: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)/cells
 	rm -f $(CHECK_OUT)/cells/bad.rpt
-	if CHECK_EDIT=tests/cases/cells_bad/all_slvt.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/bad.rpt \
+	if FLOW_DIR=$(CHECK_FLOW) CHECK_EDIT=tests/cases/cells_bad/all_slvt.tcl CHECK_DATABASE=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/cells/bad.rpt \
 	   $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/bad.log); then \
 	  echo "cell check passed a layout of SLVT cells"; exit 1; fi
 
-# Everything from a clean checkout to GDS, then the whole sign-off, the
-# project's own checks and the hand-off views. Outside CI: the sign-off run
-# needs about 36 GB. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-.PHONY: signoff
+# Everything from a clean checkout to GDS for release 1.0 and for the ECO,
+# then the whole sign-off of both, the project's own checks of both and
+# their hand-off views. Outside CI: each sign-off run needs about 25 GB and
+# 90 minutes. The two runs go side by side on their own CPUs unless
+# SIGNOFF_TOGETHER=no. SIGNOFF_FLAGS=--record writes both runs' figures to
+# runs/signoff.csv, each configuration's rows under its own name.
+.PHONY: signoff release
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: layout
+SIGNOFF_CPUS ?= 0-7
+ECO_SIGNOFF_CPUS ?= 8-14
+SIGNOFF_TOGETHER ?= yes
+OWN_CHECKS := layout-check equivalence-check clock-check cell-check netlist-sims views-check
+
+# One sign-off run with its console output in a log beside its folder:
+# $(call signoff_run,CPUS,CONFIGURATION,OUT,OPTIONS)
+signoff_run = mkdir -p build/signoff && taskset -c $(1) signoff run signoff/$(2).toml --out build/signoff/$(3) \
+              -j $(SIGNOFF_JOBS) $(4) 2>&1 | tee build/signoff/$(3).log
+ECO_SIGNOFF_VARS = -D flow=$(ECO_FLOW) -D start=$(B) -D src=$(ECO_SRC)
+
+# Both sign-off runs, marking a failure in the shell's variable failed:
+# $(call signoff_both,OUT,ECO_OUT,OPTIONS)
+define signoff_both
+	if [ "$(SIGNOFF_TOGETHER)" = yes ]; then \
+	  ( $(call signoff_run,$(SIGNOFF_CPUS),$(DESIGN),$(1),-D flow=$(B) $(3)) ) & first=$$!; \
+	  ( $(call signoff_run,$(ECO_SIGNOFF_CPUS),$(DESIGN)_eco1,$(2),$(ECO_SIGNOFF_VARS) $(3)) ) & second=$$!; \
+	  wait $$first || failed=1; wait $$second || failed=1; \
+	else \
+	  $(call signoff_run,$(SIGNOFF_CPUS),$(DESIGN),$(1),-D flow=$(B) $(3)) || failed=1; \
+	  $(call signoff_run,$(ECO_SIGNOFF_CPUS),$(DESIGN)_eco1,$(2),$(ECO_SIGNOFF_VARS) $(3)) || failed=1; \
+	fi; \
+	echo "signoff: release 1.0: $$(tail -n 1 build/signoff/$(1).log)"; \
+	echo "signoff: ECO 1: $$(tail -n 1 build/signoff/$(2).log)"
+endef
+
+signoff: layout eco-layout
 	@failed=0; \
-	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	for step in layout-check equivalence-check clock-check cell-check netlist-sims views-check; do \
+	$(call signoff_both,full,eco1-full,$(SIGNOFF_FLAGS)); \
+	for step in $(OWN_CHECKS) $(addprefix eco-,$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step failed"; failed=1; }; \
 	done; exit $$failed
 
-# Release run on the layout that make signoff built. Sign-off compares its
-# figures with runs/signoff.csv, which a whole run with --record writes
+# Release runs on the layouts that make signoff built. Sign-off compares
+# their figures with runs/signoff.csv, which whole runs with --record write
 # first: make signoff SIGNOFF_FLAGS=--record, then commit the file.
-.PHONY: release
 release:
-	$(PIN) signoff run signoff/vervain_ra.toml -D flow=$(B) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
+	@failed=0; \
+	$(call signoff_both,release,eco1-release,--release); \
+	exit $$failed
 
 # Protocol models, outside CI
 .PHONY: model

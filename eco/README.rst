@@ -44,3 +44,38 @@ Run the patched testbench from the copy, where it builds under the copy's own
 
     make eco-src
     build/eco/src/tests/run_bench.sh
+
+Checks and sign-off
+-------------------
+
+``make eco-layout`` builds the ECO's layout in ``build/eco/flow`` from the 1.0
+routed database in ``build/flow`` and the patched synthesis. The project's own
+checks then run on it by the rules of release 1.0, each as ``make eco-CHECK``
+(``eco-layout-check``, ``eco-equivalence-check``, ``eco-clock-check``,
+``eco-cell-check``, ``eco-netlist-sims``, ``eco-views-check``). These set the
+variables below, which you can also give to any check yourself.
+
+==============  ============================  =================================
+Variable        ECO value                     Used for
+==============  ============================  =================================
+``CHECK_FLOW``  ``build/eco/flow``            layout under check
+``CHECK_NAME``  ``vervain_ra-eco1``           open items that the gate accepts
+``CHECK_RTL``   ``build/eco/src/rtl``         RTL of the equivalence proof
+``CHECK_OUT``   ``build/eco/checks``          check reports
+``HANDOFF_DIR`` ``build/eco/handoff``         hand-off views
+``SIMS_DIR``    ``build/eco/sims``            netlist simulations
+==============  ============================  =================================
+
+``make handoff`` writes the views of release 1.1 from the ECO's database into
+``build/eco/handoff``. ``make handoff-views`` writes those of release 1.0 into
+``build/handoff``.
+
+The sign-off configuration of the ECO is ``signoff/vervain_ra_eco1.toml``
+(name ``vervain_ra-eco1``). It reads the design list and the bench of the
+patched copy, so run ``make eco-src`` before a run of your own. Its open items
+are the rows of ``signoff/pending`` whose keys begin with ``vervain_ra-eco1:``.
+``make signoff`` builds both layouts, runs the sign-off of release 1.0 on
+CPUs 0 to 7 and that of the ECO on CPUs 8 to 14 side by side, and then the
+own checks of both. With ``SIGNOFF_FLAGS=--record`` both runs write their
+figures to ``runs/signoff.csv``, where each configuration's rows carry its
+name. ``make release`` runs the release bars of both on the same build.
