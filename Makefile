@@ -261,6 +261,10 @@ CI_FUNCTION_CPUS  := 8-14
 CI_LAYOUT_CPUS    := 0-7
 CI_EARLY_CPUS     := 0-3
 CI_CHECK_CPUS     := 4-7
+CI_FUNCTION_THREADS := 4
+CI_LAYOUT_THREADS   := 8
+CI_EARLY_THREADS    := 4
+CI_CHECK_THREADS    := 4
 
 # Every tool that a step calls must be on the path
 .PHONY: tools-present
@@ -274,7 +278,7 @@ tools-present:
 define ci_lane
 	for step in $(4); do \
 	  echo "ci: step $$step (CPUs $(2))"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory FLOW_CPUS=$(2) FLOW_THREADS=$(3) $$step >> $(CI_OUT)/lane_$(1).log 2>&1; then \
+	  if $(MAKE) --no-print-directory FLOW_CPUS=$(2) FLOW_THREADS=$(3) CHECK_JOBS=$(3) $$step >> $(CI_OUT)/lane_$(1).log 2>&1; then \
 	    echo "ci: PASS $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_OUT)/results.txt; \
 	  else \
 	    echo "ci: FAIL $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_OUT)/results.txt; \
@@ -295,12 +299,12 @@ endef
 ci: tools-present
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
-	( $(call ci_lane,function,$(CI_FUNCTION_CPUS),4,$(CI_FUNCTION_STEPS)) ) & \
-	( $(call ci_lane,layout,$(CI_LAYOUT_CPUS),8,$(CI_LAYOUT_STEPS)); \
+	( $(call ci_lane,function,$(CI_FUNCTION_CPUS),$(CI_FUNCTION_THREADS),$(CI_FUNCTION_STEPS)) ) & \
+	( $(call ci_lane,layout,$(CI_LAYOUT_CPUS),$(CI_LAYOUT_THREADS),$(CI_LAYOUT_STEPS)); \
 	  $(call ci_wait,eco-synth); \
-	  $(call ci_lane,eco,$(CI_LAYOUT_CPUS),8,$(CI_ECO_STEPS)); \
-	  ( $(call ci_lane,early,$(CI_EARLY_CPUS),4,$(CI_EARLY_STEPS)) ) & \
-	  ( $(call ci_lane,checks,$(CI_CHECK_CPUS),4,$(CI_CHECK_STEPS)) ) & \
+	  $(call ci_lane,eco,$(CI_LAYOUT_CPUS),$(CI_LAYOUT_THREADS),$(CI_ECO_STEPS)); \
+	  ( $(call ci_lane,early,$(CI_EARLY_CPUS),$(CI_EARLY_THREADS),$(CI_EARLY_STEPS)) ) & \
+	  ( $(call ci_lane,checks,$(CI_CHECK_CPUS),$(CI_CHECK_THREADS),$(CI_CHECK_STEPS)) ) & \
 	  wait ) & \
 	wait; \
 	for step in $(CI_STEPS); do \
@@ -318,8 +322,9 @@ unit-tests:
 
 # Lock, design description, the top-level testbench, its mutants and the
 # RTL's coverage, by the sign-off command
+CHECK_JOBS ?= 4
 function-checks:
-	$(PIN) signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 4
+	$(PIN) signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CHECK_JOBS)
 
 # Floorplan and scan targets on the trial tree's layout
 floorplan-check: $(B)/cts/$(DESIGN).odb
@@ -336,7 +341,7 @@ floorplan-check-bad:
 
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb
-	$(PIN) signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j 4
+	$(PIN) signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j $(CHECK_JOBS)
 
 # Gate on the final layout's reports: router violations, unrouted nets, and
 # negative slack at SS or FF that the open-item list does not name. It

@@ -63,4 +63,4 @@ handoff: eco-handoff-views
 .PHONY: eco-function-checks
 eco-function-checks: eco-src
 	$(PIN) signoff run signoff/vervain_ra_eco1.toml --only lock,design,bench,coverage,mutants \
-	  --out $(CI_OUT)/eco_function -j 4
+	  --out $(CI_OUT)/eco_function -j $(CHECK_JOBS)
