@@ -124,6 +124,11 @@ scheme = "synchroniser"
 from = ["u_link_rx.beat0_toggle"]
 reason = "one toggle per read-data line, flipped by each ReadData beat 0, each bit into its own two-flop synchronizer on the agent clock and compared alone"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.ack_toggle"]
+reason = "one toggle per keep line, flipped by each CopyBackAck of tags 124 to 127, each bit into its own two-flop synchronizer on the agent clock and compared alone with the agent's copy"
+
 # Crossings: qualified words
 
 [[crossing]]
