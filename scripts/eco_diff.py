@@ -1,0 +1,726 @@
+#!/usr/bin/env python3
+"""Functional ECO from two synthesized netlists"""
+
+import argparse
+import collections
+import concurrent.futures
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+# Drive strength and threshold flavour, which leave a cell's function alone
+DRIVE = re.compile(r"^(.+?)x[0-9p]+(f|DC)?_ASAP7_75t_(R|L|SL)$")
+MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
+BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+
+
+def fail(message):
+    print(f"eco_diff: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def function_of(master):
+    match = DRIVE.match(master)
+    return match.group(1) if match else master
+
+
+def register_name(name):
+    """A register's name without the suffix that synthesis adds for its kind"""
+    return name.split("$", 1)[0]
+
+
+def hierarchy(name):
+    return name.rsplit("/", 1)[0] + "/" if "/" in name else ""
+
+
+class Expression:
+    """A cell function of the Liberty syntax, as Python and as SMT-LIB"""
+
+    TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()&|'])")
+
+    def __init__(self, text):
+        self.text = text
+        self.tokens = []
+        position = 0
+        text = text.strip()
+        while position < len(text):
+            match = self.TOKEN.match(text, position)
+            if not match:
+                raise ValueError(f"unparsed function {text!r}")
+            self.tokens.append(match.group(1))
+            position = match.end()
+            while position < len(text) and text[position].isspace():
+                position += 1
+        self.index = 0
+        self.tree = self.parse_or()
+        if self.index != len(self.tokens):
+            raise ValueError(f"unparsed function {text!r}")
+        self.inputs = sorted(self.names(self.tree))
+        self.python = compile(self.as_python(self.tree), text, "eval")
+
+    def peek(self):
+        return self.tokens[self.index] if self.index < len(self.tokens) else None
+
+    def take(self):
+        self.index += 1
+        return self.tokens[self.index - 1]
+
+    def parse_or(self):
+        node = self.parse_xor()
+        while self.peek() in ("+", "|"):
+            self.take()
+            node = ("or", node, self.parse_xor())
+        return node
+
+    def parse_xor(self):
+        node = self.parse_and()
+        while self.peek() == "^":
+            self.take()
+            node = ("xor", node, self.parse_and())
+        return node
+
+    def parse_and(self):
+        node = self.parse_not()
+        while self.peek() in ("*", "&") or (self.peek() not in (None, "+", "|", "^", ")", "'")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            node = ("and", node, self.parse_not())
+        return node
+
+    def parse_not(self):
+        if self.peek() == "!":
+            self.take()
+            return ("not", self.parse_not())
+        token = self.take()
+        if token == "(":
+            node = self.parse_or()
+            if self.take() != ")":
+                raise ValueError(f"unbalanced function {self.text!r}")
+        elif token in ("0", "1"):
+            node = ("constant", token)
+        else:
+            node = ("pin", token)
+        while self.peek() == "'":
+            self.take()
+            node = ("not", node)
+        return node
+
+    def names(self, node):
+        if node[0] == "pin":
+            return {node[1]}
+        if node[0] == "constant":
+            return set()
+        return set().union(*(self.names(child) for child in node[1:]))
+
+    def as_python(self, node):
+        kind = node[0]
+        if kind == "pin":
+            return f"v[{node[1]!r}]"
+        if kind == "constant":
+            return "MASK" if node[1] == "1" else "0"
+        if kind == "not":
+            return f"(MASK ^ {self.as_python(node[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return f"({self.as_python(node[1])} {operator} {self.as_python(node[2])})"
+
+    def as_smt(self, node, pins):
+        kind = node[0]
+        if kind == "pin":
+            return pins[node[1]]
+        if kind == "constant":
+            return "true" if node[1] == "1" else "false"
+        if kind == "not":
+            return f"(not {self.as_smt(node[1], pins)})"
+        return f"({kind} {self.as_smt(node[1], pins)} {self.as_smt(node[2], pins)})"
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.cells = {}
+        self.pins = collections.defaultdict(list)
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        self.ports = {}
+        self.functions = {}
+        with open(path) as source:
+            for number, line in enumerate(source, start=1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "cell" and len(fields) == 6:
+                    name, master, kind = fields[1:4]
+                    self.cells[name] = (master, kind, int(fields[4]), int(fields[5]))
+                elif fields[0] == "pin" and len(fields) == 6:
+                    inst, pin, direction, signal, net = fields[1:]
+                    self.pins[inst].append((pin, direction, signal, net))
+                    if not net:
+                        continue
+                    if direction == "OUTPUT":
+                        if net in self.driver:
+                            fail(f"{path}:{number}: net {net} has two drivers")
+                        self.driver[net] = ("cell", inst, pin)
+                    else:
+                        self.loads[net].append(("cell", inst, pin))
+                elif fields[0] == "port" and len(fields) == 4:
+                    name, direction, net = fields[1:]
+                    self.ports[name] = (direction, net)
+                    if direction == "INPUT":
+                        self.driver[net] = ("port", name, "")
+                    else:
+                        self.loads[net].append(("port", name, ""))
+                elif fields[0] == "function" and len(fields) == 4:
+                    master, pin, text = fields[1:]
+                    if text:
+                        try:
+                            self.functions[(master, pin)] = Expression(text)
+                        except ValueError as error:
+                            fail(f"{path}:{number}: {error}")
+                else:
+                    fail(f"{path}:{number}: unparsed line {line.strip()[:80]!r}")
+        if not self.cells:
+            fail(f"{path}: no cells")
+        self.registers = {}
+        for name, (master, kind, _, _) in self.cells.items():
+            if kind == "sequential":
+                base = register_name(name)
+                if base in self.registers:
+                    fail(f"{path}: two registers named {base}")
+                self.registers[base] = name
+        self.structure = {}
+        self.values = {}
+        self.leaves = {}
+
+    def net_of(self, inst, pin):
+        for name, _, _, net in self.pins[inst]:
+            if name == pin:
+                return net
+        return ""
+
+    def inputs(self, inst):
+        return sorted((pin, net) for pin, direction, _, net in self.pins[inst] if direction != "OUTPUT")
+
+    def leaf(self, net):
+        """Key of a net that no logic cell drives: a register, block or port
+        output, or nothing"""
+        source = self.driver.get(net)
+        if source is None:
+            return ("undriven", net)
+        if source[0] == "port":
+            return ("port", source[1])
+        _, inst, pin = source
+        kind = self.cells[inst][1]
+        if kind == "sequential":
+            return ("register", register_name(inst), pin)
+        if kind == "block":
+            return ("block", inst, pin)
+        return None
+
+    def function(self, inst, pin):
+        master = self.cells[inst][0]
+        expression = self.functions.get((master, pin))
+        if expression is None:
+            fail(f"{self.path}: no function for {master} pin {pin}")
+        return expression
+
+    def order(self, nets):
+        """Nets in the fan-in of some nets, drivers first"""
+        done = set()
+        ordered = []
+        for start in nets:
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in done:
+                    continue
+                if expanded or self.leaf(net) is not None:
+                    done.add(net)
+                    ordered.append(net)
+                    continue
+                stack.append((net, True))
+                _, inst, _ = self.driver[net]
+                for _, input_net in self.inputs(inst):
+                    if input_net and input_net not in done:
+                        stack.append((input_net, False))
+        return ordered
+
+    def number(self, table, values, inverted):
+        """Give every net a structure number, equal in two netlists for equal
+        structure up to drive and flavour, and simulated values over random
+        patterns of the leaves"""
+        for net in self.order(list(self.driver) + list(self.loads)):
+            key = self.leaf(net)
+            if key is not None:
+                if key not in values:
+                    values[key] = random.getrandbits(PATTERNS)
+                self.values[net] = values[key]
+                self.leaves[net] = key
+                self.structure[net] = table.setdefault(key, len(table))
+                continue
+            _, inst, pin = self.driver[net]
+            master = self.cells[inst][0]
+            pins = {p: n for p, n in self.inputs(inst)}
+            expression = self.function(inst, pin)
+            for name in expression.inputs:
+                if not pins.get(name):
+                    fail(f"{self.path}: input {name} of {inst} is unconnected")
+            self.values[net] = eval(expression.python, {"MASK": MASK},
+                                    {"v": {p: self.values[n] for p, n in pins.items() if n}}) & MASK
+            # A buffer passes its input's number, and a double inversion too
+            function = function_of(master)
+            if function in BUFFERS:
+                self.structure[net] = self.structure[pins["A"]]
+                continue
+            if function == "INV" and self.structure[pins["A"]] in inverted:
+                self.structure[net] = inverted[self.structure[pins["A"]]]
+                continue
+            key = ("logic", function, pin,
+                   tuple((p, self.structure[n] if n else -1) for p, n in sorted(pins.items())))
+            self.structure[net] = table.setdefault(key, len(table))
+            if function == "INV":
+                inverted[self.structure[net]] = self.structure[pins["A"]]
+
+
+class Prover:
+    """Proves pairs of nets of the two netlists equal, with an SMT solver
+    on their logic in terms of the shared leaves"""
+
+    def __init__(self, old, new, timeout_ms, jobs):
+        self.netlists = {"o": old, "n": new}
+        self.timeout_ms = timeout_ms
+        self.jobs = jobs
+        self.calls = 0
+        if shutil.which("z3") is None:
+            fail("z3 is not on the PATH")
+
+    def prove(self, pairs, label):
+        """Prove the pairs in batches, and report the progress"""
+        batches = [pairs[first:first + 250] for first in range(0, len(pairs), 250)]
+        results = [None] * len(batches)
+        with concurrent.futures.ThreadPoolExecutor(self.jobs) as pool:
+            running = {pool.submit(self.prove_batch, batch): index for index, batch in enumerate(batches)}
+            for future in concurrent.futures.as_completed(running):
+                results[running[future]] = future.result()
+                tried = sum(len(r) for r in results if r is not None)
+                equal = sum(sum(r) for r in results if r is not None)
+                print(f"eco_diff: {label}: {tried} of {len(pairs)} tried, {equal} proved equal")
+        return [answer for batch in results for answer in batch]
+
+    def prove_batch(self, pairs):
+        if not pairs:
+            return []
+        self.calls += 1
+        leaf_names = {}
+        lines = [f"(set-option :timeout {self.timeout_ms})"]
+        for tag, netlist in self.netlists.items():
+            wanted = [pair[0 if tag == "o" else 1] for pair in pairs]
+            names = {}
+            for net in netlist.order(wanted):
+                key = netlist.leaves.get(net) or netlist.leaf(net)
+                if key is not None:
+                    if key not in leaf_names:
+                        leaf_names[key] = f"l{len(leaf_names)}"
+                        lines.append(f"(declare-const {leaf_names[key]} Bool)")
+                    names[net] = leaf_names[key]
+                    continue
+                _, inst, pin = netlist.driver[net]
+                pins = {p: names[n] for p, n in netlist.inputs(inst) if n}
+                name = f"{tag}{len(names)}"
+                expression = netlist.function(inst, pin)
+                lines.append(f"(define-fun {name} () Bool {expression.as_smt(expression.tree, pins)})")
+                names[net] = name
+            if tag == "o":
+                old_names = names
+            else:
+                new_names = names
+        for old_net, new_net in pairs:
+            lines.append(f"(push)(assert (xor {old_names[old_net]} {new_names[new_net]}))(check-sat)(pop)")
+        result = subprocess.run(["z3", "-in"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+            fail(f"the solver gave {len(answers)} answers for {len(pairs)} proofs: {result.stderr[:400]}")
+        return [answer == "unsat" for answer in answers]
+
+
+class Sweeper:
+    """Proves pairs of nets equal in one miter, which the logic optimizer's
+    SAT sweep reduces. An output left constant zero is a proof; the solver
+    then tries the rest one by one."""
+
+    def __init__(self, old, new, work, fallback):
+        self.netlists = {"o": old, "n": new}
+        self.work = work
+        self.fallback = fallback
+        if shutil.which("yosys-abc") is None:
+            fail("yosys-abc is not on the PATH")
+
+    def gates(self, node, pins, out, lines, counter):
+        kind = node[0]
+        if kind == "pin":
+            return pins[node[1]]
+        if kind == "constant":
+            name = f"k{next(counter)}"
+            lines.append(f".names {name}" + ("\n1" if node[1] == "1" else ""))
+            return name
+        if kind == "not":
+            child = self.gates(node[1], pins, None, lines, counter)
+            name = out or f"g{next(counter)}"
+            lines.append(f".names {child} {name}\n0 1")
+            return name
+        left = self.gates(node[1], pins, None, lines, counter)
+        right = self.gates(node[2], pins, None, lines, counter)
+        name = out or f"g{next(counter)}"
+        cover = {"and": "11 1", "or": "1- 1\n-1 1", "xor": "10 1\n01 1"}[kind]
+        lines.append(f".names {left} {right} {name}\n{cover}")
+        return name
+
+    def prove(self, pairs, label):
+        if not pairs:
+            return []
+        counter = iter(range(10 ** 9))
+        leaf_names = {}
+        body = []
+        names = {}
+        for tag, netlist in self.netlists.items():
+            wanted = [pair[0 if tag == "o" else 1] for pair in pairs]
+            names[tag] = {}
+            for net in netlist.order(wanted):
+                key = netlist.leaves.get(net) or netlist.leaf(net)
+                if key is not None:
+                    if key not in leaf_names:
+                        leaf_names[key] = f"l{len(leaf_names)}"
+                    names[tag][net] = leaf_names[key]
+                    continue
+                _, inst, pin = netlist.driver[net]
+                pins = {p: names[tag][n] for p, n in netlist.inputs(inst) if n}
+                expression = netlist.function(inst, pin)
+                name = f"{tag}{next(counter)}"
+                result = self.gates(expression.tree, pins, name, body, counter)
+                if result != name:
+                    body.append(f".names {result} {name}\n1 1")
+                names[tag][net] = name
+        outputs = []
+        for index, (old_net, new_net) in enumerate(pairs):
+            outputs.append(f"m{index}")
+            body.append(f".names {names['o'][old_net]} {names['n'][new_net]} m{index}\n10 1\n01 1")
+        miter = f"{self.work}/miter.blif"
+        with open(miter, "w") as out:
+            out.write(".model miter\n.inputs " + " ".join(leaf_names.values()) + "\n")
+            out.write(".outputs " + " ".join(outputs) + "\n")
+            out.write("\n".join(body) + "\n.end\n")
+        swept = f"{self.work}/swept.blif"
+        script = f"read_blif {miter}; strash; fraig; fraig; write_blif {swept}"
+        result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"the logic optimizer stopped: {result.stdout[-400:]} {result.stderr[-400:]}")
+        text = open(swept).read().replace("\\\n", " ")
+        zero = set()
+        lines = text.split("\n")
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == ".names" and fields[1].startswith("m"):
+                following = lines[index + 1].strip() if index + 1 < len(lines) else ""
+                if not following or following == "0" or following.startswith("."):
+                    zero.add(fields[1])
+        results = [f"m{index}" in zero for index in range(len(pairs))]
+        print(f"eco_diff: {label}: the sweep proves {sum(results)} of {len(pairs)} equal")
+        rest = [index for index, equal in enumerate(results) if not equal]
+        for index, equal in zip(rest, self.fallback.prove([pairs[i] for i in rest], label)):
+            results[index] = equal
+        return results
+
+
+def sinks(netlist):
+    """Every pin that logic drives and the ECO may re-point: data and enable
+    pins of registers, clock gates and blocks, and the output ports"""
+    found = {}
+    for inst, (master, kind, _, _) in netlist.cells.items():
+        if kind == "logic":
+            continue
+        for pin, direction, signal, net in netlist.pins[inst]:
+            if direction == "OUTPUT" or not net:
+                continue
+            clock = signal == "CLOCK" or (kind == "block" and pin in MACRO_CLOCK_PINS)
+            key = ("register", register_name(inst), pin) if kind == "sequential" else ("block", inst, pin)
+            found[key] = (net, clock)
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT":
+            found[("port", name, "")] = (net, False)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old", help="connection table of the released synthesis")
+    parser.add_argument("new", help="connection table of the patched synthesis")
+    parser.add_argument("database", help="connection table of the released layout database")
+    parser.add_argument("changes", help="change list to write")
+    parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
+    parser.add_argument("--work", default=".", help="folder for the miter")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4, help="solver runs side by side")
+    parser.add_argument("--timeout-ms", type=int, default=2000, help="solver time for each proof")
+    arguments = parser.parse_args()
+    random.seed(arguments.seed)
+    start = time.time()
+
+    print("eco_diff: reading the tables")
+    old = Netlist(arguments.old)
+    new = Netlist(arguments.new)
+    database = Netlist(arguments.database)
+
+    # Compare ports and blocks, which an ECO keeps
+    if set(old.ports) != set(new.ports):
+        fail(f"ports differ: {sorted(set(old.ports) ^ set(new.ports))[:10]}")
+    old_blocks = {n for n, c in old.cells.items() if c[1] == "block"}
+    new_blocks = {n for n, c in new.cells.items() if c[1] == "block"}
+    if old_blocks != new_blocks:
+        fail(f"blocks differ: {sorted(old_blocks ^ new_blocks)}")
+
+    # Sort the registers
+    added = sorted(set(new.registers) - set(old.registers))
+    removed = sorted(set(old.registers) - set(new.registers))
+    for base in set(new.registers) & set(old.registers):
+        old_master = old.cells[old.registers[base]][0]
+        new_master = new.cells[new.registers[base]][0]
+        if function_of(old_master) != function_of(new_master):
+            fail(f"register {base} changes from {old_master} to {new_master}")
+        if base not in database.registers:
+            fail(f"register {base} of both netlists is not in the database")
+    for base in removed:
+        if base not in database.registers:
+            fail(f"removed register {base} is not in the database")
+    for base in added:
+        if base in database.registers:
+            fail(f"new register {base} is already in the database")
+        if function_of(new.cells[new.registers[base]][0]).startswith("ICG"):
+            fail(f"new clock gate {base}: clock changes are not handled")
+    print(f"eco_diff: registers: {len(added)} added, {len(removed)} removed, "
+          f"{len(set(new.registers) & set(old.registers))} kept")
+
+    # Number and simulate every net of both netlists on shared leaves
+    table = {}
+    values = {}
+    inverted = {}
+    old.number(table, values, inverted)
+    new.number(table, values, inverted)
+    old_by_structure = collections.defaultdict(list)
+    old_by_value = collections.defaultdict(list)
+    for net in old.structure:
+        if database.driver.get(net):
+            old_by_structure[old.structure[net]].append(net)
+            count = bin(old.values[net]).count("1")
+            if 16 <= count <= PATTERNS - 16:
+                old_by_value[old.values[net]].append(net)
+    print(f"eco_diff: {len(old.structure)} and {len(new.structure)} nets numbered and simulated "
+          f"on {PATTERNS} patterns ({time.time() - start:.0f} s)")
+
+    # Find the pins whose function changed: equal structure keeps a pin,
+    # a simulated difference changes it, and the solver settles the rest
+    prover = Sweeper(old, new, arguments.work, Prover(old, new, arguments.timeout_ms, arguments.jobs))
+    old_sinks = sinks(old)
+    new_sinks = sinks(new)
+    changed = []
+    doubtful = []
+    by_structure = 0
+    for key, (net, clock) in sorted(new_sinks.items()):
+        if key[0] == "register" and key[1] in added:
+            continue
+        if key not in old_sinks:
+            fail(f"pin {key} is new on a kept register, block or port")
+        old_net = old_sinks[key][0]
+        if new.structure[net] == old.structure[old_net]:
+            by_structure += 1
+        elif new.values[net] != old.values[old_net]:
+            changed.append(key)
+        else:
+            doubtful.append(key)
+    print(f"eco_diff: {by_structure} kept pins equal in structure, {len(changed)} differ in simulation, "
+          f"{len(doubtful)} to prove")
+    proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in doubtful], "kept pins")
+    proved = sum(proofs)
+    changed += [key for key, equal in zip(doubtful, proofs) if not equal]
+    changed.sort()
+    print(f"eco_diff: kept pins: {by_structure} equal in structure, {proved} proved equal, "
+          f"{len(changed) - (len(doubtful) - proved)} differ in simulation, "
+          f"{len(doubtful) - proved} not proved equal ({time.time() - start:.0f} s)")
+    for key in changed:
+        if new_sinks[key][1]:
+            fail(f"clock pin {key} changes: clock changes are not handled")
+
+    # Database names of every kept object
+    def database_pin(key):
+        kind, name, pin = key
+        if kind == "register":
+            return database.registers[name], pin
+        if kind == "block":
+            if name not in database.cells:
+                fail(f"block {name} is not in the database")
+            return name, pin
+        return name, ""
+
+    used_names = set(database.cells) | set(database.driver) | set(database.loads)
+    rejected = set()
+
+    # Copy the cones of the changed pins and new registers from the new
+    # netlist, down to nets that the database holds with the same function.
+    # A net equal in simulation only is taken once the solver proves it, so
+    # the copy is repeated until every such net is proved.
+    for attempt in range(1, 6):
+        lines = []
+        made = {}
+        copied = {}
+        taken = {}
+        ends = collections.Counter()
+        names = iter(range(1, 10 ** 9))
+
+        def fresh(prefix):
+            while True:
+                name = f"{prefix}{arguments.prefix}_{next(names)}"
+                if name not in used_names:
+                    return name
+
+        new_register_nets = {}
+        for base in added:
+            inst = new.registers[base]
+            for pin, direction, signal, net in new.pins[inst]:
+                if direction == "OUTPUT" and net:
+                    new_register_nets[net] = fresh(hierarchy(inst))
+
+        def build(net):
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in made:
+                    stack.pop()
+                    continue
+                if top in new_register_nets:
+                    made[top] = new_register_nets[top]
+                    stack.pop()
+                    continue
+                key = new.leaves.get(top)
+                target = None
+                if key is not None:
+                    if key[0] == "port":
+                        target = database.ports[key[1]][1]
+                    elif key[0] == "register":
+                        target = database.net_of(database.registers[key[1]], key[2])
+                    elif key[0] == "block":
+                        target = database.net_of(key[1], key[2])
+                    else:
+                        fail(f"net {top} of the new netlist has no driver")
+                    ends[key[0]] += 1
+                    if not target:
+                        fail(f"net {top} maps to an unconnected database pin")
+                else:
+                    # Prefer a net of the same name, then one of the same unit
+                    def rank(name):
+                        return (name != top, hierarchy(name) != hierarchy(top), name)
+                    candidates = sorted(old_by_structure.get(new.structure[top], []), key=rank)
+                    if candidates:
+                        target = candidates[0]
+                        ends["equal structure"] += 1
+                    else:
+                        candidates = sorted((n for n in old_by_value.get(new.values[top], [])
+                                             if (n, top) not in rejected), key=rank)
+                        if candidates:
+                            target = candidates[0]
+                            taken[top] = target
+                            ends["equal simulation"] += 1
+                if target is not None:
+                    made[top] = target
+                    stack.pop()
+                    continue
+
+                # Copy the driving cell once its inputs are built
+                _, inst, pin = new.driver[top]
+                waiting = [n for _, n in new.inputs(inst) if n and n not in made]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                if inst not in copied:
+                    copied[inst] = fresh(hierarchy(inst))
+                    lines.append(("cell", copied[inst], new.cells[inst][0]))
+                    for input_pin, input_net in new.inputs(inst):
+                        if input_net:
+                            lines.append(("connect", copied[inst], input_pin, made[input_net]))
+                name = fresh(hierarchy(top))
+                lines.append(("net", name))
+                lines.append(("connect", copied[inst], pin, name))
+                made[top] = name
+                stack.pop()
+            return made[net]
+
+        # Re-point the changed pins
+        for key in changed:
+            target = build(new_sinks[key][0])
+            inst, pin = database_pin(key)
+            lines.append(("port", inst, target) if key[0] == "port" else ("repoint", inst, pin, target))
+
+        # Add the new registers, with their clocks
+        clock_groups = {}
+        for base in added:
+            inst = new.registers[base]
+            lines.append(("flop", inst, new.cells[inst][0]))
+            for pin, direction, signal, net in new.pins[inst]:
+                if not net:
+                    continue
+                if direction == "OUTPUT":
+                    lines.append(("net", new_register_nets[net]))
+                    lines.append(("connect", inst, pin, new_register_nets[net]))
+                elif signal == "CLOCK":
+                    clock_groups.setdefault(new.structure[net], []).append(inst)
+                    lines.append(("clock", inst, pin, str(new.structure[net])))
+                else:
+                    lines.append(("connect", inst, pin, build(net)))
+
+        # Prove the nets taken on simulation alone
+        pairs = [(old_net, new_net) for new_net, old_net in taken.items()]
+        proofs = prover.prove(pairs, "nets taken")
+        failed = [pair for pair, equal in zip(pairs, proofs) if not equal]
+        print(f"eco_diff: copy {attempt}: {sum(1 for l in lines if l[0] == 'cell')} cells, "
+              f"{len(pairs)} nets taken on simulation, {len(failed)} of them not proved "
+              f"({time.time() - start:.0f} s)")
+        if not failed:
+            break
+        rejected.update(failed)
+    else:
+        fail("the cones still take unproved nets after five copies")
+
+    # Each new register joins the clock of the kept registers that share its clock net
+    references = collections.defaultdict(list)
+    for base, inst in old.registers.items():
+        clock = old.net_of(inst, "CLK")
+        if clock and old.structure[clock] in clock_groups and base in database.registers:
+            references[old.structure[clock]].append(database.registers[base])
+    for number, members in clock_groups.items():
+        if not references[number]:
+            fail(f"no kept register shares the clock of {members[0]}")
+        for reference in references[number]:
+            lines.append(("reference", str(number), reference))
+
+    # Take out the removed registers
+    for base in removed:
+        lines.append(("remove", database.registers[base]))
+
+    # Write the change list, nets and cells first
+    order = {"net": 0, "cell": 1, "flop": 1, "connect": 2, "clock": 3, "reference": 3,
+             "repoint": 4, "port": 4, "remove": 5}
+    lines.sort(key=lambda line: order[line[0]])
+    with open(arguments.changes, "w") as out:
+        for line in lines:
+            out.write("\t".join(line) + "\n")
+    cells = sum(1 for line in lines if line[0] == "cell")
+    print(f"eco_diff: {cells} cells copied, {len(added)} registers added, {len(removed)} removed, "
+          f"{len(changed)} pins re-pointed")
+    print("eco_diff: cones end on " + ", ".join(f"{count} {kind}" for kind, count in sorted(ends.items())))
+    for key in changed:
+        print(f"eco_diff: changed {'/'.join(k for k in key if k)}")
+    print(f"eco_diff: wrote {arguments.changes} in {time.time() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
