@@ -1,0 +1,172 @@
+Functional ECO
+==============
+
+Release 1.1 is the routed database of release 1.0 with the RTL patches of
+``eco/patches`` applied to it as a functional ECO. The ECO script changes
+only the logic that the patches change. Every other cell stays where it
+stands, the clock tree and the scan chains stay as they are, and only the
+changed nets are routed again. The routed timing repair and the final stage
+of release 1.0 then run on the result as they are.
+
+Method
+------
+
+The released and the patched RTL are synthesized with the same script and
+settings. Synthesis does not keep gate or net names from one run to the
+next, and it restructures logic far from a change, so the two netlists are
+compared by function. Registers are paired by name, without the suffix that
+synthesis adds for the kind of flop.
+
+How the changed logic is found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_table.tcl`` writes a connection table of each synthesized
+netlist and of the released database: every cell with its kind and place,
+every pin with its net, every port, and the function of each logic cell
+from the cell library. ``scripts/eco_diff.py`` reads the three tables.
+
+A pin can change when logic drives it: the data and enable pins of every
+register and clock gate, the inputs of every SRAM and every output port.
+The script expresses the net on each such pin as a function of register
+outputs, SRAM outputs and input ports, in both netlists, and sorts the pins
+in three steps:
+
+#. A pin whose logic has the same structure in both netlists is unchanged.
+   Drive strength, threshold flavour, buffers and double inversions are
+   ignored in this comparison.
+#. Both netlists are simulated on 4,096 random patterns of the shared
+   inputs. A pin whose values differ has changed.
+#. The rest are proved. All of them go into one miter, which the logic
+   optimizer (``yosys-abc``, ``fraig``) reduces by SAT sweeping. An output
+   that it leaves at constant 0 is a proof. The SMT solver (``z3``) then
+   tries each remaining pin for at most 2 s. A pin without a proof counts as
+   changed, which costs a larger copy but never a wrong one.
+
+Registers that only the patched netlist holds are new, and those that only
+the released netlist holds are removed. A new port, a new or removed SRAM,
+a register that changes its kind and a changed clock pin stop the script,
+because the ECO does not handle them.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each changed pin the script copies the pin's fan-in cone from the
+patched netlist, down to nets whose function the database already holds.
+These are register and SRAM outputs, ports, and released nets of equal
+structure. A released net that is equal only in simulation is taken once
+the miter proves it, and the copy is repeated without the nets that fail.
+Copied cells keep their masters and take the name of their unit with
+``eco_`` and a number. The script writes the change list
+``build/eco/flow/diff/changes.tsv``.
+
+``flow/eco_change.tcl`` applies the list to the released database:
+
+#. It removes the fill and starts an incremental global route.
+#. It adds the copied cells and new registers, connects them, and moves
+   each changed pin to its new net.
+#. A new register becomes a scan flop by the rule of the 1.0 scan swap
+   (DFFHQN to SDFH, except in the clock controllers and reset flops).
+#. It places each new cell at the centre of the cells and ports that it
+   connects to. A cell whose centre lies in the crowded global-route area
+   near (114, 55) um is put at the nearest edge of that area instead
+   (``flow/settings/eco_change.tcl``).
+#. Each new register takes the clock leaf net of the nearest kept register
+   that has the same clock in the patched netlist, so the tree gains one
+   sink a register and no buffer.
+#. Each new scan flop is stitched into the chain of the nearest kept scan
+   flop of that clock, just ahead of it, and takes that flop's scan_en net.
+   The chain stays in its clock tree, and no chain comes to end on a new
+   synchronizer stage.
+#. A removed register is first taken off its chain, joining its successor's
+   scan input to its own scan input net, and then deleted.
+#. Cells whose outputs lost their last load are swept, starting from the
+   drivers of the changed nets.
+#. Detailed placement legalizes the new cells while every other cell is
+   locked.
+#. The wires of every changed net are removed, and the global and detailed
+   router route them again, with up to three router calls.
+#. The chains are traced from each scan_in port to its scan_out port,
+   through any hold buffers, into ``build/eco/flow/scan_stitch/chains.tsv``.
+   The netlist simulations read the chains from there, and the trace fails
+   when a chain breaks or a scan flop is left off the chains.
+
+The routed timing repair (``flow/eco.tcl``) and the final stage
+(``flow/final.tcl``) of release 1.0 then run in ``build/eco/flow``, and the
+GDS is merged as for release 1.0. ``scripts/eco_compare.py`` counts the
+cells added, removed, moved and resized between the released database and
+the final one.
+
+The final proof is the equivalence of the final netlist with the patched
+RTL (``make eco-equivalence-check``). A fault of the comparison or the copy
+shows there.
+
+Bounds
+------
+
+These bounds were set before the first run on the patch of
+``eco/patches/10_rtl.patch``, from the patch and from the method. A result
+outside them is a fault to explain.
+
+=================================  ============  ===========================================
+Quantity                           Bound         Reason
+=================================  ============  ===========================================
+new registers                      20 to 40      The patch adds 24 flops: 4 acknowledgement
+                                                 toggles in link receive, 8 synchronizer
+                                                 stages and 12 in the snoop resolver.
+removed registers                  at most 10    The patch removes no register that it
+                                                 names.
+changed pins of kept registers,    at most 400   The changed next-state logic lies in the
+SRAMs and ports                                  snoop resolver, the tracker's copy-back
+                                                 credits and link receive.
+cells copied by the change         at most       About 1.8% of the 83,778 placed cells.
+                                   1,500
+cells swept by the change          at most       Logic that drove only the changed pins.
+                                   1,500
+nets rerouted by the change        at most       About three nets a new cell.
+                                   5,000
+kept cells moved                   0             Every kept cell is locked while the new
+                                                 ones are legalized, in the change and in
+                                                 the routed repair.
+kept cells resized                 at most 100   Only the routed repair resizes.
+buffers added by the routed        at most       The repair pads every endpoint that meets
+repair                             1,000         hold by less than its 2 ps margin, several
+                                                 hundred at FF.
+router violations, unrouted nets   0             As for release 1.0.
+setup and hold slack, SS and FF    0 or more     In the functional mode, the one that the
+                                                 flow times.
+=================================  ============  ===========================================
+
+Running
+-------
+
+Build the ECO after the 1.0 layout::
+
+    make layout
+    make eco-layout
+
+``make eco-layout`` runs the patched synthesis (``make eco-synth``) where
+needed, and then the stages below. Each stage runs again only when the
+content of one of its inputs changes. Every output lies in
+``build/eco/flow``.
+
+=====================  =====================================  ========================================
+Stage                  Script                                 Outputs
+=====================  =====================================  ========================================
+tables                 ``flow/eco_table.tcl``                 ``diff/released.tsv``,
+                                                              ``diff/patched.tsv``,
+                                                              ``diff/database.tsv``
+comparison             ``scripts/eco_diff.py``                ``diff/changes.tsv``, ``diff/eco_diff.log``
+change                 ``flow/eco_change.tcl``                ``route/vervain_ra.odb``, ``route.rpt``,
+                                                              ``eco_change.rpt``,
+                                                              ``scan_stitch/chains.tsv``
+routed repair          ``flow/eco.tcl``                       ``eco/vervain_ra.odb``, ``slack.rpt``
+final                  ``flow/final.tcl``                     ``final/vervain_ra.{odb,def,v}``,
+                                                              ``route.rpt``, ``slack.rpt``
+GDS and picture        ``flow/gds_merge.py``,                 ``final/vervain_ra.gds``,
+                       ``flow/picture.tcl``                   ``route/vervain_ra.png``
+cell count             ``scripts/eco_compare.py``             ``final/eco_compare.rpt``
+=====================  =====================================  ========================================
+
+The comparison needs ``yosys-abc`` and ``z3`` on the path, and stops when
+either is missing. You can run the first stages alone with
+``make eco-diff`` and ``make eco-change``.
