@@ -177,24 +177,30 @@ value = "bench_snoop_latency_cycles - 2"
 min = 0
 max = 0
 
-# Size of the change. PLACEHOLDER: the bounds are to be taken from the
-# ECO guide's bounds, written before the first run on the real patch; until
-# then the figures are only recorded.
+# Size of the change, within the bounds that the Functional ECO guide set
+# before the first run on the patch (section Bounds). Cells added are the
+# copied cells, the new registers and the routed repair's buffers together,
+# and cells removed the swept cells and the removed registers.
 
 [[goal]]
 figure = "cells_added"
+max = 2540
 
 [[goal]]
 figure = "cells_removed"
+max = 1510
 
 [[goal]]
 figure = "cells_resized"
+max = 100
 
 [[goal]]
 figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 5000
 
 # Faults of this design's own hazards, planted in the patched copy
 
