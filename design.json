@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=latency,park_full",
       "+test=snoop_sweep",
-      "+test=snoop_read,kept_in_transmit",
+      "+test=snoop_read,kept_in_transmit,kept_snoop",
       "+test=rx_queue,transmit_full",
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_sweep,old_snoops",
       "+test=registers,counter_clear",
       "+test=home_errors",
-      "+test=credits",
+      "+test=credits,read_after_copyback",
       "+test=random +seed=1",
       "+test=random +seed=5 +stalls"
     ]

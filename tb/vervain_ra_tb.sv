@@ -2440,6 +2440,152 @@ module vervain_ra_tb;
     info("kept in transmit: all 48 held answers were resent after the link reset");
   endtask
 
+  // Run 19: the L2 reads a line that it has just copied back, while the
+  // home holds the CopyBackAck. Another request is taken at fab_req right
+  // behind the copy-back, so when the copy-back's entry is written the
+  // request pipeline holds a different line. The read must reach the home
+  // only after the CopyBackAck. Copy-backs whose acknowledgements stay held
+  // fill one more entry each round, so that the copy-back takes every entry
+  // in turn.
+  task automatic run_read_after_copyback();
+    addr_t fillers[$];
+    addr_t line;
+    addr_t behind;
+    bit covered[int];
+    int start;
+    int tag;
+    int reads_before;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    // The agent reset of power_up clears the error counters that an earlier
+    // test of the run left counting
+    ra_tb_reference::expected_home_errors = 0;
+    ra_tb_reference::expected_read_errors = 0;
+    ra_tb_reference::expected_fabric_errors = 0;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    for (int round = 0; round < entries; round++) begin
+      // Hold one more entry with a copy-back
+      if (round > 0) begin
+        fillers.push_back(fresh_dirty());
+        u_home.hold_ack_line[fillers[$]] = 1;
+        void'(u_l2.copy_back(fillers[$], 0, 0));
+        `WAIT_FOR(u_home.tag_of_line(fillers[$]) >= 0, 300, "the copy-back that holds one more entry")
+      end
+
+      // Copy-back, then a read or a copy-back of another line in the next cycle
+      line = fresh_dirty();
+      behind = (round % 2 == 0) ? fresh_line() : fresh_dirty();
+      u_home.hold_ack_line[line] = 1;
+      align();
+      start = u_l2.cycle;
+      void'(u_l2.copy_back(line, start, start));
+      if (round % 2 == 0)
+        void'(u_l2.read(behind, 0, start));
+      else
+        void'(u_l2.copy_back(behind, start, start));
+      `WAIT_FOR(u_home.tag_of_line(line) >= 0, 300, "the copy-back at the home")
+      tag = u_home.tag_of_line(line);
+      covered[tag] = 1;
+
+      // With every entry in use the request behind waits for one to be freed
+      if (round == entries - 1)
+        u_home.hold_ack_line.delete(fillers.pop_front());
+      `WAIT_FOR(u_l2.read_done_cycle.exists(behind) || u_home.ack_out_ps.exists(behind), 300,
+                "the request behind the copy-back finished")
+
+      // Read the copied-back line while its CopyBackAck is held
+      agent_cycles(round % 3);
+      reads_before = u_home.reads_in;
+      void'(u_l2.read(line, 0, next_agent_cycle()));
+      agent_cycles(40);
+      check_count++;
+      if (u_home.reads_in != reads_before)
+        fail($sformatf("read after copy-back: the read of line 0x%0h reached the home before the CopyBackAck of its copy-back in entry %0d",
+                       line, tag));
+
+      // Send the acknowledgement; the read follows it
+      u_home.hold_ack_line.delete(line);
+      `WAIT_FOR(u_l2.read_done_cycle.exists(line), 300, "the read once the CopyBackAck is sent")
+      agent_cycles(10);
+    end
+    u_home.hold_ack_line.delete();
+    settle(2000, "the copy-backs that held the entries");
+    expect_equal(covered.size(), entries, "tracker entries taken by the copied-back line in turn");
+    info($sformatf("read after copy-back: in each of %0d entries the read of the copied-back line waited for the CopyBackAck", covered.size()));
+  endtask
+
+  // Run 20: two answers with data kept across a link reset, with
+  // COPYBACK_CREDITS 1 and their CopyBackAcks held, so that one is resent
+  // and the other waits for the credit. A snoop of a line that the L2 does
+  // not hold goes first, then the home's resent snoops of both kept lines.
+  // The L2 answers these without data, and each answer must reach the home
+  // as SnoopRespData with the kept line, also for the answer that is not yet
+  // resent.
+  task automatic run_kept_snoop();
+    addr_t kept[2];
+    addr_t clean;
+    int answers_before;
+    int resent;
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    // The agent reset of power_up clears the error counters that an earlier
+    // test of the run left counting
+    ra_tb_reference::expected_home_errors = 0;
+    ra_tb_reference::expected_read_errors = 0;
+    ra_tb_reference::expected_fabric_errors = 0;
+    register_write(REG_COPYBACK_CREDITS, 1);
+    link_reset_and_wait("COPYBACK_CREDITS 1");
+
+    // Two SnoopRespData held in link transmit at a link reset
+    foreach (kept[k]) begin
+      kept[k] = fresh_dirty();
+      u_home.hold_ack_line[kept[k]] = 1;
+    end
+    u_home.ready_percent = 0;
+    answers_before = u_l2.answers_given;
+    foreach (kept[k])
+      u_home.send_snoop(kept[k], 1, 0);
+    `WAIT_FOR(u_l2.answers_given >= answers_before + 2, 300, "the L2's two answers with data")
+    agent_cycles(30);
+    u_home.resend_snoop_wait = 200;
+    pulse_resets(0, 1, 0);
+    u_home.ready_percent = 100;
+    wait_session("the link reset with two SnoopRespData held");
+    `WAIT_FOR(u_home.resent_line.exists(kept[0]) || u_home.resent_line.exists(kept[1]), 300,
+              "one kept answer resent under the only copy-back credit")
+
+    // A snoop of another line, answered without data
+    clean = fresh_line();
+    u_home.send_snoop(clean, 1, 0);
+    `WAIT_FOR(!u_home.snoop_pending(clean), 300, "the answer to the snoop of a line that the L2 does not hold")
+    check_count++;
+    if (u_home.answer_had_data[clean])
+      fail($sformatf("kept snoop: the snoop of line 0x%0h, which the L2 does not hold, was answered with data", clean));
+
+    // The resent snoops of the kept lines
+    `WAIT_FOR(!u_home.snoop_pending(kept[0]) && !u_home.snoop_pending(kept[1]), 600, "the answers to the resent snoops of the kept lines")
+    resent = 0;
+    foreach (kept[k]) begin
+      check_count++;
+      if (!u_home.answer_had_data[kept[k]])
+        fail($sformatf("kept snoop: the resent snoop of line 0x%0h, whose kept answer %s, was answered without data",
+                       kept[k], choose(u_home.resent_line.exists(kept[k]), "was resent and not acknowledged", "was not yet resent")));
+      if (u_home.resent_line.exists(kept[k]))
+        resent++;
+    end
+    expect_equal(resent, 1, "kept answers resent before the resent snoops were answered, with one copy-back credit");
+
+    // Acknowledge; the other kept answer is then resent
+    u_home.hold_ack_line.delete();
+    u_home.resend_snoop_wait = 0;
+    `WAIT_FOR(u_home.resent_line.exists(kept[0]) && u_home.resent_line.exists(kept[1]), 600, "both kept answers resent")
+    settle(2000, "the kept answers");
+    foreach (kept[k])
+      ra_tb_reference::check_current(kept[k], "after both kept answers were acknowledged");
+    info("kept snoop: the resent snoops of both kept lines were answered with the kept data, one of them before its resend");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2481,6 +2627,8 @@ module vervain_ra_tb;
           "counter_clear":     run_counter_clear();
           "transmit_full":     run_transmit_full();
           "kept_in_transmit":  run_kept_in_transmit();
+          "read_after_copyback": run_read_after_copyback();
+          "kept_snoop":        run_kept_snoop();
           default:       abort($sformatf("unknown test %s", part));
         endcase
         part = "";
