@@ -235,3 +235,8 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - minor
      - The runs table gives cell area, macro area and core utilization in separate columns, as the sign-off placement check reports them (cells without fill, decap and taps, the macros, and cells, taps and macros over the core).
      - The runs table, for each run that reaches placement.
+   * - RV-6
+     - In every OCC capture run on the layout of commit 40e15b0, 2,128 unloaded bits (266 flops on chains 0 to 8 and 13 of OCC A, in each of the 8 captures) were unknown in both the held and the toggled run, so the unload comparison could not see them. With scan_in held, that layout's chain order loads a state in which the first capture pulse starts reads of copy-back SRAMs 0 to 3 and of tracker word SRAM 0, and the second pulse takes their data into the data part of FIFO entry 5 and into a_tid of the read return. No pattern writes those words, and the load writes the SRAMs at unknown addresses, so a tester cannot know the captured values either. The run at commit 202ce84, on an earlier layout, loaded a state whose reads start on the second pulse, and showed none.
+     - minor
+     - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7) is the alternative to masking, and is not yet synthesized or laid out.
+     - The OCC capture run on the netlist of commit 40e15b0 (2,128 bits unknown in 266 flops, all known with the SRAM words set, 142,848 bits compared), and its bad inputs scan_enable_tied_high and capture_d_undriven, which fail (run record *Unknown bits in the OCC capture runs*).
