@@ -121,7 +121,7 @@ else
   fi
   export SCAN_CHAINS=$chains
   for case in scan_chain_skip:scan_shift occ_pll_gate_open:occ_capture scan_enable_tied_high:occ_capture \
-              reset_ack_undriven:reset_x reset_ready_tied_high:reset_x; do
+              capture_d_undriven:occ_capture reset_ack_undriven:reset_x reset_ready_tied_high:reset_x; do
     edit=${case%%:*}
     check=${case##*:}
     bad_netlist=$build/bad/$edit.v
@@ -141,6 +141,12 @@ else
     symptom=.
     if [ "$edit" = scan_enable_tied_high ]; then
       symptom='^unload: .* with the held run, [1-9][0-9]* differ'
+    fi
+
+    # A floating D pin must leave unload bits unknown that set SRAM words
+    # do not explain
+    if [ "$edit" = capture_d_undriven ]; then
+      symptom='^unload_unknowns: [1-9][0-9]* bits unknown with every SRAM word set'
     fi
     echo "netlist_sims: $check on $edit, expected to fail"
     log=$build/bad/${check}_$edit.log
