@@ -240,3 +240,13 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - minor
      - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7) is the alternative to masking, and is not yet synthesized or laid out.
      - The OCC capture run on the netlist of commit 40e15b0 (2,128 bits unknown in 266 flops, all known with the SRAM words set, 142,848 bits compared), and its bad inputs scan_enable_tied_high and capture_d_undriven, which fail (run record *Unknown bits in the OCC capture runs*).
+   * - RV-7
+     - The sign-off command's mutants check left control-logic mutant 90 alive. It stops one tracker entry's R1 line-match bit (entry 30 in the check's netlist) from being reloaded from the head of the request buffer, so the bit keeps the compare made when R2 wrote the entry. A read of the line of a copy-back in that entry, written while another line stood at the head, is then allocated before the CopyBackAck, and the home holds two requests of the agent for one line. None of the earlier runs failed with the mutant on.
+     - minor
+     - No RTL change, since the mutant changes an output and the bench was short of a test. Bench run read_after_copyback reads a copied-back line while its CopyBackAck is held, with another request taken right behind the copy-back, and the copy-back takes each of the 48 entries in turn.
+     - Bench run read_after_copyback, which fails on mutant 90 (the read reached the home while tag 30 was outstanding). The mutants check catches 20 of 20 in control logic at commit 2ae5e0b (run record *Mutants 90 and 98, the kept line match and the kept-answer hit*).
+   * - RV-7
+     - The mutants check left control-logic mutant 98 alive. It loads the kept-answer hit of S2 in every cycle without a snoop in S1 and holds it while a snoop is there, so a snoop takes the hit of the address that S1 held before it. After a link reset a snoop of a kept line can then be answered without data while its kept answer still waits for a copy-back credit, and a snoop of another line can get the kept line's data. Read from the run, every snoop after the reset in kept_in_transmit is of a kept line, with a kept line last in S1, and keep_full, which was written for such snoops, hangs on the release RTL.
+     - minor
+     - No RTL change, for the same reason. Bench run kept_snoop keeps two answers across a link reset with COPYBACK_CREDITS 1 and the acknowledgements held, so one stays unsent, snoops a line that the L2 does not hold, and then has the home resend its snoops of both kept lines, which must be answered with the kept data.
+     - Bench run kept_snoop, which fails on mutant 98 in the reference model and in its own checks. The mutants check at commit 2ae5e0b, as for mutant 90.
