@@ -74,14 +74,14 @@ mutant 90                              survived              caught, read_after_
 mutant 98                              survived              caught, kept_snoop
 =====================================  ====================  ====================
 
+The figures of commit 2a4c376 come from the same check on its sources. The counts are those that the commit records, and the percentages come from that run's report. Each check also proved one mutant of each draw equivalent and replaced it (mutants 15 and 106, both in the read return), which is the check's own proof and was not repeated here.
+
 ``tests/run_bench.sh`` on the bench sources of commit 2ae5e0b (Verilator) passed all twelve runs of ``tb/runs.txt`` and the test-mode run, 1.9 s together, and keep_full failed as before (``13 passed, 1 failed``)::
 
     PASS test=snoop_read,kept_in_transmit,kept_snoop    0.1 s
     PASS test=credits,read_after_copyback            0.2 s
     FAIL test=keep_full                              0.0 s
          ERROR at 1234.268 ns: timed out after 1000 agent cycles waiting for every snoop answered once the acknowledgements of the resent lines are sent
-
-The figures of commit 2a4c376 come from the same check on its sources. The counts are those that the commit records, and the percentages come from that run's report. Each check also proved one mutant of each draw equivalent and replaced it (mutants 15 and 106, both in the read return), which is the check's own proof and was not repeated here.
 
 Not covered
 -----------
