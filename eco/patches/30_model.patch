@@ -135,7 +135,7 @@ diff -Naur a/model/README.rst b/model/README.rst
  
  Pipeline model
  --------------
-@@ -239,42 +242,181 @@
+@@ -239,42 +242,184 @@
                      must deadlock
  ==================  ==========================================================
  
@@ -265,6 +265,9 @@ diff -Naur a/model/README.rst b/model/README.rst
 +  two threads, with 22 million states explored and 1.2 million still queued.
 +* more than one keep line, table entry or tag, and the keep lines' own tags
 +  (a kept answer is named by its line).
++* the two transmit FIFOs. Every message toward the home takes one path in
++  order, so the model cannot show an answer in the message FIFO passing a
++  kept answer's resend in the data FIFO.
 +
  Results
  -------
@@ -343,7 +346,7 @@ diff -Naur a/model/README.rst b/model/README.rst
  
  Decisions for the specification
  -------------------------------
-@@ -358,6 +500,31 @@
+@@ -358,6 +503,31 @@
      forwarded answer; the message FIFO's to R2, then a forwarded answer.
  15. The outstanding-snoop table takes a snoop when it moves from S2 into S3.
      While the table is full, S2 holds its snoop and fab_snp_valid stays low.
@@ -375,7 +378,7 @@ diff -Naur a/model/README.rst b/model/README.rst
  
  The home in the pipeline model serves a read of a line only while no snoop of
  that line is outstanding, and the L2 answers from its state at the fab_snp
-@@ -450,6 +617,26 @@
+@@ -450,6 +620,26 @@
    parked snoop let through ahead of its read, and every read and snoop to
    complete (bench run park_full).
  
