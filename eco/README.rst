@@ -45,6 +45,9 @@ Run the patched testbench from the copy, where it builds under the copy's own
     make eco-src
     build/eco/src/tests/run_bench.sh
 
+``make eco-model`` runs the patched protocol models, as ``make model`` runs
+those of release 1.0.
+
 Checks and sign-off
 -------------------
 

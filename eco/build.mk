@@ -64,3 +64,8 @@ handoff: eco-handoff-views
 eco-function-checks: eco-src
 	$(PIN) signoff run signoff/vervain_ra_eco1.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/eco_function -j $(CHECK_JOBS)
+
+# Protocol models of the patched copy, outside CI
+.PHONY: eco-model
+eco-model: eco-src
+	$(MAKE) -C $(ECO_SRC)/model
