@@ -19,7 +19,17 @@ File                Contents
 ``design_list.py``  Writes ``build/eco/design.json``, the design list of the
                     patched copy
 ``layout.mk``       Rules of the ECO's layout stages
+``proposed/``       Changes that were written but are not applied, each with
+                    its reason below
 ==================  ==========================================================
+
+``proposed/capture_x.patch`` holds the read data of the copy-back, tracker and
+read-data SRAMs at zero while test_mode is high, so that a capture never takes
+a word that no pattern wrote (review row RV-6). It is not applied. On the
+released database it re-points about 4,600 register inputs, every data FIFO
+word among them, and the comparison copied about 10,800 cells, four times the
+bounds of the ECO, onto agent_clk paths from the SRAMs. A tester masks those
+bits instead: the OCC capture run lists them with their flops.
 
 Running
 -------
