@@ -19,6 +19,7 @@ File                Contents
 ``design_list.py``  Writes ``build/eco/design.json``, the design list of the
                     patched copy
 ``layout.mk``       Rules of the ECO's layout stages
+``proposed/``       Patches that are held back and not applied
 ``proposed/``       Changes that were written but are not applied, each with
                     its reason below
 ==================  ==========================================================
