@@ -126,8 +126,8 @@ reason = "one toggle per read-data line, flipped by each ReadData beat 0, each b
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_rx.ack_toggle"]
-reason = "one toggle per keep line, flipped by each CopyBackAck of tags 124 to 127, each bit into its own two-flop synchronizer on the agent clock and compared alone with the agent's copy"
+from = ["u_link_rx.keep_ack_level"]
+reason = "one level per keep line, cleared when a kept answer's resent header leaves lnk_tx and set by its CopyBackAck, each bit into its own two-flop synchronizer on the agent clock, where only a rising edge acts"
 
 # Crossings: qualified words
 

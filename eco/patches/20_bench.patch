@@ -1,10 +1,9 @@
 Testbench for early CopyBackAcks of kept answers
 
-diff --git a/tb/README.rst b/tb/README.rst
-index 0f7c238..f8332a9 100644
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -8,7 +8,7 @@ Clocks run at the specification's periods: agent_clk 0.952 ns (or the value of `
+diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst	2026-12-24 07:47:58.983348639 +0000
++++ b/tb/README.rst	2026-12-24 07:47:58.993548903 +0000
+@@ -8,7 +8,7 @@
  Running the bench
  -----------------
  
@@ -13,7 +12,7 @@ index 0f7c238..f8332a9 100644
  
  ``tb/bench.f`` lists the design and bench files for the simulator. The kit's cell models for the clock gates and OR cells are not in it, since they come from the kit (the script passes them with ``-v``). The bench needs a time precision of 1 ps (``--timescale 1ns/1ps``).
  
-@@ -40,6 +40,8 @@ How the data is checked
+@@ -40,6 +40,8 @@
  
  Every 64-byte line has numbered versions. Version 0 is the home's first memory contents, and each later version is one write by the L2, which makes the line's two beats from its address and version, so any beat names its line and version. The reference model keeps the newest version that the L2 has given up for each line (by handing over a copy-back, or in a snoop answer with data). The home must hold exactly that version whenever it serves a read of the line, whenever a snoop answer for the line arrives, and at the end of the run. Each memory write must carry a version that the L2 gave up, and never an older one than the memory holds. Read data at fab_rdat must be the data and granted state that the home sent for that read.
  
@@ -22,7 +21,7 @@ index 0f7c238..f8332a9 100644
  After an agent reset the L2 is reset too, so a line whose data was on its way may or may not reach the home. The reference model takes what the home holds when the next SessionStart arrives.
  
  The L2 model
-@@ -54,6 +56,7 @@ The home keeps these rules, and checks the agent against the rest of the protoco
+@@ -54,6 +56,7 @@
  
  * It sends nothing but SessionAck before its first SessionStart. On SessionStart it drops every transaction, half-received CopyBack, queued answer and credit of the old session, keeps its memory and directory, and answers SessionAck a set number of link cycles later. It then sends again every snoop whose answer has not arrived.
  * It sends a CopyBackAck, Snoop or ReadData beat 1 only with a receive-queue credit in hand, and uses a returned credit only after the credit delay of the run.
@@ -30,7 +29,7 @@ index 0f7c238..f8332a9 100644
  * It sends ReadData once for each read and CopyBackAck once for each CopyBack, with the tag of the request, after the delay of the run or at a fixed time after the request's fab_req transfer (the workload).
  * It holds a read of a line while its own snoop of that line is outstanding, sends a snoop for a line only after beat 1 of every ReadData of that line that it has started, and has at most one snoop per line outstanding. A ReadData counts as started once it is queued, and the home fails the run if it breaks this rule itself, except where the home_errors and park_full runs break it on purpose. For park_full it can also hold every ReadData beat 1 while later beat 0s and snoops go out.
  * It writes memory with a CopyBack, resent or not, only while its directory names this agent as owner, because a CopyBack can arrive after a snoop has moved the line on. It writes the data of every SnoopRespData.
-@@ -105,6 +108,26 @@ Plusargs                                 What it checks
+@@ -105,6 +108,26 @@
                                           every beat 1, and a ninth snoop goes ahead of the beats. The ninth must reach the L2 while the beats are
                                           held, with exactly one parked snoop let through ahead of its read and the other seven after their reads,
                                           and HOME_ERRORS must count eight. runs.txt chains it after latency.
@@ -57,7 +56,7 @@ index 0f7c238..f8332a9 100644
  ``+test=counter_clear``                  HOME_ERRORS and FABRIC_ERRORS each cleared by a write and then given one event before any other register
                                           access, in two rounds. The counter must then read 1. runs.txt chains it after registers.
  ``+test=transmit_full``                  lnk_tx_ready held low until reads fill the message FIFO and wait at fab_req, then a snoop of a line that
-@@ -130,6 +153,8 @@ counter_clear, transmit_full and kept_in_transmit were added for control-logic m
+@@ -130,6 +153,8 @@
  
  read_after_copyback and kept_snoop were added for control-logic mutants 90 and 98 (run record *Mutants 90 and 98, the kept line match and the kept-answer hit*). read_after_copyback catches an entry whose kept line match is no longer reloaded while a request waits at the head of the request buffer, so a read passes the copy-back of its line. kept_snoop catches a kept-answer hit in S2 that is taken from the cycle before the snoop instead of from the snoop, so a snoop of a kept line is answered without data, or a snoop of another line gets the kept line's data.
  
@@ -66,38 +65,30 @@ index 0f7c238..f8332a9 100644
  Protocol model cases
  ~~~~~~~~~~~~~~~~~~~~
  
-@@ -223,7 +248,13 @@ Choices where the specification is silent
+@@ -223,7 +248,11 @@
  Not checked
  -----------
  
 -* ``+test=keep_full`` is left out of ``tb/runs.txt`` because it hangs with the RTL of commit 22ddb5e. Four answers with data kept across a link reset wait for the CopyBackAcks of their resends, so the L2's next answer with data waits for a keep line. Eight snoops of dirty lines then fill the outstanding-snoop table, and the acknowledgements stand in the receive queue behind a ninth snoop. See ``runs/snoop_parking.rst``.
-+* Three runs stand in ``tb/open_runs.txt``, outside the run list, because they fail with the RTL of the fix. Each has its reason in a comment line above it. ``tests/run_bench.sh`` runs them after the others.
++* keep_starved stands in ``tb/open_runs.txt``, outside the run list, with its reason in a comment line above it, and ``tests/run_bench.sh`` runs it after the others. It is keep_slots with a home that spends every receive-queue slot on snoops, which the home rule of release 1.1 on keeping a slot credit for a kept answer's CopyBackAck forbids. The receive queue then holds only snoops behind a full outstanding-snoop table, and the home has no slot left for the CopyBackAcks that would free a keep line. It hangs with the RTL of release 1.0 and with the RTL of the fix, as the protocol models show for any agent-side change.
 +
-+  - keep_agent_reset and keep_mixed lose lines at the home. A snoop that the home resends in the new session reaches the agent's lookup while the L2's answer with data to the old snoop of its line is not yet kept, because the L2 still holds it or the fabric port's skid buffer does. The snoop then passes as usual, and the L2's answer without data leaves as SnoopResp. The kept answer's resend waits for a keep line (keep_agent_reset's last round, where all four are in use) or for the only copy-back credit (keep_mixed), so the SnoopResp reaches the home first. The home then no longer names this agent as owner and does not write the resend, and it serves the old data. keep_reset's last round meets the same case and has passed only because of the cycle in which the answers fell.
-+  - keep_starved is keep_slots with a home that spends every receive-queue slot on snoops. The receive queue then holds only snoops behind a full outstanding-snoop table, and the home has no slot left for the CopyBackAcks that would free a keep line. It hangs with the RTL of release 1.0 and with the RTL of the fix. A home that keeps one slot for CopyBackAck, as in keep_slots, avoids it, and the interface does not yet state that rule.
-+
-+* The interface says that an answer with data is taken only while fewer than four earlier ones are on their way to lnk_tx or kept. The fabric port's skid buffer can still take one such answer at fab_srsp while all four keep lines are in use. keep_reset and keep_agent_reset print which of the two happened and check only that the answer does not leave the agent until a line is free.
++* keep_agent_reset and keep_mixed lost lines at the home with the first form of the fix, which decided a kept line's replacement of an answer at the snoop's lookup: a resent snoop looked up before the old answer with data was kept let the L2's answer without data leave as SnoopResp ahead of the kept answer's resend. The fix decides on the edge of the answer's fab_srsp transfer, and both runs pass.
++* While all four keep lines are in use, the fabric port's skid buffer can still take one answer with data at fab_srsp, as the interface specification states. keep_reset and keep_agent_reset print which of the two happened and check only that the answer does not leave the agent until a line is free.
 +* With COPYBACK_CREDITS 1, keep_mixed checks that the copy-back is sent again only after the last kept answer's CopyBackAck. Without the credit kept for kept answers the run hangs before it reaches that check, so the check has not been seen to fail on its own.
  
  * The counters' stop at 0xFFFFFFFF, which no short run reaches.
  * A push that overflows the receive queue: the plan fires an assertion in simulation for it, which would fail any run that tries it.
-diff --git a/tb/open_runs.txt b/tb/open_runs.txt
-index 8b30309..547edf7 100644
---- a/tb/open_runs.txt
-+++ b/tb/open_runs.txt
-@@ -1 +1,6 @@
+diff -ruN '--exclude=build' a/tb/open_runs.txt b/tb/open_runs.txt
+--- a/tb/open_runs.txt	2026-12-24 07:47:58.983454928 +0000
++++ b/tb/open_runs.txt	2026-12-24 07:47:58.994284192 +0000
+@@ -1 +1,2 @@
 -+test=keep_full
-+# A new-session snoop of the fifth kept line is answered as SnoopResp ahead of that line's resend, and the home loses the line
-++test=keep_agent_reset
-+# With COPYBACK_CREDITS 1, new-session snoops of kept lines are answered as SnoopResp ahead of their resends, and the home loses three lines
-++test=keep_mixed
-+# Hangs with the RTL of release 1.0 and of the fix, because the home spends every receive-queue slot on snoops and keeps none for the CopyBackAcks
++# Hangs with the RTL of release 1.0 and of the fix, because the home spends every receive-queue slot on snoops and keeps none for the CopyBackAcks, which the home rule of release 1.1 forbids
 ++test=keep_starved
-diff --git a/tb/ra_tb_home.sv b/tb/ra_tb_home.sv
-index 0b87ad9..fc022a4 100644
---- a/tb/ra_tb_home.sv
-+++ b/tb/ra_tb_home.sv
-@@ -54,6 +54,7 @@ module ra_tb_home
+diff -ruN '--exclude=build' a/tb/ra_tb_home.sv b/tb/ra_tb_home.sv
+--- a/tb/ra_tb_home.sv	2026-12-24 07:47:58.983498470 +0000
++++ b/tb/ra_tb_home.sv	2026-12-24 07:47:58.993667696 +0000
+@@ -54,6 +54,7 @@
    int     resend_snoop_wait    = 0;
    addr_t  between_line[$];
    bit     hold_beat1           = 0;
@@ -105,7 +96,7 @@ index 0b87ad9..fc022a4 100644
  
    // Session and credits
    int session_state   = CLOSED;
-@@ -196,6 +197,14 @@ module ra_tb_home
+@@ -196,6 +197,14 @@
      return directory.exists(addr) ? directory[addr] : NONE;
    endfunction
  
@@ -120,7 +111,7 @@ index 0b87ad9..fc022a4 100644
    function automatic void set_owner(addr_t addr);
      directory[addr] = OWNER;
    endfunction
-@@ -723,11 +732,23 @@ module ra_tb_home
+@@ -723,11 +732,23 @@
    function automatic flit_t slot_flit_out();
      flit_t flit;
      int count;
@@ -147,7 +138,7 @@ index 0b87ad9..fc022a4 100644
      for (int k = 0; k < 4; k++)
        positions[k] = k;
      if (slot_spread && count < 4)
-@@ -738,7 +759,8 @@ module ra_tb_home
+@@ -738,7 +759,8 @@
        end
      for (int k = 0; k < count; k++) begin
        slot_job_t job;
@@ -157,7 +148,7 @@ index 0b87ad9..fc022a4 100644
        flit[80 * positions[k] +: 80] = job.slot;
        credits--;
        slot_sent(job);
-@@ -795,10 +817,23 @@ module ra_tb_home
+@@ -795,10 +817,23 @@
        if (!data_jobs[k].beat)
          return k;
        else if (!hold_beat1)
@@ -182,7 +173,7 @@ index 0b87ad9..fc022a4 100644
    function automatic int popcount4(logic [3:0] pattern);
      return int'(pattern[0]) + int'(pattern[1]) + int'(pattern[2]) + int'(pattern[3]);
    endfunction
-@@ -853,7 +888,7 @@ module ra_tb_home
+@@ -853,7 +888,7 @@
          position = 1;
        flit = data_flit_out(position);
        send = 1;
@@ -191,11 +182,10 @@ index 0b87ad9..fc022a4 100644
        flit = slot_flit_out();
        send = 1;
      end else if (data_ready) begin
-diff --git a/tb/ra_tb_l2.sv b/tb/ra_tb_l2.sv
-index 21c91b2..2b52744 100644
---- a/tb/ra_tb_l2.sv
-+++ b/tb/ra_tb_l2.sv
-@@ -164,6 +164,14 @@ module ra_tb_l2
+diff -ruN '--exclude=build' a/tb/ra_tb_l2.sv b/tb/ra_tb_l2.sv
+--- a/tb/ra_tb_l2.sv	2026-12-24 07:47:58.983567048 +0000
++++ b/tb/ra_tb_l2.sv	2026-12-24 07:47:58.993829730 +0000
+@@ -164,6 +164,14 @@
      return state.exists(addr) ? state[addr] : INVALID;
    endfunction
  
@@ -210,11 +200,10 @@ index 21c91b2..2b52744 100644
    function automatic bit line_idle(addr_t addr);
      return !(busy.exists(addr) && busy[addr]);
    endfunction
-diff --git a/tb/ra_tb_reference.sv b/tb/ra_tb_reference.sv
-index a898013..d3bf959 100644
---- a/tb/ra_tb_reference.sv
-+++ b/tb/ra_tb_reference.sv
-@@ -21,6 +21,7 @@ package ra_tb_reference;
+diff -ruN '--exclude=build' a/tb/ra_tb_reference.sv b/tb/ra_tb_reference.sv
+--- a/tb/ra_tb_reference.sv	2026-12-24 07:47:58.983730846 +0000
++++ b/tb/ra_tb_reference.sv	2026-12-24 07:47:58.993958271 +0000
+@@ -21,6 +21,7 @@
      int          epoch;
      int          tag;
      int          acked_session;
@@ -222,7 +211,7 @@ index a898013..d3bf959 100644
      bit          kept;
      bit          optional;
      int          snoop;
-@@ -236,6 +237,7 @@ package ra_tb_reference;
+@@ -236,6 +237,7 @@
      request.epoch         = request_epoch;
      request.tag           = -1;
      request.acked_session = -1;
@@ -230,7 +219,7 @@ index a898013..d3bf959 100644
      request.kept          = 1;
      request.optional      = 0;
      request.snoop         = index;
-@@ -261,6 +263,18 @@ package ra_tb_reference;
+@@ -261,6 +263,18 @@
      return 0;
    endfunction
  
@@ -249,7 +238,7 @@ index a898013..d3bf959 100644
    // Judge the answer that reached the home
    function automatic void snoop_answered(int index, bit with_data, logic [1:0] state);
      snoop_t snoop;
-@@ -281,7 +295,11 @@ package ra_tb_reference;
+@@ -281,7 +295,11 @@
          fail($sformatf("the L2 kept a shared copy after the %s, the home got state %0d", name, state));
        else if (snoop.l2_answer == ANSWER_CLEAN && !with_data && state != 2'd0)
          fail($sformatf("the L2 kept no copy after the %s, the home got state %0d", name, state));
@@ -262,7 +251,7 @@ index a898013..d3bf959 100644
          fail($sformatf("SnoopRespData from the copy-back buffer for the %s gives state %0d, not invalid", name, state));
      end else begin
        if (!with_data)
-@@ -315,6 +333,7 @@ package ra_tb_reference;
+@@ -315,6 +333,7 @@
      request.epoch       = epoch;
      request.tag            = -1;
      request.acked_session  = -1;
@@ -270,7 +259,7 @@ index a898013..d3bf959 100644
      request.kept           = 0;
      request.optional       = 0;
      request.snoop          = -1;
-@@ -395,7 +414,8 @@ package ra_tb_reference;
+@@ -395,7 +414,8 @@
        end
        if (requests[found].done) begin
          requests[found].done = 0;
@@ -280,7 +269,7 @@ index a898013..d3bf959 100644
          if (requests[found].at_home && !requests[found].kept)
            in_use++;
        end
-@@ -496,6 +516,7 @@ package ra_tb_reference;
+@@ -496,6 +516,7 @@
      if (index < 0)
        return;
      requests[index].acked_session = session;
@@ -288,27 +277,27 @@ index a898013..d3bf959 100644
      request_finished(index);
    endfunction
  
-diff --git a/tb/runs.txt b/tb/runs.txt
-index e84f0c4..b6f602f 100644
---- a/tb/runs.txt
-+++ b/tb/runs.txt
+diff -ruN '--exclude=build' a/tb/runs.txt b/tb/runs.txt
+--- a/tb/runs.txt	2026-12-24 07:47:58.983264441 +0000
++++ b/tb/runs.txt	2026-12-24 07:47:58.994034544 +0000
 @@ -4,9 +4,9 @@
  +test=snoop_read,kept_in_transmit,kept_snoop
  +test=rx_queue,transmit_full
  +test=reset +verilator+rand+reset+2
 -+test=reset_sweep,old_snoops
-++test=reset_sweep,old_snoops,keep_reset
- +test=registers,counter_clear
+-+test=registers,counter_clear
 -+test=home_errors
+-+test=credits,read_after_copyback
+++test=reset_sweep,old_snoops,keep_reset
+++test=registers,counter_clear,keep_agent_reset
 ++test=home_errors,keep_full,keep_slots
- +test=credits,read_after_copyback
+++test=credits,read_after_copyback,keep_mixed
  +test=random +seed=1
  +test=random +seed=5 +stalls
-diff --git a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
-index 9c0b30c..72d00bf 100644
---- a/tb/vervain_ra_tb.sv
-+++ b/tb/vervain_ra_tb.sv
-@@ -478,6 +478,11 @@ module vervain_ra_tb;
+diff -ruN '--exclude=build' a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
+--- a/tb/vervain_ra_tb.sv	2026-12-24 07:47:58.983879474 +0000
++++ b/tb/vervain_ra_tb.sv	2026-12-24 07:47:58.994162063 +0000
+@@ -478,6 +478,11 @@
      agent_rst_n = 0;
      link_rst_n  = 0;
      cfg_rst_n   = 0;
@@ -320,7 +309,7 @@ index 9c0b30c..72d00bf 100644
      #(RESET_PS * 1ps);
      agent_rst_n = 1;
      link_rst_n  = 1;
-@@ -2301,7 +2306,8 @@ module vervain_ra_tb;
+@@ -2301,7 +2306,8 @@
    // Run 15: four answers with data kept across a link reset wait for the
    // CopyBackAcks of their resends, eight snoops of dirty lines fill the
    // outstanding-snoop table, and a ninth snoop goes ahead of the acks. It
@@ -330,7 +319,7 @@ index 9c0b30c..72d00bf 100644
    task automatic run_keep_full();
      addr_t kept[$];
      addr_t dirty[$];
-@@ -2586,6 +2592,373 @@ module vervain_ra_tb;
+@@ -2586,6 +2592,373 @@
      info("kept snoop: the resent snoops of both kept lines were answered with the kept data, one of them before its resend");
    endtask
  
@@ -704,7 +693,7 @@ index 9c0b30c..72d00bf 100644
    // Run selection
    initial begin
      int seed;
-@@ -2629,6 +3002,11 @@ module vervain_ra_tb;
+@@ -2629,6 +3002,11 @@
            "kept_in_transmit":  run_kept_in_transmit();
            "read_after_copyback": run_read_after_copyback();
            "kept_snoop":        run_kept_snoop();
@@ -716,11 +705,10 @@ index 9c0b30c..72d00bf 100644
            default:       abort($sformatf("unknown test %s", part));
          endcase
          part = "";
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index d6013c3..e398955 100755
---- a/tests/run_bench.sh
-+++ b/tests/run_bench.sh
-@@ -56,6 +56,8 @@ failed=0
+diff -ruN '--exclude=build' a/tests/run_bench.sh b/tests/run_bench.sh
+--- a/tests/run_bench.sh	2026-12-24 07:47:58.988178770 +0000
++++ b/tests/run_bench.sh	2026-12-24 07:47:58.999993713 +0000
+@@ -56,6 +56,8 @@
  total_start=$(date +%s.%N)
  while read -r top plusargs; do
    [ -z "$plusargs" ] && continue
