@@ -250,3 +250,43 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - minor
      - No RTL change, for the same reason. Bench run kept_snoop keeps two answers across a link reset with COPYBACK_CREDITS 1 and the acknowledgements held, so one stays unsent, snoops a line that the L2 does not hold, and then has the home resend its snoops of both kept lines, which must be answered with the kept data.
      - Bench run kept_snoop, which fails on mutant 98 in the reference model and in its own checks. The mutants check at commit 2ae5e0b, as for mutant 90.
+
+Review of ECO 1
+---------------
+
+The change that removes the keep-line deadlock of bench run keep_full (release 1.1) was reviewed before its RTL was written, from the requirements, the interface specification and the proposed change alone, by working the keep_full sequence, repeated link resets, an agent reset, full throughput, a credit-starved home and low copy-back credits through it. The first proposal took a kept answer's CopyBackAck ahead of the receive queue through a toggle per keep line, and let copy-backs leave the last copy-back credit to kept answers. The rows give what the review showed and what the change now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - In the keep_full sequence the home sends again the snoops of the four kept lines, and their lookups recorded hits on the keep lines. Released early, a keep line was taken by the L2's next answer with data, and the answer to the resent snoop of L1 would have carried L5's data, which the home writes to memory. Held until that answer had read it, the line was not free for the answer to S5, and the L2 never reached the resent snoop, so the agent hung as in release 1.0.
+     - serious
+     - The replacement of an answer without data by a kept line is decided on the edge of the answer's fab_srsp transfer, and the replaced answer holds the keep line until both beats have been read. The lookup records no kept-line hit.
+     - Bench runs keep_agent_reset and keep_mixed, which lost lines at the home with the first form of the fix and pass with the patch of commit 21eeab1, and keep_full, which hangs with release 1.0 and passes.
+   * - EC-2
+     - A keep line released early was reused by a later kept answer with the same tag, and the first acknowledgement's queued copy, still behind snoops, then released the second one. The home still held that CopyBack, the credit came back twice, and the real acknowledgement was counted in HOME_ERRORS. With an empty queue the queued copy and the toggle could also act on one edge.
+     - serious
+     - Link receive decides which acknowledgement counts. Link transmit marks a keep line as waiting when its resent header leaves lnk_tx, link receive signals only an acknowledgement of a waiting line and marks its queue entry as already applied, and the agent side frees keep lines only from that signal. A marked entry only frees its slot, and an unmarked one with a tag from 124 to 127 is counted in HOME_ERRORS.
+     - Bench run keep_reset, which also sends repeated and unexpected CopyBackAcks of tags 124 to 127 and checks that each is counted once in HOME_ERRORS, and keep_full. An assertion in the RTL that a free keep line is never read by an answer.
+   * - EC-3
+     - A link reset cleared the link side's toggles at once and the agent side's copies a few cycles later through another synchronizer, so on an edge in between a keep line that had not been sent looked acknowledged. Its data was lost, and the home kept stale memory.
+     - serious
+     - Each keep line crosses as a level that the resent header clears and the acknowledgement sets, and the agent side acts only on a rising edge of it while the line waits for its acknowledgement. The link reset's clear is a falling edge and never acts.
+     - Bench runs keep_reset and keep_agent_reset, which send the acknowledgements 0 to 7 link cycles before the link reset and at four offsets of the agent reset.
+   * - EC-4
+     - A home that spends every slot credit on snoops while it owes the acknowledgements of kept answers can send none of them. The receive queue holds only snoops, its head waits for a table entry, and the agent hangs with any agent-side change, since slot credits serve every message kind and a keep line is freed only by an acknowledgement. A rule that keeps one credit for any CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, can take it.
+     - serious
+     - A home rule, which the home's owner must accept: the home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. The agent returns a single freed slot by CreditReturn without waiting for more.
+     - Message model runs message_keep_fix_ab (deadlock with fix A and B and a free home) and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets (pass with the home keeping a slot credit), each under make eco-model. The model, at one tag and one credit, lets the home keep its last credit for any CopyBackAck, a weaker rule that allows more home behaviour, so its pass covers the rule as stated at that size. Bench run keep_slots passes with 63 snoops queued ahead of the acknowledgements, and keep_starved, whose home breaks the rule, hangs and stays in the open runs.
+   * - EC-5
+     - The proposed text covered a snoop and an acknowledgement that are both in the receive queue, but not a snoop already at the L2, and it kept the sentence that a snoop and a CopyBackAck never take effect in one agent cycle, which no longer holds for kept answers. It did not say that reads behind a copy-back held for a kept answer's credit wait with it.
+     - minor
+     - The interface specification states when the agent decides on the replacement, the latency of the early acknowledgement, the late acknowledgement before a link reset as order free, the credit rule with the requests behind it, and the home rule (section Kept answers).
+     - The interface specification at the commit of release 1.1.

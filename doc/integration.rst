@@ -5,6 +5,13 @@ Vervain-RA is a hardened block, ``vervain_ra``, that joins the cluster L2 to one
 
 Unless a figure names another run, layout figures come from the layout of commit 40e15b0 (release candidate), which ``make layout`` built in a clean clone of that commit, with the RTL of commit 22ddb5e (its final DEF, floorplan log, scan stitching report, insertion report and cells check). That layout places 83,778 standard cells, taps, fill and decap left out, and its cells, taps and macros take 19,419 um².
 
+Release 1.1 and the home agent
+------------------------------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. It removes a deadlock after a link reset, in which kept snoop answers waited for CopyBackAcks that stood in the receive queue behind a snoop (bench run keep_full). Its outline, pins and clock tree are those of release 1.0, and ``make handoff`` writes its views into ``build/eco/handoff`` under the same names.
+
+The change needs one new rule of the home agent on the memory die, which the home's owner must accept before the blocks are used with release 1.1. The home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two receive-queue slot credits (*Vervain-RA interface*, sections Home rules and Kept answers). A home that spends every slot on snoops while it owes such an acknowledgement hangs the agent after a link reset, with release 1.0 as with 1.1, and no change of the agent alone avoids that, because slot credits serve every message kind and a kept line is freed only by its acknowledgement.
+
 Outline
 -------
 

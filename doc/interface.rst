@@ -74,7 +74,7 @@ The L2 answers snoops in the order in which it accepted them. A response without
 
 The L2 answers each snoop from the state that the line had just before the edge of the snoop's fab_snp transfer. A copy-back whose fab_req transfer takes place on that same edge, or later, counts as handed over after the snoop, so the L2 still answers with the dirty line's data. A copy-back transferred on an earlier edge counts as handed over before the snoop, and the L2 answers without data. The L2 must keep to this rule even when it has raised fab_req_valid for the copy-back and is waiting for fab_req_ready.
 
-The L2 answers every snoop that it has accepted without waiting for one of its own requests to complete or for another snoop. The agent takes the answers as they come, and fab_srsp_ready never waits for a request to get a tracker entry or a credit. An answer with data is taken only while fewer than four earlier answers with data are still on their way to lnk_tx or kept across a link reset, so fab_srsp_ready can be low for that reason. At most 8 snoops are outstanding between the agent's snoop lookup and the L2's answers, and while 8 are, fab_snp_valid stays low.
+The L2 answers every snoop that it has accepted without waiting for one of its own requests to complete or for another snoop. The agent takes the answers as they come, and fab_srsp_ready never waits for a request to get a tracker entry or a credit. An answer with data goes on toward lnk_tx only while fewer than four keep lines are in use (see `Kept answers`_). While all four are, the agent still takes one more answer, both transfers, into its input buffer, where it waits for a line, and fab_srsp_ready then stays low. At most 8 snoops are outstanding between the agent's snoop lookup and the L2's answers, and while 8 are, fab_snp_valid stays low.
 
 Link (link_clk)
 ~~~~~~~~~~~~~~~
@@ -186,9 +186,9 @@ After SessionAck the agent grants the home the 64 receive-queue slots by CreditR
 Flow control
 ~~~~~~~~~~~~
 
-Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains, and never grants more than 64 slots in all. The queue holds 64 messages, so a credit loop (from the pop that frees a slot, through its CreditReturn and the home, until the message that the home sends on that credit can be popped) of up to 64 agent cycles sustains one message every agent cycle.
+Toward the agent, every message that enters the receive queue uses one slot that the agent has granted. CopyBackAck, Snoop and the read-done of each ReadData (carried by its beat 1) enter the queue, so the home must hold a credit for each of them before it sends it. Beat 0 of ReadData needs no credit, because the read reserved its buffer line. The agent returns slots by CreditReturn as the queue drains, each freed slot in the next slot flit that link transmit sends, which waits at most 7 link cycles behind data flits while lnk_tx_ready is high, and it never grants more than 64 slots in all. The queue holds 64 messages, so a credit loop (from the pop that frees a slot, through its CreditReturn and the home, until the message that the home sends on that credit can be popped) of up to 64 agent cycles sustains one message every agent cycle.
 
-Toward the home, a read takes one read credit and a copy-back one copy-back credit when its tracker entry is allocated, before anything enters a transmit FIFO. A resent copy-back and a kept snoop answer each take a copy-back credit when they are sent in the new session. The credit comes back when the read's beat 1 arrives or when the CopyBackAck arrives. Credits start at the limits in READ_CREDITS and COPYBACK_CREDITS when a session opens. A request without a credit waits in the request pipeline, not in a FIFO. SnoopResp and SnoopRespData use no credit, because the home reserves room for each snoop's answer when it sends the snoop, so a snoop answer never waits behind a request.
+Toward the home, a read takes one read credit and a copy-back one copy-back credit when its tracker entry is allocated, before anything enters a transmit FIFO. A resent copy-back and a kept snoop answer each take a copy-back credit when they are sent in the new session. Kept answers come first for these credits. While a kept answer waits to be sent or for its CopyBackAck, or a snoop of the old session is still at the L2 (from its lookup until its answer is taken, one still valid on fab_snp included), a copy-back, new or resent, does not take the last copy-back credit. The credit comes back when the read's beat 1 arrives or when the CopyBackAck arrives, and for a kept answer when its CopyBackAck takes effect. Credits start at the limits in READ_CREDITS and COPYBACK_CREDITS when a session opens. A request without a credit waits in the request pipeline, not in a FIFO. SnoopResp and SnoopRespData use no credit, because the home reserves room for each snoop's answer when it sends the snoop, so a snoop answer never waits behind a request.
 
 Home rules
 ~~~~~~~~~~
@@ -201,12 +201,13 @@ The agent relies on these rules of the home. Where the agent can see a breach, i
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
 * It writes memory from a CopyBack, resent or not, only if its directory names this agent as owner of the line when the CopyBack arrives, and it acknowledges every CopyBack either way. A CopyBack can reach the home after the line has moved to another owner, when the L2 had raised fab_req_valid for it before a snoop took the line.
 * It writes memory from every SnoopRespData.
+* It keeps a slot credit for the acknowledgement of a kept answer. It sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. This rule is new in release 1.1, and the home's owner must accept it (see `Kept answers`_). A home that keeps the last credit for every CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, could then take it.
 * After SessionStart it sends again every snoop to this agent that it had sent in the old session and whose answer it had not received.
 
 Ordering
 --------
 
-Requests are taken in the order of their fab_req transfers. Requests to one line reach the home in that order, and the home never holds two requests of this agent for one line. Within a session the home receives reads in their fab_req order among reads, and copy-backs in their fab_req order among copy-backs, because each kind has its own transmit FIFO. A read and a copy-back to different lines can reach the home in either order. The copy-backs and kept answers that are sent again after a link reset can reach the home in any order.
+Requests are taken in the order of their fab_req transfers. Requests to one line reach the home in that order, and the home never holds two requests of this agent for one line. Within a session the home receives reads in their fab_req order among reads, and copy-backs in their fab_req order among copy-backs, because each kind has its own transmit FIFO. A read and a copy-back to different lines can reach the home in either order. The copy-backs and kept answers that are sent again after a link reset can reach the home in any order. The CopyBackAck of a kept answer takes effect when link receive takes it, ahead of the messages in front of it in the receive queue (see `Kept answers`_). Every other message takes effect in queue order.
 
 Snoops reach fab_snp in the order in which the home sent them, except that a parked snoop (see `Snoops that meet a read`_) can be passed by later snoops to other lines. A snoop that the agent answers itself from the copy-back buffer never reaches fab_snp. Answers to snoops of different lines can reach the home in another order than the L2 gave them. Answers without data travel through the message FIFO and answers with data through the data FIFO, which link transmit serves in either order, and an answer held for a copy-back (see `Snoops that meet a copy-back`_) can be passed by later answers.
 
@@ -256,7 +257,7 @@ The rows follow a copy-back of line A from the L2's fab_req_valid to the home's 
    * - Retired, because its CopyBackAck was taken from the receive queue before the snoop
      - The snoop passes to the L2, which answers without data, and the home receives SnoopResp.
 
-A snoop and a CopyBackAck never take effect in the same agent cycle, so the order in which the home sent them decides between the last two rows.
+A snoop and the CopyBackAck of a copy-back from the L2 never take effect in the same agent cycle, so the order in which the home sent them decides between the last two rows.
 
 Snoops that meet a read
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +292,8 @@ Snoops that meet snoops
      - The second is dropped and counted in HOME_ERRORS.
    * - A snoop of the new session while a snoop of its line from the old session is still at the L2, after a link reset
      - Both reach the L2, which answers them in order. The old answer is treated as `Link reset`_ describes, and the new one as usual.
-   * - A snoop of a line with a kept answer that is not yet acknowledged
-     - The snoop passes to the L2. An answer without data is replaced by SnoopRespData with the kept line. An answer with data goes unchanged.
+   * - A snoop of a line with a kept answer
+     - The snoop passes to the L2. The agent decides when it takes the L2's answer from its input buffer, on the edge of the fab_srsp transfer or a few agent cycles later. If a kept answer of that line still waits then to be sent or for its CopyBackAck, an answer without data is replaced by SnoopRespData with the kept line, which keeps its keep line until both beats have been read. Otherwise the answer goes unchanged as SnoopResp. A kept answer's CopyBackAck can take effect before snoops that the home sent ahead of it, so the order is free, and the home has the line in both cases. An answer with data goes unchanged.
 
 Tracker and credits
 ~~~~~~~~~~~~~~~~~~~
@@ -312,7 +313,7 @@ Tracker and credits
    * - Read credits at zero
      - Reads wait in the request pipeline, and every later request waits behind them. Snoop answers do not wait.
    * - Copy-back credits at zero
-     - Copy-backs wait in the same way. A copy-back or kept answer that is to be sent again after a link reset also waits for a credit.
+     - Copy-backs wait in the same way. A copy-back or kept answer that is to be sent again after a link reset also waits for a credit. While kept answers can still arise or wait, copy-backs leave the last credit to them, so with COPYBACK_CREDITS at 1 a copy-back waits until every snoop of the old session has been answered and every kept answer acknowledged, and every request behind it waits too.
    * - Read or copy-back credits at their limit
      - A credit is taken at allocation and returned by the read's beat 1 or the CopyBackAck, so the count never exceeds the limit. A message that would return a credit beyond it names no pending request, and is dropped and counted in HOME_ERRORS.
    * - READ_CREDITS or COPYBACK_CREDITS written during a session
@@ -322,7 +323,7 @@ Tracker and credits
    * - Receive-queue slots at their limit
      - The agent never grants more than 64 slots in all, counting those that the home holds and those in use in the queue.
    * - Tag and line reuse
-     - An entry, and with it its tag and read-data line, is reused only after it retires. A read retires when its beat 1 has been transferred on fab_rdat and its parked snoop, if any, has gone on toward the L2. A copy-back retires with its CopyBackAck, and its buffer line is reused only after every snoop answer that reads the line has read it. A copy-back's entry may also stay unused after its CopyBackAck until the L2 has answered a snoop recorded against it. The tag of a kept answer is reused after its CopyBackAck.
+     - An entry, and with it its tag and read-data line, is reused only after it retires. A read retires when its beat 1 has been transferred on fab_rdat and its parked snoop, if any, has gone on toward the L2. A copy-back retires with its CopyBackAck, and its buffer line is reused only after every snoop answer that reads the line has read it. A copy-back's entry may also stay unused after its CopyBackAck until the L2 has answered a snoop recorded against it. The tag and line of a kept answer are reused after its CopyBackAck has taken effect and every answer that reads the line has read it.
 
 Unexpected messages
 ~~~~~~~~~~~~~~~~~~~
@@ -335,7 +336,7 @@ Each unexpected message is dropped without changing any entry, and the messages 
 
    * - Message
      - Counted in
-   * - CopyBackAck whose tag names no pending copy-back or kept answer, or a copy-back whose flits have not yet entered the transmit crossing
+   * - CopyBackAck whose tag names no pending copy-back or kept answer, or a copy-back whose flits have not yet entered the transmit crossing, or a kept answer whose header link transmit has not yet transferred on lnk_tx
      - HOME_ERRORS
    * - ReadData beat 1 whose tag names no read waiting for its data
      - HOME_ERRORS
@@ -389,9 +390,24 @@ A link reset clears the link domain, the link side of every crossing and LINK_ER
 * Every read whose ReadData beat 1 the agent has not taken from the receive queue ends with one error response (two beats, resp 2) and is counted in READ_ERRORS. The other reads complete with their data. A read whose beat 1 arrived just before the reset, and a read taken at fab_req in the three edges after the reset falls, can end either way, and the order is free.
 * Each copy-back that has a tracker entry keeps it, with its buffer line, and is sent again with resend set once the new session opens, whatever snoop has hit it. It retires only with its CopyBackAck.
 * No snoop of the old session reaches fab_snp after the reset, except one already valid on fab_snp, which stays valid until the L2 takes it. Parked snoops and snoops that have not reached the L2 are dropped, and the home sends them again in the new session.
-* The L2's answer to each snoop of the old session is taken at fab_srsp as usual. An answer without data is dropped. An answer with data is kept with a copy-back buffer line of its own and sent in the new session as a CopyBack with resend set, with a tag from 124 to 127 and a copy-back credit. Its CopyBackAck frees the line and the tag.
+* The L2's answer to each snoop of the old session is taken at fab_srsp as usual. An answer without data is dropped. An answer with data is kept with a copy-back buffer line of its own and sent in the new session as a CopyBack with resend set, with a tag from 124 to 127 and a copy-back credit. Its CopyBackAck frees the line, the tag and the credit, as `Kept answers`_ describes.
 * An answer with data from the L2 that has not wholly left lnk_tx when link_rst_n falls is kept in the same way. One whose two flits have both left lnk_tx can also be kept and sent again, and the order is free, because the home writes the second copy only while it still names this agent as owner. An answer that the agent gave from the copy-back buffer is dropped, since its copy-back is sent again.
 * A request to a line waits while a snoop of that line from the old session is still at the L2, or while a kept answer of that line waits for its CopyBackAck.
+
+.. _Kept answers:
+
+Kept answers
+~~~~~~~~~~~~
+
+The agent has four keep lines, copy-back buffer lines 124 to 127, and each gives its number as the tag of a kept answer. An answer with data from the L2 takes a keep line while it is on its way to lnk_tx, an answer without data that is replaced by a kept line takes that line until both beats have been read, and a link reset keeps an answer in its line as described above. In the new session each kept answer is sent as a CopyBack with resend set, once it has a copy-back credit.
+
+A kept answer waits for its CopyBackAck from the lnk_tx edge that transfers its header. A CopyBackAck with its tag that link receive takes after that edge acknowledges it. Within 8 agent cycles of the lnk_rx edge that samples the message, the kept answer's line, tag and copy-back credit are free, whatever stands ahead of the message in the receive queue. The message still takes a receive-queue slot, and when it leaves the queue in order it only frees its slot. A CopyBackAck with a tag from 124 to 127 that link receive takes at any other time, or a second one for the same resend, acknowledges nothing, and it is counted once in HOME_ERRORS when it leaves the queue. One that link receive drops for want of a slot acknowledges nothing either, and its kept answer then waits for the next link reset.
+
+A snoop that waits at the head of the receive queue for an outstanding-snoop table entry therefore never holds up the keep lines. The L2's answers, which wait for keep lines, resume once the home has sent the acknowledgements, and the table drains. In release 1.0 the acknowledgements were taken in queue order, so four kept answers could wait for CopyBackAcks that stood behind such a snoop, while the table could only drain through the L2's next answer with data, which waited for a keep line.
+
+The home's rule on keeping a slot credit for these acknowledgements (see `Home rules`_) closes the last gap. A home that spent every slot on snoops while it owed acknowledgements could send none of them, so the queue would never drain. No rule of the agent alone prevents that, because slot credits serve every message kind and a keep line is freed only by an acknowledgement.
+
+An acknowledgement sampled at lnk_rx less than 10 ns before link_rst_n falls may or may not take effect. If it does not, the kept answer is sent again in the next session, and the home writes the second copy only while it names this agent as owner, so the order is free. Kept answers that still wait at a second link reset, sent or not, are kept again and sent again in the session after it. An agent reset clears the keep lines with the rest of the agent domain.
 
 cfg_rst_n
 ~~~~~~~~~
