@@ -80,6 +80,12 @@ Variable        ECO value                     Used for
 ``SIMS_DIR``    ``build/eco/sims``            netlist simulations
 ==============  ============================  =================================
 
+CI synthesizes the patched copy and runs its function checks
+(``make eco-function-checks``: lock, design list, the patched bench with its
+run lists, coverage and mutants) beside those of release 1.0. After the 1.0
+layout it builds the ECO's layout and runs ``eco-layout-check`` and
+``eco-equivalence-check`` on it.
+
 ``make handoff`` writes the views of release 1.1 from the ECO's database into
 ``build/eco/handoff``. ``make handoff-views`` writes those of release 1.0 into
 ``build/handoff``.
