@@ -15,6 +15,9 @@ import time
 DRIVE = re.compile(r"^(.+?)x[0-9p]+(f|DC)?_ASAP7_75t_(R|L|SL)$")
 MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
 BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
+SCAN_TWINS = {"SDFH": "DFFHQN"}
+GATE_MASTERS = {"and": "AND2x2_ASAP7_75t_R", "andn": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R",
+                "orn": "OR2x2_ASAP7_75t_R", "inv": "INVx2_ASAP7_75t_R"}
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 
@@ -26,7 +29,8 @@ def fail(message):
 
 def function_of(master):
     match = DRIVE.match(master)
-    return match.group(1) if match else master
+    function = match.group(1) if match else master
+    return SCAN_TWINS.get(function, function)
 
 
 def register_name(name):
@@ -247,11 +251,58 @@ class Netlist:
                         stack.append((input_net, False))
         return ordered
 
+    def resimulate(self, overrides, only):
+        """Values of the nets in only, once some nets take other values"""
+        values = {}
+        for net in self.topological:
+            if net not in only:
+                continue
+            if net in overrides:
+                values[net] = overrides[net]
+                continue
+            if net in self.leaves:
+                continue
+            _, inst, pin = self.driver[net]
+            pins = {p: n for p, n in self.inputs(inst) if n}
+            expression = self.function(inst, pin)
+            values[net] = eval(expression.python, {"MASK": MASK},
+                               {"v": {p: values.get(n, self.values[n]) for p, n in pins.items()}}) & MASK
+        return values
+
+    def fanout(self, nets):
+        """Nets that depend on some nets through logic cells"""
+        found = set(nets)
+        queue = list(nets)
+        while queue:
+            net = queue.pop()
+            for kind, inst, _ in self.loads.get(net, []):
+                if kind != "cell" or self.cells[inst][1] != "logic":
+                    continue
+                for pin, direction, _, output in self.pins[inst]:
+                    if direction == "OUTPUT" and output and output not in found:
+                        found.add(output)
+                        queue.append(output)
+        return found
+
+    def simulate(self, values):
+        """Values of every net from the values of the leaves"""
+        for net in self.topological:
+            key = self.leaves.get(net)
+            if key is not None:
+                self.values[net] = values[key]
+                continue
+            _, inst, pin = self.driver[net]
+            pins = {p: n for p, n in self.inputs(inst) if n}
+            expression = self.function(inst, pin)
+            self.values[net] = eval(expression.python, {"MASK": MASK},
+                                    {"v": {p: self.values[n] for p, n in pins.items()}}) & MASK
+
     def number(self, table, values, inverted):
         """Give every net a structure number, equal in two netlists for equal
         structure up to drive and flavour, and simulated values over random
         patterns of the leaves"""
-        for net in self.order(list(self.driver) + list(self.loads)):
+        self.topological = self.order(list(self.driver) + list(self.loads))
+        for net in self.topological:
             key = self.leaf(net)
             if key is not None:
                 if key not in values:
@@ -308,6 +359,57 @@ class Prover:
                 equal = sum(sum(r) for r in results if r is not None)
                 print(f"eco_diff: {label}: {tried} of {len(pairs)} tried, {equal} proved equal")
         return [answer for batch in results for answer in batch]
+
+    def counterexamples(self, pairs):
+        """Values of the shared inputs under which each pair differs, for the
+        pairs that the solver shows to differ"""
+        found = []
+        for first in range(0, len(pairs), 50):
+            batch = pairs[first:first + 50]
+            lines, old_names, new_names, leaf_names = self.definitions(batch)
+            key_of = {name: key for key, name in leaf_names.items()}
+            for old_net, new_net in batch:
+                cone = set()
+                for netlist, net in ((self.netlists["o"], old_net), (self.netlists["n"], new_net)):
+                    for member in netlist.order([net]):
+                        key = netlist.leaves.get(member)
+                        if key is not None and key in leaf_names:
+                            cone.add(leaf_names[key])
+                lines.append(f"(push)(assert (xor {old_names[old_net]} {new_names[new_net]}))(check-sat)")
+                lines.append(f"(get-value ({' '.join(sorted(cone)) or 'true'}))(pop)(echo \"next\")")
+            result = subprocess.run(["z3", "-in"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+            for chunk in result.stdout.split("next")[:len(batch)]:
+                if chunk.split() and chunk.split()[0] == "sat":
+                    found.append({key_of[name]: value == "true"
+                                  for name, value in re.findall(r"\((l[0-9]+) (true|false)\)", chunk)})
+        return found
+
+    def definitions(self, pairs):
+        leaf_names = {}
+        lines = [f"(set-option :timeout {self.timeout_ms})"]
+        for tag in ("n", "o"):
+            netlist = self.netlists[tag]
+            wanted = [pair[0 if tag == "o" else 1] for pair in pairs]
+            names = {}
+            for net in netlist.order(wanted):
+                key = netlist.leaves.get(net) or netlist.leaf(net)
+                if key is not None:
+                    if key not in leaf_names:
+                        leaf_names[key] = f"l{len(leaf_names)}"
+                        lines.append(f"(declare-const {leaf_names[key]} Bool)")
+                    names[net] = leaf_names[key]
+                    continue
+                _, inst, pin = netlist.driver[net]
+                pins = {p: names[n] for p, n in netlist.inputs(inst) if n}
+                name = f"{tag}{len(names)}"
+                expression = netlist.function(inst, pin)
+                lines.append(f"(define-fun {name} () Bool {expression.as_smt(expression.tree, pins)})")
+                names[net] = name
+            if tag == "o":
+                old_names = names
+            else:
+                new_names = names
+        return lines, old_names, new_names, leaf_names
 
     def prove_batch(self, pairs):
         if not pairs:
@@ -377,14 +479,18 @@ class Sweeper:
         lines.append(f".names {left} {right} {name}\n{cover}")
         return name
 
-    def prove(self, pairs, label):
+    def prove(self, pairs, label, gates=None):
+        """With gates, each gated net of the first netlist passes a gate with
+        a leaf first, and pairs left unproved are not retried"""
         if not pairs:
             return []
+        gates = gates or {}
         counter = iter(range(10 ** 9))
         leaf_names = {}
         body = []
         names = {}
-        for tag, netlist in self.netlists.items():
+        for tag in ("n", "o"):
+            netlist = self.netlists[tag]
             wanted = [pair[0 if tag == "o" else 1] for pair in pairs]
             names[tag] = {}
             for net in netlist.order(wanted):
@@ -393,15 +499,23 @@ class Sweeper:
                     if key not in leaf_names:
                         leaf_names[key] = f"l{len(leaf_names)}"
                     names[tag][net] = leaf_names[key]
-                    continue
-                _, inst, pin = netlist.driver[net]
-                pins = {p: names[tag][n] for p, n in netlist.inputs(inst) if n}
-                expression = netlist.function(inst, pin)
-                name = f"{tag}{next(counter)}"
-                result = self.gates(expression.tree, pins, name, body, counter)
-                if result != name:
-                    body.append(f".names {result} {name}\n1 1")
-                names[tag][net] = name
+                else:
+                    _, inst, pin = netlist.driver[net]
+                    pins = {p: names[tag][n] for p, n in netlist.inputs(inst) if n}
+                    expression = netlist.function(inst, pin)
+                    name = f"{tag}{next(counter)}"
+                    result = self.gates(expression.tree, pins, name, body, counter)
+                    if result != name:
+                        body.append(f".names {result} {name}\n1 1")
+                    names[tag][net] = name
+                if tag == "o" and net in gates:
+                    function, key = gates[net]
+                    if key not in leaf_names:
+                        leaf_names[key] = f"l{len(leaf_names)}"
+                    name = f"{tag}{next(counter)}"
+                    cover = {"and": "11 1", "andn": "10 1", "or": "1- 1\n-1 1", "orn": "1- 1\n-0 1"}[function]
+                    body.append(f".names {names[tag][net]} {leaf_names[key]} {name}\n{cover}")
+                    names[tag][net] = name
         outputs = []
         for index, (old_net, new_net) in enumerate(pairs):
             outputs.append(f"m{index}")
@@ -428,6 +542,8 @@ class Sweeper:
         results = [f"m{index}" in zero for index in range(len(pairs))]
         print(f"eco_diff: {label}: the sweep proves {sum(results)} of {len(pairs)} equal")
         rest = [index for index, equal in enumerate(results) if not equal]
+        if gates:
+            return results
         for index, equal in zip(rest, self.fallback.prove([pairs[i] for i in rest], label)):
             results[index] = equal
         return results
@@ -453,13 +569,15 @@ def sinks(netlist):
 
 
 def main():
+    global PATTERNS, MASK
     parser = argparse.ArgumentParser()
-    parser.add_argument("old", help="connection table of the released synthesis")
-    parser.add_argument("new", help="connection table of the patched synthesis")
     parser.add_argument("database", help="connection table of the released layout database")
+    parser.add_argument("new", help="connection table of the patched synthesis")
     parser.add_argument("changes", help="change list to write")
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
+    parser.add_argument("--scan-ports", default="scan_out", help="output ports that the chains drive")
     parser.add_argument("--work", default=".", help="folder for the miter")
+    parser.add_argument("--changed-pins", help="take the changed pins that an earlier run listed")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="solver runs side by side")
     parser.add_argument("--timeout-ms", type=int, default=2000, help="solver time for each proof")
@@ -467,10 +585,12 @@ def main():
     random.seed(arguments.seed)
     start = time.time()
 
+    def elapsed():
+        return f"({time.time() - start:.0f} s)"
+
     print("eco_diff: reading the tables")
-    old = Netlist(arguments.old)
+    old = Netlist(arguments.database)
     new = Netlist(arguments.new)
-    database = Netlist(arguments.database)
 
     # Compare ports and blocks, which an ECO keeps
     if set(old.ports) != set(new.ports):
@@ -488,14 +608,7 @@ def main():
         new_master = new.cells[new.registers[base]][0]
         if function_of(old_master) != function_of(new_master):
             fail(f"register {base} changes from {old_master} to {new_master}")
-        if base not in database.registers:
-            fail(f"register {base} of both netlists is not in the database")
-    for base in removed:
-        if base not in database.registers:
-            fail(f"removed register {base} is not in the database")
     for base in added:
-        if base in database.registers:
-            fail(f"new register {base} is already in the database")
         if function_of(new.cells[new.registers[base]][0]).startswith("ICG"):
             fail(f"new clock gate {base}: clock changes are not handled")
     print(f"eco_diff: registers: {len(added)} added, {len(removed)} removed, "
@@ -507,22 +620,15 @@ def main():
     inverted = {}
     old.number(table, values, inverted)
     new.number(table, values, inverted)
-    old_by_structure = collections.defaultdict(list)
-    old_by_value = collections.defaultdict(list)
-    for net in old.structure:
-        if database.driver.get(net):
-            old_by_structure[old.structure[net]].append(net)
-            count = bin(old.values[net]).count("1")
-            if 16 <= count <= PATTERNS - 16:
-                old_by_value[old.values[net]].append(net)
     print(f"eco_diff: {len(old.structure)} and {len(new.structure)} nets numbered and simulated "
-          f"on {PATTERNS} patterns ({time.time() - start:.0f} s)")
+          f"on {PATTERNS} patterns {elapsed()}")
 
     # Find the pins whose function changed: equal structure keeps a pin,
-    # a simulated difference changes it, and the solver settles the rest
+    # a simulated difference changes it, and the prover settles the rest
     prover = Sweeper(old, new, arguments.work, Prover(old, new, arguments.timeout_ms, arguments.jobs))
     old_sinks = sinks(old)
-    new_sinks = sinks(new)
+    new_sinks = {key: value for key, value in sinks(new).items()
+                 if not (key[0] == "port" and key[1].startswith(arguments.scan_ports))}
     changed = []
     doubtful = []
     by_structure = 0
@@ -540,35 +646,137 @@ def main():
             doubtful.append(key)
     print(f"eco_diff: {by_structure} kept pins equal in structure, {len(changed)} differ in simulation, "
           f"{len(doubtful)} to prove")
-    proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in doubtful], "kept pins")
-    proved = sum(proofs)
-    changed += [key for key, equal in zip(doubtful, proofs) if not equal]
+    if arguments.changed_pins:
+        listed = {tuple(line.rstrip("\n").split("\t")) for line in open(arguments.changed_pins)}
+        changed += [key for key in doubtful if key in listed]
+        print(f"eco_diff: the proofs of {arguments.changed_pins} are taken")
+    else:
+        proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in doubtful], "kept pins")
+        changed += [key for key, equal in zip(doubtful, proofs) if not equal]
     changed.sort()
-    print(f"eco_diff: kept pins: {by_structure} equal in structure, {proved} proved equal, "
-          f"{len(changed) - (len(doubtful) - proved)} differ in simulation, "
-          f"{len(doubtful) - proved} not proved equal ({time.time() - start:.0f} s)")
+    with open(f"{arguments.work}/changed_pins.tsv", "w") as out:
+        for key in changed:
+            out.write("\t".join(key) + "\n")
+    groups = collections.Counter(re.sub(r"\\\[[0-9]+\\\]", "[]", "/".join(k for k in key if k)) for key in changed)
+    print(f"eco_diff: {len(changed)} kept pins change {elapsed()}, by register:")
+    for group, count in groups.most_common(40):
+        print(f"eco_diff:   {count:5d} {group}")
+
+    def extend(patterns):
+        """Add patterns of the shared inputs and simulate both netlists again"""
+        global PATTERNS, MASK
+        for key in values:
+            bits = 0
+            for pattern in patterns:
+                bits = (bits << 1) | int(pattern.get(key, random.getrandbits(1)))
+            values[key] = (values[key] << len(patterns)) | bits
+        PATTERNS += len(patterns)
+        MASK = (1 << PATTERNS) - 1
+        old.simulate(values)
+        new.simulate(values)
+
+    # Add the solver's counterexamples for pins that differ too rarely for
+    # random patterns, so that simulation tells them apart from here on
+    rare = [key for key in changed if old.values[old_sinks[key][0]] == new.values[new_sinks[key][0]]]
+    if rare:
+        step = max(1, len(rare) // 200)
+        sample = rare[::step][:200]
+        patterns = prover.fallback.counterexamples([(old_sinks[k][0], new_sinks[k][0]) for k in sample])
+        if patterns:
+            extend(patterns)
+        still = sum(1 for key in changed if old.values[old_sinks[key][0]] == new.values[new_sinks[key][0]])
+        print(f"eco_diff: {len(rare)} changed pins differ too rarely for random patterns; "
+              f"{len(patterns)} counterexamples added, {still} still equal in simulation {elapsed()}")
     for key in changed:
         if new_sinks[key][1]:
             fail(f"clock pin {key} changes: clock changes are not handled")
 
-    # Database names of every kept object
+    # Look for a gate that, put in front of one database net, gives the new
+    # function there: the net ANDed or ORed with a port or register output
+    # that the changed pins now depend on, or with its inverse. A change of
+    # a unit's inputs, such as data held in test mode, so stays at its source.
+    def leaves_of(netlist, nets):
+        return {netlist.leaves[net] for net in netlist.order(nets) if net in netlist.leaves}
+
+    old_cone = old.order([old_sinks[key][0] for key in changed])
+    controls = (leaves_of(new, [new_sinks[key][0] for key in changed])
+                - leaves_of(old, [old_sinks[key][0] for key in changed]))
+    controls = sorted(key for key in controls if key[0] in ("port", "register"))
+    old_values = set(old.values[net] for net in old.topological)
+    new_functions = {new.values[net] for net in new.topological if new.values[net] not in old_values}
+    sinks_of_net = collections.defaultdict(list)
+    for key, (net, _) in new_sinks.items():
+        if key in old_sinks:
+            sinks_of_net[old_sinks[key][0]].append(key)
+    changed_set = set(changed)
+    gates = {}
+    mended_pins = set()
+    affected = set()
+    for net in old_cone:
+        if net in affected or (net in old.leaves and old.leaves[net][0] != "block"):
+            continue
+        value = old.values[net]
+        for control in controls:
+            control_value = values[control]
+            for function, gated in (("and", value & control_value), ("andn", value & ~control_value & MASK),
+                                    ("or", value | control_value), ("orn", (value | ~control_value) & MASK)):
+                if gated == value or gated not in new_functions:
+                    continue
+                reach = old.fanout([net])
+                values_after = old.resimulate({net: gated}, reach)
+                mended = set()
+                spoiled = 0
+                for member in reach:
+                    for key in sinks_of_net.get(member, []):
+                        right = values_after[member] == new.values[new_sinks[key][0]]
+                        if key in changed_set and right:
+                            mended.add(key)
+                        elif key not in changed_set and not right:
+                            spoiled += 1
+                if mended - mended_pins and not spoiled:
+                    gates[net] = (function, control)
+                    mended_pins |= mended
+                    affected |= reach
+                    break
+            if net in gates:
+                break
+    copied_pins = set(changed)
+    if gates:
+        checked = sorted(key for key in mended_pins)
+        proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in checked], "gated pins", gates)
+        proved = {key for key, equal in zip(checked, proofs) if equal}
+        spoiled = []
+        others = [key for member in affected for key in sinks_of_net.get(member, []) if key not in changed_set]
+        if others:
+            proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in others], "pins behind gates", gates)
+            spoiled = [key for key, equal in zip(others, proofs) if not equal]
+        copied_pins = (copied_pins - proved) | set(spoiled)
+        print(f"eco_diff: {len(gates)} gates on {len(controls)} candidate controls mend {len(mended_pins)} pins "
+              f"in simulation, {len(proved)} by proof; {len(spoiled)} other pins behind them fail {elapsed()}")
+
+    # Database nets whose function the copies may reuse
+    old_by_structure = collections.defaultdict(list)
+    old_by_value = collections.defaultdict(list)
+    for net in old.structure:
+        if net in affected or not old.driver.get(net):
+            continue
+        old_by_structure[old.structure[net]].append(net)
+        count = bin(old.values[net]).count("1")
+        if 16 <= count <= PATTERNS - 16:
+            old_by_value[old.values[net]].append(net)
+
     def database_pin(key):
         kind, name, pin = key
         if kind == "register":
-            return database.registers[name], pin
-        if kind == "block":
-            if name not in database.cells:
-                fail(f"block {name} is not in the database")
-            return name, pin
-        return name, ""
+            return old.registers[name], pin
+        return name, pin
 
-    used_names = set(database.cells) | set(database.driver) | set(database.loads)
+    used_names = set(old.cells) | set(old.driver) | set(old.loads)
     rejected = set()
 
-    # Copy the cones of the changed pins and new registers from the new
-    # netlist, down to nets that the database holds with the same function.
-    # A net equal in simulation only is taken once the solver proves it, so
-    # the copy is repeated until every such net is proved.
+    # Copy cones from the new netlist down to database nets of the same
+    # function. A net equal in simulation only is taken once it is proved,
+    # and the copy is repeated until every such net is proved.
     for attempt in range(1, 6):
         lines = []
         made = {}
@@ -605,27 +813,26 @@ def main():
                 target = None
                 if key is not None:
                     if key[0] == "port":
-                        target = database.ports[key[1]][1]
+                        target = old.ports[key[1]][1]
                     elif key[0] == "register":
-                        target = database.net_of(database.registers[key[1]], key[2])
+                        target = old.net_of(old.registers[key[1]], key[2])
                     elif key[0] == "block":
-                        target = database.net_of(key[1], key[2])
+                        target = old.net_of(key[1], key[2])
                     else:
                         fail(f"net {top} of the new netlist has no driver")
                     ends[key[0]] += 1
                     if not target:
                         fail(f"net {top} maps to an unconnected database pin")
                 else:
-                    # Prefer a net of the same name, then one of the same unit
+                    # Prefer a net of the same unit
                     def rank(name):
-                        return (name != top, hierarchy(name) != hierarchy(top), name)
+                        return (hierarchy(name) != hierarchy(top), name)
                     candidates = sorted(old_by_structure.get(new.structure[top], []), key=rank)
                     if candidates:
                         target = candidates[0]
                         ends["equal structure"] += 1
                     else:
-                        candidates = sorted((n for n in old_by_value.get(new.values[top], [])
-                                             if (n, top) not in rejected), key=rank)
+                        candidates = [] if top in rejected else sorted(old_by_value.get(new.values[top], []), key=rank)
                         if candidates:
                             target = candidates[0]
                             taken[top] = target
@@ -654,8 +861,38 @@ def main():
                 stack.pop()
             return made[net]
 
+        def build_leaf(key):
+            if key[0] == "port":
+                return old.ports[key[1]][1]
+            if key[1] in old.registers:
+                return old.net_of(old.registers[key[1]], key[2])
+            inst = new.registers[key[1]]
+            return build(new.net_of(inst, key[2]))
+
+        # Put the gates in front of their nets
+        inverted_controls = {}
+        for net, (function, control) in sorted(gates.items()):
+            control_net = build_leaf(control)
+            if function in ("andn", "orn"):
+                if control not in inverted_controls:
+                    inverter = fresh(hierarchy(net))
+                    inverted_controls[control] = fresh(hierarchy(net))
+                    lines.append(("cell", inverter, GATE_MASTERS["inv"]))
+                    lines.append(("net", inverted_controls[control]))
+                    lines.append(("connect", inverter, "A", control_net))
+                    lines.append(("connect", inverter, "Y", inverted_controls[control]))
+                control_net = inverted_controls[control]
+            gate = fresh(hierarchy(net))
+            output = fresh(hierarchy(net))
+            lines.append(("cell", gate, GATE_MASTERS[function]))
+            lines.append(("net", output))
+            lines.append(("connect", gate, "A", net))
+            lines.append(("connect", gate, "B", control_net))
+            lines.append(("connect", gate, "Y", output))
+            lines.append(("redrive", net, output, gate))
+
         # Re-point the changed pins
-        for key in changed:
+        for key in sorted(copied_pins):
             target = build(new_sinks[key][0])
             inst, pin = database_pin(key)
             lines.append(("port", inst, target) if key[0] == "port" else ("repoint", inst, pin, target))
@@ -682,20 +919,19 @@ def main():
         proofs = prover.prove(pairs, "nets taken")
         failed = [pair for pair, equal in zip(pairs, proofs) if not equal]
         print(f"eco_diff: copy {attempt}: {sum(1 for l in lines if l[0] == 'cell')} cells, "
-              f"{len(pairs)} nets taken on simulation, {len(failed)} of them not proved "
-              f"({time.time() - start:.0f} s)")
+              f"{len(pairs)} nets taken on simulation, {len(failed)} of them not proved {elapsed()}")
         if not failed:
             break
-        rejected.update(failed)
+        rejected.update(new_net for _, new_net in failed)
     else:
         fail("the cones still take unproved nets after five copies")
 
-    # Each new register joins the clock of the kept registers that share its clock net
+    # Each new register joins the clock of the kept registers that share its clock
     references = collections.defaultdict(list)
     for base, inst in old.registers.items():
         clock = old.net_of(inst, "CLK")
-        if clock and old.structure[clock] in clock_groups and base in database.registers:
-            references[old.structure[clock]].append(database.registers[base])
+        if clock and old.structure[clock] in clock_groups:
+            references[old.structure[clock]].append(inst)
     for number, members in clock_groups.items():
         if not references[number]:
             fail(f"no kept register shares the clock of {members[0]}")
@@ -704,22 +940,22 @@ def main():
 
     # Take out the removed registers
     for base in removed:
-        lines.append(("remove", database.registers[base]))
+        lines.append(("remove", old.registers[base]))
 
     # Write the change list, nets and cells first
     order = {"net": 0, "cell": 1, "flop": 1, "connect": 2, "clock": 3, "reference": 3,
-             "repoint": 4, "port": 4, "remove": 5}
+             "redrive": 4, "repoint": 5, "port": 5, "remove": 6}
     lines.sort(key=lambda line: order[line[0]])
     with open(arguments.changes, "w") as out:
         for line in lines:
             out.write("\t".join(line) + "\n")
     cells = sum(1 for line in lines if line[0] == "cell")
-    print(f"eco_diff: {cells} cells copied, {len(added)} registers added, {len(removed)} removed, "
-          f"{len(changed)} pins re-pointed")
+    print(f"eco_diff: {cells} cells copied or added as gates, {len(added)} registers added, "
+          f"{len(removed)} removed, {len(gates)} gates, {len(copied_pins)} pins re-pointed")
     print("eco_diff: cones end on " + ", ".join(f"{count} {kind}" for kind, count in sorted(ends.items())))
-    for key in changed:
-        print(f"eco_diff: changed {'/'.join(k for k in key if k)}")
-    print(f"eco_diff: wrote {arguments.changes} in {time.time() - start:.0f} s")
+    for key in sorted(copied_pins):
+        print(f"eco_diff: re-pointed {'/'.join(k for k in key if k)}")
+    print(f"eco_diff: wrote {arguments.changes} {elapsed()}")
 
 
 if __name__ == "__main__":
