@@ -131,6 +131,26 @@ while {[gets $in line] >= 0} {
       [[find_object Inst $name] findITerm $pin] connect $net
       touch $net
     }
+    redrive {
+      lassign $fields - name net_name gate_name
+      set old_net [find_object Net $name]
+      set net [find_object Net $net_name]
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $gate_name} {
+          continue
+        }
+        $iterm disconnect
+        connect_held $iterm $net
+      }
+      foreach bterm [$old_net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          $bterm disconnect
+          $bterm connect $net
+        }
+      }
+      touch $old_net
+      touch $net
+    }
     repoint {
       lassign $fields - name pin net_name
       set iterm [[find_object Inst $name] findITerm $pin]
@@ -221,12 +241,15 @@ foreach inst $removals {
 }
 
 # Place each new cell at the centre of the placed cells and ports it
-# connects to, in rounds, since some connect only to other new cells
+# connects to, in rounds, since some connect only to other new cells. Nets
+# of high fanout, such as enables and selects, count only for cells that
+# have no other placed neighbour after five rounds.
 set crowded [lmap value $eco_crowded_box {expr {round($value * $dbu)}}]
 set core [$block getCoreArea]
 set unplaced $new_cells
 set moved_out 0
 for {set round 0} {[llength $unplaced] && $round < 20} {incr round} {
+  set fanout_limit [expr {$round < 5 ? $eco_place_fanout : 1000000}]
   set waiting {}
   foreach inst $unplaced {
     set x 0
@@ -234,7 +257,8 @@ for {set round 0} {[llength $unplaced] && $round < 20} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || [llength [$net getITerms]] > $fanout_limit} {
         continue
       }
       foreach other [$net getITerms] {

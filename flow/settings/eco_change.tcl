@@ -5,6 +5,9 @@
 # connections would put it inside is placed at the nearest edge instead.
 set eco_crowded_box {104.0 45.0 124.0 65.0}
 
+# A new cell is placed by its nets of at most this many pins
+set eco_place_fanout 16
+
 # New cells and nets take this prefix after their unit's path
 set eco_name_prefix eco
 
