@@ -5,26 +5,25 @@
 # release 1.0 on its own folder
 E := $(ECO_FLOW)
 ECO_BASE_DB := $(B)/final/$(DESIGN).odb
-ECO_TABLES := $(addprefix $(E)/diff/,released.tsv patched.tsv database.tsv)
+ECO_TABLES := $(addprefix $(E)/diff/,database.tsv patched.tsv)
 
 .PHONY: eco-layout eco-diff eco-change
 eco-layout: $(E)/final/$(DESIGN).gds $(E)/route/$(DESIGN).png $(E)/final/eco_compare.rpt
 eco-diff: $(E)/diff/changes.tsv
 eco-change: $(E)/route/$(DESIGN).odb
 
-# Connection tables of the released and patched syntheses and of the
-# released database: eco_table NAME,SOURCE
+# Connection tables of the released database and the patched synthesis:
+# eco_table NAME,SOURCE
 define eco_table
 $(E)/diff/$(1).stamp: $(2) FORCE
 	$$(call stamp,flow/eco_table.tcl flow/common.tcl $(SETTINGS) $(2))
 $(E)/diff/$(1).tsv: $(E)/diff/$(1).stamp
 	FLOW_DIR=$(E) ECO_TABLE_SOURCE=$(2) ECO_TABLE=$$@ $$(call run_pnr,flow/eco_table.tcl,$(E)/diff/$(1).log)
 endef
-$(eval $(call eco_table,released,$(B)/synth/$(DESIGN).v))
 $(eval $(call eco_table,patched,$(E)/synth/$(DESIGN).v))
 $(eval $(call eco_table,database,$(ECO_BASE_DB)))
 
-# Changed logic, from the comparison of the two syntheses
+# Changed logic, from the comparison of the database with the patched synthesis
 $(E)/diff/changes.stamp: $(ECO_TABLES) FORCE
 	$(call stamp,scripts/eco_diff.py $(ECO_TABLES))
 $(E)/diff/changes.tsv: $(E)/diff/changes.stamp
@@ -72,3 +71,12 @@ $(E)/route/$(DESIGN).png: $(E)/route/picture.stamp
 $(eval $(call eco_table,final,$(E)/final/$(DESIGN).odb))
 $(E)/final/eco_compare.rpt: $(E)/diff/final.tsv $(E)/diff/database.tsv
 	python3 scripts/eco_compare.py $(E)/diff/database.tsv $(E)/diff/final.tsv | tee $@
+
+# The comparison must stop on a patched netlist with a new port
+.PHONY: eco-diff-bad
+eco-diff-bad:
+	@mkdir -p $(CI_OUT)/eco_diff_bad
+	if python3 scripts/eco_diff.py tests/cases/eco_diff_bad/database.tsv tests/cases/eco_diff_bad/patched.tsv \
+	   $(CI_OUT)/eco_diff_bad/changes.tsv --work $(CI_OUT)/eco_diff_bad > $(CI_OUT)/eco_diff_bad/eco_diff.log 2>&1; then \
+	  echo "eco_diff passed a netlist with a new port"; exit 1; fi
+	grep -E 'eco_diff: FAIL: ports differ' $(CI_OUT)/eco_diff_bad/eco_diff.log
