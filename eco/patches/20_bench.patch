@@ -1,8 +1,8 @@
 Testbench for early CopyBackAcks of kept answers
 
 diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 07:47:58.983348639 +0000
-+++ b/tb/README.rst	2026-12-24 07:47:58.993548903 +0000
+--- a/tb/README.rst	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/README.rst	2026-12-24 08:45:15.594230949 +0000
 @@ -8,7 +8,7 @@
  Running the bench
  -----------------
@@ -29,7 +29,7 @@ diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
  * It sends ReadData once for each read and CopyBackAck once for each CopyBack, with the tag of the request, after the delay of the run or at a fixed time after the request's fab_req transfer (the workload).
  * It holds a read of a line while its own snoop of that line is outstanding, sends a snoop for a line only after beat 1 of every ReadData of that line that it has started, and has at most one snoop per line outstanding. A ReadData counts as started once it is queued, and the home fails the run if it breaks this rule itself, except where the home_errors and park_full runs break it on purpose. For park_full it can also hold every ReadData beat 1 while later beat 0s and snoops go out.
  * It writes memory with a CopyBack, resent or not, only while its directory names this agent as owner, because a CopyBack can arrive after a snoop has moved the line on. It writes the data of every SnoopRespData.
-@@ -105,6 +108,26 @@
+@@ -105,6 +108,30 @@
                                           every beat 1, and a ninth snoop goes ahead of the beats. The ninth must reach the L2 while the beats are
                                           held, with exactly one parked snoop let through ahead of its read and the other seven after their reads,
                                           and HOME_ERRORS must count eight. runs.txt chains it after latency.
@@ -46,6 +46,10 @@ diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
 +                                         after the CopyBackAcks of those resends. A last round keeps four answers again, checks that an answer with
 +                                         data to a fifth snoop does not leave the agent while they wait, and sends all four again after a third
 +                                         link reset. runs.txt chains it after old_snoops.
++``+test=keep_ack_slots``                 Four rounds of four kept answers, whose CopyBackAcks the home sends together in one flit with the keep      RV-1
++                                         tags moved on by one slot each round, so that each of tags 124 to 127 stands once in each slot. The same
++                                         flit follows in each of the next three link cycles. Each kept answer must be released by the first flit
++                                         alone, and HOME_ERRORS must count the twelve repeats of every round. runs.txt chains it after keep_reset.
 +``+test=keep_agent_reset``               The same with an agent reset, a copy-back also pending, at four offsets. Nothing may be sent again after    RV-1
 +                                         the reset, the home's data of each line is read back, and the last round must find the four keep lines
 +                                         free. It stands in tb/open_runs.txt (see `Not checked`_).
@@ -56,16 +60,18 @@ diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
  ``+test=counter_clear``                  HOME_ERRORS and FABRIC_ERRORS each cleared by a write and then given one event before any other register
                                           access, in two rounds. The counter must then read 1. runs.txt chains it after registers.
  ``+test=transmit_full``                  lnk_tx_ready held low until reads fill the message FIFO and wait at fab_req, then a snoop of a line that
-@@ -130,6 +153,8 @@
+@@ -130,6 +157,10 @@
  
  read_after_copyback and kept_snoop were added for control-logic mutants 90 and 98 (run record *Mutants 90 and 98, the kept line match and the kept-answer hit*). read_after_copyback catches an entry whose kept line match is no longer reloaded while a request waits at the head of the request buffer, so a read passes the copy-back of its line. kept_snoop catches a kept-answer hit in S2 that is taken from the cycle before the snoop instead of from the snoop, so a snoop of a kept line is answered without data, or a snoop of another line gets the kept line's data.
  
++keep_ack_slots was added for a control-logic mutant that left the CopyBackAck of keep tag 124 unapplied when it stood in slot 2 of its flit. The agent then counts the acknowledgement in HOME_ERRORS and never releases the kept line, which the other runs let survive. The repeats in the next three link cycles check that an acknowledgement already taken, or still on its way to the receive queue, is not applied a second time.
++
 +The keep runs end by comparing the home's directory with the L2's state of every line that they used: an owner for a unique line, a sharer for a shared one, and no owner for a line that the L2 does not hold.
 +
  Protocol model cases
  ~~~~~~~~~~~~~~~~~~~~
  
-@@ -223,7 +248,11 @@
+@@ -223,7 +254,11 @@
  Not checked
  -----------
  
@@ -79,15 +85,15 @@ diff -ruN '--exclude=build' a/tb/README.rst b/tb/README.rst
  * The counters' stop at 0xFFFFFFFF, which no short run reaches.
  * A push that overflows the receive queue: the plan fires an assertion in simulation for it, which would fail any run that tries it.
 diff -ruN '--exclude=build' a/tb/open_runs.txt b/tb/open_runs.txt
---- a/tb/open_runs.txt	2026-12-24 07:47:58.983454928 +0000
-+++ b/tb/open_runs.txt	2026-12-24 07:47:58.994284192 +0000
+--- a/tb/open_runs.txt	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/open_runs.txt	2026-12-24 08:45:15.594327089 +0000
 @@ -1 +1,2 @@
 -+test=keep_full
 +# Hangs with the RTL of release 1.0 and of the fix, because the home spends every receive-queue slot on snoops and keeps none for the CopyBackAcks, which the home rule of release 1.1 forbids
 ++test=keep_starved
 diff -ruN '--exclude=build' a/tb/ra_tb_home.sv b/tb/ra_tb_home.sv
---- a/tb/ra_tb_home.sv	2026-12-24 07:47:58.983498470 +0000
-+++ b/tb/ra_tb_home.sv	2026-12-24 07:47:58.993667696 +0000
+--- a/tb/ra_tb_home.sv	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/ra_tb_home.sv	2026-12-24 08:45:15.594479686 +0000
 @@ -54,6 +54,7 @@
    int     resend_snoop_wait    = 0;
    addr_t  between_line[$];
@@ -183,8 +189,8 @@ diff -ruN '--exclude=build' a/tb/ra_tb_home.sv b/tb/ra_tb_home.sv
        send = 1;
      end else if (data_ready) begin
 diff -ruN '--exclude=build' a/tb/ra_tb_l2.sv b/tb/ra_tb_l2.sv
---- a/tb/ra_tb_l2.sv	2026-12-24 07:47:58.983567048 +0000
-+++ b/tb/ra_tb_l2.sv	2026-12-24 07:47:58.993829730 +0000
+--- a/tb/ra_tb_l2.sv	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/ra_tb_l2.sv	2026-12-24 08:45:15.594688187 +0000
 @@ -164,6 +164,14 @@
      return state.exists(addr) ? state[addr] : INVALID;
    endfunction
@@ -201,8 +207,8 @@ diff -ruN '--exclude=build' a/tb/ra_tb_l2.sv b/tb/ra_tb_l2.sv
      return !(busy.exists(addr) && busy[addr]);
    endfunction
 diff -ruN '--exclude=build' a/tb/ra_tb_reference.sv b/tb/ra_tb_reference.sv
---- a/tb/ra_tb_reference.sv	2026-12-24 07:47:58.983730846 +0000
-+++ b/tb/ra_tb_reference.sv	2026-12-24 07:47:58.993958271 +0000
+--- a/tb/ra_tb_reference.sv	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/ra_tb_reference.sv	2026-12-24 08:45:15.594770852 +0000
 @@ -21,6 +21,7 @@
      int          epoch;
      int          tag;
@@ -278,8 +284,8 @@ diff -ruN '--exclude=build' a/tb/ra_tb_reference.sv b/tb/ra_tb_reference.sv
    endfunction
  
 diff -ruN '--exclude=build' a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-24 07:47:58.983264441 +0000
-+++ b/tb/runs.txt	2026-12-24 07:47:58.994034544 +0000
+--- a/tb/runs.txt	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/runs.txt	2026-12-24 08:45:15.595151336 +0000
 @@ -4,9 +4,9 @@
  +test=snoop_read,kept_in_transmit,kept_snoop
  +test=rx_queue,transmit_full
@@ -288,15 +294,15 @@ diff -ruN '--exclude=build' a/tb/runs.txt b/tb/runs.txt
 -+test=registers,counter_clear
 -+test=home_errors
 -+test=credits,read_after_copyback
-++test=reset_sweep,old_snoops,keep_reset
+++test=reset_sweep,old_snoops,keep_reset,keep_ack_slots
 ++test=registers,counter_clear,keep_agent_reset
 ++test=home_errors,keep_full,keep_slots
 ++test=credits,read_after_copyback,keep_mixed
  +test=random +seed=1
  +test=random +seed=5 +stalls
 diff -ruN '--exclude=build' a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
---- a/tb/vervain_ra_tb.sv	2026-12-24 07:47:58.983879474 +0000
-+++ b/tb/vervain_ra_tb.sv	2026-12-24 07:47:58.994162063 +0000
+--- a/tb/vervain_ra_tb.sv	2026-12-24 08:29:59.000000000 +0000
++++ b/tb/vervain_ra_tb.sv	2026-12-24 08:45:15.594883203 +0000
 @@ -478,6 +478,11 @@
      agent_rst_n = 0;
      link_rst_n  = 0;
@@ -319,7 +325,7 @@ diff -ruN '--exclude=build' a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
    task automatic run_keep_full();
      addr_t kept[$];
      addr_t dirty[$];
-@@ -2586,6 +2592,373 @@
+@@ -2586,6 +2592,436 @@
      info("kept snoop: the resent snoops of both kept lines were answered with the kept data, one of them before its resend");
    endtask
  
@@ -690,10 +696,73 @@ diff -ruN '--exclude=build' a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
 +    check_ownership("after the snoops behind the kept answers");
 +  endtask
 +
++  // Run 25: the CopyBackAcks of four kept answers in one flit, with the
++  // keep tags moved on by one slot each round, so that every keep tag stands
++  // in every slot once. The same flit follows in each of the next three link
++  // cycles. Link receive must apply each acknowledgement in the first flit
++  // alone and count each of the twelve repeats in HOME_ERRORS. A kept
++  // answer that was not released is sent again at the next round's link
++  // reset, which fails the run.
++  task automatic run_keep_ack_slots();
++    addr_t released[$];
++    int released_resends[$];
++    int tags[$];
++    slot_t acks[4];
++    flit_t flit;
++    deadline_ps = now_ps() + 40_000_000;
++    power_up();
++    errors_at_start = error_count;
++    u_home.delay_min = 4;
++    u_home.delay_max = 4;
++    for (int round = 0; round < 4; round++) begin
++      keep_answers(4, round == 1 ? 8'b0000_0110 : 8'b0000_0000, $sformatf("acknowledgement round %0d", round));
++      foreach (released[k]) begin
++        check_count++;
++        if (resent_count(released[k]) != released_resends[k])
++          fail($sformatf("keep ack slots: the kept answer of line 0x%0h was sent again after its CopyBackAck (round %0d)", released[k], round));
++      end
++
++      // Check that the four resends took the four keep tags
++      tags.delete();
++      foreach (kept_lines[k])
++        tags.push_back(u_home.tag_of_line(kept_lines[k]));
++      tags.sort();
++      check_count++;
++      if (tags.size() != 4 || tags[0] != 124 || tags[1] != 125 || tags[2] != 126 || tags[3] != 127) begin
++        fail($sformatf("keep ack slots: the four kept answers were resent under tags %p, not 124 to 127", tags));
++        break;
++      end
++
++      // Send the four acknowledgements together, then three repeats
++      for (int slot = 0; slot < 4; slot++)
++        acks[slot] = u_home.ack_now(tags[(slot + round) % 4]);
++      flit = slot_flit(acks[0], acks[1], acks[2], acks[3]);
++      for (int copy = 0; copy < 4; copy++)
++        u_home.inject(flit, 4, 0);
++      ra_tb_reference::expected_home_errors += 12;
++      u_home.hold_ack_line.delete();
++      agent_cycles(80);
++      register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors,
++                      $sformatf("HOME_ERRORS after four kept answers' CopyBackAcks and three repeats, tag 124 in slot %0d", (4 - round) % 4));
++      settle(2000, $sformatf("acknowledgement round %0d", round));
++      foreach (kept_lines[k]) begin
++        released.push_back(kept_lines[k]);
++        released_resends.push_back(resent_count(kept_lines[k]));
++      end
++      info($sformatf("keep ack slots: CopyBackAcks of tags 124 to 127 in slots %0d, %0d, %0d and %0d, and twelve repeats counted%s",
++                     (4 - round) % 4, (5 - round) % 4, (6 - round) % 4, (7 - round) % 4,
++                     choose(error_count == errors_at_start, "", "; FAILED")));
++    end
++
++    // Read the kept lines back, which waits for the release of the last round's keep lines
++    read_back(kept_lines, "after the last acknowledgement round");
++    check_ownership("after the acknowledgement rounds");
++  endtask
++
    // Run selection
    initial begin
      int seed;
-@@ -2629,6 +3002,11 @@
+@@ -2629,6 +3065,12 @@
            "kept_in_transmit":  run_kept_in_transmit();
            "read_after_copyback": run_read_after_copyback();
            "kept_snoop":        run_kept_snoop();
@@ -702,12 +771,13 @@ diff -ruN '--exclude=build' a/tb/vervain_ra_tb.sv b/tb/vervain_ra_tb.sv
 +          "keep_mixed":        run_keep_mixed();
 +          "keep_slots":        run_keep_slots(1);
 +          "keep_starved":      run_keep_slots(0);
++          "keep_ack_slots":    run_keep_ack_slots();
            default:       abort($sformatf("unknown test %s", part));
          endcase
          part = "";
 diff -ruN '--exclude=build' a/tests/run_bench.sh b/tests/run_bench.sh
---- a/tests/run_bench.sh	2026-12-24 07:47:58.988178770 +0000
-+++ b/tests/run_bench.sh	2026-12-24 07:47:58.999993713 +0000
+--- a/tests/run_bench.sh	2026-12-24 08:29:59.000000000 +0000
++++ b/tests/run_bench.sh	2026-12-24 08:37:45.535639627 +0000
 @@ -56,6 +56,8 @@
  total_start=$(date +%s.%N)
  while read -r top plusargs; do
