@@ -175,7 +175,7 @@ while {[gets $in line] >= 0} {
     }
     reference {
       lassign $fields - group name
-      dict lappend references $group [find_object Inst $name]
+      dict lappend references $group $name
     }
     remove {
       lappend removals [find_object Inst [lindex $fields 1]]
@@ -229,13 +229,24 @@ foreach inst $removals {
       error "[$inst getName] passes its chain to [llength $next] scan inputs"
     }
     set next [lindex $next 0]
-    touch [$next getNet]
+    set net [$next getNet]
+    touch $net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $next disconnect
+    $net setDoNotTouch $held
     connect_held $next $chain_in
     touch $chain_in
   }
   foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial]} {
+      touch $net
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch $held
+    }
   }
   odb::dbInst_destroy $inst
 }
@@ -302,7 +313,18 @@ if {[llength $unplaced]} {
 }
 puts "Placed [llength $new_cells] new cells near their connections, $moved_out of them kept out of the crowded area"
 
-# Join each new flop to the leaf net of the nearest kept flop of its clock
+# Join each new flop to the leaf net of the nearest kept flop of its clock.
+# A removed flop is no reference.
+dict for {group names} $references {
+  set kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend kept $inst
+    }
+  }
+  dict set references $group $kept
+}
 proc nearest {inst candidates} {
   lassign [center $inst] x y
   set best ""
