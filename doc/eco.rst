@@ -11,68 +11,89 @@ of release 1.0 then run on the result as they are.
 Method
 ------
 
-The released and the patched RTL are synthesized with the same script and
-settings. Synthesis does not keep gate or net names from one run to the
-next, and it restructures logic far from a change, so the two netlists are
-compared by function. Registers are paired by name, without the suffix that
-synthesis adds for the kind of flop.
+The patched RTL is synthesized with the script and settings of release 1.0.
+Synthesis does not keep gate or net names from one run to the next, and it
+restructures logic far from a change. The released database also differs
+from its own synthesized netlist: its flops are scan flops, its clock tree,
+repair buffers and resized cells were added in layout, and the routed
+repair may have rebuilt some logic. The patched synthesis is therefore
+compared by function with the released database itself, and registers are
+paired by name, without the suffix that synthesis adds for the kind of
+flop. A scan flop counts as its plain twin.
 
 How the changed logic is found
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco_table.tcl`` writes a connection table of each synthesized
-netlist and of the released database: every cell with its kind and place,
-every pin with its net, every port, and the function of each logic cell
-from the cell library. ``scripts/eco_diff.py`` reads the three tables.
+``flow/eco_table.tcl`` writes a connection table of the released database
+and of the patched netlist: every cell with its kind and place, every pin
+with its net, every port, and the function of each logic cell from the cell
+library. ``scripts/eco_diff.py`` reads both tables.
 
 A pin can change when logic drives it: the data and enable pins of every
-register and clock gate, the inputs of every SRAM and every output port.
-The script expresses the net on each such pin as a function of register
-outputs, SRAM outputs and input ports, in both netlists, and sorts the pins
-in three steps:
+register and clock gate, the inputs of every SRAM and every output port
+other than the scan outputs. The script expresses the net on each such pin
+as a function of register outputs, SRAM outputs and input ports, in both
+designs, and sorts the pins in three steps:
 
-#. A pin whose logic has the same structure in both netlists is unchanged.
-   Drive strength, threshold flavour, buffers and double inversions are
-   ignored in this comparison.
-#. Both netlists are simulated on 4,096 random patterns of the shared
-   inputs. A pin whose values differ has changed.
+#. A pin whose logic has the same structure in both is unchanged. Drive
+   strength, threshold flavour, buffers and double inversions are ignored
+   in this comparison.
+#. Both are simulated on 4,096 random patterns of the shared inputs. A pin
+   whose values differ has changed.
 #. The rest are proved. All of them go into one miter, which the logic
    optimizer (``yosys-abc``, ``fraig``) reduces by SAT sweeping. An output
    that it leaves at constant 0 is a proof. The SMT solver (``z3``) then
-   tries each remaining pin for at most 2 s. A pin without a proof counts as
-   changed, which costs a larger copy but never a wrong one.
+   tries each remaining pin for at most 2 s. A pin without a proof counts
+   as changed, which costs a larger change but never a wrong one.
 
 Registers that only the patched netlist holds are new, and those that only
-the released netlist holds are removed. A new port, a new or removed SRAM,
-a register that changes its kind and a changed clock pin stop the script,
+the database holds are removed. A new port, a new or removed SRAM, a
+register that changes its kind and a changed clock pin stop the script,
 because the ECO does not handle them.
 
 How the change is made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For each changed pin the script copies the pin's fan-in cone from the
-patched netlist, down to nets whose function the database already holds.
-These are register and SRAM outputs, ports, and released nets of equal
-structure. A released net that is equal only in simulation is taken once
-the miter proves it, and the copy is repeated without the nets that fail.
-Copied cells keep their masters and take the name of their unit with
-``eco_`` and a number. The script writes the change list
+A pin that differs only in rare cases, which random patterns miss, is
+shown to differ by the solver. Its counterexamples, up to 200, are added to
+the simulation patterns, so that the later steps tell such functions apart.
+
+The script first looks for gates. Where the changed pins now depend on a
+port or register output that they did not depend on before (``test_mode``,
+for example), it tries to put one gate in front of a database net, starting
+nearest the registers and SRAMs: the net ANDed or ORed with that input or
+its inverse. A gate is kept where simulation shows that it mends changed
+pins and spoils no other pin. The pins behind the gates are then proved,
+and a pin that fails the proof is copied as below. A change at the inputs
+of a unit, such as SRAM read data held at zero in test mode, so stays one
+gate a bit at its source.
+
+Every other changed pin gets a copy of its cone from the patched netlist,
+down to nets whose function the database already holds and that no gate
+changes: register and SRAM outputs, ports, and nets of equal structure. A
+net that is equal only in simulation is taken once the miter proves it, and
+the copy is repeated, copying that net too, until every taken net is
+proved. Logic shared by several changed pins is copied once. Copied cells
+keep their masters and take the name of their unit with ``eco_`` and a
+number. The script writes the change list
 ``build/eco/flow/diff/changes.tsv``.
 
 ``flow/eco_change.tcl`` applies the list to the released database:
 
 #. It removes the fill and starts an incremental global route.
-#. It adds the copied cells and new registers, connects them, and moves
-   each changed pin to its new net.
+#. It adds the copied cells, gates and new registers and connects them. It
+   moves the loads of each gated net to its gate, and moves each changed
+   pin to its copy.
 #. A new register becomes a scan flop by the rule of the 1.0 scan swap
    (DFFHQN to SDFH, except in the clock controllers and reset flops).
 #. It places each new cell at the centre of the cells and ports that it
-   connects to. A cell whose centre lies in the crowded global-route area
-   near (114, 55) um is put at the nearest edge of that area instead
-   (``flow/settings/eco_change.tcl``).
+   connects to, leaving out nets of more than 16 pins, such as enables,
+   while other connections place it. A cell whose centre lies in the
+   crowded global-route area near (114, 55) um is put at the nearest edge
+   of that area instead (``flow/settings/eco_change.tcl``).
 #. Each new register takes the clock leaf net of the nearest kept register
-   that has the same clock in the patched netlist, so the tree gains one
-   sink a register and no buffer.
+   whose clock has the same logic, so the tree gains one sink a register
+   and no buffer.
 #. Each new scan flop is stitched into the chain of the nearest kept scan
    flop of that clock, just ahead of it, and takes that flop's scan_en net.
    The chain stays in its clock tree, and no chain comes to end on a new
@@ -152,9 +173,8 @@ content of one of its inputs changes. Every output lies in
 =====================  =====================================  ========================================
 Stage                  Script                                 Outputs
 =====================  =====================================  ========================================
-tables                 ``flow/eco_table.tcl``                 ``diff/released.tsv``,
-                                                              ``diff/patched.tsv``,
-                                                              ``diff/database.tsv``
+tables                 ``flow/eco_table.tcl``                 ``diff/database.tsv``,
+                                                              ``diff/patched.tsv``
 comparison             ``scripts/eco_diff.py``                ``diff/changes.tsv``, ``diff/eco_diff.log``
 change                 ``flow/eco_change.tcl``                ``route/vervain_ra.odb``, ``route.rpt``,
                                                               ``eco_change.rpt``,
@@ -170,3 +190,78 @@ cell count             ``scripts/eco_compare.py``             ``final/eco_compar
 The comparison needs ``yosys-abc`` and ``z3`` on the path, and stops when
 either is missing. You can run the first stages alone with
 ``make eco-diff`` and ``make eco-change``.
+
+Results
+-------
+
+Trial change
+~~~~~~~~~~~~
+
+The whole flow was first run on a trial change of the same kind, which is
+not kept in the repository: 17 new flops (four snoop toggles in link
+receive, a two-flop synchronizer of four bits into the agent clock and five
+flops in the snoop resolver), a changed reset term of the present queue's
+ten flops and one error count input removed. The stages ran by hand with
+the scripts of commit 96d355a on the 1.0 database.
+
+================================  ==============  ==============
+Figure                            Release 1.0     Trial ECO
+================================  ==============  ==============
+changed pins of kept registers    none            11
+cells copied, new flops           none            79, 17
+cells swept by the change         none            16
+kept cells moved or resized       none            0 and 0
+buffers of the routed repair      none            about 690
+nets rerouted by the change       none            181
+router violations, unrouted nets  0 and 0         0 and 0
+setup WNS at SS                   +45.26 ps       +44.79 ps
+hold WNS at FF                    +6.99 ps        +9.36 ps
+scan flops on the 32 chains       17,107          17,124
+equivalence with its RTL          pass            pass (20 s)
+================================  ==============  ==============
+
+Before the routed repair the new link receive toggles missed setup at SS by
+193 ps, because detailed placement moved some of their logic up to 13 um
+from a full area. One round of the repair of release 1.0 mended that, and
+also padded several hundred endpoints that met hold by less than its 2 ps
+margin, which accounts for most of its buffers.
+
+Patch of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` on the patches of commit 21eeab1 (scratch build folders,
+1.0 database of the release build) gave this comparison:
+
+=====================================  =========  ============
+Figure                                 Bound      Result
+=====================================  =========  ============
+new registers                          20 to 40   44
+removed registers                      10         8
+changed pins of kept registers, SRAMs  400        4,709
+and ports
+cells copied or added as gates         1,500      12,980
+gates in front of database nets                   6
+=====================================  =========  ============
+
+The patch misses the bounds by far. Most changed pins are data and enable
+pins of storage: 2,560 in the data FIFO, 771 and 534 in the fabric port's
+write-data and snoop-response buffers, 184 in the kept addresses. Their
+function differs only in rare cases, which random patterns do not show,
+where a changed acceptance or select condition reaches every entry. The
+released database shares that logic differently from the patched netlist,
+so the script copies the mux of every bit (about 2.7 cells a pin) instead of
+driving the few changed enables anew. No search for such enables was found
+that the proof accepts: a search by near twins was proved wrong on 774 of
+775 pins, and is not in the script.
+
+The layout of the patch is not finished. The change stage failed twice on
+it (a removed flop's scan_en net marked do-not-touch, and removed flops
+among the clock references), both mended in the script. An earlier run of
+the same size, which placed new cells by all their nets, failed the
+incremental global route with congestion (GRT-0232, 25,150 nets). With the
+placement by small nets (script of commit 83c9f60) the change placed 13,024
+new cells, swept 10,977, and the incremental global route of 27,881 nets
+passed after an overflow of 2,341. The detailed route then stayed between
+about 100 and 150 violations over its iterations, and the run was stopped
+before it ended. Setup, hold, routing, equivalence and the netlist
+simulations of the patch are therefore open.
