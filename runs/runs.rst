@@ -25,4 +25,4 @@ frozen outline                    whole sign-off  +57.4 sign-off                
 
 The last row's layout is the flow at commit b546de4 on the RTL of commit 22ddb5e, which CI and ``make layout`` rebuild, and commits 40e15b0 and fa32bf2 give the same layout. Its sign-off figures come from the whole run of runs/second_full_pass.rst, and the whole run with the record (commit 40e15b0) and the release run (commit fa32bf2) repeat them with SIGNOFF PASS (runs/release.rst). The row of commit ba51dc3 has sign-off figures from the slack and electrical checks alone. Cells count standard cells without taps, fill and decap. Cell area, macro area and utilization are those of the sign-off placement check from commit b546de4 on. The row of commit ba51dc3 gives its recorded 19,581 um2 less the macros, over the same core. The rows before it recorded cells and macros together only, 18,716, 19,341 and 19,424 um2 for the three routed rows, against a core that the floorplan still derived from each netlist.
 
-Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst.
+Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst, mutants_90_98.rst, occ_capture_unknowns.rst.
