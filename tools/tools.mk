@@ -5,7 +5,7 @@ PNR_TOOL   := laypnr
 VIEW_TOOL  := openroad
 
 # Commands that the flow and its checks call, for a check before a run
-TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(VIEW_TOOL) poppy eqcheck klayout verilator signoff sta
+TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(VIEW_TOOL) poppy eqcheck klayout verilator signoff sta yosys-abc z3
 
 # Pin every run to its own cores, at most eight threads
 FLOW_THREADS ?= 8
