@@ -86,4 +86,4 @@ Its design area is 19,389 um2 at 71%. The patch itself therefore closes in the 1
 Not run
 -------
 
-No whole sign-off run judged the ECO database or the re-layout, so IR drop, the sign-off DRC deck, power, the constraint audits and the record are not measured for release 1.1. The ECO's own checks beyond equivalence (scan shift, OCC capture, reset, clock insertion, cells) did not run on it.
+No whole sign-off run judged the ECO database or the re-layout, so IR drop, the sign-off DRC deck, power, the constraint audits and the record are not measured for release 1.1. The ECO's own checks beyond equivalence and the layout gate (scan shift, OCC capture, reset, clock insertion, cells, views) did not run on it. The unit testbenches did not run on the patched copy, whose agent-core unit bench leaves the patch's new ports unconnected. The sign-off checks named in the README ran on the ECO database and on the re-layout: on the re-layout, pins and pin order differ from release 1.0 (the flow places pins anew for the new netlist), a clock leaf drives 33 loads against 32, and hold in shift at FF misses by 3.8 ps at a link input, so it is no candidate as it stands.
