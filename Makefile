@@ -244,14 +244,14 @@ CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan
 CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-bad layout-check layout-check-bad \
             equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
             netlist-sims netlist-sims-bad early-checks views-check views-check-bad \
-            eco-synth eco-function-checks eco-layout eco-layout-check eco-equivalence-check
+            eco-synth eco-function-checks eco-units eco-layout eco-layout-check eco-equivalence-check
 
 # Lanes of CI steps that run side by side, each on its own CPUs. The
 # function lane needs only the sources, and synthesizes the ECO first. The
 # layout lane builds the layout and then the ECO's, once that synthesis has
 # ended, and then the early check and the other layout checks run beside
 # each other.
-CI_FUNCTION_STEPS := eco-synth unit-tests function-checks eco-function-checks
+CI_FUNCTION_STEPS := eco-synth unit-tests function-checks eco-function-checks eco-units
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
 CI_ECO_STEPS      := eco-layout eco-layout-check eco-equivalence-check
 CI_EARLY_STEPS    := early-checks

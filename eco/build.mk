@@ -65,6 +65,16 @@ eco-function-checks: eco-src
 	$(PIN) signoff run signoff/vervain_ra_eco1.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/eco_function -j $(CHECK_JOBS)
 
+# Unit testbenches of the patched copy. Each script runs even when one
+# before it failed, so that every miss shows, and the target then fails.
+.PHONY: eco-units
+eco-units: eco-src
+	status=0; \
+	for script in infra link core; do \
+	  $(PIN) bash $(ECO_SRC)/tests/units/run_$$script.sh || status=1; \
+	done; \
+	exit $$status
+
 # Protocol models of the patched copy, outside CI
 .PHONY: eco-model
 eco-model: eco-src
