@@ -59,6 +59,65 @@ Run the patched testbench from the copy, where it builds under the copy's own
 ``make eco-model`` runs the patched protocol models, as ``make model`` runs
 those of release 1.0.
 
+Unit testbenches
+----------------
+
+``make eco-units`` runs the three unit scripts of ``tests/units`` in the copy,
+as ``make unit-tests`` runs those of release 1.0, pinned to ``FLOW_CPUS``. It
+runs all three and fails when any of them fails. Each script builds under the
+copy's ``build/`` folder, and you can run one of them there with a seed, for
+example ``bash build/eco/src/tests/units/run_link.sh 2``.
+
+The unit benches of release 1.0 leave the ports that the fix adds
+unconnected, so ``patches/25_units.patch`` connects them and checks the new
+behaviour of each unit against *Vervain-RA interface*, section Kept answers.
+
+=================  ===========================================================
+Bench              Checks of release 1.1
+=================  ===========================================================
+``tb_link_tx``     keep_sent is high for one cycle, on the edge after beat 0
+                   of a CopyBack with tag 124 to 127 leaves the pins. Beat 1,
+                   a SnoopRespData, another tag and a header that
+                   lnk_tx_ready holds raise nothing.
+``tb_link_rx``     Only the first CopyBackAck of a keep tag sampled from the
+                   edge that takes the tag's report on is marked applied in
+                   its queue word, and its line's level rises 3 link cycles
+                   after the sampling edge. One sampled an edge before the
+                   report, a second one, one after a link reset and one that
+                   the full queue drops apply nothing, and a new report
+                   lowers the level. The random rounds add keep tags and
+                   reports and compare the levels in every cycle.
+``tb_agent_core``  A model of link receive marks and raises the levels for
+                   every test, and a kept line must be free 2 agent cycles
+                   after its level rises. ``keep_acks`` holds the receive
+                   queue behind a snoop that waits for the table, and the
+                   acknowledgements behind it must free both kept lines and
+                   copy-back credits, so that a read of a kept line and a
+                   copy-back leave. A keep tag without a kept answer and a
+                   repeat each count once in HOME_ERRORS.
+=================  ===========================================================
+
+Bit 12 of a CopyBackAck's queue word, which ``tb_link_rx`` compared with the
+slot's bit in release 1.0, now carries the applied mark. The control
+``no_front_hold`` of ``run_core.sh`` is matched to the answer decision of
+release 1.1, which continues on a second line. With the 1.0 pattern only half
+of the change applied, and snoop_held passed the broken copy. Six new
+controls break link receive, link transmit, the tracker and the resolver, and
+each is caught.
+
+On commit a30bdc0 ``make eco-units FLOW_CPUS=12-14`` passed 36, 96 and 50
+checks in 47 s. With the 1.0 benches on the same copy, the link script failed
+4 checks and the core script 7, because the unconnected level left the
+copy-back credits unknown and the acknowledgements unapplied.
+
+The benches leave two cases unchecked. A resend report within 3 link cycles
+of an acknowledgement of its tag cannot occur, because a kept answer is sent
+at most once in a session. A second CopyBackAck after one that the full queue
+dropped raises the level in link receive, as a probe run of ``tb_link_rx``
+showed, although the specification says that the kept answer then waits for
+the next link reset. The home rules on slot credits and on one CopyBackAck
+for each CopyBack both exclude that case.
+
 Checks and sign-off
 -------------------
 
@@ -82,7 +141,8 @@ Variable        ECO value                     Used for
 
 CI synthesizes the patched copy and runs its function checks
 (``make eco-function-checks``: lock, design list, the patched bench with its
-run lists, coverage and mutants) beside those of release 1.0. After the 1.0
+run lists, coverage and mutants) and its unit testbenches (``make
+eco-units``) beside those of release 1.0. After the 1.0
 layout it builds the ECO's layout and runs ``eco-layout-check`` and
 ``eco-equivalence-check`` on it.
 
