@@ -10,19 +10,19 @@ the sources under ``build/eco/src``.
 Contents
 --------
 
-==================  ==========================================================
-File                Contents
-==================  ==========================================================
-``patches/*.patch`` Changes for ``patch -p1`` from the project's root, applied
-                    in name order
-``build.mk``        Rules of the patched copy and its synthesis
-``design_list.py``  Writes ``build/eco/design.json``, the design list of the
-                    patched copy
-``layout.mk``       Rules of the ECO's layout stages
-``proposed/``       Patches that are held back and not applied
-``proposed/``       Changes that were written but are not applied, each with
-                    its reason below
-==================  ==========================================================
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+``patches/*.patch``   Changes for ``patch -p1`` from the project's root,
+                      applied in name order
+``build.mk``          Rules of the patched copy, its synthesis and its unit
+                      testbenches
+``design_list.py``    Writes ``build/eco/design.json``, the design list of the
+                      patched copy
+``layout.mk``         Rules of the ECO's layout stages
+``proposed/``         Changes that were written but are not applied, each with
+                      its reason below
+====================  ========================================================
 
 ``proposed/capture_x.patch`` holds the read data of the copy-back, tracker and
 read-data SRAMs at zero while test_mode is high, so that a capture never takes
