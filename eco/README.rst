@@ -128,23 +128,22 @@ checks then run on it by the rules of release 1.0, each as ``make eco-CHECK``
 ``eco-cell-check``, ``eco-netlist-sims``, ``eco-views-check``). These set the
 variables below, which you can also give to any check yourself.
 
-==============  ============================  =================================
-Variable        ECO value                     Used for
-==============  ============================  =================================
-``CHECK_FLOW``  ``build/eco/flow``            layout under check
-``CHECK_NAME``  ``vervain_ra-eco1``           open items that the gate accepts
-``CHECK_RTL``   ``build/eco/src/rtl``         RTL of the equivalence proof
-``CHECK_OUT``   ``build/eco/checks``          check reports
-``HANDOFF_DIR`` ``build/eco/handoff``         hand-off views
-``SIMS_DIR``    ``build/eco/sims``            netlist simulations
-==============  ============================  =================================
+=================  ============================  =================================
+Variable           ECO value                     Used for
+=================  ============================  =================================
+``CHECK_FLOW``     ``build/eco/flow``            layout under check
+``CHECK_NAME``     ``vervain_ra-eco1``           open items that the gate accepts
+``CHECK_RTL``      ``build/eco/src/rtl``         RTL of the equivalence proof
+``CHECK_OUT``      ``build/eco/checks``          check reports
+``HANDOFF_DIR``    ``build/eco/handoff``         hand-off views
+``SIMS_DIR``       ``build/eco/sims``            netlist simulations
+=================  ============================  =================================
 
 CI synthesizes the patched copy and runs its function checks
 (``make eco-function-checks``: lock, design list, the patched bench with its
-run lists, coverage and mutants) and its unit testbenches (``make
-eco-units``) beside those of release 1.0. After the 1.0
-layout it builds the ECO's layout and runs ``eco-layout-check`` and
-``eco-equivalence-check`` on it.
+run lists, coverage and mutants) and its unit testbenches (``make eco-units``)
+beside those of release 1.0. After the 1.0 layout it builds the ECO's layout
+and runs ``eco-layout-check`` and ``eco-equivalence-check`` on it.
 
 ``make handoff`` writes the views of release 1.1 from the ECO's database into
 ``build/eco/handoff``. ``make handoff-views`` writes those of release 1.0 into
