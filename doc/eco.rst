@@ -38,8 +38,11 @@ designs, and sorts the pins in three steps:
 #. A pin whose logic has the same structure in both is unchanged. Drive
    strength, threshold flavour, buffers and double inversions are ignored
    in this comparison.
-#. Both are simulated on 4,096 random patterns of the shared inputs. A pin
-   whose values differ has changed.
+#. Both are simulated on 4,096 random patterns of the shared inputs and
+   512 patterns in which all register bits of one index (``[5]`` of every
+   address, tag or data register) hold the same value, so that compares
+   between registers also come true. A pin whose values differ has
+   changed.
 #. The rest are proved. All of them go into one miter, which the logic
    optimizer (``yosys-abc``, ``fraig``) reduces by SAT sweeping. An output
    that it leaves at constant 0 is a proof. The SMT solver (``z3``) then
@@ -58,7 +61,29 @@ A pin that differs only in rare cases, which random patterns miss, is
 shown to differ by the solver. Its counterexamples, up to 200, are added to
 the simulation patterns, so that the later steps tell such functions apart.
 
-The script first looks for gates. Where the changed pins now depend on a
+The script then looks for database nets to drive anew. A changed write
+or select condition reaches every bit of a storage array, and driving the
+condition anew changes one net where copying the mux of every bit would
+add thousands of cells. Three searches run in turn, each on the pins that
+the ones before leave wrong in simulation:
+
+#. A net in the fan-in of many changed pins that alone can give every pin
+   behind it its new function. The net is simulated at 0 and at 1; where
+   neither value gives the right pins, it is no candidate, and otherwise the
+   patterns give its required values, which a net of the patched netlist
+   (or its inverse) must match.
+#. A net whose values differ from those of a patched net only on the
+   solver's patterns (a twin).
+#. A net near the pins still wrong whose values come closest to those of a
+   patched net near the same pins, within one eighth of the patterns.
+
+A net is taken when driving it from its patched net mends changed pins in
+simulation and leaves every other pin behind it right. All pins behind the
+nets taken are then proved at once in one miter, with each net taking its
+patched function. A changed pin that the proof shows right needs no copy,
+and any other pin behind the nets gets one.
+
+The script next looks for gates. Where the changed pins now depend on a
 port or register output that they did not depend on before (``test_mode``,
 for example), it tries to put one gate in front of a database net, starting
 nearest the registers and SRAMs: the net ANDed or ORed with that input or
@@ -70,10 +95,13 @@ gate a bit at its source.
 
 Every other changed pin gets a copy of its cone from the patched netlist,
 down to nets whose function the database already holds and that no gate
-changes: register and SRAM outputs, ports, and nets of equal structure. A
-net that is equal only in simulation is taken once the miter proves it, and
-the copy is repeated, copying that net too, until every taken net is
-proved. Logic shared by several changed pins is copied once. Copied cells
+or net driven anew changes: register and SRAM outputs, ports, and nets of
+equal structure. A net that is equal only in simulation is taken once the
+miter proves it. A patched net that no pattern sets, or none clears (the
+tag compare of one tracker entry, for example), is compared on 65,536 more
+random patterns. The copy is repeated, with the next database net of equal
+values or a copy of a net that two database nets failed, until every taken
+net is proved. The source of each net driven anew is built the same way. Logic shared by several changed pins is copied once. Copied cells
 keep their masters and take the name of their unit with ``eco_`` and a
 number. The script writes the change list
 ``build/eco/flow/diff/changes.tsv``.
@@ -82,8 +110,8 @@ number. The script writes the change list
 
 #. It removes the fill and starts an incremental global route.
 #. It adds the copied cells, gates and new registers and connects them. It
-   moves the loads of each gated net to its gate, and moves each changed
-   pin to its copy.
+   moves the loads of each gated net to its gate and those of each net
+   driven anew to its new source, and moves each changed pin to its copy.
 #. A new register becomes a scan flop by the rule of the 1.0 scan swap
    (DFFHQN to SDFH, except in the clock controllers and reset flops).
 #. It places each new cell at the centre of the cells and ports that it
@@ -92,8 +120,9 @@ number. The script writes the change list
    crowded global-route area near (114, 55) um is put at the nearest edge
    of that area instead (``flow/settings/eco_change.tcl``).
 #. Each new register takes the clock leaf net of the nearest kept register
-   whose clock has the same logic, so the tree gains one sink a register
-   and no buffer.
+   whose clock has the same logic and whose leaf drives fewer than 32
+   loads, the fanout limit of the clock buffers, so the tree gains one sink
+   a register and no buffer.
 #. Each new scan flop is stitched into the chain of the nearest kept scan
    flop of that clock, just ahead of it, and takes that flop's scan_en net.
    The chain stays in its clock tree, and no chain comes to end on a new

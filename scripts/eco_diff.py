@@ -19,6 +19,8 @@ SCAN_TWINS = {"SDFH": "DFFHQN"}
 GATE_MASTERS = {"and": "AND2x2_ASAP7_75t_R", "andn": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R",
                 "orn": "OR2x2_ASAP7_75t_R", "inv": "INVx2_ASAP7_75t_R"}
 PATTERNS = 4096
+WIDE_PATTERNS = 65536
+INDEXED_PATTERNS = 512
 MASK = (1 << PATTERNS) - 1
 
 
@@ -479,12 +481,15 @@ class Sweeper:
         lines.append(f".names {left} {right} {name}\n{cover}")
         return name
 
-    def prove(self, pairs, label, gates=None):
+    def prove(self, pairs, label, gates=None, redrives=None):
         """With gates, each gated net of the first netlist passes a gate with
-        a leaf first, and pairs left unproved are not retried"""
+        a leaf first. With re-drives, each re-driven net of the first netlist
+        takes the function of its net of the second, or its inverse. Pairs
+        left unproved by either are not retried."""
         if not pairs:
             return []
         gates = gates or {}
+        redrives = redrives or {}
         counter = iter(range(10 ** 9))
         leaf_names = {}
         body = []
@@ -492,6 +497,8 @@ class Sweeper:
         for tag in ("n", "o"):
             netlist = self.netlists[tag]
             wanted = [pair[0 if tag == "o" else 1] for pair in pairs]
+            if tag == "n":
+                wanted += sorted(source for source, _ in redrives.values())
             names[tag] = {}
             for net in netlist.order(wanted):
                 key = netlist.leaves.get(net) or netlist.leaf(net)
@@ -515,6 +522,11 @@ class Sweeper:
                     name = f"{tag}{next(counter)}"
                     cover = {"and": "11 1", "andn": "10 1", "or": "1- 1\n-1 1", "orn": "1- 1\n-0 1"}[function]
                     body.append(f".names {names[tag][net]} {leaf_names[key]} {name}\n{cover}")
+                    names[tag][net] = name
+                if tag == "o" and net in redrives:
+                    source, inverted = redrives[net]
+                    name = f"{tag}{next(counter)}"
+                    body.append(f".names {names['n'][source]} {name}\n{'0' if inverted else '1'} 1")
                     names[tag][net] = name
         outputs = []
         for index, (old_net, new_net) in enumerate(pairs):
@@ -542,7 +554,7 @@ class Sweeper:
         results = [f"m{index}" in zero for index in range(len(pairs))]
         print(f"eco_diff: {label}: the sweep proves {sum(results)} of {len(pairs)} equal")
         rest = [index for index, equal in enumerate(results) if not equal]
-        if gates:
+        if gates or redrives:
             return results
         for index, equal in zip(rest, self.fallback.prove([pairs[i] for i in rest], label)):
             results[index] = equal
@@ -623,6 +635,28 @@ def main():
     print(f"eco_diff: {len(old.structure)} and {len(new.structure)} nets numbered and simulated "
           f"on {PATTERNS} patterns {elapsed()}")
 
+    # Add patterns in which every register bit of one index holds the same
+    # value, so that address and tag compares between registers come true
+    # and their logic is told apart in simulation
+    index = re.compile(r"\\\[([0-9]+)\\\]$")
+    indexed_bits = [random.getrandbits(64) for _ in range(INDEXED_PATTERNS)]
+    for key in values:
+        bits = 0
+        found = index.search(key[1]) if key[0] == "register" else None
+        for pattern in range(INDEXED_PATTERNS):
+            if found:
+                bit = (indexed_bits[pattern] >> (int(found.group(1)) % 64)) & 1
+                bit ^= key[2] == "QN"
+            else:
+                bit = random.getrandbits(1)
+            bits = (bits << 1) | bit
+        values[key] = (values[key] << INDEXED_PATTERNS) | bits
+    PATTERNS += INDEXED_PATTERNS
+    MASK = (1 << PATTERNS) - 1
+    old.simulate(values)
+    new.simulate(values)
+    print(f"eco_diff: {INDEXED_PATTERNS} patterns of equal register bits added {elapsed()}")
+
     # Find the pins whose function changed: equal structure keeps a pin,
     # a simulated difference changes it, and the prover settles the rest
     prover = Sweeper(old, new, arguments.work, Prover(old, new, arguments.timeout_ms, arguments.jobs))
@@ -677,6 +711,7 @@ def main():
 
     # Add the solver's counterexamples for pins that differ too rarely for
     # random patterns, so that simulation tells them apart from here on
+    added_patterns = 0
     rare = [key for key in changed if old.values[old_sinks[key][0]] == new.values[new_sinks[key][0]]]
     if rare:
         step = max(1, len(rare) // 200)
@@ -684,12 +719,211 @@ def main():
         patterns = prover.fallback.counterexamples([(old_sinks[k][0], new_sinks[k][0]) for k in sample])
         if patterns:
             extend(patterns)
+            added_patterns = len(patterns)
         still = sum(1 for key in changed if old.values[old_sinks[key][0]] == new.values[new_sinks[key][0]])
         print(f"eco_diff: {len(rare)} changed pins differ too rarely for random patterns; "
               f"{len(patterns)} counterexamples added, {still} still equal in simulation {elapsed()}")
     for key in changed:
         if new_sinks[key][1]:
             fail(f"clock pin {key} changes: clock changes are not handled")
+
+    sinks_of_net = collections.defaultdict(list)
+    for key, (net, _) in new_sinks.items():
+        if key in old_sinks:
+            sinks_of_net[old_sinks[key][0]].append(key)
+    changed_set = set(changed)
+    copied_pins = set(changed)
+    affected = set()
+
+    # Look for database nets that a net of the patched netlist can drive
+    # anew. Where a write or select condition changed, the change so stays at
+    # that condition instead of the mux of every storage bit behind it.
+    removed_cells = {old.registers[base] for base in removed}
+    untouchable = {net for key, (net, clock) in old_sinks.items()
+                   if clock or (key not in new_sinks and not (key[0] == "register" and old.registers[key[1]] in removed_cells))}
+    wanted = {key: new.values[new_sinks[key][0]] for keys in sinks_of_net.values() for key in keys}
+    original = dict(old.values)
+    redrives = {}
+    new_values = {new.values[net] for net in new.topological}
+    new_by_random = collections.defaultdict(list)
+    for net in new.topological:
+        if net not in new.leaves:
+            new_by_random[new.values[net] >> added_patterns].append(net)
+
+    def substitute(net, value):
+        """Values of the fan-out of a net that takes a value, with the nets
+        driven anew so far, and whether that spoils a kept pin and how many
+        (pin, pattern) differences it mends"""
+        reach = old.fanout([net])
+        if reach & untouchable:
+            return None
+        overrides = {member: redriven_value(member) for member in redrives if member in reach}
+        overrides[net] = value
+        after = old.resimulate(overrides, reach)
+        keys = [key for member in reach for key in sinks_of_net.get(member, [])]
+        mended = 0
+        for key in keys:
+            pin = old_sinks[key][0]
+            before = old.values[pin] ^ wanted[key]
+            now = after[pin] ^ wanted[key]
+            if now and key not in changed_set:
+                return None
+            mended += bin(before).count("1") - bin(now).count("1")
+        return after, mended
+
+    def take(net, source, inverted, after):
+        redrives[net] = (source, inverted)
+        old.values.update(after)
+
+    def redriven_value(member):
+        source, inverted = redrives[member]
+        return new.values[source] ^ (MASK if inverted else 0)
+
+    cone = old.order([old_sinks[key][0] for key in changed])
+    candidates = [net for net in cone if net not in old.leaves and old.values[net] not in new_values
+                  and (MASK ^ old.values[net]) not in new_values]
+
+    # First nets that alone can give every pin behind them its new function.
+    # The patterns leave the net free where no pin behind it depends on it.
+    near = collections.Counter()
+    candidate_set = set(candidates)
+    for key in changed:
+        seen = {old_sinks[key][0]}
+        frontier = list(seen)
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                if net in old.leaves:
+                    continue
+                for _, input_net in old.inputs(old.driver[net][1]):
+                    if input_net and input_net not in seen:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        near.update(seen & candidate_set)
+    new_nets = [net for net in new.topological if net not in new.leaves]
+    for net, _ in near.most_common(400):
+        if net in redrives:
+            continue
+        reach = old.fanout([net])
+        if reach & untouchable:
+            continue
+        keys = [key for member in reach for key in sinks_of_net.get(member, [])]
+        if not any(old.values[old_sinks[key][0]] != wanted[key] for key in keys):
+            continue
+        overrides = {member: redriven_value(member) for member in redrives if member in reach}
+        right = {}
+        for level in (0, MASK):
+            overrides[net] = level
+            after = old.resimulate(overrides, reach)
+            right[level] = MASK
+            for key in keys:
+                right[level] &= ~(after[old_sinks[key][0]] ^ wanted[key])
+            right[level] &= MASK
+        if right[0] | right[MASK] != MASK:
+            continue
+        ones = right[MASK] & ~right[0]
+        care = ones | (right[0] & ~right[MASK])
+        choices = []
+        for source in new_nets:
+            value = new.values[source]
+            for inverted in (False, True):
+                if ((value ^ (MASK if inverted else 0)) & care) == ones:
+                    choices.append((bin(value ^ (MASK if inverted else 0) ^ old.values[net]).count("1"),
+                                    hierarchy(source) != hierarchy(net), inverted, source))
+        if not choices:
+            continue
+        _, _, inverted, source = min(choices)
+        result = substitute(net, new.values[source] ^ (MASK if inverted else 0))
+        if result and result[1] > 0:
+            take(net, source, inverted, result[0])
+    single = len(redrives)
+
+    # Then nets that differ from a net of the patched netlist only on the
+    # solver's patterns, taken where they mend pins and spoil none
+    twins = {}
+    for net in candidates:
+        for inverted in (False, True):
+            sources = new_by_random.get((old.values[net] ^ (MASK if inverted else 0)) >> added_patterns, [])
+            if sources:
+                twins[net] = (sources[:8], inverted)
+                break
+    for net in sorted(twins, key=lambda n: (-len(old.fanout([n])), n)):
+        if net in redrives:
+            continue
+        sources, inverted = twins[net]
+        best = None
+        for source in sources:
+            result = substitute(net, new.values[source] ^ (MASK if inverted else 0))
+            if result and result[1] > 0 and (best is None or result[1] > best[0]):
+                best = (result[1], source, result[0])
+        if best:
+            take(net, best[1], inverted, best[2])
+    twinned = len(redrives) - single
+
+    # Last, for the pins still wrong, nets near them that come closest to a
+    # net near the same pins of the patched netlist. A changed error or
+    # select term then changes where it arises, not in the logic behind it.
+    def near_pins(netlist, pins, depth):
+        seen = set(pins)
+        frontier = list(pins)
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in netlist.leaves:
+                    continue
+                for _, input_net in netlist.inputs(netlist.driver[net][1]):
+                    if input_net and input_net not in seen:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        return [net for net in seen if net not in netlist.leaves]
+
+    wrong_keys = [key for key in changed if old.values[old_sinks[key][0]] != wanted[key]]
+    pool = near_pins(new, [new_sinks[key][0] for key in wrong_keys], 10)
+    limit = PATTERNS // 8
+    closest = {}
+    for net in near_pins(old, [old_sinks[key][0] for key in wrong_keys], 8):
+        if net in redrives or old.values[net] in new_values or (MASK ^ old.values[net]) in new_values:
+            continue
+        value = old.values[net]
+        best = None
+        for source in pool:
+            distance = (value ^ new.values[source]).bit_count()
+            for inverted, length in ((False, distance), (True, PATTERNS - distance)):
+                if length <= limit and (best is None or length < best[0]):
+                    best = (length, source, inverted)
+        if best:
+            closest[net] = best
+    for net in sorted(closest, key=lambda n: (-len(old.fanout([n])), closest[n][0], n)):
+        if net in redrives:
+            continue
+        _, source, inverted = closest[net]
+        result = substitute(net, new.values[source] ^ (MASK if inverted else 0))
+        if result and result[1] > 0:
+            take(net, source, inverted, result[0])
+    wrong = sum(1 for key in changed if old.values[old_sinks[key][0]] != wanted[key])
+    old.values.clear()
+    old.values.update(original)
+    print(f"eco_diff: {len(redrives)} database nets to drive anew ({single} alone, {twinned} by twins, "
+          f"{len(redrives) - single - twinned} nearest) leave {wrong} of {len(changed)} changed pins wrong "
+          f"in simulation {elapsed()}")
+
+    # Prove every pin behind the nets driven anew. A changed pin that the
+    # proof shows right needs no copy, and a kept pin that it does not show
+    # right gets one.
+    if redrives:
+        reach = old.fanout(list(redrives))
+        behind = sorted({key for member in reach for key in sinks_of_net.get(member, [])})
+        proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in behind],
+                              "pins behind nets driven anew", redrives=redrives)
+        proved = {key for key, equal in zip(behind, proofs) if equal}
+        spoiled = [key for key in behind if key not in changed_set and key not in proved]
+        mended = [key for key in behind if key in changed_set and key in proved]
+        copied_pins = (copied_pins - set(mended)) | set(spoiled)
+        affected |= reach
+        print(f"eco_diff: the nets driven anew mend {len(mended)} changed pins by proof, and "
+              f"{len(spoiled)} other pins behind them fail {elapsed()}")
 
     # Look for a gate that, put in front of one database net, gives the new
     # function there: the net ANDed or ORed with a port or register output
@@ -698,22 +932,18 @@ def main():
     def leaves_of(netlist, nets):
         return {netlist.leaves[net] for net in netlist.order(nets) if net in netlist.leaves}
 
-    old_cone = old.order([old_sinks[key][0] for key in changed])
-    controls = (leaves_of(new, [new_sinks[key][0] for key in changed])
-                - leaves_of(old, [old_sinks[key][0] for key in changed]))
+    pending = sorted(copied_pins & changed_set)
+    old_cone = old.order([old_sinks[key][0] for key in pending])
+    controls = (leaves_of(new, [new_sinks[key][0] for key in pending])
+                - leaves_of(old, [old_sinks[key][0] for key in pending]))
     controls = sorted(key for key in controls if key[0] in ("port", "register"))
     old_values = set(old.values[net] for net in old.topological)
     new_functions = {new.values[net] for net in new.topological if new.values[net] not in old_values}
-    sinks_of_net = collections.defaultdict(list)
-    for key, (net, _) in new_sinks.items():
-        if key in old_sinks:
-            sinks_of_net[old_sinks[key][0]].append(key)
-    changed_set = set(changed)
     gates = {}
     mended_pins = set()
-    affected = set()
+    behind_gates = set()
     for net in old_cone:
-        if net in affected or (net in old.leaves and old.leaves[net][0] != "block"):
+        if net in affected or net in behind_gates or (net in old.leaves and old.leaves[net][0] != "block"):
             continue
         value = old.values[net]
         for control in controls:
@@ -723,36 +953,38 @@ def main():
                 if gated == value or gated not in new_functions:
                     continue
                 reach = old.fanout([net])
+                if reach & affected:
+                    continue
                 values_after = old.resimulate({net: gated}, reach)
                 mended = set()
                 spoiled = 0
                 for member in reach:
                     for key in sinks_of_net.get(member, []):
                         right = values_after[member] == new.values[new_sinks[key][0]]
-                        if key in changed_set and right:
+                        if key in copied_pins and right:
                             mended.add(key)
-                        elif key not in changed_set and not right:
+                        elif key not in copied_pins and not right:
                             spoiled += 1
                 if mended - mended_pins and not spoiled:
                     gates[net] = (function, control)
                     mended_pins |= mended
-                    affected |= reach
+                    behind_gates |= reach
                     break
             if net in gates:
                 break
-    copied_pins = set(changed)
     if gates:
         checked = sorted(key for key in mended_pins)
         proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in checked], "gated pins", gates)
         proved = {key for key, equal in zip(checked, proofs) if equal}
         spoiled = []
-        others = [key for member in affected for key in sinks_of_net.get(member, []) if key not in changed_set]
+        others = [key for member in behind_gates for key in sinks_of_net.get(member, []) if key not in copied_pins]
         if others:
             proofs = prover.prove([(old_sinks[key][0], new_sinks[key][0]) for key in others], "pins behind gates", gates)
             spoiled = [key for key, equal in zip(others, proofs) if not equal]
         copied_pins = (copied_pins - proved) | set(spoiled)
         print(f"eco_diff: {len(gates)} gates on {len(controls)} candidate controls mend {len(mended_pins)} pins "
               f"in simulation, {len(proved)} by proof; {len(spoiled)} other pins behind them fail {elapsed()}")
+        affected |= behind_gates
 
     # Database nets whose function the copies may reuse
     old_by_structure = collections.defaultdict(list)
@@ -762,8 +994,33 @@ def main():
             continue
         old_by_structure[old.structure[net]].append(net)
         count = bin(old.values[net]).count("1")
-        if 16 <= count <= PATTERNS - 16:
+        if 1 <= count <= PATTERNS - 1:
             old_by_value[old.values[net]].append(net)
+
+    # Simulate on many more random patterns, which a database net of equal
+    # values must match too. A net that no pattern sets, or none clears,
+    # such as the tag compare of one tracker entry, is matched there alone.
+    saved = {"o": dict(old.values), "n": dict(new.values), "mask": MASK}
+    MASK = (1 << WIDE_PATTERNS) - 1
+    wide = {key: random.getrandbits(WIDE_PATTERNS) for key in values}
+    old.simulate(wide)
+    new.simulate(wide)
+    old_by_wide = collections.defaultdict(list)
+    old_wide = dict(old.values)
+    for net in old.structure:
+        if net in affected or not old.driver.get(net) or old.values[net] in (0, MASK):
+            continue
+        if saved["o"][net] in (0, saved["mask"]):
+            old_by_wide[old.values[net]].append(net)
+    new_wide = dict(new.values)
+    MASK = saved["mask"]
+    old.values.clear()
+    old.values.update(saved["o"])
+    new.values.clear()
+    new.values.update(saved["n"])
+    del saved, wide
+    print(f"eco_diff: every net is simulated on {WIDE_PATTERNS} more patterns, which the nets of equal "
+          f"values must match too {elapsed()}")
 
     def database_pin(key):
         kind, name, pin = key
@@ -773,11 +1030,13 @@ def main():
 
     used_names = set(old.cells) | set(old.driver) | set(old.loads)
     rejected = set()
+    misses = collections.Counter()
 
     # Copy cones from the new netlist down to database nets of the same
     # function. A net equal in simulation only is taken once it is proved,
-    # and the copy is repeated until every such net is proved.
-    for attempt in range(1, 6):
+    # and the copy is repeated until every such net is proved. A net that
+    # two database nets failed is copied.
+    for attempt in range(1, 31):
         lines = []
         made = {}
         copied = {}
@@ -832,7 +1091,12 @@ def main():
                         target = candidates[0]
                         ends["equal structure"] += 1
                     else:
-                        candidates = [] if top in rejected else sorted(old_by_value.get(new.values[top], []), key=rank)
+                        candidates = sorted((n for n in old_by_value.get(new.values[top], [])
+                                             if (top, n) not in rejected and old_wide[n] == new_wide[top]), key=rank)
+                        if misses[top] >= 2:
+                            candidates = []
+                        if not candidates and new.values[top] in (0, MASK) and misses[top] < 2:
+                            candidates = sorted((n for n in old_by_wide.get(new_wide[top], []) if (top, n) not in rejected), key=rank)
                         if candidates:
                             target = candidates[0]
                             taken[top] = target
@@ -891,9 +1155,33 @@ def main():
             lines.append(("connect", gate, "Y", output))
             lines.append(("redrive", net, output, gate))
 
+        # Drive the database nets anew, through an inverter where the
+        # function is inverted
+        for net, (source, inverted) in sorted(redrives.items()):
+            before = len(copied)
+            output = build(source)
+            if attempt == 1:
+                print(f"eco_diff: drive {net} anew from {source}{' inverted' if inverted else ''}, "
+                      f"{len(copied) - before} cells copied")
+            if inverted:
+                inverter = fresh(hierarchy(net))
+                inverse = fresh(hierarchy(net))
+                lines.append(("cell", inverter, GATE_MASTERS["inv"]))
+                lines.append(("net", inverse))
+                lines.append(("connect", inverter, "A", output))
+                lines.append(("connect", inverter, "Y", inverse))
+                output = inverse
+            lines.append(("redrive", net, output, "-"))
+
         # Re-point the changed pins
+        copies_by_group = collections.Counter()
         for key in sorted(copied_pins):
+            before = len(copied)
             target = build(new_sinks[key][0])
+            copies_by_group[re.sub(r"\\\[[0-9]+\\\]", "[]", key[1])] += len(copied) - before
+        if attempt == 1:
+            for group, count in copies_by_group.most_common(20):
+                print(f"eco_diff: pins of {group}: {count} cells copied")
             inst, pin = database_pin(key)
             lines.append(("port", inst, target) if key[0] == "port" else ("repoint", inst, pin, target))
 
@@ -922,9 +1210,10 @@ def main():
               f"{len(pairs)} nets taken on simulation, {len(failed)} of them not proved {elapsed()}")
         if not failed:
             break
-        rejected.update(new_net for _, new_net in failed)
+        rejected.update((new_net, old_net) for old_net, new_net in failed)
+        misses.update(new_net for _, new_net in failed)
     else:
-        fail("the cones still take unproved nets after five copies")
+        fail("the cones still take unproved nets after thirty copies")
 
     # Each new register joins the clock of the kept registers that share its clock
     references = collections.defaultdict(list)
@@ -951,7 +1240,8 @@ def main():
             out.write("\t".join(line) + "\n")
     cells = sum(1 for line in lines if line[0] == "cell")
     print(f"eco_diff: {cells} cells copied or added as gates, {len(added)} registers added, "
-          f"{len(removed)} removed, {len(gates)} gates, {len(copied_pins)} pins re-pointed")
+          f"{len(removed)} removed, {len(gates)} gates, {len(redrives)} nets driven anew, "
+          f"{len(copied_pins)} pins re-pointed")
     print("eco_diff: cones end on " + ", ".join(f"{count} {kind}" for kind, count in sorted(ends.items())))
     for key in sorted(copied_pins):
         print(f"eco_diff: re-pointed {'/'.join(k for k in key if k)}")
