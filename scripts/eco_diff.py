@@ -1179,11 +1179,11 @@ def main():
             before = len(copied)
             target = build(new_sinks[key][0])
             copies_by_group[re.sub(r"\\\[[0-9]+\\\]", "[]", key[1])] += len(copied) - before
+            inst, pin = database_pin(key)
+            lines.append(("port", inst, target) if key[0] == "port" else ("repoint", inst, pin, target))
         if attempt == 1:
             for group, count in copies_by_group.most_common(20):
                 print(f"eco_diff: pins of {group}: {count} cells copied")
-            inst, pin = database_pin(key)
-            lines.append(("port", inst, target) if key[0] == "port" else ("repoint", inst, pin, target))
 
         # Add the new registers, with their clocks
         clock_groups = {}
