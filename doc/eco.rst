@@ -5,8 +5,8 @@ Release 1.1 is the routed database of release 1.0 with the RTL patches of
 ``eco/patches`` applied to it as a functional ECO. The ECO script changes
 only the logic that the patches change. Every other cell stays where it
 stands, the clock tree and the scan chains stay as they are, and only the
-changed nets are routed again. The routed timing repair and the final stage
-of release 1.0 then run on the result as they are.
+changed nets are routed again. The ECO's own routed timing repair and the
+final stage of release 1.0 then run on the result.
 
 Method
 ------
@@ -131,8 +131,20 @@ number. The script writes the change list
    scan input to its own scan input net, and then deleted.
 #. Cells whose outputs lost their last load are swept, starting from the
    drivers of the changed nets.
+#. Logic that a removed register still drives gets a tie cell at that
+   net. The comparison proved every kept pin with the register's output
+   left free, so the value of the tie changes none of them.
 #. Detailed placement legalizes the new cells while every other cell is
    locked.
+#. Setup is repaired on the new logic, with wires estimated from
+   placement. Every kept cell and every scan net is marked do-not-touch
+   for this step, because locking alone lets the repair resize and remove
+   kept cells, and the repair may only size, buffer and swap the threshold
+   of new cells and rebuild their logic (the tool's own options are in
+   tools/).
+#. Where setup still misses, kept cells of the worst path take the fastest
+   threshold of the same footprint, the slowest stage first, up to 90
+   cells. Such a swap moves nothing and keeps every wire valid.
 #. The wires of every changed net are removed, and the global and detailed
    router route them again, with up to three router calls.
 #. The chains are traced from each scan_in port to its scan_out port,
@@ -140,9 +152,17 @@ number. The script writes the change list
    The netlist simulations read the chains from there, and the trace fails
    when a chain breaks or a scan flop is left off the chains.
 
-The routed timing repair (``flow/eco.tcl``) and the final stage
-(``flow/final.tcl``) of release 1.0 then run in ``build/eco/flow``, and the
-GDS is merged as for release 1.0. ``scripts/eco_compare.py`` counts the
+The routed timing repair (``flow/eco_repair.tcl``) then runs on the
+extracted wires, in up to two rounds of repair and reroute. Like the change
+stage, it marks every released cell and scan net do-not-touch, so it sizes
+and buffers only new logic, and its hold margin lies just under zero, so it
+pads no end that already meets hold. Where setup still misses, it swaps
+kept cells of the worst paths to a faster threshold as the change stage
+does. The routed repair of release 1.0 (``flow/eco.tcl``), which ECO 1
+used, pads every end within 2 ps of hold and adds about 650 buffers to a
+layout that already met hold. The final stage (``flow/final.tcl``) of
+release 1.0 then runs in ``build/eco/flow``, and the GDS is merged as for
+release 1.0. ``scripts/eco_compare.py`` counts the
 cells added, removed, moved and resized between the released database and
 the final one.
 
@@ -208,7 +228,7 @@ comparison             ``scripts/eco_diff.py``                ``diff/changes.tsv
 change                 ``flow/eco_change.tcl``                ``route/vervain_ra.odb``, ``route.rpt``,
                                                               ``eco_change.rpt``,
                                                               ``scan_stitch/chains.tsv``
-routed repair          ``flow/eco.tcl``                       ``eco/vervain_ra.odb``, ``slack.rpt``
+routed repair          ``flow/eco_repair.tcl``                ``eco/vervain_ra.odb``, ``slack.rpt``
 final                  ``flow/final.tcl``                     ``final/vervain_ra.{odb,def,v}``,
                                                               ``route.rpt``, ``slack.rpt``
 GDS and picture        ``flow/gds_merge.py``,                 ``final/vervain_ra.gds``,

@@ -31,7 +31,7 @@ $(E)/diff/changes.tsv: $(E)/diff/changes.stamp
 	  2>&1 | tee $(E)/diff/eco_diff.log
 
 # The change on the released database, placed, stitched and routed
-ECO_CHANGE_INPUTS := flow/eco_change.tcl flow/common.tcl $(SETTINGS) flow/settings/eco_change.tcl \
+ECO_CHANGE_INPUTS := flow/eco_change.tcl flow/eco_swap.tcl flow/common.tcl $(SETTINGS) flow/settings/eco_change.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/scan_swap.tcl flow/settings/scan_stitch.tcl \
   $(E)/diff/changes.tsv $(ECO_BASE_DB) $(B)/scan_stitch/chains.tsv $(E)/synth/hierarchy.tsv $(SDC_FILES) $(PNR_HOOKS)
 $(E)/route/stamp: $(E)/diff/changes.tsv $(ECO_BASE_DB) FORCE
@@ -40,12 +40,15 @@ $(E)/route/$(DESIGN).odb: $(E)/route/stamp
 	FLOW_DIR=$(E) ECO_BASE_DB=$(ECO_BASE_DB) ECO_CHANGES=$(E)/diff/changes.tsv ECO_BASE_CHAINS=$(B)/scan_stitch/chains.tsv \
 	  $(call run_pnr,flow/eco_change.tcl,$(E)/route/eco_change.log)
 
-# Routed timing repair and the final stage of release 1.0
+# Routed timing repair, which changes no cell of the released layout, and
+# the final stage of release 1.0
 $(E)/eco/stamp: $(E)/route/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/common.tcl $(SETTINGS) flow/settings/eco.tcl flow/settings/cts.tcl \
-	  flow/settings/route.tcl $(E)/route/$(DESIGN).odb $(SDC_FILES) $(PNR_HOOKS))
+	$(call stamp,flow/eco_repair.tcl flow/eco_swap.tcl flow/common.tcl $(SETTINGS) flow/settings/eco_change.tcl flow/settings/cts.tcl \
+	  flow/settings/route.tcl $(E)/route/$(DESIGN).odb $(E)/diff/database.tsv $(SDC_FILES) $(PNR_HOOKS))
 $(E)/eco/$(DESIGN).odb: $(E)/eco/stamp
-	FLOW_DIR=$(E) $(call run_pnr,flow/eco.tcl,$(E)/eco/eco.log)
+	mkdir -p $(E)/eco
+	awk -F'\t' '$$1 == "cell" {print $$2}' $(E)/diff/database.tsv > $(E)/eco/released_cells.txt
+	FLOW_DIR=$(E) ECO_BASE_CELLS=$(E)/eco/released_cells.txt $(call run_pnr,flow/eco_repair.tcl,$(E)/eco/eco.log)
 
 $(E)/final/stamp: $(E)/eco/$(DESIGN).odb FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $(SETTINGS) flow/settings/final.tcl flow/settings/cts.tcl \

@@ -6,7 +6,18 @@ source flow/settings/route.tcl
 source flow/settings/scan_swap.tcl
 source flow/settings/scan_stitch.tcl
 source flow/settings/eco_change.tcl
+source flow/eco_swap.tcl
 set ::clock_tree_built 1
+
+# Moves of the repair of the new logic, unless the tool's hooks narrow them
+if {[info procs eco_repair_options] eq ""} {
+  proc eco_repair_options {} {
+    return {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+  }
+}
+if {[info procs eco_repair_config] eq ""} {
+  proc eco_repair_config {} {}
+}
 
 # Load the released database, which lies outside this flow's folder
 set base_db $::env(ECO_BASE_DB)
@@ -220,6 +231,7 @@ proc chain_loads {net} {
 }
 
 # Take the removed registers off their chains, then out
+set removed_outputs {}
 foreach inst $removals {
   set si [$inst findITerm SI]
   if {$si ne "NULL"} {
@@ -241,6 +253,9 @@ foreach inst $removals {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$iterm isSpecial]} {
+      if {[$iterm isOutputSignal]} {
+        lappend removed_outputs $net
+      }
       touch $net
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
@@ -342,7 +357,16 @@ proc nearest {inst candidates} {
 foreach name $new_flops {
   set inst [find_object Inst $name]
   lassign [dict get $clock_of $name] pin group
-  set reference [nearest $inst [dict get $references $group]]
+
+  # Take a leaf that still has room under the fanout limit of the clock
+  # buffers, so that the tree keeps its electrical margins
+  set open_references [lmap candidate [dict get $references $group] {
+    expr {[llength [[[$candidate findITerm CLK] getNet] getITerms]] <= $eco_leaf_loads ? $candidate : [continue]}
+  }]
+  if {![llength $open_references]} {
+    error "no clock leaf of $name has room for another load"
+  }
+  set reference [nearest $inst $open_references]
   set leaf [[$reference findITerm CLK] getNet]
   connect_held [$inst findITerm $pin] $leaf
   touch $leaf
@@ -419,6 +443,27 @@ while {[llength $queue]} {
 }
 puts "Swept $swept cells left without loads"
 
+# Tie the logic that a removed register still drives. The comparison
+# proved every kept pin with the register's output left free, so a tie
+# cell holds the net low without changing any of them.
+set tie_master [$db findMaster [lindex $eco_tie_cell 0]]
+set tied 0
+foreach net $removed_outputs {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    continue
+  }
+  set name "[file dirname [$net getName]]/${eco_name_prefix}_tie_[incr tied]"
+  set tie [odb::dbInst_create $block $tie_master [string trimleft $name ./]]
+  lassign [center [[lindex $loads 0] getInst]] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  lappend new_cells $tie
+  connect_held [$tie findITerm [lindex $eco_tie_cell 1]] $net
+  touch $net
+}
+puts "Tied $tied nets that removed registers still drive"
+
 # Drop nets left with no pins, and check that every changed net with
 # loads has exactly one driver
 set dropped 0
@@ -460,9 +505,69 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Repair setup on the new logic before it is routed, with wires estimated
+# from placement. Every kept cell is marked do-not-touch, since locking
+# alone lets the repair resize and remove kept cells, so the repair sizes
+# only the copies and buffers nets. The copies come from a synthesis that
+# never saw their places, and the routed repair later may size no cell.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+# Hold the scan nets too, from each scan input back through its chain
+# buffers, since the repair may buffer a flop output that also feeds logic
+set held_nets {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} {
+    continue
+  }
+  set net [$si getNet]
+  while {$net ne "NULL" && ![$net isSpecial]} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $eco_chain_buffers [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+estimate_parasitics -placement
+puts "Setup before the repair of the new logic:"
+foreach corner $repair_corners {
+  puts [format "  %s setup_wns %.2f" $corner [worst_slack -max -corner $corner]]
+}
+eco_repair_config
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}[eco_repair_options]
+detailed_placement
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "Setup after it:"
+foreach corner $repair_corners {
+  puts [format "  %s setup_wns %.2f" $corner [worst_slack -max -corner $corner]]
+}
+
+# Where setup still misses, swap kept cells of the worst paths to a faster
+# threshold
+set kept_swaps [swap_kept_cells $before $eco_kept_swaps $eco_setup_margin]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+  } elseif {![dict exists $before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
   }
 }
 check_placement
@@ -531,6 +636,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   while {1} {
     set next [chain_loads $net]
     if {[llength $next] != 1} {
+      foreach iterm [$net getITerms] {
+        puts "  [$net getName]: [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+      }
       error "chain $index reaches [llength $next] scan inputs after $position flops"
     }
     set next [lindex $next 0]
