@@ -314,3 +314,17 @@ passed after an overflow of 2,341. The detailed route then stayed between
 about 100 and 150 violations over its iterations, and the run was stopped
 before it ended. Setup, hold, routing, equivalence and the netlist
 simulations of the patch are therefore open.
+
+Driving conditions anew (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the searches for nets to drive anew, ``make eco-layout`` at commit
+0fd06a3 on the same patches drives 72 database nets anew, which mend 4,594
+changed pins by proof, re-points 115 pins and copies 1,660 cells. The
+final database adds 3,201 cells, removes 878, resizes 368 kept cells to a
+faster threshold, moves none and reroutes 5,498 nets. It routes with no
+violation, and its final netlist is proved equal to the patched RTL. Setup
+at SS misses by 15.9 ps in the flow's timing and by 1.5 ps in the sign-off
+slack check, which also finds hold at FF short by 0.47 ps at one SRAM pin.
+runs/eco2.rst gives the runs, the misses against the bounds above and
+what limits the timing.

@@ -21,8 +21,13 @@ ports, scan_en leaves                             +39.3 sign-off                
 snoop resolver fix,      b546de4  routed, GDS,    +45.3 worst (flow),    0                 +24.0 SS, +7.0 FF   0                 0        83,778 placed        12,733       6,541        71.0%
 frozen outline                    whole sign-off  +57.4 sign-off                           (flow), +3.5
                                                                                            sign-off
+ECO 1 (release 1.1       31d8e60  routed, GDS     -268.8 worst (flow),   -681,614          +26.1 SS, +3.0 FF   not read          1,831    94,234 placed        not read     6,541        75%
+candidate)                                        -250.3 sign-off                          (flow)
+ECO 2 (release 1.1       0fd06a3  routed, GDS,    -15.9 worst (flow),    -346              +24.7 SS, +3.4 FF   not read          0        86,119 placed        12,969       6,541        71.9%
+candidate)                        whole sign-off  -1.5 sign-off                            (flow), -0.47
+                                                                                           sign-off
 =======================  =======  ==============  =====================  ================  ==================  ================  =======  ===================  ===========  ===========  ===========
 
-The last row's layout is the flow at commit b546de4 on the RTL of commit 22ddb5e, which CI and ``make layout`` rebuild, and commits 40e15b0 and fa32bf2 give the same layout. Its sign-off figures come from the whole run of runs/second_full_pass.rst, and the whole run with the record (commit 40e15b0) and the release run (commit fa32bf2) repeat them with SIGNOFF PASS (runs/release.rst). The row of commit ba51dc3 has sign-off figures from the slack and electrical checks alone. Cells count standard cells without taps, fill and decap. Cell area, macro area and utilization are those of the sign-off placement check from commit b546de4 on. The row of commit ba51dc3 gives its recorded 19,581 um2 less the macros, over the same core. The rows before it recorded cells and macros together only, 18,716, 19,341 and 19,424 um2 for the three routed rows, against a core that the floorplan still derived from each netlist.
+The layout of the row of commit b546de4 is the flow at that commit on the RTL of commit 22ddb5e, which CI and ``make layout`` rebuild, and commits 40e15b0 and fa32bf2 give the same layout. Its sign-off figures come from the whole run of runs/second_full_pass.rst, and the whole run with the record (commit 40e15b0) and the release run (commit fa32bf2) repeat them with SIGNOFF PASS (runs/release.rst). The row of commit ba51dc3 has sign-off figures from the slack and electrical checks alone. Cells count standard cells without taps, fill and decap. Cell area, macro area and utilization are those of the sign-off placement check from commit b546de4 on. The row of commit ba51dc3 gives its recorded 19,581 um2 less the macros, over the same core. The rows before it recorded cells and macros together only, 18,716, 19,341 and 19,424 um2 for the three routed rows, against a core that the floorplan still derived from each netlist.
 
-Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst, mutants_90_98.rst, occ_capture_unknowns.rst.
+The ECO rows start from the 1.0 database and are described in eco1.rst and eco2.rst; ECO 2's cell area and utilization are those of the project's cell check. Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst, mutants_90_98.rst, occ_capture_unknowns.rst, eco1.rst, eco2.rst.

@@ -18,7 +18,7 @@ gds = "$flow/final/vervain_ra.gds"
 start = "$start/final/vervain_ra.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_agent_core/u_snoop_resolver/head_*", "u_agent_core/u_snoop_resolver/keep_ack_*", "u_agent_core/u_tracker/copyback_reserve*", "u_agent_core/u_tracker/s1_applied*", "u_keep_ack_sync/*", "u_link_rx/keep_*", "u_link_tx/keep_sent*", "u_agent_core/u_snoop_resolver/s2_keep_*", "u_agent_core.u_snoop_resolver.s2_keep_*"]
-reason = "the patch adds 44 registers (the keep lines' acknowledgement levels in link receive and transmit, their synchronizer, the resolver's edge detection and head compare, and the tracker's applied marks and credit reserve), which join the clock tree as new sinks on existing leaf nets, and removes the 8 registers of the lookup-time kept-answer hit in S2 (s2_keep_hit and s2_keep_line), whose function moved to the answer-time compare; placement is not kept, since the change sweeps the cells of the replaced logic (10,978 in the run of commit 21eeab1's patches), which the check counts as removed, while the goal cells_moved holds every kept cell in place"
+reason = "the patch adds 44 registers (the keep lines' acknowledgement levels in link receive and transmit, their synchronizer, the resolver's edge detection and head compare, and the tracker's applied marks and credit reserve), which join the clock tree as new sinks on existing leaf nets, and removes the 8 registers of the lookup-time kept-answer hit in S2 (s2_keep_hit and s2_keep_line), whose function moved to the answer-time compare; placement is not kept, since the change sweeps the cells of the replaced logic (878 in ECO 2, runs/eco2.rst), which the check counts as removed, while the goal cells_moved holds every kept cell in place"
 
 # Modes
 
