@@ -298,10 +298,11 @@ write-data and snoop-response buffers, 184 in the kept addresses. Their
 function differs only in rare cases, which random patterns do not show,
 where a changed acceptance or select condition reaches every entry. The
 released database shares that logic differently from the patched netlist,
-so the script copies the mux of every bit (about 2.7 cells a pin) instead of
-driving the few changed enables anew. No search for such enables was found
-that the proof accepts: a search by near twins was proved wrong on 774 of
-775 pins, and is not in the script.
+so the script of that run copied the mux of every bit (about 2.7 cells a
+pin) instead of driving the few changed enables anew. A first search by
+near twins, which took one twin by name and proved it alone, was proved
+wrong on 774 of 775 pins. The searches of ECO 2 check each candidate in
+simulation against every pin behind it before the proof.
 
 The layout of the patch is not finished. The change stage failed twice on
 it (a removed flop's scan_en net marked do-not-touch, and removed flops
