@@ -300,9 +300,9 @@ where a changed acceptance or select condition reaches every entry. The
 released database shares that logic differently from the patched netlist,
 so the script of that run copied the mux of every bit (about 2.7 cells a
 pin) instead of driving the few changed enables anew. A first search by
-near twins, which took one twin by name and proved it alone, was proved
-wrong on 774 of 775 pins. The searches of ECO 2 check each candidate in
-simulation against every pin behind it before the proof.
+near twins, in a script that was not kept, was proved wrong on 774 of 775
+pins. The searches of ECO 2 check each candidate in simulation against
+every pin behind it before the proof.
 
 The layout of the patch is not finished. The change stage failed twice on
 it (a removed flop's scan_en net marked do-not-touch, and removed flops
