@@ -2,6 +2,7 @@
 """Functional ECO from two synthesized netlists"""
 
 import argparse
+import os
 import collections
 import concurrent.futures
 import random
@@ -582,6 +583,10 @@ def sinks(netlist):
 
 def main():
     global PATTERNS, MASK
+    # Run again with a fixed string hash, since the searches visit sets of
+    # net names and would otherwise choose differently from run to run
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED="0"))
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="connection table of the released layout database")
     parser.add_argument("new", help="connection table of the patched synthesis")
