@@ -157,6 +157,31 @@ The project's own checks on the ECO passed: ``make eco-layout-check``
 (scan shift, OCC capture, reset), ``eco-handoff-views`` and
 ``eco-views-check``.
 
+Reproducibility
+---------------
+
+The comparison visited sets of net names, whose order follows Python's
+string hash, which changes from process to process. The database above
+therefore cannot be rebuilt exactly. A clean CI dry run of commit 13c6421
+(all 24 steps passed in 26 minutes, empty HOME) chose 68 nets to drive
+anew and gave flow setup at SS of -4.2 ps, 3,195 cells added and 25 kept
+cells resized. Commit 4386dfc fixes the hash, and two runs then wrote the
+same change list. ``make eco-layout`` at that commit gives::
+
+    corner SS setup_wns -29.28 setup_tns -9452.12 hold_wns 24.48 hold_tns 0.00
+    corner FF setup_wns 190.15 setup_tns 0.00 hold_wns 3.54 hold_tns 0.00
+    router_violations 0
+    unrouted_nets 0
+    cells added       3720 (1653 buffer, 2023 logic, 44 sequential)
+    cells removed     878 (3 buffer, 867 logic, 8 sequential)
+    cells moved       0
+    cells resized     206
+
+No sign-off run and no equivalence check judged this rebuilt database;
+CI runs the equivalence check on it. The spread of the three variants
+(-4.2 to -29.3 ps in the flow) shows that the choice of nets to drive
+anew sets the timing, which the searches do not weigh.
+
 Not run
 -------
 
