@@ -177,8 +177,8 @@ same change list. ``make eco-layout`` at that commit gives::
     cells moved       0
     cells resized     206
 
-No sign-off run and no equivalence check judged this rebuilt database;
-CI runs the equivalence check on it. The spread of the three variants
+``make eco-layout-check`` and ``make eco-equivalence-check`` pass on this
+rebuilt database (equivalence in 20 s); no sign-off run has judged it. The spread of the three variants
 (-4.2 to -29.3 ps in the flow) shows that the choice of nets to drive
 anew sets the timing, which the searches do not weigh.
 
