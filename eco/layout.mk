@@ -31,7 +31,7 @@ $(E)/diff/changes.tsv: $(E)/diff/changes.stamp
 	  2>&1 | tee $(E)/diff/eco_diff.log
 
 # The change on the released database, placed, stitched and routed
-ECO_CHANGE_INPUTS := flow/eco_change.tcl flow/eco_swap.tcl flow/common.tcl $(SETTINGS) flow/settings/eco_change.tcl \
+ECO_CHANGE_INPUTS := flow/eco_change.tcl flow/eco_swap.tcl flow/eco_rebalance.tcl flow/common.tcl $(SETTINGS) flow/settings/eco_change.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/scan_swap.tcl flow/settings/scan_stitch.tcl \
   $(E)/diff/changes.tsv $(ECO_BASE_DB) $(B)/scan_stitch/chains.tsv $(E)/synth/hierarchy.tsv $(SDC_FILES) $(PNR_HOOKS)
 $(E)/route/stamp: $(E)/diff/changes.tsv $(ECO_BASE_DB) FORCE

@@ -7,6 +7,7 @@ source flow/settings/scan_swap.tcl
 source flow/settings/scan_stitch.tcl
 source flow/settings/eco_change.tcl
 source flow/eco_swap.tcl
+source flow/eco_rebalance.tcl
 set ::clock_tree_built 1
 
 # Moves of the repair of the new logic, unless the tool's hooks narrow them
@@ -506,11 +507,34 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Repair setup on the new logic before it is routed, with wires estimated
-# from placement. Every kept cell is marked do-not-touch, since locking
-# alone lets the repair resize and remove kept cells, so the repair sizes
-# only the copies and buffers nets. The copies come from a synthesis that
-# never saw their places, and the routed repair later may size no cell.
+# Regroup chains of new AND and OR gates so that their late inputs enter
+# last, with wires estimated from placement
+estimate_parasitics -placement
+puts [format "Setup before regrouping: slow setup_wns %.2f" [worst_slack -max -corner slow]]
+set regrouped [regroup_new_logic $before $eco_regroup_margin $eco_regroup_gain]
+puts "Regrouped $regrouped input pairs of new gates"
+set retapped [retap_new_pins $before $eco_regroup_margin $eco_retap_hold_floor]
+puts "Moved $retapped pins of new cells ahead of buffers"
+
+# Route the changed nets globally, so that the repair below times every
+# net on a global route rather than on a placement estimate: in ECO 2 the
+# estimate from placement read up to 37 ps more slack than the routed
+# wires
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# Repair setup on the new logic before it is routed in detail. Every kept
+# cell is marked do-not-touch, since locking alone lets the repair resize
+# and remove kept cells, so the repair sizes only the copies and buffers
+# nets. The copies come from a synthesis that never saw their places, and
+# the routed repair later may size no cell.
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -539,13 +563,23 @@ foreach inst [$block getInsts] {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-estimate_parasitics -placement
 puts "Setup before the repair of the new logic:"
 foreach corner $repair_corners {
   puts [format "  %s setup_wns %.2f" $corner [worst_slack -max -corner $corner]]
 }
 eco_repair_config
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}[eco_repair_options]
+# A repair that starts far from its target takes fewer steps (RSZ-9960:
+# ECO 3 started at -529 ps), so it is called again from where it ended,
+# while a call still gains
+for {set call 2} {$call <= $eco_setup_repairs && [worst_slack -max -corner slow] < $eco_setup_margin} {incr call} {
+  set start [worst_slack -max -corner slow]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}[eco_repair_options]
+  puts [format "Repair call %d: slow setup_wns %.2f from %.2f" $call [worst_slack -max -corner slow] $start]
+  if {[worst_slack -max -corner slow] < $start + 1.0} {
+    break
+  }
+}
 detailed_placement
 foreach inst $held_cells {
   $inst setDoNotTouch 0
@@ -558,7 +592,12 @@ foreach corner $repair_corners {
   puts [format "  %s setup_wns %.2f" $corner [worst_slack -max -corner $corner]]
 }
 
-# Where setup still misses, swap kept cells of the worst paths to a faster
+# Regroup and retap again on the repaired logic, with global-route wires
+set regrouped_late [regroup_new_logic $before $eco_regroup_margin $eco_regroup_gain]
+set retapped_late [retap_new_pins $before $eco_regroup_margin $eco_retap_hold_floor]
+puts "After the repair: regrouped $regrouped_late input pairs, moved $retapped_late pins ahead of buffers"
+
+# Where setup still misses, swap cells of the worst paths to a faster
 # threshold
 set kept_swaps [swap_kept_cells $before $eco_kept_swaps $eco_setup_margin]
 foreach inst [$block getInsts] {

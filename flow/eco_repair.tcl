@@ -34,15 +34,6 @@ puts "Routed timing:"
 report_corner_slack eco $repair_corners
 file rename -force $flow_dir/eco/slack.rpt $flow_dir/eco/slack_before.rpt
 
-proc misses {} {
-  foreach corner $::repair_corners {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set summary [open $flow_dir/route/route.rpt]
 if {![regexp {router_violations (\d+)} [read $summary] -> violations]} {
   error "no violation count in $flow_dir/route/route.rpt"
@@ -57,7 +48,68 @@ while {[gets $table name] >= 0} {
 }
 close $table
 
-for {set round 1} {$round <= $eco_repair_rounds && [misses]} {incr round} {
+# SRAM inputs on nets that the ECO changed (a new cell drives the net or
+# loads it) and whose hold slack at the fast corner lies under the margin.
+# Only such a net gets a hold buffer, so the released routes to the SRAMs
+# stay as they are.
+proc narrow_macro_holds {released} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set changed 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {![dict exists $released [[$other getInst] getName]]} {
+          set changed 1
+        }
+      }
+      if {!$changed} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::eco_macro_hold_margin} {
+        lappend pins [list $pin [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pad_macro_holds {pins} {
+  foreach item $pins {
+    lassign $item pin slack
+    insert_buffer -buffer_cell $::eco_macro_hold_cell -load_pins $pin \
+      -buffer_name ${::eco_name_prefix}_macro_hold -net_name ${::eco_name_prefix}_macro_hold_net
+    puts [format "Hold buffer before %s (fast hold slack %.2f)" [get_full_name $pin] $slack]
+  }
+  puts "Padded [llength $pins] SRAM inputs for hold"
+}
+
+# A round runs while hold misses, while setup misses if the routed repair
+# mends setup, and first while an SRAM input needs a hold buffer
+proc needs_round {round released} {
+  foreach corner $::repair_corners {
+    if {[worst_slack -min -corner $corner] < 0} {
+      return 1
+    }
+    if {$::eco_repair_setup && [worst_slack -max -corner $corner] < 0} {
+      return 1
+    }
+  }
+  return [expr {$round == 1 && [llength [narrow_macro_holds $released]]}]
+}
+
+for {set round 1} {$round <= $eco_repair_rounds && [needs_round $round $released]} {incr round} {
   puts "ECO repair round $round"
 
   # Hold every cell in place, and every released cell and scan net as it is
@@ -97,8 +149,13 @@ for {set round 1} {$round <= $eco_repair_rounds && [misses]} {incr round} {
   # Repair on the extracted wires and legalize the new cells
   global_route -start_incremental
   eco_repair_config
-  repair_timing -setup -setup_margin $eco_repair_setup_margin {*}[eco_repair_options]
+  if {$eco_repair_setup} {
+    repair_timing -setup -setup_margin $eco_repair_setup_margin {*}[eco_repair_options]
+  }
   repair_timing -hold -hold_margin $eco_repair_hold_margin
+  if {$round == 1} {
+    pad_macro_holds [narrow_macro_holds $released]
+  }
   detailed_placement
   foreach inst $held_cells {
     $inst setDoNotTouch 0

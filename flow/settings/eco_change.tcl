@@ -23,9 +23,23 @@ set eco_leaf_loads 32
 # Tie cell and pin that hold a removed register's remaining loads low
 set eco_tie_cell {TIELOx1_ASAP7_75t_R L}
 
-# Setup margin of the repair of the new logic before it is routed. Wires
-# estimated from placement gave about 20 ps more slack than the routed ones.
-set eco_setup_margin 30
+# Setup margin of the repair of the new logic before it is routed in
+# detail. Wires estimated from placement gave 20 to 37 ps more slack than
+# the routed ones (ECO 2); the repair now times global routes, which leave
+# a smaller gap.
+set eco_setup_margin 20
+
+# Calls of that repair at most, each from where the last one ended
+set eco_setup_repairs 3
+
+# Regrouping of new AND and OR chains: paths under this slack, and the
+# least gain in input slack that makes a swap worth trying (ps)
+set eco_regroup_margin 20
+set eco_regroup_gain 10
+
+# Least hold slack at the fast corner that a new cell's input keeps when it
+# is moved ahead of a buffer (ps)
+set eco_retap_hold_floor 15
 
 # Kept cells that may take a faster threshold where setup still misses,
 # before the route and after the routed repair. Setup did not close within
@@ -39,3 +53,16 @@ set eco_repair_kept_swaps 400
 set eco_repair_rounds 2
 set eco_repair_setup_margin 0
 set eco_repair_hold_margin -0.001
+
+# The routed repair of setup worsened the ECO 2 rebuild (commit 4386dfc:
+# setup at SS from -28.9 to -30.8 ps, total from -3,030 to -6,731 ps in its
+# first round), since it may change only new cells and buffers nets that
+# other paths share; the routed repair then mends hold only
+set eco_repair_setup 0
+
+# Hold margin at SRAM inputs on nets that the ECO changed. Sign-off read the hold
+# slack of one such pin 3.9 ps below the flow's (ECO 2, 0fd06a3 build:
+# flow +3.43 ps, sign-off -0.47 ps), so each one under this margin at the
+# fast corner gets a hold buffer after the routed repair (ps)
+set eco_macro_hold_margin 6
+set eco_macro_hold_cell BUFx2_ASAP7_75t_R
