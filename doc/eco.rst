@@ -136,15 +136,41 @@ number. The script writes the change list
    left free, so the value of the tie changes none of them.
 #. Detailed placement legalizes the new cells while every other cell is
    locked.
-#. Setup is repaired on the new logic, with wires estimated from
-   placement. Every kept cell and every scan net is marked do-not-touch
-   for this step, because locking alone lets the repair resize and remove
-   kept cells, and the repair may only size, buffer and swap the threshold
-   of new cells and rebuild their logic (the tool's own options are in
-   tools/).
-#. Where setup still misses, kept cells of the worst path take the fastest
-   threshold of the same footprint, the slowest stage first, up to 90
-   cells. Such a swap moves nothing and keeps every wire valid.
+#. Chains of new AND gates, or of new OR gates, are regrouped so that
+   their late inputs enter last (``flow/eco_rebalance.tcl``). The copies
+   come from a synthesis that knew no arrival times, so a compare can take
+   its latest bit at the first gate of an AND chain. Where a new gate
+   drives only an input of an AND group of the next new gate (AND, NAND,
+   an AND group of an AO or AOI cell; for OR gates the OR groups of OR,
+   NOR, OA and OAI cells), the late input of the first gate and the
+   earliest input of that group trade places, which keeps the function.
+   A trade is kept only where the worst path through the second gate
+   gains. Wires are estimated from placement for this step.
+#. An input of a new cell on a path under the margin, joined to a net
+   behind a buffer of the released layout, moves to the buffer's input net
+   where the worse of the new cell's output and the buffer's driver gains
+   and the pin keeps at least 15 ps of hold slack at the fast corner. A
+   new load on a small buffer at the end of a kept buffer tree otherwise
+   slows both the new path and the kept ones.
+#. The changed nets are routed globally, so that the repair below times
+   every net on a global route: in ECO 2 the estimate from placement read
+   up to 37 ps more slack than the routed wires.
+#. Setup is repaired on the new logic, on the global routes, with a
+   margin of 20 ps. Every kept cell and every scan net is marked
+   do-not-touch for this step, because locking alone lets the repair
+   resize and remove kept cells, and the repair may only size, buffer and
+   swap the threshold of new cells and rebuild their logic (the tool's own
+   options are in tools/). A repair that starts far from its target takes
+   fewer steps, so it is called again from where it ended, up to three
+   calls, while a call gains.
+#. Regrouping and the moves ahead of buffers run again on the repaired
+   logic.
+#. Where setup still misses, cells of the worst path take the fastest
+   threshold of the same footprint, the slowest stage first, new and kept
+   cells alike, up to 400 kept cells; where no stage of the path can be
+   swapped, its end flop, if kept, takes the faster threshold for its
+   shorter setup time. Such a swap moves nothing and keeps every wire
+   valid.
 #. The wires of every changed net are removed, and the global and detailed
    router route them again, with up to three router calls.
 #. The chains are traced from each scan_in port to its scan_out port,
@@ -153,14 +179,21 @@ number. The script writes the change list
    when a chain breaks or a scan flop is left off the chains.
 
 The routed timing repair (``flow/eco_repair.tcl``) then runs on the
-extracted wires, in up to two rounds of repair and reroute. Like the change
-stage, it marks every released cell and scan net do-not-touch, so it sizes
-and buffers only new logic, and its hold margin lies just under zero, so it
-pads no end that already meets hold. Where setup still misses, it swaps
-kept cells of the worst paths to a faster threshold as the change stage
-does. The routed repair of release 1.0 (``flow/eco.tcl``), which ECO 1
-used, pads every end within 2 ps of hold and adds about 650 buffers to a
-layout that already met hold. The final stage (``flow/final.tcl``) of
+extracted wires, in up to two rounds of repair and reroute, while hold
+misses or while an SRAM input on a changed net has less than 6 ps of hold
+slack at the fast corner. Like the change stage, it marks every released
+cell and scan net do-not-touch, so it sizes and buffers only new logic,
+and its hold margin lies just under zero, so it pads no end that already
+meets hold. It no longer repairs setup: on the ECO 2 rebuild its first
+round took setup at SS from -28.9 to -30.8 ps and the total from -3,030 to
+-6,731 ps, since it may change only new cells and its buffers slowed paths
+that share their nets. An SRAM input on a changed net under the 6 ps margin
+gets one hold buffer, since sign-off read such a pin 3.9 ps below the
+flow's timing in ECO 2. Where setup still misses, cells of the worst paths
+take a faster threshold as in the change stage. The routed repair of
+release 1.0 (``flow/eco.tcl``), which ECO 1 used, pads every end within
+2 ps of hold and adds about 650 buffers to a layout that already met hold.
+The final stage (``flow/final.tcl``) of
 release 1.0 then runs in ``build/eco/flow``, and the GDS is merged as for
 release 1.0. ``scripts/eco_compare.py`` counts the
 cells added, removed, moved and resized between the released database and
@@ -329,3 +362,18 @@ at SS misses by 15.9 ps in the flow's timing and by 1.5 ps in the sign-off
 slack check, which also finds hold at FF short by 0.47 ps at one SRAM pin.
 runs/eco2.rst gives the runs, the misses against the bounds above and
 what limits the timing.
+
+Regrouping and repair on global routes (ECO 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the steps above (commit 3a6b2b8) on the change list of ECO 2's
+fixed-hash rebuild, ``make eco-layout`` gives setup at SS of +0.05 ps and
+hold at FF of +5.51 ps in the flow's timing, routes with no violation, and
+its final netlist is proved equal to the patched RTL. It adds 3,545 cells,
+removes 878, moves none, resizes 303 kept cells to a faster threshold and
+reroutes 9,628 nets by the sign-off goals check. The whole sign-off run of
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+2f42414 gives SIGNOFF OPEN: every check passes (setup +10.4 ps, hold
++1.16 ps) but the goals of three bounds above, which three ECOs have
+missed. runs/eco3.rst gives the runs, the causes that they were built
+against, and the sign-off figures.
