@@ -170,6 +170,19 @@ SS), SLVT 9.1%, the scan shift through 32 chains, the OCC capture runs with
 all 142,848 bits known, the reset simulation and the read-back of the
 hand-off views.
 
+Release runs
+------------
+
+``make release`` ran on the same build from a clone of commit 4f70230,
+which holds the record, beside the lock, in 1 hour 45 minutes::
+
+    signoff: release 1.0: SIGNOFF PASS vervain_ra: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: ECO 1: SIGNOFF FAIL vervain_ra-eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
+
+The ECO's lock and record checks passed (record 24 of 24), and the release
+bars fail only the goals, whose three rows may not stay open at a release.
+Release 1.0 passes the release bars again on the rebuilt layout.
+
 What limits it
 --------------
 
