@@ -28,15 +28,21 @@ PIPELINE_RUNS := \
 BUILT_RUNS := \
   built_one_line built_two_lines built_between built_park_full
 
-.PHONY: all message pipeline built summary clean
+KEEP_RUNS := \
+  message_keep_full message_keep_fix_a message_keep_fix_a_ack_slot \
+  message_keep_fix_ab message_keep_fix_ab_acks_first message_keep_fix_ab_ack_slot \
+  message_keep_agent_reset message_keep_two_resets message_keep_resets
+
+.PHONY: all message pipeline built keep summary clean
 .NOTPARALLEL:
 
-all: message pipeline built
+all: message pipeline built keep
 	@$(MAKE) --no-print-directory summary
 
 message: $(MESSAGE_RUNS)
 pipeline: $(PIPELINE_RUNS)
 built: $(BUILT_RUNS)
+keep: $(KEEP_RUNS)
 
 # Message model: two lines without link resets, one line with two resets
 $(eval $(call run,message_collide,message.m pass LINK_RESETS=0))
@@ -76,10 +82,29 @@ $(eval $(call run,built_two_lines,pipeline_built.m pass STALLS=0 COPYBACKS=false
 $(eval $(call run,built_between,pipeline_built.m pass TABLE_DEPTH=1 STALLS=0 COPYBACKS=false BREAK_BEAT_RULE=true))
 $(eval $(call run,built_park_full,pipeline_built.m "fail:deadlock" TABLE_DEPTH=1 STALLS=0 COPYBACKS=false BREAK_BEAT_RULE=true RELEASE_ON_STOP=false))
 
+# Keep lines after a link reset: two lines with one keep line, one table
+# entry, one tag and one place in front of R1, under the rules of release 1.0
+# and with each part of the change (EARLY_KEPT_ACK is fix A,
+# KEPT_ANSWERS_FIRST fix B, HOME_ACK_SLOT the home rule H-ack). Repeated
+# link resets and the agent reset are checked with one line, and with two
+# lines without the second requester's writes.
+KEEP_SIZE := LINES=2 TAGS=1 REQUEST_DEPTH=1 QUEUE_SLOTS=2 KEEP_LINES=1 SNOOP_TABLE=1 CLEAN_DROPS=false
+FIX_A := EARLY_KEPT_ACK=true
+FIX_AB := EARLY_KEPT_ACK=true KEPT_ANSWERS_FIRST=true
+$(eval $(call run,message_keep_full,message.m "fail:deadlock" $(KEEP_SIZE)))
+$(eval $(call run,message_keep_fix_a,message.m "fail:deadlock" $(KEEP_SIZE) $(FIX_A)))
+$(eval $(call run,message_keep_fix_a_ack_slot,message.m "fail:deadlock" $(KEEP_SIZE) $(FIX_A) HOME_ACK_SLOT=true))
+$(eval $(call run,message_keep_fix_ab,message.m "fail:deadlock" $(KEEP_SIZE) $(FIX_AB)))
+$(eval $(call run,message_keep_fix_ab_acks_first,message.m "fail:deadlock" $(KEEP_SIZE) $(FIX_AB) HOME_ACKS_FIRST=true))
+$(eval $(call run,message_keep_fix_ab_ack_slot,message.m pass $(KEEP_SIZE) $(FIX_AB) HOME_ACK_SLOT=true))
+$(eval $(call run,message_keep_agent_reset,message.m pass $(KEEP_SIZE) AGENT_RESETS=1 REQUESTER_WRITES=false $(FIX_AB) HOME_ACK_SLOT=true))
+$(eval $(call run,message_keep_two_resets,message.m pass $(KEEP_SIZE) LINK_RESETS=2 REQUESTER_WRITES=false $(FIX_AB) HOME_ACK_SLOT=true))
+$(eval $(call run,message_keep_resets,message.m pass LINES=1 QUEUE_SLOTS=2 KEEP_LINES=1 SNOOP_TABLE=1 LINK_RESETS=3 AGENT_RESETS=1 $(FIX_AB) HOME_ACK_SLOT=true))
+
 # Results of every run; a run that did not finish counts as failed
 summary:
 	@printf '%-28s %-5s %10s %8s  %s\n' run result states seconds outcome
-	@status=0; for run in $(MESSAGE_RUNS) $(PIPELINE_RUNS) $(BUILT_RUNS); do \
+	@status=0; for run in $(MESSAGE_RUNS) $(PIPELINE_RUNS) $(BUILT_RUNS) $(KEEP_RUNS); do \
 	  if [ -f $(BUILD)/$$run.result ]; then \
 	    IFS='	' read -r name result states seconds outcome < $(BUILD)/$$run.result; \
 	  else \

@@ -9,6 +9,11 @@ const
   REQUEST_DEPTH: 2;
   TX_DEPTH: 6;
   LINK_RESETS: 1;
+  AGENT_RESETS: 0;
+  KEEP_LINES: 0;
+  SNOOP_TABLE: 0;
+  REQUESTER_WRITES: true;
+  CLEAN_DROPS: true;
   ANSWERS: (LINK_RESETS + 1) * LINES;
 
   -- Rules under test. Each variant in the Makefile flips one of them.
@@ -19,6 +24,12 @@ const
   HOLD_BY_LINE: true;
   REPLACE_ONLY_PENDING: true;
   WAIT_FOR_OLD_ANSWERS: true;
+
+  -- Changes for keep lines that wait behind snoops, off in release 1.0
+  EARLY_KEPT_ACK: false;
+  KEPT_ANSWERS_FIRST: false;
+  HOME_ACK_SLOT: false;
+  HOME_ACKS_FIRST: false;
 
 type
   Line: scalarset(LINES);
@@ -56,6 +67,7 @@ type
     kind: QueueKind;
     tag: Tag;
     retained: boolean;
+    early: boolean;
     line: Line;
     inv: boolean;
     grant: Grant;
@@ -161,6 +173,7 @@ var
   freed_slots: 0..QUEUE_SLOTS;
   session: Session;
   resets_left: 0..LINK_RESETS;
+  agent_resets_left: 0..AGENT_RESETS;
   home_errors: boolean;
   draining: boolean;
 
@@ -359,6 +372,50 @@ begin
          | (exists t: Tag do entry[t].state != Free & entry[t].parked & entry[t].line = l end);
 end;
 
+-- Keep lines hold the L2's answers with data until they leave link
+-- transmit, and kept answers until their CopyBackAck.
+function KeepLineFree(): boolean;
+var used: 0..LINES + TX_DEPTH;
+begin
+  if KEEP_LINES = 0 then return true; end;
+  used := 0;
+  for l: Line do
+    if retained[l].valid then used := used + 1; end;
+  end;
+  for i: 0..TX_DEPTH-1 do
+    if i < tx_count & tx[i].kind = TxSnoopRespData & tx[i].from_l2 then used := used + 1; end;
+  end;
+  return used < KEEP_LINES;
+end;
+
+-- A kept answer may still arise or is waiting to be sent or acknowledged.
+function KeptPending(): boolean;
+begin
+  return (exists l: Line do retained[l].valid end)
+         | (exists i: 0..ANSWERS-1 do i < answer_count & answer[i].old end);
+end;
+
+function TrackerCopyBackCredit(): boolean;
+begin
+  if KEPT_ANSWERS_FIRST & KeptPending() then
+    return copyback_credits > 1;
+  end;
+  return copyback_credits > 0;
+end;
+
+function HomeOwesAck(): boolean;
+begin
+  return (exists t: Tag do ack_owed[t] end) | (exists l: Line do ack_owed_retained[l] end);
+end;
+
+-- Slot credits that the home may spend on a snoop or a read-done
+function HomeMaySpend(): boolean;
+begin
+  if HOME_ACKS_FIRST & HomeOwesAck() then return false; end;
+  if HOME_ACK_SLOT then return home_credits > 1; end;
+  return home_credits > 0;
+end;
+
 function TxHasCredit(): boolean;
 begin
   return exists i: 0..TX_DEPTH-1 do i < tx_count & tx[i].kind = TxCredit end;
@@ -376,6 +433,25 @@ begin
   else
     return answer[n].before > 0;
   end;
+end;
+
+-- The outstanding-snoop table holds every snoop from S1 until the L2's
+-- answer to it is taken and forwarded, and every parked snoop. Answers held
+-- for a copy-back in front of R1 are left out of the count. The RTL holds at
+-- most three, well below its eight entries, and one held answer would fill a
+-- table of one entry by itself.
+function TableRoom(): boolean;
+var used: 0..LINES + ANSWERS + TAGS;
+begin
+  if SNOOP_TABLE = 0 then return true; end;
+  used := snoop_out_count;
+  for i: 0..ANSWERS-1 do
+    if i < answer_count & !AnswerHeld(i) then used := used + 1; end;
+  end;
+  for t: Tag do
+    if entry[t].state != Free & entry[t].state != CopyingBack & entry[t].parked then used := used + 1; end;
+  end;
+  return used < SNOOP_TABLE;
 end;
 
 -- Newest value bookkeeping. A write makes every other copy of the line stale.
@@ -515,6 +591,44 @@ begin
   SendSessionStart();
 end;
 
+-- Agent reset, with the L2 and the link domain. The L2's dirty lines are
+-- lost with it, so memory becomes the newest value of a line that has no
+-- fresh copy left.
+procedure AgentReset();
+begin
+  for l: Line do
+    undefine l2[l];
+    l2[l].state := I;
+    l2[l].reading := false;
+    l2[l].evicting := false;
+    undefine retained[l];
+    retained[l].valid := false;
+  end;
+  for t: Tag do FreeEntry(t); end;
+  undefine request;
+  request_count := 0;
+  undefine read_return;
+  return_count := 0;
+  undefine queue;
+  queue_count := 0;
+  undefine snoop_out;
+  snoop_out_count := 0;
+  undefine answer;
+  answer_count := 0;
+  undefine tx;
+  tx_count := 0;
+  for l: Line do
+    if !FreshCopy(l) then home_line[l].memory := Fresh; end;
+  end;
+
+  read_credits := READ_CREDITS;
+  copyback_credits := COPYBACK_CREDITS;
+  freed_slots := 0;
+  session := SessionStarting;
+  link_up := false;
+  SendSessionStart();
+end;
+
 startstate "idle"
 begin
   undefine l2;
@@ -560,6 +674,7 @@ begin
   freed_slots := 0;
   session := SessionOpen;
   resets_left := LINK_RESETS;
+  agent_resets_left := AGENT_RESETS;
   home_errors := false;
   draining := false;
   home_credits := QUEUE_SLOTS;
@@ -622,7 +737,7 @@ ruleset l: Line do
   end;
 
   rule "L2 drops a clean line"
-    !draining & (l2[l].state = S | l2[l].state = U) & !l2[l].evicting
+    !draining & CLEAN_DROPS & (l2[l].state = S | l2[l].state = U) & !l2[l].evicting
   ==>
   begin
     l2[l].state := I;
@@ -695,7 +810,7 @@ ruleset t: Tag do
   rule "agent allocates"
     request_count > 0 & session = SessionOpen & entry[t].state = Free
     & !LineActive(request[0].line)
-    & (request[0].op = CopyBack -> copyback_credits > 0)
+    & (request[0].op = CopyBack -> TrackerCopyBackCredit())
     & (request[0].op != CopyBack -> read_credits > 0)
   ==>
   var
@@ -741,7 +856,7 @@ ruleset t: Tag do
   end;
 
   rule "agent resends a copy-back"
-    entry[t].state = CopyingBack & entry[t].resend & session = SessionOpen & copyback_credits > 0
+    entry[t].state = CopyingBack & entry[t].resend & session = SessionOpen & TrackerCopyBackCredit()
   ==>
   begin
     entry[t].resend := false;
@@ -764,7 +879,7 @@ end;
 -- Agent receive side (S1)
 
 rule "agent takes a queue message"
-  queue_count > 0
+  queue_count > 0 & (queue[0].kind = QueueSnoop -> TableRoom())
 ==>
 var
   word: QueueWord;
@@ -777,7 +892,9 @@ begin
 
   switch word.kind
   case QueueAck:
-    if word.retained then
+    if word.retained & word.early then
+      -- skip, link receive has taken it
+    elsif word.retained then
       assert retained[word.line].valid & retained[word.line].sent "unexpected CopyBackAck";
       undefine retained[word.line];
       retained[word.line].valid := false;
@@ -799,7 +916,9 @@ begin
       end;
       FreeEntry(word.tag);
     end;
-    copyback_credits := copyback_credits + 1;
+    if !(word.retained & word.early) then
+      copyback_credits := copyback_credits + 1;
+    end;
 
   case QueueReadDone:
     assert entry[word.tag].state = Reading & entry[word.tag].beat0 "unexpected read-done";
@@ -851,6 +970,7 @@ ruleset n: 0..ANSWERS-1 do
     & (!answer[n].old -> session = SessionOpen)
     & (!HOLD_BY_LINE -> n = 0)
     & (HOLD_BY_LINE -> forall k: 0..ANSWERS-1 do k < n -> AnswerHeld(k) end)
+    & (answer[n].data -> KeepLineFree())
   ==>
   var
     a: Answer;
@@ -892,6 +1012,14 @@ rule "link reset"
 begin
   resets_left := resets_left - 1;
   LinkReset();
+end;
+
+rule "agent reset"
+  !draining & agent_resets_left > 0
+==>
+begin
+  agent_resets_left := agent_resets_left - 1;
+  AgentReset();
 end;
 
 -- Home receive
@@ -1034,7 +1162,7 @@ ruleset t: Tag do
   end;
 
   rule "home sends ReadData beat 1"
-    home_read[t].state = HomeGranted & home_read[t].beat0_sent & home_credits > 0 & link_up
+    home_read[t].state = HomeGranted & home_read[t].beat0_sent & HomeMaySpend() & link_up
   ==>
   var
     word: QueueWord;
@@ -1060,6 +1188,7 @@ ruleset t: Tag do
     word.kind := QueueAck;
     word.tag := t;
     word.retained := false;
+    word.early := false;
     QueuePush(word);
     home_credits := home_credits - 1;
     ack_owed[t] := false;
@@ -1080,13 +1209,22 @@ ruleset l: Line do
     word.kind := QueueAck;
     word.retained := true;
     word.line := l;
+    word.early := EARLY_KEPT_ACK;
     QueuePush(word);
+
+    -- free the keep line at link receive, whatever stands ahead in the queue
+    if EARLY_KEPT_ACK then
+      assert retained[l].valid & retained[l].sent "unexpected CopyBackAck";
+      undefine retained[l];
+      retained[l].valid := false;
+      copyback_credits := copyback_credits + 1;
+    end;
     home_credits := home_credits - 1;
     ack_owed_retained[l] := false;
   end;
 
   rule "home sends a snoop"
-    home_line[l].snoop = SnoopToSend & home_credits > 0 & link_up
+    home_line[l].snoop = SnoopToSend & HomeMaySpend() & link_up
     & (SNOOP_AFTER_LAST_BEAT ->
          !exists t: Tag do home_read[t].state = HomeGranted & home_read[t].line = l end)
   ==>
@@ -1136,7 +1274,7 @@ ruleset l: Line do
   end;
 
   rule "requester writes"
-    !draining & (requester[l].state = U | requester[l].state = D) & home_line[l].b_want = NoWant
+    !draining & REQUESTER_WRITES & (requester[l].state = U | requester[l].state = D) & home_line[l].b_want = NoWant
   ==>
   begin
     MakeStale(l);
@@ -1145,7 +1283,7 @@ ruleset l: Line do
   end;
 
   rule "requester evicts"
-    !draining & requester[l].state = D & home_line[l].b_want = NoWant
+    !draining & REQUESTER_WRITES & requester[l].state = D & home_line[l].b_want = NoWant
   ==>
   begin
     home_line[l].memory := requester[l].data;
@@ -1156,7 +1294,7 @@ ruleset l: Line do
   end;
 
   rule "requester drops a clean line"
-    !draining & (requester[l].state = S | requester[l].state = U) & home_line[l].b_want = NoWant
+    !draining & CLEAN_DROPS & (requester[l].state = S | requester[l].state = U) & home_line[l].b_want = NoWant
   ==>
   begin
     requester[l].state := I;
@@ -1251,3 +1389,17 @@ cover "kept answer sent again"
 
 cover "old answer taken after the reset"
   LINK_RESETS > 0 -> exists n: 0..ANSWERS-1 do n < answer_count & answer[n].old & session = SessionOpen end;
+
+-- These need the bounds on keep lines and the outstanding-snoop table.
+
+cover "answer with data waits for a keep line"
+  KEEP_LINES > 0 & LINES > 1 -> exists n: 0..ANSWERS-1 do n < answer_count & answer[n].data end & !KeepLineFree();
+
+cover "snoop waits for a table entry"
+  SNOOP_TABLE > 0 -> queue_count > 0 & queue[0].kind = QueueSnoop & !TableRoom();
+
+cover "kept answer acknowledged at link receive"
+  EARLY_KEPT_ACK -> exists i: 0..QUEUE_SLOTS-1 do i < queue_count & queue[i].kind = QueueAck & queue[i].early end;
+
+cover "kept answer after an agent reset"
+  AGENT_RESETS > 0 -> agent_resets_left = 0 & exists l: Line do retained[l].valid end;

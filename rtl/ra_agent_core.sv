@@ -53,6 +53,7 @@ module ra_agent_core
   output logic [FLIT_W-1:0] data_push_data,
   input  logic [3:0]        data_pairs_sent,
   input  logic [TRACKER_ENTRIES-1:0] read_beat0_toggle,
+  input  logic [3:0]        keep_ack_level,
 
   // Receive queue
   input  logic [1:0]        rxq_head_valid,
@@ -187,12 +188,10 @@ module ra_agent_core
   logic              keep_start;
   logic              keep_done;
   logic              keep_pending;
-  logic [1:0]        keep_acked;
+  logic [2:0]        keep_released;
   logic              pair_pushed;
   logic              copyback_credit_ok;
-  logic [1:0]        ack_valid;
   logic [TAG_W-1:0]  ack_tag0;
-  logic [TAG_W-1:0]  ack_tag1;
   logic              line_hold_any;
   logic              r1_line_held;
 
@@ -301,6 +300,7 @@ module ra_agent_core
     .rxq_head_valid       (rxq_head_valid),
     .rxq_head_data0       (rxq_head_data0[QMSG_ADDR_LSB+ADDR_W-1:0]),
     .rxq_head_data1       (rxq_head_data1[QMSG_TAG_LSB+TAG_W-1:0]),
+    .rxq_head_applied     ({rxq_head_data1[QMSG_APPLIED_BIT], rxq_head_data0[QMSG_APPLIED_BIT]}),
     .rxq_pop_count        (rxq_pop_count),
     .read_beat0_toggle    (read_beat0_toggle),
     .snoop_room           (snoop_room),
@@ -355,10 +355,8 @@ module ra_agent_core
     .tracker_tid1         (tracker_tid1),
     .retire_valid         (rdat_sent),
     .retire_tag           (rdat_sent_tag),
-    .ack_valid            (ack_valid),
     .ack_tag0             (ack_tag0),
-    .ack_tag1             (ack_tag1),
-    .keep_acked           (keep_acked),
+    .keep_released        (keep_released),
     .keep_start           (keep_start),
     .keep_pending         (keep_pending),
     .copyback_credit_ok   (copyback_credit_ok),
@@ -440,10 +438,9 @@ module ra_agent_core
     .credit_ok         (copyback_credit_ok),
     .pair_pushed       (pair_pushed),
     .pairs_sent        (data_pairs_sent),
-    .ack_valid         (ack_valid),
     .ack_tag0          (ack_tag0),
-    .ack_tag1          (ack_tag1),
-    .keep_acked        (keep_acked),
+    .keep_ack_level    (keep_ack_level),
+    .keep_released     (keep_released),
     .keep_pending      (keep_pending),
     .line_hold_any     (line_hold_any),
     .r1_line_held      (r1_line_held),

@@ -28,7 +28,13 @@ module ra_link_rx
   output logic                   link_error,
 
   // ReadData beat 0 arrivals, one toggle for each line
-  output logic [BUFFER_LINES-1:0] beat0_toggle
+  output logic [BUFFER_LINES-1:0] beat0_toggle,
+
+  // Kept answers: resent headers from link transmit, queue drops, and one
+  // level for each line that rises with the line's CopyBackAck
+  input  logic [3:0]             keep_sent,
+  input  logic                   queue_dropped,
+  output logic [3:0]             keep_ack_level
 );
 
   localparam int SLOTS = FLIT_W / SLOT_W;
@@ -132,6 +138,59 @@ module ra_link_rx
     end
   end
 
+  // Accept the CopyBackAck of each resent kept answer once
+  // A kept answer waits from the edge on which its resent header left link
+  // transmit. The first CopyBackAck of its tag after that edge is marked
+  // applied in its queue word and raises the line's level for the agent,
+  // which releases the line whatever stands ahead of the message in the
+  // queue. The level waits two cycles for the queue's overflow flag, so a
+  // message that the queue drops raises nothing. Any other CopyBackAck with
+  // tag 124 to 127 stays unmarked, and the agent counts it as a home error.
+  localparam int KEEPS     = 4;
+  localparam int KEEP_BASE = BUFFER_LINES - KEEPS;
+
+  logic [KEEPS-1:0] keep_waiting;
+  logic [KEEPS-1:0] keep_claim;
+  logic [KEEPS-1:0] keep_claimed;
+  logic [KEEPS-1:0] keep_queued;
+  logic [SLOTS-1:0] slot_applied;
+
+  always_comb begin
+    keep_claim = '0;
+    for (int n = 0; n < SLOTS; n++) begin
+      slot_applied[n] = 1'b0;
+      for (int k = 0; k < KEEPS; k++) begin
+        if (slot_push[n] && (slot_type[n] == MSG_COPY_BACK_ACK) &&
+            (flit[SLOT_W*n + SLOT_TAG_LSB +: TAG_W] == TAG_W'(KEEP_BASE + k)) &&
+            keep_waiting[k] && !keep_claim[k] && !keep_claimed[k] && !keep_queued[k]) begin
+          slot_applied[n] = 1'b1;
+          keep_claim[k]   = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_waiting   <= '0;
+      keep_claimed   <= '0;
+      keep_queued    <= '0;
+      keep_ack_level <= '0;
+    end else begin
+      keep_claimed <= keep_claim;
+      keep_queued  <= keep_claimed;
+      for (int k = 0; k < KEEPS; k++) begin
+        if (keep_sent[k]) begin
+          keep_waiting[k]   <= 1'b1;
+          keep_ack_level[k] <= 1'b0;
+        end else if (keep_queued[k] && !queue_dropped) begin
+          keep_waiting[k]   <= 1'b0;
+          keep_ack_level[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Build queue words
   logic [QMSG_W-1:0] read_done;
   logic [QMSG_W-1:0] slot_word [SLOTS];
@@ -143,6 +202,9 @@ module ra_link_rx
     read_done[QMSG_KIND_LSB +: 2]            = read_state;
     for (int n = 0; n < SLOTS; n++) begin
       slot_word[n] = {4'b0, flit[SLOT_W*n +: QMSG_W-4]};
+      if (slot_type[n] == MSG_COPY_BACK_ACK) begin
+        slot_word[n][QMSG_APPLIED_BIT] = slot_applied[n];
+      end
     end
   end
 

@@ -25,6 +25,9 @@ module ra_link_tx
   // Data pairs whose second flit the PHY has taken, as a Gray count
   output logic [3:0]        pairs_sent_gray,
 
+  // Kept answers whose resent header the PHY has taken
+  output logic [3:0]        keep_sent,
+
   // Link pins
   output logic              lnk_tx_valid,
   input  logic              lnk_tx_ready,
@@ -281,6 +284,27 @@ module ra_link_tx
     end else if (lnk_tx_valid && lnk_tx_ready && pin_last) begin
       pairs_sent      <= pairs_sent + 4'd1;
       pairs_sent_gray <= (pairs_sent + 4'd1) ^ ((pairs_sent + 4'd1) >> 1);
+    end
+  end
+
+  // Report each resent kept answer whose header has left
+  // Link receive accepts a kept answer's CopyBackAck only from then on. Tags
+  // 124 to 127 are used by kept answers alone, so the tag and the beat
+  // identify the header.
+  logic keep_header_sent;
+
+  always_comb begin
+    keep_header_sent = lnk_tx_valid && lnk_tx_ready && (lnk_tx_flit[HDR_TYPE_LSB +: 4] == MSG_COPY_BACK) &&
+                       !lnk_tx_flit[HDR_BEAT_BIT] && (lnk_tx_flit[HDR_TAG_LSB + 2 +: TAG_W - 2] == (TAG_W - 2)'((BUFFER_LINES - 4) >> 2));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_sent <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        keep_sent[k] <= keep_header_sent && (lnk_tx_flit[HDR_TAG_LSB +: 2] == 2'(k));
+      end
     end
   end
 

@@ -91,6 +91,10 @@ package ra_pkg;
   localparam int QMSG_KIND_LSB = 12;
   localparam int QMSG_ADDR_LSB = 14;
 
+  // A CopyBackAck has no kind, and link receive marks in that field's low
+  // bit an acknowledgement that it has already passed to the agent
+  localparam int QMSG_APPLIED_BIT = QMSG_KIND_LSB;
+
   function automatic logic is_data_type(input logic [3:0] kind);
     return (kind == MSG_COPY_BACK) || (kind == MSG_SNOOP_RESP_DATA) || (kind == MSG_READ_DATA);
   endfunction

@@ -88,10 +88,9 @@ module ra_snoop_resolver
   input  logic                       credit_ok,
   input  logic                       pair_pushed,
   input  logic [3:0]                 pairs_sent,
-  input  logic [1:0]                 ack_valid,
   input  logic [TAG_W-1:0]           ack_tag0,
-  input  logic [TAG_W-1:0]           ack_tag1,
-  output logic [1:0]                 keep_acked,
+  input  logic [3:0]                 keep_ack_level,
+  output logic [2:0]                 keep_released,
   output logic                       keep_pending,
 
   // Lines that a request must wait for
@@ -225,8 +224,6 @@ module ra_snoop_resolver
   logic [7:0]        s2_id;
   logic [LINE_W-1:0] s2_tag;
   logic              s2_between;
-  logic              s2_keep_hit;
-  logic [LINE_W-1:0] s2_keep_line;
 
   // Find duplicate snoops
   // A snoop of the old session that waits for its answer to be dropped does
@@ -264,22 +261,8 @@ module ra_snoop_resolver
     end
   end
 
-  // Find a kept answer of the snoop's line
-  // Such a snoop goes to the L2, and its answer without data is replaced by
-  // the kept line.
-  logic [KEEPS-1:0] s1_keep_hit;
-
-  always_comb begin
-    for (int k = 0; k < KEEPS; k++) begin
-      s1_keep_hit[k] = ((keep_state[k] == KEEP_HELD) || (keep_state[k] == KEEP_SENDING) ||
-                        (keep_state[k] == KEEP_RESENT)) && (keep_address[k] == s1_address);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (s1_snoop) begin
-      s2_keep_hit   <= |s1_keep_hit;
-      s2_keep_line  <= LINE_W'(KEEP_BASE) + LINE_W'(first_keep(s1_keep_hit));
       s2_route      <= s1_route;
       s2_address    <= s1_address;
       s2_invalidate <= s1_invalidate;
@@ -408,6 +391,10 @@ module ra_snoop_resolver
   // is held until that copy-back has reached R1, and then replaced from the
   // copy-back buffer. Only a copy-back of the same line still in the skid
   // buffer or in R1 holds it, so the answer never waits for a read's credit.
+  // Otherwise an answer without data to a snoop of a line whose kept answer
+  // still waits to be sent or acknowledged on the edge of the transfer is
+  // replaced by the kept line, and it holds that line until both beats are
+  // read.
   logic             forwarding;
   logic [2:0]       forward_slot;
   logic             answering;
@@ -420,11 +407,19 @@ module ra_snoop_resolver
   logic             answer_shared;
   logic             id_mismatch;
   logic             head_matched;
+  logic [KEEPS-1:0] head_keep_hit;
+  logic [KEEPS-1:0] keep_waiting;
+  logic             head_kept;
+  logic             to_keep;
+  logic [KEEPS-1:0] keep_claim;
+  logic             head_compared;
+  logic [KEEPS-1:0] head_keep_match;
   logic             front_before;
   logic             to_buffer;
   logic             to_held;
   logic             to_resp;
   logic             resp_done;
+  logic             resp_sent;
   logic             accept_pop;
   logic [ADDR_W-1:0] head_address;
   logic [SEQ_W-1:0]  head_seq;
@@ -442,6 +437,12 @@ module ra_snoop_resolver
     answer_shared = !slot_invalidate[head] && srsp_head_hdr[SRSP_SHARE_BIT];
     id_mismatch   = srsp_head_hdr[SRSP_ID_LSB +: 8] != slot_id[head];
     head_matched  = slot_matched[head];
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_waiting[k]  = (keep_state[k] == KEEP_HELD) || (keep_state[k] == KEEP_SENDING) ||
+                         (keep_state[k] == KEEP_RESENT);
+      head_keep_hit[k] = keep_waiting[k] && head_compared && head_keep_match[k];
+    end
+    head_kept     = |head_keep_hit;
     front_before  = (r1_valid && r1_copyback && (r1_address == head_address) && handed_before(r1_seq, head_seq)) ||
                     (req_head_valid && (req_head_data[REQ_OP_LSB +: 2] == OP_COPY_BACK) &&
                      (req_head_data[REQ_ADDR_LSB +: ADDR_W] == head_address) && handed_before(req_head_seq, head_seq)) ||
@@ -449,10 +450,30 @@ module ra_snoop_resolver
                      (req_next_data[REQ_ADDR_LSB +: ADDR_W] == head_address) && handed_before(req_next_seq, head_seq));
     to_buffer     = live_answer && !data_answer && head_matched;
     to_held       = live_answer && !data_answer && !head_matched && front_before;
-    to_resp       = live_answer && !data_answer && !head_matched && !front_before;
+    to_resp       = live_answer && !data_answer && !head_matched && !front_before &&
+                    (head_compared || !(|keep_waiting));
     fwd_valid     = (live_answer || drop_head) && data_answer && srsp_next_valid && keep_room;
     fwd_suppress  = drop_head;
     fwd_line      = LINE_W'(KEEP_BASE) + LINE_W'(keep_pick);
+  end
+
+  // Compare the head snoop's line with the kept answers a cycle ahead
+  // The registered result keeps the compare out of the answer decision. It
+  // holds while the head stays, and a kept line takes a new address only
+  // when it is reused, while it does not wait. While a kept answer waits,
+  // an answer without data to a new head therefore waits a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_compared <= 1'b0;
+    end else begin
+      head_compared <= !accept_empty && !accept_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < KEEPS; k++) begin
+      head_keep_match[k] <= keep_address[k] == head_address;
+    end
   end
 
   // Hand SnoopResp to the message FIFO from a register
@@ -466,7 +487,7 @@ module ra_snoop_resolver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sr_pending <= 1'b0;
-    end else if (resp_done) begin
+    end else if (resp_sent) begin
       sr_pending <= 1'b1;
     end else if (sr_taken) begin
       sr_pending <= 1'b0;
@@ -474,7 +495,7 @@ module ra_snoop_resolver
   end
 
   always_ff @(posedge clk) begin
-    if (resp_done) begin
+    if (resp_sent) begin
       sr_id     <= slot_id[head];
       sr_shared <= answer_shared;
     end
@@ -483,6 +504,9 @@ module ra_snoop_resolver
   // Count each answer once, when it is taken
   always_comb begin
     resp_done    = to_resp && (!sr_pending || sr_taken);
+    to_keep      = resp_done && head_kept;
+    resp_sent    = resp_done && !head_kept;
+    keep_claim   = to_keep ? (KEEPS'(1) << first_keep(head_keep_hit)) : '0;
     srsp_pop     = unexpected || drop_answer || to_buffer || to_held || resp_done;
     accept_pop   = drop_done || to_buffer || to_held || resp_done || fwd_taken0;
     fabric_error = (unexpected && srsp_head_last) || ((to_buffer || to_held || resp_done || fwd_taken0) && id_mismatch);
@@ -563,8 +587,6 @@ module ra_snoop_resolver
   logic [1:0]       send_pick;
   logic [1:0]       send_keep;
   logic             send_abort;
-  logic [1:0]       ack0_keep;
-  logic [1:0]       ack1_keep;
 
   always_comb begin
     pairs_left = pairs_sent ^ (pairs_sent >> 1) ^ (pairs_sent >> 2) ^ (pairs_sent >> 3);
@@ -589,12 +611,33 @@ module ra_snoop_resolver
     keep_header[HDR_RESEND_BIT]         = 1'b1;
     keep_header[HDR_TAG_LSB +: TAG_W]   = TAG_W'(keep_line);
     keep_header[HDR_ADDR_LSB +: ADDR_W] = keep_address[send_pick];
-    ack0_keep     = 2'(ack_tag0 - TAG_W'(KEEP_BASE));
-    ack1_keep     = 2'(ack_tag1 - TAG_W'(KEEP_BASE));
-    keep_acked[0] = ack_valid[0] && (ack_tag0 >= TAG_W'(KEEP_BASE)) && (ack_tag0 < TAG_W'(BUFFER_LINES)) &&
-                    (keep_state[ack0_keep] == KEEP_RESENT);
-    keep_acked[1] = ack_valid[1] && (ack_tag1 >= TAG_W'(KEEP_BASE)) && (ack_tag1 < TAG_W'(BUFFER_LINES)) &&
-                    (keep_state[ack1_keep] == KEEP_RESENT) && !(keep_acked[0] && (ack0_keep == ack1_keep));
+  end
+
+  // Release kept answers on their acknowledgements
+  // Link receive raises a line's level when it takes the CopyBackAck of the
+  // line's resend. Only a rise seen while the line waits for that
+  // acknowledgement acts. A fall, from a link reset or a new resend, never
+  // acts, so a link reset cannot pass for an acknowledgement. The rise is
+  // registered before it reaches the line state and the credit count.
+  logic [KEEPS-1:0] keep_ack_last;
+  logic [KEEPS-1:0] keep_ack_rise;
+  logic [KEEPS-1:0] keep_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !xrst_n) begin
+      keep_ack_last <= '0;
+      keep_ack_rise <= '0;
+    end else begin
+      keep_ack_last <= keep_ack_level;
+      keep_ack_rise <= keep_ack_level & ~keep_ack_last;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_release[k] = keep_ack_rise[k] && (keep_state[k] == KEEP_RESENT) && !link_down;
+    end
+    keep_released = 3'(keep_release[0]) + 3'(keep_release[1]) + 3'(keep_release[2]) + 3'(keep_release[3]);
   end
 
   always_ff @(posedge clk) begin
@@ -663,8 +706,8 @@ module ra_snoop_resolver
         KEEP_RESENT: begin
           if (link_down) begin
             state_next = KEEP_HELD;
-          end else if ((keep_acked[0] && (ack0_keep == 2'(k))) || (keep_acked[1] && (ack1_keep == 2'(k)))) begin
-            state_next = keep_referenced[k] ? KEEP_DONE : KEEP_FREE;
+          end else if (keep_release[k]) begin
+            state_next = (keep_referenced[k] || keep_claim[k]) ? KEEP_DONE : KEEP_FREE;
           end
         end
         default: begin
@@ -717,7 +760,6 @@ module ra_snoop_resolver
   // Route the snoop in S2
   slot_state_e s2_state;
   logic        s2_push;
-  logic        s2_keep_present;
 
   always_comb begin
     case (s2_route)
@@ -727,7 +769,6 @@ module ra_snoop_resolver
       default:      s2_state = s2_bypass ? SLOT_PRESENTED : SLOT_QUEUED;
     endcase
     s2_push         = s2_valid && (s2_state == SLOT_QUEUED);
-    s2_keep_present = s2_keep_hit && (s2_route == ROUTE_PRESENT) && !s2_match_apply;
   end
 
   // Update the table
@@ -745,7 +786,7 @@ module ra_snoop_resolver
       matched_next = slot_matched[s];
       if (written) begin
         state_next   = s2_state;
-        matched_next = s2_match_apply || s2_keep_present;
+        matched_next = s2_match_apply;
       end else begin
         if (release_hit[s]) begin
           state_next = SLOT_QUEUED;
@@ -763,11 +804,15 @@ module ra_snoop_resolver
           end
         end
         if (!accept_empty && (head == 3'(s))) begin
-          if (drop_done || resp_done) begin
+          if (drop_done || resp_sent) begin
             state_next = SLOT_FREE;
           end
           if (to_buffer) begin
             state_next = SLOT_BUFFER;
+          end
+          if (to_keep) begin
+            state_next   = SLOT_BUFFER;
+            matched_next = 1'b1;
           end
           if (to_held) begin
             state_next = match_apply[s] ? SLOT_BUFFER : SLOT_HELD;
@@ -813,7 +858,7 @@ module ra_snoop_resolver
         slot_invalidate[s] <= s2_invalidate;
         slot_shared[s]     <= 1'b0;
         slot_between[s]    <= s2_between && (s2_route == ROUTE_PARK) && !(read_done && (ack_tag0 == TAG_W'(s2_tag)));
-        slot_tag[s]        <= s2_keep_present ? s2_keep_line : s2_tag;
+        slot_tag[s]        <= s2_tag;
         slot_tag_valid[s]  <= !s2_match_apply;
         slot_match_seq[s]  <= r1_seq;
       end else begin
@@ -825,7 +870,11 @@ module ra_snoop_resolver
           slot_tag[s]       <= r2_line;
           slot_tag_valid[s] <= 1'b1;
         end
-        if (!accept_empty && (head == 3'(s)) && (to_buffer || to_held)) begin
+        if (!accept_empty && (head == 3'(s)) && to_keep) begin
+          slot_tag[s]       <= LINE_W'(KEEP_BASE) + LINE_W'(first_keep(head_keep_hit));
+          slot_tag_valid[s] <= 1'b1;
+        end
+        if (!accept_empty && (head == 3'(s)) && (to_buffer || to_held || to_keep)) begin
           slot_shared[s] <= answer_shared;
         end
         if (read_done && (ack_tag0 == TAG_W'(slot_tag[s]))) begin
@@ -901,5 +950,10 @@ module ra_snoop_resolver
   assert property (@(posedge clk) disable iff (!rst_n)
     !accept_empty |-> (slot_state[head] == SLOT_ACCEPTED) || (slot_state[head] == SLOT_DROP));
   assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && $isunknown(release_tag)));
+
+  // A kept line is free only once no answer still has to read it
+  for (genvar k = 0; k < KEEPS; k++) begin : g_keep_check
+    assert property (@(posedge clk) disable iff (!rst_n) keep_free[k] |-> !keep_referenced[k]);
+  end
 
 endmodule

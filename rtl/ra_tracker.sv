@@ -29,6 +29,7 @@ module ra_tracker
   input  logic [1:0]                 rxq_head_valid,
   input  logic [QMSG_ADDR_LSB+ADDR_W-1:0] rxq_head_data0,
   input  logic [QMSG_TAG_LSB+TAG_W-1:0]   rxq_head_data1,
+  input  logic [1:0]                 rxq_head_applied,
   output logic [1:0]                 rxq_pop_count,
   input  logic [TRACKER_ENTRIES-1:0] read_beat0_toggle,
 
@@ -99,10 +100,8 @@ module ra_tracker
   input  logic [LINE_W-1:0]          retire_tag,
 
   // Kept answers in the resolver
-  output logic [1:0]                 ack_valid,
   output logic [TAG_W-1:0]           ack_tag0,
-  output logic [TAG_W-1:0]           ack_tag1,
-  input  logic [1:0]                 keep_acked,
+  input  logic [2:0]                 keep_released,
   input  logic                       keep_start,
   input  logic                       keep_pending,
   output logic                       copyback_credit_ok,
@@ -227,6 +226,8 @@ module ra_tracker
   logic [TAG_W-1:0]  s1_tag0;
   logic [TAG_W-1:0]  s1_tag1;
   logic [1:0]        s1_kind0;
+  logic              s1_applied0;
+  logic              s1_applied1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !xrst_n) begin
@@ -244,9 +245,11 @@ module ra_tracker
       s1_tag0    <= rxq_head_data0[QMSG_TAG_LSB +: TAG_W];
       s1_kind0   <= rxq_head_data0[QMSG_KIND_LSB +: 2];
       s1_address <= rxq_head_data0[QMSG_ADDR_LSB +: ADDR_W];
+      s1_applied0 <= rxq_head_applied[0];
     end
     if (pop_second) begin
       s1_tag1 <= rxq_head_data1[QMSG_TAG_LSB +: TAG_W];
+      s1_applied1 <= rxq_head_applied[1];
     end
   end
 
@@ -386,21 +389,21 @@ module ra_tracker
     read_done       = read_done_taken;
     ack0_taken      = |ack0_retire;
     ack1_taken      = |ack1_retire;
-    ack_valid       = {ack1_message, ack0_message};
     ack_tag0        = s1_tag0;
-    ack_tag1        = s1_tag1;
   end
 
   // Count unexpected messages
   // A duplicate snoop is counted by the resolver, and a snoop between the
-  // beats of a read here, which also parks it.
+  // beats of a read here, which also parks it. A kept answer's CopyBackAck
+  // that link receive marked applied has already released its line, so its
+  // queued copy only frees its slot.
   logic error0;
   logic error1;
 
   always_comb begin
-    error0 = (s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken && !keep_acked[0]) ||
+    error0 = (s1_valid0 && !s1_is_snoop && !read_done_taken && !ack0_taken && !(ack0_message && s1_applied0)) ||
              (snoop_update && hit_between);
-    error1 = ack1_message && !ack1_taken && !keep_acked[1];
+    error1 = ack1_message && !ack1_taken && !s1_applied1;
     home_errors = {error0 && error1, error0 ^ error1};
   end
 
@@ -425,9 +428,29 @@ module ra_tracker
     end else begin
       read_credits     <= read_credits - 8'(r1_alloc && !r1_copyback) + 8'(read_done_taken);
       copyback_credits <= copyback_credits - 8'(r1_alloc && r1_copyback) - 8'(resend_take) - 8'(keep_start) +
-                          8'(ack0_taken) + 8'(ack1_taken) + 8'(keep_acked[0]) + 8'(keep_acked[1]);
+                          8'(ack0_taken) + 8'(ack1_taken) + 8'(keep_released);
     end
   end
+
+  // Leave the last copy-back credit to kept answers
+  // While a kept answer waits to be sent or acknowledged, or a snoop of the
+  // old session is still at the L2, a new or resent copy-back takes a credit
+  // only if another remains. Its CopyBackAck comes through the receive queue
+  // in order and could otherwise hold the only credit that a kept answer
+  // needs. The condition is registered, and it can only rise at a link
+  // reset, while no copy-back is allocated or resent.
+  logic copyback_reserve;
+  logic copyback_spare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copyback_reserve <= 1'b0;
+    end else begin
+      copyback_reserve <= line_hold_any;
+    end
+  end
+
+  assign copyback_spare = copyback_reserve ? (copyback_credits > 8'd1) : (copyback_credits != '0);
 
   // Free-entry candidate
   // The candidate is kept in a register and replaced only when it is taken.
@@ -560,7 +583,7 @@ module ra_tracker
     entry_busy   = (|(entry_valid & r1_match)) || (r2_new && r1_after_r2_line);
     line_busy    = entry_busy || r1_held;
     alloc_tag    = candidate;
-    credit_ok    = r1_copyback ? ((copyback_credits != '0) && !keep_pending) : (read_credits != '0);
+    credit_ok    = r1_copyback ? (copyback_spare && !keep_pending) : (read_credits != '0);
     r2_done      = r2_valid && (r2_copyback ? cb_taken : read_msg_taken);
     r2_free      = !r2_valid || r2_done;
     r1_ready     = r1_valid && !r1_reserved && settled && !resend_pending &&
@@ -710,7 +733,7 @@ module ra_tracker
   always_comb begin
     resend_sram_free = !(r2_new && (r2_bank == resend_bank)) && !(rr_read && (rr_read_bank == resend_bank));
     resend_take      = rsd_start;
-    rsd_valid        = (resend_state == RESEND_WAIT) && live && (copyback_credits != '0);
+    rsd_valid        = (resend_state == RESEND_WAIT) && live && copyback_spare;
     copyback_credit_ok = copyback_credits != '0;
     rsd_header                               = '0;
     rsd_header[HDR_TYPE_LSB +: 4]            = MSG_COPY_BACK;

@@ -121,6 +121,9 @@ module vervain_ra #(
   logic [3:0] pairs_sent;
   logic [BUFFER_LINES-1:0]    link_beat0_toggle;
   logic [TRACKER_ENTRIES-1:0] beat0_toggle;
+  logic [3:0] keep_sent;
+  logic [3:0] link_keep_ack_level;
+  logic [3:0] keep_ack_level;
   logic [2:0] link_home_errors;
   logic       link_type_error;
   logic       link_error;
@@ -242,6 +245,7 @@ module vervain_ra #(
     .data_push_data        (data_push_data),
     .data_pairs_sent       (pairs_sent),
     .read_beat0_toggle     (beat0_toggle),
+    .keep_ack_level        (keep_ack_level),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data[0]),
     .rxq_head_data1        (rxq_head_data[1]),
@@ -281,6 +285,18 @@ module vervain_ra #(
     .rst_n (agent_xrst_n),
     .d     (link_beat0_toggle[TRACKER_ENTRIES-1:0]),
     .q     (beat0_toggle)
+  );
+
+  // Kept answers' acknowledgement levels into the agent clock, each bit on
+  // its own
+  ra_sync #(
+    .STAGES (2),
+    .WIDTH  (4)
+  ) u_keep_ack_sync (
+    .clk   (agent_domain_clk),
+    .rst_n (agent_xrst_n),
+    .d     (link_keep_ack_level),
+    .q     (keep_ack_level)
   );
 
   // Sent data pairs into the agent clock, as a Gray count
@@ -372,6 +388,7 @@ module vervain_ra #(
     .release_count   (rxq_release_count),
     .session_open    (link_session_open),
     .pairs_sent_gray (link_pairs_sent),
+    .keep_sent       (keep_sent),
     .lnk_tx_valid    (lnk_tx_valid),
     .lnk_tx_ready    (lnk_tx_ready),
     .lnk_tx_flit     (lnk_tx_flit)
@@ -391,7 +408,10 @@ module vervain_ra #(
     .buffer_data   (rdbuf_write_data),
     .home_errors   (link_home_errors),
     .link_error    (link_type_error),
-    .beat0_toggle  (link_beat0_toggle)
+    .beat0_toggle  (link_beat0_toggle),
+    .keep_sent     (keep_sent),
+    .queue_dropped (rxq_overflow),
+    .keep_ack_level (link_keep_ack_level)
   );
 
   // Count each received flit that lost a message

@@ -54,6 +54,7 @@ module ra_tb_home
   int     resend_snoop_wait    = 0;
   addr_t  between_line[$];
   bit     hold_beat1           = 0;
+  bit     ack_reserve          = 0;
 
   // Session and credits
   int session_state   = CLOSED;
@@ -194,6 +195,14 @@ module ra_tb_home
   // Queries and requests of the tests
   function automatic int directory_of(addr_t addr);
     return directory.exists(addr) ? directory[addr] : NONE;
+  endfunction
+
+  function automatic bit names_owner(addr_t addr);
+    return directory_of(addr) == OWNER;
+  endfunction
+
+  function automatic bit names_sharer(addr_t addr);
+    return directory_of(addr) == SHARER;
   endfunction
 
   function automatic void set_owner(addr_t addr);
@@ -723,11 +732,23 @@ module ra_tb_home
   function automatic flit_t slot_flit_out();
     flit_t flit;
     int count;
+    int spare;
     int positions[4];
+    int picked[$];
     flit  = '0;
-    count = slot_jobs.size() < 4 ? slot_jobs.size() : 4;
-    if (count > credits)
-      count = credits;
+
+    // Take jobs in queue order. Under ack_reserve a snoop that would spend
+    // the last credit stays queued, and acknowledgements behind it pass.
+    spare = credits;
+    foreach (slot_jobs[k]) begin
+      if (picked.size() == 4)
+        break;
+      if (slot_may_go(slot_jobs[k].kind, spare)) begin
+        picked.push_back(k);
+        spare--;
+      end
+    end
+    count = picked.size();
     for (int k = 0; k < 4; k++)
       positions[k] = k;
     if (slot_spread && count < 4)
@@ -738,7 +759,8 @@ module ra_tb_home
       end
     for (int k = 0; k < count; k++) begin
       slot_job_t job;
-      job = slot_jobs.pop_front();
+      job = slot_jobs[picked[k] - k];
+      slot_jobs.delete(picked[k] - k);
       flit[80 * positions[k] +: 80] = job.slot;
       credits--;
       slot_sent(job);
@@ -795,8 +817,21 @@ module ra_tb_home
       if (!data_jobs[k].beat)
         return k;
       else if (!hold_beat1)
-        return credits > 0 ? k : -1;
+        return credits > (ack_reserve ? 1 : 0) ? k : -1;
     return -1;
+  endfunction
+
+  // With ack_reserve the home keeps its last slot credit for CopyBackAck,
+  // so a snoop goes only while two credits are in hand
+  function automatic bit slot_may_go(int kind, int spare);
+    return kind == SLOT_ACK ? spare > 0 : spare > (ack_reserve ? 1 : 0);
+  endfunction
+
+  function automatic bit slot_ready();
+    foreach (slot_jobs[k])
+      if (slot_may_go(slot_jobs[k].kind, credits))
+        return 1;
+    return 0;
   endfunction
 
   function automatic int popcount4(logic [3:0] pattern);
@@ -853,7 +888,7 @@ module ra_tb_home
         position = 1;
       flit = data_flit_out(position);
       send = 1;
-    end else if (slot_jobs.size() > 0 && credits > 0) begin
+    end else if (slot_ready()) begin
       flit = slot_flit_out();
       send = 1;
     end else if (data_ready) begin

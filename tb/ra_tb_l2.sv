@@ -164,6 +164,14 @@ module ra_tb_l2
     return state.exists(addr) ? state[addr] : INVALID;
   endfunction
 
+  function automatic bit line_owned(addr_t addr);
+    return line_state(addr) == CLEAN || line_state(addr) == DIRTY;
+  endfunction
+
+  function automatic bit line_shared(addr_t addr);
+    return line_state(addr) == SHARED;
+  endfunction
+
   function automatic bit line_idle(addr_t addr);
     return !(busy.exists(addr) && busy[addr]);
   endfunction

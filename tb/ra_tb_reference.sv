@@ -21,6 +21,7 @@ package ra_tb_reference;
     int          epoch;
     int          tag;
     int          acked_session;
+    longint      acked_ps;
     bit          kept;
     bit          optional;
     int          snoop;
@@ -236,6 +237,7 @@ package ra_tb_reference;
     request.epoch         = request_epoch;
     request.tag           = -1;
     request.acked_session = -1;
+    request.acked_ps      = -1;
     request.kept          = 1;
     request.optional      = 0;
     request.snoop         = index;
@@ -261,6 +263,18 @@ package ra_tb_reference;
     return 0;
   endfunction
 
+  // A kept answer of the line may replace the L2's answer without data to a
+  // snoop that the home sent before the kept answer's CopyBackAck. The agent
+  // may also take that CopyBackAck ahead of the snoop and leave the answer
+  // unchanged.
+  function automatic bit kept_unacked(addr_t addr, longint sent_ps);
+    foreach (requests[index])
+      if (requests[index].kept && requests[index].addr == addr &&
+          (!requests[index].done || requests[index].acked_ps > sent_ps))
+        return 1;
+    return 0;
+  endfunction
+
   // Judge the answer that reached the home
   function automatic void snoop_answered(int index, bit with_data, logic [1:0] state);
     snoop_t snoop;
@@ -281,7 +295,11 @@ package ra_tb_reference;
         fail($sformatf("the L2 kept a shared copy after the %s, the home got state %0d", name, state));
       else if (snoop.l2_answer == ANSWER_CLEAN && !with_data && state != 2'd0)
         fail($sformatf("the L2 kept no copy after the %s, the home got state %0d", name, state));
-      else if (snoop.l2_answer != ANSWER_DATA && with_data && state != 2'd0)
+      else if (snoop.l2_answer == ANSWER_KEEP && with_data && !kept_unacked(snoop.addr, snoop.sent_ps))
+        fail($sformatf("the L2 kept a shared copy after the %s, which no kept answer of its line could replace, but the home got SnoopRespData", name));
+      else if (snoop.l2_answer == ANSWER_KEEP && with_data && state != 2'd1)
+        fail($sformatf("the L2 kept a shared copy after the %s, the kept line replaced its answer with state %0d", name, state));
+      else if (snoop.l2_answer == ANSWER_CLEAN && with_data && state != 2'd0)
         fail($sformatf("SnoopRespData from the copy-back buffer for the %s gives state %0d, not invalid", name, state));
     end else begin
       if (!with_data)
@@ -315,6 +333,7 @@ package ra_tb_reference;
     request.epoch       = epoch;
     request.tag            = -1;
     request.acked_session  = -1;
+    request.acked_ps       = -1;
     request.kept           = 0;
     request.optional       = 0;
     request.snoop          = -1;
@@ -395,7 +414,8 @@ package ra_tb_reference;
       end
       if (requests[found].done) begin
         requests[found].done = 0;
-        line_open[addr] = line_open.exists(addr) ? line_open[addr] + 1 : 1;
+        if (!requests[found].kept)
+          line_open[addr] = line_open.exists(addr) ? line_open[addr] + 1 : 1;
         if (requests[found].at_home && !requests[found].kept)
           in_use++;
       end
@@ -496,6 +516,7 @@ package ra_tb_reference;
     if (index < 0)
       return;
     requests[index].acked_session = session;
+    requests[index].acked_ps = now_ps();
     request_finished(index);
   endfunction
 

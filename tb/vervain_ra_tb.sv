@@ -478,6 +478,11 @@ module vervain_ra_tb;
     agent_rst_n = 0;
     link_rst_n  = 0;
     cfg_rst_n   = 0;
+    // A chained test starts with the counters that these resets clear
+    ra_tb_reference::expected_home_errors   = 0;
+    ra_tb_reference::expected_read_errors   = 0;
+    ra_tb_reference::expected_fabric_errors = 0;
+    ra_tb_reference::expected_link_errors   = 0;
     #(RESET_PS * 1ps);
     agent_rst_n = 1;
     link_rst_n  = 1;
@@ -2301,7 +2306,8 @@ module vervain_ra_tb;
   // Run 15: four answers with data kept across a link reset wait for the
   // CopyBackAcks of their resends, eight snoops of dirty lines fill the
   // outstanding-snoop table, and a ninth snoop goes ahead of the acks. It
-  // hangs with the RTL of commit 22ddb5e, so tb/runs.txt leaves it out.
+  // hangs with the RTL of release 1.0, where an acknowledgement takes effect
+  // only when the receive queue reaches it.
   task automatic run_keep_full();
     addr_t kept[$];
     addr_t dirty[$];
@@ -2586,6 +2592,436 @@ module vervain_ra_tb;
     info("kept snoop: the resent snoops of both kept lines were answered with the kept data, one of them before its resend");
   endtask
 
+  // Kept answers after a link reset
+  // The home's directory must agree with the L2's state of each line that
+  // a test touched: an owner for a unique line, a sharer for a shared one,
+  // and no owner for a line that the L2 does not hold.
+  addr_t touched[$];
+  addr_t kept_lines[$];
+  int    errors_at_start = 0;
+
+  task automatic check_ownership(string when);
+    foreach (touched[k]) begin
+      addr_t addr;
+      addr = touched[k];
+      check_count++;
+      if (u_l2.line_owned(addr) && !u_home.names_owner(addr))
+        fail($sformatf("line 0x%0h: the L2 holds it unique %s, but the home does not name this agent as owner", addr, when));
+      else if (!u_l2.line_owned(addr) && u_home.names_owner(addr))
+        fail($sformatf("line 0x%0h: the home names this agent as owner %s, but the L2 does not hold it unique", addr, when));
+      else if (u_l2.line_shared(addr) && !u_home.names_sharer(addr))
+        fail($sformatf("line 0x%0h: the L2 holds a shared copy %s, but the home does not name this agent as sharer", addr, when));
+    end
+    touched.delete();
+  endtask
+
+  // Read each line back into the L2 and judge the home's data
+  task automatic read_back(addr_t lines[$], string what);
+    foreach (lines[k]) begin
+      u_l2.drop_line(lines[k]);
+      if (!u_l2.read(lines[k], 1, 0))
+        fail($sformatf("bench: line 0x%0h cannot be read back into the L2 (%s)", lines[k], what));
+    end
+    foreach (lines[k])
+      `WAIT_FOR(u_l2.read_done_cycle.exists(lines[k]) && u_l2.line_idle(lines[k]), 1500,
+                $sformatf("the read of line 0x%0h %s", lines[k], what))
+  endtask
+
+  function automatic int resent_count(addr_t addr);
+    return u_home.resent_line.exists(addr) ? u_home.resent_line[addr] : 0;
+  endfunction
+
+  // Snoops of count dirty lines reach the L2, which owes their answers at a
+  // link reset. The agent keeps each answer and sends it in the new session
+  // as a resent CopyBack, whose CopyBackAck the home holds. The home's
+  // resent snoops of those lines are answered before the task returns.
+  task automatic keep_answers(int count, logic [7:0] shared, string what);
+    int resends[$];
+    kept_lines.delete();
+    for (int k = 0; k < count; k++) begin
+      kept_lines.push_back(fresh_dirty());
+      touched.push_back(kept_lines[k]);
+      u_home.hold_ack_line[kept_lines[k]] = 1;
+      resends.push_back(resent_count(kept_lines[k]));
+    end
+    u_l2.answer_hold = 1;
+    foreach (kept_lines[k])
+      u_home.send_snoop(kept_lines[k], !shared[k], 0);
+    foreach (kept_lines[k])
+      `WAIT_FOR(u_l2.snoop_cycle.exists(kept_lines[k]), 300, $sformatf("snoop %0d of %0d taken at fab_snp (%s)", k + 1, count, what))
+    agent_cycles(4);
+    pulse_resets(0, 1, 0);
+    u_l2.answer_hold = 0;
+    wait_session($sformatf("the link reset with %0d answers owed (%s)", count, what));
+    foreach (kept_lines[k])
+      `WAIT_FOR(resent_count(kept_lines[k]) > resends[k] && !u_home.snoop_pending(kept_lines[k]), 800,
+                $sformatf("kept answer %0d resent and the home's resent snoop of its line answered (%s)", k + 1, what))
+    agent_cycles(20);
+  endtask
+
+  // The four keep lines are free after a reset. Four new answers are kept,
+  // an answer with data to a fifth snoop must then wait, and a further link
+  // reset sends all four again. The fifth answer follows as a kept answer
+  // once the first CopyBackAck frees a line. The fabric port's skid buffer
+  // may take the fifth answer at fab_srsp, so only its way on is judged.
+  task automatic keep_lines_free(string after);
+    addr_t fifth;
+    addr_t lines[$];
+    int given;
+    int resends[4];
+    int errors_before;
+    errors_before = error_count;
+    keep_answers(4, 8'b0000_0010, $sformatf("four new answers after %s", after));
+    lines = kept_lines;
+    fifth = fresh_dirty();
+    touched.push_back(fifth);
+    given = u_l2.answers_given;
+    u_home.send_snoop(fifth, 1, 0);
+    `WAIT_FOR(u_l2.snoop_cycle.exists(fifth), 200, "the fifth snoop at fab_snp")
+    agent_cycles(100);
+    info($sformatf("keep lines: the answer with data to the fifth snoop %s at fab_srsp while the four keep lines were in use",
+                   choose(u_l2.answers_given != given, "was taken", "waited")));
+    check_count++;
+    if (u_home.answer_in_ps.exists(fifth))
+      fail($sformatf("the answer with data to a fifth snoop reached the home while four kept answers waited for their CopyBackAcks (after %s)", after));
+    foreach (lines[k])
+      resends[k] = resent_count(lines[k]);
+    pulse_resets(0, 1, 0);
+    wait_session($sformatf("the link reset with four kept answers unacknowledged (after %s)", after));
+    foreach (lines[k])
+      `WAIT_FOR(resent_count(lines[k]) > resends[k], 800, $sformatf("kept answer %0d sent again after a further link reset", k + 1))
+    agent_cycles(40);
+    check_count++;
+    if (u_home.answer_in_ps.exists(fifth) || resent_count(fifth) > 0)
+      fail($sformatf("the fifth answer with data left the agent while the four keep lines were in use (after %s)", after));
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(resent_count(fifth) > 0 && !u_home.snoop_pending(fifth), 800, "the fifth answer kept and resent once a keep line was free")
+    settle(2000, $sformatf("the kept answers after %s", after));
+    lines.push_back(fifth);
+    foreach (lines[k])
+      ra_tb_reference::check_current(lines[k], $sformatf("after the kept answers of the round after %s", after));
+    read_back(lines, $sformatf("after the round that follows %s", after));
+    info($sformatf("keep lines: after %s four answers were kept again, a fifth answer with data waited for a free line, and all five reached the home%s",
+                   after, choose(error_count == errors_before, "", "; FAILED")));
+  endtask
+
+  // Run 21: a second link reset while four kept answers wait for their
+  // CopyBackAcks, with the acknowledgements held at the home, or sent 0 to
+  // 7 link cycles before the reset, so that the reset meets them in link
+  // receive, in the receive queue or after they have taken effect. Requests
+  // of the kept lines offered during the reset must wait for the kept
+  // answers that are sent again.
+  task automatic run_keep_reset();
+    addr_t lines[$];
+    int acks;
+    int resends[4];
+    int again;
+    int tags[4];
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+
+    // A CopyBackAck of a keep tag with no kept answer, and repeats of two
+    // that have just freed their kept answers, each count once
+    u_home.inject(slot_flit(copy_back_ack_slot(125)), 1, 0);
+    ra_tb_reference::expected_home_errors++;
+    agent_cycles(60);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, "HOME_ERRORS after a CopyBackAck of tag 125 with no kept answer");
+    keep_answers(4, 8'b0000_0000, "repeated acknowledgements");
+    foreach (kept_lines[k])
+      tags[k] = u_home.tag_of_line(kept_lines[k]);
+    acks = u_home.acks_out;
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(u_home.acks_out >= acks + 4, 100, "the four CopyBackAcks of the kept answers on the link")
+    u_home.inject(slot_flit(copy_back_ack_slot(tags[0]), copy_back_ack_slot(tags[3])), 2, 0);
+    ra_tb_reference::expected_home_errors += 2;
+    agent_cycles(80);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors, "HOME_ERRORS after two repeated CopyBackAcks of kept answers");
+    settle(1000, "the repeated acknowledgements");
+    for (int offset = -1; offset < 8; offset++) begin
+      keep_answers(4, offset[1:0] == 2'b01 ? 8'b0000_0101 : 8'b0000_0000, $sformatf("reset offset %0d", offset));
+      lines = kept_lines;
+      foreach (lines[k])
+        resends[k] = resent_count(lines[k]);
+      if (offset >= 0) begin
+        acks = u_home.acks_out;
+        u_home.hold_ack_line.delete();
+        `WAIT_FOR(u_home.acks_out >= acks + 4, 100, "the four CopyBackAcks of the kept answers on the link")
+        link_cycles(offset);
+      end
+
+      // The reset, reads of the kept lines offered while it is asserted, and
+      // the acknowledgements of the next session held for a while
+      assert_resets(0, 1, 0);
+      foreach (lines[k])
+        u_home.hold_ack_line[lines[k]] = 1;
+      #(RESET_PS * 1ps);
+      foreach (lines[k]) begin
+        u_l2.drop_line(lines[k]);
+        void'(u_l2.read(lines[k], 1, next_agent_cycle()));
+      end
+      link_rst_n = 1;
+      wait_session($sformatf("a second link reset %0d link cycles after the CopyBackAcks of the kept answers", offset));
+      agent_cycles(150);
+      again = 0;
+      foreach (lines[k])
+        if (resent_count(lines[k]) > resends[k])
+          again++;
+      check_count++;
+      if (offset < 0 && again != 4)
+        fail($sformatf("%0d of the four kept answers were sent again after a second link reset that no CopyBackAck reached", again));
+      u_home.hold_ack_line.delete();
+      foreach (lines[k])
+        `WAIT_FOR(u_l2.read_done_cycle.exists(lines[k]) && u_l2.line_idle(lines[k]), 800,
+                  $sformatf("the read of kept line %0d after the second link reset", k + 1))
+      settle(2000, "the reads of the kept lines");
+      info($sformatf("keep reset: second link reset %s, %0d kept answers sent again, each read of a kept line followed its kept answer%s",
+                     choose(offset < 0, "with the CopyBackAcks held", $sformatf("%0d link cycles after the CopyBackAcks left the home", offset)), again,
+                     choose(error_count == errors_at_start, "", "; FAILED")));
+    end
+    keep_lines_free("a second link reset");
+    check_ownership("after the second link resets");
+  endtask
+
+  // Run 22: an agent reset while four kept answers and a copy-back wait for
+  // their CopyBackAcks, with the acknowledgements held or sent 0 to 6 link
+  // cycles before it. The agent keeps nothing across it, sends nothing
+  // again, and its keep lines are free afterwards.
+  task automatic run_keep_agent_reset();
+    addr_t lines[$];
+    addr_t copy;
+    int acks;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    for (int offset = -1; offset < 7; offset += 2) begin
+      keep_answers(4, offset == 1 ? 8'b0000_1001 : 8'b0000_0000, $sformatf("agent reset offset %0d", offset));
+      lines = kept_lines;
+      copy = fresh_dirty();
+      touched.push_back(copy);
+      u_home.hold_ack_line[copy] = 1;
+      void'(u_l2.copy_back(copy, 0, 0));
+      `WAIT_FOR(u_home.tag_of_line(copy) >= 0, 300, "the copy-back at the home")
+      if (offset >= 0) begin
+        acks = u_home.acks_out;
+        u_home.hold_ack_line.delete();
+        `WAIT_FOR(u_home.acks_out >= acks + 5, 100, "the CopyBackAcks of the kept answers and the copy-back on the link")
+        link_cycles(offset);
+      end
+      pulse_resets(1, 0, 0);
+      u_home.hold_ack_line.delete();
+      // The L2 is reset with the agent, so the home may still name it as
+      // owner of the lines that it held; their reads below settle them
+      touched.delete();
+      wait_session($sformatf("an agent reset %0d link cycles after the CopyBackAcks", offset));
+      settle(2000, "the agent reset with kept answers");
+      lines.push_back(copy);
+      read_back(lines, "after the agent reset");
+      foreach (lines[k])
+        touched.push_back(lines[k]);
+      info($sformatf("keep agent reset: agent reset %s, nothing sent again, the home's data read back%s",
+                     choose(offset < 0, "with the CopyBackAcks held", $sformatf("%0d link cycles after the CopyBackAcks left the home", offset)),
+                     choose(error_count == errors_at_start, "", "; FAILED")));
+    end
+    keep_lines_free("an agent reset");
+    check_ownership("after the agent resets");
+  endtask
+
+  // Run 23: COPYBACK_CREDITS 1 and a tracker copy-back pending at a link
+  // reset, while the L2 owes answers with data to six old snoops, two of
+  // them shared. In the new session the home resends those snoops and
+  // snoops six more dirty lines, so answers with data of both sessions meet.
+  // Kept answers come first for the only credit, so the copy-back is sent
+  // again only after every kept answer has been acknowledged.
+  task automatic run_keep_mixed();
+    addr_t old_lines[$];
+    addr_t new_lines[$];
+    addr_t copy;
+    int resends;
+    longint last_ack;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    register_write(REG_COPYBACK_CREDITS, 1);
+    link_reset_and_wait("COPYBACK_CREDITS 1");
+
+    // The copy-back, pending with its acknowledgement held
+    copy = fresh_dirty();
+    touched.push_back(copy);
+    u_home.hold_ack_line[copy] = 1;
+    void'(u_l2.copy_back(copy, 0, 0));
+    `WAIT_FOR(u_home.tag_of_line(copy) >= 0, 300, "the copy-back at the home")
+    resends = resent_count(copy);
+
+    // Six old snoops at the L2 with their answers owed
+    u_l2.answer_hold = 1;
+    for (int k = 0; k < 6; k++) begin
+      old_lines.push_back(fresh_dirty());
+      touched.push_back(old_lines[k]);
+      u_home.send_snoop(old_lines[k], k % 3 != 2, 0);
+    end
+    foreach (old_lines[k])
+      `WAIT_FOR(u_l2.snoop_cycle.exists(old_lines[k]), 300, $sformatf("old snoop %0d taken at fab_snp", k + 1))
+    agent_cycles(4);
+    pulse_resets(0, 1, 0);
+
+    // New snoops as soon as the session opens, then the L2's answers
+    `WAIT_FOR(u_home.sessions > sessions_at_reset && home_open, 1500,
+              "a new session after the link reset with six answers owed and a copy-back pending")
+    for (int k = 0; k < 6; k++) begin
+      new_lines.push_back(fresh_dirty());
+      touched.push_back(new_lines[k]);
+      u_home.send_snoop(new_lines[k], 1, 0);
+    end
+    u_home.hold_ack_line.delete();
+    agent_cycles(10);
+    u_l2.answer_hold = 0;
+
+    // Every answer of both sessions, then the copy-back sent again
+    foreach (old_lines[k])
+      `WAIT_FOR(resent_count(old_lines[k]) > 0 && !u_home.snoop_pending(old_lines[k]), 1500,
+                $sformatf("old answer %0d kept and resent, and the resent snoop of its line answered", k + 1))
+    foreach (new_lines[k])
+      `WAIT_FOR(!u_home.snoop_pending(new_lines[k]), 800, $sformatf("the answer with data to new snoop %0d", k + 1))
+    `WAIT_FOR(resent_count(copy) > resends, 800, "the copy-back sent again")
+    settle(2000, "the answers of both sessions");
+    last_ack = 0;
+    foreach (old_lines[k])
+      if (u_home.ack_out_ps.exists(old_lines[k]) && u_home.ack_out_ps[old_lines[k]] > last_ack)
+        last_ack = u_home.ack_out_ps[old_lines[k]];
+    check_count++;
+    if (u_home.copy_back_in_ps[copy] < last_ack)
+      fail("with COPYBACK_CREDITS 1 the copy-back was sent again before every kept answer had been acknowledged");
+    foreach (new_lines[k]) begin
+      check_count++;
+      if (!u_home.answer_had_data[new_lines[k]])
+        fail($sformatf("the answer to new snoop %0d of dirty line 0x%0h reached the home without data", k + 1, new_lines[k]));
+    end
+    read_back(old_lines, "after the answers of both sessions");
+    info($sformatf("keep mixed: six kept answers and six new answers with data under one copy-back credit; the copy-back went again after the last kept answer's CopyBackAck%s",
+                   choose(error_count == errors_at_start, "", "; FAILED")));
+    register_write(REG_COPYBACK_CREDITS, 64);
+    link_reset_and_wait("COPYBACK_CREDITS 64");
+    check_ownership("after the answers of both sessions");
+  endtask
+
+  // Run 24: the keep_full sequence with the home spending its slot credits
+  // on snoops before the four CopyBackAcks. With reserve the home keeps one
+  // slot for acknowledgements and sends a snoop only while it holds two.
+  // Without it (keep_starved) every slot goes to snoops, and no
+  // acknowledgement can be sent until a snoop leaves the receive queue.
+  task automatic run_keep_slots(bit reserve);
+    addr_t lines[$];
+    int snoops;
+    int acks;
+    int ahead;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    keep_answers(4, 8'b0000_0101, "keep slots");
+
+    // Snoops of more lines than the queue and the table hold, the first eight
+    // of dirty lines, then every other one
+    u_home.ack_reserve = reserve;
+    snoops = u_home.snoops_out;
+    for (int k = 0; k < 80; k++) begin
+      lines.push_back(k < 8 || k % 2 == 0 ? fresh_dirty() : fresh_line());
+      touched.push_back(lines[k]);
+      u_home.send_snoop(lines[k], 1, 0);
+    end
+    `WAIT_FOR(u_home.credits == (reserve ? 1 : 0) && u_home.snoops_out - snoops >= QUEUE_SLOTS, 600,
+              "the home to spend its slot credits on snoops")
+    agent_cycles(60);
+    ahead = u_home.snoops_out - snoops;
+    info($sformatf("keep slots: %0d snoops sent ahead of the CopyBackAcks, %0d slot credits left at the home", ahead, u_home.credits));
+    check_count += 2;
+    if (u_home.credits != (reserve ? 1 : 0))
+      fail($sformatf("keep slots: the home holds %0d slot credits after its snoops stopped", u_home.credits));
+    if (ahead >= lines.size())
+      fail("keep slots: the home sent every snoop, so its credits did not limit them");
+
+    // The acknowledgements, behind every snoop that the credits allowed
+    acks = u_home.acks_out;
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(u_home.snoops_active() == 0, 3000, "every snoop answered once the CopyBackAcks of the kept answers were released")
+    settle(2000, "the snoops behind the kept answers");
+    u_home.ack_reserve = 0;
+    info($sformatf("keep slots: %0d acknowledgements and %0d snoops behind the kept answers, every answer reached the home%s",
+                   u_home.acks_out - acks, lines.size(), choose(error_count == errors_at_start, "", "; FAILED")));
+    check_ownership("after the snoops behind the kept answers");
+  endtask
+
+  // Run 25: the CopyBackAcks of four kept answers in one flit, with the
+  // keep tags moved on by one slot each round, so that every keep tag stands
+  // in every slot once. The same flit follows in each of the next three link
+  // cycles. Link receive must apply each acknowledgement in the first flit
+  // alone and count each of the twelve repeats in HOME_ERRORS. A kept
+  // answer that was not released is sent again at the next round's link
+  // reset, which fails the run.
+  task automatic run_keep_ack_slots();
+    addr_t released[$];
+    int released_resends[$];
+    int tags[$];
+    slot_t acks[4];
+    flit_t flit;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    for (int round = 0; round < 4; round++) begin
+      keep_answers(4, round == 1 ? 8'b0000_0110 : 8'b0000_0000, $sformatf("acknowledgement round %0d", round));
+      foreach (released[k]) begin
+        check_count++;
+        if (resent_count(released[k]) != released_resends[k])
+          fail($sformatf("keep ack slots: the kept answer of line 0x%0h was sent again after its CopyBackAck (round %0d)", released[k], round));
+      end
+
+      // Check that the four resends took the four keep tags
+      tags.delete();
+      foreach (kept_lines[k])
+        tags.push_back(u_home.tag_of_line(kept_lines[k]));
+      tags.sort();
+      check_count++;
+      if (tags.size() != 4 || tags[0] != 124 || tags[1] != 125 || tags[2] != 126 || tags[3] != 127) begin
+        fail($sformatf("keep ack slots: the four kept answers were resent under tags %p, not 124 to 127", tags));
+        break;
+      end
+
+      // Send the four acknowledgements together, then three repeats
+      for (int slot = 0; slot < 4; slot++)
+        acks[slot] = u_home.ack_now(tags[(slot + round) % 4]);
+      flit = slot_flit(acks[0], acks[1], acks[2], acks[3]);
+      for (int copy = 0; copy < 4; copy++)
+        u_home.inject(flit, 4, 0);
+      ra_tb_reference::expected_home_errors += 12;
+      u_home.hold_ack_line.delete();
+      agent_cycles(80);
+      register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors,
+                      $sformatf("HOME_ERRORS after four kept answers' CopyBackAcks and three repeats, tag 124 in slot %0d", (4 - round) % 4));
+      settle(2000, $sformatf("acknowledgement round %0d", round));
+      foreach (kept_lines[k]) begin
+        released.push_back(kept_lines[k]);
+        released_resends.push_back(resent_count(kept_lines[k]));
+      end
+      info($sformatf("keep ack slots: CopyBackAcks of tags 124 to 127 in slots %0d, %0d, %0d and %0d, and twelve repeats counted%s",
+                     (4 - round) % 4, (5 - round) % 4, (6 - round) % 4, (7 - round) % 4,
+                     choose(error_count == errors_at_start, "", "; FAILED")));
+    end
+
+    // Read the kept lines back, which waits for the release of the last round's keep lines
+    read_back(kept_lines, "after the last acknowledgement round");
+    check_ownership("after the acknowledgement rounds");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -2629,6 +3065,12 @@ module vervain_ra_tb;
           "kept_in_transmit":  run_kept_in_transmit();
           "read_after_copyback": run_read_after_copyback();
           "kept_snoop":        run_kept_snoop();
+          "keep_reset":        run_keep_reset();
+          "keep_agent_reset":  run_keep_agent_reset();
+          "keep_mixed":        run_keep_mixed();
+          "keep_slots":        run_keep_slots(1);
+          "keep_starved":      run_keep_slots(0);
+          "keep_ack_slots":    run_keep_ack_slots();
           default:       abort($sformatf("unknown test %s", part));
         endcase
         part = "";

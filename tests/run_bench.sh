@@ -56,6 +56,8 @@ failed=0
 total_start=$(date +%s.%N)
 while read -r top plusargs; do
   [ -z "$plusargs" ] && continue
+  # A comment line of tb/open_runs.txt gives the reason of the run below it
+  [ "${top#\#}" != "$top" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   test=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then

@@ -105,10 +105,10 @@ bench() {
 }
 
 for test in basic stream stream_random_ready stream_tight snoop_routes snoop_between_beats snoop_copyback_race snoop_r1_wait snoop_held \
-            link_reset answer_reset agent_reset errors limits same_line full random random_reset random_long; do
+            link_reset answer_reset keep_acks agent_reset errors limits same_line full random random_reset random_long; do
   bench tb_agent_core "$test" "$seed" $core
 done
-for test in stream stream_tight full link_reset answer_reset random_reset; do
+for test in stream stream_tight full link_reset answer_reset keep_acks random_reset; do
   bench tb_agent_core_48 "$test" "$seed" $core "$units/tb_agent_core_48.sv"
 done
 for test in full random; do
@@ -153,8 +153,10 @@ control no_parking snoop_routes ra_tracker \
   's/    hit_parked   = |(snoop_hit .*/    hit_parked = 1'"'"'b0;/'
 control no_table_match snoop_copyback_race ra_snoop_resolver \
   's/r1_hit\[s\] *= r1_valid \&\& r1_copyback \&\& !slot_matched\[s\]/r1_hit[s] = 1'"'"'b0 \&\& !slot_matched[s]/'
+# The answer decision of release 1.1 continues on a second line, which
+# waits for the kept answers' compare, so the change keeps that line.
 control no_front_hold snoop_held ra_snoop_resolver \
-  's/    to_held       = live_answer \&\& !data_answer \&\& !head_matched \&\& front_before;/    to_held = 1'"'"'b0;/; s/    to_resp       = live_answer \&\& !data_answer \&\& !head_matched \&\& !front_before;/    to_resp = live_answer \&\& !data_answer \&\& !head_matched;/'
+  's/    to_held       = live_answer \&\& !data_answer \&\& !head_matched \&\& front_before;/    to_held = 1'"'"'b0;/; s/    to_resp       = live_answer \&\& !data_answer \&\& !head_matched \&\& !front_before \&\&$/    to_resp = live_answer \&\& !data_answer \&\& !head_matched \&\&/'
 control hold_for_every_request snoop_held ra_snoop_resolver \
   's/(r1_valid \&\& r1_copyback \&\& (r1_address == head_address) \&\& handed_before(r1_seq, head_seq))/(r1_valid \&\& handed_before(r1_seq, head_seq))/'
 
@@ -175,6 +177,15 @@ control between_beats_passed snoop_between_beats ra_tracker \
 
 control ready_at_cap limits ra_fabric_port \
   's/    .enable    (startup_done \&\& request_open \&\& request_room),/    .enable    (startup_done \&\& request_open),/'
+
+# Kept answers' acknowledgements: counted as home errors although applied,
+# never released, and released without their copy-back credit
+control applied_counted keep_acks ra_tracker \
+  's/ \&\& !(ack0_message \&\& s1_applied0))/)/; s/ \&\& !s1_applied1;/;/'
+control release_ignored keep_acks ra_snoop_resolver \
+  's/      keep_release\[k\] = keep_ack_rise\[k\] \&\&/      keep_release[k] = 1'"'"'b0 \&\&/'
+control credit_kept keep_acks ra_tracker \
+  's/ + 8'"'"'(keep_released);/;/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

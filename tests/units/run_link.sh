@@ -128,5 +128,49 @@ sed -E "s/lane_rank\[([123])\] = count_lanes\(.*\);/lane_rank[\1] = 4'b0001 << \
     "$root/rtl/ra_rx_queue.sv" > "$build/run/queue_no_prefix_count.sv"
 control no_prefix_count "$build/run/queue_no_prefix_count.sv"
 
+# Show that the link benches fail on broken kept-answer logic
+# Each control runs one bench on a copy of one unit with one rule broken.
+unit_control() {
+  label=$1
+  top=$2
+  unit=$3
+  change=$4
+  shift 4
+  broken=$build/run/control_$label.sv
+  log=$build/run/control_$label.log
+  sed -e "$change" "$root/rtl/$unit.sv" > "$broken"
+  if cmp -s "$broken" "$root/rtl/$unit.sv"; then
+    fail "control $label changed nothing"
+    return
+  fi
+  files=""
+  for file in "$@"; do
+    case "$file" in
+      */$unit.sv) files="$files $broken" ;;
+      *) files="$files $file" ;;
+    esac
+  done
+  echo "run control $label"
+  if "$root/tools/sim_unit.sh" -o "$build/run/control_$label" -t "$top" -s "$seed" $files > "$log" 2>&1 &&
+     grep -q "^$top: [0-9]* passed, 0 failed" "$log"; then
+    fail "control $label was not caught"
+  else
+    pass "control $label caught"
+  fi
+}
+
+rx_files="$pkg $sync $macro $regfile $root/rtl/ra_rx_queue.sv $root/rtl/ra_read_buffer.sv $root/rtl/ra_link_rx.sv $units/tb_link_rx.sv"
+tx_files="$pkg $sync $fifo $root/rtl/ra_link_tx.sv $units/tb_link_tx.sv"
+unit_control applied_before_resend tb_link_rx ra_link_rx \
+  's/            keep_waiting\[k\] \&\& !keep_claim\[k\]/            !keep_claim[k]/' $rx_files
+unit_control applied_twice tb_link_rx ra_link_rx \
+  's/ \&\& !keep_claim\[k\] \&\& !keep_claimed\[k\] \&\& !keep_queued\[k\]) begin/) begin/' $rx_files
+unit_control level_on_drop tb_link_rx ra_link_rx \
+  's/end else if (keep_queued\[k\] \&\& !queue_dropped) begin/end else if (keep_queued[k]) begin/' $rx_files
+unit_control report_beat1 tb_link_tx ra_link_tx \
+  's/                       !lnk_tx_flit\[HDR_BEAT_BIT\] \&\&/                       lnk_tx_flit[HDR_BEAT_BIT] \&\&/' $tx_files
+unit_control report_held tb_link_tx ra_link_tx \
+  's/keep_header_sent = lnk_tx_valid \&\& lnk_tx_ready \&\&/keep_header_sent = lnk_tx_valid \&\&/' $tx_files
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

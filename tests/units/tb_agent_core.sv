@@ -52,6 +52,7 @@ module tb_agent_core;
   logic [FLIT_W-1:0] data_push_data;
   logic [3:0]        data_pairs_sent;
   logic [ENTRIES-1:0] beat0_toggle = '0;
+  logic [3:0]        keep_ack_level = '0;
   logic [1:0]        rxq_head_valid;
   logic [63:0]       rxq_head_data0;
   logic [63:0]       rxq_head_data1;
@@ -106,6 +107,7 @@ module tb_agent_core;
     .data_push_data        (data_push_data),
     .data_pairs_sent       (data_pairs_sent),
     .read_beat0_toggle     (beat0_toggle),
+    .keep_ack_level        (keep_ack_level),
     .rxq_head_valid        (rxq_head_valid),
     .rxq_head_data0        (rxq_head_data0),
     .rxq_head_data1        (rxq_head_data1),
@@ -687,6 +689,7 @@ module tb_agent_core;
           if (copybacks.exists(address)) begin
             copybacks[address].tag = flit[HDR_TAG_LSB +: 8];
           end
+          resend_left(flit[HDR_TAG_LSB +: 8]);
         end
       end else begin
         logic [ADDR_W-1:0] address;
@@ -754,6 +757,81 @@ module tb_agent_core;
     end
   end
 
+  // Link receive: kept answers' acknowledgements
+  // A kept answer waits from the edge on which the home takes its resent
+  // header. The first CopyBackAck of its tag that enters the receive queue
+  // after that is marked applied in its queue word, and raises the line's
+  // level keep_ack_delay cycles later, as link receive and the level's
+  // synchronizer would. A link reset lowers every level.
+  localparam int KEEP_BASE = BUFFER_LINES - 4;
+
+  bit [3:0] keep_waiting = '0;
+  int       keep_rise [4] = '{-1, -1, -1, -1};
+  int       keep_ack_delay = 3;
+  int       keep_acks_applied = 0;
+
+  function automatic void resend_left(input logic [7:0] tag);
+    int keep;
+    keep = int'(tag) - KEEP_BASE;
+    if ((keep >= 0) && (keep < 4)) begin
+      keep_waiting[keep]   = 1'b1;
+      keep_rise[keep]      = -1;
+      keep_ack_level[keep] <= 1'b0;
+    end
+  endfunction
+
+  function automatic logic [63:0] link_receive(input logic [63:0] word);
+    int keep;
+    keep = int'(word[QMSG_TAG_LSB +: 8]) - KEEP_BASE;
+    if ((word[QMSG_TYPE_LSB +: 4] == MSG_COPY_BACK_ACK) && (keep >= 0) && (keep < 4) && keep_waiting[keep]) begin
+      word[QMSG_APPLIED_BIT] = 1'b1;
+      keep_waiting[keep]     = 1'b0;
+      keep_rise[keep]        = cycle + (random_delay ? $urandom_range(keep_ack_delay) : keep_ack_delay);
+      keep_acks_applied++;
+    end
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!xrst_n) begin
+      keep_waiting   = '0;
+      keep_rise      = '{-1, -1, -1, -1};
+      keep_ack_level <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if ((keep_rise[k] >= 0) && (keep_rise[k] <= cycle)) begin
+          keep_ack_level[k] <= 1'b1;
+          keep_rise[k]      = -1;
+        end
+      end
+    end
+  end
+
+  // Check that a rise frees its kept line within 2 edges
+  // 8 agent cycles from the lnk_rx edge, less 3 link cycles in link receive
+  // and up to 3 agent edges in the level's synchronizer, leave the core 2.
+  logic [3:0] keep_level_seen = '0;
+  int         keep_release_due [4] = '{-1, -1, -1, -1};
+  int         keep_releases_timed = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if ((keep_release_due[k] == cycle) && xrst_n) begin
+        if (dut.u_snoop_resolver.keep_state[k] == dut.u_snoop_resolver.KEEP_RESENT) begin
+          fail_check($sformatf("kept line %0d still waits 2 cycles after its acknowledgement level rose", KEEP_BASE + k));
+        end else begin
+          keep_releases_timed++;
+        end
+        keep_release_due[k] = -1;
+      end
+      if (keep_ack_level[k] && !keep_level_seen[k] &&
+          (dut.u_snoop_resolver.keep_state[k] == dut.u_snoop_resolver.KEEP_RESENT)) begin
+        keep_release_due[k] = cycle + 2;
+      end
+    end
+    keep_level_seen = keep_ack_level;
+  end
+
   // Receive queue: pops first, then the home's messages that are due
   int  snoop_pushed [int];
   int  read_dones_popped = 0;
@@ -780,7 +858,7 @@ module tb_agent_core;
         home_events[i].beat0 = 1'b1;
       end
       if (home_events[i].due <= cycle) begin
-        rxq.push_back(home_events[i].word);
+        rxq.push_back(link_receive(home_events[i].word));
         if (home_events[i].word[QMSG_TYPE_LSB +: 4] == MSG_SNOOP) begin
           snoop_pushed[int'(home_events[i].word[QMSG_TAG_LSB +: 8])] = cycle + 1;
         end
@@ -847,6 +925,9 @@ module tb_agent_core;
     given.delete();
     data_line.delete();
     pending_valid = 1'b0;
+    keep_waiting  = '0;
+    keep_rise     = '{-1, -1, -1, -1};
+    keep_acks_applied = 0;
   endtask
 
   task automatic start(input int read_credits = 64, input int copyback_credits = 64, input int cap = ENTRIES);
@@ -1545,6 +1626,108 @@ module tb_agent_core;
     finish_test("answer_reset");
   endtask
 
+  // Acknowledgements of kept answers ahead of a blocked receive queue
+  // Two answers kept across a link reset take both copy-back credits. Their
+  // CopyBackAcks stand behind a ninth snoop while the L2 holds eight, and
+  // still free the kept lines and the credits, so a read of a kept line and
+  // a copy-back behind it leave before the queue moves. An acknowledgement
+  // of an unused keep tag and a second one of a resend count once each in
+  // HOME_ERRORS when they leave the queue, and the applied ones not at all.
+  task automatic test_keep_acks();
+    logic [ADDR_W-1:0] lost;
+    logic [ADDR_W-1:0] late;
+    logic [ADDR_W-1:0] evicted;
+    logic [7:0]        unused;
+    $display("kept answers' acknowledgements ahead of a blocked receive queue");
+    start(64, 2);
+    home_acks = 1'b0;
+
+    // Keep two answers across a link reset
+    data_delay = 30;
+    lost = random_address();
+    make_dirty(lost);
+    inject_snoop(91, 1'b1, lost);
+    wait_cycles(15);
+    l2_answer_delay = 40;
+    late = random_address();
+    make_dirty(late);
+    inject_snoop(92, 1'b0, late);
+    wait_cycles(10);
+    link_reset_pulse(42);
+    data_delay      = 0;
+    l2_answer_delay = 3;
+    wait_cycles(60);
+    if (!given.exists(lost) || (given[lost].resent != 1) || !given.exists(late) || (given[late].resent != 1)) begin
+      fail_check("kept answers not sent again once");
+    end
+
+    // Acknowledge a keep tag that no kept answer uses
+    unused = 8'(KEEP_BASE);
+    while ((unused == given[lost].tag) || (unused == given[late].tag)) begin
+      unused++;
+    end
+    schedule(1, ack_word(unused));
+    wait_cycles(20);
+    if (home_errors_seen != 1) begin
+      fail_check($sformatf("%0d home errors after an acknowledgement of unused keep tag %0d, expected 1",
+                           home_errors_seen, unused));
+    end
+
+    // Fill the snoop table, so that a ninth snoop waits at the queue head
+    snp_hold = 1;
+    for (int n = 0; n < 9; n++) begin
+      inject_snoop(110 + n, 1'b0, random_address());
+    end
+    wait_cycles(30);
+    if ((rxq.size() != 1) || (rxq[0] != snoop_word(8'd118, 1'b0, rxq[0][QMSG_ADDR_LSB +: ADDR_W]))) begin
+      fail_check("the ninth snoop does not wait at the queue head");
+    end
+    send_read(late, OP_READ_SHARED, 93);
+    evicted = random_address();
+    send_copyback(evicted, 94);
+    wait_cycles(20);
+    if (read_msg_cycle.exists(93) || (copybacks[evicted].sent != 0)) begin
+      fail_check("read or copy-back sent while the kept answers held the line and the credits");
+    end
+
+    // Acknowledge both resends, and the first one twice
+    keep_releases_timed = 0;
+    schedule(1, ack_word(given[lost].tag));
+    schedule(1, ack_word(given[late].tag));
+    schedule(2, ack_word(given[lost].tag));
+    wait_cycles(40);
+    if ((rxq.size() < 4) || (rxq[0][QMSG_TYPE_LSB +: 4] != MSG_SNOOP) || (rxq[0][QMSG_TAG_LSB +: 8] != 8'd118)) begin
+      fail_check("the receive queue moved before the L2 took a snoop");
+    end
+    if (keep_releases_timed != 2) begin
+      fail_check($sformatf("%0d kept lines freed within 2 cycles of their level, expected 2", keep_releases_timed));
+    end
+    if (!read_msg_cycle.exists(93)) begin
+      fail_check("read of a kept line waited for the receive queue");
+    end
+    if (copybacks[evicted].sent != 1) begin
+      fail_check("copy-back waited for a credit whose acknowledgement stood in the receive queue");
+    end
+
+    // Let the L2 take its snoops, and the queue drain
+    snp_hold  = 0;
+    home_acks = 1'b1;
+    schedule(1, ack_word(copybacks[evicted].tag));
+    drain();
+    for (int n = 0; n < 9; n++) begin
+      expect_answer(110 + n, 1'b0, STATE_INVALID, '0, '0);
+    end
+    if ((given[lost].resent != 1) || (given[late].resent != 1)) begin
+      fail_check("a kept answer was sent again after its acknowledgement");
+    end
+    if (home_errors_seen != 2) begin
+      fail_check($sformatf("%0d home errors, expected 2 for the unused keep tag and the repeat", home_errors_seen));
+    end
+    $display("  kept answers with tags %0d and %0d freed ahead of %0d queued messages, %0d home errors",
+             given[lost].tag, given[late].tag, 3, home_errors_seen);
+    finish_test("keep_acks");
+  endtask
+
   // Agent reset in mid-traffic, and a read in the first cycle after it
   task automatic test_agent_reset();
     int first_ready;
@@ -1890,7 +2073,8 @@ module tb_agent_core;
     if (status_entries_in_use != 0) begin
       fail_check($sformatf("%0d entries still in use", status_entries_in_use));
     end
-    $display("  %0d reads (%0d ended in error), %0d copy-backs, %0d snoops", reads_completed, read_errors_seen, tx_lines, snoops_sent);
+    $display("  %0d reads (%0d ended in error), %0d copy-backs, %0d snoops, %0d kept answers acknowledged", reads_completed,
+             read_errors_seen, tx_lines, snoops_sent, keep_acks_applied);
     rdat_mode    = 0;
     msg_mode     = 0;
     data_mode    = 0;
@@ -1951,6 +2135,7 @@ module tb_agent_core;
       "snoop_held":          test_snoop_held();
       "link_reset":          test_link_reset();
       "answer_reset":        test_answer_reset();
+      "keep_acks":           test_keep_acks();
       "agent_reset":         test_agent_reset();
       "errors":              test_errors();
       "limits":              test_limits();

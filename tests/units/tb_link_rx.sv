@@ -41,6 +41,8 @@ module tb_link_rx;
   logic [LINE_W-1:0]      read_line;
   logic                   read_beat;
   logic [BEAT_W-1:0]      read_data;
+  logic [3:0]             keep_sent;
+  logic [3:0]             keep_ack_level;
 
   ra_link_rx u_rx (
     .clk           (link_clk),
@@ -56,7 +58,10 @@ module tb_link_rx;
     .buffer_data   (buffer_data),
     .home_errors   (home_errors),
     .link_error    (link_error),
-    .beat0_toggle  (beat0_toggle)
+    .beat0_toggle  (beat0_toggle),
+    .keep_sent     (keep_sent),
+    .queue_dropped (push_overflow),
+    .keep_ack_level (keep_ack_level)
   );
 
   // Check that each beat 0 written flips its line's toggle, and nothing else
@@ -140,8 +145,23 @@ module tb_link_rx;
     return slot;
   endfunction
 
+  // Bit 12 of a CopyBackAck's word no longer copies the slot. Link receive
+  // puts its applied mark there, since the message leaves the bit unused,
+  // and the agent side sets the expected mark when it compares the word.
   function automatic logic [QMSG_W-1:0] queue_word(input logic [SLOT_W-1:0] slot);
-    return {4'b0, slot[QMSG_W-5:0]};
+    logic [QMSG_W-1:0] word;
+    word = {4'b0, slot[QMSG_W-5:0]};
+    if (slot[SLOT_TYPE_LSB +: 4] == MSG_COPY_BACK_ACK) begin
+      word[QMSG_APPLIED_BIT] = 1'b0;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] keep_ack_slot(input int keep);
+    logic [SLOT_W-1:0] slot;
+    slot = slot_message(MSG_COPY_BACK_ACK);
+    slot[SLOT_TAG_LSB +: TAG_W] = TAG_W'(KEEP_BASE + keep);
+    return slot;
   endfunction
 
   function automatic logic [FLIT_W-1:0] read_data_flit(input logic [TAG_W-1:0] tag, input logic beat,
@@ -184,6 +204,98 @@ module tb_link_rx;
   int                link_error_total;
   int                pushes_seen;
   bit                traffic_on;
+  bit                overflow_allowed;
+  bit                popping = 1'b1;
+  int                keep_percent;
+
+  // Kept answers: link transmit's header reports and the expected marks
+  // A kept answer waits from the edge that samples its keep_sent bit. The
+  // first CopyBackAck of its tag sampled at lnk_rx from that edge on is
+  // marked applied, and its level rises 3 link cycles after the sampling
+  // edge, unless the queue dropped the flit. A new report lowers the level.
+  localparam int KEEP_BASE = BUFFER_LINES - 4;
+
+  logic [3:0] keep_next = '0;
+  logic [3:0] keep_waiting;
+  logic [3:0] level_expected;
+  int         level_rise [4];
+  int         link_cycle;
+  bit         applied_marks [$];
+  int         keep_applied;
+  int         keep_refused;
+  int         keep_rise_delay;
+  int         overflows;
+
+  always @(posedge link_clk) begin
+    logic              sampled_valid;
+    logic [FLIT_W-1:0] sampled_flit;
+    sampled_valid = lnk_rx_valid;
+    sampled_flit  = lnk_rx_flit;
+    link_cycle++;
+    if (!link_rst_n) begin
+      keep_waiting   = '0;
+      level_expected = '0;
+      level_rise     = '{-1, -1, -1, -1};
+      applied_marks.delete();
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (level_rise[k] == link_cycle) begin
+          level_expected[k] = level_expected[k] || !push_overflow;
+          level_rise[k]     = -1;
+        end
+        if (keep_sent[k]) begin
+          keep_waiting[k]   = 1'b1;
+          level_expected[k] = 1'b0;
+          level_rise[k]     = -1;
+        end
+      end
+      if (push_overflow) begin
+        overflows++;
+      end
+      #1;
+      if (sampled_valid && session_acked && !is_data_type(sampled_flit[3:0])) begin
+        for (int n = 0; n < 4; n++) begin
+          logic [SLOT_W-1:0] slot;
+          int                keep;
+          bit                mark;
+          slot = sampled_flit[SLOT_W*n +: SLOT_W];
+          keep = int'(slot[SLOT_TAG_LSB +: TAG_W]) - KEEP_BASE;
+          mark = 1'b0;
+          if (slot[SLOT_TYPE_LSB +: 4] == MSG_COPY_BACK_ACK) begin
+            if ((keep >= 0) && (keep < 4)) begin
+              if (keep_waiting[keep]) begin
+                mark               = 1'b1;
+                keep_waiting[keep] = 1'b0;
+                level_rise[keep]   = link_cycle + 3;
+                keep_applied++;
+              end else begin
+                keep_refused++;
+              end
+            end
+            applied_marks.push_back(mark);
+          end
+        end
+      end
+
+      // Report a random resend while no acknowledgement of its line is on its
+      // way to the level, as a kept answer is resent at most once a session
+      if (traffic_on && (keep_percent != 0) && ($urandom_range(59, 0) == 0)) begin
+        int keep;
+        keep = $urandom_range(3, 0);
+        if (level_rise[keep] < 0) begin
+          keep_next[keep] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(negedge link_clk) begin
+    keep_sent <= keep_next;
+    keep_next = '0;
+    if (link_rst_n && (keep_ack_level !== level_expected)) begin
+      error($sformatf("keep_ack_level %b, expected %b", keep_ack_level, level_expected));
+    end
+  end
 
   // Send flits from the list, one per link cycle
   always @(negedge link_clk) begin
@@ -202,7 +314,7 @@ module tb_link_rx;
       link_error_total += int'(link_error);
       credits          += int'(release_count);
       pushes_seen      += int'(queue_valid[0]) + int'(queue_valid[1]) + int'(queue_valid[2]) + int'(queue_valid[3]);
-      if (push_overflow) begin
+      if (push_overflow && !overflow_allowed) begin
         error("queue overflow");
       end
     end
@@ -220,7 +332,11 @@ module tb_link_rx;
         for (int n = 0; n < 4; n++) begin
           int pick;
           pick = $urandom_range(2, 0);
-          if (pick != 0) begin
+          if (pick == 1 && $urandom_range(99, 0) < keep_percent) begin
+            flit[SLOT_W*n +: SLOT_W] = keep_ack_slot($urandom_range(3, 0));
+            expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
+            credits--;
+          end else if (pick != 0) begin
             flit[SLOT_W*n +: SLOT_W] = slot_message(pick == 1 ? MSG_COPY_BACK_ACK : MSG_SNOOP);
             expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
             credits--;
@@ -276,13 +392,20 @@ module tb_link_rx;
         reads_left--;
         check_read = 1;
       end else begin
-        visible = head_valid[1] ? 2 : (head_valid[0] ? 1 : 0);
+        visible = !popping ? 0 : head_valid[1] ? 2 : (head_valid[0] ? 1 : 0);
         take = 0;
         for (int k = 0; k < visible; k++) begin
           if (take == k && reads_left == 0) begin
             if (expected.size() == 0) begin
               error($sformatf("queue word %h never sent", head_data[k]));
             end else begin
+              if (expected[0][QMSG_TYPE_LSB +: 4] == MSG_COPY_BACK_ACK) begin
+                if (applied_marks.size() == 0) begin
+                  error("CopyBackAck in the queue that link receive never took");
+                end else begin
+                  expected[0][QMSG_APPLIED_BIT] = applied_marks.pop_front();
+                end
+              end
               if (head_data[k] !== expected[0]) begin
                 error($sformatf("queue word %h, expected %h", head_data[k], expected[0]));
               end
@@ -312,6 +435,12 @@ module tb_link_rx;
       line_phase[line] = 0;
     end
     credits          = 0;
+    keep_next        = '0;
+    keep_applied     = 0;
+    keep_refused     = 0;
+    overflows        = 0;
+    overflow_allowed = 0;
+    popping          = 1;
     home_error_total = 0;
     link_error_total = 0;
     pushes_seen      = 0;
@@ -335,6 +464,35 @@ module tb_link_rx;
     if (home_error_total != home || link_error_total != link || pushes_seen != pushes) begin
       error($sformatf("%s: home errors %0d, link errors %0d, pushes %0d; expected %0d, %0d, %0d",
                       what, home_error_total, link_error_total, pushes_seen, home, link, pushes));
+    end
+  endtask
+
+  // Report resends from link transmit and let the report settle
+  task automatic report_resend(input logic [3:0] keeps);
+    @(posedge link_clk);
+    #1;
+    keep_next = keeps;
+    repeat (3) @(posedge link_clk);
+  endtask
+
+  // Send one flit and measure when the first level rises after its sampling edge
+  task automatic send_timed(input logic [FLIT_W-1:0] flit);
+    logic [3:0] levels_before;
+    int         sampled;
+    levels_before = keep_ack_level;
+    @(posedge link_clk);
+    #1;
+    flit_todo.push_back(flit);
+    @(posedge link_clk);
+    #1;
+    sampled = link_cycle;
+    keep_rise_delay = -1;
+    for (int n = 0; n < 10; n++) begin
+      @(posedge link_clk);
+      #2;
+      if ((keep_rise_delay < 0) && ((keep_ack_level & ~levels_before) != 0)) begin
+        keep_rise_delay = link_cycle - sampled;
+      end
     end
   endtask
 
@@ -472,13 +630,134 @@ module tb_link_rx;
     end
     finish_phase("queue written 2 link cycles after the sampling edge");
 
+    // Kept answers' acknowledgements
+    $display("CopyBackAcks of kept answers");
+    reset_all();
+    send({{(FLIT_W-4){1'b0}}, MSG_SESSION_ACK});
+    credits = RXQ_DEPTH;
+
+    // Before its resend is reported an acknowledgement applies nothing
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(0);
+    expected.push_back(queue_word(flit[SLOT_W*0 +: SLOT_W]));
+    send(flit);
+    if (keep_applied != 0 || keep_ack_level != 4'b0000) begin
+      error("acknowledgement applied before the resend was reported");
+    end
+
+    // The first of two in one flit applies, the second and another tag do not
+    report_resend(4'b0001);
+    flit = '0;
+    flit[SLOT_W*1 +: SLOT_W] = keep_ack_slot(0);
+    flit[SLOT_W*2 +: SLOT_W] = keep_ack_slot(1);
+    flit[SLOT_W*3 +: SLOT_W] = keep_ack_slot(0);
+    for (int n = 1; n < 4; n++) begin
+      expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
+    end
+    send_timed(flit);
+    $display("  level of keep tag 124 rose %0d link cycles after the sampling edge", keep_rise_delay);
+    if (keep_rise_delay != 3) begin
+      error($sformatf("level rose %0d link cycles after the sampling edge, expected 3", keep_rise_delay));
+    end
+    if (keep_applied != 1 || keep_ack_level != 4'b0001) begin
+      error("the first acknowledgement of keep tag 124 was not applied alone");
+    end
+
+    // A new resend lowers the level until its own acknowledgement
+    report_resend(4'b0001);
+    if (keep_ack_level != 4'b0000) begin
+      error("level of keep tag 124 still high after a new resend");
+    end
+    flit = '0;
+    flit[SLOT_W*2 +: SLOT_W] = keep_ack_slot(0);
+    expected.push_back(queue_word(flit[SLOT_W*2 +: SLOT_W]));
+    send(flit);
+    if (keep_applied != 2 || keep_ack_level != 4'b0001) begin
+      error("acknowledgement of the second resend of keep tag 124 not applied");
+    end
+
+    // Sampled on the edge that takes the report it applies, one edge before not
+    @(posedge link_clk);
+    #1;
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(2);
+    expected.push_back(queue_word(flit[SLOT_W*0 +: SLOT_W]));
+    flit_todo.push_back(flit);
+    keep_next = 4'b0100;
+    wait (flit_todo.size() == 0);
+    repeat (6) @(posedge link_clk);
+    @(posedge link_clk);
+    #1;
+    flit = '0;
+    flit[SLOT_W*3 +: SLOT_W] = keep_ack_slot(3);
+    expected.push_back(queue_word(flit[SLOT_W*3 +: SLOT_W]));
+    flit_todo.push_back(flit);
+    @(negedge link_clk);
+    #1;
+    keep_next = 4'b1000;
+    repeat (8) @(posedge link_clk);
+    if (keep_applied != 3 || keep_ack_level != 4'b0101) begin
+      error($sformatf("levels %b after acknowledgements on and before the report's edge, expected 0101", keep_ack_level));
+    end
+
+    // A link reset lowers every level and forgets every report
+    repeat (20) @(posedge agent_clk);
+    reset_all();
+    if (keep_ack_level != 4'b0000) begin
+      error("levels high after a link reset");
+    end
+    send({{(FLIT_W-4){1'b0}}, MSG_SESSION_ACK});
+    credits = RXQ_DEPTH;
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(0);
+    flit[SLOT_W*1 +: SLOT_W] = keep_ack_slot(2);
+    for (int n = 0; n < 2; n++) begin
+      expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
+    end
+    send(flit);
+    if (keep_applied != 0) begin
+      error("acknowledgement applied to a resend reported before the link reset");
+    end
+
+    // An acknowledgement that the full queue drops raises nothing
+    repeat (40) @(posedge agent_clk);
+    popping          = 0;
+    overflow_allowed = 1;
+    for (int f = 0; f < RXQ_DEPTH / 4; f++) begin
+      flit = '0;
+      for (int n = 0; n < 4; n++) begin
+        flit[SLOT_W*n +: SLOT_W] = slot_message(MSG_SNOOP);
+        expected.push_back(queue_word(flit[SLOT_W*n +: SLOT_W]));
+      end
+      flit_todo.push_back(flit);
+    end
+    wait (flit_todo.size() == 0);
+    repeat (6) @(posedge link_clk);
+    report_resend(4'b0010);
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(1);
+    send(flit);
+    if (overflows == 0) begin
+      error("the queue did not drop the acknowledgement");
+    end
+    if (keep_ack_level != 4'b0000) begin
+      error("level raised by an acknowledgement that the queue dropped");
+    end
+    popping = 1;
+    repeat (200) @(posedge agent_clk);
+    if (expected.size() != 0) begin
+      error($sformatf("%0d queue words not seen", expected.size()));
+    end
+    finish_phase("kept answers' CopyBackAcks applied once after the resend, marked in the queue, level after 3 link cycles");
+
     // Random traffic within credits
     $display("random CopyBackAck, Snoop and ReadData traffic");
     for (int round = 0; round < 3; round++) begin
       reset_all();
       send({{(FLIT_W-4){1'b0}}, MSG_SESSION_ACK});
-      credits    = RXQ_DEPTH;
-      traffic_on = 1;
+      credits      = RXQ_DEPTH;
+      keep_percent = 25;
+      traffic_on   = 1;
       repeat (6000) @(posedge link_clk);
       traffic_on = 0;
       repeat (400) @(posedge agent_clk);
@@ -491,8 +770,17 @@ module tb_link_rx;
       if (credits != RXQ_DEPTH) begin
         error($sformatf("credits %0d after drain", credits));
       end
-      finish_phase($sformatf("random traffic round %0d: %0d queue words, %0d lines read back", round, pushes_seen, lines_checked));
+      if (applied_marks.size() != 0) begin
+        error($sformatf("%0d CopyBackAcks taken but never seen in the queue", applied_marks.size()));
+      end
+      if (keep_applied == 0 || keep_refused == 0) begin
+        error($sformatf("%0d kept answers' acknowledgements applied and %0d refused, expected some of each",
+                        keep_applied, keep_refused));
+      end
+      finish_phase($sformatf("random traffic round %0d: %0d queue words, %0d lines read back, %0d of %0d keep-tag acknowledgements applied",
+                             round, pushes_seen, lines_checked, keep_applied, keep_applied + keep_refused));
     end
+    keep_percent = 0;
 
     $display("tb_link_rx: %0d passed, %0d failed", passed, failed);
     $finish;

@@ -92,7 +92,8 @@ module tb_link_tx;
     .lnk_tx_valid    (lnk_tx_valid),
     .lnk_tx_ready    (lnk_tx_ready),
     .lnk_tx_flit     (lnk_tx_flit),
-    .pairs_sent_gray (pairs_sent_gray)
+    .pairs_sent_gray (pairs_sent_gray),
+    .keep_sent       (keep_sent)
   );
 
   // Check the count of pairs that left the pins
@@ -119,6 +120,34 @@ module tb_link_tx;
       end
     end
     pairs_gray_before = pairs_sent_gray;
+  end
+
+  // Check the reports of kept answers' resent headers
+  // keep_sent[k] is high for exactly the cycle after the edge on which the
+  // pins passed beat 0 of a CopyBack with tag 124 + k, and low otherwise.
+  localparam int KEEP_BASE = BUFFER_LINES - 4;
+
+  logic [3:0] keep_sent;
+  logic [3:0] keep_sent_expected = '0;
+  int         keep_reports [4];
+  int         keep_headers_held;
+
+  always @(posedge link_clk) begin
+    logic [TAG_W-1:0] tag;
+    if (link_rst_n && (keep_sent !== keep_sent_expected)) begin
+      error($sformatf("keep_sent %b, expected %b", keep_sent, keep_sent_expected));
+    end
+    keep_sent_expected = '0;
+    tag = lnk_tx_flit[HDR_TAG_LSB +: TAG_W];
+    if (link_rst_n && lnk_tx_valid && (lnk_tx_flit[3:0] == MSG_COPY_BACK) && !lnk_tx_flit[HDR_BEAT_BIT] &&
+        (int'(tag) >= KEEP_BASE) && (int'(tag) < BUFFER_LINES)) begin
+      if (lnk_tx_ready) begin
+        keep_sent_expected[int'(tag) - KEEP_BASE] = 1'b1;
+        keep_reports[int'(tag) - KEEP_BASE]++;
+      end else begin
+        keep_headers_held++;
+      end
+    end
   end
 
   // Stop a run that hangs
@@ -180,6 +209,20 @@ module tb_link_tx;
       data_todo.push_back(flit);
     end
     sequence_number++;
+  endtask
+
+  task automatic add_pair_as(input logic [3:0] kind, input logic [TAG_W-1:0] tag, input logic resend);
+    logic [FLIT_W-1:0] flit;
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int word = 0; word < FLIT_W / 32; word++) begin
+        flit[32*word +: 32] = $urandom;
+      end
+      flit[HDR_TYPE_LSB +: 4]    = kind;
+      flit[HDR_BEAT_BIT]         = 1'(beat);
+      flit[HDR_RESEND_BIT]       = resend;
+      flit[HDR_TAG_LSB +: TAG_W] = tag;
+      data_todo.push_back(flit);
+    end
   endtask
 
   always @(negedge agent_clk) begin
@@ -350,6 +393,8 @@ module tb_link_tx;
     released_total   = 0;
     max_message_wait = 0;
     second_expected  = 0;
+    keep_reports     = '{0, 0, 0, 0};
+    keep_headers_held = 0;
     held_valid       = 0;
     @(posedge agent_clk);
     agent_rst_n = 1'b1;
@@ -582,6 +627,36 @@ module tb_link_tx;
     ready_percent = 100;
     finish_phase($sformatf("workload sustained with credit returns, lnk_tx_ready high %0d%%", variant ? 95 : 100));
     end
+
+    // Kept answers' resent headers
+    // Only beat 0 of a CopyBack with tag 124 to 127 is reported, once, on
+    // the edge after the pins pass it, and not while lnk_tx_ready holds it.
+    $display("reports of kept answers' resent headers");
+    reset_all();
+    open_session();
+    add_pair_as(MSG_COPY_BACK, 8'(KEEP_BASE), 1'b1);
+    add_pair_as(MSG_SNOOP_RESP_DATA, 8'(KEEP_BASE + 1), 1'b0);
+    add_pair_as(MSG_COPY_BACK, 8'(KEEP_BASE - 1), 1'b1);
+    add_pair_as(MSG_COPY_BACK, 8'(BUFFER_LINES), 1'b1);
+    add_pair_as(MSG_COPY_BACK, 8'(KEEP_BASE + 2), 1'b1);
+    wait_idle();
+    ready_percent = 0;
+    add_pair_as(MSG_COPY_BACK, 8'(KEEP_BASE + 3), 1'b1);
+    repeat (40) @(posedge link_clk);
+    if (keep_reports[3] != 0) begin
+      error("header of keep tag 127 reported while lnk_tx_ready held it");
+    end
+    if (keep_headers_held == 0) begin
+      error("header of keep tag 127 was never held at the pins");
+    end
+    ready_percent = 100;
+    wait_idle();
+    $display("  reports by keep tag %0d %0d %0d %0d, header held %0d cycles", keep_reports[0], keep_reports[1],
+             keep_reports[2], keep_reports[3], keep_headers_held);
+    if (keep_reports != '{1, 0, 1, 1}) begin
+      error("expected one report each for keep tags 124, 126 and 127, and none for 125");
+    end
+    finish_phase("kept answers' resent headers reported once, on the edge after they leave");
 
     $display("tb_link_tx: %0d passed, %0d failed", passed, failed);
     $finish;
