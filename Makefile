@@ -69,7 +69,7 @@ B := $(FLOW_DIR)
 DESIGN := vervain_ra
 
 # Layout that the hand-off and the own checks take, and its sign-off name:
-# the 1.0 flow unless the ECO's is given
+# the release flow unless an ECO's is given
 CHECK_FLOW ?= $(B)
 CHECK_NAME ?= $(DESIGN)
 
@@ -180,7 +180,8 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(addprefix $(H)/$(DESIGN),.lef _pg.v .spef _
                  $(patsubst %,$(H)/$(DESIGN)_%.sdc,$(HANDOFF_MODES))
 handoff_run = FLOW_DIR=$(CHECK_FLOW) HANDOFF_DIR=$(H) HANDOFF_STEP=$(1) $(call run_pnr,flow/handoff.tcl,$(H)/logs/$(2).log)
 mode_sdc = $(filter %/$(1).sdc,$(HANDOFF_SDCS))
-.PHONY: handoff-views views-check views-check-bad
+.PHONY: handoff handoff-views views-check views-check-bad
+handoff: handoff-views
 .PRECIOUS: $(H)/logs/sdc_%.stamp $(H)/logs/model_%.stamp
 handoff-views: $(H)/manifest.txt
 
@@ -241,22 +242,20 @@ CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
 
-CI_STEPS := unit-tests function-checks layout floorplan-check floorplan-check-bad layout-check layout-check-bad \
-            equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
-            netlist-sims netlist-sims-bad early-checks views-check views-check-bad \
-            eco-synth eco-function-checks eco-units eco-layout eco-layout-check eco-equivalence-check
+CI_STEPS := unit-tests function-checks rst-check rst-check-bad layout floorplan-check floorplan-check-bad \
+            layout-check layout-check-bad equivalence-check equivalence-check-bad clock-check clock-check-bad \
+            cell-check cell-check-bad netlist-sims netlist-sims-bad early-checks views-check views-check-bad \
+            lef-check lef-check-bad
 
 # Lanes of CI steps that run side by side, each on its own CPUs. The
-# function lane needs only the sources, and synthesizes the ECO first. The
-# layout lane builds the layout and then the ECO's, once that synthesis has
-# ended, and then the early check and the other layout checks run beside
-# each other.
-CI_FUNCTION_STEPS := eco-synth unit-tests function-checks eco-function-checks eco-units
+# function lane needs only the sources. The layout lane builds the layout,
+# and then the early check and the other layout checks run beside each
+# other.
+CI_FUNCTION_STEPS := unit-tests function-checks rst-check rst-check-bad
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
-CI_ECO_STEPS      := eco-layout eco-layout-check eco-equivalence-check
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
-                     netlist-sims netlist-sims-bad views-check views-check-bad
+                     netlist-sims netlist-sims-bad views-check views-check-bad lef-check lef-check-bad
 CI_FUNCTION_CPUS  := 8-14
 CI_LAYOUT_CPUS    := 0-7
 CI_EARLY_CPUS     := 0-3
@@ -287,22 +286,12 @@ define ci_lane
 	done
 endef
 
-# Wait until a step of another lane has a result, for at most an hour:
-# ci_wait STEP
-define ci_wait
-	for second in $$(seq 3600); do \
-	  grep -qE "^ci: (PASS|FAIL) $(1) " $(CI_OUT)/results.txt 2> /dev/null && break; sleep 1; \
-	done
-endef
-
 # Run every step, and keep going so that every failure is shown
 ci: tools-present
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
 	( $(call ci_lane,function,$(CI_FUNCTION_CPUS),$(CI_FUNCTION_THREADS),$(CI_FUNCTION_STEPS)) ) & \
 	( $(call ci_lane,layout,$(CI_LAYOUT_CPUS),$(CI_LAYOUT_THREADS),$(CI_LAYOUT_STEPS)); \
-	  $(call ci_wait,eco-synth); \
-	  $(call ci_lane,eco,$(CI_LAYOUT_CPUS),$(CI_LAYOUT_THREADS),$(CI_ECO_STEPS)); \
 	  ( $(call ci_lane,early,$(CI_EARLY_CPUS),$(CI_EARLY_THREADS),$(CI_EARLY_STEPS)) ) & \
 	  ( $(call ci_lane,checks,$(CI_CHECK_CPUS),$(CI_CHECK_THREADS),$(CI_CHECK_STEPS)) ) & \
 	  wait ) & \
@@ -435,55 +424,36 @@ cell-check-bad: $(CHECK_DB)
 	   $(call run_pnr,scripts/check_cells.tcl,$(CHECK_OUT)/cells/bad.log); then \
 	  echo "cell check passed a layout of SLVT cells"; exit 1; fi
 
-# Everything from a clean checkout to GDS for release 1.0 and for the ECO,
-# then the whole sign-off of both, the project's own checks of both and
-# their hand-off views. Outside CI: each sign-off run needs about 25 GB and
-# 90 minutes. The two runs go side by side on their own CPUs unless
-# SIGNOFF_TOGETHER=no. SIGNOFF_FLAGS=--record writes both runs' figures to
-# runs/signoff.csv, each configuration's rows under its own name.
+# Everything from a clean checkout to GDS, then the whole sign-off, the
+# project's own checks and the hand-off views. Outside CI: the sign-off run
+# needs about 30 GB and 90 minutes. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
 .PHONY: signoff release
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_CPUS ?= 0-7
-ECO_SIGNOFF_CPUS ?= 8-14
-SIGNOFF_TOGETHER ?= yes
-OWN_CHECKS := layout-check equivalence-check clock-check cell-check netlist-sims views-check
+SIGNOFF_CPUS ?= 0-14
+OWN_CHECKS := layout-check equivalence-check clock-check cell-check netlist-sims views-check lef-check
 
 # One sign-off run with its console output in a log beside its folder:
-# $(call signoff_run,CPUS,CONFIGURATION,OUT,OPTIONS)
-signoff_run = mkdir -p build/signoff && taskset -c $(1) signoff run signoff/$(2).toml --out build/signoff/$(3) \
-              -j $(SIGNOFF_JOBS) $(4) 2>&1 | tee build/signoff/$(3).log
-ECO_SIGNOFF_VARS = -D flow=$(ECO_FLOW) -D start=$(B) -D src=$(ECO_SRC)
+# $(call signoff_run,OUT,OPTIONS)
+signoff_run = mkdir -p build/signoff && taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN).toml --out build/signoff/$(1) \
+              -D flow=$(B) -j $(SIGNOFF_JOBS) $(2) 2>&1 | tee build/signoff/$(1).log
 
-# Both sign-off runs, marking a failure in the shell's variable failed:
-# $(call signoff_both,OUT,ECO_OUT,OPTIONS)
-define signoff_both
-	if [ "$(SIGNOFF_TOGETHER)" = yes ]; then \
-	  ( $(call signoff_run,$(SIGNOFF_CPUS),$(DESIGN),$(1),-D flow=$(B) $(3)) ) & first=$$!; \
-	  ( $(call signoff_run,$(ECO_SIGNOFF_CPUS),$(DESIGN)_eco1,$(2),$(ECO_SIGNOFF_VARS) $(3)) ) & second=$$!; \
-	  wait $$first || failed=1; wait $$second || failed=1; \
-	else \
-	  $(call signoff_run,$(SIGNOFF_CPUS),$(DESIGN),$(1),-D flow=$(B) $(3)) || failed=1; \
-	  $(call signoff_run,$(ECO_SIGNOFF_CPUS),$(DESIGN)_eco1,$(2),$(ECO_SIGNOFF_VARS) $(3)) || failed=1; \
-	fi; \
-	echo "signoff: release 1.0: $$(tail -n 1 build/signoff/$(1).log)"; \
-	echo "signoff: ECO 1: $$(tail -n 1 build/signoff/$(2).log)"
-endef
-
-signoff: layout eco-layout
+signoff: layout
 	@failed=0; \
-	$(call signoff_both,full,eco1-full,$(SIGNOFF_FLAGS)); \
-	for step in $(OWN_CHECKS) $(addprefix eco-,$(OWN_CHECKS)); do \
+	$(call signoff_run,full,$(SIGNOFF_FLAGS)) || failed=1; \
+	for step in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step failed"; failed=1; }; \
-	done; exit $$failed
+	done; \
+	echo "signoff: $$(tail -n 1 build/signoff/full.log)"; exit $$failed
 
-# Release runs on the layouts that make signoff built. Sign-off compares
-# their figures with runs/signoff.csv, which whole runs with --record write
+# Release run on the layout that make signoff built. Sign-off compares its
+# figures with runs/signoff.csv, which a whole run with --record writes
 # first: make signoff SIGNOFF_FLAGS=--record, then commit the file.
 release:
 	@failed=0; \
-	$(call signoff_both,release,eco1-release,--release); \
-	exit $$failed
+	$(call signoff_run,release,--release) || failed=1; \
+	echo "release: $$(tail -n 1 build/signoff/release.log)"; exit $$failed
 
 # Protocol models, outside CI
 .PHONY: model

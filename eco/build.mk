@@ -44,26 +44,15 @@ $(ECO_FLOW)/synth/$(DESIGN).v: $(ECO_FLOW)/synth/stamp
 	  $(call run_synth,tools/synth.tcl,$(ECO_FLOW)/synth/synth.log)
 
 # Own checks and hand-off views of the ECO's final layout, by the same rules
-# as those of release 1.0, on the ECO's flow folder and the patched RTL
-ECO_NAME := vervain_ra-eco1
+# as those of the release, on the ECO's flow folder and the patched RTL
+ECO_NAME ?= $(DESIGN)-eco
 ECO_CHECK_VARS = CHECK_FLOW=$(ECO_FLOW) CHECK_NAME=$(ECO_NAME) CHECK_RTL=$(ECO_SRC)/rtl CHECK_OUT=$(ECO_DIR)/checks \
                  CI_OUT=$(CI_OUT)/eco HANDOFF_DIR=$(ECO_DIR)/handoff SIMS_DIR=$(ECO_DIR)/sims
 ECO_CHECKS := layout-check equivalence-check synth-equivalence-check clock-check cell-check netlist-sims \
               views-check handoff-views
-.PHONY: handoff $(addprefix eco-,$(ECO_CHECKS))
+.PHONY: $(addprefix eco-,$(ECO_CHECKS))
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: eco-src
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $*
-
-# Hand-off views of release 1.1. Like those of 1.0, they build no layout
-# stage, so run make eco-layout first.
-handoff: eco-handoff-views
-
-# Lock, design list, the patched bench with its run lists, its mutants and
-# the coverage of the patched RTL, by the sign-off command
-.PHONY: eco-function-checks
-eco-function-checks: eco-src
-	$(PIN) signoff run signoff/vervain_ra_eco1.toml --only lock,design,bench,coverage,mutants \
-	  --out $(CI_OUT)/eco_function -j $(CHECK_JOBS)
 
 # Unit testbenches of the patched copy. Each script runs even when one
 # before it failed, so that every miss shows, and the target then fails.

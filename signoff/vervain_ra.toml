@@ -114,6 +114,11 @@ scheme = "synchroniser"
 from = ["u_link_rx.beat0_toggle"]
 reason = "one toggle per read-data line, flipped by each ReadData beat 0, each bit into its own two-flop synchronizer on the agent clock and compared alone"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.keep_ack_level"]
+reason = "one level per keep line, cleared when a kept answer's resent header leaves lnk_tx and set by its CopyBackAck, each bit into its own two-flop synchronizer on the agent clock, where only a rising edge acts"
+
 # Crossings: qualified words
 
 [[crossing]]
