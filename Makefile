@@ -361,6 +361,20 @@ layout-check-bad:
 	  echo "layout check passed a bad layout"; exit 1; fi
 	grep -E 'check_layout: [0-9]+ items, 3 failed' $(CI_OUT)/layout_check_bad.log
 
+# Every tracked .rst file parses with no docutils warning or error
+CHECK_RST = python3 scripts/check_rst.py
+.PHONY: rst-check rst-check-bad
+rst-check:
+	@mkdir -p $(CI_OUT)
+	$(PIN) $(CHECK_RST) 2>&1 | tee $(CI_OUT)/rst_check.log
+
+# The same check must fail on a page with four faults
+rst-check-bad:
+	@mkdir -p $(CI_OUT)
+	if $(PIN) $(CHECK_RST) tests/cases/rst_bad.rst > $(CI_OUT)/rst_check_bad.log 2>&1; then \
+	  echo "rst check passed a bad page"; exit 1; fi
+	grep -E 'check_rst: 1 files, 1 failed, 4 messages' $(CI_OUT)/rst_check_bad.log
+
 # Netlist simulations of the final layout: scan shift through every chain,
 # OCC load-capture-unload and four-state reset, at zero delay and at SS and FF
 .PHONY: netlist-sims netlist-sims-bad

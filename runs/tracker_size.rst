@@ -5,12 +5,12 @@ The first synthesis of the whole design at the planned 128 entries gave 93,501 c
 
 Synthesis at other sizes gave:
 
-=========  ================  ===============
-Entries    Synthesized cells Tracker cells
-=========  ================  ===============
-128        93,501            36,387
-80         78,362            23,223
-48         70,600            15,216
-=========  ================  ===============
+=========  =================  =============
+Entries    Synthesized cells  Tracker cells
+=========  =================  =============
+128        93,501             36,387
+80         78,362             23,223
+48         70,600             15,216
+=========  =================  =============
 
 Placement with scan, port buffers, repair buffers, the scan_en tree and the trial tree gave 78,725 placed cells at 48 entries (commit 56fa74b, utilization report of the trial tree), about 11% over synthesis, before hold repair, for which the plan reserves about 7,000 buffers. So 48 entries, the lowest value that the requirements accept, comes nearest the 82,000 placed cells of the specification, and the default of TRACKER_ENTRIES is 48. A smaller link side (the receive queue in flops is the largest piece) would let the tracker grow again.
