@@ -160,9 +160,7 @@ From the ECO run's log::
             fail cells_resized: 303 (at most 100) [open: ...]
             fail nets_rerouted: 9628 (at most 5000) [open: ...]
 
-The lock check was not applicable, because the clone had no
-``../shared/lock`` beside it; ``signoff run --only lock`` in the working
-checkout passes for both configurations. The run wrote the ECO's 22 rows of
+The lock check was not applicable in that run. The run wrote the ECO's 22 rows of
 runs/signoff.csv (commit 4f70230) and left the 1.0 rows unchanged. The own
 checks passed on the ECO's database: the layout gate, equivalence with the
 patched RTL, clock insertion 290.8 ps and scan_clk skew 45.0 ps (shift,
@@ -174,7 +172,7 @@ Release runs
 ------------
 
 ``make release`` ran on the same build from a clone of commit 4f70230,
-which holds the record, beside the lock, in 1 hour 45 minutes::
+which holds the record, in 1 hour 45 minutes::
 
     signoff: release 1.0: SIGNOFF PASS vervain_ra: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     signoff: ECO 1: SIGNOFF FAIL vervain_ra-eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
