@@ -281,10 +281,10 @@ The change that removes the keep-line deadlock of bench run keep_full (release 1
      - Each keep line crosses as a level that the resent header clears and the acknowledgement sets, and the agent side acts only on a rising edge of it while the line waits for its acknowledgement. The link reset's clear is a falling edge and never acts.
      - Bench runs keep_reset and keep_agent_reset, which send the acknowledgements 0 to 7 link cycles before the link reset and at four offsets of the agent reset.
    * - EC-4
-     - A home that spends every slot credit on snoops while it owes the acknowledgements of kept answers can send none of them. The receive queue holds only snoops, its head waits for a table entry, and the agent hangs with any agent-side change, since slot credits serve every message kind and a keep line is freed only by an acknowledgement. A rule that keeps one credit for any CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, can take it.
+     - A home that spends every slot credit on snoops while it owes the acknowledgements of kept answers can send none of them. The receive queue holds only snoops, its head waits for a table entry, and the agent hangs. The message model deadlocks against such a home with fix A alone and with fixes A and B. That no other agent-side change avoids it is argued, not model-checked, from the interface's own rules: slot credits serve every message kind, and a keep line is freed only by an acknowledgement (*Vervain-RA interface*, section Why the home keeps a slot credit, with the argument's assumptions). A rule that keeps one credit for any CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, can take it.
      - serious
      - A home rule, which the home's owner must accept: the home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. The agent returns a single freed slot by CreditReturn without waiting for more.
-     - Message model runs message_keep_fix_ab (deadlock with fix A and B and a free home) and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets (pass with the home keeping a slot credit), each under make eco-model. The model, at one tag and one credit, lets the home keep its last credit for any CopyBackAck, a weaker rule that allows more home behaviour, so its pass covers the rule as stated at that size. Bench run keep_slots passes with 63 snoops queued ahead of the acknowledgements, and keep_starved, whose home breaks the rule, hangs and stays in the open runs.
+     - Message model runs message_keep_fix_a and message_keep_fix_ab (deadlock with fix A, and with fixes A and B, and a free home) and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets (pass with the home keeping a slot credit), each under make eco-model. The model, at one tag and one credit, lets the home keep its last credit for any CopyBackAck, a weaker rule that allows more home behaviour, so its pass covers the rule as stated at that size. Bench run keep_slots passes with 63 snoops queued ahead of the acknowledgements, and keep_starved, whose home breaks the rule, hangs and stays in the open runs.
    * - EC-5
      - The proposed text covered a snoop and an acknowledgement that are both in the receive queue, but not a snoop already at the L2, and it kept the sentence that a snoop and a CopyBackAck never take effect in one agent cycle, which no longer holds for kept answers. It did not say that reads behind a copy-back held for a kept answer's credit wait with it.
      - minor

@@ -10,7 +10,7 @@ Release 1.1 and the home agent
 
 Release 1.1 is a functional ECO on the routed database of release 1.0. It removes a deadlock after a link reset, in which kept snoop answers waited for CopyBackAcks that stood in the receive queue behind a snoop (bench run keep_full). Its outline, pins and clock tree are those of release 1.0, and ``make handoff`` writes its views into ``build/eco/handoff`` under the same names.
 
-The change needs one new rule of the home agent on the memory die, which the home's owner must accept before the blocks are used with release 1.1. The home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two receive-queue slot credits (*Vervain-RA interface*, sections Home rules and Kept answers). A home that spends every slot on snoops while it owes such an acknowledgement hangs the agent after a link reset, with release 1.0 as with 1.1, and no change of the agent alone avoids that, because slot credits serve every message kind and a kept line is freed only by its acknowledgement.
+The change needs one new rule of the home agent on the memory die, which the home's owner must accept before the blocks are used with release 1.1. The home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two receive-queue slot credits (*Vervain-RA interface*, sections Home rules and Kept answers). A home that spends every slot on snoops while it owes such an acknowledgement hangs the agent after a link reset, with release 1.0 as with 1.1. Two agent-side fixes were model-checked against such a home, the early acknowledgement of kept answers alone and together with copy-back credits left to kept answers, and both deadlock. That no other change of the agent alone avoids the hang is an argument, not a model run: slot credits serve every message kind, and a keep line is freed only by its acknowledgement. *Vervain-RA interface*, section Why the home keeps a slot credit, gives the runs and the argument step by step with what it assumes.
 
 Outline
 -------

@@ -201,8 +201,47 @@ The agent relies on these rules of the home. Where the agent can see a breach, i
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
 * It writes memory from a CopyBack, resent or not, only if its directory names this agent as owner of the line when the CopyBack arrives, and it acknowledges every CopyBack either way. A CopyBack can reach the home after the line has moved to another owner, when the L2 had raised fab_req_valid for it before a snoop took the line.
 * It writes memory from every SnoopRespData.
-* It keeps a slot credit for the acknowledgement of a kept answer. It sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. This rule is new in release 1.1, and the home's owner must accept it (see `Kept answers`_). A home that keeps the last credit for every CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, could then take it.
+* It keeps a slot credit for the acknowledgement of a kept answer. It sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. This rule is new in release 1.1, and the home's owner must accept it (see `Why the home keeps a slot credit`_). A home that keeps the last credit for every CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, could then take it.
 * After SessionStart it sends again every snoop to this agent that it had sent in the old session and whose answer it had not received.
+
+Why the home keeps a slot credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the slot rule, a home that spends every slot credit on snoops while it owes the CopyBackAck of a kept answer hangs the agent after a link reset. Two agent-side fixes were model-checked against such a home, and both deadlock. The message model (guide *Protocol models*, section Keep lines after a link reset) ran at two lines, one keep line, one outstanding-snoop table entry, one tag, two receive-queue slots and one link reset:
+
+==============================  ======================================================  ===============================
+Model run                       Agent and home                                          Result
+==============================  ======================================================  ===============================
+message_keep_fix_a              fix A (the early acknowledgement of kept answers), a    deadlock, either as below or
+                                home free to spend every slot credit                    as the copy-back credit case,
+                                                                                        which the kept trace shows
+message_keep_fix_ab             fix A and fix B (copy-backs leave the last copy-back    deadlock, the home's slot
+                                credit to kept answers), the same home                  credits spent on snoops
+message_keep_fix_ab_acks_first  fix A and B, a home that sends the CopyBackAcks that    deadlock, as above
+                                it owes before any snoop
+message_keep_fix_a_ack_slot     fix A, a home that keeps the slot rule                  deadlock (copy-back credit)
+message_keep_fix_ab_ack_slot    fix A and B, a home that keeps the slot rule            pass
+==============================  ======================================================  ===============================
+
+Each counterexample is kept with the project's test inputs (tests/cases/model_message_keep_fix_*.txt). The runs show only that these two fixes fail with a free home, at that size, and that fix A needs fix B even with the slot rule. That no other change of the agent avoids the hang rests on the argument below, which was not model-checked. Each step follows from a rule of this specification. Take a state after a link reset in which every keep line holds a kept answer, each waiting for a CopyBackAck that the home owes or for the copy-back credit that such an acknowledgement returns, the next answer that the L2 owes carries data, the home holds no slot credit, and every message in the receive queue is a snoop of a line that the L2 holds.
+
+1. The home can send the CopyBackAck only with a slot credit, because a CopyBackAck enters the receive queue (`Flow control`_).
+2. The home gets a slot credit back only through a CreditReturn, and the agent returns a slot only when a message leaves the receive queue, because it never grants more than 64 slots, counting those in use in the queue (`Tracker and credits`_). With no credit at the home, the queue holds 64 snoops once the flits on the link have arrived.
+3. Messages leave the queue in order, so the snoop at its head must leave first. A snoop that goes to the L2 leaves only while fewer than 8 snoops are outstanding between the snoop lookup and the L2's answers (`Fabric port (agent_clk)`_, `Kept answers`_).
+4. An outstanding snoop ends only when the agent takes the L2's answer, and the L2 answers in the order in which it accepted the snoops, so the oldest answer must be taken first (`Fabric port (agent_clk)`_).
+5. If that answer carries data, the agent sends it toward lnk_tx only while a keep line is free. While all four keep lines are in use it takes one more answer into its input buffer and then holds fab_srsp_ready low (`Fabric port (agent_clk)`_).
+6. A keep line that holds a kept answer is freed only by that answer's CopyBackAck or by an agent reset, and a kept answer that has not been sent needs a copy-back credit, which also comes back only with a CopyBackAck (`Kept answers`_, `Flow control`_).
+
+The CopyBackAck therefore waits for a slot credit (step 1), the credit for the head snoop to leave the queue (steps 2 and 3), the snoop for an answer to be taken (step 4), the answer for a keep line (step 5), and the keep line for the CopyBackAck (step 6). Nothing in this cycle moves.
+
+Once the state is reached, nothing can break the cycle. Only the home can keep the agent out of it, by keeping a slot credit for the acknowledgement, because slot credits serve every message kind and a keep line is freed only by an acknowledgement. A deeper queue, more table entries or more keep lines only make the home send more snoops, before and after the link reset, until the cycle closes. Freeing a keep line once its resend has left lnk_tx does not help either, because each further kept answer still needs a copy-back credit, and those return only with CopyBackAcks. The argument assumes the following:
+
+* Without the slot rule the home may spend its slot credits on any message kind, in any order. It sends snoops for other requesters, which the agent cannot hold back.
+* The L2 holds dirty, and the home snoops, more lines than the outstanding-snoop table, the input buffer and the keep lines of the agent can take, and the L2 answers a snoop of a dirty line with its data.
+* The agent's storage is bounded, and it never drops an answer with data, because that answer can be the only fresh copy of its line (model run message_drop_answers).
+* The agent grants no slot beyond what its receive queue can hold, because link receive has no ready and a message without room is lost.
+
+Bench run keep_starved has a home that breaks the slot rule, and it stands among the open runs of the testbench guide.
 
 Ordering
 --------
@@ -405,7 +444,7 @@ A kept answer waits for its CopyBackAck from the lnk_tx edge that transfers its 
 
 A snoop that waits at the head of the receive queue for an outstanding-snoop table entry therefore never holds up the keep lines. The L2's answers, which wait for keep lines, resume once the home has sent the acknowledgements, and the table drains. In release 1.0 the acknowledgements were taken in queue order, so four kept answers could wait for CopyBackAcks that stood behind such a snoop, while the table could only drain through the L2's next answer with data, which waited for a keep line.
 
-The home's rule on keeping a slot credit for these acknowledgements (see `Home rules`_) closes the last gap. A home that spent every slot on snoops while it owed acknowledgements could send none of them, so the queue would never drain. No rule of the agent alone prevents that, because slot credits serve every message kind and a keep line is freed only by an acknowledgement.
+The acknowledgements still need slot credits. A home that spent every slot on snoops while it owed acknowledgements could send none of them, so the queue would never drain. The home rule on keeping a slot credit for these acknowledgements (see `Home rules`_) forbids that home, and `Why the home keeps a slot credit`_ gives what was checked and the argument for the rule.
 
 An acknowledgement sampled at lnk_rx less than 10 ns before link_rst_n falls may or may not take effect. If it does not, the kept answer is sent again in the next session, and the home writes the second copy only while it names this agent as owner, so the order is free. Kept answers that still wait at a second link reset, sent or not, are kept again and sent again in the session after it. An agent reset clears the keep lines with the rest of the agent domain.
 
