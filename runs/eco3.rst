@@ -136,7 +136,8 @@ Sign-off
 cores 0 to 7 for the layouts. It rebuilt the 1.0 layout, whose DEF equals
 the release build's, and the ECO, whose flow figures equal those of the
 working build above, then ran both whole sign-off runs side by side (cores
-0 to 7 and 8 to 14; at most 31.5 GB of memory in use) and the project's
+0 to 7 and 8 to 14; at most 31,541 MiB of memory in use, sampled every
+30 s) and the project's
 own checks on both. It ended with exit 0 in 2 hours 16 minutes::
 
     signoff: release 1.0: SIGNOFF PASS vervain_ra: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
@@ -164,9 +165,19 @@ The lock check was not applicable in that run. The run wrote the ECO's 22 rows o
 runs/signoff.csv (commit 4f70230) and left the 1.0 rows unchanged. The own
 checks passed on the ECO's database: the layout gate, equivalence with the
 patched RTL, clock insertion 290.8 ps and scan_clk skew 45.0 ps (shift,
-SS), SLVT 9.1%, the scan shift through 32 chains, the OCC capture runs with
-all 142,848 bits known, the reset simulation and the read-back of the
-hand-off views.
+SS), SLVT 9.1%, the scan shift through 32 chains, the OCC capture runs, the
+reset simulation and the read-back of the hand-off views. The OCC capture
+runs unload 144,384 bits on the ECO's database, of which 80 bits in 10
+flops are unknown with the SRAMs as the sequence leaves them, and all
+144,384 are known with every SRAM word set. On the 1.0 database the same
+runs unload 142,848 bits, 2,128 of them unknown before the SRAM words are
+set::
+
+    unload_unknowns: 80 of 144384 unloaded bits unknown with the SRAMs as the sequence leaves them, in 10 flops, ...
+    unload_unknowns: PASS, all 144384 bits known with every SRAM word set
+
+The ECO's unload is longer because its 36 more scan flops (17,143 against
+17,107 in the chain tables of the two runs) lengthen the chains.
 
 Release runs
 ------------
