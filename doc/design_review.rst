@@ -199,7 +199,7 @@ The two Murphi models were run against the fixed plan before the tracker and sno
 Review of the frozen design
 ---------------------------
 
-The frozen RTL, its routed layout, the runs and CI were reviewed in the same way once the layout routed.
+The frozen RTL, its routed layout, the runs and CI were reviewed in the same way once the layout routed. Rows RV-8 to RV-12 come from the review for release 1.2, which also covered the documents.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +250,32 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - minor
      - No RTL change, for the same reason. Bench run kept_snoop keeps two answers across a link reset with COPYBACK_CREDITS 1 and the acknowledgements held, so one stays unsent, snoops a line that the L2 does not hold, and then has the home resend its snoops of both kept lines, which must be answered with the kept data.
      - Bench run kept_snoop, which fails on mutant 98 in the reference model and in its own checks. The mutants check at commit 2ae5e0b, as for mutant 90.
+   * - RV-8
+     - README.rst and the run record *Tracker size from the first synthesis* did not parse as reStructuredText. docutils reported unexpected indentation and a malformed table in the README's tables of targets, and text in a column margin in the record's table of sizes, so those tables did not render. No check parsed the pages.
+     - minor
+     - ``make rst-check`` parses every tracked .rst file with docutils at report level warning, and fails on any message with its file, line and text. The record's table has a wider column. README.rst is rewritten for release 1.2, and its messages stay until then.
+     - ``make rst-check``, which at the commit of this row fails on README.rst alone (8 messages), and ``make rst-check-bad``, which must see it fail on a page with four faults.
+   * - RV-9
+     - README.rst and the ECO 3 record named the folder beside the checkout that holds the locked limits, where the lock check of the clean sign-off run was not applicable. The repository must build and read without that folder.
+     - minor
+     - The ECO 3 record says only that the lock check was not applicable in that run. README.rst is rewritten for release 1.2.
+     - A search of every tracked file for the folder's name, which at the commit of this row finds it in README.rst alone.
+   * - RV-10
+     - The integration notes, the interface specification, row EC-4 and the open list stated that no change of the agent alone avoids the keep_starved hang. The protocol models checked two agent-side fixes, fix A alone and fixes A and B, and both deadlock against a home that spends every slot credit on snoops. The rest was an argument from the traces, and the home's owner is asked to accept a rule on its strength.
+     - minor
+     - Each document says what was run and that the rest is an argument. *Vervain-RA interface*, section Why the home keeps a slot credit, gives the model runs and writes the argument out step by step from the specification's own rules, with what it assumes.
+     - Message model runs message_keep_fix_a, message_keep_fix_ab and message_keep_fix_ab_acks_first (deadlock) and message_keep_fix_ab_ack_slot (pass), guide *Protocol models*. No run checks the argument itself.
+   * - RV-11
+     - The ECO 3 record said that the OCC capture runs on the ECO's database compared all 142,848 bits. That is the figure of the 1.0 database. The ECO's chains hold 36 more scan flops, and the clean ``make signoff`` of commit 2f42414 unloaded 144,384 bits on the ECO's database.
+     - minor
+     - The record gives 144,384 bits for the ECO's database and 142,848 for the 1.0 database, and the peak memory as sampled. Its other figures were checked against the console log of the same run where the log gives them.
+     - The console log of the clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 2f42414 (``unload_unknowns: PASS, all 144384 bits known with every SRAM word set`` on the ECO's database).
+   * - RV-12
+     - A kept answer's CopyBackAck that link receive drops for want of a receive-queue slot acknowledges nothing, and the specification has the kept answer wait for the next link reset. A second CopyBackAck of the same tag then raised the keep line's acknowledgement level in link receive of release 1.1, and so acknowledged the kept answer, as a probe run of the link receive unit testbench showed. Both messages break the home rules (slot credits, one CopyBackAck for each CopyBack).
+     - minor
+     - Link receive ignores the repeated CopyBackAck after a dropped one, as the specification requires. It acknowledges nothing and is counted in HOME_ERRORS, and the kept answer waits for the next link reset.
+     - Bench run repeat_after_drop, added with the fix. It is not in the run list at the commit of this row, which records no result of it.
+
 
 Review of ECO 1
 ---------------
