@@ -213,7 +213,7 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-1
      - A snoop that the home sends between the two beats of a ReadData is parked until the read's beat 1 has left fab_rdat, and it holds an entry of the outstanding-snoop table while its read-done still stands in the receive queue. Eight such snoops filled the table, S0 stopped at a ninth snoop sent ahead of their beat 1s, and no read-done behind it could be taken, so the receive queue and the link hung (bench run park_full on the RTL of commit e2832e0). The RTL's snoop priorities (answers ahead of requests at both transmit FIFOs, a released park ahead of the snoop in S2) and its parking had not been model-checked.
      - minor
-     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification states the early release (commit 3c56e1f). The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, kept in tb/open_runs.txt and listed in signoff/pending), which needs an interface decision and is open.
+     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification states the early release (commit 3c56e1f). The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, listed in signoff/pending for release 1.0), which needed an interface decision. The keep-line fix of rows EC-1 to EC-5 removes it, as an ECO in release 1.1 and in the design of release 1.2.
      - Bench run park_full, which hung before the fix and passes after it. Built pipeline model runs built_one_line, built_two_lines and built_between, and the variant built_park_full, which deadlocks without the release (runs/snoop_parking.rst).
    * - RV-2
      - The sign-off command's mutants check left mutant 26 alive in every run. It inverts one bit of the dropped-snoop state in the old-snoop line hold of place 2 of the outstanding-snoop table, so a read of the line of an old-session snoop in that place can reach the home while the L2 still owes the snoop's answer (the case of M-3). The reset run's case held a single old snoop, which always takes place 0, so a hold lost in places 1 to 7 showed in no run.
@@ -280,7 +280,7 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
 Review of ECO 1
 ---------------
 
-The change that removes the keep-line deadlock of bench run keep_full (release 1.1) was reviewed before its RTL was written, from the requirements, the interface specification and the proposed change alone, by working the keep_full sequence, repeated link resets, an agent reset, full throughput, a credit-starved home and low copy-back credits through it. The first proposal took a kept answer's CopyBackAck ahead of the receive queue through a toggle per keep line, and let copy-backs leave the last copy-back credit to kept answers. The rows give what the review showed and what the change now does.
+The change that removes the keep-line deadlock of bench run keep_full (release 1.1 as an ECO, release 1.2 in its design) was reviewed before its RTL was written, from the requirements, the interface specification and the proposed change alone, by working the keep_full sequence, repeated link resets, an agent reset, full throughput, a credit-starved home and low copy-back credits through it. The first proposal took a kept answer's CopyBackAck ahead of the receive queue through a toggle per keep line, and let copy-backs leave the last copy-back credit to kept answers. The rows give what the review showed and what the change now does.
 
 .. list-table::
    :header-rows: 1

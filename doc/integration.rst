@@ -3,14 +3,14 @@ Vervain-RA integration notes
 
 Vervain-RA is a hardened block, ``vervain_ra``, that joins the cluster L2 to one die-to-die link. The compute die carries four instances, one for each link to the memory die. The L2 abuts the block's west edge, the link PHY connects to its east edge, and the register port, clocks, resets and test pins enter from the north. What the block does at its pins is specified in *Vervain-RA interface*, and its structure in *Vervain-RA design plan*. These notes give what you need to place and connect the block, and how to rebuild its views.
 
-Unless a figure names another run, layout figures come from the layout of commit 40e15b0 (release candidate), which ``make layout`` built in a clean clone of that commit, with the RTL of commit 22ddb5e (its final DEF, floorplan log, scan stitching report, insertion report and cells check). That layout places 83,778 standard cells, taps, fill and decap left out, and its cells, taps and macros take 19,419 um².
+These notes describe release 1.2, which keeps the die, the core outline and the pins of release 1.0. Release 1.2 is laid out anew, and these notes give no figure of its layout yet. Unless a figure names another run, layout figures come from the layout of release 1.0 (commit 40e15b0), which ``make layout`` built in a clean clone of that commit, with the RTL of commit 22ddb5e (its final DEF, floorplan log, scan stitching report, insertion report and cells check). That layout places 83,778 standard cells, taps, fill and decap left out, and its cells, taps and macros take 19,419 um². The figures that follow from placement, the clock tree and routing (cell count, utilization, IR drop, clock insertion, the OCC capture times) will change with the layout of release 1.2, while the outline, the pin stretches and layers and the supply straps stay.
 
-Release 1.1 and the home agent
+Release 1.2 and the home agent
 ------------------------------
 
-Release 1.1 is a functional ECO on the routed database of release 1.0. It removes a deadlock after a link reset, in which kept snoop answers waited for CopyBackAcks that stood in the receive queue behind a snoop (bench run keep_full). Its outline, pins and clock tree are those of release 1.0, and ``make handoff`` writes its views into ``build/eco/handoff`` under the same names.
+The keep-line fix is part of the design of release 1.2, in its RTL and its layout. It removes a deadlock of release 1.0 after a link reset, in which kept snoop answers waited for CopyBackAcks that stood in the receive queue behind a snoop (bench run keep_full). ``make handoff-views`` writes the views of release 1.2 into ``build/handoff``.
 
-The change needs one new rule of the home agent on the memory die, which the home's owner must accept before the blocks are used with release 1.1. The home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two receive-queue slot credits (*Vervain-RA interface*, sections Home rules and Kept answers). A home that spends every slot on snoops while it owes such an acknowledgement hangs the agent after a link reset, with release 1.0 as with 1.1. Two agent-side fixes were model-checked against such a home, the early acknowledgement of kept answers alone and together with copy-back credits left to kept answers, and both deadlock. That no other change of the agent alone avoids the hang is an argument, not a model run: slot credits serve every message kind, and a keep line is freed only by its acknowledgement. *Vervain-RA interface*, section Why the home keeps a slot credit, gives the runs and the argument step by step with what it assumes.
+The fix relies on a rule of the home agent on the memory die, which release 1.1 introduced and release 1.2 keeps. The home's owner must accept it before the blocks are used. The home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two receive-queue slot credits (*Vervain-RA interface*, section Home rules). A home that spends every slot on snoops while it owes such an acknowledgement hangs the agent after a link reset, with release 1.0 as with release 1.2. Two agent-side fixes were model-checked against such a home, the early acknowledgement of kept answers alone and together with copy-back credits left to kept answers, and both deadlock. That no other change of the agent alone avoids the hang is an argument, not a model run: slot credits serve every message kind, and a keep line is freed only by its acknowledgement. *Vervain-RA interface*, section Why the home keeps a slot credit, gives the runs and the argument step by step with what it assumes.
 
 Outline
 -------
@@ -94,7 +94,7 @@ The specification allows a static drop of 3% on each rail, 21 mV of the 0.7 V ty
 Figure                                 Value                        Run
 =====================================  ===========================  ============================================
 block's static IR drop, VDD            1.34% (9.4 mV)               whole sign-off run on the layout of commit
-                                                                    40e15b0 (release candidate), IR check
+                                                                    40e15b0 (release 1.0), IR check
 block's static IR drop, VSS            1.40% (9.8 mV)               as above
 parent's share of the 3%, VDD          1.66% (11.6 mV)              3% less the block's figure
 parent's share of the 3%, VSS          1.60% (11.2 mV)              3% less the block's figure
@@ -154,7 +154,7 @@ A pattern runs as follows. The times come from the load-capture-unload simulatio
      - The testbench waits about 20 ns after the last shift pulse.
    * - 4
      - Each OCC synchronizes the fall, waits, and passes exactly two PLL pulses one period apart.
-     - The first pulse comes 13 to 14 PLL cycles after the fall reaches the OCC, one cycle later if its first synchronizer stage settles late. The simulation of the release candidate's netlist measured 12.3 to 13.3 ns from the scan_en fall. Both OCCs have finished within 16 ns of the fall at the OCC.
+     - The first pulse comes 13 to 14 PLL cycles after the fall reaches the OCC, one cycle later if its first synchronizer stage settles late. The simulation of the release 1.0 netlist measured 12.3 to 13.3 ns from the scan_en fall. Both OCCs have finished within 16 ns of the fall at the OCC.
    * - 5
      - Give one scan_clk pulse with scan_en still low. It reaches only the register-port domain, whose flops take a slow capture.
      - The testbenches give it 40 ns after the fall, once both OCCs have finished, so that no cross-domain path is captured together with a PLL pulse.
@@ -227,7 +227,7 @@ Command                     Result
 ==========================  ======================================================================
 ``make layout``             synthesis, floorplan, grid, scan, placement, clock tree, routing and the
                             final stage into build/flow, with the merged GDS
-``make handoff``            the hand-off views, from the final stage of the flow folder (build/flow,
+``make handoff-views``      the hand-off views, from the final stage of the flow folder (build/flow,
                             or ``FLOW_DIR``) into the handoff folder beside it (``HANDOFF_DIR``).
                             It builds no layout stage itself, so run ``make layout`` first. As
                             with the flow's stages, each view is rebuilt only when the content of
@@ -243,7 +243,7 @@ Command                     Result
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` writes these files of ``vervain_ra`` into build/handoff.
+``make handoff-views`` writes these files of ``vervain_ra`` into build/handoff.
 
 ==============================================  ======================================================================
 File                                            Contents
@@ -283,4 +283,4 @@ Note these limits of the views.
 * ``write_timing_model`` leaves out path exceptions that have -through or -to points, so a model can be tighter than the block.
 * The router extracts the SPEF, while sign-off extracts the layout again in OpenROAD from the DEF with the same rules. On an earlier layout (final-stage inputs ad5098df, built at about commit 2504285), the router's SPEF gave 134.8 pF of net capacitance against OpenROAD's 124.2 pF on the same nets, 8.5% more, and the median net 10% more. The models, and the parent's timing with this SPEF, are therefore somewhat pessimistic against the block's sign-off.
 
-``make views-check`` checks that the manifest's hashes hold, that the LEF and the DEF agree on outline, pins and pin shapes, that both netlists link at SS and FF, that the SPEF annotates every loaded net, that each mode's SDC reads on the netlist, and that each model loads with the netlist's ports, the functional clocks as clock pins and an arc at every port that reaches a cell and is not held. It judges nothing that the sign-off command judges. On the views of the layout of commit 40e15b0 (release candidate) it passed all 19 items.
+``make views-check`` checks that the manifest's hashes hold, that the LEF and the DEF agree on outline, pins and pin shapes, that both netlists link at SS and FF, that the SPEF annotates every loaded net, that each mode's SDC reads on the netlist, and that each model loads with the netlist's ports, the functional clocks as clock pins and an arc at every port that reaches a cell and is not held. It judges nothing that the sign-off command judges. On the views of the layout of commit 40e15b0 (release 1.0) it passed all 19 items.

@@ -1,7 +1,7 @@
 Vervain-RA interface
 ====================
 
-Vervain-RA is the request agent between the cluster L2 and one die-to-die link to the memory die's home agent. You see it as five valid/ready channels on the west edge (the fabric port, clocked by agent_clk), a flit interface on the east edge (the link, clocked by link_clk), a register port on cfg_clk, and the clock, reset and test pins on the north edge. This document states what is seen at those pins. The plan gives the structure behind them.
+Vervain-RA is the request agent between the cluster L2 and one die-to-die link to the memory die's home agent. You see it as five valid/ready channels on the west edge (the fabric port, clocked by agent_clk), a flit interface on the east edge (the link, clocked by link_clk), a register port on cfg_clk, and the clock, reset and test pins on the north edge. This document states what is seen at those pins in release 1.2, which keeps the pins of release 1.0. The plan gives the structure behind them.
 
 A transfer on a valid/ready channel takes place on a rising edge of its clock where both valid and ready are high. Once valid is high, the sender holds valid and the data until the transfer. Ready may rise and fall at any time.
 
@@ -201,7 +201,7 @@ The agent relies on these rules of the home. Where the agent can see a breach, i
 * It sends CopyBackAck once for each CopyBack, and ReadData once for each read, with the tag and line of that request.
 * It writes memory from a CopyBack, resent or not, only if its directory names this agent as owner of the line when the CopyBack arrives, and it acknowledges every CopyBack either way. A CopyBack can reach the home after the line has moved to another owner, when the L2 had raised fab_req_valid for it before a snoop took the line.
 * It writes memory from every SnoopRespData.
-* It keeps a slot credit for the acknowledgement of a kept answer. It sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. This rule is new in release 1.1, and the home's owner must accept it (see `Why the home keeps a slot credit`_). A home that keeps the last credit for every CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, could then take it.
+* It keeps a slot credit for the acknowledgement of a kept answer. It sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. Release 1.1 introduced this rule and release 1.2 keeps it. It is a rule that the home's owner must accept (see `Why the home keeps a slot credit`_). A home that keeps the last credit for every CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, could then take it.
 * After SessionStart it sends again every snoop to this agent that it had sent in the old session and whose answer it had not received.
 
 Why the home keeps a slot credit
@@ -442,7 +442,7 @@ The agent has four keep lines, copy-back buffer lines 124 to 127, and each gives
 
 A kept answer waits for its CopyBackAck from the lnk_tx edge that transfers its header. A CopyBackAck with its tag that link receive takes after that edge acknowledges it. Within 8 agent cycles of the lnk_rx edge that samples the message, the kept answer's line, tag and copy-back credit are free, whatever stands ahead of the message in the receive queue. The message still takes a receive-queue slot, and when it leaves the queue in order it only frees its slot. A CopyBackAck with a tag from 124 to 127 that link receive takes at any other time, or a second one for the same resend, acknowledges nothing, and it is counted once in HOME_ERRORS when it leaves the queue. One that link receive drops for want of a slot acknowledges nothing either, and its kept answer then waits for the next link reset.
 
-A snoop that waits at the head of the receive queue for an outstanding-snoop table entry therefore never holds up the keep lines. The L2's answers, which wait for keep lines, resume once the home has sent the acknowledgements, and the table drains. In release 1.0 the acknowledgements were taken in queue order, so four kept answers could wait for CopyBackAcks that stood behind such a snoop, while the table could only drain through the L2's next answer with data, which waited for a keep line.
+In release 1.2 a snoop that waits at the head of the receive queue for an outstanding-snoop table entry therefore never holds up the keep lines. The L2's answers, which wait for keep lines, resume once the home has sent the acknowledgements, and the table drains. Release 1.0 took the acknowledgements in queue order, so four kept answers could wait for CopyBackAcks that stood behind such a snoop while the table waited for a keep line (bench run keep_full).
 
 The acknowledgements still need slot credits. A home that spent every slot on snoops while it owed acknowledgements could send none of them, so the queue would never drain. The home rule on keeping a slot credit for these acknowledgements (see `Home rules`_) forbids that home, and `Why the home keeps a slot credit`_ gives what was checked and the argument for the rule.
 

@@ -1,7 +1,7 @@
 Vervain-RA design plan
 ======================
 
-Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses.
+Vervain-RA joins the cluster L2 of the accelerator compute die to one die-to-die link toward the home agent on the memory die. The L2 hands reads and copy-backs to the fabric port on the west edge. The agent keeps one tracker entry for each outstanding transaction, sends requests and copy-back data to the home as 320-bit flits on the east edge, resolves the home's snoops against its entries, and returns read data and snoops to the L2. What you see at the pins is specified in *Vervain-RA interface*. This plan gives the structure behind the pins, the clocks, resets and test modes, and the floorplan, and derives the sizes and margins that the implementation uses. It describes release 1.2, whose design holds the keep-line fix (see `Link reset recovery`_) and is laid out anew in the outline and with the pins of release 1.0. Layout figures in this plan come from the layouts that they name, none of them yet of release 1.2.
 
 The block is hardened as one level, ``vervain_ra``. Synthesis keeps the unit hierarchy for reports and debug. The size parameter is ``TRACKER_ENTRIES``. The entry index is also the request's tag, its read-data line and its copy-back slot, so one free list serves all three, and because each buffer holds 128 lines, of which the copy-back buffer keeps four for snoop answers, this implementation accepts ``TRACKER_ENTRIES`` from 48 to 124. Its value is 48, the lowest that the requirements accept. At that size the block places about 84,000 cells, more than the specification's 82,000, because of the link side and its crossings (see `Tracker size`_).
 
@@ -449,15 +449,15 @@ This plan takes the compute die's bump sites over the block as a 40 um grid with
 
 The sign-off configuration names no feed points, so the sign-off IR check feeds each net along the whole of its M9 pins. Its figure is the drop from the M9 straps down to the cells. The drop along M9 between the bumps is not in it, and it counts toward the parent's share of the 3% (*Vervain-RA integration notes*, section Supplies and IR drop). If you place the block on another bump pitch or offset at chip level, run the IR analysis again with those points.
 
-The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The first full pass (the whole sign-off run on the layout of commit 594b4aa) ran the power and IR checks, and both passed, but its record keeps no figure. The whole sign-off run on the layout of commit 40e15b0 (release candidate) gives a static drop of 1.34% (9.4 mV) on VDD and 1.40% (9.8 mV) on VSS.
+The IR analysis adds the specification's 2.0 mW to each 128x64 macro and 3.0 mW to each 256x64 macro, 38 mW in all (54 mA at 0.7 V), and takes the cells' power from the workload run on the final netlist. The copy-back block draws 22.9 mA, mostly through the VDD point at its centre, and the read-data block draws 22.9 mA through the points around it, before the cells. The first full pass (the whole sign-off run on the layout of commit 594b4aa) ran the power and IR checks, and both passed, but its record keeps no figure. The whole sign-off run on the layout of commit 40e15b0 (release 1.0) gives a static drop of 1.34% (9.4 mV) on VDD and 1.40% (9.8 mV) on VSS.
 
 Cell budget
 -----------
 
-The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage). The third gives the synthesis of the frozen RTL (commit e2832e0) in the layout of commit 646c29d, and the cells that the layout adds (86,845 placed cells less 73,984 synthesized, the same count as the layout of commit ba51dc3). The fourth gives the same for the layout of commit 40e15b0 (release candidate), whose RTL carries the snoop resolver change of commit 22ddb5e (units report of its synthesis stage, and 83,778 placed cells less 72,546 synthesized). Synthesis of the changed RTL also came out smaller in units that the change does not touch, such as the receive queue, so the two columns differ by more than the change.
+The plan budgeted the cells at the planned 128 entries. The second column gives the first synthesis at the 48 entries that were then chosen (run *first synthesis, 48* at commit 56fa74b, units report of the synthesis stage). The third gives the synthesis of the frozen RTL (commit e2832e0) in the layout of commit 646c29d, and the cells that the layout adds (86,845 placed cells less 73,984 synthesized, the same count as the layout of commit ba51dc3). The fourth gives the same for the layout of commit 40e15b0 (release 1.0), whose RTL carries the snoop resolver change of commit 22ddb5e (units report of its synthesis stage, and 83,778 placed cells less 72,546 synthesized). Synthesis of the changed RTL also came out smaller in units that the change does not touch, such as the receive queue, so the two columns differ by more than the change.
 
 ==============================================  ==============  =================  ===================  ===================
-Part                                            Planned at 128  First synthesis,   Frozen RTL, 48       Release candidate,
+Part                                            Planned at 128  First synthesis,   Frozen RTL, 48       Release 1.0,
                                                                 48 (56fa74b)       (e2832e0)            48 (40e15b0)
 ==============================================  ==============  =================  ===================  ===================
 request tracker                                 36,000          15,216             15,859               15,197
@@ -480,12 +480,12 @@ Tracker size
 
 The first synthesis at the planned 128 entries gave 93,501 cells, of which the tracker took 36,387 and the link side with its crossings about 34,300. Synthesis at 80 and at 48 entries gave 78,362 and 70,600 cells, so between 80 and 48 entries the design lost about 240 synthesized cells an entry. Placement at 48 entries, with scan flops, port buffers, repair buffers, the scan_en tree and the trial clock tree, gave 78,725 placed cells before hold repair (run record *Tracker size from the first synthesis*). 48 entries is the lowest value that the requirements accept, and TRACKER_ENTRIES is 48.
 
-The plan's figure of 82,000 placed cells does not hold at 48 entries. The layout of commit 40e15b0 (release candidate) places 83,778 cells, taps, fill and decap left out, 2.2% over. The routed layouts of the frozen RTL (commits ba51dc3 and 646c29d) placed 86,845, 5.9% over. The planned size is therefore about 84,000 placed cells at 48 entries. The link side and its crossings set it, not the tracker.
+The plan's figure of 82,000 placed cells does not hold at 48 entries. The layout of commit 40e15b0 (release 1.0) places 83,778 cells, taps, fill and decap left out, 2.2% over. The routed layouts of the frozen RTL (commits ba51dc3 and 646c29d) placed 86,845, 5.9% over. The planned size is therefore about 84,000 placed cells at 48 entries. The link side and its crossings set it, not the tracker. The RTL with the keep-line fix (commit 89b4d9f, file for file the ECO's patched copy) synthesizes to 74,180 cells against release 1.0's 72,546 (figure synth_cells of the two configurations in runs/signoff.csv, from the clean sign-off run of commit 2f42414), so the layout of release 1.2 is expected to place about 1,600 cells more. Its count will be known once that layout is built.
 
 * In the frozen RTL's synthesis (73,984 cells) the tracker takes 15,859 cells, 21%, and the link side with its crossings 35,052, 47%. The receive queue alone (15,411 cells) is about as large as the tracker.
-* The link side is 15,052 cells over its budget of 20,000 in the frozen RTL's synthesis and 14,783 over in the release candidate's, many times the 1,778 placed cells by which the release layout exceeds 82,000. The fabric port (8,890 against 6,000) and the snoop resolver (7,948 against 4,000) are over their budgets too, by 6,838 cells together in the frozen RTL, less than half of the link side's excess. The tracker at 48 entries takes 20,141 cells less than its budget at 128, and that saving is already spent.
-* The release layout adds 11,232 cells to its synthesized netlist (15%), and the layouts of the frozen RTL added 12,861 (17%), both inside the 16,000 planned for tree, hold and repair.
-* At about 240 synthesized cells an entry and 1.15 placed cells for each synthesized cell, 82,000 placed cells would need about 7 entries fewer, 41, which is below the accepted range. This estimate takes the cost of an entry from the first synthesis and the ratio from the release layout.
+* The link side is 15,052 cells over its budget of 20,000 in the frozen RTL's synthesis and 14,783 over in release 1.0's, many times the 1,778 placed cells by which the release 1.0 layout exceeds 82,000. The fabric port (8,890 against 6,000) and the snoop resolver (7,948 against 4,000) are over their budgets too, by 6,838 cells together in the frozen RTL, less than half of the link side's excess. The tracker at 48 entries takes 20,141 cells less than its budget at 128, and that saving is already spent.
+* The release 1.0 layout adds 11,232 cells to its synthesized netlist (15%), and the layouts of the frozen RTL added 12,861 (17%), both inside the 16,000 planned for tree, hold and repair.
+* At about 240 synthesized cells an entry and 1.15 placed cells for each synthesized cell, 82,000 placed cells would need about 7 entries fewer, 41, which is below the accepted range. This estimate takes the cost of an entry from the first synthesis and the ratio from the release 1.0 layout.
 
 The depth of the receive queue follows from the credit loop (`Depth and the credit loop`_), and the data FIFO carries whole 320-bit flits, so the function fixes the link side's size. Nothing is cut from the function to reach 82,000, and nothing is added to fill a budget. A smaller link side would let the tracker grow again.
 
@@ -523,6 +523,10 @@ Review case R2-6 left dirty snoop data in the transmit path unprotected at a lin
 
 Every answer with the L2's data is written, as it goes to the data FIFO, into one of four copy-back buffer lines above the tracker's (lines 124 to 127), and its tag is the line. Link transmit counts the data pairs taken at lnk_tx, and the count, synchronized to the agent clock, shows when the answer has left, which frees the line. An answer with data waits at fab_srsp while all four lines are in use. A link reset keeps the lines whose answers have not left, and those written afterwards for snoops of the old session, until each has been sent as a CopyBack and acknowledged. A snoop of a kept line goes to the L2, and its answer without data is replaced by the kept line. The RTL carries these rules from commit 78918a4, which limits TRACKER_ENTRIES to 124.
 
+In release 1.2 the acknowledgement of a kept answer does not wait in the receive queue. Link transmit reports each resent kept answer whose header the PHY has taken, and from that edge link receive waits for a CopyBackAck of that tag. Tags 124 to 127 belong to kept answers alone, so the tag names the line. The first such CopyBackAck after the edge is marked as applied in its queue word and raises a level for its keep line. The level waits two link cycles for the queue's overflow flag, so an acknowledgement that the full queue drops raises nothing. It crosses to the agent clock through its own synchronizer, and the agent side frees the line, its tag and its copy-back credit on a rising edge while the line waits, whatever stands ahead of the message in the queue. The resent header clears the level, and so does a link reset, which the agent side therefore never takes for an acknowledgement. When the marked word leaves the queue it only frees its slot. An unmarked CopyBackAck with a tag from 124 to 127 is counted in HOME_ERRORS, and so is a repeated one after a dropped acknowledgement, whose kept answer waits for the next link reset.
+
+Two more rules go with it. While a kept answer waits to be sent or acknowledged, or a snoop of the old session is still at the L2, a tracker copy-back, new or resent, does not take the last copy-back credit. The replacement of an answer without data by a kept line is decided on the edge of the answer's fab_srsp transfer, the lookup records no kept-line hit, and the replaced answer holds its keep line until both beats have been read. Release 1.0 took the acknowledgements in queue order and hung in bench run keep_full (*Vervain-RA design review*, rows RV-1 and EC-1 to EC-5). The agent also relies on the home keeping a slot credit for these acknowledgements, a rule that the home's owner must accept (*Vervain-RA interface*, section Why the home keeps a slot credit).
+
 Errors
 ------
 
@@ -549,7 +553,7 @@ Protocol models
 
 The coherence and link protocol was model-checked in Murphi before the tracker and snoop RTL was written, at the smallest size at which requests collide. The message model exchanges messages between the agent with its L2 and the home with one other requester. A message that a state does not expect is an error, and ReadData is two messages, so a snoop can fall between its beats. The pipeline model follows R0 to R2 and S0 to S3 cycle by cycle, with the tracker, the outstanding-snoop table and the fabric handshakes, and only the stalls and bypasses that this plan states. Both check single ownership, data, order and deadlock.
 
-Every passing run and every variant gave the expected result. The guide *Protocol models* lists the runs, their state counts and times, what each model leaves out, and the directed test that each counterexample became. The rules that the models decided stand in *Vervain-RA interface* and in the sections of this plan above. The link reset is checked only in the message model with one line, and the pipeline model runs with the session open.
+Every passing run and every variant gave the expected result. The guide *Protocol models* lists the runs, their state counts and times, what each model leaves out, and the directed test that each counterexample became. The rules that the models decided stand in *Vervain-RA interface* and in the sections of this plan above. The link reset is checked only in the message model, with one line, and with two lines in the runs of the keep lines. The pipeline model runs with the session open.
 
 Figures from the first runs
 ---------------------------
@@ -566,22 +570,22 @@ core and die outline                      floorplan of the layout of commit 646c
                                                                                         208.98 um
 west and east channel widths              floorplan of the layout of commit 646c29d     31.75 um and 15.08 um
 cells by unit                             first synthesis, 48 (commit 56fa74b), the     see `Cell budget`_
-                                          frozen RTL (commit e2832e0) and the release
-                                          candidate (commit 40e15b0)
+                                          frozen RTL (commit e2832e0) and release 1.0
+                                          (commit 40e15b0)
 placed cells before hold repair           first synthesis, 48 (commit 56fa74b)          78,725
-placed cells                              layout of commit 40e15b0 (release candidate)  83,778
-cells, clock tree, hold and repair        layout of commit 40e15b0 (release candidate)  11,232 (placed less 72,546 synthesized)
+placed cells                              layout of commit 40e15b0 (release 1.0)        83,778
+cells, clock tree, hold and repair        layout of commit 40e15b0 (release 1.0)        11,232 (placed less 72,546 synthesized)
 hold buffers at macro inputs              routed layout                                 not yet counted
 chains per tree and longest chain         scan stitching of the layout of commit        19, 12 and 1 chains, 558 flops
-                                          40e15b0 (release candidate)
+                                          40e15b0 (release 1.0)
 static IR drop, VDD and VSS               whole sign-off run on the layout of commit    1.34% (9.4 mV) and 1.40% (9.8 mV)
-                                          40e15b0 (release candidate)
+                                          40e15b0 (release 1.0)
 ========================================  ============================================  =========================================
 
 Clock insertion split
 ~~~~~~~~~~~~~~~~~~~~~
 
-The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics. The insertion report of the layout of commit 40e15b0 (release candidate) gives the split below, at SS with extracted wires and the late derate. The entry is the latest arrival at the input of the OCC or switch at the root, so the pin wire and the trunk. The exit adds the root's cells, in shift also the padding of the scan_clk branches. The last columns give the arrival at the register and SRAM clock pins below the root.
+The trial tree at commit 56fa74b gave a worst insertion of 297 ps against the specification's 380 ps, in shift mode at SS with placement parasitics. The insertion report of the layout of commit 40e15b0 (release 1.0) gives the split below, at SS with extracted wires and the late derate. The entry is the latest arrival at the input of the OCC or switch at the root, so the pin wire and the trunk. The exit adds the root's cells, in shift also the padding of the scan_clk branches. The last columns give the arrival at the register and SRAM clock pins below the root.
 
 =========  =====  =====================  ======  ======  ================  ======
 Clock      Mode   Root                   Entry   Exit    Arrival, min to   Margin
