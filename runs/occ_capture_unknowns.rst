@@ -50,7 +50,7 @@ The OCC run now runs the sequence three times (commit f274a65):
 
 The first run thus gives the bits that a tester must mask and why, and the comparison sees all 142,848 bits. Setting the words is a device of the simulation and no state that a tester sets.
 
-The RTL is unchanged. Where the unknowns are not to reach the scan flops at all, ``eco/patches/15_capture_x.patch`` (commit 274a2b7) holds the read data of the copy-back SRAMs, the tracker's word SRAMs and the read-data buffer at zero while test_mode is high. It passes test_mode from the top into the agent core, the tracker and the copy-back buffer. With test_mode low it changes nothing. Masking at the tester is recommended instead, because the SRAM read paths cannot be tested either way, while the patch adds gates on the read data of 18 SRAMs, on agent_clk paths of the released layout, and takes a port through modules that the ECO's functional change also edits.
+The RTL is unchanged. Where the unknowns are not to reach the scan flops at all, ``eco/patches/15_capture_x.patch`` (commit 274a2b7, kept since commit 4ec2f5e as ``eco/proposed/capture_x.patch`` and not applied) holds the read data of the copy-back SRAMs, the tracker's word SRAMs and the read-data buffer at zero while test_mode is high. It passes test_mode from the top into the agent core, the tracker and the copy-back buffer. With test_mode low it changes nothing. Masking at the tester is recommended instead, because the SRAM read paths cannot be tested either way, while the patch adds gates on the read data of 18 SRAMs, on agent_clk paths of the released layout, and takes a port through modules that the ECO's functional change also edits.
 
 Results
 -------
