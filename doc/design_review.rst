@@ -199,7 +199,7 @@ The two Murphi models were run against the fixed plan before the tracker and sno
 Review of the frozen design
 ---------------------------
 
-The frozen RTL, its routed layout, the runs and CI were reviewed in the same way once the layout routed.
+The frozen RTL, its routed layout, the runs and CI were reviewed in the same way once the layout routed. Rows RV-8 to RV-12 come from the review for release 1.2, which also covered the documents.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-1
      - A snoop that the home sends between the two beats of a ReadData is parked until the read's beat 1 has left fab_rdat, and it holds an entry of the outstanding-snoop table while its read-done still stands in the receive queue. Eight such snoops filled the table, S0 stopped at a ninth snoop sent ahead of their beat 1s, and no read-done behind it could be taken, so the receive queue and the link hung (bench run park_full on the RTL of commit e2832e0). The RTL's snoop priorities (answers ahead of requests at both transmit FIFOs, a released park ahead of the snoop in S2) and its parking had not been model-checked.
      - minor
-     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification states the early release (commit 3c56e1f). The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, kept in tb/open_runs.txt and listed in signoff/pending), which needs an interface decision and is open.
+     - While S0 waits at a snoop for a table entry, the snoop resolver lets one snoop parked between beats at a time go on toward the L2 ahead of its read (commit 22ddb5e), and the L2 answers it from its state before the read, as for a snoop sent ahead of beat 0. It takes at least five snoops that break the home rules at once, since at most three table entries wait for requests in front of R1. The built pipeline model holds the RTL's priorities and parking and finds no other deadlock with one and two table entries (copy-backs with one line only). The interface specification states the early release (commit 3c56e1f). The same stop still hangs after a link reset whose four kept answers wait for their CopyBackAcks behind a ninth snoop (bench test keep_full, listed in signoff/pending for release 1.0), which needed an interface decision. The keep-line fix of rows EC-1 to EC-5 removes it, as an ECO in release 1.1 and in the design of release 1.2.
      - Bench run park_full, which hung before the fix and passes after it. Built pipeline model runs built_one_line, built_two_lines and built_between, and the variant built_park_full, which deadlocks without the release (runs/snoop_parking.rst).
    * - RV-2
      - The sign-off command's mutants check left mutant 26 alive in every run. It inverts one bit of the dropped-snoop state in the old-snoop line hold of place 2 of the outstanding-snoop table, so a read of the line of an old-session snoop in that place can reach the home while the L2 still owes the snoop's answer (the case of M-3). The reset run's case held a single old snoop, which always takes place 0, so a hold lost in places 1 to 7 showed in no run.
@@ -238,7 +238,7 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-6
      - In every OCC capture run on the layout of commit 40e15b0, 2,128 unloaded bits (266 flops on chains 0 to 8 and 13 of OCC A, in each of the 8 captures) were unknown in both the held and the toggled run, so the unload comparison could not see them. With scan_in held, that layout's chain order loads a state in which the first capture pulse starts reads of copy-back SRAMs 0 to 3 and of tracker word SRAM 0, and the second pulse takes their data into the data part of FIFO entry 5 and into a_tid of the read return. No pattern writes those words, and the load writes the SRAMs at unknown addresses, so a tester cannot know the captured values either. The run at commit 202ce84, on an earlier layout, loaded a state whose reads start on the second pulse, and showed none.
      - minor
-     - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7) is the alternative to masking, and is not yet synthesized or laid out.
+     - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7, kept as eco/proposed/capture_x.patch since commit 4ec2f5e) is the alternative to masking. It is not applied.
      - The OCC capture run on the netlist of commit 40e15b0 (2,128 bits unknown in 266 flops, all known with the SRAM words set, 142,848 bits compared), and its bad inputs scan_enable_tied_high and capture_d_undriven, which fail (run record *Unknown bits in the OCC capture runs*).
    * - RV-7
      - The sign-off command's mutants check left control-logic mutant 90 alive. It stops one tracker entry's R1 line-match bit (entry 30 in the check's netlist) from being reloaded from the head of the request buffer, so the bit keeps the compare made when R2 wrote the entry. A read of the line of a copy-back in that entry, written while another line stood at the head, is then allocated before the CopyBackAck, and the home holds two requests of the agent for one line. None of the earlier runs failed with the mutant on.
@@ -250,11 +250,37 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - minor
      - No RTL change, for the same reason. Bench run kept_snoop keeps two answers across a link reset with COPYBACK_CREDITS 1 and the acknowledgements held, so one stays unsent, snoops a line that the L2 does not hold, and then has the home resend its snoops of both kept lines, which must be answered with the kept data.
      - Bench run kept_snoop, which fails on mutant 98 in the reference model and in its own checks. The mutants check at commit 2ae5e0b, as for mutant 90.
+   * - RV-8
+     - README.rst and the run record *Tracker size from the first synthesis* did not parse as reStructuredText. docutils reported unexpected indentation and a malformed table in the README's tables of targets, and text in a column margin in the record's table of sizes, so those tables did not render. No check parsed the pages.
+     - minor
+     - ``make rst-check`` parses every tracked .rst file with docutils at report level warning, and fails on any message with its file, line and text. The record's table has a wider column. README.rst is rewritten for release 1.2, and its messages stay until then.
+     - ``make rst-check``, which at the commit of this row fails on README.rst alone (8 messages), and ``make rst-check-bad``, which must see it fail on a page with four faults.
+   * - RV-9
+     - README.rst and the ECO 3 record named the folder beside the checkout that holds the locked limits, where the lock check of the clean sign-off run was not applicable. The repository must build and read without that folder.
+     - minor
+     - The ECO 3 record says only that the lock check was not applicable in that run. README.rst is rewritten for release 1.2.
+     - A search of every tracked file for the folder's name, which at the commit of this row finds it in README.rst alone.
+   * - RV-10
+     - The integration notes, the interface specification, row EC-4 and the open list stated that no change of the agent alone avoids the keep_starved hang. The protocol models checked two agent-side fixes, fix A alone and fixes A and B, and both deadlock against a home that spends every slot credit on snoops. The rest was an argument from the traces, and the home's owner is asked to accept a rule on its strength.
+     - minor
+     - Each document says what was run and that the rest is an argument. *Vervain-RA interface*, section Why the home keeps a slot credit, gives the model runs and writes the argument out step by step from the specification's own rules, with what it assumes.
+     - Message model runs message_keep_fix_a, message_keep_fix_ab and message_keep_fix_ab_acks_first (deadlock) and message_keep_fix_ab_ack_slot (pass), guide *Protocol models*. No run checks the argument itself.
+   * - RV-11
+     - The ECO 3 record said that the OCC capture runs on the ECO's database compared all 142,848 bits. That is the figure of the 1.0 database. The ECO's chains hold 36 more scan flops, and the clean ``make signoff`` of commit 2f42414 unloaded 144,384 bits on the ECO's database.
+     - minor
+     - The record gives 144,384 bits for the ECO's database and 142,848 for the 1.0 database, and the peak memory as sampled. Its other figures were checked against the console log of the same run where the log gives them.
+     - The console log of the clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 2f42414 (``unload_unknowns: PASS, all 144384 bits known with every SRAM word set`` on the ECO's database).
+   * - RV-12
+     - A kept answer's CopyBackAck that link receive drops for want of a receive-queue slot acknowledges nothing, and the specification has the kept answer wait for the next link reset. A second CopyBackAck of the same tag then raised the keep line's acknowledgement level in link receive of release 1.1, and so acknowledged the kept answer, as a probe run of the link receive unit testbench showed. Both messages break the home rules (slot credits, one CopyBackAck for each CopyBack).
+     - minor
+     - Link receive ignores the repeated CopyBackAck after a dropped one, as the specification requires. It acknowledges nothing and is counted in HOME_ERRORS, and the kept answer waits for the next link reset.
+     - Bench run repeat_after_drop, added with the fix. It is not in the run list at the commit of this row, which records no result of it.
+
 
 Review of ECO 1
 ---------------
 
-The change that removes the keep-line deadlock of bench run keep_full (release 1.1) was reviewed before its RTL was written, from the requirements, the interface specification and the proposed change alone, by working the keep_full sequence, repeated link resets, an agent reset, full throughput, a credit-starved home and low copy-back credits through it. The first proposal took a kept answer's CopyBackAck ahead of the receive queue through a toggle per keep line, and let copy-backs leave the last copy-back credit to kept answers. The rows give what the review showed and what the change now does.
+The change that removes the keep-line deadlock of bench run keep_full (release 1.1 as an ECO, release 1.2 in its design) was reviewed before its RTL was written, from the requirements, the interface specification and the proposed change alone, by working the keep_full sequence, repeated link resets, an agent reset, full throughput, a credit-starved home and low copy-back credits through it. The first proposal took a kept answer's CopyBackAck ahead of the receive queue through a toggle per keep line, and let copy-backs leave the last copy-back credit to kept answers. The rows give what the review showed and what the change now does.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +307,10 @@ The change that removes the keep-line deadlock of bench run keep_full (release 1
      - Each keep line crosses as a level that the resent header clears and the acknowledgement sets, and the agent side acts only on a rising edge of it while the line waits for its acknowledgement. The link reset's clear is a falling edge and never acts.
      - Bench runs keep_reset and keep_agent_reset, which send the acknowledgements 0 to 7 link cycles before the link reset and at four offsets of the agent reset.
    * - EC-4
-     - A home that spends every slot credit on snoops while it owes the acknowledgements of kept answers can send none of them. The receive queue holds only snoops, its head waits for a table entry, and the agent hangs with any agent-side change, since slot credits serve every message kind and a keep line is freed only by an acknowledgement. A rule that keeps one credit for any CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, can take it.
+     - A home that spends every slot credit on snoops while it owes the acknowledgements of kept answers can send none of them. The receive queue holds only snoops, its head waits for a table entry, and the agent hangs. The message model deadlocks against such a home with fix A alone and with fixes A and B. That no other agent-side change avoids it is argued, not model-checked, from the interface's own rules: slot credits serve every message kind, and a keep line is freed only by an acknowledgement (*Vervain-RA interface*, section Why the home keeps a slot credit, with the argument's assumptions). A rule that keeps one credit for any CopyBackAck is not enough, because a copy-back's acknowledgement, which takes effect in queue order, can take it.
      - serious
      - A home rule, which the home's owner must accept: the home sends any message other than the CopyBackAck of a resent CopyBack with a tag from 124 to 127 only while it holds at least two slot credits. The agent returns a single freed slot by CreditReturn without waiting for more.
-     - Message model runs message_keep_fix_ab (deadlock with fix A and B and a free home) and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets (pass with the home keeping a slot credit), each under make eco-model. The model, at one tag and one credit, lets the home keep its last credit for any CopyBackAck, a weaker rule that allows more home behaviour, so its pass covers the rule as stated at that size. Bench run keep_slots passes with 63 snoops queued ahead of the acknowledgements, and keep_starved, whose home breaks the rule, hangs and stays in the open runs.
+     - Message model runs message_keep_fix_a and message_keep_fix_ab (deadlock with fix A, and with fixes A and B, and a free home) and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets (pass with the home keeping a slot credit), each under make eco-model. The model, at one tag and one credit, lets the home keep its last credit for any CopyBackAck, a weaker rule that allows more home behaviour, so its pass covers the rule as stated at that size. Bench run keep_slots passes with 63 snoops queued ahead of the acknowledgements, and keep_starved, whose home breaks the rule, hangs and stays in the open runs.
    * - EC-5
      - The proposed text covered a snoop and an acknowledgement that are both in the receive queue, but not a snoop already at the L2, and it kept the sentence that a snoop and a CopyBackAck never take effect in one agent cycle, which no longer holds for kept answers. It did not say that reads behind a copy-back held for a kept answer's credit wait with it.
      - minor
