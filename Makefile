@@ -153,6 +153,18 @@ $(B)/cts/congestion.rpt: $(B)/cts/reports.stamp
 
 reports: $(B)/cts/insertion.rpt $(B)/cts/congestion.rpt
 
+# Congestion map of the clock-repaired placement's global routes, with the
+# flow's track shares and no extra iterations, and its picture
+.PHONY: congestion-map
+congestion-map: $(B)/global_route/congestion_map.png
+$(B)/global_route/congestion.stamp: $(B)/cts_repair/$(DESIGN).odb FORCE
+	$(call stamp,flow/congestion_map.tcl flow/common.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/global_route.tcl \
+	  flow/settings/congestion_map.tcl $(B)/cts_repair/$(DESIGN).odb $(SDC_FILES) $(PNR_HOOKS))
+$(B)/global_route/congestion_map.rpt: $(B)/global_route/congestion.stamp
+	CONGESTION_REPORT=$@ $(call run_pnr,flow/congestion_map.tcl,$(B)/global_route/congestion_map.log)
+$(B)/global_route/congestion_map.png: $(B)/global_route/congestion_map.rpt scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $< $@
+
 # Layout picture, from the DEF
 picture: $(B)/cts/$(DESIGN).png
 $(B)/cts/picture.stamp: $(B)/cts/$(DESIGN).odb FORCE
