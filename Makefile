@@ -339,6 +339,16 @@ floorplan-check-bad:
 	  echo "floorplan check passed a bad layout"; exit 1; fi
 	grep -E 'check_floorplan: [0-9]+ items, [1-9][0-9]* failed' $(CI_OUT)/floorplan_check_bad.log
 
+# Pin table of release 1.0 from the routed DEF of a build of its commit:
+# make pin-table PIN_DEF=<that checkout>/build/flow/final/vervain_ra.def
+PIN_TABLE := flow/settings/pins.tsv
+PIN_COMMIT ?= fa32bf2
+PIN_DEF_LABEL ?= build/flow/final/$(DESIGN).def
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_DEF)" || { echo "pin-table: set PIN_DEF to the routed DEF of commit $(PIN_COMMIT)"; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_DEF) --commit $(PIN_COMMIT) --label "$(PIN_DEF_LABEL)" --out $(PIN_TABLE)
+
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb
 	$(PIN) signoff run signoff/vervain_ra.toml --early $(B)/cts/$(DESIGN).def --out $(CI_OUT)/early -j $(CHECK_JOBS)
