@@ -90,7 +90,7 @@ $(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/stamp
 	$$(call run_pnr,flow/$(1).tcl,$(B)/$(1)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,synth/$(DESIGN).v))
+$(eval $(call layout_stage,floorplan,synth/$(DESIGN).v,flow/settings/pins.tsv))
 $(eval $(call layout_stage,pdn,floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_swap,pdn/$(DESIGN).odb))
 $(eval $(call layout_stage,place,scan_swap/$(DESIGN).odb))

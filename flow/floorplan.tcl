@@ -293,43 +293,96 @@ foreach name [concat $copyback_macros $read_data_macros $tracker_macros] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: split a stretch of an edge among groups of ports in order, by
-# their pin counts
-proc constrain_pin_groups {edge low high groups} {
-  set counts {}
-  set total 0
-  foreach group $groups {
-    set ports [get_ports $group]
-    lappend counts [llength $ports]
-    incr total [llength $ports]
+# Read the pin table of release 1.0
+set table_file [open $pin_table r]
+set table_lines [split [read $table_file] \n]
+close $table_file
+set table_columns {pin direction side layer x_min y_min x_max y_max}
+set header ""
+set pin_rows [dict create]
+set line_number 0
+foreach line $table_lines {
+  incr line_number
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  set position $low
-  foreach group $groups count $counts {
-    set length [expr {($high - $low) * $count / double($total)}]
-    set names [lmap port [get_ports $group] {get_full_name $port}]
-    set_io_pin_constraint -pin_names $names -region $edge:$position-[expr {$position + $length}]
-    puts [format "Pins %s on %s %.1f-%.1f (%d)" $group $edge $position [expr {$position + $length}] $count]
-    set position [expr {$position + $length}]
+  set fields [split $line \t]
+  if {$header eq ""} {
+    set header $fields
+    if {$header ne $table_columns} {
+      error "$pin_table:$line_number: columns $header, not $table_columns"
+    }
+    continue
+  }
+  if {[llength $fields] != [llength $table_columns]} {
+    error "$pin_table:$line_number: [llength $fields] fields, not [llength $table_columns]"
+  }
+  lassign $fields name direction side layer x0 y0 x1 y1
+  foreach value [list $x0 $y0 $x1 $y1] {
+    if {![string is entier -strict $value]} {
+      error "$pin_table:$line_number: coordinate $value of $name is not a whole number of DEF units"
+    }
+  }
+  if {[dict exists $pin_rows $name]} {
+    error "$pin_table:$line_number: $name has a second row"
+  }
+  dict set pin_rows $name [list $direction $side $layer $x0 $y0 $x1 $y1]
+}
+if {![dict size $pin_rows]} {
+  error "$pin_table holds no pins"
+}
+puts "Pin table $pin_table: [dict size $pin_rows] pins"
+
+# Match the table and the ports both ways
+set tech [[ord::get_db] getTech]
+set mismatches {}
+dict for {name row} $pin_rows {
+  lassign $row direction side layer
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend mismatches "table row $name has no port"
+  } elseif {[$bterm getIoType] ne $direction} {
+    lappend mismatches "port $name is [$bterm getIoType], the table has $direction"
+  }
+  if {[$tech findLayer $layer] eq "NULL"} {
+    lappend mismatches "table row $name names an unknown layer $layer"
   }
 }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pin_rows [$bterm getName]]} {
+    lappend mismatches "port [$bterm getName] has no table row"
+  }
+}
+if {[llength $mismatches]} {
+  foreach mismatch $mismatches {
+    puts "Pin table mismatch: $mismatch"
+  }
+  error "[llength $mismatches] mismatches between the netlist's ports and $pin_table"
+}
 
-# Clock pins first, fixed in the middle of the north edge between the
-# tracker SRAMs
-set north_low [expr {$copyback_x + $tracker_width + $macro_halo}]
-set north_high [expr {$tracker_east_x - $macro_halo}]
-set middle [expr {($north_low + $north_high) / 2.0}]
-set clock_span [expr {$clock_pin_pitch * ([llength $clock_pins] - 1)}]
-set x [expr {$middle - $clock_span / 2.0}]
-array set pin_x {}
-foreach port $clock_pins {
-  set pin_x($port) $x
-  place_pin -pin_name $port -layer $clock_pin_layer -location [list $x $die_height] -force_to_die_boundary
-  puts [format "Pin %s at %.2f on the north edge" $port $x]
-  set x [expr {$x + $clock_pin_pitch}]
+# Place every signal and clock pin as the table gives it. The shapes go
+# straight into the database so that each keeps its exact rectangle, and
+# FIRM is the database's status that DEF writes as FIXED.
+set sides [dict create]
+dict for {name row} $pin_rows {
+  lassign $row direction side layer x0 y0 x1 y1
+  set bpin [odb::dbBPin_create [$block findBTerm $name]]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+  dict incr sides "$side $layer"
+}
+dict for {place count} [lsort -stride 2 $sides] {
+  puts "Pins on the [lindex $place 0] edge on [lindex $place 1]: $count"
 }
 
 # Keep each clock switch in a small region under its clock pin
 foreach {port root} $clock_roots {
+  lassign [dict get $pin_rows $port] direction edge layer pin_left pin_bottom pin_right pin_top
+  set pin_x [expr {($pin_left + $pin_right) / 2.0 / $dbu}]
+  puts [format "Pin %s at %.3f on the %s edge" $port $pin_x $edge]
   set area 0.0
   set members {}
   foreach inst [$block getInsts] {
@@ -343,8 +396,8 @@ foreach {port root} $clock_roots {
     error "no cells under the clock root $root"
   }
   set side [expr {max($clock_root_least_side, sqrt($area / $clock_root_density))}]
-  set x0 [snap_x [expr {$pin_x($port) - $side / 2.0}]]
-  set x1 [snap_x [expr {$pin_x($port) + $side / 2.0}] up]
+  set x0 [snap_x [expr {$pin_x - $side / 2.0}]]
+  set x1 [snap_x [expr {$pin_x + $side / 2.0}] up]
   set y1 [expr {$core_top - $row_height}]
   set y0 [expr {$y1 - $row_height * ceil($side / $row_height)}]
   set region [odb::dbRegion_create $block ${root}_region]
@@ -358,26 +411,6 @@ foreach {port root} $clock_roots {
   puts [format "Region of %s: %d cells, %.1f um2, in %.2f-%.2f x %.2f-%.2f" \
     $root [llength $members] $area $x0 $x1 $y0 $y1]
 }
-
-# Fabric on the west edge, read data and snoop responses north of the
-# copy-back block, which only the write data passes
-set keep $pin_corner_keepout
-constrain_pin_groups left [expr {$copyback_top + $macro_halo}] [expr {$die_height - $keep}] $west_north_groups
-constrain_pin_groups left $keep $copyback_top $west_south_groups
-
-# Link on the east edge, receive beside the read-data block
-constrain_pin_groups right [expr {$read_data_top + $macro_halo}] [expr {$die_height - $keep}] $east_north_groups
-constrain_pin_groups right $keep $read_data_top $east_south_groups
-
-# Register port, resets and test on the north edge, on both sides of the
-# clock pins
-set clock_low [expr {$middle - $clock_span / 2.0 - $clock_pin_pitch}]
-set clock_high [expr {$middle + $clock_span / 2.0 + $clock_pin_pitch}]
-constrain_pin_groups top $north_low $clock_low [lrange $north_groups 0 1]
-constrain_pin_groups top $clock_high $north_high [lrange $north_groups 2 end]
-
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-  -corner_avoidance $keep -min_distance 2 -min_distance_in_tracks
 
 save_checkpoint floorplan
 report_stage floorplan

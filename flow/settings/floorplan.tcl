@@ -50,28 +50,15 @@ set channel_density 0.5
 set west_channel_modules {ra_fabric_port}
 set east_channel_modules {ra_link_rx}
 
-# Pins: layers by edge, and the groups of each edge in data-flow order
+# Pins: every signal and clock pin stands where release 1.0 placed it, as
+# the pin table gives it. The floorplan check holds the edge layers.
+set pin_table flow/settings/pins.tsv
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
-set pin_corner_keepout 3.0
-set west_north_groups {{fab_req_*} {fab_snp_*} {fab_srsp_*} {fab_rdat_*}}
-set west_south_groups {{fab_wdat_*}}
-set east_north_groups {{lnk_tx_*}}
-set east_south_groups {{lnk_rx_*}}
-set north_groups {
-  {reg_* cfg_rst_n}
-  {agent_rst_n}
-  {link_rst_n}
-  {test_mode scan_en scan_in* scan_out*}
-}
 
-# Clock pins in the middle of the north edge, scan_clk among them, each
-# over the clock switch at the root of its tree. The switches sit in small
-# regions just inside the edge, so the scan_clk fork to all three is short
-# and its branches match.
-set clock_pins {agent_clk scan_clk cfg_clk link_clk}
-set clock_pin_layer M5
-set clock_pin_pitch 6.0
+# Each clock switch sits in a small region just inside the north edge, under
+# its own clock pin, so the scan_clk fork to all three is short and its
+# branches match
 set clock_roots {agent_clk u_occ_agent cfg_clk u_cfg_clock_switch link_clk u_occ_link}
 set clock_root_density 0.3
 set clock_root_least_side 3.0
