@@ -331,13 +331,19 @@ floorplan-check: $(B)/cts/$(DESIGN).odb
 	@mkdir -p $(CI_OUT)
 	FLOORPLAN_DEF=$(B)/cts/$(DESIGN).def $(CHECK_FLOORPLAN) 2>&1 | tee $(CI_OUT)/floorplan_check.log
 
-# The same check must fail on a layout that breaks the targets
-floorplan-check-bad:
+# The same check must fail on a layout that breaks the targets, and on the
+# trial tree's layout with one pin moved along its edge
+floorplan-check-bad: $(B)/cts/$(DESIGN).odb
 	@mkdir -p $(CI_OUT)
 	if FLOORPLAN_DEF=tests/cases/floorplan_bad/vervain_ra.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad/settings \
 	   $(CHECK_FLOORPLAN) > $(CI_OUT)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad layout"; exit 1; fi
 	grep -E 'check_floorplan: [0-9]+ items, [1-9][0-9]* failed' $(CI_OUT)/floorplan_check_bad.log
+	if FLOORPLAN_DEF=$(B)/cts/$(DESIGN).def FLOORPLAN_EDIT=tests/cases/floorplan_pin_moved/move_pin.tcl \
+	   $(CHECK_FLOORPLAN) > $(CI_OUT)/floorplan_check_moved_pin.log 2>&1; then \
+	  echo "floorplan check passed a moved pin"; exit 1; fi
+	grep -E 'check_floorplan: [0-9]+ items, 1 failed' $(CI_OUT)/floorplan_check_moved_pin.log
+	grep -E 'FAIL  pins/table: 1 pins off the table, such as fab_req_valid is M6' $(CI_OUT)/floorplan_check_moved_pin.log
 
 # Pin table of release 1.0 from the routed DEF of a build of its commit:
 # make pin-table PIN_DEF=<that checkout>/build/flow/final/vervain_ra.def

@@ -101,6 +101,10 @@ if {$value ne ""} {
     set ok [regexp {^M(\d+)-M(\d+)$} $value -> lowest highest]
     verdict settings/signal_layers [expr {$ok && $lowest >= 1 && $highest <= $top_signal_layer}] "$value (signals on M1 to M$top_signal_layer)"
 }
+set pin_table [setting pin_table]
+if {$pin_table ne "" && [file pathtype $pin_table] eq "relative"} {
+    set pin_table [file join $root $pin_table]
+}
 set value [setting scan_chains]
 if {$value ne ""} {
     verdict settings/scan_chains [expr {$value == $target_chains}] "$value (target $target_chains)"
@@ -132,6 +136,15 @@ if {[catch {
     finish
 }
 set block [ord::get_db_block]
+
+# Apply an edit of a bad case to the layout, where FLOORPLAN_EDIT names one
+if {[info exists ::env(FLOORPLAN_EDIT)]} {
+    puts "check_floorplan: applying $::env(FLOORPLAN_EDIT)"
+    if {[catch {source $::env(FLOORPLAN_EDIT)} message]} {
+        verdict layout/edit 0 "can't be applied: $message"
+        finish
+    }
+}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -473,6 +486,74 @@ if {[dict exists $at agent_clk] && [dict exists $at scan_clk] && [dict exists $a
         "agent_clk at [um $agent], scan_clk at [um $scan], link_clk at [um $link] um"
 } else {
     verdict pins/scan_clk 0 "a clock port is missing"
+}
+
+# Pins: each exactly as the pin table gives it
+proc read_pin_table {path} {
+    set columns {pin direction side layer x_min y_min x_max y_max}
+    set rows [dict create]
+    set header ""
+    set source ""
+    set number 0
+    set file [open $path r]
+    foreach line [split [read $file] \n] {
+        incr number
+        if {[string match "# Source:*" $line]} { set source [string trim [string range $line 9 end]] }
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {$header eq ""} {
+            set header $fields
+            if {$header ne $columns} { error "line $number: columns $header, not $columns" }
+            continue
+        }
+        if {[llength $fields] != [llength $columns]} { error "line $number: [llength $fields] fields" }
+        lassign $fields name direction side layer x0 y0 x1 y1
+        foreach value [list $x0 $y0 $x1 $y1] {
+            if {![string is entier -strict $value]} { error "line $number: coordinate $value of $name" }
+        }
+        if {[dict exists $rows $name]} { error "line $number: $name has a second row" }
+        dict set rows $name [list $layer $x0 $y0 $x1 $y1]
+    }
+    close $file
+    if {![dict size $rows]} { error "no rows" }
+    return [list $source $rows]
+}
+if {$pin_table eq ""} {
+    verdict pins/table 0 "no pin table is set"
+} elseif {[catch {read_pin_table $pin_table} table]} {
+    verdict pins/table 0 "$pin_table can't be read: $table"
+} else {
+    lassign $table source rows
+    puts "check_floorplan: pin table $pin_table, [dict size $rows] pins, from $source"
+    set off {}
+    set matched 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [plain [$bterm getName]]
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![dict exists $rows $name]} {
+            lappend off "port $name has no table row"
+            continue
+        }
+        set want [dict get $rows $name]
+        dict unset rows $name
+        if {[llength $shapes] != 1} {
+            lappend off "$name has [llength $shapes] pin shapes, the table one"
+        } elseif {[lindex $shapes 0] ne $want} {
+            lappend off "$name is [lindex $shapes 0 0] ([join [lrange [lindex $shapes 0] 1 end]]), the table [lindex $want 0] ([join [lrange $want 1 end]])"
+        } else {
+            incr matched
+        }
+    }
+    foreach name [dict keys $rows] {
+        lappend off "table row $name has no port"
+    }
+    verdict pins/table [expr {![llength $off]}] [expr {[llength $off] ? "[llength $off] pins off the table, such as [join [lrange $off 0 3] {; }]" : "$matched pins on the layer and at the rectangle of the table, in DEF units"}]
 }
 
 # Scan chains

@@ -4,8 +4,8 @@
 # overlap, a read-data SRAM turned on its side and out of the core, a flop in
 # a macro halo, macro supplies on no net, a fabric pin on the east edge, a
 # link pin on M5, scan_clk outside the PLL clocks, one chain of 32, clocked
-# straight from a port, and settings off the plan. The check must exit with
-# status 1 when run from the project root as
+# straight from a port, settings off the plan, and pins off the pin table.
+# The check must exit with status 1 when run from the project root as
 #   FLOORPLAN_SETTINGS=tests/cases/floorplan_bad/settings \
 #   FLOORPLAN_DEF=tests/cases/floorplan_bad/vervain_ra.def \
 #   openroad -no_splash -exit scripts/check_floorplan.tcl
