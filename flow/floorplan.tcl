@@ -364,8 +364,8 @@ if {[llength $mismatches]} {
 }
 
 # Place every signal and clock pin as the table gives it. The shapes go
-# straight into the database so that each keeps its exact rectangle, and
-# FIRM is the database's status that DEF writes as FIXED.
+# straight into the database, because place_pin widens the 69-unit M6 pins
+# of release 1.0 to 70 units. FIRM is the status that DEF writes as FIXED.
 set sides [dict create]
 dict for {name row} $pin_rows {
   lassign $row direction side layer x0 y0 x1 y1

@@ -23,7 +23,7 @@ east      M4     388    643
 east      M6     255
 ========  =====  =====  =====
 
-The floorplan now reads the table, stops when a port has no row or a row has no port or the directions differ, and writes each pin's shape into the database with FIRM status, which DEF writes as FIXED. With the row of scan_en taken out and a row for a port that the netlist lacks, it stopped with two mismatches and wrote no checkpoint. The regions of the clock roots are centred on the clock pins of the table (68.892 um for agent_clk), where release 1.0 used the requested point (68.91 um), so each region edge can differ by one site from 1.0.
+The floorplan now reads the table, stops when a port has no row or a row has no port or the directions differ, and writes each pin's shape into the database with FIRM status, which DEF writes as FIXED. It does not call place_pin, which on the floorplan of this branch turned the 69-unit M6 rectangle of fab_rdat_data[100] into a 70-unit one (the M5 clock pin kept its shape). With the row of scan_en taken out and a row for a port that the netlist lacks, it stopped with two mismatches and wrote no checkpoint. The regions of the clock roots are centred on the clock pins of the table (68.892 um for agent_clk), where release 1.0 used the requested point (68.91 um), so each region edge can differ by one site from 1.0.
 
 Checks
 ------
