@@ -90,7 +90,7 @@ $(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/stamp
 	$$(call run_pnr,flow/$(1).tcl,$(B)/$(1)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,synth/$(DESIGN).v))
+$(eval $(call layout_stage,floorplan,synth/$(DESIGN).v,flow/settings/pins.tsv))
 $(eval $(call layout_stage,pdn,floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_swap,pdn/$(DESIGN).odb))
 $(eval $(call layout_stage,place,scan_swap/$(DESIGN).odb))
@@ -332,13 +332,53 @@ floorplan-check: $(B)/cts/$(DESIGN).odb
 	@mkdir -p $(CI_OUT)
 	FLOORPLAN_DEF=$(B)/cts/$(DESIGN).def $(CHECK_FLOORPLAN) 2>&1 | tee $(CI_OUT)/floorplan_check.log
 
-# The same check must fail on a layout that breaks the targets
-floorplan-check-bad:
+# The same check must fail on a layout that breaks the targets, and on the
+# trial tree's layout with one pin moved along its edge
+floorplan-check-bad: $(B)/cts/$(DESIGN).odb
 	@mkdir -p $(CI_OUT)
 	if FLOORPLAN_DEF=tests/cases/floorplan_bad/vervain_ra.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad/settings \
 	   $(CHECK_FLOORPLAN) > $(CI_OUT)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad layout"; exit 1; fi
 	grep -E 'check_floorplan: [0-9]+ items, [1-9][0-9]* failed' $(CI_OUT)/floorplan_check_bad.log
+	if FLOORPLAN_DEF=$(B)/cts/$(DESIGN).def FLOORPLAN_EDIT=tests/cases/floorplan_pin_moved/move_pin.tcl \
+	   $(CHECK_FLOORPLAN) > $(CI_OUT)/floorplan_check_moved_pin.log 2>&1; then \
+	  echo "floorplan check passed a moved pin"; exit 1; fi
+	grep -E 'check_floorplan: [0-9]+ items, 1 failed' $(CI_OUT)/floorplan_check_moved_pin.log
+	grep -E 'FAIL  pins/table: 1 pins off the table, such as fab_req_valid is M6' $(CI_OUT)/floorplan_check_moved_pin.log
+
+# Pin table of release 1.0 from the routed DEF of a build of its commit:
+# make pin-table PIN_DEF=<that checkout>/build/flow/final/vervain_ra.def
+PIN_TABLE := flow/settings/pins.tsv
+PIN_COMMIT ?= fa32bf2
+PIN_DEF_LABEL ?= build/flow/final/$(DESIGN).def
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_DEF)" || { echo "pin-table: set PIN_DEF to the routed DEF of commit $(PIN_COMMIT)"; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_DEF) --commit $(PIN_COMMIT) --label "$(PIN_DEF_LABEL)" --out $(PIN_TABLE)
+
+# Compare a hand-off abstract with a reference abstract: the outline and
+# every pin's name, direction, layer and rectangle. Give the 1.0 abstract as
+# the reference, from a build of commit fa32bf2 (make layout handoff).
+LEF_REFERENCE ?=
+LEF_CHECKED ?= $(H)/$(DESIGN).lef
+COMPARE_LEF = python3 scripts/compare_lef.py
+.PHONY: lef-check lef-check-bad
+lef-check:
+	@mkdir -p $(CI_OUT)
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-check: set LEF_REFERENCE to the reference abstract"; exit 1; }
+	$(COMPARE_LEF) --reference $(LEF_REFERENCE) --lef $(LEF_CHECKED) 2>&1 | tee $(CI_OUT)/lef_check.log
+
+# The comparison must fail on a moved pin, and on a changed outline,
+# direction and layer and a missing and an added pin
+lef-check-bad:
+	@mkdir -p $(CI_OUT)
+	if $(COMPARE_LEF) --reference tests/cases/lef_bad/reference.lef --lef tests/cases/lef_bad/pin_moved.lef \
+	   > $(CI_OUT)/lef_check_moved.log 2>&1; then echo "LEF comparison passed a moved pin"; exit 1; fi
+	grep -E 'compare_lef: 7 reference pins, 1 differences' $(CI_OUT)/lef_check_moved.log
+	grep -E 'DIFF PIN fab_req_valid: M6 RECT 0 99.456 ' $(CI_OUT)/lef_check_moved.log
+	if $(COMPARE_LEF) --reference tests/cases/lef_bad/reference.lef --lef tests/cases/lef_bad/other_changes.lef \
+	   > $(CI_OUT)/lef_check_other.log 2>&1; then echo "LEF comparison passed a changed abstract"; exit 1; fi
+	grep -E 'compare_lef: 7 reference pins, 5 differences' $(CI_OUT)/lef_check_other.log
 
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb
