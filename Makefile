@@ -356,17 +356,18 @@ pin-table:
 	@test -n "$(PIN_DEF)" || { echo "pin-table: set PIN_DEF to the routed DEF of commit $(PIN_COMMIT)"; exit 1; }
 	python3 scripts/pin_table.py --def $(PIN_DEF) --commit $(PIN_COMMIT) --label "$(PIN_DEF_LABEL)" --out $(PIN_TABLE)
 
-# Compare a hand-off abstract with a reference abstract: the outline and
-# every pin's name, direction, layer and rectangle. Give the 1.0 abstract as
-# the reference, from a build of commit fa32bf2 (make layout handoff).
+# Compare a hand-off abstract with a reference: the outline and every pin's
+# name, direction, layer and rectangle. The reference is the pin table of
+# release 1.0 unless LEF_REFERENCE names the 1.0 abstract, from a build of
+# commit fa32bf2 (make layout handoff).
 LEF_REFERENCE ?=
 LEF_CHECKED ?= $(H)/$(DESIGN).lef
 COMPARE_LEF = python3 scripts/compare_lef.py
 .PHONY: lef-check lef-check-bad
 lef-check:
 	@mkdir -p $(CI_OUT)
-	@test -n "$(LEF_REFERENCE)" || { echo "lef-check: set LEF_REFERENCE to the reference abstract"; exit 1; }
-	$(COMPARE_LEF) --reference $(LEF_REFERENCE) --lef $(LEF_CHECKED) 2>&1 | tee $(CI_OUT)/lef_check.log
+	$(COMPARE_LEF) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE),--table $(PIN_TABLE)) --lef $(LEF_CHECKED) \
+	  2>&1 | tee $(CI_OUT)/lef_check.log
 
 # The comparison must fail on a moved pin, and on a changed outline,
 # direction and layer and a missing and an added pin
@@ -379,6 +380,9 @@ lef-check-bad:
 	if $(COMPARE_LEF) --reference tests/cases/lef_bad/reference.lef --lef tests/cases/lef_bad/other_changes.lef \
 	   > $(CI_OUT)/lef_check_other.log 2>&1; then echo "LEF comparison passed a changed abstract"; exit 1; fi
 	grep -E 'compare_lef: 7 reference pins, 5 differences' $(CI_OUT)/lef_check_other.log
+	if $(COMPARE_LEF) --table tests/cases/lef_bad/pins.tsv --lef tests/cases/lef_bad/pin_moved.lef \
+	   > $(CI_OUT)/lef_check_table.log 2>&1; then echo "LEF comparison passed a moved pin against the table"; exit 1; fi
+	grep -E 'compare_lef: 6 reference pins, 1 differences' $(CI_OUT)/lef_check_table.log
 
 # Constraints and taps of the placed design in every mode and corner
 early-checks: $(B)/cts/$(DESIGN).odb

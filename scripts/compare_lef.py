@@ -145,6 +145,34 @@ def read_lef(path):
     return macros
 
 
+def read_table(path, design):
+    # Pin table of the floorplan: die in its header, one row per signal pin
+    # in DEF units
+    size = None
+    pins = {}
+    scale = None
+    with open(path) as handle:
+        for number_of_line, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("# Die:"):
+                words = line.split(":", 1)[1].replace(";", " ").split()
+                scale = Decimal(words[words.index("per") - 1])
+                x_min, y_min, x_max, y_max = (Decimal(word) / scale for word in words[:4])
+                size = (x_max - x_min, y_max - y_min, f"{x_max - x_min} BY {y_max - y_min}")
+            elif line.startswith("#") or fields[0] == "pin":
+                continue
+            elif len(fields) != 8 or scale is None:
+                raise LefError(f"{path}:{number_of_line}: unparsed table row {line.strip()!r}")
+            else:
+                name, direction, _, layer = fields[:4]
+                box = tuple(Decimal(word) / scale for word in fields[4:])
+                pins[name] = {"direction": direction, "use": None,
+                              "shapes": [(layer, "RECT", box, " ".join(str(value) for value in box))]}
+    if size is None or not pins:
+        raise LefError(f"{path}: no die line or no pins")
+    return {design: {"name": design, "size": size, "pins": pins}}
+
+
 def shape_text(shapes):
     return "; ".join(f"{layer} {kind} {text}" for layer, kind, _, text in shapes)
 
@@ -184,18 +212,33 @@ def compare(reference, candidate):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare a LEF abstract's size and pins with a reference LEF")
-    parser.add_argument("--reference", required=True)
+    reference_source = parser.add_mutually_exclusive_group(required=True)
+    reference_source.add_argument("--reference", help="reference LEF")
+    reference_source.add_argument("--table", help="pin table of the floorplan, in place of a reference LEF")
+    parser.add_argument("--design", default="vervain_ra", help="macro name that the table describes")
     parser.add_argument("--lef", required=True)
     args = parser.parse_args()
 
     try:
-        print(f"compare_lef: reference {args.reference}")
-        reference = read_lef(args.reference)
+        if args.table:
+            print(f"compare_lef: reference pin table {args.table}")
+            reference = read_table(args.table, args.design)
+        else:
+            print(f"compare_lef: reference {args.reference}")
+            reference = read_lef(args.reference)
         print(f"compare_lef: compared {args.lef}")
         candidate = read_lef(args.lef)
     except (OSError, LefError) as error:
         print(f"compare_lef: FAIL {error}")
         sys.exit(1)
+
+    # The table holds signal pins only, so set the supply pins aside
+    if args.table:
+        for macro in candidate.values():
+            supplies = [name for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")]
+            for name in supplies:
+                del macro["pins"][name]
+            print(f"compare_lef: {len(supplies)} supply pins of {macro['name']} set aside")
 
     for name, macro in candidate.items():
         size = macro["size"][2] if macro["size"] else "no SIZE"
