@@ -1,17 +1,23 @@
 Functional ECO
 ==============
 
-Release 1.1 is the routed database of release 1.0 with the RTL patches of
-``eco/patches`` applied to it as a functional ECO. The ECO script changes
-only the logic that the patches change. Every other cell stays where it
-stands, the clock tree and the scan chains stay as they are, and only the
-changed nets are routed again. The ECO's own routed timing repair and the
-final stage of release 1.0 then run on the result.
+A functional ECO changes the logic of a released routed database without
+laying it out anew. You write the change as RTL patches in ``eco/patches``,
+and the ECO scripts change only the logic that the patches change. Every
+other cell stays where it stands, the clock tree and the scan chains stay as
+they are, and only the changed nets are routed again. The ECO's own routed
+timing repair and the final stage of the release flow then run on the
+result.
+
+The ECO flow starts from the released database of release 1.2
+(``build/flow/final/vervain_ra.odb``, built by ``make layout``). It last ran
+on the database of release 1.0, where it made release 1.1 (``Results``
+below). It has not run on the database of release 1.2.
 
 Method
 ------
 
-The patched RTL is synthesized with the script and settings of release 1.0.
+The patched RTL is synthesized with the script and settings of the release.
 Synthesis does not keep gate or net names from one run to the next, and it
 restructures logic far from a change. The released database also differs
 from its own synthesized netlist: its flops are scan flops, its clock tree,
@@ -206,9 +212,11 @@ shows there.
 Bounds
 ------
 
-These bounds were set before the first run on the patch of
-``eco/patches/10_rtl.patch``, from the patch and from the method. A result
-outside them is a fault to explain.
+Set the bounds of an ECO from its patch and from the method before its first
+run, and write them into its sign-off configuration as goals. A result
+outside them is a fault to explain. The bounds below were set for the
+keep-line patch of release 1.1 on the 1.0 database. They show what the
+method gives on a change of a few dozen registers.
 
 =================================  ============  ===========================================
 Quantity                           Bound         Reason
@@ -242,7 +250,8 @@ setup and hold slack, SS and FF    0 or more     In the functional mode, the one
 Running
 -------
 
-Build the ECO after the 1.0 layout::
+Put the patches into ``eco/patches`` (for ``patch -p1`` from the project's
+root, applied in name order) and build the ECO after the release layout::
 
     make layout
     make eco-layout
@@ -269,12 +278,24 @@ GDS and picture        ``flow/gds_merge.py``,                 ``final/vervain_ra
 cell count             ``scripts/eco_compare.py``             ``final/eco_compare.rpt``
 =====================  =====================================  ========================================
 
+An ECO is signed off with a configuration of its own in ``signoff/``, with
+the locked limits, a ``[frozen]`` table that names the released DEF and
+what must stay, and the ECO's bounds as goals. Set ``ECO_NAME`` to its name
+for the own checks (``make eco-layout-check ECO_NAME=...``). The
+configuration of release 1.1, ``signoff/vervain_ra_eco1.toml`` at commit
+4f70230, is an example.
+
 The comparison needs ``yosys-abc`` and ``z3`` on the path, and stops when
 either is missing. You can run the first stages alone with
 ``make eco-diff`` and ``make eco-change``.
 
 Results
 -------
+
+These are the runs of the flow on the database of release 1.0, for release
+1.1 (commits 96d355a to 3a6b2b8). The patches of release 1.1 left
+``eco/patches`` when the mainline took the fix into its RTL for release
+1.2, and release 1.1 rebuilds from commit 4f70230.
 
 Trial change
 ~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 # Functional ECO settings
 
-# The tightest global-route area of the released layout, near (114, 55) um
-# between the read-data register files and the core logic. A new cell whose
+# The tightest global-route area of releases 1.0 and 1.2, near (114, 55) um
+# over the read-data register files, where the nets between the link side
+# and the core cross them on M6. A new cell whose
 # connections would put it inside is placed at the nearest edge instead.
 set eco_crowded_box {104.0 45.0 124.0 65.0}
 
