@@ -91,6 +91,17 @@ proc tree_nets {net} {
   return $found
 }
 
+# Count the loads of a net
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Give each SRAM clock pin a leaf buffer of its own, driven from the level
 # above the register leaves at the point nearest the pin, so that it sees
 # about the latency of the flops around it
@@ -124,6 +135,9 @@ foreach entry $macro_clocks {
       if {$output eq "NULL" || [lsearch -exact $leaves [$output getName]] < 0} {
         continue
       }
+      if {[net_loads $candidate] >= $clock_net_loads} {
+        continue
+      }
       lassign [$load getAvgXY] ok x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
@@ -132,6 +146,9 @@ foreach entry $macro_clocks {
         set best_distance $distance
       }
     }
+  }
+  if {$feed eq $net && [net_loads $net] >= $clock_net_loads} {
+    error "no net of the tree above [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has room for its buffer"
   }
   set buffer [odb::dbInst_create $block $leaf_master clock_sram_buffer_$index]
   set leaf [odb::dbNet_create $block clock_sram_$index]

@@ -6,6 +6,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set insertion_limit 380
 
+# Loads that a clock net may drive, the constraints' fanout limit. An SRAM's
+# leaf buffer joins the nearest net above the register leaves with room.
+set clock_net_loads 32
+
 # Skew within each domain is held to 60 ps, of which routing takes 10
 set tree_max_skew 50
 
