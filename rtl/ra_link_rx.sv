@@ -144,8 +144,10 @@ module ra_link_rx
   // applied in its queue word and raises the line's level for the agent,
   // which releases the line whatever stands ahead of the message in the
   // queue. The level waits two cycles for the queue's overflow flag, so a
-  // message that the queue drops raises nothing. Any other CopyBackAck with
-  // tag 124 to 127 stays unmarked, and the agent counts it as a home error.
+  // message that the queue drops raises nothing, and the line then waits for
+  // the next link reset. Any other CopyBackAck with tag 124 to 127, a later
+  // one after a drop included, stays unmarked, and the agent counts it as a
+  // home error.
   localparam int KEEPS     = 4;
   localparam int KEEP_BASE = BUFFER_LINES - KEEPS;
 
@@ -186,6 +188,8 @@ module ra_link_rx
         end else if (keep_queued[k] && !queue_dropped) begin
           keep_waiting[k]   <= 1'b0;
           keep_ack_level[k] <= 1'b1;
+        end else if (keep_queued[k]) begin
+          keep_waiting[k] <= 1'b0;
         end
       end
     end
