@@ -301,6 +301,13 @@ A test pattern runs in this order.
 4. Each OCC synchronizes the fall, waits at least 10 ns of its PLL clock, and passes two PLL pulses. The register-port domain takes one scan_clk pulse.
 5. scan_en rises and the chains are unloaded while the next pattern shifts in.
 
+SRAMs under test
+~~~~~~~~~~~~~~~~
+
+The 18 SRAMs are not on the chains, and a shift must not change their words. While scan_en is high, no SRAM is enabled. Each wrapper gates the enables at the macro pins with scan_en: ce_in and we_in of the tracker and copy-back SRAMs, and both ports of the read-data SRAMs, wen_in on the link side and ren_in on the agent side. A shift therefore neither writes nor reads any SRAM, whatever state passes through the chains. With scan_en low every enable passes unchanged.
+
+The gates take the scan_en pin directly, not the synchronized copies in the OCCs. In shift every domain runs on scan_clk, so the link-side write port and the agent-side read port of each read-data SRAM see the same scan_en. The tester changes scan_en only with scan_clk stopped, shift timing brings it to every SRAM pin within 4.7 ns (see `Modes`_), and each OCC waits at least 10 ns after the fall before its first capture pulse, so every port sees scan_en settled at each edge that it takes. The synchronized copies are cleared by their domain's reset and follow scan_en three PLL cycles late, so they would leave the SRAMs enabled in a shift given while a reset is asserted. The gates hold no state, so they need no reset and act during a reset as well.
+
 Floorplan
 ---------
 

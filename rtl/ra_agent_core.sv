@@ -462,6 +462,7 @@ module ra_agent_core
   ra_copyback_buffer u_copyback_buffer (
     .clk            (clk),
     .rst_n          (agent_rst_sync_n),
+    .scan_en        (scan_en),
     .live           (live),
     .push_valid     (data_push_valid),
     .push_ready     (data_push_ready),

@@ -5,6 +5,7 @@ module ra_copyback_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              live,
 
   // Data FIFO
@@ -101,7 +102,8 @@ module ra_copyback_buffer
       .write      (group_write[GROUP]),
       .address    (group_address[GROUP]),
       .write_data (group_data[GROUP][64*WORD +: 64]),
-      .read_data  (group_read[GROUP][64*WORD +: 64])
+      .read_data  (group_read[GROUP][64*WORD +: 64]),
+      .scan_en    (scan_en)
     );
   end
 

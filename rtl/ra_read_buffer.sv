@@ -15,7 +15,10 @@ module ra_read_buffer
   input  logic              read_enable,
   input  logic [LINE_W-1:0] read_line,
   input  logic              read_beat,
-  output logic [BEAT_W-1:0] read_data
+  output logic [BEAT_W-1:0] read_data,
+
+  // Test, low when left open
+  input  logic              scan_en = 1'b0
 );
 
   localparam int WORDS  = BEAT_W / 64;
@@ -38,7 +41,8 @@ module ra_read_buffer
       .read_clk      (read_clk),
       .read_enable   (read_enable && (read_beat == MACRO_BEAT)),
       .read_address  (read_line),
-      .read_data     (macro_data[m])
+      .read_data     (macro_data[m]),
+      .scan_en       (scan_en)
     );
 
   end

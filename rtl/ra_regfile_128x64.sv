@@ -8,18 +8,22 @@ module ra_regfile_128x64 (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  // Test, low when left open
+  input  logic        scan_en = 1'b0
 );
 
-  // Beats are written whole, so the bit mask is tied high
+  // Block both ports in scan shift, where the shifting state would write
+  // the memory. Beats are written whole, so the bit mask is tied high.
   fakeregfile_128x64 u_macro (
     .wclk      (write_clk),
-    .wen_in    (write_enable),
+    .wen_in    (write_enable && !scan_en),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
     .rclk      (read_clk),
-    .ren_in    (read_enable),
+    .ren_in    (read_enable && !scan_en),
     .raddr_in  (read_address),
     .rdata_out (read_data)
   );

@@ -6,13 +6,18 @@ module ra_sram_128x64 (
   input  logic        write,
   input  logic [6:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  // Test, low when left open
+  input  logic        scan_en = 1'b0
 );
 
+  // Block both enables in scan shift, where the shifting state would
+  // write the SRAM
   fakeram7_128x64 u_macro (
     .clk     (clk),
-    .ce_in   (enable),
-    .we_in   (write),
+    .ce_in   (enable && !scan_en),
+    .we_in   (write && !scan_en),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)

@@ -910,7 +910,8 @@ module ra_tracker
       .write      (word_write[k]),
       .address    (word_address[k]),
       .write_data (r2_word),
-      .read_data  (word_read[k])
+      .read_data  (word_read[k]),
+      .scan_en    (scan_en)
     );
 
     assert property (@(posedge clk) disable iff (!rst_n) !(word_write[k] && word_return[k]));

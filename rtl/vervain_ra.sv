@@ -370,7 +370,8 @@ module vervain_ra #(
     .read_enable  (rdbuf_ren),
     .read_line    (rdbuf_line),
     .read_beat    (rdbuf_beat),
-    .read_data    (rdbuf_rdata)
+    .read_data    (rdbuf_rdata),
+    .scan_en      (scan_en)
   );
 
   // Link domain
