@@ -419,4 +419,4 @@ Test
 
 With test_mode high the block is under scan. test_mode is changed only while every clock is stopped or while all resets are asserted. In shift (scan_en high) every flop but the OCC's own is clocked by scan_clk, and each of the 32 chains runs from scan_in[n] to scan_out[n]. The tester stops scan_clk low whenever scan_en changes. After scan_en falls, each OCC waits at least 10 ns of its own PLL clock and then passes exactly two pulses of that clock. It passes no more until scan_en has risen and fallen again. scan_en must reach every flop, clock gate and SRAM within 10 ns of its fall. With test_mode low, scan_en must be low, scan_out is undefined and the OCCs pass their PLL clocks.
 
-The SRAMs are not on the chains. While scan_en is high, no SRAM is written or read on either port, so a shift leaves every SRAM word as it was.
+The SRAMs are not on the chains. While scan_en is high, no SRAM is written or read on either port, so a shift leaves every SRAM word as it was. While test_mode is high, every SRAM read gives zero to the logic behind it, so no unloaded bit depends on SRAM content. A capture still writes the SRAMs as the loaded state directs, so their content after a test is not defined.

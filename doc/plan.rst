@@ -304,9 +304,15 @@ A test pattern runs in this order.
 SRAMs under test
 ~~~~~~~~~~~~~~~~
 
-The 18 SRAMs are not on the chains, and a shift must not change their words. While scan_en is high, no SRAM is enabled. Each wrapper gates the enables at the macro pins with scan_en: ce_in and we_in of the tracker and copy-back SRAMs, and both ports of the read-data SRAMs, wen_in on the link side and ren_in on the agent side. A shift therefore neither writes nor reads any SRAM, whatever state passes through the chains. With scan_en low every enable passes unchanged.
+The 18 SRAMs are not on the chains. Their words hold what the last functional run, the power-up or a capture left in them, which a tester cannot know, so two rules keep that content out of the patterns. With test_mode and scan_en low, both rules pass every enable and every read word unchanged.
 
-The gates take the scan_en pin directly, not the synchronized copies in the OCCs. In shift every domain runs on scan_clk, so the link-side write port and the agent-side read port of each read-data SRAM see the same scan_en. The tester changes scan_en only with scan_clk stopped, shift timing brings it to every SRAM pin within 4.7 ns (see `Modes`_), and each OCC waits at least 10 ns after the fall before its first capture pulse, so every port sees scan_en settled at each edge that it takes. The synchronized copies are cleared by their domain's reset and follow scan_en three PLL cycles late, so they would leave the SRAMs enabled in a shift given while a reset is asserted. The gates hold no state, so they need no reset and act during a reset as well.
+While scan_en is high, no SRAM is enabled. Each wrapper gates the enables at the macro pins with scan_en: ce_in and we_in of the tracker and copy-back SRAMs, and both ports of the read-data SRAMs, wen_in on the link side and ren_in on the agent side. A shift therefore neither writes nor reads any SRAM, whatever state passes through the chains.
+
+While test_mode is high, the read data of every SRAM reaches the logic as zero. The zero is applied in the first logic behind the macros: the multiplexer that puts copy-back words into data flits, the beat multiplexer of the read-data buffer, and the tracker's word outputs, from which the read return takes the transaction ID and the resend takes the line address. A capture thus loads zero into every flop that would take SRAM read data, and the unload holds no bit that depends on SRAM content. In capture, with scan_en low, the SRAMs are still written and read as the loaded state directs.
+
+Both rules take the test pins directly, not the synchronized copies in the OCCs. In shift every domain runs on scan_clk, so the link-side write port and the agent-side read port of each read-data SRAM see the same scan_en. The tester changes scan_en only with scan_clk stopped, shift timing brings it to every SRAM pin within 4.7 ns (see `Modes`_), and each OCC waits at least 10 ns after the fall before its first capture pulse, so every port sees scan_en settled at each edge that it takes. The synchronized copies are cleared by their domain's reset and follow scan_en three PLL cycles late, so they would leave the SRAMs enabled in a shift given while a reset is asserted. test_mode is static under test. The gates hold no state, so they need no reset and act during a reset as well.
+
+The read data is held at zero rather than bypassed. A bypass that returned each SRAM's last write data in test mode would also test the logic behind the SRAMs at speed, but it needs a 64-bit register and a multiplexer for every SRAM, about 1,150 flops and 1,150 multiplexers for the 18 SRAMs, and puts a multiplexer on every read path. The layout of this release is built from synthesis in the outline of release 1.0, which the release 1.1 layout had filled to 72.1% (runs table, row ECO 3) with little setup margin left at SS, so neither the area nor the extra stage is affordable. The zero costs almost nothing, because it folds into multiplexers that are already there. The paths from the SRAMs into the logic, and the SRAMs themselves, are therefore not tested by scan. They need a memory test of their own, which this block does not have.
 
 Floorplan
 ---------

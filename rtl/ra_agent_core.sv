@@ -10,6 +10,7 @@ module ra_agent_core
   input  logic              agent_xrst_n,
   input  logic              session_open,
   input  logic              scan_en,
+  input  logic              test_mode = 1'b0,
 
   // Fabric requests
   input  logic              fab_req_valid,
@@ -288,6 +289,7 @@ module ra_agent_core
     .xrst_n               (agent_xrst_n),
     .session_open         (session_open),
     .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .live                 (live),
     .link_down            (link_down),
     .settled              (settled),
@@ -463,6 +465,7 @@ module ra_agent_core
     .clk            (clk),
     .rst_n          (agent_rst_sync_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .live           (live),
     .push_valid     (data_push_valid),
     .push_ready     (data_push_ready),

@@ -6,6 +6,7 @@ module ra_copyback_buffer
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              live,
 
   // Data FIFO
@@ -89,6 +90,7 @@ module ra_copyback_buffer
   logic              group_enable [2];
   logic              group_write [2];
   logic [LINE_W-1:0] group_address [2];
+  logic [BEAT_W-1:0] group_output [2];
   logic [BEAT_W-1:0] group_read [2];
   logic [BEAT_W-1:0] group_data [2];
 
@@ -102,10 +104,14 @@ module ra_copyback_buffer
       .write      (group_write[GROUP]),
       .address    (group_address[GROUP]),
       .write_data (group_data[GROUP][64*WORD +: 64]),
-      .read_data  (group_read[GROUP][64*WORD +: 64]),
+      .read_data  (group_output[GROUP][64*WORD +: 64]),
       .scan_en    (scan_en)
     );
   end
+
+  // Hold the read data at zero in test mode, as in the tracker
+  assign group_read[0] = test_mode ? '0 : group_output[0];
+  assign group_read[1] = test_mode ? '0 : group_output[1];
 
   // Choose this cycle's flit
   // A buffer read may start while the last flit of another pair is accepted,

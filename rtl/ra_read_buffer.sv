@@ -18,7 +18,8 @@ module ra_read_buffer
   output logic [BEAT_W-1:0] read_data,
 
   // Test, low when left open
-  input  logic              scan_en = 1'b0
+  input  logic              scan_en = 1'b0,
+  input  logic              test_mode = 1'b0
 );
 
   localparam int WORDS  = BEAT_W / 64;
@@ -54,9 +55,15 @@ module ra_read_buffer
     end
   end
 
+  // Select the beat, and hold the read data at zero in test mode as in the
+  // tracker
   always_comb begin
     for (int word = 0; word < WORDS; word++) begin
-      read_data[64*word +: 64] = beat_selected ? macro_data[WORDS + word] : macro_data[word];
+      if (test_mode) begin
+        read_data[64*word +: 64] = '0;
+      end else begin
+        read_data[64*word +: 64] = beat_selected ? macro_data[WORDS + word] : macro_data[word];
+      end
     end
   end
 

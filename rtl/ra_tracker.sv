@@ -11,6 +11,7 @@ module ra_tracker
   input  logic                       xrst_n,
   input  logic                       session_open,
   input  logic                       scan_en,
+  input  logic                       test_mode,
 
   // Link session as the core sees it
   output logic                       live,
@@ -883,10 +884,11 @@ module ra_tracker
   // read return is not reading, and the entry keeps that choice, so an
   // allocation never waits for a completion. The entry index is the address.
   // The read return and the resend read the word back.
-  logic [1:0] word_write;
-  logic [1:0] word_return;
-  logic [1:0] word_resend;
-  logic [7:0] word_address [2];
+  logic [1:0]  word_write;
+  logic [1:0]  word_return;
+  logic [1:0]  word_resend;
+  logic [7:0]  word_address [2];
+  logic [63:0] word_output [2];
 
   assign r2_bank = rr_read && !rr_read_bank;
 
@@ -910,9 +912,13 @@ module ra_tracker
       .write      (word_write[k]),
       .address    (word_address[k]),
       .write_data (r2_word),
-      .read_data  (word_read[k]),
+      .read_data  (word_output[k]),
       .scan_en    (scan_en)
     );
+
+    // Hold the read data at zero in test mode. A capture can read a word
+    // that no pattern wrote, whose content a tester cannot know.
+    assign word_read[k] = test_mode ? '0 : word_output[k];
 
     assert property (@(posedge clk) disable iff (!rst_n) !(word_write[k] && word_return[k]));
   end

@@ -216,6 +216,7 @@ module vervain_ra #(
     .agent_xrst_n          (agent_xrst_n),
     .session_open          (session_open),
     .scan_en               (scan_en),
+    .test_mode             (test_mode),
     .fab_req_valid         (fab_req_valid),
     .fab_req_ready         (fab_req_ready),
     .fab_req_data          (fab_req_data),
@@ -371,7 +372,8 @@ module vervain_ra #(
     .read_line    (rdbuf_line),
     .read_beat    (rdbuf_beat),
     .read_data    (rdbuf_rdata),
-    .scan_en      (scan_en)
+    .scan_en      (scan_en),
+    .test_mode    (test_mode)
   );
 
   // Link domain
