@@ -312,7 +312,7 @@ While test_mode is high, the read data of every SRAM reaches the logic as zero. 
 
 Both rules take the test pins directly, not the synchronized copies in the OCCs. In shift every domain runs on scan_clk, so the link-side write port and the agent-side read port of each read-data SRAM see the same scan_en. The tester changes scan_en only with scan_clk stopped, shift timing brings it to every SRAM pin within 4.7 ns (see `Modes`_), and each OCC waits at least 10 ns after the fall before its first capture pulse, so every port sees scan_en settled at each edge that it takes. The synchronized copies are cleared by their domain's reset and follow scan_en three PLL cycles late, so they would leave the SRAMs enabled in a shift given while a reset is asserted. test_mode is static under test. The gates hold no state, so they need no reset and act during a reset as well.
 
-The read data is held at zero rather than bypassed. A bypass that returned each SRAM's last write data in test mode would also test the logic behind the SRAMs at speed, but it needs a 64-bit register and a multiplexer for every SRAM, about 1,150 flops and 1,150 multiplexers for the 18 SRAMs, and puts a multiplexer on every read path. The layout of this release is built from synthesis in the outline of release 1.0, which the release 1.1 layout had filled to 72.1% (runs table, row ECO 3) with little setup margin left at SS, so neither the area nor the extra stage is affordable. The zero costs almost nothing, because it folds into multiplexers that are already there. The paths from the SRAMs into the logic, and the SRAMs themselves, are therefore not tested by scan. They need a memory test of their own, which this block does not have.
+The read data is held at zero rather than bypassed. A bypass that returned each SRAM's last write data in test mode would also test the logic behind the SRAMs at speed, but it needs a 64-bit register and a multiplexer for every SRAM, about 1,150 flops and 1,150 multiplexers for the 18 SRAMs, and puts a multiplexer on every read path. The layout of this release is built from synthesis in the outline of release 1.0, which the release 1.1 layout had filled to 72.1% (runs table, row ECO 3) with little setup margin left at SS, so neither the area nor the extra stage is affordable. The zero costs almost nothing, because it folds into multiplexers that are already there. In the synthesis of commit c410783 (``make synth``) the 512 read bits of the copy-back SRAMs and the 512 of the read-data SRAMs are taken by 256 cells each, as at commit ce3ac7a, the tracker's 20 transaction-ID bits gain one AND gate each, and each of the 36 enable pins gains one AND gate in its wrapper. The whole netlist went from 74,198 to 74,464 cells, a difference within the spread that changes elsewhere give (74,727 cells at commit 1d9428e, which changes link receive alone). The paths from the SRAMs into the logic, and the SRAMs themselves, are therefore not tested by scan. They need a memory test of their own, which this block does not have.
 
 Floorplan
 ---------
