@@ -15,7 +15,11 @@ module ra_read_buffer
   input  logic              read_enable,
   input  logic [LINE_W-1:0] read_line,
   input  logic              read_beat,
-  output logic [BEAT_W-1:0] read_data
+  output logic [BEAT_W-1:0] read_data,
+
+  // Test, low when left open
+  input  logic              scan_en = 1'b0,
+  input  logic              test_mode = 1'b0
 );
 
   localparam int WORDS  = BEAT_W / 64;
@@ -38,7 +42,8 @@ module ra_read_buffer
       .read_clk      (read_clk),
       .read_enable   (read_enable && (read_beat == MACRO_BEAT)),
       .read_address  (read_line),
-      .read_data     (macro_data[m])
+      .read_data     (macro_data[m]),
+      .scan_en       (scan_en)
     );
 
   end
@@ -50,9 +55,15 @@ module ra_read_buffer
     end
   end
 
+  // Select the beat, and hold the read data at zero in test mode as in the
+  // tracker
   always_comb begin
     for (int word = 0; word < WORDS; word++) begin
-      read_data[64*word +: 64] = beat_selected ? macro_data[WORDS + word] : macro_data[word];
+      if (test_mode) begin
+        read_data[64*word +: 64] = '0;
+      end else begin
+        read_data[64*word +: 64] = beat_selected ? macro_data[WORDS + word] : macro_data[word];
+      end
     end
   end
 
