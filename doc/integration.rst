@@ -53,7 +53,9 @@ Route no parent signal over the block. The LEF abstract closes every layer from 
 Pins
 ----
 
-Each pin sits on the die edge. The table gives each interface's stretch of edge, measured from the south-west corner, and the layers of its pins. Within a stretch the pin placer sets the order of the bits to shorten the wires to the port registers, so bits are not in index order and a bus can interleave with its valid and ready pins. Take each pin's exact place from the LEF abstract or the final DEF, and place the L2 and the PHY pins to match. The port names and widths are those of *Vervain-RA interface*, section Ports.
+Release 1.2 keeps every pin of release 1.0 exactly, with its name, layer and rectangle, so it drops in where release 1.0 sits. The floorplan places each pin from the pin table ``flow/settings/pins.tsv``, taken from the routed layout of release 1.0, the floorplan check holds the placed layout to the table, and ``make lef-check`` compares the hand-off abstract's size and pins with it (or with a 1.0 abstract given as ``LEF_REFERENCE``).
+
+Each pin sits on the die edge. The table gives each interface's stretch of edge, measured from the south-west corner, and the layers of its pins. Within a stretch the bits stand in the order that the pin placer of release 1.0 gave them to shorten the wires to the port registers, so bits are not in index order and a bus can interleave with its valid and ready pins. Take each pin's exact place from the LEF abstract or the final DEF, and place the L2 and the PHY pins to match. The port names and widths are those of *Vervain-RA interface*, section Ports.
 
 =====  ===================================  =====  ====================  ====================  ==============
 Edge   Interface                            Pins   Stretch (um)          Pins placed (um)      Layers

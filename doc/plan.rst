@@ -405,6 +405,8 @@ The fabric port came out 48% over its budget of 6,000 cells, so the west channel
 Pins
 ~~~~
 
+Release 1.2 keeps every pin of release 1.0: its name, layer, position and size. The floorplan places each signal and clock pin, fixed, from the pin table ``flow/settings/pins.tsv``, which ``scripts/pin_table.py`` wrote from the routed DEF of release 1.0 (commit fa32bf2), and stops on a port without a row or a row without a port. The sections, layers and clock positions below are those that the pin placer gave release 1.0, and the table keeps them. A port added or removed therefore needs a new table and a new place at the parent.
+
 Each fabric and link port has its register at its pin. Pins stand in data-flow order in their section, alternating between the two layers of their edge, at least two tracks apart, and 3 um clear of the die corners. The sections follow from the macro positions above. Port counts are those of *Vervain-RA interface*, section Ports. The free tracks leave out those under the supply straps, which take 12 of every 84.4 M6 tracks, 8 of every 112.5 M5 tracks and 10 of every 84.4 M7 tracks.
 
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
@@ -424,7 +426,7 @@ north  clock pins                         agent_clk, scan_clk, cfg_clk,    18.0 
 north  east of the clock pins             link_rst_n, test                 11.3    M5, M7  67     218 + 155      5.6        0.17
 =====  =================================  ===============================  ======  ======  =====  =============  =========  =======
 
-Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north edge between the tracker SRAMs is 52.6 um long. The four clock pins are placed first, in its middle, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east, with 6 um clear on each side, and the other north pins share the two stretches beside them. In the densest stretch, west of the clock pins, a layer carries one pin every 0.29 um, which is every sixth M5 track or about every fifth M7 track, twice the two-track minimum or more. Within each section the pin placer orders the pins to shorten their wires, so the bits of a bus do not stand in index order (*Vervain-RA integration notes*, section Pins, gives the placed stretches).
+Track pitches are those of the ASAP7 technology LEF, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north edge between the tracker SRAMs is 52.6 um long. The four clock pins are placed first, in its middle, in the order agent_clk, scan_clk, cfg_clk and link_clk from west to east, with 6 um clear on each side, and the other north pins share the two stretches beside them. In the densest stretch, west of the clock pins, a layer carries one pin every 0.29 um, which is every sixth M5 track or about every fifth M7 track, twice the two-track minimum or more. Within each section the pin placer of release 1.0 ordered the pins to shorten their wires, so the bits of a bus do not stand in index order (*Vervain-RA integration notes*, section Pins, gives the placed stretches).
 
 Crossing the SRAM stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~
