@@ -364,7 +364,7 @@ LEF_REFERENCE ?=
 LEF_CHECKED ?= $(H)/$(DESIGN).lef
 COMPARE_LEF = python3 scripts/compare_lef.py
 .PHONY: lef-check lef-check-bad
-lef-check:
+lef-check: $(LEF_CHECKED)
 	@mkdir -p $(CI_OUT)
 	$(COMPARE_LEF) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE),--table $(PIN_TABLE)) --lef $(LEF_CHECKED) \
 	  2>&1 | tee $(CI_OUT)/lef_check.log
