@@ -17,25 +17,3 @@ vervain_ra,setup_slack_ns,0.057386
 vervain_ra,synth_cells,72546
 vervain_ra,timed_endpoints,126413
 vervain_ra,wire_length_um,733316
-vervain_ra-eco1,bench_copyback_latency_cycles,3
-vervain_ra-eco1,bench_rx_line_cycles,2
-vervain_ra-eco1,bench_snoop_latency_cycles,2
-vervain_ra-eco1,bench_tx_line_cycles,2
-vervain_ra-eco1,cell_area_um2,13025.6
-vervain_ra-eco1,copyback_latency_change,0
-vervain_ra-eco1,core_area_um2,27337.5
-vervain_ra-eco1,die_area_um2,29115.1
-vervain_ra-eco1,die_aspect,1.5
-vervain_ra-eco1,excepted_endpoints,3926
-vervain_ra-eco1,exceptions,50
-vervain_ra-eco1,hold_slack_ns,0.001164
-vervain_ra-eco1,max_delays_ns,16.666
-vervain_ra-eco1,period_ns,0.952
-vervain_ra-eco1,power_mw,163.319
-vervain_ra-eco1,rx_line_change,0
-vervain_ra-eco1,setup_slack_ns,0.010428
-vervain_ra-eco1,snoop_latency_change,0
-vervain_ra-eco1,synth_cells,74180
-vervain_ra-eco1,timed_endpoints,126665
-vervain_ra-eco1,tx_line_change,0
-vervain_ra-eco1,wire_length_um,766147
