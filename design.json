@@ -60,10 +60,10 @@
       "+test=snoop_read,kept_in_transmit,kept_snoop",
       "+test=rx_queue,transmit_full",
       "+test=reset +verilator+rand+reset+2",
-      "+test=reset_sweep,old_snoops",
-      "+test=registers,counter_clear",
-      "+test=home_errors",
-      "+test=credits,read_after_copyback",
+      "+test=reset_sweep,old_snoops,keep_reset,keep_ack_slots",
+      "+test=registers,counter_clear,keep_agent_reset",
+      "+test=home_errors,keep_full,keep_slots,keep_ack_dropped",
+      "+test=credits,read_after_copyback,keep_mixed",
       "+test=random +seed=1",
       "+test=random +seed=5 +stalls"
     ]

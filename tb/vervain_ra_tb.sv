@@ -3022,6 +3022,138 @@ module vervain_ra_tb;
     check_ownership("after the acknowledgement rounds");
   endtask
 
+  // Run 26: the home sends the CopyBackAck of a kept answer while the
+  // receive queue is full, which breaks the slot rule once, and link
+  // receive drops it. A second CopyBackAck for the same resend then
+  // acknowledges nothing and counts once in HOME_ERRORS, so the kept answer
+  // keeps its line, tag and copy-back credit until the next link reset.
+  // COPYBACK_CREDITS 2 shows the credit: with it held, the one left is the
+  // last, which copy-backs leave to kept answers.
+  task automatic run_keep_ack_dropped();
+    addr_t line;
+    addr_t copy;
+    addr_t snooped[$];
+    int tag;
+    int resends;
+    int waited;
+    int slots_empty;
+    int acks;
+    longint ack_ps;
+    deadline_ps = now_ps() + 40_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.delay_min = 4;
+    u_home.delay_max = 4;
+    register_write(REG_COPYBACK_CREDITS, 2);
+    keep_answers(1, 8'b0000_0000, "dropped acknowledgement");
+    line = kept_lines[0];
+    tag = u_home.tag_of_line(line);
+    resends = resent_count(line);
+    check_count++;
+    if (tag < 124 || tag > 127)
+      fail($sformatf("keep ack dropped: the kept answer was resent under tag %0d, not 124 to 127", tag));
+
+    // Fill the receive queue with snoops that wait at fab_snp
+    u_l2.snp_hold_until = u_l2.cycle + 1_000_000;
+    for (int k = 0; k < 96; k++) begin
+      snooped.push_back(fresh_line());
+      u_home.send_snoop(snooped[k], 1, 0);
+    end
+    slots_empty = 0;
+    waited = 0;
+    while (slots_empty < 100 && waited < 3000) begin
+      @(posedge agent_clk);
+      waited++;
+      slots_empty = u_home.slots_held() == 0 ? slots_empty + 1 : 0;
+    end
+    check_count++;
+    if (slots_empty < 100 || u_home.slot_jobs.size() + u_home.snoop_requests.size() == 0)
+      fail($sformatf("keep ack dropped: the receive queue did not fill (home slots %0d, %0d snoops sent, %0d still to send)",
+                     u_home.slots_held(), u_home.snoops_out, u_home.slot_jobs.size() + u_home.snoop_requests.size()));
+
+    // The first CopyBackAck, without a slot
+    u_home.inject(slot_flit(copy_back_ack_slot(tag)), 0, 0);
+    ra_tb_reference::expected_link_errors++;
+    agent_cycles(60);
+    register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors,
+                    "LINK_ERRORS after a CopyBackAck of a kept answer sent with the receive queue full");
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors,
+                    "HOME_ERRORS after a CopyBackAck of a kept answer dropped by link receive");
+
+    // Drain the queue, then the second CopyBackAck within the slot rule
+    u_l2.snp_hold_until = 0;
+    `WAIT_FOR(u_home.snoops_active() == 0 && u_home.slots_held() == QUEUE_SLOTS, 3000,
+              "every snoop of the full queue answered and its slot returned")
+    acks = u_home.acks_out;
+    u_home.hold_ack_line.delete(line);
+    `WAIT_FOR(u_home.acks_out > acks, 200, "the second CopyBackAck of the kept answer")
+    ra_tb_reference::expected_home_errors++;
+    agent_cycles(80);
+    register_expect(REG_HOME_ERRORS, ra_tb_reference::expected_home_errors,
+                    "HOME_ERRORS after a second CopyBackAck for a resend whose first was dropped");
+    register_expect(REG_LINK_ERRORS, ra_tb_reference::expected_link_errors,
+                    "LINK_ERRORS after a second CopyBackAck within the slot rule");
+
+    // The keep line still holds the answer: a snoop of its line, which the
+    // L2 no longer holds, is answered with the kept data
+    touched.push_back(line);
+    u_home.send_snoop(line, 1, 0);
+    `WAIT_FOR(!u_home.snoop_pending(line), 400, "the answer to a snoop of the kept line")
+    check_count++;
+    if (!u_home.answer_had_data[line])
+      fail("keep ack dropped: a snoop of the kept line was answered without data after the second CopyBackAck, so the keep line was freed");
+
+    // The credit is still held: a copy-back may not take the one left
+    copy = fresh_dirty();
+    touched.push_back(copy);
+    void'(u_l2.copy_back(copy, 0, 0));
+    u_l2.drop_line(line);
+    if (!u_l2.read(line, 1, 0))
+      fail($sformatf("bench: kept line 0x%0h cannot be read into the L2", line));
+    agent_cycles(300);
+    check_count += 2;
+    if (u_home.copy_back_in_ps.exists(copy))
+      fail("keep ack dropped: a copy-back took a copy-back credit under COPYBACK_CREDITS 2 after the second CopyBackAck, so the kept answer's credit was freed");
+    if (u_home.beat1_ps.exists(line))
+      fail("keep ack dropped: a read of the kept line reached the home after the second CopyBackAck");
+
+    // The next link reset sends the kept answer again under its tag
+    u_home.hold_ack_line[line] = 1;
+    pulse_resets(0, 1, 0);
+    wait_session("the link reset with the kept answer of a dropped CopyBackAck");
+    waited = 0;
+    while (resent_count(line) == resends && waited < 800) begin
+      @(posedge agent_clk);
+      waited++;
+    end
+    check_count += 2;
+    if (resent_count(line) == resends)
+      fail("keep ack dropped: the kept answer was not sent again after the next link reset");
+    else if (u_home.tag_of_line(line) != tag)
+      fail($sformatf("keep ack dropped: the kept answer was sent again under tag %0d, it held tag %0d", u_home.tag_of_line(line), tag));
+    agent_cycles(150);
+    check_count++;
+    if (u_home.copy_back_in_ps.exists(copy))
+      fail("keep ack dropped: the copy-back left before the CopyBackAck of the kept answer's new resend, with COPYBACK_CREDITS 2");
+
+    // Its acknowledgement frees it, and the copy-back and the read follow
+    ack_ps = now_ps();
+    u_home.hold_ack_line.delete();
+    `WAIT_FOR(u_home.copy_back_in_ps.exists(copy) && u_l2.read_done_cycle.exists(line) && u_l2.line_idle(line), 1500,
+              "the copy-back and the read of the kept line after the kept answer's CopyBackAck")
+    check_count += 2;
+    if (u_home.copy_back_in_ps[copy] < ack_ps)
+      fail("keep ack dropped: the copy-back reached the home before the CopyBackAck of the kept answer's new resend");
+    if (u_home.beat1_ps[line] < ack_ps)
+      fail("keep ack dropped: the read of the kept line was served before the CopyBackAck of the kept answer's new resend");
+    settle(2000, "the kept answer of a dropped CopyBackAck");
+    info($sformatf("keep ack dropped: tag %0d dropped with the queue full (LINK_ERRORS 1), its second CopyBackAck counted in HOME_ERRORS, the kept answer held its line and credit and was sent again after the next link reset%s",
+                   tag, choose(error_count == errors_at_start, "", "; FAILED")));
+    register_write(REG_COPYBACK_CREDITS, 64);
+    link_reset_and_wait("COPYBACK_CREDITS 64");
+    check_ownership("after the kept answer of a dropped CopyBackAck");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -3071,6 +3203,7 @@ module vervain_ra_tb;
           "keep_slots":        run_keep_slots(1);
           "keep_starved":      run_keep_slots(0);
           "keep_ack_slots":    run_keep_ack_slots();
+          "keep_ack_dropped":  run_keep_ack_dropped();
           default:       abort($sformatf("unknown test %s", part));
         endcase
         part = "";

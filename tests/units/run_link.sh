@@ -167,6 +167,8 @@ unit_control applied_twice tb_link_rx ra_link_rx \
   's/ \&\& !keep_claim\[k\] \&\& !keep_claimed\[k\] \&\& !keep_queued\[k\]) begin/) begin/' $rx_files
 unit_control level_on_drop tb_link_rx ra_link_rx \
   's/end else if (keep_queued\[k\] \&\& !queue_dropped) begin/end else if (keep_queued[k]) begin/' $rx_files
+unit_control waiting_after_drop tb_link_rx ra_link_rx \
+  's/^        end else if (keep_queued\[k\]) begin$/        end else if (1'"'"'b0) begin/' $rx_files
 unit_control report_beat1 tb_link_tx ra_link_tx \
   's/                       !lnk_tx_flit\[HDR_BEAT_BIT\] \&\&/                       lnk_tx_flit[HDR_BEAT_BIT] \&\&/' $tx_files
 unit_control report_held tb_link_tx ra_link_tx \

@@ -499,6 +499,7 @@ module tb_link_rx;
   logic [FLIT_W-1:0] flit;
   logic [BEAT_W-1:0] beat;
   int                write_before;
+  int                refused_before;
 
   initial begin
     passed       = 0;
@@ -737,6 +738,7 @@ module tb_link_rx;
     flit = '0;
     flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(1);
     send(flit);
+    void'(applied_marks.pop_back());
     if (overflows == 0) begin
       error("the queue did not drop the acknowledgement");
     end
@@ -748,7 +750,36 @@ module tb_link_rx;
     if (expected.size() != 0) begin
       error($sformatf("%0d queue words not seen", expected.size()));
     end
-    finish_phase("kept answers' CopyBackAcks applied once after the resend, marked in the queue, level after 3 link cycles");
+
+    // A second acknowledgement of the same resend applies nothing either,
+    // and the kept answer waits for the next link reset
+    overflow_allowed = 0;
+    refused_before   = keep_refused;
+    flit = '0;
+    flit[SLOT_W*2 +: SLOT_W] = keep_ack_slot(1);
+    expected.push_back(queue_word(flit[SLOT_W*2 +: SLOT_W]));
+    send(flit);
+    repeat (40) @(posedge agent_clk);
+    if (keep_ack_level != 4'b0000 || keep_refused != refused_before + 1) begin
+      error($sformatf("second acknowledgement of keep tag 125 after a dropped one: level %b, %0d refused, expected 0000 and 1",
+                      keep_ack_level, keep_refused - refused_before));
+    end
+    if (expected.size() != 0) begin
+      error("second acknowledgement after a dropped one not seen in the queue");
+    end
+    reset_all();
+    send({{(FLIT_W-4){1'b0}}, MSG_SESSION_ACK});
+    credits = RXQ_DEPTH;
+    report_resend(4'b0010);
+    flit = '0;
+    flit[SLOT_W*0 +: SLOT_W] = keep_ack_slot(1);
+    expected.push_back(queue_word(flit[SLOT_W*0 +: SLOT_W]));
+    send(flit);
+    repeat (40) @(posedge agent_clk);
+    if (keep_applied != 1 || keep_ack_level != 4'b0010) begin
+      error("acknowledgement of keep tag 125 not applied to its resend after the link reset");
+    end
+    finish_phase("kept answers' CopyBackAcks applied once after the resend, marked in the queue, level after 3 link cycles, none after a dropped one until a link reset");
 
     // Random traffic within credits
     $display("random CopyBackAck, Snoop and ReadData traffic");
