@@ -104,3 +104,52 @@ Not checked
 -----------
 
 ``capture_d_undriven.tcl`` is not in the bad set of ``scripts/netlist_sims.sh``, so only the run above has seen the new check fail. The second and third runs set the SRAM words, so they check the flops behind the SRAMs only with values that a tester cannot set. The patch was not synthesized, laid out or run as a netlist, so its cost in cells and timing and its effect on the unknown bits are not measured. The bench runs with test_mode low, apart from scan, which checks clocks and outputs in test mode and not the SRAM read data. Other patterns may capture other SRAM reads, and the list of the first run covers only this one.
+
+Release 1.2, 25 December 2026
+-----------------------------
+
+Release 1.2 removes the source of these bits in the RTL, with two changes merged at commit fe42cec. Every SRAM enable and write enable is gated with scan_en at the macro pins, so a shift neither writes nor reads any of the 18 SRAMs. The read data of every SRAM reaches the logic as zero while test_mode is high, so a capture takes no SRAM word. In capture the SRAMs are still enabled from a state that the load set, but what they return does not reach a flop.
+
+Change to the run
+~~~~~~~~~~~~~~~~~
+
+With nothing unknown left to explain, the run drops the SRAM fill. It now runs the sequence twice, with scan_in held and with scan_in toggled while scan_en is low, and the toggled run must unload exactly what the held run did, which is still the testbench assertion for the hold false path from scan_in in capture. ``scripts/unload_unknowns.py`` reads both unload records and fails on any unknown bit. For each run it prints the count, and for each register that holds an unknown bit its bits, flops, chains and captures, and it lists every bit with its run, capture, shift, chain, position and flop in ``unknown_bits.tsv``. There is no list of bits to mask.
+
+Setting the SRAM words was kept only while a tester had to mask SRAM data, so that the comparison could see the bits behind it. No reason to keep it was found. It would also hide a new path from an SRAM to a scan flop, which the run must now report as unknown.
+
+Results
+~~~~~~~
+
+The layout was built in this working copy from commit fe42cec with ``make FLOW_CPUS=10-11 FLOW_THREADS=2 layout``. It routed with no router marker and no unrouted net, and the flow's own reports gave setup +27.0 ps and hold +5.18 ps. ``make FLOW_CPUS=10-11 netlist-sims`` then ran the eight netlist runs with the scripts of the commit that brings this section, and all passed::
+
+    unload: 4472 samples of scan_out compared with the held run, 0 differ, 0 bits unknown; 128 scan_in words in capture
+    unload_unknowns: held run: 0 of 143104 unloaded bits unknown
+    unload_unknowns: toggled run: 0 of 143104 unloaded bits unknown
+    unload_unknowns: PASS, every unloaded bit known in 2 runs
+    occ_capture: PASS
+
+==============================  =============================  ================================
+Figure, zero-delay OCC run      Release 1.0 layout, commit     Release 1.2 layout, commit
+                                6339136 scripts                fe42cec
+==============================  =============================  ================================
+unloaded bits                   142,848                        143,104
+unknown, held run               2,128 in 266 flops, listed     0
+                                for masking
+unknown, toggled run            0 (SRAM words set)             0
+SRAM words set in simulation    yes, before each capture       no
+bits the comparison sees        142,848                        143,104
+toggled run against held run    0 differ                       0 differ
+result                          pass                           pass
+==============================  =============================  ================================
+
+The SS and FF OCC runs gave the same: 0 unknown bits in either run and 0 of 4,472 samples differing. Their timing-check rows were 4 in each SS run (setup and hold at the first stage of OCC A's scan_en synchronizer) and 1 in each FF run (hold at the register-port reset synchronizer), not judged, as before. The scan shift and reset runs passed as well (*Netlist simulations*, section Results).
+
+``make FLOW_CPUS=10-11 netlist-sims-bad`` passed all six bad netlists. ``scan_enable_tied_high.tcl`` still fails the comparison, with chain 7 differing in captures 1, 2, 3 and 5. ``capture_d_undriven.tcl`` fails the new check with 8 unknown bits in each run, one flop in each capture::
+
+    unload_unknowns: held run: 8 of 143104 unloaded bits unknown
+    unload_unknowns:   8 bits in 1 flops u_rx_queue/read_pointer[*][*], chains 3, captures 0 to 7
+
+Not checked
+~~~~~~~~~~~
+
+The run still loads one pattern, scan_in held at zero, and the toggled run compares with it, so other patterns were not run. With the read data at zero in test mode, the SRAMs' read paths cannot be tested by scan, and no run checks that an SRAM returns its data in capture. The RTL change was not run in the top-level bench's test-mode run beyond its clock and output checks. The release 1.1 scheme was not run on this layout, so the table's left column is the record above, not a run on the same layout.

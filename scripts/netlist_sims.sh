@@ -143,16 +143,15 @@ else
       symptom='^unload: .* with the held run, [1-9][0-9]* differ'
     fi
 
-    # A floating D pin must leave unload bits unknown that set SRAM words
-    # do not explain
+    # A floating D pin must leave unload bits unknown
     if [ "$edit" = capture_d_undriven ]; then
-      symptom='^unload_unknowns: [1-9][0-9]* bits unknown with every SRAM word set'
+      symptom='^unload_unknowns: held run: [1-9][0-9]* of [0-9]* unloaded bits unknown'
     fi
     echo "netlist_sims: $check on $edit, expected to fail"
     log=$build/bad/${check}_$edit.log
     scripts/$check.sh "${arguments[@]}" > "$log" 2>&1
     status=$?
-    grep -E '^(chain .*differ|ERROR|unload: .*differ|.*(unknown|high in reset) [1-9])' "$log" | head -8
+    grep -E '^(chain .*differ|ERROR|unload: .*differ|unload_unknowns: (.* run: [1-9]|  )|.*(unknown|high in reset) [1-9])' "$log" | head -8
     if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$log" && grep -q -E "$symptom" "$log"; then
       record "$check fails on $edit" pass
     else

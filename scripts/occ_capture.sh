@@ -10,13 +10,10 @@
 # may differ from its source's high time by 20 ps or 5% of that time,
 # whichever is larger, which covers the difference between rise and fall
 # delays through the OCC and the tree. Without it every cell has zero delay
-# and the limit is 1 ps. The sequence runs three times. The first run holds
-# scan_in and leaves the SRAMs as the sequence writes them, and its unknown
-# unload bits are listed with their flops. The second also holds scan_in
-# and sets every SRAM word and read port before each capture, and must
-# unload no unknown bit and agree with the first on every bit that the
-# first knows. The third does the same with every scan_in port toggled
-# while scan_en is low, and must unload exactly what the second did.
+# and the limit is 1 ps. The sequence runs twice, with scan_in held and
+# with every scan_in port toggled while scan_en is low. The toggled run
+# must unload exactly what the held run did, and neither may unload an
+# unknown bit.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -63,34 +60,6 @@ for instance in 'u_occ_agent/u_clock_or/u_or' 'u_occ_link/u_clock_or/u_or' 'u_cf
   fi
 done
 
-# List the SRAM macros with the read port of their models, and write the
-# task that sets their words
-echo "occ_capture: finding the SRAM macros in $netlist"
-: > "$build/srams.txt"
-for model in "$root"/macros/*.sv; do
-  module=$(awk '/^module /{print $2; exit}' "$model")
-  port=$(awk '/output +reg/{sub(/,$/, "", $NF); print $NF; exit}' "$model")
-  if [ -z "$module" ] || [ -z "$port" ] || ! grep -q -E 'reg .* memory *\[' "$model"; then
-    echo "occ_capture: no module, registered read port or memory array in $model" >&2
-    exit 1
-  fi
-  awk -v module="$module" -v port="$port" '$1 == module {print $2, port}' "$netlist" >> "$build/srams.txt"
-done
-if [ ! -s "$build/srams.txt" ]; then
-  echo "occ_capture: no SRAM macro of macros/ in $netlist" >&2
-  exit 1
-fi
-{
-  echo "localparam int SRAMS = $(wc -l < "$build/srams.txt");"
-  echo 'task automatic fill_srams(int capture);'
-  while read -r instance port; do
-    echo "  for (int word = 0; word < \$size(dut.$instance .memory); word++) dut.$instance .memory[word] = fill_word(capture, word);"
-    echo "  dut.$instance .$port = fill_word(capture, -1);"
-  done < "$build/srams.txt"
-  echo 'endtask'
-} > "$build/occ_srams.svh"
-echo "occ_capture: $(wc -l < "$build/srams.txt") SRAM macros, listed in $build/srams.txt"
-
 captures=8
 shifts=$(awk '$2 > longest {longest = $2} END {print longest}' "$build/chains.txt")
 
@@ -123,15 +92,18 @@ simulate() {
   fi
 }
 
-# Record the held runs' unloads first, since the toggled run compares with
-# the second, and name the source of every unknown bit in between
-rm -f "$build/unload_held.txt" "$build/unload_filled.txt"
-if ! simulate held "scan_in held" "+unload_record=$build/unload_held.txt" ||
-   ! simulate filled "scan_in held, SRAM words set" +sram_fill "+unload_record=$build/unload_filled.txt" ||
-   ! python3 "$root/scripts/unload_unknowns.py" "$build/unload_held.txt" "$build/unload_filled.txt" "$chains" \
-       "$shifts" "$build/unknown_bits.tsv" ||
-   ! simulate toggled "scan_in toggled, SRAM words set" +sram_fill "+unload_reference=$build/unload_filled.txt"; then
+# Record the held run's unload, compare the toggled run's with it, then
+# name the source of every unknown bit in either
+rm -f "$build/unload_held.txt" "$build/unload_toggled.txt"
+if ! simulate held "scan_in held" "+unload_record=$build/unload_held.txt"; then
   echo "occ_capture: FAIL"
   exit 1
 fi
-echo "occ_capture: PASS"
+result=PASS
+simulate toggled "scan_in toggled" "+unload_reference=$build/unload_held.txt" \
+  "+unload_record=$build/unload_toggled.txt" || result=FAIL
+records=("held=$build/unload_held.txt")
+[ -f "$build/unload_toggled.txt" ] && records+=("toggled=$build/unload_toggled.txt")
+python3 "$root/scripts/unload_unknowns.py" "$chains" "$shifts" "$build/unknown_bits.tsv" "${records[@]}" || result=FAIL
+echo "occ_capture: $result"
+[ $result = PASS ]

@@ -15,12 +15,15 @@ def fail(message):
 
 def read_unload(path):
     samples = []
-    with open(path) as source:
-        for number, line in enumerate(source, start=1):
-            sample = line.strip().lower()
-            if len(sample) != CHAINS or not set(sample) <= set("01xz"):
-                fail(f"{path}:{number}: unparsed sample {line.strip()!r}")
-            samples.append(sample)
+    try:
+        with open(path) as source:
+            for number, line in enumerate(source, start=1):
+                sample = line.strip().lower()
+                if len(sample) != CHAINS or not set(sample) <= set("01xz"):
+                    fail(f"{path}:{number}: unparsed sample {line.strip()!r}")
+                samples.append(sample)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
     if not samples:
         fail(f"{path}: no samples")
     return samples
@@ -58,72 +61,76 @@ def source_of(chains, shifts, index, chain):
     return capture, shift, position, rows[position]
 
 
+def spans(numbers):
+    """Numbers as a short text of ranges, such as 0 to 8, 13"""
+    ordered = sorted(numbers)
+    parts = []
+    start = previous = ordered[0]
+    for number in ordered[1:] + [None]:
+        if number is not None and number == previous + 1:
+            previous = number
+            continue
+        parts.append(str(start) if start == previous else f"{start} to {previous}")
+        if number is not None:
+            start = previous = number
+    return ", ".join(parts)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("held", help="unload of the held run, SRAMs as the run left them")
-    parser.add_argument("filled", help="unload of the held run with the SRAM words set before each capture")
     parser.add_argument("chains", help="chain list of the scan stitching")
     parser.add_argument("shifts", type=int, help="shifts in each unload")
-    parser.add_argument("table", help="table to write: one row an unknown bit of the held run")
+    parser.add_argument("table", help="table to write: one row for each unknown unloaded bit")
+    parser.add_argument("records", nargs="+", metavar="NAME=UNLOAD",
+                        help="a run's name and its unload record, one sample of scan_out a line")
     arguments = parser.parse_args()
 
-    held = read_unload(arguments.held)
-    filled = read_unload(arguments.filled)
     chains = read_chains(arguments.chains)
-    if len(held) != len(filled):
-        fail(f"{len(held)} samples in {arguments.held}, {len(filled)} in {arguments.filled}")
-    if len(held) % arguments.shifts:
-        fail(f"{len(held)} samples are no whole number of {arguments.shifts}-shift unloads")
+    runs = []
+    for item in arguments.records:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            fail(f"record {item!r} is not NAME=UNLOAD")
+        samples = read_unload(path)
+        if len(samples) % arguments.shifts:
+            fail(f"{path}: {len(samples)} samples are no whole number of {arguments.shifts}-shift unloads")
+        runs.append((name, samples))
 
-    # Walk every bit. scan_out[31] is the first character of a sample.
-    unknown = []
-    unexplained = []
-    changed = []
-    for index, (held_sample, filled_sample) in enumerate(zip(held, filled)):
-        for chain in range(CHAINS):
-            held_bit = held_sample[CHAINS - 1 - chain]
-            filled_bit = filled_sample[CHAINS - 1 - chain]
-            if filled_bit in "xz":
-                unexplained.append((index, chain))
-            elif held_bit in "xz":
-                unknown.append((index, chain))
-            elif held_bit != filled_bit:
-                changed.append((index, chain))
-    bits = len(held) * CHAINS
-
-    # Write the unknown bits of the held run with the flops they come from
-    flops = {}
+    # Walk every bit of every run. scan_out[31] is the first character of a sample.
+    total = 0
     with open(arguments.table, "w") as table:
-        table.write("capture\tshift\tchain\tposition\tinstance\n")
-        for index, chain in unknown:
-            capture, shift, position, instance = source_of(chains, arguments.shifts, index, chain)
-            table.write(f"{capture}\t{shift}\t{chain}\t{'' if position is None else position}\t{instance}\n")
-            flops[instance] = flops.get(instance, 0) + 1
+        table.write("run\tcapture\tshift\tchain\tposition\tinstance\tvalue\n")
+        for name, samples in runs:
+            unknown = []
+            for index, sample in enumerate(samples):
+                for chain in range(CHAINS):
+                    value = sample[CHAINS - 1 - chain]
+                    if value in "xz":
+                        unknown.append((index, chain, value))
+            bits = len(samples) * CHAINS
+            print(f"unload_unknowns: {name} run: {len(unknown)} of {bits} unloaded bits unknown")
+            total += len(unknown)
 
-    # Group the flops by their register, the name without bit indices
-    groups = {}
-    for instance in flops:
-        register = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_\w+$", "", instance))
-        groups[register] = groups.get(register, 0) + 1
-    print(f"unload_unknowns: {len(unknown)} of {bits} unloaded bits unknown with the SRAMs as the sequence "
-          f"leaves them, in {len(flops)} flops, each known once every SRAM word and read port is set before "
-          f"the capture, so each takes an SRAM word or read port that the sequence leaves unknown")
-    for register, count in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
-        print(f"unload_unknowns:   {count} flops {register}")
-    print(f"unload_unknowns: list in {arguments.table}")
-
-    # Any other unknown, or a known bit that the SRAM words change, is a fault
-    for label, found in (("unknown with every SRAM word set", unexplained),
-                         ("known with the SRAMs as left but changed by the SRAM words", changed)):
-        if found:
-            print(f"unload_unknowns: {len(found)} bits {label}, the first:")
-            for index, chain in found[:10]:
+            # Name the register, chain and capture of each unknown bit
+            groups = {}
+            for index, chain, value in unknown:
                 capture, shift, position, instance = source_of(chains, arguments.shifts, index, chain)
-                print(f"unload_unknowns:   capture {capture}, shift {shift}, chain {chain}, {instance}")
-    if unexplained or changed:
+                table.write(f"{name}\t{capture}\t{shift}\t{chain}\t{'' if position is None else position}\t{instance}\t{value}\n")
+                register = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_\w+$", "", instance))
+                group = groups.setdefault(register, {"bits": 0, "flops": set(), "chains": set(), "captures": set()})
+                group["bits"] += 1
+                group["flops"].add(instance)
+                group["chains"].add(chain)
+                group["captures"].add(capture)
+            for register, group in sorted(groups.items(), key=lambda item: (-item[1]["bits"], item[0])):
+                print(f"unload_unknowns:   {group['bits']} bits in {len(group['flops'])} flops {register}, "
+                      f"chains {spans(group['chains'])}, captures {spans(group['captures'])}")
+
+    if total:
+        print(f"unload_unknowns: list in {arguments.table}")
         print("unload_unknowns: FAIL")
         sys.exit(1)
-    print(f"unload_unknowns: PASS, all {bits} bits known with every SRAM word set")
+    print(f"unload_unknowns: PASS, every unloaded bit known in {len(runs)} runs")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # Bad netlist: the first flop of chain 3 captures a floating D pin
 
-# Disconnect the D pin of that flop, so it captures an unknown that no
-# SRAM explains. Scan shift and the OCC pulses are unchanged.
+# Disconnect the D pin of that flop, so it captures an unknown in every
+# capture. Scan shift and the OCC pulses are unchanged.
 set chain_list $::env(SCAN_CHAINS)
 set chain 3
 

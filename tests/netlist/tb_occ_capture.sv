@@ -28,13 +28,6 @@ module tb_occ_capture;
 
   `include "occ_probes.svh"
 
-  // Give each SRAM word a known value that differs by capture and word
-  function automatic logic [63:0] fill_word(int capture, int word);
-    return {32'(capture), 32'(word)} * 64'h9e3779b97f4a7c15;
-  endfunction
-
-  `include "occ_srams.svh"
-
   assign watched = {leaf_clk, occ_out};
 
   // Windows: 0 is functional mode with its reset, 1 the second reset in
@@ -77,7 +70,6 @@ module tb_occ_capture;
   int unload_mismatches;
   int unload_unknown_bits;
   int scan_in_words;
-  bit filling;
   logic [31:0] ports_high = '0;
   logic [31:0] ports_low = '0;
 
@@ -234,22 +226,13 @@ module tb_occ_capture;
     $display("occ capture: %0d captures, %0d shifts each between, agent_clk %0.3f ns, link_clk %0.3f ns",
              captures, shifts, AGENT_PERIOD, LINK_PERIOD);
 
-    // The load writes the SRAMs at unknown addresses while the chains
-    // fill, which leaves every word unknown. A run that is to see the flops
-    // that take SRAM read data sets each word and read port before every
-    // capture.
-    filling = $test$plusargs("sram_fill");
-    if (filling) begin
-      $display("occ capture: every word and read port of %0d SRAM macros set before each capture", SRAMS);
-    end
-
-    // Open the unload record, or the held run's record to compare with
+    // Open the unload record and the held run's record to compare with
     begin
       string path;
       if ($value$plusargs("unload_record=%s", path)) begin
         record_file = $fopen(path, "w");
         if (record_file == 0) $fatal(1, "cannot write %s", path);
-        $display("occ capture: scan_in held in capture, unload recorded in %s", path);
+        $display("occ capture: unload recorded in %s", path);
       end
       if ($value$plusargs("unload_reference=%s", path)) begin
         reference_file = $fopen(path, "r");
@@ -296,7 +279,6 @@ module tb_occ_capture;
       // Stop scan_clk and drop scan_en. The OCCs give their pulses, then
       // the register-port domain takes one scan_clk pulse.
       #(20 + capture * FALL_STEP);
-      if (filling) fill_srams(capture);
       window++;
       capturing = 1'b1;
       scan_en = 1'b0;
