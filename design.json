@@ -61,7 +61,7 @@
       "+test=rx_queue,transmit_full",
       "+test=reset +verilator+rand+reset+2",
       "+test=reset_sweep,old_snoops,keep_reset,keep_ack_slots",
-      "+test=registers,counter_clear,keep_agent_reset",
+      "+test=registers,counter_clear,keep_agent_reset,test_clocks",
       "+test=home_errors,keep_full,keep_slots,keep_ack_dropped",
       "+test=credits,read_after_copyback,keep_mixed",
       "+test=random +seed=1",

@@ -41,7 +41,8 @@ module vervain_ra_tb;
   bit agent_settled    = 0;
   bit link_settled     = 0;
 
-  // Scan stays off; the chains are stitched after placement
+  // Scan stays off, except in test_clocks; the chains are stitched after placement
+  bit          scan_run  = 1;
   logic        test_mode = 0;
   logic        scan_en   = 0;
   logic [31:0] scan_in   = '0;
@@ -113,7 +114,7 @@ module vervain_ra_tb;
   initial begin
     #(1ns);
     forever begin
-      #((scan_period_ps / 2) * 1ps) scan_clk = 1;
+      #((scan_period_ps / 2) * 1ps) scan_clk = scan_run;
       #((scan_period_ps / 2) * 1ps) scan_clk = 0;
     end
   end
@@ -3154,6 +3155,138 @@ module vervain_ra_tb;
     check_ownership("after the kept answer of a dropped CopyBackAck");
   endtask
 
+  // One scan_clk pulse from the free-running generator, then scan_clk stays low
+  task automatic scan_pulse();
+    scan_run = 1;
+    @(posedge scan_clk);
+    scan_run = 0;
+    @(negedge scan_clk);
+  endtask
+
+  task automatic stop_scan_clk();
+    scan_run = 0;
+    if (scan_clk)
+      @(negedge scan_clk);
+  endtask
+
+  // Reset every domain and enter test mode and shift under the reset.
+  // test_mode falls with the reset, so that the PLL clocks clear every
+  // output on their first edges, and rises again 5 ns later with scan_clk
+  // stopped. Two scan_clk pulses follow inside the reset, and scan_clk is
+  // stopped low again before the release.
+  task automatic test_mode_reset();
+    longint start;
+    assert_resets(1, 1, 1);
+    start = now_ps();
+    test_mode = 0;
+    scan_en = 0;
+    stop_scan_clk();
+    #(5ns);
+    test_mode = 1;
+    scan_en = 1;
+    scan_pulse();
+    scan_pulse();
+    if (now_ps() - start < RESET_PS)
+      #((RESET_PS - (now_ps() - start)) * 1ps);
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    cfg_rst_n   = 1;
+  endtask
+
+  // Run 27: the clocks under test, judged at the pins. The register port
+  // takes scan_clk alone, and each OCC passes scan_clk in shift and exactly
+  // two PLL pulses in capture. A first pass in shift, with scan_clk stopped
+  // after the release, requests an ID read while cfg_clk runs: the port must
+  // not move until scan_clk pulses, and must then acknowledge within 16 of
+  // its edges. The same pass counts the link domain's edges to SessionStart
+  // on lnk_tx, which the home does not take. A second pass shifts the link
+  // domain to three edges before that, captures, and gives the capture's
+  // scan_clk pulse with scan_en low. SessionStart must then come on the
+  // next shift pulse and not before.
+  task automatic run_test_clocks();
+    int pulses;
+    int ack_pulse;
+    int start_pulse;
+    deadline_ps = now_ps() + 20_000_000;
+    power_up();
+    errors_at_start = error_count;
+    u_home.ready_percent = 0;
+    settle(500, "quiet before test mode");
+
+    // First pass: an ID read while only cfg_clk runs, and the edge of SessionStart
+    test_mode_reset();
+    #(5ns);
+    u_reg.reg_write = 0;
+    u_reg.reg_addr  = REG_ID;
+    u_reg.reg_req   = 1;
+    #(200ns);
+    check_count++;
+    if (reg_ack)
+      fail("test clocks: the register port acknowledged a read in test mode while scan_clk was stopped, so cfg_clk reached it");
+    pulses = 0;
+    ack_pulse = 0;
+    start_pulse = 0;
+    while ((ack_pulse == 0 || start_pulse == 0) && pulses < 16) begin
+      scan_pulse();
+      pulses++;
+      if (reg_ack && ack_pulse == 0)
+        ack_pulse = pulses;
+      if (lnk_tx_valid && start_pulse == 0)
+        start_pulse = pulses;
+    end
+    check_count += 3;
+    if (ack_pulse == 0)
+      fail("test clocks: no reg_ack within 16 scan_clk pulses in test mode");
+    else if (reg_rdata != 32'h5652_0001)
+      fail($sformatf("test clocks: ID read 0x%08h in test mode", reg_rdata));
+    if (start_pulse < 2 || start_pulse > 12 || lnk_tx_flit[3:0] != MSG_SESSION_START)
+      fail($sformatf("test clocks: SessionStart on lnk_tx after %0d shift pulses, expected 2 to 12", start_pulse));
+    else if (start_pulse < 3)
+      fail("bench: SessionStart on the second edge leaves no room for a capture before it");
+    u_reg.reg_req = 0;
+    for (int k = 0; k < 16 && reg_ack; k++)
+      scan_pulse();
+
+    // Second pass: a capture that leaves the link domain one edge short of SessionStart
+    if (start_pulse >= 3) begin
+      test_mode_reset();
+      #(20ns);
+      repeat (start_pulse - 3)
+        scan_pulse();
+      #(20ns);
+      scan_en = 0;
+      #(60ns);
+      check_count++;
+      if (lnk_tx_valid)
+        fail("test clocks: SessionStart came in capture, so the link domain took more than two capture pulses or shifted without scan_clk");
+      scan_pulse();
+      #(30ns);
+      check_count++;
+      if (lnk_tx_valid)
+        fail("test clocks: the link domain took the register port's scan_clk pulse in capture");
+      scan_en = 1;
+      #(20ns);
+      scan_pulse();
+      check_count++;
+      if (!lnk_tx_valid || lnk_tx_flit[3:0] != MSG_SESSION_START)
+        fail("test clocks: no SessionStart on the shift pulse after a capture, so the link domain missed a capture pulse");
+    end
+    info($sformatf("test clocks: the ID read waited for scan_clk and was acknowledged after %0d pulses, SessionStart after %0d, and a capture moved the link domain by two edges%s",
+                   ack_pulse, start_pulse, choose(error_count == errors_at_start, "", "; FAILED")));
+
+    // Back to functional mode under reset
+    assert_resets(1, 1, 1);
+    test_mode = 0;
+    scan_en = 0;
+    scan_run = 1;
+    u_home.ready_percent = 100;
+    #(RESET_PS * 1ps);
+    agent_rst_n = 1;
+    link_rst_n  = 1;
+    cfg_rst_n   = 1;
+    wait_session("the return from test mode");
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -3204,6 +3337,7 @@ module vervain_ra_tb;
           "keep_starved":      run_keep_slots(0);
           "keep_ack_slots":    run_keep_ack_slots();
           "keep_ack_dropped":  run_keep_ack_dropped();
+          "test_clocks":       run_test_clocks();
           default:       abort($sformatf("unknown test %s", part));
         endcase
         part = "";
