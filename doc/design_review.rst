@@ -238,8 +238,8 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
    * - RV-6
      - In every OCC capture run on the layout of commit 40e15b0, 2,128 unloaded bits (266 flops on chains 0 to 8 and 13 of OCC A, in each of the 8 captures) were unknown in both the held and the toggled run, so the unload comparison could not see them. With scan_in held, that layout's chain order loads a state in which the first capture pulse starts reads of copy-back SRAMs 0 to 3 and of tracker word SRAM 0, and the second pulse takes their data into the data part of FIFO entry 5 and into a_tid of the read return. No pattern writes those words, and the load writes the SRAMs at unknown addresses, so a tester cannot know the captured values either. The run at commit 202ce84, on an earlier layout, loaded a state whose reads start on the second pulse, and showed none.
      - minor
-     - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7, kept as eco/proposed/capture_x.patch since commit 4ec2f5e) is the alternative to masking. It is not applied.
-     - The OCC capture run on the netlist of commit 40e15b0 (2,128 bits unknown in 266 flops, all known with the SRAM words set, 142,848 bits compared), and its bad inputs scan_enable_tied_high and capture_d_undriven, which fail (run record *Unknown bits in the OCC capture runs*).
+     - The RTL is unchanged, and a tester must mask the scan cells that capture SRAM read data. The OCC run lists each unknown unload bit with its flop, runs the held sequence again with every SRAM word and read port set before each capture, fails on any bit that stays unknown or changes there, and compares the toggled run with that run, so it sees every bit (commit f274a65). A patch that holds the SRAMs' read data at zero in test mode (eco/patches/15_capture_x.patch, commit 274a2b7, kept as eco/proposed/capture_x.patch since commit 4ec2f5e) is the alternative to masking. It was not applied to release 1.1. Release 1.2 holds the read data of every SRAM at zero in test mode and disables every SRAM while scan_en is high (commits 706be35 and c410783, *Vervain-RA design plan*, section SRAMs under test), and the OCC run now compares every unload bit and fails on any unknown bit, with no mask list (commit 9fb2483).
+     - The OCC capture run on the netlist of commit 40e15b0 (2,128 bits unknown in 266 flops, all known with the SRAM words set, 142,848 bits compared), and its bad inputs scan_enable_tied_high and capture_d_undriven, which fail (run record *Unknown bits in the OCC capture runs*). For release 1.2, the netlist simulations of the layout of commit fe42cec: 0 of 143,104 unload bits unknown at zero delay, SS and FF, held and toggled runs equal.
    * - RV-7
      - The sign-off command's mutants check left control-logic mutant 90 alive. It stops one tracker entry's R1 line-match bit (entry 30 in the check's netlist) from being reloaded from the head of the request buffer, so the bit keeps the compare made when R2 wrote the entry. A read of the line of a copy-back in that entry, written while another line stood at the head, is then allocated before the CopyBackAck, and the home holds two requests of the agent for one line. None of the earlier runs failed with the mutant on.
      - minor
