@@ -168,7 +168,7 @@ Link receive registers each flit at the pin and decodes its type from bits [3:0]
 Receive queue
 -------------
 
-The receive queue is built as the banked multi-push FIFO of *The multi-push FIFO* (FIFO Series, Part 4), section Micro-architecture: offsets and storage, with its write side on the link clock and its read side on the agent clock. Its four lanes take any pattern of valid slots, lane 0 the oldest. A prefix count of the valid lanes gives each lane its offset, and the lanes are rotated by the write pointer into four banks of 16 entries of 64 bits, slot k in bank k mod 4. Four consecutive slots always fall in four different banks, so each bank takes at most one write per link cycle and has its own Gray write pointer, which steps by one and is synchronized to the agent clock. The agent side sees the head entry and the next one and pops none, one or two. Each bank's read pointer is Gray-coded and synchronized back to the link clock, where link transmit counts the freed slots for CreditReturn. The home's credits guarantee space, so a push that would overflow is an error. It is dropped, counted in LINK_ERRORS, and fires an assertion in simulation.
+The receive queue is built as the banked multi-push FIFO of *The multi-push FIFO* (FIFO Series, Part 4), section Micro-architecture: offsets and storage, with its write side on the link clock and its read side on the agent clock. Its four lanes take any pattern of valid slots, lane 0 the oldest. A prefix count of the valid lanes gives each lane its offset, and the lanes are rotated by the write pointer into four banks of 16 entries of 64 bits, slot k in bank k mod 4. Four consecutive slots always fall in four different banks, so each bank takes at most one write per link cycle and has its own Gray write pointer, which steps by one and is synchronized to the agent clock. The agent side sees the head entry and the next one and pops none, one or two. Each bank's read pointer is Gray-coded and synchronized back to the link clock, where link transmit counts the freed slots for CreditReturn. The home's credits guarantee space, so a push that would overflow is an error. It is dropped and counted in LINK_ERRORS, which bench run keep_ack_dropped checks after a home breaks the rule once. The RTL holds no assertion on it.
 
 Depth and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
