@@ -45,6 +45,10 @@ module ra_tb_monitor
   localparam int CLOSE_EDGES = 3;
   int  agent_since_release = 0;
   int  agent_reset_edges = 0;
+
+  // Set by the bench while a stitched netlist shifts, when no output holds
+  // its reset value; the reset checks count edges again once it clears
+  bit  shifting = 0;
   int  link_reset_edges = 0;
   int  cfg_reset_edges = 0;
   int  closed_edges = 0;
@@ -84,7 +88,7 @@ module ra_tb_monitor
 
   // Agent domain
   always @(posedge agent_clk) begin
-    agent_reset_edges = agent_rst_n ? 0 : agent_reset_edges + 1;
+    agent_reset_edges = agent_rst_n || shifting ? 0 : agent_reset_edges + 1;
     closed_edges = session_closed ? closed_edges + 1 : 0;
     if (!agent_rst_n || agent_since_release < RELEASE_CYCLES) begin
       if ((agent_rst_n || agent_reset_edges >= 2) &&
@@ -115,7 +119,7 @@ module ra_tb_monitor
 
   // Link domain
   always @(posedge link_clk) begin
-    link_reset_edges = link_rst_n && agent_rst_n ? 0 : link_reset_edges + 1;
+    link_reset_edges = (link_rst_n && agent_rst_n) || shifting ? 0 : link_reset_edges + 1;
     if (link_reset_edges >= 2 && lnk_tx_valid)
       fail("lnk_tx_valid is high while the link domain is in reset");
     if (tx_waiting && link_rst_n && agent_rst_n && (!lnk_tx_valid || lnk_tx_flit != tx_held))
@@ -143,7 +147,7 @@ module ra_tb_monitor
 
   // Register port
   always @(posedge cfg_clk) begin
-    cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    cfg_reset_edges = cfg_rst_n || shifting ? 0 : cfg_reset_edges + 1;
     if (cfg_reset_edges >= 2 && reg_ack)
       fail("reg_ack is high during the cfg reset");
   end

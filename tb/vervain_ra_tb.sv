@@ -43,6 +43,7 @@ module vervain_ra_tb;
 
   // Scan stays off, except in test_clocks; the chains are stitched after placement
   bit          scan_run  = 1;
+  localparam int CHAIN_PROBE_PULSES = 640;
   logic        test_mode = 0;
   logic        scan_en   = 0;
   logic [31:0] scan_in   = '0;
@@ -3207,11 +3208,53 @@ module vervain_ra_tb;
     int pulses;
     int ack_pulse;
     int start_pulse;
-    deadline_ps = now_ps() + 20_000_000;
+    bit stitched;
+    logic probe_out;
+    deadline_ps = now_ps() + 40_000_000;
     power_up();
     errors_at_start = error_count;
     u_home.ready_percent = 0;
     settle(500, "quiet before test mode");
+
+    // Find out whether the scan chains are stitched. On a netlist after
+    // stitching, shift moves every flop, so the functional state that the
+    // passes below count on does not hold there. The scan shift and OCC
+    // capture simulations of the routed netlist judge the clocks at the
+    // gates instead. Zeros and then ones go in at scan_in[0], and change
+    // scan_out[0] only through a stitched chain, which may invert them.
+    assert_resets(1, 1, 1);
+    test_mode = 0;
+    scan_en = 0;
+    stop_scan_clk();
+    #(20ns);
+    u_monitor.shifting = 1;
+    test_mode = 1;
+    scan_en = 1;
+    scan_in = '0;
+    repeat (CHAIN_PROBE_PULSES)
+      scan_pulse();
+    stitched = (scan_out[0] !== 1'bx);
+    probe_out = scan_out[0];
+    scan_in = '1;
+    repeat (CHAIN_PROBE_PULSES)
+      scan_pulse();
+    stitched = stitched && (scan_out[0] !== 1'bx) && (scan_out[0] !== probe_out);
+    scan_in = '0;
+    test_mode = 0;
+    scan_en = 0;
+    #(20ns);
+    u_monitor.shifting = 0;
+    if (stitched) begin
+      info("test clocks: the scan chains are stitched, so shift moves every flop; the passes that need the functional state to hold in shift are left out on this netlist");
+      scan_run = 1;
+      u_home.ready_percent = 100;
+      #(RESET_PS * 1ps);
+      agent_rst_n = 1;
+      link_rst_n  = 1;
+      cfg_rst_n   = 1;
+      wait_session("the return from test mode");
+      return;
+    end
 
     // First pass: an ID read while only cfg_clk runs, and the edge of SessionStart
     test_mode_reset();
