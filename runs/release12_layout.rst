@@ -11,7 +11,7 @@ The flow of release 1.0 placed the pins by the netlist within each group's stret
 Clock leaf over its fanout limit
 --------------------------------
 
-The sign-off electrical check of the first 1.2 layout (commit 920a284 with the flow of release 1.0, ``signoff run --only slack,electrical``) failed fanout in every mode and corner::
+The sign-off electrical check of the first 1.2 layout (the RTL of commit 89b4d9f with the flow of release 1.0, ``signoff run --only slack,electrical``) failed fanout in every mode and corner::
 
     fail fanout/func/SS: 1 pins over; worst clkbuf_3_5__f__0001_/Y 33 (at most 32)
 
@@ -53,3 +53,52 @@ of fa32bf2)
 =====================================  ======================  ====================================
 
 The channels lowered the window itself but moved the load to the rest of the block, and the region put every entry's write data over the block on M6 at once (8.8% of the die over full in that route, against 0.00% otherwise). None is kept. Placing the pins from the 1.0 table lowered the load in the window and over the whole block, although why it did was not traced further, and the routed 1.2 layout has 424 crossing nets between y = 41 and 89 um (146 of the receive queue). The first routes of the flow's own global route reported 12,965 tracks short on 7,179 gcell edges for release 1.0 and 14,167 on 5,992 edges for commit 7b4b12b, and both routes ended without overflow. The attempts' floorplan scripts are not kept. The ECO flow still places new cells outside the window (``eco_crowded_box`` in ``flow/settings/eco_change.tcl``).
+
+Worst paths
+-----------
+
+The whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 2feeb70 timed every mode at SS, TT and FF with extracted wires and 5% OCV. Its worst path of each mode, from the slack check's own lines:
+
+::
+
+    setup/func/SS     0.01359 ns, u_agent_core/u_snoop_resolver/accept_head[2]$_SDFF_PP0_/QN to u_agent_core/u_fabric_port/u_srsp_buffer/entry[0][220]$_DFFE_PP_/D
+    hold/func/FF      0.006668 ns, u_agent_core/u_tracker/s1_address[44]$_DFFE_PP_/QN to u_agent_core/u_tracker/g_entry[19].stored_address[8]$_DFF_P_/SI
+    setup/shift/SS    0.30986 ns, u_occ_link/capture_reset_flop$_DFFE_PN0P_/QN to u_occ_link/u_pll_gate/u_icg/ENA
+    hold/shift/FF     0.005818 ns, fab_srsp_data[14] to u_agent_core/u_fabric_port/u_srsp_buffer/entry[0][14]$_DFFE_PP_/D
+    setup/capture/SS  0.01359 ns, u_agent_core/u_snoop_resolver/accept_head[2]$_SDFF_PP0_/QN to u_agent_core/u_fabric_port/u_srsp_buffer/entry[0][220]$_DFFE_PP_/D
+    hold/capture/FF   0.006668 ns, u_agent_core/u_tracker/s1_address[44]$_DFFE_PP_/QN to u_agent_core/u_tracker/g_entry[19].stored_address[8]$_DFF_P_/SI
+
+The setup path of func and capture runs from the snoop resolver's accept_head, which the keep-line fix added, through the kept-line compare into the snoop-response buffer, the path that limited the ECOs of release 1.1. In the flow's own report it meets by 5.77 ps at SS, and its endpoint carries a hold buffer (hold17162, BUFx2, 30.2 ps) that the hold repair put there for another path into the same pin. The hold paths of func and capture end at a scan input (SI) of a tracker entry, and that of shift at a fabric input, each with its margin of the flow's hold repair.
+
+Release 1.0 and release 1.2
+---------------------------
+
+=====================================  ===========================  ===========================
+Figure                                 Release 1.0                  Release 1.2
+=====================================  ===========================  ===========================
+setup, SS, sign-off                    +57.4 ps                     +13.6 ps
+hold, sign-off                         +3.5 ps (shift, FF)          +5.8 ps (shift, FF)
+setup and hold in the flow, SS and FF  +45.3 ps, +7.0 ps            +5.77 ps, +1.06 ps
+synthesized cells                      72,546                       74,446
+placed cells                           83,778                       85,906
+cell area, utilization                 12,733 um2, 71.0%            12,757 um2, 71.1%
+wire length                            733,316 um                   713,278 um
+power, workload                        163.0 mW                     162.0 mW
+IR drop, VDD and VSS                   1.34%, 1.40%                 1.62%, 1.49%
+clock insertion, worst                 290.3 ps                     275.0 ps
+scan_clk skew over the trees           44.8 ps                      41.2 ps
+SLVT share                             6.2%                         5.1%
+mutants by the design's own bench      26 of 30                     28 of 30
+line and branch coverage, own bench    98.9%, 96.5% (both benches)  99.3%, 97.6%
+OCC capture bits compared              142,848 with SRAM words set  143,104, none unknown
+=====================================  ===========================  ===========================
+
+Release 1.0's figures are those of its record (runs/release.rst, runs/signoff.csv at commit fa32bf2).
+
+What failed or went unchecked
+-----------------------------
+
+* The first clean-clone run, of commit 3f6c870, failed the sign-off gate simulation of the routed netlist in run test_clocks, whose passes count on the functional state holding in shift. Commit 2feeb70 leaves those passes out on a netlist with stitched chains, so they are judged on RTL and the synthesized netlist only, and the scan shift and OCC capture simulations judge the clocks of the routed netlist.
+* Mutant 10 (a read-data register file that reads in every cycle) survives every bench. No output was seen to change with it, which was not proved.
+* The setup margin of the flow is 5.77 ps at SS. The sign-off figure is +13.6 ps.
+* The ECO flow has not run on this database.
