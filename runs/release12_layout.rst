@@ -102,3 +102,8 @@ What failed or went unchecked
 * Mutant 10 (a read-data register file that reads in every cycle) survives every bench. No output was seen to change with it, which was not proved.
 * The setup margin of the flow is 5.77 ps at SS. The sign-off figure is +13.6 ps.
 * The ECO flow has not run on this database.
+
+RTL freeze
+----------
+
+The RTL of release 1.2 is frozen at commit b723c84, which merged the repeated-CopyBackAck rule, the SRAM shift block and the test-mode read-data bound onto the keep-line fix. ``git diff b723c84 2feeb70 -- rtl/`` is empty, so the clean run judged the frozen RTL. Changes after the freeze were to the bench (bench runs keep_ack_dropped and test_clocks), the netlist simulations, the flow and the documents.
