@@ -107,3 +107,8 @@ RTL freeze
 ----------
 
 The RTL of release 1.2 is frozen at commit b723c84, which merged the repeated-CopyBackAck rule, the SRAM shift block and the test-mode read-data bound onto the keep-line fix. ``git diff b723c84 2feeb70 -- rtl/`` is empty, so the clean run judged the frozen RTL. Changes after the freeze were to the bench (bench runs keep_ack_dropped and test_clocks), the netlist simulations, the flow and the documents.
+
+Protocol models
+---------------
+
+``taskset -c 8-14 make -k model`` at commit 5cb481d (8 threads for each run, on seven cores that the release run shared) gave the expected verdict in all 31 runs, each within its 300 s limit. The longest were pipeline_two_lines (163 s), pipeline_two_lines_read_held (155 s) and pipeline_r1_hit_waits (125 s). The keep-line runs: message_keep_full, message_keep_fix_a, message_keep_fix_a_ack_slot, message_keep_fix_ab and message_keep_fix_ab_acks_first deadlock as expected (12 to 25 s), and message_keep_fix_ab_ack_slot, message_keep_agent_reset, message_keep_two_resets and message_keep_resets pass (2 to 59 s). An earlier run at two threads for each run exceeded the limit in those three pipeline runs.
