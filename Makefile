@@ -525,6 +525,19 @@ release:
 	$(call signoff_run,release,--release) || failed=1; \
 	echo "release: $$(tail -n 1 build/signoff/release.log)"; exit $$failed
 
+# Bench and gate simulations of the second speed grade on the layout that
+# make signoff built: every bench run at agent_clk 0.868 ns and link_clk
+# 0.651 ns, on the RTL, the synthesized netlist and the final netlist
+.PHONY: gatesim-grade2
+comma := ,
+GRADE2_AGENT_NS ?= 0.868
+GRADE2_LINK_NS ?= 0.651
+gatesim-grade2:
+	@mkdir -p build/grade2
+	python3 scripts/speed_grade.py --agent $(GRADE2_AGENT_NS) --link $(GRADE2_LINK_NS) design.json build/grade2/design.json
+	$(call signoff_run,grade2,--only bench$(comma)gatesim -D description=build/grade2/design.json)
+	tail -n 1 build/signoff/grade2.log | grep -q '^SIGNOFF PARTIAL'
+
 # Protocol models, outside CI
 .PHONY: model
 model:

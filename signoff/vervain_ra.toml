@@ -1,8 +1,10 @@
 include = "signoff/vervain_ra.limits.toml"
-design = "design.json"
+design = "$description"
 
 [vars]
 flow = "build/flow"
+# make gatesim-grade2 gives the description of the second speed grade
+description = "design.json"
 
 [files]
 synth = "$flow/synth/vervain_ra.v"
