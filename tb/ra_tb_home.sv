@@ -333,15 +333,15 @@ module ra_tb_home
 
   function automatic bit tag_usable(int tag, string name, addr_t addr, bit resend = 0);
     // A resent CopyBack may carry a kept snoop answer under a tag above the tracker's
-    if (tag >= (resend ? MAX_ENTRIES : entries)) begin
+    if (counted(tag >= (resend ? MAX_ENTRIES : entries))) begin
       fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", name, tag, entries));
       return 0;
     end
-    if (transactions[tag].active) begin
+    if (counted(transactions[tag].active)) begin
       fail($sformatf("%s uses tag %0d, which line 0x%0h still holds at the home", name, tag, transactions[tag].addr));
       return 0;
     end
-    if (line_tag.exists(addr))
+    if (counted(line_tag.exists(addr)))
       fail($sformatf("%s reached the home while tag %0d of the same line is outstanding", name, line_tag[addr]));
     return 1;
   endfunction
@@ -358,13 +358,13 @@ module ra_tb_home
     opcode = slot[3:0] == MSG_READ_UNIQUE ? OP_READ_UNIQUE : OP_READ_SHARED;
     name   = $sformatf("%s of line 0x%0h", type_name(slot[3:0]), addr);
     reads_in++;
-    if (slot[13:12] != 0 || slot[67] != 0 || slot[79:74] != 0)
+    if (counted(slot[13:12] != 0 || slot[67] != 0 || slot[79:74] != 0))
       fail($sformatf("%s has unused bits set", name));
-    if (slot[66:60] != tag[6:0] || tag >= 128)
+    if (counted(slot[66:60] != tag[6:0] || tag >= 128))
       fail($sformatf("%s names read-data line %0d with tag %0d", name, slot[66:60], tag));
     if (!tag_usable(tag, name, addr))
       return;
-    if (reads_out >= read_limit)
+    if (counted(reads_out >= read_limit))
       fail($sformatf("%s makes %0d reads outstanding at the home, over READ_CREDITS %0d", name, reads_out + 1, read_limit));
     index = ra_tb_reference::home_request(opcode, addr, slot[73:68], 1, 0, tag);
     transactions[tag] = '{1'b1, 1'b1, opcode, addr, index, due_time(index, read_offset_ps), 2'd0, '0, '0};
@@ -384,11 +384,11 @@ module ra_tb_home
     addr   = first[61:16];
     name   = $sformatf("%sCopyBack of line 0x%0h", choose(resend, "resent ", ""), addr);
     copy_backs_in++;
-    if (first[15:14] != 0 || first[63:62] != 0)
+    if (counted(first[15:14] != 0 || first[63:62] != 0))
       fail($sformatf("%s has unused header bits set", name));
     if (!tag_usable(tag, name, addr, resend))
       return;
-    if (copy_backs_out >= copy_back_limit)
+    if (counted(copy_backs_out >= copy_back_limit))
       fail($sformatf("%s makes %0d copy-backs outstanding at the home, over COPYBACK_CREDITS %0d", name, copy_backs_out + 1, copy_back_limit));
     if (resend) begin
       resends_in++;
@@ -398,7 +398,7 @@ module ra_tb_home
     if (index >= 0) begin
       int unsigned line_version;
       line_version = ra_tb_reference::requests[index].version;
-      if (first[319:64] != line_beat(addr, line_version, 0) || second[319:64] != line_beat(addr, line_version, 1))
+      if (counted(first[319:64] != line_beat(addr, line_version, 0) || second[319:64] != line_beat(addr, line_version, 1)))
         fail($sformatf("%s does not carry the L2's version %0d", name, line_version));
     end
     // A CopyBack that reaches the home after a snoop took the line must not
@@ -433,13 +433,13 @@ module ra_tb_home
     tag   = slot[11:4];
     state = slot[13:12];
     answers_in++;
-    if (slot[79:14] != 0)
+    if (counted(slot[79:14] != 0))
       fail($sformatf("SnoopResp for snoop tag %0d has unused bits set", tag));
-    if (!snoop_table[tag].active) begin
+    if (counted(!snoop_table[tag].active)) begin
       fail($sformatf("SnoopResp for snoop tag %0d, which is not outstanding", tag));
       return;
     end
-    if (state > 2'd1)
+    if (counted(state > 2'd1))
       fail($sformatf("SnoopResp for snoop tag %0d gives state %0d", tag, state));
     ra_tb_reference::snoop_answered(snoop_table[tag].index, 0, state);
     answer_in_ps[snoop_table[tag].addr] = now_ps();
@@ -455,15 +455,15 @@ module ra_tb_home
     state = first[15:14];
     addr  = first[61:16];
     answers_in++;
-    if (first[5] || first[63:62] != 0)
+    if (counted(first[5] || first[63:62] != 0))
       fail($sformatf("SnoopRespData of line 0x%0h has unused header bits set", addr));
-    if (!snoop_table[tag].active) begin
+    if (counted(!snoop_table[tag].active)) begin
       fail($sformatf("SnoopRespData for snoop tag %0d of line 0x%0h, which is not outstanding", tag, addr));
       return;
     end
-    if (addr != snoop_table[tag].addr)
+    if (counted(addr != snoop_table[tag].addr))
       fail($sformatf("SnoopRespData for snoop tag %0d names line 0x%0h, the snoop was for 0x%0h", tag, addr, snoop_table[tag].addr));
-    if (state > 2'd1)
+    if (counted(state > 2'd1))
       fail($sformatf("SnoopRespData for snoop tag %0d gives state %0d", tag, state));
     write_memory(snoop_table[tag].addr, first[319:64], second[319:64], $sformatf("SnoopRespData of line 0x%0h", addr));
     ra_tb_reference::snoop_answered(snoop_table[tag].index, 1, state);
@@ -476,15 +476,15 @@ module ra_tb_home
     int count;
     int held;
     count = slot[10:4];
-    if (slot[79:11] != 0)
+    if (counted(slot[79:11] != 0))
       fail("CreditReturn has unused bits set");
-    if (count < 1 || count > QUEUE_SLOTS)
+    if (counted(count < 1 || count > QUEUE_SLOTS))
       fail($sformatf("CreditReturn of %0d slots", count));
     grants.push_back('{count, link_cycle + credit_delay});
     held = credits;
     foreach (grants[k])
       held += grants[k].count;
-    if (held > QUEUE_SLOTS)
+    if (counted(held > QUEUE_SLOTS))
       fail($sformatf("the agent has granted %0d receive-queue slots that the home holds, more than %0d", held, QUEUE_SLOTS));
   endfunction
 
@@ -524,7 +524,7 @@ module ra_tb_home
       // SessionStart after a first beat is a reset that cut the pair, and the home drops it
       if (kind == MSG_SESSION_START)
         note($sformatf("%s beat 0 of tag %0d dropped by SessionStart", type_name(pair_first[3:0]), pair_first[13:6]));
-      else if (kind == pair_first[3:0] && flit[4] && flit[63:5] == pair_first[63:5]) begin
+      else if (holds(kind == pair_first[3:0] && flit[4] && flit[63:5] == pair_first[63:5])) begin
         if (kind == MSG_COPY_BACK)
           copy_back(pair_first, flit);
         else
@@ -534,14 +534,14 @@ module ra_tb_home
       else
         fail($sformatf("%s beat 0 of tag %0d is followed by %s, not by its beat 1", type_name(pair_first[3:0]), pair_first[13:6], type_name(kind)));
     end
-    if (session_state != OPEN && !(kind == MSG_SESSION_START)) begin
+    if (counted(session_state != OPEN && !(kind == MSG_SESSION_START))) begin
       fail($sformatf("the agent sent %s before SessionAck", type_name(kind)));
       return;
     end
     if (is_data_type(kind)) begin
-      if (kind == MSG_READ_DATA)
+      if (counted(kind == MSG_READ_DATA))
         fail("the agent sent ReadData");
-      else if (flit[4])
+      else if (counted(flit[4]))
         fail($sformatf("%s beat 1 of tag %0d without its beat 0", type_name(kind), flit[13:6]));
       else begin
         pair_open  = 1;
@@ -552,12 +552,14 @@ module ra_tb_home
     for (int index = 0; index < 4; index++) begin
       slot_t slot;
       slot = flit_slot(flit, index);
+      // The slot's type is a check of its own, failed by the default arm
+      check_count++;
       case (slot[3:0])
         MSG_EMPTY:
-          if (slot != '0)
+          if (counted(slot != '0))
             fail($sformatf("empty slot %0d has bits set", index));
         MSG_SESSION_START: begin
-          if (index != 0 || slot[79:4] != 0 || flit[319:80] != 0)
+          if (counted(index != 0 || slot[79:4] != 0 || flit[319:80] != 0))
             fail("SessionStart does not stand alone in slot 0");
           start_session();
         end
@@ -690,7 +692,7 @@ module ra_tb_home
         ra_tb_reference::copy_back_acked(transactions[tag].index);
       end
       default: begin
-        if (half_read.exists(snoop_table[job.tag].addr) && !breaking_rule)
+        if (counted(half_read.exists(snoop_table[job.tag].addr) && !breaking_rule))
           fail($sformatf("home model: snoop of line 0x%0h sent between the beats of its ReadData", snoop_table[job.tag].addr));
         snoops_out++;
         last_snoop_ps = now_ps();

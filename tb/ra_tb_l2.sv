@@ -338,8 +338,7 @@ module ra_tb_l2
     read_t entry;
     bit home_error;
     string name;
-    check_count++;
-    if (!reads.exists(tid) || reads[tid].index < 0) begin
+    if (counted(!reads.exists(tid) || reads[tid].index < 0)) begin
       fail($sformatf("fab_rdat beat for tid %0d, which has no read outstanding", tid));
       return;
     end
@@ -347,7 +346,7 @@ module ra_tb_l2
     name  = $sformatf("read of line 0x%0h (tid %0d)", entry.addr, tid);
     note($sformatf("fab_rdat  line 0x%0h tid %0d resp %0d last %0d", entry.addr, tid, resp, last));
     if (!rdat_open) begin
-      if (last) begin
+      if (counted(last)) begin
         fail($sformatf("%s: fab_rdat_last is high on the first beat", name));
         return;
       end
@@ -355,32 +354,32 @@ module ra_tb_l2
       rdat_tid  = tid;
       rdat_resp = resp;
     end else begin
-      if (tid != rdat_tid) begin
+      if (counted(tid != rdat_tid)) begin
         fail($sformatf("%s: beat follows beat 0 of tid %0d", name, rdat_tid));
         rdat_open = 0;
         return;
       end
-      if (!last)
+      if (counted(!last))
         fail($sformatf("%s: fab_rdat_last is low on the second beat", name));
-      if (resp != rdat_resp)
+      if (counted(resp != rdat_resp))
         fail($sformatf("%s: resp %0d on beat 1 differs from %0d on beat 0", name, resp, rdat_resp));
     end
     home_error = ra_tb_reference::served.exists(entry.addr) && ra_tb_reference::served[entry.addr].index == entry.index &&
                  ra_tb_reference::served[entry.addr].state == RESP_ERROR;
     if (resp == RESP_ERROR) begin
-      if (data != '0)
+      if (counted(data != '0))
         fail($sformatf("%s: error response carries data", name));
       // A request taken on the first edge after a reset began may still end with an error
-      if (!home_error && entry.epoch == ra_tb_reference::epoch && entry.cycle - ra_tb_reference::last_reset_cycle > 1)
+      if (counted(!home_error && entry.epoch == ra_tb_reference::epoch && entry.cycle - ra_tb_reference::last_reset_cycle > 1))
         fail($sformatf("%s ended with an error response, but no reset came after it and the home granted no error", name));
-    end else if (resp > RESP_ERROR) begin
+    end else if (counted(resp > RESP_ERROR)) begin
       fail($sformatf("%s: fab_rdat_resp is %0d", name, resp));
-    end else if (!ra_tb_reference::served.exists(entry.addr) || ra_tb_reference::served[entry.addr].index != entry.index) begin
+    end else if (counted(!ra_tb_reference::served.exists(entry.addr) || ra_tb_reference::served[entry.addr].index != entry.index)) begin
       fail($sformatf("%s: data reached fab_rdat before the home sent it", name));
     end else begin
-      if (resp != ra_tb_reference::served[entry.addr].state)
+      if (counted(resp != ra_tb_reference::served[entry.addr].state))
         fail($sformatf("%s: resp %0d, the home granted state %0d", name, resp, ra_tb_reference::served[entry.addr].state));
-      if (data != (rdat_open && !last ? ra_tb_reference::served[entry.addr].beat0 : ra_tb_reference::served[entry.addr].beat1))
+      if (counted(data != (rdat_open && !last ? ra_tb_reference::served[entry.addr].beat0 : ra_tb_reference::served[entry.addr].beat1)))
         fail($sformatf("%s: beat %0d data differs from the home's ReadData", name, last));
     end
     if (last) begin
@@ -411,7 +410,7 @@ module ra_tb_l2
     last_snoop_ps = now_ps();
     snoop_cycle[addr] = cycle;
     note($sformatf("fab_snp   line 0x%0h tag %0d invalidate %0d, L2 line state %0d", addr, tag, invalidate, line_state(addr)));
-    if (word[47] || word[63:56] != 0)
+    if (counted(word[47] || word[63:56] != 0))
       fail($sformatf("snoop word 0x%0h has reserved bits set", word));
     index = ra_tb_reference::snoop_delivered(tag, addr, invalidate);
     line  = line_state(addr);
@@ -519,9 +518,9 @@ module ra_tb_l2
       in_reset = 0;
 
       // Outputs of the agent must hold until their transfer
-      if (rdat_waiting && !was_reset && (!fab_rdat_valid || {fab_rdat_data, fab_rdat_tid, fab_rdat_resp, fab_rdat_last} != rdat_held))
+      if (counted(rdat_waiting && !was_reset && (!fab_rdat_valid || {fab_rdat_data, fab_rdat_tid, fab_rdat_resp, fab_rdat_last} != rdat_held)))
         fail("fab_rdat changed before its transfer");
-      if (snp_waiting && !was_reset && (!fab_snp_valid || fab_snp_data != snp_held))
+      if (counted(snp_waiting && !was_reset && (!fab_snp_valid || fab_snp_data != snp_held)))
         fail("fab_snp changed before its transfer");
       rdat_waiting = fab_rdat_valid && !rdat_ready_now;
       rdat_held    = {fab_rdat_data, fab_rdat_tid, fab_rdat_resp, fab_rdat_last};

@@ -91,19 +91,19 @@ module ra_tb_monitor
     agent_reset_edges = agent_rst_n || shifting ? 0 : agent_reset_edges + 1;
     closed_edges = session_closed ? closed_edges + 1 : 0;
     if (!agent_rst_n || agent_since_release < RELEASE_CYCLES) begin
-      if ((agent_rst_n || agent_reset_edges >= 2) &&
-          (fab_req_ready || fab_wdat_ready || fab_srsp_ready || fab_rdat_valid || fab_snp_valid))
+      if (counted((agent_rst_n || agent_reset_edges >= 2) &&
+                  (fab_req_ready || fab_wdat_ready || fab_srsp_ready || fab_rdat_valid || fab_snp_valid)))
         fail($sformatf("fabric ready or valid high %s, edge %0d (req_ready %b wdat_ready %b srsp_ready %b rdat_valid %b snp_valid %b)",
                        choose(agent_rst_n, "within 4 agent cycles of the agent reset's release", "during the agent reset"), agent_rst_n ? agent_since_release + 1 : agent_reset_edges,
                        fab_req_ready, fab_wdat_ready, fab_srsp_ready, fab_rdat_valid, fab_snp_valid));
       agent_since_release = agent_rst_n ? agent_since_release + 1 : 0;
     end
-    if (session_closed && closed_edges > CLOSE_EDGES && fab_req_ready && agent_rst_n && agent_since_release >= RELEASE_CYCLES)
+    if (counted(session_closed && closed_edges > CLOSE_EDGES && fab_req_ready && agent_rst_n && agent_since_release >= RELEASE_CYCLES))
       fail("fab_req_ready is high before the home has sent SessionAck");
     if (agent_rst_n && link_rst_n)
       started = 1;
-    if (started && agent_rst_n &&
-        $isunknown({fab_req_ready, fab_wdat_ready, fab_srsp_ready, fab_rdat_valid, fab_snp_valid}))
+    if (counted(started && agent_rst_n &&
+                $isunknown({fab_req_ready, fab_wdat_ready, fab_srsp_ready, fab_rdat_valid, fab_snp_valid})))
       fail("a fabric ready or valid is unknown");
 
     // Record probes once the agent reset has acted
@@ -120,11 +120,11 @@ module ra_tb_monitor
   // Link domain
   always @(posedge link_clk) begin
     link_reset_edges = (link_rst_n && agent_rst_n) || shifting ? 0 : link_reset_edges + 1;
-    if (link_reset_edges >= 2 && lnk_tx_valid)
+    if (counted(link_reset_edges >= 2 && lnk_tx_valid))
       fail("lnk_tx_valid is high while the link domain is in reset");
-    if (tx_waiting && link_rst_n && agent_rst_n && (!lnk_tx_valid || lnk_tx_flit != tx_held))
+    if (counted(tx_waiting && link_rst_n && agent_rst_n && (!lnk_tx_valid || lnk_tx_flit != tx_held)))
       fail("lnk_tx_flit changed before lnk_tx_ready took it");
-    if (started && link_rst_n && agent_rst_n && $isunknown(lnk_tx_valid))
+    if (counted(started && link_rst_n && agent_rst_n && $isunknown(lnk_tx_valid)))
       fail("lnk_tx_valid is unknown");
 
     // Record probes once the link reset has acted
@@ -148,7 +148,7 @@ module ra_tb_monitor
   // Register port
   always @(posedge cfg_clk) begin
     cfg_reset_edges = cfg_rst_n || shifting ? 0 : cfg_reset_edges + 1;
-    if (cfg_reset_edges >= 2 && reg_ack)
+    if (counted(cfg_reset_edges >= 2 && reg_ack))
       fail("reg_ack is high during the cfg reset");
   end
 

@@ -80,9 +80,22 @@ package ra_tb_pkg;
       $display("[%0.3f ns] %s", $realtime / 1ns, text);
   endfunction
 
-  function automatic void expect_equal(longint seen, longint wanted, string what);
+  // Count a check where it is evaluated. A check is a condition that fails
+  // the run when it is true; the caller fails the run on the value returned.
+  function automatic bit counted(logic condition);
     check_count++;
-    if (seen != wanted)
+    return condition === 1'b1;
+  endfunction
+
+  // The same for a condition that must hold, where the caller fails the run
+  // when it does not
+  function automatic bit holds(logic condition);
+    check_count++;
+    return condition === 1'b1;
+  endfunction
+
+  function automatic void expect_equal(longint seen, longint wanted, string what);
+    if (counted(seen != wanted))
       fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, wanted, wanted));
   endfunction
 

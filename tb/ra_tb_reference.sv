@@ -119,16 +119,15 @@ package ra_tb_reference;
   // Record a memory write of the home model and judge its data
   function automatic void memory_written(addr_t addr, beat_t beat0, beat_t beat1, string source);
     int version;
-    check_count++;
     version = find_version(addr, beat0, beat1);
-    if (version < 0) begin
+    if (counted(version < 0)) begin
       fail($sformatf("%s of line 0x%0h carries data that the L2 never held", source, addr));
       return;
     end
     if (!uncertain.exists(addr)) begin
-      if (version < int'(version_at_home(addr)))
+      if (counted(version < int'(version_at_home(addr))))
         fail($sformatf("%s of line 0x%0h writes version %0d over the newer version %0d", source, addr, version, version_at_home(addr)));
-      else if (version > int'(version_released(addr)))
+      else if (counted(version > int'(version_released(addr))))
         fail($sformatf("%s of line 0x%0h carries version %0d, which the L2 has not given up", source, addr, version));
     end
     home_version[addr] = version;
@@ -136,10 +135,9 @@ package ra_tb_reference;
 
   // The home must hold the newest version that the L2 gave up
   function automatic void check_current(addr_t addr, string when);
-    check_count++;
     if (uncertain.exists(addr))
       return;
-    if (version_at_home(addr) != version_released(addr))
+    if (counted(version_at_home(addr) != version_released(addr)))
       fail($sformatf("line 0x%0h: the home holds version %0d %s, but the L2 gave up version %0d",
                      addr, version_at_home(addr), when, version_released(addr)));
   endfunction
@@ -198,20 +196,19 @@ package ra_tb_reference;
         break;
       end
     end
-    check_count++;
-    if (found < 0) begin
+    if (counted(found < 0)) begin
       fail($sformatf("the L2 got snoop tag %0d of line 0x%0h, which the home has not sent or which already reached the L2", tag, addr));
       return -1;
     end
-    if (snoops[found].dead)
+    if (counted(snoops[found].dead))
       fail($sformatf("snoop tag %0d of line 0x%0h from before a link reset reached fab_snp after it", tag, addr));
-    if (snoops[found].addr != addr || snoops[found].invalidate != invalidate)
+    if (counted(snoops[found].addr != addr || snoops[found].invalidate != invalidate))
       fail($sformatf("the L2 got snoop tag %0d as line 0x%0h invalidate %0d, the home sent line 0x%0h invalidate %0d",
                      tag, addr, invalidate, snoops[found].addr, snoops[found].invalidate));
     for (int k = 0; k < position; k++) begin
       int index = open_snoops[k];
-      if (snoops[index].session == snoops[found].session && !snoops[index].delivered && !snoops[index].answered &&
-          !snoops[index].dropped && !snoops[index].exempt)
+      if (counted(snoops[index].session == snoops[found].session && !snoops[index].delivered && !snoops[index].answered &&
+                  !snoops[index].dropped && !snoops[index].exempt))
         fail($sformatf("snoop of line 0x%0h reached fab_snp before the earlier snoop of line 0x%0h", addr, snoops[index].addr));
     end
     snoops[found].delivered = 1;
@@ -281,30 +278,29 @@ package ra_tb_reference;
     string name;
     snoop = snoops[index];
     name = $sformatf("%s snoop of line 0x%0h", choose(snoop.invalidate, "invalidating", "shared"), snoop.addr);
-    check_count++;
-    if (snoop.invalidate && state != 2'd0)
+    if (counted(snoop.invalidate && state != 2'd0))
       fail($sformatf("answer to the %s gives state %0d, not invalid", name, state));
     if (snoop.delivered) begin
-      if (snoop.l2_answer == ANSWER_NONE)
+      if (counted(snoop.l2_answer == ANSWER_NONE))
         fail($sformatf("answer to the %s reached the home before the L2 answered it", name));
-      else if (snoop.l2_answer == ANSWER_DATA && !with_data)
+      else if (counted(snoop.l2_answer == ANSWER_DATA && !with_data))
         fail($sformatf("the L2 answered the %s with data, but the home got SnoopResp", name));
-      else if (snoop.l2_answer == ANSWER_DATA && state != (snoop.invalidate ? 2'd0 : 2'd1))
+      else if (counted(snoop.l2_answer == ANSWER_DATA && state != (snoop.invalidate ? 2'd0 : 2'd1)))
         fail($sformatf("the L2 answered the %s with data, the home got state %0d", name, state));
-      else if (snoop.l2_answer == ANSWER_KEEP && !with_data && state != 2'd1)
+      else if (counted(snoop.l2_answer == ANSWER_KEEP && !with_data && state != 2'd1))
         fail($sformatf("the L2 kept a shared copy after the %s, the home got state %0d", name, state));
-      else if (snoop.l2_answer == ANSWER_CLEAN && !with_data && state != 2'd0)
+      else if (counted(snoop.l2_answer == ANSWER_CLEAN && !with_data && state != 2'd0))
         fail($sformatf("the L2 kept no copy after the %s, the home got state %0d", name, state));
-      else if (snoop.l2_answer == ANSWER_KEEP && with_data && !kept_unacked(snoop.addr, snoop.sent_ps))
+      else if (counted(snoop.l2_answer == ANSWER_KEEP && with_data && !kept_unacked(snoop.addr, snoop.sent_ps)))
         fail($sformatf("the L2 kept a shared copy after the %s, which no kept answer of its line could replace, but the home got SnoopRespData", name));
-      else if (snoop.l2_answer == ANSWER_KEEP && with_data && state != 2'd1)
+      else if (counted(snoop.l2_answer == ANSWER_KEEP && with_data && state != 2'd1))
         fail($sformatf("the L2 kept a shared copy after the %s, the kept line replaced its answer with state %0d", name, state));
-      else if (snoop.l2_answer == ANSWER_CLEAN && with_data && state != 2'd0)
+      else if (counted(snoop.l2_answer == ANSWER_CLEAN && with_data && state != 2'd0))
         fail($sformatf("SnoopRespData from the copy-back buffer for the %s gives state %0d, not invalid", name, state));
     end else begin
-      if (!with_data)
+      if (counted(!with_data))
         fail($sformatf("the %s was answered without data, but it never reached the L2", name));
-      else if (state != 2'd0)
+      else if (counted(state != 2'd0))
         fail($sformatf("SnoopRespData from the copy-back buffer for the %s gives state %0d, not invalid", name, state));
     end
     // A kept answer whose SnoopRespData got through before the reset may
@@ -374,21 +370,20 @@ package ra_tb_reference;
   endfunction
 
   function automatic void take_tag(int index, int tag);
-    check_count++;
     if (requests[index].kept) begin
-      if (tag < entries)
+      if (counted(tag < entries))
         fail($sformatf("a kept snoop answer of line 0x%0h was resent with tag %0d, inside the %0d tracker entries",
                        requests[index].addr, tag, entries));
-    end else if (tag >= entries) begin
+    end else if (counted(tag >= entries)) begin
       fail($sformatf("%s uses tag %0d, outside the %0d tracker entries", request_name(index), tag, entries));
       return;
     end
-    if (requests[index].tag >= 0 && requests[index].tag != tag) begin
+    if (counted(requests[index].tag >= 0 && requests[index].tag != tag)) begin
       fail($sformatf("%s was resent with tag %0d, not its entry %0d", request_name(index), tag, requests[index].tag));
       if (tag_holder.exists(requests[index].tag) && tag_holder[requests[index].tag] == index)
         tag_holder.delete(requests[index].tag);
     end
-    if (tag_holder.exists(tag) && tag_holder[tag] != index)
+    if (counted(tag_holder.exists(tag) && tag_holder[tag] != index))
       fail($sformatf("%s reuses tag %0d while %s still holds it", request_name(index), tag, request_name(tag_holder[tag])));
     tag_holder[tag] = index;
     requests[index].tag = tag;
@@ -400,7 +395,6 @@ package ra_tb_reference;
     int found = -1;
     string name;
     name = $sformatf("%s of line 0x%0h", choose(opcode == OP_COPY_BACK, "CopyBack", choose(opcode == OP_READ_UNIQUE, "ReadUnique", "ReadShared")), addr);
-    check_count++;
     if (resend) begin
       for (int index = requests.size() - 1; index >= 0; index--)
         if (requests[index].opcode == OP_COPY_BACK && requests[index].addr == addr && requests[index].epoch < epoch &&
@@ -408,7 +402,7 @@ package ra_tb_reference;
           found = index;
           break;
         end
-      if (found < 0) begin
+      if (counted(found < 0)) begin
         fail($sformatf("the home got a resent %s, which was not pending at a link reset", name));
         return -1;
       end
@@ -428,7 +422,7 @@ package ra_tb_reference;
         end
       if (found >= 0) begin
         foreach (skipped[k])
-          if (skipped[k] < found && !passable(skipped[k]) && must_precede(skipped[k], found))
+          if (counted(skipped[k] < found && !passable(skipped[k]) && must_precede(skipped[k], found)))
             fail($sformatf("%s reached the home before the earlier %s", name, request_name(skipped[k])));
       end else begin
         for (int index = home_cursor; index < requests.size(); index++)
@@ -436,7 +430,7 @@ package ra_tb_reference;
             found = index;
             break;
           end
-        if (found < 0) begin
+        if (counted(found < 0)) begin
           // A flit still valid on the first link edge after an agent reset
           // belongs to requests that the reset dropped
           if (now_ps() - last_reset_ps <= 2000)
@@ -447,10 +441,10 @@ package ra_tb_reference;
           return -1;
         end
         foreach (skipped[k])
-          if (!passable(skipped[k]) && must_precede(skipped[k], found))
+          if (counted(!passable(skipped[k]) && must_precede(skipped[k], found)))
             fail($sformatf("%s reached the home before the earlier %s", name, request_name(skipped[k])));
         for (int index = home_cursor; index < found; index++) begin
-          if (!passable(index) && must_precede(index, found))
+          if (counted(!passable(index) && must_precede(index, found)))
             fail($sformatf("%s reached the home before the earlier %s", name, request_name(index)));
           else if (!requests[index].at_home && !requests[index].done && !requests[index].kept && requests[index].opcode != OP_RESERVED)
             skipped.push_back(index);
@@ -459,14 +453,14 @@ package ra_tb_reference;
       end
     end
     // A request waits while a kept answer of its line is pending
-    if (!resend && kept_pending(addr))
+    if (counted(!resend && kept_pending(addr)))
       fail($sformatf("%s reached the home before the CopyBackAck of the kept snoop answer of its line", name));
-    if (has_attributes && requests[found].attributes != attributes)
+    if (counted(has_attributes && requests[found].attributes != attributes))
       fail($sformatf("%s carries attributes 0x%0h, the L2 gave 0x%0h", name, attributes, requests[found].attributes));
     if (requests[found].kept) begin
       requests[found].at_home = 1;
     end else if (!requests[found].at_home) begin
-      if (requests[found].time_ps >= cap_from_ps && in_use >= cap)
+      if (counted(requests[found].time_ps >= cap_from_ps && in_use >= cap))
         fail($sformatf("%s was allocated while %0d entries were in use, with TRACKER_CAP at %0d", name, in_use, cap));
       requests[found].at_home = 1;
       in_use++;
@@ -605,16 +599,16 @@ package ra_tb_reference;
     foreach (released[addr])
       check_current(addr, "at the end of the run");
     foreach (home_version[addr])
-      if (!released.exists(addr))
+      if (counted(!released.exists(addr)))
         fail($sformatf("line 0x%0h: the home holds version %0d that the L2 never gave up", addr, home_version[addr]));
     for (int index = 0; index < requests.size(); index++)
-      if (!requests[index].done && !(requests[index].kept && requests[index].optional)) begin
+      if (counted(!requests[index].done && !(requests[index].kept && requests[index].optional))) begin
         fail($sformatf("%s never finished", request_name(index)));
         break;
       end
     foreach (open_snoops[k]) begin
       int index = open_snoops[k];
-      if (!snoops[index].dropped && !snoops[index].answered) begin
+      if (counted(!snoops[index].dropped && !snoops[index].answered)) begin
         fail($sformatf("snoop of line 0x%0h was never answered", snoops[index].addr));
         break;
       end

@@ -57,14 +57,13 @@ module ra_tb_reg_driver
       active  = 0;
       return;
     end
-    check_count++;
-    if (!reg_ack) begin
+    if (counted(!reg_ack)) begin
       fail($sformatf("register access to 0x%02h got no reg_ack in %0d cfg_clk cycles", address, cycles));
       reg_req = 0;
       active  = 0;
       return;
     end
-    if (cycles > ACK_CYCLES)
+    if (counted(cycles > ACK_CYCLES))
       fail($sformatf("register access to 0x%02h took %0d cfg_clk cycles to reg_ack, over %0d", address, cycles, ACK_CYCLES));
     value = reg_rdata;
     last_ack_ps = now_ps();
@@ -75,7 +74,7 @@ module ra_tb_reg_driver
       @(negedge clk);
       cycles++;
     end while (reg_ack && rst_n && cycles < 4 * ACK_CYCLES);
-    if (reg_ack && rst_n)
+    if (counted(reg_ack && rst_n))
       fail($sformatf("reg_ack stayed high %0d cfg_clk cycles after reg_req fell", cycles));
     accesses++;
     active = 0;
@@ -83,9 +82,9 @@ module ra_tb_reg_driver
 
   // Acknowledge only what was asked, and hold the read data while acknowledged
   always @(posedge clk) begin
-    if (rst_n && reg_ack && !ack_before && !req_before)
+    if (counted(rst_n && reg_ack && !ack_before && !req_before))
       fail("reg_ack rose with no access requested");
-    if (rst_n && reg_ack && ack_before && !reg_write && reg_rdata != rdata_before)
+    if (counted(rst_n && reg_ack && ack_before && !reg_write && reg_rdata != rdata_before))
       fail("reg_rdata changed while reg_ack was high");
     ack_before   = reg_ack && rst_n;
     req_before   = reg_req;

@@ -8,7 +8,7 @@
       @(posedge agent_clk); \
       waited__++; \
     end \
-    if (!(condition)) \
+    if (counted(!(condition))) \
       abort($sformatf("timed out after %0d agent cycles waiting for %s", (cycles), what)); \
   end
 
@@ -270,11 +270,12 @@ module vervain_ra_tb;
   task automatic verdict();
     if (stopped)
       return;
-    $display("SUMMARY test=%s: %0d requests, %0d reads done, %0d copy-backs, %0d snoops at the L2, %0d checks, %0d errors",
-             test_name, u_l2.requests_made, u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen, check_count, error_count);
+    $display("SUMMARY test=%s: %0d requests, %0d reads done, %0d copy-backs, %0d snoops at the L2, %0d errors",
+             test_name, u_l2.requests_made, u_l2.reads_done, u_l2.copy_backs_handed, u_l2.snoops_seen, error_count);
     $display("SUMMARY home: %0d flits in, %0d out; %0d reads, %0d copy-backs (%0d resent), %0d snoop answers in; %0d ReadData, %0d acknowledgements, %0d snoops out; %0d sessions",
              u_home.flits_in, u_home.flits_out, u_home.reads_in, u_home.copy_backs_in, u_home.resends_in, u_home.answers_in,
              u_home.read_data_out, u_home.acks_out, u_home.snoops_out, u_home.sessions);
+    $display("CHECKS %0d", check_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -299,7 +300,7 @@ module vervain_ra_tb;
     last_cycle = 0;
     forever begin
       #(1us);
-      if (deadline_ps > 0 && now_ps() > deadline_ps)
+      if (counted(deadline_ps > 0 && now_ps() > deadline_ps))
         abort($sformatf("watchdog: test %s did not finish within %0d ns", test_name, deadline_ps / 1000));
       if (error_count >= 200)
         abort("stopped after 200 errors");
@@ -350,7 +351,7 @@ module vervain_ra_tb;
   endfunction
 
   function automatic addr_t seed_dirty(addr_t addr);
-    if (!u_l2.make_dirty(addr))
+    if (counted(!u_l2.make_dirty(addr)))
       fail($sformatf("bench: line 0x%0h cannot be made dirty in the L2", addr));
     u_home.set_owner(addr);
     return addr;
@@ -420,7 +421,7 @@ module vervain_ra_tb;
     register_read(REG_LINK_ERRORS, value);
     if (ra_tb_reference::link_errors_exact)
       expect_equal(value, ra_tb_reference::expected_link_errors, $sformatf("LINK_ERRORS %s", when));
-    else if (value < ra_tb_reference::expected_link_errors)
+    else if (counted(value < ra_tb_reference::expected_link_errors))
       fail($sformatf("LINK_ERRORS %s is %0d, below the %0d flits sent to be dropped", when, value, ra_tb_reference::expected_link_errors));
     else
       info($sformatf("LINK_ERRORS %s is %0d (not exact in this run: flits of the old session that reach the agent before SessionAck count)", when, value));
@@ -499,8 +500,7 @@ module vervain_ra_tb;
   task automatic learn_entries();
     logic [31:0] value;
     register_read(REG_TRACKER_CAP, value);
-    check_count++;
-    if (value < 48 || value > MAX_ENTRIES) begin
+    if (counted(value < 48 || value > MAX_ENTRIES)) begin
       fail($sformatf("TRACKER_CAP resets to %0d, outside the 48 to 128 entries that the design accepts", value));
       value = MAX_ENTRIES;
     end
@@ -670,7 +670,7 @@ module vervain_ra_tb;
     `WAIT_FOR(u_l2.workload_reads >= LINES && u_l2.workload_copies >= LINES, 4000, "the workload to be handed over")
     settle(3000, "the workload to drain");
 
-    if (u_monitor.tx_times.size() < 8 || u_monitor.rx_times.size() < 8) begin
+    if (counted(u_monitor.tx_times.size() < 8 || u_monitor.rx_times.size() < 8)) begin
       fail($sformatf("the workload moved %0d lines toward the home and %0d toward the L2 in its window",
                      u_monitor.tx_times.size(), u_monitor.rx_times.size()));
     end else begin
@@ -688,8 +688,7 @@ module vervain_ra_tb;
         if (copy_trip > copy_trip_max)
           copy_trip_max = copy_trip;
       end
-      check_count += 2;
-      if (u_l2.round_trip_count == 0 || u_home.ack_trips_ps.size() == 0) begin
+      if (counted(u_l2.round_trip_count == 0 || u_home.ack_trips_ps.size() == 0)) begin
         fail("the workload window holds no read or no copy-back round trip");
       end else begin
         read_trip = real'(u_l2.round_trip_sum) / real'(u_l2.round_trip_count) - 1.0;
@@ -698,19 +697,18 @@ module vervain_ra_tb;
                        read_trip, u_l2.round_trip_max - 1, u_l2.round_trip_count));
         info($sformatf("workload: copy-back round trip from allocation to retirement, mean %0.1f and most %0.1f agent cycles over %0d copy-backs",
                        copy_trip, copy_trip_max, u_home.ack_trips_ps.size()));
-        if (u_l2.round_trip_max - 1 >= entries || copy_trip_max >= real'(entries))
+        if (counted(u_l2.round_trip_max - 1 >= entries || copy_trip_max >= real'(entries)))
           fail($sformatf("the home round trip reached %0d agent cycles, not under the %0d tracker entries",
                          u_l2.round_trip_max - 1 > int'(copy_trip_max) ? u_l2.round_trip_max - 1 : int'(copy_trip_max), entries));
-        if (read_trip < real'(entries - 6) || copy_trip < real'(entries - 6))
+        if (counted(read_trip < real'(entries - 6) || copy_trip < real'(entries - 6)))
           fail($sformatf("the mean home round trip (read %0.1f, copy-back %0.1f) is more than 6 agent cycles under the %0d tracker entries",
                          read_trip, copy_trip, entries));
       end
       $display("FIGURE tx_line_cycles %0.4f", tx);
       $display("FIGURE rx_line_cycles %0.4f", rx);
-      check_count += 2;
-      if (tx > 2.0)
+      if (counted(tx > 2.0))
         fail($sformatf("toward the home the agent moves a line every %0.4f agent cycles, over 2.0", tx));
-      if (rx > 2.0)
+      if (counted(rx > 2.0))
         fail($sformatf("toward the L2 the agent moves a line every %0.4f agent cycles, over 2.0", rx));
     end
     u_home.read_offset_ps = -1;
@@ -774,10 +772,9 @@ module vervain_ra_tb;
                    copy_least, copy_most, snoop_least, snoop_most, SAMPLES));
     $display("FIGURE copyback_latency_cycles %0d", copy_most);
     $display("FIGURE snoop_latency_cycles %0d", snoop_most);
-    check_count += 2;
-    if (copy_most > 5)
+    if (counted(copy_most > 5))
       fail($sformatf("copy-back latency %0d agent cycles, over 5", copy_most));
-    if (snoop_most > 5)
+    if (counted(snoop_most > 5))
       fail($sformatf("snoop latency %0d agent cycles, over 5", snoop_most));
   endtask
 
@@ -812,15 +809,14 @@ module vervain_ra_tb;
       key = $sformatf("%0d/%0d/%0d", mode, invalidate, offset);
     end
     sweep_covered[key] = 1;
-    check_count += 2;
     // An answer without data to a snoop that a pending copy-back was handed
     // over before must be replaced from the buffer
-    if (u_home.answer_in_ps.exists(line) && !u_home.answer_had_data[line] && u_l2.snoop_cycle.exists(line) &&
-        u_l2.request_cycle[line] <= u_l2.snoop_cycle[line] &&
-        (!u_home.ack_out_ps.exists(line) || u_home.ack_out_ps[line] > u_home.answer_in_ps[line]))
+    if (counted(u_home.answer_in_ps.exists(line) && !u_home.answer_had_data[line] && u_l2.snoop_cycle.exists(line) &&
+                u_l2.request_cycle[line] <= u_l2.snoop_cycle[line] &&
+                (!u_home.ack_out_ps.exists(line) || u_home.ack_out_ps[line] > u_home.answer_in_ps[line])))
       fail($sformatf("sweep offset %0d: the home got SnoopResp of line 0x%0h while its copy-back, handed over before the snoop, was pending; SnoopRespData from the buffer was due",
                      offset, line));
-    if (ra_tb_reference::version_at_home(line) != line_version)
+    if (counted(ra_tb_reference::version_at_home(line) != line_version))
       fail($sformatf("sweep offset %0d: the home holds version %0d of line 0x%0h, the L2's dirty data is version %0d",
                      offset, ra_tb_reference::version_at_home(line), line, line_version));
     info($sformatf("sweep %s, %s snoop, copy-back planned %0d cycles from the snoop's fab_snp transfer: %s; %s",
@@ -922,18 +918,17 @@ module vervain_ra_tb;
     line = fresh_dirty();
     void'(u_l2.copy_back(line, 0, 0));
     agent_cycles(10);
-    check_count += 3;
-    if (u_l2.request_cycle.exists(line))
+    if (counted(u_l2.request_cycle.exists(line)))
       fail("guard case: the copy-back was taken at fab_req with every entry in use");
     u_home.send_snoop(line, 1, 0);
     `WAIT_FOR(!u_home.snoop_pending(line), 300, "the L2's answer while its copy-back waits at fab_req")
-    if (!u_home.answer_had_data[line])
+    if (counted(!u_home.answer_had_data[line]))
       fail("guard case: the L2's answer for its dirty line reached the home without data");
     u_home.release_reads(1);
     `WAIT_FOR(u_home.copy_back_in_ps.exists(line), 300, "the CopyBack after the snoop answer")
-    if (u_home.copy_back_in_ps[line] < u_home.answer_in_ps[line])
+    if (counted(u_home.copy_back_in_ps[line] < u_home.answer_in_ps[line]))
       fail("guard case: the CopyBack reached the home before the snoop answer that the L2 gave first");
-    if (u_home.copy_back_written[line])
+    if (counted(u_home.copy_back_written[line]))
       fail("guard case: the home wrote a CopyBack that came after the snoop had taken the line");
     info($sformatf("guard: CopyBack of line 0x%0h reached the home after the L2's SnoopRespData and was not written; %s",
                    line, choose(error_count == errors_before, "passed", "FAILED")));
@@ -973,8 +968,7 @@ module vervain_ra_tb;
       u_l2.answer_hold = 0;
     end
     `WAIT_FOR(u_home.tag_of_line(line_b) >= 0, 300, "the CopyBack of B in the freed entry")
-    check_count++;
-    if (u_home.tag_of_line(line_b) != tag_a)
+    if (counted(u_home.tag_of_line(line_b) != tag_a))
       fail($sformatf("replace case: B took entry %0d, not the entry %0d that A freed with every other entry in use",
                      u_home.tag_of_line(line_b), tag_a));
     agent_cycles(10);
@@ -988,7 +982,7 @@ module vervain_ra_tb;
 
   task automatic sweep_coverage(int mode, bit invalidate);
     for (int offset = -4; offset <= 4; offset++)
-      if (!sweep_covered.exists($sformatf("%0d/%0d/%0d", mode, invalidate, offset)))
+      if (counted(!sweep_covered.exists($sformatf("%0d/%0d/%0d", mode, invalidate, offset))))
         fail($sformatf("sweep %s %s: no case had the copy-back %0d cycles from the snoop's fab_snp transfer",
                        sweep_mode_name(mode), choose(invalidate, "invalidating", "shared"), offset));
   endtask
@@ -1056,8 +1050,7 @@ module vervain_ra_tb;
       `WAIT_FOR(u_home.snoop_on_line.exists(line), 50, "the home to send its snoop")
       u_home.hold_reads = 0;
       `WAIT_FOR(u_l2.snoop_cycle.exists(line), 80, "the snoop on a read without data to reach the L2 (the home holds the data until it is answered)")
-      check_count++;
-      if (u_l2.read_done_cycle.exists(line))
+      if (counted(u_l2.read_done_cycle.exists(line)))
         fail("the read finished before the snoop that the home ordered first");
       `WAIT_FOR(u_l2.read_done_cycle.exists(line), 400, "the read after its snoop")
       info($sformatf("snoop before read-done (%s): passed to the L2 at once, read finished after it",
@@ -1091,13 +1084,11 @@ module vervain_ra_tb;
       u_home.send_snoop(other, 1, 0);
       `WAIT_FOR(u_l2.snoop_cycle.exists(other), 120, "a later snoop to another line to pass the parked snoop")
       agent_cycles(40);
-      check_count++;
-      if (u_l2.snoop_cycle.exists(line))
+      if (counted(u_l2.snoop_cycle.exists(line)))
         fail("the snoop reached fab_snp while its read's data was still held at fab_rdat");
       u_l2.rdat_hold = 0;
       `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line), 300, "the read and then its parked snoop")
-      check_count++;
-      if (u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line])
+      if (counted(u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line]))
         fail("the parked snoop reached fab_snp before the read's beat 1 had left fab_rdat");
       info($sformatf("snoop after read-done (%s): parked until beat 1 left fab_rdat, passed by a later snoop",
                      choose(invalidate, "invalidating", "shared")));
@@ -1123,8 +1114,7 @@ module vervain_ra_tb;
         u_l2.rdat_hold = 0;
         `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line) && !u_home.snoop_pending(line), 300,
                   "the read, its snoop at fab_snp and the snoop's answer at the home")
-        check_count++;
-        if (u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line])
+        if (counted(u_l2.snoop_cycle[line] <= u_l2.read_done_cycle[line]))
           fail($sformatf("park sweep: the snoop reached fab_snp before beat 1 left fab_rdat (gap %0d, offset %0d)", gap, offset));
         info($sformatf("park sweep: beat 1 left fab_rdat %0d cycles from the snoop's S1 after a stall of %0d, snoop at fab_snp %0d cycles after it",
                        u_l2.read_done_cycle[line] - s1, gap, u_l2.snoop_cycle[line] - u_l2.read_done_cycle[line]));
@@ -1159,8 +1149,7 @@ module vervain_ra_tb;
       register_read(REG_STATUS, status);
       expect_equal(status[15:8], 5, "entries in use with a parked snoop, its read and four reads behind it at fab_rdat");
       expect_equal(u_home.credits, QUEUE_SLOTS, "receive-queue slots back at the home while the snoop is parked");
-      check_count++;
-      if (u_l2.snoop_cycle.exists(line))
+      if (counted(u_l2.snoop_cycle.exists(line)))
         fail("the parked snoop reached fab_snp while its read's data was held at fab_rdat");
       u_l2.rdat_hold = 0;
       `WAIT_FOR(u_l2.read_done_cycle.exists(line) && u_l2.snoop_cycle.exists(line) && !u_home.snoop_pending(line), 300,
@@ -1244,8 +1233,7 @@ module vervain_ra_tb;
     `WAIT_FOR(u_home.slots_held() == QUEUE_SLOTS, 200, "the slots of the burst")
     burst_cycles = u_l2.cycle - burst_start;
     info($sformatf("queue burst: 32 acknowledgements in 8 flits, every slot back at the home %0d agent cycles after the last flit", burst_cycles));
-    check_count++;
-    if (burst_cycles > BURST_LIMIT)
+    if (counted(burst_cycles > BURST_LIMIT))
       fail($sformatf("the queue took %0d agent cycles to return the slots of 32 acknowledgements after the last flit, over %0d",
                      burst_cycles, BURST_LIMIT));
 
@@ -1467,8 +1455,7 @@ module vervain_ra_tb;
     pulse_resets(0, 1, 0);
     wait_session("the link reset after the data answer");
     settle(1000, "the link reset after the data answer");
-    check_count++;
-    if (!u_home.resent_line.exists(lost))
+    if (counted(!u_home.resent_line.exists(lost)))
       fail($sformatf("line 0x%0h: no resent CopyBack after a link reset cut the SnoopRespData that carried it", lost));
     ra_tb_reference::check_current(lost, "after a link reset took the SnoopRespData that carried it");
 
@@ -1490,8 +1477,7 @@ module vervain_ra_tb;
     u_l2.answer_hold = 0;
     wait_session("the link reset before the L2's answer");
     `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 1000, "the read of the line after its kept answer")
-    check_count++;
-    if (!u_home.resent_line.exists(lost))
+    if (counted(!u_home.resent_line.exists(lost)))
       fail($sformatf("line 0x%0h: no resent CopyBack for the L2's answer given after the link reset", lost));
     info("reset: the answer given after the link reset was resent, and the read of its line followed it");
 
@@ -1510,8 +1496,7 @@ module vervain_ra_tb;
     link_rst_n = 1;
     wait_session("the link reset before the L2's clean answer");
     agent_cycles(60);
-    check_count++;
-    if (u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost))
+    if (counted(u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost)))
       fail("a read reached the home while the L2 still owed its answer to an old-session snoop of the line");
     u_l2.answer_hold = 0;
     `WAIT_FOR(u_l2.read_done_cycle.exists(lost), 600, "the read after the L2's answer to the old snoop")
@@ -1534,8 +1519,7 @@ module vervain_ra_tb;
     agent_cycles(6);
     void'(u_l2.read(lost, 0, next_agent_cycle()));
     agent_cycles(40);
-    check_count++;
-    if (u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost))
+    if (counted(u_home.tag_of_line(lost) >= 0 || u_l2.read_done_cycle.exists(lost)))
       fail("a read reached the home before the resent snoop while the L2 still owed its answer to the old snoop of the line");
     u_l2.answer_hold = 0;
     u_home.resend_snoop_wait = 0;
@@ -1751,8 +1735,7 @@ module vervain_ra_tb;
       void'(u_l2.read(fresh_line(), 0, 0));
     agent_cycles(120);
     expect_equal(u_home.reads_out, 10, "reads at the home after TRACKER_CAP fell to 4 with 10 entries in use");
-    check_count++;
-    if (ra_tb_reference::requests.size() - handed > REQUEST_WAIT_DEPTH)
+    if (counted(ra_tb_reference::requests.size() - handed > REQUEST_WAIT_DEPTH))
       fail($sformatf("%0d requests were taken at fab_req with the tracker over its cap, more than R1 and the two-entry skid buffer hold",
                      ra_tb_reference::requests.size() - handed));
     u_home.release_reads(7);
@@ -1871,8 +1854,7 @@ module vervain_ra_tb;
     ra_tb_reference::expected_home_errors++;
     `WAIT_FOR(u_l2.read_done_cycle.exists(snoop_line_a) && u_l2.snoop_cycle.exists(snoop_line_a), 300,
               "the read and the snoop sent between its beats")
-    check_count++;
-    if (u_l2.snoop_cycle[snoop_line_a] <= u_l2.read_done_cycle[snoop_line_a])
+    if (counted(u_l2.snoop_cycle[snoop_line_a] <= u_l2.read_done_cycle[snoop_line_a]))
       fail("a snoop sent between the beats of a ReadData reached fab_snp before beat 1 left fab_rdat");
     `WAIT_FOR(!u_home.snoop_pending(snoop_line_a), 200, "the answer to the snoop sent between the beats")
     agent_cycles(60);
@@ -1939,10 +1921,9 @@ module vervain_ra_tb;
     `WAIT_FOR(u_l2.request_cycle.exists(line_b) || u_l2.cycle >= start + 20, 100, "ReadShared B at fab_req")
     u_home.send_snoop(line_a, 1, 0);
     `WAIT_FOR(!u_home.snoop_pending(line_a), 300, $sformatf("the snoop answer for A while ReadShared B waits (%s)", limit))
-    check_count += 2;
-    if (u_l2.request_cycle.exists(line_b) && u_l2.snoop_cycle[line_a] <= u_l2.request_cycle[line_b])
+    if (counted(u_l2.request_cycle.exists(line_b) && u_l2.snoop_cycle[line_a] <= u_l2.request_cycle[line_b]))
       fail("hold case: the snoop of A reached fab_snp before ReadShared B was taken at fab_req");
-    if (u_home.tag_of_line(line_b) >= 0)
+    if (counted(u_home.tag_of_line(line_b) >= 0))
       fail($sformatf("hold case: ReadShared B reached the home with %s", limit));
     u_home.release_reads(2);
     `WAIT_FOR(u_l2.read_done_cycle.exists(line_a) && u_l2.read_done_cycle.exists(line_b), 400, "both reads after the snoop answer")
@@ -1974,10 +1955,9 @@ module vervain_ra_tb;
     u_home.release_acks(1);
     `WAIT_FOR(!u_home.snoop_pending(line_a) && !u_home.snoop_pending(line_b) && u_home.copy_back_in_ps.exists(line_b), 400,
               "both snoop answers and the CopyBack of B after the CopyBackAck of A")
-    check_count += 2;
-    if (!u_home.answer_had_data[line_a])
+    if (counted(!u_home.answer_had_data[line_a]))
       fail("R1 case: the snoop of pending copy-back A was not answered from the buffer");
-    if (!u_home.answer_had_data[line_b])
+    if (counted(!u_home.answer_had_data[line_b]))
       fail("R1 case: the snoop of copy-back B, waiting in R1 when it was snooped, was not answered with the buffered line");
     u_home.hold_acks = 0;
     u_home.ack_release = 0;
@@ -2002,11 +1982,10 @@ module vervain_ra_tb;
     void'(u_l2.read(line_a, 0, start));
     void'(u_l2.copy_back(line_b, start, start));
     `WAIT_FOR(u_home.tag_of_line(line_a) >= 0 && u_home.tag_of_line(line_b) >= 0, 300, "the read and the copy-back at the home")
-    check_count += 2;
-    if (u_l2.request_cycle[line_b] != u_l2.request_cycle[line_a] + 1)
+    if (counted(u_l2.request_cycle[line_b] != u_l2.request_cycle[line_a] + 1))
       fail($sformatf("R2 case: the read and the copy-back were taken %0d cycles apart, not in consecutive cycles",
                      u_l2.request_cycle[line_b] - u_l2.request_cycle[line_a]));
-    if (u_home.tag_of_line(line_a) == u_home.tag_of_line(line_b))
+    if (counted(u_home.tag_of_line(line_a) == u_home.tag_of_line(line_b)))
       fail($sformatf("R2 case: the read and the copy-back both use tag %0d", u_home.tag_of_line(line_a)));
     info($sformatf("credits: the last two entries went to a read (tag %0d) and a copy-back (tag %0d) taken in consecutive cycles",
                    u_home.tag_of_line(line_a), u_home.tag_of_line(line_b)));
@@ -2039,8 +2018,7 @@ module vervain_ra_tb;
       end
     join
     `WAIT_FOR(u_l2.read_done_cycle.exists(first), 600, "the read offered before the session opened")
-    check_count++;
-    if (ra_tb_reference::requests[0].time_ps < u_home.open_ps)
+    if (counted(ra_tb_reference::requests[0].time_ps < u_home.open_ps))
       fail("the first read was taken at fab_req before the home sent SessionAck");
     u_home.session_ack_delay = 4;
     info("credits: the first read waited for SessionAck");
@@ -2119,8 +2097,7 @@ module vervain_ra_tb;
     `WAIT_FOR(u_home.reads_out + u_home.copy_backs_out == entries, 1500, "every tracker entry in use at the home")
     agent_cycles(100);
     expect_equal(u_home.reads_out + u_home.copy_backs_out, entries, "requests at the home with the tracker full");
-    check_count++;
-    if (ra_tb_reference::waiting_requests() > REQUEST_WAIT_DEPTH)
+    if (counted(ra_tb_reference::waiting_requests() > REQUEST_WAIT_DEPTH))
       fail($sformatf("%0d requests were taken at fab_req with the tracker full, more than R1 and the two-entry skid buffer hold",
                      ra_tb_reference::waiting_requests()));
     register_read(REG_STATUS, value);
@@ -2150,10 +2127,9 @@ module vervain_ra_tb;
     u_home.hold_acks = 0;
     wait_session("the link reset with every entry in use");
     settle(3000, "the requests across the link reset with every entry in use");
-    check_count += 2;
-    if (u_home.resends_in - resends < held)
+    if (counted(u_home.resends_in - resends < held))
       fail($sformatf("%0d of the %0d copy-backs pending at the link reset were resent", u_home.resends_in - resends, held));
-    if (u_l2.error_responses - errors < waiting)
+    if (counted(u_l2.error_responses - errors < waiting))
       fail($sformatf("%0d of the %0d reads without read-done at the link reset ended with an error", u_l2.error_responses - errors, waiting));
     info($sformatf("credits: link reset with every entry in use, %0d copy-backs resent and %0d reads ended with an error",
                    u_home.resends_in - resends, u_l2.error_responses - errors));
@@ -2228,9 +2204,8 @@ module vervain_ra_tb;
     `WAIT_FOR(u_home.between_line.size() == 0 && u_home.between_due.size() == 0, 400,
               "beat 0 of each of eight reads and a snoop between its beats")
     agent_cycles(20);
-    check_count++;
     foreach (lines[k])
-      if (u_l2.snoop_cycle.exists(lines[k]))
+      if (counted(u_l2.snoop_cycle.exists(lines[k])))
         fail($sformatf("park full: the snoop of read %0d reached fab_snp with the table not yet full", k));
 
     // The ninth snoop stands ahead of every beat 1. One parked snoop goes
@@ -2291,8 +2266,7 @@ module vervain_ra_tb;
       agent_cycles(6);
       void'(u_l2.read(held, 0, next_agent_cycle()));
       agent_cycles(40);
-      check_count++;
-      if (u_home.tag_of_line(held) >= 0 || u_l2.read_done_cycle.exists(held))
+      if (counted(u_home.tag_of_line(held) >= 0 || u_l2.read_done_cycle.exists(held)))
         fail($sformatf("old snoops: a read reached the home while the L2 still owed its answer to old snoop %0d of %0d, of the same line",
                        count, count));
 
@@ -2438,8 +2412,7 @@ module vervain_ra_tb;
       wait_session("the link reset with the SnoopRespData held");
       settle(1000, "the link reset with the SnoopRespData held");
       foreach (lines[k]) begin
-        check_count++;
-        if (!u_home.resent_line.exists(lines[k]))
+        if (counted(!u_home.resent_line.exists(lines[k])))
           fail($sformatf("line 0x%0h: no resent CopyBack after a link reset took the SnoopRespData held in link transmit (offset %0d)",
                          lines[k], offset));
         ra_tb_reference::check_current(lines[k], $sformatf("after a link reset took its held SnoopRespData (offset %0d)", offset));
@@ -2507,8 +2480,7 @@ module vervain_ra_tb;
       reads_before = u_home.reads_in;
       void'(u_l2.read(line, 0, next_agent_cycle()));
       agent_cycles(40);
-      check_count++;
-      if (u_home.reads_in != reads_before)
+      if (counted(u_home.reads_in != reads_before))
         fail($sformatf("read after copy-back: the read of line 0x%0h reached the home before the CopyBackAck of its copy-back in entry %0d",
                        line, tag));
 
@@ -2567,16 +2539,14 @@ module vervain_ra_tb;
     clean = fresh_line();
     u_home.send_snoop(clean, 1, 0);
     `WAIT_FOR(!u_home.snoop_pending(clean), 300, "the answer to the snoop of a line that the L2 does not hold")
-    check_count++;
-    if (u_home.answer_had_data[clean])
+    if (counted(u_home.answer_had_data[clean]))
       fail($sformatf("kept snoop: the snoop of line 0x%0h, which the L2 does not hold, was answered with data", clean));
 
     // The resent snoops of the kept lines
     `WAIT_FOR(!u_home.snoop_pending(kept[0]) && !u_home.snoop_pending(kept[1]), 600, "the answers to the resent snoops of the kept lines")
     resent = 0;
     foreach (kept[k]) begin
-      check_count++;
-      if (!u_home.answer_had_data[kept[k]])
+      if (counted(!u_home.answer_had_data[kept[k]]))
         fail($sformatf("kept snoop: the resent snoop of line 0x%0h, whose kept answer %s, was answered without data",
                        kept[k], choose(u_home.resent_line.exists(kept[k]), "was resent and not acknowledged", "was not yet resent")));
       if (u_home.resent_line.exists(kept[k]))
@@ -2606,12 +2576,11 @@ module vervain_ra_tb;
     foreach (touched[k]) begin
       addr_t addr;
       addr = touched[k];
-      check_count++;
-      if (u_l2.line_owned(addr) && !u_home.names_owner(addr))
+      if (counted(u_l2.line_owned(addr) && !u_home.names_owner(addr)))
         fail($sformatf("line 0x%0h: the L2 holds it unique %s, but the home does not name this agent as owner", addr, when));
-      else if (!u_l2.line_owned(addr) && u_home.names_owner(addr))
+      else if (counted(!u_l2.line_owned(addr) && u_home.names_owner(addr)))
         fail($sformatf("line 0x%0h: the home names this agent as owner %s, but the L2 does not hold it unique", addr, when));
-      else if (u_l2.line_shared(addr) && !u_home.names_sharer(addr))
+      else if (counted(u_l2.line_shared(addr) && !u_home.names_sharer(addr)))
         fail($sformatf("line 0x%0h: the L2 holds a shared copy %s, but the home does not name this agent as sharer", addr, when));
     end
     touched.delete();
@@ -2621,7 +2590,7 @@ module vervain_ra_tb;
   task automatic read_back(addr_t lines[$], string what);
     foreach (lines[k]) begin
       u_l2.drop_line(lines[k]);
-      if (!u_l2.read(lines[k], 1, 0))
+      if (counted(!u_l2.read(lines[k], 1, 0)))
         fail($sformatf("bench: line 0x%0h cannot be read back into the L2 (%s)", lines[k], what));
     end
     foreach (lines[k])
@@ -2683,8 +2652,7 @@ module vervain_ra_tb;
     agent_cycles(100);
     info($sformatf("keep lines: the answer with data to the fifth snoop %s at fab_srsp while the four keep lines were in use",
                    choose(u_l2.answers_given != given, "was taken", "waited")));
-    check_count++;
-    if (u_home.answer_in_ps.exists(fifth))
+    if (counted(u_home.answer_in_ps.exists(fifth)))
       fail($sformatf("the answer with data to a fifth snoop reached the home while four kept answers waited for their CopyBackAcks (after %s)", after));
     foreach (lines[k])
       resends[k] = resent_count(lines[k]);
@@ -2693,8 +2661,7 @@ module vervain_ra_tb;
     foreach (lines[k])
       `WAIT_FOR(resent_count(lines[k]) > resends[k], 800, $sformatf("kept answer %0d sent again after a further link reset", k + 1))
     agent_cycles(40);
-    check_count++;
-    if (u_home.answer_in_ps.exists(fifth) || resent_count(fifth) > 0)
+    if (counted(u_home.answer_in_ps.exists(fifth) || resent_count(fifth) > 0))
       fail($sformatf("the fifth answer with data left the agent while the four keep lines were in use (after %s)", after));
     u_home.hold_ack_line.delete();
     `WAIT_FOR(resent_count(fifth) > 0 && !u_home.snoop_pending(fifth), 800, "the fifth answer kept and resent once a keep line was free")
@@ -2771,8 +2738,7 @@ module vervain_ra_tb;
       foreach (lines[k])
         if (resent_count(lines[k]) > resends[k])
           again++;
-      check_count++;
-      if (offset < 0 && again != 4)
+      if (counted(offset < 0 && again != 4))
         fail($sformatf("%0d of the four kept answers were sent again after a second link reset that no CopyBackAck reached", again));
       u_home.hold_ack_line.delete();
       foreach (lines[k])
@@ -2897,12 +2863,10 @@ module vervain_ra_tb;
     foreach (old_lines[k])
       if (u_home.ack_out_ps.exists(old_lines[k]) && u_home.ack_out_ps[old_lines[k]] > last_ack)
         last_ack = u_home.ack_out_ps[old_lines[k]];
-    check_count++;
-    if (u_home.copy_back_in_ps[copy] < last_ack)
+    if (counted(u_home.copy_back_in_ps[copy] < last_ack))
       fail("with COPYBACK_CREDITS 1 the copy-back was sent again before every kept answer had been acknowledged");
     foreach (new_lines[k]) begin
-      check_count++;
-      if (!u_home.answer_had_data[new_lines[k]])
+      if (counted(!u_home.answer_had_data[new_lines[k]]))
         fail($sformatf("the answer to new snoop %0d of dirty line 0x%0h reached the home without data", k + 1, new_lines[k]));
     end
     read_back(old_lines, "after the answers of both sessions");
@@ -2944,10 +2908,9 @@ module vervain_ra_tb;
     agent_cycles(60);
     ahead = u_home.snoops_out - snoops;
     info($sformatf("keep slots: %0d snoops sent ahead of the CopyBackAcks, %0d slot credits left at the home", ahead, u_home.credits));
-    check_count += 2;
-    if (u_home.credits != (reserve ? 1 : 0))
+    if (counted(u_home.credits != (reserve ? 1 : 0)))
       fail($sformatf("keep slots: the home holds %0d slot credits after its snoops stopped", u_home.credits));
-    if (ahead >= lines.size())
+    if (counted(ahead >= lines.size()))
       fail("keep slots: the home sent every snoop, so its credits did not limit them");
 
     // The acknowledgements, behind every snoop that the credits allowed
@@ -2982,8 +2945,7 @@ module vervain_ra_tb;
     for (int round = 0; round < 4; round++) begin
       keep_answers(4, round == 1 ? 8'b0000_0110 : 8'b0000_0000, $sformatf("acknowledgement round %0d", round));
       foreach (released[k]) begin
-        check_count++;
-        if (resent_count(released[k]) != released_resends[k])
+        if (counted(resent_count(released[k]) != released_resends[k]))
           fail($sformatf("keep ack slots: the kept answer of line 0x%0h was sent again after its CopyBackAck (round %0d)", released[k], round));
       end
 
@@ -2992,8 +2954,7 @@ module vervain_ra_tb;
       foreach (kept_lines[k])
         tags.push_back(u_home.tag_of_line(kept_lines[k]));
       tags.sort();
-      check_count++;
-      if (tags.size() != 4 || tags[0] != 124 || tags[1] != 125 || tags[2] != 126 || tags[3] != 127) begin
+      if (counted(tags.size() != 4 || tags[0] != 124 || tags[1] != 125 || tags[2] != 126 || tags[3] != 127)) begin
         fail($sformatf("keep ack slots: the four kept answers were resent under tags %p, not 124 to 127", tags));
         break;
       end
@@ -3051,8 +3012,7 @@ module vervain_ra_tb;
     line = kept_lines[0];
     tag = u_home.tag_of_line(line);
     resends = resent_count(line);
-    check_count++;
-    if (tag < 124 || tag > 127)
+    if (counted(tag < 124 || tag > 127))
       fail($sformatf("keep ack dropped: the kept answer was resent under tag %0d, not 124 to 127", tag));
 
     // Fill the receive queue with snoops that wait at fab_snp
@@ -3068,8 +3028,7 @@ module vervain_ra_tb;
       waited++;
       slots_empty = u_home.slots_held() == 0 ? slots_empty + 1 : 0;
     end
-    check_count++;
-    if (slots_empty < 100 || u_home.slot_jobs.size() + u_home.snoop_requests.size() == 0)
+    if (counted(slots_empty < 100 || u_home.slot_jobs.size() + u_home.snoop_requests.size() == 0))
       fail($sformatf("keep ack dropped: the receive queue did not fill (home slots %0d, %0d snoops sent, %0d still to send)",
                      u_home.slots_held(), u_home.snoops_out, u_home.slot_jobs.size() + u_home.snoop_requests.size()));
 
@@ -3101,8 +3060,7 @@ module vervain_ra_tb;
     touched.push_back(line);
     u_home.send_snoop(line, 1, 0);
     `WAIT_FOR(!u_home.snoop_pending(line), 400, "the answer to a snoop of the kept line")
-    check_count++;
-    if (!u_home.answer_had_data[line])
+    if (counted(!u_home.answer_had_data[line]))
       fail("keep ack dropped: a snoop of the kept line was answered without data after the second CopyBackAck, so the keep line was freed");
 
     // The credit is still held: a copy-back may not take the one left
@@ -3110,13 +3068,12 @@ module vervain_ra_tb;
     touched.push_back(copy);
     void'(u_l2.copy_back(copy, 0, 0));
     u_l2.drop_line(line);
-    if (!u_l2.read(line, 1, 0))
+    if (counted(!u_l2.read(line, 1, 0)))
       fail($sformatf("bench: kept line 0x%0h cannot be read into the L2", line));
     agent_cycles(300);
-    check_count += 2;
-    if (u_home.copy_back_in_ps.exists(copy))
+    if (counted(u_home.copy_back_in_ps.exists(copy)))
       fail("keep ack dropped: a copy-back took a copy-back credit under COPYBACK_CREDITS 2 after the second CopyBackAck, so the kept answer's credit was freed");
-    if (u_home.beat1_ps.exists(line))
+    if (counted(u_home.beat1_ps.exists(line)))
       fail("keep ack dropped: a read of the kept line reached the home after the second CopyBackAck");
 
     // The next link reset sends the kept answer again under its tag
@@ -3128,14 +3085,12 @@ module vervain_ra_tb;
       @(posedge agent_clk);
       waited++;
     end
-    check_count += 2;
-    if (resent_count(line) == resends)
+    if (counted(resent_count(line) == resends))
       fail("keep ack dropped: the kept answer was not sent again after the next link reset");
-    else if (u_home.tag_of_line(line) != tag)
+    else if (counted(u_home.tag_of_line(line) != tag))
       fail($sformatf("keep ack dropped: the kept answer was sent again under tag %0d, it held tag %0d", u_home.tag_of_line(line), tag));
     agent_cycles(150);
-    check_count++;
-    if (u_home.copy_back_in_ps.exists(copy))
+    if (counted(u_home.copy_back_in_ps.exists(copy)))
       fail("keep ack dropped: the copy-back left before the CopyBackAck of the kept answer's new resend, with COPYBACK_CREDITS 2");
 
     // Its acknowledgement frees it, and the copy-back and the read follow
@@ -3143,10 +3098,9 @@ module vervain_ra_tb;
     u_home.hold_ack_line.delete();
     `WAIT_FOR(u_home.copy_back_in_ps.exists(copy) && u_l2.read_done_cycle.exists(line) && u_l2.line_idle(line), 1500,
               "the copy-back and the read of the kept line after the kept answer's CopyBackAck")
-    check_count += 2;
-    if (u_home.copy_back_in_ps[copy] < ack_ps)
+    if (counted(u_home.copy_back_in_ps[copy] < ack_ps))
       fail("keep ack dropped: the copy-back reached the home before the CopyBackAck of the kept answer's new resend");
-    if (u_home.beat1_ps[line] < ack_ps)
+    if (counted(u_home.beat1_ps[line] < ack_ps))
       fail("keep ack dropped: the read of the kept line was served before the CopyBackAck of the kept answer's new resend");
     settle(2000, "the kept answer of a dropped CopyBackAck");
     info($sformatf("keep ack dropped: tag %0d dropped with the queue full (LINK_ERRORS 1), its second CopyBackAck counted in HOME_ERRORS, the kept answer held its line and credit and was sent again after the next link reset%s",
@@ -3263,8 +3217,7 @@ module vervain_ra_tb;
     u_reg.reg_addr  = REG_ID;
     u_reg.reg_req   = 1;
     #(200ns);
-    check_count++;
-    if (reg_ack)
+    if (counted(reg_ack))
       fail("test clocks: the register port acknowledged a read in test mode while scan_clk was stopped, so cfg_clk reached it");
     pulses = 0;
     ack_pulse = 0;
@@ -3277,14 +3230,13 @@ module vervain_ra_tb;
       if (lnk_tx_valid && start_pulse == 0)
         start_pulse = pulses;
     end
-    check_count += 3;
-    if (ack_pulse == 0)
+    if (counted(ack_pulse == 0))
       fail("test clocks: no reg_ack within 16 scan_clk pulses in test mode");
-    else if (reg_rdata != 32'h5652_0001)
+    else if (counted(reg_rdata != 32'h5652_0001))
       fail($sformatf("test clocks: ID read 0x%08h in test mode", reg_rdata));
-    if (start_pulse < 2 || start_pulse > 12 || lnk_tx_flit[3:0] != MSG_SESSION_START)
+    if (counted(start_pulse < 2 || start_pulse > 12 || lnk_tx_flit[3:0] != MSG_SESSION_START))
       fail($sformatf("test clocks: SessionStart on lnk_tx after %0d shift pulses, expected 2 to 12", start_pulse));
-    else if (start_pulse < 3)
+    else if (counted(start_pulse < 3))
       fail("bench: SessionStart on the second edge leaves no room for a capture before it");
     u_reg.reg_req = 0;
     for (int k = 0; k < 16 && reg_ack; k++)
@@ -3299,19 +3251,16 @@ module vervain_ra_tb;
       #(20ns);
       scan_en = 0;
       #(60ns);
-      check_count++;
-      if (lnk_tx_valid)
+      if (counted(lnk_tx_valid))
         fail("test clocks: SessionStart came in capture, so the link domain took more than two capture pulses or shifted without scan_clk");
       scan_pulse();
       #(30ns);
-      check_count++;
-      if (lnk_tx_valid)
+      if (counted(lnk_tx_valid))
         fail("test clocks: the link domain took the register port's scan_clk pulse in capture");
       scan_en = 1;
       #(20ns);
       scan_pulse();
-      check_count++;
-      if (!lnk_tx_valid || lnk_tx_flit[3:0] != MSG_SESSION_START)
+      if (counted(!lnk_tx_valid || lnk_tx_flit[3:0] != MSG_SESSION_START))
         fail("test clocks: no SessionStart on the shift pulse after a capture, so the link domain missed a capture pulse");
     end
     info($sformatf("test clocks: the ID read waited for scan_clk and was acknowledged after %0d pulses, SessionStart after %0d, and a capture moved the link domain by two edges%s",

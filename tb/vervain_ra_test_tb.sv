@@ -496,7 +496,8 @@ module vervain_ra_test_tb;
   initial begin
     #(20us);
     fail("watchdog: the run did not finish in 20 us");
-    $display("BENCH FAIL");
+    $display("CHECKS %0d", checks);
+    $display("BENCH FAIL: %0d errors", errors);
     $finish;
   end
 
@@ -513,11 +514,11 @@ module vervain_ra_test_tb;
     end
     cfg_reset_history();
     functional_exit();
-    $display("%0d checks, %0d errors", checks, errors);
+    $display("CHECKS %0d", checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL");
+      $display("BENCH FAIL: %0d errors", errors);
     $finish;
   end
 

@@ -83,13 +83,16 @@ while read -r top plusargs; do
   # Take the verdict from the last line before Verilator's own closing lines
   last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+  # Each run prints the number of checks that it made just before its verdict
+  checks=$(sed -n 's/^CHECKS \([0-9][0-9]*\)$/\1/p' "$log" | tail -n 1)
+  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -n "$checks" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
+    printf 'PASS %-40s %6.1f s %9s checks  %s\n' "$name" "$seconds" "$checks" "$figures"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 -E '^ERROR|%Error|%Fatal' "$log")
-    printf 'FAIL %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
+    [ -z "$reason" ] && [ -z "$checks" ] && reason="no check count printed"
+    printf 'FAIL %-40s %6.1f s %9s checks  %s\n' "$name" "$seconds" "${checks:-no}" "$figures"
     printf '     %s\n' "${reason:-$last}"
   fi
 # Runs of tb/open_runs.txt fail on the current RTL and are listed in
