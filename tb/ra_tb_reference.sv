@@ -42,6 +42,7 @@ package ra_tb_reference;
   int       in_use = 0;
   int       cap = MAX_ENTRIES;
   longint   cap_from_ps = 0;
+  longint   link_period_ps = 714;
 
   // Reads as the home served them
   typedef struct {
@@ -433,7 +434,7 @@ package ra_tb_reference;
         if (counted(found < 0)) begin
           // A flit still valid on the first link edge after an agent reset
           // belongs to requests that the reset dropped
-          if (now_ps() - last_reset_ps <= 2000)
+          if (now_ps() - last_reset_ps <= 3 * link_period_ps)
             for (int index = requests.size() - 1; index >= 0; index--)
               if (requests[index].opcode == opcode && requests[index].addr == addr && requests[index].done && !requests[index].at_home)
                 return -1;

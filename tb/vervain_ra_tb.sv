@@ -15,12 +15,16 @@
 module vervain_ra_tb;
   import ra_tb_pkg::*;
 
-  // Clock periods in ps; the agent period comes from +period_ns when given
+  // Clock periods in ps. The agent and link periods come from +period_ns
+  // and +link_period_ns when given, and are those of the 1.05 GHz grade
+  // otherwise.
   longint agent_period_ps = 952;
   longint link_period_ps  = 714;
   longint cfg_period_ps   = 10000;
   longint scan_period_ps  = 10000;
-  localparam longint RESET_PS = 40000;
+  localparam longint PLANNED_AGENT_PS = 952;
+  localparam longint LINK_START_PS    = 100;
+  localparam longint RESET_PS         = 40000;
 
   logic agent_clk   = 0;
   logic link_clk    = 0;
@@ -84,25 +88,68 @@ module vervain_ra_tb;
   logic [31:0]  reg_rdata;
   logic         home_open;
 
-  // Clocks. The link clock starts 100 ps late, so that with the planned
-  // periods (4:3) no link edge ever meets an agent edge.
+  // Clocks. The link clock starts 100 ps late, so that at a 4:3 ratio of
+  // the periods no link edge meets an agent edge; the run checks that at
+  // its start. A clock with a period under 2 ps is not started.
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       agent_period_ps = longint'(period_ns * 1000.0);
-    forever begin
-      #((agent_period_ps / 2) * 1ps) agent_clk = 1;
-      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 0;
-    end
+    if (agent_period_ps >= 2)
+      forever begin
+        #((agent_period_ps / 2) * 1ps) agent_clk = 1;
+        #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 0;
+      end
   end
 
   initial begin
-    #(100ps);
-    forever begin
-      #((link_period_ps / 2) * 1ps) link_clk = 1;
-      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 0;
-    end
+    real period_ns;
+    if ($value$plusargs("link_period_ns=%f", period_ns))
+      link_period_ps = longint'(period_ns * 1000.0);
+    #(LINK_START_PS * 1ps);
+    if (link_period_ps >= 2)
+      forever begin
+        #((link_period_ps / 2) * 1ps) link_clk = 1;
+        #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 0;
+      end
   end
+
+  // The bench relies on the 4:3 ratio: the throughput window spans whole
+  // periods of the clock pattern, which repeats every 3 agent periods, and
+  // a link edge on an agent edge would race the two domains. Compare every
+  // edge of both clocks in one pattern, as generated above, in whole ps.
+  function automatic string period_fault();
+    longint pattern_ps;
+    longint agent_edges[$];
+    if (agent_period_ps < 2 || link_period_ps < 2)
+      return $sformatf("the agent period of %0d ps or the link period of %0d ps is under 2 ps", agent_period_ps, link_period_ps);
+    if (3 * agent_period_ps != 4 * link_period_ps)
+      return $sformatf("the link period of %0d ps is not three quarters of the agent period of %0d ps, so the clocks are not 4:3",
+                       link_period_ps, agent_period_ps);
+    pattern_ps = 3 * agent_period_ps;
+    for (int k = 0; k < 3; k++) begin
+      agent_edges.push_back(k * agent_period_ps + agent_period_ps / 2);
+      agent_edges.push_back((k + 1) * agent_period_ps % pattern_ps);
+    end
+    for (int k = 0; k < 4; k++) begin
+      longint rise;
+      longint fall;
+      rise = (LINK_START_PS + k * link_period_ps + link_period_ps / 2) % pattern_ps;
+      fall = (LINK_START_PS + (k + 1) * link_period_ps) % pattern_ps;
+      foreach (agent_edges[i])
+        if (agent_edges[i] == rise || agent_edges[i] == fall)
+          return $sformatf("with the link clock %0d ps late, a %s link edge meets an agent edge %0d ps into every %0d ps pattern of the clocks (agent %0d ps, link %0d ps)",
+                           LINK_START_PS, choose(agent_edges[i] == rise, "rising", "falling"), agent_edges[i], pattern_ps,
+                           agent_period_ps, link_period_ps);
+    end
+    return "";
+  endfunction
+
+  // Time budgets and phases that stand for agent or link cycles are written
+  // for the planned agent period and scale with the run's periods
+  function automatic longint scaled_ps(longint planned_ps);
+    return planned_ps * agent_period_ps / PLANNED_AGENT_PS;
+  endfunction
 
   initial begin
     #(3ns);
@@ -603,7 +650,7 @@ module vervain_ra_tb;
     real tx;
     real rx;
     int target;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     // Just under TRACKER_ENTRIES agent cycles from allocation to retirement
     target = entries - 2;
@@ -725,7 +772,7 @@ module vervain_ra_tb;
     int snoop_most;
     int snoop_least;
     addr_t line;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     u_home.delay_min = 6;
     u_home.delay_max = 6;
@@ -991,7 +1038,7 @@ module vervain_ra_tb;
     int snoop_cycles;
     int free_cycles;
     int measured;
-    deadline_ps = now_ps() + 80_000_000;
+    deadline_ps = now_ps() + scaled_ps(80_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -1033,7 +1080,7 @@ module vervain_ra_tb;
     addr_t other;
     int snoop_cycles;
     int start;
-    deadline_ps = now_ps() + 60_000_000;
+    deadline_ps = now_ps() + scaled_ps(60_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -1180,7 +1227,7 @@ module vervain_ra_tb;
     int order[16];
     logic [31:0] status;
     logic [3:0] snoop_mask;
-    deadline_ps = now_ps() + 80_000_000;
+    deadline_ps = now_ps() + scaled_ps(80_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -1302,7 +1349,7 @@ module vervain_ra_tb;
     int answers_before;
     int sent_before;
     ra_tb_reference::link_errors_exact = 0;
-    deadline_ps = now_ps() + 150_000_000;
+    deadline_ps = now_ps() + scaled_ps(150_000_000);
     power_up();
     info("reset: all three resets together for 40 ns from the start state opened a session");
     register_write(REG_READ_CREDITS, 60);
@@ -1311,7 +1358,7 @@ module vervain_ra_tb;
 
     // Agent reset alone in mid-traffic, a read offered in the first cycle after it
     agent_cycles(300);
-    #(300ps);
+    #(scaled_ps(300) * 1ps);
     u_l2.random_on = 0;
     first = fresh_line();
     info("reset: agent reset alone in mid-traffic");
@@ -1449,8 +1496,8 @@ module vervain_ra_tb;
     `WAIT_FOR(u_l2.answers_given > answers_before, 200, "the L2's data answer")
     // Time the reset from the edge of the answer's last transfer, which every
     // simulator records alike
-    if (u_l2.last_answer_ps + 200 > now_ps())
-      #((u_l2.last_answer_ps + 200 - now_ps()) * 1ps);
+    if (u_l2.last_answer_ps + scaled_ps(200) > now_ps())
+      #((u_l2.last_answer_ps + scaled_ps(200) - now_ps()) * 1ps);
     info("reset: link reset right after the L2 gave dirty data in a snoop answer");
     pulse_resets(0, 1, 0);
     wait_session("the link reset after the data answer");
@@ -1537,7 +1584,7 @@ module vervain_ra_tb;
     int errors_before;
     int resends_before;
     ra_tb_reference::link_errors_exact = 0;
-    deadline_ps = now_ps() + 150_000_000;
+    deadline_ps = now_ps() + scaled_ps(150_000_000);
     power_up();
     u_home.delay_min = 2;
     u_home.delay_max = 4;
@@ -1563,7 +1610,7 @@ module vervain_ra_tb;
         u_home.hold_reads = 0;
         u_home.hold_acks = 0;
         u_home.send_snoop(snoop_c, 1, 0);
-        #((step * link_period_ps + 150) * 1ps);
+        #((step * link_period_ps + scaled_ps(150)) * 1ps);
         pulse_resets(which == 1, which == 0, 0);
         wait_session($sformatf("the %s reset", choose(which == 1, "agent", "link")));
         settle(2000, "the transactions across the reset");
@@ -1580,7 +1627,7 @@ module vervain_ra_tb;
     logic [31:0] samples[7];
     logic [7:0]  unlisted[7];
     int handed;
-    deadline_ps = now_ps() + 120_000_000;
+    deadline_ps = now_ps() + scaled_ps(120_000_000);
 
     // STATUS while the agent reset still holds the link domain in reset
     #(100ps);
@@ -1798,7 +1845,7 @@ module vervain_ra_tb;
     logic [3:0] unknown_kinds[4];
     logic [3:0] home_only[5];
     logic [31:0] status;
-    deadline_ps = now_ps() + 80_000_000;
+    deadline_ps = now_ps() + scaled_ps(80_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -2005,7 +2052,7 @@ module vervain_ra_tb;
     addr_t dirty;
     addr_t clean;
     logic [31:0] value;
-    deadline_ps = now_ps() + 120_000_000;
+    deadline_ps = now_ps() + scaled_ps(120_000_000);
 
     // The home answers SessionAck late; a read offered from the start waits for it
     u_home.session_ack_delay = 80;
@@ -2148,7 +2195,7 @@ module vervain_ra_tb;
     addr_t pool[$];
     stalls = $test$plusargs("stalls");
     lines = stalls ? 10 : 24;
-    deadline_ps = now_ps() + 80_000_000;
+    deadline_ps = now_ps() + scaled_ps(80_000_000);
     power_up();
     for (int k = 0; k < lines; k++)
       pool.push_back(k % 3 == 0 ? fresh_dirty() : fresh_line());
@@ -2188,7 +2235,7 @@ module vervain_ra_tb;
     addr_t ninth;
     int sent;
     int ahead;
-    deadline_ps = now_ps() + 20_000_000;
+    deadline_ps = now_ps() + scaled_ps(20_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -2243,7 +2290,7 @@ module vervain_ra_tb;
   task automatic run_old_snoops();
     addr_t lines[$];
     addr_t held;
-    deadline_ps = now_ps() + 60_000_000;
+    deadline_ps = now_ps() + scaled_ps(60_000_000);
     power_up();
     for (int count = 1; count <= 8; count++) begin
       // Snoops of fresh lines, each answer held at the L2
@@ -2289,7 +2336,7 @@ module vervain_ra_tb;
     addr_t dirty[$];
     addr_t ninth;
     int sent;
-    deadline_ps = now_ps() + 20_000_000;
+    deadline_ps = now_ps() + scaled_ps(20_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -2332,7 +2379,7 @@ module vervain_ra_tb;
   // cleared it, before any other register access. The clear must act once,
   // so the event after it is counted.
   task automatic run_counter_clear();
-    deadline_ps = now_ps() + 20_000_000;
+    deadline_ps = now_ps() + scaled_ps(20_000_000);
     power_up();
     for (int round = 0; round < 2; round++) begin
       // HOME_ERRORS
@@ -2360,7 +2407,7 @@ module vervain_ra_tb;
     addr_t line;
     int taken;
     int answers_before;
-    deadline_ps = now_ps() + 20_000_000;
+    deadline_ps = now_ps() + scaled_ps(20_000_000);
     power_up();
     u_home.delay_min = 4;
     u_home.delay_max = 4;
@@ -2392,7 +2439,7 @@ module vervain_ra_tb;
   task automatic run_kept_in_transmit();
     addr_t lines[3];
     int answers_before;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     for (int offset = 0; offset < 16; offset++) begin
       foreach (lines[k])
@@ -2436,7 +2483,7 @@ module vervain_ra_tb;
     int start;
     int tag;
     int reads_before;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     // The agent reset of power_up clears the error counters that an earlier
     // test of the run left counting
@@ -2507,7 +2554,7 @@ module vervain_ra_tb;
     addr_t clean;
     int answers_before;
     int resent;
-    deadline_ps = now_ps() + 20_000_000;
+    deadline_ps = now_ps() + scaled_ps(20_000_000);
     power_up();
     // The agent reset of power_up clears the error counters that an earlier
     // test of the run left counting
@@ -2686,7 +2733,7 @@ module vervain_ra_tb;
     int resends[4];
     int again;
     int tags[4];
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -2761,7 +2808,7 @@ module vervain_ra_tb;
     addr_t lines[$];
     addr_t copy;
     int acks;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -2811,7 +2858,7 @@ module vervain_ra_tb;
     addr_t copy;
     int resends;
     longint last_ack;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -2887,7 +2934,7 @@ module vervain_ra_tb;
     int snoops;
     int acks;
     int ahead;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -2937,7 +2984,7 @@ module vervain_ra_tb;
     int tags[$];
     slot_t acks[4];
     flit_t flit;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -3002,7 +3049,7 @@ module vervain_ra_tb;
     int slots_empty;
     int acks;
     longint ack_ps;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.delay_min = 4;
@@ -3164,7 +3211,7 @@ module vervain_ra_tb;
     int start_pulse;
     bit stitched;
     logic probe_out;
-    deadline_ps = now_ps() + 40_000_000;
+    deadline_ps = now_ps() + scaled_ps(40_000_000);
     power_up();
     errors_at_start = error_count;
     u_home.ready_percent = 0;
@@ -3250,7 +3297,7 @@ module vervain_ra_tb;
         scan_pulse();
       #(20ns);
       scan_en = 0;
-      #(60ns);
+      #(scaled_ps(60_000) * 1ps);
       if (counted(lnk_tx_valid))
         fail("test clocks: SessionStart came in capture, so the link domain took more than two capture pulses or shifted without scan_clk");
       scan_pulse();
@@ -3289,9 +3336,20 @@ module vervain_ra_tb;
     trace = $test$plusargs("trace");
     #(1ps);
     u_home.period_ps = link_period_ps;
-    deadline_ps = 200_000_000;
+    ra_tb_reference::link_period_ps = link_period_ps;
+    deadline_ps = scaled_ps(200_000_000);
     info($sformatf("test %s, agent_clk %0d ps, link_clk %0d ps, cfg_clk and scan_clk %0d ps",
                    test_name, agent_period_ps, link_period_ps, cfg_period_ps));
+    // Stop on a pair of periods that the bench cannot judge
+    begin
+      string fault;
+      fault = period_fault();
+      if (fault != "") begin
+        fail({"bench: ", fault});
+        verdict();
+        wait (0);
+      end
+    end
     // A run may chain tests, as in +test=home_errors,park_full
     begin
       string part;

@@ -2,9 +2,13 @@
 
 module vervain_ra_test_tb;
 
-  // Clock periods in ps; the agent period comes from +period_ns when given
+  // Clock periods in ps. The agent and link periods come from +period_ns
+  // and +link_period_ns when given, and are those of the 1.05 GHz grade
+  // otherwise.
   longint agent_period_ps = 952;
   longint link_period_ps  = 714;
+  localparam longint PLANNED_AGENT_PS = 952;
+  localparam longint LINK_START_PS  = 100;
   localparam longint CFG_PERIOD_PS  = 10000;
   localparam longint SCAN_HIGH_PS   = 5000;
   localparam longint RESET_PS       = 40000;
@@ -61,25 +65,74 @@ module vervain_ra_test_tb;
   int errors = 0;
   int checks = 0;
 
-  // PLL clocks, stopped while pll_run is low. The link clock starts 100 ps
-  // after the agent clock so that their edges never meet.
-  initial begin
+  // Take the periods of the run. Each process that needs them at time 0
+  // calls this, so the order in which they start does not matter.
+  function automatic void read_periods();
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       agent_period_ps = longint'(period_ns * 1000.0);
-    forever begin
-      #((agent_period_ps / 2) * 1ps) agent_clk = pll_run;
-      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 0;
-    end
+    if ($value$plusargs("link_period_ns=%f", period_ns))
+      link_period_ps = longint'(period_ns * 1000.0);
+  endfunction
+
+  // PLL clocks, stopped while pll_run is low. The link clock starts 100 ps
+  // after the agent clock so that at a 4:3 ratio their edges never meet,
+  // which the run checks at its start.
+  initial begin
+    read_periods();
+    if (agent_period_ps >= 2)
+      forever begin
+        #((agent_period_ps / 2) * 1ps) agent_clk = pll_run;
+        #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 0;
+      end
   end
 
   initial begin
-    #(100ps);
-    forever begin
-      #((link_period_ps / 2) * 1ps) link_clk = pll_run;
-      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 0;
-    end
+    read_periods();
+    #(LINK_START_PS * 1ps);
+    if (link_period_ps >= 2)
+      forever begin
+        #((link_period_ps / 2) * 1ps) link_clk = pll_run;
+        #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 0;
+      end
   end
+
+  // Compare every edge of both clocks in one 4:3 pattern, as generated
+  // above in whole ps, and say what is wrong with the pair
+  function automatic string period_fault();
+    longint pattern_ps;
+    longint agent_edges[$];
+    if (agent_period_ps < 2 || link_period_ps < 2)
+      return $sformatf("the agent period of %0d ps or the link period of %0d ps is under 2 ps", agent_period_ps, link_period_ps);
+    if (3 * agent_period_ps != 4 * link_period_ps)
+      return $sformatf("the link period of %0d ps is not three quarters of the agent period of %0d ps, so the clocks are not 4:3",
+                       link_period_ps, agent_period_ps);
+    pattern_ps = 3 * agent_period_ps;
+    for (int k = 0; k < 3; k++) begin
+      agent_edges.push_back(k * agent_period_ps + agent_period_ps / 2);
+      agent_edges.push_back((k + 1) * agent_period_ps % pattern_ps);
+    end
+    for (int k = 0; k < 4; k++) begin
+      longint rise;
+      longint fall;
+      rise = (LINK_START_PS + k * link_period_ps + link_period_ps / 2) % pattern_ps;
+      fall = (LINK_START_PS + (k + 1) * link_period_ps) % pattern_ps;
+      foreach (agent_edges[i])
+        if (agent_edges[i] == rise || agent_edges[i] == fall) begin
+          string edge_kind;
+          edge_kind = agent_edges[i] == rise ? "rising" : "falling";
+          return $sformatf("with the link clock %0d ps late, a %s link edge meets an agent edge %0d ps into every %0d ps pattern of the clocks (agent %0d ps, link %0d ps)",
+                           LINK_START_PS, edge_kind, agent_edges[i], pattern_ps, agent_period_ps, link_period_ps);
+        end
+    end
+    return "";
+  endfunction
+
+  // The capture windows stand for cycles of the PLL clocks, so they are
+  // written for the planned agent period and scale with the run's periods
+  function automatic longint scaled_ps(longint planned_ps);
+    return planned_ps * agent_period_ps / PLANNED_AGENT_PS;
+  endfunction
 
   // cfg_clk runs through every mode; under test only scan_clk may reach the register port
   initial begin
@@ -345,7 +398,7 @@ module vervain_ra_test_tb;
       clear_records();
       scan_en = 0;
       fall_ps = now_ps();
-      #(60ns);
+      #(scaled_ps(60_000) * 1ps);
       check_capture(agent_edges, agent_changes, "OCC A", fall_ps, now_ps(), agent_count,
                     agent_shift[agent_count + 1] != agent_shift[agent_count],
                     agent_shift[agent_count + 2] != agent_shift[agent_count + 1], agent_period_ps);
@@ -359,7 +412,7 @@ module vervain_ra_test_tb;
       check(cfg_changes.size() == 0, $sformatf("capture %0d: reg_ack moved before the capture scan_clk pulse", capture));
 
       // No third pulse while scan_en stays low
-      hold_still(60000, $sformatf("capture %0d after the two pulses", capture));
+      hold_still(scaled_ps(60_000), $sformatf("capture %0d after the two pulses", capture));
 
       // The register port alone takes the capture scan_clk pulse
       scan_pulse();
@@ -503,6 +556,18 @@ module vervain_ra_test_tb;
 
   initial begin
     int first;
+    string fault;
+
+    // Stop on a pair of periods that the bench cannot judge
+    read_periods();
+    fault = period_fault();
+    if (fault != "") begin
+      fail({"bench: ", fault});
+      $display("CHECKS %0d", checks);
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+      wait (0);
+    end
     learn_shift();
     if (session_start_edge > 0 && reg_ack_edge > 0) begin
       // Start far enough back that every capture covers the SessionStart
