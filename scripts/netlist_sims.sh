@@ -8,7 +8,8 @@
 # final parasitics where they exist, and are skipped when a netlist is given
 # without a database. --bad runs each check on its
 # bad netlist from tests/cases instead, where each must fail. Outputs go to
-# SIMS_DIR (build/sims unless set).
+# SIMS_DIR (build/sims unless set). PERIOD_NS and LINK_PERIOD_NS give the
+# periods of agent_clk and link_clk (0.952 and 0.714 ns unless set).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -65,6 +66,7 @@ else
   exit 2
 fi
 
+echo "netlist_sims: agent_clk ${PERIOD_NS:-0.952} ns, link_clk ${LINK_PERIOD_NS:-0.714} ns"
 passed=0
 failed=0
 skipped=0

@@ -17,6 +17,11 @@
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+# PERIOD_NS and LINK_PERIOD_NS give the periods of the PLL clocks
+period=${PERIOD_NS:-0.952}
+link_period=${LINK_PERIOD_NS:-0.714}
+periods=("+period_ns=$period" "+link_period_ns=$link_period")
+
 timing=(-g)
 tolerance=1
 share=0
@@ -77,12 +82,12 @@ simulate() {
   shift 2
   local status=0
   rm -f "$build/$name/timing_checks.tsv"
-  echo "occ_capture: simulating $netlist, $label, log in $build/sim_$name.log"
+  echo "occ_capture: simulating $netlist, $label, agent_clk $period ns and link_clk $link_period ns, log in $build/sim_$name.log"
   "$root/tools/sim_gate.sh" -o "$build/$name" -t tb_occ_capture "${timing[@]}" -w 1200 "${libraries[@]}" \
     "+incdir+$build" "+incdir+$root/tests/netlist" \
     "$root/tests/netlist/tb_occ_capture.sv" "$netlist" "+shifts=$shifts" "+captures=$captures" "+tolerance_ps=$tolerance" "+tolerance_percent=$share" "$mode" \
-    "$@" > "$build/sim_$name.log" 2>&1 || status=$?
-  grep -E '^(occ capture|OCC|ERROR|unload|.*(pulses|widths|runt|unknown))' "$build/sim_$name.log" || true
+    "${periods[@]}" "$@" > "$build/sim_$name.log" 2>&1 || status=$?
+  grep -E '^(occ capture|OCC|ERROR|FATAL|unload|.*(pulses|widths|runt|unknown))' "$build/sim_$name.log" || true
   if [ -f "$build/$name/timing_checks.tsv" ]; then
     echo "occ_capture: $(($(wc -l < "$build/$name/timing_checks.tsv") - 1)) timing-check rows in $build/$name/timing_checks.tsv, not judged"
   fi

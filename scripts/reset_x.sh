@@ -6,6 +6,11 @@
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+# PERIOD_NS and LINK_PERIOD_NS give the periods of the PLL clocks
+period=${PERIOD_NS:-0.952}
+link_period=${LINK_PERIOD_NS:-0.714}
+periods=("+period_ns=$period" "+link_period_ns=$link_period")
+
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   echo "usage: scripts/reset_x.sh NETLIST|--rtl [BUILD_DIR]" >&2
   exit 2
@@ -51,12 +56,12 @@ done
 mkdir -p "$build"
 
 # Reset from an unknown state, then each reset alone
-echo "reset_x: simulating $label, log in $build/sim.log"
+echo "reset_x: simulating $label at agent_clk $period ns and link_clk $link_period ns, log in $build/sim.log"
 status=0
 "$root/tools/sim_gate.sh" -o "$build/run" -t tb_reset_x "${gate[@]}" -w 1200 "${libraries[@]}" \
-  "+incdir+$root/tests/netlist" "$root/tests/netlist/tb_reset_x.sv" "${design[@]}" \
+  "+incdir+$root/tests/netlist" "$root/tests/netlist/tb_reset_x.sv" "${design[@]}" "${periods[@]}" \
   > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(reset x|note|RESET X|ERROR|.*(known|unknown|reset for|high in reset| is ))' "$build/sim.log" || true
+grep -E '^(reset x|note|RESET X|ERROR|FATAL|.*(known|unknown|reset for|high in reset| is ))' "$build/sim.log" || true
 if [ $status -ne 0 ] || ! grep -q '^RESET X PASS' "$build/sim.log"; then
   echo "reset_x: FAIL (simulator exit $status, see $build/sim.log)"
   exit 1

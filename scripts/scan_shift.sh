@@ -7,6 +7,11 @@
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+# PERIOD_NS and LINK_PERIOD_NS give the periods of the PLL clocks
+period=${PERIOD_NS:-0.952}
+link_period=${LINK_PERIOD_NS:-0.714}
+periods=("+period_ns=$period" "+link_period_ns=$link_period")
+
 timing=(-g)
 if [ "${1:-}" = "--sdf" ] && [ $# -ge 2 ]; then
   timing=(-d "tb_scan_shift.dut=$2")
@@ -40,12 +45,12 @@ done < "$build/models/models.txt"
 
 # Shift every chain
 rm -f "$build/run/timing_checks.tsv"
-echo "scan_shift: simulating $netlist, log in $build/sim.log"
+echo "scan_shift: simulating $netlist at agent_clk $period ns and link_clk $link_period ns, log in $build/sim.log"
 status=0
 "$root/tools/sim_gate.sh" -o "$build/run" -t tb_scan_shift "${timing[@]}" -w 1200 "${libraries[@]}" \
-  "$root/tests/netlist/tb_scan_shift.sv" "$netlist" "+chains=$build/chains.txt" \
+  "$root/tests/netlist/tb_scan_shift.sv" "$netlist" "+chains=$build/chains.txt" "${periods[@]}" \
   > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(scan shift|chain|SCAN SHIFT)' "$build/sim.log" || true
+grep -E '^(scan shift|chain|SCAN SHIFT|FATAL)' "$build/sim.log" || true
 if [ -f "$build/run/timing_checks.tsv" ]; then
   echo "scan_shift: $(($(wc -l < "$build/run/timing_checks.tsv") - 1)) timing-check rows in $build/run/timing_checks.tsv, not judged"
 fi

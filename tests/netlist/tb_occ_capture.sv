@@ -5,13 +5,7 @@
 module tb_occ_capture;
 
   localparam real SCAN_PERIOD = 10.0;
-  localparam real AGENT_PERIOD = 0.952;
-  localparam real LINK_PERIOD = 0.714;
   localparam real RESET_LENGTH = 40.0;
-
-  // Each capture moves the scan_en fall by this step against the PLL
-  // clocks, an eighth of the agent period and a sixth of the link period
-  localparam real FALL_STEP = 0.119;
 
   // Watched clocks: the two OCC outputs and the register-port switch,
   // then one leaf flop's clock pin in each of their trees
@@ -21,6 +15,12 @@ module tb_occ_capture;
   localparam int MAX_WINDOWS = 64;
 
   `include "tb_ports.svh"
+  `include "tb_periods.svh"
+
+  // Each capture moves the scan_en fall by this step against the PLL
+  // clocks, an eighth of the agent period and a sixth of the link period
+  // (in whole ps)
+  longint fall_step_ps;
 
   wire [2:0] occ_out;
   wire [2:0] leaf_clk;
@@ -77,14 +77,21 @@ module tb_occ_capture;
   // resets, so that the logic settles from its unknown start first and a
   // timed run reports no timing checks of that settling.
   localparam real CLOCK_START = 5.0;
-  localparam real TEST_MODE_RISE = 147.8;
   initial begin
+    read_periods();
     #(CLOCK_START);
-    forever #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
+    forever begin
+      #((agent_period_ps / 2) * 1ps) agent_clk = 1'b1;
+      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 1'b0;
+    end
   end
   initial begin
+    read_periods();
     #(CLOCK_START);
-    forever #(LINK_PERIOD / 2) link_clk = !link_clk;
+    forever begin
+      #((link_period_ps / 2) * 1ps) link_clk = 1'b1;
+      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 1'b0;
+    end
   end
   initial begin
     #(CLOCK_START);
@@ -107,11 +114,32 @@ module tb_occ_capture;
   // OCCs in capture, and scan_clk otherwise
   function automatic real expected_high(int index);
     if ((capturing || pin_window <= ENTRY) && index % 3 == 0) begin
-      return AGENT_PERIOD / 2;
+      return high_ns(agent_period_ps);
     end else if ((capturing || pin_window <= ENTRY) && index % 3 == 1) begin
-      return LINK_PERIOD / 2;
+      return high_ns(link_period_ps);
     end
     return SCAN_PERIOD / 2;
+  endfunction
+
+  // Place the rise of test_mode on a falling edge of both PLL clocks, which
+  // come together every three agent periods, half a period from their
+  // rising edges. Take the first such edge from from_ps on that is also at
+  // least half a link period from every rising edge of cfg_clk.
+  function automatic longint test_mode_rise_ps(longint from_ps);
+    longint start_ps;
+    longint pattern_ps;
+    longint rise_ps;
+    longint cfg_phase_ps;
+    start_ps = longint'(CLOCK_START * 1000.0);
+    pattern_ps = 3 * agent_period_ps;
+    rise_ps = start_ps + (from_ps - start_ps + pattern_ps - 1) / pattern_ps * pattern_ps;
+    forever begin
+      cfg_phase_ps = (rise_ps - start_ps) % 10000;
+      if (cfg_phase_ps >= 5000 + link_period_ps / 2 || cfg_phase_ps <= 5000 - link_period_ps / 2) begin
+        return rise_ps;
+      end
+      rise_ps += pattern_ps;
+    end
   endfunction
 
   // Return how far a pulse may differ from its source's high time: the
@@ -223,8 +251,14 @@ module tb_occ_capture;
     if (captures < 1 || 2 * captures + LOAD + 2 > MAX_WINDOWS) begin
       $fatal(1, "+captures=%0d out of range", captures);
     end
+    read_periods();
+    if (3 * agent_period_ps != 4 * link_period_ps) begin
+      $fatal(1, "agent_clk %0d ps and link_clk %0d ps are not 4:3, which the capture steps and the rise of test_mode need",
+             agent_period_ps, link_period_ps);
+    end
+    fall_step_ps = agent_period_ps / 8;
     $display("occ capture: %0d captures, %0d shifts each between, agent_clk %0.3f ns, link_clk %0.3f ns",
-             captures, shifts, AGENT_PERIOD, LINK_PERIOD);
+             captures, shifts, agent_period_ps / 1000.0, link_period_ps / 1000.0);
 
     // Open the unload record and the held run's record to compare with
     begin
@@ -251,15 +285,16 @@ module tb_occ_capture;
     #100;
 
     // Enter test mode under reset, with every clock running. test_mode
-    // rises at least 0.357 ns from every rising edge of agent_clk, link_clk
-    // and cfg_clk. At an edge it could clip that pulse, which the domains
-    // in reset would not mind, but this run would count it as a runt.
+    // rises half a period from every rising edge of agent_clk and link_clk
+    // and at least half a link period from those of cfg_clk. At an edge it
+    // could clip that pulse, which the domains in reset would not mind, but
+    // this run would count it as a runt.
     window = RESET;
     reset_start = $realtime;
     agent_rst_n = 1'b0;
     link_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    #(TEST_MODE_RISE - $realtime);
+    #((test_mode_rise_ps(longint'(reset_start * 1000.0) + 5000) - longint'($realtime * 1000.0)) * 1ps);
     window = ENTRY;
     test_mode = 1'b1;
     #(reset_start + RESET_LENGTH - $realtime);
@@ -278,7 +313,7 @@ module tb_occ_capture;
     for (int capture = 0; capture < captures; capture++) begin
       // Stop scan_clk and drop scan_en. The OCCs give their pulses, then
       // the register-port domain takes one scan_clk pulse.
-      #(20 + capture * FALL_STEP);
+      #(20 + capture * fall_step_ps / 1000.0);
       window++;
       capturing = 1'b1;
       scan_en = 1'b0;
@@ -348,7 +383,7 @@ module tb_occ_capture;
     for (int capture_window = LOAD + 1; capture_window < window; capture_window += 2) begin
       for (int index = 0; index < 2; index++) begin
         real period;
-        period = index == 0 ? AGENT_PERIOD : LINK_PERIOD;
+        period = (index == 0 ? agent_period_ps : link_period_ps) / 1000.0;
         expect_count(index, capture_window, 2, $sformatf("capture window %0d", capture_window));
         if (capture_rises[index][capture_window].size() == 2) begin
           real interval;

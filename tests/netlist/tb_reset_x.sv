@@ -4,8 +4,6 @@
 
 module tb_reset_x;
 
-  localparam real AGENT_PERIOD = 0.952;
-  localparam real LINK_PERIOD = 0.714;
   localparam real CFG_PERIOD = 10.0;
   localparam real RESET_LENGTH = 40.0;
   localparam real RUN_LENGTH = 300.0;
@@ -27,6 +25,7 @@ module tb_reset_x;
   localparam int DOMAIN [OUTPUTS] = '{AGENT, AGENT, AGENT, AGENT, AGENT, LINK, CFG};
 
   `include "tb_ports.svh"
+  `include "tb_periods.svh"
 
   wire [OUTPUTS-1:0] controls = {reg_ack, lnk_tx_valid, fab_srsp_ready, fab_snp_valid,
                                  fab_rdat_valid, fab_wdat_ready, fab_req_ready};
@@ -42,8 +41,20 @@ module tb_reset_x;
   int sessions;
   int errors;
 
-  always #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
-  always #(LINK_PERIOD / 2) link_clk = !link_clk;
+  initial begin
+    read_periods();
+    forever begin
+      #((agent_period_ps / 2) * 1ps) agent_clk = 1'b1;
+      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 1'b0;
+    end
+  end
+  initial begin
+    read_periods();
+    forever begin
+      #((link_period_ps / 2) * 1ps) link_clk = 1'b1;
+      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 1'b0;
+    end
+  end
   always #(CFG_PERIOD / 2) cfg_clk = !cfg_clk;
 
   // Tell whether an output's domain is in reset, which for the fabric
@@ -128,8 +139,9 @@ module tb_reset_x;
 
     // Start from unknown, all resets together. The release falls between
     // clock edges.
-    $display("reset x: functional mode, %0d control outputs, known from edge %0d of their clock",
-             OUTPUTS, KNOWN_EDGE);
+    read_periods();
+    $display("reset x: functional mode, %0d control outputs, known from edge %0d of their clock, agent_clk %0.3f ns, link_clk %0.3f ns",
+             OUTPUTS, KNOWN_EDGE, agent_period_ps / 1000.0, link_period_ps / 1000.0);
     #0.1;
     reset_and_run("all", 1, 1, 1);
     for (int domain = 0; domain < 3; domain++) begin

@@ -6,11 +6,10 @@ module tb_scan_shift;
 
   localparam int CHAINS = 32;
   localparam real SCAN_PERIOD = 10.0;
-  localparam real AGENT_PERIOD = 0.952;
-  localparam real LINK_PERIOD = 0.714;
   localparam real RESET_LENGTH = 40.0;
 
   `include "tb_ports.svh"
+  `include "tb_periods.svh"
 
   int lengths [CHAINS];
   bit inverted [CHAINS];
@@ -22,8 +21,20 @@ module tb_scan_shift;
   int unknowns [CHAINS];
 
   // Run the PLL clocks, which the OCCs must keep off the chains
-  always #(AGENT_PERIOD / 2) agent_clk = !agent_clk;
-  always #(LINK_PERIOD / 2) link_clk = !link_clk;
+  initial begin
+    read_periods();
+    forever begin
+      #((agent_period_ps / 2) * 1ps) agent_clk = 1'b1;
+      #((agent_period_ps - agent_period_ps / 2) * 1ps) agent_clk = 1'b0;
+    end
+  end
+  initial begin
+    read_periods();
+    forever begin
+      #((link_period_ps / 2) * 1ps) link_clk = 1'b1;
+      #((link_period_ps - link_period_ps / 2) * 1ps) link_clk = 1'b0;
+    end
+  end
 
   // Read the chain table: chain, length, scan_out inverted
   task automatic read_table();
@@ -72,9 +83,11 @@ module tb_scan_shift;
     logic expected;
 
     read_table();
+    read_periods();
     segment = longest + CHAINS;
     shifts = 3 * segment + longest;
-    $display("scan shift: %0d chains, longest %0d flops, %0d shifts", CHAINS, longest, shifts);
+    $display("scan shift: %0d chains, longest %0d flops, %0d shifts, agent_clk %0.3f ns, link_clk %0.3f ns",
+             CHAINS, longest, shifts, agent_period_ps / 1000.0, link_period_ps / 1000.0);
 
     $timeformat(-9, 3, " ns", 12);
 
