@@ -254,16 +254,16 @@ CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
 
-CI_STEPS := unit-tests function-checks rst-check rst-check-bad layout floorplan-check floorplan-check-bad \
-            layout-check layout-check-bad equivalence-check equivalence-check-bad clock-check clock-check-bad \
-            cell-check cell-check-bad netlist-sims netlist-sims-bad early-checks views-check views-check-bad \
-            lef-check lef-check-bad
+CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad layout \
+            floorplan-check floorplan-check-bad layout-check layout-check-bad equivalence-check \
+            equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad netlist-sims \
+            netlist-sims-bad early-checks views-check views-check-bad lef-check lef-check-bad
 
 # Lanes of CI steps that run side by side, each on its own CPUs. The
 # function lane needs only the sources. The layout lane builds the layout,
 # and then the early check and the other layout checks run beside each
 # other.
-CI_FUNCTION_STEPS := unit-tests function-checks rst-check rst-check-bad
+CI_FUNCTION_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
@@ -326,6 +326,33 @@ unit-tests:
 CHECK_JOBS ?= 4
 function-checks:
 	$(PIN) signoff run signoff/vervain_ra.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CHECK_JOBS)
+
+# Both testbenches at the periods of each speed grade, agent_clk and
+# link_clk in ns. The open runs of tb/open_runs.txt are printed and do not
+# fail the step.
+BENCH_GRADES := 0.952:0.714 0.868:0.651
+.PHONY: bench-grades bench-grades-bad
+bench-grades:
+	@mkdir -p $(CI_OUT)
+	for grade in $(BENCH_GRADES); do \
+	  PERIOD_NS=$${grade%%:*} LINK_PERIOD_NS=$${grade##*:} JOBS=$(CHECK_JOBS) $(PIN) bash tests/run_bench.sh \
+	    2>&1 | tee $(CI_OUT)/bench_$${grade%%:*}.log || exit 1; \
+	done
+
+# The testbenches must stop on a pair that is not 4:3 and on a 4:3 pair
+# that puts a link edge on an agent edge, and say why
+bench-grades-bad:
+	@mkdir -p $(CI_OUT)
+	if PERIOD_NS=0.952 LINK_PERIOD_NS=0.700 JOBS=$(CHECK_JOBS) $(PIN) bash tests/run_bench.sh workload scan \
+	   > $(CI_OUT)/bench_ratio_bad.log 2>&1; then echo "the testbenches ran clocks that are not 4:3"; exit 1; fi
+	grep -E '^0 passed, 2 failed' $(CI_OUT)/bench_ratio_bad.log
+	[ $$(grep -c 'bench: the link period of 700 ps is not three quarters of the agent period of 952 ps' \
+	     $(CI_OUT)/bench_ratio_bad.log) -eq 2 ]
+	if PERIOD_NS=0.800 LINK_PERIOD_NS=0.600 JOBS=$(CHECK_JOBS) $(PIN) bash tests/run_bench.sh workload scan \
+	   > $(CI_OUT)/bench_edge_bad.log 2>&1; then echo "the testbenches ran a link edge on an agent edge"; exit 1; fi
+	grep -E '^0 passed, 2 failed' $(CI_OUT)/bench_edge_bad.log
+	[ $$(grep -c 'bench: with the link clock 100 ps late, a rising link edge meets an agent edge 400 ps' \
+	     $(CI_OUT)/bench_edge_bad.log) -eq 2 ]
 
 # Floorplan and scan targets on the trial tree's layout
 floorplan-check: $(B)/cts/$(DESIGN).odb
