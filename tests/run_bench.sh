@@ -34,7 +34,9 @@ else
   echo "building the testbenches in $build"
 fi
 # The two builds run side by side, with half of the threads each, because
-# each spends most of its time compiling one large file
+# each spends most of its time compiling one large file. They compile
+# without optimization: at -O1 the main bench's largest file took about 11
+# minutes, and every run together takes seconds either way.
 build_jobs=$(( jobs > 1 ? jobs / 2 : 1 ))
 build_bench() {
   local top=$1 obj=$2
@@ -42,7 +44,7 @@ build_bench() {
   # shellcheck disable=SC2086
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --top-module "$top" "$@" $kit_models \
-    -Mdir "$build/$obj" -o bench -j "$build_jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -Mdir "$build/$obj" -o bench -j "$build_jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     > "$build/build.$top.log" 2>&1 && return 0
   grep -m 20 -E '%Error' "$build/build.$top.log"
   echo "the testbench $top did not build; see $build/build.$top.log"
