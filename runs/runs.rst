@@ -36,4 +36,4 @@ release 1.2              2feeb70  routed, GDS,    +5.8 worst (flow),     0      
 
 The layout of the row of commit b546de4 is the flow at that commit on the RTL of commit 22ddb5e, which CI and ``make layout`` rebuild, and commits 40e15b0 and fa32bf2 give the same layout. Its sign-off figures come from the whole run of runs/second_full_pass.rst, and the whole run with the record (commit 40e15b0) and the release run (commit fa32bf2) repeat them with SIGNOFF PASS (runs/release.rst). The row of commit ba51dc3 has sign-off figures from the slack and electrical checks alone. Cells count standard cells without taps, fill and decap. Cell area, macro area and utilization are those of the sign-off placement check from commit b546de4 on. The row of commit ba51dc3 gives its recorded 19,581 um2 less the macros, over the same core. The rows before it recorded cells and macros together only, 18,716, 19,341 and 19,424 um2 for the three routed rows, against a core that the floorplan still derived from each netlist.
 
-The row of release 1.2 is the whole flow on the RTL of its freeze, in the 1.0 outline and pins, from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of its commit (release12_layout.rst). The ECO rows start from the 1.0 database and are described in eco1.rst, eco2.rst and eco3.rst; ECO 2's cell area and utilization are those of the project's cell check, and ECO 3's those of the sign-off placement check of ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of its commit. Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst, mutants_90_98.rst, occ_capture_unknowns.rst, eco1.rst, eco2.rst, eco3.rst, pins.rst, ack_dropped.rst, mutants_release_1_2.rst, release12_layout.rst.
+The row of release 1.2 is the whole flow on the RTL of its freeze, in the 1.0 outline and pins, from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of its commit (release12_layout.rst). The ECO rows start from the 1.0 database and are described in eco1.rst, eco2.rst and eco3.rst; ECO 2's cell area and utilization are those of the project's cell check, and ECO 3's those of the sign-off placement check of ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of its commit. Records of the runs that decided something: tracker_size.rst, placed_timing.rst, first_full_pass.rst, snoop_parking.rst, mutant_26.rst, second_full_pass.rst, release.rst, mutants_90_98.rst, occ_capture_unknowns.rst, eco1.rst, eco2.rst, eco3.rst, pins.rst, ack_dropped.rst, mutants_release_1_2.rst, release12_layout.rst, speed_grades.rst.
