@@ -254,7 +254,7 @@ CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
 
-CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad layout \
+CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad regfile-check regfile-check-bad rst-check rst-check-bad layout \
             floorplan-check floorplan-check-bad layout-check layout-check-bad equivalence-check \
             equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad netlist-sims \
             netlist-sims-bad early-checks views-check views-check-bad lef-check lef-check-bad
@@ -263,7 +263,7 @@ CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check r
 # function lane needs only the sources. The layout lane builds the layout,
 # and then the early check and the other layout checks run beside each
 # other.
-CI_FUNCTION_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad
+CI_FUNCTION_STEPS := unit-tests function-checks bench-grades bench-grades-bad regfile-check regfile-check-bad rst-check rst-check-bad
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
@@ -353,6 +353,32 @@ bench-grades-bad:
 	grep -E '^0 passed, 2 failed' $(CI_OUT)/bench_edge_bad.log
 	[ $$(grep -c 'bench: with the link clock 100 ps late, a rising link edge meets an agent edge 400 ps' \
 	     $(CI_OUT)/bench_edge_bad.log) -eq 2 ]
+
+# The read-data register files' word rule, judged by a module bound to each
+# register file in the design's own bench, at both speed grades. The
+# sign-off command's design check refuses a bind in its bench, so the rule
+# is checked here.
+.PHONY: regfile-check regfile-check-bad
+REGFILE_CHECK := tb/ra_tb_regfile_check.sv
+regfile-check:
+	@mkdir -p $(CI_OUT)
+	for grade in $(BENCH_GRADES); do \
+	  PERIOD_NS=$${grade%%:*} LINK_PERIOD_NS=$${grade##*:} TB_BUILD=build/tb_word BENCH_EXTRA=$(REGFILE_CHECK) \
+	    JOBS=$(CHECK_JOBS) $(PIN) bash tests/run_bench.sh 2>&1 | tee $(CI_OUT)/regfile_$${grade%%:*}.log || exit 1; \
+	done
+
+# The word check must fail on a copy of the sources in which register file
+# 1 reads in every cycle (mutant 10 of release 1.2), with its own message
+REGFILE_BAD := build/regfile_bad
+regfile-check-bad:
+	@mkdir -p $(CI_OUT)
+	rm -rf $(REGFILE_BAD) && mkdir -p $(REGFILE_BAD)/tests
+	cp -r rtl macros tb $(REGFILE_BAD)/ && cp tests/run_bench.sh $(REGFILE_BAD)/tests/
+	patch -s -d $(REGFILE_BAD) -p1 < tests/cases/faults/regfile_reads_every_cycle.patch
+	if TB_BUILD=build/tb_word BENCH_EXTRA=$(REGFILE_CHECK) JOBS=$(CHECK_JOBS) $(PIN) bash $(REGFILE_BAD)/tests/run_bench.sh \
+	   random > $(CI_OUT)/regfile_bad.log 2>&1; then echo "the word check passed register file 1 reading in every cycle"; exit 1; fi
+	grep -E '^0 passed, 2 failed' $(CI_OUT)/regfile_bad.log
+	[ $$(grep -c 'g_macro\[1\]\.u_regfile\.u_macro: word [0-9]* \(written\|read\) on the [rw]clk edge' $(CI_OUT)/regfile_bad.log) -eq 2 ]
 
 # Floorplan and scan targets on the trial tree's layout
 floorplan-check: $(B)/cts/$(DESIGN).odb

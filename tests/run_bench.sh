@@ -6,8 +6,11 @@ cd "$(dirname "$0")/.."
 
 # SIMULATOR=tools runs each run in the simulator of tools/ instead of Verilator
 simulator=${SIMULATOR:-verilator}
-build=build/tb
-[ "$simulator" = tools ] && build=build/tb_sim
+build=${TB_BUILD:-build/tb}
+[ "$simulator" = tools ] && build=${TB_BUILD:-build/tb_sim}
+# BENCH_EXTRA names more files for the design's own bench, such as a check
+# bound to a macro, which the sign-off command's bench may not hold
+extra=${BENCH_EXTRA:-}
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-0.952}
 link_period=${LINK_PERIOD_NS:-0.714}
@@ -51,7 +54,8 @@ build_bench() {
   return 1
 }
 if [ "$simulator" != tools ]; then
-  build_bench vervain_ra_tb obj -f tb/bench.f &
+  # shellcheck disable=SC2086
+  build_bench vervain_ra_tb obj -f tb/bench.f $extra &
   bench_build=$!
   # shellcheck disable=SC2086
   build_bench vervain_ra_test_tb test_obj $test_files &
@@ -69,7 +73,7 @@ passed=0
 failed=0
 open_passed=0
 open_failed=0
-echo "agent_clk at $period ns, link_clk at $link_period ns"
+echo "agent_clk at $period ns, link_clk at $link_period ns${extra:+, with $extra in the bench}"
 total_start=$(date +%s.%N)
 while read -r kind top plusargs; do
   [ -z "$plusargs" ] && continue
@@ -83,7 +87,7 @@ while read -r kind top plusargs; do
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  files=$(cat tb/bench.f)
+  files="$(cat tb/bench.f) $extra"
   obj=obj
   if [ "$top" = vervain_ra_test_tb ]; then
     files=$test_files
