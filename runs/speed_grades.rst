@@ -70,6 +70,17 @@ Netlist simulations
 
 The eight netlist runs passed at both grades on copies of the routed netlist, database, parasitics and chain list of the release 1.2 clean-clone build, and the six bad netlists each failed their check at both grades. tests/netlist/README.rst, section Release 1.2 at both speed grades, has the figures. At the faster grade the OCC load-capture-unload run pulses OCC A at 0.868 ns and OCC B at 0.651 ns, the first pulse 11.2 to 11.8 ns after the scan_en fall, and compares every one of the 143,104 unload bits with none unknown.
 
+The sign-off command's bench and gate simulation
+------------------------------------------------
+
+The sign-off command gives every run the first clock's period as ``+period_ns`` and nothing else, so its own runs keep the link at 0.714 ns. ``make gatesim-grade2`` writes a copy of the design description with agent_clk at 0.868 ns, link_clk at 0.651 ns and ``+link_period_ns=0.651`` on every run (``scripts/speed_grade.py``), and runs the command's bench and gatesim checks with it. At commit c03cdd3, on the synthesized and routed netlists of the release 1.2 clean-clone build (``make gatesim-grade2 FLOW_DIR=`` that build's flow folder, six CPUs), it gave::
+
+    PASS  bench        18 of 18 items passed, 107 s
+    PASS  gatesim      24 of 24 items passed, 276 s
+    figures: bench_tx_line_cycles=2 bench_rx_line_cycles=2 bench_copyback_latency_cycles=3 bench_snoop_latency_cycles=2
+
+The bench check found both periods applied (``clock/agent_clk``: "the runs applied 0.868 ns", ``clock/link_clk``: "the runs applied 0.651 ns"), and each of the twelve runs passed on both netlists from three random starts and from all ones. The workload run on the routed netlist made 89,348 checks, as on the RTL.
+
 CI steps
 --------
 
@@ -78,6 +89,5 @@ On CPUs 0 to 5 with ``CHECK_JOBS=4``, from a build folder without the benches, `
 Not run, and open
 -----------------
 
-* The sign-off command's gate simulation at either grade. It adds only ``+period_ns`` to each run, so its runs have the link at 0.714 ns, and a run of the faster grade needs ``+link_period_ns=0.651`` among the plusargs.
 * Static timing at 0.868/0.651. The release 1.2 layout was closed at 0.952/0.714 alone, and the timed netlist runs of the faster grade are not a timing check.
 * At 0.868/0.651 the nearest link and agent edges are 9 ps apart, against 19 ps at 0.952/0.714. Every simulation of the bench has zero delay, so this does not matter there.
