@@ -254,7 +254,7 @@ CI_OUT := build/ci
 CHECK_FLOORPLAN = $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: ci unit-tests function-checks floorplan-check floorplan-check-bad early-checks
 
-CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad layout \
+CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad mutant10-proof mutant10-proof-bad rst-check rst-check-bad layout \
             floorplan-check floorplan-check-bad layout-check layout-check-bad equivalence-check \
             equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad netlist-sims \
             netlist-sims-bad early-checks views-check views-check-bad lef-check lef-check-bad
@@ -263,7 +263,7 @@ CI_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check r
 # function lane needs only the sources. The layout lane builds the layout,
 # and then the early check and the other layout checks run beside each
 # other.
-CI_FUNCTION_STEPS := unit-tests function-checks bench-grades bench-grades-bad rst-check rst-check-bad
+CI_FUNCTION_STEPS := unit-tests function-checks bench-grades bench-grades-bad mutant10-proof mutant10-proof-bad rst-check rst-check-bad
 CI_LAYOUT_STEPS   := layout floorplan-check floorplan-check-bad layout-check layout-check-bad
 CI_EARLY_STEPS    := early-checks
 CI_CHECK_STEPS    := equivalence-check equivalence-check-bad clock-check clock-check-bad cell-check cell-check-bad \
@@ -432,6 +432,40 @@ layout-check-bad:
 	   --pending tests/cases/layout_bad/pending > $(CI_OUT)/layout_check_bad.log 2>&1; then \
 	  echo "layout check passed a bad layout"; exit 1; fi
 	grep -E 'check_layout: [0-9]+ items, 3 failed' $(CI_OUT)/layout_check_bad.log
+
+# Proof that mutant 10 changes no output (tests/formal/README.rst): the
+# structure of the read path in the whole design, then the read path of the
+# original and of the mutant side by side, by k-induction
+FORMAL_OUT := build/formal
+formal_copy = rm -rf $(FORMAL_OUT)/$(1) && mkdir -p $(FORMAL_OUT)/$(1)/rtl && \
+	cp rtl/ra_read_buffer.sv rtl/ra_read_return.sv $(FORMAL_OUT)/$(1)/rtl/ && \
+	patch -s -d $(FORMAL_OUT)/$(1) -p1 < tests/cases/formal/$(2).patch
+.PHONY: mutant10-proof mutant10-proof-bad
+mutant10-proof:
+	@mkdir -p $(CI_OUT)
+	$(call formal_copy,mutant10,mutant10_regfile_reads)
+	TMPDIR=/tmp $(PIN) bash tests/formal/check_structure.sh $(FORMAL_OUT)/structure 2>&1 | tee $(CI_OUT)/mutant10_structure.log
+	cd tests/formal && TMPDIR=/tmp $(PIN) sby -f -d ../../$(FORMAL_OUT)/proof mutant10.sby proof \
+	  2>&1 | tee ../../$(CI_OUT)/mutant10_proof.log
+	grep -q 'summary: successful proof by k-induction' $(CI_OUT)/mutant10_proof.log
+	grep -q 'DONE (PASS, rc=0)' $(CI_OUT)/mutant10_proof.log
+
+# The proof must find a failed assertion where the read return pushes each
+# beat a cycle late, and the structure check must fail where a bit of the
+# word reaches the tracker
+mutant10-proof-bad:
+	@mkdir -p $(CI_OUT)
+	$(call formal_copy,mutant10,mutant10_regfile_reads)
+	$(call formal_copy,late_push,read_return_late_push)
+	$(call formal_copy,data_in_last,read_return_data_in_last)
+	if cd tests/formal && TMPDIR=/tmp $(PIN) sby -f -d ../../$(FORMAL_OUT)/proof_bad mutant10.sby bad \
+	   > ../../$(CI_OUT)/mutant10_proof_bad.log 2>&1; then echo "the proof passed a late push"; exit 1; fi
+	grep -q 'engine_0.basecase: .*Assert failed in miter' $(CI_OUT)/mutant10_proof_bad.log
+	grep -q 'DONE (FAIL, rc=2)' $(CI_OUT)/mutant10_proof_bad.log
+	if TMPDIR=/tmp $(PIN) bash tests/formal/check_structure.sh $(FORMAL_OUT)/structure_bad $(FORMAL_OUT)/data_in_last \
+	   > $(CI_OUT)/mutant10_structure_bad.log 2>&1; then echo "the structure check passed data in beat_last"; exit 1; fi
+	grep -q 'ERROR: Assertion failed: selection contains [0-9]* elements instead of the asserted 64: @cone o:\* %i' \
+	  $(CI_OUT)/mutant10_structure_bad.log
 
 # Every tracked .rst file parses with no docutils warning or error
 CHECK_RST = python3 scripts/check_rst.py
