@@ -280,7 +280,7 @@ CI_CHECK_THREADS    := 4
 # Every tool that a step calls must be on the path
 .PHONY: tools-present
 tools-present:
-	@missing=0; for tool in $(TOOL_COMMANDS) tclsh sha256sum taskset; do \
+	@missing=0; for tool in $(TOOL_COMMANDS) tclsh sha256sum taskset yosys sby yices-smt2 patch; do \
 	  command -v $$tool > /dev/null || { echo "missing tool $$tool"; missing=1; }; \
 	done; exit $$missing
 
