@@ -276,10 +276,10 @@ The frozen RTL, its routed layout, the runs and CI were reviewed in the same way
      - Link receive ignores the repeated CopyBackAck after a dropped one, as the specification requires. It acknowledges nothing and is counted in HOME_ERRORS, and the kept answer waits for the next link reset.
      - Bench run repeat_after_drop, added with the fix. It is not in the run list at the commit of this row, which records no result of it.
    * - RV-13
-     - The sign-off command's mutants check left mutant 10 of release 1.2 alive in both benches. It holds the read enable of register file 1 of the read-data buffer (beat 0, word 1) high while scan_en is low, so the register file reads the line of the last read in every agent cycle. When a new read takes that line, link receive writes its beat 0 inside one of these reads, which breaks the rule of a two-clock register file that a read must not overlap the write of its word. The data of these reads is never taken, because the read return passes a beat to the fabric port only in the cycle after its own read, so no output of the block changes.
+     - The sign-off command's mutants check left mutant 10 of release 1.2 alive in both benches. It holds the read enable of register file 1 of the read-data buffer (beat 0, word 1) high while scan_en is low, so the register file reads the line of the last read in every agent cycle. When a new read takes that line, link receive writes its beat 0 inside one of these reads, which breaks the rule of a two-clock register file that a read must not overlap the write of its word. The data of these reads is never taken, because the read return passes a beat to the fabric port only in the cycle after its own read.
      - minor
-     - No RTL change, since no output changes. The rule is checked at the pins of every register file by ``tb/ra_tb_regfile_check.sv``, which the design's bench cannot hold, because the sign-off command's design check fails a bind there. Neither means of proof decided the mutant: the equivalence tool finds the mutated RTL unequal to the release 1.2 netlist only at the register file's ren_in pin, and the mutants check's rule for reads that no output uses applies to the pin names of the kit's RAM models, which this macro's model, with the LEF's pins, does not have.
-     - The word check, run by hand (*Vervain-RA top-level testbench*, section Register file word check). It passes every run of the run list on the release 1.2 RTL and on its synthesized and routed netlists, and fails on the hand-made copy of the mutant (``tests/cases/faults/regfile_reads_every_cycle.patch``). The sign-off command's mutants check still counts mutant 10 as a survivor.
+     - No RTL change. The word rule is checked at the pins of every register file by a module bound to each of them (*Vervain-RA top-level testbench*, section Register file word check), which the design's own bench cannot hold, because the sign-off command's design check fails a bind there. A proof by k-induction shows that the mutant changes no output of the block, under the interface's rule that scan_en is high only in test mode (*Proof of mutant 10*).
+     - ``make regfile-check`` passes every run at both speed grades on the release 1.2 RTL, and ``make regfile-check-bad`` sees the check fail on the hand-made copy of the mutant. ``make mutant10-proof`` passes (successful proof by k-induction, depth 3) and ``make mutant10-proof-bad`` sees it fail on two bad inputs. The sign-off command's mutants check still counts mutant 10 as a survivor, since it reads neither.
 
 
 Review of ECO 1
