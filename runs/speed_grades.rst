@@ -86,6 +86,45 @@ CI steps
 
 On CPUs 0 to 5 with ``CHECK_JOBS=4``, from a build folder without the benches, ``make bench-grades`` took 759 s at commit dc55c15, nearly all of it the build of the two benches at -O1, where the main bench's largest generated file compiled for about 11 minutes. Commit 9451cb5 compiles them without optimization, and the same step took 104 s, with every run of one grade taking 12 s together instead of 3 s. ``make bench-grades-bad`` took 1 s on that build at both commits. The function lane of ``make ci`` took about 400 s before (unit tests 24 s, sign-off function checks 375 s, reStructuredText checks 2 s, in the dry run of commit 86af462), so it now takes about 510 s, less than the 614 s of the whole dry run, which the layout lane and the checks after it set. The whole of ``make ci`` was not run.
 
+Mutant 10
+---------
+
+Mutant 10 of the release 1.2 draw holds the read enable of register file 1 of the read-data buffer high with scan_en low, and no run of either bench fails with it. It breaks only the register files' word rule, that a read of a word must not overlap link receive's write of it. A module bound to each register file checks that rule (*Vervain-RA top-level testbench*, section Register file word check), but the sign-off command's design check refuses a ``bind`` in the design's bench, so the check runs as a project step. A proof by k-induction shows that the mutant changes no output of the block (*Proof of mutant 10*). All of these ran at commit c37fd08 or later, on six cores:
+
+================================  =========================================================================
+Command                           Result
+================================  =========================================================================
+``make regfile-check``            13 runs pass at each grade, check counts as without the check (26 s)
+``make regfile-check-bad``        both random runs fail on the copy of mutant 10 with the check's message,
+                                  for example ``word 3 written on the wclk edge at 1093.591 ns inside the
+                                  cycle of its read on the rclk edge at 1093.372 ns`` (74 s)
+``make mutant10-proof``           structure check passes, ``successful proof by k-induction``, depth 3
+                                  (73 s and 78 s)
+``make mutant10-proof-bad``       the proof fails on a read return that pushes each beat a cycle late
+                                  (assertion fails at step 8), and the cone check on a data bit in
+                                  beat_last (691 output bits instead of 64) (64 s and 66 s)
+================================  =========================================================================
+
+The sign-off command reads none of these. In the whole run below its mutants check still reports::
+
+    note: survivor 10 (all): rtl/ra_regfile_128x64.sv:26: u_read_buffer.g_macro[1].u_regfile.read_enable stuck at 1 in 'read_enable && !scan_en', ...
+    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Whole sign-off with the bench of both grades
+--------------------------------------------
+
+``make signoff`` in a clean clone of commit 62a7966, with build/ linked to an empty cache folder (layout on eight threads, sign-off on CPUs 6 to 14 with eight jobs), rebuilt the layout of release 1.2, with a final DEF equal byte for byte to that of the release 1.2 clean-clone build, and gave::
+
+    PASS  bench        18 of 18 items passed, 580 s
+    PASS  gatesim      24 of 24 items passed, 1003 s
+    PASS  faults       2 of 2 items passed, 116 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vervain_ra: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup at SS is +13.6 ps, hold +5.8 ps, IR drop 1.62% and coverage 99.3% of lines and 97.7% of branches, as in release 1.2, and every figure of the record matched runs/signoff.csv. The project's own checks that the target runs all passed, the hand-off abstract with 0 differences from the 1.0 pin table.
+
 Not run, and open
 -----------------
 
